@@ -1,0 +1,460 @@
+Pinios-RRE interface
+====================
+
+Pinios-RRE answers RDMA READ requests for one port of the SmartNIC. You
+send it READ descriptors and configuration packets on the request stream,
+it fetches the data from host memory on an AXI4 read channel, and it sends
+MTU-sized READ RESPONSE packets, in PSN order for each queue pair (QP), on
+the response stream to the transmit builder. This document gives what is
+seen at the ports and in the registers, in enough detail to verify the
+block from it.
+
+All ports except the TAP are synchronous to the rising edge of ``clk``.
+Every input is registered at its pin before it is used, and every output
+comes straight from a register.
+
+Ports
+-----
+
+Request stream (west edge)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Meaning
+   * - ``req_valid``
+     - in
+     - 1
+     - a request is on ``req_kind`` and ``req_data``
+   * - ``req_ready``
+     - out
+     - 1
+     - the engine takes the request in this cycle if ``req_valid`` is high
+   * - ``req_kind``
+     - in
+     - 2
+     - 0 READ, 1 configuration write, 2 configuration read, 3 reserved
+   * - ``req_data``
+     - in
+     - 128
+     - descriptor, see below
+
+A transfer happens in every cycle in which ``req_valid`` and ``req_ready``
+are both high. ``req_ready`` does not depend on ``req_valid`` in the same
+cycle. A request with ``req_kind`` 3 is taken and discarded.
+
+.. list-table:: READ descriptor
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [127:120]
+     - QP index, 0 to 255
+   * - [119:96]
+     - starting PSN
+   * - [95:32]
+     - host byte address
+   * - [31:0]
+     - length in bytes, 0 to 2^32 - 1
+
+.. list-table:: Configuration write and read
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [127:120]
+     - QP index (ignored by global registers)
+   * - [119:112]
+     - register number
+   * - [111:64]
+     - reserved, ignored
+   * - [63:0]
+     - value to write (ignored by a configuration read)
+
+AXI4 read channel (north edge)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Meaning
+   * - ``axi_arvalid``, ``axi_arready``
+     - out, in
+     - 1, 1
+     - read address handshake
+   * - ``axi_arid``
+     - out
+     - 7
+     - fetch tag
+   * - ``axi_araddr``
+     - out
+     - 64
+     - address of the first beat, a multiple of 32
+   * - ``axi_arlen``
+     - out
+     - 8
+     - beats minus one, 0 to 7
+   * - ``axi_rvalid``, ``axi_rready``
+     - in, out
+     - 1, 1
+     - read data handshake
+   * - ``axi_rid``
+     - in
+     - 7
+     - tag of the fetch that the beat belongs to
+   * - ``axi_rdata``
+     - in
+     - 256
+     - 32 bytes, byte ``i`` of the beat on bits [8i+7:8i]
+   * - ``axi_rresp``
+     - in
+     - 2
+     - 0 OKAY and 1 EXOKAY are good, 2 SLVERR and 3 DECERR are errors
+   * - ``axi_rlast``
+     - in
+     - 1
+     - last beat of a fetch; the engine counts beats and does not use it
+
+ARSIZE is always 5 (32 bytes) and ARBURST always INCR, so they are not
+ports. Tie them at the top level. The engine has at most ``TAG_COUNT``
+fetches outstanding, one for each tag, and never reuses a tag before all
+the beats of its fetch have arrived. Beats of different tags may
+interleave in any order. Beats of one tag must arrive in address order.
+
+Response stream (south edge)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Meaning
+   * - ``rsp_valid``
+     - out
+     - 1
+     - a beat of a response packet is on the port
+   * - ``rsp_data``
+     - out
+     - 256
+     - payload bytes, the first byte of the beat on bits [7:0]
+   * - ``rsp_sop``, ``rsp_eop``
+     - out
+     - 1, 1
+     - first and last beat of a packet
+   * - ``rsp_empty``
+     - out
+     - 5
+     - unused bytes at the top of the last beat; 0 on other beats
+   * - ``rsp_kind``
+     - out
+     - 3
+     - 0 READ RESPONSE FIRST, 1 MIDDLE, 2 LAST, 3 ONLY, 4 configuration
+       read-back
+   * - ``rsp_qp``
+     - out
+     - 24
+     - destination QP number from the QP context
+   * - ``rsp_psn``
+     - out
+     - 24
+     - PSN of this packet
+   * - ``rsp_msn``
+     - out
+     - 24
+     - message sequence number carried in the AETH
+   * - ``rsp_length``
+     - out
+     - 13
+     - payload bytes in this packet, 0 to 4096
+   * - ``rsp_syndrome``
+     - out
+     - 8
+     - AETH syndrome, always 0x00 (ACK) on READ responses
+   * - ``rsp_error``
+     - out
+     - 1
+     - the payload of this packet contains bytes that the host returned
+       with an error; valid with ``rsp_eop``
+   * - ``rsp_credit``
+     - in
+     - 1
+     - each cycle in which it is high returns one beat credit
+
+The response stream has no ready. The engine sends a beat only while it
+holds a credit, and uses one credit for each beat. Header fields
+(``rsp_kind`` to ``rsp_syndrome``) are valid and constant on every beat of
+a packet. Beats of a packet may be separated by idle cycles, but packets
+are never interleaved. Unused bytes of a last beat, and ``rsp_data`` of a
+zero-length packet, are undefined. A zero-length packet has one beat with
+``rsp_empty`` 0 and ``rsp_length`` 0.
+
+Clock, reset, scan and test access (east edge)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     - 1.06 GHz functional and MBIST clock, 100 MHz in scan shift
+   * - ``rst_n``
+     - in
+     - 1
+     - reset of the ``clk`` domain and of the three streams, active low,
+       asserted asynchronously
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable; hold at 0 in functional use
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8, 8
+     - scan chain inputs and outputs, one bit per chain
+   * - ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``
+     - in, in, in, in, out
+     - 1 each
+     - IEEE 1149.1 test access port, 25 MHz
+
+Read requests
+-------------
+
+A READ of ``length`` bytes from host address ``address`` on a QP with
+path MTU ``mtu`` is answered with ``n = ceil(length / mtu)`` packets, or
+one packet when ``length`` is 0. Packet ``i`` carries bytes
+``address + i * mtu`` up to, but not including,
+``address + min((i + 1) * mtu, length)``, has PSN ``psn + i`` modulo 2^24,
+and has kind ONLY when ``n`` is 1, else FIRST for ``i = 0``, LAST for
+``i = n - 1`` and MIDDLE between. The address need not be aligned. Beat
+``k`` of a packet carries the packet's bytes ``32k`` to ``32k + 31``.
+
+Every packet of a READ carries ``rsp_msn`` equal to the QP's MSN plus one,
+as the QP context held it when the packet was started. When the READ's
+LAST or ONLY packet is started, that value is written back to the QP's
+MSN, so the MSN counts the READs whose last packet has been started.
+``rsp_qp`` is the destination QP of the context when the packet was
+started.
+
+The MTU and the enable bit are taken from the QP context when the READ
+passes the intake, in stream order. A configuration write therefore
+affects only the READs behind it on the request stream. A READ to a QP
+whose enable bit is 0 is discarded without a response and counted in the
+status register.
+
+For each QP, packets leave in request order and in PSN order. Packets of
+different QPs may leave in any order. The engine picks among QPs that
+have a packet ready in round-robin order of their head fetch tag. A packet
+is ready when all of its data is in the reorder buffer. When no packet is
+ready, the oldest packet in the engine may start as soon as its first
+beat is in, so that an idle engine answers with low latency.
+
+Host errors
+~~~~~~~~~~~
+
+A fetch whose beats include an error response still delivers all its
+beats, and the engine sends every packet of the READ in full. A packet
+that contains any byte of an errored beat has ``rsp_error`` high with
+``rsp_eop``. The transmit builder must then discard that packet and every
+later packet of the same READ, up to its LAST packet, and send the NAK
+that the transport requires. The engine itself sends no NAK.
+
+Fetches
+~~~~~~~
+
+The engine splits each packet into fetches at 256-byte host boundaries,
+so that a fetch never crosses a 256-byte boundary or a packet boundary.
+A fetch reads the 32-byte beats that hold its bytes. Where a packet
+boundary falls inside a beat, that beat is fetched once for each packet.
+A zero-length READ makes no fetch on the AXI channel.
+
+Configuration registers
+-----------------------
+
+A configuration write takes effect before any later request on the
+stream is handled. A configuration read returns one response beat with
+``rsp_kind`` 4, ``rsp_sop`` and ``rsp_eop`` high, ``rsp_length`` 8,
+``rsp_empty`` 24, ``rsp_qp`` the QP index of the request, ``rsp_psn`` the
+register number, ``rsp_msn`` and ``rsp_syndrome`` 0, ``rsp_error`` 0, and
+the value on ``rsp_data[63:0]``. It uses a credit like any other beat. It
+returns the register as it stands after every earlier request on the
+stream has been taken, except that MSN updates of READs still in the
+engine may or may not be included. Read-back responses and READ responses
+may leave in any order with respect to each other, but never inside a
+packet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Number
+     - Name
+     - Scope
+     - Bits
+   * - 0x00
+     - QP context
+     - per QP
+     - [0] enable, [3:1] MTU code, [27:4] MSN, [51:28] destination QP,
+       [63:52] reserved, stored as written
+   * - 0x01
+     - credit limit
+     - global
+     - [7:0] beats of credit that the transmit builder grants; reset
+       value 64
+   * - 0x02
+     - status
+     - global, read only
+     - [7:0] ``TAG_COUNT``, [15:8] tags in use, [16] engine idle,
+       [31:24] READs discarded on disabled QPs, saturating at 255
+
+MTU codes 1 to 5 select 256, 512, 1024, 2048 and 4096 bytes. The other
+codes are reserved and select 256. A write to an unknown register is
+ignored, and a read of one returns 0. Writes to the status register are
+ignored.
+
+After ``rst_n`` every QP context is 0 (disabled), the credit limit is 64
+and the engine holds 64 credits. A write of a new credit limit adds the
+difference between the new and the old limit to the credits held. The
+engine does not send while it holds no credit.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - configuration write to a QP's context while READs of that QP are
+       in the engine
+     - READs ahead of the write keep the MTU and enable that they were
+       taken with. Packets started after the write carry its MSN and
+       destination QP. MSN updates of READs started after the write count
+       from the written value.
+   * - configuration read behind a configuration write on the same QP
+     - returns the written value (plus MSN updates, as above)
+   * - two READs on one QP
+     - all packets of the first leave before any packet of the second
+   * - a fetch appended to a QP's list while the list's last fetch is
+       being drained
+     - both are handled, in either order; the list stays intact
+   * - a fill and a drain in one reorder buffer bank in one cycle
+     - the drain reads; the fill waits in its bank's write buffer. A beat
+       is read only after it has been written.
+   * - a tag freed and a tag allocated in one cycle
+     - the freed tag can be allocated from the next cycle on
+   * - credit returned in the cycle in which a beat is sent
+     - both count
+   * - MBIST started while requests are in the engine
+     - ``req_ready`` falls, the engine finishes every request that it has
+       taken, and then runs MBIST; see Memory test
+   * - ``rst_n`` during traffic
+     - see Resets
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and is also the reset of the request
+stream, the AXI read channel (its ARESETn) and the response and credit
+link, which the neighbors share. From the cycle in which ``rst_n`` falls,
+``req_ready``, ``axi_arvalid``, ``axi_rready`` and ``rsp_valid`` are low,
+and ``rsp_credit`` is ignored. ``rst_n`` must stay low for at least 16
+cycles of ``clk``, with ``clk`` running. That covers the two-stage
+synchronizer, the reset pipeline to each unit and a margin for the
+neighbors' own synchronizers. After ``rst_n`` rises the engine clears its
+QP contexts and fetch lists, which takes about 270 cycles, and then raises
+``req_ready``. Every request, fetch and credit that was in flight is
+lost, and the neighbors must drop theirs too. A reset of the ``clk``
+domain alone clears the MBIST status that the TAP reads (done and the
+fail bits read 0), and leaves the TAP's own registers as they are.
+
+``trst_n`` resets the TAP, asynchronously. Hold it low for at least two
+cycles of ``tck`` (80 ns). A reset of the ``tck`` domain alone returns the
+TAP to Test-Logic-Reset and clears its MBIST control register. A test that
+is running goes on to its end, and the engine in the ``clk`` domain does
+not see the reset.
+
+Memory test
+-----------
+
+The TAP has a 4-bit instruction register, which captures 0b0001.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instruction
+     - Code
+     - Data register
+   * - BYPASS
+     - 0b1111, and every unused code
+     - 1 bit
+   * - MBIST_CONTROL
+     - 0b1000
+     - 1 bit: [0] start
+   * - MBIST_STATUS
+     - 0b1001
+     - 12 bits, read only: [0] done, [11:1] fail bits of the 11 memories
+
+Test-Logic-Reset selects BYPASS. A rising edge of the start bit, once it is
+synchronized into ``clk``, arms the test. The engine then holds
+``req_ready`` low, finishes every request it has taken, and runs March C-
+on all 11 memories at once. When the test ends it clears its QP contexts,
+fetch lists, tags and scoreboard as after a reset, sets done, and raises
+``req_ready`` again. A start bit that is already 1 when ``rst_n`` ends does
+not start a test. The fail bits are frozen before done rises, and are
+valid while done reads 1. Done and the fail bits are cleared when the next
+test is armed and by ``rst_n``.
+
+.. list-table:: Fail bits
+   :header-rows: 1
+
+   * - Bit of the status register
+     - Memory
+   * - 1 to 8
+     - reorder buffer bank 0 low, bank 0 high, bank 1 low, bank 1 high, up
+       to bank 3 high
+   * - 9
+     - tag table
+   * - 10
+     - QP context
+   * - 11
+     - fetch lists
+
+Performance
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Measured as
+   * - sustained rate
+     - at least 0.95 beats a cycle
+     - 256-byte-aligned reads of 1 KB and more at 900 ns host latency
+       with 128 tags, 700 ns with 96 and in proportion between, the lower
+       of a fixed-latency and a spread-latency measurement, random payload
+   * - resident 4 KB response
+     - at most 144 cycles
+     - from the first cycle in which the whole response is in the engine
+       and credits are available to its last beat, worst of MTU 256 and
+       4096 and of an aligned and an unaligned address
+   * - idle head-of-line beat
+     - at most 12 cycles
+     - from the R handshake of the first beat of a 32-byte-aligned read in
+       an idle engine to ``rsp_valid`` for it, for a first beat in each of
+       the four banks
+
+Host latency is counted from the AR handshake to the first R beat of that
+fetch.

@@ -1,0 +1,261 @@
+Pinios-RRE microarchitecture
+============================
+
+This is how the engine is built: its units, the state that each one
+keeps, and the rules that they share. The ports and the behaviour seen at
+them are in the interface document. Names here are the RTL's.
+
+Parameters
+----------
+
+``rre_pkg`` holds the sizes. ``TAG_COUNT`` is the number of fetch tags
+(96 to 128), ``TAG_WIDTH`` is 7, ``QP_COUNT`` is 256, a beat is 32 bytes
+and a fetch holds at most 8 beats. A tag owns the eight beat slots
+``{tag, slot}`` of the reorder buffer. The slot of a beat is bits [7:5] of
+its host address, its bank is ``slot[1:0]`` and its row in the bank is
+``{tag, slot[2]}``.
+
+Data flow
+---------
+
+1. The request intake takes a request from ``req_`` into its pin register,
+   and queues READs, configuration writes and configuration reads in
+   stream order. For each READ it reads the QP context, drops the READ if
+   the QP is disabled, and passes ``{qp, psn, address, length, mtu}`` to
+   fetch issue. Configuration writes and reads access the QP context or
+   the global registers, and a read passes its value to the segmenter.
+2. Fetch issue cuts each READ into packets of ``mtu`` bytes and each
+   packet into fetches at 256-byte host boundaries. For each fetch it
+   takes a tag from the tag allocator, writes the tag table entry, sets
+   the tag's state, queues an append to the QP's fetch list, and queues
+   the AR. It issues at most one fetch every two cycles.
+3. The fill registers each R beat, finds its slot from the tag's first
+   slot and a per-tag beat counter, and puts it into the write buffer of
+   its bank. Each bank writes one beat a cycle from its buffer when the
+   drain does not read that bank. The beat's valid bit in the scoreboard
+   is set in the cycle of the bank write.
+4. The tag state keeps, for each tag, the registers that the scheduler
+   and the drain need in the same cycle (listed below), and counts the
+   fetches of each packet that are still incomplete.
+5. The scheduler looks at every tag that heads its QP's fetch list and
+   starts a packet, and picks one whose packet is ready, in round-robin
+   order over two pipeline stages. When none is ready it may pick the
+   oldest packet in the engine as soon as its first beat is valid.
+6. The drain walks the picked packet's fetches in order by the next-tag
+   links, reads one beat a cycle from its bank while it holds a credit and
+   the beat is valid, and queues a pop of each fetch from its list after
+   its last beat. It reads the tag table entry of the packet's first fetch
+   for the header, and asks the segmenter to read the QP context.
+7. Bank read data is merged in the channels (bank 0 into bank 1, bank 3
+   into bank 2), selected by the drain mux, realigned by the two-stage
+   rotator, and sent by the segmenter with its header fields.
+8. The fetch list unit owns ``u_qp_lists``. It performs appends and pops
+   one at a time, each as a read and a write of the QP's entry in two
+   consecutive cycles, and frees the popped tag after the write.
+
+Tag state
+---------
+
+For every tag the following are registers. They are written by fetch
+issue at allocation unless stated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Bits
+     - Meaning
+   * - ``in_use``
+     - 1
+     - allocated and not yet freed (allocator)
+   * - ``qp``
+     - 8
+     - QP of the fetch
+   * - ``first_slot``, ``last_slot``
+     - 3, 3
+     - slots of the first and last beat; a zero-length fetch has no beat
+       and is marked ``empty``
+   * - ``empty``
+     - 1
+     - the fetch has no beat (zero-length READ)
+   * - ``beat_valid``
+     - 8
+     - the scoreboard: slot written to its bank; cleared at allocation
+   * - ``beat_count``
+     - 3
+     - beats received on R (fill)
+   * - ``error``
+     - 1
+     - some beat came with an error response (fill)
+   * - ``packet_start``
+     - 1
+     - first fetch of its packet
+   * - ``packet_end``
+     - 1
+     - last fetch of its packet
+   * - ``packet_head``
+     - 7
+     - tag of its packet's first fetch
+   * - ``pending``
+     - 5
+     - on a ``packet_start`` tag: fetches of the packet not yet complete
+   * - ``issued``
+     - 1
+     - on a ``packet_start`` tag: every fetch of the packet is appended
+   * - ``sequence``
+     - 8
+     - on a ``packet_start`` tag: packet sequence number, in issue order
+   * - ``list_head``
+     - 1
+     - heads its QP's fetch list (fetch list unit)
+   * - ``next``, ``next_valid``
+     - 7, 1
+     - next fetch on the same QP's list (fetch list unit)
+   * - ``complete_seen``
+     - 1
+     - its completion has been counted
+   * - ``draining``
+     - 1
+     - picked by the scheduler and not yet freed
+
+A fetch is complete when every slot from ``first_slot`` to ``last_slot``
+is valid, or at once when it is ``empty``. Completions are counted one a
+cycle: a priority pick over the tags that are complete and not yet
+``complete_seen`` decrements ``pending`` of their ``packet_head``.
+``pending`` is loaded with the packet's fetch count when its first fetch
+is allocated, which is always before any of its fetches completes.
+
+A packet is ready when its first tag has ``list_head``, ``issued`` and
+``pending`` zero and is not ``draining``. The oldest packet is the one
+whose ``sequence`` equals ``oldest_sequence``. That counter moves past a
+sequence number once the packet has been drained, using a 256-bit done
+map, so ``oldest_sequence`` is the first packet in issue order that has
+not left. The oldest packet may also be picked when its first tag has
+``list_head`` and ``issued`` and its first beat (``first_slot``) is valid.
+
+Fetch lists
+-----------
+
+Each QP's entry in ``u_qp_lists`` holds ``valid`` and ``tail``. The
+following operations run one at a time, read in one cycle and written in
+the next, so that no two of them overlap and no bypass is needed.
+
+* Append of tag ``n`` to QP ``q``: if the entry is valid, set
+  ``next[tail] = n`` and ``next_valid[tail]``; else set ``list_head[n]``.
+  Write ``{valid 1, tail n}``. If ``n`` is the last fetch of its packet,
+  set ``issued`` on the packet's first tag.
+* Pop of tag ``t`` from QP ``q``: if ``tail`` equals ``t``, write
+  ``valid 0``; else set ``list_head[next[t]]``. Free ``t``.
+
+Appends and pops reach the unit through short queues, and it alternates
+between them when both wait. Because a packet may start only when its
+``issued`` bit is set, every link inside a packet is valid before the
+drain walks it. The link from a packet's last fetch to the next packet
+may be set later; the pop then finds ``tail`` not equal to ``t`` and
+reads the link, which the append wrote before the pop's read.
+
+Drain
+-----
+
+The drain holds one packet at a time and the next pick in a register.
+For each beat it presents ``{tag, slot}`` to the bank ``slot[1:0]``; the
+bank read takes priority over any fill to that bank. It stalls while the
+beat is not valid or no credit is free, and takes one credit for each
+beat that it sends. After the last beat of a fetch it queues a pop and
+follows ``next``. After a packet's last fetch it takes the next pick, or
+chains the next packet of the same QP when that packet is ready and no
+other is picked.
+
+When a packet continues the READ of the packet before it and the rotator
+still holds that packet's last beat (the rotation is not zero and nothing
+came between), the drain skips the first beat of the new packet, which
+is the same host beat. An unaligned 4 KB response at MTU 256 then needs
+129 bank reads, not 144.
+
+The drain reads the tag table entry of each packet's first fetch when it
+takes the packet. The entry holds the packet's PSN, length, kind and
+rotation (the low five bits of the packet's start address), and the QP
+index.
+
+Rotator and segmenter
+---------------------
+
+The rotator takes the stream of host beats with a rotation ``r`` and a
+last-beat flag for each packet, and produces packet beats, each made of
+bytes ``r`` to 31 of one host beat and bytes 0 to ``r - 1`` of the next.
+It has two register stages. The segmenter adds ``rsp_sop``, ``rsp_eop``,
+``rsp_empty`` and the header fields, and ``rsp_error`` when any fetch of
+the packet had ``error``. At the start of each packet it reads the QP
+context for ``rsp_qp`` and ``rsp_msn``, and for a LAST or ONLY packet
+writes the MSN back in the next cycle, so the intake cannot access the
+context in between. It also sends configuration read-back beats between
+packets.
+
+Latency of an idle head-of-line beat
+------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+   * - 1
+     - R pin register
+   * - 2
+     - bank write buffer
+   * - 3
+     - bank write, valid bit set
+   * - 4
+     - scheduler, first stage
+   * - 5
+     - scheduler, pick register
+   * - 6
+     - drain address presented to the bank
+   * - 7
+     - bank read data in the channel merge register
+   * - 8
+     - drain mux register
+   * - 9
+     - rotator, first stage
+   * - 10
+     - rotator, second stage
+   * - 11
+     - response pin register, ``rsp_valid`` high
+
+That is 11 cycles against the limit of 12.
+
+Reset and clearing
+------------------
+
+``rre_reset`` synchronizes ``rst_n`` in two stages and sends it to each
+unit through a local reset register. Every ``clk`` register with a reset
+is reset synchronously by its unit's local reset, because the kit's scan
+flip-flops have no reset pin. Each port group also has an
+asynchronous-assert, synchronous-release synchronizer (``rre_reset_sync``)
+whose output forces its valid and ready outputs low from the cycle in
+which ``rst_n`` falls. After reset, and after a memory test, the intake
+walks all 256 QPs and writes 0 to the QP context and the fetch list
+entry, then raises ``req_ready``. The end of a memory test also resets
+the tag allocator, the tag state, the scheduler, the drain and the fill
+through their local resets.
+
+Memory test
+-----------
+
+Every memory sits in its own wrapper (``rre_sram_256x128``,
+``rre_sram_256x64``, ``rre_sram_256x32``, ``rre_regfile_128x64``) that
+holds the memory test collar: a multiplexer in front of the macro's
+inputs, a comparator on its read data, and a sticky fail bit. The MBIST
+controller drives one narrow bus to every collar (``rre_pkg::bist_t``) and
+runs March C- over 256 addresses on all of them together. The register
+file ignores addresses 128 and above.
+
+March C- is: up (w0); up (r0, w1); up (r1, w0); down (r0, w1);
+down (r1, w0); down (r0), with all-zero and all-one words.
+
+Clock gates
+-----------
+
+Clock gates sit behind ``rre_clock_gate``, which holds the kit's ICG cell
+with its test enable on ``scan_en``. They gate the write buffer entries,
+the drain data pipeline, the rotator and the response data register.
