@@ -259,3 +259,76 @@ Clock gates
 Clock gates sit behind ``rre_clock_gate``, which holds the kit's ICG cell
 with its test enable on ``scan_en``. They gate the write buffer entries,
 the drain data pipeline, the rotator and the response data register.
+
+Interfaces between units
+------------------------
+
+The types are in ``rre_pkg``. Every handshake is valid and ready, and a
+transfer happens in a cycle in which both are high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Signals
+     - Use
+   * - intake
+     - fetch issue
+     - ``read_valid``, ``read_ready``, ``read_request`` (``read_request_t``)
+     - READs in stream order, with the MTU code of their QP
+   * - intake
+     - drain
+     - ``readback_valid``, ``readback_ready``, ``readback`` (``readback_t``)
+     - configuration read-back values, sent as one-beat packets
+   * - intake
+     - drain
+     - ``credit_limit_write``, ``credit_limit_delta`` (signed, 9 bits)
+     - change of the credits held when the credit limit is written
+   * - response pin register
+     - drain
+     - ``credit_return``
+     - registered ``rsp_credit``
+   * - drain
+     - intake
+     - ``context_valid``, ``context_ready``, ``context_qp``,
+       ``context_last``
+     - read the QP context for a packet, and write MSN plus one back when
+       ``context_last`` (a LAST or ONLY packet); the intake grants it
+       before its own accesses and keeps the read and the write back to
+       back
+   * - intake
+     - segmenter
+     - ``context_answer_valid``, ``context_answer``
+       (``header_context_t``)
+     - the context fields, two cycles after the grant, in grant order
+   * - drain mux
+     - rotator
+     - ``beat_valid``, ``beat_data`` (256), ``beat_start``, ``beat_end``,
+       ``beat_error``, ``header`` (``packet_header_t``, valid with
+       ``beat_start``)
+     - host beats in order; ``beat_end`` marks a packet's last host beat
+       and ``beat_error`` on it is the packet's error flag. A read-back is
+       one beat with ``rotation`` 0 and its value in ``beat_data[63:0]``.
+       A zero-length packet is one beat with ``length`` 0.
+   * - tag allocator
+     - intake
+     - ``tags_in_use`` (8 bits)
+     - status register
+   * - engine units
+     - MBIST controller
+     - ``engine_idle``
+     - no tag in use, intake and drain empty
+   * - MBIST controller
+     - intake
+     - ``test_hold``
+     - hold ``req_ready`` low from the armed edge until the walk after the
+       test ends
+   * - MBIST controller
+     - engine units
+     - ``engine_clear``
+     - one-cycle pulse at the end of a test, taken as a local reset
+
+``header.continued`` is set on the first beat of a packet whose first host
+beat the drain skipped because the rotator holds it already. The rotator
+then uses its held beat as the packet's first host beat.

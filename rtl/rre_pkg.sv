@@ -54,6 +54,39 @@ package rre_pkg;
     logic value;
   } bist_t;
 
+
+  // READ passed from the intake to fetch issue
+  typedef struct packed {
+    logic [7:0] qp;
+    logic [23:0] psn;
+    logic [63:0] address;
+    logic [31:0] length;
+    logic [2:0] mtu_code;
+  } read_request_t;
+
+  // configuration read-back passed from the intake to the drain
+  typedef struct packed {
+    logic [7:0] qp;
+    logic [7:0] register_number;
+    logic [63:0] value;
+  } readback_t;
+
+  // packet header from the drain to the rotator and segmenter
+  typedef struct packed {
+    logic [2:0] kind;
+    logic [23:0] psn;
+    logic [12:0] length;
+    logic [7:0] qp;
+    logic [4:0] rotation;
+    logic continued;
+  } packet_header_t;
+
+  // QP context fields that the segmenter needs for a packet
+  typedef struct packed {
+    logic [23:0] destination_qp;
+    logic [23:0] msn;
+  } header_context_t;
+
   // MTU in bytes from its code; reserved codes select 256
   function automatic logic [12:0] mtu_bytes(input logic [2:0] code);
     case (code)
