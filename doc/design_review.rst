@@ -1,0 +1,229 @@
+Design review
+=============
+
+The plan was reviewed before design work began, from the requirements and
+the plan alone, by working concrete cases through it. A second reading of
+the plan added five cases. Each row gives the failing case, its severity,
+the fix or the reason for none, and the test or run that covers it. The
+changes that later work made to the plan are reviewed at the end.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - R beats of two tags interleaved beat by beat hit banks 0, 0, 1, 1.
+       A drain that wins a bank loses a fill slot for good, so one shared
+       skid caps the fill at 0.80 to 0.89 beats a cycle.
+     - serious
+     - A write buffer of four beats for each bank, in its channel.
+     - ``+test=sustained`` with interleaved completions, which also checks
+       that ``axi_rready`` stays high
+   * - 2
+     - With a registered ``axi_rready`` and every beat in bank 0, two
+       beats are accepted after the buffer fills, and one is lost. Its
+       valid bit never sets and its QP hangs.
+     - serious
+     - ``axi_rready`` falls while the buffer still has room for the beat on
+       the pin and the one in the R register.
+     - ``+test=onebank`` and the fill's overflow assertion
+   * - 3
+     - Waking a QP on its head beat and then holding the port for a whole
+       packet stalls the port for about 636 cycles when fetch 0 returns at
+       300 ns and fetch 1 at 900 ns.
+     - serious
+     - The scheduler prefers packets that are wholly in the reorder
+       buffer, and lets only the oldest packet start on its head beat.
+     - ``+test=sustained``, the lower of a fixed and a spread latency
+   * - 4
+     - An 8 KB read 16 bytes past a 32-byte boundary at MTU 4096 puts a
+       packet boundary inside a beat. Freeing that beat after packet 0
+       loses packet 1's first 16 bytes or leaks its tags.
+     - serious
+     - Each packet fetches its own copy of a shared beat, so no beat is
+       needed by two packets. The drain skips the copy only when the
+       rotator still holds the same beat.
+     - random run with unaligned addresses and lengths, checked byte for
+       byte, and the case files from the reference model
+   * - 5
+     - At MTU 256 a 4 KB response has 15 packet boundaries, and two
+       arbitration cycles at each give 166 cycles against 144.
+     - moderate
+     - The next packet is picked while the current one drains, and the
+       same QP is chained with no gap.
+     - ``+test=resident``, figure ``resident_4k_cycles``
+   * - 6
+     - At 96 tags and 700 ns a 70-cycle tag overhead gives 0.946 beats a
+       cycle.
+     - moderate
+     - The overhead from allocation to free is budgeted at 60 cycles.
+     - ``+test=sustained`` at the chosen tag count
+   * - 7
+     - ``rst_n`` alone in mid-traffic frees a tag whose read is still
+       outstanding, and old beats later fill its reuse.
+     - serious
+     - ``rst_n`` also resets the three streams, and the integration notes
+       say so.
+     - ``+test=resets``, with the host and transmit models reset by
+       ``rst_n``
+   * - 8
+     - With only a synchronous reset, ``req_ready`` and ``axi_rready`` stay
+       high for 3 to 5 cycles after ``rst_n`` falls, and transfers are lost.
+     - serious
+     - An asynchronous-assert synchronizer for each port group gates its
+       valid and ready outputs.
+     - ``+test=resets``, which fails on any handshake from the cycle in
+       which ``rst_n`` falls
+   * - 9
+     - A zero-length READ makes no fetch, so nothing wakes its QP and it is
+       never answered.
+     - serious
+     - It takes a tag with no AR, is complete at once, and leaves as one
+       READ RESPONSE ONLY beat of length 0.
+     - random run and case files with zero-length reads
+   * - 10
+     - A memory test started with tags in use overwrites the lists and
+       contexts and leaks those tags. A start bit left at 1 starts it
+       again after reset.
+     - moderate
+     - The test starts on a rising edge of the synchronized start bit, only
+       when the engine is idle, and the edge detector loads during reset.
+       The engine is cleared after the test.
+     - ``+test=mbist``
+   * - 11
+     - Fail bits synchronized one by one can be read with done but without
+       a late fail, which is a false pass.
+     - moderate
+     - The fail bits are frozen before done rises, and only done is
+       synchronized.
+     - ``+test=mbist`` with a fault injected in the tag table
+   * - 12
+     - The three small macros stacked in one column need 117.6 um of an
+       87 um core.
+     - moderate
+     - Two columns beside the central column.
+     - the floorplan check in CI
+   * - 13
+     - Over bank 1's inner macro only M6 runs horizontally, and the plan
+       routed about 1,170 wires over it.
+     - serious
+     - Bank 0 merges into bank 1 and bank 3 into bank 2 in their channels,
+       and only the request path crosses to the west.
+     - global-route overflow and the floorplan check's M6 demand
+   * - 14
+     - A 15 um channel leaves 11 um rows without taps.
+     - serious
+     - Channels of at least 18 um.
+     - the floorplan check and ``signoff run --early`` in CI
+   * - 15
+     - Port registers 180 um apart on an 80 ps tree can sit 60 ps from the
+       mean arrival, over the 47 ps that sign-off allows.
+     - moderate
+     - Port registers are budgeted at 30 ps from the mean, with their leaf
+       buffers at equal depth.
+     - the clock report after the tree and sign-off's port skew
+   * - 16
+     - The 12-cycle path is 11 cycles with the channel registers, and 13
+       if the drain reads the head from the fetch list memory.
+     - moderate
+     - The stage list is restated at 11 cycles, and the scheduler works
+       from the per-tag registers.
+     - ``+test=latency`` in each bank, figure ``idle_head_latency_cycles``
+   * - 17
+     - A sustained run with regular payload lets the virus reach 1.15
+       times its power for the wrong reason.
+     - minor
+     - The sustained run uses random payload.
+     - the power ratio script, which reads both runs' activity
+
+Two risks stand without a change to the plan. Clock insertion from the
+east edge over about 400 um was estimated at 300 to 340 ps against 350,
+and in the checkerboard bump array each rail has a bump only every 70.7
+to 100 um.
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A
+     - A beat marked valid while still in its write buffer can be read
+       from the bank before it is written, and stale bytes leave as data.
+     - serious
+     - The valid bit is set in the cycle of the bank write, and the drain
+       reads only valid beats.
+     - the drain's read assertion, and the random run's byte check
+   * - B
+     - A host error on a later fetch of a packet that has already started
+       cannot be reported, since the header is already sent.
+     - serious
+     - ``rsp_error`` is valid with ``rsp_eop``. The builder discards that
+       packet and the rest of the READ and sends the NAK.
+     - AXI error run
+   * - C
+     - Starting any packet on its head beat can hold the port for over
+       600 cycles while an older packet is complete.
+     - serious
+     - Only the oldest packet in the engine may start on its head beat.
+     - ``+test=sustained`` with spread latencies
+   * - D
+     - An unaligned resident 4 KB response at MTU 256 reads 144 beats and
+       takes about 152 cycles.
+     - moderate
+     - A continued packet reuses the shared beat that the rotator holds,
+       so 129 reads are needed.
+     - ``+test=resident``, unaligned case
+   * - E
+     - A configuration write can change the MTU of READs that were taken
+       before it.
+     - moderate
+     - The MTU is taken with each READ in stream order and used by fetch
+       issue, which cuts the packets.
+     - configuration run and the case files
+
+Changes to the plan
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 30
+
+   * - Change
+     - Reason
+     - Covered by
+   * - Fetches are cut at packet boundaries as well as at 256-byte host
+       boundaries, so a beat shared by two packets is fetched twice.
+     - No beat is then needed by two packets, and a packet's fetches can
+       be counted as complete or not. Only unaligned reads pay, with one
+       extra beat for each packet.
+     - the message model, the random run and the case files
+   * - The next-tag links and list heads are registers, and the fetch list
+       memory holds only each QP's valid bit and tail.
+     - The drain follows a link and the list unit sees it in the same
+       cycle, with no read of the tag table.
+     - the pipeline model
+   * - The scheduler picks among head tags in round-robin order of the tag
+       number.
+     - Each QP has one head, so this is round-robin over ready QPs with
+       128 candidates in place of 256.
+     - the random run
+   * - A memory test armed with requests in the engine waits until they
+       are done.
+     - ``req_ready`` falls at once, so the engine empties and the test
+       never meets traffic.
+     - ``+test=mbist``

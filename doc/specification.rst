@@ -1,0 +1,307 @@
+Pinios-RRE specification
+========================
+
+Pinios-RRE is the RDMA responder read engine of one 200G port of the
+SmartNIC. It takes READ requests from the receive parser, fetches the data
+from host memory over AXI4 in pieces of at most 256 bytes, puts the
+out-of-order completions back into PSN order in a 32 KB reorder buffer,
+and sends MTU-sized READ RESPONSE packets to the transmit builder. The
+chip carries two copies, one for each port.
+
+The block is one hardened level, ``rre``, implemented flat in ASAP7 at
+1.06 GHz. It holds about 50,000 placed cells and 11 SRAM macros. What is
+seen at the ports and registers is in the interface document, and the
+units and their shared rules are in the microarchitecture document. This
+document gives the clocks, resets, memories, budgets and floorplan, and
+derives the main sizes and margins.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Use
+   * - ``clk``
+     - ``clk``
+     - 0.943 ns in ``func`` and ``mbist``, 10 ns in ``shift``
+     - the whole datapath, the memory test and scan shift
+   * - ``tck``
+     - ``tck``
+     - 40 ns, asynchronous to ``clk``
+     - the test access port only
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Constraints
+     - What it times
+   * - ``func``
+     - ``constraints/func.sdc``
+     - normal operation, ``scan_en`` held at 0
+   * - ``shift``
+     - ``constraints/shift.sdc``
+     - scan shift at 100 MHz on ``clk``, ``scan_en`` held at 1
+   * - ``mbist``
+     - ``constraints/mbist.sdc``
+     - the memory test at 1.06 GHz, macros driven by their collars
+
+Setup uncertainty is 28 ps and hold uncertainty 8 ps on both clocks in
+every mode. Timing is closed at SS (0.63 V, 100 C) with 5% OCV, and hold
+also at FF. The SRAMs have a typical view only and get a 10% derate.
+
+Two signals cross between the clocks. The memory test start bit goes from
+``tck`` to ``clk`` through a two-stage synchronizer. The test's done bit
+goes from ``clk`` to ``tck`` through another, and the 11 fail bits are
+read in ``tck`` as data qualified by the synchronized done, because they
+are frozen before done rises.
+
+Timing budget
+~~~~~~~~~~~~~
+
+The period is 943 ps. After 28 ps of setup uncertainty and 5% OCV on
+both the launch and the capture side, about 870 ps remain for logic and
+wire at SS. The external delays leave these windows to the first or from
+the last register:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - External delay
+     - Left inside the block
+   * - north, ``axi_``
+     - 420 ps
+     - 943 - 420 - 28 = 495 ps
+   * - south, ``rsp_``
+     - 380 ps
+     - 535 ps
+   * - west, ``req_``
+     - 470 ps
+     - 445 ps
+   * - east, scan and TAP
+     - 30% of the port's clock
+     - 70% of it
+
+Every port is therefore registered within a few microns of its pin. A
+macro gives read data 218 ps after the clock (240 ps with the derate), so
+macro outputs are registered before they are used, and a macro input
+needs 50 ps of setup and of hold. About five hold buffers are planned at
+each macro input.
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain. It is also the reset of the request
+stream, the AXI read channel (ARESETn) and the response and credit link,
+which the neighbors share. It is synchronized in two stages and sent to
+each unit through a local reset register, and every ``clk`` register is
+reset synchronously, because the kit's scan flip-flops have no reset pin.
+Each port group also has an asynchronous-assert, synchronous-release
+synchronizer of non-scan flip-flops whose output forces its valid and
+ready outputs low from the cycle in which ``rst_n`` falls.
+
+The minimum length of ``rst_n`` is 16 ``clk`` cycles. The internal reset
+reaches every unit after the two synchronizer stages and at most two
+local reset stages, so it is held in every register for at least 11
+cycles, and the remaining margin covers the neighbors' synchronizers.
+After ``rst_n`` rises the engine writes 0 to all 256 QP contexts and
+fetch list entries, which takes 256 cycles after the reset pipeline, and
+then raises ``req_ready``.
+
+``trst_n`` resets the TAP asynchronously and must be low for at least two
+``tck`` cycles. Neither reset acts on the other domain. A reset of
+``clk`` alone clears the memory test status, and the TAP then reads done
+and the fail bits as 0. A reset of ``tck`` alone clears the test start
+bit, and a test that is running goes on.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Contents
+     - Ports and use
+   * - ``u_rob_bank0`` to ``u_rob_bank3``, ``u_lo`` and ``u_hi``
+     - ``fakeram_256x128`` (8)
+     - reorder buffer, 32 KB
+     - single port, one fill or one drain a cycle in each bank
+   * - ``u_tag_table``
+     - ``fakeregfile_128x64``
+     - QP, PSN, packet length, packet kind and rotation of each fetch
+     - written by fetch issue, read by the drain
+   * - ``u_qp_context``
+     - ``fakeram_256x64``
+     - enable, MTU code, MSN and destination QP of each QP
+     - single port, intake and the drain's header lookup
+   * - ``u_qp_lists``
+     - ``fakeram7_256x32``
+     - valid and tail tag of each QP's fetch list
+     - single port, one append or pop every two cycles
+
+The shipped model of ``fakeregfile_128x64`` has the wrong ports, so the
+project keeps its own models of all four macros for simulation. The
+next-tag links and list heads are registers beside the scoreboard, so
+that the drain can follow a link and the list unit can see it in the
+cycle in which they need it.
+
+Sizing
+------
+
+Tag count
+~~~~~~~~~
+
+A fetch tag lives for the host latency plus the time from allocation to
+the AR pin, the eight beats in, the wait for its turn, the eight beats out
+and the free. That overhead is budgeted at 60 cycles. At 900 ns (954
+cycles) 128 tags of 8 beats hold 1,024 beats over 954 + 60 cycles, which
+sustains a full beat a cycle. At 96 tags and 700 ns (742 cycles) the rate
+is 768 / (742 + 60) = 0.957. ``TAG_COUNT`` is set between 96 and 128
+after the first synthesis, and the host latency that the bench uses
+follows it (700 ns plus 6.25 ns for each tag above 96).
+
+Response latency
+~~~~~~~~~~~~~~~~
+
+A beat for the head fetch of an idle engine passes 11 registers from the
+R handshake to ``rsp_valid`` (see the latency table of the
+microarchitecture document), against the limit of 12. A fully resident
+4 KB response needs 128 bank reads when aligned, and 129 when its address
+is not a multiple of 32, because a continued packet reuses the beat that
+the rotator holds. With the pipeline, that is about 137 cycles against
+the limit of 144.
+
+Floorplan
+---------
+
+The die is a 4.5:1 strip with the host DMA to the north and the transmit
+builder to the south. Standard cells and macros fill 54% of the core,
+where the core is the die less 1 um on each side. The macros cover about
+12,570 um2, so with about 6,000 um2 of cells the core is about
+34,400 um2, or roughly 393 x 87 um inside a die of about 395 x 89 um.
+The exact outline is fixed at RTL freeze from the synthesized area.
+
+The ``fakeram_256x128`` is 16.72 x 84 um, with all pins on its left edge
+on M4 and blockage on M1 to M4, so each reorder buffer macro stands
+almost the full height of the strip. Macros are placed R0 or MY only.
+From west to east:
+
+1. The request intake, next to the ``req_`` pins.
+2. Reorder buffer banks 0 and 1, each a pair of macros facing each other
+   across a channel of at least 18 um that holds the bank's write buffer
+   and read registers. Rows beside a macro lose 2 um, and rows under
+   14 um get no taps, so 18 um is the least that leaves tapped rows.
+3. The central column, under the ``axi_`` pins on the north edge and over
+   the ``rsp_`` pins on the south edge, with fetch issue, the tag
+   allocator, the fill entry, the scoreboard, the scheduler, the drain,
+   the drain mux, the rotator and the segmenter. The three small macros
+   stand beside it in two columns: ``u_qp_context`` alone (42 um tall) and
+   ``u_qp_lists`` over ``u_tag_table`` (75.6 um).
+4. Reorder buffer banks 2 and 3, paired as above.
+5. The memory test controller, the TAP, the reset synchronizer, the clock
+   entry and the scan ports at the east end.
+
+Over a macro, signals can only use M6 (horizontal) and M5 and M7
+(vertical). M6 has about 1,300 tracks over an 84 um macro. The fill bus
+leaves the central column east and west to the four bank channels. Bank
+0's read data is merged into bank 1's in bank 1's channel, and bank 3's
+into bank 2's, so one 256-bit drain bus crosses each side and only the
+request path crosses banks 0 and 1 to the west. That keeps the inner
+macros at about 670 crossing wires, under 70% of the usable M6 tracks.
+The floorplan check reports that demand for each macro column.
+
+Signals use M1 to M7, and M8 and M9 carry power only. LVT cells are
+unrestricted and SLVT cells may be at most 32% of the cells.
+
+Clock tree
+----------
+
+The clock enters at the east edge. A trunk on M7 and M6, at double width
+and spacing, runs along the strip, and local trees hang from taps on it.
+The SRAM clock pins are taken off the macro tree and hung on the register
+tree. Insertion delay must be at most 350 ps and skew at most 80 ps, macro
+clock pins included, so that both neighbors can balance to it. The port
+registers sit up to about 200 um apart and sign-off holds each within
+47 ps of the mean arrival, so they are budgeted at 30 ps from the mean,
+with their leaf buffers at equal depth from the trunk.
+
+Clock gates are ICG cells behind ``rre_clock_gate``, one for each wide
+register group with an enable, with their test enable on ``scan_en``.
+
+Power grid and IR drop
+----------------------
+
+The grid has M1 and M2 followpins, sparse M5, M6 and M7 straps, and dense
+M8 and M9 straps up to the bumps. The chip's bump array has a 50 um pitch
+over the block, and VDD and VSS alternate in a checkerboard, so each rail
+has a bump every 70.7 to 100 um. The reference grid starts 25 um from the
+die's west edge, with its two rows centered in the height. Each bump
+lands on M9 over a 16 um pad, and the M9 straps of its net under that pad
+are its source points.
+
+Static IR drop must be at most 3% per rail at 1.25 times the power-virus
+power. Static drop scales with current, so the limit at the virus power
+itself is 3% / 1.25 = 2.4%. The IR run counts each ``fakeram_256x128`` at
+no less than 3.0 mW and every other macro at no less than 1.5 mW. Where a
+macro's Liberty power in the virus run gives less, the sign-off
+configuration adds the difference. The design is flat, so the whole 2.4%
+belongs to this level. The top level must budget its own drop in the bump
+and package network separately, because the drops add.
+
+Hot spots on the macro row, where the banks and the rotator switch
+together, are cleared with local straps and vias on M8 and M9 or by
+spreading clock buffers, never by reducing the activity.
+
+Test
+----
+
+Full scan uses 8 chains of about equal length over every ``clk``
+register, stitched by placement. The TAP registers and the port reset
+synchronizers are not scanned because they control the test and the
+ports. ASAP7's scan flip-flop has only an inverted output, so the chains
+invert.
+
+The memory test runs March C- on all 11 macros together under TAP
+control, as the interface document's Memory test section describes. It
+starts only when the engine is idle, so no tag is in use when it
+overwrites the lists and contexts, and the engine is cleared afterwards.
+
+Verification
+------------
+
+The testbench is written from the interface document, not from the RTL,
+and checks every response against its own model of the engine. The
+locked runs and figures are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Job
+     - Figures
+   * - ``+test=sustained``
+     - 256-byte-aligned reads of 1 KB and more at the host latency that
+       the tag count supports, fixed and spread
+     - ``sustained_beats_per_cycle``, ``sustained_host_latency_ns``,
+       ``tags``
+   * - ``+test=virus``
+     - the power workload: a fill and a drain each cycle in different
+       banks, random payload, a rotator shift on every beat, a tag every
+       eighth cycle, all 256 QPs active
+     - none
+   * - ``+test=resident``
+     - a resident 4 KB response at MTU 256 and 4096, aligned and not
+     - ``resident_4k_cycles``
+   * - ``+test=latency``
+     - the head beat of an idle QP, in each bank
+     - ``idle_head_latency_cycles``
+
+The virus run's standard-cell power must be at least 1.15 times that of
+the sustained run, measured by a project script on the final netlist.
