@@ -98,4 +98,12 @@ package rre_pkg;
     endcase
   endfunction
 
+  // header fields that travel with each packet beat to the response port
+  typedef struct packed {
+    logic [2:0] kind;
+    logic [23:0] psn;
+    logic [12:0] length;
+    logic [7:0] qp;
+  } response_header_t;
+
 endpackage
