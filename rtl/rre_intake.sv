@@ -234,7 +234,7 @@ module rre_intake
   end
 
   always_ff @(posedge clk) begin
-    if (decide_done && head_is_read) begin
+    if (decide_done && head_is_read && request_word.enable) begin
       read_request <= {head_data, request_word.mtu_code};
     end
   end

@@ -188,7 +188,7 @@ module rre_rotator
   end
 
   assign first_start = stage1_push_merged ? stage1_start_merged : stage1_start_single;
-  assign first_end = stage1_end && !stage1_push_single;
+  assign first_end = stage1_end && !(stage1_push_merged && stage1_push_single);
   assign second_start = stage1_start_single;
 
   // The port takes the head every cycle, so at most one entry is left
