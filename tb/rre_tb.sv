@@ -1,0 +1,2184 @@
+// Pinios-RRE top-level testbench
+
+module rre_tb;
+
+  import rre_tb_pkg::*;
+
+  localparam int TAG_COUNT = rre_pkg::TAG_COUNT;
+
+  localparam logic [1:0] REQUEST_READ = 2'd0;
+  localparam logic [1:0] REQUEST_WRITE = 2'd1;
+  localparam logic [1:0] REQUEST_QUERY = 2'd2;
+  localparam logic [1:0] REQUEST_RESERVED = 2'd3;
+
+  localparam logic [2:0] KIND_FIRST = 3'd0;
+  localparam logic [2:0] KIND_MIDDLE = 3'd1;
+  localparam logic [2:0] KIND_LAST = 3'd2;
+  localparam logic [2:0] KIND_ONLY = 3'd3;
+  localparam logic [2:0] KIND_READBACK = 3'd4;
+
+  localparam logic [3:0] IR_BYPASS = 4'b1111;
+  localparam logic [3:0] IR_MBIST_CONTROL = 4'b1000;
+  localparam logic [3:0] IR_MBIST_STATUS = 4'b1001;
+
+  localparam logic [63:0] MSN_FIELD = 64'h0000_0000_0FFF_FFF0;
+
+  // run settings
+  string test_name;
+  real period_ns;
+  logic [63:0] run_seed;
+  longint unsigned watchdog_cycles;
+
+  // clocks and resets
+  logic clk = 1'b0;
+  logic rst_n = 1'b1;
+  logic tck = 1'b0;
+  logic trst_n = 1'b1;
+  logic tms = 1'b1;
+  logic tdi = 1'b0;
+  logic scan_en = 1'b0;
+  logic [7:0] scan_in = '0;
+  logic [7:0] scan_out;
+  logic tdo;
+
+  // request stream
+  logic req_valid = 1'b0;
+  logic req_ready;
+  logic [1:0] req_kind = '0;
+  logic [127:0] req_data = '0;
+
+  // AXI4 read channel
+  logic axi_arvalid;
+  logic axi_arready;
+  logic [6:0] axi_arid;
+  logic [63:0] axi_araddr;
+  logic [7:0] axi_arlen;
+  logic axi_rvalid;
+  logic axi_rready;
+  logic [6:0] axi_rid;
+  logic [255:0] axi_rdata;
+  logic [1:0] axi_rresp;
+  logic axi_rlast;
+
+  // response stream
+  logic rsp_valid;
+  logic [255:0] rsp_data;
+  logic rsp_sop;
+  logic rsp_eop;
+  logic [4:0] rsp_empty;
+  logic [2:0] rsp_kind;
+  logic [23:0] rsp_qp;
+  logic [23:0] rsp_psn;
+  logic [23:0] rsp_msn;
+  logic [12:0] rsp_length;
+  logic [7:0] rsp_syndrome;
+  logic rsp_error;
+  logic rsp_credit = 1'b0;
+
+  rre dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .tck(tck),
+    .trst_n(trst_n),
+    .tms(tms),
+    .tdi(tdi),
+    .tdo(tdo),
+    .req_valid(req_valid),
+    .req_ready(req_ready),
+    .req_kind(req_kind),
+    .req_data(req_data),
+    .axi_arvalid(axi_arvalid),
+    .axi_arready(axi_arready),
+    .axi_arid(axi_arid),
+    .axi_araddr(axi_araddr),
+    .axi_arlen(axi_arlen),
+    .axi_rvalid(axi_rvalid),
+    .axi_rready(axi_rready),
+    .axi_rid(axi_rid),
+    .axi_rdata(axi_rdata),
+    .axi_rresp(axi_rresp),
+    .axi_rlast(axi_rlast),
+    .rsp_valid(rsp_valid),
+    .rsp_data(rsp_data),
+    .rsp_sop(rsp_sop),
+    .rsp_eop(rsp_eop),
+    .rsp_empty(rsp_empty),
+    .rsp_kind(rsp_kind),
+    .rsp_qp(rsp_qp),
+    .rsp_psn(rsp_psn),
+    .rsp_msn(rsp_msn),
+    .rsp_length(rsp_length),
+    .rsp_syndrome(rsp_syndrome),
+    .rsp_error(rsp_error),
+    .rsp_credit(rsp_credit)
+  );
+
+  // host settings and counts
+  int host_latency_min = 4;
+  int host_latency_max = 4;
+  int host_arready_percent = 100;
+  int host_rvalid_percent = 100;
+  int host_order = 1;
+  int host_first_gap = 0;
+  int host_exokay_percent = 0;
+  logic host_hold = 1'b0;
+  int host_outstanding;
+  longint unsigned host_address_count;
+  longint unsigned host_beat_count;
+  longint unsigned host_last_activity;
+
+  rre_tb_host u_host (
+    .clk(clk),
+    .rst_n(rst_n),
+    .seed(run_seed ^ 64'h5851_F42D_4C95_7F2D),
+    .axi_arvalid(axi_arvalid),
+    .axi_arready(axi_arready),
+    .axi_arid(axi_arid),
+    .axi_araddr(axi_araddr),
+    .axi_arlen(axi_arlen),
+    .axi_rvalid(axi_rvalid),
+    .axi_rready(axi_rready),
+    .axi_rid(axi_rid),
+    .axi_rdata(axi_rdata),
+    .axi_rresp(axi_rresp),
+    .axi_rlast(axi_rlast),
+    .latency_min(host_latency_min),
+    .latency_max(host_latency_max),
+    .arready_percent(host_arready_percent),
+    .rvalid_percent(host_rvalid_percent),
+    .order(host_order),
+    .first_beat_gap(host_first_gap),
+    .exokay_percent(host_exokay_percent),
+    .hold_beats(host_hold),
+    .tag_count(TAG_COUNT),
+    .outstanding(host_outstanding),
+    .address_count(host_address_count),
+    .beat_count(host_beat_count),
+    .last_activity(host_last_activity)
+  );
+
+  // bench state
+
+  typedef struct {
+    logic [1:0] kind;
+    logic [127:0] data;
+  } request_t;
+
+  typedef struct {
+    longint unsigned request_number;
+    logic [23:0] msn;
+    logic [23:0] destination;
+  } context_t;
+
+  // a context that the engine may hold: the last write that has landed (-1 the base) and its MSN
+  typedef struct {
+    int write;
+    logic [23:0] msn;
+  } possible_t;
+
+  typedef struct {
+    longint unsigned read_id;
+    longint unsigned request_number;
+    logic [2:0] kind;
+    logic [23:0] psn;
+    int length;
+    logic [63:0] address;
+    bit last;
+  } packet_t;
+
+  typedef enum int {
+    READBACK_EXACT,
+    READBACK_CONTEXT,
+    READBACK_STATUS
+  } readback_check_t;
+
+  typedef struct {
+    readback_check_t check;
+    longint unsigned request_number;
+    logic [7:0] qp;
+    logic [7:0] register_number;
+    logic [63:0] value;
+    int msn_span;
+    logic [23:0] msn_choices[4];
+    int msn_choice_count;
+    bit idle_known;
+    bit discard_known;
+    int discard_count;
+  } readback_t;
+
+  typedef struct {
+    logic [2:0] kind;
+    logic [23:0] qp;
+    logic [23:0] psn;
+    logic [23:0] msn;
+    int length;
+    bit error;
+    logic [63:0] value;
+  } case_packet_t;
+
+  // request driver
+  request_t request_queue[$];
+  int request_gap_percent = 0;
+  longint unsigned request_sequence = 0;
+  logic rst_n_seen = 1'b1;
+
+  // stream-order view of the registers
+  logic [63:0] stream_context[256];
+  int discard_count = 0;
+  bit discard_known = 1'b1;
+  int credit_limit = 64;
+  bit clear_contexts_pending = 1'b0;
+
+  // context as the packets see it: writes not yet known to have landed, and what may be held
+  logic [23:0] base_destination[256];
+  context_t context_writes[256][$];
+  possible_t possible_contexts[256][$];
+  int reads_in_flight[256];
+  longint unsigned read_done_cycle[256];
+  longint unsigned next_read_id = 0;
+
+  // expected responses
+  packet_t expected_packets[256][$];
+  int expected_packet_total = 0;
+  longint unsigned bytes_owed = 0;
+  readback_t expected_readbacks[$];
+  logic [63:0] last_readback_value;
+  longint unsigned readback_count = 0;
+  longint unsigned reads_answered = 0;
+
+  // packet on the response port
+  bit in_packet = 1'b0;
+  bit packet_is_readback;
+  bit packet_unknown;
+  bit packet_overrun;
+  packet_t packet;
+  readback_t packet_readback;
+  int packet_qp;
+  int packet_beat;
+  int packet_beats;
+  bit packet_error;
+  logic [2:0] header_kind;
+  logic [23:0] header_qp;
+  logic [23:0] header_psn;
+  logic [23:0] header_msn;
+  logic [12:0] header_length;
+  logic [7:0] header_syndrome;
+  longint unsigned response_beats = 0;
+  longint unsigned last_response_cycle = 0;
+
+  // credits and the transmit model
+  longint unsigned beats_sent = 0;
+  longint unsigned credits_returned = 0;
+  int credit_bound = 64;
+  bit credit_grace = 1'b0;
+  int credit_grace_bound = 64;
+  longint unsigned credit_grace_sequence = 0;
+  longint unsigned credit_due[$];
+  int credit_delay_min = 1;
+  int credit_delay_max = 4;
+  bit credit_hold = 1'b0;
+  bit credit_noise = 1'b0;
+  bit credit_mark = 1'b0;
+  longint unsigned credit_mark_cycle = 0;
+
+  // marks for the figures
+  bit mark_r = 1'b0;
+  longint unsigned mark_r_cycle = 0;
+  bit mark_response = 1'b0;
+  longint unsigned mark_response_cycle = 0;
+  bit watch_rready = 1'b0;
+  longint unsigned rready_low_count = 0;
+  longint unsigned r_beats = 0;
+
+  // case file expectations
+  bit case_active = 1'b0;
+  case_packet_t case_packets[$];
+  case_packet_t case_readbacks[$];
+  case_packet_t case_current;
+  bit case_current_valid = 1'b0;
+
+  // sequencer state
+  logic [63:0] random_state;
+  logic [23:0] next_psn[256];
+  logic [2:0] mtu_code_of[256];
+  int qp_list[$];
+  bit tap_in_reset = 1'b1;
+
+  // helpers
+
+  function automatic int random_below(int limit);
+    if (limit <= 1)
+      return 0;
+    return int'(next_random(random_state) % 64'(limit));
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + random_below(high - low + 1);
+  endfunction
+
+  function automatic bit chance(int percent);
+    return random_below(100) < percent;
+  endfunction
+
+  function automatic void note(string text);
+    $display("[%0d] %s: %s", cycle_now, test_name, text);
+  endfunction
+
+  function automatic int max_of(int a, int b);
+    return a > b ? a : b;
+  endfunction
+
+  // stop the run at once with a failure
+  task automatic stop_failed(string text);
+    report_error(text);
+    dump_state();
+    $display("BENCH FAIL (%0d errors)", error_count);
+    $finish;
+  endtask
+
+  // print what is still owed
+  function automatic void dump_state();
+    int shown;
+    shown = 0;
+    $display("  requests queued %0d, packets owed %0d, read-backs owed %0d", request_queue.size(),
+             expected_packet_total, expected_readbacks.size());
+    $display("  host fetches outstanding %0d, fetches never issued %0d, beats sent %0d, credits returned %0d",
+             host_outstanding, owed_fetch_total, beats_sent, credits_returned);
+    for (int q = 0; q < 256 && shown < 8; q++) begin
+      if (expected_packets[q].size() > 0) begin
+        shown++;
+        $display("  QP %0d owes %0d packets, head: kind %0d psn %h length %0d address %h",
+                 q, expected_packets[q].size(), expected_packets[q][0].kind, expected_packets[q][0].psn,
+                 expected_packets[q][0].length, expected_packets[q][0].address);
+      end
+    end
+  endfunction
+
+  // stream-order model of the intake
+
+  function automatic void clear_contexts();
+    for (int q = 0; q < 256; q++) begin
+      stream_context[q] = '0;
+      base_destination[q] = '0;
+      context_writes[q].delete();
+      possible_contexts[q].delete();
+      possible_contexts[q].push_back('{write: -1, msn: '0});
+    end
+  endfunction
+
+  function automatic void accept_read(logic [127:0] data);
+    logic [7:0] qp;
+    logic [23:0] psn;
+    logic [63:0] address;
+    logic [31:0] length;
+    logic [63:0] context_word;
+    int mtu;
+    int count;
+    longint unsigned offset;
+    longint unsigned bytes;
+    packet_t entry;
+    qp = data[127:120];
+    psn = data[119:96];
+    address = data[95:32];
+    length = data[31:0];
+    context_word = stream_context[qp];
+
+    // drop a READ to a disabled QP
+    if (!context_word[0]) begin
+      if (discard_count < 255)
+        discard_count++;
+      return;
+    end
+
+    // cut the READ into packets
+    mtu = mtu_bytes(context_word[3:1]);
+    count = packet_count(longint'(length), mtu);
+    for (int i = 0; i < count; i++) begin
+      offset = longint'(i) * longint'(mtu);
+      bytes = longint'(length) - offset;
+      if (bytes > longint'(mtu))
+        bytes = longint'(mtu);
+      entry.read_id = next_read_id;
+      entry.request_number = request_sequence;
+      entry.psn = psn + 24'(i);
+      entry.length = int'(bytes);
+      entry.address = address + offset;
+      entry.last = i == count - 1;
+      if (count == 1)
+        entry.kind = KIND_ONLY;
+      else if (i == 0)
+        entry.kind = KIND_FIRST;
+      else if (i == count - 1)
+        entry.kind = KIND_LAST;
+      else
+        entry.kind = KIND_MIDDLE;
+      expected_packets[qp].push_back(entry);
+      expected_packet_total++;
+      bytes_owed += bytes;
+      owe_fetches(entry.address, bytes);
+    end
+    next_read_id++;
+    reads_in_flight[qp]++;
+  endfunction
+
+  function automatic void accept_write(logic [127:0] data);
+    logic [7:0] qp;
+    logic [7:0] number;
+    logic [63:0] value;
+    int limit;
+    qp = data[127:120];
+    number = data[119:112];
+    value = data[63:0];
+    case (number)
+      8'h00: begin
+        stream_context[qp] = value;
+        context_writes[qp].push_back('{request_number: request_sequence, msn: value[27:4], destination: value[51:28]});
+      end
+      8'h01: begin
+        limit = int'(value[7:0]);
+        credit_grace_bound = max_of(credit_grace ? credit_grace_bound : 0, max_of(credit_bound, limit));
+        credit_grace = 1'b1;
+        credit_grace_sequence = request_sequence;
+        credit_bound = limit;
+        credit_limit = limit;
+      end
+      default: ;
+    endcase
+  endfunction
+
+  function automatic void accept_query(logic [127:0] data);
+    readback_t entry;
+    int last_write;
+    entry.qp = data[127:120];
+    entry.register_number = data[119:112];
+    entry.request_number = request_sequence;
+    entry.msn_span = 0;
+    entry.idle_known = 1'b0;
+    entry.discard_known = discard_known;
+    entry.discard_count = discard_count;
+    case (entry.register_number)
+      8'h00: begin
+        entry.check = READBACK_CONTEXT;
+        entry.value = stream_context[entry.qp];
+        entry.msn_span = reads_in_flight[entry.qp];
+        entry.msn_choice_count = 0;
+        last_write = context_writes[entry.qp].size() - 1;
+        if (last_write >= 0) begin
+          entry.msn_choices[0] = context_writes[entry.qp][last_write].msn;
+          entry.msn_choice_count = 1;
+        end
+        foreach (possible_contexts[entry.qp][i])
+          if (possible_contexts[entry.qp][i].write == last_write && entry.msn_choice_count < 4) begin
+            entry.msn_choices[entry.msn_choice_count] = possible_contexts[entry.qp][i].msn;
+            entry.msn_choice_count++;
+          end
+      end
+      8'h01: begin
+        entry.check = READBACK_EXACT;
+        entry.value = 64'(credit_limit);
+      end
+      8'h02: begin
+        entry.check = READBACK_STATUS;
+        entry.value = '0;
+        entry.idle_known = expected_packet_total == 0 && host_outstanding == 0 && owed_fetch_total == 0
+                           && cycle_now > last_response_cycle + 40 && cycle_now > host_last_activity + 40;
+      end
+      default: begin
+        entry.check = READBACK_EXACT;
+        entry.value = '0;
+      end
+    endcase
+    expected_readbacks.push_back(entry);
+  endfunction
+
+  function automatic void accept_request(request_t request);
+    request_sequence++;
+    if (clear_contexts_pending) begin
+      clear_contexts();
+      clear_contexts_pending = 1'b0;
+    end
+    case (request.kind)
+      REQUEST_READ: accept_read(request.data);
+      REQUEST_WRITE: accept_write(request.data);
+      REQUEST_QUERY: accept_query(request.data);
+      default: ;
+    endcase
+  endfunction
+
+  // response checker
+
+  function automatic logic [23:0] destination_of(int qp, int write);
+    return write < 0 ? base_destination[qp] : context_writes[qp][write].destination;
+  endfunction
+
+  // Narrow the contexts that a QP may hold by one packet's MSN and destination QP.
+  // A later write can land between any two packets, and a packet of a READ taken
+  // behind a write must show that write or a later one.
+  function automatic bit observe_context(int qp, longint unsigned request_number, logic [23:0] destination,
+                                         logic [23:0] msn, bit write_back);
+    possible_t grown[$];
+    possible_t kept[$];
+    int behind;
+    int lowest;
+    bit seen;
+    behind = -1;
+    foreach (context_writes[qp][i])
+      if (context_writes[qp][i].request_number < request_number)
+        behind = i;
+
+    // every state, and every later write landing on top of it
+    foreach (possible_contexts[qp][i]) begin
+      grown.push_back(possible_contexts[qp][i]);
+      for (int w = possible_contexts[qp][i].write + 1; w < context_writes[qp].size(); w++)
+        grown.push_back('{write: w, msn: context_writes[qp][w].msn});
+    end
+
+    // keep those that give this packet
+    foreach (grown[i]) begin
+      if (grown[i].write < behind || destination_of(qp, grown[i].write) != destination
+          || grown[i].msn + 24'd1 != msn)
+        continue;
+      seen = 1'b0;
+      foreach (kept[k])
+        if (kept[k].write == grown[i].write)
+          seen = 1'b1;
+      if (!seen)
+        kept.push_back('{write: grown[i].write, msn: write_back ? msn : grown[i].msn});
+    end
+    if (kept.size() == 0)
+      return 1'b0;
+
+    // writes below every kept state have landed for good
+    lowest = kept[0].write;
+    foreach (kept[k])
+      if (kept[k].write < lowest)
+        lowest = kept[k].write;
+    if (lowest >= 0) begin
+      base_destination[qp] = context_writes[qp][lowest].destination;
+      for (int w = 0; w <= lowest; w++)
+        void'(context_writes[qp].pop_front());
+      foreach (kept[k])
+        kept[k].write = kept[k].write - lowest - 1;
+    end
+    possible_contexts[qp] = kept;
+    return 1'b1;
+  endfunction
+
+  // true when a packet of this QP may carry this destination QP
+  function automatic bit destination_possible(int qp, logic [23:0] destination);
+    if (base_destination[qp] == destination)
+      return 1'b1;
+    foreach (context_writes[qp][i])
+      if (context_writes[qp][i].destination == destination)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic void start_case_packet();
+    int found;
+    case_current_valid = 1'b0;
+    if (!case_active)
+      return;
+    if (rsp_kind == KIND_READBACK) begin
+      if (case_readbacks.size() == 0) begin
+        report_error("case file: read-back that the case does not list");
+        return;
+      end
+      case_current = case_readbacks.pop_front();
+      case_current_valid = 1'b1;
+      if (case_current.qp != rsp_qp || case_current.psn != rsp_psn)
+        report_error($sformatf("case file: read-back of QP %h register %h, the case lists QP %h register %h",
+                               rsp_qp, rsp_psn, case_current.qp, case_current.psn));
+      if (case_current.value != rsp_data[63:0])
+        report_error($sformatf("case file: read-back value %h, the case lists %h", rsp_data[63:0],
+                               case_current.value));
+      return;
+    end
+    found = -1;
+    foreach (case_packets[i])
+      if (found < 0 && case_packets[i].qp == rsp_qp)
+        found = i;
+    if (found < 0) begin
+      report_error($sformatf("case file: packet for rsp_qp %h that the case does not list", rsp_qp));
+      return;
+    end
+    case_current = case_packets[found];
+    case_packets.delete(found);
+    case_current_valid = 1'b1;
+    if (case_current.kind != rsp_kind || case_current.psn != rsp_psn || case_current.msn != rsp_msn
+        || case_current.length != int'(rsp_length))
+      report_error($sformatf("case file: rsp_qp %h packet kind %0d psn %h msn %h length %0d, the case lists kind %0d psn %h msn %h length %0d",
+                             rsp_qp, rsp_kind, rsp_psn, rsp_msn, rsp_length, case_current.kind,
+                             case_current.psn, case_current.msn, case_current.length));
+  endfunction
+
+  function automatic void start_packet();
+    int found;
+    header_kind = rsp_kind;
+    header_qp = rsp_qp;
+    header_psn = rsp_psn;
+    header_msn = rsp_msn;
+    header_length = rsp_length;
+    header_syndrome = rsp_syndrome;
+    in_packet = 1'b1;
+    packet_beat = 0;
+    packet_unknown = 1'b0;
+    packet_overrun = 1'b0;
+    packet_is_readback = rsp_kind == KIND_READBACK;
+    start_case_packet();
+
+    // read-back
+    if (packet_is_readback) begin
+      if (expected_readbacks.size() == 0) begin
+        report_error($sformatf("read-back of QP %h register %h that nobody asked for", rsp_qp, rsp_psn));
+        packet_unknown = 1'b1;
+        return;
+      end
+      packet_readback = expected_readbacks.pop_front();
+      packet_beats = 1;
+      return;
+    end
+
+    // find the QP whose next packet this is
+    found = -1;
+    for (int q = 0; q < 256 && found < 0; q++)
+      if (expected_packets[q].size() > 0 && expected_packets[q][0].psn == rsp_psn
+          && expected_packets[q][0].kind == rsp_kind && destination_possible(q, rsp_qp))
+        found = q;
+    if (found < 0) begin
+      report_error($sformatf("unexpected packet: kind %0d rsp_qp %h psn %h msn %h length %0d", rsp_kind,
+                             rsp_qp, rsp_psn, rsp_msn, rsp_length));
+      dump_state();
+      packet_unknown = 1'b1;
+      return;
+    end
+    packet_qp = found;
+    packet = expected_packets[found][0];
+    packet_beats = packet.length == 0 ? 1 : (packet.length + 31) / 32;
+    packet_error = range_has_error(packet.address, longint'(packet.length));
+
+    // header fields
+    if (int'(rsp_length) != packet.length)
+      report_error($sformatf("QP %0d psn %h: rsp_length %0d, expected %0d", found, rsp_psn, rsp_length,
+                             packet.length));
+    if (rsp_syndrome != 8'h00)
+      report_error($sformatf("QP %0d psn %h: rsp_syndrome %h on a READ response", found, rsp_psn, rsp_syndrome));
+
+    // MSN and destination QP from the context
+    if (!observe_context(found, packet.request_number, rsp_qp, rsp_msn, rsp_kind == KIND_LAST || rsp_kind == KIND_ONLY)) begin
+      report_error($sformatf("QP %0d psn %h: rsp_qp %h rsp_msn %h fit no context the QP can hold (MSN %h, %0d writes pending)",
+                             found, rsp_psn, rsp_qp, rsp_msn, possible_contexts[found][0].msn,
+                             context_writes[found].size()));
+      possible_contexts[found].delete();
+      possible_contexts[found].push_back('{write: -1, msn: rsp_msn});
+      base_destination[found] = rsp_qp;
+      context_writes[found].delete();
+    end
+    if (packet.request_number > credit_grace_sequence)
+      credit_grace = 1'b0;
+  endfunction
+
+  function automatic void check_read_beat();
+    bit last;
+    int empty;
+    int bytes;
+    logic [255:0] expected;
+    logic [255:0] mask;
+    logic [255:0] difference;
+    last = packet_beat == packet_beats - 1;
+    if (packet_beat >= packet_beats) begin
+      if (!packet_overrun)
+        report_error($sformatf("QP %0d psn %h: more than %0d beats", packet_qp, packet.psn, packet_beats));
+      packet_overrun = 1'b1;
+      return;
+    end
+    if (rsp_eop != last)
+      report_error($sformatf("QP %0d psn %h: rsp_eop %0d on beat %0d of %0d", packet_qp, packet.psn, rsp_eop,
+                             packet_beat, packet_beats));
+    empty = (last && packet.length > 0) ? (32 - packet.length % 32) % 32 : 0;
+    if (int'(rsp_empty) != empty)
+      report_error($sformatf("QP %0d psn %h beat %0d: rsp_empty %0d, expected %0d", packet_qp, packet.psn,
+                             packet_beat, rsp_empty, empty));
+    if (packet.length > 0) begin
+      bytes = last ? 32 - empty : 32;
+      expected = host_bytes(packet.address + 64'(32 * packet_beat));
+      mask = bytes == 32 ? '1 : ((256'd1 << (8 * bytes)) - 256'd1);
+      difference = (rsp_data ^ expected) & mask;
+      if (difference != '0) begin
+        for (int i = 0; i < 32; i++)
+          if (difference[8*i +: 8] != 8'h00) begin
+            report_error($sformatf("QP %0d psn %h beat %0d byte %0d (host %h): data %h, expected %h",
+                                   packet_qp, packet.psn, packet_beat, i,
+                                   packet.address + 64'(32 * packet_beat + i), rsp_data[8*i +: 8],
+                                   expected[8*i +: 8]));
+            break;
+          end
+      end
+    end
+    if (rsp_eop && rsp_error != packet_error)
+      report_error($sformatf("QP %0d psn %h: rsp_error %0d, expected %0d", packet_qp, packet.psn, rsp_error,
+                             packet_error));
+  endfunction
+
+  function automatic void check_readback_beat();
+    logic [63:0] value;
+    logic [23:0] msn_step;
+    bit msn_fits;
+    value = rsp_data[63:0];
+    last_readback_value = value;
+    readback_count++;
+    if (!rsp_eop || rsp_length != 13'd8 || rsp_empty != 5'd24 || rsp_msn != '0 || rsp_syndrome != '0
+        || rsp_error)
+      report_error($sformatf("read-back header: eop %0d length %0d empty %0d msn %h syndrome %h error %0d",
+                             rsp_eop, rsp_length, rsp_empty, rsp_msn, rsp_syndrome, rsp_error));
+    if (rsp_qp != {16'h0, packet_readback.qp} || rsp_psn != {16'h0, packet_readback.register_number})
+      report_error($sformatf("read-back for QP %h register %h, expected QP %h register %h", rsp_qp, rsp_psn,
+                             packet_readback.qp, packet_readback.register_number));
+    case (packet_readback.check)
+      READBACK_CONTEXT: begin
+        msn_fits = 1'b0;
+        for (int i = 0; i < packet_readback.msn_choice_count; i++) begin
+          msn_step = value[27:4] - packet_readback.msn_choices[i];
+          if (int'(msn_step) <= packet_readback.msn_span)
+            msn_fits = 1'b1;
+        end
+        if ((value & ~MSN_FIELD) != (packet_readback.value & ~MSN_FIELD) || !msn_fits)
+          report_error($sformatf("QP %0d context read-back %h, expected %h with MSN %h and up to %0d steps",
+                                 packet_readback.qp, value, packet_readback.value, packet_readback.msn_choices[0],
+                                 packet_readback.msn_span));
+      end
+      READBACK_STATUS: begin
+        if (int'(value[7:0]) != TAG_COUNT)
+          report_error($sformatf("status tag count %0d, expected %0d", value[7:0], TAG_COUNT));
+        if (int'(value[15:8]) > TAG_COUNT)
+          report_error($sformatf("status tags in use %0d", value[15:8]));
+        if (packet_readback.idle_known && (value[15:8] != 0 || !value[16]))
+          report_error($sformatf("status of an idle engine: tags in use %0d, idle %0d", value[15:8], value[16]));
+        if (packet_readback.discard_known && int'(value[31:24]) != packet_readback.discard_count)
+          report_error($sformatf("status discard count %0d, expected %0d", value[31:24],
+                                 packet_readback.discard_count));
+        if (value[23:17] != '0 || value[63:32] != '0)
+          report_error($sformatf("status reserved bits set: %h", value));
+      end
+      default: begin
+        if (value != packet_readback.value)
+          report_error($sformatf("read-back of QP %h register %h: %h, expected %h", packet_readback.qp,
+                                 packet_readback.register_number, value, packet_readback.value));
+      end
+    endcase
+    if (packet_readback.request_number > credit_grace_sequence)
+      credit_grace = 1'b0;
+  endfunction
+
+  function automatic void finish_packet();
+    in_packet = 1'b0;
+    if (case_current_valid && !packet_is_readback && rsp_error != case_current.error)
+      report_error($sformatf("case file: rsp_qp %h psn %h rsp_error %0d, the case lists %0d", header_qp,
+                             header_psn, rsp_error, case_current.error));
+    case_current_valid = 1'b0;
+    if (packet_is_readback || packet_unknown)
+      return;
+    if (packet_beat + 1 < packet_beats)
+      report_error($sformatf("QP %0d psn %h: rsp_eop after %0d of %0d beats", packet_qp, packet.psn,
+                             packet_beat + 1, packet_beats));
+    void'(expected_packets[packet_qp].pop_front());
+    expected_packet_total--;
+    bytes_owed -= longint'(packet.length);
+    if (packet.last) begin
+      reads_in_flight[packet_qp]--;
+      read_done_cycle[packet_qp] = cycle_now;
+      reads_answered++;
+    end
+  endfunction
+
+  function automatic int credits_allowed();
+    if (credit_grace)
+      return max_of(credit_grace_bound, credit_bound);
+    return credit_bound;
+  endfunction
+
+  function automatic void check_response_beat();
+    // credits
+    if (int'(beats_sent - credits_returned) >= credits_allowed())
+      report_error($sformatf("beat sent with no credit: %0d beats unreturned, limit %0d",
+                             beats_sent - credits_returned, credits_allowed()));
+    beats_sent++;
+    response_beats++;
+    last_response_cycle = cycle_now;
+    credit_due.push_back(cycle_now + longint'(random_range(credit_delay_min, credit_delay_max)));
+    if (mark_response && rsp_sop) begin
+      mark_response = 1'b0;
+      mark_response_cycle = cycle_now;
+    end
+
+    // packet framing
+    if (!in_packet) begin
+      if (!rsp_sop) begin
+        report_error("beat outside a packet: rsp_sop is low");
+        return;
+      end
+      start_packet();
+    end else begin
+      if (rsp_sop)
+        report_error("rsp_sop inside a packet: packets interleaved");
+      if (rsp_kind != header_kind || rsp_qp != header_qp || rsp_psn != header_psn || rsp_msn != header_msn
+          || rsp_length != header_length || rsp_syndrome != header_syndrome)
+        report_error($sformatf("header changed inside the packet of rsp_qp %h psn %h", header_qp, header_psn));
+    end
+
+    // beat contents
+    if (!packet_unknown) begin
+      if (packet_is_readback)
+        check_readback_beat();
+      else
+        check_read_beat();
+    end
+    if (rsp_eop)
+      finish_packet();
+    else
+      packet_beat++;
+  endfunction
+
+  // synchronous models: request driver, response checker, transmit model
+
+  always @(negedge clk)
+    cycle_now <= cycle_now + 1;
+
+  always @(posedge clk) begin : bench_models
+    if (!rst_n) begin
+
+      // no port takes a transfer while rst_n is low
+      if (req_ready)
+        report_error("req_ready high while rst_n is low");
+      if (axi_arvalid)
+        report_error("axi_arvalid high while rst_n is low");
+      if (axi_rready)
+        report_error("axi_rready high while rst_n is low");
+      if (rsp_valid)
+        report_error("rsp_valid high while rst_n is low");
+
+      // the neighbors drop what they had in flight
+      if (rst_n_seen)
+        request_queue.delete();
+      req_valid <= 1'b0;
+      rsp_credit <= credit_noise ? chance(50) : 1'b0;
+      credit_due.delete();
+      beats_sent = 0;
+      credits_returned = 0;
+      credit_bound = 64;
+      credit_grace = 1'b0;
+      credit_limit = 64;
+      discard_count = 0;
+      discard_known = 1'b1;
+      clear_contexts_pending = 1'b0;
+      clear_contexts();
+      for (int q = 0; q < 256; q++) begin
+        expected_packets[q].delete();
+        reads_in_flight[q] = 0;
+      end
+      expected_packet_total = 0;
+      bytes_owed = 0;
+      expected_readbacks.delete();
+      in_packet = 1'b0;
+      case_current_valid = 1'b0;
+      clear_fetches();
+    end else begin
+
+      // response port
+      if (rsp_valid)
+        check_response_beat();
+
+      // credits that the engine sampled in this cycle
+      if (rsp_credit)
+        credits_returned++;
+
+      // transmit model returns credits
+      if (!credit_hold && credit_due.size() > 0 && credit_due[0] <= cycle_now + 1) begin
+        void'(credit_due.pop_front());
+        rsp_credit <= 1'b1;
+        if (credit_mark) begin
+          credit_mark = 1'b0;
+          credit_mark_cycle = cycle_now + 1;
+        end
+      end else begin
+        rsp_credit <= 1'b0;
+      end
+
+      // request stream
+      if (req_valid && req_ready)
+        accept_request(request_queue.pop_front());
+      if (!req_valid || req_ready) begin
+        if (request_queue.size() > 0 && !chance(request_gap_percent)) begin
+          req_valid <= 1'b1;
+          req_kind <= request_queue[0].kind;
+          req_data <= request_queue[0].data;
+        end else begin
+          req_valid <= 1'b0;
+        end
+      end
+
+      // R channel marks
+      if (axi_rvalid && axi_rready) begin
+        r_beats++;
+        if (mark_r) begin
+          mark_r = 1'b0;
+          mark_r_cycle = cycle_now;
+        end
+      end
+      if (watch_rready && axi_rvalid && !axi_rready)
+        rready_low_count++;
+    end
+    rst_n_seen <= rst_n;
+
+    // give up early on a flood of errors or a hung run
+    if (error_count > 40) begin
+      $display("BENCH FAIL (%0d errors)", error_count);
+      $finish;
+    end
+    if (cycle_now > watchdog_cycles)
+      stop_failed($sformatf("watchdog: run exceeded %0d cycles", watchdog_cycles));
+  end
+
+  // sequencer helpers
+
+  task automatic send(logic [1:0] kind, logic [127:0] data);
+    request_queue.push_back('{kind: kind, data: data});
+  endtask
+
+  task automatic send_read(int qp, logic [23:0] psn, logic [63:0] address, logic [31:0] length);
+    send(REQUEST_READ, {8'(qp), psn, address, length});
+  endtask
+
+  task automatic send_write(int qp, logic [7:0] number, logic [63:0] value);
+    send(REQUEST_WRITE, {8'(qp), number, 48'h0, value});
+  endtask
+
+  task automatic send_query(int qp, logic [7:0] number);
+    send(REQUEST_QUERY, {8'(qp), number, 48'h0, 64'h0});
+  endtask
+
+  // write a QP context and remember its MTU
+  task automatic configure_qp(int qp, bit enable, int code, logic [23:0] msn);
+    logic [23:0] destination;
+    destination = {8'(random_below(256)), 8'(random_below(256)), 8'(qp)};
+    mtu_code_of[qp] = 3'(code);
+    send_write(qp, 8'h00, {12'h0, destination, msn, 3'(code), enable});
+  endtask
+
+  // READ on a QP with the next PSN of that QP
+  task automatic issue_read(int qp, logic [63:0] address, logic [31:0] length);
+    send_read(qp, next_psn[qp], address, length);
+    next_psn[qp] = next_psn[qp] + 24'(packet_count(longint'(length), mtu_bytes(mtu_code_of[qp])));
+  endtask
+
+  // wait until the transmit model has returned every credit
+  task automatic wait_credits_home();
+    while (credit_due.size() > 0 || credit_hold)
+      @(posedge clk);
+    wait_cycles(4);
+  endtask
+
+  function automatic bit quiet();
+    return request_queue.size() == 0 && !req_valid && expected_packet_total == 0
+           && expected_readbacks.size() == 0 && host_outstanding == 0 && !in_packet;
+  endfunction
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_quiet(int limit, string what);
+    longint unsigned start;
+    start = cycle_now;
+    while (!quiet()) begin
+      @(posedge clk);
+      if (cycle_now > start + longint'(limit))
+        stop_failed($sformatf("%s: engine did not finish within %0d cycles", what, limit));
+    end
+  endtask
+
+  task automatic wait_taken(int limit, string what);
+    longint unsigned start;
+    start = cycle_now;
+    while (request_queue.size() > 0 || req_valid) begin
+      @(posedge clk);
+      if (cycle_now > start + longint'(limit))
+        stop_failed($sformatf("%s: requests not taken within %0d cycles", what, limit));
+    end
+  endtask
+
+  task automatic wait_ready(int limit, string what);
+    longint unsigned start;
+    start = cycle_now;
+    while (req_ready !== 1'b1) begin
+      @(posedge clk);
+      if (cycle_now > start + longint'(limit))
+        stop_failed($sformatf("%s: req_ready did not rise within %0d cycles", what, limit));
+    end
+  endtask
+
+  // read a register through the request stream
+  task automatic read_register(int qp, logic [7:0] number, output logic [63:0] value);
+    longint unsigned count_before;
+    longint unsigned start;
+    count_before = readback_count;
+    start = cycle_now;
+    send_query(qp, number);
+    while (readback_count == count_before) begin
+      @(posedge clk);
+      if (cycle_now > start + 20000)
+        stop_failed($sformatf("no read-back of register %h", number));
+    end
+    value = last_readback_value;
+  endtask
+
+  // reset the clk domain for its minimum length, starting inside a cycle
+  task automatic pulse_rst_n(int cycles);
+    @(posedge clk);
+    #(period_ns * (0.2 + 0.6 * real'(random_below(100)) / 100.0));
+    rst_n = 1'b0;
+    repeat (cycles) @(posedge clk);
+    #(period_ns * (0.2 + 0.6 * real'(random_below(100)) / 100.0));
+    rst_n = 1'b1;
+  endtask
+
+  // end of every run
+  task automatic finish_run();
+    logic [63:0] status;
+    wait_quiet(200000, "final drain");
+    wait_cycles(60);
+    read_register(0, 8'h02, status);
+    note($sformatf("status %h, %0d READs answered, %0d response beats", status, reads_answered, response_beats));
+    wait_quiet(20000, "status read");
+    if (owed_fetch_total != 0)
+      report_error($sformatf("%0d owed fetches were never issued", owed_fetch_total));
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors)", error_count);
+    $finish;
+  endtask
+
+  // tAP driver
+
+  task automatic tap_step(logic tms_value, logic tdi_value, output logic tdo_value);
+    @(negedge tck);
+    tms = tms_value;
+    tdi = tdi_value;
+    @(posedge tck);
+    tdo_value = tdo;
+  endtask
+
+  task automatic tap_idle();
+    logic unused;
+    tap_step(1'b0, 1'b0, unused);
+    tap_in_reset = 1'b0;
+  endtask
+
+  // Test-Logic-Reset by five TMS ones, then Run-Test/Idle
+  task automatic tap_reset_by_tms();
+    logic unused;
+    repeat (5) tap_step(1'b1, 1'b0, unused);
+    tap_idle();
+  endtask
+
+  // load an instruction; the captured value must be 0b0001
+  task automatic ir_scan(logic [3:0] code);
+    logic unused;
+    logic [3:0] captured;
+    if (tap_in_reset)
+      tap_idle();
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    for (int i = 0; i < 4; i++)
+      tap_step(i == 3, code[i], captured[i]);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    if (captured != 4'b0001)
+      report_error($sformatf("IR captured %b, expected 0001", captured));
+  endtask
+
+  // shift a data register, bit 0 first
+  task automatic dr_scan(int length, logic [63:0] data, output logic [63:0] result);
+    logic unused;
+    result = '0;
+    if (tap_in_reset)
+      tap_idle();
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    for (int i = 0; i < length; i++)
+      tap_step(i == length - 1, data[i], result[i]);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+  endtask
+
+  // BYPASS delays TDI by one bit after a captured 0
+  task automatic check_bypass(string where);
+    logic [63:0] pattern;
+    logic [63:0] result;
+    pattern = next_random(random_state);
+    dr_scan(16, pattern, result);
+    if (result[15:0] != {pattern[14:0], 1'b0})
+      report_error($sformatf("%s: BYPASS gave %h for %h", where, result[15:0], pattern[15:0]));
+  endtask
+
+  // pull trst_n low for two tck cycles, then drive TMS in the first cycle after
+  task automatic pulse_trst_n();
+    @(negedge tck);
+    trst_n = 1'b0;
+    tms = 1'b1;
+    repeat (2) @(negedge tck);
+    trst_n = 1'b1;
+    tms = 1'b0;
+    @(posedge tck);
+    tap_in_reset = 1'b0;
+  endtask
+
+  task automatic mbist_start(logic value);
+    logic [63:0] unused;
+    ir_scan(IR_MBIST_CONTROL);
+    dr_scan(1, 64'(value), unused);
+  endtask
+
+  // read MBIST_STATUS with the instruction already loaded
+  task automatic mbist_status(output logic [11:0] status);
+    logic [63:0] result;
+    dr_scan(12, 64'hFFF, result);
+    status = result[11:0];
+  endtask
+
+  task automatic mbist_wait_done(output logic [11:0] status);
+    longint unsigned start;
+    start = cycle_now;
+    ir_scan(IR_MBIST_STATUS);
+    do begin
+      mbist_status(status);
+      if (cycle_now > start + 60000)
+        stop_failed("memory test: done never read 1");
+    end while (!status[0]);
+  endtask
+
+  // wait for req_ready to stay low, the sign of an armed memory test
+  task automatic wait_armed(int hold, int limit, output longint unsigned armed_cycle);
+    longint unsigned start;
+    int low;
+    start = cycle_now;
+    low = 0;
+    while (low < hold) begin
+      @(posedge clk);
+      if (req_ready) begin
+        low = 0;
+      end else begin
+        if (low == 0)
+          armed_cycle = cycle_now;
+        low++;
+      end
+      if (cycle_now > start + longint'(limit))
+        stop_failed("memory test: req_ready did not fall after the start");
+    end
+  endtask
+
+  // traffic
+
+  task automatic setup_qps(int count, int code_low, int code_high);
+    qp_list.delete();
+    for (int q = 0; q < count; q++) begin
+      qp_list.push_back(q);
+      next_psn[q] = 24'(next_random(random_state));
+      configure_qp(q, 1'b1, random_range(code_low, code_high), 24'(next_random(random_state)));
+    end
+  endtask
+
+  function automatic logic [31:0] random_length();
+    int pick;
+    pick = random_below(100);
+    if (pick < 5)
+      return 0;
+    if (pick < 35)
+      return 32'(random_range(1, 96));
+    if (pick < 80)
+      return 32'(random_range(97, 2048));
+    return 32'(random_range(2049, 9000));
+  endfunction
+
+  // random READs, configuration writes and read-backs over the QP list
+  bit traffic_stop = 1'b0;
+  bit traffic_running = 1'b0;
+
+  task automatic random_traffic(int count, int extras);
+    int qp;
+    int pick;
+    traffic_running = 1'b1;
+    for (int i = 0; i < count && !traffic_stop; i++) begin
+      while (request_queue.size() > 6)
+        @(posedge clk);
+      if (traffic_stop)
+        break;
+      qp = qp_list[random_below(qp_list.size())];
+      pick = random_below(100);
+      if (pick < extras / 3)
+        send_query(qp, 8'h00);
+      else if (pick < (2 * extras) / 3)
+        configure_qp(qp, 1'b1, random_range(0, 7), 24'(next_random(random_state)));
+      else if (pick < extras)
+        send_query(qp, 8'(random_range(1, 2)));
+      else
+        issue_read(qp, 64'(next_random(random_state) & 64'hF_FFFF), random_length());
+    end
+    traffic_running = 1'b0;
+  endtask
+
+  // starve the engine of credits now and then
+  bit starve_credits = 1'b0;
+
+  initial begin : credit_starver
+    forever begin
+      @(posedge clk);
+      if (starve_credits && chance(1)) begin
+        credit_hold = 1'b1;
+        repeat (random_range(20, 250)) @(posedge clk);
+        credit_hold = 1'b0;
+        repeat (random_range(100, 600)) @(posedge clk);
+      end
+    end
+  end
+
+  // power-on reset and the wait for the walk
+  task automatic start_engine();
+    #(period_ns * 0.1);
+    rst_n = 1'b0;
+    trst_n = 1'b0;
+    repeat (16) @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b1;
+    repeat (3) @(negedge tck);
+    trst_n = 1'b1;
+    wait_ready(3000, "power-on reset");
+    note("engine ready after reset");
+  endtask
+
+  // runs
+
+  task automatic run_sustained();
+    logic [63:0] status;
+    int tags;
+    real latency_ns;
+    int latency;
+    real rate[2];
+    longint unsigned window_start;
+    longint unsigned window_stop;
+    longint unsigned beats_before;
+    int qp;
+    watchdog_cycles = 60000;
+    read_register(0, 8'h02, status);
+    tags = int'(status[7:0]);
+    latency_ns = 700.0 + 6.25 * real'(tags - 96);
+    latency = int'($ceil(latency_ns / period_ns));
+    note($sformatf("%0d tags, host latency %.1f ns = %0d cycles", tags, latency_ns, latency));
+    setup_qps(16, 3, 5);
+    wait_quiet(2000, "setup");
+    credit_delay_min = 2;
+    credit_delay_max = 6;
+    host_order = 1;
+
+    for (int spread = 0; spread < 2; spread++) begin
+      host_latency_max = latency;
+      host_latency_min = spread ? latency / 3 : latency;
+      window_start = cycle_now + longint'(latency) + 800;
+      window_stop = window_start + 3000;
+      qp = 0;
+
+      // keep the engine full of 256-byte-aligned READs of 1 to 4 KB
+      while (cycle_now < window_stop) begin
+        if (request_queue.size() < 2 && bytes_owed < 65536) begin
+          issue_read(qp_list[qp], (next_random(random_state) & 64'h3FF_FF00), 32'(256 * random_range(4, 16)));
+          qp = (qp + 1) % qp_list.size();
+        end
+        @(posedge clk);
+        if (cycle_now == window_start) begin
+          beats_before = response_beats;
+          rready_low_count = 0;
+          watch_rready = 1'b1;
+        end
+      end
+      watch_rready = 1'b0;
+      rate[spread] = real'(response_beats - beats_before) / real'(window_stop - window_start);
+      note($sformatf("%s latency: %.4f beats a cycle, axi_rready low under a beat in %0d cycles",
+                     spread ? "spread" : "fixed", rate[spread], rready_low_count));
+      if (rready_low_count != 0)
+        report_error($sformatf("axi_rready fell in %0d cycles with interleaved completions", rready_low_count));
+      wait_quiet(20000, "sustained drain");
+    end
+
+    $display("FIGURE sustained_beats_per_cycle %.4f", rate[0] < rate[1] ? rate[0] : rate[1]);
+    $display("FIGURE sustained_host_latency_ns %.1f", real'(latency) * period_ns);
+    $display("FIGURE tags %0d", tags);
+  endtask
+
+  task automatic run_virus();
+    int steady;
+    int qp;
+    int offset;
+    longint unsigned start;
+    longint unsigned stop;
+    longint unsigned fills;
+    longint unsigned drains;
+    longint unsigned fetches;
+    watchdog_cycles = 60000;
+    steady = int'(20000.0 / period_ns) + 200;
+
+    // every QP at MTU 1024
+    for (int q = 0; q < 256; q++) begin
+      next_psn[q] = 24'(next_random(random_state));
+      configure_qp(q, 1'b1, 3, 24'(next_random(random_state)));
+    end
+    wait_quiet(3000, "virus setup");
+    credit_delay_min = 2;
+    credit_delay_max = 3;
+    host_latency_min = 150;
+    host_latency_max = 450;
+    host_order = 1;
+
+    // unaligned READs that end on a 256-byte boundary: four full fetches each
+    qp = 0;
+    start = cycle_now + 1200;
+    stop = start + longint'(steady);
+    while (cycle_now < stop) begin
+      if (request_queue.size() < 2 && bytes_owed < 65536) begin
+        offset = random_range(1, 31);
+        issue_read(qp, (next_random(random_state) & 64'h3FF_FF00) + 64'(offset), 32'(1024 - offset));
+        qp = (qp + 1) % 256;
+      end
+      @(posedge clk);
+      if (cycle_now == start) begin
+        fills = r_beats;
+        drains = response_beats;
+        fetches = host_address_count;
+        $display("FIGURE virus_start_ns %.1f", real'(start) * period_ns);
+      end
+    end
+    $display("FIGURE virus_stop_ns %.1f", real'(stop) * period_ns);
+    note($sformatf("steady state of %0d cycles: %.3f fills, %.3f drains and %.4f fetches a cycle", steady,
+                   real'(r_beats - fills) / real'(steady), real'(response_beats - drains) / real'(steady),
+                   real'(host_address_count - fetches) / real'(steady)));
+    $display("FIGURE virus_beats_per_cycle %.4f", real'(response_beats - drains) / real'(steady));
+    wait_quiet(20000, "virus drain");
+  endtask
+
+  task automatic run_resident();
+    int worst;
+    int cycles;
+    logic [63:0] address;
+    longint unsigned sent;
+    watchdog_cycles = 40000;
+    worst = 0;
+    next_psn[1] = 24'h000100;
+    next_psn[2] = 24'h000200;
+    configure_qp(1, 1'b1, 5, 24'h0);
+    credit_delay_min = 1;
+    credit_delay_max = 1;
+    host_latency_min = 30;
+    host_latency_max = 90;
+    for (int combination = 0; combination < 4; combination++) begin
+      configure_qp(2, 1'b1, combination < 2 ? 1 : 5, 24'(combination));
+      wait_quiet(2000, "resident setup");
+      wait_credits_home();
+
+      // use up every credit on another QP
+      credit_hold = 1'b1;
+      sent = beats_sent;
+      issue_read(1, 64'h0002_0000, 32'd2048);
+      while (beats_sent < sent + 64)
+        @(posedge clk);
+      wait_cycles(50);
+
+      // bring the 4 KB response in while no credit is free
+      address = 64'h0010_0000 + 64'(combination) * 64'h2000 + ((combination % 2) ? 64'd45 : 64'd0);
+      sent = beats_sent;
+      issue_read(2, address, 32'd4096);
+      wait_taken(2000, "resident READ");
+      while (host_outstanding != 0 || owed_fetch_total != 0)
+        @(posedge clk);
+      wait_cycles(100);
+      if (beats_sent != sent)
+        report_error("beats left with no credit held");
+
+      // return the credits and time the response
+      credit_mark = 1'b1;
+      credit_hold = 1'b0;
+      wait_quiet(5000, "resident drain");
+      cycles = int'(read_done_cycle[2] - credit_mark_cycle);
+      note($sformatf("MTU %0d, address %h: %0d cycles", mtu_bytes(mtu_code_of[2]), address, cycles));
+      if (cycles > worst)
+        worst = cycles;
+    end
+    $display("FIGURE resident_4k_cycles %0d", worst);
+  endtask
+
+  task automatic run_latency();
+    int worst;
+    int cycles;
+    logic [63:0] address;
+    watchdog_cycles = 20000;
+    worst = 0;
+    next_psn[3] = 24'h000300;
+    configure_qp(3, 1'b1, 5, 24'h0);
+    wait_quiet(2000, "latency setup");
+    host_latency_min = 20;
+    host_latency_max = 20;
+    for (int trial = 0; trial < 8; trial++) begin
+      address = 64'h0004_0000 + 64'(trial) * 64'h1000 + 64'(32 * (trial % 4));
+
+      // single beat, then a fetch whose later beats come late
+      host_first_gap = trial < 4 ? 0 : 40;
+      wait_cycles(100);
+      mark_r = 1'b1;
+      mark_response = 1'b1;
+      issue_read(3, address, trial < 4 ? 32'd32 : 32'(256 - 32 * (trial % 4)));
+      wait_quiet(2000, "latency READ");
+      cycles = int'(mark_response_cycle - mark_r_cycle);
+      note($sformatf("bank %0d, %s: %0d cycles", trial % 4, trial < 4 ? "one beat" : "late second beat", cycles));
+      if (cycles > worst)
+        worst = cycles;
+    end
+    host_first_gap = 0;
+    $display("FIGURE idle_head_latency_cycles %0d", worst);
+  endtask
+
+  task automatic run_random();
+    watchdog_cycles = 150000;
+    setup_qps(12, 0, 7);
+    configure_qp(11, 1'b0, 1, 24'h0);
+    send_write(0, 8'h01, 64'd24);
+    host_latency_min = 1;
+    host_latency_max = 300;
+    host_order = 2;
+    host_arready_percent = 70;
+    host_rvalid_percent = 80;
+    host_exokay_percent = 10;
+    credit_delay_min = 1;
+    credit_delay_max = 30;
+    request_gap_percent = 30;
+    starve_credits = 1'b1;
+    random_traffic(150, 10);
+    note("credit limit back to 64");
+    send_write(0, 8'h01, 64'd64);
+    random_traffic(150, 10);
+    wait_quiet(100000, "random traffic");
+    starve_credits = 1'b0;
+  endtask
+
+  task automatic run_config();
+    logic [63:0] value;
+    logic [63:0] context_word;
+    watchdog_cycles = 60000;
+    host_latency_min = 20;
+    host_latency_max = 80;
+    host_order = 2;
+
+    // registers after reset
+    note("registers after reset");
+    send_query(7, 8'h00);
+    send_query(0, 8'h01);
+    send_query(0, 8'h02);
+    send_query(0, 8'h33);
+    wait_quiet(2000, "reset values");
+
+    // context as written
+    note("context write and read-back");
+    context_word = {12'hABC, 24'h123405, 24'h00FFFF, 3'd2, 1'b1};
+    mtu_code_of[5] = 3'd2;
+    next_psn[5] = 24'h000010;
+    send_write(5, 8'h00, context_word);
+    send_query(5, 8'h00);
+    wait_quiet(2000, "context read-back");
+
+    // a write behind READs on the same QP changes only the READs behind it
+    note("context write behind READs");
+    issue_read(5, 64'h1000, 32'd2000);
+    issue_read(5, 64'h3010, 32'd700);
+    configure_qp(5, 1'b1, 3, 24'h000100);
+    issue_read(5, 64'h5000, 32'd2000);
+    send_query(5, 8'h00);
+    issue_read(5, 64'h7003, 32'd33);
+    wait_quiet(5000, "write behind READs");
+
+    // disabled QPs drop READs and count them
+    note("disabled QPs");
+    issue_read(9, 64'h100, 32'd64);
+    issue_read(9, 64'h200, 32'd0);
+    configure_qp(5, 1'b0, 3, 24'h000200);
+    issue_read(5, 64'h300, 32'd100);
+    send_query(0, 8'h02);
+    configure_qp(5, 1'b1, 1, 24'h000300);
+    issue_read(5, 64'h400, 32'd600);
+    send_query(0, 8'h02);
+    wait_quiet(5000, "disabled QPs");
+
+    // MSN and PSN wrap, reserved MTU codes
+    note("MSN and PSN wrap, reserved MTU codes");
+    next_psn[6] = 24'hFFFFFE;
+    configure_qp(6, 1'b1, 0, 24'hFFFFFF);
+    issue_read(6, 64'h9000, 32'd1000);
+    configure_qp(6, 1'b1, 6, 24'hFFFFFE);
+    issue_read(6, 64'h9800, 32'd300);
+    configure_qp(6, 1'b1, 7, 24'h000000);
+    issue_read(6, 64'hA000, 32'd257);
+    send_query(6, 8'h00);
+    wait_quiet(5000, "wrap");
+
+    // zero-length READs behind and ahead of data
+    note("zero-length READs");
+    issue_read(5, 64'h4000, 32'd0);
+    issue_read(5, 64'h4000, 32'd31);
+    issue_read(5, 64'h4001, 32'd0);
+    issue_read(6, 64'h4002, 32'd0);
+    wait_quiet(5000, "zero length");
+
+    // credit limit changes
+    note("credit limit 8, slow credit return");
+    credit_delay_min = 60;
+    credit_delay_max = 90;
+    send_write(0, 8'h01, 64'd8);
+    send_query(0, 8'h01);
+    issue_read(5, 64'hC000, 32'd4096);
+    issue_read(6, 64'hD000, 32'd3000);
+    wait_quiet(20000, "credit limit 8");
+    note("credit limit 200");
+    send_write(0, 8'h01, 64'd200);
+    send_query(0, 8'h01);
+    issue_read(5, 64'hE000, 32'd8192);
+    wait_quiet(20000, "credit limit 200");
+    note("credit limit lowered while beats are out");
+    issue_read(5, 64'h2_0000, 32'd8192);
+    wait_cycles(200);
+    send_write(0, 8'h01, 64'd16);
+    send_query(0, 8'h01);
+    issue_read(6, 64'h3_0000, 32'd2048);
+    wait_quiet(30000, "credit limit lowered");
+    credit_delay_min = 1;
+    credit_delay_max = 4;
+    send_write(0, 8'h01, 64'd64);
+
+    // reserved kind, status and unknown registers
+    note("reserved request kind and ignored writes");
+    send(REQUEST_RESERVED, {8'd5, 8'h00, 48'h0, 64'hFFFF_FFFF_FFFF_FFFF});
+    send_write(0, 8'h02, 64'hFFFF_FFFF_FFFF_FFFF);
+    send_write(0, 8'h40, 64'h1234);
+    send_query(0, 8'h40);
+    send_query(0, 8'h02);
+    send_query(5, 8'h00);
+    issue_read(5, 64'h5_0000, 32'd100);
+    wait_quiet(5000, "reserved kind");
+
+    // read-backs while READs of the QP are in flight
+    note("context read-backs during traffic");
+    host_latency_min = 100;
+    host_latency_max = 400;
+    for (int i = 0; i < 40; i++) begin
+      issue_read(5 + i % 2, 64'(next_random(random_state) & 64'hFFFFF), random_length());
+      if (i % 5 == 0)
+        send_query(5 + i % 2, 8'h00);
+      if (i % 13 == 0)
+        configure_qp(5 + i % 2, 1'b1, random_range(1, 5), 24'(next_random(random_state)));
+    end
+    wait_quiet(40000, "read-backs during traffic");
+  endtask
+
+  task automatic run_errors();
+    logic [63:0] address;
+    watchdog_cycles = 80000;
+    next_psn[0] = 24'h0;
+    next_psn[1] = 24'h0;
+    next_psn[2] = 24'h0;
+    configure_qp(0, 1'b1, 1, 24'h10);
+    configure_qp(1, 1'b1, 3, 24'h20);
+    configure_qp(2, 1'b1, 5, 24'h30);
+    qp_list = '{0, 1, 2};
+
+    // one beat in fifty answers SLVERR or DECERR
+    for (int beat = 'h4000; beat < 'h4800; beat++)
+      if (chance(2))
+        error_beats[longint'(beat)] = chance(50) ? 2'b10 : 2'b11;
+
+    // a packet boundary inside an errored beat
+    error_beats[64'h80100 >> 5] = 2'b10;
+    error_beats[64'h81FE0 >> 5] = 2'b11;
+    issue_read(0, 64'h80010, 32'd512);
+    issue_read(0, 64'h81F00, 32'd255);
+    issue_read(1, 64'h80100, 32'd0);
+    issue_read(2, 64'h80100, 32'd1);
+    wait_quiet(5000, "directed errors");
+
+    // random READs over the errored region
+    host_latency_min = 5;
+    host_latency_max = 200;
+    host_order = 2;
+    host_arready_percent = 80;
+    host_rvalid_percent = 80;
+    host_exokay_percent = 20;
+    for (int i = 0; i < 80; i++) begin
+      address = 64'h80000 + (next_random(random_state) & 64'hFFFF);
+      issue_read(i % 3, address, random_length() % 32'd4000);
+      while (request_queue.size() > 4)
+        @(posedge clk);
+    end
+    wait_quiet(60000, "random errors");
+    error_beats.delete();
+  endtask
+
+  task automatic run_one_bank();
+    longint unsigned count;
+    watchdog_cycles = 40000;
+    setup_qps(4, 1, 1);
+    wait_quiet(2000, "setup");
+    host_latency_min = 10;
+    host_latency_max = 10;
+    host_order = 0;
+    for (int round = 0; round < 4; round++) begin
+
+      // hold the beats until every fetch is out, then send them back to back
+      note($sformatf("round %0d: single-beat reads in bank %0d", round, (round % 2) * 2));
+      host_hold = 1'b1;
+      credit_hold = round >= 2;
+      for (int i = 0; i < 120; i++)
+        issue_read(i % 4, 64'h10_0000 + 64'(i) * 64'h100 + 64'(64 * (round % 2)), 32'd32);
+      wait_taken(5000, "single-beat reads");
+      do begin
+        count = host_address_count;
+        wait_cycles(60);
+      end while (host_address_count != count);
+      host_hold = 1'b0;
+      wait_cycles(200);
+      credit_hold = 1'b0;
+      wait_quiet(10000, "single-beat reads");
+    end
+  endtask
+
+  // random traffic, with the reset to test at a random point in it
+  task automatic traffic_then(int reset_kind);
+    int delay;
+    setup_qps(6, 0, 5);
+    host_latency_min = 5;
+    host_latency_max = 150;
+    host_order = 2;
+    host_arready_percent = 80;
+    host_rvalid_percent = 80;
+    credit_delay_min = 1;
+    credit_delay_max = 20;
+    wait_quiet(3000, "setup");
+    delay = random_range(100, 500);
+    traffic_stop = 1'b0;
+    fork
+      random_traffic(60, 6);
+    join_none
+    wait_cycles(delay);
+    case (reset_kind)
+      0: begin
+        note($sformatf("rst_n alone after %0d cycles of traffic", delay));
+        traffic_stop = 1'b1;
+        credit_noise = 1'b1;
+        fork
+          pulse_rst_n(16);
+        join_none
+        @(negedge rst_n);
+        wait_cycles(2);
+        configure_qp(1, 1'b1, 5, 24'h0);
+        wait (rst_n);
+        credit_noise = 1'b0;
+      end
+      1: begin
+        note($sformatf("trst_n alone after %0d cycles of traffic", delay));
+        ir_scan(IR_MBIST_STATUS);
+        pulse_trst_n();
+        check_bypass("after trst_n");
+        ir_scan(IR_BYPASS);
+        wait (!traffic_running);
+        wait_quiet(60000, "traffic across trst_n");
+      end
+      default: begin
+        note($sformatf("rst_n and trst_n together after %0d cycles of traffic", delay));
+        ir_scan(IR_MBIST_STATUS);
+        traffic_stop = 1'b1;
+        @(negedge tck);
+        #(real'(random_below(5000)) / 1000.0);
+        rst_n = 1'b0;
+        trst_n = 1'b0;
+        tms = 1'b1;
+        fork
+          begin
+            repeat (16) @(posedge clk);
+            #(period_ns * 0.5);
+            rst_n = 1'b1;
+          end
+          begin
+            #80.0;
+            trst_n = 1'b1;
+            tms = 1'b0;
+          end
+        join_none
+        wait_cycles(2);
+        configure_qp(1, 1'b1, 5, 24'h0);
+        wait (rst_n && trst_n);
+        @(posedge tck);
+        tap_in_reset = 1'b0;
+        check_bypass("after both resets");
+      end
+    endcase
+    wait (!traffic_running);
+    traffic_stop = 1'b0;
+  endtask
+
+  // after rst_n the engine holds exactly 64 credits
+  task automatic check_credits_after_reset();
+    logic [63:0] value;
+    longint unsigned sent;
+    wait_ready(3000, "reset");
+    wait_quiet(3000, "first request after reset");
+    next_psn[1] = 24'h0;
+    mtu_code_of[1] = 3'd5;
+    wait_credits_home();
+    credit_hold = 1'b1;
+    sent = beats_sent;
+    issue_read(1, 64'h6_0000, 32'd4096);
+    wait_taken(2000, "credit READ");
+    while (host_outstanding != 0 || owed_fetch_total != 0)
+      @(posedge clk);
+    wait_cycles(300);
+    if (beats_sent - sent != 64)
+      report_error($sformatf("%0d beats left on the credits held after reset, expected 64", beats_sent - sent));
+    credit_hold = 1'b0;
+    read_register(0, 8'h01, value);
+    wait_quiet(5000, "credit READ");
+  endtask
+
+  task automatic run_reset();
+    watchdog_cycles = 80000;
+    traffic_then(0);
+    check_credits_after_reset();
+
+    // again, ending the reset while the walk after the last one runs
+    note("rst_n during the walk after a reset");
+    pulse_rst_n(16);
+    wait_cycles(random_range(20, 200));
+    fork
+      pulse_rst_n(16);
+    join_none
+    @(negedge rst_n);
+    @(posedge clk);
+    @(posedge clk);
+    configure_qp(1, 1'b1, 5, 24'h0);
+    wait (rst_n);
+    check_credits_after_reset();
+
+    traffic_then(1);
+    traffic_then(2);
+    check_credits_after_reset();
+    setup_qps(4, 1, 5);
+    random_traffic(30, 6);
+  endtask
+
+  task automatic run_mbist();
+    logic [11:0] status;
+    longint unsigned armed;
+    longint unsigned risen;
+    watchdog_cycles = 150000;
+
+    // traffic count_before
+    note("traffic before the memory test");
+    setup_qps(6, 1, 5);
+    host_latency_min = 5;
+    host_latency_max = 100;
+    host_order = 2;
+    random_traffic(30, 4);
+    wait_quiet(30000, "traffic before");
+    ir_scan(IR_MBIST_STATUS);
+    mbist_status(status);
+    if (status != '0)
+      report_error($sformatf("MBIST_STATUS %b before any test", status));
+
+    // start while READs are in the engine
+    note("start with READs in flight");
+    host_latency_min = 1500;
+    host_latency_max = 1800;
+    for (int i = 0; i < 12; i++)
+      issue_read(i % 6, 64'(next_random(random_state) & 64'hFFFFF), 32'(random_range(1, 3000)));
+    wait_taken(2000, "READs before the test");
+    wait_cycles(50);
+    if (host_outstanding == 0)
+      report_error("no fetch outstanding when the test was started");
+    mbist_start(1'b1);
+    wait_armed(300, 20000, armed);
+    note($sformatf("armed at cycle %0d", armed));
+
+    // requests sent during the test wait for it, and find the contexts cleared
+    clear_contexts_pending = 1'b1;
+    discard_known = 1'b0;
+    next_psn[2] = 24'h0;
+    configure_qp(2, 1'b1, 2, 24'h0);
+    issue_read(2, 64'h7_0010, 32'd1500);
+    mbist_wait_done(status);
+    note($sformatf("done, MBIST_STATUS %b", status));
+    if (status != 12'b1)
+      report_error($sformatf("MBIST_STATUS %b after a clean test", status));
+    host_latency_min = 5;
+    host_latency_max = 100;
+    wait_quiet(40000, "requests held by the test");
+
+    // traffic after
+    note("traffic after the memory test");
+    setup_qps(6, 1, 5);
+    random_traffic(30, 4);
+    wait_quiet(30000, "traffic after");
+
+    // a bit that reads 1 only in the last March element of the tag table
+    note("fault in the tag table");
+    rre_fault_pkg::fault_address = 0;
+    rre_fault_pkg::fault_bit = 9;
+    rre_fault_pkg::fault_value = 1'b1;
+    rre_fault_pkg::fault_skip_reads = 4;
+    rre_fault_pkg::fault_instance = "";
+    rre_fault_pkg::fault_memory = rre_fault_pkg::FAULT_REGFILE_128X64;
+    mbist_start(1'b0);
+    mbist_start(1'b1);
+    wait_armed(300, 20000, armed);
+    clear_contexts_pending = 1'b1;
+    mbist_wait_done(status);
+    rre_fault_pkg::fault_memory = rre_fault_pkg::FAULT_NONE;
+    note($sformatf("done, MBIST_STATUS %b", status));
+    if (status != 12'b0010_0000_0001)
+      report_error($sformatf("MBIST_STATUS %b with a tag table fault, expected 001000000001", status));
+
+    // rst_n with the start bit still 1 starts no test, and clears the status
+    note("rst_n with the start bit held at 1");
+    pulse_rst_n(16);
+    wait_ready(3000, "reset after the test");
+    risen = cycle_now;
+    while (cycle_now < risen + 3000) begin
+      @(posedge clk);
+      if (!req_ready)
+        stop_failed("req_ready fell after rst_n with the start bit at 1");
+    end
+    mbist_status(status);
+    if (status != '0)
+      report_error($sformatf("MBIST_STATUS %b after rst_n, expected 0", status));
+    setup_qps(6, 1, 5);
+    random_traffic(20, 4);
+    wait_quiet(30000, "traffic after rst_n");
+
+    // trst_n clears the start bit, so writing 1 starts a test
+    note("trst_n alone, then a new start");
+    pulse_trst_n();
+    check_bypass("after trst_n");
+    mbist_start(1'b1);
+    wait_armed(300, 20000, armed);
+    clear_contexts_pending = 1'b1;
+    mbist_wait_done(status);
+    if (status != 12'b1)
+      report_error($sformatf("MBIST_STATUS %b after the test started from trst_n", status));
+    wait_ready(3000, "end of the test");
+    setup_qps(6, 1, 5);
+    random_traffic(20, 4);
+  endtask
+
+  task automatic run_tap();
+    logic [63:0] result;
+    logic [11:0] status;
+    longint unsigned armed;
+    logic [3:0] unused_codes[6];
+    unused_codes = '{4'b0000, 4'b0001, 4'b0101, 4'b1010, 4'b1110, 4'b0111};
+    watchdog_cycles = 120000;
+
+    // BYPASS from Test-Logic-Reset, then by code
+    note("BYPASS and IR capture");
+    check_bypass("after power-on trst_n");
+    ir_scan(IR_BYPASS);
+    check_bypass("BYPASS code");
+    foreach (unused_codes[i]) begin
+      ir_scan(unused_codes[i]);
+      check_bypass($sformatf("unused code %b", unused_codes[i]));
+    end
+
+    // register lengths: 12 bits of status, 1 bit of control
+    note("MBIST register lengths");
+    ir_scan(IR_MBIST_STATUS);
+    dr_scan(16, 64'hFFFF, result);
+    if (result[15:0] != 16'hF000)
+      report_error($sformatf("MBIST_STATUS before a test shifted out %h, expected F000", result[15:0]));
+    ir_scan(IR_MBIST_CONTROL);
+    dr_scan(4, 64'b0110, result);
+    if (result[3:1] != 3'b110)
+      report_error($sformatf("MBIST_CONTROL shifted out %b, expected 110 after its own bit", result[3:1]));
+
+    // a pause inside a shift keeps the bits
+    note("pause inside a shift");
+    ir_scan(IR_BYPASS);
+    begin
+      logic unused;
+      logic [7:0] out;
+      tap_step(1'b1, 1'b0, unused);
+      tap_step(1'b0, 1'b0, unused);
+      tap_step(1'b0, 1'b0, unused);
+      tap_step(1'b0, 1'b1, out[0]);
+      tap_step(1'b0, 1'b0, out[1]);
+      tap_step(1'b1, 1'b1, out[2]);
+      tap_step(1'b0, 1'b0, unused);
+      tap_step(1'b0, 1'b0, unused);
+      tap_step(1'b1, 1'b0, unused);
+      tap_step(1'b0, 1'b0, unused);
+      tap_step(1'b0, 1'b0, out[3]);
+      tap_step(1'b1, 1'b1, out[4]);
+      tap_step(1'b1, 1'b0, unused);
+      tap_step(1'b0, 1'b0, unused);
+      if (out[4:0] != 5'b01010)
+        report_error($sformatf("BYPASS across Pause-DR shifted out %b, expected 01010", out[4:0]));
+    end
+
+    // a test through the TAP
+    note("memory test through the TAP");
+    setup_qps(2, 1, 5);
+    random_traffic(10, 0);
+    wait_quiet(10000, "traffic before the test");
+    mbist_start(1'b1);
+    wait_armed(300, 20000, armed);
+    clear_contexts_pending = 1'b1;
+    discard_known = 1'b0;
+    mbist_wait_done(status);
+    if (status != 12'b1)
+      report_error($sformatf("MBIST_STATUS %b after a clean test", status));
+    mbist_status(status);
+    if (status != 12'b1)
+      report_error($sformatf("MBIST_STATUS %b on a second read", status));
+
+    // five TMS ones select BYPASS
+    note("Test-Logic-Reset by TMS");
+    tap_reset_by_tms();
+    check_bypass("after TMS reset");
+
+    // trst_n alone: BYPASS, start bit cleared, status kept
+    note("trst_n alone");
+    pulse_trst_n();
+    check_bypass("after trst_n");
+    ir_scan(IR_MBIST_STATUS);
+    mbist_status(status);
+    if (status != 12'b1)
+      report_error($sformatf("MBIST_STATUS %b after trst_n, expected done kept", status));
+    wait_ready(5000, "after the test");
+    mbist_start(1'b1);
+    wait_armed(300, 20000, armed);
+    clear_contexts_pending = 1'b1;
+    mbist_wait_done(status);
+    if (status != 12'b1)
+      report_error($sformatf("MBIST_STATUS %b after a start following trst_n", status));
+    wait_ready(5000, "after the second test");
+    setup_qps(2, 1, 5);
+    random_traffic(10, 0);
+  endtask
+
+  // replay the case files named by +cases=NAME,NAME
+  task automatic run_cases();
+    string list;
+    string name;
+    int count;
+    bit found;
+    watchdog_cycles = 200000;
+    list = "";
+    void'($value$plusargs("cases=%s", list));
+    count = 0;
+    name = "";
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        if (name.len() > 0) begin
+          run_case_file({"tests/cases/", name}, found);
+          if (found)
+            count++;
+        end
+        name = "";
+      end else begin
+        name = $sformatf("%s%c", name, list[i]);
+      end
+    end
+    if (count == 0)
+      stop_failed("no case file found in tests/cases (give them as +cases=NAME.txt,...)");
+    note($sformatf("%0d case files replayed", count));
+  endtask
+
+  function automatic string strip_comment(string line);
+    for (int i = 0; i < line.len(); i++)
+      if (line[i] == "#" || line[i] == "\n" || line[i] == "\r")
+        return line.substr(0, i - 1);
+    return line;
+  endfunction
+
+  function automatic bit blank(string line);
+    for (int i = 0; i < line.len(); i++)
+      if (line[i] != " " && line[i] != "\t")
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic run_case_file(string path, output bit found);
+    int file;
+    bit readable;
+    string line;
+    string word;
+    int number;
+    logic [63:0] a;
+    logic [63:0] b;
+    logic [63:0] c;
+    logic [63:0] d;
+    int e;
+    int f;
+    int g;
+    request_t requests[$];
+    found = 1'b0;
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      report_error($sformatf("case file %s cannot be read", path));
+      return;
+    end
+    found = 1'b1;
+    note($sformatf("case %s", path));
+
+    // start each case from reset
+    pulse_rst_n(16);
+    wait_ready(3000, "case reset");
+    case_packets.delete();
+    case_readbacks.delete();
+    error_beats.delete();
+    set_host_seed(0);
+    host_latency_min = 4;
+    host_latency_max = 4;
+    number = 0;
+    while (!$feof(file)) begin
+      line = "";
+      if ($fgets(line, file) == 0)
+        break;
+      number++;
+      line = strip_comment(line);
+      if (blank(line))
+        continue;
+      void'($sscanf(line, "%s", word));
+      case (word)
+        "S": begin
+          readable = $sscanf(line, "S %h", a) == 1;
+          set_host_seed(a);
+        end
+        "H": readable = $sscanf(line, "H %d %d", host_latency_min, host_latency_max) == 2;
+        "C": begin
+          readable = $sscanf(line, "C %h %h %h", a, b, c) == 3;
+          requests.push_back('{kind: REQUEST_WRITE, data: {a[7:0], b[7:0], 48'h0, c}});
+        end
+        "Q": begin
+          readable = $sscanf(line, "Q %h %h", a, b) == 2;
+          requests.push_back('{kind: REQUEST_QUERY, data: {a[7:0], b[7:0], 48'h0, 64'h0}});
+        end
+        "R": begin
+          readable = $sscanf(line, "R %h %h %h %h", a, b, c, d) == 4;
+          requests.push_back('{kind: REQUEST_READ, data: {a[7:0], b[23:0], c, d[31:0]}});
+        end
+        "X": begin
+          readable = $sscanf(line, "X %h", a) == 1;
+          error_beats[a >> 5] = 2'b10;
+        end
+        "P": begin
+          readable = $sscanf(line, "P %d %h %h %h %d %d", e, a, b, c, f, g) == 6;
+          if (e == 4)
+            case_readbacks.push_back('{kind: 3'd4, qp: a[23:0], psn: b[23:0], msn: c[23:0], length: f,
+                                       error: g[0], value: '0});
+          else
+            case_packets.push_back('{kind: 3'(e), qp: a[23:0], psn: b[23:0], msn: c[23:0], length: f,
+                                     error: g[0], value: '0});
+        end
+        "V": begin
+          readable = $sscanf(line, "V %h", a) == 1 && case_readbacks.size() > 0;
+          if (readable)
+            case_readbacks[case_readbacks.size() - 1].value = a;
+        end
+        default: readable = 1'b0;
+      endcase
+      if (!readable)
+        stop_failed($sformatf("%s line %0d cannot be read: %s", path, number, line));
+    end
+    $fclose(file);
+
+    // send the requests and wait for every answer
+    case_active = 1'b1;
+    foreach (requests[i])
+      request_queue.push_back(requests[i]);
+    wait_quiet(100000, path);
+    wait_cycles(20);
+    case_active = 1'b0;
+    if (case_packets.size() != 0 || case_readbacks.size() != 0)
+      report_error($sformatf("%s: %0d packets and %0d read-backs of the case never came", path,
+                             case_packets.size(), case_readbacks.size()));
+    error_beats.delete();
+  endtask
+
+  // clocks and the run
+
+  initial begin : clock
+    real half;
+    period_ns = 0.943;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    half = real'(int'(period_ns * 500.0)) / 1000.0;
+    forever begin
+      #(half);
+      clk = 1'b1;
+      #(period_ns - half);
+      clk = 1'b0;
+    end
+  end
+
+  initial begin : test_clock
+    forever begin
+      #20.0;
+      tck = ~tck;
+    end
+  end
+
+  initial begin : run
+    longint unsigned seed_value;
+    test_name = "random";
+    void'($value$plusargs("test=%s", test_name));
+    seed_value = 1;
+    void'($value$plusargs("seed=%d", seed_value));
+    run_seed = seed_value * 64'h9E37_79B9_7F4A_7C15 + 64'(test_name.len());
+    random_state = run_seed | 64'h1;
+    watchdog_cycles = 100000;
+    for (int q = 0; q < 256; q++) begin
+      next_psn[q] = '0;
+      mtu_code_of[q] = '0;
+      reads_in_flight[q] = 0;
+      read_done_cycle[q] = 0;
+    end
+    clear_contexts();
+    $display("rre_tb: test %s, seed %0d, clk period %.3f ns, %0d tags", test_name, seed_value, period_ns,
+             TAG_COUNT);
+
+    start_engine();
+    case (test_name)
+      "sustained": run_sustained();
+      "virus": run_virus();
+      "resident": run_resident();
+      "latency": run_latency();
+      "random": run_random();
+      "config": run_config();
+      "errors": run_errors();
+      "onebank": run_one_bank();
+      "reset": run_reset();
+      "mbist": run_mbist();
+      "tap": run_tap();
+      "cases": run_cases();
+      default: stop_failed($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule

@@ -1,0 +1,223 @@
+// Host memory model on the AXI4 read channel
+
+module rre_tb_host
+  import rre_tb_pkg::*;
+(
+  input logic clk,
+  input logic rst_n,
+  input logic [63:0] seed,
+
+  input logic axi_arvalid,
+  output logic axi_arready,
+  input logic [6:0] axi_arid,
+  input logic [63:0] axi_araddr,
+  input logic [7:0] axi_arlen,
+  output logic axi_rvalid,
+  input logic axi_rready,
+  output logic [6:0] axi_rid,
+  output logic [255:0] axi_rdata,
+  output logic [1:0] axi_rresp,
+  output logic axi_rlast,
+
+  // settings
+  input int latency_min,
+  input int latency_max,
+  input int arready_percent,
+  input int rvalid_percent,
+  input int order,
+  input int first_beat_gap,
+  input int exokay_percent,
+  input logic hold_beats,
+  input int tag_count,
+
+  // counts
+  output int outstanding,
+  output longint unsigned address_count,
+  output longint unsigned beat_count,
+  output longint unsigned last_activity
+);
+
+  localparam int ORDER_OLDEST = 0;
+  localparam int ORDER_ROUND_ROBIN = 1;
+  localparam int ORDER_RANDOM = 2;
+
+  // fetch state for each ID
+  logic active[128];
+  logic [63:0] next_address[128];
+  int beats_left[128];
+  int beats_done[128];
+  longint unsigned ready_at[128];
+
+  logic [63:0] random_state;
+  int current;
+  int round_robin;
+  logic address_waiting;
+  logic [6:0] waiting_id;
+  logic [63:0] waiting_address;
+  logic [7:0] waiting_length;
+
+  function automatic int random_below(int limit);
+    if (limit <= 1)
+      return 0;
+    return int'(next_random(random_state) % 64'(limit));
+  endfunction
+
+  function automatic bit chance(int percent);
+    return random_below(100) < percent;
+  endfunction
+
+  // pick the fetch whose next beat goes out, or -1
+  function automatic int pick_fetch(longint unsigned at);
+    int best;
+    int count;
+    int index;
+    if (current >= 0 && active[current] && ready_at[current] <= at && order == ORDER_OLDEST)
+      return current;
+    best = -1;
+    count = 0;
+    for (int step = 1; step <= 128; step++) begin
+      index = (round_robin + step) % 128;
+      if (active[index] && ready_at[index] <= at) begin
+        count++;
+        case (order)
+          ORDER_OLDEST: if (best < 0 || ready_at[index] < ready_at[best]) best = index;
+          ORDER_ROUND_ROBIN: if (best < 0) best = index;
+          default: if (random_below(count) == 0) best = index;
+        endcase
+      end
+    end
+    return best;
+  endfunction
+
+  // present the next beat of a fetch
+  task automatic present_beat(int id);
+    logic [1:0] response;
+    longint unsigned beat;
+    beat = next_address[id] >> 5;
+    response = 2'b00;
+    if (error_beats.exists(beat))
+      response = error_beats[beat];
+    else if (chance(exokay_percent))
+      response = 2'b01;
+    axi_rvalid <= 1'b1;
+    axi_rid <= 7'(id);
+    axi_rresp <= response;
+    axi_rlast <= beats_left[id] == 1;
+    axi_rdata <= host_bytes(next_address[id]);
+  endtask
+
+  initial begin
+    axi_arready = 1'b1;
+    axi_rvalid = 1'b0;
+    axi_rid = '0;
+    axi_rdata = '0;
+    axi_rresp = '0;
+    axi_rlast = 1'b0;
+    outstanding = 0;
+    address_count = 0;
+    beat_count = 0;
+    last_activity = 0;
+    current = -1;
+    round_robin = 0;
+    address_waiting = 1'b0;
+    random_state = 64'h1234_5678_9ABC_DEF1;
+    for (int i = 0; i < 128; i++)
+      active[i] = 1'b0;
+  end
+
+  always @(posedge clk) begin : host_model
+    longint unsigned now;
+    int id;
+    int beats;
+    int latency;
+    now = cycle_now;
+
+    if (!rst_n) begin
+      // the host shares rst_n as ARESETn
+      for (int i = 0; i < 128; i++)
+        active[i] = 1'b0;
+      outstanding = 0;
+      current = -1;
+      address_waiting = 1'b0;
+      axi_rvalid <= 1'b0;
+      axi_arready <= 1'b1;
+      random_state = seed | 64'h1;
+    end else begin
+
+      // check that a waiting address stays put
+      if (address_waiting) begin
+        if (!axi_arvalid)
+          report_error("axi_arvalid fell before its handshake");
+        else if (axi_arid != waiting_id || axi_araddr != waiting_address || axi_arlen != waiting_length)
+          report_error("AR payload changed before its handshake");
+      end
+      address_waiting = axi_arvalid && !axi_arready;
+      waiting_id = axi_arid;
+      waiting_address = axi_araddr;
+      waiting_length = axi_arlen;
+
+      // take an address
+      if (axi_arvalid && axi_arready) begin
+        id = int'(axi_arid);
+        beats = int'(axi_arlen) + 1;
+        address_count = address_count + 1;
+        last_activity = now;
+        if (axi_araddr[4:0] != 0)
+          report_error($sformatf("ARADDR %h is not a multiple of 32", axi_araddr));
+        if (axi_arlen > 7)
+          report_error($sformatf("ARLEN %0d is over 7", axi_arlen));
+        else if (int'(axi_araddr[7:0]) + 32 * beats > 256)
+          report_error($sformatf("fetch at %h of %0d beats crosses a 256-byte boundary", axi_araddr, beats));
+        if (id >= tag_count)
+          report_error($sformatf("ARID %0d is not below the tag count %0d", id, tag_count));
+        if (active[id])
+          report_error($sformatf("ARID %0d reused while its fetch is outstanding", id));
+        else if (!take_fetch(axi_araddr & ~64'h1F, beats))
+          report_error($sformatf("fetch at %h of %0d beats matches no owed fetch", axi_araddr, beats));
+        if (!active[id]) begin
+          latency = latency_min + random_below(latency_max - latency_min + 1);
+          active[id] = 1'b1;
+          next_address[id] = axi_araddr & ~64'h1F;
+          beats_left[id] = beats;
+          beats_done[id] = 0;
+          ready_at[id] = now + longint'(latency);
+          outstanding = outstanding + 1;
+        end
+      end
+      axi_arready <= chance(arready_percent);
+
+      // complete a beat
+      if (axi_rvalid && axi_rready) begin
+        id = int'(axi_rid);
+        beat_count = beat_count + 1;
+        last_activity = now;
+        next_address[id] = next_address[id] + 32;
+        beats_left[id] = beats_left[id] - 1;
+        beats_done[id] = beats_done[id] + 1;
+        if (beats_done[id] == 1 && first_beat_gap > 0)
+          ready_at[id] = now + 1 + longint'(first_beat_gap);
+        if (beats_left[id] == 0) begin
+          active[id] = 1'b0;
+          outstanding = outstanding - 1;
+          if (current == id)
+            current = -1;
+        end
+        round_robin = id;
+      end
+
+      // present the next beat, holding any beat not yet taken
+      if (!axi_rvalid || axi_rready) begin
+        id = -1;
+        if (!hold_beats && chance(rvalid_percent))
+          id = pick_fetch(now + 1);
+        if (id >= 0) begin
+          current = id;
+          present_beat(id);
+        end else begin
+          axi_rvalid <= 1'b0;
+        end
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,139 @@
+// Testbench shared state and host memory
+
+package rre_tb_pkg;
+
+  // bench error count and the current cycle, shared by every model
+  int error_count = 0;
+  longint unsigned cycle_now = 0;
+
+  // host memory seed and its precomputed offset
+  logic [63:0] host_offset = 64'h9E3779B97F4A7C15;
+
+  // beats that the host answers with an error response (key: address / 32)
+  logic [1:0] error_beats[longint unsigned];
+
+  // fetches that the engine still owes (key: beat address / 32 and beats minus one)
+  int owed_fetches[longint unsigned];
+  int owed_fetch_total = 0;
+
+  // report a failed check
+  function automatic void report_error(string text);
+    error_count++;
+    $display("ERROR cycle %0d: %s", cycle_now, text);
+  endfunction
+
+  // set the host memory seed
+  function automatic void set_host_seed(longint unsigned seed);
+    host_offset = 64'h9E3779B97F4A7C15 * (seed + 1);
+  endfunction
+
+  // mix a 64-bit word
+  function automatic logic [63:0] mix(logic [63:0] value);
+    logic [63:0] z;
+    z = value;
+    z = (z ^ (z >> 30)) * 64'hBF58476D1CE4E5B9;
+    z = (z ^ (z >> 27)) * 64'h94D049BB133111EB;
+    return z ^ (z >> 31);
+  endfunction
+
+  // host word at byte address 8 * word
+  function automatic logic [63:0] host_word(logic [63:0] word);
+    return mix(word + host_offset);
+  endfunction
+
+  // 32 host bytes from any byte address, byte i on bits [8i+7:8i]
+  function automatic logic [255:0] host_bytes(logic [63:0] address);
+    logic [319:0] words;
+    logic [63:0] first;
+    first = address >> 3;
+    for (int i = 0; i < 5; i++)
+      words[64*i +: 64] = host_word(first + 64'(i));
+    return 256'(words >> (8 * address[2:0]));
+  endfunction
+
+  // MTU in bytes from its code; reserved codes select 256
+  function automatic int mtu_bytes(logic [2:0] code);
+    case (code)
+      3'd2: return 512;
+      3'd3: return 1024;
+      3'd4: return 2048;
+      3'd5: return 4096;
+      default: return 256;
+    endcase
+  endfunction
+
+  // packets that answer a READ of this length
+  function automatic int packet_count(longint unsigned length, int mtu);
+    if (length == 0)
+      return 1;
+    return int'((length + longint'(mtu) - 1) / longint'(mtu));
+  endfunction
+
+  // key of a fetch in the owed list
+  function automatic longint unsigned fetch_key(logic [63:0] address, int beats);
+    return ((address >> 5) << 3) | longint'(beats - 1);
+  endfunction
+
+  // record the fetches of one packet's bytes, cut at 256-byte boundaries
+  function automatic void owe_fetches(logic [63:0] address, longint unsigned length);
+    logic [63:0] start;
+    logic [63:0] stop;
+    logic [63:0] piece_end;
+    longint unsigned key;
+    int beats;
+    start = address;
+    stop = address + length;
+    while (start < stop) begin
+      piece_end = (start & ~64'hFF) + 64'h100;
+      if (piece_end > stop)
+        piece_end = stop;
+      beats = int'(((piece_end - 1) >> 5) - (start >> 5)) + 1;
+      key = fetch_key(start & ~64'h1F, beats);
+      if (owed_fetches.exists(key))
+        owed_fetches[key] = owed_fetches[key] + 1;
+      else
+        owed_fetches[key] = 1;
+      owed_fetch_total++;
+      start = piece_end;
+    end
+  endfunction
+
+  // take a fetch off the owed list; false when none was owed
+  function automatic bit take_fetch(logic [63:0] address, int beats);
+    longint unsigned key;
+    key = fetch_key(address, beats);
+    if (!owed_fetches.exists(key))
+      return 0;
+    owed_fetches[key] = owed_fetches[key] - 1;
+    if (owed_fetches[key] == 0)
+      owed_fetches.delete(key);
+    owed_fetch_total--;
+    return 1;
+  endfunction
+
+  // forget every owed fetch, after a reset
+  function automatic void clear_fetches();
+    owed_fetches.delete();
+    owed_fetch_total = 0;
+  endfunction
+
+  // true when any byte of the range lies in a beat with an error response
+  function automatic bit range_has_error(logic [63:0] address, longint unsigned length);
+    longint unsigned beat;
+    if (length == 0)
+      return 0;
+    for (beat = address >> 5; beat <= (address + length - 1) >> 5; beat++)
+      if (error_beats.exists(beat) && error_beats[beat][1])
+        return 1;
+    return 0;
+  endfunction
+
+  // next value of a xorshift64* generator
+  function automatic logic [63:0] next_random(inout logic [63:0] state);
+    state = state ^ (state >> 12);
+    state = state ^ (state << 25);
+    state = state ^ (state >> 27);
+    return state * 64'h2545F4914F6CDD1D;
+  endfunction
+
+endpackage
