@@ -1,0 +1,46 @@
+#!/bin/sh
+# Test units testbench run
+set -eu
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+build=$root/build/test/test_units
+cells=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell
+mkdir -p "$build"
+
+# Make a run-time copy of the kit clock gate model under its LVT name.
+echo "test_units: taking the clock gate model from $cells"
+{
+  sed -n '/^primitive altos_latch (/,/^endprimitive/p' "$cells"/asap7sc7p5t_INVBUF_RVT_TT_201020.v
+  awk '/^module ICGx1_ASAP7_75t_R /{keep=1} keep{print} keep&&/^endmodule/{exit}' "$cells"/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+    | sed 's/ICGx1_ASAP7_75t_R/ICGx1_ASAP7_75t_L/'
+} > "$build/clock_gate_cell.v"
+grep -q '^primitive altos_latch' "$build/clock_gate_cell.v"
+grep -q '^module ICGx1_ASAP7_75t_L' "$build/clock_gate_cell.v"
+
+echo "test_units: building"
+verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+  --build-jobs 2 --top-module test_units -Mdir "$build/obj" \
+  "$root"/rtl/rre_pkg.sv \
+  "$root"/tb/models/rre_fault_pkg.sv \
+  "$root"/tb/models/fakeram_256x128.sv \
+  "$root"/tb/models/fakeram_256x64.sv \
+  "$root"/tb/models/fakeram7_256x32.sv \
+  "$root"/tb/models/fakeregfile_128x64.sv \
+  "$build/clock_gate_cell.v" \
+  "$root"/rtl/rre_sync.sv \
+  "$root"/rtl/rre_reset_sync.sv \
+  "$root"/rtl/rre_clock_gate.sv \
+  "$root"/rtl/rre_sram_256x128.sv \
+  "$root"/rtl/rre_sram_256x64.sv \
+  "$root"/rtl/rre_sram_256x32.sv \
+  "$root"/rtl/rre_regfile_128x64.sv \
+  "$root"/rtl/rre_mbist.sv \
+  "$root"/rtl/rre_tap.sv \
+  "$root"/tests/test_units/test_units.sv > "$build/build.log" 2>&1 || {
+  tail -40 "$build/build.log"
+  exit 1
+}
+
+echo "test_units: running"
+"$build/obj/Vtest_units" | tee "$build/run.log"
+grep -q '^[0-9]* passed, 0 failed$' "$build/run.log"
