@@ -325,8 +325,11 @@ ignored.
 
 After ``rst_n`` every QP context is 0 (disabled), the credit limit is 64
 and the engine holds 64 credits. A write of a new credit limit adds the
-difference between the new and the old limit to the credits held. The
-engine does not send while it holds no credit.
+difference between the new and the old limit to the credits held. Only
+bits [7:0] of the value are kept. The credits held can fall below zero
+when the limit is lowered while beats are outstanding, and the engine then
+sends nothing until enough credits have returned to bring them above
+zero.
 
 Where requests meet
 -------------------
