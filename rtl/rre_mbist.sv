@@ -130,13 +130,13 @@ module rre_mbist (
           state <= STATE_HOLD;
           count <= '0;
           engine_clear <= 1'b1;
-          done <= 1'b1;
         end
         STATE_HOLD: begin
           count <= count + 9'd1;
           if (count == HOLD_CYCLES) begin
             state <= STATE_IDLE;
             test_hold <= 1'b0;
+            done <= 1'b1;
           end
         end
         default: state <= STATE_IDLE;
