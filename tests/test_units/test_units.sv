@@ -13,11 +13,11 @@ module test_units;
   localparam logic [3:0] IR_MBIST_STATUS = 4'b1001;
 
   logic clk = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_n = 1'b1;
   logic reset_n;
   logic reset;
   logic tck = 1'b0;
-  logic trst_n = 1'b0;
+  logic trst_n = 1'b1;
   logic tms = 1'b1;
   logic tdi = 1'b0;
   logic tdo;
@@ -315,8 +315,12 @@ module test_units;
         clear_cycle <= cycle;
         clear_pulses <= clear_pulses + 1;
       end
-      if (test_hold_previous && !test_hold)
+      if (test_hold_previous && !test_hold) begin
         check(cycle - clear_cycle == HOLD_CYCLES + 1, $sformatf("test_hold fell %0d cycles after engine_clear", cycle - clear_cycle));
+        check(done, "done did not rise as test_hold fell");
+      end
+      if (done && !done_previous)
+        check(test_hold_previous && !test_hold, "done rose before the hold ended");
     end
   end
 
@@ -743,6 +747,7 @@ module test_units;
     check(data_out[16:0] == {16'h2345, 1'b0}, "TAP not in BYPASS after trst_n");
     check(test_hold && bist.active, "test stopped by trst_n");
     wait (!test_hold);
+    wait_clk(2);
     check(tests_finished == finished + 1 && fail_frozen == '0, "test did not finish after trst_n");
     tap_read_control(value);
     check(value === 1'b0, "start bit survived trst_n");
@@ -827,6 +832,11 @@ module test_units;
 
   initial begin
     $display("test_units: starting");
+
+    // Assert both resets with an edge, so the asynchronous resets act in
+    // four-state simulation too.
+    rst_n = 1'b0;
+    trst_n = 1'b0;
     clear_fault();
     for (int index = 0; index < 8; index++) begin
       rob_enable[index] = 1'b0;
