@@ -1,0 +1,21 @@
+# Pinios-RRE sign-off configuration
+
+include = "signoff/rre.limits.toml"
+design = "design.json"
+
+# memory macros of the platform, simulated by the project's models
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/rre_fault_pkg.sv", "tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/rre_fault_pkg.sv", "tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/rre_fault_pkg.sv", "tb/models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/rre_fault_pkg.sv", "tb/models/fakeregfile_128x64.sv"]
