@@ -392,10 +392,10 @@ module rre_intake
     intake_idle <= !busy && !busy_before;
   end
 
-  a_fifo_room: assert property (@(posedge clk) disable iff (reset)
+  a_fifo_room: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !push || fifo_count != 3'(FIFO_DEPTH));
 
-  a_one_access: assert property (@(posedge clk) disable iff (reset)
+  a_one_access: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !(issue && head_uses_memory && (grant || writeback_pending)));
 
 endmodule

@@ -269,7 +269,7 @@ module rre_rotator
   // A second push while an entry is left over would lose a beat. The
   // host beat stream cannot cause it, because every packet that ends
   // with two pushes began with a host beat that pushed none.
-  a_queue_room: assert property (@(posedge clk) disable iff (reset)
+  a_queue_room: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !((queue_count == 2'd2) && (push_count == 2'd2)));
 
 endmodule

@@ -136,10 +136,10 @@ module rre_segmenter
   assign credit_return = credit_register && response_enable;
   assign rsp_syndrome = 8'h00;
 
-  a_answer_ready: assert property (@(posedge clk) disable iff (reset)
+  a_answer_ready: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !answer_pop || answer_count != '0);
 
-  a_answer_room: assert property (@(posedge clk) disable iff (reset)
+  a_answer_room: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !context_answer_valid || answer_count != 3'(ANSWER_DEPTH) || answer_pop);
 
 endmodule

@@ -11,7 +11,7 @@ mkdir -p "$build"
 # Copy the kit clock gate model under its LVT name for this run only.
 echo "top benches: taking the clock gate cell model from $cells"
 {
-  sed -n '/^primitive altos_latch (/,/^endprimitive/p' "$cells"/asap7sc7p5t_SEQ_RVT_TT_220101.v
+  awk '/^primitive altos_latch \(/{found=1} found{print} found&&/^endprimitive/{exit}' "$cells"/asap7sc7p5t_SEQ_RVT_TT_220101.v
   awk '/^module ICGx1_ASAP7_75t_R /{found=1} found{print} found&&/^endmodule/{exit}' "$cells"/asap7sc7p5t_SEQ_RVT_TT_220101.v \
     | sed 's/ICGx1_ASAP7_75t_R/ICGx1_ASAP7_75t_L/'
 } > "$build/clock_gate_cell.v"
