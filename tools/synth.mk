@@ -1,0 +1,64 @@
+# Synthesis with gatesyn and equivalence with eqcheck
+
+SYNTH_TOOL ?= gatesyn
+EQUIV_TOOL ?= eqcheck
+SYNTH_THREADS ?= 4
+SYNTH_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+# Slow corner cells, LVT first because the first library sets the units and
+# the flops' Vt, then the macros last.
+SYNTH_CELL_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE, \
+  $(wildcard $(SYNTH_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
+SYNTH_MACRO_LIBS = $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeregfile_128x64, \
+  $(SYNTH_LIB_DIR)/$(macro).lib)
+SYNTH_LIBS = $(SYNTH_CELL_LIBS) $(SYNTH_MACRO_LIBS)
+
+comma := ,
+space := $(subst x,,x x)
+
+$(SYNTH_NETLIST): $(RTL) constraints/func.sdc tools/synth.tcl tools/synth.mk
+	@mkdir -p $(SYNTH_DIR)
+	@echo "synthesis: $(words $(RTL)) sources, $(words $(SYNTH_LIBS)) libraries"
+	$(SYNTH_TOOL) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl $(SYNTH_DIR) $(SYNTH_THREADS) $(SYNTH_LIBS) \
+	  > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -E 'FLOW-040|PROOF-001' $(SYNTH_DIR)/synth.log
+
+# eqcheck refuses a path through a link and inputs in its own folder, so it
+# runs in the real folder with its inputs one level below.
+EQUIV_NETLIST ?= $(SYNTH_NETLIST)
+EQUIV_DIR = $(abspath $(realpath $(BUILD))/synth/equiv)
+EQUIV_WALL_S ?= 3600
+
+equiv: $(EQUIV_NETLIST)
+	@test -d $(SYNTH_DIR)/stages || { echo "equivalence: no synthesis stages in $(SYNTH_DIR)"; exit 1; }
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	@echo "equivalence: writing the reference from the RTL"
+	$(SYNTH_TOOL) ref --top rre $(addprefix --lib ,$(SYNTH_LIBS)) --remove-port scan_out \
+	  --findings $(EQUIV_DIR)/in/ref.found -o $(EQUIV_DIR)/in/ref.v $(RTL) > $(EQUIV_DIR)/ref.log 2>&1 \
+	  || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
+	@echo "equivalence: copying $(EQUIV_NETLIST) without scan_out"
+	perl -0777 -pe 's/(module\s+rre\s*\([^;]*?)\bscan_out\s*,\s*/$$1/s; s/\boutput\s*\[7:0\]\s*scan_out\s*;/wire [7:0] scan_out;/' \
+	  $(EQUIV_NETLIST) > $(EQUIV_DIR)/in/net.v
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: 'rre'"; \
+	  echo "verilog_design2_top: 'rre'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(SYNTH_LIBS)))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [clk, tck]"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "control_rule: off"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: $(SYNTH_THREADS)"; \
+	  echo "budget_wall_s: $(EQUIV_WALL_S)"; \
+	  echo "report_json: report.json"; \
+	  echo "log_file: eqcheck.log"; \
+	} > $(EQUIV_DIR)/job.yaml
+	@echo "equivalence: proving $(EQUIV_NETLIST) against the RTL"
+	cd $(EQUIV_DIR) && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; status=$$?; \
+	  tail -5 run.log; echo "equivalence: exit $$status"; test $$status -eq 0
