@@ -85,9 +85,9 @@ module rre_rotator
   assign rotation = beat_start ? header.rotation : packet_rotation;
 
   // A packet beat takes bytes r..31 of one host beat and 0..r-1 of the
-  // next. The last packet beat needs no further host beat when the bytes
-  // of the last host beat after r fit in one beat, so that host beat
-  // gives two packet beats.
+  // next. When the packet's tail lies wholly in its last host beat from
+  // byte r on, that host beat completes two packet beats, the merged one
+  // and the tail.
   assign last_bytes = header.length[4:0];
   always_comb begin
     if (header.length == '0) begin
@@ -101,6 +101,8 @@ module rre_rotator
   assign fits = beat_start ? header_fits : packet_fits;
 
   // decide the packet beats that this host beat completes
+  // A continued packet merges its first host beat with the held beat,
+  // which is the shared last beat of the packet before it.
   assign has_previous = !beat_start || header.continued;
   assign push_merged = (rotation != '0) && has_previous;
   assign push_single = (rotation == '0) || (beat_end && fits);
@@ -267,8 +269,9 @@ module rre_rotator
   assign out_header = entry0_header;
 
   // A second push while an entry is left over would lose a beat. The
-  // host beat stream cannot cause it, because every packet that ends
-  // with two pushes began with a host beat that pushed none.
+  // host beat stream cannot cause it. A READ whose last host beat pushes
+  // two began with a host beat that pushed none, and every host beat in
+  // between pushes one.
   a_queue_room: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !((queue_count == 2'd2) && (push_count == 2'd2)));
 
