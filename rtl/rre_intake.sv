@@ -161,6 +161,7 @@ module rre_intake
     end
   end
 
+  // drop ready at once when rst_n falls
   assign req_ready = ready_register && request_enable;
 
   // decode the head request

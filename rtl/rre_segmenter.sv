@@ -36,7 +36,7 @@ module rre_segmenter
 
   localparam int ANSWER_DEPTH = 4;
 
-  // context answers in grant order
+  // context answers in grant order, each with MSN plus one
   header_context_t answer_entry [ANSWER_DEPTH];
   logic [1:0] answer_write;
   logic [1:0] answer_read;
@@ -119,7 +119,10 @@ module rre_segmenter
     rsp_data <= beat_data;
   end
 
-  // valid and credit, gated by the port reset
+  // gate valid and credit with the port reset
+  // The port group's synchronizer asserts at once, so rsp_valid falls and
+  // rsp_credit is ignored from the cycle in which rst_n falls, a few
+  // cycles before the local reset arrives.
   always_ff @(posedge clk) begin
     if (reset) begin
       valid_register <= 1'b0;
