@@ -13,7 +13,8 @@ module rre_mbist (
   output logic [10:0] fail_frozen
 );
 
-  // Requests taken just before the hold reach engine_idle a few cycles late.
+  // Wait this long after arming, because requests taken just before the hold
+  // reach engine_idle a few cycles late.
   localparam logic [8:0] SETTLE_CYCLES = 9'd8;
   // A read on the bus reaches the fail inputs here three cycles later.
   localparam logic [8:0] DRAIN_CYCLES = 9'd6;
@@ -45,7 +46,8 @@ module rre_mbist (
   logic access_write;
   logic access_value;
 
-  // synchronize start from tck
+  // The start synchronizer has no reset, so it follows the start bit through
+  // rst_n and the edge detector below sees no false edge when reset ends.
   rre_sync u_start_sync (
     .clk(clk),
     .reset_n(1'b1),
@@ -53,8 +55,7 @@ module rre_mbist (
     .synced(start_synced)
   );
 
-  // Load the edge detector during reset too, so that a start bit that is
-  // already high when reset ends does not start a test.
+  // detect start edge, also during reset
   always_ff @(posedge clk) begin
     start_previous <= start_synced;
   end

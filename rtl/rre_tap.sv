@@ -101,7 +101,7 @@ module rre_tap (
     end
   end
 
-  // decode instruction, unused codes bypass
+  // decode instruction
   assign select_control = instruction == IR_MBIST_CONTROL;
   assign select_status = instruction == IR_MBIST_STATUS;
 
