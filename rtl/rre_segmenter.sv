@@ -94,11 +94,22 @@ module rre_segmenter
   end
 
   // load the beat flags
+  // The flags are reset so that no control output at the port is unknown
+  // after rst_n, even while rsp_valid is low.
   always_ff @(posedge clk) begin
-    if (beat_valid) begin
+    if (reset) begin
+      rsp_sop <= 1'b0;
+      rsp_eop <= 1'b0;
+      rsp_error <= 1'b0;
+    end else if (beat_valid) begin
       rsp_sop <= beat_start;
       rsp_eop <= beat_end;
       rsp_error <= beat_end && beat_error;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (beat_valid) begin
       if (beat_end) begin
         rsp_empty <= 5'd0 - header.length[4:0];
       end else begin
