@@ -1,0 +1,210 @@
+// Per-QP fetch lists
+
+module rre_fetch_lists
+  import rre_pkg::*;
+(
+  input logic clk,
+  input logic reset,
+
+  // appends from fetch issue
+  input logic append_valid,
+  output logic append_ready,
+  input logic [QP_WIDTH-1:0] append_qp,
+  input logic [TAG_WIDTH-1:0] append_tag,
+  input logic append_packet_end,
+  input logic [TAG_WIDTH-1:0] append_head,
+
+  // pops from the drain
+  input logic pop_valid,
+  output logic pop_ready,
+  input logic [QP_WIDTH-1:0] pop_qp,
+  input logic [TAG_WIDTH-1:0] pop_tag,
+
+  // tag state
+  input logic [TAG_COUNT-1:0][TAG_WIDTH-1:0] next_tag,
+  output logic link_valid,
+  output logic [TAG_WIDTH-1:0] link_from,
+  output logic [TAG_WIDTH-1:0] link_to,
+  output logic head_valid,
+  output logic [TAG_WIDTH-1:0] head_tag,
+  output logic issued_valid,
+  output logic [TAG_WIDTH-1:0] issued_tag,
+  output logic release_valid,
+  output logic [TAG_WIDTH-1:0] release_tag,
+
+  output logic core_ready,
+  output logic busy,
+
+  input bist_t bist,
+  output logic bist_fail
+);
+
+  localparam int APPEND_WIDTH = QP_WIDTH + 2 * TAG_WIDTH + 1;
+  localparam int POP_WIDTH = QP_WIDTH + TAG_WIDTH;
+
+  logic append_queued;
+  logic append_take;
+  logic [APPEND_WIDTH-1:0] append_entry;
+  logic pop_queued;
+  logic pop_take;
+  logic [POP_WIDTH-1:0] pop_entry;
+
+  logic walking;
+  logic [QP_WIDTH-1:0] walk_qp;
+  logic writing;
+  logic prefer_pop;
+  logic choose_pop;
+  logic start;
+  logic operation_pop;
+  logic [QP_WIDTH-1:0] operation_qp;
+  logic [TAG_WIDTH-1:0] operation_tag;
+  logic operation_packet_end;
+  logic [TAG_WIDTH-1:0] operation_head;
+
+  logic chip_enable;
+  logic write_enable;
+  logic [7:0] address;
+  logic [31:0] write_data;
+  logic [31:0] read_data;
+  logic entry_valid;
+  logic [TAG_WIDTH-1:0] entry_tail;
+  logic pop_last;
+
+  // queues in front of the memory
+  rre_fifo #(
+    .WIDTH(APPEND_WIDTH),
+    .DEPTH(4)
+  ) u_append_queue (
+    .clk(clk),
+    .reset(reset),
+    .push_valid(append_valid),
+    .push_ready(append_ready),
+    .push_data({append_qp, append_tag, append_packet_end, append_head}),
+    .pop_valid(append_queued),
+    .pop_ready(append_take),
+    .pop_data(append_entry)
+  );
+
+  rre_fifo #(
+    .WIDTH(POP_WIDTH),
+    .DEPTH(4)
+  ) u_pop_queue (
+    .clk(clk),
+    .reset(reset),
+    .push_valid(pop_valid),
+    .push_ready(pop_ready),
+    .push_data({pop_qp, pop_tag}),
+    .pop_valid(pop_queued),
+    .pop_ready(pop_take),
+    .pop_data(pop_entry)
+  );
+
+  // pick the next operation, alternating when both wait
+  assign choose_pop = pop_queued && (prefer_pop || !append_queued);
+  assign start = !walking && !writing && (append_queued || pop_queued);
+  assign pop_take = start && choose_pop;
+  assign append_take = start && !choose_pop;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      writing <= 1'b0;
+      prefer_pop <= 1'b0;
+    end else begin
+      writing <= start;
+      if (start) begin
+        prefer_pop <= !choose_pop;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      operation_pop <= choose_pop;
+      if (choose_pop) begin
+        {operation_qp, operation_tag} <= pop_entry;
+        operation_packet_end <= 1'b0;
+        operation_head <= '0;
+      end else begin
+        {operation_qp, operation_tag, operation_packet_end, operation_head} <= append_entry;
+      end
+    end
+  end
+
+  // clear every list after reset
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      walking <= 1'b1;
+      walk_qp <= '0;
+    end else if (walking) begin
+      walk_qp <= walk_qp + 1'b1;
+      if (walk_qp == QP_WIDTH'(QP_COUNT - 1)) begin
+        walking <= 1'b0;
+      end
+    end
+  end
+
+  assign core_ready = !walking;
+  assign busy = append_queued || pop_queued || writing;
+
+  // The entry is read in the cycle the operation starts and written back
+  // in the next one.
+  assign entry_valid = read_data[TAG_WIDTH];
+  assign entry_tail = read_data[TAG_WIDTH-1:0];
+  assign pop_last = entry_tail == operation_tag;
+
+  always_comb begin
+    chip_enable = 1'b0;
+    write_enable = 1'b0;
+    address = choose_pop ? pop_entry[POP_WIDTH-1 -: QP_WIDTH] : append_entry[APPEND_WIDTH-1 -: QP_WIDTH];
+    write_data = '0;
+    if (walking) begin
+      chip_enable = 1'b1;
+      write_enable = 1'b1;
+      address = walk_qp;
+    end else if (writing) begin
+      chip_enable = 1'b1;
+      write_enable = 1'b1;
+      address = operation_qp;
+      if (operation_pop) begin
+        write_data[TAG_WIDTH] = !pop_last;
+        write_data[TAG_WIDTH-1:0] = entry_tail;
+      end else begin
+        write_data[TAG_WIDTH] = 1'b1;
+        write_data[TAG_WIDTH-1:0] = operation_tag;
+      end
+    end else if (start) begin
+      chip_enable = 1'b1;
+    end
+  end
+
+  rre_sram_256x32 u_qp_lists (
+    .clk(clk),
+    .bist(bist),
+    .bist_fail(bist_fail),
+    .chip_enable(chip_enable),
+    .write_enable(write_enable),
+    .address(address),
+    .write_data(write_data),
+    .read_data(read_data)
+  );
+
+  // tag state updates in the write cycle
+  always_comb begin
+    link_valid = writing && !operation_pop && entry_valid;
+    link_from = entry_tail;
+    link_to = operation_tag;
+    head_valid = writing && ((!operation_pop && !entry_valid) || (operation_pop && !pop_last));
+    head_tag = operation_pop ? next_tag[operation_tag] : operation_tag;
+    issued_valid = writing && !operation_pop && operation_packet_end;
+    issued_tag = operation_head;
+    release_valid = writing && operation_pop;
+    release_tag = operation_tag;
+  end
+
+  a_pop_from_list: assert property (@(posedge clk) disable iff (reset)
+    !(writing && operation_pop) || entry_valid);
+
+  a_one_operation: assert property (@(posedge clk) disable iff (reset)
+    !(writing && start));
+
+endmodule

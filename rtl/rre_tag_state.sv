@@ -1,0 +1,262 @@
+// Per-tag state
+
+module rre_tag_state
+  import rre_pkg::*;
+(
+  input logic clk,
+  input logic reset,
+
+  // allocation by fetch issue
+  input logic alloc_valid,
+  input logic [TAG_WIDTH-1:0] alloc_tag,
+  input logic [QP_WIDTH-1:0] alloc_qp,
+  input logic [SLOT_WIDTH-1:0] alloc_first_slot,
+  input logic [SLOT_WIDTH-1:0] alloc_last_slot,
+  input logic alloc_empty,
+  input logic alloc_packet_start,
+  input logic alloc_packet_end,
+  input logic [TAG_WIDTH-1:0] alloc_packet_head,
+  input logic [4:0] alloc_fetch_count,
+  input logic [7:0] alloc_sequence,
+  input logic alloc_read_last,
+  input logic alloc_can_continue,
+  input logic alloc_extra_beat,
+
+  // fill and bank writes
+  input logic error_valid,
+  input logic [TAG_WIDTH-1:0] error_tag,
+  input logic [BANK_COUNT-1:0] written_valid,
+  input logic [BANK_COUNT-1:0][TAG_WIDTH-1:0] written_tag,
+  input logic [BANK_COUNT-1:0] written_row,
+
+  // fetch list updates
+  input logic link_valid,
+  input logic [TAG_WIDTH-1:0] link_from,
+  input logic [TAG_WIDTH-1:0] link_to,
+  input logic head_valid,
+  input logic [TAG_WIDTH-1:0] head_tag,
+  input logic issued_valid,
+  input logic [TAG_WIDTH-1:0] issued_tag,
+  input logic pop_valid,
+  input logic [TAG_WIDTH-1:0] pop_tag,
+
+  // packet taken by the drain
+  input logic take_valid,
+  input logic [TAG_WIDTH-1:0] take_tag,
+
+  // allocator
+  input logic [TAG_COUNT-1:0] in_use,
+  output logic [TAG_COUNT-1:0] release_mask,
+
+  // state seen by the scheduler, the drain and the fill
+  output logic [TAG_COUNT-1:0][QP_WIDTH-1:0] qp,
+  output logic [TAG_COUNT-1:0][SLOT_WIDTH-1:0] first_slot,
+  output logic [TAG_COUNT-1:0][SLOT_WIDTH-1:0] last_slot,
+  output logic [TAG_COUNT-1:0] empty,
+  output logic [TAG_COUNT-1:0] packet_start,
+  output logic [TAG_COUNT-1:0] packet_end,
+  output logic [TAG_COUNT-1:0][7:0] packet_sequence,
+  output logic [TAG_COUNT-1:0] read_last,
+  output logic [TAG_COUNT-1:0] can_continue,
+  output logic [TAG_COUNT-1:0] extra_beat,
+  output logic [TAG_COUNT-1:0] error,
+  output logic [TAG_COUNT-1:0][SLOT_COUNT-1:0] beat_valid,
+  output logic [TAG_COUNT-1:0] list_head,
+  output logic [TAG_COUNT-1:0] issued,
+  output logic [TAG_COUNT-1:0] pending_zero,
+  output logic [TAG_COUNT-1:0] draining,
+  output logic [TAG_COUNT-1:0][TAG_WIDTH-1:0] next_tag,
+  output logic [TAG_COUNT-1:0] next_valid
+);
+
+  localparam int GROUP_SIZE = 16;
+  localparam int GROUP_COUNT = (TAG_COUNT + GROUP_SIZE - 1) / GROUP_SIZE;
+  localparam int PADDED_COUNT = GROUP_COUNT * GROUP_SIZE;
+
+  logic [TAG_COUNT-1:0][SLOT_COUNT-1:0] slot_mask;
+  logic [TAG_COUNT-1:0][TAG_WIDTH-1:0] packet_head;
+  logic [TAG_COUNT-1:0][4:0] pending;
+  logic [TAG_COUNT-1:0] complete_seen;
+  logic [TAG_COUNT-1:0] released;
+  logic [SLOT_COUNT-1:0] alloc_slot_mask;
+
+  logic [PADDED_COUNT-1:0] complete;
+  logic [PADDED_COUNT-1:0][TAG_WIDTH-1:0] head_padded;
+  logic [PADDED_COUNT-1:0] winner_mask;
+  logic [GROUP_COUNT-1:0] group_any;
+  logic [GROUP_COUNT-1:0][3:0] group_index;
+  logic [GROUP_COUNT-1:0][TAG_WIDTH-1:0] group_head;
+  logic [GROUP_COUNT-1:0] group_any_q;
+  logic [GROUP_COUNT-1:0][3:0] group_index_q;
+  logic [GROUP_COUNT-1:0][TAG_WIDTH-1:0] group_head_q;
+  logic winner_valid;
+  logic [TAG_WIDTH-1:0] winner_tag;
+  logic [TAG_WIDTH-1:0] winner_head;
+  logic decrement_valid;
+  logic [TAG_WIDTH-1:0] decrement_head;
+
+  // slots that the new fetch will fill
+  always_comb begin
+    for (int slot = 0; slot < SLOT_COUNT; slot++) begin
+      alloc_slot_mask[slot] = !alloc_empty && (slot >= int'(alloc_first_slot)) && (slot <= int'(alloc_last_slot));
+    end
+  end
+
+  // fields written once at allocation
+  always_ff @(posedge clk) begin
+    for (int tag = 0; tag < TAG_COUNT; tag++) begin
+      if (alloc_valid && alloc_tag == TAG_WIDTH'(tag)) begin
+        qp[tag] <= alloc_qp;
+        first_slot[tag] <= alloc_first_slot;
+        last_slot[tag] <= alloc_last_slot;
+        slot_mask[tag] <= alloc_slot_mask;
+        empty[tag] <= alloc_empty;
+        packet_start[tag] <= alloc_packet_start;
+        packet_end[tag] <= alloc_packet_end;
+        packet_head[tag] <= alloc_packet_head;
+        packet_sequence[tag] <= alloc_sequence;
+        read_last[tag] <= alloc_read_last;
+        can_continue[tag] <= alloc_can_continue;
+        extra_beat[tag] <= alloc_extra_beat;
+      end
+    end
+  end
+
+  // fields that later events change
+  always_ff @(posedge clk) begin
+    for (int tag = 0; tag < TAG_COUNT; tag++) begin
+      for (int bank = 0; bank < BANK_COUNT; bank++) begin
+        if (written_valid[bank] && written_tag[bank] == TAG_WIDTH'(tag)) begin
+          beat_valid[tag][{written_row[bank], 2'(bank)}] <= 1'b1;
+        end
+      end
+      if (error_valid && error_tag == TAG_WIDTH'(tag)) begin
+        error[tag] <= 1'b1;
+      end
+      if (link_valid && link_from == TAG_WIDTH'(tag)) begin
+        next_tag[tag] <= link_to;
+        next_valid[tag] <= 1'b1;
+      end
+      if (head_valid && head_tag == TAG_WIDTH'(tag)) begin
+        list_head[tag] <= 1'b1;
+      end
+      if (issued_valid && issued_tag == TAG_WIDTH'(tag)) begin
+        issued[tag] <= 1'b1;
+      end
+      if (pop_valid && pop_tag == TAG_WIDTH'(tag)) begin
+        list_head[tag] <= 1'b0;
+        released[tag] <= 1'b1;
+      end
+      if (take_valid && take_tag == TAG_WIDTH'(tag)) begin
+        draining[tag] <= 1'b1;
+      end
+      if (winner_valid && winner_tag == TAG_WIDTH'(tag)) begin
+        complete_seen[tag] <= 1'b1;
+      end
+      if (decrement_valid && decrement_head == TAG_WIDTH'(tag)) begin
+        pending[tag] <= pending[tag] - 1'b1;
+      end
+      if (alloc_valid && alloc_tag == TAG_WIDTH'(tag)) begin
+        beat_valid[tag] <= '0;
+        error[tag] <= 1'b0;
+        next_valid[tag] <= 1'b0;
+        list_head[tag] <= 1'b0;
+        issued[tag] <= 1'b0;
+        released[tag] <= 1'b0;
+        draining[tag] <= 1'b0;
+        complete_seen[tag] <= 1'b0;
+        pending[tag] <= alloc_fetch_count;
+      end
+    end
+  end
+
+  // A fetch is complete once every slot it holds is written, or at once
+  // when it has no beat.
+  always_comb begin
+    complete = '0;
+    head_padded = '0;
+    for (int tag = 0; tag < TAG_COUNT; tag++) begin
+      complete[tag] = in_use[tag] && !complete_seen[tag] && !winner_mask[tag]
+        && (empty[tag] || ((beat_valid[tag] | ~slot_mask[tag]) == '1));
+      head_padded[tag] = packet_head[tag];
+      pending_zero[tag] = pending[tag] == '0;
+    end
+  end
+
+  // count completions, first stage per group of 16
+  always_comb begin
+    for (int group = 0; group < GROUP_COUNT; group++) begin
+      group_any[group] = 1'b0;
+      group_index[group] = '0;
+      group_head[group] = '0;
+      for (int bit_index = GROUP_SIZE - 1; bit_index >= 0; bit_index--) begin
+        if (complete[group * GROUP_SIZE + bit_index]) begin
+          group_any[group] = 1'b1;
+          group_index[group] = 4'(bit_index);
+          group_head[group] = head_padded[group * GROUP_SIZE + bit_index];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      group_any_q <= '0;
+    end else begin
+      group_any_q <= group_any;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    group_index_q <= group_index;
+    group_head_q <= group_head;
+  end
+
+  // second stage over the groups
+  always_comb begin
+    winner_valid = 1'b0;
+    winner_tag = '0;
+    winner_head = '0;
+    for (int group = GROUP_COUNT - 1; group >= 0; group--) begin
+      if (group_any_q[group]) begin
+        winner_valid = 1'b1;
+        winner_tag = TAG_WIDTH'(group * GROUP_SIZE) | TAG_WIDTH'(group_index_q[group]);
+        winner_head = group_head_q[group];
+      end
+    end
+    winner_mask = '0;
+    if (winner_valid) begin
+      winner_mask[winner_tag] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      decrement_valid <= 1'b0;
+    end else begin
+      decrement_valid <= winner_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    decrement_head <= winner_head;
+  end
+
+  // A packet's first tag is held until every completion of the packet
+  // has been counted, so no late count can reach a reused tag.
+  always_comb begin
+    for (int tag = 0; tag < TAG_COUNT; tag++) begin
+      release_mask[tag] = in_use[tag] && released[tag] && complete_seen[tag]
+        && (!packet_start[tag] || pending_zero[tag]);
+    end
+  end
+
+  a_pending_underflow: assert property (@(posedge clk) disable iff (reset)
+    !decrement_valid || pending[decrement_head] != '0);
+
+  for (genvar bank = 0; bank < BANK_COUNT; bank++) begin : g_written_check
+    a_written_once: assert property (@(posedge clk) disable iff (reset)
+      !written_valid[bank] || (in_use[written_tag[bank]] && !beat_valid[written_tag[bank]][{written_row[bank], 2'(bank)}]));
+  end
+
+endmodule
