@@ -1,0 +1,128 @@
+// Read data fill
+
+module rre_fill
+  import rre_pkg::*;
+(
+  input logic clk,
+  input logic reset,
+  input logic scan_en,
+
+  // AXI read data
+  input logic axi_enable,
+  input logic axi_rvalid,
+  output logic axi_rready,
+  input logic [6:0] axi_rid,
+  input logic [BEAT_WIDTH-1:0] axi_rdata,
+  // OKAY and EXOKAY differ only in bit 0, which is ignored
+  /* verilator lint_off UNUSEDSIGNAL */
+  input logic [1:0] axi_rresp,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input logic axi_rlast,
+
+  // tag state
+  input logic [TAG_COUNT-1:0][SLOT_WIDTH-1:0] first_slot,
+  input logic [TAG_COUNT-1:0][SLOT_WIDTH-1:0] last_slot,
+  input logic alloc_valid,
+  input logic [TAG_WIDTH-1:0] alloc_tag,
+  output logic error_valid,
+  output logic [TAG_WIDTH-1:0] error_tag,
+
+  // bank write buffers
+  output logic [BANK_COUNT-1:0] push_valid,
+  output logic [TAG_WIDTH-1:0] push_tag,
+  output logic push_row,
+  output logic [BEAT_WIDTH-1:0] push_data,
+  input logic [BANK_COUNT-1:0][2:0] bank_count
+);
+
+  logic accept;
+  logic rready_q;
+  logic beat_valid;
+  logic [TAG_WIDTH-1:0] beat_tag;
+  logic beat_bad;
+  logic beat_last;
+  logic [BEAT_WIDTH-1:0] beat_data;
+  logic data_clk;
+  logic [TAG_COUNT-1:0][SLOT_WIDTH-1:0] beat_count;
+  logic [SLOT_WIDTH-1:0] slot;
+  logic room;
+
+  assign axi_rready = rready_q && axi_enable;
+  assign accept = axi_rvalid && axi_rready;
+
+  // R pin register
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      beat_valid <= 1'b0;
+    end else begin
+      beat_valid <= accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      beat_tag <= axi_rid;
+      beat_bad <= axi_rresp[1];
+      beat_last <= axi_rlast;
+    end
+  end
+
+  rre_clock_gate u_data_gate (
+    .clk(clk),
+    .enable(accept),
+    .test_enable(scan_en),
+    .gated_clk(data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    beat_data <= axi_rdata;
+  end
+
+  // slot from the fetch's first slot and its beat count
+  assign slot = first_slot[beat_tag] + beat_count[beat_tag];
+
+  always_ff @(posedge clk) begin
+    for (int tag = 0; tag < TAG_COUNT; tag++) begin
+      if (alloc_valid && alloc_tag == TAG_WIDTH'(tag)) begin
+        beat_count[tag] <= '0;
+      end else if (beat_valid && beat_tag == TAG_WIDTH'(tag)) begin
+        beat_count[tag] <= beat_count[tag] + 1'b1;
+      end
+    end
+  end
+
+  // hand the beat to its bank
+  always_comb begin
+    push_valid = '0;
+    push_valid[slot[1:0]] = beat_valid;
+  end
+
+  assign push_tag = beat_tag;
+  assign push_row = slot[2];
+  assign push_data = beat_data;
+  assign error_valid = beat_valid && beat_bad;
+  assign error_tag = beat_tag;
+
+  // The ready register lags by a cycle, so it falls while every bank
+  // still has room for the beat in the R register and one on the pin.
+  always_comb begin
+    room = 1'b1;
+    for (int bank = 0; bank < BANK_COUNT; bank++) begin
+      if (({1'b0, bank_count[bank]} + {3'd0, push_valid[bank]}) > 4'd2) begin
+        room = 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      rready_q <= 1'b0;
+    end else begin
+      rready_q <= room;
+    end
+  end
+
+  a_last_beat: assert property (@(posedge clk) disable iff (reset)
+    !beat_valid || beat_last == (slot == last_slot[beat_tag]));
+
+endmodule

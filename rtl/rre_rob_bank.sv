@@ -1,0 +1,121 @@
+// Reorder buffer bank
+
+module rre_rob_bank
+  import rre_pkg::*;
+(
+  input logic clk,
+  input logic reset,
+  input logic scan_en,
+
+  // write buffer
+  input logic push_valid,
+  input logic [TAG_WIDTH-1:0] push_tag,
+  input logic push_row,
+  input logic [BEAT_WIDTH-1:0] push_data,
+  output logic [2:0] count,
+
+  // drain read, which wins over the buffer
+  input logic read_valid,
+  input logic [ROW_WIDTH-1:0] read_row,
+  output logic [BEAT_WIDTH-1:0] read_data,
+
+  // beat written to the memory
+  output logic written_valid,
+  output logic [TAG_WIDTH-1:0] written_tag,
+  output logic written_row,
+
+  input bist_t bist,
+  output logic [1:0] bist_fail
+);
+
+  localparam int DEPTH = 4;
+
+  logic [TAG_WIDTH-1:0] entry_tag [DEPTH];
+  logic entry_row [DEPTH];
+  logic [BEAT_WIDTH-1:0] entry_data [DEPTH];
+  logic [DEPTH-1:0] entry_clk;
+  logic [1:0] write_index;
+  logic [1:0] read_index;
+  logic write_now;
+  logic chip_enable;
+  logic [ROW_WIDTH-1:0] address;
+  logic [BEAT_WIDTH-1:0] write_data;
+
+  // buffer pointers
+  assign write_now = (count != '0) && !read_valid;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_index <= '0;
+      read_index <= '0;
+      count <= '0;
+    end else begin
+      if (push_valid) begin
+        write_index <= write_index + 1'b1;
+      end
+      if (write_now) begin
+        read_index <= read_index + 1'b1;
+      end
+      count <= count + {2'd0, push_valid} - {2'd0, write_now};
+    end
+  end
+
+  // buffer entries
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    rre_clock_gate u_entry_gate (
+      .clk(clk),
+      .enable(push_valid && write_index == 2'(entry)),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk[entry])
+    );
+
+    logic [BEAT_WIDTH-1:0] data;
+    logic [TAG_WIDTH-1:0] tag;
+    logic row;
+
+    always_ff @(posedge entry_clk[entry]) begin
+      data <= push_data;
+      tag <= push_tag;
+      row <= push_row;
+    end
+
+    assign entry_data[entry] = data;
+    assign entry_tag[entry] = tag;
+    assign entry_row[entry] = row;
+  end
+
+  // memory port
+  assign chip_enable = read_valid || write_now;
+  assign address = read_valid ? read_row : {entry_tag[read_index], entry_row[read_index]};
+  assign write_data = entry_data[read_index];
+
+  rre_sram_256x128 u_lo (
+    .clk(clk),
+    .bist(bist),
+    .bist_fail(bist_fail[0]),
+    .chip_enable(chip_enable),
+    .write_enable(write_now),
+    .address(address),
+    .write_data(write_data[127:0]),
+    .read_data(read_data[127:0])
+  );
+
+  rre_sram_256x128 u_hi (
+    .clk(clk),
+    .bist(bist),
+    .bist_fail(bist_fail[1]),
+    .chip_enable(chip_enable),
+    .write_enable(write_now),
+    .address(address),
+    .write_data(write_data[255:128]),
+    .read_data(read_data[255:128])
+  );
+
+  assign written_valid = write_now;
+  assign written_tag = entry_tag[read_index];
+  assign written_row = entry_row[read_index];
+
+  a_buffer_room: assert property (@(posedge clk) disable iff (reset)
+    !push_valid || count != 3'(DEPTH));
+
+endmodule
