@@ -1,0 +1,437 @@
+// Ordering core
+
+module rre_core
+  import rre_pkg::*;
+(
+  input logic clk,
+  input logic reset,
+  input logic engine_clear,
+  input logic scan_en,
+  input logic axi_enable,
+  output logic axi_arvalid,
+  input logic axi_arready,
+  output logic [6:0] axi_arid,
+  output logic [63:0] axi_araddr,
+  output logic [7:0] axi_arlen,
+  input logic axi_rvalid,
+  output logic axi_rready,
+  input logic [6:0] axi_rid,
+  input logic [255:0] axi_rdata,
+  input logic [1:0] axi_rresp,
+  input logic axi_rlast,
+  input logic read_valid,
+  output logic read_ready,
+  input read_request_t read_request,
+  input logic readback_valid,
+  output logic readback_ready,
+  input readback_t readback,
+  input logic credit_limit_write,
+  input logic signed [8:0] credit_limit_delta,
+  input logic credit_return,
+  output logic context_valid,
+  input logic context_ready,
+  output logic [7:0] context_qp,
+  output logic context_last,
+  output logic beat_valid,
+  output logic [255:0] beat_data,
+  output logic beat_start,
+  output logic beat_end,
+  output logic beat_error,
+  output packet_header_t header,
+  output logic [7:0] tags_in_use,
+  output logic core_idle,
+  output logic core_ready,
+  input bist_t bist,
+  output logic [9:0] bist_fail
+);
+
+  // The end of a memory test resets the core like rst_n, except for the
+  // credits, which the transmit builder still counts.
+  logic unit_reset;
+  logic credit_reset;
+
+  always_ff @(posedge clk) begin
+    unit_reset <= reset || engine_clear;
+    credit_reset <= reset;
+  end
+
+  // tag allocator
+  logic allocate;
+  logic free_valid;
+  logic [TAG_WIDTH-1:0] free_tag;
+  logic [TAG_COUNT-1:0] release_mask;
+  logic [TAG_COUNT-1:0] in_use;
+
+  // allocation fields
+  logic [QP_WIDTH-1:0] alloc_qp;
+  logic [SLOT_WIDTH-1:0] alloc_first_slot;
+  logic [SLOT_WIDTH-1:0] alloc_last_slot;
+  logic alloc_empty;
+  logic alloc_packet_start;
+  logic alloc_packet_end;
+  logic [TAG_WIDTH-1:0] alloc_packet_head;
+  logic [4:0] alloc_fetch_count;
+  logic [7:0] alloc_sequence;
+  logic alloc_read_last;
+  logic alloc_can_continue;
+  logic alloc_extra_beat;
+
+  // tag state
+  logic [TAG_COUNT-1:0][QP_WIDTH-1:0] tag_qp;
+  logic [TAG_COUNT-1:0][SLOT_WIDTH-1:0] first_slot;
+  logic [TAG_COUNT-1:0][SLOT_WIDTH-1:0] last_slot;
+  logic [TAG_COUNT-1:0] empty;
+  logic [TAG_COUNT-1:0] packet_start;
+  logic [TAG_COUNT-1:0] packet_end;
+  logic [TAG_COUNT-1:0][7:0] packet_sequence;
+  logic [TAG_COUNT-1:0] read_last;
+  logic [TAG_COUNT-1:0] can_continue;
+  logic [TAG_COUNT-1:0] extra_beat;
+  logic [TAG_COUNT-1:0] error;
+  logic [TAG_COUNT-1:0][SLOT_COUNT-1:0] scoreboard;
+  logic [TAG_COUNT-1:0] list_head;
+  logic [TAG_COUNT-1:0] issued;
+  logic [TAG_COUNT-1:0] pending_zero;
+  logic [TAG_COUNT-1:0] draining;
+  logic [TAG_COUNT-1:0][TAG_WIDTH-1:0] next_tag;
+  logic [TAG_COUNT-1:0] next_valid;
+
+  // fetch list traffic
+  logic append_valid;
+  logic append_ready;
+  logic [QP_WIDTH-1:0] append_qp;
+  logic [TAG_WIDTH-1:0] append_tag;
+  logic append_packet_end;
+  logic [TAG_WIDTH-1:0] append_head;
+  logic pop_valid;
+  logic pop_ready;
+  logic [QP_WIDTH-1:0] pop_qp;
+  logic [TAG_WIDTH-1:0] pop_tag;
+  logic link_valid;
+  logic [TAG_WIDTH-1:0] link_from;
+  logic [TAG_WIDTH-1:0] link_to;
+  logic head_valid;
+  logic [TAG_WIDTH-1:0] head_tag;
+  logic issued_valid;
+  logic [TAG_WIDTH-1:0] issued_tag;
+  logic release_valid;
+  logic [TAG_WIDTH-1:0] release_tag;
+  logic lists_busy;
+
+  // scheduler and drain
+  logic [7:0] oldest_sequence;
+  logic offer_valid;
+  logic [TAG_WIDTH-1:0] offer_tag;
+  logic offer_take;
+  logic take_valid;
+  logic [TAG_WIDTH-1:0] take_tag;
+  logic done_valid;
+  logic [7:0] done_sequence;
+
+  // fill and reorder buffer
+  logic error_valid;
+  logic [TAG_WIDTH-1:0] error_tag;
+  logic [BANK_COUNT-1:0] push_valid;
+  logic [TAG_WIDTH-1:0] push_tag;
+  logic push_row;
+  logic [BEAT_WIDTH-1:0] push_data;
+  logic [BANK_COUNT-1:0][2:0] bank_count;
+  logic [BANK_COUNT-1:0] written_valid;
+  logic [BANK_COUNT-1:0][TAG_WIDTH-1:0] written_tag;
+  logic [BANK_COUNT-1:0] written_row;
+  logic rob_read_valid;
+  logic [1:0] rob_read_bank;
+  logic [ROW_WIDTH-1:0] rob_read_row;
+  logic [BEAT_WIDTH-1:0] west_data;
+  logic [BEAT_WIDTH-1:0] east_data;
+
+  // tag table
+  logic table_write_enable;
+  logic [63:0] table_write_data;
+  logic table_read_enable;
+  logic [TAG_WIDTH-1:0] table_read_address;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [63:0] table_read_data;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  logic issue_idle;
+  logic drain_idle;
+
+  rre_fetch_issue u_fetch_issue (
+    .clk(clk),
+    .reset(unit_reset),
+    .read_valid(read_valid),
+    .read_ready(read_ready),
+    .read_request(read_request),
+    .core_ready(core_ready),
+    .oldest_sequence(oldest_sequence),
+    .free_valid(free_valid),
+    .free_tag(free_tag),
+    .allocate(allocate),
+    .alloc_qp(alloc_qp),
+    .alloc_first_slot(alloc_first_slot),
+    .alloc_last_slot(alloc_last_slot),
+    .alloc_empty(alloc_empty),
+    .alloc_packet_start(alloc_packet_start),
+    .alloc_packet_end(alloc_packet_end),
+    .alloc_packet_head(alloc_packet_head),
+    .alloc_fetch_count(alloc_fetch_count),
+    .alloc_sequence(alloc_sequence),
+    .alloc_read_last(alloc_read_last),
+    .alloc_can_continue(alloc_can_continue),
+    .alloc_extra_beat(alloc_extra_beat),
+    .table_write_enable(table_write_enable),
+    .table_write_data(table_write_data),
+    .append_valid(append_valid),
+    .append_ready(append_ready),
+    .append_qp(append_qp),
+    .append_tag(append_tag),
+    .append_packet_end(append_packet_end),
+    .append_head(append_head),
+    .axi_enable(axi_enable),
+    .axi_arvalid(axi_arvalid),
+    .axi_arready(axi_arready),
+    .axi_arid(axi_arid),
+    .axi_araddr(axi_araddr),
+    .axi_arlen(axi_arlen),
+    .idle(issue_idle)
+  );
+
+  rre_tag_alloc u_tag_alloc (
+    .clk(clk),
+    .reset(unit_reset),
+    .allocate(allocate),
+    .free_valid(free_valid),
+    .free_tag(free_tag),
+    .release_mask(release_mask),
+    .in_use(in_use),
+    .tags_in_use(tags_in_use)
+  );
+
+  rre_tag_state u_tag_state (
+    .clk(clk),
+    .reset(unit_reset),
+    .alloc_valid(allocate),
+    .alloc_tag(free_tag),
+    .alloc_qp(alloc_qp),
+    .alloc_first_slot(alloc_first_slot),
+    .alloc_last_slot(alloc_last_slot),
+    .alloc_empty(alloc_empty),
+    .alloc_packet_start(alloc_packet_start),
+    .alloc_packet_end(alloc_packet_end),
+    .alloc_packet_head(alloc_packet_head),
+    .alloc_fetch_count(alloc_fetch_count),
+    .alloc_sequence(alloc_sequence),
+    .alloc_read_last(alloc_read_last),
+    .alloc_can_continue(alloc_can_continue),
+    .alloc_extra_beat(alloc_extra_beat),
+    .error_valid(error_valid),
+    .error_tag(error_tag),
+    .written_valid(written_valid),
+    .written_tag(written_tag),
+    .written_row(written_row),
+    .link_valid(link_valid),
+    .link_from(link_from),
+    .link_to(link_to),
+    .head_valid(head_valid),
+    .head_tag(head_tag),
+    .issued_valid(issued_valid),
+    .issued_tag(issued_tag),
+    .pop_valid(release_valid),
+    .pop_tag(release_tag),
+    .take_valid(take_valid),
+    .take_tag(take_tag),
+    .in_use(in_use),
+    .release_mask(release_mask),
+    .qp(tag_qp),
+    .first_slot(first_slot),
+    .last_slot(last_slot),
+    .empty(empty),
+    .packet_start(packet_start),
+    .packet_end(packet_end),
+    .packet_sequence(packet_sequence),
+    .read_last(read_last),
+    .can_continue(can_continue),
+    .extra_beat(extra_beat),
+    .error(error),
+    .beat_valid(scoreboard),
+    .list_head(list_head),
+    .issued(issued),
+    .pending_zero(pending_zero),
+    .draining(draining),
+    .next_tag(next_tag),
+    .next_valid(next_valid)
+  );
+
+  rre_fetch_lists u_lists (
+    .clk(clk),
+    .reset(unit_reset),
+    .append_valid(append_valid),
+    .append_ready(append_ready),
+    .append_qp(append_qp),
+    .append_tag(append_tag),
+    .append_packet_end(append_packet_end),
+    .append_head(append_head),
+    .pop_valid(pop_valid),
+    .pop_ready(pop_ready),
+    .pop_qp(pop_qp),
+    .pop_tag(pop_tag),
+    .next_tag(next_tag),
+    .link_valid(link_valid),
+    .link_from(link_from),
+    .link_to(link_to),
+    .head_valid(head_valid),
+    .head_tag(head_tag),
+    .issued_valid(issued_valid),
+    .issued_tag(issued_tag),
+    .release_valid(release_valid),
+    .release_tag(release_tag),
+    .core_ready(core_ready),
+    .busy(lists_busy),
+    .bist(bist),
+    .bist_fail(bist_fail[9])
+  );
+
+  rre_scheduler u_scheduler (
+    .clk(clk),
+    .reset(unit_reset),
+    .in_use(in_use),
+    .list_head(list_head),
+    .packet_start(packet_start),
+    .issued(issued),
+    .pending_zero(pending_zero),
+    .draining(draining),
+    .empty(empty),
+    .first_slot(first_slot),
+    .beat_valid(scoreboard),
+    .packet_sequence(packet_sequence),
+    .done_valid(done_valid),
+    .done_sequence(done_sequence),
+    .oldest_sequence(oldest_sequence),
+    .offer_valid(offer_valid),
+    .offer_tag(offer_tag),
+    .offer_take(offer_take)
+  );
+
+  rre_fill u_fill (
+    .clk(clk),
+    .reset(unit_reset),
+    .scan_en(scan_en),
+    .axi_enable(axi_enable),
+    .axi_rvalid(axi_rvalid),
+    .axi_rready(axi_rready),
+    .axi_rid(axi_rid),
+    .axi_rdata(axi_rdata),
+    .axi_rresp(axi_rresp),
+    .axi_rlast(axi_rlast),
+    .first_slot(first_slot),
+    .last_slot(last_slot),
+    .alloc_valid(allocate),
+    .alloc_tag(free_tag),
+    .error_valid(error_valid),
+    .error_tag(error_tag),
+    .push_valid(push_valid),
+    .push_tag(push_tag),
+    .push_row(push_row),
+    .push_data(push_data),
+    .bank_count(bank_count)
+  );
+
+  rre_rob u_rob (
+    .clk(clk),
+    .reset(unit_reset),
+    .scan_en(scan_en),
+    .push_valid(push_valid),
+    .push_tag(push_tag),
+    .push_row(push_row),
+    .push_data(push_data),
+    .bank_count(bank_count),
+    .written_valid(written_valid),
+    .written_tag(written_tag),
+    .written_row(written_row),
+    .read_valid(rob_read_valid),
+    .read_bank(rob_read_bank),
+    .read_row(rob_read_row),
+    .west_data(west_data),
+    .east_data(east_data),
+    .bist(bist),
+    .bist_fail(bist_fail[7:0])
+  );
+
+  rre_regfile_128x64 u_tag_table (
+    .clk(clk),
+    .bist(bist),
+    .bist_fail(bist_fail[8]),
+    .read_enable(table_read_enable),
+    .read_address(table_read_address),
+    .read_data(table_read_data),
+    .write_enable(table_write_enable),
+    .write_address(free_tag),
+    .write_data(table_write_data),
+    .write_mask('1)
+  );
+
+  rre_drain u_drain (
+    .clk(clk),
+    .reset(unit_reset),
+    .credit_reset(credit_reset),
+    .scan_en(scan_en),
+    .in_use(in_use),
+    .qp(tag_qp),
+    .first_slot(first_slot),
+    .last_slot(last_slot),
+    .empty(empty),
+    .packet_start(packet_start),
+    .packet_end(packet_end),
+    .packet_sequence(packet_sequence),
+    .read_last(read_last),
+    .can_continue(can_continue),
+    .extra_beat(extra_beat),
+    .error(error),
+    .scoreboard(scoreboard),
+    .issued(issued),
+    .pending_zero(pending_zero),
+    .draining(draining),
+    .next_tag(next_tag),
+    .next_valid(next_valid),
+    .offer_valid(offer_valid),
+    .offer_tag(offer_tag),
+    .offer_take(offer_take),
+    .take_valid(take_valid),
+    .take_tag(take_tag),
+    .done_valid(done_valid),
+    .done_sequence(done_sequence),
+    .pop_valid(pop_valid),
+    .pop_ready(pop_ready),
+    .pop_qp(pop_qp),
+    .pop_tag(pop_tag),
+    .read_valid(rob_read_valid),
+    .read_bank(rob_read_bank),
+    .read_row(rob_read_row),
+    .west_data(west_data),
+    .east_data(east_data),
+    .table_read_enable(table_read_enable),
+    .table_read_address(table_read_address),
+    .table_read_data(table_read_data[$bits(packet_header_t)-1:0]),
+    .readback_valid(readback_valid),
+    .readback_ready(readback_ready),
+    .readback(readback),
+    .credit_limit_write(credit_limit_write),
+    .credit_limit_delta(credit_limit_delta),
+    .credit_return(credit_return),
+    .context_valid(context_valid),
+    .context_ready(context_ready),
+    .context_qp(context_qp),
+    .context_last(context_last),
+    .beat_valid(beat_valid),
+    .beat_data(beat_data),
+    .beat_start(beat_start),
+    .beat_end(beat_end),
+    .beat_error(beat_error),
+    .header(header),
+    .idle(drain_idle)
+  );
+
+  assign core_idle = (in_use == '0) && issue_idle && drain_idle && !lists_busy;
+
+endmodule

@@ -1,0 +1,298 @@
+// Fetch issue
+
+module rre_fetch_issue
+  import rre_pkg::*;
+(
+  input logic clk,
+  input logic reset,
+
+  input logic read_valid,
+  output logic read_ready,
+  input read_request_t read_request,
+  input logic core_ready,
+  input logic [7:0] oldest_sequence,
+
+  // tag allocator
+  input logic free_valid,
+  input logic [TAG_WIDTH-1:0] free_tag,
+  output logic allocate,
+
+  // tag state at allocation
+  output logic [QP_WIDTH-1:0] alloc_qp,
+  output logic [SLOT_WIDTH-1:0] alloc_first_slot,
+  output logic [SLOT_WIDTH-1:0] alloc_last_slot,
+  output logic alloc_empty,
+  output logic alloc_packet_start,
+  output logic alloc_packet_end,
+  output logic [TAG_WIDTH-1:0] alloc_packet_head,
+  output logic [4:0] alloc_fetch_count,
+  output logic [7:0] alloc_sequence,
+  output logic alloc_read_last,
+  output logic alloc_can_continue,
+  output logic alloc_extra_beat,
+
+  // tag table
+  output logic table_write_enable,
+  output logic [63:0] table_write_data,
+
+  // fetch list append
+  output logic append_valid,
+  input logic append_ready,
+  output logic [QP_WIDTH-1:0] append_qp,
+  output logic [TAG_WIDTH-1:0] append_tag,
+  output logic append_packet_end,
+  output logic [TAG_WIDTH-1:0] append_head,
+
+  // AXI read address
+  input logic axi_enable,
+  output logic axi_arvalid,
+  input logic axi_arready,
+  output logic [6:0] axi_arid,
+  output logic [63:0] axi_araddr,
+  output logic [7:0] axi_arlen,
+
+  output logic idle
+);
+
+  typedef enum logic [1:0] {
+    IDLE,
+    PREPARE,
+    ALLOCATE
+  } state_t;
+
+  localparam int AR_WIDTH = TAG_WIDTH + 59 + SLOT_WIDTH;
+
+  state_t state;
+
+  // the READ being split
+  logic [QP_WIDTH-1:0] read_qp;
+  logic [PSN_WIDTH-1:0] read_psn;
+  logic [63:0] read_address;
+  logic [31:0] read_remaining;
+  logic [12:0] read_mtu;
+  logic read_first;
+  logic new_packet;
+  logic [12:0] packet_left;
+  logic [TAG_WIDTH-1:0] head;
+  logic [7:0] sequence_count;
+
+  // the fetch being prepared
+  logic [12:0] packet_length;
+  logic [8:0] room;
+  logic [8:0] fetch_bytes;
+  logic [SLOT_WIDTH-1:0] fetch_last_slot;
+  logic [4:0] packet_blocks;
+  logic [8:0] host_beats;
+  logic [8:0] packet_beats;
+  logic is_read_last;
+  logic window_open;
+
+  logic [8:0] prepared_bytes;
+  logic [12:0] prepared_length;
+  logic [SLOT_WIDTH-1:0] prepared_first_slot;
+  logic [SLOT_WIDTH-1:0] prepared_last_slot;
+  logic prepared_empty;
+  logic prepared_packet_start;
+  logic prepared_packet_end;
+  logic [4:0] prepared_fetch_count;
+  logic prepared_read_last;
+  logic prepared_can_continue;
+  logic prepared_extra_beat;
+  logic [2:0] prepared_kind;
+
+  logic go;
+  logic ar_push_valid;
+  logic ar_push_ready;
+  logic ar_queued;
+  logic ar_take;
+  logic [AR_WIDTH-1:0] ar_entry;
+  logic [31:0] remaining_after;
+  packet_header_t table_header;
+
+  assign read_ready = (state == IDLE) && core_ready;
+
+  // packet and fetch sizes
+  always_comb begin
+    is_read_last = read_remaining <= {19'd0, read_mtu};
+    if (new_packet) begin
+      packet_length = is_read_last ? read_remaining[12:0] : read_mtu;
+    end else begin
+      packet_length = packet_left;
+    end
+    room = 9'd256 - {1'b0, read_address[7:0]};
+    fetch_bytes = ({4'd0, room} < packet_length) ? room : packet_length[8:0];
+    fetch_last_slot = 3'(({1'b0, read_address[7:0]} + fetch_bytes - 9'd1) >> 5);
+    packet_blocks = 5'(({6'd0, read_address[7:0]} + {1'b0, packet_length} - 14'd1) >> 8);
+    host_beats = 9'(({9'd0, read_address[4:0]} + {1'b0, packet_length} + 14'd31) >> 5);
+    packet_beats = 9'(({1'b0, packet_length} + 14'd31) >> 5);
+  end
+
+  // A continued packet starts on the host beat that the packet before it
+  // ended in. The drain may skip that beat only when this packet needs a
+  // further host beat, so that every host beat it reads gives one packet
+  // beat.
+  always_ff @(posedge clk) begin
+    if (state == PREPARE) begin
+      prepared_bytes <= fetch_bytes;
+      prepared_length <= packet_length;
+      prepared_first_slot <= read_address[7:5];
+      prepared_last_slot <= fetch_last_slot;
+      prepared_empty <= packet_length == '0;
+      prepared_packet_start <= new_packet;
+      prepared_packet_end <= {4'd0, fetch_bytes} == packet_length;
+      prepared_fetch_count <= (packet_length == '0) ? 5'd1 : packet_blocks + 5'd1;
+      prepared_read_last <= is_read_last;
+      prepared_extra_beat <= (packet_length != '0) && (host_beats != packet_beats);
+      prepared_can_continue <= !read_first && (read_address[4:0] != '0) && (host_beats != packet_beats);
+      if (read_first) begin
+        prepared_kind <= is_read_last ? RSP_ONLY : RSP_FIRST;
+      end else begin
+        prepared_kind <= is_read_last ? RSP_LAST : RSP_MIDDLE;
+      end
+    end
+  end
+
+  // Keep fewer than 256 packets between the oldest and the newest, so
+  // that sequence numbers stay unique.
+  assign window_open = 8'(sequence_count - oldest_sequence) < 8'd250;
+
+  assign go = (state == ALLOCATE) && free_valid && append_ready && (prepared_empty || ar_push_ready)
+    && (!prepared_packet_start || window_open);
+  assign remaining_after = read_remaining - {23'd0, prepared_bytes};
+
+  // step through the READ
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      state <= IDLE;
+      sequence_count <= '0;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (read_valid && read_ready) begin
+            state <= PREPARE;
+          end
+        end
+        PREPARE: begin
+          state <= ALLOCATE;
+        end
+        ALLOCATE: begin
+          if (go) begin
+            if (prepared_packet_end) begin
+              sequence_count <= sequence_count + 1'b1;
+            end
+            if (prepared_packet_end && remaining_after == '0) begin
+              state <= IDLE;
+            end else begin
+              state <= PREPARE;
+            end
+          end
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == IDLE) begin
+      read_qp <= read_request.qp;
+      read_psn <= read_request.psn;
+      read_address <= read_request.address;
+      read_remaining <= read_request.length;
+      read_mtu <= mtu_bytes(read_request.mtu_code);
+      read_first <= 1'b1;
+      new_packet <= 1'b1;
+    end else if (go) begin
+      read_address <= read_address + {55'd0, prepared_bytes};
+      read_remaining <= remaining_after;
+      packet_left <= prepared_length - {4'd0, prepared_bytes};
+      new_packet <= prepared_packet_end;
+      if (prepared_packet_start) begin
+        head <= free_tag;
+      end
+      if (prepared_packet_end) begin
+        read_psn <= read_psn + 1'b1;
+        read_first <= 1'b0;
+      end
+    end
+  end
+
+  // tag, tag state and list append
+  assign allocate = go;
+  assign alloc_qp = read_qp;
+  assign alloc_first_slot = prepared_first_slot;
+  assign alloc_last_slot = prepared_last_slot;
+  assign alloc_empty = prepared_empty;
+  assign alloc_packet_start = prepared_packet_start;
+  assign alloc_packet_end = prepared_packet_end;
+  assign alloc_packet_head = prepared_packet_start ? free_tag : head;
+  assign alloc_fetch_count = prepared_fetch_count;
+  assign alloc_sequence = sequence_count;
+  assign alloc_read_last = prepared_read_last;
+  assign alloc_can_continue = prepared_can_continue;
+  assign alloc_extra_beat = prepared_extra_beat;
+
+  assign append_valid = go;
+  assign append_qp = read_qp;
+  assign append_tag = free_tag;
+  assign append_packet_end = prepared_packet_end;
+  assign append_head = alloc_packet_head;
+
+  // header kept in the tag table for the drain
+  always_comb begin
+    table_header = '0;
+    table_header.kind = prepared_kind;
+    table_header.psn = read_psn;
+    table_header.length = prepared_length;
+    table_header.qp = read_qp;
+    table_header.rotation = read_address[4:0];
+  end
+
+  assign table_write_enable = go && prepared_packet_start;
+  assign table_write_data = 64'(table_header);
+
+  // read address queue and pin register
+  assign ar_push_valid = go && !prepared_empty;
+
+  rre_fifo #(
+    .WIDTH(AR_WIDTH),
+    .DEPTH(2)
+  ) u_ar_queue (
+    .clk(clk),
+    .reset(reset),
+    .push_valid(ar_push_valid),
+    .push_ready(ar_push_ready),
+    .push_data({free_tag, read_address[63:5], prepared_last_slot - prepared_first_slot}),
+    .pop_valid(ar_queued),
+    .pop_ready(ar_take),
+    .pop_data(ar_entry)
+  );
+
+  logic arvalid_q;
+
+  assign ar_take = ar_queued && (!arvalid_q || (axi_enable && axi_arready));
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      arvalid_q <= 1'b0;
+    end else if (!arvalid_q || (axi_enable && axi_arready)) begin
+      arvalid_q <= ar_queued;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ar_take) begin
+      axi_arid <= ar_entry[AR_WIDTH-1 -: TAG_WIDTH];
+      axi_araddr <= {ar_entry[SLOT_WIDTH +: 59], 5'd0};
+      axi_arlen <= {5'd0, ar_entry[SLOT_WIDTH-1:0]};
+    end
+  end
+
+  assign axi_arvalid = arvalid_q && axi_enable;
+  assign idle = (state == IDLE) && !ar_queued && !arvalid_q;
+
+  a_fetch_in_block: assert property (@(posedge clk) disable iff (reset)
+    !go || prepared_empty || prepared_last_slot >= prepared_first_slot);
+
+endmodule
