@@ -1,0 +1,734 @@
+// Ordering core unit bench
+
+`timescale 1ns / 1ps
+
+module tb_core;
+
+  import rre_pkg::*;
+
+  typedef struct {
+    int uid;
+    logic [7:0] qp;
+    logic [23:0] psn;
+    int length;
+    logic [2:0] kind;
+    logic [63:0] address;
+  } packet_t;
+
+  typedef struct {
+    logic [63:0] address;
+    int beats;
+    int uid;
+  } fetch_t;
+
+  typedef struct {
+    logic [6:0] tag;
+    logic [63:0] address;
+    int beats;
+    int sent;
+    longint ready_cycle;
+    int uid;
+  } host_fetch_t;
+
+  typedef struct {
+    logic [7:0] qp;
+    logic last;
+  } grant_t;
+
+  // clock and cycle count
+  logic clk = 1'b0;
+  always #0.5 clk = !clk;
+
+  longint cycle = 0;
+  always @(posedge clk) cycle <= cycle + 1;
+
+  // core ports
+  logic reset;
+  logic engine_clear;
+  logic axi_arvalid;
+  logic axi_arready;
+  logic [6:0] axi_arid;
+  logic [63:0] axi_araddr;
+  logic [7:0] axi_arlen;
+  logic axi_rvalid;
+  logic axi_rready;
+  logic [6:0] axi_rid;
+  logic [255:0] axi_rdata;
+  logic [1:0] axi_rresp;
+  logic axi_rlast;
+  logic read_valid;
+  logic read_ready;
+  read_request_t read_request;
+  logic readback_valid;
+  logic readback_ready;
+  readback_t readback;
+  logic credit_limit_write;
+  logic signed [8:0] credit_limit_delta;
+  logic credit_return;
+  logic context_valid;
+  logic context_ready;
+  logic [7:0] context_qp;
+  logic context_last;
+  logic beat_valid;
+  logic [255:0] beat_data;
+  logic beat_start;
+  logic beat_end;
+  logic beat_error;
+  packet_header_t header;
+  logic [7:0] tags_in_use;
+  logic core_idle;
+  logic core_ready;
+  logic [9:0] bist_fail;
+
+  rre_core u_core (
+    .clk(clk),
+    .reset(reset),
+    .engine_clear(engine_clear),
+    .scan_en(1'b0),
+    .axi_enable(!reset),
+    .axi_arvalid(axi_arvalid),
+    .axi_arready(axi_arready),
+    .axi_arid(axi_arid),
+    .axi_araddr(axi_araddr),
+    .axi_arlen(axi_arlen),
+    .axi_rvalid(axi_rvalid),
+    .axi_rready(axi_rready),
+    .axi_rid(axi_rid),
+    .axi_rdata(axi_rdata),
+    .axi_rresp(axi_rresp),
+    .axi_rlast(axi_rlast),
+    .read_valid(read_valid),
+    .read_ready(read_ready),
+    .read_request(read_request),
+    .readback_valid(readback_valid),
+    .readback_ready(readback_ready),
+    .readback(readback),
+    .credit_limit_write(credit_limit_write),
+    .credit_limit_delta(credit_limit_delta),
+    .credit_return(credit_return),
+    .context_valid(context_valid),
+    .context_ready(context_ready),
+    .context_qp(context_qp),
+    .context_last(context_last),
+    .beat_valid(beat_valid),
+    .beat_data(beat_data),
+    .beat_start(beat_start),
+    .beat_end(beat_end),
+    .beat_error(beat_error),
+    .header(header),
+    .tags_in_use(tags_in_use),
+    .core_idle(core_idle),
+    .core_ready(core_ready),
+    .bist('0),
+    .bist_fail(bist_fail)
+  );
+
+  // bench state
+  packet_t expected_packets [QP_COUNT][$];
+  fetch_t expected_fetches [$];
+  readback_t expected_readbacks [$];
+  host_fetch_t outstanding [$];
+  grant_t grants [$];
+  bit packet_error [int];
+  int next_uid;
+  int failures;
+  int packets_checked;
+  int readbacks_checked;
+  int continued_seen;
+  int credit_owed;
+  longint last_end_cycle;
+  int readbacks_to_send;
+
+  // knobs
+  int latency_min;
+  int latency_max;
+  int arready_percent;
+  int error_percent;
+  int context_percent;
+  int credit_percent;
+
+  function automatic void fail(string message);
+    failures++;
+    $display("FAIL at cycle %0d: %s", cycle, message);
+  endfunction
+
+  // host memory contents
+  function automatic logic [7:0] host_byte(logic [63:0] address);
+    logic [63:0] mixed;
+    mixed = address * 64'h9E3779B97F4A7C15;
+    return mixed[63:56] ^ mixed[31:24];
+  endfunction
+
+  function automatic logic [255:0] host_beat(logic [63:0] address);
+    logic [255:0] data;
+    for (int i = 0; i < 32; i++) begin
+      data[8 * i +: 8] = host_byte(address + 64'(i));
+    end
+    return data;
+  endfunction
+
+  // split a READ as the interface document describes
+  function automatic void expect_read(logic [7:0] qp, logic [23:0] psn, logic [63:0] address,
+                                      longint length, int mtu);
+    longint remaining;
+    logic [63:0] packet_address;
+    logic [23:0] packet_psn;
+    bit first;
+    remaining = length;
+    packet_address = address;
+    packet_psn = psn;
+    first = 1'b1;
+    do begin
+      packet_t packet;
+      longint packet_length;
+      logic [63:0] fetch_address;
+      longint left;
+      packet_length = (remaining < longint'(mtu)) ? remaining : longint'(mtu);
+      packet.uid = next_uid++;
+      packet.qp = qp;
+      packet.psn = packet_psn;
+      packet.length = int'(packet_length);
+      packet.address = packet_address;
+      if (first) begin
+        packet.kind = (remaining <= longint'(mtu)) ? RSP_ONLY : RSP_FIRST;
+      end else begin
+        packet.kind = (remaining <= longint'(mtu)) ? RSP_LAST : RSP_MIDDLE;
+      end
+      expected_packets[qp].push_back(packet);
+      packet_error[packet.uid] = 1'b0;
+      fetch_address = packet_address;
+      left = packet_length;
+      while (left > 0) begin
+        fetch_t fetch;
+        longint room;
+        longint bytes;
+        room = 256 - longint'(fetch_address[7:0]);
+        bytes = (left < room) ? left : room;
+        fetch.address = {fetch_address[63:5], 5'd0};
+        fetch.beats = int'((longint'(fetch_address[7:0]) + bytes - 1) / 32) - int'(fetch_address[7:5]) + 1;
+        fetch.uid = packet.uid;
+        expected_fetches.push_back(fetch);
+        fetch_address += 64'(bytes);
+        left -= bytes;
+      end
+      packet_address += 64'(packet_length);
+      remaining -= packet_length;
+      packet_psn += 1'b1;
+      first = 1'b0;
+    end while (remaining > 0);
+  endfunction
+
+  // send one READ through the request handshake
+  task automatic send_read(logic [7:0] qp, logic [23:0] psn, logic [63:0] address, longint length,
+                           logic [2:0] mtu_code);
+    expect_read(qp, psn, address, length, int'(mtu_bytes(mtu_code)));
+    read_request.qp <= qp;
+    read_request.psn <= psn;
+    read_request.address <= address;
+    read_request.length <= 32'(length);
+    read_request.mtu_code <= mtu_code;
+    read_valid <= 1'b1;
+    do @(posedge clk); while (!read_ready);
+    read_valid <= 1'b0;
+  endtask
+
+  // AXI read address side of the host
+  always @(posedge clk) begin
+    if (!reset && axi_arvalid && axi_arready) begin
+      if (expected_fetches.size() == 0) begin
+        fail($sformatf("unexpected AR to %h", axi_araddr));
+      end else begin
+        fetch_t fetch;
+        host_fetch_t host;
+        fetch = expected_fetches.pop_front();
+        if (axi_araddr != fetch.address || int'(axi_arlen) != fetch.beats - 1) begin
+          fail($sformatf("AR %h len %0d, expected %h len %0d", axi_araddr, axi_arlen, fetch.address, fetch.beats - 1));
+        end
+        foreach (outstanding[i]) begin
+          if (outstanding[i].tag == axi_arid) begin
+            fail($sformatf("tag %0d reused while outstanding", axi_arid));
+          end
+        end
+        host.tag = axi_arid;
+        host.address = axi_araddr;
+        host.beats = int'(axi_arlen) + 1;
+        host.sent = 0;
+        host.ready_cycle = cycle + longint'($urandom_range(latency_max, latency_min));
+        host.uid = fetch.uid;
+        outstanding.push_back(host);
+      end
+    end
+    axi_arready <= $urandom_range(99) < arready_percent;
+  end
+
+  // AXI read data side, beats of ready fetches in random order
+  bit presenting;
+  always @(posedge clk) begin
+    if (reset) begin
+      presenting = 1'b0;
+      axi_rvalid <= 1'b0;
+    end else begin
+      if (axi_rvalid && axi_rready) begin
+        int index;
+        index = -1;
+        foreach (outstanding[i]) begin
+          if (outstanding[i].tag == axi_rid) begin
+            index = i;
+          end
+        end
+        outstanding[index].sent++;
+        if (outstanding[index].sent == outstanding[index].beats) begin
+          outstanding.delete(index);
+        end
+        presenting = 1'b0;
+      end
+      if (!presenting) begin
+        int ready_list [$];
+        ready_list.delete();
+        foreach (outstanding[i]) begin
+          if (outstanding[i].ready_cycle <= cycle) begin
+            ready_list.push_back(i);
+          end
+        end
+        if (ready_list.size() != 0) begin
+          int index;
+          logic bad;
+          index = ready_list[$urandom_range(ready_list.size() - 1)];
+          bad = $urandom_range(999) < error_percent;
+          if (bad) begin
+            packet_error[outstanding[index].uid] = 1'b1;
+          end
+          axi_rvalid <= 1'b1;
+          axi_rid <= outstanding[index].tag;
+          axi_rdata <= host_beat(outstanding[index].address + 64'(32 * outstanding[index].sent));
+          axi_rresp <= bad ? 2'd2 : 2'd0;
+          axi_rlast <= outstanding[index].sent + 1 == outstanding[index].beats;
+          presenting = 1'b1;
+        end else begin
+          axi_rvalid <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // QP context grants
+  always @(posedge clk) begin
+    if (!reset && context_valid && context_ready) begin
+      grants.push_back('{qp: context_qp, last: context_last});
+    end
+    context_ready <= $urandom_range(99) < context_percent;
+  end
+
+  // configuration read-backs
+  always @(posedge clk) begin
+    if (reset) begin
+      readback_valid <= 1'b0;
+    end else if (!readback_valid || readback_ready) begin
+      if (readbacks_to_send > 0 && $urandom_range(99) < 5) begin
+        readback_t value;
+        value.qp = 8'($urandom);
+        value.register_number = 8'($urandom);
+        value.value = {$urandom, $urandom};
+        expected_readbacks.push_back(value);
+        readback <= value;
+        readback_valid <= 1'b1;
+        readbacks_to_send--;
+      end else begin
+        readback_valid <= 1'b0;
+      end
+    end
+  end
+
+  // check the beat stream and return credits
+  bit packet_open;
+  packet_t current;
+  logic [7:0] stream_bytes [$];
+  int host_beats;
+  logic [255:0] held_beat;
+  always @(posedge clk) begin
+    credit_return <= 1'b0;
+    if (!reset && credit_owed > 0 && $urandom_range(99) < credit_percent) begin
+      credit_return <= 1'b1;
+      credit_owed--;
+    end
+    if (!reset && beat_valid) begin
+      if (beat_start && packet_open) begin
+        fail("packet started inside another");
+      end
+      if (beat_start && header.kind == RSP_READBACK) begin
+        readback_t value;
+        if (expected_readbacks.size() == 0) begin
+          fail("unexpected read-back");
+        end else begin
+          value = expected_readbacks.pop_front();
+          if (!beat_end || header.qp != value.qp || header.psn != {16'd0, value.register_number}
+              || header.length != 13'd8 || beat_data[63:0] != value.value) begin
+            fail("read-back beat differs");
+          end
+        end
+        readbacks_checked++;
+        credit_owed++;
+      end else begin
+        if (beat_start) begin
+          if (expected_packets[header.qp].size() == 0) begin
+            fail($sformatf("unexpected packet on QP %0d", header.qp));
+          end else begin
+            current = expected_packets[header.qp].pop_front();
+            if (header.psn != current.psn || int'(header.length) != current.length
+                || header.kind != current.kind || header.rotation != current.address[4:0]) begin
+              fail($sformatf("QP %0d header psn %0d len %0d kind %0d rot %0d, expected psn %0d len %0d kind %0d rot %0d",
+                header.qp, header.psn, header.length, header.kind, header.rotation,
+                current.psn, current.length, current.kind, current.address[4:0]));
+            end
+            if (grants.size() == 0) begin
+              fail("packet without a context grant");
+            end else begin
+              grant_t grant;
+              grant = grants.pop_front();
+              if (grant.qp != current.qp || grant.last != (current.kind == RSP_LAST || current.kind == RSP_ONLY)) begin
+                fail("context grant out of order");
+              end
+            end
+          end
+          stream_bytes.delete();
+          host_beats = 0;
+          if (header.continued) begin
+            continued_seen++;
+            host_beats = 1;
+            for (int i = 0; i < 32; i++) begin
+              stream_bytes.push_back(held_beat[8 * i +: 8]);
+            end
+          end
+          packet_open = 1'b1;
+        end
+        if (!packet_open) begin
+          fail("beat outside a packet");
+        end
+        // the first host beats of a packet that needs more host beats
+        // than packet beats give no packet beat, so they return no credit
+        if (packet_open) begin
+          int rotation;
+          int total_host;
+          int total_packet;
+          rotation = int'(current.address[4:0]);
+          total_host = (current.length == 0) ? 1 : (rotation + current.length + 31) / 32;
+          total_packet = (current.length == 0) ? 1 : (current.length + 31) / 32;
+          if (host_beats >= total_host - total_packet) begin
+            credit_owed++;
+          end
+        end
+        host_beats++;
+        for (int i = 0; i < 32; i++) begin
+          stream_bytes.push_back(beat_data[8 * i +: 8]);
+        end
+        if (beat_end && packet_open) begin
+          int rotation;
+          int expected_beats;
+          rotation = int'(current.address[4:0]);
+          expected_beats = (current.length == 0) ? 1 : (rotation + current.length + 31) / 32;
+          if (host_beats != expected_beats) begin
+            fail($sformatf("QP %0d psn %0d took %0d host beats, expected %0d", current.qp, current.psn, host_beats, expected_beats));
+          end
+          for (int i = 0; i < current.length; i++) begin
+            if (rotation + i < stream_bytes.size() && stream_bytes[rotation + i] != host_byte(current.address + 64'(i))) begin
+              fail($sformatf("QP %0d psn %0d byte %0d differs", current.qp, current.psn, i));
+              break;
+            end
+          end
+          if (beat_error != packet_error[current.uid]) begin
+            fail($sformatf("QP %0d psn %0d error flag %0d", current.qp, current.psn, beat_error));
+          end
+          packet_error.delete(current.uid);
+          packets_checked++;
+          last_end_cycle = cycle;
+          packet_open = 1'b0;
+        end
+      end
+      held_beat = beat_data;
+    end
+  end
+
+  // bench control
+  task automatic reset_core();
+    reset <= 1'b1;
+    repeat (4) @(posedge clk);
+    reset <= 1'b0;
+    foreach (expected_packets[qp]) begin
+      expected_packets[qp].delete();
+    end
+    expected_fetches.delete();
+    expected_readbacks.delete();
+    outstanding.delete();
+    grants.delete();
+    packet_error.delete();
+    packet_open = 1'b0;
+    credit_owed = 0;
+    do @(posedge clk); while (!core_ready);
+  endtask
+
+  function automatic int packets_left();
+    int count;
+    count = 0;
+    foreach (expected_packets[qp]) begin
+      count += expected_packets[qp].size();
+    end
+    return count;
+  endfunction
+
+  task automatic wait_drained(string phase, int limit);
+    longint start;
+    start = cycle;
+    while (packets_left() != 0 || expected_readbacks.size() != 0 || readbacks_to_send != 0
+           || outstanding.size() != 0 || credit_owed != 0 || !core_idle) begin
+      @(posedge clk);
+      if (cycle - start > longint'(limit)) begin
+        fail($sformatf("%s: not drained after %0d cycles, %0d packets and %0d fetches left, %0d tags in use",
+          phase, limit, packets_left(), outstanding.size(), tags_in_use));
+        return;
+      end
+    end
+    repeat (4) @(posedge clk);
+    if (tags_in_use != 0) begin
+      fail($sformatf("%s: %0d tags still in use", phase, tags_in_use));
+    end
+    if (u_core.u_drain.credits != 11'sd64) begin
+      fail($sformatf("%s: drain holds %0d credits, expected 64", phase, u_core.u_drain.credits));
+    end
+  endtask
+
+  task automatic default_knobs();
+    latency_min = 5;
+    latency_max = 60;
+    arready_percent = 80;
+    error_percent = 0;
+    context_percent = 90;
+    credit_percent = 70;
+    readbacks_to_send = 0;
+  endtask
+
+  // idle head-of-line latency for a first beat in each bank
+  int worst_latency;
+  task automatic run_latency();
+    default_knobs();
+    latency_min = 20;
+    latency_max = 20;
+    arready_percent = 100;
+    context_percent = 100;
+    worst_latency = 0;
+    for (int bank = 0; bank < 4; bank++) begin
+      longint handshake;
+      int latency;
+      send_read(8'(bank), 24'(100 * bank), 64'h1_0000 + 64'(32 * bank), 32, 3'd1);
+      do @(posedge clk); while (!(axi_rvalid && axi_rready));
+      handshake = cycle;
+      do @(posedge clk); while (!(beat_valid && beat_start));
+      latency = int'(cycle - handshake);
+      $display("latency: bank %0d first beat at the beat stream %0d cycles after its R handshake", bank, latency);
+      if (latency > worst_latency) begin
+        worst_latency = latency;
+      end
+      wait_drained("latency", 2000);
+    end
+  endtask
+
+  // resident 4 KB response drained from the resident state
+  int worst_resident;
+  task automatic run_resident(logic [2:0] mtu_code, logic [63:0] address);
+    longint granted;
+    int target;
+    int cycles;
+    default_knobs();
+    credit_percent = 100;
+    context_percent = 100;
+    reset_core();
+    credit_limit_delta <= -9'sd64;
+    credit_limit_write <= 1'b1;
+    @(posedge clk);
+    credit_limit_write <= 1'b0;
+    send_read(8'd7, 24'd5000, address, 4096, mtu_code);
+    target = packets_checked + expected_packets[7].size();
+    while (expected_fetches.size() != 0 || outstanding.size() != 0) begin
+      @(posedge clk);
+    end
+    repeat (40) @(posedge clk);
+    credit_limit_delta <= 9'sd200;
+    credit_limit_write <= 1'b1;
+    @(posedge clk);
+    credit_limit_write <= 1'b0;
+    granted = cycle;
+    while (packets_checked != target) begin
+      @(posedge clk);
+      if (cycle - granted > 2000) begin
+        fail("resident response did not finish");
+        break;
+      end
+    end
+    cycles = int'(last_end_cycle - granted);
+    $display("resident: 4 KB at MTU %0d from address %h, %0d cycles from credits to the last beat at the beat stream, %0d continued packets",
+      mtu_bytes(mtu_code), address, cycles, continued_seen);
+    if (cycles > worst_resident) begin
+      worst_resident = cycles;
+    end
+    while (credit_owed != 0 || !core_idle) begin
+      @(posedge clk);
+    end
+    repeat (4) @(posedge clk);
+    if (u_core.u_drain.credits != 11'sd200) begin
+      fail($sformatf("resident: drain holds %0d credits, expected 200", u_core.u_drain.credits));
+    end
+    if (tags_in_use != 0) begin
+      fail("resident: tags still in use");
+    end
+  endtask
+
+  // random traffic over a few QPs
+  task automatic run_random(int reads, int qp_count);
+    logic [23:0] psn [QP_COUNT];
+    default_knobs();
+    latency_min = 2;
+    latency_max = 300;
+    error_percent = 4;
+    readbacks_to_send = reads / 20;
+    foreach (psn[qp]) begin
+      psn[qp] = 24'($urandom);
+    end
+    for (int index = 0; index < reads; index++) begin
+      logic [7:0] qp;
+      longint length;
+      logic [63:0] address;
+      logic [2:0] mtu_code;
+      int shape;
+      qp = 8'($urandom_range(qp_count - 1) * 37);
+      shape = $urandom_range(99);
+      if (shape < 8) begin
+        length = 0;
+      end else if (shape < 40) begin
+        length = $urandom_range(96, 1);
+      end else if (shape < 85) begin
+        length = $urandom_range(2100, 97);
+      end else begin
+        length = $urandom_range(9000, 2100);
+      end
+      address = {32'($urandom), 32'($urandom)};
+      if ($urandom_range(3) == 0) begin
+        address[7:0] = 8'd0;
+      end
+      mtu_code = 3'($urandom_range(6));
+      send_read(qp, psn[qp], address, length, mtu_code);
+      psn[qp] += 24'((length == 0) ? 1 : (length + mtu_bytes(mtu_code) - 1) / mtu_bytes(mtu_code));
+      if ($urandom_range(9) == 0) begin
+        repeat ($urandom_range(40)) @(posedge clk);
+      end
+    end
+    wait_drained("random", 200000);
+  endtask
+
+  // short reads that all land in bank 0
+  task automatic run_one_bank(int reads);
+    default_knobs();
+    latency_min = 1;
+    latency_max = 40;
+    arready_percent = 100;
+    credit_percent = 100;
+    for (int index = 0; index < reads; index++) begin
+      send_read(8'(index % 5), 24'(index), 64'h40_0000 + 64'(256 * index), 32, 3'd5);
+    end
+    wait_drained("one bank", 20000);
+  endtask
+
+  // zero-length reads among short ones, then a clear of the engine
+  task automatic run_zero_length(int reads);
+    default_knobs();
+    for (int index = 0; index < reads; index++) begin
+      longint length;
+      length = ($urandom_range(2) == 0) ? longint'($urandom_range(64, 1)) : 0;
+      send_read(8'($urandom_range(3)), 24'(index), 64'h80_0000 + 64'($urandom_range(4095)), length, 3'($urandom_range(5, 1)));
+    end
+    wait_drained("zero length", 20000);
+    engine_clear <= 1'b1;
+    @(posedge clk);
+    engine_clear <= 1'b0;
+    repeat (4) @(posedge clk);
+    if (core_ready) begin
+      fail("core_ready stayed high after a clear");
+    end
+    do @(posedge clk); while (!core_ready);
+    send_read(8'd3, 24'd77, 64'h90_0010, 300, 3'd1);
+    wait_drained("after clear", 5000);
+  endtask
+
+  // run the phases
+  int phase_failures;
+  int passed;
+  int failed;
+  task automatic finish_phase(string name);
+    if (failures == phase_failures) begin
+      passed++;
+      $display("%s: pass, %0d packets and %0d read-backs checked so far", name, packets_checked, readbacks_checked);
+    end else begin
+      failed++;
+      $display("%s: FAIL", name);
+    end
+    phase_failures = failures;
+  endtask
+
+  initial begin
+    reset = 1'b1;
+    engine_clear = 1'b0;
+    read_valid = 1'b0;
+    credit_limit_write = 1'b0;
+    credit_limit_delta = '0;
+    axi_rvalid = 1'b0;
+    default_knobs();
+    worst_resident = 0;
+
+    $display("core: reset and list walk");
+    reset_core();
+    run_latency();
+    finish_phase("latency");
+
+    run_resident(3'd1, 64'h20_0000);
+    run_resident(3'd5, 64'h20_0000);
+    run_resident(3'd1, 64'h20_0010);
+    run_resident(3'd5, 64'h20_0010);
+    run_resident(3'd1, 64'h20_00f4);
+    finish_phase("resident");
+
+    reset_core();
+    run_one_bank(300);
+    finish_phase("one bank");
+
+    run_zero_length(200);
+    finish_phase("zero length");
+
+    run_random(1500, 8);
+    finish_phase("random");
+
+    $display("FIGURE idle_head_latency_cycles_at_beat_stream %0d", worst_latency);
+    $display("FIGURE resident_4k_cycles_at_beat_stream %0d", worst_resident);
+    $display("%0d passed, %0d failed", passed, failed);
+    if (failed != 0) begin
+      $fatal(1, "core bench failed");
+    end
+    $finish;
+  end
+
+  // stop a hung run
+  longint last_progress;
+  always @(posedge clk) begin
+    if (reset || beat_valid || (axi_rvalid && axi_rready) || (read_valid && read_ready) || core_idle) begin
+      last_progress <= cycle;
+    end else if (cycle - last_progress > 20000) begin
+      $display("hung: read_valid %b read_ready %b tags %0d fetches left %0d outstanding %0d issue state %0d drain current %b tag %0d slot %0d pick %b offer %b",
+        read_valid, read_ready, tags_in_use, expected_fetches.size(), outstanding.size(), u_core.u_fetch_issue.state,
+        u_core.u_drain.current_valid, u_core.u_drain.current_tag, u_core.u_drain.current_slot, u_core.u_drain.pick_valid,
+        u_core.offer_valid);
+      $display("hung: drain slots %0d..%0d written %b packet end %b credits %0d context done %b deferred pop %b pop ready %b follow %0d fresh %b valid %b",
+        u_core.u_drain.current_last_slot, u_core.first_slot[u_core.u_drain.current_tag], u_core.scoreboard[u_core.u_drain.current_tag],
+        u_core.u_drain.current_packet_end, u_core.u_drain.credits, u_core.u_drain.context_done, u_core.u_drain.pop_deferred,
+        u_core.pop_ready, u_core.u_drain.follow_tag, u_core.u_drain.follow_fresh, u_core.u_drain.follow_valid);
+      $fatal(1, "core bench made no progress for 20000 cycles");
+    end
+  end
+
+endmodule
