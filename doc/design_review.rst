@@ -227,3 +227,105 @@ Changes to the plan
      - ``req_ready`` falls at once, so the engine empties and the test
        never meets traffic.
      - ``+test=mbist``
+
+Review of the changes
+---------------------
+
+The changed plan was reviewed again from the requirements, the plan and
+the project's documents, before the units were joined.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A packet chained on the same QP waits for the previous pop to set
+       its ``list_head``, about four idle cycles at each boundary, so a
+       resident 4 KB response at MTU 256 takes about 200 cycles.
+     - serious
+     - The drain chains through ``next`` of the packet's last fetch and
+       tests that tag itself.
+     - ``+test=resident`` at MTU 256
+   * - R2
+     - The oldest packet still matches the early-start rule while it is
+       draining, so it is picked a second time and sent twice.
+     - serious
+     - Candidates must be in use, not draining and not in the pick
+       register, and a stale pick is dropped.
+     - random run with spread latencies, and the drain's assertion that a
+       tag is freed once
+   * - R3
+     - A packet started on its head beat frees its first tag, and later
+       completions of its fetches count against the tag's next owner.
+     - serious
+     - A packet's first tag is freed with the pop of its last fetch.
+     - random run, pipeline model
+   * - R4
+     - Per-tag registers that other units set (``list_head``, ``error``,
+       ``next_valid``) survive a free, so a freed tag reads as ready.
+     - serious
+     - Allocation clears every per-tag register, and a pop clears
+       ``list_head`` and ``next_valid``.
+     - random run, AXI error run
+   * - R5
+     - The end of a memory test resets the credit counter but not the
+       credit limit, so a later limit write leaves the engine with credits
+       below zero for good.
+     - serious
+     - The drain counts beats out at the builder and holds the limit less
+       that count. The test waits for every credit and does not clear the
+       count.
+     - ``+test=mbist`` with a credit limit write after the test
+   * - R6
+     - With one fetch far slower than the rest, 256 later packets can wrap
+       the 8-bit sequence number past the oldest packet.
+     - moderate
+     - Fetch issue starts no packet while 255 numbers are in use.
+     - pipeline model
+   * - R7
+     - Round-robin by tag number lets QPs with many interleaved tags pass a
+       QP whose head sits at a high tag number for about 940 cycles.
+     - moderate
+     - Round-robin in rounds, with a round bit on each tag.
+     - random run with one slow QP among busy ones
+   * - R8
+     - ``rsp_error`` at the end of a packet forces a builder that waits for
+       it to hold a whole packet, while 64 credits are less than an MTU
+       4096 packet.
+     - moderate
+     - The interface states that the builder invalidates a packet with a
+       corrupted ICRC, or holds a credit limit of at least one MTU.
+     - interface document
+   * - R9
+     - Credits taken for each bank read do not match port beats for
+       unaligned and zero-length packets, so the engine stops or overruns
+       the builder.
+     - moderate
+     - Credits count port beats, 0, 1 or 2 at each host beat.
+     - random run with unaligned lengths and the transmit model's credit
+       check
+   * - R10
+     - A continued packet whose first fetch holds only the skipped beat is
+       never popped, and the drain waits for ever.
+     - moderate
+     - The drain pops that fetch at once.
+     - ``+test=resident`` at an offset of 240 bytes
+   * - R11
+     - The 870 ps budget leaves out skew, and the MSN write-back straight
+       from the macro's read data is marginal.
+     - minor
+     - The write-back uses the registered read data, two cycles after the
+       grant.
+     - timing at placement
+   * - R12
+     - A reset start synchronizer can give a false rising edge after
+       ``rst_n`` when the start bit is already high.
+     - minor
+     - The synchronizer has no reset, and the edge detector loads until two
+       cycles after reset.
+     - ``+test=mbist``, reset with the start bit held high

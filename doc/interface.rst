@@ -267,9 +267,13 @@ Host errors
 A fetch whose beats include an error response still delivers all its
 beats, and the engine sends every packet of the READ in full. A packet
 that contains any byte of an errored beat has ``rsp_error`` high with
-``rsp_eop``. The transmit builder must then discard that packet and every
-later packet of the same READ, up to its LAST packet, and send the NAK
-that the transport requires. The engine itself sends no NAK.
+``rsp_eop``. The transmit builder must then discard or invalidate that
+packet (a builder that forwards cut-through ends it with a corrupted
+ICRC), drop every later packet of the same READ, up to its LAST packet,
+and send the NAK that the transport requires. The engine itself sends no
+NAK. Because the engine may send a packet before all of its data has
+arrived, the builder must not wait for ``rsp_eop`` before returning
+credits unless its credit limit is at least one MTU in beats.
 
 Fetches
 ~~~~~~~
@@ -356,12 +360,14 @@ Where requests meet
      - the drain reads; the fill waits in its bank's write buffer. A beat
        is read only after it has been written.
    * - a tag freed and a tag allocated in one cycle
-     - the freed tag can be allocated from the next cycle on
+     - the freed tag can be allocated from the next cycle on. The first
+       tag of a packet is freed with the packet's last fetch.
    * - credit returned in the cycle in which a beat is sent
      - both count
    * - MBIST started while requests are in the engine
      - ``req_ready`` falls, the engine finishes every request that it has
-       taken, and then runs MBIST; see Memory test
+       taken and waits for every credit to return, and then runs MBIST;
+       see Memory test. The credit limit and the credits held are kept.
    * - ``rst_n`` during traffic
      - see Resets
 

@@ -125,13 +125,33 @@ cycle: a priority pick over the tags that are complete and not yet
 ``pending`` is loaded with the packet's fetch count when its first fetch
 is allocated, which is always before any of its fetches completes.
 
-A packet is ready when its first tag has ``list_head``, ``issued`` and
-``pending`` zero and is not ``draining``. The oldest packet is the one
-whose ``sequence`` equals ``oldest_sequence``. That counter moves past a
-sequence number once the packet has been drained, using a 256-bit done
-map, so ``oldest_sequence`` is the first packet in issue order that has
-not left. The oldest packet may also be picked when its first tag has
-``list_head`` and ``issued`` and its first beat (``first_slot``) is valid.
+A packet is ready when its first tag is ``in_use``, has ``list_head``,
+``issued`` and ``pending`` zero, and is neither ``draining`` nor in the
+pick register. The oldest packet is the one whose ``sequence`` equals
+``oldest_sequence``. That counter moves past a sequence number once the
+packet has been drained, using a 256-bit done map, so ``oldest_sequence``
+is the first packet in issue order that has not left. Fetch issue starts
+no new packet while 255 sequence numbers are in use, so a number is never
+given out again while its packet is still in the engine. The oldest
+packet may also be picked when its first tag is ``in_use``, has
+``list_head`` and ``issued``, is neither ``draining`` nor in the pick
+register, and its first beat (``first_slot``) is valid.
+
+The first tag of a packet is freed only with the pop of the packet's last
+fetch, not with its own pop. Fetches of a packet that started on its head
+beat go on counting their completions against that tag, so it must not be
+reused before they have all been popped.
+
+Allocation clears every per-tag register of the new tag (``beat_valid``,
+``beat_count``, ``error``, ``next_valid``, ``list_head``,
+``complete_seen``, ``draining``), and a pop clears ``list_head`` and
+``next_valid`` of the popped tag.
+
+Round-robin works in rounds, so that it is fair over QPs and not only
+over tag numbers. Each tag carries a round bit. When a pop makes a tag the
+head of a QP that has been served in the current round, the tag is marked
+for the next round. The scheduler picks among candidates of the current
+round, and starts a new round when none is left.
 
 Fetch lists
 -----------
@@ -158,19 +178,34 @@ Drain
 -----
 
 The drain holds one packet at a time and the next pick in a register.
+A tag in the pick register is not a candidate, and a pick whose tag has
+been freed or has started draining meanwhile is dropped.
 For each beat it presents ``{tag, slot}`` to the bank ``slot[1:0]``; the
 bank read takes priority over any fill to that bank. It stalls while the
-beat is not valid or no credit is free, and takes one credit for each
-beat that it sends. After the last beat of a fetch it queues a pop and
+beat is not valid or too few credits are free (see below). After the last beat of a fetch it queues a pop and
 follows ``next``. After a packet's last fetch it takes the next pick, or
-chains the next packet of the same QP when that packet is ready and no
-other is picked.
+chains the next packet of the same QP when no other is picked. Chaining
+follows ``next`` of the packet's last fetch and tests that tag as the
+scheduler would (``packet_start``, ``in_use``, ``issued``, and ``pending``
+zero or the oldest rule), without waiting for the pop to set
+``list_head``, and sets ``draining`` on it.
+
+Credits count port beats, not bank reads. At each host beat the drain
+works out how many port beats that beat completes at the rotator (0, 1 or
+2), waits until it holds that many credits, and takes them. A zero-length
+packet takes one. After a host beat that completes two port beats, the
+drain leaves the next cycle empty, so that the rotator can send the
+second.
 
 When a packet continues the READ of the packet before it and the rotator
 still holds that packet's last beat (the rotation is not zero and nothing
 came between), the drain skips the first beat of the new packet, which
 is the same host beat. An unaligned 4 KB response at MTU 256 then needs
 129 bank reads, not 144.
+
+When the first fetch of a continued packet holds only the skipped beat
+(a packet that starts in the last beat of a 256-byte window), the drain
+pops that fetch at once without a read and follows ``next``.
 
 The drain reads the tag table entry of each packet's first fetch when it
 takes the packet. The entry holds the packet's PSN, length, kind and
@@ -188,8 +223,9 @@ It has two register stages. The segmenter adds ``rsp_sop``, ``rsp_eop``,
 the packet had ``error``. At the start of each packet it reads the QP
 context for ``rsp_qp`` and ``rsp_msn``, and for a LAST or ONLY packet
 writes the MSN back in the next cycle, so the intake cannot access the
-context in between. It also sends configuration read-back beats between
-packets.
+context in between. The write-back is made from the registered read data, two
+cycles after the grant, with the context port held in between, because
+the macro's read data is too late to reach its own inputs in one cycle.
 
 Latency of an idle head-of-line beat
 ------------------------------------
@@ -237,7 +273,13 @@ which ``rst_n`` falls. After reset, and after a memory test, the intake
 walks all 256 QPs and writes 0 to the QP context and the fetch list
 entry, then raises ``req_ready``. The end of a memory test also resets
 the tag allocator, the tag state, the scheduler, the drain and the fill
-through their local resets.
+through their local resets. It does not reset the count of beats
+that are out at the transmit builder, which only ``rst_n`` clears, so the
+credits held stay true to the credit limit across a test.
+
+The memory test's start synchronizer has no reset, and its edge detector
+keeps loading the synchronized value until two cycles after the local
+reset ends, so a start bit that was already high gives no edge.
 
 Memory test
 -----------
@@ -283,8 +325,9 @@ transfer happens in a cycle in which both are high.
      - configuration read-back values, sent as one-beat packets
    * - intake
      - drain
-     - ``credit_limit_write``, ``credit_limit_delta`` (signed, 9 bits)
-     - change of the credits held when the credit limit is written
+     - ``credit_limit`` (8 bits)
+     - the credit limit register; the drain counts the beats sent and not
+       yet returned, and holds ``credit_limit`` minus that count
    * - response pin register
      - drain
      - ``credit_return``
@@ -318,7 +361,7 @@ transfer happens in a cycle in which both are high.
    * - engine units
      - MBIST controller
      - ``engine_idle``
-     - no tag in use, intake and drain empty
+     - no tag in use, intake and drain empty, and every credit returned
    * - MBIST controller
      - intake
      - ``test_hold``
