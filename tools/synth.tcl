@@ -41,8 +41,19 @@ synthesize -stages $out_dir/stages
 write_netlist $out_dir/rre.v
 report_results > $out_dir/results.txt
 report_cell_usage > $out_dir/cells.txt
-report_estimate > $out_dir/estimate.txt
+report_estimate -path_count 10 > $out_dir/estimate.txt
 report_checks -path_count 200 -group_path_count 200 -format end > $out_dir/endpoints.txt
 report_checks -path_count 10 -group_path_count 10 > $out_dir/paths.txt
 report_self_check > $out_dir/self_check.txt
+
+# report the worst path into each unit
+set units {
+  u_intake u_rotator u_segmenter u_mbist u_tap
+  u_core.u_fetch_issue u_core.u_tag_alloc u_core.u_lists u_core.u_tag_state
+  u_core.u_fill u_core.u_rob u_core.u_scheduler u_core.u_drain
+}
+report_checks -to [get_cells [lindex $units 0].*] > $out_dir/units.txt
+foreach unit [lrange $units 1 end] {
+  report_checks -to [get_cells $unit.*] >> $out_dir/units.txt
+}
 puts "synthesis: done"
