@@ -19,3 +19,8 @@ model = ["tb/models/rre_fault_pkg.sv", "tb/models/fakeram7_256x32.sv"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/models/rre_fault_pkg.sv", "tb/models/fakeregfile_128x64.sv"]
+
+# power from the virus run's steady state
+[power]
+from_ns = "virus_start_ns"
+to_ns = "virus_stop_ns"

@@ -484,6 +484,7 @@ module rre_tb;
         entry.check = READBACK_STATUS;
         entry.value = '0;
         entry.idle_known = expected_packet_total == 0 && host_outstanding == 0 && owed_fetch_total == 0
+                           && expected_readbacks.size() == 0 && request_queue.size() == 0
                            && cycle_now > last_response_cycle + 40 && cycle_now > host_last_activity + 40;
       end
       default: begin
@@ -1341,9 +1342,11 @@ module rre_tb;
     wait_quiet(3000, "virus setup");
     credit_delay_min = 2;
     credit_delay_max = 3;
-    host_latency_min = 150;
-    host_latency_max = 450;
-    host_order = 1;
+
+    // whole fetches in random order keep a fill in every cycle
+    host_latency_min = 200;
+    host_latency_max = 600;
+    host_order = 0;
 
     // unaligned READs that end on a 256-byte boundary: four full fetches each
     qp = 0;
@@ -1475,6 +1478,7 @@ module rre_tb;
   endtask
 
   task automatic run_config();
+    longint unsigned sent;
     logic [63:0] value;
     logic [63:0] context_word;
     watchdog_cycles = 60000;
@@ -1498,6 +1502,23 @@ module rre_tb;
     send_write(5, 8'h00, context_word);
     send_query(5, 8'h00);
     wait_quiet(2000, "context read-back");
+
+    // a lower credit limit leaves exactly that many credits
+    note("credits held after a limit write");
+    wait_credits_home();
+    credit_hold = 1'b1;
+    sent = beats_sent;
+    send_write(0, 8'h01, 64'd8);
+    issue_read(5, 64'h8000, 32'd2048);
+    wait_taken(2000, "limit READ");
+    while (host_outstanding != 0 || owed_fetch_total != 0)
+      @(posedge clk);
+    wait_cycles(300);
+    if (beats_sent - sent != 8)
+      report_error($sformatf("%0d beats left on a credit limit of 8 with no credit returned", beats_sent - sent));
+    credit_hold = 1'b0;
+    send_write(0, 8'h01, 64'd64);
+    wait_quiet(5000, "limit READ");
 
     // a write behind READs on the same QP changes only the READs behind it
     note("context write behind READs");
@@ -1784,6 +1805,76 @@ module rre_tb;
     random_traffic(30, 6);
   endtask
 
+  // shift a 1 into MBIST_CONTROL, leaving the TAP in Update-DR
+  task automatic shift_start_bit();
+    logic unused;
+    logic [63:0] result;
+    ir_scan(IR_MBIST_CONTROL);
+    dr_scan(1, 64'h0, result);
+    wait_cycles(20);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b1, 1'b1, unused);
+    tap_step(1'b1, 1'b0, unused);
+  endtask
+
+  // Time a clean start to learn whether the start bit changes on the falling
+  // edge of tck in Update-DR or on the rising edge that leaves it; the interface
+  // does not say, and the resets below are placed against that edge.
+  real update_offset_ns = 20.0;
+
+  task automatic find_update_edge();
+    logic unused;
+    logic [11:0] status;
+    realtime entered;
+    longint unsigned start;
+    shift_start_bit();
+    entered = $realtime;
+    tap_step(1'b0, 1'b0, unused);
+    start = cycle_now;
+    while (req_ready) begin
+      @(posedge clk);
+      if (cycle_now > start + 2000)
+        stop_failed("memory test: req_ready did not fall after the start");
+    end
+    update_offset_ns = ($realtime - entered > 32.0) ? 40.0 : 20.0;
+    note($sformatf("test armed %.1f ns after Update-DR began, start bit taken %.0f ns after it",
+                   $realtime - entered, update_offset_ns));
+    clear_contexts_pending = 1'b1;
+    mbist_wait_done(status);
+    wait_ready(5000, "end of the timed test");
+  endtask
+
+  // Move rst_n across the start bit's way into clk: it falls, or it ends, a few
+  // clk cycles after the bit rises. The bit is 1 when rst_n ends, so no test may start.
+  task automatic start_under_reset(int delay, bit falling);
+    logic unused;
+    longint unsigned risen;
+    real wait_ns;
+    shift_start_bit();
+    wait_ns = update_offset_ns + (real'(delay) + 0.3) * period_ns - (falling ? 0.0 : 16.0 * period_ns);
+    fork
+      begin
+        #(wait_ns);
+        rst_n = 1'b0;
+        #(16.0 * period_ns);
+        rst_n = 1'b1;
+      end
+    join_none
+    tap_step(1'b0, 1'b0, unused);
+    wait (!rst_n);
+    wait (rst_n);
+    wait_ready(3000, "reset around the start bit");
+    risen = cycle_now;
+    while (cycle_now < risen + 1500) begin
+      @(posedge clk);
+      if (!req_ready)
+        stop_failed($sformatf("a test started although the start bit was 1 when rst_n ended (rst_n %s %0d cycles after the bit)",
+                              falling ? "fell" : "ended", delay));
+    end
+  endtask
+
   task automatic run_mbist();
     logic [11:0] status;
     longint unsigned armed;
@@ -1871,6 +1962,18 @@ module rre_tb;
     setup_qps(6, 1, 5);
     random_traffic(20, 4);
     wait_quiet(30000, "traffic after rst_n");
+
+    // rst_n in each cycle of the start bit's way into clk
+    find_update_edge();
+    for (int delay = 0; delay < 6; delay++) begin
+      note($sformatf("rst_n falling and ending %0d cycles after the start bit rises", delay));
+      start_under_reset(delay, 1'b1);
+      start_under_reset(delay, 1'b0);
+    end
+    ir_scan(IR_MBIST_STATUS);
+    mbist_status(status);
+    if (status != '0)
+      report_error($sformatf("MBIST_STATUS %b after the resets, expected 0", status));
 
     // trst_n clears the start bit, so writing 1 starts a test
     note("trst_n alone, then a new start");
