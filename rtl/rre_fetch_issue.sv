@@ -154,7 +154,9 @@ module rre_fetch_issue
 
   // Keep fewer than 256 packets between the oldest and the newest, so
   // that sequence numbers stay unique.
-  assign window_open = 8'(sequence_count - oldest_sequence) < 8'd250;
+  always_ff @(posedge clk) begin
+    window_open <= 8'(sequence_count - oldest_sequence) < 8'd250;
+  end
 
   assign go = (state == ALLOCATE) && free_valid && append_ready && (prepared_empty || ar_push_ready)
     && (!prepared_packet_start || window_open);

@@ -60,6 +60,7 @@ module rre_fetch_lists
   logic [TAG_WIDTH-1:0] operation_tag;
   logic operation_packet_end;
   logic [TAG_WIDTH-1:0] operation_head;
+  logic [TAG_WIDTH-1:0] operation_next;
 
   logic chip_enable;
   logic write_enable;
@@ -99,7 +100,8 @@ module rre_fetch_lists
     .pop_data(pop_entry)
   );
 
-  // pick the next operation, alternating when both wait
+  // Pick the next operation, alternating when both wait. A pop looks up
+  // its link as it starts, because no append to its QP can come between.
   assign choose_pop = pop_queued && (prefer_pop || !append_queued);
   assign start = !walking && !writing && (append_queued || pop_queued);
   assign pop_take = start && choose_pop;
@@ -124,6 +126,7 @@ module rre_fetch_lists
         {operation_qp, operation_tag} <= pop_entry;
         operation_packet_end <= 1'b0;
         operation_head <= '0;
+        operation_next <= next_tag[pop_entry[TAG_WIDTH-1:0]];
       end else begin
         {operation_qp, operation_tag, operation_packet_end, operation_head} <= append_entry;
       end
@@ -194,7 +197,7 @@ module rre_fetch_lists
     link_from = entry_tail;
     link_to = operation_tag;
     head_valid = writing && ((!operation_pop && !entry_valid) || (operation_pop && !pop_last));
-    head_tag = operation_pop ? next_tag[operation_tag] : operation_tag;
+    head_tag = operation_pop ? operation_next : operation_tag;
     issued_valid = writing && !operation_pop && operation_packet_end;
     issued_tag = operation_head;
     release_valid = writing && operation_pop;

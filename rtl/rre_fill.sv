@@ -20,10 +20,10 @@ module rre_fill
   input logic axi_rlast,
 
   // tag state
-  input logic [TAG_COUNT-1:0][SLOT_WIDTH-1:0] first_slot,
   input logic [TAG_COUNT-1:0][SLOT_WIDTH-1:0] last_slot,
   input logic alloc_valid,
   input logic [TAG_WIDTH-1:0] alloc_tag,
+  input logic [SLOT_WIDTH-1:0] alloc_first_slot,
   output logic error_valid,
   output logic [TAG_WIDTH-1:0] error_tag,
 
@@ -43,7 +43,7 @@ module rre_fill
   logic beat_last;
   logic [BEAT_WIDTH-1:0] beat_data;
   logic data_clk;
-  logic [TAG_COUNT-1:0][SLOT_WIDTH-1:0] beat_count;
+  logic [TAG_COUNT-1:0][SLOT_WIDTH-1:0] next_slot;
   logic [SLOT_WIDTH-1:0] slot;
   logic room;
 
@@ -78,15 +78,16 @@ module rre_fill
     beat_data <= axi_rdata;
   end
 
-  // slot from the fetch's first slot and its beat count
-  assign slot = first_slot[beat_tag] + beat_count[beat_tag];
+  // Each tag keeps the slot of its next beat rather than a beat count,
+  // so that the bank follows from one lookup without an adder.
+  assign slot = next_slot[beat_tag];
 
   always_ff @(posedge clk) begin
     for (int tag = 0; tag < TAG_COUNT; tag++) begin
       if (alloc_valid && alloc_tag == TAG_WIDTH'(tag)) begin
-        beat_count[tag] <= '0;
+        next_slot[tag] <= alloc_first_slot;
       end else if (beat_valid && beat_tag == TAG_WIDTH'(tag)) begin
-        beat_count[tag] <= beat_count[tag] + 1'b1;
+        next_slot[tag] <= slot + 1'b1;
       end
     end
   end

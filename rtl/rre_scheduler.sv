@@ -38,6 +38,7 @@ module rre_scheduler
   logic [PADDED_COUNT-1:0] taken_mask;
   logic [TAG_WIDTH-1:0] last_pick;
   logic [QP_COUNT-1:0] done_map;
+  logic oldest_done;
 
   logic [GROUP_COUNT-1:0] after_any;
   logic [GROUP_COUNT-1:0][3:0] after_index;
@@ -163,18 +164,24 @@ module rre_scheduler
 
   // Move the oldest pointer past every packet that has left. The done
   // map is indexed by sequence number, so fetch issue keeps fewer than
-  // 256 packets in flight.
+  // 256 packets in flight. The lookup is registered, and the pointer
+  // moves at most every other cycle, which is the rate at which fetch
+  // issue starts packets.
   always_ff @(posedge clk) begin
     if (reset) begin
       done_map <= '0;
       oldest_sequence <= '0;
+      oldest_done <= 1'b0;
     end else begin
       if (done_valid) begin
         done_map[done_sequence] <= 1'b1;
       end
-      if (done_map[oldest_sequence]) begin
+      if (oldest_done) begin
         done_map[oldest_sequence] <= 1'b0;
         oldest_sequence <= oldest_sequence + 1'b1;
+        oldest_done <= 1'b0;
+      end else begin
+        oldest_done <= done_map[oldest_sequence];
       end
     end
   end

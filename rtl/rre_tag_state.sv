@@ -73,7 +73,6 @@ module rre_tag_state
   localparam int GROUP_COUNT = (TAG_COUNT + GROUP_SIZE - 1) / GROUP_SIZE;
   localparam int PADDED_COUNT = GROUP_COUNT * GROUP_SIZE;
 
-  logic [TAG_COUNT-1:0][SLOT_COUNT-1:0] slot_mask;
   logic [TAG_COUNT-1:0][TAG_WIDTH-1:0] packet_head;
   logic [TAG_COUNT-1:0][4:0] pending;
   logic [TAG_COUNT-1:0] complete_seen;
@@ -109,7 +108,6 @@ module rre_tag_state
         qp[tag] <= alloc_qp;
         first_slot[tag] <= alloc_first_slot;
         last_slot[tag] <= alloc_last_slot;
-        slot_mask[tag] <= alloc_slot_mask;
         empty[tag] <= alloc_empty;
         packet_start[tag] <= alloc_packet_start;
         packet_end[tag] <= alloc_packet_end;
@@ -156,8 +154,10 @@ module rre_tag_state
       if (decrement_valid && decrement_head == TAG_WIDTH'(tag)) begin
         pending[tag] <= pending[tag] - 1'b1;
       end
+      // Slots outside the fetch start as valid, so that a fetch is
+      // complete when all eight bits are set.
       if (alloc_valid && alloc_tag == TAG_WIDTH'(tag)) begin
-        beat_valid[tag] <= '0;
+        beat_valid[tag] <= ~alloc_slot_mask;
         error[tag] <= 1'b0;
         next_valid[tag] <= 1'b0;
         list_head[tag] <= 1'b0;
@@ -170,14 +170,13 @@ module rre_tag_state
     end
   end
 
-  // A fetch is complete once every slot it holds is written, or at once
-  // when it has no beat.
+  // count a fetch once every slot it holds is written
   always_comb begin
     complete = '0;
     head_padded = '0;
     for (int tag = 0; tag < TAG_COUNT; tag++) begin
       complete[tag] = in_use[tag] && !complete_seen[tag] && !winner_mask[tag]
-        && (empty[tag] || ((beat_valid[tag] | ~slot_mask[tag]) == '1));
+        && (beat_valid[tag] == '1);
       head_padded[tag] = packet_head[tag];
       pending_zero[tag] = pending[tag] == '0;
     end

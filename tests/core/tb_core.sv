@@ -623,6 +623,45 @@ module tb_core;
     wait_drained("random", 200000);
   endtask
 
+  // sustained rate of 1 KB reads at a long host latency
+  int beats_seen;
+  always @(posedge clk) begin
+    if (!reset && beat_valid) begin
+      beats_seen <= beats_seen + 1;
+    end
+  end
+
+  real worst_rate;
+  task automatic run_sustained(int low, int high);
+    longint window_start;
+    int window_beats;
+    real rate;
+    int index;
+    default_knobs();
+    latency_min = low;
+    latency_max = high;
+    arready_percent = 100;
+    context_percent = 100;
+    credit_percent = 100;
+    index = 0;
+    window_start = 0;
+    window_beats = 0;
+    for (longint start = cycle; cycle - start < 24000; index++) begin
+      send_read(8'(index % 32), 24'(index), 64'h100_0000 + 64'(1024 * index), 1024, 3'd3);
+      if (window_start == 0 && cycle - start >= 8000) begin
+        window_start = cycle;
+        window_beats = beats_seen;
+      end
+    end
+    rate = real'(beats_seen - window_beats) / real'(cycle - window_start);
+    $display("sustained: 1 KB reads at host latency %0d to %0d cycles, %0.3f beats a cycle over %0d cycles",
+      low, high, rate, cycle - window_start);
+    if (rate < worst_rate) begin
+      worst_rate = rate;
+    end
+    wait_drained("sustained", 20000);
+  endtask
+
   // short reads that all land in bank 0
   task automatic run_one_bank(int reads);
     default_knobs();
@@ -704,8 +743,14 @@ module tb_core;
     run_random(1500, 8);
     finish_phase("random");
 
+    worst_rate = 1.0;
+    run_sustained(954, 954);
+    run_sustained(318, 954);
+    finish_phase("sustained");
+
     $display("FIGURE idle_head_latency_cycles_at_beat_stream %0d", worst_latency);
     $display("FIGURE resident_4k_cycles_at_beat_stream %0d", worst_resident);
+    $display("FIGURE sustained_beats_per_cycle_at_beat_stream %0.3f", worst_rate);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
       $fatal(1, "core bench failed");
