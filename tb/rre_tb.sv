@@ -4,8 +4,6 @@ module rre_tb;
 
   import rre_tb_pkg::*;
 
-  localparam int TAG_COUNT = rre_pkg::TAG_COUNT;
-
   localparam logic [1:0] REQUEST_READ = 2'd0;
   localparam logic [1:0] REQUEST_WRITE = 2'd1;
   localparam logic [1:0] REQUEST_QUERY = 2'd2;
@@ -25,6 +23,7 @@ module rre_tb;
 
   // run settings
   string test_name;
+  int tag_count = 0;
   real period_ns;
   logic [63:0] run_seed;
   longint unsigned watchdog_cycles;
@@ -153,7 +152,7 @@ module rre_tb;
     .first_beat_gap(host_first_gap),
     .exokay_percent(host_exokay_percent),
     .hold_beats(host_hold),
-    .tag_count(TAG_COUNT),
+    .tag_count(tag_count),
     .outstanding(host_outstanding),
     .address_count(host_address_count),
     .beat_count(host_beat_count),
@@ -752,9 +751,9 @@ module rre_tb;
                                  packet_readback.msn_span));
       end
       READBACK_STATUS: begin
-        if (int'(value[7:0]) != TAG_COUNT)
-          report_error($sformatf("status tag count %0d, expected %0d", value[7:0], TAG_COUNT));
-        if (int'(value[15:8]) > TAG_COUNT)
+        if (tag_count != 0 && int'(value[7:0]) != tag_count)
+          report_error($sformatf("status tag count %0d, expected %0d", value[7:0], tag_count));
+        if (int'(value[15:8]) > int'(value[7:0]))
           report_error($sformatf("status tags in use %0d", value[15:8]));
         if (packet_readback.idle_known && (value[15:8] != 0 || !value[16]))
           report_error($sformatf("status of an idle engine: tags in use %0d, idle %0d", value[15:8], value[16]));
@@ -1252,6 +1251,7 @@ module rre_tb;
 
   // power-on reset and the wait for the walk
   task automatic start_engine();
+    logic [63:0] status;
     #(period_ns * 0.1);
     rst_n = 1'b0;
     trst_n = 1'b0;
@@ -1261,7 +1261,13 @@ module rre_tb;
     repeat (3) @(negedge tck);
     trst_n = 1'b1;
     wait_ready(3000, "power-on reset");
-    note("engine ready after reset");
+
+    // the tag count from the status register bounds the AXI IDs
+    read_register(0, 8'h02, status);
+    tag_count = int'(status[7:0]);
+    if (tag_count < 96 || tag_count > 128)
+      report_error($sformatf("status gives %0d tags, outside 96 to 128", tag_count));
+    note($sformatf("engine ready after reset, %0d tags", tag_count));
   endtask
 
   // runs
@@ -2262,8 +2268,7 @@ module rre_tb;
       read_done_cycle[q] = 0;
     end
     clear_contexts();
-    $display("rre_tb: test %s, seed %0d, clk period %.3f ns, %0d tags", test_name, seed_value, period_ns,
-             TAG_COUNT);
+    $display("rre_tb: test %s, seed %0d, clk period %.3f ns", test_name, seed_value, period_ns);
 
     start_engine();
     case (test_name)

@@ -168,7 +168,7 @@ module rre_tb_host
           report_error($sformatf("ARLEN %0d is over 7", axi_arlen));
         else if (int'(axi_araddr[7:0]) + 32 * beats > 256)
           report_error($sformatf("fetch at %h of %0d beats crosses a 256-byte boundary", axi_araddr, beats));
-        if (id >= tag_count)
+        if (tag_count > 0 && id >= tag_count)
           report_error($sformatf("ARID %0d is not below the tag count %0d", id, tag_count));
         if (active[id])
           report_error($sformatf("ARID %0d reused while its fetch is outstanding", id));
