@@ -1,5 +1,5 @@
 #!/bin/sh
-# Test units testbench run
+# Memory test and TAP testbench run
 set -eu
 
 root=$(cd "$(dirname "$0")/../.." && pwd)

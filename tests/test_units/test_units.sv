@@ -1,4 +1,4 @@
-// Test units testbench
+// Memory test and TAP testbench
 
 module test_units;
 
@@ -324,7 +324,7 @@ module test_units;
     end
   end
 
-  // TDO moves on falling edges only
+  // check TDO changes on falling edges
   always @(tdo) begin
     if (trst_n && $realtime > 0)
       check(!tck, "tdo changed while tck is high");
