@@ -25,7 +25,7 @@ LAYOUT_HOOKS = \
   flow/scan_stitch.tcl:3_1_place_gp_skip_io \
   flow/pins.tcl:3_2_place_iop
 
-.PHONY: layout-inputs layout-floorplan layout-place layout-def layout-clean
+.PHONY: layout-inputs layout-floorplan layout-place layout-def layout-report layout-clean
 
 layout-inputs:
 	@mkdir -p $(LAYOUT_RESULTS)
@@ -67,3 +67,8 @@ layout-def:
 
 layout-clean:
 	rm -rf $(LAYOUT_WORK)/results $(LAYOUT_WORK)/logs $(LAYOUT_WORK)/reports $(LAYOUT_WORK)/objects
+
+# Report paths and congestion of the placed design
+layout-report:
+	$(LAYOUT_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/place_report.tcl RUN_LOG_NAME_STEM=3_place_report
+	@grep -q "Place report: done" $(LAYOUT_LOGS)/3_place_report.log || { echo "Layout: the placement report did not finish"; exit 1; }
