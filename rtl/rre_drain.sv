@@ -320,6 +320,7 @@ module rre_drain
       deferred_qp <= qp[start_tag];
     end
   end
+
   assign done_valid = finishing;
   assign done_sequence = packet_number;
   assign read_valid = fire && !current_empty;
