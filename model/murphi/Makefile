@@ -7,9 +7,12 @@ RUMUR ?= rumur
 CC ?= cc
 CFLAGS ?= -O2 -mcx16
 
-MODELS = messages
+MODELS = messages pipeline
 
+# The pipeline model has a move in every cycle, so its deadlocks show up
+# as a failed liveness property instead.
 DEADLOCK_messages = stuck
+DEADLOCK_pipeline = off
 
 .PHONY: all clean $(MODELS)
 
