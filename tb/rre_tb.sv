@@ -1103,6 +1103,40 @@ module rre_tb;
       report_error($sformatf("IR captured %b, expected 0001", captured));
   endtask
 
+  // load an instruction with a pause after two bits, leaving Exit2-IR to shift on or to update
+  task automatic ir_scan_paused(logic [3:0] code, bit update_from_pause);
+    logic unused;
+    logic [3:0] captured;
+    if (tap_in_reset)
+      tap_idle();
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, code[0], captured[0]);
+    tap_step(1'b1, code[1], captured[1]);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    if (update_from_pause) begin
+      // pause again, then Update-IR from Exit2-IR
+      tap_step(1'b0, 1'b0, unused);
+      tap_step(1'b0, code[2], captured[2]);
+      tap_step(1'b1, code[3], captured[3]);
+      tap_step(1'b0, 1'b0, unused);
+      tap_step(1'b1, 1'b0, unused);
+      tap_step(1'b1, 1'b0, unused);
+    end else begin
+      tap_step(1'b0, 1'b0, unused);
+      tap_step(1'b0, code[2], captured[2]);
+      tap_step(1'b1, code[3], captured[3]);
+      tap_step(1'b1, 1'b0, unused);
+    end
+    tap_step(1'b0, 1'b0, unused);
+    if (captured != 4'b0001)
+      report_error($sformatf("IR captured %b across Pause-IR, expected 0001", captured));
+  endtask
+
   // shift a data register, bit 0 first
   task automatic dr_scan(int length, logic [63:0] data, output logic [63:0] result);
     logic unused;
@@ -1138,6 +1172,34 @@ module rre_tb;
     tms = 1'b0;
     @(posedge tck);
     tap_in_reset = 1'b0;
+  endtask
+
+  // make one macro kind read a stuck bit, or none with FAULT_NONE
+  task automatic set_fault(int kind, string instance_name, int address, int bit_index, logic value, int skip);
+    rre_fault_pkg::fault_memory = rre_fault_pkg::FAULT_NONE;
+    rre_fault_pkg::fault_address = address;
+    rre_fault_pkg::fault_bit = bit_index;
+    rre_fault_pkg::fault_value = value;
+    rre_fault_pkg::fault_skip_reads = skip;
+    rre_fault_pkg::fault_instance = instance_name;
+    rre_fault_pkg::fault_memory = kind;
+  endtask
+
+  // run a test from a fresh start bit and check the status it leaves
+  task automatic faulted_test(string what, logic [11:0] expected);
+    logic [11:0] status;
+    longint unsigned armed;
+    note($sformatf("memory test, %s", what));
+    mbist_start(1'b0);
+    mbist_start(1'b1);
+    wait_armed(300, 20000, armed);
+    clear_contexts_pending = 1'b1;
+    discard_known = 1'b0;
+    mbist_wait_done(status);
+    set_fault(rre_fault_pkg::FAULT_NONE, "", 0, 0, 1'b0, 0);
+    if (status != expected)
+      report_error($sformatf("MBIST_STATUS %b with %s, expected %b", status, what, expected));
+    wait_ready(5000, "end of the test");
   endtask
 
   task automatic mbist_start(logic value);
@@ -1935,22 +1997,12 @@ module rre_tb;
     wait_quiet(30000, "traffic after");
 
     // a bit that reads 1 only in the last March element of the tag table
-    note("fault in the tag table");
-    rre_fault_pkg::fault_address = 0;
-    rre_fault_pkg::fault_bit = 9;
-    rre_fault_pkg::fault_value = 1'b1;
-    rre_fault_pkg::fault_skip_reads = 4;
-    rre_fault_pkg::fault_instance = "";
-    rre_fault_pkg::fault_memory = rre_fault_pkg::FAULT_REGFILE_128X64;
-    mbist_start(1'b0);
-    mbist_start(1'b1);
-    wait_armed(300, 20000, armed);
-    clear_contexts_pending = 1'b1;
-    mbist_wait_done(status);
-    rre_fault_pkg::fault_memory = rre_fault_pkg::FAULT_NONE;
-    note($sformatf("done, MBIST_STATUS %b", status));
-    if (status != 12'b0010_0000_0001)
-      report_error($sformatf("MBIST_STATUS %b with a tag table fault, expected 001000000001", status));
+    set_fault(rre_fault_pkg::FAULT_REGFILE_128X64, "", 0, 9, 1'b1, 4);
+    faulted_test("a tag table bit failing in the last March element", 12'b0010_0000_0001);
+
+    // a reorder buffer bit stuck at 0 in bank 2, high half
+    set_fault(rre_fault_pkg::FAULT_SRAM_256X128, "u_rob_bank2.u_hi", 77, 100, 1'b0, 0);
+    faulted_test("a stuck bit in reorder buffer bank 2 high", 12'b0000_0100_0001);
 
     // rst_n with the start bit still 1 starts no test, and clears the status
     note("rst_n with the start bit held at 1");
@@ -2049,18 +2101,22 @@ module rre_tb;
         report_error($sformatf("BYPASS across Pause-DR shifted out %b, expected 01010", out[4:0]));
     end
 
-    // a test through the TAP
-    note("memory test through the TAP");
+    // pauses inside instruction shifts
+    note("pause inside an instruction shift");
+    ir_scan_paused(IR_MBIST_STATUS, 1'b0);
+    dr_scan(16, 64'hFFFF, result);
+    if (result[15:0] != 16'hF000)
+      report_error($sformatf("MBIST_STATUS loaded across Pause-IR shifted out %h, expected F000", result[15:0]));
+    ir_scan_paused(IR_BYPASS, 1'b1);
+    check_bypass("BYPASS loaded from Exit2-IR");
+
+    // tests through the TAP, with a fault in the QP context, then none
     setup_qps(2, 1, 5);
     random_traffic(10, 0);
     wait_quiet(10000, "traffic before the test");
-    mbist_start(1'b1);
-    wait_armed(300, 20000, armed);
-    clear_contexts_pending = 1'b1;
-    discard_known = 1'b0;
-    mbist_wait_done(status);
-    if (status != 12'b1)
-      report_error($sformatf("MBIST_STATUS %b after a clean test", status));
+    set_fault(rre_fault_pkg::FAULT_SRAM_256X64, "", 3, 17, 1'b1, 0);
+    faulted_test("a stuck bit in the QP context", 12'b0100_0000_0001);
+    faulted_test("no fault", 12'b0000_0000_0001);
     mbist_status(status);
     if (status != 12'b1)
       report_error($sformatf("MBIST_STATUS %b on a second read", status));
@@ -2079,12 +2135,14 @@ module rre_tb;
     if (status != 12'b1)
       report_error($sformatf("MBIST_STATUS %b after trst_n, expected done kept", status));
     wait_ready(5000, "after the test");
+    set_fault(rre_fault_pkg::FAULT_SRAM_256X32, "", 200, 31, 1'b0, 0);
     mbist_start(1'b1);
     wait_armed(300, 20000, armed);
     clear_contexts_pending = 1'b1;
     mbist_wait_done(status);
-    if (status != 12'b1)
-      report_error($sformatf("MBIST_STATUS %b after a start following trst_n", status));
+    set_fault(rre_fault_pkg::FAULT_NONE, "", 0, 0, 1'b0, 0);
+    if (status != 12'b1000_0000_0001)
+      report_error($sformatf("MBIST_STATUS %b after a start following trst_n with a fetch list fault", status));
     wait_ready(5000, "after the second test");
     setup_qps(2, 1, 5);
     random_traffic(10, 0);
