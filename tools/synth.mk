@@ -19,7 +19,7 @@ space := $(subst x,,x x)
 $(SYNTH_NETLIST): $(RTL) constraints/func.sdc tools/synth.tcl tools/synth.mk
 	@mkdir -p $(SYNTH_DIR)
 	@echo "synthesis: $(words $(RTL)) sources, $(words $(SYNTH_LIBS)) libraries"
-	$(SYNTH_TOOL) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl $(SYNTH_DIR) $(SYNTH_THREADS) $(SYNTH_LIBS) \
+	@$(SYNTH_TOOL) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl $(SYNTH_DIR) $(SYNTH_THREADS) $(SYNTH_LIBS) \
 	  > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -E 'FLOW-040|PROOF-001' $(SYNTH_DIR)/synth.log
 
@@ -31,17 +31,17 @@ EQUIV_WALL_S ?= 3600
 
 equiv: $(EQUIV_NETLIST)
 	@test -d $(SYNTH_DIR)/stages || { echo "equivalence: no synthesis stages in $(SYNTH_DIR)"; exit 1; }
-	rm -rf $(EQUIV_DIR)
-	mkdir -p $(EQUIV_DIR)/in
+	@rm -rf $(EQUIV_DIR)
+	@mkdir -p $(EQUIV_DIR)/in
 	@echo "equivalence: writing the reference from the RTL"
-	$(SYNTH_TOOL) ref --top rre $(addprefix --lib ,$(SYNTH_LIBS)) --remove-port scan_out \
+	@$(SYNTH_TOOL) ref --top rre $(addprefix --lib ,$(SYNTH_LIBS)) --remove-port scan_out \
 	  --findings $(EQUIV_DIR)/in/ref.found -o $(EQUIV_DIR)/in/ref.v $(RTL) > $(EQUIV_DIR)/ref.log 2>&1 \
 	  || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
 	@echo "equivalence: copying $(EQUIV_NETLIST) without scan_out"
-	perl -0777 -pe 's/(module\s+rre\s*\([^;]*?)\bscan_out\s*,\s*/$$1/s; s/\boutput\s*\[7:0\]\s*scan_out\s*;/wire [7:0] scan_out;/' \
+	@perl -0777 -pe 's/(module\s+rre\s*\([^;]*?)\bscan_out\s*,\s*/$$1/s; s/\boutput\s*\[7:0\]\s*scan_out\s*;/wire [7:0] scan_out;/' \
 	  $(EQUIV_NETLIST) > $(EQUIV_DIR)/in/net.v
-	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
-	{ echo "input_paths:"; \
+	@cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	@{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
 	  echo "verilog_design1_top: 'rre'"; \
@@ -60,5 +60,5 @@ equiv: $(EQUIV_NETLIST)
 	  echo "log_file: eqcheck.log"; \
 	} > $(EQUIV_DIR)/job.yaml
 	@echo "equivalence: proving $(EQUIV_NETLIST) against the RTL"
-	cd $(EQUIV_DIR) && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; status=$$?; \
+	@cd $(EQUIV_DIR) && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; status=$$?; \
 	  tail -5 run.log; echo "equivalence: exit $$status"; test $$status -eq 0
