@@ -30,8 +30,13 @@ model:
 bench:
 	signoff run signoff/rre.toml --only lock,design,bench --out $(BUILD)/signoff-bench
 
-# constraints and taps of the synthesized netlist, in every mode
-early: $(SYNTH_NETLIST)
-	signoff run signoff/rre.toml --early $(SYNTH_NETLIST) --out $(BUILD)/signoff-early
+# constraints and taps in every mode, on the synthesized netlist unless a
+# placed DEF is given
+EARLY_INPUT ?= $(SYNTH_NETLIST)
 
-ci: bench synth equiv early
+early: $(EARLY_INPUT)
+	signoff run signoff/rre.toml --early $(EARLY_INPUT) --out $(BUILD)/signoff-early
+
+# landing checks, with the early run on the placed design
+ci: bench synth equiv layout-place
+	$(MAKE) early EARLY_INPUT=$(LAYOUT_RESULTS)/3_place.def
