@@ -3,7 +3,7 @@
 package rre_pkg;
 
   // sizes
-  localparam int TAG_COUNT = 128;
+  localparam int TAG_COUNT = 96;
   localparam int TAG_WIDTH = 7;
   localparam int QP_COUNT = 256;
   localparam int QP_WIDTH = 8;
