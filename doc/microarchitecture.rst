@@ -181,7 +181,11 @@ The drain holds one packet at a time and the next pick in a register.
 A tag in the pick register is not a candidate, and a pick whose tag has
 been freed or has started draining meanwhile is dropped.
 For each beat it presents ``{tag, slot}`` to the bank ``slot[1:0]``; the
-bank read takes priority over any fill to that bank. It stalls while the
+bank read takes priority over any fill to that bank. The drain claims a
+bank only in a cycle in which it reads, never while it stalls, because a
+stalled drain that held the bank would keep out the very beat that it
+waits for. It keeps the packet's header and sequence number in its own
+registers when it takes the packet. It stalls while the
 beat is not valid or too few credits are free (see below). After the last beat of a fetch it queues a pop and
 follows ``next``. After a packet's last fetch it takes the next pick, or
 chains the next packet of the same QP when no other is picked. Chaining
