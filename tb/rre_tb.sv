@@ -179,7 +179,6 @@ module rre_tb;
   } possible_t;
 
   typedef struct {
-    longint unsigned read_id;
     longint unsigned request_number;
     logic [2:0] kind;
     logic [23:0] psn;
@@ -237,7 +236,6 @@ module rre_tb;
   possible_t possible_contexts[256][$];
   int reads_in_flight[256];
   longint unsigned read_done_cycle[256];
-  longint unsigned next_read_id = 0;
 
   // expected responses
   packet_t expected_packets[256][$];
@@ -400,7 +398,6 @@ module rre_tb;
       bytes = longint'(length) - offset;
       if (bytes > longint'(mtu))
         bytes = longint'(mtu);
-      entry.read_id = next_read_id;
       entry.request_number = request_sequence;
       entry.psn = psn + 24'(i);
       entry.length = int'(bytes);
@@ -419,7 +416,6 @@ module rre_tb;
       bytes_owed += bytes;
       owe_fetches(entry.address, bytes);
     end
-    next_read_id++;
     reads_in_flight[qp]++;
   endfunction
 
@@ -1335,8 +1331,6 @@ module rre_tb;
   // runs
 
   task automatic run_sustained();
-    logic [63:0] status;
-    int tags;
     real latency_ns;
     int latency;
     real rate[2];
@@ -1345,11 +1339,9 @@ module rre_tb;
     longint unsigned beats_before;
     int qp;
     watchdog_cycles = 60000;
-    read_register(0, 8'h02, status);
-    tags = int'(status[7:0]);
-    latency_ns = 700.0 + 6.25 * real'(tags - 96);
+    latency_ns = 700.0 + 6.25 * real'(tag_count - 96);
     latency = int'($ceil(latency_ns / period_ns));
-    note($sformatf("%0d tags, host latency %.1f ns = %0d cycles", tags, latency_ns, latency));
+    note($sformatf("%0d tags, host latency %.1f ns = %0d cycles", tag_count, latency_ns, latency));
     setup_qps(16, 3, 5);
     wait_quiet(2000, "setup");
     credit_delay_min = 2;
@@ -1387,7 +1379,7 @@ module rre_tb;
 
     $display("FIGURE sustained_beats_per_cycle %.4f", rate[0] < rate[1] ? rate[0] : rate[1]);
     $display("FIGURE sustained_host_latency_ns %.1f", real'(latency) * period_ns);
-    $display("FIGURE tags %0d", tags);
+    $display("FIGURE tags %0d", tag_count);
   endtask
 
   task automatic run_virus();
@@ -1724,6 +1716,7 @@ module rre_tb;
 
   task automatic run_one_bank();
     longint unsigned count;
+    longint unsigned start;
     watchdog_cycles = 40000;
     setup_qps(4, 1, 1);
     wait_quiet(2000, "setup");
@@ -1738,11 +1731,13 @@ module rre_tb;
       credit_hold = round >= 2;
       for (int i = 0; i < 120; i++)
         issue_read(i % 4, 64'h10_0000 + 64'(i) * 64'h100 + 64'(64 * (round % 2)), 32'd32);
-      wait_taken(5000, "single-beat reads");
+      start = cycle_now;
       do begin
         count = host_address_count;
         wait_cycles(60);
-      end while (host_address_count != count);
+        if (cycle_now > start + 5000)
+          stop_failed("single-beat reads: fetches did not settle");
+      end while (host_address_count != count || host_outstanding < 64);
       host_hold = 1'b0;
       wait_cycles(200);
       credit_hold = 1'b0;
