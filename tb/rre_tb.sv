@@ -159,7 +159,7 @@ module rre_tb;
     .last_activity(host_last_activity)
   );
 
-  // bench state
+  // bench types
 
   typedef struct {
     logic [1:0] kind;
@@ -172,7 +172,7 @@ module rre_tb;
     logic [23:0] destination;
   } context_t;
 
-  // a context that the engine may hold: the last write that has landed (-1 the base) and its MSN
+  // context the engine may hold (write -1 is the base)
   typedef struct {
     int write;
     logic [23:0] msn;
@@ -230,7 +230,7 @@ module rre_tb;
   int credit_limit = 64;
   bit clear_contexts_pending = 1'b0;
 
-  // context as the packets see it: writes not yet known to have landed, and what may be held
+  // contexts as the packets see them
   logic [23:0] base_destination[256];
   context_t context_writes[256][$];
   possible_t possible_contexts[256][$];
@@ -328,7 +328,7 @@ module rre_tb;
     return a > b ? a : b;
   endfunction
 
-  // stop the run at once with a failure
+  // stop with a failure
   task automatic stop_failed(string text);
     report_error(text);
     dump_state();
@@ -383,7 +383,7 @@ module rre_tb;
     length = data[31:0];
     context_word = stream_context[qp];
 
-    // drop a READ to a disabled QP
+    // drop READs of disabled QPs
     if (!context_word[0]) begin
       if (discard_count < 255)
         discard_count++;
@@ -525,14 +525,14 @@ module rre_tb;
       if (context_writes[qp][i].request_number < request_number)
         behind = i;
 
-    // every state, and every later write landing on top of it
+    // add later writes landing
     foreach (possible_contexts[qp][i]) begin
       grown.push_back(possible_contexts[qp][i]);
       for (int w = possible_contexts[qp][i].write + 1; w < context_writes[qp].size(); w++)
         grown.push_back('{write: w, msn: context_writes[qp][w].msn});
     end
 
-    // keep those that give this packet
+    // keep states matching the packet
     foreach (grown[i]) begin
       if (grown[i].write < behind || destination_of(qp, grown[i].write) != destination
           || grown[i].msn + 24'd1 != msn)
@@ -547,7 +547,7 @@ module rre_tb;
     if (kept.size() == 0)
       return 1'b0;
 
-    // writes below every kept state have landed for good
+    // commit writes that landed
     lowest = kept[0].write;
     foreach (kept[k])
       if (kept[k].write < lowest)
@@ -563,7 +563,7 @@ module rre_tb;
     return 1'b1;
   endfunction
 
-  // true when a packet of this QP may carry this destination QP
+  // destination QP check
   function automatic bit destination_possible(int qp, logic [23:0] destination);
     if (base_destination[qp] == destination)
       return 1'b1;
@@ -638,7 +638,7 @@ module rre_tb;
       return;
     end
 
-    // find the QP whose next packet this is
+    // find the packet's QP
     found = -1;
     for (int q = 0; q < 256 && found < 0; q++)
       if (expected_packets[q].size() > 0 && expected_packets[q][0].psn == rsp_psn
@@ -663,7 +663,7 @@ module rre_tb;
     if (rsp_syndrome != 8'h00)
       report_error($sformatf("QP %0d psn %h: rsp_syndrome %h on a READ response", found, rsp_psn, rsp_syndrome));
 
-    // MSN and destination QP from the context
+    // context fields
     if (!observe_context(found, packet.request_number, rsp_qp, rsp_msn, rsp_kind == KIND_LAST || rsp_kind == KIND_ONLY)) begin
       report_error($sformatf("QP %0d psn %h: rsp_qp %h rsp_msn %h fit no context the QP can hold (MSN %h, %0d writes pending)",
                              found, rsp_psn, rsp_qp, rsp_msn, possible_contexts[found][0].msn,
@@ -838,7 +838,7 @@ module rre_tb;
       packet_beat++;
   endfunction
 
-  // synchronous models: request driver, response checker, transmit model
+  // synchronous bench models
 
   always @(negedge clk)
     cycle_now <= cycle_now + 1;
@@ -846,7 +846,7 @@ module rre_tb;
   always @(posedge clk) begin : bench_models
     if (!rst_n) begin
 
-      // no port takes a transfer while rst_n is low
+      // ports quiet in reset
       if (req_ready)
         report_error("req_ready high while rst_n is low");
       if (axi_arvalid)
@@ -856,7 +856,7 @@ module rre_tb;
       if (rsp_valid)
         report_error("rsp_valid high while rst_n is low");
 
-      // the neighbors drop what they had in flight
+      // neighbors drop their traffic
       if (rst_n_seen)
         request_queue.delete();
       req_valid <= 1'b0;
@@ -887,11 +887,11 @@ module rre_tb;
       if (rsp_valid)
         check_response_beat();
 
-      // credits that the engine sampled in this cycle
+      // count sampled credits
       if (rsp_credit)
         credits_returned++;
 
-      // transmit model returns credits
+      // return credits
       if (!credit_hold && credit_due.size() > 0 && credit_due[0] <= cycle_now + 1) begin
         void'(credit_due.pop_front());
         rsp_credit <= 1'b1;
@@ -929,7 +929,7 @@ module rre_tb;
     end
     rst_n_seen <= rst_n;
 
-    // give up early on a flood of errors or a hung run
+    // error limit and watchdog
     if (error_count > 40) begin
       $display("BENCH FAIL (%0d errors)", error_count);
       $finish;
@@ -956,7 +956,7 @@ module rre_tb;
     send(REQUEST_QUERY, {8'(qp), number, 48'h0, 64'h0});
   endtask
 
-  // write a QP context and remember its MTU
+  // write a QP context
   task automatic configure_qp(int qp, bit enable, int code, logic [23:0] msn);
     logic [23:0] destination;
     destination = {8'(random_below(256)), 8'(random_below(256)), 8'(qp)};
@@ -964,13 +964,13 @@ module rre_tb;
     send_write(qp, 8'h00, {12'h0, destination, msn, 3'(code), enable});
   endtask
 
-  // READ on a QP with the next PSN of that QP
+  // READ with the next PSN
   task automatic issue_read(int qp, logic [63:0] address, logic [31:0] length);
     send_read(qp, next_psn[qp], address, length);
     next_psn[qp] = next_psn[qp] + 24'(packet_count(longint'(length), mtu_bytes(mtu_code_of[qp])));
   endtask
 
-  // wait until the transmit model has returned every credit
+  // wait for all credits
   task automatic wait_credits_home();
     while (credit_due.size() > 0 || credit_hold)
       @(posedge clk);
@@ -1016,7 +1016,7 @@ module rre_tb;
     end
   endtask
 
-  // read a register through the request stream
+  // read a register
   task automatic read_register(int qp, logic [7:0] number, output logic [63:0] value);
     longint unsigned count_before;
     longint unsigned start;
@@ -1031,7 +1031,7 @@ module rre_tb;
     value = last_readback_value;
   endtask
 
-  // reset the clk domain for its minimum length, starting inside a cycle
+  // minimum-length rst_n pulse
   task automatic pulse_rst_n(int cycles);
     @(posedge clk);
     #(period_ns * (0.2 + 0.6 * real'(random_below(100)) / 100.0));
@@ -1058,7 +1058,7 @@ module rre_tb;
     $finish;
   endtask
 
-  // tAP driver
+  // TAP driver
 
   task automatic tap_step(logic tms_value, logic tdi_value, output logic tdo_value);
     @(negedge tck);
@@ -1074,14 +1074,14 @@ module rre_tb;
     tap_in_reset = 1'b0;
   endtask
 
-  // Test-Logic-Reset by five TMS ones, then Run-Test/Idle
+  // reset the TAP by TMS
   task automatic tap_reset_by_tms();
     logic unused;
     repeat (5) tap_step(1'b1, 1'b0, unused);
     tap_idle();
   endtask
 
-  // load an instruction; the captured value must be 0b0001
+  // load an instruction
   task automatic ir_scan(logic [3:0] code);
     logic unused;
     logic [3:0] captured;
@@ -1099,7 +1099,7 @@ module rre_tb;
       report_error($sformatf("IR captured %b, expected 0001", captured));
   endtask
 
-  // load an instruction with a pause after two bits, leaving Exit2-IR to shift on or to update
+  // load an instruction across Pause-IR
   task automatic ir_scan_paused(logic [3:0] code, bit update_from_pause);
     logic unused;
     logic [3:0] captured;
@@ -1115,7 +1115,7 @@ module rre_tb;
     tap_step(1'b0, 1'b0, unused);
     tap_step(1'b1, 1'b0, unused);
     if (update_from_pause) begin
-      // pause again, then Update-IR from Exit2-IR
+      // update from Exit2-IR
       tap_step(1'b0, 1'b0, unused);
       tap_step(1'b0, code[2], captured[2]);
       tap_step(1'b1, code[3], captured[3]);
@@ -1133,7 +1133,7 @@ module rre_tb;
       report_error($sformatf("IR captured %b across Pause-IR, expected 0001", captured));
   endtask
 
-  // shift a data register, bit 0 first
+  // shift a data register
   task automatic dr_scan(int length, logic [63:0] data, output logic [63:0] result);
     logic unused;
     result = '0;
@@ -1148,7 +1148,7 @@ module rre_tb;
     tap_step(1'b0, 1'b0, unused);
   endtask
 
-  // BYPASS delays TDI by one bit after a captured 0
+  // check a one-bit BYPASS
   task automatic check_bypass(string where);
     logic [63:0] pattern;
     logic [63:0] result;
@@ -1158,7 +1158,7 @@ module rre_tb;
       report_error($sformatf("%s: BYPASS gave %h for %h", where, result[15:0], pattern[15:0]));
   endtask
 
-  // pull trst_n low for two tck cycles, then drive TMS in the first cycle after
+  // minimum-length trst_n pulse
   task automatic pulse_trst_n();
     @(negedge tck);
     trst_n = 1'b0;
@@ -1170,7 +1170,7 @@ module rre_tb;
     tap_in_reset = 1'b0;
   endtask
 
-  // make one macro kind read a stuck bit, or none with FAULT_NONE
+  // select a macro fault
   task automatic set_fault(int kind, string instance_name, int address, int bit_index, logic value, int skip);
     rre_fault_pkg::fault_memory = rre_fault_pkg::FAULT_NONE;
     rre_fault_pkg::fault_address = address;
@@ -1181,7 +1181,7 @@ module rre_tb;
     rre_fault_pkg::fault_memory = kind;
   endtask
 
-  // run a test from a fresh start bit and check the status it leaves
+  // run one memory test
   task automatic faulted_test(string what, logic [11:0] expected);
     logic [11:0] status;
     longint unsigned armed;
@@ -1204,7 +1204,7 @@ module rre_tb;
     dr_scan(1, 64'(value), unused);
   endtask
 
-  // read MBIST_STATUS with the instruction already loaded
+  // read MBIST_STATUS
   task automatic mbist_status(output logic [11:0] status);
     logic [63:0] result;
     dr_scan(12, 64'hFFF, result);
@@ -1222,7 +1222,7 @@ module rre_tb;
     end while (!status[0]);
   endtask
 
-  // wait for req_ready to stay low, the sign of an armed memory test
+  // wait for an armed test
   task automatic wait_armed(int hold, int limit, output longint unsigned armed_cycle);
     longint unsigned start;
     int low;
@@ -1265,7 +1265,7 @@ module rre_tb;
     return 32'(random_range(2049, 9000));
   endfunction
 
-  // random READs, configuration writes and read-backs over the QP list
+  // random requests
   bit traffic_stop = 1'b0;
   bit traffic_running = 1'b0;
 
@@ -1292,7 +1292,7 @@ module rre_tb;
     traffic_running = 1'b0;
   endtask
 
-  // starve the engine of credits now and then
+  // occasional credit starvation
   bit starve_credits = 1'b0;
 
   initial begin : credit_starver
@@ -1307,7 +1307,7 @@ module rre_tb;
     end
   end
 
-  // power-on reset and the wait for the walk
+  // power-on reset
   task automatic start_engine();
     logic [63:0] status;
     #(period_ns * 0.1);
@@ -1320,7 +1320,7 @@ module rre_tb;
     trst_n = 1'b1;
     wait_ready(3000, "power-on reset");
 
-    // the tag count from the status register bounds the AXI IDs
+    // read the tag count
     read_register(0, 8'h02, status);
     tag_count = int'(status[7:0]);
     if (tag_count < 96 || tag_count > 128)
@@ -1355,7 +1355,7 @@ module rre_tb;
       window_stop = window_start + 3000;
       qp = 0;
 
-      // keep the engine full of 256-byte-aligned READs of 1 to 4 KB
+      // aligned READs of 1 to 4 KB
       while (cycle_now < window_stop) begin
         if (request_queue.size() < 2 && bytes_owed < 65536) begin
           issue_read(qp_list[qp], (next_random(random_state) & 64'h3FF_FF00), 32'(256 * random_range(4, 16)));
@@ -1403,12 +1403,12 @@ module rre_tb;
     credit_delay_min = 2;
     credit_delay_max = 3;
 
-    // whole fetches in random order keep a fill in every cycle
+    // Return whole fetches in random order, so that a fill lands in every cycle.
     host_latency_min = 200;
     host_latency_max = 600;
     host_order = 0;
 
-    // unaligned READs that end on a 256-byte boundary: four full fetches each
+    // unaligned READs of four full fetches
     qp = 0;
     start = cycle_now + 1200;
     stop = start + longint'(steady);
@@ -1453,7 +1453,7 @@ module rre_tb;
       wait_quiet(2000, "resident setup");
       wait_credits_home();
 
-      // use up every credit on another QP
+      // use up the credits
       credit_hold = 1'b1;
       sent = beats_sent;
       issue_read(1, 64'h0002_0000, 32'd2048);
@@ -1461,7 +1461,7 @@ module rre_tb;
         @(posedge clk);
       wait_cycles(50);
 
-      // bring the 4 KB response in while no credit is free
+      // fill the 4 KB response
       address = 64'h0010_0000 + 64'(combination) * 64'h2000 + ((combination % 2) ? 64'd45 : 64'd0);
       sent = beats_sent;
       issue_read(2, address, 32'd4096);
@@ -1472,7 +1472,7 @@ module rre_tb;
       if (beats_sent != sent)
         report_error("beats left with no credit held");
 
-      // return the credits and time the response
+      // time the drain
       credit_mark = 1'b1;
       credit_hold = 1'b0;
       wait_quiet(5000, "resident drain");
@@ -1498,7 +1498,7 @@ module rre_tb;
     for (int trial = 0; trial < 8; trial++) begin
       address = 64'h0004_0000 + 64'(trial) * 64'h1000 + 64'(32 * (trial % 4));
 
-      // single beat, then a fetch whose later beats come late
+      // single and late-second beats
       host_first_gap = trial < 4 ? 0 : 40;
       wait_cycles(100);
       mark_r = 1'b1;
@@ -1563,7 +1563,7 @@ module rre_tb;
     send_query(5, 8'h00);
     wait_quiet(2000, "context read-back");
 
-    // a lower credit limit leaves exactly that many credits
+    // credits after a lower limit
     note("credits held after a limit write");
     wait_credits_home();
     credit_hold = 1'b1;
@@ -1580,7 +1580,7 @@ module rre_tb;
     send_write(0, 8'h01, 64'd64);
     wait_quiet(5000, "limit READ");
 
-    // a write behind READs on the same QP changes only the READs behind it
+    // context write behind READs
     note("context write behind READs");
     issue_read(5, 64'h1000, 32'd2000);
     issue_read(5, 64'h3010, 32'd700);
@@ -1590,7 +1590,7 @@ module rre_tb;
     issue_read(5, 64'h7003, 32'd33);
     wait_quiet(5000, "write behind READs");
 
-    // disabled QPs drop READs and count them
+    // disabled QPs
     note("disabled QPs");
     issue_read(9, 64'h100, 32'd64);
     issue_read(9, 64'h200, 32'd0);
@@ -1602,7 +1602,7 @@ module rre_tb;
     send_query(0, 8'h02);
     wait_quiet(5000, "disabled QPs");
 
-    // MSN and PSN wrap, reserved MTU codes
+    // wraps and reserved MTU codes
     note("MSN and PSN wrap, reserved MTU codes");
     next_psn[6] = 24'hFFFFFE;
     configure_qp(6, 1'b1, 0, 24'hFFFFFF);
@@ -1614,7 +1614,7 @@ module rre_tb;
     send_query(6, 8'h00);
     wait_quiet(5000, "wrap");
 
-    // zero-length READs behind and ahead of data
+    // zero-length READs
     note("zero-length READs");
     issue_read(5, 64'h4000, 32'd0);
     issue_read(5, 64'h4000, 32'd31);
@@ -1647,7 +1647,7 @@ module rre_tb;
     credit_delay_max = 4;
     send_write(0, 8'h01, 64'd64);
 
-    // reserved kind, status and unknown registers
+    // reserved kind and registers
     note("reserved request kind and ignored writes");
     send(REQUEST_RESERVED, {8'd5, 8'h00, 48'h0, 64'hFFFF_FFFF_FFFF_FFFF});
     send_write(0, 8'h02, 64'hFFFF_FFFF_FFFF_FFFF);
@@ -1658,7 +1658,7 @@ module rre_tb;
     issue_read(5, 64'h5_0000, 32'd100);
     wait_quiet(5000, "reserved kind");
 
-    // read-backs while READs of the QP are in flight
+    // read-backs during traffic
     note("context read-backs during traffic");
     host_latency_min = 100;
     host_latency_max = 400;
@@ -1683,12 +1683,12 @@ module rre_tb;
     configure_qp(2, 1'b1, 5, 24'h30);
     qp_list = '{0, 1, 2};
 
-    // one beat in fifty answers SLVERR or DECERR
+    // error beats in a region
     for (int beat = 'h4000; beat < 'h4800; beat++)
       if (chance(2))
         error_beats[longint'(beat)] = chance(50) ? 2'b10 : 2'b11;
 
-    // a packet boundary inside an errored beat
+    // boundary inside an errored beat
     error_beats[64'h80100 >> 5] = 2'b10;
     error_beats[64'h81FE0 >> 5] = 2'b11;
     issue_read(0, 64'h80010, 32'd512);
@@ -1697,7 +1697,7 @@ module rre_tb;
     issue_read(2, 64'h80100, 32'd1);
     wait_quiet(5000, "directed errors");
 
-    // random READs over the errored region
+    // random READs over errors
     host_latency_min = 5;
     host_latency_max = 200;
     host_order = 2;
@@ -1725,7 +1725,7 @@ module rre_tb;
     host_order = 0;
     for (int round = 0; round < 4; round++) begin
 
-      // hold the beats until every fetch is out, then send them back to back
+      // release held beats together
       note($sformatf("round %0d: single-beat reads in bank %0d", round, (round % 2) * 2));
       host_hold = 1'b1;
       credit_hold = round >= 2;
@@ -1745,7 +1745,7 @@ module rre_tb;
     end
   endtask
 
-  // random traffic, with the reset to test at a random point in it
+  // traffic, then a reset
   task automatic traffic_then(int reset_kind);
     int delay;
     setup_qps(6, 0, 5);
@@ -1819,7 +1819,7 @@ module rre_tb;
     traffic_stop = 1'b0;
   endtask
 
-  // after rst_n the engine holds exactly 64 credits
+  // exactly 64 credits after rst_n
   task automatic check_credits_after_reset();
     logic [63:0] value;
     longint unsigned sent;
@@ -1847,7 +1847,7 @@ module rre_tb;
     traffic_then(0);
     check_credits_after_reset();
 
-    // again, ending the reset while the walk after the last one runs
+    // rst_n during the walk
     note("rst_n during the walk after a reset");
     pulse_rst_n(16);
     wait_cycles(random_range(20, 200));
@@ -1868,7 +1868,7 @@ module rre_tb;
     random_traffic(30, 6);
   endtask
 
-  // shift a 1 into MBIST_CONTROL, leaving the TAP in Update-DR
+  // shift in the start bit
   task automatic shift_start_bit();
     logic unused;
     logic [63:0] result;
@@ -1944,7 +1944,7 @@ module rre_tb;
     longint unsigned risen;
     watchdog_cycles = 150000;
 
-    // traffic count_before
+    // traffic before
     note("traffic before the memory test");
     setup_qps(6, 1, 5);
     host_latency_min = 5;
@@ -1957,7 +1957,7 @@ module rre_tb;
     if (status != '0)
       report_error($sformatf("MBIST_STATUS %b before any test", status));
 
-    // start while READs are in the engine
+    // start with READs in flight
     note("start with READs in flight");
     host_latency_min = 1500;
     host_latency_max = 1800;
@@ -1971,7 +1971,7 @@ module rre_tb;
     wait_armed(300, 20000, armed);
     note($sformatf("armed at cycle %0d", armed));
 
-    // requests sent during the test wait for it, and find the contexts cleared
+    // requests held by the test
     clear_contexts_pending = 1'b1;
     discard_known = 1'b0;
     next_psn[2] = 24'h0;
@@ -1991,15 +1991,15 @@ module rre_tb;
     random_traffic(30, 4);
     wait_quiet(30000, "traffic after");
 
-    // a bit that reads 1 only in the last March element of the tag table
+    // tag table, last March element
     set_fault(rre_fault_pkg::FAULT_REGFILE_128X64, "", 0, 9, 1'b1, 4);
     faulted_test("a tag table bit failing in the last March element", 12'b0010_0000_0001);
 
-    // a reorder buffer bit stuck at 0 in bank 2, high half
+    // reorder buffer bank 2 high
     set_fault(rre_fault_pkg::FAULT_SRAM_256X128, "u_rob_bank2.u_hi", 77, 100, 1'b0, 0);
     faulted_test("a stuck bit in reorder buffer bank 2 high", 12'b0000_0100_0001);
 
-    // rst_n with the start bit still 1 starts no test, and clears the status
+    // rst_n with start held at 1
     note("rst_n with the start bit held at 1");
     pulse_rst_n(16);
     wait_ready(3000, "reset after the test");
@@ -2016,7 +2016,7 @@ module rre_tb;
     random_traffic(20, 4);
     wait_quiet(30000, "traffic after rst_n");
 
-    // rst_n in each cycle of the start bit's way into clk
+    // rst_n across the start transfer
     find_update_edge();
     for (int delay = 0; delay < 6; delay++) begin
       note($sformatf("rst_n falling and ending %0d cycles after the start bit rises", delay));
@@ -2028,7 +2028,7 @@ module rre_tb;
     if (status != '0)
       report_error($sformatf("MBIST_STATUS %b after the resets, expected 0", status));
 
-    // trst_n clears the start bit, so writing 1 starts a test
+    // trst_n clears the start bit
     note("trst_n alone, then a new start");
     pulse_trst_n();
     check_bypass("after trst_n");
@@ -2051,7 +2051,7 @@ module rre_tb;
     unused_codes = '{4'b0000, 4'b0001, 4'b0101, 4'b1010, 4'b1110, 4'b0111};
     watchdog_cycles = 120000;
 
-    // BYPASS from Test-Logic-Reset, then by code
+    // BYPASS and unused codes
     note("BYPASS and IR capture");
     check_bypass("after power-on trst_n");
     ir_scan(IR_BYPASS);
@@ -2061,7 +2061,7 @@ module rre_tb;
       check_bypass($sformatf("unused code %b", unused_codes[i]));
     end
 
-    // register lengths: 12 bits of status, 1 bit of control
+    // MBIST register lengths
     note("MBIST register lengths");
     ir_scan(IR_MBIST_STATUS);
     dr_scan(16, 64'hFFFF, result);
@@ -2072,7 +2072,7 @@ module rre_tb;
     if (result[3:1] != 3'b110)
       report_error($sformatf("MBIST_CONTROL shifted out %b, expected 110 after its own bit", result[3:1]));
 
-    // a pause inside a shift keeps the bits
+    // pause inside a DR shift
     note("pause inside a shift");
     ir_scan(IR_BYPASS);
     begin
@@ -2105,7 +2105,7 @@ module rre_tb;
     ir_scan_paused(IR_BYPASS, 1'b1);
     check_bypass("BYPASS loaded from Exit2-IR");
 
-    // tests through the TAP, with a fault in the QP context, then none
+    // tests through the TAP
     setup_qps(2, 1, 5);
     random_traffic(10, 0);
     wait_quiet(10000, "traffic before the test");
@@ -2121,7 +2121,7 @@ module rre_tb;
     tap_reset_by_tms();
     check_bypass("after TMS reset");
 
-    // trst_n alone: BYPASS, start bit cleared, status kept
+    // trst_n alone
     note("trst_n alone");
     pulse_trst_n();
     check_bypass("after trst_n");
@@ -2270,7 +2270,7 @@ module rre_tb;
     end
     $fclose(file);
 
-    // send the requests and wait for every answer
+    // send and wait
     case_active = 1'b1;
     foreach (requests[i])
       request_queue.push_back(requests[i]);

@@ -66,7 +66,7 @@ module rre_tb_host
     return random_below(100) < percent;
   endfunction
 
-  // pick the fetch whose next beat goes out, or -1
+  // pick the next fetch
   function automatic int pick_fetch(longint unsigned at);
     int best;
     int count;
@@ -89,7 +89,7 @@ module rre_tb_host
     return best;
   endfunction
 
-  // present the next beat of a fetch
+  // present a beat
   task automatic present_beat(int id);
     logic [1:0] response;
     longint unsigned beat;
@@ -144,7 +144,7 @@ module rre_tb_host
       random_state = seed | 64'h1;
     end else begin
 
-      // check that a waiting address stays put
+      // check a waiting address
       if (address_waiting) begin
         if (!axi_arvalid)
           report_error("axi_arvalid fell before its handshake");
@@ -205,7 +205,7 @@ module rre_tb_host
         round_robin = id;
       end
 
-      // present the next beat, holding any beat not yet taken
+      // present or hold a beat
       if (!axi_rvalid || axi_rready) begin
         id = -1;
         if (!hold_beats && chance(rvalid_percent))

@@ -2,17 +2,17 @@
 
 package rre_tb_pkg;
 
-  // bench error count and the current cycle, shared by every model
+  // error count and cycle
   int error_count = 0;
   longint unsigned cycle_now = 0;
 
-  // host memory seed and its precomputed offset
+  // host memory offset
   logic [63:0] host_offset = 64'h9E3779B97F4A7C15;
 
-  // beats that the host answers with an error response (key: address / 32)
+  // error beats by beat address
   logic [1:0] error_beats[longint unsigned];
 
-  // fetches that the engine still owes (key: beat address / 32 and beats minus one)
+  // fetches still owed
   int owed_fetches[longint unsigned];
   int owed_fetch_total = 0;
 
@@ -41,7 +41,7 @@ package rre_tb_pkg;
     return mix(word + host_offset);
   endfunction
 
-  // 32 host bytes from any byte address, byte i on bits [8i+7:8i]
+  // 32 bytes at any address
   function automatic logic [255:0] host_bytes(logic [63:0] address);
     logic [319:0] words;
     logic [63:0] first;
@@ -51,7 +51,7 @@ package rre_tb_pkg;
     return 256'(words >> (8 * address[2:0]));
   endfunction
 
-  // MTU in bytes from its code; reserved codes select 256
+  // MTU from its code
   function automatic int mtu_bytes(logic [2:0] code);
     case (code)
       3'd2: return 512;
@@ -62,19 +62,19 @@ package rre_tb_pkg;
     endcase
   endfunction
 
-  // packets that answer a READ of this length
+  // packets of one READ
   function automatic int packet_count(longint unsigned length, int mtu);
     if (length == 0)
       return 1;
     return int'((length + longint'(mtu) - 1) / longint'(mtu));
   endfunction
 
-  // key of a fetch in the owed list
+  // owed fetch key
   function automatic longint unsigned fetch_key(logic [63:0] address, int beats);
     return ((address >> 5) << 3) | longint'(beats - 1);
   endfunction
 
-  // record the fetches of one packet's bytes, cut at 256-byte boundaries
+  // owe a packet's fetches
   function automatic void owe_fetches(logic [63:0] address, longint unsigned length);
     logic [63:0] start;
     logic [63:0] stop;
@@ -98,7 +98,7 @@ package rre_tb_pkg;
     end
   endfunction
 
-  // take a fetch off the owed list; false when none was owed
+  // take an owed fetch
   function automatic bit take_fetch(logic [63:0] address, int beats);
     longint unsigned key;
     key = fetch_key(address, beats);
@@ -111,13 +111,13 @@ package rre_tb_pkg;
     return 1;
   endfunction
 
-  // forget every owed fetch, after a reset
+  // forget owed fetches
   function automatic void clear_fetches();
     owed_fetches.delete();
     owed_fetch_total = 0;
   endfunction
 
-  // true when any byte of the range lies in a beat with an error response
+  // error in a byte range
   function automatic bit range_has_error(logic [63:0] address, longint unsigned length);
     longint unsigned beat;
     if (length == 0)
@@ -128,7 +128,7 @@ package rre_tb_pkg;
     return 0;
   endfunction
 
-  // next value of a xorshift64* generator
+  // xorshift64* step
   function automatic logic [63:0] next_random(inout logic [63:0] state);
     state = state ^ (state >> 12);
     state = state ^ (state << 25);
