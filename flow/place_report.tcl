@@ -34,7 +34,8 @@ foreach unit [lsort [array names unit_count]] {
 # Depth counts the cells on the path, buffers included.
 puts $report "\nworst setup endpoints"
 puts $report [format "%9s %5s  %-64s %s" slack depth endpoint startpoint]
-foreach end [lrange $ends 0 59] {
+set worst [find_timing_paths -path_delay max -group_path_count 40 -endpoint_path_count 1 -sort_by_slack]
+foreach end $worst {
   set cells {}
   foreach point [get_property $end points] {
     set pin [get_property $point pin]
