@@ -32,3 +32,39 @@ with the layout estimate of synthesis in the notes.
      - 11,197 um2 of cells and 12,315 um2 of macros
      - 75,252 cells at 128 tags, 63,472 at 96. Estimate meets 943 ps with
        10 ps to spare. Equivalent to the RTL.
+   * - `place-first <place-first.rst>`_
+     - 2026-12-23
+     - 813be5d
+     - detailed placement
+     - -220 ps
+     - -3.64 ns
+     - -4.8 ps
+     - 7,464 tracks
+     - not routed
+     - 13,687 um2 of cells, 56.3%
+     - Density 0.55. Central logic spread into the bank channels, 1,394
+       nets over bank 2's west macro. Floorplan check failed.
+   * - `place-first <place-first.rst>`_
+     - 2026-12-23
+     - 6dc71d9
+     - detailed placement
+     - -61.5 ps
+     - -0.25 ns
+     - -2.0 ps
+     - 149 tracks
+     - not routed
+     - 13,546 um2 of cells, 56.0%
+     - Density 0.68. Floorplan check passed. 19 failing endpoints in the
+       drain, scheduler and fetch issue.
+   * - `place-repair <place-repair.rst>`_
+     - 2026-12-23
+     - 5b7d307
+     - detailed placement
+     - +39.0 ps
+     - 0
+     - +4.2 ps
+     - 104 tracks
+     - not routed
+     - 13,522 um2 of cells, 55.9%
+     - Setup repair by sizing after placement. Die 464.08 x 103.14 um.
+       Hold at the fast corner with ideal clocks.
