@@ -6,14 +6,15 @@ LAYOUT_THREADS ?= 8
 LAYOUT_WORK ?= $(CURDIR)/build/flow
 LAYOUT_NETLIST ?= $(CURDIR)/build/synth/rre.v
 LAYOUT_SDC ?= $(firstword $(wildcard $(CURDIR)/constraints/func.sdc) $(LAYOUT_WORK)/func.sdc)
-LAYOUT_RESULTS = $(LAYOUT_WORK)/results/asap7/rre/base
-LAYOUT_LOGS = $(LAYOUT_WORK)/logs/asap7/rre/base
+LAYOUT_VARIANT ?= base
+LAYOUT_RESULTS = $(LAYOUT_WORK)/results/asap7/rre/$(LAYOUT_VARIANT)
+LAYOUT_LOGS = $(LAYOUT_WORK)/logs/asap7/rre/$(LAYOUT_VARIANT)
 
 # The netlist comes from synthesis, so the flow's own synthesis steps are passed over
 # with -o, and a changed netlist removes 1_synth.odb by hand.
 LAYOUT_MAKE = $(MAKE) --no-print-directory -C $(LAYOUT_WORK) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(LAYOUT_WORK) \
-  OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(LAYOUT_THREADS) \
+  OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(LAYOUT_THREADS) FLOW_VARIANT=$(LAYOUT_VARIANT) \
   SYNTH_NETLIST_FILES=$(LAYOUT_NETLIST) SDC_FILE=$(LAYOUT_SDC) \
   -o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
 
@@ -23,7 +24,8 @@ LAYOUT_HOOKS = \
   flow/outline.tcl:2_1_floorplan \
   flow/scan_swap.tcl:2_1_floorplan \
   flow/scan_stitch.tcl:3_1_place_gp_skip_io \
-  flow/pins.tcl:3_2_place_iop
+  flow/pins.tcl:3_2_place_iop \
+  flow/place_repair.tcl:3_5_place_dp
 
 .PHONY: layout-inputs layout-floorplan layout-place layout-def layout-report layout-clean
 
