@@ -88,8 +88,10 @@ by 104 tracks on 103 gcell edges (M4 50, M6 29, M2 20), all of which have
 free tracks left in the quarter that the router keeps back. Most lie at
 x = 295 to 320 um near the top of the central column, where 362 tag state
 registers and about 2,000 cells of their logic sit west of the fetch list
-and tag table macros, and a smaller group lies at x = 180 to 200 um. The
-goal of zero overflow is not met yet.
+and tag table macros, and a smaller group lies at x = 180 to 200 um. A
+placement at density 0.64 made it worse (118 tracks, +30.2 ps), so the
+overflow is local to the tag state logic rather than a matter of overall
+density, and 0.68 stays. The goal of zero overflow is not met yet.
 
 Not checked
 -----------
