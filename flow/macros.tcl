@@ -34,6 +34,7 @@ set tag_table [find_macro fakeregfile_128x64 "u_tag_table${sep}u_macro"]
 set qp_lists [find_macro fakeram7_256x32 "u_qp_lists${sep}u_macro"]
 set qp_context [find_macro fakeram_256x64 "u_qp_context${sep}u_macro"]
 
+# Macro sizes in microns
 proc width_of { inst } {
   set master [$inst getMaster]
   return [expr { double([$master getWidth]) / [[ord::get_db_block] getDbUnitsPerMicron] }]
@@ -45,7 +46,8 @@ proc height_of { inst } {
 
 # Sum the cell area of each region
 # Each ROB bank's logic goes to its channel, the intake to the west end and the test
-# units to the east end. Everything else belongs to the central column.
+# units to the east end. Everything else belongs to the central column. Flat synthesis
+# names only the registers by unit, so unnamed logic counts as central.
 set area(west) 0.0
 set area(east) 0.0
 set area(central) 0.0

@@ -111,10 +111,7 @@ set enable_net [port_net scan_en]
 # The scan ports are on the east edge, so every chain starts and ends there. SDFH has
 # only QN, so each chain inverts at every stage.
 for { set chain 0 } { $chain < $chain_count } { incr chain } {
-  set members {}
-  foreach group [lsort -real -decreasing -index 1 $band($chain)] {
-    lappend members $group
-  }
+  set members [lsort -real -decreasing -index 1 $band($chain)]
   set half [expr { [llength $members] / 2 }]
   set upper [lsort -real -decreasing -index 0 [lrange $members 0 [expr { $half - 1 }]]]
   set lower [lsort -real -increasing -index 0 [lrange $members $half end]]
