@@ -10,7 +10,7 @@ source [file join [file dirname [info script]] read_layout.tcl]
 # Cells are drawn only at about 10 pixels a micron, and the dense M8 and M9 straps
 # would hide everything below them.
 puts "Layout image: drawing $layout_def"
-set full [file rootname $image]_full.png
+set full [file join $project_dir build flow layout_full.png]
 file delete -force $full $image
 save_image -width 4000 -display_option {Nets/Power false} -display_option {Nets/Ground false} $full
 if { ![file exists $full] } {
