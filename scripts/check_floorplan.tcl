@@ -99,6 +99,23 @@ foreach inst $macros {
     "$name is [$inst getPlacementStatus]"
 }
 
+# Check that no two macros overlap
+set overlaps 0
+foreach first $macros {
+  foreach second $macros {
+    if { $first == $second || [$first getId] > [$second getId] } {
+      continue
+    }
+    set a [$first getBBox]
+    set b [$second getBBox]
+    if { [$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax] } {
+      puts "      [$first getName] overlaps [$second getName]"
+      incr overlaps
+    }
+  }
+}
+verdict [expr { $overlaps == 0 }] macro_overlap "$overlaps overlapping pairs"
+
 # Check channels between neighbouring macros
 # A gap holds rows, so it must take the tap rule, or be too narrow for any row.
 set sorted [lsort -command { apply { { a b } {
@@ -174,6 +191,21 @@ foreach row [$block getRows] {
   }
 }
 verdict [expr { $bad_rows == 0 }] row_cut "$bad_rows rows within $halo um of a macro"
+
+# Check that every supply pin is connected
+set open_supplies 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if { $type in {POWER GROUND} } {
+      set net [$iterm getNet]
+      if { $net == "NULL" || [$net getSigType] != $type } {
+        incr open_supplies
+      }
+    }
+  }
+}
+verdict [expr { $open_supplies == 0 }] supplies "$open_supplies supply pins without a supply net of their kind"
 
 # Check pin sides by prefix
 set side_errors 0
@@ -357,8 +389,9 @@ verdict [expr { $enabled == $scan_flops }] scan_enable "$enabled of $scan_flops 
 
 # Estimate the M6 demand over each ROB macro column
 # Over a macro only M6 runs east-west. Each signal net whose pins lie on both sides of
-# the column must cross it. The router keeps back a quarter of each layer's tracks on
-# this platform, and the M6 power straps take their own share.
+# the column must cross it, and a macro pin counts where it lies. The router keeps
+# back a quarter of each layer's tracks on this platform, and the M6 power straps
+# take their own share.
 set m6 [$tech findLayer M6]
 set m6_pitch [um [$m6 getPitch]]
 set m6_spacing [um [$m6 getSpacing]]
@@ -369,7 +402,13 @@ foreach net [$block getNets] {
   }
   set xs {}
   foreach iterm [$net getITerms] {
-    lappend xs [[[$iterm getInst] getBBox] xMin]
+    set inst [$iterm getInst]
+    if { [[$inst getMaster] getType] == "BLOCK" } {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+    } else {
+      lappend xs [[$inst getBBox] xMin]
+    }
   }
   foreach bterm [$net getBTerms] {
     lappend xs [[$bterm getBBox] xMin]
