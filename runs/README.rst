@@ -68,3 +68,15 @@ with the layout estimate of synthesis in the notes.
      - 13,522 um2 of cells, 55.9%
      - Setup repair by sizing after placement. Die 464.08 x 103.14 um.
        Hold at the fast corner with ideal clocks.
+   * - `place-96 <place-96.rst>`_
+     - 2026-12-23
+     - 5d8781a
+     - detailed placement
+     - +61.0 ps
+     - 0
+     - -7.9 ps
+     - 204 tracks
+     - not routed
+     - 11,081 um2 of cells, 55.8%
+     - 61,148 cells at 96 tags. Die 443.39 x 98.28 um. Overflow in the
+       tag state logic of the central column.
