@@ -20,7 +20,7 @@ proc um { value } {
   return [expr { double($value) / $::dbu }]
 }
 
-# Targets of the plan
+# Floorplan targets
 set target_utilization 54.0
 set utilization_band 4.0
 set target_aspect 4.5
