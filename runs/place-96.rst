@@ -73,6 +73,8 @@ logic cells. The scheduler, the drain and the fill read the tag state
 through 96-way multiplexers, so that is most likely their logic. Every overflowing edge
 still has free tracks in the quarter that the router keeps back, so
 detailed routing may clear it, but the goal of zero overflow is not met.
+Padding every cell by one site in global placement lowered it only to 171
+tracks (+45.6 ps), so the padding was not kept.
 Keeping the drain's and scheduler's view of the current tag in local
 registers, as place-first proposes for timing, would also take wires out
 of this window.
