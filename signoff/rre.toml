@@ -24,3 +24,23 @@ model = ["tb/models/rre_fault_pkg.sv", "tb/models/fakeregfile_128x64.sv"]
 [power]
 from_ns = "virus_start_ns"
 to_ns = "virus_stop_ns"
+
+# timing modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/mbist.sdc"]
+
+# scan that the layout flow adds
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flip-flops are swapped in and the chains stitched after placement"
