@@ -65,8 +65,7 @@ module rre
   logic readback_valid;
   logic readback_ready;
   readback_t readback;
-  logic credit_limit_write;
-  logic signed [8:0] credit_limit_delta;
+  logic [7:0] credit_limit;
   logic credit_return;
   logic context_valid;
   logic context_ready;
@@ -155,8 +154,7 @@ module rre
     .readback_valid(readback_valid),
     .readback_ready(readback_ready),
     .readback(readback),
-    .credit_limit_write(credit_limit_write),
-    .credit_limit_delta(credit_limit_delta),
+    .credit_limit(credit_limit),
     .context_valid(context_valid),
     .context_ready(context_ready),
     .context_qp(context_qp),
@@ -195,8 +193,7 @@ module rre
     .readback_valid(readback_valid),
     .readback_ready(readback_ready),
     .readback(readback),
-    .credit_limit_write(credit_limit_write),
-    .credit_limit_delta(credit_limit_delta),
+    .credit_limit(credit_limit),
     .credit_return(credit_return),
     .context_valid(context_valid),
     .context_ready(context_ready),

@@ -25,8 +25,7 @@ module rre_core
   input logic readback_valid,
   output logic readback_ready,
   input readback_t readback,
-  input logic credit_limit_write,
-  input logic signed [8:0] credit_limit_delta,
+  input logic [7:0] credit_limit,
   input logic credit_return,
   output logic context_valid,
   input logic context_ready,
@@ -75,6 +74,7 @@ module rre_core
   logic alloc_read_last;
   logic alloc_can_continue;
   logic alloc_extra_beat;
+  logic alloc_double_end;
 
   // tag state
   logic [TAG_COUNT-1:0][QP_WIDTH-1:0] tag_qp;
@@ -87,9 +87,12 @@ module rre_core
   logic [TAG_COUNT-1:0] read_last;
   logic [TAG_COUNT-1:0] can_continue;
   logic [TAG_COUNT-1:0] extra_beat;
+  logic [TAG_COUNT-1:0] double_end;
   logic [TAG_COUNT-1:0] error;
   logic [TAG_COUNT-1:0][SLOT_COUNT-1:0] scoreboard;
   logic [TAG_COUNT-1:0] list_head;
+  logic [TAG_COUNT-1:0] next_round;
+  logic [TAG_COUNT-1:0] oldest_match;
   logic [TAG_COUNT-1:0] issued;
   logic [TAG_COUNT-1:0] pending_zero;
   logic [TAG_COUNT-1:0] draining;
@@ -112,6 +115,8 @@ module rre_core
   logic [TAG_WIDTH-1:0] link_to;
   logic head_valid;
   logic [TAG_WIDTH-1:0] head_tag;
+  logic head_served;
+  logic round_clear;
   logic issued_valid;
   logic [TAG_WIDTH-1:0] issued_tag;
   logic release_valid;
@@ -180,6 +185,7 @@ module rre_core
     .alloc_read_last(alloc_read_last),
     .alloc_can_continue(alloc_can_continue),
     .alloc_extra_beat(alloc_extra_beat),
+    .alloc_double_end(alloc_double_end),
     .table_write_enable(table_write_enable),
     .table_write_data(table_write_data),
     .append_valid(append_valid),
@@ -225,6 +231,7 @@ module rre_core
     .alloc_read_last(alloc_read_last),
     .alloc_can_continue(alloc_can_continue),
     .alloc_extra_beat(alloc_extra_beat),
+    .alloc_double_end(alloc_double_end),
     .error_valid(error_valid),
     .error_tag(error_tag),
     .written_valid(written_valid),
@@ -235,6 +242,8 @@ module rre_core
     .link_to(link_to),
     .head_valid(head_valid),
     .head_tag(head_tag),
+    .head_served(head_served),
+    .round_clear(round_clear),
     .issued_valid(issued_valid),
     .issued_tag(issued_tag),
     .pop_valid(release_valid),
@@ -253,9 +262,11 @@ module rre_core
     .read_last(read_last),
     .can_continue(can_continue),
     .extra_beat(extra_beat),
+    .double_end(double_end),
     .error(error),
     .beat_valid(scoreboard),
     .list_head(list_head),
+    .next_round(next_round),
     .issued(issued),
     .pending_zero(pending_zero),
     .draining(draining),
@@ -282,6 +293,7 @@ module rre_core
     .link_to(link_to),
     .head_valid(head_valid),
     .head_tag(head_tag),
+    .head_served(head_served),
     .issued_valid(issued_valid),
     .issued_tag(issued_tag),
     .release_valid(release_valid),
@@ -297,6 +309,7 @@ module rre_core
     .reset(unit_reset),
     .in_use(in_use),
     .list_head(list_head),
+    .next_round(next_round),
     .packet_start(packet_start),
     .issued(issued),
     .pending_zero(pending_zero),
@@ -308,6 +321,8 @@ module rre_core
     .done_valid(done_valid),
     .done_sequence(done_sequence),
     .oldest_sequence(oldest_sequence),
+    .oldest_match(oldest_match),
+    .round_clear(round_clear),
     .offer_valid(offer_valid),
     .offer_tag(offer_tag),
     .offer_take(offer_take)
@@ -387,6 +402,7 @@ module rre_core
     .read_last(read_last),
     .can_continue(can_continue),
     .extra_beat(extra_beat),
+    .double_end(double_end),
     .error(error),
     .scoreboard(scoreboard),
     .issued(issued),
@@ -394,6 +410,7 @@ module rre_core
     .draining(draining),
     .next_tag(next_tag),
     .next_valid(next_valid),
+    .oldest_match(oldest_match),
     .offer_valid(offer_valid),
     .offer_tag(offer_tag),
     .offer_take(offer_take),
@@ -416,8 +433,7 @@ module rre_core
     .readback_valid(readback_valid),
     .readback_ready(readback_ready),
     .readback(readback),
-    .credit_limit_write(credit_limit_write),
-    .credit_limit_delta(credit_limit_delta),
+    .credit_limit(credit_limit),
     .credit_return(credit_return),
     .context_valid(context_valid),
     .context_ready(context_ready),

@@ -20,6 +20,7 @@ module rre_drain
   input logic [TAG_COUNT-1:0] read_last,
   input logic [TAG_COUNT-1:0] can_continue,
   input logic [TAG_COUNT-1:0] extra_beat,
+  input logic [TAG_COUNT-1:0] double_end,
   input logic [TAG_COUNT-1:0] error,
   input logic [TAG_COUNT-1:0][SLOT_COUNT-1:0] scoreboard,
   input logic [TAG_COUNT-1:0] issued,
@@ -27,6 +28,7 @@ module rre_drain
   input logic [TAG_COUNT-1:0] draining,
   input logic [TAG_COUNT-1:0][TAG_WIDTH-1:0] next_tag,
   input logic [TAG_COUNT-1:0] next_valid,
+  input logic [TAG_COUNT-1:0] oldest_match,
 
   // scheduler
   input logic offer_valid,
@@ -59,8 +61,7 @@ module rre_drain
   input logic readback_valid,
   output logic readback_ready,
   input readback_t readback,
-  input logic credit_limit_write,
-  input logic signed [8:0] credit_limit_delta,
+  input logic [7:0] credit_limit,
   input logic credit_return,
   output logic context_valid,
   input logic context_ready,
@@ -101,6 +102,7 @@ module rre_drain
   logic packet_read_last;
   logic context_done;
   logic free_first;
+  logic packet_double_end;
 
   // next fetch on the list, looked up ahead of need
   logic [TAG_WIDTH-1:0] follow_tag;
@@ -112,9 +114,13 @@ module rre_drain
   logic pick_valid;
   logic [TAG_WIDTH-1:0] pick_tag;
 
-  logic signed [10:0] credits;
-  logic signed [10:0] credits_next;
-  logic credit_positive;
+  logic [7:0] outstanding;
+  logic [8:0] outstanding_next;
+  logic room_one;
+  logic room_two;
+  logic [1:0] port_beats;
+  logic credit_ok;
+  logic [1:0] sent_beats;
   logic continue_valid;
   logic [QP_WIDTH-1:0] continue_qp;
 
@@ -125,7 +131,6 @@ module rre_drain
   logic context_ok;
   logic fire;
   logic finishing;
-  logic charge;
   logic readback_fire;
   logic start_allowed;
   logic use_pick;
@@ -171,20 +176,20 @@ module rre_drain
   assign packet_done = fetch_done && current_packet_end;
   assign advance_ok = !fetch_done || current_packet_end || (follow_fresh && follow_valid);
   assign context_ok = !packet_first || context_done || context_ready;
-  assign fire = current_valid && beat_present && credit_positive && advance_ok
+  assign fire = current_valid && beat_present && credit_ok && advance_ok
     && (!fetch_done || (pop_ready && !pop_deferred)) && context_ok;
   assign finishing = fire && packet_done;
   assign fetch_error = fetch_done && error[current_tag];
 
   // Read-backs go out between packets, so a waiting one holds back the
   // next packet for a cycle.
-  assign readback_fire = !current_valid && readback_valid && credit_positive;
+  assign readback_fire = !current_valid && readback_valid && room_one;
   assign readback_ready = readback_fire;
   assign start_allowed = (!current_valid || finishing) && !readback_valid;
 
   // the next packet of the same QP may follow without a gap
   assign follow_ready = follow_fresh && follow_valid && in_use[follow_tag] && packet_start[follow_tag]
-    && issued[follow_tag] && pending_zero[follow_tag] && !draining[follow_tag];
+    && issued[follow_tag] && !draining[follow_tag] && (pending_zero[follow_tag] || oldest_match[follow_tag]);
 
   // choose the next packet
   assign use_pick = pick_valid;
@@ -238,7 +243,8 @@ module rre_drain
       packet_number <= packet_sequence[start_tag];
       packet_continued <= skip;
       packet_read_last <= read_last[start_tag];
-      free_first <= extra_beat[start_tag] && !skip;
+      free_first <= (extra_beat[start_tag] || double_end[start_tag]) && !skip;
+      packet_double_end <= double_end[start_tag];
       if (skip_head) begin
         follow_fresh <= 1'b0;
       end else if (use_pick) begin
@@ -329,20 +335,32 @@ module rre_drain
   assign table_read_enable = fire && packet_first;
   assign table_read_address = head_tag;
 
-  // Credits count packet beats. The first host beat of a packet that
-  // needs one more host beat than packet beats yields no packet beat,
-  // so it is not charged.
-  assign charge = (fire && !(packet_first && free_first)) || readback_fire;
-  assign credits_next = credits + (credit_limit_write ? 11'(credit_limit_delta) : 11'sd0)
-    + 11'(credit_return) - 11'(charge);
+  // Credits count port beats. A host beat completes none, one or two of
+  // them at the rotator, and the drain holds that many before it sends.
+  always_comb begin
+    port_beats = 2'd1;
+    if (packet_first && free_first) begin
+      port_beats = 2'd0;
+    end else if (packet_done && packet_double_end) begin
+      port_beats = 2'd2;
+    end
+  end
 
+  assign credit_ok = (port_beats == 2'd0) || (room_one && (port_beats == 2'd1 || room_two));
+  assign sent_beats = fire ? port_beats : readback_fire ? 2'd1 : 2'd0;
+  assign outstanding_next = {1'b0, outstanding} + {7'd0, sent_beats} - {8'd0, credit_return};
+
+  // The count of beats out at the transmit builder survives the end of a
+  // memory test, which does not reset the builder.
   always_ff @(posedge clk) begin
     if (credit_reset) begin
-      credits <= 11'(CREDIT_LIMIT_RESET);
-      credit_positive <= 1'b1;
+      outstanding <= '0;
+      room_one <= 1'b1;
+      room_two <= 1'b1;
     end else begin
-      credits <= credits_next;
-      credit_positive <= credits_next > 11'sd0;
+      outstanding <= outstanding_next[7:0];
+      room_one <= outstanding_next < {1'b0, credit_limit};
+      room_two <= outstanding_next + 9'd1 < {1'b0, credit_limit};
     end
   end
 
@@ -452,18 +470,19 @@ module rre_drain
     end
   end
 
-  assign idle = !current_valid && !pick_valid && !pop_deferred && !stage1_valid && !stage2_valid && !beat_valid;
+  assign idle = !current_valid && !pick_valid && !pop_deferred && !stage1_valid && !stage2_valid && !beat_valid
+    && (outstanding == '0);
 
-  a_read_valid_beat: assert property (@(posedge clk) disable iff (reset)
+  a_read_valid_beat: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !read_valid || (scoreboard[current_tag][current_slot] && in_use[current_tag]));
 
-  a_credit_held: assert property (@(posedge clk) disable iff (reset || credit_reset)
-    !charge || credits > 11'sd0);
+  a_pick_live: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    !pick_valid || (in_use[pick_tag] && draining[pick_tag]));
 
-  a_readback_between: assert property (@(posedge clk) disable iff (reset)
+  a_readback_between: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !readback_fire || (!current_valid && !fire));
 
-  a_take_free: assert property (@(posedge clk) disable iff (reset)
+  a_take_free: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !take_valid || (in_use[take_tag] && !draining[take_tag]));
 
 endmodule

@@ -30,6 +30,7 @@ module rre_fetch_issue
   output logic alloc_read_last,
   output logic alloc_can_continue,
   output logic alloc_extra_beat,
+  output logic alloc_double_end,
 
   // tag table
   output logic table_write_enable,
@@ -98,6 +99,7 @@ module rre_fetch_issue
   logic prepared_read_last;
   logic prepared_can_continue;
   logic prepared_extra_beat;
+  logic prepared_double_end;
   logic [2:0] prepared_kind;
 
   logic go;
@@ -130,7 +132,8 @@ module rre_fetch_issue
   // A continued packet starts on the host beat that the packet before it
   // ended in. The drain may skip that beat only when this packet needs a
   // further host beat, so that every host beat it reads gives one packet
-  // beat.
+  // beat. An unaligned packet of as many host beats as packet beats ends
+  // on a host beat that completes two packet beats.
   always_ff @(posedge clk) begin
     if (state == PREPARE) begin
       prepared_bytes <= fetch_bytes;
@@ -143,6 +146,7 @@ module rre_fetch_issue
       prepared_fetch_count <= (packet_length == '0) ? 5'd1 : packet_blocks + 5'd1;
       prepared_read_last <= is_read_last;
       prepared_extra_beat <= (packet_length != '0) && (host_beats != packet_beats);
+      prepared_double_end <= (packet_length > 13'd32) && (read_address[4:0] != '0) && (host_beats == packet_beats);
       prepared_can_continue <= !read_first && (read_address[4:0] != '0) && (host_beats != packet_beats);
       if (read_first) begin
         prepared_kind <= is_read_last ? RSP_ONLY : RSP_FIRST;
@@ -234,6 +238,7 @@ module rre_fetch_issue
   assign alloc_read_last = prepared_read_last;
   assign alloc_can_continue = prepared_can_continue;
   assign alloc_extra_beat = prepared_extra_beat;
+  assign alloc_double_end = prepared_double_end;
 
   assign append_valid = go;
   assign append_qp = read_qp;
@@ -294,7 +299,10 @@ module rre_fetch_issue
   assign axi_arvalid = arvalid_q && axi_enable;
   assign idle = (state == IDLE) && !ar_queued && !arvalid_q;
 
-  a_fetch_in_block: assert property (@(posedge clk) disable iff (reset)
+  a_sequence_window: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    !(go && prepared_packet_start) || 8'(sequence_count - oldest_sequence) < 8'd255);
+
+  a_fetch_in_block: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !go || prepared_empty || prepared_last_slot >= prepared_first_slot);
 
 endmodule

@@ -27,6 +27,7 @@ module rre_fetch_lists
   output logic [TAG_WIDTH-1:0] link_to,
   output logic head_valid,
   output logic [TAG_WIDTH-1:0] head_tag,
+  output logic head_served,
   output logic issued_valid,
   output logic [TAG_WIDTH-1:0] issued_tag,
   output logic release_valid,
@@ -198,16 +199,17 @@ module rre_fetch_lists
     link_to = operation_tag;
     head_valid = writing && ((!operation_pop && !entry_valid) || (operation_pop && !pop_last));
     head_tag = operation_pop ? operation_next : operation_tag;
+    head_served = operation_pop;
     issued_valid = writing && !operation_pop && operation_packet_end;
     issued_tag = operation_head;
     release_valid = writing && operation_pop;
     release_tag = operation_tag;
   end
 
-  a_pop_from_list: assert property (@(posedge clk) disable iff (reset)
+  a_pop_from_list: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !(writing && operation_pop) || entry_valid);
 
-  a_one_operation: assert property (@(posedge clk) disable iff (reset)
+  a_one_operation: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !(writing && start));
 
 endmodule

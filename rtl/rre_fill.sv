@@ -123,7 +123,7 @@ module rre_fill
     end
   end
 
-  a_last_beat: assert property (@(posedge clk) disable iff (reset)
+  a_last_beat: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !beat_valid || beat_last == (slot == last_slot[beat_tag]));
 
 endmodule

@@ -20,8 +20,7 @@ module rre_intake
   output logic readback_valid,
   input logic readback_ready,
   output readback_t readback,
-  output logic credit_limit_write,
-  output logic signed [8:0] credit_limit_delta,
+  output logic [7:0] credit_limit,
 
   input logic context_valid,
   output logic context_ready,
@@ -83,7 +82,6 @@ module rre_intake
   logic [63:0] readback_value;
 
   // global registers
-  logic [7:0] credit_limit;
   logic [7:0] discard_count;
 
   // context port for the drain
@@ -253,19 +251,8 @@ module rre_intake
   always_ff @(posedge clk) begin
     if (reset) begin
       credit_limit <= CREDIT_LIMIT_RESET;
-      credit_limit_write <= 1'b0;
-    end else begin
-      credit_limit_write <= 1'b0;
-      if (decide_done && head_is_write && head_register == REG_CREDIT_LIMIT) begin
-        credit_limit <= head_value[7:0];
-        credit_limit_write <= 1'b1;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (decide_done && head_is_write && head_register == REG_CREDIT_LIMIT) begin
-      credit_limit_delta <= signed'({1'b0, head_value[7:0]}) - signed'({1'b0, credit_limit});
+    end else if (decide_done && head_is_write && head_register == REG_CREDIT_LIMIT) begin
+      credit_limit <= head_value[7:0];
     end
   end
 

@@ -115,7 +115,7 @@ module rre_rob_bank
   assign written_tag = entry_tag[read_index];
   assign written_row = entry_row[read_index];
 
-  a_buffer_room: assert property (@(posedge clk) disable iff (reset)
+  a_buffer_room: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !push_valid || count != 3'(DEPTH));
 
 endmodule

@@ -8,6 +8,7 @@ module rre_scheduler
 
   input logic [TAG_COUNT-1:0] in_use,
   input logic [TAG_COUNT-1:0] list_head,
+  input logic [TAG_COUNT-1:0] next_round,
   input logic [TAG_COUNT-1:0] packet_start,
   input logic [TAG_COUNT-1:0] issued,
   input logic [TAG_COUNT-1:0] pending_zero,
@@ -21,6 +22,8 @@ module rre_scheduler
   input logic done_valid,
   input logic [7:0] done_sequence,
   output logic [7:0] oldest_sequence,
+  output logic [TAG_COUNT-1:0] oldest_match,
+  output logic round_clear,
 
   // offer to the drain
   output logic offer_valid,
@@ -33,6 +36,7 @@ module rre_scheduler
   localparam int PADDED_COUNT = GROUP_COUNT * GROUP_SIZE;
 
   logic [PADDED_COUNT-1:0] ready;
+  logic [PADDED_COUNT-1:0] ready_now;
   logic [PADDED_COUNT-1:0] ready_after;
   logic [PADDED_COUNT-1:0] oldest;
   logic [PADDED_COUNT-1:0] taken_mask;
@@ -43,17 +47,20 @@ module rre_scheduler
   logic [GROUP_COUNT-1:0] after_any;
   logic [GROUP_COUNT-1:0][3:0] after_index;
   logic [GROUP_COUNT-1:0] ready_any;
+  logic [GROUP_COUNT-1:0] waiting_any;
   logic [GROUP_COUNT-1:0][3:0] ready_index;
   logic [GROUP_COUNT-1:0] oldest_any;
   logic [GROUP_COUNT-1:0][3:0] oldest_index;
   logic [GROUP_COUNT-1:0] after_any_q;
   logic [GROUP_COUNT-1:0][3:0] after_index_q;
   logic [GROUP_COUNT-1:0] ready_any_q;
+  logic [GROUP_COUNT-1:0] waiting_any_q;
   logic [GROUP_COUNT-1:0][3:0] ready_index_q;
   logic [GROUP_COUNT-1:0] oldest_any_q;
   logic [GROUP_COUNT-1:0][3:0] oldest_index_q;
   logic after_found;
   logic ready_found;
+  logic waiting_found;
   logic oldest_found;
   logic [TAG_WIDTH-1:0] after_tag;
   logic [TAG_WIDTH-1:0] ready_tag;
@@ -69,17 +76,27 @@ module rre_scheduler
   end
 
   // candidate vectors
+  // Packets of the current round are picked first. A head that a pop
+  // left waits for the next round, which starts once the current one has
+  // no candidate left.
+  always_comb begin
+    for (int tag = 0; tag < TAG_COUNT; tag++) begin
+      oldest_match[tag] = (packet_sequence[tag] == oldest_sequence) && (empty[tag] || beat_valid[tag][first_slot[tag]]);
+    end
+  end
+
   always_comb begin
     ready = '0;
+    ready_now = '0;
     ready_after = '0;
     oldest = '0;
     for (int tag = 0; tag < TAG_COUNT; tag++) begin
       ready[tag] = in_use[tag] && list_head[tag] && packet_start[tag] && issued[tag]
         && pending_zero[tag] && !draining[tag] && !taken_mask[tag];
-      ready_after[tag] = ready[tag] && (TAG_WIDTH'(tag) > last_pick);
+      ready_now[tag] = ready[tag] && !next_round[tag];
+      ready_after[tag] = ready_now[tag] && (TAG_WIDTH'(tag) > last_pick);
       oldest[tag] = in_use[tag] && list_head[tag] && packet_start[tag] && issued[tag]
-        && !draining[tag] && !taken_mask[tag] && (packet_sequence[tag] == oldest_sequence)
-        && (empty[tag] || beat_valid[tag][first_slot[tag]]);
+        && !draining[tag] && !taken_mask[tag] && oldest_match[tag];
     end
   end
 
@@ -90,6 +107,7 @@ module rre_scheduler
       after_index[group] = '0;
       ready_any[group] = 1'b0;
       ready_index[group] = '0;
+      waiting_any[group] = 1'b0;
       oldest_any[group] = 1'b0;
       oldest_index[group] = '0;
       for (int bit_index = GROUP_SIZE - 1; bit_index >= 0; bit_index--) begin
@@ -97,9 +115,12 @@ module rre_scheduler
           after_any[group] = 1'b1;
           after_index[group] = 4'(bit_index);
         end
-        if (ready[group * GROUP_SIZE + bit_index]) begin
+        if (ready_now[group * GROUP_SIZE + bit_index]) begin
           ready_any[group] = 1'b1;
           ready_index[group] = 4'(bit_index);
+        end
+        if (ready[group * GROUP_SIZE + bit_index]) begin
+          waiting_any[group] = 1'b1;
         end
         if (oldest[group * GROUP_SIZE + bit_index]) begin
           oldest_any[group] = 1'b1;
@@ -113,10 +134,12 @@ module rre_scheduler
     if (reset) begin
       after_any_q <= '0;
       ready_any_q <= '0;
+      waiting_any_q <= '0;
       oldest_any_q <= '0;
     end else begin
       after_any_q <= after_any;
       ready_any_q <= ready_any;
+      waiting_any_q <= waiting_any;
       oldest_any_q <= oldest_any;
     end
   end
@@ -151,6 +174,8 @@ module rre_scheduler
     end
   end
 
+  assign waiting_found = |waiting_any_q;
+  assign round_clear = !ready_found && waiting_found;
   assign offer_valid = ready_found || oldest_found;
   assign offer_tag = after_found ? after_tag : ready_found ? ready_tag : oldest_tag;
 
@@ -186,7 +211,7 @@ module rre_scheduler
     end
   end
 
-  a_done_once: assert property (@(posedge clk) disable iff (reset)
+  a_done_once: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !done_valid || !done_map[done_sequence]);
 
 endmodule

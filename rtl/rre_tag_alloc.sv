@@ -122,7 +122,7 @@ module rre_tag_alloc
     tags_in_use <= count_sum;
   end
 
-  a_allocate_free: assert property (@(posedge clk) disable iff (reset)
+  a_allocate_free: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !allocate || (free_valid && !in_use[free_tag]));
 
 endmodule

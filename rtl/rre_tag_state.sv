@@ -21,6 +21,7 @@ module rre_tag_state
   input logic alloc_read_last,
   input logic alloc_can_continue,
   input logic alloc_extra_beat,
+  input logic alloc_double_end,
 
   // fill and bank writes
   input logic error_valid,
@@ -35,6 +36,8 @@ module rre_tag_state
   input logic [TAG_WIDTH-1:0] link_to,
   input logic head_valid,
   input logic [TAG_WIDTH-1:0] head_tag,
+  input logic head_served,
+  input logic round_clear,
   input logic issued_valid,
   input logic [TAG_WIDTH-1:0] issued_tag,
   input logic pop_valid,
@@ -59,9 +62,11 @@ module rre_tag_state
   output logic [TAG_COUNT-1:0] read_last,
   output logic [TAG_COUNT-1:0] can_continue,
   output logic [TAG_COUNT-1:0] extra_beat,
+  output logic [TAG_COUNT-1:0] double_end,
   output logic [TAG_COUNT-1:0] error,
   output logic [TAG_COUNT-1:0][SLOT_COUNT-1:0] beat_valid,
   output logic [TAG_COUNT-1:0] list_head,
+  output logic [TAG_COUNT-1:0] next_round,
   output logic [TAG_COUNT-1:0] issued,
   output logic [TAG_COUNT-1:0] pending_zero,
   output logic [TAG_COUNT-1:0] draining,
@@ -116,6 +121,7 @@ module rre_tag_state
         read_last[tag] <= alloc_read_last;
         can_continue[tag] <= alloc_can_continue;
         extra_beat[tag] <= alloc_extra_beat;
+        double_end[tag] <= alloc_double_end;
       end
     end
   end
@@ -123,6 +129,9 @@ module rre_tag_state
   // fields that later events change
   always_ff @(posedge clk) begin
     for (int tag = 0; tag < TAG_COUNT; tag++) begin
+      if (round_clear) begin
+        next_round[tag] <= 1'b0;
+      end
       for (int bank = 0; bank < BANK_COUNT; bank++) begin
         if (written_valid[bank] && written_tag[bank] == TAG_WIDTH'(tag)) begin
           beat_valid[tag][{written_row[bank], 2'(bank)}] <= 1'b1;
@@ -135,14 +144,18 @@ module rre_tag_state
         next_tag[tag] <= link_to;
         next_valid[tag] <= 1'b1;
       end
+      // A head left by a pop belongs to a QP that was just served, so it
+      // waits for the next round.
       if (head_valid && head_tag == TAG_WIDTH'(tag)) begin
         list_head[tag] <= 1'b1;
+        next_round[tag] <= head_served;
       end
       if (issued_valid && issued_tag == TAG_WIDTH'(tag)) begin
         issued[tag] <= 1'b1;
       end
       if (pop_valid && pop_tag == TAG_WIDTH'(tag)) begin
         list_head[tag] <= 1'b0;
+        next_valid[tag] <= 1'b0;
         released[tag] <= 1'b1;
       end
       if (take_valid && take_tag == TAG_WIDTH'(tag)) begin
@@ -161,6 +174,7 @@ module rre_tag_state
         error[tag] <= 1'b0;
         next_valid[tag] <= 1'b0;
         list_head[tag] <= 1'b0;
+        next_round[tag] <= 1'b0;
         issued[tag] <= 1'b0;
         released[tag] <= 1'b0;
         draining[tag] <= 1'b0;
@@ -250,11 +264,19 @@ module rre_tag_state
     end
   end
 
-  a_pending_underflow: assert property (@(posedge clk) disable iff (reset)
-    !decrement_valid || pending[decrement_head] != '0);
+  a_pending_underflow: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    !decrement_valid || (in_use[decrement_head] && packet_start[decrement_head] && pending[decrement_head] != '0));
+
+  a_freed_once: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    !pop_valid || (in_use[pop_tag] && !released[pop_tag]));
+
+  for (genvar tag = 0; tag < TAG_COUNT; tag++) begin : g_free_check
+    a_free_clean: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+      !release_mask[tag] || (!list_head[tag] && !next_valid[tag]));
+  end
 
   for (genvar bank = 0; bank < BANK_COUNT; bank++) begin : g_written_check
-    a_written_once: assert property (@(posedge clk) disable iff (reset)
+    a_written_once: assert property (@(posedge clk) disable iff (reset !== 1'b0)
       !written_valid[bank] || (in_use[written_tag[bank]] && !beat_valid[written_tag[bank]][{written_row[bank], 2'(bank)}]));
   end
 

@@ -3,9 +3,19 @@
 set -eu
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build=$root/build/core/bench
+tags=${TAGS:-}
+build=$root/build/corefix/bench${tags}
 cells=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell
 mkdir -p "$build"
+
+# Build another tag count from a copy of the package.
+package=$root/rtl/rre_pkg.sv
+if [ -n "$tags" ]; then
+  echo "core: TAG_COUNT $tags"
+  sed "s/localparam int TAG_COUNT = [0-9]*;/localparam int TAG_COUNT = $tags;/" "$package" > "$build/rre_pkg.sv"
+  grep -q "TAG_COUNT = $tags;" "$build/rre_pkg.sv"
+  package=$build/rre_pkg.sv
+fi
 
 # Make a run-time copy of the kit clock gate model under its LVT name.
 echo "core: taking the clock gate model from $cells"
@@ -20,7 +30,7 @@ grep -q '^module ICGx1_ASAP7_75t_L' "$build/clock_gate_cell.v"
 echo "core: building"
 verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
   --build-jobs 2 --top-module tb_core -Mdir "$build/obj" \
-  "$root"/rtl/rre_pkg.sv \
+  "$package" \
   "$root"/tb/models/rre_fault_pkg.sv \
   "$root"/tb/models/fakeram_256x128.sv \
   "$root"/tb/models/fakeram7_256x32.sv \

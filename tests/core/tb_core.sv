@@ -62,8 +62,7 @@ module tb_core;
   logic readback_valid;
   logic readback_ready;
   readback_t readback;
-  logic credit_limit_write;
-  logic signed [8:0] credit_limit_delta;
+  logic [7:0] credit_limit;
   logic credit_return;
   logic context_valid;
   logic context_ready;
@@ -103,8 +102,7 @@ module tb_core;
     .readback_valid(readback_valid),
     .readback_ready(readback_ready),
     .readback(readback),
-    .credit_limit_write(credit_limit_write),
-    .credit_limit_delta(credit_limit_delta),
+    .credit_limit(credit_limit),
     .credit_return(credit_return),
     .context_valid(context_valid),
     .context_ready(context_ready),
@@ -146,6 +144,7 @@ module tb_core;
   int error_percent;
   int context_percent;
   int credit_percent;
+  int slow_next_latency;
 
   function automatic void fail(string message);
     failures++;
@@ -254,6 +253,10 @@ module tb_core;
         host.beats = int'(axi_arlen) + 1;
         host.sent = 0;
         host.ready_cycle = cycle + longint'($urandom_range(latency_max, latency_min));
+        if (slow_next_latency > 0) begin
+          host.ready_cycle = cycle + longint'(slow_next_latency);
+          slow_next_latency = 0;
+        end
         host.uid = fetch.uid;
         outstanding.push_back(host);
       end
@@ -339,8 +342,64 @@ module tb_core;
     end
   end
 
+  // Port beats that a host beat completes at the rotator: bytes r..31 of
+  // one host beat join bytes 0..r-1 of the next, and a tail that fits in
+  // the last host beat from byte r on is a port beat of its own.
+  function automatic int port_beats(packet_t packet, bit first, bit last);
+    int rotation;
+    int tail;
+    bit fits;
+    rotation = int'(packet.address[4:0]);
+    if (packet.length == 0 || rotation == 0) begin
+      return 1;
+    end
+    tail = packet.length % 32;
+    fits = (tail != 0) && (tail + rotation <= 32);
+    return (first ? 0 : 1) + ((last && fits) ? 1 : 0);
+  endfunction
+
+  // The drain charges credits when it reads a beat, three cycles before
+  // the beat reaches the stream. Compare each charge with the port beats
+  // counted here, and model the rotator's queue of two port beats.
+  int charges [$];
+  int rotator_queue;
+  int port_out;
+  always @(posedge clk) begin
+    if (!reset && (u_core.u_drain.fire || u_core.u_drain.readback_fire)) begin
+      charges.push_back(int'(u_core.u_drain.sent_beats));
+    end
+  end
+
+  task automatic count_port_beats(int port);
+    int charged;
+    if (charges.size() == 0) begin
+      fail("beat at the stream without a charge");
+    end else begin
+      charged = charges.pop_front();
+      if (charged != port) begin
+        fail($sformatf("host beat charged %0d credits for %0d port beats", charged, port));
+      end
+    end
+    if (rotator_queue == 2 && port == 2) begin
+      fail("rotator queue would overflow");
+    end
+    rotator_queue = ((rotator_queue == 2) ? 1 : 0) + port;
+    port_out += port;
+    if (port_out > int'(credit_limit)) begin
+      fail($sformatf("%0d port beats out over a credit limit of %0d", port_out, credit_limit));
+    end
+  endtask
+
+  // drain the rotator model in cycles without a host beat
+  always @(posedge clk) begin
+    if (!reset && !beat_valid && rotator_queue != 0) begin
+      rotator_queue = (rotator_queue == 2) ? 1 : 0;
+    end
+  end
+
   // check the beat stream and return credits
   bit packet_open;
+  bit header_continued;
   packet_t current;
   logic [7:0] stream_bytes [$];
   int host_beats;
@@ -350,6 +409,7 @@ module tb_core;
     if (!reset && credit_owed > 0 && $urandom_range(99) < credit_percent) begin
       credit_return <= 1'b1;
       credit_owed--;
+      port_out--;
     end
     if (!reset && beat_valid) begin
       if (beat_start && packet_open) begin
@@ -368,6 +428,7 @@ module tb_core;
         end
         readbacks_checked++;
         credit_owed++;
+        count_port_beats(1);
       end else begin
         if (beat_start) begin
           if (expected_packets[header.qp].size() == 0) begin
@@ -392,6 +453,7 @@ module tb_core;
           end
           stream_bytes.delete();
           host_beats = 0;
+          header_continued = header.continued;
           if (header.continued) begin
             continued_seen++;
             host_beats = 1;
@@ -404,18 +466,12 @@ module tb_core;
         if (!packet_open) begin
           fail("beat outside a packet");
         end
-        // the first host beats of a packet that needs more host beats
-        // than packet beats give no packet beat, so they return no credit
+        // return one credit for each port beat that this host beat completes
         if (packet_open) begin
-          int rotation;
-          int total_host;
-          int total_packet;
-          rotation = int'(current.address[4:0]);
-          total_host = (current.length == 0) ? 1 : (rotation + current.length + 31) / 32;
-          total_packet = (current.length == 0) ? 1 : (current.length + 31) / 32;
-          if (host_beats >= total_host - total_packet) begin
-            credit_owed++;
-          end
+          int port;
+          port = port_beats(current, host_beats == 0 && !header_continued, beat_end);
+          credit_owed += port;
+          count_port_beats(port);
         end
         host_beats++;
         for (int i = 0; i < 32; i++) begin
@@ -463,6 +519,9 @@ module tb_core;
     packet_error.delete();
     packet_open = 1'b0;
     credit_owed = 0;
+    port_out = 0;
+    rotator_queue = 0;
+    charges.delete();
     do @(posedge clk); while (!core_ready);
   endtask
 
@@ -491,8 +550,8 @@ module tb_core;
     if (tags_in_use != 0) begin
       fail($sformatf("%s: %0d tags still in use", phase, tags_in_use));
     end
-    if (u_core.u_drain.credits != 11'sd64) begin
-      fail($sformatf("%s: drain holds %0d credits, expected 64", phase, u_core.u_drain.credits));
+    if (u_core.u_drain.outstanding != '0) begin
+      fail($sformatf("%s: drain counts %0d beats out, expected none", phase, u_core.u_drain.outstanding));
     end
   endtask
 
@@ -541,20 +600,15 @@ module tb_core;
     credit_percent = 100;
     context_percent = 100;
     reset_core();
-    credit_limit_delta <= -9'sd64;
-    credit_limit_write <= 1'b1;
+    credit_limit <= 8'd0;
     @(posedge clk);
-    credit_limit_write <= 1'b0;
     send_read(8'd7, 24'd5000, address, 4096, mtu_code);
     target = packets_checked + expected_packets[7].size();
     while (expected_fetches.size() != 0 || outstanding.size() != 0) begin
       @(posedge clk);
     end
     repeat (40) @(posedge clk);
-    credit_limit_delta <= 9'sd200;
-    credit_limit_write <= 1'b1;
-    @(posedge clk);
-    credit_limit_write <= 1'b0;
+    credit_limit <= 8'd200;
     granted = cycle;
     while (packets_checked != target) begin
       @(posedge clk);
@@ -573,9 +627,10 @@ module tb_core;
       @(posedge clk);
     end
     repeat (4) @(posedge clk);
-    if (u_core.u_drain.credits != 11'sd200) begin
-      fail($sformatf("resident: drain holds %0d credits, expected 200", u_core.u_drain.credits));
+    if (u_core.u_drain.outstanding != '0) begin
+      fail($sformatf("resident: drain counts %0d beats out, expected none", u_core.u_drain.outstanding));
     end
+    credit_limit <= CREDIT_LIMIT_RESET;
     if (tags_in_use != 0) begin
       fail("resident: tags still in use");
     end
@@ -632,6 +687,7 @@ module tb_core;
   end
 
   real worst_rate;
+  int sustained_latency;
   task automatic run_sustained(int low, int high);
     longint window_start;
     int window_beats;
@@ -684,9 +740,20 @@ module tb_core;
       send_read(8'($urandom_range(3)), 24'(index), 64'h80_0000 + 64'($urandom_range(4095)), length, 3'($urandom_range(5, 1)));
     end
     wait_drained("zero length", 20000);
+
+    // clear the engine while beats are out at the builder
+    credit_percent = 0;
+    send_read(8'd2, 24'd500, 64'h88_0000, 1024, 3'd3);
+    while (credit_owed != 32) begin
+      @(posedge clk);
+    end
+    if (u_core.u_drain.outstanding != 8'd32) begin
+      fail($sformatf("drain counts %0d beats out before the clear, expected 32", u_core.u_drain.outstanding));
+    end
     engine_clear <= 1'b1;
     @(posedge clk);
     engine_clear <= 1'b0;
+    credit_percent = 70;
     repeat (4) @(posedge clk);
     if (core_ready) begin
       fail("core_ready stayed high after a clear");
@@ -694,6 +761,67 @@ module tb_core;
     do @(posedge clk); while (!core_ready);
     send_read(8'd3, 24'd77, 64'h90_0010, 300, 3'd1);
     wait_drained("after clear", 5000);
+  endtask
+
+  // one fetch far slower than the many packets that pass it
+  task automatic run_slow_fetch(int reads);
+    default_knobs();
+    latency_min = 5;
+    latency_max = 40;
+    arready_percent = 100;
+    credit_percent = 100;
+    slow_next_latency = 6000;
+    send_read(8'd200, 24'd9, 64'hA0_0000, 32, 3'd1);
+    for (int index = 0; index < reads; index++) begin
+      send_read(8'(index % 8), 24'(index), 64'hB0_0000 + 64'(256 * index), 32, 3'd1);
+    end
+    wait_drained("slow fetch", 20000);
+  endtask
+
+  // Count the packets that the scheduler takes from each other QP while a
+  // ready head waits. Round-robin over QPs in rounds lets each other QP
+  // pass it at most twice, once in the current round and once in the next.
+  int passed_over [TAG_COUNT][QP_COUNT];
+  int worst_passed;
+  always @(posedge clk) begin
+    if (reset) begin
+      foreach (passed_over[tag, qp]) begin
+        passed_over[tag][qp] = 0;
+      end
+    end else begin
+      for (int tag = 0; tag < TAG_COUNT; tag++) begin
+        if (!u_core.u_scheduler.ready[tag] || (u_core.offer_take && u_core.offer_tag == 7'(tag))) begin
+          foreach (passed_over[tag][qp]) begin
+            passed_over[tag][qp] = 0;
+          end
+        end else if (u_core.offer_take) begin
+          int qp;
+          qp = int'(u_core.tag_qp[u_core.offer_tag]);
+          passed_over[tag][qp]++;
+          if (passed_over[tag][qp] > worst_passed) begin
+            worst_passed = passed_over[tag][qp];
+          end
+        end
+      end
+    end
+  end
+
+  // many ready packets on a few QPs, drained slowly
+  task automatic run_fairness(int reads, int qp_count);
+    default_knobs();
+    latency_min = 2;
+    latency_max = 30;
+    arready_percent = 100;
+    credit_percent = 12;
+    worst_passed = 0;
+    for (int index = 0; index < reads; index++) begin
+      send_read(8'($urandom_range(qp_count - 1)), 24'(index), 64'hC0_0000 + 64'(256 * index), 64 * $urandom_range(1, 4), 3'd1);
+    end
+    wait_drained("fairness", 100000);
+    $display("fairness: while a ready packet waited, another QP sent at most %0d packets", worst_passed);
+    if (worst_passed > 2) begin
+      fail($sformatf("a ready packet waited for %0d packets of one other QP", worst_passed));
+    end
   endtask
 
   // run the phases
@@ -715,8 +843,8 @@ module tb_core;
     reset = 1'b1;
     engine_clear = 1'b0;
     read_valid = 1'b0;
-    credit_limit_write = 1'b0;
-    credit_limit_delta = '0;
+    credit_limit = CREDIT_LIMIT_RESET;
+    slow_next_latency = 0;
     axi_rvalid = 1'b0;
     default_knobs();
     worst_resident = 0;
@@ -743,10 +871,28 @@ module tb_core;
     run_random(1500, 8);
     finish_phase("random");
 
+    run_slow_fetch(300);
+    finish_phase("slow fetch");
+
+    run_fairness(600, 8);
+    finish_phase("fairness");
+
+    // host latency of 700 ns at 96 tags and 900 ns at 128
     worst_rate = 1.0;
-    run_sustained(954, 954);
-    run_sustained(318, 954);
+    sustained_latency = int'($ceil((700.0 + 6.25 * real'(TAG_COUNT - 96)) / 0.943));
+    run_sustained(sustained_latency, sustained_latency);
+    run_sustained(sustained_latency / 3, sustained_latency);
     finish_phase("sustained");
+
+    // The response port is three cycles after the beat stream.
+    if (worst_resident + 3 > 144) begin
+      failed++;
+      $display("resident: FAIL, %0d cycles at the port", worst_resident + 3);
+    end
+    if (worst_latency + 3 > 12) begin
+      failed++;
+      $display("latency: FAIL, %0d cycles at the port", worst_latency + 3);
+    end
 
     $display("FIGURE idle_head_latency_cycles_at_beat_stream %0d", worst_latency);
     $display("FIGURE resident_4k_cycles_at_beat_stream %0d", worst_resident);
@@ -768,9 +914,9 @@ module tb_core;
         read_valid, read_ready, tags_in_use, expected_fetches.size(), outstanding.size(), u_core.u_fetch_issue.state,
         u_core.u_drain.current_valid, u_core.u_drain.current_tag, u_core.u_drain.current_slot, u_core.u_drain.pick_valid,
         u_core.offer_valid);
-      $display("hung: drain slots %0d..%0d written %b packet end %b credits %0d context done %b deferred pop %b pop ready %b follow %0d fresh %b valid %b",
+      $display("hung: drain slots %0d..%0d written %b packet end %b beats out %0d context done %b deferred pop %b pop ready %b follow %0d fresh %b valid %b",
         u_core.u_drain.current_last_slot, u_core.first_slot[u_core.u_drain.current_tag], u_core.scoreboard[u_core.u_drain.current_tag],
-        u_core.u_drain.current_packet_end, u_core.u_drain.credits, u_core.u_drain.context_done, u_core.u_drain.pop_deferred,
+        u_core.u_drain.current_packet_end, u_core.u_drain.outstanding, u_core.u_drain.context_done, u_core.u_drain.pop_deferred,
         u_core.pop_ready, u_core.u_drain.follow_tag, u_core.u_drain.follow_fresh, u_core.u_drain.follow_valid);
       $fatal(1, "core bench made no progress for 20000 cycles");
     end
