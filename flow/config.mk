@@ -43,6 +43,9 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
+export FASTROUTE_TCL = $(FLOW_DIR)/route_layers.tcl
+export PIN_LAYER_ADJUSTMENT = 0.25
+export UPPER_LAYER_ADJUSTMENT = 0.15
 
 # Placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
@@ -50,8 +53,27 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.68
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.9
 export TNS_END_PERCENT = 100
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
+
+# Clock tree
+# The tree builder balances the gated branches against the rest, with SLVT
+# buffers to keep the insertion from the east edge under 350 ps.
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
+export CLOCK_BUFFERS = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+export CTS_ARGS = -max_skew 50 -sink_clustering_size 24 -sink_clustering_max_diameter 20 -buf_list "$(CLOCK_BUFFERS)" -root_buf BUFx24_ASAP7_75t_SL -apply_ndr none
+
+# Repair after the tree
+# The constraints are read again once the tree is built, so repair runs here
+# rather than inside the tree step.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
+export HOLD_SLACK_MARGIN = 5
+export SKIP_PIN_SWAP = 1
+
+# Global route
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl

@@ -1,0 +1,52 @@
+# Clock tree preparation
+
+set block [ord::get_db_block]
+set clock_net [[$block findBTerm clk] getNet]
+
+# Estimate clock wires on M5, which the tree mostly routes on
+# The platform's clock value of 51 ohm/um is that of the lowest layers and
+# makes the tree look half again as slow as it routes.
+set_wire_rc -clock -layer M5
+
+# Take the macro clock pins off the clock
+# The tree builder would give the macros a tree of their own, clocked ahead of
+# the registers. The pins go back onto leaf nets of the register tree after it
+# is built.
+set ::macro_clock_pins {}
+foreach iterm [$clock_net getITerms] {
+  if { [[[$iterm getInst] getMaster] getType] == "BLOCK" } {
+    lappend ::macro_clock_pins $iterm
+  }
+}
+foreach iterm $::macro_clock_pins {
+  $iterm disconnect
+}
+puts "Clock tree: [llength $::macro_clock_pins] macro clock pins taken off the clock"
+
+# Move each clock gate to the middle of its registers
+# Synthesis puts a gate beside its enable logic, which for the bank write
+# buffers lies in the central column, up to 170 um from the channel that holds
+# the registers. The gated tree would then start that far away.
+set moved 0
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  if { ![string match ICG* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+    if { [$load isInputSignal] } {
+      lassign [[$load getInst] getLocation] x y
+      set sum_x [expr { $sum_x + $x }]
+      set sum_y [expr { $sum_y + $y }]
+      incr count
+    }
+  }
+  if { $count > 0 } {
+    $inst setLocation [expr { round($sum_x / $count) }] [expr { round($sum_y / $count) }]
+    incr moved
+  }
+}
+puts "Clock tree: $moved clock gates moved to their registers"
