@@ -80,3 +80,27 @@ with the layout estimate of synthesis in the notes.
      - 11,081 um2 of cells, 55.8%
      - 61,148 cells at 96 tags. Die 443.39 x 98.28 um. Overflow in the
        tag state logic of the central column.
+   * - `place-congestion <place-congestion.rst>`_
+     - 2026-12-23
+     - 34e2507
+     - detailed placement
+     - +58.7 ps
+     - 0
+     - +5.4 ps
+     - 2 tracks
+     - not routed
+     - 11,305 um2 of cells, 55.9%
+     - 62,539-cell netlist. M4 to M7 keep back 15%, routability aim 90%.
+       99 tracks before.
+   * - `clock-route <clock-route.rst>`_
+     - 2026-12-23
+     - 34e2507
+     - GDS
+     - +17.6 ps
+     - 0
+     - +5.6 ps
+     - 3 tracks
+     - 3
+     - 84,476 cells, 57.4%
+     - Builder's tree with trunk rules, insertion 296 to 319 ps, 22 ps
+       skew (slow). A trunk with equal-load taps gave 471 ps of skew.
