@@ -3,6 +3,15 @@
 include = "signoff/rre.limits.toml"
 design = "design.json"
 
+# layout flow variant whose results are judged
+[vars]
+variant = "final"
+
+[files]
+synth = "build/synth/rre.v"
+def = "build/flow/results/asap7/rre/$variant/6_final.def"
+gds = "build/flow/results/asap7/rre/$variant/6_final.gds"
+
 # memory macros of the platform, simulated by the project's models
 [[macro]]
 name = "fakeram_256x128"
@@ -20,10 +29,20 @@ model = ["tb/models/rre_fault_pkg.sv", "tb/models/fakeram7_256x32.sv"]
 name = "fakeregfile_128x64"
 model = ["tb/models/rre_fault_pkg.sv", "tb/models/fakeregfile_128x64.sv"]
 
-# power from the virus run's steady state
+# power from the virus run's steady state, fed from the bump array
 [power]
 from_ns = "virus_start_ns"
 to_ns = "virus_stop_ns"
+# Each fakeram_256x128 counts at least 3.0 mW and every other macro at least
+# 1.5 mW. These are the full estimates, added on top of the macros' Liberty
+# power until the difference has been measured.
+macro_mw.fakeram_256x128 = 3.0
+macro_mw.fakeram_256x64 = 1.5
+macro_mw.fakeram7_256x32 = 1.5
+macro_mw.fakeregfile_128x64 = 1.5
+# M9 straps under each 16 um bump pad, written by scripts/bump_sources.tcl
+sources.VDD = [["M9", 31.080, 18.410], ["M9", 31.080, 22.410], ["M9", 31.080, 26.410], ["M9", 31.080, 30.410], ["M9", 23.080, 18.410], ["M9", 23.080, 22.410], ["M9", 23.080, 26.410], ["M9", 23.080, 30.410], ["M9", 79.080, 68.410], ["M9", 79.080, 72.410], ["M9", 79.080, 76.410], ["M9", 79.080, 80.410], ["M9", 71.080, 68.410], ["M9", 71.080, 72.410], ["M9", 71.080, 76.410], ["M9", 71.080, 80.410], ["M9", 127.080, 18.410], ["M9", 127.080, 22.410], ["M9", 127.080, 26.410], ["M9", 127.080, 30.410], ["M9", 119.080, 18.410], ["M9", 119.080, 22.410], ["M9", 119.080, 26.410], ["M9", 119.080, 30.410], ["M9", 183.080, 68.410], ["M9", 183.080, 72.410], ["M9", 183.080, 76.410], ["M9", 183.080, 80.410], ["M9", 175.080, 68.410], ["M9", 175.080, 72.410], ["M9", 175.080, 76.410], ["M9", 175.080, 80.410], ["M9", 167.080, 68.410], ["M9", 167.080, 72.410], ["M9", 167.080, 76.410], ["M9", 167.080, 80.410], ["M9", 231.080, 18.410], ["M9", 231.080, 22.410], ["M9", 231.080, 26.410], ["M9", 231.080, 30.410], ["M9", 223.080, 18.410], ["M9", 223.080, 22.410], ["M9", 223.080, 26.410], ["M9", 223.080, 30.410], ["M9", 279.080, 68.410], ["M9", 279.080, 72.410], ["M9", 279.080, 76.410], ["M9", 279.080, 80.410], ["M9", 271.080, 68.410], ["M9", 271.080, 72.410], ["M9", 271.080, 76.410], ["M9", 271.080, 80.410], ["M9", 327.080, 18.410], ["M9", 327.080, 22.410], ["M9", 327.080, 26.410], ["M9", 327.080, 30.410], ["M9", 319.080, 18.410], ["M9", 319.080, 22.410], ["M9", 319.080, 26.410], ["M9", 319.080, 30.410], ["M9", 383.080, 68.410], ["M9", 383.080, 72.410], ["M9", 383.080, 76.410], ["M9", 383.080, 80.410], ["M9", 375.080, 68.410], ["M9", 375.080, 72.410], ["M9", 375.080, 76.410], ["M9", 375.080, 80.410], ["M9", 367.080, 68.410], ["M9", 367.080, 72.410], ["M9", 367.080, 76.410], ["M9", 367.080, 80.410], ["M9", 431.080, 18.410], ["M9", 431.080, 22.410], ["M9", 431.080, 26.410], ["M9", 431.080, 30.410], ["M9", 423.080, 18.410], ["M9", 423.080, 22.410], ["M9", 423.080, 26.410], ["M9", 423.080, 30.410]]
+sources.VSS = [["M9", 27.080, 68.410], ["M9", 27.080, 72.410], ["M9", 27.080, 76.410], ["M9", 27.080, 80.410], ["M9", 19.080, 68.410], ["M9", 19.080, 72.410], ["M9", 19.080, 76.410], ["M9", 19.080, 80.410], ["M9", 83.080, 18.410], ["M9", 83.080, 22.410], ["M9", 83.080, 26.410], ["M9", 83.080, 30.410], ["M9", 75.080, 18.410], ["M9", 75.080, 22.410], ["M9", 75.080, 26.410], ["M9", 75.080, 30.410], ["M9", 67.080, 18.410], ["M9", 67.080, 22.410], ["M9", 67.080, 26.410], ["M9", 67.080, 30.410], ["M9", 131.080, 68.410], ["M9", 131.080, 72.410], ["M9", 131.080, 76.410], ["M9", 131.080, 80.410], ["M9", 123.080, 68.410], ["M9", 123.080, 72.410], ["M9", 123.080, 76.410], ["M9", 123.080, 80.410], ["M9", 179.080, 18.410], ["M9", 179.080, 22.410], ["M9", 179.080, 26.410], ["M9", 179.080, 30.410], ["M9", 171.080, 18.410], ["M9", 171.080, 22.410], ["M9", 171.080, 26.410], ["M9", 171.080, 30.410], ["M9", 227.080, 68.410], ["M9", 227.080, 72.410], ["M9", 227.080, 76.410], ["M9", 227.080, 80.410], ["M9", 219.080, 68.410], ["M9", 219.080, 72.410], ["M9", 219.080, 76.410], ["M9", 219.080, 80.410], ["M9", 283.080, 18.410], ["M9", 283.080, 22.410], ["M9", 283.080, 26.410], ["M9", 283.080, 30.410], ["M9", 275.080, 18.410], ["M9", 275.080, 22.410], ["M9", 275.080, 26.410], ["M9", 275.080, 30.410], ["M9", 267.080, 18.410], ["M9", 267.080, 22.410], ["M9", 267.080, 26.410], ["M9", 267.080, 30.410], ["M9", 331.080, 68.410], ["M9", 331.080, 72.410], ["M9", 331.080, 76.410], ["M9", 331.080, 80.410], ["M9", 323.080, 68.410], ["M9", 323.080, 72.410], ["M9", 323.080, 76.410], ["M9", 323.080, 80.410], ["M9", 379.080, 18.410], ["M9", 379.080, 22.410], ["M9", 379.080, 26.410], ["M9", 379.080, 30.410], ["M9", 371.080, 18.410], ["M9", 371.080, 22.410], ["M9", 371.080, 26.410], ["M9", 371.080, 30.410], ["M9", 427.080, 68.410], ["M9", 427.080, 72.410], ["M9", 427.080, 76.410], ["M9", 427.080, 80.410], ["M9", 419.080, 68.410], ["M9", 419.080, 72.410], ["M9", 419.080, 76.410], ["M9", 419.080, 80.410]]
 
 # timing modes
 [[mode]]
