@@ -180,6 +180,7 @@ module rre_tb;
 
   typedef struct {
     longint unsigned request_number;
+    longint unsigned serial;
     logic [2:0] kind;
     logic [23:0] psn;
     int length;
@@ -239,6 +240,11 @@ module rre_tb;
 
   // expected responses
   packet_t expected_packets[256][$];
+  longint unsigned packet_serial = 0;
+  int outstanding_qp[longint unsigned];
+  longint unsigned early_starts = 0;
+  longint unsigned read_packets_started = 0;
+  longint unsigned started_ordinal[longint unsigned];
   int expected_packet_total = 0;
   longint unsigned bytes_owed = 0;
   readback_t expected_readbacks[$];
@@ -289,6 +295,13 @@ module rre_tb;
   bit watch_rready = 1'b0;
   longint unsigned rready_low_count = 0;
   longint unsigned r_beats = 0;
+  logic [6:0] last_arid = '0;
+  logic [127:0] arids_seen = '0;
+
+  // complete packets held behind one that waits for its data
+  bit watch_holds = 1'b0;
+  int hold_cycles = 0;
+  int longest_hold = 0;
 
   // case file expectations
   bit case_active = 1'b0;
@@ -399,6 +412,7 @@ module rre_tb;
       if (bytes > longint'(mtu))
         bytes = longint'(mtu);
       entry.request_number = request_sequence;
+      entry.serial = packet_serial++;
       entry.psn = psn + 24'(i);
       entry.length = int'(bytes);
       entry.address = address + offset;
@@ -414,7 +428,8 @@ module rre_tb;
       expected_packets[qp].push_back(entry);
       expected_packet_total++;
       bytes_owed += bytes;
-      owe_fetches(entry.address, bytes);
+      outstanding_qp[entry.serial] = int'(qp);
+      owe_fetches(entry.address, bytes, entry.serial);
     end
     reads_in_flight[qp]++;
   endfunction
@@ -611,6 +626,35 @@ module rre_tb;
                              case_current.psn, case_current.msn, case_current.length));
   endfunction
 
+  // Only the oldest packet in the engine may start before all of its host
+  // beats are in, and only once its first beat is in.
+  function automatic void check_early_start();
+    longint unsigned oldest;
+    int older_qp;
+    if (!beats_owed.exists(packet.serial) || beats_owed[packet.serial] == 0)
+      return;
+    early_starts++;
+    void'(outstanding_qp.first(oldest));
+    if (oldest != packet.serial) begin
+      older_qp = outstanding_qp[oldest];
+      report_error($sformatf("QP %0d psn %h started with %0d host beats still out, while the older packet of QP %0d psn %h was in the engine",
+                             packet_qp, packet.psn, beats_owed[packet.serial], older_qp,
+                             expected_packets[older_qp][0].psn));
+    end
+    if (!head_in[packet.serial])
+      report_error($sformatf("QP %0d psn %h started before its first host beat came in", packet_qp, packet.psn));
+  endfunction
+
+  // another QP's next packet has all its data
+  function automatic bit complete_packet_waiting(int busy_qp);
+    foreach (qp_list[i])
+      if (qp_list[i] != busy_qp && expected_packets[qp_list[i]].size() > 0
+          && beats_owed.exists(expected_packets[qp_list[i]][0].serial)
+          && beats_owed[expected_packets[qp_list[i]][0].serial] == 0)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   function automatic void start_packet();
     int found;
     header_kind = rsp_kind;
@@ -655,6 +699,8 @@ module rre_tb;
     packet = expected_packets[found][0];
     packet_beats = packet.length == 0 ? 1 : (packet.length + 31) / 32;
     packet_error = range_has_error(packet.address, longint'(packet.length));
+    started_ordinal[packet.serial] = read_packets_started++;
+    check_early_start();
 
     // header fields
     if (int'(rsp_length) != packet.length)
@@ -782,6 +828,9 @@ module rre_tb;
                              packet_beat + 1, packet_beats));
     void'(expected_packets[packet_qp].pop_front());
     expected_packet_total--;
+    outstanding_qp.delete(packet.serial);
+    beats_owed.delete(packet.serial);
+    head_in.delete(packet.serial);
     bytes_owed -= longint'(packet.length);
     if (packet.last) begin
       reads_in_flight[packet_qp]--;
@@ -877,6 +926,8 @@ module rre_tb;
       end
       expected_packet_total = 0;
       bytes_owed = 0;
+      outstanding_qp.delete();
+      started_ordinal.delete();
       expected_readbacks.delete();
       in_packet = 1'b0;
       case_current_valid = 1'b0;
@@ -926,6 +977,20 @@ module rre_tb;
       end
       if (watch_rready && axi_rvalid && !axi_rready)
         rready_low_count++;
+      if (axi_arvalid && axi_arready) begin
+        last_arid = axi_arid;
+        arids_seen[axi_arid] = 1'b1;
+      end
+
+      // count cycles that a complete packet waits
+      if (watch_holds) begin
+        if (in_packet && !packet_is_readback && !packet_unknown && beats_owed.exists(packet.serial)
+            && beats_owed[packet.serial] > 0 && complete_packet_waiting(packet_qp))
+          hold_cycles++;
+        else
+          hold_cycles = 0;
+        longest_hold = max_of(longest_hold, hold_cycles);
+      end
     end
     rst_n_seen <= rst_n;
 
@@ -996,6 +1061,15 @@ module rre_tb;
     end
   endtask
 
+  // wait for quiet, or give up after a limit
+  task automatic settled(int limit, output bit done);
+    longint unsigned start;
+    start = cycle_now;
+    while (!quiet() && cycle_now <= start + longint'(limit))
+      @(posedge clk);
+    done = quiet();
+  endtask
+
   task automatic wait_taken(int limit, string what);
     longint unsigned start;
     start = cycle_now;
@@ -1013,6 +1087,52 @@ module rre_tb;
       @(posedge clk);
       if (cycle_now > start + longint'(limit))
         stop_failed($sformatf("%s: req_ready did not rise within %0d cycles", what, limit));
+    end
+  endtask
+
+  // set the timing of one fetch
+  function automatic void time_fetch(logic [63:0] address, int beats, int latency, int gap);
+    fetch_latency[fetch_key(address, beats)] = latency;
+    if (gap > 0)
+      fetch_gap[fetch_key(address, beats)] = gap;
+  endfunction
+
+  // hold or release one fetch at the host
+  function automatic void hold_fetch(logic [63:0] address, int beats, bit held);
+    if (held)
+      fetch_held[fetch_key(address, beats)] = 1'b1;
+    else
+      fetch_held.delete(fetch_key(address, beats));
+  endfunction
+
+  function automatic void clear_fetch_timing();
+    fetch_latency.delete();
+    fetch_gap.delete();
+    fetch_held.delete();
+  endfunction
+
+  // wait until a QP owes at most some packets
+  task automatic wait_owed(int qp, int count, int limit, string what);
+    longint unsigned start;
+    wait_taken(limit, what);
+    start = cycle_now;
+    while (expected_packets[qp].size() > count) begin
+      @(posedge clk);
+      if (cycle_now > start + longint'(limit))
+        stop_failed($sformatf("%s: QP %0d still owes %0d packets after %0d cycles", what, qp,
+                              expected_packets[qp].size(), limit));
+    end
+  endtask
+
+  // wait until the host has every fetch but the held ones
+  task automatic wait_fetched(int held, int limit, string what);
+    longint unsigned start;
+    start = cycle_now;
+    while (request_queue.size() > 0 || req_valid || owed_fetch_total != 0 || host_outstanding != held) begin
+      @(posedge clk);
+      if (cycle_now > start + longint'(limit))
+        stop_failed($sformatf("%s: %0d fetches outstanding and %0d never issued after %0d cycles", what,
+                              host_outstanding, owed_fetch_total, limit));
     end
   endtask
 
@@ -1380,6 +1500,7 @@ module rre_tb;
     $display("FIGURE sustained_beats_per_cycle %.4f", rate[0] < rate[1] ? rate[0] : rate[1]);
     $display("FIGURE sustained_host_latency_ns %.1f", real'(latency) * period_ns);
     $display("FIGURE tags %0d", tag_count);
+    port_blocking();
   endtask
 
   task automatic run_virus();
@@ -1439,6 +1560,10 @@ module rre_tb;
     int cycles;
     logic [63:0] address;
     longint unsigned sent;
+    int codes[6];
+    int offsets[6];
+    codes = '{1, 1, 5, 5, 1, 1};
+    offsets = '{0, 45, 0, 45, 1, 240};
     watchdog_cycles = 40000;
     worst = 0;
     next_psn[1] = 24'h000100;
@@ -1448,8 +1573,8 @@ module rre_tb;
     credit_delay_max = 1;
     host_latency_min = 30;
     host_latency_max = 90;
-    for (int combination = 0; combination < 4; combination++) begin
-      configure_qp(2, 1'b1, combination < 2 ? 1 : 5, 24'(combination));
+    for (int combination = 0; combination < 6; combination++) begin
+      configure_qp(2, 1'b1, codes[combination], 24'(combination));
       wait_quiet(2000, "resident setup");
       wait_credits_home();
 
@@ -1462,7 +1587,7 @@ module rre_tb;
       wait_cycles(50);
 
       // fill the 4 KB response
-      address = 64'h0010_0000 + 64'(combination) * 64'h2000 + ((combination % 2) ? 64'd45 : 64'd0);
+      address = 64'h0010_0000 + 64'(combination) * 64'h2000 + 64'(offsets[combination]);
       sent = beats_sent;
       issue_read(2, address, 32'd4096);
       wait_taken(2000, "resident READ");
@@ -1512,10 +1637,13 @@ module rre_tb;
     end
     host_first_gap = 0;
     $display("FIGURE idle_head_latency_cycles %0d", worst);
+    early_start_races();
+    sequence_wrap();
   endtask
 
   task automatic run_random();
     watchdog_cycles = 150000;
+    fairness_over_qps();
     setup_qps(12, 0, 7);
     configure_qp(11, 1'b0, 1, 24'h0);
     send_write(0, 8'h01, 64'd24);
@@ -1541,7 +1669,7 @@ module rre_tb;
     longint unsigned sent;
     logic [63:0] value;
     logic [63:0] context_word;
-    watchdog_cycles = 60000;
+    watchdog_cycles = 150000;
     host_latency_min = 20;
     host_latency_max = 80;
     host_order = 2;
@@ -1589,6 +1717,17 @@ module rre_tb;
     send_query(5, 8'h00);
     issue_read(5, 64'h7003, 32'd33);
     wait_quiet(5000, "write behind READs");
+
+    // MTU write right behind a long READ
+    note("MTU 4096 written right behind an 8 KB READ at MTU 256");
+    configure_qp(5, 1'b1, 1, 24'h000180);
+    issue_read(5, 64'h1_0003, 32'd8192);
+    configure_qp(5, 1'b1, 5, 24'h000190);
+    issue_read(5, 64'h1_4007, 32'd6000);
+    send_query(5, 8'h00);
+    configure_qp(5, 1'b1, 1, 24'h0001A0);
+    issue_read(5, 64'h1_8000, 32'd600);
+    wait_quiet(10000, "MTU behind READs");
 
     // disabled QPs
     note("disabled QPs");
@@ -1670,11 +1809,14 @@ module rre_tb;
         configure_qp(5 + i % 2, 1'b1, random_range(1, 5), 24'(next_random(random_state)));
     end
     wait_quiet(40000, "read-backs during traffic");
+    readback_between_continued();
+    small_credit_limits();
   endtask
 
   task automatic run_errors();
     logic [63:0] address;
     watchdog_cycles = 80000;
+    errors_and_reuse();
     next_psn[0] = 24'h0;
     next_psn[1] = 24'h0;
     next_psn[2] = 24'h0;
@@ -1743,6 +1885,16 @@ module rre_tb;
       credit_hold = 1'b0;
       wait_quiet(10000, "single-beat reads");
     end
+
+    // Stream reads through bank 0 while it drains, so that fills wait behind
+    // drain reads on tags whose slots still hold an older READ's bytes.
+    note("streamed reads through bank 0 on reused tags");
+    host_latency_min = 5;
+    host_latency_max = 15;
+    host_order = 2;
+    for (int i = 0; i < 240; i++)
+      issue_read(i % 4, 64'h30_0000 + 64'(i) * 64'h100, i % 5 == 0 ? 32'd64 : 32'd32);
+    wait_quiet(10000, "streamed reads");
   endtask
 
   // traffic, then a reset
@@ -1991,6 +2143,23 @@ module rre_tb;
     random_traffic(30, 4);
     wait_quiet(30000, "traffic after");
 
+    // credits across a memory test
+    note("credit limit 128 across a memory test, then 32");
+    send_write(0, 8'h01, 64'd128);
+    random_traffic(20, 0);
+    wait_quiet(30000, "traffic at limit 128");
+    faulted_test("no fault, credit limit 128", 12'b0000_0000_0001);
+    setup_qps(6, 1, 5);
+    send_write(0, 8'h01, 64'd32);
+    check_credit_count(32, 0, 64'h5_0000, "credit limit 32 after the test");
+    credit_delay_min = 20;
+    credit_delay_max = 60;
+    random_traffic(20, 0);
+    wait_quiet(30000, "traffic at limit 32");
+    credit_delay_min = 1;
+    credit_delay_max = 4;
+    send_write(0, 8'h01, 64'd64);
+
     // tag table, last March element
     set_fault(rre_fault_pkg::FAULT_REGFILE_128X64, "", 0, 9, 1'b1, 4);
     faulted_test("a tag table bit failing in the last March element", 12'b0010_0000_0001);
@@ -2141,6 +2310,398 @@ module rre_tb;
     wait_ready(5000, "after the second test");
     setup_qps(2, 1, 5);
     random_traffic(10, 0);
+  endtask
+
+  // beats that leave with no credit returned
+  task automatic check_credit_count(int expected, int qp, logic [63:0] address, string what);
+    longint unsigned sent;
+    wait_quiet(20000, what);
+    wait_credits_home();
+    credit_hold = 1'b1;
+    sent = beats_sent;
+    issue_read(qp, address, 32'd4096);
+    wait_fetched(0, 5000, what);
+    wait_cycles(300);
+    if (beats_sent - sent != longint'(expected))
+      report_error($sformatf("%s: %0d beats left with no credit returned, expected %0d", what, beats_sent - sent,
+                             expected));
+    credit_hold = 1'b0;
+    wait_quiet(20000, what);
+  endtask
+
+  // early starts on the oldest packet
+  task automatic early_start_races();
+    logic [63:0] base;
+    longint unsigned starts;
+    clear_fetch_timing();
+    host_latency_min = 20;
+    host_latency_max = 20;
+    next_psn[4] = 24'h000400;
+    next_psn[5] = 24'h000500;
+    next_psn[6] = 24'h000600;
+    next_psn[7] = 24'h000700;
+    configure_qp(4, 1'b1, 1, 24'h0);
+    configure_qp(5, 1'b1, 2, 24'h0);
+    configure_qp(6, 1'b1, 1, 24'h0);
+    configure_qp(7, 1'b1, 3, 24'h0);
+    wait_quiet(2000, "race setup");
+    starts = early_starts;
+
+    // freed head with a completion still to count
+    note("zero-length READ, then READ(0x10, 288) whose beat at 0x100 returns last");
+    base = 64'h0010_0000;
+    time_fetch(base + 64'h100, 1, 400, 0);
+    issue_read(4, base, 32'd0);
+    issue_read(4, base + 64'h10, 32'd288);
+    wait_cycles(120);
+    time_fetch(base + 64'h1000, 8, 10, 0);
+    time_fetch(base + 64'h1100, 8, 600, 0);
+    issue_read(5, base + 64'h1000, 32'd512);
+    wait_quiet(3000, "freed head");
+
+    // stale list head on a reused tag
+    note("READs A and B of 32 bytes, B late, then a zero-length READ once A has left");
+    base = 64'h0011_0000;
+    hold_fetch(base + 64'h1000, 1, 1'b1);
+    issue_read(6, base, 32'd32);
+    issue_read(6, base + 64'h1000, 32'd32);
+    wait_owed(6, 1, 2000, "READ A");
+    wait_cycles(20);
+    issue_read(6, base + 64'h2000, 32'd0);
+    wait_cycles(300);
+    hold_fetch(base + 64'h1000, 1, 1'b0);
+    wait_quiet(3000, "stale list head");
+
+    // drain waiting on a beat in its own bank
+    note("READ(0x10, 288) whose second packet waits for the beat at 0x120");
+    base = 64'h0012_0000;
+    time_fetch(base + 64'h100, 2, 60, 80);
+    issue_read(4, base + 64'h10, 32'd288);
+    wait_quiet(3000, "late beat at 0x120");
+
+    // oldest packet picked while it drains
+    note("1 KB READ whose first fetch returns long before the rest, among short READs");
+    base = 64'h0013_0000;
+    time_fetch(base, 8, 10, 0);
+    for (int i = 1; i < 4; i++)
+      time_fetch(base + 64'(i) * 64'h100, 8, 500, 0);
+    issue_read(7, base, 32'd1024);
+    for (int i = 0; i < 30; i++) begin
+      issue_read(6, base + 64'h1_0000 + 64'(i) * 64'h40, 32'(32 + 16 * (i % 5)));
+      wait_cycles(20);
+    end
+    wait_quiet(3000, "picked twice");
+    note($sformatf("%0d packets started before all their data was in", early_starts - starts));
+    clear_fetch_timing();
+  endtask
+
+  // sequence numbers behind a waiting oldest packet
+  task automatic sequence_wrap();
+    logic [63:0] base;
+    longint unsigned answered;
+    longint unsigned start;
+    clear_fetch_timing();
+    for (int q = 8; q < 12; q++) begin
+      next_psn[q] = 24'(q * 24'h1000);
+      configure_qp(q, 1'b1, 1, 24'h0);
+    end
+    wait_quiet(2000, "wrap setup");
+    note("one beat held while 300 short READs of other QPs leave");
+    base = 64'h0020_0000;
+    host_latency_min = 4;
+    host_latency_max = 4;
+    host_first_gap = 30;
+    hold_fetch(base, 1, 1'b1);
+    issue_read(8, base, 32'd32);
+    answered = reads_answered;
+    for (int i = 0; i < 300; i++)
+      issue_read(9 + i % 3, base + 64'h1_0000 + 64'(i) * 64'h100, 32'd64);
+
+    // let the engine run until it stops
+    start = cycle_now;
+    do begin
+      wait_cycles(200);
+      if (cycle_now > start + 20000)
+        stop_failed("short READs: the engine kept running with the oldest beat held");
+    end while (reads_answered - answered < 300 && cycle_now < last_response_cycle + 200);
+    note($sformatf("%0d short READs answered while the oldest beat was held", reads_answered - answered));
+    hold_fetch(base, 1, 1'b0);
+    wait_quiet(20000, "sequence wrap");
+    host_first_gap = 0;
+  endtask
+
+  // SLVERR and reuse of an errored tag
+  task automatic errors_and_reuse();
+    logic [63:0] base;
+    logic [6:0] errored_tag;
+    longint unsigned starts;
+    bit reused;
+    clear_fetch_timing();
+    host_latency_min = 20;
+    host_latency_max = 20;
+    next_psn[3] = 24'h000300;
+    configure_qp(3, 1'b1, 3, 24'h40);
+    wait_quiet(2000, "error setup");
+
+    // error on a late fetch of an early packet
+    note("SLVERR in the last fetch of a packet that started on its first beat");
+    base = 64'h000A_0000;
+    time_fetch(base, 8, 10, 0);
+    time_fetch(base + 64'h100, 8, 300, 0);
+    time_fetch(base + 64'h200, 8, 300, 0);
+    time_fetch(base + 64'h300, 8, 500, 0);
+    error_beats[(base + 64'h3E0) >> 5] = 2'b10;
+    starts = early_starts;
+    issue_read(3, base, 32'd1024);
+    wait_quiet(5000, "late error");
+    if (early_starts != starts)
+      note("the packet started before its error beat came in");
+    else
+      note("the packet waited for all of its data");
+
+    // clean READs on the errored tag
+    note("clean READs after an errored fetch, on the same tag");
+    base = 64'h000B_0000;
+    error_beats[base >> 5] = 2'b10;
+    issue_read(3, base, 32'd32);
+    wait_quiet(2000, "errored fetch");
+    errored_tag = last_arid;
+    issue_read(3, base + 64'h1000, 32'd0);
+    wait_quiet(2000, "zero-length reuse");
+    arids_seen = '0;
+    for (int i = 0; i < 12; i++)
+      issue_read(3, base + 64'h2000 + 64'(i) * 64'h100, 32'd32);
+    wait_quiet(5000, "clean reuse");
+    reused = arids_seen[errored_tag];
+    if (reused)
+      note($sformatf("errored fetch on tag %0d, reused by a clean fetch", errored_tag));
+    else
+      note($sformatf("errored fetch on tag %0d, not reused by the clean fetches", errored_tag));
+    error_beats.delete();
+    clear_fetch_timing();
+  endtask
+
+  // credits per port beat at small limits
+  task automatic small_credit_limits();
+    int limits[3];
+    logic [31:0] length;
+    int qp;
+    bit done;
+    limits = '{2, 3, 1};
+    next_psn[7] = 24'h000700;
+    configure_qp(7, 1'b1, 1, 24'h0);
+    credit_delay_min = 1;
+    credit_delay_max = 30;
+    foreach (limits[k]) begin
+      note($sformatf("credit limit %0d, unaligned and zero-length READs", limits[k]));
+      send_write(0, 8'h01, 64'(limits[k]));
+      if (k == 0) begin
+        issue_read(7, 64'h2_0010, 32'd288);
+        issue_read(7, 64'h2_0410, 32'd0);
+        issue_read(6, 64'h2_0800, 32'd32);
+        issue_read(7, 64'h2_0C01, 32'd700);
+      end
+      for (int i = 0; i < 16; i++) begin
+        qp = 6 + i % 2;
+        if (i % 7 == 3)
+          send_query(qp, 8'h01);
+        length = i % 4 == 0 ? 32'd0 : 32'(random_range(1, 700));
+        issue_read(qp, 64'h3_0000 + 64'(i) * 64'h1000 + 64'(random_range(0, 255)), length);
+      end
+      settled(30000, done);
+      if (!done) begin
+        report_error($sformatf("credit limit %0d: the engine stopped with %0d packets owed and every credit returned",
+                               limits[k], expected_packet_total));
+        dump_state();
+        send_write(0, 8'h01, 64'd64);
+        wait_quiet(20000, "stalled small credit limit");
+        continue;
+      end
+      check_credit_count(limits[k], 7, 64'h4_0000 + 64'(k) * 64'h2000 + 64'(k + 1), "small credit limit");
+    end
+    credit_delay_min = 1;
+    credit_delay_max = 4;
+    send_write(0, 8'h01, 64'd64);
+    wait_quiet(5000, "credit limit 64");
+  endtask
+
+  // read-back between two packets of one READ
+  task automatic readback_between_continued();
+    logic [63:0] base;
+    longint unsigned release_cycle;
+    bit released;
+    bit asked;
+    clear_fetch_timing();
+    host_latency_min = 10;
+    host_latency_max = 10;
+    next_psn[6] = 24'h000600;
+    configure_qp(6, 1'b1, 1, 24'h0);
+    wait_quiet(2000, "read-back setup");
+    note("read-back between the two packets of an unaligned READ, swept over 25 cycles");
+    for (int offset = -8; offset <= 16; offset++) begin
+      base = 64'h0030_0000 + 64'(offset + 8) * 64'h1000;
+      hold_fetch(base + 64'h100, 8, 1'b1);
+      hold_fetch(base + 64'h200, 1, 1'b1);
+      issue_read(6, base + 64'h10, 32'd512);
+      wait_owed(6, 1, 2000, "first packet");
+      wait_cycles(10);
+
+      // release the second packet and ask at a set distance
+      release_cycle = cycle_now + 10;
+      released = 1'b0;
+      asked = 1'b0;
+      while (!released || !asked) begin
+        if (!released && cycle_now >= release_cycle) begin
+          hold_fetch(base + 64'h100, 8, 1'b0);
+          hold_fetch(base + 64'h200, 1, 1'b0);
+          released = 1'b1;
+        end
+        if (!asked && cycle_now >= release_cycle + longint'(offset)) begin
+          send_query(6, 8'h00);
+          asked = 1'b1;
+        end
+        @(posedge clk);
+      end
+      wait_quiet(3000, "read-back between packets");
+    end
+    clear_fetch_timing();
+  endtask
+
+  // a QP on a high tag among busy ones
+  task automatic fairness_over_qps();
+    logic [63:0] late_address;
+    longint unsigned x_serial;
+    longint unsigned y_serial;
+    longint unsigned x_ready;
+    longint unsigned y_ready;
+    bit y_seen;
+    int bound;
+    int passed;
+    longint unsigned start;
+    clear_fetch_timing();
+    host_latency_min = 20;
+    host_latency_max = 20;
+    host_order = 1;
+    qp_list.delete();
+    for (int q = 40; q < 49; q++) begin
+      qp_list.push_back(q);
+      next_psn[q] = 24'(q * 24'h100);
+      configure_qp(q, 1'b1, 1, 24'h0);
+    end
+    wait_quiet(2000, "fairness setup");
+    wait_credits_home();
+    note("QPs 47 and 48 with one packet each on high tags, behind 84 packets of seven busy QPs");
+
+    // hand out the tags while nothing drains
+    send_write(0, 8'h01, 64'd0);
+    for (int round = 0; round < 12; round++)
+      for (int q = 40; q < 47; q++)
+        issue_read(q, 64'h0040_0000 + 64'(q - 40) * 64'h1_0000 + 64'(round) * 64'h100, 32'd256);
+    issue_read(47, 64'h0048_0000, 32'd32);
+    late_address = 64'h0049_0000;
+    hold_fetch(late_address, 1, 1'b1);
+    issue_read(48, late_address, 32'd32);
+    wait_fetched(1, 5000, "busy READs");
+    note($sformatf("QP 48 fetches on tag %0d", last_arid));
+    x_serial = expected_packets[47][0].serial;
+    y_serial = expected_packets[48][0].serial;
+
+    // Round-robin lets each other QP go once ahead of a ready QP, besides the
+    // packet on the port, the one already picked and one for the wake-up.
+    bound = qp_list.size() - 1 + 3;
+    x_ready = read_packets_started;
+    start = cycle_now;
+    send_write(0, 8'h01, 64'd64);
+    y_seen = 1'b0;
+    y_ready = 0;
+    while (expected_packets[48].size() > 0) begin
+      @(posedge clk);
+      if (read_packets_started >= x_ready + 20)
+        hold_fetch(late_address, 1, 1'b0);
+      if (!y_seen && beats_owed.exists(y_serial) && beats_owed[y_serial] == 0) begin
+        y_seen = 1'b1;
+        y_ready = read_packets_started;
+      end
+      if (cycle_now > start + 20000)
+        stop_failed("fairness: QP 48 was never served");
+    end
+    wait_quiet(20000, "fairness");
+    passed = int'(started_ordinal[x_serial] - x_ready);
+    note($sformatf("QP 47 went after %0d other packets, QP 48 after %0d (bound %0d)", passed,
+                   int'(started_ordinal[y_serial] - y_ready), bound));
+    if (passed > bound)
+      report_error($sformatf("QP 47 was ready and %0d other packets went ahead of it, more than %0d", passed, bound));
+    passed = int'(started_ordinal[y_serial] - y_ready);
+    if (passed > bound)
+      report_error($sformatf("QP 48 was ready and %0d other packets went ahead of it, more than %0d", passed, bound));
+    clear_fetch_timing();
+  endtask
+
+  // complete packets behind one that waits for a late fetch
+  task automatic port_blocking();
+    int order[8];
+    int qp;
+    int top;
+    int latency;
+    logic [63:0] base;
+    longint unsigned first_beat;
+    longint unsigned beats_before;
+    longint unsigned start;
+    real rate;
+    order = '{5, 2, 7, 0, 3, 6, 1, 4};
+    clear_fetch_timing();
+    qp_list.delete();
+    for (int q = 20; q < 29; q++) begin
+      qp_list.push_back(q);
+      next_psn[q] = 24'(q * 24'h100);
+      configure_qp(q, 1'b1, q < 28 ? 5 : 1, 24'h0);
+    end
+    wait_quiet(2000, "blocking setup");
+    note("eight QPs read 4 KB at MTU 4096 with latencies of 318 to 954 cycles, behind a held oldest beat");
+
+    // The oldest packet's beat is held, so no other packet may start early.
+    hold_fetch(64'h0200_0000, 1, 1'b1);
+    issue_read(28, 64'h0200_0000, 32'd32);
+
+    // Every head returns after 318 cycles, and each READ's slowest fetch
+    // returns after those of the READs ahead of it.
+    for (int j = 0; j < 8; j++) begin
+      qp = 20 + order[j];
+      base = 64'h0210_0000 + 64'(j) * 64'h1_0000;
+      top = 318 + (636 * (j + 1)) / 8;
+      for (int i = 0; i < 16; i++) begin
+        latency = i == 0 ? 318 : i == 15 ? top : 318 + (i * 97 + j * 41) % (top - 317);
+        time_fetch(base + 64'(i) * 64'h100, 8, latency, 0);
+      end
+      issue_read(qp, base, 32'd4096);
+    end
+
+    // watch the port until the eight READs are out
+    beats_before = response_beats;
+    first_beat = 0;
+    longest_hold = 0;
+    hold_cycles = 0;
+    watch_holds = 1'b1;
+    start = cycle_now;
+    while (expected_packet_total > 1 || request_queue.size() > 0 || req_valid) begin
+      @(posedge clk);
+      if (first_beat == 0 && response_beats != beats_before)
+        first_beat = cycle_now;
+      if (cycle_now > start + 30000)
+        stop_failed("port blocking: the eight READs did not finish");
+    end
+    watch_holds = 1'b0;
+    rate = real'(response_beats - beats_before) / real'(last_response_cycle - first_beat + 1);
+    note($sformatf("%0d beats in %0d cycles, %.4f beats a cycle, longest wait of a complete packet %0d cycles",
+                   response_beats - beats_before, last_response_cycle - first_beat + 1, rate, longest_hold));
+    $display("FIGURE port_blocking_beats_per_cycle %.4f", rate);
+    $display("FIGURE port_blocking_hold_cycles %0d", longest_hold);
+    if (longest_hold > 128)
+      report_error($sformatf("a complete packet waited %0d cycles behind one that waits for a late fetch, over one packet time of 128",
+                             longest_hold));
+    hold_fetch(64'h0200_0000, 1, 1'b0);
+    wait_quiet(5000, "port blocking");
+    clear_fetch_timing();
   endtask
 
   // replay the case files named by +cases=NAME,NAME

@@ -47,6 +47,9 @@ module rre_tb_host
   int beats_left[128];
   int beats_done[128];
   longint unsigned ready_at[128];
+  longint unsigned key_of[128];
+  int gap_of[128];
+  owed_fetch_t fetch_of[128];
 
   logic [63:0] random_state;
   int current;
@@ -55,6 +58,7 @@ module rre_tb_host
   logic [6:0] waiting_id;
   logic [63:0] waiting_address;
   logic [7:0] waiting_length;
+  owed_fetch_t taken;
 
   function automatic int random_below(int limit);
     if (limit <= 1)
@@ -66,18 +70,23 @@ module rre_tb_host
     return random_below(100) < percent;
   endfunction
 
+  // fetch may send a beat
+  function automatic bit can_send(int index, longint unsigned at);
+    return active[index] && ready_at[index] <= at && !fetch_held.exists(key_of[index]);
+  endfunction
+
   // pick the next fetch
   function automatic int pick_fetch(longint unsigned at);
     int best;
     int count;
     int index;
-    if (current >= 0 && active[current] && ready_at[current] <= at && order == ORDER_OLDEST)
+    if (current >= 0 && can_send(current, at) && order == ORDER_OLDEST)
       return current;
     best = -1;
     count = 0;
     for (int step = 1; step <= 128; step++) begin
       index = (round_robin + step) % 128;
-      if (active[index] && ready_at[index] <= at) begin
+      if (can_send(index, at)) begin
         count++;
         case (order)
           ORDER_OLDEST: if (best < 0 || ready_at[index] < ready_at[best]) best = index;
@@ -170,12 +179,18 @@ module rre_tb_host
           report_error($sformatf("fetch at %h of %0d beats crosses a 256-byte boundary", axi_araddr, beats));
         if (tag_count > 0 && id >= tag_count)
           report_error($sformatf("ARID %0d is not below the tag count %0d", id, tag_count));
+        taken = '{serial: '1, first: 1'b0};
         if (active[id])
           report_error($sformatf("ARID %0d reused while its fetch is outstanding", id));
-        else if (!take_fetch(axi_araddr & ~64'h1F, beats))
+        else if (!take_fetch(axi_araddr & ~64'h1F, beats, taken))
           report_error($sformatf("fetch at %h of %0d beats matches no owed fetch", axi_araddr, beats));
         if (!active[id]) begin
+          key_of[id] = fetch_key(axi_araddr & ~64'h1F, beats);
+          fetch_of[id] = taken;
           latency = latency_min + random_below(latency_max - latency_min + 1);
+          if (fetch_latency.exists(key_of[id]))
+            latency = fetch_latency[key_of[id]];
+          gap_of[id] = fetch_gap.exists(key_of[id]) ? fetch_gap[key_of[id]] : first_beat_gap;
           active[id] = 1'b1;
           next_address[id] = axi_araddr & ~64'h1F;
           beats_left[id] = beats;
@@ -194,8 +209,9 @@ module rre_tb_host
         next_address[id] = next_address[id] + 32;
         beats_left[id] = beats_left[id] - 1;
         beats_done[id] = beats_done[id] + 1;
-        if (beats_done[id] == 1 && first_beat_gap > 0)
-          ready_at[id] = now + 1 + longint'(first_beat_gap);
+        beat_arrived(fetch_of[id], beats_done[id] == 1);
+        if (beats_done[id] == 1 && gap_of[id] > 0)
+          ready_at[id] = now + 1 + longint'(gap_of[id]);
         if (beats_left[id] == 0) begin
           active[id] = 1'b0;
           outstanding = outstanding - 1;

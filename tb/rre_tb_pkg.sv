@@ -12,9 +12,23 @@ package rre_tb_pkg;
   // error beats by beat address
   logic [1:0] error_beats[longint unsigned];
 
-  // fetches still owed
-  int owed_fetches[longint unsigned];
+  // fetches still owed, each with the packet that needs it
+  typedef struct {
+    longint unsigned serial;
+    bit first;
+  } owed_fetch_t;
+
+  owed_fetch_t owed_fetches[longint unsigned][$];
   int owed_fetch_total = 0;
+
+  // host beats that each packet still needs
+  int beats_owed[longint unsigned];
+  bit head_in[longint unsigned];
+
+  // timing of single fetches by fetch key
+  int fetch_latency[longint unsigned];
+  int fetch_gap[longint unsigned];
+  bit fetch_held[longint unsigned];
 
   // report a failed check
   function automatic void report_error(string text);
@@ -75,46 +89,58 @@ package rre_tb_pkg;
   endfunction
 
   // owe a packet's fetches
-  function automatic void owe_fetches(logic [63:0] address, longint unsigned length);
+  function automatic void owe_fetches(logic [63:0] address, longint unsigned length, longint unsigned serial);
     logic [63:0] start;
     logic [63:0] stop;
     logic [63:0] piece_end;
-    longint unsigned key;
     int beats;
+    bit first;
     start = address;
     stop = address + length;
+    first = 1'b1;
+    beats_owed[serial] = 0;
+    head_in[serial] = length == 0;
     while (start < stop) begin
       piece_end = (start & ~64'hFF) + 64'h100;
       if (piece_end > stop)
         piece_end = stop;
       beats = int'(((piece_end - 1) >> 5) - (start >> 5)) + 1;
-      key = fetch_key(start & ~64'h1F, beats);
-      if (owed_fetches.exists(key))
-        owed_fetches[key] = owed_fetches[key] + 1;
-      else
-        owed_fetches[key] = 1;
+      owed_fetches[fetch_key(start & ~64'h1F, beats)].push_back('{serial: serial, first: first});
       owed_fetch_total++;
+      beats_owed[serial] += beats;
+      first = 1'b0;
       start = piece_end;
     end
   endfunction
 
   // take an owed fetch
-  function automatic bit take_fetch(logic [63:0] address, int beats);
+  function automatic bit take_fetch(logic [63:0] address, int beats, output owed_fetch_t fetch);
     longint unsigned key;
     key = fetch_key(address, beats);
     if (!owed_fetches.exists(key))
       return 0;
-    owed_fetches[key] = owed_fetches[key] - 1;
-    if (owed_fetches[key] == 0)
+    fetch = owed_fetches[key].pop_front();
+    if (owed_fetches[key].size() == 0)
       owed_fetches.delete(key);
     owed_fetch_total--;
     return 1;
+  endfunction
+
+  // count a host beat against its packet
+  function automatic void beat_arrived(owed_fetch_t fetch, bit first_beat);
+    if (!beats_owed.exists(fetch.serial))
+      return;
+    beats_owed[fetch.serial]--;
+    if (fetch.first && first_beat)
+      head_in[fetch.serial] = 1'b1;
   endfunction
 
   // forget owed fetches
   function automatic void clear_fetches();
     owed_fetches.delete();
     owed_fetch_total = 0;
+    beats_owed.delete();
+    head_in.delete();
   endfunction
 
   // error in a byte range
