@@ -370,8 +370,86 @@ def random_mix():
     return b
 
 
+def credits_small():
+    b = Builder("credits_small", "credit limits of 2 and 3 beats with "
+                "unaligned, zero-length and read-back traffic", 0xc2,
+                (10, 120))
+    b.enable(0x90, 1, msn=0x000900)
+    b.enable(0x91, 1, msn=0x000910)
+    b.enable(0x92, 2, msn=0x000920)
+
+    # two READs sharing a beat on one QP, a zero-length READ and 32 bytes
+    b.write(0x00, model.REG_CREDIT_LIMIT, 2)
+    b.read(0x90, 0x000100, 0x9_0000_0000, 0)
+    b.read(0x90, 0x000101, 0x9_0000_0010, 288)
+    b.read(0x91, 0x000200, 0x9_0001_0000, 32)
+    b.read(0x90, 0x000103, 0x9_0002_0003, 700)
+    b.read(0x91, 0x000201, 0x9_0003_0011, 33)
+    b.query(0x00, model.REG_CREDIT_LIMIT)
+
+    # three credits, lengths that end one byte into a beat
+    b.write(0x00, model.REG_CREDIT_LIMIT, 3)
+    b.read(0x92, 0x000300, 0x9_0004_001f, 513)
+    b.read(0x91, 0x000202, 0x9_0005_0000, 0)
+    b.query(0x91, model.REG_CREDIT_LIMIT)
+    b.read(0x90, 0x000106, 0x9_0006_00e1, 257)
+    b.read(0x92, 0x000302, 0x9_0007_0001, 1)
+    return b
+
+
+def continued():
+    b = Builder("continued", "packets that continue inside a shared beat, "
+                "some whose first fetch holds only that beat", 0xc0,
+                (20, 200))
+    b.enable(0xa0, 1, msn=0x000a00)
+    b.enable(0xa1, 1, msn=0x000a10)
+    b.enable(0xa2, 2, msn=0x000a20)
+    b.enable(0xa3, 3, msn=0x000a30)
+
+    # every packet starts 240 bytes into its 256-byte window
+    b.read(0xa0, 0x001000, 0xa_0000_00f0, 4096)
+    b.read(0xa0, 0x001010, 0xa_0001_00f0, 256)
+    b.read(0xa0, 0x001011, 0xa_0002_0010, 512)
+
+    # one byte and one byte short of a beat past the window
+    b.read(0xa1, 0x002000, 0xa_0003_0001, 4096)
+    b.read(0xa2, 0x003000, 0xa_0004_00ff, 3000)
+    b.read(0xa3, 0x004000, 0xa_0005_03f0, 2049)
+    b.read(0xa1, 0x002010, 0xa_0006_00ff, 600)
+    return b
+
+
+def murphi_shapes():
+    b = Builder("murphi_shapes", "the READ shapes of the protocol models at "
+                "full size, in the orders of their counterexamples", 0x3b,
+                (4, 300))
+    b.enable(0xb0, 1, msn=0x000b00)
+    b.enable(0xb1, 1, msn=0x000b10)
+    b.enable(0xb2, 2, msn=0x000b20)
+
+    # zero-length READ, then one whose packets share a beat
+    b.read(0xb1, 0x000010, 0xb_0000_0000, 0)
+    b.read(0xb1, 0x000011, 0xb_0000_0010, 288)
+
+    # two short READs and a zero-length READ on one QP
+    b.read(0xb1, 0x000013, 0xb_0001_0000, 32)
+    b.read(0xb1, 0x000014, 0xb_0001_0100, 32)
+    b.read(0xb1, 0x000015, 0xb_0001_0200, 0)
+
+    # a short READ on one QP behind two on the other
+    b.read(0xb0, 0x000020, 0xb_0002_0010, 288)
+    b.read(0xb0, 0x000022, 0xb_0002_1000, 0)
+    b.read(0xb1, 0x000016, 0xb_0002_2000, 32)
+
+    # two fetches of one beat in one packet
+    b.read(0xb2, 0x000030, 0xb_0003_00e0, 64)
+    b.read(0xb2, 0x000031, 0xb_0003_01e0, 64)
+    return b
+
+
 CASES = (mtu_sweep, unaligned_4k, zero_length, mtu_change, disabled_qp,
-         readback, host_error, straddle, random_mix)
+         readback, host_error, straddle, random_mix, credits_small,
+         continued, murphi_shapes)
 
 
 def main(argv=None):

@@ -205,6 +205,20 @@ def test_4k_one_byte_past_a_beat_at_mtu_256():
     assert len(engine.packets()[0]) == 16
 
 
+def test_protocol_model_shapes_at_full_size():
+    engine = model.Engine()
+    enabled(engine, 1, 1)
+    enabled(engine, 2, 2)
+    engine.read(1, 0, 0x10, 288)
+    engine.read(1, 2, 0x1000, 0)
+    engine.read(2, 0, 0xE0, 64)
+    assert fetch_pairs(engine) == [(0x0, 7), (0x100, 0), (0x100, 1),
+                                   (0xE0, 0), (0x100, 0)]
+    packets = engine.packets()[0]
+    assert [(p.kind, p.length) for p in packets] == \
+        [(FIRST, 256), (LAST, 32), (ONLY, 0), (ONLY, 64)]
+
+
 def test_fetches_never_cross_256_bytes():
     rng = random.Random(7)
     engine = model.Engine()
