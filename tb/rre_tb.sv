@@ -2487,12 +2487,19 @@ module rre_tb;
     logic [31:0] length;
     int qp;
     bit done;
+    int floor;
     limits = '{2, 3, 1};
+    floor = 1;
+    void'($value$plusargs("credit_floor=%d", floor));
     next_psn[7] = 24'h000700;
     configure_qp(7, 1'b1, 1, 24'h0);
     credit_delay_min = 1;
     credit_delay_max = 30;
     foreach (limits[k]) begin
+      if (limits[k] < floor) begin
+        note($sformatf("credit limit %0d left out by +credit_floor", limits[k]));
+        continue;
+      end
       note($sformatf("credit limit %0d, unaligned and zero-length READs", limits[k]));
       send_write(0, 8'h01, 64'(limits[k]));
       if (k == 0) begin
