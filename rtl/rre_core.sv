@@ -130,8 +130,8 @@ module rre_core
   logic offer_take;
   logic take_valid;
   logic [TAG_WIDTH-1:0] take_tag;
-  logic done_valid;
-  logic [7:0] done_sequence;
+  logic started_valid;
+  logic [7:0] started_sequence;
 
   // fill and reorder buffer
   logic error_valid;
@@ -140,7 +140,8 @@ module rre_core
   logic [TAG_WIDTH-1:0] push_tag;
   logic push_row;
   logic [BEAT_WIDTH-1:0] push_data;
-  logic [BANK_COUNT-1:0][2:0] bank_count;
+  logic [BANK_COUNT-1:0][2:0] bank_next;
+  logic [BANK_COUNT-1:0] bank_busy;
   logic [BANK_COUNT-1:0] written_valid;
   logic [BANK_COUNT-1:0][TAG_WIDTH-1:0] written_tag;
   logic [BANK_COUNT-1:0] written_row;
@@ -318,8 +319,8 @@ module rre_core
     .first_slot(first_slot),
     .beat_valid(scoreboard),
     .packet_sequence(packet_sequence),
-    .done_valid(done_valid),
-    .done_sequence(done_sequence),
+    .started_valid(started_valid),
+    .started_sequence(started_sequence),
     .oldest_sequence(oldest_sequence),
     .oldest_match(oldest_match),
     .round_clear(round_clear),
@@ -349,7 +350,7 @@ module rre_core
     .push_tag(push_tag),
     .push_row(push_row),
     .push_data(push_data),
-    .bank_count(bank_count)
+    .bank_next(bank_next)
   );
 
   rre_rob u_rob (
@@ -360,7 +361,8 @@ module rre_core
     .push_tag(push_tag),
     .push_row(push_row),
     .push_data(push_data),
-    .bank_count(bank_count),
+    .bank_next(bank_next),
+    .bank_busy(bank_busy),
     .written_valid(written_valid),
     .written_tag(written_tag),
     .written_row(written_row),
@@ -416,13 +418,14 @@ module rre_core
     .offer_take(offer_take),
     .take_valid(take_valid),
     .take_tag(take_tag),
-    .done_valid(done_valid),
-    .done_sequence(done_sequence),
+    .started_valid(started_valid),
+    .started_sequence(started_sequence),
     .pop_valid(pop_valid),
     .pop_ready(pop_ready),
     .pop_qp(pop_qp),
     .pop_tag(pop_tag),
     .read_valid(rob_read_valid),
+    .bank_busy(bank_busy),
     .read_bank(rob_read_bank),
     .read_row(rob_read_row),
     .west_data(west_data),

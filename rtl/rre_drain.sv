@@ -36,8 +36,8 @@ module rre_drain
   output logic offer_take,
   output logic take_valid,
   output logic [TAG_WIDTH-1:0] take_tag,
-  output logic done_valid,
-  output logic [7:0] done_sequence,
+  output logic started_valid,
+  output logic [7:0] started_sequence,
 
   // fetch list pops
   output logic pop_valid,
@@ -47,6 +47,7 @@ module rre_drain
 
   // reorder buffer
   output logic read_valid,
+  input logic [BANK_COUNT-1:0] bank_busy,
   output logic [1:0] read_bank,
   output logic [ROW_WIDTH-1:0] read_row,
   input logic [BEAT_WIDTH-1:0] west_data,
@@ -177,7 +178,7 @@ module rre_drain
   assign advance_ok = !fetch_done || current_packet_end || (follow_fresh && follow_valid);
   assign context_ok = !packet_first || context_done || context_ready;
   assign fire = current_valid && beat_present && credit_ok && advance_ok
-    && (!fetch_done || (pop_ready && !pop_deferred)) && context_ok;
+    && (current_empty || !bank_busy[read_bank]) && (!fetch_done || (pop_ready && !pop_deferred)) && context_ok;
   assign finishing = fire && packet_done;
   assign fetch_error = fetch_done && error[current_tag];
 
@@ -327,10 +328,19 @@ module rre_drain
     end
   end
 
-  assign done_valid = finishing;
-  assign done_sequence = packet_number;
+  // The oldest pointer moves on when a packet starts, so that the next
+  // packet in issue order can be picked while this one drains.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      started_valid <= 1'b0;
+    end else begin
+      started_valid <= start;
+    end
+  end
+
+  assign started_sequence = packet_number;
   assign read_valid = fire && !current_empty;
-  assign read_bank = current_slot[1:0];
+  assign read_bank = current_slot[1:0] + current_tag[1:0];
   assign read_row = {current_tag, current_slot[2]};
   assign table_read_enable = fire && packet_first;
   assign table_read_address = head_tag;
@@ -395,7 +405,7 @@ module rre_drain
       stage1_start <= readback_fire || packet_first;
       stage1_end <= readback_fire || packet_done;
       stage1_error <= !readback_fire && (packet_error || fetch_error);
-      stage1_east <= current_slot[1];
+      stage1_east <= read_bank[1];
       stage1_continued <= packet_continued;
       stage1_readback <= readback_fire;
       stage1_readback_qp <= readback.qp;

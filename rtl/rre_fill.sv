@@ -32,7 +32,7 @@ module rre_fill
   output logic [TAG_WIDTH-1:0] push_tag,
   output logic push_row,
   output logic [BEAT_WIDTH-1:0] push_data,
-  input logic [BANK_COUNT-1:0][2:0] bank_count
+  input logic [BANK_COUNT-1:0][2:0] bank_next
 );
 
   logic accept;
@@ -45,7 +45,9 @@ module rre_fill
   logic data_clk;
   logic [TAG_COUNT-1:0][SLOT_WIDTH-1:0] next_slot;
   logic [SLOT_WIDTH-1:0] slot;
+  logic [1:0] bank;
   logic room;
+  logic rready_next;
 
   assign axi_rready = rready_q && axi_enable;
   assign accept = axi_rvalid && axi_rready;
@@ -92,10 +94,15 @@ module rre_fill
     end
   end
 
+  // Offset the bank by the tag, so that the same slot of fetches with
+  // consecutive tags, which the host often returns back to back, falls
+  // in different banks.
+  assign bank = slot[1:0] + beat_tag[1:0];
+
   // hand the beat to its bank
   always_comb begin
     push_valid = '0;
-    push_valid[slot[1:0]] = beat_valid;
+    push_valid[bank] = beat_valid;
   end
 
   assign push_tag = beat_tag;
@@ -104,22 +111,26 @@ module rre_fill
   assign error_valid = beat_valid && beat_bad;
   assign error_tag = beat_tag;
 
-  // The ready register lags by a cycle, so it falls while every bank
-  // still has room for the beat in the R register and one on the pin.
+  // The ready register lags by a cycle, so it falls unless every bank
+  // still has room for a beat taken in this cycle and one more. A bank
+  // holds at most three beats when no beat is taken, so only the
+  // handshake itself is needed then.
   always_comb begin
     room = 1'b1;
-    for (int bank = 0; bank < BANK_COUNT; bank++) begin
-      if (({1'b0, bank_count[bank]} + {3'd0, push_valid[bank]}) > 4'd2) begin
+    for (int index = 0; index < BANK_COUNT; index++) begin
+      if (bank_next[index] > 3'd2) begin
         room = 1'b0;
       end
     end
   end
 
+  assign rready_next = room || !accept;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       rready_q <= 1'b0;
     end else begin
-      rready_q <= room;
+      rready_q <= rready_next;
     end
   end
 

@@ -12,7 +12,8 @@ module rre_rob
   input logic [TAG_WIDTH-1:0] push_tag,
   input logic push_row,
   input logic [BEAT_WIDTH-1:0] push_data,
-  output logic [BANK_COUNT-1:0][2:0] bank_count,
+  output logic [BANK_COUNT-1:0][2:0] bank_next,
+  output logic [BANK_COUNT-1:0] bank_busy,
   output logic [BANK_COUNT-1:0] written_valid,
   output logic [BANK_COUNT-1:0][TAG_WIDTH-1:0] written_tag,
   output logic [BANK_COUNT-1:0] written_row,
@@ -44,7 +45,7 @@ module rre_rob
     .push_tag(push_tag),
     .push_row(push_row),
     .push_data(push_data),
-    .count(bank_count[0]),
+    .count_next(bank_next[0]),
     .read_valid(read_valid && read_bank == 2'd0),
     .read_row(read_row),
     .read_data(read_data[0]),
@@ -63,7 +64,7 @@ module rre_rob
     .push_tag(push_tag),
     .push_row(push_row),
     .push_data(push_data),
-    .count(bank_count[1]),
+    .count_next(bank_next[1]),
     .read_valid(read_valid && read_bank == 2'd1),
     .read_row(read_row),
     .read_data(read_data[1]),
@@ -82,7 +83,7 @@ module rre_rob
     .push_tag(push_tag),
     .push_row(push_row),
     .push_data(push_data),
-    .count(bank_count[2]),
+    .count_next(bank_next[2]),
     .read_valid(read_valid && read_bank == 2'd2),
     .read_row(read_row),
     .read_data(read_data[2]),
@@ -101,7 +102,7 @@ module rre_rob
     .push_tag(push_tag),
     .push_row(push_row),
     .push_data(push_data),
-    .count(bank_count[3]),
+    .count_next(bank_next[3]),
     .read_valid(read_valid && read_bank == 2'd3),
     .read_row(read_row),
     .read_data(read_data[3]),
@@ -111,6 +112,15 @@ module rre_rob
     .bist(bist),
     .bist_fail(bist_fail[7:6])
   );
+
+  // The drain leaves a bank alone while its write buffer holds two
+  // beats or more, so that a run of fills into one bank drains before
+  // axi_rready has to fall.
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < BANK_COUNT; index++) begin
+      bank_busy[index] <= bank_next[index] >= 3'd2;
+    end
+  end
 
   // remember which bank each side read
   always_ff @(posedge clk) begin

@@ -12,7 +12,7 @@ module rre_rob_bank
   input logic [TAG_WIDTH-1:0] push_tag,
   input logic push_row,
   input logic [BEAT_WIDTH-1:0] push_data,
-  output logic [2:0] count,
+  output logic [2:0] count_next,
 
   // drain read, which wins over the buffer
   input logic read_valid,
@@ -36,6 +36,7 @@ module rre_rob_bank
   logic [DEPTH-1:0] entry_clk;
   logic [1:0] write_index;
   logic [1:0] read_index;
+  logic [2:0] count;
   logic write_now;
   logic chip_enable;
   logic [ROW_WIDTH-1:0] address;
@@ -56,9 +57,11 @@ module rre_rob_bank
       if (write_now) begin
         read_index <= read_index + 1'b1;
       end
-      count <= count + {2'd0, push_valid} - {2'd0, write_now};
+      count <= count_next;
     end
   end
+
+  assign count_next = count + {2'd0, push_valid} - {2'd0, write_now};
 
   // buffer entries
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry

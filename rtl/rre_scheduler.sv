@@ -18,9 +18,9 @@ module rre_scheduler
   input logic [TAG_COUNT-1:0][SLOT_COUNT-1:0] beat_valid,
   input logic [TAG_COUNT-1:0][7:0] packet_sequence,
 
-  // packets that have left, for the oldest pointer
-  input logic done_valid,
-  input logic [7:0] done_sequence,
+  // packets that have started, for the oldest pointer
+  input logic started_valid,
+  input logic [7:0] started_sequence,
   output logic [7:0] oldest_sequence,
   output logic [TAG_COUNT-1:0] oldest_match,
   output logic round_clear,
@@ -187,7 +187,7 @@ module rre_scheduler
     end
   end
 
-  // Move the oldest pointer past every packet that has left. The done
+  // Move the oldest pointer past every packet that has started. The done
   // map is indexed by sequence number, so fetch issue keeps fewer than
   // 256 packets in flight. The lookup is registered, and the pointer
   // moves at most every other cycle, which is the rate at which fetch
@@ -198,8 +198,8 @@ module rre_scheduler
       oldest_sequence <= '0;
       oldest_done <= 1'b0;
     end else begin
-      if (done_valid) begin
-        done_map[done_sequence] <= 1'b1;
+      if (started_valid) begin
+        done_map[started_sequence] <= 1'b1;
       end
       if (oldest_done) begin
         done_map[oldest_sequence] <= 1'b0;
@@ -212,6 +212,6 @@ module rre_scheduler
   end
 
   a_done_once: assert property (@(posedge clk) disable iff (reset !== 1'b0)
-    !done_valid || !done_map[done_sequence]);
+    !started_valid || !done_map[started_sequence]);
 
 endmodule

@@ -134,7 +134,7 @@ module rre_tag_state
       end
       for (int bank = 0; bank < BANK_COUNT; bank++) begin
         if (written_valid[bank] && written_tag[bank] == TAG_WIDTH'(tag)) begin
-          beat_valid[tag][{written_row[bank], 2'(bank)}] <= 1'b1;
+          beat_valid[tag][{written_row[bank], 2'(bank - tag)}] <= 1'b1;
         end
       end
       if (error_valid && error_tag == TAG_WIDTH'(tag)) begin
@@ -277,7 +277,7 @@ module rre_tag_state
 
   for (genvar bank = 0; bank < BANK_COUNT; bank++) begin : g_written_check
     a_written_once: assert property (@(posedge clk) disable iff (reset !== 1'b0)
-      !written_valid[bank] || (in_use[written_tag[bank]] && !beat_valid[written_tag[bank]][{written_row[bank], 2'(bank)}]));
+      !written_valid[bank] || (in_use[written_tag[bank]] && !beat_valid[written_tag[bank]][{written_row[bank], 2'(2'(bank) - written_tag[bank][1:0])}]));
   end
 
 endmodule
