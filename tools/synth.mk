@@ -24,7 +24,9 @@ $(SYNTH_NETLIST): $(RTL) constraints/func.sdc tools/synth.tcl tools/synth.mk
 	@grep -E 'FLOW-040|PROOF-001' $(SYNTH_DIR)/synth.log
 
 # eqcheck refuses a path through a link and inputs in its own folder, so it
-# runs in the real folder with its inputs one level below.
+# runs in the real folder with its inputs one level below. Where the
+# reference holds x, such as a read past the last of TAG_COUNT entries, the
+# netlist may give any value there, so the job takes x as don't care.
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
 EQUIV_DIR = $(abspath $(realpath $(BUILD))/synth/equiv)
 EQUIV_WALL_S ?= 3600
@@ -37,6 +39,9 @@ equiv: $(EQUIV_NETLIST)
 	@$(SYNTH_TOOL) ref --top rre $(addprefix --lib ,$(SYNTH_LIBS)) --remove-port scan_out \
 	  --findings $(EQUIV_DIR)/in/ref.found -o $(EQUIV_DIR)/in/ref.v $(RTL) > $(EQUIV_DIR)/ref.log 2>&1 \
 	  || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
+	@unknown=$$(grep -cE '^(x|undriven|full_case|parallel_case) ' $(EQUIV_DIR)/in/ref.found); \
+	  if [ $$unknown -gt 0 ]; then echo dont_care; else echo free; fi > $(EQUIV_DIR)/golden_x; \
+	  echo "equivalence: $$unknown unknown values in the RTL, golden_x $$(cat $(EQUIV_DIR)/golden_x)"
 	@echo "equivalence: copying $(EQUIV_NETLIST) without scan_out"
 	@perl -0777 -pe 's/(module\s+rre\s*\([^;]*?)\bscan_out\s*,\s*/$$1/s; s/\boutput\s*\[7:0\]\s*scan_out\s*;/wire [7:0] scan_out;/' \
 	  $(EQUIV_NETLIST) > $(EQUIV_DIR)/in/net.v
@@ -48,7 +53,7 @@ equiv: $(EQUIV_NETLIST)
 	  echo "verilog_design2_top: 'rre'"; \
 	  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(SYNTH_LIBS)))]"; \
 	  echo "mode: replace"; \
-	  echo "golden_x: free"; \
+	  echo "golden_x: $$(cat $(EQUIV_DIR)/golden_x)"; \
 	  echo "coarse_cells: true"; \
 	  echo "clock: [clk, tck]"; \
 	  echo "constants: {scan_en: 0}"; \
