@@ -104,3 +104,15 @@ with the layout estimate of synthesis in the notes.
      - 84,476 cells, 57.4%
      - Builder's tree with trunk rules, insertion 296 to 319 ps, 22 ps
        skew (slow). A trunk with equal-load taps gave 471 ps of skew.
+   * - `synth-96 <synth-96.rst>`_
+     - 2026-12-23
+     - c3a8ab9
+     - synthesis
+     - -254 ps
+     - -78 ns
+     - not timed
+     - not routed
+     - not routed
+     - 9,292 um2 of cells and 12,315 um2 of macros
+     - 62,120 cells at 96 tags. Estimate meets 943 ps with 3 ps to spare.
+       Equivalence inconclusive (exit 2) on reads past the last tag.
