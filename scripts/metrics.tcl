@@ -1,0 +1,144 @@
+# Layout metrics
+
+set layout $::env(METRICS_LAYOUT)
+set platform_dir [file join $::env(FLOW_HOME) platforms asap7]
+set macro_masters {fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeregfile_128x64}
+
+# Read the database, or a DEF with the kit's views
+if { ![file exists $layout] } {
+  error "layout $layout is missing"
+}
+puts "metrics: reading $layout"
+if { [file extension $layout] == ".odb" } {
+  read_db $layout
+} else {
+  read_lef [file join $platform_dir lef asap7_tech_1x_201209.lef]
+  foreach vt {L R SL} {
+    read_lef [file join $platform_dir lef asap7sc7p5t_28_${vt}_1x_220121a.lef]
+  }
+  foreach macro $macro_masters {
+    read_lef [file join $platform_dir lef $macro.lef]
+  }
+  read_def $layout
+}
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+set failures 0
+proc verdict { item value target ok } {
+  puts [format "metrics: %-26s %-24s %-26s %s" $item $value $target [expr { $ok ? "PASS" : "FAIL" }]]
+  if { !$ok } {
+    incr ::failures
+  }
+}
+
+# Sort the instances
+set cell_area 0.0
+set tap_area 0.0
+set macro_area 0.0
+set cells 0
+set slvt_cells 0
+set unplaced 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$master getName]
+  set area [expr { double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu) }]
+  if { [regexp {^(FILLER|DECAP)} $name] } {
+    continue
+  }
+  if { ![$inst isPlaced] } {
+    incr unplaced
+  }
+  if { [$master getType] == "BLOCK" } {
+    set macro_area [expr { $macro_area + $area }]
+  } elseif { [string match TAPCELL* $name] } {
+    set tap_area [expr { $tap_area + $area }]
+  } else {
+    set cell_area [expr { $cell_area + $area }]
+    incr cells
+    if { [string match *_ASAP7_75t_SL $name] } {
+      incr slvt_cells
+    }
+  }
+}
+set core [$block getCoreArea]
+set core_area [expr { double([$core dx]) * [$core dy] / ($dbu * $dbu) }]
+if { $core_area <= 0 || $cells == 0 } {
+  error "no core area or no standard cells in $layout"
+}
+
+# Utilization, cells, taps and macros over the core
+set utilization [expr { 100.0 * ($cell_area + $tap_area + $macro_area) / $core_area }]
+verdict utilization [format "%.1f%%" $utilization] "54% within 4 points" \
+  [expr { abs($utilization - 54.0) <= 4.0 }]
+
+# SLVT share of the standard cells
+set slvt_share [expr { 100.0 * $slvt_cells / $cells }]
+verdict slvt_share [format "%.1f%% (%d cells)" $slvt_share $slvt_cells] "at most 32%" \
+  [expr { $slvt_share <= 32.0 }]
+
+# Placed standard cells
+# The size is an estimate in the requirements, so a fifth either way is taken as about 50,000.
+verdict placed_cells [format "%d" $cells] "about 50,000 (40,000 to 60,000)" \
+  [expr { $cells >= 40000 && $cells <= 60000 }]
+verdict unplaced [format "%d" $unplaced] "0" [expr { $unplaced == 0 }]
+
+# Find a clock tree on clk
+# Before the tree is built the clk port drives the registers, gates and macros itself.
+set clock_port [$block findBTerm clk]
+if { $clock_port == "NULL" || [$clock_port getNet] == "NULL" } {
+  error "no clk port in $layout"
+}
+set tree 0
+foreach iterm [[$clock_port getNet] getITerms] {
+  if { [regexp {^(BUF|HB|CKBUF|INV|CKINV)} [[[$iterm getInst] getMaster] getName]] } {
+    set tree 1
+  }
+}
+
+if { !$tree } {
+  puts "metrics: clock_insertion and clock_skew  not measured, clk has no tree yet"
+} else {
+  # Time the tree at the slow corner
+  foreach macro $macro_masters {
+    read_liberty [file join $platform_dir lib NLDM $macro.lib]
+  }
+  foreach library [lsort [glob [file join $platform_dir lib NLDM asap7sc7p5t_*_SS_nldm_*.lib*]]] {
+    if { [regexp {_(L|R|SL)VT_SS_} $library] && ![string match *FAKE* $library] } {
+      read_liberty $library
+    }
+  }
+  read_sdc $::env(METRICS_SDC)
+  source [file join $platform_dir setRC.tcl]
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  report_worst_slack -max
+
+  # Latency at every register and macro clock pin on clk
+  set latencies {}
+  foreach pin [get_pins -hierarchical -filter "is_register_clock == 1"] {
+    if { "clk" ni [lmap clock [get_property $pin clocks] { get_name $clock }] } {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if { ![string is double -strict $arrival] } {
+      error "no clock arrival at [get_full_name $pin]"
+    }
+    lappend latencies $arrival
+  }
+  if { [llength $latencies] == 0 } {
+    error "no register clock pins on clk"
+  }
+  set latest [tcl::mathfunc::max {*}$latencies]
+  set earliest [tcl::mathfunc::min {*}$latencies]
+  verdict clock_insertion [format "%.1f ps (%d pins)" $latest [llength $latencies]] "at most 350 ps" \
+    [expr { $latest <= 350.0 }]
+  verdict clock_skew [format "%.1f ps" [expr { $latest - $earliest }]] "at most 80 ps" \
+    [expr { $latest - $earliest <= 80.0 }]
+}
+
+if { $failures > 0 } {
+  puts "metrics: $failures FAIL"
+  exit 1
+}
+puts "metrics: all PASS"
