@@ -119,7 +119,13 @@ foreach bank {0 1} {
 }
 
 # Place the QP context west of the central column, pins east
-set x [place_at $qp_context $x $core_bottom MY]
+# It is centred in the height like the ROB macros. The intake logic then gathers
+# at mid-height around its pins, and the request path crosses banks 0 and 1 on
+# M6 over the macros. With the macro on the core's bottom edge that path ran along
+# the 6 um strip under the banks and the 1 um die margin under the macro, where
+# global routing overflowed on M2 and M4.
+set context_y [expr { $core_bottom + ($core_height - [height_of $qp_context]) / 2 }]
+set x [place_at $qp_context $x $context_y MY]
 
 # Place the fetch lists over the tag table east of the central column, pins west
 set stack_height [expr { [height_of $qp_lists] + [height_of $tag_table] }]

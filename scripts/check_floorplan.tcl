@@ -390,8 +390,9 @@ verdict [expr { $enabled == $scan_flops }] scan_enable "$enabled of $scan_flops 
 # Estimate the M6 demand over each ROB macro column
 # Over a macro only M6 runs east-west. Each signal net whose pins lie on both sides of
 # the column must cross it, and a macro pin counts where it lies. The router keeps
-# back a quarter of each layer's tracks on this platform, and the M6 power straps
+# back the share of M4 to M7 that the flow settings give, and the M6 power straps
 # take their own share.
+set m6_reserve [flow_setting UPPER_LAYER_ADJUSTMENT]
 set m6 [$tech findLayer M6]
 set m6_pitch [um [$m6 getPitch]]
 set m6_spacing [um [$m6 getSpacing]]
@@ -440,7 +441,7 @@ foreach inst [lsort -command { apply { { a b } {
       }
     }
   }
-  set usable [expr { int(($tracks - $strap_tracks) * 0.75) }]
+  set usable [expr { int(($tracks - $strap_tracks) * (1.0 - $m6_reserve)) }]
   set demand 0
   foreach span $crossings {
     if { [lindex $span 0] < $left && [lindex $span 1] > $right } {
