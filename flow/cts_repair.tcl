@@ -53,11 +53,12 @@ if { [llength $leaves] == 0 } {
   utl::error FLW 971 "Clock repair: no leaf nets found in the register tree"
 }
 
-# Give each macro a leaf buffer of its own beside its clock pin
+# Give each macro clock pin a leaf buffer of its own beside it
 # The buffer copies the nearest leaf buffer of the register tree and hangs on
 # the same net, so the macro sees the arrival of the registers at that depth.
-# Hanging the pin on a leaf net directly put up to 67 um of wire behind it.
-array set macro_net {}
+# Hanging the pin on a leaf net directly put up to 67 um of wire behind it. A macro
+# clock pin loads 25 fF, so the tag table's read and write clocks on one shared
+# buffer reached 73 ps of slew at the typical corner, over the 60 ps limit.
 foreach iterm $::macro_clock_pins {
   set inst [$iterm getInst]
   lassign [$iterm getAvgXY] found pin_x pin_y
@@ -71,28 +72,26 @@ foreach iterm $::macro_clock_pins {
       set best_distance $distance
     }
   }
-  if { ![info exists macro_net([$inst getName])] } {
-    set leaf_buffer ""
-    foreach leaf_iterm [$best getITerms] {
-      if { [$leaf_iterm isOutputSignal] } {
-        set leaf_buffer [$leaf_iterm getInst]
-      }
+  set leaf_buffer ""
+  foreach leaf_iterm [$best getITerms] {
+    if { [$leaf_iterm isOutputSignal] } {
+      set leaf_buffer [$leaf_iterm getInst]
     }
-    set parent [[$leaf_buffer findITerm A] getNet]
-    set name [string map {. _ / _ \\ {} [ _ ] _} [$inst getName]]
-    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clock_macro_$name]
-    set offset [expr { [$inst getOrient] == "MY" ? round(2.5 * $dbu) : -round(2.5 * $dbu) }]
-    $buffer setLocation [expr { round($pin_x) + $offset }] [expr { round($pin_y) }]
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $parent
-    set net [odb::dbNet_create $block clock_macro_net_$name]
-    $net setSigType CLOCK
-    [$buffer findITerm Y] connect $net
-    set macro_net([$inst getName]) $net
-    puts [format "Clock repair: %s on a copy of %s, %.1f um from it" [$inst getName] \
-      [$leaf_buffer getName] [expr { double($best_distance) / $dbu }]]
   }
-  $iterm connect $macro_net([$inst getName])
+  set parent [[$leaf_buffer findITerm A] getNet]
+  set pin_name [[$iterm getMTerm] getName]
+  set name [string map {. _ / _ \\ {} [ _ ] _} [$inst getName]]_$pin_name
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clock_macro_$name]
+  set offset [expr { [$inst getOrient] == "MY" ? round(2.5 * $dbu) : -round(2.5 * $dbu) }]
+  $buffer setLocation [expr { round($pin_x) + $offset }] [expr { round($pin_y) }]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $parent
+  set net [odb::dbNet_create $block clock_macro_net_$name]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  puts [format "Clock repair: %s/%s on a copy of %s, %.1f um from it" [$inst getName] $pin_name \
+    [$leaf_buffer getName] [expr { double($best_distance) / $dbu }]]
 }
 global_connect
 
