@@ -7,7 +7,7 @@ LAYOUT_THREADS = 8
 LAYOUT_WORK ?= $(CURDIR)/build/flow
 LAYOUT_NETLIST ?= $(CURDIR)/build/synth/rre.v
 LAYOUT_SDC ?= $(firstword $(wildcard $(CURDIR)/constraints/func.sdc) $(LAYOUT_WORK)/func.sdc)
-LAYOUT_VARIANT ?= base
+LAYOUT_VARIANT ?= $(or $(FLOW_VARIANT),base)
 LAYOUT_RESULTS = $(LAYOUT_WORK)/results/asap7/rre/$(LAYOUT_VARIANT)
 LAYOUT_LOGS = $(LAYOUT_WORK)/logs/asap7/rre/$(LAYOUT_VARIANT)
 LAYOUT_REPORTS = $(LAYOUT_WORK)/reports/asap7/rre/$(LAYOUT_VARIANT)
@@ -25,6 +25,7 @@ LAYOUT_HOOKS_3_2_place_iop = flow/pins.tcl
 LAYOUT_HOOKS_3_5_place_dp = flow/place_repair.tcl
 LAYOUT_HOOKS_4_1_cts = flow/clock_tree.tcl flow/cts_repair.tcl
 LAYOUT_HOOKS_5_1_grt = flow/global_route.tcl
+LAYOUT_HOOKS_5_2_route = flow/eco_route.tcl
 LAYOUT_HOOKS_6_1_fill = flow/layer_rc.tcl
 
 # Settings of flow/config.mk that each stage is the first to read
@@ -64,8 +65,8 @@ LAYOUT_MAKE = $(MAKE) --no-print-directory -C $(LAYOUT_WORK) -f $(FLOW_HOME)/Mak
   -o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc \
   $(foreach file,$(wildcard $(CURDIR)/flow/*),-o $(file))
 
-.PHONY: layout-inputs layout-floorplan layout-place layout-cts layout-grt layout-route layout-final \
-  layout-def layout-check layout-image layout-netlist layout-report layout-clean
+.PHONY: layout-inputs layout-floorplan layout-place layout-cts layout-grt layout-route layout-eco layout-final \
+  layout-route-check layout-clock-report layout-def layout-check layout-image layout-netlist layout-report layout-clean
 
 # Start from the netlist when it or the constraints change
 layout-inputs:
@@ -134,13 +135,52 @@ layout-route: layout-inputs
 	$(LAYOUT_RECORD_INPUTS)
 	$(LAYOUT_WRITE_DEFS)
 
+# Clear the router's last markers before fill
+# The ECO replaces 5_2_route.odb, and the router's own result is kept as
+# 5_2_route_drt.odb. The checksum of the database that the ECO left is kept in
+# 5_2_route.eco, so a database with that checksum is not worked on again.
+layout-eco: layout-inputs
+	$(LAYOUT_MAKE) $(LAYOUT_RESULTS)/5_2_route.odb
+	$(LAYOUT_RECORD_INPUTS)
+	@if [ "$$(md5sum < $(LAYOUT_RESULTS)/5_2_route.odb)" = "$$(cat $(LAYOUT_RESULTS)/5_2_route.eco 2>/dev/null)" ]; then \
+	  echo "Layout: routing ECO already done on 5_2_route.odb"; \
+	else \
+	  echo "Layout: routing ECO on 5_2_route.odb"; \
+	  rm -f $(LAYOUT_RESULTS)/5_2_eco.odb $(LAYOUT_LOGS)/5_2_eco.log; \
+	  $(LAYOUT_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco > /dev/null 2>&1; \
+	  grep "^Routing ECO:" $(LAYOUT_LOGS)/5_2_eco.log; \
+	  grep -q "^Routing ECO: clean" $(LAYOUT_LOGS)/5_2_eco.log || { echo "Layout: the routing ECO left faults"; exit 1; }; \
+	  cp -p $(LAYOUT_RESULTS)/5_2_route.odb $(LAYOUT_RESULTS)/5_2_route_drt.odb; \
+	  mv $(LAYOUT_RESULTS)/5_2_eco.odb $(LAYOUT_RESULTS)/5_2_route.odb; \
+	  md5sum < $(LAYOUT_RESULTS)/5_2_route.odb > $(LAYOUT_RESULTS)/5_2_route.eco; \
+	fi
+
 # Final report, fill and GDS
-layout-final: layout-inputs
+layout-final: layout-eco
 	$(LAYOUT_MAKE) finish
 	$(LAYOUT_RECORD_INPUTS)
 	$(LAYOUT_WRITE_DEFS)
 	@test -s $(LAYOUT_RESULTS)/6_final.gds || { echo "Layout: no GDS written"; exit 1; }
 	@echo "Layout: GDS in $(LAYOUT_RESULTS)/6_final.gds"
+	$(MAKE) --no-print-directory layout-route-check
+
+# Check the finished layout with the router's checker
+# Markers, antenna faults and unrouted nets come from flow/eco_check.tcl, and
+# opens from laypnr's own wiring check.
+layout-route-check:
+	@test -f $(LAYOUT_RESULTS)/6_final.odb || { echo "Layout: no finished database to check"; exit 1; }
+	@ODB_FILE=$(LAYOUT_RESULTS)/6_final.odb DRC_FILE=$(LAYOUT_REPORTS)/6_route_check_drc.rpt \
+	  $(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) -exit $(CURDIR)/flow/eco_check.tcl > $(LAYOUT_LOGS)/6_route_check.log 2>&1 \
+	  || { tail -20 $(LAYOUT_LOGS)/6_route_check.log; exit 1; }
+	@printf '%s\n' 'read_db $(LAYOUT_RESULTS)/6_final.odb' 'puts "Route check: [check_wiring] opens"' \
+	  > $(LAYOUT_LOGS)/6_route_wiring.tcl
+	@$(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) -exit $(LAYOUT_LOGS)/6_route_wiring.tcl > $(LAYOUT_LOGS)/6_route_wiring.log 2>&1 \
+	  || { tail -20 $(LAYOUT_LOGS)/6_route_wiring.log; exit 1; }
+	@grep -h "^Route check:" $(LAYOUT_LOGS)/6_route_check.log $(LAYOUT_LOGS)/6_route_wiring.log
+	@grep -q "^Route check: 0 markers, 0 antenna nets, 0 unrouted nets$$" $(LAYOUT_LOGS)/6_route_check.log \
+	  && grep -q "^Route check: 0 opens$$" $(LAYOUT_LOGS)/6_route_wiring.log \
+	  || { echo "Layout: the finished layout has routing faults"; exit 1; }
+	@echo "Layout: routing clean"
 
 layout-def:
 	$(LAYOUT_WRITE_DEFS)
@@ -167,6 +207,17 @@ layout-netlist: layout-place
 	  $(LAYOUT_TOOL) -exit $(CURDIR)/flow/write_netlist.tcl > $(LAYOUT_LOGS)/3_place_netlist.log 2>&1 \
 	  || { tail -20 $(LAYOUT_LOGS)/3_place_netlist.log; exit 1; }
 	@echo "Layout: placed netlist in $(LAYOUT_RESULTS)/3_place.v; check it with make equiv EQUIV_NETLIST=$(LAYOUT_RESULTS)/3_place.v"
+
+# Report clock arrival and slew of the finished layout at the typical and slow corners
+layout-clock-report:
+	@test -f $(LAYOUT_RESULTS)/6_final.spef || { echo "Layout: no extracted parasitics to time"; exit 1; }
+	@$(foreach corner,typical slow, \
+	  rm -f $(LAYOUT_LOGS)/6_clock_$(corner).log; \
+	  $(LAYOUT_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/clock_report.tcl RUN_LOG_NAME_STEM=6_clock_$(corner) CLOCK_CORNER=$(corner) \
+	    > /dev/null 2>&1; \
+	  grep -q "^Clock report: done" $(LAYOUT_LOGS)/6_clock_$(corner).log \
+	    || { grep -E "Error|ERROR" $(LAYOUT_LOGS)/6_clock_$(corner).log; echo "Layout: the $(corner) clock report did not finish"; exit 1; }; \
+	  grep "^Clock report:" $(LAYOUT_LOGS)/6_clock_$(corner).log | grep -v done;)
 
 # Report paths and congestion of the placed design
 layout-report:
