@@ -1,0 +1,67 @@
+# Project sign-off scripts with poppy and laypnr
+
+SCRIPTS_BUILD = $(CURDIR)/build/scripts
+SCRIPTS_THREADS ?= 3
+SCRIPTS_CELLS = $(SCRIPTS_BUILD)/cells
+SCRIPTS_ODB ?= $(LAYOUT_RESULTS)/3_place.odb
+SCRIPTS_PLACED_NETLIST = $(SCRIPTS_BUILD)/3_place.v
+SCRIPTS_NETLIST ?= $(SCRIPTS_PLACED_NETLIST)
+SCRIPTS_KIT_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+
+export FLOW_HOME SCRIPTS_BUILD SCRIPTS_THREADS
+
+.PHONY: check-scan check-reset check-power-ratio check-metrics check-scripts scripts-cells
+
+# Write the netlist of the placed database
+$(SCRIPTS_PLACED_NETLIST): $(SCRIPTS_ODB)
+	@mkdir -p $(SCRIPTS_BUILD)
+	@echo "scripts: writing $(notdir $@) from $(SCRIPTS_ODB)"
+	@printf '%s\n' "read_db $(SCRIPTS_ODB)" "write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $@" \
+	  > $(SCRIPTS_BUILD)/write_netlist.tcl
+	@laypnr -no_splash -threads $(SCRIPTS_THREADS) -exit $(SCRIPTS_BUILD)/write_netlist.tcl \
+	  > $(SCRIPTS_BUILD)/write_netlist.log 2>&1 || { tail -20 $(SCRIPTS_BUILD)/write_netlist.log; exit 1; }
+
+# Copy the kit's cell models for poppy
+# The kit ships RVT models only, so the LVT and SLVT cells are renamed copies. Poppy
+# takes an unnamed primitive instance only after the primitive's declaration, so the
+# primitives go into files of their own, which are read first.
+$(SCRIPTS_CELLS)/ready: $(wildcard $(SCRIPTS_KIT_MODELS)/asap7sc7p5t_*.v)
+	@test -d $(SCRIPTS_KIT_MODELS) || { echo "scripts: no cell models in $(SCRIPTS_KIT_MODELS)"; exit 1; }
+	@rm -rf $(SCRIPTS_CELLS)
+	@mkdir -p $(SCRIPTS_CELLS)
+	@echo "scripts: copying the cell models of $(SCRIPTS_KIT_MODELS)"
+	@for model in $(SCRIPTS_KIT_MODELS)/asap7sc7p5t_*.v; do \
+	  name=$$(basename $$model .v); \
+	  for vt in R L SL; do \
+	    sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" -e "s/altos_/altos_$${vt}_/g" $$model | \
+	    awk -v primitives=$(SCRIPTS_CELLS)/primitives_$${vt}_$$name.v -v cells=$(SCRIPTS_CELLS)/cells_$${vt}_$$name.v \
+	      '/^`ifdef _udp_def_/ { inside = 1 } { print > (inside ? primitives : cells) } inside && /^`endif/ { inside = 0 }'; \
+	  done; \
+	done
+	@touch $@
+
+scripts-cells: $(SCRIPTS_CELLS)/ready
+
+# Scan shift through every chain
+check-scan: $(SCRIPTS_NETLIST) $(SCRIPTS_CELLS)/ready
+	@tools/scan_shift.sh $(SCRIPTS_NETLIST)
+
+# Control outputs after reset from X
+check-reset: $(SCRIPTS_NETLIST) $(SCRIPTS_CELLS)/ready
+	@tools/reset_x.sh $(SCRIPTS_NETLIST)
+
+# Virus against sustained standard-cell power
+check-power-ratio: $(SCRIPTS_NETLIST) $(SCRIPTS_CELLS)/ready
+	@tools/power_ratio.sh $(SCRIPTS_NETLIST)
+
+# Utilization, Vt mix, size and clock tree of the database
+check-metrics: $(SCRIPTS_ODB)
+	@mkdir -p $(SCRIPTS_BUILD)
+	@echo "metrics: $(SCRIPTS_ODB)"
+	@METRICS_LAYOUT=$(SCRIPTS_ODB) METRICS_SDC=$(CURDIR)/constraints/func.sdc \
+	  timeout 600 laypnr -no_splash -threads $(SCRIPTS_THREADS) -exit scripts/metrics.tcl \
+	  > $(SCRIPTS_BUILD)/metrics.log 2>&1; status=$$?; \
+	  grep '^metrics:' $(SCRIPTS_BUILD)/metrics.log; \
+	  test $$status -eq 0 || { tail -3 $(SCRIPTS_BUILD)/metrics.log; echo "metrics: FAIL, exit $$status"; exit 1; }
+
+check-scripts: check-scan check-reset check-power-ratio check-metrics
