@@ -3,17 +3,18 @@
 SCRIPTS_BUILD = $(CURDIR)/build/scripts
 SCRIPTS_THREADS ?= 3
 SCRIPTS_CELLS = $(SCRIPTS_BUILD)/cells
-SCRIPTS_ODB ?= $(LAYOUT_RESULTS)/3_place.odb
-SCRIPTS_PLACED_NETLIST = $(SCRIPTS_BUILD)/3_place.v
-SCRIPTS_NETLIST ?= $(SCRIPTS_PLACED_NETLIST)
+SCRIPTS_ODB ?= $(firstword $(wildcard $(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_RESULTS)/5_route.odb) \
+  $(LAYOUT_RESULTS)/3_place.odb)
+SCRIPTS_LAYOUT_NETLIST = $(SCRIPTS_BUILD)/$(basename $(notdir $(SCRIPTS_ODB))).v
+SCRIPTS_NETLIST ?= $(SCRIPTS_LAYOUT_NETLIST)
 SCRIPTS_KIT_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
 export FLOW_HOME SCRIPTS_BUILD SCRIPTS_THREADS
 
 .PHONY: check-scan check-reset check-power-ratio check-metrics check-scripts scripts-cells
 
-# Write the netlist of the placed database
-$(SCRIPTS_PLACED_NETLIST): $(SCRIPTS_ODB)
+# Write the netlist of the latest database, final, routed or placed
+$(SCRIPTS_LAYOUT_NETLIST): $(SCRIPTS_ODB)
 	@mkdir -p $(SCRIPTS_BUILD)
 	@echo "scripts: writing $(notdir $@) from $(SCRIPTS_ODB)"
 	@printf '%s\n' "read_db $(SCRIPTS_ODB)" "write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $@" \
@@ -62,6 +63,6 @@ check-metrics: $(SCRIPTS_ODB)
 	  timeout 600 laypnr -no_splash -threads $(SCRIPTS_THREADS) -exit scripts/metrics.tcl \
 	  > $(SCRIPTS_BUILD)/metrics.log 2>&1; status=$$?; \
 	  grep '^metrics:' $(SCRIPTS_BUILD)/metrics.log; \
-	  test $$status -eq 0 || { tail -3 $(SCRIPTS_BUILD)/metrics.log; echo "metrics: FAIL, exit $$status"; exit 1; }
+	  test $$status -eq 0 || { grep '^Error' $(SCRIPTS_BUILD)/metrics.log; echo "metrics: FAIL, exit $$status"; exit 1; }
 
 check-scripts: check-scan check-reset check-power-ratio check-metrics
