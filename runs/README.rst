@@ -116,3 +116,15 @@ with the layout estimate of synthesis in the notes.
      - 9,292 um2 of cells and 12,315 um2 of macros
      - 62,120 cells at 96 tags. Estimate meets 943 ps with 3 ps to spare.
        Equivalence inconclusive (exit 2) on reads past the last tag.
+   * - `route-clean <route-clean.rst>`_
+     - 2026-12-23
+     - f3ef6a5
+     - GDS
+     - +26.1 ps
+     - 0
+     - +4.4 ps
+     - 0 tracks at placement, 2 at routing
+     - 0
+     - 84,046 cells, 57%
+     - QP context centred, request pins over its height, routing ECO
+       before fill, one leaf buffer per macro clock pin. RTL d1b2bb8.
