@@ -37,6 +37,7 @@ EARLY_INPUT ?= $(SYNTH_NETLIST)
 early: $(EARLY_INPUT)
 	signoff run signoff/rre.toml --early $(EARLY_INPUT) --out $(BUILD)/signoff-early
 
-# landing checks, with the early run on the placed design
-ci: bench synth equiv layout-place
+# landing checks, with equivalence and the early run on the placed design
+ci: bench synth layout-netlist
+	$(MAKE) equiv EQUIV_NETLIST=$(LAYOUT_RESULTS)/3_place.v
 	$(MAKE) early EARLY_INPUT=$(LAYOUT_RESULTS)/3_place.def
