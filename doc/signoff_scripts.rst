@@ -1,0 +1,267 @@
+Project sign-off scripts
+========================
+
+The sign-off command judges function, equivalence, timing, layout, power
+and IR drop. Four short scripts of the project cover the targets that it
+does not measure: the scan shift through every chain, the control outputs
+after a reset from an unknown state, the power ratio of the virus run to
+the sustained run, and the layout metrics of the floorplan and clock tree.
+Each one prints its progress, ends with PASS or FAIL, and exits non-zero
+when a target is missed or when it cannot run (a missing file, a crash, a
+time-out or a line that it cannot read).
+
+Running the scripts
+-------------------
+
+You run them from the top of the checkout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Make target
+     - Input
+     - Run time
+   * - scan shift through all eight chains
+     - ``make check-scan``
+     - netlist
+     - about 15 s
+   * - control outputs known after reset
+     - ``make check-reset``
+     - netlist
+     - about 5 s
+   * - virus power at least 1.15 times sustained
+     - ``make check-power-ratio``
+     - netlist
+     - about 6 min
+   * - utilization, SLVT share, size, clock tree
+     - ``make check-metrics``
+     - database
+     - under 1 min
+
+The make include takes the latest database of the layout flow
+(``6_final.odb``, else ``5_route.odb``, else ``3_place.odb``), writes its
+netlist into ``build/scripts/`` and copies the kit's cell models there at
+run time, with LVT and SLVT copies of the RVT
+models that the kit ships. To check another database, give
+``SCRIPTS_ODB=FILE``. To check another netlist, such as the final one that
+sign-off writes, give ``SCRIPTS_NETLIST=FILE``. The scripts use at most
+three threads (``SCRIPTS_THREADS``). The tool commands themselves are in
+the make include and the runners under ``tools/``.
+
+Scan shift
+----------
+
+The count (``scripts/scan_shift.tcl``) reads the netlist in OpenROAD and
+follows each chain from ``scan_in[i]`` to ``scan_out[i]`` through any
+buffers and inverters. It fails when a chain forks, stops or reaches a cell
+that is not a scan flop, and when the flops on the chains do not add up to
+the SDFH flops in the netlist. It gives each chain's length and whether the
+chain inverts, which it does when the flops and inverters on it are odd in
+number, since SDFH has only QN.
+
+The testbench (``scripts/scan_shift.sv``) holds ``scan_en`` at 1 and runs
+``clk`` at 100 MHz from an unknown state in four states. It shifts a 0011
+pattern into every chain for the longest chain's length plus 256 cycles,
+with an 8-bit marker at a different place on each chain, so that a wrong
+length or two chains that are swapped cannot match. Each ``scan_out`` must
+carry the pattern from the counted length on, with the counted inversion,
+and never X or Z. When a chain misses, the testbench reports the delay and
+polarity at which it does see the pattern, if any.
+
+The simulation has no delays, so shift timing is left to the shift mode of
+sign-off. Capture is not simulated, and neither are the TAP registers and
+port reset synchronizers, which are not scanned.
+
+Reset from X
+------------
+
+The testbench (``scripts/reset_x.sv``) runs the netlist in four states with
+every register and every macro word unknown. It holds ``rst_n`` low for 16
+``clk`` cycles at 1.06 GHz and ``trst_n`` low for two ``tck`` cycles, with
+every other input at 0 and ``tms`` at 1. From the end of each reset it
+samples ``req_ready``, ``axi_arvalid``, ``axi_rready``, ``rsp_valid``,
+``rsp_sop``, ``rsp_eop`` and ``tdo`` on every falling edge of ``clk`` for 600
+cycles. Every sample must be 0 or 1, ``req_ready`` must rise within the 600
+cycles after the walk, and it must stay high once it has risen.
+
+Data outputs and the behaviour while the resets are low are not checked,
+and no traffic is sent. The functional checks of the resets are the
+bench's.
+
+Power ratio
+-----------
+
+The runner runs the bench's ``+test=virus`` and ``+test=sustained`` on the
+netlist, with the macros' models, and reads each run's steady-state window
+from its printout. The virus run prints ``virus_start_ns`` and
+``virus_stop_ns``. The sustained run measures its rate over the 3,000
+cycles before the line that gives its fixed-latency figure, and that window
+is used, because the fixed-latency half has the higher rate of the two.
+Each run is then repeated, and the simulator records the activity of every
+net of the netlist over the window and stops at its end.
+
+``scripts/power_ratio.tcl`` reads the typical libraries, the netlist and
+the functional constraints in OpenSTA, and sets each net's toggles and high
+time on every pin of the net. It reads one data pin back to confirm the
+units, and fails unless every record names a net of the netlist. The
+standard-cell power is the total less the macro group. The script prints
+both figures and their ratio, and fails below 1.15.
+
+The activity is given as toggles per ``clk`` period, because this OpenSTA
+ignores ``set_power_activity -density``. Pins on the ungated ``clk`` net keep
+the clock's own activity, which is the same. Time in which a net was
+unknown counts toward neither level. The placed netlist has no parasitics,
+so switching power on the wires is left out, and the figures are below
+sign-off's own power figure. The SRAMs have a typical view only.
+
+Layout metrics
+--------------
+
+``scripts/metrics.tcl`` reads a database, or a DEF with the kit's views, and
+checks the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Counted as
+   * - utilization
+     - 54%, within 4 points
+     - cells, taps and macros over the core
+   * - SLVT share
+     - at most 32%
+     - SLVT cells over all standard cells except taps, fill and decap
+   * - placed cells
+     - about 50,000, taken as 40,000 to 60,000
+     - standard cells except taps, fill and decap
+   * - unplaced instances
+     - 0
+     -
+   * - clock insertion delay
+     - at most 350 ps
+     - latest clock arrival at a register or macro clock pin on ``clk``
+   * - clock skew
+     - at most 80 ps
+     - latest less earliest of those arrivals
+
+The clock figures are measured only once ``clk`` drives a tree. Until then
+the script says that they are not measured. They are timed at the slow
+corner with propagated clocks and parasitics estimated from placement, and
+the skew is taken over every sink at once, which is stricter than the skew
+between launching and capturing registers.
+
+Results on the current design
+-----------------------------
+
+These figures come from the routed database (``5_route.odb``) and its
+netlist. The scan and reset checks gave the same figures on the placed
+netlist, and the power ratio was 1.038 there (21.818 and 21.014 mW).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+     - Target
+     - Result
+   * - scan chains
+     - 16,459 flops, chains of 2,057 and 2,058, chains 1, 3, 4, 6 and 7
+       inverting
+     - pattern at every ``scan_out`` after the counted length
+     - PASS
+   * - reset from X
+     - all seven outputs known, ``req_ready`` high 261 cycles after
+       ``rst_n``
+     - known for 600 cycles
+     - PASS
+   * - standard-cell power
+     - virus 29.069 mW, sustained 27.796 mW, ratio 1.046
+     - ratio at least 1.15
+     - FAIL
+   * - utilization
+     - 58.0%
+     - 54% within 4 points
+     - FAIL
+   * - SLVT share
+     - 3.1% (2,511 cells)
+     - at most 32%
+     - PASS
+   * - placed cells
+     - 81,397
+     - about 50,000
+     - FAIL
+   * - clock insertion delay
+     - 160.4 ps over 16,478 register and macro clock pins
+     - at most 350 ps
+     - PASS
+   * - clock skew
+     - 50.9 ps
+     - at most 80 ps
+     - PASS
+
+The power ratio misses because the sequential cells and the clock tree take
+23.9 mW of the virus figure and 23.4 mW of the sustained one, power that
+the clock drives alike in both runs, so the extra switching of the virus
+moves only the few milliwatts of logic that remain (5.2 against 4.4 mW). The size is over the
+estimate by about 60% at 96 tags (71,109 cells after placement), and the
+cells that the clock tree and repair add after placement take utilization
+just past its band.
+
+Failing inputs
+--------------
+
+Each script was run once on a bad input from ``tests/scripts_fail/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Bad input
+     - Fault
+   * - scan shift
+     - ``scan_enable_cut.v``
+     - eight chains of two flops, with ``SE`` of the second flop of chain 3
+       tied low
+   * - reset from X
+     - ``reset_ready_unreset.v``
+     - ``req_ready`` from a flop without a reset
+   * - power ratio
+     - ``power_swapped_runs.txt``
+     - the two runs swapped, so the sustained run stands as the virus
+   * - layout metrics
+     - ``metrics_small.def``
+     - five cells, four of them SLVT, in a small core
+
+``tools/scan_shift.sh tests/scripts_fail/scan_enable_cut.v`` printed::
+
+   scan chains: counted, 16 flops on 8 chains
+   scan shift: chain 2 length 2, not inverting, pattern seen after 2 cycles
+   scan shift: FAIL chain 3 expected after 2 cycles not inverted, 128 of 256 bits differ
+   scan shift:   pattern never seen whole at scan_out[3]
+   SCAN FAIL
+
+``tools/reset_x.sh tests/scripts_fail/reset_ready_unreset.v`` printed::
+
+   reset x: FAIL req_ready is x in cycle 1, 600 samples in all
+   reset x: FAIL req_ready never rose in 600 cycles
+   RESET FAIL
+
+``tools/power_ratio.sh build/scripts/3_place.v
+tests/scripts_fail/power_swapped_runs.txt`` printed::
+
+   power ratio: virus window 1766.2 to 4595.2 ns
+   power ratio: sustained window 2121.8 to 22310.4 ns
+   power ratio: virus standard cells 21.014 mW
+   power ratio: sustained standard cells 21.818 mW
+   power ratio: virus 21.014 mW, sustained 21.818 mW, ratio 0.963 (target at least 1.15)
+   power ratio: FAIL ratio 0.963 is below 1.15
+
+The metrics script on ``metrics_small.def`` printed::
+
+   metrics: utilization                5.0%                     54% within 4 points        FAIL
+   metrics: slvt_share                 80.0% (4 cells)          at most 32%                FAIL
+   metrics: placed_cells               5                        about 50,000 (40,000 to 60,000) FAIL
+   metrics: 3 FAIL
+
