@@ -128,3 +128,15 @@ with the layout estimate of synthesis in the notes.
      - 84,046 cells, 57%
      - QP context centred, request pins over its height, routing ECO
        before fill, one leaf buffer per macro clock pin. RTL d1b2bb8.
+   * - `signoff-full1 <signoff-full1.rst>`_
+     - 2026-12-23
+     - bf20971
+     - whole sign-off
+     - +27.0 ps
+     - 0
+     - +1.3 ps
+     - 0 (routed)
+     - 3 router markers
+     - 11,804 um2 of cells, 57.4%
+     - SIGNOFF FAIL. IR drop 5.29% against 2.4%; scan_en slew; bench
+       sustained and config runs fail on the RTL.
