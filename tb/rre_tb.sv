@@ -297,6 +297,14 @@ module rre_tb;
   longint unsigned r_beats = 0;
   logic [6:0] last_arid = '0;
   logic [127:0] arids_seen = '0;
+  logic [6:0] arid_of[longint unsigned];
+
+  // turns of QPs that stay ready
+  bit watch_turns = 1'b0;
+  bit turn_member[256];
+  int last_turn[256];
+  int turn_count = 0;
+  bit turn_fault = 1'b0;
 
   // complete packets held behind one that waits for its data
   bit watch_holds = 1'b0;
@@ -339,6 +347,10 @@ module rre_tb;
 
   function automatic int max_of(int a, int b);
     return a > b ? a : b;
+  endfunction
+
+  function automatic int min_of(int a, int b);
+    return a < b ? a : b;
   endfunction
 
   // stop with a failure
@@ -645,6 +657,21 @@ module rre_tb;
       report_error($sformatf("QP %0d psn %h started before its first host beat came in", packet_qp, packet.psn));
   endfunction
 
+  // Round-robin gives every other QP that stays ready a turn between two
+  // turns of one QP.
+  function automatic void count_turn(int qp);
+    if (!watch_turns || !turn_member[qp])
+      return;
+    turn_count++;
+    for (int q = 0; q < 256; q++)
+      if (q != qp && turn_member[q] && expected_packets[q].size() > 0 && last_turn[qp] > 0
+          && last_turn[q] < last_turn[qp] && !turn_fault) begin
+        turn_fault = 1'b1;
+        report_error($sformatf("QP %0d went twice while QP %0d, ready all along, waited", qp, q));
+      end
+    last_turn[qp] = turn_count;
+  endfunction
+
   // another QP's next packet has all its data
   function automatic bit complete_packet_waiting(int busy_qp);
     foreach (qp_list[i])
@@ -701,6 +728,7 @@ module rre_tb;
     packet_error = range_has_error(packet.address, longint'(packet.length));
     started_ordinal[packet.serial] = read_packets_started++;
     check_early_start();
+    count_turn(found);
 
     // header fields
     if (int'(rsp_length) != packet.length)
@@ -980,6 +1008,7 @@ module rre_tb;
       if (axi_arvalid && axi_arready) begin
         last_arid = axi_arid;
         arids_seen[axi_arid] = 1'b1;
+        arid_of[fetch_key(axi_araddr, int'(axi_arlen) + 1)] = axi_arid;
       end
 
       // count cycles that a complete packet waits
@@ -1613,7 +1642,7 @@ module rre_tb;
     int worst;
     int cycles;
     logic [63:0] address;
-    watchdog_cycles = 20000;
+    watchdog_cycles = 150000;
     worst = 0;
     next_psn[3] = 24'h000300;
     configure_qp(3, 1'b1, 5, 24'h0);
@@ -1639,6 +1668,7 @@ module rre_tb;
     $display("FIGURE idle_head_latency_cycles %0d", worst);
     early_start_races();
     sequence_wrap();
+    tag_sweep();
   endtask
 
   task automatic run_random();
@@ -2395,6 +2425,127 @@ module rre_tb;
     clear_fetch_timing();
   endtask
 
+  // one round of the tag sweep on a packet that lacks its second fetch
+  task automatic sweep_waiting(logic [63:0] base, int fillers, output int head_tag);
+    logic [63:0] head;
+
+    // Tags are handed out while nothing drains, and a held oldest READ
+    // keeps the packet, which lacks its second fetch, from an early start.
+    send_write(0, 8'h01, 64'd0);
+    hold_fetch(base, 1, 1'b1);
+    issue_read(18, base, 32'd32);
+    for (int i = 0; i < fillers; i++)
+      issue_read(12 + i % 4, base + 64'h1000 + 64'(i) * 64'h100, 32'd32);
+    head = base + 64'h8000;
+    hold_fetch(head + 64'h100, 8, 1'b1);
+    issue_read(16, head, 32'd512);
+    wait_fetched(2, 5000, "sweep fillers");
+    head_tag = arid_of.exists(fetch_key(head, 8)) ? int'(arid_of[fetch_key(head, 8)]) : -1;
+
+    // let the fillers leave, then wait with the packet incomplete
+    send_write(0, 8'h01, 64'd64);
+    wait_taken(5000, "sweep waiting packet");
+    while (expected_packet_total > 2)
+      @(posedge clk);
+    wait_cycles(100);
+    hold_fetch(head + 64'h100, 8, 1'b0);
+    hold_fetch(base, 1, 1'b0);
+    wait_quiet(5000, "sweep waiting packet");
+  endtask
+
+  // one round of the tag sweep on an oldest packet whose beat is held
+  task automatic sweep_oldest(logic [63:0] base, int fillers, output int head_tag);
+    logic [63:0] head;
+    logic [63:0] young;
+    longint unsigned serial;
+    longint unsigned complete_cycle;
+    longint unsigned start;
+    send_write(0, 8'h01, 64'd0);
+    for (int i = 0; i < fillers; i++)
+      issue_read(12 + i % 4, base + 64'h2000 + 64'(i) * 64'h100, 32'd32);
+    head = base + 64'h9000;
+    young = base + 64'hA000;
+    hold_fetch(head, 1, 1'b1);
+    hold_fetch(young, 1, 1'b1);
+    issue_read(16, head, 32'd32);
+    issue_read(17, young, 32'd32);
+    wait_fetched(2, 5000, "sweep fillers");
+    head_tag = arid_of.exists(fetch_key(head, 1)) ? int'(arid_of[fetch_key(head, 1)]) : -1;
+    serial = expected_packets[17][0].serial;
+
+    // let the fillers leave, then complete the younger packet
+    send_write(0, 8'h01, 64'd64);
+    wait_taken(5000, "sweep oldest packet");
+    while (expected_packet_total > 2)
+      @(posedge clk);
+    wait_cycles(20);
+    hold_fetch(young, 1, 1'b0);
+
+    // A complete packet must not wait at an idle port behind an oldest
+    // packet that has no beat in.
+    start = cycle_now;
+    complete_cycle = 0;
+    while (expected_packets[17].size() > 0 && cycle_now < start + 150) begin
+      @(posedge clk);
+      if (complete_cycle == 0 && beats_owed.exists(serial) && beats_owed[serial] == 0)
+        complete_cycle = cycle_now;
+    end
+    if (expected_packets[17].size() > 0)
+      report_error($sformatf("tag %0d: a complete packet waited %0d cycles at an idle port behind the oldest packet, whose first beat is not in",
+                             head_tag, cycle_now - complete_cycle));
+    hold_fetch(head, 1, 1'b0);
+    wait_quiet(5000, "sweep oldest packet");
+  endtask
+
+  // a waiting packet and an oldest packet headed by each tag in turn
+  task automatic tag_sweep();
+    bit [127:0] waiting_heads;
+    bit [127:0] oldest_heads;
+    int waiting_shift;
+    int oldest_shift;
+    int head_tag;
+    int round;
+    clear_fetch_timing();
+    host_latency_min = 20;
+    host_latency_max = 20;
+    for (int q = 12; q < 19; q++) begin
+      next_psn[q] = 24'(q * 24'h1000);
+      configure_qp(q, 1'b1, 2, 24'h0);
+    end
+    wait_quiet(2000, "sweep setup");
+    wait_credits_home();
+    note($sformatf("a waiting packet and an oldest packet headed by each of the %0d tags", tag_count));
+
+    // The allocator's look-ahead moves the tag that the fillers leave, so
+    // each round corrects the filler count by the tag it got.
+    waiting_heads = '0;
+    oldest_heads = '0;
+    waiting_shift = 0;
+    oldest_shift = 0;
+    round = 0;
+    for (int tag = 1; tag < tag_count - 1; tag++) begin
+      for (int attempt = 0; attempt < 3 && !waiting_heads[tag]; attempt++) begin
+        sweep_waiting(64'h0050_0000 + 64'(round++) * 64'h1_0000, min_of(max_of(tag - 1 + waiting_shift, 0), tag_count - 3), head_tag);
+        if (head_tag >= 0) begin
+          waiting_heads[head_tag] = 1'b1;
+          waiting_shift += tag - head_tag;
+        end
+      end
+    end
+    for (int tag = 0; tag < tag_count - 1; tag++) begin
+      for (int attempt = 0; attempt < 3 && !oldest_heads[tag]; attempt++) begin
+        sweep_oldest(64'h0050_0000 + 64'(round++) * 64'h1_0000, min_of(max_of(tag + oldest_shift, 0), tag_count - 2), head_tag);
+        if (head_tag >= 0) begin
+          oldest_heads[head_tag] = 1'b1;
+          oldest_shift += tag - head_tag;
+        end
+      end
+    end
+    note($sformatf("%0d rounds: waiting packets headed by %0d tags, oldest packets by %0d tags", round,
+                   $countones(waiting_heads), $countones(oldest_heads)));
+    clear_fetch_timing();
+  endtask
+
   // sequence numbers behind a waiting oldest packet
   task automatic sequence_wrap();
     logic [63:0] base;
@@ -2618,6 +2769,13 @@ module rre_tb;
     bound = qp_list.size() - 1 + 3;
     x_ready = read_packets_started;
     start = cycle_now;
+    for (int q = 0; q < 256; q++) begin
+      turn_member[q] = q >= 40 && q < 48;
+      last_turn[q] = 0;
+    end
+    turn_count = 0;
+    turn_fault = 1'b0;
+    watch_turns = 1'b1;
     send_write(0, 8'h01, 64'd64);
     y_seen = 1'b0;
     y_ready = 0;
@@ -2633,6 +2791,7 @@ module rre_tb;
         stop_failed("fairness: QP 48 was never served");
     end
     wait_quiet(20000, "fairness");
+    watch_turns = 1'b0;
     passed = int'(started_ordinal[x_serial] - x_ready);
     note($sformatf("QP 47 went after %0d other packets, QP 48 after %0d (bound %0d)", passed,
                    int'(started_ordinal[y_serial] - y_ready), bound));
