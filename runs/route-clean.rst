@@ -185,6 +185,34 @@ The slacks are the flow's own, from its extraction with the SRAMs on their
 typical views, so they are estimates. From the clock tree to GDS took
 5 min 13 s on 8 threads, the ECO stage included.
 
+Equivalence of the placed netlist
+---------------------------------
+
+``make layout-netlist`` wrote the placed netlist of r3 with its scan
+chains, and ``make equiv EQUIV_NETLIST=<placed netlist>`` checked it
+against the RTL with ``scan_en`` held at 0 and ``scan_out`` removed. It
+does not pass. Both runs ended with exit 2 after 26 to 31 minutes, and
+the checker asks for the reset to be named::
+
+   Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers
+   was found; name the reset, which may be rst_n=0, trst_n=0
+
+.. list-table::
+   :header-rows: 1
+
+   * - Job
+     - Exit
+     - Verdict
+   * - x in the RTL taken as free
+     - 2
+     - inconclusive (golden-x), 897 registers of the RTL stayed unknown
+   * - x in the RTL taken as don't care, as the equivalence target now does
+     - 2
+     - inconclusive (no-proof), 897 registers of the RTL stayed unknown
+
+The first job also needed the netlist header handled with ``scan_out`` as
+its last port, which the equivalence target now does.
+
 CI path
 -------
 
@@ -196,5 +224,5 @@ during the run, so it is an upper bound.
 Not checked
 -----------
 
-Sign-off has not been run on r3. The flow's own hold repair still aims
-at 5 ps at the fast corner.
+Sign-off has not been run on r3, and the placed netlist is not proved
+equal to the RTL.
