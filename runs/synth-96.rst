@@ -118,7 +118,9 @@ packet flags and more), ``rre_fill.sv`` (next slot) and
 the reference holds any, which is what the checker asks for, but the
 search still found no relation between the registers in 14 minutes. A
 second job that named ``rst_n`` and ``trst_n`` as resets (mode reset, 16
-cycles) had not ended after 40 minutes and was stopped. The same RTL with
+cycles) had not ended after 40 minutes and was stopped, and a third, in
+the default mode with the same resets named, used up its 2,400 s budget
+and was inconclusive too. The same RTL with
 ``TAG_COUNT`` 128 proves in 3.5 minutes, so the reads past the last entry
 are the cause. The fix belongs in the RTL: keep every run-time index
 inside its array, for example by reading 0 for a tag of 96 or more. Until
