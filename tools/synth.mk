@@ -43,7 +43,7 @@ equiv: $(EQUIV_NETLIST)
 	  if [ $$unknown -gt 0 ]; then echo dont_care; else echo free; fi > $(EQUIV_DIR)/golden_x; \
 	  echo "equivalence: $$unknown unknown values in the RTL, golden_x $$(cat $(EQUIV_DIR)/golden_x)"
 	@echo "equivalence: copying $(EQUIV_NETLIST) without scan_out"
-	@perl -0777 -pe 's/(module\s+rre\s*\([^;]*?)\bscan_out\s*,\s*/$$1/s; s/\boutput\s*\[7:0\]\s*scan_out\s*;/wire [7:0] scan_out;/' \
+	@perl -0777 -pe 's/(module\s+rre\s*\([^;]*?)(\bscan_out\s*,\s*|,\s*scan_out\b(?=\s*\)))/$$1/s; s/\boutput\s*\[7:0\]\s*scan_out\s*;/wire [7:0] scan_out;/' \
 	  $(EQUIV_NETLIST) > $(EQUIV_DIR)/in/net.v
 	@cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
 	@{ echo "input_paths:"; \
