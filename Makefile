@@ -8,7 +8,7 @@ SYNTH_DIR = $(BUILD)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/rre.v
 SYNTH_SDC = $(SYNTH_DIR)/rre.sdc
 
-.PHONY: all synth equiv model bench early ci
+.PHONY: all synth equiv model bench early ci ci-signoff ci-equiv ci-early ci-floorplan signoff
 
 all: synth
 
@@ -37,7 +37,21 @@ EARLY_INPUT ?= $(SYNTH_NETLIST)
 early: $(EARLY_INPUT)
 	signoff run signoff/rre.toml --early $(EARLY_INPUT) --out $(BUILD)/signoff-early
 
-# landing checks, with equivalence and the early run on the placed design
-ci: bench synth layout-netlist
+# landing checks, each as its own target for CI
+ci-signoff:
+	signoff run signoff/rre.toml --only lock,design,bench,mutants --out $(BUILD)/signoff-ci
+
+ci-equiv: layout-netlist
 	$(MAKE) equiv EQUIV_NETLIST=$(LAYOUT_RESULTS)/3_place.v
+
+ci-early: layout-place
 	$(MAKE) early EARLY_INPUT=$(LAYOUT_RESULTS)/3_place.def
+
+ci-floorplan: layout-check
+
+ci: ci-signoff synth ci-floorplan ci-equiv ci-early
+
+# whole sign-off on the finished layout, then the project's own checks
+signoff: layout-final
+	signoff run signoff/rre.toml -D variant=$(LAYOUT_VARIANT) --out $(BUILD)/signoff
+	$(MAKE) check-scripts

@@ -5,7 +5,7 @@ design = "design.json"
 
 # layout flow variant whose results are judged
 [vars]
-variant = "final"
+variant = "base"
 
 [files]
 synth = "build/synth/rre.v"
