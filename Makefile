@@ -8,7 +8,7 @@ SYNTH_DIR = $(BUILD)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/rre.v
 SYNTH_SDC = $(SYNTH_DIR)/rre.sdc
 
-.PHONY: all synth equiv model bench early ci ci-signoff ci-equiv ci-early ci-floorplan signoff
+.PHONY: all synth equiv model bench early ci ci-signoff ci-equiv ci-early ci-floorplan signoff handoff
 
 all: synth
 
@@ -55,3 +55,23 @@ ci: ci-signoff synth ci-floorplan ci-equiv ci-early
 signoff: layout-final
 	signoff run signoff/rre.toml -D variant=$(LAYOUT_VARIANT) --out $(BUILD)/signoff
 	$(MAKE) check-scripts
+
+# hand-off views of the finished layout, one timing model a corner
+HANDOFF_DIR = $(BUILD)/handoff
+
+handoff: layout-final
+	@mkdir -p $(HANDOFF_DIR)/ir
+	cp $(LAYOUT_RESULTS)/6_final.gds $(HANDOFF_DIR)/rre.gds
+	cp $(LAYOUT_RESULTS)/6_final.spef $(HANDOFF_DIR)/rre.spef
+	cp constraints/func.sdc constraints/shift.sdc constraints/mbist.sdc $(HANDOFF_DIR)/
+	grep -v set_driving_cell constraints/func.sdc > $(HANDOFF_DIR)/views.sdc
+	@for corner in slow typical fast; do \
+	  echo "Hand-off: writing the $$corner views"; \
+	  HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$$corner HANDOFF_DEF=$(LAYOUT_RESULTS)/6_final.def \
+	  HANDOFF_SPEF=$(LAYOUT_RESULTS)/6_final.spef HANDOFF_SDC=$(HANDOFF_DIR)/views.sdc \
+	  openroad -exit -no_init scripts/handoff_views.tcl > $(HANDOFF_DIR)/$$corner.log 2>&1 \
+	    || { tail -20 $(HANDOFF_DIR)/$$corner.log; exit 1; }; \
+	  grep -q "Hand-off: $$corner done" $(HANDOFF_DIR)/$$corner.log || { echo "Hand-off: $$corner views incomplete"; exit 1; }; \
+	done
+	@test -d $(BUILD)/signoff/ir && cp $(BUILD)/signoff/ir/*.csv $(HANDOFF_DIR)/ir/ \
+	  || echo "Hand-off: no IR maps yet; run make signoff first"

@@ -24,13 +24,14 @@ Views
    * - netlist
      - ``build/handoff/rre.v``
    * - timing models
-     - ``build/handoff/rre_ss.lib``, ``rre_tt.lib``, ``rre_ff.lib``
+     - ``build/handoff/rre_slow.lib``, ``rre_typical.lib``, ``rre_fast.lib``
    * - parasitics
      - ``build/handoff/rre.spef``
    * - constraints
      - ``build/handoff/func.sdc``, ``shift.sdc``, ``mbist.sdc``
-   * - IR drop maps of the virus run
-     - ``build/handoff/ir/``
+   * - IR drop maps of the virus run (voltage and current of every
+       segment and pin)
+     - ``build/handoff/ir/``, copied from the last ``make signoff``
 
 The timing models are written one corner to a session and from
 constraints without the drivers on the ports, so that the top level sees
