@@ -142,6 +142,7 @@ module rre_core
   logic [BEAT_WIDTH-1:0] push_data;
   logic [BANK_COUNT-1:0][2:0] bank_next;
   logic [BANK_COUNT-1:0] bank_busy;
+  logic [BANK_COUNT-1:0] bank_waiting;
   logic [BANK_COUNT-1:0] written_valid;
   logic [BANK_COUNT-1:0][TAG_WIDTH-1:0] written_tag;
   logic [BANK_COUNT-1:0] written_row;
@@ -289,6 +290,7 @@ module rre_core
     .pop_qp(pop_qp),
     .pop_tag(pop_tag),
     .next_tag(next_tag),
+    .next_valid(next_valid),
     .link_valid(link_valid),
     .link_from(link_from),
     .link_to(link_to),
@@ -363,6 +365,7 @@ module rre_core
     .push_data(push_data),
     .bank_next(bank_next),
     .bank_busy(bank_busy),
+    .bank_waiting(bank_waiting),
     .written_valid(written_valid),
     .written_tag(written_tag),
     .written_row(written_row),
@@ -426,6 +429,10 @@ module rre_core
     .pop_tag(pop_tag),
     .read_valid(rob_read_valid),
     .bank_busy(bank_busy),
+    .bank_waiting(bank_waiting),
+    .written_valid(written_valid),
+    .written_tag(written_tag),
+    .written_row(written_row),
     .read_bank(rob_read_bank),
     .read_row(rob_read_row),
     .west_data(west_data),

@@ -48,6 +48,10 @@ module rre_drain
   // reorder buffer
   output logic read_valid,
   input logic [BANK_COUNT-1:0] bank_busy,
+  input logic [BANK_COUNT-1:0] bank_waiting,
+  input logic [BANK_COUNT-1:0] written_valid,
+  input logic [BANK_COUNT-1:0][TAG_WIDTH-1:0] written_tag,
+  input logic [BANK_COUNT-1:0] written_row,
   output logic [1:0] read_bank,
   output logic [ROW_WIDTH-1:0] read_row,
   input logic [BEAT_WIDTH-1:0] west_data,
@@ -83,14 +87,17 @@ module rre_drain
   // fetch being read
   logic current_valid;
   logic [TAG_WIDTH-1:0] current_tag;
+  logic [TAG_WIDTH-1:0] current_link;
   logic [SLOT_WIDTH-1:0] current_slot;
   logic [SLOT_WIDTH-1:0] current_last_slot;
   logic current_packet_end;
   logic current_empty;
+  logic current_stale;
+  logic present;
+  logic present_next;
   logic pop_deferred;
   logic [TAG_WIDTH-1:0] deferred_tag;
   logic [QP_WIDTH-1:0] deferred_qp;
-  logic single_head;
   logic skip_head;
 
   // packet being read
@@ -107,25 +114,35 @@ module rre_drain
 
   // next fetch on the list, looked up ahead of need
   logic [TAG_WIDTH-1:0] follow_tag;
+  logic [TAG_WIDTH-1:0] follow_link;
   logic follow_valid;
   logic follow_fresh;
   logic follow_ready;
+  logic follow_single;
+  logic [SLOT_WIDTH-1:0] follow_skip_slot;
+  logic chain_ready;
+  logic [TAG_WIDTH-1:0] second_tag;
+  logic second_valid;
+  logic [TAG_WIDTH-1:0] second_from;
+  logic second_ready;
+  logic [TAG_WIDTH-1:0] second_seen;
+  logic [SLOT_WIDTH-1:0] second_last_slot;
+  logic second_packet_end;
 
   // next packet picked while the current one drains
   logic pick_valid;
   logic [TAG_WIDTH-1:0] pick_tag;
 
   logic [7:0] outstanding;
-  logic [8:0] outstanding_next;
+  logic [8:0] outstanding_base;
+  logic [3:0] room_after;
   logic room_one;
   logic room_two;
   logic [1:0] port_beats;
   logic credit_ok;
   logic [1:0] sent_beats;
   logic continue_valid;
-  logic [QP_WIDTH-1:0] continue_qp;
 
-  logic beat_present;
   logic fetch_done;
   logic packet_done;
   logic advance_ok;
@@ -133,6 +150,7 @@ module rre_drain
   logic fire;
   logic finishing;
   logic readback_fire;
+  logic readback_busy;
   logic start_allowed;
   logic use_pick;
   logic use_offer;
@@ -141,9 +159,16 @@ module rre_drain
   logic take_into_pick;
   logic [TAG_WIDTH-1:0] start_tag;
   logic continuing;
-  logic [QP_WIDTH-1:0] continuing_qp;
   logic skip;
   logic fetch_error;
+  logic [1:0] current_bank;
+  logic [1:0] last_bank;
+  logic bank_free;
+  logic [SLOT_COUNT-1:0] current_row;
+  logic [SLOT_WIDTH-1:0] next_slot;
+  logic written_same;
+  logic written_next;
+  logic written_follow;
 
   // read pipeline
   logic stage1_valid;
@@ -153,49 +178,64 @@ module rre_drain
   logic stage1_east;
   logic stage1_continued;
   logic stage1_readback;
-  logic [QP_WIDTH-1:0] stage1_readback_qp;
-  logic [7:0] stage1_register;
-  logic [63:0] stage1_value;
+  logic [TAG_WIDTH-1:0] stage1_head;
   logic stage2_valid;
   logic stage2_start;
   logic stage2_end;
   logic stage2_error;
   logic stage2_east;
+  logic stage2_continued;
   logic stage2_readback;
-  logic [63:0] stage2_value;
-  packet_header_t stage2_header;
+  logic stage3_valid;
+  logic stage3_start;
+  logic stage3_end;
+  logic stage3_error;
+  logic stage3_east;
+  logic stage3_readback;
+  packet_header_t stage3_header;
+  readback_t held_readback;
   logic output_clk;
 
-  // attributes of the current fetch
-  assign current_last_slot = last_slot[current_tag];
-  assign current_packet_end = packet_end[current_tag];
-  assign current_empty = empty[current_tag];
-
   // conditions for reading the current beat
-  assign beat_present = current_empty || scoreboard[current_tag][current_slot];
+  assign current_bank = current_slot[1:0] + current_tag[1:0];
   assign fetch_done = current_empty || (current_slot == current_last_slot);
   assign packet_done = fetch_done && current_packet_end;
   assign advance_ok = !fetch_done || current_packet_end || (follow_fresh && follow_valid);
   assign context_ok = !packet_first || context_done || context_ready;
-  assign fire = current_valid && beat_present && credit_ok && advance_ok
-    && (current_empty || !bank_busy[read_bank]) && (!fetch_done || (pop_ready && !pop_deferred)) && context_ok;
+  assign bank_free = !bank_busy[current_bank] && !(bank_waiting[current_bank] && stage1_valid && last_bank == current_bank);
+  assign fire = current_valid && !current_stale && present && credit_ok && advance_ok
+    && (current_empty || bank_free) && (!fetch_done || (pop_ready && !pop_deferred)) && context_ok;
   assign finishing = fire && packet_done;
-  assign fetch_error = fetch_done && error[current_tag];
+  assign fetch_error = fetch_done && error[current_link];
 
   // Read-backs go out between packets, so a waiting one holds back the
-  // next packet for a cycle.
-  assign readback_fire = !current_valid && readback_valid && room_one;
+  // next packet for a cycle. One read-back at a time is in the pipeline.
+  assign readback_fire = !current_valid && readback_valid && !readback_busy && room_one;
   assign readback_ready = readback_fire;
   assign start_allowed = (!current_valid || finishing) && !readback_valid;
 
-  // the next packet of the same QP may follow without a gap
+  // The next packet of the same QP may follow without a gap. Whether the
+  // follow can be chained is registered, and across a fetch boundary it
+  // comes from the fetch after the follow, looked up ahead.
   assign follow_ready = follow_fresh && follow_valid && in_use[follow_tag] && packet_start[follow_tag]
     && issued[follow_tag] && !draining[follow_tag] && (pending_zero[follow_tag] || oldest_match[follow_tag]);
+  assign second_ready = second_valid && (second_from == follow_tag) && in_use[second_tag] && packet_start[second_tag]
+    && issued[second_tag] && !draining[second_tag] && (pending_zero[second_tag] || oldest_match[second_tag]);
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      chain_ready <= 1'b0;
+    end else if (fire && fetch_done) begin
+      chain_ready <= second_ready;
+    end else begin
+      chain_ready <= follow_ready;
+    end
+  end
 
   // choose the next packet
   assign use_pick = pick_valid;
   assign use_offer = !pick_valid && offer_valid;
-  assign use_chain = !pick_valid && !offer_valid && finishing && follow_ready;
+  assign use_chain = !pick_valid && !offer_valid && finishing && chain_ready;
   assign start = start_allowed && (use_pick || use_offer || use_chain);
   assign start_tag = use_pick ? pick_tag : use_offer ? offer_tag : follow_tag;
   assign take_into_pick = offer_valid && !(start && use_offer) && (!pick_valid || (start && use_pick));
@@ -204,17 +244,43 @@ module rre_drain
   assign take_tag = offer_take ? offer_tag : follow_tag;
 
   // Skip the first host beat of a packet that continues the one just
-  // sent, because the rotator still holds that beat.
-  assign continuing = finishing || continue_valid;
-  assign continuing_qp = finishing ? packet_qp : continue_qp;
-  assign single_head = first_slot[start_tag] == last_slot[start_tag];
-  assign skip = can_continue[start_tag] && continuing && (continuing_qp == qp[start_tag])
-    && !(single_head && pop_deferred);
+  // sent, because the rotator still holds that beat. The packet just sent
+  // ended on the fetch in current_tag, whose link follow_tag tracks, so a
+  // continuation is the packet that this link points to, and its fields
+  // come from the lookups at follow_tag.
+  assign follow_single = first_slot[follow_link] == last_slot[follow_link];
+  assign follow_skip_slot = first_slot[follow_link] + 1'b1;
+  assign continuing = (finishing || continue_valid) && follow_fresh && follow_valid && (follow_tag == start_tag);
+  assign skip = continuing && can_continue[follow_link] && !(follow_single && pop_deferred);
 
   // A skipped first fetch of one beat is passed over at once. It is
   // popped in the next cycle that has no pop of its own, because the
   // packet before it may pop in this cycle.
-  assign skip_head = skip && single_head;
+  assign skip_head = skip && follow_single;
+
+  // Find whether the beat of the next cycle is written, from the valid
+  // bits of this cycle and the bank writes in it. A packet that starts
+  // has its first beat written, and all of them when it is complete.
+  assign next_slot = current_slot + 1'b1;
+  assign current_row = scoreboard[current_link];
+  assign written_same = written_valid[current_bank] && (written_tag[current_bank] == current_tag)
+    && (written_row[current_bank] == current_slot[2]);
+  assign written_next = written_valid[current_bank + 2'd1] && (written_tag[current_bank + 2'd1] == current_tag)
+    && (written_row[current_bank + 2'd1] == next_slot[2]);
+  assign written_follow = written_valid[follow_tag[1:0]] && (written_tag[follow_tag[1:0]] == follow_tag)
+    && !written_row[follow_tag[1:0]];
+
+  always_comb begin
+    if (start) begin
+      present_next = !skip || pending_zero[start_tag];
+    end else if (fire && !fetch_done) begin
+      present_next = current_row[next_slot] || written_next;
+    end else if (fire) begin
+      present_next = scoreboard[follow_link][0] || written_follow;
+    end else begin
+      present_next = current_row[current_slot] || written_same;
+    end
+  end
 
   // walk the fetches of the packet
   always_ff @(posedge clk) begin
@@ -227,17 +293,53 @@ module rre_drain
     end
   end
 
+  // Look up the fetch after the follow ahead of need, for a start that
+  // passes over a skipped head. A start that finds it out of date waits a
+  // cycle for the lookup from current_tag.
   always_ff @(posedge clk) begin
-    follow_tag <= next_tag[current_tag];
-    follow_valid <= next_valid[current_tag];
+    second_tag <= next_tag[follow_link];
+    second_valid <= next_valid[follow_link];
+    second_from <= follow_tag;
+    second_seen <= second_tag;
+    second_last_slot <= last_slot[second_tag];
+    second_packet_end <= packet_end[second_tag];
+  end
+
+  always_ff @(posedge clk) begin
+    present <= present_next;
+    current_stale <= start && skip_head && (second_seen != next_tag[follow_link]);
+  end
+
+  // The link and field lookups take their index from copies of
+  // current_tag and follow_tag, which halves the load on each index bit.
+  // Every fetch after the first of a packet starts at slot 0. A skipped
+  // head leaves the attributes of its successor to be looked up in the
+  // next cycle.
+  always_ff @(posedge clk) begin
+    follow_tag <= next_tag[current_link];
+    follow_link <= next_tag[current_link];
+    follow_valid <= next_valid[current_link];
     follow_fresh <= 1'b1;
+    if (current_stale) begin
+      current_last_slot <= last_slot[current_link];
+      current_packet_end <= packet_end[current_link];
+      current_empty <= 1'b0;
+    end
     if (start) begin
       if (skip_head) begin
-        current_tag <= next_tag[start_tag];
+        current_tag <= next_tag[follow_link];
+        current_link <= next_tag[follow_link];
         current_slot <= '0;
+        current_last_slot <= second_last_slot;
+        current_packet_end <= second_packet_end;
+        current_empty <= 1'b0;
       end else begin
         current_tag <= start_tag;
-        current_slot <= first_slot[start_tag] + SLOT_WIDTH'(skip);
+        current_link <= start_tag;
+        current_slot <= skip ? follow_skip_slot : first_slot[start_tag];
+        current_last_slot <= last_slot[start_tag];
+        current_packet_end <= packet_end[start_tag];
+        current_empty <= empty[start_tag];
       end
       head_tag <= start_tag;
       packet_qp <= qp[start_tag];
@@ -246,24 +348,30 @@ module rre_drain
       packet_read_last <= read_last[start_tag];
       free_first <= (extra_beat[start_tag] || double_end[start_tag]) && !skip;
       packet_double_end <= double_end[start_tag];
-      if (skip_head) begin
-        follow_fresh <= 1'b0;
-      end else if (use_pick) begin
+      // After a skipped head, or a start from the offer, the follow is
+      // looked up from current_tag in the next cycle.
+      follow_fresh <= !skip_head && (use_pick || use_chain);
+      if (use_pick) begin
         follow_tag <= next_tag[pick_tag];
+        follow_link <= next_tag[pick_tag];
         follow_valid <= next_valid[pick_tag];
       end else if (use_chain) begin
-        follow_tag <= next_tag[follow_tag];
-        follow_valid <= next_valid[follow_tag];
-      end else begin
-        follow_fresh <= 1'b0;
+        follow_tag <= next_tag[follow_link];
+        follow_link <= next_tag[follow_link];
+        follow_valid <= next_valid[follow_link];
       end
     end else if (fire && fetch_done) begin
       current_tag <= follow_tag;
-      current_slot <= first_slot[follow_tag];
-      follow_tag <= next_tag[follow_tag];
-      follow_valid <= next_valid[follow_tag];
+      current_link <= follow_tag;
+      current_slot <= '0;
+      current_last_slot <= last_slot[follow_link];
+      current_packet_end <= packet_end[follow_link];
+      current_empty <= 1'b0;
+      follow_tag <= next_tag[follow_link];
+      follow_link <= next_tag[follow_link];
+      follow_valid <= next_valid[follow_link];
     end else if (fire) begin
-      current_slot <= current_slot + 1'b1;
+      current_slot <= next_slot;
     end
   end
 
@@ -306,7 +414,7 @@ module rre_drain
   assign context_qp = packet_qp;
   assign context_last = packet_read_last;
 
-  // pops, bank reads and the header read
+  // pops and bank reads
   assign pop_valid = (fire && fetch_done) || pop_deferred;
   assign pop_qp = pop_deferred ? deferred_qp : packet_qp;
   assign pop_tag = pop_deferred ? deferred_tag : current_tag;
@@ -340,10 +448,8 @@ module rre_drain
 
   assign started_sequence = packet_number;
   assign read_valid = fire && !current_empty;
-  assign read_bank = current_slot[1:0] + current_tag[1:0];
+  assign read_bank = current_bank;
   assign read_row = {current_tag, current_slot[2]};
-  assign table_read_enable = fire && packet_first;
-  assign table_read_address = head_tag;
 
   // Credits count port beats. A host beat completes none, one or two of
   // them at the rotator, and the drain holds that many before it sends.
@@ -358,7 +464,16 @@ module rre_drain
 
   assign credit_ok = (port_beats == 2'd0) || (room_one && (port_beats == 2'd1 || room_two));
   assign sent_beats = fire ? port_beats : readback_fire ? 2'd1 : 2'd0;
-  assign outstanding_next = {1'b0, outstanding} + {7'd0, sent_beats} - {8'd0, credit_return};
+
+  // Compare the count after a return with the limit for every number of
+  // beats that may be sent, ahead of the decision to send.
+  assign outstanding_base = {1'b0, outstanding} - {8'd0, credit_return};
+
+  always_comb begin
+    for (int beats = 0; beats < 4; beats++) begin
+      room_after[beats] = outstanding_base + 9'(beats) < {1'b0, credit_limit};
+    end
+  end
 
   // The count of beats out at the transmit builder survives the end of a
   // memory test, which does not reset the builder.
@@ -368,9 +483,9 @@ module rre_drain
       room_one <= 1'b1;
       room_two <= 1'b1;
     end else begin
-      outstanding <= outstanding_next[7:0];
-      room_one <= outstanding_next < {1'b0, credit_limit};
-      room_two <= outstanding_next + 9'd1 < {1'b0, credit_limit};
+      outstanding <= outstanding_base[7:0] + {6'd0, sent_beats};
+      room_one <= room_after[sent_beats];
+      room_two <= room_after[sent_beats + 2'd1];
     end
   end
 
@@ -385,9 +500,20 @@ module rre_drain
     end
   end
 
+  // hold a read-back until it leaves the pipeline
   always_ff @(posedge clk) begin
-    if (finishing) begin
-      continue_qp <= packet_qp;
+    if (reset) begin
+      readback_busy <= 1'b0;
+    end else if (readback_fire) begin
+      readback_busy <= 1'b1;
+    end else if (stage3_valid && stage3_readback) begin
+      readback_busy <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (readback_fire) begin
+      held_readback <= readback;
     end
   end
 
@@ -405,16 +531,20 @@ module rre_drain
       stage1_start <= readback_fire || packet_first;
       stage1_end <= readback_fire || packet_done;
       stage1_error <= !readback_fire && (packet_error || fetch_error);
-      stage1_east <= read_bank[1];
+      stage1_east <= current_bank[1];
+      last_bank <= current_bank;
       stage1_continued <= packet_continued;
       stage1_readback <= readback_fire;
-      stage1_readback_qp <= readback.qp;
-      stage1_register <= readback.register_number;
-      stage1_value <= readback.value;
+      stage1_head <= head_tag;
     end
   end
 
-  // stage 2, the data is in the channel register
+  // The header is read from the tag table in stage 1 and arrives with
+  // the data in stage 2.
+  assign table_read_enable = stage1_valid && stage1_start && !stage1_readback;
+  assign table_read_address = stage1_head;
+
+  // stage 2, the data is in the bank's read port
   always_ff @(posedge clk) begin
     if (reset) begin
       stage2_valid <= 1'b0;
@@ -429,18 +559,37 @@ module rre_drain
       stage2_end <= stage1_end;
       stage2_error <= stage1_error;
       stage2_east <= stage1_east;
+      stage2_continued <= stage1_continued;
       stage2_readback <= stage1_readback;
-      stage2_value <= stage1_value;
-      if (stage1_readback) begin
-        stage2_header.kind <= RSP_READBACK;
-        stage2_header.psn <= {16'd0, stage1_register};
-        stage2_header.length <= 13'd8;
-        stage2_header.qp <= stage1_readback_qp;
-        stage2_header.rotation <= '0;
-        stage2_header.continued <= 1'b0;
-      end else if (stage1_start) begin
-        stage2_header <= packet_header_t'(table_read_data);
-        stage2_header.continued <= stage1_continued;
+    end
+  end
+
+  // stage 3, the data is in the channel register
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stage3_valid <= 1'b0;
+    end else begin
+      stage3_valid <= stage2_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage2_valid) begin
+      stage3_start <= stage2_start;
+      stage3_end <= stage2_end;
+      stage3_error <= stage2_error;
+      stage3_east <= stage2_east;
+      stage3_readback <= stage2_readback;
+      if (stage2_readback) begin
+        stage3_header.kind <= RSP_READBACK;
+        stage3_header.psn <= {16'd0, held_readback.register_number};
+        stage3_header.length <= 13'd8;
+        stage3_header.qp <= held_readback.qp;
+        stage3_header.rotation <= '0;
+        stage3_header.continued <= 1'b0;
+      end else if (stage2_start) begin
+        stage3_header <= packet_header_t'(table_read_data);
+        stage3_header.continued <= stage2_continued;
       end
     end
   end
@@ -450,41 +599,47 @@ module rre_drain
     if (reset) begin
       beat_valid <= 1'b0;
     end else begin
-      beat_valid <= stage2_valid;
+      beat_valid <= stage3_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (stage2_valid) begin
-      beat_start <= stage2_start;
-      beat_end <= stage2_end;
-      beat_error <= stage2_error;
-      if (stage2_start) begin
-        header <= stage2_header;
+    if (stage3_valid) begin
+      beat_start <= stage3_start;
+      beat_end <= stage3_end;
+      beat_error <= stage3_error;
+      if (stage3_start) begin
+        header <= stage3_header;
       end
     end
   end
 
   rre_clock_gate u_output_gate (
     .clk(clk),
-    .enable(stage2_valid),
+    .enable(stage3_valid),
     .test_enable(scan_en),
     .gated_clk(output_clk)
   );
 
   always_ff @(posedge output_clk) begin
-    if (stage2_readback) begin
-      beat_data <= {192'd0, stage2_value};
+    if (stage3_readback) begin
+      beat_data <= {192'd0, held_readback.value};
     end else begin
-      beat_data <= stage2_east ? east_data : west_data;
+      beat_data <= stage3_east ? east_data : west_data;
     end
   end
 
-  assign idle = !current_valid && !pick_valid && !pop_deferred && !stage1_valid && !stage2_valid && !beat_valid
-    && (outstanding == '0);
+  assign idle = !current_valid && !pick_valid && !pop_deferred && !readback_busy
+    && !stage1_valid && !stage2_valid && !stage3_valid && !beat_valid && (outstanding == '0);
 
   a_read_valid_beat: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !read_valid || (scoreboard[current_tag][current_slot] && in_use[current_tag]));
+
+  a_present_written: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    !current_valid || current_stale || current_empty || !present || scoreboard[current_tag][current_slot]);
+
+  a_fetch_aligned: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    !(fire && fetch_done && !packet_done) || first_slot[follow_tag] == '0);
 
   a_pick_live: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !pick_valid || (in_use[pick_tag] && draining[pick_tag]));

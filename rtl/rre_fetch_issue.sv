@@ -86,9 +86,12 @@ module rre_fetch_issue
   logic [8:0] host_beats;
   logic [8:0] packet_beats;
   logic is_read_last;
+  logic [55:0] upper_plus_one;
   logic window_open;
 
   logic [8:0] prepared_bytes;
+  logic [55:0] prepared_upper;
+  logic [8:0] low_sum;
   logic [12:0] prepared_length;
   logic [SLOT_WIDTH-1:0] prepared_first_slot;
   logic [SLOT_WIDTH-1:0] prepared_last_slot;
@@ -105,8 +108,11 @@ module rre_fetch_issue
   logic go;
   logic ar_push_valid;
   logic ar_push_ready;
-  logic ar_queued;
-  logic ar_take;
+  logic ar_advance;
+  logic arvalid_q;
+  logic spare_valid;
+  logic [AR_WIDTH-1:0] spare_entry;
+  logic [AR_WIDTH-1:0] ar_push_data;
   logic [AR_WIDTH-1:0] ar_entry;
   logic [31:0] remaining_after;
   packet_header_t table_header;
@@ -115,7 +121,6 @@ module rre_fetch_issue
 
   // packet and fetch sizes
   always_comb begin
-    is_read_last = read_remaining <= {19'd0, read_mtu};
     if (new_packet) begin
       packet_length = is_read_last ? read_remaining[12:0] : read_mtu;
     end else begin
@@ -137,6 +142,7 @@ module rre_fetch_issue
   always_ff @(posedge clk) begin
     if (state == PREPARE) begin
       prepared_bytes <= fetch_bytes;
+      prepared_upper <= upper_plus_one;
       prepared_length <= packet_length;
       prepared_first_slot <= read_address[7:5];
       prepared_last_slot <= fetch_last_slot;
@@ -165,6 +171,7 @@ module rre_fetch_issue
   assign go = (state == ALLOCATE) && free_valid && append_ready && (prepared_empty || ar_push_ready)
     && (!prepared_packet_start || window_open);
   assign remaining_after = read_remaining - {23'd0, prepared_bytes};
+  assign low_sum = {1'b0, read_address[7:0]} + prepared_bytes;
 
   // step through the READ
   always_ff @(posedge clk) begin
@@ -200,6 +207,27 @@ module rre_fetch_issue
     end
   end
 
+  // Increment the address above the 256-byte window in 14-bit pieces,
+  // each with its carry from the pieces below, to keep the chain short.
+  always_comb begin
+    logic carry;
+    carry = 1'b1;
+    for (int piece = 0; piece < 4; piece++) begin
+      upper_plus_one[14 * piece +: 14] = read_address[8 + 14 * piece +: 14] + 14'(carry);
+      carry = carry && (read_address[8 + 14 * piece +: 14] == '1);
+    end
+  end
+
+  // Whether the rest of the READ fits in one packet is found a cycle
+  // ahead, from the remaining length before the fetch is taken off it.
+  always_ff @(posedge clk) begin
+    if (state == IDLE) begin
+      is_read_last <= read_request.length <= {19'd0, mtu_bytes(read_request.mtu_code)};
+    end else if (go) begin
+      is_read_last <= read_remaining <= {19'd0, read_mtu + {4'd0, prepared_bytes}};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (state == IDLE) begin
       read_qp <= read_request.qp;
@@ -210,7 +238,7 @@ module rre_fetch_issue
       read_first <= 1'b1;
       new_packet <= 1'b1;
     end else if (go) begin
-      read_address <= read_address + {55'd0, prepared_bytes};
+      read_address <= {low_sum[8] ? prepared_upper : read_address[63:8], low_sum[7:0]};
       read_remaining <= remaining_after;
       packet_left <= prepared_length - {4'd0, prepared_bytes};
       new_packet <= prepared_packet_end;
@@ -259,37 +287,38 @@ module rre_fetch_issue
   assign table_write_enable = go && prepared_packet_start;
   assign table_write_data = 64'(table_header);
 
-  // read address queue and pin register
+  // Read address pin register with one spare entry behind it. Only the
+  // pin register depends on axi_arready, and fetch issue sees the spare
+  // entry's state from a register.
   assign ar_push_valid = go && !prepared_empty;
-
-  rre_fifo #(
-    .WIDTH(AR_WIDTH),
-    .DEPTH(2)
-  ) u_ar_queue (
-    .clk(clk),
-    .reset(reset),
-    .push_valid(ar_push_valid),
-    .push_ready(ar_push_ready),
-    .push_data({free_tag, read_address[63:5], prepared_last_slot - prepared_first_slot}),
-    .pop_valid(ar_queued),
-    .pop_ready(ar_take),
-    .pop_data(ar_entry)
-  );
-
-  logic arvalid_q;
-
-  assign ar_take = ar_queued && (!arvalid_q || (axi_enable && axi_arready));
+  assign ar_push_ready = !spare_valid;
+  assign ar_push_data = {free_tag, read_address[63:5], prepared_last_slot - prepared_first_slot};
+  assign ar_advance = !arvalid_q || (axi_enable && axi_arready);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       arvalid_q <= 1'b0;
-    end else if (!arvalid_q || (axi_enable && axi_arready)) begin
-      arvalid_q <= ar_queued;
+      spare_valid <= 1'b0;
+    end else begin
+      if (ar_advance) begin
+        arvalid_q <= spare_valid || ar_push_valid;
+        spare_valid <= 1'b0;
+      end else if (ar_push_valid) begin
+        spare_valid <= 1'b1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ar_take) begin
+    if (!ar_advance && ar_push_valid) begin
+      spare_entry <= ar_push_data;
+    end
+  end
+
+  assign ar_entry = spare_valid ? spare_entry : ar_push_data;
+
+  always_ff @(posedge clk) begin
+    if (ar_advance && (spare_valid || ar_push_valid)) begin
       axi_arid <= ar_entry[AR_WIDTH-1 -: TAG_WIDTH];
       axi_araddr <= {ar_entry[SLOT_WIDTH +: 59], 5'd0};
       axi_arlen <= {5'd0, ar_entry[SLOT_WIDTH-1:0]};
@@ -297,7 +326,7 @@ module rre_fetch_issue
   end
 
   assign axi_arvalid = arvalid_q && axi_enable;
-  assign idle = (state == IDLE) && !ar_queued && !arvalid_q;
+  assign idle = (state == IDLE) && !spare_valid && !arvalid_q;
 
   a_sequence_window: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !(go && prepared_packet_start) || 8'(sequence_count - oldest_sequence) < 8'd255);

@@ -22,6 +22,7 @@ module rre_fetch_lists
 
   // tag state
   input logic [TAG_COUNT-1:0][TAG_WIDTH-1:0] next_tag,
+  input logic [TAG_COUNT-1:0] next_valid,
   output logic link_valid,
   output logic [TAG_WIDTH-1:0] link_from,
   output logic [TAG_WIDTH-1:0] link_to,
@@ -62,15 +63,20 @@ module rre_fetch_lists
   logic operation_packet_end;
   logic [TAG_WIDTH-1:0] operation_head;
   logic [TAG_WIDTH-1:0] operation_next;
+  logic operation_last;
+  logic [TAG_WIDTH-1:0] pop_lookup_tag;
+  logic linking;
+  logic link_found;
+  logic [TAG_WIDTH-1:0] link_tail;
+  logic [TAG_WIDTH-1:0] link_new;
+  logic link_packet_end;
+  logic [TAG_WIDTH-1:0] link_head;
 
   logic chip_enable;
   logic write_enable;
   logic [7:0] address;
   logic [31:0] write_data;
   logic [31:0] read_data;
-  logic entry_valid;
-  logic [TAG_WIDTH-1:0] entry_tail;
-  logic pop_last;
 
   // queues in front of the memory
   rre_fifo #(
@@ -103,10 +109,13 @@ module rre_fetch_lists
 
   // Pick the next operation, alternating when both wait. A pop looks up
   // its link as it starts, because no append to its QP can come between.
+  // The link that the append before it sets is not yet written then, so
+  // it is taken from the update stage.
   assign choose_pop = pop_queued && (prefer_pop || !append_queued);
   assign start = !walking && !writing && (append_queued || pop_queued);
   assign pop_take = start && choose_pop;
   assign append_take = start && !choose_pop;
+  assign pop_lookup_tag = pop_entry[TAG_WIDTH-1:0];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -127,7 +136,13 @@ module rre_fetch_lists
         {operation_qp, operation_tag} <= pop_entry;
         operation_packet_end <= 1'b0;
         operation_head <= '0;
-        operation_next <= next_tag[pop_entry[TAG_WIDTH-1:0]];
+        if (link_valid && link_from == pop_lookup_tag) begin
+          operation_next <= link_to;
+          operation_last <= 1'b0;
+        end else begin
+          operation_next <= next_tag[pop_lookup_tag];
+          operation_last <= !next_valid[pop_lookup_tag];
+        end
       end else begin
         {operation_qp, operation_tag, operation_packet_end, operation_head} <= append_entry;
       end
@@ -148,35 +163,27 @@ module rre_fetch_lists
   end
 
   assign core_ready = !walking;
-  assign busy = append_queued || pop_queued || writing;
+  assign busy = append_queued || pop_queued || writing || linking;
 
-  // The entry is read in the cycle the operation starts and written back
-  // in the next one.
-  assign entry_valid = read_data[TAG_WIDTH];
-  assign entry_tail = read_data[TAG_WIDTH-1:0];
-  assign pop_last = entry_tail == operation_tag;
-
+  // An append reads the entry as it starts and writes {valid, tail} in
+  // the next cycle. A pop writes only when it empties the list. The read
+  // data is registered before the tag state uses it.
   always_comb begin
     chip_enable = 1'b0;
     write_enable = 1'b0;
-    address = choose_pop ? pop_entry[POP_WIDTH-1 -: QP_WIDTH] : append_entry[APPEND_WIDTH-1 -: QP_WIDTH];
+    address = append_entry[APPEND_WIDTH-1 -: QP_WIDTH];
     write_data = '0;
     if (walking) begin
       chip_enable = 1'b1;
       write_enable = 1'b1;
       address = walk_qp;
     end else if (writing) begin
-      chip_enable = 1'b1;
+      chip_enable = !operation_pop || operation_last;
       write_enable = 1'b1;
       address = operation_qp;
-      if (operation_pop) begin
-        write_data[TAG_WIDTH] = !pop_last;
-        write_data[TAG_WIDTH-1:0] = entry_tail;
-      end else begin
-        write_data[TAG_WIDTH] = 1'b1;
-        write_data[TAG_WIDTH-1:0] = operation_tag;
-      end
-    end else if (start) begin
+      write_data[TAG_WIDTH] = !operation_pop;
+      write_data[TAG_WIDTH-1:0] = operation_tag;
+    end else if (append_take) begin
       chip_enable = 1'b1;
     end
   end
@@ -192,22 +199,42 @@ module rre_fetch_lists
     .read_data(read_data)
   );
 
-  // tag state updates in the write cycle
+  // register what an append read
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      linking <= 1'b0;
+    end else begin
+      linking <= writing && !operation_pop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (writing && !operation_pop) begin
+      link_found <= read_data[TAG_WIDTH];
+      link_tail <= read_data[TAG_WIDTH-1:0];
+      link_new <= operation_tag;
+      link_packet_end <= operation_packet_end;
+      link_head <= operation_head;
+    end
+  end
+
+  // Tag state updates: a pop's in its write cycle and an append's in the
+  // cycle after, from the registered read data.
   always_comb begin
-    link_valid = writing && !operation_pop && entry_valid;
-    link_from = entry_tail;
-    link_to = operation_tag;
-    head_valid = writing && ((!operation_pop && !entry_valid) || (operation_pop && !pop_last));
-    head_tag = operation_pop ? operation_next : operation_tag;
-    head_served = operation_pop;
-    issued_valid = writing && !operation_pop && operation_packet_end;
-    issued_tag = operation_head;
+    link_valid = linking && link_found;
+    link_from = link_tail;
+    link_to = link_new;
+    head_valid = (linking && !link_found) || (writing && operation_pop && !operation_last);
+    head_tag = linking ? link_new : operation_next;
+    head_served = !linking;
+    issued_valid = linking && link_packet_end;
+    issued_tag = link_head;
     release_valid = writing && operation_pop;
     release_tag = operation_tag;
   end
 
-  a_pop_from_list: assert property (@(posedge clk) disable iff (reset !== 1'b0)
-    !(writing && operation_pop) || entry_valid);
+  a_one_head: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    !(linking && !link_found && writing && operation_pop && !operation_last));
 
   a_one_operation: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !(writing && start));

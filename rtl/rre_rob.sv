@@ -14,6 +14,7 @@ module rre_rob
   input logic [BEAT_WIDTH-1:0] push_data,
   output logic [BANK_COUNT-1:0][2:0] bank_next,
   output logic [BANK_COUNT-1:0] bank_busy,
+  output logic [BANK_COUNT-1:0] bank_waiting,
   output logic [BANK_COUNT-1:0] written_valid,
   output logic [BANK_COUNT-1:0][TAG_WIDTH-1:0] written_tag,
   output logic [BANK_COUNT-1:0] written_row,
@@ -30,6 +31,9 @@ module rre_rob
 );
 
   logic [BANK_COUNT-1:0][BEAT_WIDTH-1:0] read_data;
+  logic request_valid;
+  logic [1:0] request_bank;
+  logic [ROW_WIDTH-1:0] request_row;
   logic west_read;
   logic east_read;
   logic west_from_bank0;
@@ -46,8 +50,8 @@ module rre_rob
     .push_row(push_row),
     .push_data(push_data),
     .count_next(bank_next[0]),
-    .read_valid(read_valid && read_bank == 2'd0),
-    .read_row(read_row),
+    .read_valid(request_valid && request_bank == 2'd0),
+    .read_row(request_row),
     .read_data(read_data[0]),
     .written_valid(written_valid[0]),
     .written_tag(written_tag[0]),
@@ -65,8 +69,8 @@ module rre_rob
     .push_row(push_row),
     .push_data(push_data),
     .count_next(bank_next[1]),
-    .read_valid(read_valid && read_bank == 2'd1),
-    .read_row(read_row),
+    .read_valid(request_valid && request_bank == 2'd1),
+    .read_row(request_row),
     .read_data(read_data[1]),
     .written_valid(written_valid[1]),
     .written_tag(written_tag[1]),
@@ -84,8 +88,8 @@ module rre_rob
     .push_row(push_row),
     .push_data(push_data),
     .count_next(bank_next[2]),
-    .read_valid(read_valid && read_bank == 2'd2),
-    .read_row(read_row),
+    .read_valid(request_valid && request_bank == 2'd2),
+    .read_row(request_row),
     .read_data(read_data[2]),
     .written_valid(written_valid[2]),
     .written_tag(written_tag[2]),
@@ -103,8 +107,8 @@ module rre_rob
     .push_row(push_row),
     .push_data(push_data),
     .count_next(bank_next[3]),
-    .read_valid(read_valid && read_bank == 2'd3),
-    .read_row(read_row),
+    .read_valid(request_valid && request_bank == 2'd3),
+    .read_row(request_row),
     .read_data(read_data[3]),
     .written_valid(written_valid[3]),
     .written_tag(written_tag[3]),
@@ -114,12 +118,30 @@ module rre_rob
   );
 
   // The drain leaves a bank alone while its write buffer holds two
-  // beats or more, so that a run of fills into one bank drains before
+  // beats or more, or one beat when the drain read the bank in the cycle
+  // before, so that a run of fills into one bank drains before
   // axi_rready has to fall.
   always_ff @(posedge clk) begin
     for (int index = 0; index < BANK_COUNT; index++) begin
       bank_busy[index] <= bank_next[index] >= 3'd2;
+      bank_waiting[index] <= bank_next[index] != '0;
     end
+  end
+
+  // The drain's read is registered here before it reaches the banks, so
+  // that the bank arbitration and the valid bits do not wait for the
+  // drain's decision.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      request_valid <= 1'b0;
+    end else begin
+      request_valid <= read_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    request_bank <= read_bank;
+    request_row <= read_row;
   end
 
   // remember which bank each side read
@@ -128,14 +150,14 @@ module rre_rob
       west_read <= 1'b0;
       east_read <= 1'b0;
     end else begin
-      west_read <= read_valid && !read_bank[1];
-      east_read <= read_valid && read_bank[1];
+      west_read <= request_valid && !request_bank[1];
+      east_read <= request_valid && request_bank[1];
     end
   end
 
   always_ff @(posedge clk) begin
-    west_from_bank0 <= read_bank == 2'd0;
-    east_from_bank3 <= read_bank == 2'd3;
+    west_from_bank0 <= request_bank == 2'd0;
+    east_from_bank3 <= request_bank == 2'd3;
   end
 
   // Bank 0 merges into bank 1's channel and bank 3 into bank 2's, so one

@@ -20,6 +20,7 @@ module rre_tag_alloc
   localparam int PADDED_COUNT = GROUP_COUNT * GROUP_SIZE;
 
   logic [TAG_COUNT-1:0] allocate_mask;
+  logic [TAG_COUNT-1:0] held_mask;
   logic [PADDED_COUNT-1:0] candidates;
   logic [PADDED_COUNT-1:0] in_use_padded;
   logic [GROUP_COUNT-1:0] group_any;
@@ -48,12 +49,17 @@ module rre_tag_alloc
     end
   end
 
-  // Stage one picks the lowest free tag of each group of 16. The tag
-  // allocated in this cycle is masked here because the free vector
-  // shows it only from the next cycle.
+  // Stage one picks the lowest free tag of each group of 16. The tag in
+  // the look-ahead register is masked here, whether or not it is taken in
+  // this cycle, because the free vector shows an allocation only from
+  // the next cycle.
   always_comb begin
+    held_mask = '0;
+    if (free_valid) begin
+      held_mask[free_tag] = 1'b1;
+    end
     candidates = '0;
-    candidates[TAG_COUNT-1:0] = ~in_use & ~allocate_mask;
+    candidates[TAG_COUNT-1:0] = ~in_use & ~held_mask;
     for (int group = 0; group < GROUP_COUNT; group++) begin
       group_any[group] = 1'b0;
       group_index[group] = '0;
