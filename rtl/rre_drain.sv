@@ -84,6 +84,48 @@ module rre_drain
   output logic idle
 );
 
+  // reads by tag, padded to every tag number
+  logic [TAG_SPACE-1:0] read_last_all;
+  assign read_last_all = TAG_SPACE'(read_last);
+  logic [TAG_SPACE-1:0] extra_beat_all;
+  assign extra_beat_all = TAG_SPACE'(extra_beat);
+  logic [TAG_SPACE-1:0] double_end_all;
+  assign double_end_all = TAG_SPACE'(double_end);
+  logic [TAG_SPACE-1:0] error_all;
+  assign error_all = TAG_SPACE'(error);
+  logic [TAG_SPACE-1:0] in_use_all;
+  assign in_use_all = TAG_SPACE'(in_use);
+  logic [TAG_SPACE-1:0] packet_start_all;
+  assign packet_start_all = TAG_SPACE'(packet_start);
+  logic [TAG_SPACE-1:0] draining_all;
+  assign draining_all = TAG_SPACE'(draining);
+  logic [TAG_SPACE-1:0] issued_all;
+  assign issued_all = TAG_SPACE'(issued);
+  logic [TAG_SPACE-1:0] oldest_match_all;
+  assign oldest_match_all = TAG_SPACE'(oldest_match);
+  logic [TAG_SPACE-1:0] pending_zero_all;
+  assign pending_zero_all = TAG_SPACE'(pending_zero);
+  logic [TAG_SPACE-1:0][SLOT_WIDTH-1:0] first_slot_all;
+  assign first_slot_all = (TAG_SPACE*SLOT_WIDTH)'(first_slot);
+  logic [TAG_SPACE-1:0][SLOT_WIDTH-1:0] last_slot_all;
+  assign last_slot_all = (TAG_SPACE*SLOT_WIDTH)'(last_slot);
+  logic [TAG_SPACE-1:0] can_continue_all;
+  assign can_continue_all = TAG_SPACE'(can_continue);
+  logic [TAG_SPACE-1:0][SLOT_COUNT-1:0] scoreboard_all;
+  assign scoreboard_all = (TAG_SPACE*SLOT_COUNT)'(scoreboard);
+  logic [TAG_SPACE-1:0][TAG_WIDTH-1:0] next_tag_all;
+  assign next_tag_all = (TAG_SPACE*TAG_WIDTH)'(next_tag);
+  logic [TAG_SPACE-1:0] next_valid_all;
+  assign next_valid_all = TAG_SPACE'(next_valid);
+  logic [TAG_SPACE-1:0] packet_end_all;
+  assign packet_end_all = TAG_SPACE'(packet_end);
+  logic [TAG_SPACE-1:0] empty_all;
+  assign empty_all = TAG_SPACE'(empty);
+  logic [TAG_SPACE-1:0][QP_WIDTH-1:0] qp_all;
+  assign qp_all = (TAG_SPACE*QP_WIDTH)'(qp);
+  logic [TAG_SPACE-1:0][8-1:0] packet_sequence_all;
+  assign packet_sequence_all = (TAG_SPACE*8)'(packet_sequence);
+
   // fetch being read
   logic current_valid;
   logic [TAG_WIDTH-1:0] current_tag;
@@ -206,7 +248,7 @@ module rre_drain
   assign fire = current_valid && !current_stale && present && credit_ok && advance_ok
     && (current_empty || bank_free) && (!fetch_done || (pop_ready && !pop_deferred)) && context_ok;
   assign finishing = fire && packet_done;
-  assign fetch_error = fetch_done && error[current_link];
+  assign fetch_error = fetch_done && error_all[current_link];
 
   // Read-backs go out between packets, so a waiting one holds back the
   // next packet for a cycle. One read-back at a time is in the pipeline.
@@ -217,10 +259,10 @@ module rre_drain
   // The next packet of the same QP may follow without a gap. Whether the
   // follow can be chained is registered, and across a fetch boundary it
   // comes from the fetch after the follow, looked up ahead.
-  assign follow_ready = follow_fresh && follow_valid && in_use[follow_tag] && packet_start[follow_tag]
-    && issued[follow_tag] && !draining[follow_tag] && (pending_zero[follow_tag] || oldest_match[follow_tag]);
-  assign second_ready = second_valid && (second_from == follow_tag) && in_use[second_tag] && packet_start[second_tag]
-    && issued[second_tag] && !draining[second_tag] && (pending_zero[second_tag] || oldest_match[second_tag]);
+  assign follow_ready = follow_fresh && follow_valid && in_use_all[follow_tag] && packet_start_all[follow_tag]
+    && issued_all[follow_tag] && !draining_all[follow_tag] && (pending_zero_all[follow_tag] || oldest_match_all[follow_tag]);
+  assign second_ready = second_valid && (second_from == follow_tag) && in_use_all[second_tag] && packet_start_all[second_tag]
+    && issued_all[second_tag] && !draining_all[second_tag] && (pending_zero_all[second_tag] || oldest_match_all[second_tag]);
 
   always_ff @(posedge clk) begin
     if (start) begin
@@ -248,10 +290,10 @@ module rre_drain
   // ended on the fetch in current_tag, whose link follow_tag tracks, so a
   // continuation is the packet that this link points to, and its fields
   // come from the lookups at follow_tag.
-  assign follow_single = first_slot[follow_link] == last_slot[follow_link];
-  assign follow_skip_slot = first_slot[follow_link] + 1'b1;
+  assign follow_single = first_slot_all[follow_link] == last_slot_all[follow_link];
+  assign follow_skip_slot = first_slot_all[follow_link] + 1'b1;
   assign continuing = (finishing || continue_valid) && follow_fresh && follow_valid && (follow_tag == start_tag);
-  assign skip = continuing && can_continue[follow_link] && !(follow_single && pop_deferred);
+  assign skip = continuing && can_continue_all[follow_link] && !(follow_single && pop_deferred);
 
   // A skipped first fetch of one beat is passed over at once. It is
   // popped in the next cycle that has no pop of its own, because the
@@ -262,7 +304,7 @@ module rre_drain
   // bits of this cycle and the bank writes in it. A packet that starts
   // has its first beat written, and all of them when it is complete.
   assign next_slot = current_slot + 1'b1;
-  assign current_row = scoreboard[current_link];
+  assign current_row = scoreboard_all[current_link];
   assign written_same = written_valid[current_bank] && (written_tag[current_bank] == current_tag)
     && (written_row[current_bank] == current_slot[2]);
   assign written_next = written_valid[current_bank + 2'd1] && (written_tag[current_bank + 2'd1] == current_tag)
@@ -272,11 +314,11 @@ module rre_drain
 
   always_comb begin
     if (start) begin
-      present_next = !skip || pending_zero[start_tag];
+      present_next = !skip || pending_zero_all[start_tag];
     end else if (fire && !fetch_done) begin
       present_next = current_row[next_slot] || written_next;
     end else if (fire) begin
-      present_next = scoreboard[follow_link][0] || written_follow;
+      present_next = scoreboard_all[follow_link][0] || written_follow;
     end else begin
       present_next = current_row[current_slot] || written_same;
     end
@@ -297,17 +339,17 @@ module rre_drain
   // passes over a skipped head. A start that finds it out of date waits a
   // cycle for the lookup from current_tag.
   always_ff @(posedge clk) begin
-    second_tag <= next_tag[follow_link];
-    second_valid <= next_valid[follow_link];
+    second_tag <= next_tag_all[follow_link];
+    second_valid <= next_valid_all[follow_link];
     second_from <= follow_tag;
     second_seen <= second_tag;
-    second_last_slot <= last_slot[second_tag];
-    second_packet_end <= packet_end[second_tag];
+    second_last_slot <= last_slot_all[second_tag];
+    second_packet_end <= packet_end_all[second_tag];
   end
 
   always_ff @(posedge clk) begin
     present <= present_next;
-    current_stale <= start && skip_head && (second_seen != next_tag[follow_link]);
+    current_stale <= start && skip_head && (second_seen != next_tag_all[follow_link]);
   end
 
   // The link and field lookups take their index from copies of
@@ -316,19 +358,19 @@ module rre_drain
   // head leaves the attributes of its successor to be looked up in the
   // next cycle.
   always_ff @(posedge clk) begin
-    follow_tag <= next_tag[current_link];
-    follow_link <= next_tag[current_link];
-    follow_valid <= next_valid[current_link];
+    follow_tag <= next_tag_all[current_link];
+    follow_link <= next_tag_all[current_link];
+    follow_valid <= next_valid_all[current_link];
     follow_fresh <= 1'b1;
     if (current_stale) begin
-      current_last_slot <= last_slot[current_link];
-      current_packet_end <= packet_end[current_link];
+      current_last_slot <= last_slot_all[current_link];
+      current_packet_end <= packet_end_all[current_link];
       current_empty <= 1'b0;
     end
     if (start) begin
       if (skip_head) begin
-        current_tag <= next_tag[follow_link];
-        current_link <= next_tag[follow_link];
+        current_tag <= next_tag_all[follow_link];
+        current_link <= next_tag_all[follow_link];
         current_slot <= '0;
         current_last_slot <= second_last_slot;
         current_packet_end <= second_packet_end;
@@ -336,40 +378,40 @@ module rre_drain
       end else begin
         current_tag <= start_tag;
         current_link <= start_tag;
-        current_slot <= skip ? follow_skip_slot : first_slot[start_tag];
-        current_last_slot <= last_slot[start_tag];
-        current_packet_end <= packet_end[start_tag];
-        current_empty <= empty[start_tag];
+        current_slot <= skip ? follow_skip_slot : first_slot_all[start_tag];
+        current_last_slot <= last_slot_all[start_tag];
+        current_packet_end <= packet_end_all[start_tag];
+        current_empty <= empty_all[start_tag];
       end
       head_tag <= start_tag;
-      packet_qp <= qp[start_tag];
-      packet_number <= packet_sequence[start_tag];
+      packet_qp <= qp_all[start_tag];
+      packet_number <= packet_sequence_all[start_tag];
       packet_continued <= skip;
-      packet_read_last <= read_last[start_tag];
-      free_first <= (extra_beat[start_tag] || double_end[start_tag]) && !skip;
-      packet_double_end <= double_end[start_tag];
+      packet_read_last <= read_last_all[start_tag];
+      free_first <= (extra_beat_all[start_tag] || double_end_all[start_tag]) && !skip;
+      packet_double_end <= double_end_all[start_tag];
       // After a skipped head, or a start from the offer, the follow is
       // looked up from current_tag in the next cycle.
       follow_fresh <= !skip_head && (use_pick || use_chain);
       if (use_pick) begin
-        follow_tag <= next_tag[pick_tag];
-        follow_link <= next_tag[pick_tag];
-        follow_valid <= next_valid[pick_tag];
+        follow_tag <= next_tag_all[pick_tag];
+        follow_link <= next_tag_all[pick_tag];
+        follow_valid <= next_valid_all[pick_tag];
       end else if (use_chain) begin
-        follow_tag <= next_tag[follow_link];
-        follow_link <= next_tag[follow_link];
-        follow_valid <= next_valid[follow_link];
+        follow_tag <= next_tag_all[follow_link];
+        follow_link <= next_tag_all[follow_link];
+        follow_valid <= next_valid_all[follow_link];
       end
     end else if (fire && fetch_done) begin
       current_tag <= follow_tag;
       current_link <= follow_tag;
       current_slot <= '0;
-      current_last_slot <= last_slot[follow_link];
-      current_packet_end <= packet_end[follow_link];
+      current_last_slot <= last_slot_all[follow_link];
+      current_packet_end <= packet_end_all[follow_link];
       current_empty <= 1'b0;
-      follow_tag <= next_tag[follow_link];
-      follow_link <= next_tag[follow_link];
-      follow_valid <= next_valid[follow_link];
+      follow_tag <= next_tag_all[follow_link];
+      follow_link <= next_tag_all[follow_link];
+      follow_valid <= next_valid_all[follow_link];
     end else if (fire) begin
       current_slot <= next_slot;
     end
@@ -379,7 +421,7 @@ module rre_drain
   always_ff @(posedge clk) begin
     if (start) begin
       packet_first <= 1'b1;
-      packet_error <= skip_head && error[start_tag];
+      packet_error <= skip_head && error_all[start_tag];
       context_done <= 1'b0;
     end else begin
       if (fire) begin
@@ -432,7 +474,7 @@ module rre_drain
   always_ff @(posedge clk) begin
     if (start && skip_head) begin
       deferred_tag <= start_tag;
-      deferred_qp <= qp[start_tag];
+      deferred_qp <= qp_all[start_tag];
     end
   end
 
@@ -633,21 +675,21 @@ module rre_drain
     && !stage1_valid && !stage2_valid && !stage3_valid && !beat_valid && (outstanding == '0);
 
   a_read_valid_beat: assert property (@(posedge clk) disable iff (reset !== 1'b0)
-    !read_valid || (scoreboard[current_tag][current_slot] && in_use[current_tag]));
+    !read_valid || (scoreboard_all[current_tag][current_slot] && in_use_all[current_tag]));
 
   a_present_written: assert property (@(posedge clk) disable iff (reset !== 1'b0)
-    !current_valid || current_stale || current_empty || !present || scoreboard[current_tag][current_slot]);
+    !current_valid || current_stale || current_empty || !present || scoreboard_all[current_tag][current_slot]);
 
   a_fetch_aligned: assert property (@(posedge clk) disable iff (reset !== 1'b0)
-    !(fire && fetch_done && !packet_done) || first_slot[follow_tag] == '0);
+    !(fire && fetch_done && !packet_done) || first_slot_all[follow_tag] == '0);
 
   a_pick_live: assert property (@(posedge clk) disable iff (reset !== 1'b0)
-    !pick_valid || (in_use[pick_tag] && draining[pick_tag]));
+    !pick_valid || (in_use_all[pick_tag] && draining_all[pick_tag]));
 
   a_readback_between: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !readback_fire || (!current_valid && !fire));
 
   a_take_free: assert property (@(posedge clk) disable iff (reset !== 1'b0)
-    !take_valid || (in_use[take_tag] && !draining[take_tag]));
+    !take_valid || (in_use_all[take_tag] && !draining_all[take_tag]));
 
 endmodule

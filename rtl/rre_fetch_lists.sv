@@ -41,6 +41,12 @@ module rre_fetch_lists
   output logic bist_fail
 );
 
+  // reads by tag, padded to every tag number
+  logic [TAG_SPACE-1:0][TAG_WIDTH-1:0] next_tag_all;
+  assign next_tag_all = (TAG_SPACE*TAG_WIDTH)'(next_tag);
+  logic [TAG_SPACE-1:0] next_valid_all;
+  assign next_valid_all = TAG_SPACE'(next_valid);
+
   localparam int APPEND_WIDTH = QP_WIDTH + 2 * TAG_WIDTH + 1;
   localparam int POP_WIDTH = QP_WIDTH + TAG_WIDTH;
 
@@ -140,8 +146,8 @@ module rre_fetch_lists
           operation_next <= link_to;
           operation_last <= 1'b0;
         end else begin
-          operation_next <= next_tag[pop_lookup_tag];
-          operation_last <= !next_valid[pop_lookup_tag];
+          operation_next <= next_tag_all[pop_lookup_tag];
+          operation_last <= !next_valid_all[pop_lookup_tag];
         end
       end else begin
         {operation_qp, operation_tag, operation_packet_end, operation_head} <= append_entry;

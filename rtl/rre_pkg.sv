@@ -106,4 +106,7 @@ package rre_pkg;
     logic [7:0] qp;
   } response_header_t;
 
+  // tag numbers that a tag field can hold, so that every read by tag stays inside its array
+  localparam int TAG_SPACE = 2 ** TAG_WIDTH;
+
 endpackage
