@@ -167,34 +167,39 @@ Second reading
      - serious
      - The valid bit is set in the cycle of the bank write, and the drain
        reads only valid beats.
-     - the drain's read assertion, and the random run's byte check
+     - ``+test=onebank``, streamed reads through bank 0 on reused tags,
+       checked byte for byte, and the drain's read assertion
    * - B
      - A host error on a later fetch of a packet that has already started
        cannot be reported, since the header is already sent.
      - serious
      - ``rsp_error`` is valid with ``rsp_eop``. The builder discards that
        packet and the rest of the READ and sends the NAK.
-     - AXI error run
+     - ``+test=errors``, SLVERR on the last fetch of a packet that started
+       early
    * - C
      - Starting any packet on its head beat can hold the port for over
        600 cycles while an older packet is complete.
      - serious
      - Only the oldest packet in the engine may start on its head beat.
-     - ``+test=sustained`` with spread latencies
+     - ``+test=sustained``, eight QPs of 4 KB at MTU 4096 with latencies
+       from 318 to 954 cycles behind a held oldest beat, figure
+       ``port_blocking_hold_cycles``
    * - D
      - An unaligned resident 4 KB response at MTU 256 reads 144 beats and
        takes about 152 cycles.
      - moderate
      - A continued packet reuses the shared beat that the rotator holds,
        so 129 reads are needed.
-     - ``+test=resident``, unaligned case
+     - ``+test=resident`` at offsets of 1 and 240 bytes
    * - E
      - A configuration write can change the MTU of READs that were taken
        before it.
      - moderate
      - The MTU is taken with each READ in stream order and used by fetch
        issue, which cuts the packets.
-     - configuration run and the case files
+     - ``+test=config``, MTU 4096 written behind an 8 KB READ at MTU 256,
+       and the case file ``mtu_change``
 
 Changes to the plan
 -------------------
@@ -257,21 +262,23 @@ the project's documents, before the units were joined.
      - serious
      - Candidates must be in use, not draining and not in the pick
        register, and a stale pick is dropped.
-     - random run with spread latencies, and the drain's assertion that a
-       tag is freed once
+     - ``+test=latency``, a packet missing its second fetch at the head of
+       each tag in turn, and the drain's assertion that a tag is freed once
    * - R3
      - A packet started on its head beat frees its first tag, and later
        completions of its fetches count against the tag's next owner.
      - serious
      - A packet's first tag is freed with the pop of its last fetch.
-     - random run, pipeline model
+     - ``+test=latency`` (the pipeline model's freed-head sequence) and the
+       pipeline model
    * - R4
      - Per-tag registers that other units set (``list_head``, ``error``,
        ``next_valid``) survive a free, so a freed tag reads as ready.
      - serious
      - Allocation clears every per-tag register, and a pop clears
        ``list_head`` and ``next_valid``.
-     - random run, AXI error run
+     - ``+test=errors``, an errored tag reused by a clean READ, and
+       ``+test=latency``, the message model's stale list head
    * - R5
      - The end of a memory test resets the credit counter but not the
        credit limit, so a later limit write leaves the engine with credits
@@ -286,13 +293,15 @@ the project's documents, before the units were joined.
        the 8-bit sequence number past the oldest packet.
      - moderate
      - Fetch issue starts no packet while 255 numbers are in use.
-     - pipeline model
+     - ``+test=latency``, one beat held while 300 short READs leave, and
+       the pipeline model
    * - R7
      - Round-robin by tag number lets QPs with many interleaved tags pass a
        QP whose head sits at a high tag number for about 940 cycles.
      - moderate
      - Round-robin in rounds, with a round bit on each tag.
-     - random run with one slow QP among busy ones
+     - ``+test=random``, two late QPs among busy ones, with a strict
+       round-robin check
    * - R8
      - ``rsp_error`` at the end of a packet forces a builder that waits for
        it to hold a whole packet, while 64 credits are less than an MTU
@@ -307,8 +316,8 @@ the project's documents, before the units were joined.
        the builder.
      - moderate
      - Credits count port beats, 0, 1 or 2 at each host beat.
-     - random run with unaligned lengths and the transmit model's credit
-       check
+     - ``+test=config`` and the case file ``credits_small`` at credit
+       limits of 1, 2 and 3, with the transmit model's credit check
    * - R10
      - A continued packet whose first fetch holds only the skipped beat is
        never popped, and the drain waits for ever.
