@@ -43,7 +43,7 @@ module rre_fill
   logic beat_last;
   logic [BEAT_WIDTH-1:0] beat_data;
   logic data_clk;
-  logic [TAG_COUNT-1:0][SLOT_WIDTH-1:0] next_slot;
+  logic [TAG_SPACE-1:0][SLOT_WIDTH-1:0] next_slot;
   logic [SLOT_WIDTH-1:0] slot;
   logic [1:0] bank;
   logic room;
@@ -83,6 +83,11 @@ module rre_fill
   // Each tag keeps the slot of its next beat rather than a beat count,
   // so that the bank follows from one lookup without an adder.
   assign slot = next_slot[beat_tag];
+
+  // Tag numbers past the last tag read slot 0, so that the read stays inside the array.
+  for (genvar tag = TAG_COUNT; tag < TAG_SPACE; tag++) begin : g_unused_tag
+    assign next_slot[tag] = '0;
+  end
 
   always_ff @(posedge clk) begin
     for (int tag = 0; tag < TAG_COUNT; tag++) begin
