@@ -140,3 +140,17 @@ with the layout estimate of synthesis in the notes.
      - 11,804 um2 of cells, 57.4%
      - SIGNOFF FAIL. IR drop 5.29% against 2.4%; scan_en slew; bench
        sustained and config runs fail on the RTL.
+   * - `ir-grid <ir-grid.rst>`_
+     - 2026-12-23
+     - 6b64e29
+     - GDS, sign-off power and IR
+     - +19.6 ps
+     - 0
+     - +1.8 ps, -2.6 ps in sign-off
+     - 4 tracks at global route
+     - 0
+     - 84,620 cells, 57.2%
+     - Sign-off IR drop 1.33% and 1.29% (9.3 and 9.0 mV) at 71.4 mW, from
+       3.9% and 4.1%. M5 and M7 at twice the density, M8 and M9 1.8 um every
+       5.6 um, own grid over the short macros. Highest M6 demand 64%. Hold
+       misses on 13 scan inputs in bank 3.
