@@ -219,6 +219,7 @@ module rre_core
   rre_tag_state u_tag_state (
     .clk(clk),
     .reset(unit_reset),
+    .scan_en(scan_en),
     .alloc_valid(allocate),
     .alloc_tag(free_tag),
     .alloc_qp(alloc_qp),
@@ -342,7 +343,6 @@ module rre_core
     .axi_rdata(axi_rdata),
     .axi_rresp(axi_rresp),
     .axi_rlast(axi_rlast),
-    .last_slot(last_slot),
     .alloc_valid(allocate),
     .alloc_tag(free_tag),
     .alloc_first_slot(alloc_first_slot),

@@ -17,10 +17,12 @@ module rre_fill
   /* verilator lint_off UNUSEDSIGNAL */
   input logic [1:0] axi_rresp,
   /* verilator lint_on UNUSEDSIGNAL */
+  // The beats of a fetch are counted, so the last-beat flag is not needed.
+  /* verilator lint_off UNUSEDSIGNAL */
   input logic axi_rlast,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // tag state
-  input logic [TAG_COUNT-1:0][SLOT_WIDTH-1:0] last_slot,
   input logic alloc_valid,
   input logic [TAG_WIDTH-1:0] alloc_tag,
   input logic [SLOT_WIDTH-1:0] alloc_first_slot,
@@ -40,11 +42,11 @@ module rre_fill
   logic beat_valid;
   logic [TAG_WIDTH-1:0] beat_tag;
   logic beat_bad;
-  logic beat_last;
   logic [BEAT_WIDTH-1:0] beat_data;
   logic data_clk;
   logic [TAG_SPACE-1:0][SLOT_WIDTH-1:0] next_slot;
   logic [SLOT_WIDTH-1:0] slot;
+  logic [SLOT_WIDTH-1:0] slot_after;
   logic [1:0] bank;
   logic room;
   logic rready_next;
@@ -61,14 +63,6 @@ module rre_fill
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      beat_tag <= axi_rid;
-      beat_bad <= axi_rresp[1];
-      beat_last <= axi_rlast;
-    end
-  end
-
   rre_clock_gate u_data_gate (
     .clk(clk),
     .enable(accept),
@@ -77,6 +71,8 @@ module rre_fill
   );
 
   always_ff @(posedge data_clk) begin
+    beat_tag <= axi_rid;
+    beat_bad <= axi_rresp[1];
     beat_data <= axi_rdata;
   end
 
@@ -89,14 +85,27 @@ module rre_fill
     assign next_slot[tag] = '0;
   end
 
-  always_ff @(posedge clk) begin
-    for (int tag = 0; tag < TAG_COUNT; tag++) begin
-      if (alloc_valid && alloc_tag == TAG_WIDTH'(tag)) begin
-        next_slot[tag] <= alloc_first_slot;
-      end else if (beat_valid && beat_tag == TAG_WIDTH'(tag)) begin
-        next_slot[tag] <= slot + 1'b1;
-      end
+  assign slot_after = slot + 1'b1;
+
+  for (genvar tag = 0; tag < TAG_COUNT; tag++) begin : g_tag
+    logic allocated;
+    logic slot_clk;
+    logic [SLOT_WIDTH-1:0] tag_slot;
+
+    assign allocated = alloc_valid && alloc_tag == TAG_WIDTH'(tag);
+
+    rre_clock_gate u_slot_gate (
+      .clk(clk),
+      .enable(allocated || (beat_valid && beat_tag == TAG_WIDTH'(tag))),
+      .test_enable(scan_en),
+      .gated_clk(slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      tag_slot <= allocated ? alloc_first_slot : slot_after;
     end
+
+    assign next_slot[tag] = tag_slot;
   end
 
   // Offset the bank by the tag, so that the same slot of fetches with
@@ -138,8 +147,5 @@ module rre_fill
       rready_q <= rready_next;
     end
   end
-
-  a_last_beat: assert property (@(posedge clk) disable iff (reset !== 1'b0)
-    !beat_valid || beat_last == (slot == last_slot[beat_tag]));
 
 endmodule

@@ -76,8 +76,11 @@ module rre_rob_bank
     logic [TAG_WIDTH-1:0] tag;
     logic row;
 
+    // The entry holds the beat inverted. The kit's scan flip-flop has QN
+    // only, so the fill's R register then drives the entry without an
+    // inverter, and the entry's QN gives the true beat to the memory.
     always_ff @(posedge entry_clk[entry]) begin
-      data <= push_data;
+      data <= ~push_data;
       tag <= push_tag;
       row <= push_row;
     end
@@ -90,7 +93,7 @@ module rre_rob_bank
   // memory port
   assign chip_enable = read_valid || write_now;
   assign address = read_valid ? read_row : {entry_tag[read_index], entry_row[read_index]};
-  assign write_data = entry_data[read_index];
+  assign write_data = ~entry_data[read_index];
 
   rre_sram_256x128 u_lo (
     .clk(clk),

@@ -5,6 +5,7 @@ module rre_tag_state
 (
   input logic clk,
   input logic reset,
+  input logic scan_en,
 
   // allocation by fetch issue
   input logic alloc_valid,
@@ -106,24 +107,93 @@ module rre_tag_state
     end
   end
 
-  // fields written once at allocation
-  always_ff @(posedge clk) begin
-    for (int tag = 0; tag < TAG_COUNT; tag++) begin
-      if (alloc_valid && alloc_tag == TAG_WIDTH'(tag)) begin
-        qp[tag] <= alloc_qp;
-        first_slot[tag] <= alloc_first_slot;
-        last_slot[tag] <= alloc_last_slot;
-        empty[tag] <= alloc_empty;
-        packet_start[tag] <= alloc_packet_start;
-        packet_end[tag] <= alloc_packet_end;
-        packet_head[tag] <= alloc_packet_head;
-        packet_sequence[tag] <= alloc_sequence;
-        read_last[tag] <= alloc_read_last;
-        can_continue[tag] <= alloc_can_continue;
-        extra_beat[tag] <= alloc_extra_beat;
-        double_end[tag] <= alloc_double_end;
-      end
+  // Fields written once at allocation, the link written once by the fetch
+  // list unit, and the packet's count of incomplete fetches sit behind a
+  // clock gate for each tag, so that they need no hold multiplexer.
+  for (genvar tag = 0; tag < TAG_COUNT; tag++) begin : g_tag
+    logic allocated;
+    logic linked;
+    logic counted;
+    logic alloc_clk;
+    logic link_clk;
+    logic count_clk;
+    logic [QP_WIDTH-1:0] tag_qp;
+    logic [SLOT_WIDTH-1:0] tag_first_slot;
+    logic [SLOT_WIDTH-1:0] tag_last_slot;
+    logic tag_empty;
+    logic tag_packet_start;
+    logic tag_packet_end;
+    logic [TAG_WIDTH-1:0] tag_packet_head;
+    logic [7:0] tag_sequence;
+    logic tag_read_last;
+    logic tag_can_continue;
+    logic tag_extra_beat;
+    logic tag_double_end;
+    logic [TAG_WIDTH-1:0] tag_next;
+    logic [4:0] tag_pending;
+
+    assign allocated = alloc_valid && alloc_tag == TAG_WIDTH'(tag);
+    assign linked = link_valid && link_from == TAG_WIDTH'(tag);
+    assign counted = allocated || (decrement_valid && decrement_head == TAG_WIDTH'(tag));
+
+    rre_clock_gate u_alloc_gate (
+      .clk(clk),
+      .enable(allocated),
+      .test_enable(scan_en),
+      .gated_clk(alloc_clk)
+    );
+
+    rre_clock_gate u_link_gate (
+      .clk(clk),
+      .enable(linked),
+      .test_enable(scan_en),
+      .gated_clk(link_clk)
+    );
+
+    rre_clock_gate u_count_gate (
+      .clk(clk),
+      .enable(counted),
+      .test_enable(scan_en),
+      .gated_clk(count_clk)
+    );
+
+    always_ff @(posedge alloc_clk) begin
+      tag_qp <= alloc_qp;
+      tag_first_slot <= alloc_first_slot;
+      tag_last_slot <= alloc_last_slot;
+      tag_empty <= alloc_empty;
+      tag_packet_start <= alloc_packet_start;
+      tag_packet_end <= alloc_packet_end;
+      tag_packet_head <= alloc_packet_head;
+      tag_sequence <= alloc_sequence;
+      tag_read_last <= alloc_read_last;
+      tag_can_continue <= alloc_can_continue;
+      tag_extra_beat <= alloc_extra_beat;
+      tag_double_end <= alloc_double_end;
     end
+
+    always_ff @(posedge link_clk) begin
+      tag_next <= link_to;
+    end
+
+    always_ff @(posedge count_clk) begin
+      tag_pending <= allocated ? alloc_fetch_count : tag_pending - 1'b1;
+    end
+
+    assign qp[tag] = tag_qp;
+    assign first_slot[tag] = tag_first_slot;
+    assign last_slot[tag] = tag_last_slot;
+    assign empty[tag] = tag_empty;
+    assign packet_start[tag] = tag_packet_start;
+    assign packet_end[tag] = tag_packet_end;
+    assign packet_head[tag] = tag_packet_head;
+    assign packet_sequence[tag] = tag_sequence;
+    assign read_last[tag] = tag_read_last;
+    assign can_continue[tag] = tag_can_continue;
+    assign extra_beat[tag] = tag_extra_beat;
+    assign double_end[tag] = tag_double_end;
+    assign next_tag[tag] = tag_next;
+    assign pending[tag] = tag_pending;
   end
 
   // fields that later events change
@@ -141,7 +211,6 @@ module rre_tag_state
         error[tag] <= 1'b1;
       end
       if (link_valid && link_from == TAG_WIDTH'(tag)) begin
-        next_tag[tag] <= link_to;
         next_valid[tag] <= 1'b1;
       end
       // A head left by a pop belongs to a QP that was just served, so it
@@ -164,9 +233,6 @@ module rre_tag_state
       if (winner_valid && winner_tag == TAG_WIDTH'(tag)) begin
         complete_seen[tag] <= 1'b1;
       end
-      if (decrement_valid && decrement_head == TAG_WIDTH'(tag)) begin
-        pending[tag] <= pending[tag] - 1'b1;
-      end
       // Slots outside the fetch start as valid, so that a fetch is
       // complete when all eight bits are set.
       if (alloc_valid && alloc_tag == TAG_WIDTH'(tag)) begin
@@ -179,7 +245,6 @@ module rre_tag_state
         released[tag] <= 1'b0;
         draining[tag] <= 1'b0;
         complete_seen[tag] <= 1'b0;
-        pending[tag] <= alloc_fetch_count;
       end
     end
   end
