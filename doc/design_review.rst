@@ -134,8 +134,9 @@ Plan review
      - The 12-cycle path is 11 cycles with the channel registers, and 13
        if the drain reads the head from the fetch list memory.
      - moderate
-     - The stage list is restated at 11 cycles, and the scheduler works
-       from the per-tag registers.
+     - The stage list is restated, and the scheduler works from the
+       per-tag registers. With the drain's bank read registered for
+       timing, the path is 12 cycles, at the limit.
      - ``+test=latency`` in each bank, figure ``idle_head_latency_cycles``
    * - 17
      - A sustained run with regular payload lets the virus reach 1.15

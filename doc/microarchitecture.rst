@@ -12,8 +12,10 @@ Parameters
 (96 to 128), ``TAG_WIDTH`` is 7, ``QP_COUNT`` is 256, a beat is 32 bytes
 and a fetch holds at most 8 beats. A tag owns the eight beat slots
 ``{tag, slot}`` of the reorder buffer. The slot of a beat is bits [7:5] of
-its host address, its bank is ``slot[1:0]`` and its row in the bank is
-``{tag, slot[2]}``.
+its host address, its bank is ``(slot + tag) mod 4`` and its row in the bank is
+``{tag, slot[2]}``. Adding the tag spreads the same slot of consecutive
+tags over the banks, because a host often returns the first beats of
+several fetches back to back.
 
 Data flow
 ---------
@@ -129,18 +131,20 @@ A packet is ready when its first tag is ``in_use``, has ``list_head``,
 ``issued`` and ``pending`` zero, and is neither ``draining`` nor in the
 pick register. The oldest packet is the one whose ``sequence`` equals
 ``oldest_sequence``. That counter moves past a sequence number once the
-packet has been drained, using a 256-bit done map, so ``oldest_sequence``
-is the first packet in issue order that has not left. Fetch issue starts
+packet has started, using a 256-bit map of started packets, so
+``oldest_sequence`` is the first packet in issue order that has not
+started, and the next packet can be picked while the current one drains. Fetch issue starts
 no new packet while 255 sequence numbers are in use, so a number is never
 given out again while its packet is still in the engine. The oldest
 packet may also be picked when its first tag is ``in_use``, has
 ``list_head`` and ``issued``, is neither ``draining`` nor in the pick
 register, and its first beat (``first_slot``) is valid.
 
-The first tag of a packet is freed only with the pop of the packet's last
-fetch, not with its own pop. Fetches of a packet that started on its head
-beat go on counting their completions against that tag, so it must not be
-reused before they have all been popped.
+The first tag of a packet is freed at its own pop only once the packet's
+``pending`` count has reached zero, and otherwise as soon as it does.
+Fetches of a packet that started on its head beat go on counting their
+completions against that tag, so it must not be reused before they have
+all completed.
 
 Allocation clears every per-tag register of the new tag (``beat_valid``,
 ``beat_count``, ``error``, ``next_valid``, ``list_head``,
@@ -180,7 +184,7 @@ Drain
 The drain holds one packet at a time and the next pick in a register.
 A tag in the pick register is not a candidate, and a pick whose tag has
 been freed or has started draining meanwhile is dropped.
-For each beat it presents ``{tag, slot}`` to the bank ``slot[1:0]``; the
+For each beat it presents ``{tag, slot}`` to the bank of that slot; the
 bank read takes priority over any fill to that bank. The drain claims a
 bank only in a cycle in which it reads, never while it stalls, because a
 stalled drain that held the bank would keep out the very beat that it
@@ -250,19 +254,23 @@ Latency of an idle head-of-line beat
    * - 5
      - scheduler, pick register
    * - 6
-     - drain address presented to the bank
+     - drain read register
    * - 7
-     - bank read data in the channel merge register
+     - drain address presented to the bank
    * - 8
-     - drain mux register
+     - bank read data in the channel merge register
    * - 9
-     - rotator, first stage
+     - drain mux register
    * - 10
-     - rotator, second stage
+     - rotator, first stage
    * - 11
+     - rotator, second stage
+   * - 12
      - response pin register, ``rsp_valid`` high
 
-That is 11 cycles against the limit of 12.
+That is 12 cycles, exactly the limit. The drain's bank read is registered
+because the path from the pick through the tag state to the bank address
+did not fit in one cycle, so no further stage can be added on this path.
 
 Reset and clearing
 ------------------

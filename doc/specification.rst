@@ -170,9 +170,9 @@ follows it (700 ns plus 6.25 ns for each tag above 96).
 Response latency
 ~~~~~~~~~~~~~~~~
 
-A beat for the head fetch of an idle engine passes 11 registers from the
+A beat for the head fetch of an idle engine passes 12 registers from the
 R handshake to ``rsp_valid`` (see the latency table of the
-microarchitecture document), against the limit of 12. A fully resident
+microarchitecture document), exactly the limit of 12. A fully resident
 4 KB response needs 128 bank reads when aligned, and 129 when its address
 is not a multiple of 32, because a continued packet reuses the beat that
 the rotator holds. With the pipeline, that is about 137 cycles against
