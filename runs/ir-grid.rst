@@ -218,8 +218,9 @@ order or in those branches of the tree.
 Not checked
 -----------
 
-Sign-off's grid and macros checks passed on ``ir1``, and its DRC and LVS
-were not run. The IR figures rest on the final netlist of signoff-full1,
+Sign-off's grid, macros and DRC checks passed on ``ir1``. The DRC deck ran
+on 90 of the die's 450 windows, so the new via arrays and the wider M8 and
+M9 straps are checked only there. LVS was not run. The IR figures rest on the final netlist of signoff-full1,
 which is older than the RTL in the tree. The sign-off configuration still
 holds the bump sources of the old grid. They must be replaced by the
 output of ``scripts/bump_sources.tcl`` on the next layout built with this
