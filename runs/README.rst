@@ -154,3 +154,15 @@ with the layout estimate of synthesis in the notes.
        3.9% and 4.1%. M5 and M7 at twice the density, M8 and M9 1.8 um every
        5.6 um, own grid over the short macros. Highest M6 demand 64%. Hold
        misses on 13 scan inputs in bank 3.
+   * - `route-10e369c <route-10e369c.rst>`_
+     - 2026-12-23
+     - 10e369c
+     - detailed route
+     - +36.5 ps (global route)
+     - 0
+     - not timed
+     - 32 tracks
+     - 318 router markers
+     - 51,993 cells synthesized, die 438.05 x 97.2 um
+     - The smaller core did not route: markers at the register file's pin
+       edge. No GDS.

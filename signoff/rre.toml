@@ -39,8 +39,10 @@ to_ns = "virus_stop_ns"
 # register file and 2.99 to 3.00 mW for the other two, so power.macro_mw adds
 # nothing.
 # M9 straps under each 16 um bump pad, written by scripts/bump_sources.tcl
-sources.VDD = [["M9", 31.080, 18.410], ["M9", 31.080, 22.410], ["M9", 31.080, 26.410], ["M9", 31.080, 30.410], ["M9", 23.080, 18.410], ["M9", 23.080, 22.410], ["M9", 23.080, 26.410], ["M9", 23.080, 30.410], ["M9", 79.080, 68.410], ["M9", 79.080, 72.410], ["M9", 79.080, 76.410], ["M9", 79.080, 80.410], ["M9", 71.080, 68.410], ["M9", 71.080, 72.410], ["M9", 71.080, 76.410], ["M9", 71.080, 80.410], ["M9", 127.080, 18.410], ["M9", 127.080, 22.410], ["M9", 127.080, 26.410], ["M9", 127.080, 30.410], ["M9", 119.080, 18.410], ["M9", 119.080, 22.410], ["M9", 119.080, 26.410], ["M9", 119.080, 30.410], ["M9", 183.080, 68.410], ["M9", 183.080, 72.410], ["M9", 183.080, 76.410], ["M9", 183.080, 80.410], ["M9", 175.080, 68.410], ["M9", 175.080, 72.410], ["M9", 175.080, 76.410], ["M9", 175.080, 80.410], ["M9", 167.080, 68.410], ["M9", 167.080, 72.410], ["M9", 167.080, 76.410], ["M9", 167.080, 80.410], ["M9", 231.080, 18.410], ["M9", 231.080, 22.410], ["M9", 231.080, 26.410], ["M9", 231.080, 30.410], ["M9", 223.080, 18.410], ["M9", 223.080, 22.410], ["M9", 223.080, 26.410], ["M9", 223.080, 30.410], ["M9", 279.080, 68.410], ["M9", 279.080, 72.410], ["M9", 279.080, 76.410], ["M9", 279.080, 80.410], ["M9", 271.080, 68.410], ["M9", 271.080, 72.410], ["M9", 271.080, 76.410], ["M9", 271.080, 80.410], ["M9", 327.080, 18.410], ["M9", 327.080, 22.410], ["M9", 327.080, 26.410], ["M9", 327.080, 30.410], ["M9", 319.080, 18.410], ["M9", 319.080, 22.410], ["M9", 319.080, 26.410], ["M9", 319.080, 30.410], ["M9", 383.080, 68.410], ["M9", 383.080, 72.410], ["M9", 383.080, 76.410], ["M9", 383.080, 80.410], ["M9", 375.080, 68.410], ["M9", 375.080, 72.410], ["M9", 375.080, 76.410], ["M9", 375.080, 80.410], ["M9", 367.080, 68.410], ["M9", 367.080, 72.410], ["M9", 367.080, 76.410], ["M9", 367.080, 80.410], ["M9", 431.080, 18.410], ["M9", 431.080, 22.410], ["M9", 431.080, 26.410], ["M9", 431.080, 30.410], ["M9", 423.080, 18.410], ["M9", 423.080, 22.410], ["M9", 423.080, 26.410], ["M9", 423.080, 30.410]]
-sources.VSS = [["M9", 27.080, 68.410], ["M9", 27.080, 72.410], ["M9", 27.080, 76.410], ["M9", 27.080, 80.410], ["M9", 19.080, 68.410], ["M9", 19.080, 72.410], ["M9", 19.080, 76.410], ["M9", 19.080, 80.410], ["M9", 83.080, 18.410], ["M9", 83.080, 22.410], ["M9", 83.080, 26.410], ["M9", 83.080, 30.410], ["M9", 75.080, 18.410], ["M9", 75.080, 22.410], ["M9", 75.080, 26.410], ["M9", 75.080, 30.410], ["M9", 67.080, 18.410], ["M9", 67.080, 22.410], ["M9", 67.080, 26.410], ["M9", 67.080, 30.410], ["M9", 131.080, 68.410], ["M9", 131.080, 72.410], ["M9", 131.080, 76.410], ["M9", 131.080, 80.410], ["M9", 123.080, 68.410], ["M9", 123.080, 72.410], ["M9", 123.080, 76.410], ["M9", 123.080, 80.410], ["M9", 179.080, 18.410], ["M9", 179.080, 22.410], ["M9", 179.080, 26.410], ["M9", 179.080, 30.410], ["M9", 171.080, 18.410], ["M9", 171.080, 22.410], ["M9", 171.080, 26.410], ["M9", 171.080, 30.410], ["M9", 227.080, 68.410], ["M9", 227.080, 72.410], ["M9", 227.080, 76.410], ["M9", 227.080, 80.410], ["M9", 219.080, 68.410], ["M9", 219.080, 72.410], ["M9", 219.080, 76.410], ["M9", 219.080, 80.410], ["M9", 283.080, 18.410], ["M9", 283.080, 22.410], ["M9", 283.080, 26.410], ["M9", 283.080, 30.410], ["M9", 275.080, 18.410], ["M9", 275.080, 22.410], ["M9", 275.080, 26.410], ["M9", 275.080, 30.410], ["M9", 267.080, 18.410], ["M9", 267.080, 22.410], ["M9", 267.080, 26.410], ["M9", 267.080, 30.410], ["M9", 331.080, 68.410], ["M9", 331.080, 72.410], ["M9", 331.080, 76.410], ["M9", 331.080, 80.410], ["M9", 323.080, 68.410], ["M9", 323.080, 72.410], ["M9", 323.080, 76.410], ["M9", 323.080, 80.410], ["M9", 379.080, 18.410], ["M9", 379.080, 22.410], ["M9", 379.080, 26.410], ["M9", 379.080, 30.410], ["M9", 371.080, 18.410], ["M9", 371.080, 22.410], ["M9", 371.080, 26.410], ["M9", 371.080, 30.410], ["M9", 427.080, 68.410], ["M9", 427.080, 72.410], ["M9", 427.080, 76.410], ["M9", 427.080, 80.410], ["M9", 419.080, 68.410], ["M9", 419.080, 72.410], ["M9", 419.080, 76.410], ["M9", 419.080, 80.410]]
+# on the layout ir1; they follow the die and the grid, so rerun the script
+# whenever either changes
+sources.VDD = [["M9", 33.880, 18.410], ["M9", 33.880, 22.410], ["M9", 33.880, 26.410], ["M9", 33.880, 30.410], ["M9", 28.280, 18.410], ["M9", 28.280, 22.410], ["M9", 28.280, 26.410], ["M9", 28.280, 30.410], ["M9", 22.680, 18.410], ["M9", 22.680, 22.410], ["M9", 22.680, 26.410], ["M9", 22.680, 30.410], ["M9", 17.080, 18.410], ["M9", 17.080, 22.410], ["M9", 17.080, 26.410], ["M9", 17.080, 30.410], ["M9", 78.680, 68.410], ["M9", 78.680, 72.410], ["M9", 78.680, 76.410], ["M9", 78.680, 80.410], ["M9", 73.080, 68.410], ["M9", 73.080, 72.410], ["M9", 73.080, 76.410], ["M9", 73.080, 80.410], ["M9", 67.480, 68.410], ["M9", 67.480, 72.410], ["M9", 67.480, 76.410], ["M9", 67.480, 80.410], ["M9", 129.080, 18.410], ["M9", 129.080, 22.410], ["M9", 129.080, 26.410], ["M9", 129.080, 30.410], ["M9", 123.480, 18.410], ["M9", 123.480, 22.410], ["M9", 123.480, 26.410], ["M9", 123.480, 30.410], ["M9", 117.880, 18.410], ["M9", 117.880, 22.410], ["M9", 117.880, 26.410], ["M9", 117.880, 30.410], ["M9", 179.480, 68.410], ["M9", 179.480, 72.410], ["M9", 179.480, 76.410], ["M9", 179.480, 80.410], ["M9", 173.880, 68.410], ["M9", 173.880, 72.410], ["M9", 173.880, 76.410], ["M9", 173.880, 80.410], ["M9", 168.280, 68.410], ["M9", 168.280, 72.410], ["M9", 168.280, 76.410], ["M9", 168.280, 80.410], ["M9", 229.880, 18.410], ["M9", 229.880, 22.410], ["M9", 229.880, 26.410], ["M9", 229.880, 30.410], ["M9", 224.280, 18.410], ["M9", 224.280, 22.410], ["M9", 224.280, 26.410], ["M9", 224.280, 30.410], ["M9", 218.680, 18.410], ["M9", 218.680, 22.410], ["M9", 218.680, 26.410], ["M9", 218.680, 30.410], ["M9", 280.280, 68.410], ["M9", 280.280, 72.410], ["M9", 280.280, 76.410], ["M9", 280.280, 80.410], ["M9", 274.680, 68.410], ["M9", 274.680, 72.410], ["M9", 274.680, 76.410], ["M9", 274.680, 80.410], ["M9", 269.080, 68.410], ["M9", 269.080, 72.410], ["M9", 269.080, 76.410], ["M9", 269.080, 80.410], ["M9", 330.680, 18.410], ["M9", 330.680, 22.410], ["M9", 330.680, 26.410], ["M9", 330.680, 30.410], ["M9", 325.080, 18.410], ["M9", 325.080, 22.410], ["M9", 325.080, 26.410], ["M9", 325.080, 30.410], ["M9", 319.480, 18.410], ["M9", 319.480, 22.410], ["M9", 319.480, 26.410], ["M9", 319.480, 30.410], ["M9", 381.080, 68.410], ["M9", 381.080, 72.410], ["M9", 381.080, 76.410], ["M9", 381.080, 80.410], ["M9", 375.480, 68.410], ["M9", 375.480, 72.410], ["M9", 375.480, 76.410], ["M9", 375.480, 80.410], ["M9", 369.880, 68.410], ["M9", 369.880, 72.410], ["M9", 369.880, 76.410], ["M9", 369.880, 80.410], ["M9", 431.480, 18.410], ["M9", 431.480, 22.410], ["M9", 431.480, 26.410], ["M9", 431.480, 30.410], ["M9", 425.880, 18.410], ["M9", 425.880, 22.410], ["M9", 425.880, 26.410], ["M9", 425.880, 30.410], ["M9", 420.280, 18.410], ["M9", 420.280, 22.410], ["M9", 420.280, 26.410], ["M9", 420.280, 30.410]]
+sources.VSS = [["M9", 31.080, 68.410], ["M9", 31.080, 72.410], ["M9", 31.080, 76.410], ["M9", 31.080, 80.410], ["M9", 25.480, 68.410], ["M9", 25.480, 72.410], ["M9", 25.480, 76.410], ["M9", 25.480, 80.410], ["M9", 19.880, 68.410], ["M9", 19.880, 72.410], ["M9", 19.880, 76.410], ["M9", 19.880, 80.410], ["M9", 81.480, 18.410], ["M9", 81.480, 22.410], ["M9", 81.480, 26.410], ["M9", 81.480, 30.410], ["M9", 75.880, 18.410], ["M9", 75.880, 22.410], ["M9", 75.880, 26.410], ["M9", 75.880, 30.410], ["M9", 70.280, 18.410], ["M9", 70.280, 22.410], ["M9", 70.280, 26.410], ["M9", 70.280, 30.410], ["M9", 131.880, 68.410], ["M9", 131.880, 72.410], ["M9", 131.880, 76.410], ["M9", 131.880, 80.410], ["M9", 126.280, 68.410], ["M9", 126.280, 72.410], ["M9", 126.280, 76.410], ["M9", 126.280, 80.410], ["M9", 120.680, 68.410], ["M9", 120.680, 72.410], ["M9", 120.680, 76.410], ["M9", 120.680, 80.410], ["M9", 182.280, 18.410], ["M9", 182.280, 22.410], ["M9", 182.280, 26.410], ["M9", 182.280, 30.410], ["M9", 176.680, 18.410], ["M9", 176.680, 22.410], ["M9", 176.680, 26.410], ["M9", 176.680, 30.410], ["M9", 171.080, 18.410], ["M9", 171.080, 22.410], ["M9", 171.080, 26.410], ["M9", 171.080, 30.410], ["M9", 232.680, 68.410], ["M9", 232.680, 72.410], ["M9", 232.680, 76.410], ["M9", 232.680, 80.410], ["M9", 227.080, 68.410], ["M9", 227.080, 72.410], ["M9", 227.080, 76.410], ["M9", 227.080, 80.410], ["M9", 221.480, 68.410], ["M9", 221.480, 72.410], ["M9", 221.480, 76.410], ["M9", 221.480, 80.410], ["M9", 283.080, 18.410], ["M9", 283.080, 22.410], ["M9", 283.080, 26.410], ["M9", 283.080, 30.410], ["M9", 277.480, 18.410], ["M9", 277.480, 22.410], ["M9", 277.480, 26.410], ["M9", 277.480, 30.410], ["M9", 271.880, 18.410], ["M9", 271.880, 22.410], ["M9", 271.880, 26.410], ["M9", 271.880, 30.410], ["M9", 266.280, 18.410], ["M9", 266.280, 22.410], ["M9", 266.280, 26.410], ["M9", 266.280, 30.410], ["M9", 333.480, 68.410], ["M9", 333.480, 72.410], ["M9", 333.480, 76.410], ["M9", 333.480, 80.410], ["M9", 327.880, 68.410], ["M9", 327.880, 72.410], ["M9", 327.880, 76.410], ["M9", 327.880, 80.410], ["M9", 322.280, 68.410], ["M9", 322.280, 72.410], ["M9", 322.280, 76.410], ["M9", 322.280, 80.410], ["M9", 316.680, 68.410], ["M9", 316.680, 72.410], ["M9", 316.680, 76.410], ["M9", 316.680, 80.410], ["M9", 383.880, 18.410], ["M9", 383.880, 22.410], ["M9", 383.880, 26.410], ["M9", 383.880, 30.410], ["M9", 378.280, 18.410], ["M9", 378.280, 22.410], ["M9", 378.280, 26.410], ["M9", 378.280, 30.410], ["M9", 372.680, 18.410], ["M9", 372.680, 22.410], ["M9", 372.680, 26.410], ["M9", 372.680, 30.410], ["M9", 367.080, 18.410], ["M9", 367.080, 22.410], ["M9", 367.080, 26.410], ["M9", 367.080, 30.410], ["M9", 428.680, 68.410], ["M9", 428.680, 72.410], ["M9", 428.680, 76.410], ["M9", 428.680, 80.410], ["M9", 423.080, 68.410], ["M9", 423.080, 72.410], ["M9", 423.080, 76.410], ["M9", 423.080, 80.410], ["M9", 417.480, 68.410], ["M9", 417.480, 72.410], ["M9", 417.480, 76.410], ["M9", 417.480, 80.410]]
 
 # timing modes
 [[mode]]
