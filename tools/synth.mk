@@ -67,3 +67,41 @@ equiv: $(EQUIV_NETLIST)
 	@echo "equivalence: proving $(EQUIV_NETLIST) against the RTL"
 	@cd $(EQUIV_DIR) && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; status=$$?; \
 	  tail -5 run.log; echo "equivalence: exit $$status"; test $$status -eq 0
+
+# The layout's netlist is proved against the synthesized one, which equiv
+# proves against the RTL, so the two proofs together take it to the RTL. A
+# direct proof of the scan-stitched netlist against the RTL had not ended
+# after 15 minutes, where each step takes under one.
+EQUIV_LAYOUT_NETLIST ?= $(LAYOUT_RESULTS)/3_place.v
+EQUIV_LAYOUT_DIR = $(abspath $(realpath $(BUILD))/synth/equiv-layout)
+
+equiv-layout: $(EQUIV_LAYOUT_NETLIST)
+	@test -f $(EQUIV_DIR)/in/ref.v.boxes || { echo "equivalence: run make equiv first, for the macros' boxes"; exit 1; }
+	@rm -rf $(EQUIV_LAYOUT_DIR)
+	@mkdir -p $(EQUIV_LAYOUT_DIR)/in
+	@echo "equivalence: copying $(SYNTH_NETLIST) and $(EQUIV_LAYOUT_NETLIST) without scan_out"
+	@for pair in $(SYNTH_NETLIST):synth.v $(EQUIV_LAYOUT_NETLIST):net.v; do \
+	  perl -0777 -pe 's/(module\s+rre\s*\([^;]*?)(\bscan_out\s*,\s*|,\s*scan_out\b(?=\s*\)))/$$1/s; s/\boutput\s*\[7:0\]\s*scan_out\s*;/wire [7:0] scan_out;/' \
+	    $${pair%%:*} > $(EQUIV_LAYOUT_DIR)/in/$${pair##*:}; \
+	done
+	@cp $(EQUIV_DIR)/in/ref.v.boxes $(EQUIV_LAYOUT_DIR)/in/boxes
+	@{ echo "input_paths:"; \
+	  echo "  - ['in/synth.v', 'in/boxes']"; \
+	  echo "  - ['in/net.v', 'in/boxes']"; \
+	  echo "verilog_design1_top: 'rre'"; \
+	  echo "verilog_design2_top: 'rre'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(SYNTH_LIBS)))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [clk, tck]"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "control_rule: off"; \
+	  echo "threads: $(SYNTH_THREADS)"; \
+	  echo "budget_wall_s: $(EQUIV_WALL_S)"; \
+	  echo "report_json: report.json"; \
+	  echo "log_file: eqcheck.log"; \
+	} > $(EQUIV_LAYOUT_DIR)/job.yaml
+	@echo "equivalence: proving $(EQUIV_LAYOUT_NETLIST) against the synthesized netlist"
+	@cd $(EQUIV_LAYOUT_DIR) && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; status=$$?; \
+	  tail -5 run.log; echo "equivalence: exit $$status"; test $$status -eq 0
