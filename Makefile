@@ -42,7 +42,8 @@ ci-signoff:
 	signoff run signoff/rre.toml --only lock,design,bench,mutants --out $(BUILD)/signoff-ci
 
 ci-equiv: layout-netlist
-	$(MAKE) equiv EQUIV_NETLIST=$(LAYOUT_RESULTS)/3_place.v
+	$(MAKE) equiv
+	$(MAKE) equiv-layout EQUIV_LAYOUT_NETLIST=$(LAYOUT_RESULTS)/3_place.v
 
 ci-early: layout-place
 	$(MAKE) early EARLY_INPUT=$(LAYOUT_RESULTS)/3_place.def
