@@ -24,7 +24,7 @@ LAYOUT_HOOKS_3_1_place_gp_skip_io = flow/scan_stitch.tcl
 LAYOUT_HOOKS_3_2_place_iop = flow/pins.tcl
 LAYOUT_HOOKS_3_5_place_dp = flow/place_repair.tcl
 LAYOUT_HOOKS_4_1_cts = flow/clock_tree.tcl flow/cts_repair.tcl
-LAYOUT_HOOKS_5_1_grt = flow/global_route.tcl
+LAYOUT_HOOKS_5_1_grt = tools/global_route.tcl
 LAYOUT_HOOKS_5_2_route = flow/eco_route.tcl
 LAYOUT_HOOKS_6_1_fill = flow/layer_rc.tcl
 

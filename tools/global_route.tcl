@@ -1,4 +1,4 @@
-# Global route settings
+# Global route settings of the router
 
 # Set the layer capacities again, since this stage starts a new session
 source $::env(FASTROUTE_TCL)
