@@ -73,7 +73,7 @@ export HOLD_SLACK_MARGIN = 5
 export SKIP_PIN_SWAP = 1
 
 # Global route
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/tools/global_route.tcl
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl
