@@ -233,6 +233,16 @@ Changes to the plan
      - ``req_ready`` falls at once, so the engine empties and the test
        never meets traffic.
      - ``+test=mbist``
+   * - A host beat that completes two port beats is split when only one
+       credit is free: the beat completes the merged port beat, and a
+       flush of the same host beat sends the tail with a credit of its
+       own.
+     - At a credit limit of 1 such a beat could never hold the two
+       credits that it needed, and the engine stopped with every credit
+       returned.
+     - ``+test=config`` at a credit limit of 1; the core bench's low
+       credit phase, which counts the flushes and checks each one's
+       charge and data
 
 Review of the changes
 ---------------------

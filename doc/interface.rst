@@ -333,7 +333,8 @@ difference between the new and the old limit to the credits held. Only
 bits [7:0] of the value are kept. The credits held can fall below zero
 when the limit is lowered while beats are outstanding, and the engine then
 sends nothing until enough credits have returned to bring them above
-zero.
+zero. Every limit from 1 to 255 lets every packet through; a limit of 0
+stops the response stream until a larger limit is written.
 
 Where requests meet
 -------------------

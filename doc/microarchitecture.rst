@@ -200,10 +200,19 @@ zero or the oldest rule), without waiting for the pop to set
 
 Credits count port beats, not bank reads. At each host beat the drain
 works out how many port beats that beat completes at the rotator (0, 1 or
-2), waits until it holds that many credits, and takes them. A zero-length
-packet takes one. After a host beat that completes two port beats, the
-drain leaves the next cycle empty, so that the rotator can send the
-second.
+2), waits until it holds one credit (none for a beat that completes
+none), and takes as many as the beat completes. A zero-length packet
+takes one. A host beat that completes two port beats while only one
+credit is free is split: the beat goes out with its end flag cleared and
+completes only the merged port beat, and a flush follows, the next beat
+that the drain sends, once another credit is free. The flush reads no
+bank and leaves the drain mux register as it was, so the rotator takes
+the same host beat again, and with the flush flag it pushes only the
+merged beat, which is now the tail, with the end flag. So every credit
+limit from 1 up serves; at a limit of 1 each such packet costs the
+credit's round trip once more. The split cannot fall on a packet that a
+continued packet follows, because a continued packet follows only an
+MTU-sized packet, whose last host beat completes one port beat.
 
 When a packet continues the READ of the packet before it and the rotator
 still holds that packet's last beat (the rotation is not zero and nothing

@@ -84,6 +84,7 @@ module rre
   logic beat_start;
   logic beat_end;
   logic beat_error;
+  logic beat_flush;
   packet_header_t header;
 
   // rotator to segmenter
@@ -204,6 +205,7 @@ module rre
     .beat_start(beat_start),
     .beat_end(beat_end),
     .beat_error(beat_error),
+    .beat_flush(beat_flush),
     .header(header),
     .tags_in_use(tags_in_use),
     .core_idle(core_idle),
@@ -222,6 +224,7 @@ module rre
     .beat_start(beat_start),
     .beat_end(beat_end),
     .beat_error(beat_error),
+    .beat_flush(beat_flush),
     .header(header),
     .out_valid(packet_valid),
     .out_data(packet_data),

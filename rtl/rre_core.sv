@@ -36,6 +36,7 @@ module rre_core
   output logic beat_start,
   output logic beat_end,
   output logic beat_error,
+  output logic beat_flush,
   output packet_header_t header,
   output logic [7:0] tags_in_use,
   output logic core_idle,
@@ -454,6 +455,7 @@ module rre_core
     .beat_start(beat_start),
     .beat_end(beat_end),
     .beat_error(beat_error),
+    .beat_flush(beat_flush),
     .header(header),
     .idle(drain_idle)
   );

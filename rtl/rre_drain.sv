@@ -79,6 +79,7 @@ module rre_drain
   output logic beat_start,
   output logic beat_end,
   output logic beat_error,
+  output logic beat_flush,
   output packet_header_t header,
 
   output logic idle
@@ -182,6 +183,10 @@ module rre_drain
   logic room_two;
   logic [1:0] port_beats;
   logic credit_ok;
+  logic split;
+  logic flush_pending;
+  logic flush_error;
+  logic flush_fire;
   logic [1:0] sent_beats;
   logic continue_valid;
 
@@ -220,6 +225,7 @@ module rre_drain
   logic stage1_east;
   logic stage1_continued;
   logic stage1_readback;
+  logic stage1_flush;
   logic [TAG_WIDTH-1:0] stage1_head;
   logic stage2_valid;
   logic stage2_start;
@@ -228,12 +234,14 @@ module rre_drain
   logic stage2_east;
   logic stage2_continued;
   logic stage2_readback;
+  logic stage2_flush;
   logic stage3_valid;
   logic stage3_start;
   logic stage3_end;
   logic stage3_error;
   logic stage3_east;
   logic stage3_readback;
+  logic stage3_flush;
   packet_header_t stage3_header;
   readback_t held_readback;
   logic output_clk;
@@ -245,14 +253,14 @@ module rre_drain
   assign advance_ok = !fetch_done || current_packet_end || (follow_fresh && follow_valid);
   assign context_ok = !packet_first || context_done || context_ready;
   assign bank_free = !bank_busy[current_bank] && !(bank_waiting[current_bank] && stage1_valid && last_bank == current_bank);
-  assign fire = current_valid && !current_stale && present && credit_ok && advance_ok
+  assign fire = current_valid && !current_stale && present && credit_ok && advance_ok && !flush_pending
     && (current_empty || bank_free) && (!fetch_done || (pop_ready && !pop_deferred)) && context_ok;
   assign finishing = fire && packet_done;
   assign fetch_error = fetch_done && error_all[current_link];
 
   // Read-backs go out between packets, so a waiting one holds back the
   // next packet for a cycle. One read-back at a time is in the pipeline.
-  assign readback_fire = !current_valid && readback_valid && !readback_busy && room_one;
+  assign readback_fire = !current_valid && readback_valid && !readback_busy && room_one && !flush_pending;
   assign readback_ready = readback_fire;
   assign start_allowed = (!current_valid || finishing) && !readback_valid;
 
@@ -504,8 +512,39 @@ module rre_drain
     end
   end
 
-  assign credit_ok = (port_beats == 2'd0) || (room_one && (port_beats == 2'd1 || room_two));
-  assign sent_beats = fire ? port_beats : readback_fire ? 2'd1 : 2'd0;
+  // A host beat that completes two port beats goes out as two when only
+  // one credit is free: the beat itself completes the merged port beat,
+  // and a flush in a later cycle, with a credit of its own, sends the
+  // tail from the beat that the rotator holds. So any credit limit of one
+  // or more serves.
+  assign credit_ok = (port_beats == 2'd0) || room_one;
+  assign split = (port_beats == 2'd2) && !room_two;
+  assign flush_fire = flush_pending && room_one;
+  always_comb begin
+    sent_beats = 2'd0;
+    if (fire) begin
+      sent_beats = split ? 2'd1 : port_beats;
+    end else if (readback_fire || flush_fire) begin
+      sent_beats = 2'd1;
+    end
+  end
+
+  // The flush goes before every other beat, the next packet's too.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      flush_pending <= 1'b0;
+    end else if (fire && split) begin
+      flush_pending <= 1'b1;
+    end else if (flush_fire) begin
+      flush_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fire && split) begin
+      flush_error <= packet_error || fetch_error;
+    end
+  end
 
   // Compare the count after a return with the limit for every number of
   // beats that may be sent, ahead of the decision to send.
@@ -564,20 +603,28 @@ module rre_drain
     if (reset) begin
       stage1_valid <= 1'b0;
     end else begin
-      stage1_valid <= fire || readback_fire;
+      stage1_valid <= fire || readback_fire || flush_fire;
+    end
+  end
+
+  // A flush reads no bank, and the beat that it follows stays in the
+  // drain mux register for the rotator to take again.
+  always_ff @(posedge clk) begin
+    if (fire || readback_fire || flush_fire) begin
+      stage1_start <= readback_fire || (fire && packet_first);
+      stage1_end <= readback_fire || flush_fire || (packet_done && !split);
+      stage1_error <= flush_fire ? flush_error : !readback_fire && (packet_error || fetch_error);
+      stage1_continued <= packet_continued;
+      stage1_readback <= readback_fire;
+      stage1_flush <= flush_fire;
+      stage1_head <= head_tag;
     end
   end
 
   always_ff @(posedge clk) begin
     if (fire || readback_fire) begin
-      stage1_start <= readback_fire || packet_first;
-      stage1_end <= readback_fire || packet_done;
-      stage1_error <= !readback_fire && (packet_error || fetch_error);
       stage1_east <= current_bank[1];
       last_bank <= current_bank;
-      stage1_continued <= packet_continued;
-      stage1_readback <= readback_fire;
-      stage1_head <= head_tag;
     end
   end
 
@@ -603,6 +650,7 @@ module rre_drain
       stage2_east <= stage1_east;
       stage2_continued <= stage1_continued;
       stage2_readback <= stage1_readback;
+      stage2_flush <= stage1_flush;
     end
   end
 
@@ -622,6 +670,7 @@ module rre_drain
       stage3_error <= stage2_error;
       stage3_east <= stage2_east;
       stage3_readback <= stage2_readback;
+      stage3_flush <= stage2_flush;
       if (stage2_readback) begin
         stage3_header.kind <= RSP_READBACK;
         stage3_header.psn <= {16'd0, held_readback.register_number};
@@ -650,6 +699,7 @@ module rre_drain
       beat_start <= stage3_start;
       beat_end <= stage3_end;
       beat_error <= stage3_error;
+      beat_flush <= stage3_flush;
       if (stage3_start) begin
         header <= stage3_header;
       end
@@ -658,7 +708,7 @@ module rre_drain
 
   rre_clock_gate u_output_gate (
     .clk(clk),
-    .enable(stage3_valid),
+    .enable(stage3_valid && !stage3_flush),
     .test_enable(scan_en),
     .gated_clk(output_clk)
   );
@@ -671,7 +721,7 @@ module rre_drain
     end
   end
 
-  assign idle = !current_valid && !pick_valid && !pop_deferred && !readback_busy
+  assign idle = !current_valid && !pick_valid && !pop_deferred && !readback_busy && !flush_pending
     && !stage1_valid && !stage2_valid && !stage3_valid && !beat_valid && (outstanding == '0);
 
   a_read_valid_beat: assert property (@(posedge clk) disable iff (reset !== 1'b0)
@@ -688,6 +738,9 @@ module rre_drain
 
   a_readback_between: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !readback_fire || (!current_valid && !fire));
+
+  a_flush_alone: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    !flush_pending || !(fire || readback_fire));
 
   a_take_free: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !take_valid || (in_use_all[take_tag] && !draining_all[take_tag]));

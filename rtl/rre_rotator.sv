@@ -12,6 +12,7 @@ module rre_rotator
   input logic beat_start,
   input logic beat_end,
   input logic beat_error,
+  input logic beat_flush,
   input packet_header_t header,
 
   output logic out_valid,
@@ -105,7 +106,10 @@ module rre_rotator
   // which is the shared last beat of the packet before it.
   assign has_previous = !beat_start || header.continued;
   assign push_merged = (rotation != '0) && has_previous;
-  assign push_single = (rotation == '0) || (beat_end && fits);
+  // A flush sends the tail of a host beat that completed only its merged
+  // packet beat, for want of a second credit. It comes with the same host
+  // beat again, so the merge of the held and the newer beat is the tail.
+  assign push_single = !beat_flush && ((rotation == '0) || (beat_end && fits));
 
   // mask the bytes taken from the newer host beat
   always_comb begin

@@ -73,6 +73,7 @@ module tb_core;
   logic beat_start;
   logic beat_end;
   logic beat_error;
+  logic beat_flush;
   packet_header_t header;
   logic [7:0] tags_in_use;
   logic core_idle;
@@ -113,6 +114,7 @@ module tb_core;
     .beat_start(beat_start),
     .beat_end(beat_end),
     .beat_error(beat_error),
+    .beat_flush(beat_flush),
     .header(header),
     .tags_in_use(tags_in_use),
     .core_idle(core_idle),
@@ -133,6 +135,7 @@ module tb_core;
   int packets_checked;
   int readbacks_checked;
   int continued_seen;
+  int flushes_seen;
   int credit_owed;
   longint last_end_cycle;
   int readbacks_to_send;
@@ -365,7 +368,7 @@ module tb_core;
   int rotator_queue;
   int port_out;
   always @(posedge clk) begin
-    if (!reset && (u_core.u_drain.fire || u_core.u_drain.readback_fire)) begin
+    if (!reset && (u_core.u_drain.fire || u_core.u_drain.readback_fire || u_core.u_drain.flush_fire)) begin
       charges.push_back(int'(u_core.u_drain.sent_beats));
     end
   end
@@ -467,15 +470,29 @@ module tb_core;
           fail("beat outside a packet");
         end
         // return one credit for each port beat that this host beat completes
-        if (packet_open) begin
-          int port;
-          port = port_beats(current, host_beats == 0 && !header_continued, beat_end);
-          credit_owed += port;
-          count_port_beats(port);
-        end
-        host_beats++;
-        for (int i = 0; i < 32; i++) begin
-          stream_bytes.push_back(beat_data[8 * i +: 8]);
+        // A flush repeats the last host beat and sends only its tail, so it
+        // ends the packet, takes one credit and adds no bytes.
+        if (beat_flush) begin
+          if (!packet_open || !beat_end || beat_start || beat_data != held_beat) begin
+            fail("flush that does not repeat the last host beat of an open packet");
+          end
+          if (port_beats(current, 1'b0, 1'b1) != 2) begin
+            fail("flush after a host beat that completes fewer than two port beats");
+          end
+          flushes_seen++;
+          credit_owed += 1;
+          count_port_beats(1);
+        end else begin
+          if (packet_open) begin
+            int port;
+            port = port_beats(current, host_beats == 0 && !header_continued, beat_end);
+            credit_owed += port;
+            count_port_beats(port);
+          end
+          host_beats++;
+          for (int i = 0; i < 32; i++) begin
+            stream_bytes.push_back(beat_data[8 * i +: 8]);
+          end
         end
         if (beat_end && packet_open) begin
           int rotation;
@@ -873,6 +890,21 @@ module tb_core;
 
     run_slow_fetch(300);
     finish_phase("slow fetch");
+
+    // A credit limit of one or two makes the drain split host beats that
+    // complete two port beats; the beat stream check sees every flush.
+    for (int limit = 1; limit <= 2; limit++) begin
+      int flushes_before;
+      flushes_before = flushes_seen;
+      credit_limit <= 8'(limit);
+      run_random(200, 4);
+      credit_limit <= CREDIT_LIMIT_RESET;
+      $display("low credit: limit %0d, %0d flushes", limit, flushes_seen - flushes_before);
+      if (limit == 1 && flushes_seen == flushes_before) begin
+        fail("low credit: no host beat was split at a credit limit of 1");
+      end
+    end
+    finish_phase("low credit");
 
     run_fairness(600, 8);
     finish_phase("fairness");

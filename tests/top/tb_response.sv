@@ -78,6 +78,7 @@ module tb_response;
     .beat_start(beat_start),
     .beat_end(beat_end),
     .beat_error(beat_error),
+    .beat_flush(1'b0),
     .header(header),
     .out_valid(packet_valid),
     .out_data(packet_data),
