@@ -17,7 +17,11 @@ export CORNER = WC
 
 # Macros
 MACRO_MASTERS = fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeregfile_128x64
-export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_MASTERS),$(PLATFORM_DIR)/lef/$(macro).lef)
+# The register file's LEF is a run-time copy with M4 obstructed in full, as
+# in the other three macros, so that the router keeps off the ends of its
+# supply rails beside the signal pins (scripts/macro_lef.sh).
+REGFILE_LEF = $(PROJECT_DIR)/build/kit/fakeregfile_128x64.lef
+export ADDITIONAL_LEFS = $(foreach macro,$(filter-out fakeregfile_128x64,$(MACRO_MASTERS)),$(PLATFORM_DIR)/lef/$(macro).lef) $(REGFILE_LEF)
 export ADDITIONAL_LIBS = $(foreach macro,$(MACRO_MASTERS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 export GDS_ALLOW_EMPTY = fake.*
 

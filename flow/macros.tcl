@@ -128,11 +128,16 @@ set context_y [expr { $core_bottom + ($core_height - [height_of $qp_context]) / 
 set x [place_at $qp_context $x $context_y MY]
 
 # Place the fetch lists over the tag table east of the central column, pins west
-set stack_height [expr { [height_of $qp_lists] + [height_of $tag_table] }]
+# A gap of ten M4 tracks (0.48 um) between the two keeps the wires to the lowest
+# pins of the fetch lists clear of the register file's M4 obstruction at its
+# corner: abutted, one such wire ran at zero spacing to it. The gap is a
+# multiple of the M4 pitch, so the pins of both stay on the tracks.
+set stack_gap 0.48
+set stack_height [expr { [height_of $qp_lists] + $stack_gap + [height_of $tag_table] }]
 set stack_y [expr { $core_bottom + ($core_height - $stack_height) / 2 }]
 set x [expr { $x + $width(central) }]
 set tag_right [place_at $tag_table $x $stack_y R0]
-set lists_right [place_at $qp_lists $x [expr { $stack_y + [height_of $tag_table] }] R0]
+set lists_right [place_at $qp_lists $x [expr { $stack_y + [height_of $tag_table] + $stack_gap }] R0]
 set x [expr { max($tag_right, $lists_right) }]
 
 # Place banks 2 and 3 east of the central column

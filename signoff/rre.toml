@@ -27,6 +27,8 @@ model = ["tb/models/rre_fault_pkg.sv", "tb/models/fakeram7_256x32.sv"]
 
 [[macro]]
 name = "fakeregfile_128x64"
+# run-time copy with M4 obstructed in full, written by scripts/macro_lef.sh
+lef = "build/kit/fakeregfile_128x64.lef"
 model = ["tb/models/rre_fault_pkg.sv", "tb/models/fakeregfile_128x64.sv"]
 
 # power from the virus run's steady state, fed from the bump array
