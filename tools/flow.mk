@@ -6,7 +6,8 @@ LAYOUT_VIEWER ?= openroad
 LAYOUT_THREADS = 8
 LAYOUT_WORK ?= $(CURDIR)/build/flow
 LAYOUT_NETLIST ?= $(CURDIR)/build/synth/rre.v
-LAYOUT_SDC ?= $(firstword $(wildcard $(CURDIR)/constraints/func.sdc) $(LAYOUT_WORK)/func.sdc)
+LAYOUT_FUNC_SDC ?= $(CURDIR)/constraints/func.sdc
+LAYOUT_SDC ?= $(LAYOUT_WORK)/flow.sdc
 LAYOUT_VARIANT ?= $(or $(FLOW_VARIANT),base)
 LAYOUT_RESULTS = $(LAYOUT_WORK)/results/asap7/rre/$(LAYOUT_VARIANT)
 LAYOUT_LOGS = $(LAYOUT_WORK)/logs/asap7/rre/$(LAYOUT_VARIANT)
@@ -16,7 +17,7 @@ LAYOUT_REPORTS = $(LAYOUT_WORK)/reports/asap7/rre/$(LAYOUT_VARIANT)
 LAYOUT_STAGES = 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
   3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp \
   4_1_cts 5_1_grt 5_2_route 5_3_fillcell 6_1_fill
-LAYOUT_HOOKS_2_1_floorplan = flow/outline.tcl flow/scan_swap.tcl flow/route_layers.tcl
+LAYOUT_HOOKS_2_1_floorplan = flow/outline.tcl flow/scan_swap.tcl flow/route_layers.tcl scripts/macro_lef.sh
 LAYOUT_HOOKS_2_2_floorplan_macro = flow/macros.tcl
 LAYOUT_HOOKS_2_3_floorplan_tapcell = flow/tapcell.tcl
 LAYOUT_HOOKS_2_4_floorplan_pdn = flow/pdn.tcl
@@ -72,7 +73,9 @@ LAYOUT_MAKE = $(MAKE) --no-print-directory -C $(LAYOUT_WORK) -f $(FLOW_HOME)/Mak
 layout-inputs:
 	@mkdir -p $(LAYOUT_RESULTS) $(LAYOUT_LOGS)
 	@test -f $(LAYOUT_NETLIST) || { echo "Layout: netlist $(LAYOUT_NETLIST) is missing"; exit 1; }
+	@sh scripts/flow_sdc.sh $(LAYOUT_FUNC_SDC) $(LAYOUT_SDC)
 	@test -f $(LAYOUT_SDC) || { echo "Layout: constraints $(LAYOUT_SDC) are missing"; exit 1; }
+	@sh scripts/macro_lef.sh $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef $(CURDIR)/build/kit/fakeregfile_128x64.lef
 	@if ! cmp -s $(LAYOUT_NETLIST) $(LAYOUT_RESULTS)/1_2_yosys.v || ! cmp -s $(LAYOUT_SDC) $(LAYOUT_RESULTS)/1_2_yosys.sdc; then \
 	  echo "Layout: new netlist or constraints, starting from the netlist"; \
 	  cp $(LAYOUT_NETLIST) $(LAYOUT_RESULTS)/1_2_yosys.v; \
