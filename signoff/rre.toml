@@ -41,10 +41,10 @@ to_ns = "virus_stop_ns"
 # register file and 2.99 to 3.00 mW for the other two, so power.macro_mw adds
 # nothing.
 # M9 straps under each 16 um bump pad, written by scripts/bump_sources.tcl
-# on the layout ir1; they follow the die and the grid, so rerun the script
+# on the layout of commit 2de652b; they follow the die and the grid, so rerun the script
 # whenever either changes
-sources.VDD = [["M9", 33.880, 18.410], ["M9", 33.880, 22.410], ["M9", 33.880, 26.410], ["M9", 33.880, 30.410], ["M9", 28.280, 18.410], ["M9", 28.280, 22.410], ["M9", 28.280, 26.410], ["M9", 28.280, 30.410], ["M9", 22.680, 18.410], ["M9", 22.680, 22.410], ["M9", 22.680, 26.410], ["M9", 22.680, 30.410], ["M9", 17.080, 18.410], ["M9", 17.080, 22.410], ["M9", 17.080, 26.410], ["M9", 17.080, 30.410], ["M9", 78.680, 68.410], ["M9", 78.680, 72.410], ["M9", 78.680, 76.410], ["M9", 78.680, 80.410], ["M9", 73.080, 68.410], ["M9", 73.080, 72.410], ["M9", 73.080, 76.410], ["M9", 73.080, 80.410], ["M9", 67.480, 68.410], ["M9", 67.480, 72.410], ["M9", 67.480, 76.410], ["M9", 67.480, 80.410], ["M9", 129.080, 18.410], ["M9", 129.080, 22.410], ["M9", 129.080, 26.410], ["M9", 129.080, 30.410], ["M9", 123.480, 18.410], ["M9", 123.480, 22.410], ["M9", 123.480, 26.410], ["M9", 123.480, 30.410], ["M9", 117.880, 18.410], ["M9", 117.880, 22.410], ["M9", 117.880, 26.410], ["M9", 117.880, 30.410], ["M9", 179.480, 68.410], ["M9", 179.480, 72.410], ["M9", 179.480, 76.410], ["M9", 179.480, 80.410], ["M9", 173.880, 68.410], ["M9", 173.880, 72.410], ["M9", 173.880, 76.410], ["M9", 173.880, 80.410], ["M9", 168.280, 68.410], ["M9", 168.280, 72.410], ["M9", 168.280, 76.410], ["M9", 168.280, 80.410], ["M9", 229.880, 18.410], ["M9", 229.880, 22.410], ["M9", 229.880, 26.410], ["M9", 229.880, 30.410], ["M9", 224.280, 18.410], ["M9", 224.280, 22.410], ["M9", 224.280, 26.410], ["M9", 224.280, 30.410], ["M9", 218.680, 18.410], ["M9", 218.680, 22.410], ["M9", 218.680, 26.410], ["M9", 218.680, 30.410], ["M9", 280.280, 68.410], ["M9", 280.280, 72.410], ["M9", 280.280, 76.410], ["M9", 280.280, 80.410], ["M9", 274.680, 68.410], ["M9", 274.680, 72.410], ["M9", 274.680, 76.410], ["M9", 274.680, 80.410], ["M9", 269.080, 68.410], ["M9", 269.080, 72.410], ["M9", 269.080, 76.410], ["M9", 269.080, 80.410], ["M9", 330.680, 18.410], ["M9", 330.680, 22.410], ["M9", 330.680, 26.410], ["M9", 330.680, 30.410], ["M9", 325.080, 18.410], ["M9", 325.080, 22.410], ["M9", 325.080, 26.410], ["M9", 325.080, 30.410], ["M9", 319.480, 18.410], ["M9", 319.480, 22.410], ["M9", 319.480, 26.410], ["M9", 319.480, 30.410], ["M9", 381.080, 68.410], ["M9", 381.080, 72.410], ["M9", 381.080, 76.410], ["M9", 381.080, 80.410], ["M9", 375.480, 68.410], ["M9", 375.480, 72.410], ["M9", 375.480, 76.410], ["M9", 375.480, 80.410], ["M9", 369.880, 68.410], ["M9", 369.880, 72.410], ["M9", 369.880, 76.410], ["M9", 369.880, 80.410], ["M9", 431.480, 18.410], ["M9", 431.480, 22.410], ["M9", 431.480, 26.410], ["M9", 431.480, 30.410], ["M9", 425.880, 18.410], ["M9", 425.880, 22.410], ["M9", 425.880, 26.410], ["M9", 425.880, 30.410], ["M9", 420.280, 18.410], ["M9", 420.280, 22.410], ["M9", 420.280, 26.410], ["M9", 420.280, 30.410]]
-sources.VSS = [["M9", 31.080, 68.410], ["M9", 31.080, 72.410], ["M9", 31.080, 76.410], ["M9", 31.080, 80.410], ["M9", 25.480, 68.410], ["M9", 25.480, 72.410], ["M9", 25.480, 76.410], ["M9", 25.480, 80.410], ["M9", 19.880, 68.410], ["M9", 19.880, 72.410], ["M9", 19.880, 76.410], ["M9", 19.880, 80.410], ["M9", 81.480, 18.410], ["M9", 81.480, 22.410], ["M9", 81.480, 26.410], ["M9", 81.480, 30.410], ["M9", 75.880, 18.410], ["M9", 75.880, 22.410], ["M9", 75.880, 26.410], ["M9", 75.880, 30.410], ["M9", 70.280, 18.410], ["M9", 70.280, 22.410], ["M9", 70.280, 26.410], ["M9", 70.280, 30.410], ["M9", 131.880, 68.410], ["M9", 131.880, 72.410], ["M9", 131.880, 76.410], ["M9", 131.880, 80.410], ["M9", 126.280, 68.410], ["M9", 126.280, 72.410], ["M9", 126.280, 76.410], ["M9", 126.280, 80.410], ["M9", 120.680, 68.410], ["M9", 120.680, 72.410], ["M9", 120.680, 76.410], ["M9", 120.680, 80.410], ["M9", 182.280, 18.410], ["M9", 182.280, 22.410], ["M9", 182.280, 26.410], ["M9", 182.280, 30.410], ["M9", 176.680, 18.410], ["M9", 176.680, 22.410], ["M9", 176.680, 26.410], ["M9", 176.680, 30.410], ["M9", 171.080, 18.410], ["M9", 171.080, 22.410], ["M9", 171.080, 26.410], ["M9", 171.080, 30.410], ["M9", 232.680, 68.410], ["M9", 232.680, 72.410], ["M9", 232.680, 76.410], ["M9", 232.680, 80.410], ["M9", 227.080, 68.410], ["M9", 227.080, 72.410], ["M9", 227.080, 76.410], ["M9", 227.080, 80.410], ["M9", 221.480, 68.410], ["M9", 221.480, 72.410], ["M9", 221.480, 76.410], ["M9", 221.480, 80.410], ["M9", 283.080, 18.410], ["M9", 283.080, 22.410], ["M9", 283.080, 26.410], ["M9", 283.080, 30.410], ["M9", 277.480, 18.410], ["M9", 277.480, 22.410], ["M9", 277.480, 26.410], ["M9", 277.480, 30.410], ["M9", 271.880, 18.410], ["M9", 271.880, 22.410], ["M9", 271.880, 26.410], ["M9", 271.880, 30.410], ["M9", 266.280, 18.410], ["M9", 266.280, 22.410], ["M9", 266.280, 26.410], ["M9", 266.280, 30.410], ["M9", 333.480, 68.410], ["M9", 333.480, 72.410], ["M9", 333.480, 76.410], ["M9", 333.480, 80.410], ["M9", 327.880, 68.410], ["M9", 327.880, 72.410], ["M9", 327.880, 76.410], ["M9", 327.880, 80.410], ["M9", 322.280, 68.410], ["M9", 322.280, 72.410], ["M9", 322.280, 76.410], ["M9", 322.280, 80.410], ["M9", 316.680, 68.410], ["M9", 316.680, 72.410], ["M9", 316.680, 76.410], ["M9", 316.680, 80.410], ["M9", 383.880, 18.410], ["M9", 383.880, 22.410], ["M9", 383.880, 26.410], ["M9", 383.880, 30.410], ["M9", 378.280, 18.410], ["M9", 378.280, 22.410], ["M9", 378.280, 26.410], ["M9", 378.280, 30.410], ["M9", 372.680, 18.410], ["M9", 372.680, 22.410], ["M9", 372.680, 26.410], ["M9", 372.680, 30.410], ["M9", 367.080, 18.410], ["M9", 367.080, 22.410], ["M9", 367.080, 26.410], ["M9", 367.080, 30.410], ["M9", 428.680, 68.410], ["M9", 428.680, 72.410], ["M9", 428.680, 76.410], ["M9", 428.680, 80.410], ["M9", 423.080, 68.410], ["M9", 423.080, 72.410], ["M9", 423.080, 76.410], ["M9", 423.080, 80.410], ["M9", 417.480, 68.410], ["M9", 417.480, 72.410], ["M9", 417.480, 76.410], ["M9", 417.480, 80.410]]
+sources.VDD = [["M9", 33.880, 17.735], ["M9", 33.880, 21.735], ["M9", 33.880, 25.735], ["M9", 33.880, 29.735], ["M9", 28.280, 17.735], ["M9", 28.280, 21.735], ["M9", 28.280, 25.735], ["M9", 28.280, 29.735], ["M9", 22.680, 17.735], ["M9", 22.680, 21.735], ["M9", 22.680, 25.735], ["M9", 22.680, 29.735], ["M9", 17.080, 17.735], ["M9", 17.080, 21.735], ["M9", 17.080, 25.735], ["M9", 17.080, 29.735], ["M9", 78.680, 67.735], ["M9", 78.680, 71.735], ["M9", 78.680, 75.735], ["M9", 78.680, 79.735], ["M9", 73.080, 67.735], ["M9", 73.080, 71.735], ["M9", 73.080, 75.735], ["M9", 73.080, 79.735], ["M9", 67.480, 67.735], ["M9", 67.480, 71.735], ["M9", 67.480, 75.735], ["M9", 67.480, 79.735], ["M9", 129.080, 17.735], ["M9", 129.080, 21.735], ["M9", 129.080, 25.735], ["M9", 129.080, 29.735], ["M9", 123.480, 17.735], ["M9", 123.480, 21.735], ["M9", 123.480, 25.735], ["M9", 123.480, 29.735], ["M9", 117.880, 17.735], ["M9", 117.880, 21.735], ["M9", 117.880, 25.735], ["M9", 117.880, 29.735], ["M9", 179.480, 67.735], ["M9", 179.480, 71.735], ["M9", 179.480, 75.735], ["M9", 179.480, 79.735], ["M9", 173.880, 67.735], ["M9", 173.880, 71.735], ["M9", 173.880, 75.735], ["M9", 173.880, 79.735], ["M9", 168.280, 67.735], ["M9", 168.280, 71.735], ["M9", 168.280, 75.735], ["M9", 168.280, 79.735], ["M9", 229.880, 17.735], ["M9", 229.880, 21.735], ["M9", 229.880, 25.735], ["M9", 229.880, 29.735], ["M9", 224.280, 17.735], ["M9", 224.280, 21.735], ["M9", 224.280, 25.735], ["M9", 224.280, 29.735], ["M9", 218.680, 17.735], ["M9", 218.680, 21.735], ["M9", 218.680, 25.735], ["M9", 218.680, 29.735], ["M9", 280.280, 67.735], ["M9", 280.280, 71.735], ["M9", 280.280, 75.735], ["M9", 280.280, 79.735], ["M9", 274.680, 67.735], ["M9", 274.680, 71.735], ["M9", 274.680, 75.735], ["M9", 274.680, 79.735], ["M9", 269.080, 67.735], ["M9", 269.080, 71.735], ["M9", 269.080, 75.735], ["M9", 269.080, 79.735], ["M9", 330.680, 17.735], ["M9", 330.680, 21.735], ["M9", 330.680, 25.735], ["M9", 330.680, 29.735], ["M9", 325.080, 17.735], ["M9", 325.080, 21.735], ["M9", 325.080, 25.735], ["M9", 325.080, 29.735], ["M9", 319.480, 17.735], ["M9", 319.480, 21.735], ["M9", 319.480, 25.735], ["M9", 319.480, 29.735], ["M9", 381.080, 67.735], ["M9", 381.080, 71.735], ["M9", 381.080, 75.735], ["M9", 381.080, 79.735], ["M9", 375.480, 67.735], ["M9", 375.480, 71.735], ["M9", 375.480, 75.735], ["M9", 375.480, 79.735], ["M9", 369.880, 67.735], ["M9", 369.880, 71.735], ["M9", 369.880, 75.735], ["M9", 369.880, 79.735], ["M9", 431.480, 17.735], ["M9", 431.480, 21.735], ["M9", 431.480, 25.735], ["M9", 431.480, 29.735], ["M9", 425.880, 17.735], ["M9", 425.880, 21.735], ["M9", 425.880, 25.735], ["M9", 425.880, 29.735], ["M9", 420.280, 17.735], ["M9", 420.280, 21.735], ["M9", 420.280, 25.735], ["M9", 420.280, 29.735]]
+sources.VSS = [["M9", 31.080, 67.735], ["M9", 31.080, 71.735], ["M9", 31.080, 75.735], ["M9", 31.080, 79.735], ["M9", 25.480, 67.735], ["M9", 25.480, 71.735], ["M9", 25.480, 75.735], ["M9", 25.480, 79.735], ["M9", 19.880, 67.735], ["M9", 19.880, 71.735], ["M9", 19.880, 75.735], ["M9", 19.880, 79.735], ["M9", 81.480, 17.735], ["M9", 81.480, 21.735], ["M9", 81.480, 25.735], ["M9", 81.480, 29.735], ["M9", 75.880, 17.735], ["M9", 75.880, 21.735], ["M9", 75.880, 25.735], ["M9", 75.880, 29.735], ["M9", 70.280, 17.735], ["M9", 70.280, 21.735], ["M9", 70.280, 25.735], ["M9", 70.280, 29.735], ["M9", 131.880, 67.735], ["M9", 131.880, 71.735], ["M9", 131.880, 75.735], ["M9", 131.880, 79.735], ["M9", 126.280, 67.735], ["M9", 126.280, 71.735], ["M9", 126.280, 75.735], ["M9", 126.280, 79.735], ["M9", 120.680, 67.735], ["M9", 120.680, 71.735], ["M9", 120.680, 75.735], ["M9", 120.680, 79.735], ["M9", 182.280, 17.735], ["M9", 182.280, 21.735], ["M9", 182.280, 25.735], ["M9", 182.280, 29.735], ["M9", 176.680, 17.735], ["M9", 176.680, 21.735], ["M9", 176.680, 25.735], ["M9", 176.680, 29.735], ["M9", 171.080, 17.735], ["M9", 171.080, 21.735], ["M9", 171.080, 25.735], ["M9", 171.080, 29.735], ["M9", 232.680, 67.735], ["M9", 232.680, 71.735], ["M9", 232.680, 75.735], ["M9", 232.680, 79.735], ["M9", 227.080, 67.735], ["M9", 227.080, 71.735], ["M9", 227.080, 75.735], ["M9", 227.080, 79.735], ["M9", 221.480, 67.735], ["M9", 221.480, 71.735], ["M9", 221.480, 75.735], ["M9", 221.480, 79.735], ["M9", 283.080, 17.735], ["M9", 283.080, 21.735], ["M9", 283.080, 25.735], ["M9", 283.080, 29.735], ["M9", 277.480, 17.735], ["M9", 277.480, 21.735], ["M9", 277.480, 25.735], ["M9", 277.480, 29.735], ["M9", 271.880, 17.735], ["M9", 271.880, 21.735], ["M9", 271.880, 25.735], ["M9", 271.880, 29.735], ["M9", 266.280, 17.735], ["M9", 266.280, 21.735], ["M9", 266.280, 25.735], ["M9", 266.280, 29.735], ["M9", 333.480, 67.735], ["M9", 333.480, 71.735], ["M9", 333.480, 75.735], ["M9", 333.480, 79.735], ["M9", 327.880, 67.735], ["M9", 327.880, 71.735], ["M9", 327.880, 75.735], ["M9", 327.880, 79.735], ["M9", 322.280, 67.735], ["M9", 322.280, 71.735], ["M9", 322.280, 75.735], ["M9", 322.280, 79.735], ["M9", 316.680, 67.735], ["M9", 316.680, 71.735], ["M9", 316.680, 75.735], ["M9", 316.680, 79.735], ["M9", 383.880, 17.735], ["M9", 383.880, 21.735], ["M9", 383.880, 25.735], ["M9", 383.880, 29.735], ["M9", 378.280, 17.735], ["M9", 378.280, 21.735], ["M9", 378.280, 25.735], ["M9", 378.280, 29.735], ["M9", 372.680, 17.735], ["M9", 372.680, 21.735], ["M9", 372.680, 25.735], ["M9", 372.680, 29.735], ["M9", 367.080, 17.735], ["M9", 367.080, 21.735], ["M9", 367.080, 25.735], ["M9", 367.080, 29.735], ["M9", 428.680, 67.735], ["M9", 428.680, 71.735], ["M9", 428.680, 75.735], ["M9", 428.680, 79.735], ["M9", 423.080, 67.735], ["M9", 423.080, 71.735], ["M9", 423.080, 75.735], ["M9", 423.080, 79.735], ["M9", 417.480, 67.735], ["M9", 417.480, 71.735], ["M9", 417.480, 75.735], ["M9", 417.480, 79.735]]
 
 # timing modes
 [[mode]]
