@@ -166,3 +166,16 @@ with the layout estimate of synthesis in the notes.
      - 51,993 cells synthesized, die 438.05 x 97.2 um
      - The smaller core did not route: markers at the register file's pin
        edge. No GDS.
+   * - `signoff-2de652b <signoff-2de652b.rst>`_
+     - 2026-12-23
+     - 2de652b (RTL 5d6d3f9)
+     - whole sign-off, recorded
+     - +20.1 ps
+     - 0
+     - +1.4 ps
+     - 0 (routed)
+     - 0
+     - 71,501 cells, 57.9%
+     - Every check's items passed; SIGNOFF FAIL only on four pending rows
+       with nothing left under them. IR drop 1.21% and 1.29%. Macro clock
+       pins at 367 ps against 350.

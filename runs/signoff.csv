@@ -1,0 +1,25 @@
+name,figure,value
+rre,bench_idle_head_latency_cycles,12
+rre,bench_port_blocking_beats_per_cycle,0.699
+rre,bench_port_blocking_hold_cycles,0
+rre,bench_resident_4k_cycles,136
+rre,bench_sustained_beats_per_cycle,0.979
+rre,bench_sustained_host_latency_ns,700.6
+rre,bench_tags,96
+rre,bench_virus_beats_per_cycle,0.9999
+rre,bench_virus_start_ns,2122.7
+rre,bench_virus_stop_ns,22311.4
+rre,cell_area_um2,11312.2
+rre,core_area_um2,41523.9
+rre,die_area_um2,42675.5
+rre,excepted_endpoints,306
+rre,exceptions,27
+rre,hold_slack_ns,0.001448
+rre,max_delays_ns,0.943
+rre,period_ns,0.943
+rre,power_mw,64.6414
+rre,setup_slack_ns,0.020068
+rre,sustained_latency_margin_ns,0.6
+rre,synth_cells,52786
+rre,timed_endpoints,105600
+rre,wire_length_um,757545
