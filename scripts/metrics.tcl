@@ -100,18 +100,40 @@ if { !$tree } {
   puts "metrics: clock_insertion and clock_skew  not measured, clk has no tree yet"
 } else {
   # Time the tree at the slow corner
-  foreach macro $macro_masters {
-    read_liberty [file join $platform_dir lib NLDM $macro.lib]
-  }
+  # The kit's cells go first, because the first library read sets the units
+  # of the SPEF and the constraints, and the macros' libraries are in ns and pF.
   foreach library [lsort [glob [file join $platform_dir lib NLDM asap7sc7p5t_*_SS_nldm_*.lib*]]] {
     if { [regexp {_(L|R|SL)VT_SS_} $library] && ![string match *FAKE* $library] } {
       read_liberty $library
     }
   }
+  foreach macro $macro_masters {
+    read_liberty [file join $platform_dir lib NLDM $macro.lib]
+  }
   read_sdc $::env(METRICS_SDC)
-  source [file join $platform_dir setRC.tcl]
   set_propagated_clock [all_clocks]
-  estimate_parasitics -placement
+
+  # Take the extracted parasitics of a routed database
+  # A routed database is timed only from its SPEF, never from estimates.
+  set routed 0
+  foreach net [$block getNets] {
+    if { [$net getSigType] == "CLOCK" && [$net getWire] != "NULL" } {
+      set routed 1
+      break
+    }
+  }
+  set spef [file rootname $layout].spef
+  if { $routed } {
+    if { ![file exists $spef] } {
+      error "routed database $layout has no parasitics in $spef"
+    }
+    puts "metrics: reading $spef"
+    read_spef $spef
+  } else {
+    puts "metrics: placed database, clock wires estimated"
+    source [file join $platform_dir setRC.tcl]
+    estimate_parasitics -placement
+  }
   report_worst_slack -max
 
   # Latency at every register and macro clock pin on clk
@@ -131,6 +153,7 @@ if { !$tree } {
   }
   set latest [tcl::mathfunc::max {*}$latencies]
   set earliest [tcl::mathfunc::min {*}$latencies]
+  # Both figures are late arrivals at the slow corner with the late derate.
   verdict clock_insertion [format "%.1f ps (%d pins)" $latest [llength $latencies]] "at most 350 ps" \
     [expr { $latest <= 350.0 }]
   verdict clock_skew [format "%.1f ps" [expr { $latest - $earliest }]] "at most 80 ps" \
