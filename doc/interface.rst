@@ -416,6 +416,12 @@ The TAP has a 4-bit instruction register, which captures 0b0001.
      - 0b1001
      - 12 bits, read only: [0] done, [11:1] fail bits of the 11 memories
 
+The instruction register and the start bit are updated on the falling
+edge of ``tck`` in Update-IR and Update-DR, as IEEE 1149.1 requires.
+``tdo`` changes on falling edges and is driven low outside Shift-IR and
+Shift-DR, because the block has no three-state output; the top level
+gives the pad its enable from the TAP state if it needs one.
+
 Test-Logic-Reset selects BYPASS. A rising edge of the start bit, once it is
 synchronized into ``clk``, arms the test. The engine then holds
 ``req_ready`` low, finishes every request it has taken, and runs March C-

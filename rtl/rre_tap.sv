@@ -85,20 +85,26 @@ module rre_tap (
       state <= state_next;
   end
 
-  // load and shift instruction
+  // capture and shift instruction
   always_ff @(posedge tck or negedge trst_n) begin
-    if (!trst_n) begin
-      instruction <= IR_BYPASS;
+    if (!trst_n)
       instruction_shift <= IR_CAPTURE;
-    end else begin
-      case (state)
-        TEST_LOGIC_RESET: instruction <= IR_BYPASS;
-        CAPTURE_IR: instruction_shift <= IR_CAPTURE;
-        SHIFT_IR: instruction_shift <= {tdi, instruction_shift[3:1]};
-        UPDATE_IR: instruction <= instruction_shift;
-        default: ;
-      endcase
-    end
+    else if (state == CAPTURE_IR)
+      instruction_shift <= IR_CAPTURE;
+    else if (state == SHIFT_IR)
+      instruction_shift <= {tdi, instruction_shift[3:1]};
+  end
+
+  // update instruction
+  // IEEE 1149.1 updates on the falling edge of TCK in Update-IR, and resets
+  // the instruction on the falling edge in Test-Logic-Reset.
+  always_ff @(negedge tck or negedge trst_n) begin
+    if (!trst_n)
+      instruction <= IR_BYPASS;
+    else if (state == TEST_LOGIC_RESET)
+      instruction <= IR_BYPASS;
+    else if (state == UPDATE_IR)
+      instruction <= instruction_shift;
   end
 
   // decode instruction
@@ -128,8 +134,8 @@ module rre_tap (
     end
   end
 
-  // update start bit
-  always_ff @(posedge tck or negedge trst_n) begin
+  // update start bit on the falling edge in Update-DR
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n)
       mbist_start <= 1'b0;
     else if (state == TEST_LOGIC_RESET)

@@ -330,6 +330,12 @@ module test_units;
       check(!tck, "tdo changed while tck is high");
   end
 
+  // check the instruction and the start bit update on falling edges
+  always @(u_tap.instruction or u_tap.mbist_start) begin
+    if (trst_n && $realtime > 0)
+      check(!tck, "instruction or start bit updated while tck is high");
+  end
+
   // TAP access, driven after the falling edge and sampled on the rising one
   task automatic tap_step(input logic tms_value, input logic tdi_value, output logic tdo_value);
     tms = tms_value;
