@@ -54,11 +54,18 @@ if { [llength $leaves] == 0 } {
 }
 
 # Give each macro clock pin a leaf buffer of its own beside it
-# The buffer copies the nearest leaf buffer of the register tree and hangs on
-# the same net, so the macro sees the arrival of the registers at that depth.
+# The buffer hangs on the input net of the nearest leaf buffer of the register
+# tree, so the macro sees the arrival of the registers at that depth. It is a
+# BUFx12f whatever the leaf is: a BUFx4 copy took 60 ps into the 25 fF pin at
+# the slow corner, against 21 to 27 ps for the tree's other stages, and made
+# the macros the latest clock pins.
 # Hanging the pin on a leaf net directly put up to 67 um of wire behind it. A macro
 # clock pin loads 25 fF, so the tag table's read and write clocks on one shared
 # buffer reached 73 ps of slew at the typical corner, over the 60 ps limit.
+set macro_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+if { $macro_buffer == "NULL" } {
+  utl::error FLW 972 "Clock repair: no BUFx12f_ASAP7_75t_SL"
+}
 foreach iterm $::macro_clock_pins {
   set inst [$iterm getInst]
   lassign [$iterm getAvgXY] found pin_x pin_y
@@ -81,7 +88,7 @@ foreach iterm $::macro_clock_pins {
   set parent [[$leaf_buffer findITerm A] getNet]
   set pin_name [[$iterm getMTerm] getName]
   set name [string map {. _ / _ \\ {} [ _ ] _} [$inst getName]]_$pin_name
-  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clock_macro_$name]
+  set buffer [odb::dbInst_create $block $macro_buffer clock_macro_$name]
   set offset [expr { [$inst getOrient] == "MY" ? round(2.5 * $dbu) : -round(2.5 * $dbu) }]
   $buffer setLocation [expr { round($pin_x) + $offset }] [expr { round($pin_y) }]
   $buffer setPlacementStatus PLACED
@@ -90,7 +97,7 @@ foreach iterm $::macro_clock_pins {
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
   $iterm connect $net
-  puts [format "Clock repair: %s/%s on a copy of %s, %.1f um from it" [$inst getName] $pin_name \
+  puts [format "Clock repair: %s/%s on a buffer beside the leaf %s, %.1f um from it" [$inst getName] $pin_name \
     [$leaf_buffer getName] [expr { double($best_distance) / $dbu }]]
 }
 global_connect

@@ -107,14 +107,62 @@ proc port_net { name } {
 }
 set enable_net [port_net scan_en]
 
+# Name the clock gate that clocks a flop, or clk
+proc clock_domain { inst } {
+  set net [[$inst findITerm CLK] getNet]
+  if { $net != "NULL" } {
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]] } {
+        return [[$iterm getInst] getName]
+      }
+    }
+  }
+  return clk
+}
+
+# Order the groups of a half band by clock domain, then by x
+# A hop between flops behind different clock gates sees the skew between the
+# gated branches, and took most of the hold buffers on the shift paths. So a
+# half band visits one domain after another, in the order of their mean x, and
+# each domain's flops in x order.
+proc order_half { groups direction } {
+  array set sum {}
+  array set count {}
+  set tagged {}
+  foreach group $groups {
+    set domain [clock_domain [lindex [lindex $group 2] 0]]
+    if { ![info exists sum($domain)] } {
+      set sum($domain) 0.0
+      set count($domain) 0
+    }
+    set sum($domain) [expr { $sum($domain) + [lindex $group 0] }]
+    incr count($domain)
+    lappend tagged [concat $group [list $domain]]
+  }
+  set ranked {}
+  foreach group [lsort -real $direction -index 0 $tagged] {
+    set domain [lindex $group 3]
+    lappend ranked [concat $group [list [expr { $sum($domain) / $count($domain) }]]]
+  }
+  return [lsort -real $direction -index 4 $ranked]
+}
+
 # Stitch each band west along its upper half and back east along its lower half
 # The scan ports are on the east edge, so every chain starts and ends there. SDFH has
 # only QN, so each chain inverts at every stage.
+set domain_hops 0
 for { set chain 0 } { $chain < $chain_count } { incr chain } {
   set members [lsort -real -decreasing -index 1 $band($chain)]
   set half [expr { [llength $members] / 2 }]
-  set upper [lsort -real -decreasing -index 0 [lrange $members 0 [expr { $half - 1 }]]]
-  set lower [lsort -real -increasing -index 0 [lrange $members $half end]]
+  set upper [order_half [lrange $members 0 [expr { $half - 1 }]] -decreasing]
+  set lower [order_half [lrange $members $half end] -increasing]
+  set last_domain ""
+  foreach group [concat $upper $lower] {
+    if { [lindex $group 3] != $last_domain } {
+      incr domain_hops
+      set last_domain [lindex $group 3]
+    }
+  }
 
   set previous [port_net "scan_in\[$chain\]"]
   set length 0
@@ -163,3 +211,4 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
   puts "Scan stitch: chain $chain has $length flops"
 }
 puts "Scan stitch: $flop_count flops in $chain_count chains, [array size follower] kept behind the flop that feeds them"
+puts "Scan stitch: $domain_hops runs of flops behind one clock gate or clk"
