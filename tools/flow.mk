@@ -6,6 +6,7 @@ LAYOUT_VIEWER ?= openroad
 LAYOUT_THREADS = 8
 LAYOUT_WORK ?= $(CURDIR)/build/flow
 LAYOUT_NETLIST ?= $(CURDIR)/build/synth/rre.v
+LAYOUT_CONFIG ?= $(CURDIR)/flow/config.mk
 LAYOUT_FUNC_SDC ?= $(CURDIR)/constraints/func.sdc
 LAYOUT_SDC ?= $(LAYOUT_WORK)/flow.sdc
 LAYOUT_VARIANT ?= $(or $(FLOW_VARIANT),base)
@@ -60,7 +61,7 @@ space := $(subst x,,x x)
 # content checks below decide instead. The netlist comes from synthesis, so the
 # flow's own synthesis steps are passed over as well.
 LAYOUT_MAKE = $(MAKE) --no-print-directory -C $(LAYOUT_WORK) -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(LAYOUT_WORK) \
+  DESIGN_CONFIG=$(LAYOUT_CONFIG) WORK_HOME=$(LAYOUT_WORK) \
   OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(LAYOUT_THREADS) FLOW_VARIANT=$(LAYOUT_VARIANT) \
   SYNTH_NETLIST_FILES=$(LAYOUT_NETLIST) SDC_FILE=$(LAYOUT_SDC) LAYOUT_CONSTRAINTS=$(LAYOUT_SDC) \
   -o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc \
