@@ -39,7 +39,7 @@ early: $(EARLY_INPUT)
 
 # landing checks, each as its own target for CI
 ci-signoff:
-	signoff run signoff/rre.toml --only lock,design,bench,mutants --out $(BUILD)/signoff-ci
+	signoff run signoff/rre.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
 
 ci-equiv: layout-netlist
 	$(MAKE) equiv
@@ -53,7 +53,9 @@ ci-floorplan: layout-check
 ci: ci-signoff synth ci-floorplan ci-equiv ci-early
 
 # whole sign-off on the finished layout, then the project's own checks
-signoff: layout-final
+signoff:
+	$(MAKE) synth
+	$(MAKE) layout-final
 	signoff run signoff/rre.toml -D variant=$(LAYOUT_VARIANT) --out $(BUILD)/signoff
 	$(MAKE) check-scripts
 
