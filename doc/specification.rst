@@ -188,6 +188,16 @@ where the core is the die less 1 um on each side. The macros cover about
 34,400 um2, or roughly 393 x 87 um inside a die of about 395 x 89 um.
 The exact outline is fixed at RTL freeze from the synthesized area.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 176f300. Its netlist of 53,059 cells sizes
+the die to 437.994 x 97.47 um (4.49:1), with the core 1 um inside it on
+each side, at 54% utilization of cells and macros over the core when the
+floorplan is made; the routed layout fills 58%. After the freeze, an RTL
+change needs a reason from a report, a review or a failing test, named in
+its commit message.
+
 The ``fakeram_256x128`` is 16.72 x 84 um, with all pins on its left edge
 on M4 and blockage on M1 to M4, so each reorder buffer macro stands
 almost the full height of the strip. Macros are placed R0 or MY only.

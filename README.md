@@ -11,33 +11,42 @@ microarchitecture are in [doc/](doc/).
 
 ![Routed layout of rre, run route-clean](runs/route-clean.png)
 
-**The block is not signed off, and the RTL is not frozen.** The table
-gives each target against the latest measured figure and the run that
-produced it. Every open item stands in [signoff/pending](signoff/pending)
-with its figure. The last whole sign-off run (signoff-full1, on the layout
-of commit bf20971) ended in SIGNOFF FAIL. The latest RTL (10e369c)
-passes the testbench but for one case, and its layout does not route
-cleanly yet (run route-10e369c), so it has no GDS.
+**RTL freeze.** The RTL is frozen at commit 176f300, with the outline
+437.994 x 97.47 um (4.49:1) sized for 54% utilization; see the
+specification, section Floorplan. After the freeze, an RTL change needs a
+reason from a report, a review or a failing test, named in its commit.
+
+**The block is not signed off.** The table gives each target against the
+latest measured figure and the run that produced it. The last whole
+sign-off run, signoff-2de652b, ran on the layout of the RTL of commit
+5d6d3f9 with the flow of commit 2de652b, and every item of its checks
+passed; it ended in SIGNOFF FAIL only because four rows of
+[signoff/pending](signoff/pending) had nothing left under them, and those
+rows are gone. Three of the project's own targets are still missed, and
+each stands in signoff/pending with its figure.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| sustained rate, 96 tags at 700 ns, lower of fixed and spread latency | at least 0.95 beats a cycle | 0.979 | bench on 10e369c |
-| resident 4 KB response, worst of MTU 256 and 4096, aligned and not | at most 144 cycles | 136 | bench on 10e369c |
-| idle head-of-line beat, worst bank | at most 12 cycles | 12 | bench on 10e369c |
-| testbench runs | all 12 pass | 11; `+test=config` stops at a credit limit of 1 | bench on 10e369c |
-| setup slack, all modes, slow corner | at least 0 | +27.0 ps | signoff-full1 |
-| hold slack, all modes, fast corner | at least 0 | +1.3 ps (-2.6 ps on ir1) | signoff-full1, ir-grid |
-| static IR drop at the virus power, each rail | at most 2.4% | 1.33% and 1.29% | ir-grid (sign-off power and IR on ir1) |
-| clock insertion delay, registers and macro pins | at most 350 ps | 301 ps registers, 356 ps macro pins | signoff-full1, route-clean |
-| clock skew, registers and macro pins | at most 80 ps | 33 ps registers, 98 ps with macro pins | signoff-full1, route-clean |
-| port registers from the mean clock arrival | within 47 ps | 12 ps | signoff-full1 |
-| router markers, antennas, DRC, LVS | none | 3, 0, clean, clean (0 markers on ir1) | signoff-full1 |
-| utilization, cells and macros over the core | 54% | 57.4% | signoff-full1 |
-| SLVT share of cells | at most 32% | 3.1% | metrics script on the routed layout of d1b2bb8 |
-| cells | about 50,000 | 51,993 synthesized (10e369c), 78,426 placed (older netlist) | synthesis, signoff-full1 |
-| virus against sustained standard-cell power | at least 1.15 | 1.046 | power ratio script on d1b2bb8 |
-| scan chains, shift through each | 8, equal | 8 of 2,057 and 2,058, all shift | scan script on d1b2bb8 |
-| control outputs after reset from X | known | all known for 600 cycles | reset script on d1b2bb8 |
+| sustained rate, 96 tags at 700 ns, lower of fixed and spread latency | at least 0.95 beats a cycle | 0.979 | signoff-2de652b |
+| resident 4 KB response, worst of MTU 256 and 4096, aligned and not | at most 144 cycles | 136 | signoff-2de652b |
+| idle head-of-line beat, worst bank | at most 12 cycles | 12 | signoff-2de652b |
+| testbench runs, RTL and both netlists | all 12 pass | all 12 | signoff-2de652b |
+| coverage, lines and branches | at least 90% | 99.0% and 98.4% | signoff-2de652b |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | signoff-2de652b |
+| setup slack, all modes, slow corner | at least 0 | +20.1 ps | signoff-2de652b |
+| hold slack, all modes, fast corner | at least 0 | +1.4 ps | signoff-2de652b |
+| static IR drop at the virus power, each rail | at most 2.4% | 1.21% and 1.29% | signoff-2de652b |
+| router markers, DRC, LVS | none | 0, clean, clean | signoff-2de652b |
+| clock insertion delay, registers and macro pins (slow, late derate) | at most 350 ps | 355.6 ps | clock-insertion (variant clk2) |
+| clock skew, registers and macro pins (slow) | at most 80 ps | 52.3 ps | clock-insertion (variant clk2) |
+| port registers from the mean clock arrival | within 47 ps | 12.3 ps | signoff-2de652b |
+| clock pin slew, typical corner | at most 60 ps | 32.5 ps | signoff-2de652b |
+| utilization, cells and macros over the core | 54% when sized | 57.9% after routing | signoff-2de652b |
+| SLVT share of cells | at most 32% | 8.3% | clock-insertion (variant clk2) |
+| cells | about 50,000 | 52,786 synthesized, 69,688 placed | signoff-2de652b, clock-insertion |
+| virus against sustained standard-cell power | at least 1.15 | 1.044 | power ratio script on signoff-2de652b's layout |
+| scan chains, shift through each | 8 | 16,488 flops in 8 chains, all shift | scan script on signoff-2de652b's layout |
+| control outputs after reset from X | known | all 7 known for 600 cycles | reset script on signoff-2de652b's layout |
 
 The records behind each run are in [runs/](runs/README.rst). Figures that
 rest on the SRAMs' typical-only views (timing through the macros, macro
@@ -48,27 +57,28 @@ power and so IR drop) are estimates.
 Closed: the specification, interface and review table; the Murphi models
 of the completion protocol and of the fetch-issue and drain pipeline; the
 reference model and its case files; the full-size RTL of every unit and
-macro; the self-checking testbench, which passes 11 of its 12 runs with
-99.6% line and 99.1% branch coverage and catches 28 of 30 and 18 of 20
-mutants; constraints for the three modes, which pass the early sign-off
-check; synthesis; the equivalence of the placed, scan-stitched netlist
-with the RTL, proved in two steps (placed against synthesized, synthesized
-against the RTL, each under a minute, where a direct proof ended
-inconclusive after 13 minutes); and a flow to GDS whose whole sign-off run
-passed slack, clocks, DRC, LVS and power.
+macro; the self-checking testbench, whose 12 runs pass on the RTL and on
+the synthesized and final netlists; constraints for the three modes;
+synthesis; scan with eight chains stitched by location and clock domain;
+the equivalence of the placed, scan-stitched netlist with the RTL, proved
+in two steps in CI (placed against synthesized, synthesized against the
+RTL), and of the final netlist in sign-off; and a flow to GDS whose
+layout passed every item of the whole sign-off run, with the IR drop of
+the virus run from the bump array.
 
-Open, with their figures in signoff/pending: the credit limit of 1, the
-routing of the latest netlist, the scan enable and repair slews, hold on
-13 scan inputs, the macro clock pins against the insertion and skew
-limits, the power ratio of the virus run, the cell count, utilization, and
-a whole sign-off run with `--record` on the latest layout. Weaknesses
-found along the way and not yet mended: the TAP updates its registers on
-the rising edge that leaves Update-DR, where IEEE 1149.1 names the falling
-edge, and drives `tdo` low outside the shift states; four mutants survive
-(a bit of `bank_waiting`, the pop queue's count, a bank-index bit in the
-drain and the read-back priority); the clock tree is the tree builder's
-balanced tree with its upper nets ruled on M6 and M7, not the plan's trunk
-with taps, because that trunk gave 471 ps of skew with the gated branches.
+Open, with their figures in signoff/pending: the clock insertion delay
+(355.6 ps against 350), the placed cell count (69,688 against about
+50,000, most of the excess being hold buffers at the SRAM inputs and
+setup repair buffers) and the power ratio of the virus run (1.044
+against 1.15). Weaknesses found along the way and not mended: the TAP
+drives `tdo` low outside the shift states, since the block has no
+three-state output; three mutants of the whole draw and three of the
+control draw survive (a bit of `bank_waiting`, the pop queue's count, the
+scheduler's waiting flag, the drain's follow lookup after a skipped head,
+a bank-index bit in the drain's bypass and the read-back priority); the
+clock tree is the tree builder's balanced tree with its upper nets ruled
+on M6 and M7, not the plan's trunk with taps, because that trunk gave
+471 ps of skew with the gated branches.
 
 ## Building
 
