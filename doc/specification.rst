@@ -192,7 +192,7 @@ RTL freeze
 ~~~~~~~~~~
 
 The RTL is frozen at commit 176f300. Its netlist of 53,059 cells sizes
-the die to 437.994 x 97.47 um (4.49:1), with the core 1 um inside it on
+the die to 437.994 x 97.47 um (4.49:1), with the core about 1.1 um inside it on
 each side, at 54% utilization of cells and macros over the core when the
 floorplan is made; the routed layout fills 58%. After the freeze, an RTL
 change needs a reason from a report, a review or a failing test, named in

@@ -9,7 +9,7 @@ It is one flat hardened block, `rre`, in ASAP7 at 1.06 GHz, with 96 fetch
 tags and 11 SRAM macros. The specification, interface and
 microarchitecture are in [doc/](doc/).
 
-![Routed layout of rre, run route-clean](runs/route-clean.png)
+![Routed layout of rre at the RTL freeze, M1 to M7](runs/layout-freeze.png)
 
 **RTL freeze.** The RTL is frozen at commit 176f300, with the outline
 437.994 x 97.47 um (4.49:1) sized for 54% utilization; see the
