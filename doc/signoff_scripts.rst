@@ -147,10 +147,17 @@ checks the following.
      - latest less earliest of those arrivals
 
 The clock figures are measured only once ``clk`` drives a tree. Until then
-the script says that they are not measured. They are timed at the slow
-corner with propagated clocks and parasitics estimated from placement, and
-the skew is taken over every sink at once, which is stricter than the skew
-between launching and capturing registers.
+the script says that they are not measured. They are late arrivals at the
+slow corner with the late derate and propagated clocks. A routed database
+is timed from the SPEF beside it (``6_final.spef`` for ``6_final.odb``),
+and the script fails if there is none; only a placed database is timed
+from estimated wires. The skew is taken over every sink at once, which is
+stricter than the skew between launching and capturing registers.
+
+MBIST and the TAP are not covered by a script of their own. Sign-off's
+gatesim check runs every bench run, ``+test=mbist`` and ``+test=tap``
+among them, on the final netlist from three random starts and from all
+ones.
 
 Results on the current design
 -----------------------------

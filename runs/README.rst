@@ -179,3 +179,28 @@ with the layout estimate of synthesis in the notes.
      - Every check's items passed; SIGNOFF FAIL only on four pending rows
        with nothing left under them. IR drop 1.21% and 1.29%. Macro clock
        pins at 367 ps against 350.
+   * - `clock-insertion <clock-insertion.rst>`_
+     - 2026-12-23
+     - 61eb50d
+     - GDS, three variants
+     - +20.2 ps (clk2, after the tree)
+     - 0
+     - +7.1 ps (clk2, after the tree)
+     - 0 (routed)
+     - 0
+     - 69,688 cells (clk2)
+     - BUFx12f at each macro clock pin: insertion 367.1 to 355.6 ps;
+       larger leaf clusters 357.1 and 360.1 ps. Scan stitched by clock
+       domain: 891 scan inputs with hold buffers, from 3,184.
+   * - `rebuild-33f58a9 <rebuild-33f58a9.rst>`_
+     - 2026-12-23
+     - 33f58a9 (RTL frozen at 176f300)
+     - make signoff from a clean checkout
+     - +26.2 ps
+     - 0
+     - +5.1 ps
+     - 0 (routed)
+     - 0
+     - 70,596 cells, 58.0%
+     - Every check passed but record (wire length 2.6% off the old
+       record). Clock insertion 337.3 ps. Power ratio 1.046.
