@@ -162,9 +162,9 @@ ones.
 Results on the current design
 -----------------------------
 
-These figures come from the routed database (``5_route.odb``) and its
-netlist. The scan and reset checks gave the same figures on the placed
-netlist, and the power ratio was 1.038 there (21.818 and 21.014 mW).
+These figures come from the final database (``6_final.odb``), its SPEF
+and its netlist, built by ``make signoff`` from a clean checkout of
+commit 33f58a9 (run rebuild-33f58a9).
 
 .. list-table::
    :header-rows: 1
@@ -174,8 +174,7 @@ netlist, and the power ratio was 1.038 there (21.818 and 21.014 mW).
      - Target
      - Result
    * - scan chains
-     - 16,459 flops, chains of 2,057 and 2,058, chains 1, 3, 4, 6 and 7
-       inverting
+     - 16,488 flops in eight chains of 2,061
      - pattern at every ``scan_out`` after the counted length
      - PASS
    * - reset from X
@@ -184,37 +183,37 @@ netlist, and the power ratio was 1.038 there (21.818 and 21.014 mW).
      - known for 600 cycles
      - PASS
    * - standard-cell power
-     - virus 29.069 mW, sustained 27.796 mW, ratio 1.046
+     - virus 22.211 mW, sustained 21.236 mW, ratio 1.046
      - ratio at least 1.15
      - FAIL
    * - utilization
      - 58.0%
      - 54% within 4 points
-     - FAIL
+     - PASS
    * - SLVT share
-     - 3.1% (2,511 cells)
+     - 6.0% (4,209 cells)
      - at most 32%
      - PASS
    * - placed cells
-     - 81,397
+     - 70,596
      - about 50,000
      - FAIL
    * - clock insertion delay
-     - 160.4 ps over 16,478 register and macro clock pins
+     - 337.3 ps over 16,507 register and macro clock pins
      - at most 350 ps
      - PASS
    * - clock skew
-     - 50.9 ps
+     - 51.8 ps
      - at most 80 ps
      - PASS
 
-The power ratio misses because the sequential cells and the clock tree take
-23.9 mW of the virus figure and 23.4 mW of the sustained one, power that
+The power ratio misses because the registers and the clock tree take
+17.0 mW of the virus figure and 16.7 mW of the sustained one, power that
 the clock drives alike in both runs, so the extra switching of the virus
-moves only the few milliwatts of logic that remain (5.2 against 4.4 mW). The size is over the
-estimate by about 60% at 96 tags (71,109 cells after placement), and the
-cells that the clock tree and repair add after placement take utilization
-just past its band.
+moves only the few milliwatts of logic that remain (5.2 against 4.6 mW).
+The placed count is over the estimate because the layout adds 6,822 hold
+buffers, most of them at the SRAM inputs, and 7,789 setup repair buffers
+to the 53,048 cells of synthesis.
 
 Failing inputs
 --------------
