@@ -203,4 +203,5 @@ with the layout estimate of synthesis in the notes.
      - 0
      - 70,596 cells, 58.0%
      - Every check passed but record (wire length 2.6% off the old
-       record). Clock insertion 337.3 ps. Power ratio 1.046.
+       record); repeated with --record: SIGNOFF PASS. Clock insertion
+       337.3 ps. Power ratio 1.046.

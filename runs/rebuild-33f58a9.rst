@@ -98,3 +98,19 @@ where the bench on the RTL prints 0.979. The core bench's spread-latency
 phase gives 0.924 as well. So the rate with latencies spread from a third
 of 700 ns up to 700 ns depends on the draw, and falls below the 0.95 of
 the specification for some draws. This is listed in signoff/pending.
+
+Recorded run
+------------
+
+The whole sign-off run was then repeated on the same build with
+``signoff run signoff/rre.toml --record`` (47 minutes), and gave the same
+figures (setup +26.2 ps, hold +5.1 ps, IR drop 1.30%, 64.5 mW,
+777,106 um of signal wire)::
+
+   SIGNOFF PASS rre: 28 passed; not applicable: frozen, antenna, rebuilt,
+   levels, faults, record
+
+runs/signoff.csv holds its figures. The project's own targets that are
+still missed (the power ratio, the placed cell count and the sustained
+rate under another random draw) are not sign-off checks, and stand in
+signoff/pending under keys without a colon.

@@ -9,17 +9,17 @@ rre,bench_tags,96
 rre,bench_virus_beats_per_cycle,0.9999
 rre,bench_virus_start_ns,2122.7
 rre,bench_virus_stop_ns,22311.4
-rre,cell_area_um2,11312.2
-rre,core_area_um2,41523.9
-rre,die_area_um2,42675.5
+rre,cell_area_um2,11337
+rre,core_area_um2,41539.3
+rre,die_area_um2,42691.3
 rre,excepted_endpoints,306
 rre,exceptions,27
-rre,hold_slack_ns,0.001448
+rre,hold_slack_ns,0.005144
 rre,max_delays_ns,0.943
 rre,period_ns,0.943
-rre,power_mw,64.6414
-rre,setup_slack_ns,0.020068
+rre,power_mw,64.4571
+rre,setup_slack_ns,0.026241
 rre,sustained_latency_margin_ns,0.6
-rre,synth_cells,52786
+rre,synth_cells,53048
 rre,timed_endpoints,105600
-rre,wire_length_um,757545
+rre,wire_length_um,777106
