@@ -53,11 +53,15 @@ ci-floorplan: layout-check
 ci: ci-signoff synth ci-floorplan ci-equiv ci-early
 
 # whole sign-off on the finished layout, then the project's own checks
+# The scripts run even when the sign-off run fails, and every script runs,
+# so that one verdict does not hide the others.
 signoff:
 	$(MAKE) synth
 	$(MAKE) layout-final
-	signoff run signoff/rre.toml -D variant=$(LAYOUT_VARIANT) --out $(BUILD)/signoff
-	$(MAKE) check-scripts
+	@status=0; \
+	signoff run signoff/rre.toml -D variant=$(LAYOUT_VARIANT) --out $(BUILD)/signoff || status=1; \
+	$(MAKE) -k check-scripts || status=1; \
+	exit $$status
 
 # hand-off views of the finished layout, one timing model a corner
 HANDOFF_DIR = $(BUILD)/handoff
