@@ -1526,6 +1526,8 @@ module rre_tb;
       wait_quiet(20000, "sustained drain");
     end
 
+    if (rate[0] < 0.95 || rate[1] < 0.95)
+      report_error($sformatf("sustained rate %.4f fixed and %.4f spread, below 0.95 beats a cycle", rate[0], rate[1]));
     $display("FIGURE sustained_beats_per_cycle %.4f", rate[0] < rate[1] ? rate[0] : rate[1]);
     $display("FIGURE sustained_host_latency_ns %.1f", real'(latency) * period_ns);
     $display("FIGURE tags %0d", tag_count);
@@ -1584,13 +1586,47 @@ module rre_tb;
     wait_quiet(20000, "virus drain");
   endtask
 
+  // time one resident 4 KB response on QP 2
+  task automatic time_resident(logic [63:0] address, output int cycles);
+    longint unsigned sent;
+    wait_credits_home();
+
+    // use up the credits
+    credit_hold = 1'b1;
+    sent = beats_sent;
+    issue_read(1, 64'h0002_0000, 32'd2048);
+    while (beats_sent < sent + 64)
+      @(posedge clk);
+    wait_cycles(50);
+
+    // fill the 4 KB response
+    sent = beats_sent;
+    issue_read(2, address, 32'd4096);
+    wait_taken(2000, "resident READ");
+    while (owed_fetch_total != 0 || fetch_held.size() != host_outstanding)
+      @(posedge clk);
+    wait_cycles(100);
+    if (beats_sent != sent)
+      report_error("beats left with no credit held");
+
+    // time the drain
+    credit_mark = 1'b1;
+    credit_hold = 1'b0;
+    while (expected_packets[2].size() > 0)
+      @(posedge clk);
+    cycles = int'(read_done_cycle[2] - credit_mark_cycle);
+    note($sformatf("MTU %0d, address %h: %0d cycles", mtu_bytes(mtu_code_of[2]), address, cycles));
+    if (cycles > 144)
+      report_error($sformatf("resident 4 KB response at %h took %0d cycles, over 144", address, cycles));
+  endtask
+
   task automatic run_resident();
     int worst;
     int cycles;
-    logic [63:0] address;
-    longint unsigned sent;
     int codes[6];
     int offsets[6];
+    logic [63:0] filler;
+    int tag;
     codes = '{1, 1, 5, 5, 1, 1};
     offsets = '{0, 45, 0, 45, 1, 240};
     watchdog_cycles = 40000;
@@ -1605,36 +1641,39 @@ module rre_tb;
     for (int combination = 0; combination < 6; combination++) begin
       configure_qp(2, 1'b1, codes[combination], 24'(combination));
       wait_quiet(2000, "resident setup");
-      wait_credits_home();
-
-      // use up the credits
-      credit_hold = 1'b1;
-      sent = beats_sent;
-      issue_read(1, 64'h0002_0000, 32'd2048);
-      while (beats_sent < sent + 64)
-        @(posedge clk);
-      wait_cycles(50);
-
-      // fill the 4 KB response
-      address = 64'h0010_0000 + 64'(combination) * 64'h2000 + 64'(offsets[combination]);
-      sent = beats_sent;
-      issue_read(2, address, 32'd4096);
-      wait_taken(2000, "resident READ");
-      while (host_outstanding != 0 || owed_fetch_total != 0)
-        @(posedge clk);
-      wait_cycles(100);
-      if (beats_sent != sent)
-        report_error("beats left with no credit held");
-
-      // time the drain
-      credit_mark = 1'b1;
-      credit_hold = 1'b0;
-      wait_quiet(5000, "resident drain");
-      cycles = int'(read_done_cycle[2] - credit_mark_cycle);
-      note($sformatf("MTU %0d, address %h: %0d cycles", mtu_bytes(mtu_code_of[2]), address, cycles));
-      if (cycles > worst)
-        worst = cycles;
+      time_resident(64'h0010_0000 + 64'(combination) * 64'h2000 + 64'(offsets[combination]), cycles);
+      worst = max_of(worst, cycles);
     end
+
+    // The figure holds whatever tags the fetches get. Held one-beat READs
+    // of QPs of their own take every tag, and those on tags of 1 or 2
+    // modulo 4 (tag 1 aside) are let go again. The response's fetches then
+    // alternate between the two kinds, and each fetch of a window's last
+    // seven beats ends in the bank where the next fetch starts.
+    note("MTU 256, address 2d bytes into a window, on tags of 1 or 2 modulo 4");
+    for (int i = 0; i < tag_count; i++)
+      configure_qp(128 + i, 1'b1, 1, 24'h0);
+    wait_quiet(2000, "tag setup");
+    for (int i = 0; i < tag_count; i++) begin
+      filler = 64'h0030_0000 + 64'(i) * 64'h100;
+      hold_fetch(filler, 1, 1'b1);
+      issue_read(128 + i, filler, 32'd32);
+    end
+    wait_fetched(tag_count, 5000, "tag fillers");
+    for (int i = 0; i < tag_count; i++) begin
+      filler = 64'h0030_0000 + 64'(i) * 64'h100;
+      tag = arid_of.exists(fetch_key(filler, 1)) ? int'(arid_of[fetch_key(filler, 1)]) : 0;
+      if (tag != 1 && (tag % 4 == 1 || tag % 4 == 2))
+        hold_fetch(filler, 1, 1'b0);
+    end
+    while (expected_packet_total != fetch_held.size())
+      @(posedge clk);
+    configure_qp(2, 1'b1, 1, 24'h6);
+    wait_taken(2000, "tag setup");
+    time_resident(64'h0010_e02d, cycles);
+    worst = max_of(worst, cycles);
+    clear_fetch_timing();
+    wait_quiet(5000, "tag fillers");
     $display("FIGURE resident_4k_cycles %0d", worst);
   endtask
 
@@ -1661,11 +1700,14 @@ module rre_tb;
       wait_quiet(2000, "latency READ");
       cycles = int'(mark_response_cycle - mark_r_cycle);
       note($sformatf("bank %0d, %s: %0d cycles", trial % 4, trial < 4 ? "one beat" : "late second beat", cycles));
+      if (cycles > 12)
+        report_error($sformatf("idle head-of-line beat at %h took %0d cycles, over 12", address, cycles));
       if (cycles > worst)
         worst = cycles;
     end
     host_first_gap = 0;
     $display("FIGURE idle_head_latency_cycles %0d", worst);
+    late_beat_reused_tags();
     early_start_races();
     sequence_wrap();
     tag_sweep();
@@ -1925,6 +1967,26 @@ module rre_tb;
     for (int i = 0; i < 240; i++)
       issue_read(i % 4, 64'h30_0000 + 64'(i) * 64'h100, i % 5 == 0 ? 32'd64 : 32'd32);
     wait_quiet(10000, "streamed reads");
+    boundary_pairs();
+  endtask
+
+  // Each of these READs is two one-beat fetches, so the resident packets
+  // end fetches faster than the fetch lists take them off, while the 8 KB
+  // READ keeps appends waiting too.
+  task automatic boundary_pairs();
+    note("32 resident READs of 32 bytes across a 256-byte boundary, drained while an 8 KB READ is issued");
+    host_latency_min = 5;
+    host_latency_max = 40;
+    wait_credits_home();
+    send_write(0, 8'h01, 64'd0);
+    for (int i = 0; i < 32; i++)
+      issue_read(i % 4, 64'h50_00F0 + 64'(i) * 64'h200 + 64'(random_below(16)), 32'd32);
+    wait_fetched(0, 5000, "boundary pairs");
+    while (host_outstanding != 0)
+      @(posedge clk);
+    issue_read(0, 64'h58_0000, 32'd8192);
+    send_write(0, 8'h01, 64'd64);
+    wait_quiet(5000, "boundary pairs");
   endtask
 
   // traffic, then a reset
@@ -2357,6 +2419,33 @@ module rre_tb;
                              expected));
     credit_hold = 1'b0;
     wait_quiet(20000, what);
+  endtask
+
+  // One READ after another in an idle engine alternate between two tags,
+  // so a READ reuses the tag and the slots of the READ two before it. The
+  // last READ starts on its first beat and waits for the rest, while a
+  // one-beat READ of another QP lands in each slot in turn.
+  task automatic late_beat_reused_tags();
+    logic [63:0] base;
+    next_psn[4] = 24'h000400;
+    configure_qp(4, 1'b1, 1, 24'h0);
+    wait_quiet(2000, "reused tag setup");
+    host_latency_min = 20;
+    host_latency_max = 20;
+    for (int slot = 0; slot < 4; slot++) begin
+      note($sformatf("late beats on a reused tag, one-beat READ of another QP in slot %0d", slot));
+      base = 64'h0008_0000 + 64'(slot) * 64'h1000;
+      for (int i = 0; i < 3; i++) begin
+        issue_read(3, base + 64'(i) * 64'h100, 32'd256);
+        wait_quiet(2000, "READs before the late beats");
+      end
+      time_fetch(base + 64'h300, 8, 20, 40);
+      time_fetch(base + 64'h400 + 64'(32 * slot), 1, 40, 0);
+      issue_read(3, base + 64'h300, 32'd256);
+      issue_read(4, base + 64'h400 + 64'(32 * slot), 32'd32);
+      wait_quiet(2000, "late beats on a reused tag");
+    end
+    clear_fetch_timing();
   endtask
 
   // early starts on the oldest packet
