@@ -34,7 +34,7 @@ with its figure.
 | idle head-of-line beat, worst bank | at most 12 cycles | 12 | rebuild-33f58a9 |
 | testbench runs, RTL and both netlists | all 12 pass | all 12 | rebuild-33f58a9 |
 | coverage, lines and branches | at least 90% | 99.0% and 98.4% | rebuild-33f58a9 |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | rebuild-33f58a9 |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | sign-off's mutants check on fd01a6d |
 | setup slack, all modes, slow corner | at least 0 | +26.2 ps | rebuild-33f58a9 |
 | hold slack, all modes, fast corner | at least 0 | +5.1 ps | rebuild-33f58a9 |
 | static IR drop at the virus power, each rail | at most 2.4% | 1.30% and 1.30% | rebuild-33f58a9 |
@@ -76,10 +76,15 @@ run (1.046 against 1.15), and the sustained rate with spread latencies,
 which falls to 0.925 for another random draw of the same run. Weaknesses
 found along the way and not mended: the TAP drives `tdo` low outside the
 shift states, since the block has no three-state output; three mutants
-of the whole draw and three of the control draw survive (a bit of
-`bank_waiting`, the pop queue's count, the scheduler's waiting flag, the
-drain's follow lookup after a skipped head, a bank-index bit in the
-drain's bypass and the read-back priority); the clock tree is the tree
+survive. One (the drain's follow lookup after a skipped head) changes
+nothing at the ports by the reasoning in the bench's notes, but is not
+proved. Two change behaviour that the interface document does not state:
+the scheduler's waiting flag stuck at 1 restarts the round-robin round
+after an idle moment, and the read-back priority stuck off lets a
+waiting read-back wait for as long as packets chain back to back. The
+document should bound both (a QP that has sent waits for every other
+ready QP, across idle periods; a waiting read-back leaves at the next
+packet boundary), and the bench should then check them. The clock tree is the tree
 builder's balanced tree with its upper nets ruled on M6 and M7, not the
 plan's trunk with taps, because that trunk gave 471 ps of skew with the
 gated branches; the insertion delay moved by 18 ps between the layouts of
