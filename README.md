@@ -76,9 +76,10 @@ run (1.046 against 1.15), and the sustained rate with spread latencies,
 which falls to 0.925 for another random draw of the same run. Weaknesses
 found along the way and not mended: the TAP drives `tdo` low outside the
 shift states, since the block has no three-state output; three mutants
-survive. One (the drain's follow lookup after a skipped head) changes
-nothing at the ports by the reasoning in the bench's notes, but is not
-proved. Two change behaviour that the interface document does not state:
+survive. One (the drain's follow lookup after a skipped head) appears to
+change nothing at the ports: the stale lookup lasts one cycle, in which
+the current fetch can end only by ending its packet, and the stale tag
+can then never be started. That is reasoning, not a proof. Two change behaviour that the interface document does not state:
 the scheduler's waiting flag stuck at 1 restarts the round-robin round
 after an idle moment, and the read-back priority stuck off lets a
 waiting read-back wait for as long as packets chain back to back. The
