@@ -73,9 +73,9 @@ modes = ["func", "shift", "mbist"]
 input_pct = [0.0, 30.0]
 output_pct = [0.0, 30.0]
 
-# east edge, test access port
+# east edge, test access port (tdo and its output enable)
 [[timing.port]]
-name = ["tms", "tdi", "tdo"]
+name = ["tms", "tdi", "tdo*"]
 modes = ["func", "shift", "mbist"]
 input_pct = [0.0, 30.0]
 output_pct = [0.0, 30.0]
@@ -104,3 +104,9 @@ max = 144
 [[goal]]
 figure = "bench_idle_head_latency_cycles"
 max = 12
+
+# outline of 437.994 x 97.47 um (4.49:1 at 54% utilization), fixed at the RTL freeze
+[[goal]]
+figure = "die_area_um2"
+min = 42690.0
+max = 42692.0
