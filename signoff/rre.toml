@@ -1,6 +1,6 @@
 # Pinios-RRE sign-off configuration
 
-include = "signoff/rre.limits.toml"
+include = ["signoff/rre.limits.toml", "signoff/rre.faults.toml", "signoff/rre.views.toml"]
 design = "design.json"
 
 # layout flow variant whose results are judged

@@ -1,0 +1,1 @@
+# Pinios-RRE planted faults and the checks that catch them

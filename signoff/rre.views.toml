@@ -1,0 +1,1 @@
+# Pinios-RRE hand-off views, committed and rebuilt
