@@ -66,8 +66,8 @@ set_output_delay {*}$clk_outside -min 0.0 [ports_of scan_* output]
 set tap_budget [expr {0.3 * 40000.0}]
 set_input_delay {*}$tck_outside -max $tap_budget [get_ports {tms tdi}]
 set_input_delay {*}$tck_outside -min 0.0 [get_ports {tms tdi}]
-set_output_delay {*}$tck_outside -max $tap_budget [get_ports tdo]
-set_output_delay {*}$tck_outside -min 0.0 [get_ports tdo]
+set_output_delay {*}$tck_outside -max $tap_budget [get_ports {tdo tdo_en}]
+set_output_delay {*}$tck_outside -min 0.0 [get_ports {tdo tdo_en}]
 
 # Bound rst_n and trst_n, which assert asynchronously, to one functional
 # clk period from the pin. Their release is synchronized inside, so they

@@ -228,6 +228,10 @@ Clock, reset, scan and test access (east edge)
      - in, in, in, in, out
      - 1 each
      - IEEE 1149.1 test access port, 25 MHz
+   * - ``tdo_en``
+     - out
+     - 1
+     - output enable of the chip's TDO pad, high while ``tdo`` carries data
 
 Read requests
 -------------
@@ -418,9 +422,13 @@ The TAP has a 4-bit instruction register, which captures 0b0001.
 
 The instruction register and the start bit are updated on the falling
 edge of ``tck`` in Update-IR and Update-DR, as IEEE 1149.1 requires.
-``tdo`` changes on falling edges and is driven low outside Shift-IR and
-Shift-DR, because the block has no three-state output; the top level
-gives the pad its enable from the TAP state if it needs one.
+``tdo`` and ``tdo_en`` change on falling edges of ``tck``. ``tdo_en`` is
+high from the falling edge in Shift-IR or Shift-DR to the first falling
+edge after the TAP leaves that state, and ``tdo`` is low whenever
+``tdo_en`` is low. The block has no three-state output, so the top level
+drives its TDO pad from ``tdo`` with ``tdo_en`` as the pad's enable, which
+gives the inactive drive that IEEE 1149.1 asks for at the chip pin.
+``trst_n`` clears both.
 
 Test-Logic-Reset selects BYPASS. A rising edge of the start bit, once it is
 synchronized into ``clk``, arms the test. The engine then holds

@@ -81,7 +81,7 @@ every register and every macro word unknown. It holds ``rst_n`` low for 16
 ``clk`` cycles at 1.06 GHz and ``trst_n`` low for two ``tck`` cycles, with
 every other input at 0 and ``tms`` at 1. From the end of each reset it
 samples ``req_ready``, ``axi_arvalid``, ``axi_rready``, ``rsp_valid``,
-``rsp_sop``, ``rsp_eop`` and ``tdo`` on every falling edge of ``clk`` for 600
+``rsp_sop``, ``rsp_eop``, ``tdo`` and ``tdo_en`` on every falling edge of ``clk`` for 600
 cycles. Every sample must be 0 or 1, ``req_ready`` must rise within the 600
 cycles after the walk, and it must stay high once it has risen.
 

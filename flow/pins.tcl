@@ -27,7 +27,7 @@ puts "Pins: AXI and response pins between x = $column um, request pins between y
 set north [get_ports axi_*]
 set south [get_ports rsp_*]
 set west [get_ports req_*]
-set east [get_ports {clk rst_n scan_en scan_in* scan_out* tck trst_n tms tdi tdo}]
+set east [get_ports {clk rst_n scan_en scan_in* scan_out* tck trst_n tms tdi tdo tdo_en}]
 set_io_pin_constraint -pin_names $north -region top:$column
 set_io_pin_constraint -pin_names $south -region bottom:$column
 # The request pins face the QP context, around which the intake logic gathers, so

@@ -13,6 +13,7 @@ module rre
   input logic tms,
   input logic tdi,
   output logic tdo,
+  output logic tdo_en,
 
   input logic req_valid,
   output logic req_ready,
@@ -286,6 +287,7 @@ module rre
     .tms(tms),
     .tdi(tdi),
     .tdo(tdo),
+    .tdo_en(tdo_en),
     .mbist_start(mbist_start),
     .mbist_done(mbist_done),
     .mbist_fail(mbist_fail)

@@ -6,6 +6,7 @@ module rre_tap (
   input logic tms,
   input logic tdi,
   output logic tdo,
+  output logic tdo_en,
   output logic mbist_start,
   input logic mbist_done,
   input logic [10:0] mbist_fail
@@ -158,12 +159,15 @@ module rre_tap (
       data_out = 1'b0;
   end
 
-  // TDO changes on the falling edge and is held low outside the shift states.
+  // TDO and its enable change on the falling edge; TDO is held low while the enable is off.
   always_ff @(negedge tck or negedge trst_n) begin
-    if (!trst_n)
+    if (!trst_n) begin
       tdo <= 1'b0;
-    else
+      tdo_en <= 1'b0;
+    end else begin
       tdo <= data_out;
+      tdo_en <= state == SHIFT_IR || state == SHIFT_DR;
+    end
   end
 
 endmodule

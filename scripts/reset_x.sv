@@ -19,6 +19,7 @@ module reset_x;
   wire rsp_sop;
   wire rsp_eop;
   wire tdo;
+  wire tdo_en;
 
   // Every input but the clocks and resets stays at 0, and tms at 1 keeps the TAP in
   // Test-Logic-Reset.
@@ -32,6 +33,7 @@ module reset_x;
     .tms(1'b1),
     .tdi(1'b0),
     .tdo(tdo),
+    .tdo_en(tdo_en),
     .req_valid(1'b0),
     .req_ready(req_ready),
     .req_kind(2'b00),
@@ -99,8 +101,10 @@ module reset_x;
       sample("rsp_valid", rsp_valid, cycle);
       sample("rsp_sop", rsp_sop, cycle);
       sample("rsp_eop", rsp_eop, cycle);
-      if (tap_released)
+      if (tap_released) begin
         sample("tdo", tdo, cycle);
+        sample("tdo_en", tdo_en, cycle);
+      end
       if (req_ready === 1'b1 && ready_cycle < 0)
         ready_cycle = cycle;
       if (ready_cycle >= 0 && req_ready !== 1'b1 && !unknown.exists("req_ready_fell")) begin
@@ -127,7 +131,7 @@ module reset_x;
       $display("reset x: req_ready rose %0d cycles after rst_n", ready_cycle);
     end
     if (faults == 0) begin
-      $display("reset x: 7 control outputs known for %0d cycles", CHECK_CYCLES);
+      $display("reset x: 8 control outputs known for %0d cycles", CHECK_CYCLES);
       $display("RESET PASS");
     end else begin
       $display("RESET FAIL");
