@@ -39,6 +39,7 @@ module rre_tb;
   logic [7:0] scan_in = '0;
   logic [7:0] scan_out;
   logic tdo;
+  logic tdo_en;
 
   // request stream
   logic req_valid = 1'b0;
@@ -85,6 +86,7 @@ module rre_tb;
     .tms(tms),
     .tdi(tdi),
     .tdo(tdo),
+    .tdo_en(tdo_en),
     .req_valid(req_valid),
     .req_ready(req_ready),
     .req_kind(req_kind),
@@ -1319,6 +1321,126 @@ module rre_tb;
     tap_in_reset = 1'b0;
   endtask
 
+  // TAP controller as the pins see it
+
+  typedef enum int {
+    TAP_RESET,
+    TAP_IDLE,
+    TAP_SELECT_DR,
+    TAP_CAPTURE_DR,
+    TAP_SHIFT_DR,
+    TAP_EXIT1_DR,
+    TAP_PAUSE_DR,
+    TAP_EXIT2_DR,
+    TAP_UPDATE_DR,
+    TAP_SELECT_IR,
+    TAP_CAPTURE_IR,
+    TAP_SHIFT_IR,
+    TAP_EXIT1_IR,
+    TAP_PAUSE_IR,
+    TAP_EXIT2_IR,
+    TAP_UPDATE_IR
+  } tap_state_t;
+
+  tap_state_t tap_state = TAP_RESET;
+  bit tap_watch = 1'b0;
+  realtime tck_fall_time = -1.0;
+  realtime trst_fall_time = -1.0;
+  int tdo_en_rises = 0;
+
+  function automatic tap_state_t tap_next(tap_state_t state, logic tms_value);
+    case (state)
+      TAP_RESET: return tms_value ? TAP_RESET : TAP_IDLE;
+      TAP_IDLE: return tms_value ? TAP_SELECT_DR : TAP_IDLE;
+      TAP_SELECT_DR: return tms_value ? TAP_SELECT_IR : TAP_CAPTURE_DR;
+      TAP_CAPTURE_DR: return tms_value ? TAP_EXIT1_DR : TAP_SHIFT_DR;
+      TAP_SHIFT_DR: return tms_value ? TAP_EXIT1_DR : TAP_SHIFT_DR;
+      TAP_EXIT1_DR: return tms_value ? TAP_UPDATE_DR : TAP_PAUSE_DR;
+      TAP_PAUSE_DR: return tms_value ? TAP_EXIT2_DR : TAP_PAUSE_DR;
+      TAP_EXIT2_DR: return tms_value ? TAP_UPDATE_DR : TAP_SHIFT_DR;
+      TAP_UPDATE_DR: return tms_value ? TAP_SELECT_DR : TAP_IDLE;
+      TAP_SELECT_IR: return tms_value ? TAP_RESET : TAP_CAPTURE_IR;
+      TAP_CAPTURE_IR: return tms_value ? TAP_EXIT1_IR : TAP_SHIFT_IR;
+      TAP_SHIFT_IR: return tms_value ? TAP_EXIT1_IR : TAP_SHIFT_IR;
+      TAP_EXIT1_IR: return tms_value ? TAP_UPDATE_IR : TAP_PAUSE_IR;
+      TAP_PAUSE_IR: return tms_value ? TAP_EXIT2_IR : TAP_PAUSE_IR;
+      TAP_EXIT2_IR: return tms_value ? TAP_UPDATE_IR : TAP_SHIFT_IR;
+      default: return tms_value ? TAP_SELECT_DR : TAP_IDLE;
+    endcase
+  endfunction
+
+  // follow TMS on rising tck
+  always @(posedge tck or negedge trst_n) begin
+    if (!trst_n)
+      tap_state <= TAP_RESET;
+    else
+      tap_state <= tap_next(tap_state, tms);
+  end
+
+  // judge the pins once trst_n has acted
+  always @(posedge trst_n)
+    tap_watch = 1'b1;
+
+  // check tdo_en and tdo after each falling edge
+  always @(negedge tck) begin : tdo_enable_check
+    bit shifting;
+    tck_fall_time = $realtime;
+    #1.0;
+    if (tap_watch && trst_n) begin
+      shifting = tap_state == TAP_SHIFT_IR || tap_state == TAP_SHIFT_DR;
+      if (tdo_en !== shifting)
+        report_error($sformatf("tdo_en %b in TAP state %s after the falling edge of tck, expected %b", tdo_en,
+                               tap_state.name(), shifting));
+      if (tdo_en !== 1'b1 && tdo !== 1'b0)
+        report_error($sformatf("tdo %b while tdo_en is %b", tdo, tdo_en));
+    end
+  end
+
+  // Check each change a picosecond later, so that the falling edge that caused it is known.
+  always @(tdo_en or tdo) begin : tdo_edge_check
+    realtime changed;
+    changed = $realtime;
+    #0.001;
+    if (tap_watch && changed != tck_fall_time && changed != trst_fall_time)
+      report_error($sformatf("tdo_en or tdo changed at %.3f ns, not on a falling edge of tck", changed));
+  end
+
+  always @(posedge tdo_en)
+    tdo_en_rises++;
+
+  // trst_n clears tdo_en and tdo at once
+  always @(negedge trst_n) begin : tdo_reset_check
+    trst_fall_time = $realtime;
+    #1.0;
+    if (tap_watch && !trst_n && (tdo_en !== 1'b0 || tdo !== 1'b0))
+      report_error($sformatf("tdo_en %b and tdo %b 1 ns into trst_n", tdo_en, tdo));
+  end
+
+  // trst_n while BYPASS shifts ones
+  task automatic trst_in_shift();
+    logic unused;
+    if (tap_in_reset)
+      tap_idle();
+    ir_scan(IR_BYPASS);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    repeat (3) tap_step(1'b0, 1'b1, unused);
+    @(negedge tck);
+    #5.0;
+    if (tdo_en !== 1'b1 || tdo !== 1'b1)
+      report_error($sformatf("Shift-DR of BYPASS with TDI at 1: tdo_en %b and tdo %b, expected 1 and 1", tdo_en, tdo));
+    trst_n = 1'b0;
+    tms = 1'b1;
+    #1.0;
+    if (tdo_en !== 1'b0 || tdo !== 1'b0)
+      report_error($sformatf("trst_n in Shift-DR left tdo_en %b and tdo %b", tdo_en, tdo));
+    repeat (2) @(negedge tck);
+    trst_n = 1'b1;
+    tms = 1'b0;
+    @(posedge tck);
+    tap_in_reset = 1'b0;
+  endtask
+
   // select a macro fault
   task automatic set_fault(int kind, string instance_name, int address, int bit_index, logic value, int skip);
     rre_fault_pkg::fault_memory = rre_fault_pkg::FAULT_NONE;
@@ -2366,6 +2488,11 @@ module rre_tb;
     ir_scan_paused(IR_BYPASS, 1'b1);
     check_bypass("BYPASS loaded from Exit2-IR");
 
+    // trst_n in a shift
+    note("trst_n in Shift-DR");
+    trst_in_shift();
+    check_bypass("after trst_n in Shift-DR");
+
     // tests through the TAP
     setup_qps(2, 1, 5);
     random_traffic(10, 0);
@@ -2402,6 +2529,9 @@ module rre_tb;
     wait_ready(5000, "after the second test");
     setup_qps(2, 1, 5);
     random_traffic(10, 0);
+    note($sformatf("tdo_en rose %0d times", tdo_en_rises));
+    if (tdo_en_rises < 20)
+      report_error($sformatf("tdo_en rose only %0d times in the TAP run", tdo_en_rises));
   endtask
 
   // beats that leave with no credit returned
