@@ -2,89 +2,338 @@ Integrating Pinios-RRE
 ======================
 
 You place two copies of ``rre`` on the chip, one for each port. Each copy
-sits between the host DMA to its north and its port's transmit builder to
-its south, with the receive parser to the west and the clock, scan and
-test access ports to the east. This document lists what the top level must
-do around the block. The ports themselves are in the interface document.
+is a flat hardened block of 437.994 x 97.47 um, a 4.5:1 strip that lies
+between the host DMA to its north and its port's transmit builder to its
+south, with the receive parser to the west and the clock, scan and test
+access ports on the east edge. Every port is registered inside the block
+within a few microns of its pin. The block is supplied from the chip's
+bump array straight onto its M9 straps.
 
-Views
------
+This document gives what the top level must do around the block. What is
+seen at the ports and registers is specified in the interface document,
+and the sections below point to it rather than repeat it. Figures name
+the run that measured them. Run rebuild-33f58a9 is the whole sign-off run
+of the frozen layout (commit 33f58a9).
 
-``make handoff`` builds these views of the block from a clean checkout.
+.. The Hand-off views section goes here.
+
+Outline and pins
+----------------
+
+The die is 437.994 x 97.47 um and the core lies about 1.08 um inside it on
+each side. Signals are routed on M1 to M7. The block's supply straps
+cover M8 and M9 over the whole die, so leave both layers to the block's
+power.
+
+``flow/pins.tcl`` puts each interface on its edge. The north and south
+pins lie over the central column, between the QP context and the QP
+lists, and the request pins face the QP context. The spans below are
+those of the layout of run rebuild-33f58a9, with x and y from the die's
+lower left corner.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - File
-   * - layout
-     - ``build/handoff/rre.gds``
-   * - abstract
-     - ``build/handoff/rre.lef``
-   * - netlist
-     - ``build/handoff/rre.v``
-   * - timing models
-     - ``build/handoff/rre_slow.lib``, ``rre_typical.lib``, ``rre_fast.lib``
-   * - parasitics
-     - ``build/handoff/rre.spef``
-   * - constraints
-     - ``build/handoff/func.sdc``, ``shift.sdc``, ``mbist.sdc``
-   * - IR drop maps of the virus run (voltage and current of every
-       segment and pin)
-     - ``build/handoff/ir/``, copied from the last ``make signoff``
+   * - Edge
+     - Ports
+     - Layer
+     - Span (um)
+   * - north
+     - ``axi_*``: 349 pins, ``axi_rdata`` over x = 140.7 to 232.1
+     - M5
+     - x = 140.7 to 305.4
+   * - south
+     - ``rsp_*``: 362 pins, ``rsp_data`` over x = 146.2 to 205.4
+     - M5
+     - x = 143.5 to 299.7
+   * - west
+     - ``req_*``: 132 pins
+     - M4
+     - y = 27.8 to 40.3
+   * - east
+     - ``clk`` (y = 42.6), ``rst_n``, ``scan_en``, ``tck``, ``trst_n``,
+       ``tms``, ``tdi`` (y = 46.9 to 52.6), ``tdo`` (y = 69.8),
+       ``scan_in`` and ``scan_out`` (y = 4.3 to 93.1)
+     - M4
+     - y = 4.3 to 93.1
 
-The timing models are written one corner to a session and from
-constraints without the drivers on the ports, so that the top level sees
-the block's own clock-to-output at each corner.
-
-Connections
------------
-
-* Tie ARSIZE of the AXI read channel to 5 (32 bytes) and ARBURST to 1
-  (INCR). The block has no ports for them.
-* ``rst_n`` is the reset of the block's ``clk`` domain and also of the
-  request stream, the AXI read channel (as its ARESETn) and the response
-  and credit link. Drive the receive parser's stream reset, the host DMA's
-  ARESETn and the transmit builder's link reset from the same signal, so
-  that no request, fetch or credit is in flight when it ends. Hold it low
-  for at least 16 ``clk`` cycles with ``clk`` running.
-* After ``rst_n`` the block holds 64 beat credits. If the transmit
-  builder's buffer is a different size, write the credit limit register
-  before the first READ.
-* ``trst_n`` resets only the TAP. Hold it low for at least two ``tck``
-  cycles.
-* ``scan_en`` must be 0 in functional use and during the memory test.
-* The response stream has no ready. The transmit builder must take a beat
-  in every cycle in which ``rsp_valid`` is high and return one
-  ``rsp_credit`` pulse for each beat that it frees.
-* On ``rsp_error`` the transmit builder discards the packet and every
-  later packet of the same READ, up to its LAST, and sends the NAK.
-
-Clock and timing
-----------------
-
-Clock insertion delay is at most 350 ps and skew at most 80 ps, macro
-clock pins included. Balance the neighbors' trees to the block's
-insertion delay. The port budgets are 420 ps on the north edge, 380 ps on
-the south edge and 470 ps on the west edge, counted from the mean clock
-arrival at the block's port registers. The scan and TAP ports have 30% of
-their clock's period outside the block.
+The output ``tdo_en`` was added to the RTL after the frozen layout, so
+that layout lacks it. The next layout places it on the east edge with the
+other TAP pins. Take every pin's exact place from the abstract of the
+final layout, not from this table.
 
 Power
 -----
 
-The block is fed from the chip's bump array over it, at 50 um pitch with
-VDD and VSS alternating, onto its M9 straps. M8 and M9 inside the block
-carry power only. The block's static IR drop is held to 2.4% of the
-supply at the virus power, which is 3% at 1.25 times that power. The top
-level must budget the drop in its own bump and package network on top of
-that, because the drops add.
+The chip's bump array lies over the block at a 50 um pitch, in two rows
+at y = 23.7 and 73.7 um and nine columns from x = 25 um, with VDD and VSS
+alternating along rows and columns and VDD at the west end of the lower
+row. Each bump lands on a 16 um pad on the M9 straps of its own net. The
+block's grid has M1 and M2 rails, M5, M6 and M7 straps in the core and
+over the macros, and 1.8 um M8 and M9 straps every 5.6 um over the whole
+die. The grid, the bump plan and the IR results are derived in the
+document Power and IR drop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload
+     - Power
+     - Static IR drop, VDD and VSS
+     - Run
+   * - virus, sign-off, typical corner with extracted wires
+     - 64.5 mW (macros 36.4 mW)
+     - 1.30% and 1.30% (limit 2.4%)
+     - rebuild-33f58a9
+   * - virus, one bump a rail left out
+     - 64.5 mW
+     - 1.60% and 1.74%
+     - bump-out-33f58a9
+   * - 1.25 times the virus power
+     - 80.6 mW, 115 mA a rail
+     - 1.63% and 1.62% (limit 3%)
+     - scaled from rebuild-33f58a9
+   * - virus, typical corner without wires
+     - 58.0 mW
+     - not run
+     - power ratio script, rebuild-33f58a9
+   * - sustained, typical corner without wires
+     - 57.0 mW
+     - not run
+     - power ratio script, rebuild-33f58a9
+
+The memory test, scan shift and an idle engine were not measured. The
+SRAMs have a typical view only, so every power and IR figure is an
+estimate.
+
+The 3% limit is shared between the levels, because the top level's drop
+in the bump, package and top grid adds to the block's. The block takes
+1.63% at 1.25 times the virus power, so you must keep the top level's
+drop to the bumps over each copy within 1.37% (9.6 mV) at 115 mA a rail.
+If a bump over the block can be lost, only 0.82% (5.7 mV) is left.
+
+Clock
+-----
+
+``clk`` enters on the east edge on M4 at y = 42.6 um. The tree builder's
+balanced tree, with its upper nets on M6 and M7, reaches every register
+and the clock pins of the 11 macros. The port budgets below count from
+the mean clock arrival at the block's port registers, so balance the
+neighbours' clocks to that mean at each corner. ``tck`` reaches only the
+TAP.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - ``clk``, mean arrival at the 921 port registers
+     - 290.4 ps
+     - 227.0 ps
+     - 193.2 ps
+   * - ``clk``, port registers from that mean, at most
+     - 23.5 ps
+     - 16.7 ps
+     - 13.1 ps
+   * - ``tck``, mean arrival at the 9 TAP port registers
+     - 166.1 ps
+     - 132.3 ps
+     - 114.3 ps
+
+These are sign-off's figures of run rebuild-33f58a9. On the same layout
+``scripts/metrics.tcl`` gives the latest ``clk`` arrival at a register or
+macro clock pin as 337.3 ps at the slow corner with the late derate,
+against a limit of 350 ps, and a skew of 51.8 ps against 80 ps, macro
+pins included. Sign-off's own skew figure is 48.6 ps.
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and is also the reset of the request
+stream, the AXI read channel (its ARESETn) and the response and credit
+link. Drive the receive parser's stream reset, the host DMA's ARESETn and
+the transmit builder's link reset from the same signal, so that no
+request, fetch or credit is in flight when it ends. Hold it low for at
+least 16 ``clk`` cycles with ``clk`` running. It asserts asynchronously,
+and every valid and ready output falls in the cycle in which it does.
+
+After ``rst_n`` rises the engine writes 0 to every QP context and fetch
+list entry and then raises ``req_ready``. That took 261 ``clk`` cycles in
+the reset script on the final netlist of run rebuild-33f58a9, and the
+interface document gives about 270. Requests offered before then wait on
+``req_ready``. After the walk every QP is disabled, the credit limit is
+64 and the block holds 64 credits, so configure the QPs (and the credit
+limit, if the transmit builder's buffer is not 64 beats) before the first
+READ.
+
+``trst_n`` resets only the TAP, asynchronously. Hold it low for at least
+two ``tck`` cycles (80 ns). Either reset may be applied alone. What each
+does alone is in the interface document, section Resets.
+
+Interfaces
+----------
+
+Each protocol is specified in the interface document. The top level must
+take care of these points.
+
+* AXI4 read channel (section AXI4 read channel). Tie ARSIZE to 5
+  (32 bytes) and ARBURST to 1 (INCR) at the host DMA, because the block
+  has no ports for them. The block has no ports for the other AXI read
+  address signals either. Beats of one tag must come back in address
+  order, and beats of different tags may interleave. The block counts
+  beats and does not read RLAST, and reads only bit 1 of RRESP.
+* Response stream and credits (sections Response stream and
+  Configuration registers). The stream has no ready. The transmit builder
+  must take a beat in every cycle in which ``rsp_valid`` is high and
+  return one ``rsp_credit`` pulse for each beat that it frees. The block
+  starts with 64 credits after reset. Write the credit limit register if
+  the builder grants another number.
+* Host errors (section Host errors). On ``rsp_error`` with ``rsp_eop``
+  the builder discards the packet and every later packet of the same
+  READ up to its LAST, and sends the NAK. It must not hold credits until
+  ``rsp_eop`` unless its credit limit is at least one MTU in beats.
+* Request stream (section Request stream). A transfer takes place in
+  every cycle with ``req_valid`` and ``req_ready`` high, and
+  ``req_ready`` does not depend on ``req_valid``.
+
+Port budgets
+------------
+
+The constraints of each mode (``constraints/func.sdc``, ``shift.sdc``
+and ``mbist.sdc``) give the outside of the block these input and output
+delays, counted from the mean clock arrival at the port registers. Every
+input is driven by a BUFx4 and every output sees 4 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - ``func`` and ``mbist`` (0.943 ns)
+     - ``shift`` (10 ns)
+   * - ``axi_*``, north
+     - ``clk``
+     - 420 ps
+     - 420 ps
+   * - ``rsp_*``, south
+     - ``clk``
+     - 380 ps
+     - 380 ps
+   * - ``req_*``, west
+     - ``clk``
+     - 470 ps
+     - 470 ps
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - ``clk``
+     - 283 ps (30%)
+     - 3 ns (30%)
+   * - ``tms``, ``tdi``, ``tdo``, ``tdo_en``
+     - ``tck`` (40 ns)
+     - 12 ns (30%)
+     - 12 ns (30%)
+   * - ``rst_n``, ``trst_n``
+     - none
+     - at most 943 ps from the pin to the first register, no hold check
+     - as ``func``
+
+The minimum input and output delays are 0 on every port, so hold is
+checked with no help from outside the block. ``tdo`` and ``tdo_en`` leave
+falling-edge registers of ``tck``.
 
 Test
 ----
 
-The eight scan chains run from ``scan_in[i]`` to ``scan_out[i]`` at
-100 MHz. The chains invert, because the kit's scan flip-flop has only an
-inverted output. The memory test and its status are reached through the
-TAP, as the interface document's Memory test section describes. Chain the
-TAP with the other TAPs of the chip through ``tdi`` and ``tdo``.
+Scan
+~~~~
+
+Full scan has 8 chains, from ``scan_in[i]`` to ``scan_out[i]``, of 2,061
+flip-flops each, and shifts at 100 MHz on ``clk``. Every chain inverts,
+because the kit's scan flip-flop has only an inverted output. The TAP
+registers and the port reset synchronizers are not on the chains. The
+scan shift script passed through all 8 chains on the final netlist of run
+rebuild-33f58a9.
+
+``scan_en`` is a constant in each mode of the block's constraints: 0 in
+``func`` and ``mbist`` and 1 in ``shift``. The switch between shift and
+capture is therefore not timed inside the block. Change ``scan_en`` with
+``clk`` stopped, or hold it steady for at least one whole shift period
+around the change, and hold it at 0 in functional use and during the
+memory test.
+
+TAP
+~~~
+
+The TAP is an IEEE 1149.1 port at 25 MHz with a 4-bit instruction
+register, which captures 0b0001. It has the instructions BYPASS (0b1111
+and every unused code), MBIST_CONTROL (0b1000, 1 bit) and MBIST_STATUS
+(0b1001, 12 bits, read only), as the interface document's section Memory
+test specifies. Chain it with the chip's other TAPs through ``tdi`` and
+``tdo``.
+
+The block has no three-state output. Drive the chip's TDO pad from
+``tdo`` with ``tdo_en`` as the pad's output enable. ``tdo_en`` is high
+while the TAP is in Shift-IR or Shift-DR (from the falling edge of
+``tck`` in that state to the first falling edge after it), and ``tdo`` is
+low whenever ``tdo_en`` is low. ``trst_n`` clears both.
+
+Memory test
+~~~~~~~~~~~
+
+The memory test runs March C- on all 11 macros at once, at speed on
+``clk``. Run it as follows.
+
+1. Keep ``clk`` running at its functional period and ``scan_en`` at 0.
+2. Load MBIST_CONTROL and shift a 0 into it, then shift a 1. The test is
+   armed on the rising edge of the start bit, so the 0 first makes sure
+   that there is one. A start bit that is already 1 when ``rst_n`` ends
+   starts nothing.
+3. The block lowers ``req_ready``, finishes every request it has taken,
+   waits until every credit has returned, and runs the test.
+4. Load MBIST_STATUS and shift its 12 bits out until bit 0 (done) reads
+   1. Bits 1 to 11 are then the fail bits: bank 0 low, bank 0 high and so
+   on up to bank 3 high, then the tag table, the QP context and the fetch
+   lists. A status of 0x001 is a pass.
+5. After the test the block clears its contexts, lists, tags and
+   scoreboard as after a reset, and raises ``req_ready``. Configure the
+   QPs again before the next READ. The credit limit and the credits held
+   are kept.
+
+In the bench's ``+test=mbist`` run of run rebuild-33f58a9, a test started
+with READs in flight was armed at cycle 4,984 and read done at cycle
+11,474, with the status polled through the TAP. ``rst_n`` clears done
+and the fail bits. That run and ``+test=tap`` passed on the RTL and, in
+sign-off's gate-level check, on the final netlist from three random
+starts and from all ones.
+
+Known misses
+------------
+
+The block passed every sign-off check in run rebuild-33f58a9. These
+targets of the project are still missed and stand in signoff/pending
+with their figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Figure
+   * - virus against sustained standard-cell power
+     - at least 1.15
+     - 1.046 (22.21 against 21.24 mW)
+   * - placed cells
+     - about 50,000
+     - 70,596, mostly hold buffers at the SRAM inputs and setup repair
+       buffers
+   * - sustained rate with spread host latencies
+     - at least 0.95 beats a cycle
+     - 0.979 on the RTL, 0.925 on the netlist with another random draw
+
+For the top level these mean the following. The virus workload is being
+made harder, so the power and IR figures above will rise, and the final
+layout's run replaces them. The sustained rate can fall below 0.95 beats
+a cycle for some orders of completion at 700 ns host latency with 96
+tags. The clock insertion delay has 12.7 ps of margin to its 350 ps
+limit.
