@@ -695,7 +695,7 @@ module tb_core;
     wait_drained("random", 200000);
   endtask
 
-  // sustained rate of 1 KB reads at a long host latency
+  // beats at the beat stream
   int beats_seen;
   always @(posedge clk) begin
     if (!reset && beat_valid) begin
@@ -703,12 +703,73 @@ module tb_core;
     end
   end
 
+  // Time each tag from allocation to its free, less its own host latency
+  // from the AR handshake to its first R beat, and split that time into
+  // the AR issue, the fill, the wait for its turn and the drain and free.
+  longint allocated_at [TAG_COUNT];
+  longint address_at [TAG_COUNT];
+  longint first_beat_at [TAG_COUNT];
+  longint last_beat_at [TAG_COUNT];
+  longint first_read_at [TAG_COUNT];
+  bit first_beat_seen [TAG_COUNT];
+  bit first_read_seen [TAG_COUNT];
+  bit hold_counting;
+  longint hold_count;
+  longint hold_address;
+  longint hold_fill;
+  longint hold_turn;
+  longint hold_drain;
+  longint tags_held_sum;
+  always @(posedge clk) begin
+    if (!reset) begin
+      if (hold_counting) begin
+        tags_held_sum += longint'(tags_in_use);
+      end
+      if (u_core.allocate) begin
+        allocated_at[u_core.free_tag] = cycle;
+        first_beat_seen[u_core.free_tag] = 1'b0;
+        first_read_seen[u_core.free_tag] = 1'b0;
+      end
+      if (axi_arvalid && axi_arready) begin
+        address_at[axi_arid] = cycle;
+      end
+      if (axi_rvalid && axi_rready) begin
+        if (!first_beat_seen[axi_rid]) begin
+          first_beat_at[axi_rid] = cycle;
+        end
+        first_beat_seen[axi_rid] = 1'b1;
+        last_beat_at[axi_rid] = cycle;
+      end
+      if (u_core.u_drain.read_valid && !first_read_seen[u_core.u_drain.current_tag]) begin
+        first_read_at[u_core.u_drain.current_tag] = cycle;
+        first_read_seen[u_core.u_drain.current_tag] = 1'b1;
+      end
+      for (int tag = 0; tag < TAG_COUNT; tag++) begin
+        if (hold_counting && u_core.release_mask[tag] && first_beat_seen[tag] && first_read_seen[tag]) begin
+          hold_count++;
+          hold_address += address_at[tag] - allocated_at[tag];
+          hold_fill += last_beat_at[tag] - first_beat_at[tag];
+          hold_turn += first_read_at[tag] - last_beat_at[tag];
+          hold_drain += cycle - first_read_at[tag];
+        end
+      end
+    end
+  end
+
+  // Sustained rate of one draw: 256-byte-aligned READs of 1 to 4 KB over
+  // 16 QPs, each QP at an MTU of 1, 2 or 4 KB, measured over a long window
+  // after the engine has filled.
   real worst_rate;
+  real worst_hold;
   int sustained_latency;
-  task automatic run_sustained(int low, int high);
+  task automatic run_sustained(int draw, int low, int high);
+    logic [23:0] psn [16];
+    logic [2:0] mtu_code [16];
+    longint start;
     longint window_start;
     int window_beats;
     real rate;
+    real hold;
     int index;
     default_knobs();
     latency_min = low;
@@ -716,21 +777,48 @@ module tb_core;
     arready_percent = 100;
     context_percent = 100;
     credit_percent = 100;
+    for (int qp = 0; qp < 16; qp++) begin
+      psn[qp] = 24'($urandom);
+      mtu_code[qp] = 3'($urandom_range(5, 3));
+    end
     index = 0;
     window_start = 0;
     window_beats = 0;
-    for (longint start = cycle; cycle - start < 24000; index++) begin
-      send_read(8'(index % 32), 24'(index), 64'h100_0000 + 64'(1024 * index), 1024, 3'd3);
-      if (window_start == 0 && cycle - start >= 8000) begin
+    start = cycle;
+    while (cycle - start < 23000) begin
+      int qp;
+      longint length;
+      qp = index % 16;
+      length = 256 * longint'($urandom_range(16, 4));
+      send_read(8'(qp), psn[qp], {38'd0, 18'($urandom), 8'd0}, length, mtu_code[qp]);
+      psn[qp] += 24'((length + mtu_bytes(mtu_code[qp]) - 1) / mtu_bytes(mtu_code[qp]));
+      index++;
+      if (window_start == 0 && cycle - start >= 3000) begin
         window_start = cycle;
         window_beats = beats_seen;
+        hold_count = 0;
+        hold_address = 0;
+        hold_fill = 0;
+        hold_turn = 0;
+        hold_drain = 0;
+        tags_held_sum = 0;
+        hold_counting = 1'b1;
       end
     end
+    hold_counting = 1'b0;
     rate = real'(beats_seen - window_beats) / real'(cycle - window_start);
-    $display("sustained: 1 KB reads at host latency %0d to %0d cycles, %0.3f beats a cycle over %0d cycles",
-      low, high, rate, cycle - window_start);
+    hold = real'(hold_address + hold_fill + hold_turn + hold_drain) / real'(hold_count);
+    $display("sustained: draw %0d, host latency %0d to %0d cycles, %0.4f beats a cycle over %0d cycles, %0.1f tags in use",
+      draw, low, high, rate, cycle - window_start, real'(tags_held_sum) / real'(cycle - window_start));
+    $display("sustained: draw %0d, tags held %0.1f cycles beyond their host latency", draw, hold);
+    $display("sustained: draw %0d, of which %0.1f to the AR handshake, %0.1f first to last R beat, %0.1f to the first drain read, %0.1f to the free",
+      draw, real'(hold_address) / real'(hold_count), real'(hold_fill) / real'(hold_count), real'(hold_turn) / real'(hold_count),
+      real'(hold_drain) / real'(hold_count));
     if (rate < worst_rate) begin
       worst_rate = rate;
+    end
+    if (hold > worst_hold) begin
+      worst_hold = hold;
     end
     wait_drained("sustained", 20000);
   endtask
@@ -911,9 +999,14 @@ module tb_core;
 
     // host latency of 700 ns at 96 tags and 900 ns at 128
     worst_rate = 1.0;
+    worst_hold = 0.0;
     sustained_latency = int'($ceil((700.0 + 6.25 * real'(TAG_COUNT - 96)) / 0.943));
-    run_sustained(sustained_latency, sustained_latency);
-    run_sustained(sustained_latency / 3, sustained_latency);
+    for (int draw = 0; draw < 8; draw++) begin
+      run_sustained(draw, sustained_latency, sustained_latency);
+    end
+    for (int draw = 0; draw < 8; draw++) begin
+      run_sustained(draw, sustained_latency / 3, sustained_latency);
+    end
     finish_phase("sustained");
 
     // The response port is three cycles after the beat stream.
@@ -928,7 +1021,8 @@ module tb_core;
 
     $display("FIGURE idle_head_latency_cycles_at_beat_stream %0d", worst_latency);
     $display("FIGURE resident_4k_cycles_at_beat_stream %0d", worst_resident);
-    $display("FIGURE sustained_beats_per_cycle_at_beat_stream %0.3f", worst_rate);
+    $display("FIGURE sustained_beats_per_cycle_at_beat_stream %0.4f", worst_rate);
+    $display("FIGURE sustained_tag_hold_beyond_latency_cycles %0.1f", worst_hold);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
       $fatal(1, "core bench failed");
