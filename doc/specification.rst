@@ -167,6 +167,42 @@ is 768 / (742 + 60) = 0.957. ``TAG_COUNT`` is set between 96 and 128
 after the first synthesis, and the host latency that the bench uses
 follows it (700 ns plus 6.25 ns for each tag above 96).
 
+The 60-cycle budget covers a host that answers every fetch after the same
+latency. When latencies are spread from a third of the maximum up to it, a
+fetch that returns early must wait for every slower fetch ahead of it in
+PSN order, in its own packet and in the earlier packets of its QP. The host
+also interleaves the beats of all the fetches that are ready, so each
+fetch fills over several times eight cycles. The core bench measures both
+cases at 96 tags, over eight draws of 20,000 cycles each, with
+256-byte-aligned READs of 1 to 4 KB on 16 QPs whose MTUs are 1, 2 or
+4 KB. In every draw 95.6 of the 96 tags are in use on average, so the rate
+is the 768 beats of the tags over the mean time that a tag is held. The
+times below are means over the tags freed in each draw, in cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Host latency
+     - Held beyond own latency
+     - First to last R beat
+     - Last R beat to first drain read
+     - Beats a cycle
+   * - 743 for every fetch
+     - 36 to 39
+     - 11 to 14
+     - 8 to 11
+     - 0.976 to 0.980
+   * - 247 to 743, spread evenly
+     - 314 to 338
+     - 44 to 52
+     - 258 to 275
+     - 0.909 to 0.934
+
+The rest of the hold is one cycle to the AR handshake and 12 to 16 cycles
+from the first drain read to the free. With spread latencies, 96 tags
+therefore fall short of 0.95 beats a cycle at 700 ns, and the shortfall
+comes from the wait for the tag's turn, not from the pipeline.
+
 Response latency
 ~~~~~~~~~~~~~~~~
 
