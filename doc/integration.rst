@@ -15,7 +15,169 @@ and the sections below point to it rather than repeat it. Figures name
 the run that measured them. Run rebuild-33f58a9 is the whole sign-off run
 of the frozen layout (commit 33f58a9).
 
-.. The Hand-off views section goes here.
+Hand-off views
+--------------
+
+``make handoff`` writes the views of the finished layout
+(``build/flow/results/asap7/rre/base/6_final.odb``, or the variant that
+``LAYOUT_VARIANT`` names) into ``build/handoff``. It runs the layout flow
+first; give ``HANDOFF_LAYOUT=`` to take the layout as it stands.
+``make signoff`` builds the views before its sign-off run, and the
+sign-off's ``rebuilt`` check then compares the six small views committed
+in ``views/`` with the ones just built. The large files are not
+committed. Their sums are in ``build/handoff/SHA256SUMS``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+     - Committed
+   * - ``rre.gds``
+     - the layout, a copy of the flow's final GDS
+     - no
+   * - ``rre.lef``
+     - abstract: signal pins on M4 and M5, VDD and VSS pins on the M9
+       straps, M1 to M8 blocked over the whole die
+     - ``views/rre.lef``
+   * - ``rre_slow.lib``, ``rre_typical.lib``, ``rre_fast.lib``
+     - timing models at SS, TT and FF, in ps and fF
+     - ``views/``
+   * - ``rre.v``, ``rre_pg.v``
+     - final netlist, without supplies and without tap, fill and decap
+       cells, and with supplies and every cell
+     - no
+   * - ``rre_slow.spef``, ``rre_typical.spef``, ``rre_fast.spef``
+     - parasitics of each corner
+     - no
+   * - ``func.sdc``, ``shift.sdc``, ``mbist.sdc``
+     - constraints of the three modes
+     - no
+   * - ``rre_scan.txt``
+     - scan chains and shift constraints
+     - ``views/rre_scan.txt``
+   * - ``rre_test.txt``
+     - TAP instructions and registers, and the memory test procedure
+     - ``views/rre_test.txt``
+   * - ``ir/``
+     - voltage and current maps of the virus run, from the last
+       ``make signoff``
+     - no
+
+Each corner is written in a session of its own with only that corner's
+Liberty loaded, because a session with several corners gives the fast
+model the slow clock-to-output. The session extracts the routed wires with
+the kit's rules, writes that corner's SPEF and times the layout with it.
+The kit's rules hold one RC corner, so the three SPEF files differ only in
+their last digits. The timing model is written from ``constraints/func.sdc``
+without its ``set_driving_cell`` line, since the model would otherwise
+count the port driver into every arc. The model carries the clock
+insertion delay as the clock pin's ``min_clock_tree_path`` and
+``max_clock_tree_path`` (241 to 304 ps at SS, 191 to 243 ps at TT and
+164 to 212 ps at FF, rising, with an ideal clock edge at the pin). Its
+arcs leave out on-chip variation, so you apply the same 5% derate to the
+block's cell delays as to your own. Its setup and hold checks already
+include the block's 5% derate. The port budgets are not part of the model
+and stay in the mode constraints. The resets have a setup check against
+``clk`` and no hold check in the model, in place of the constraints'
+bound of one clock period. Note that the three mode constraints source
+the sign-off tool's ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, so
+you need that file or your own equivalent to read them.
+
+Every model is checked against the layout it came from. The layout is
+timed flat with each data port given a zero delay against its clock, no
+uncertainty and 4 fF on each output. The model is then timed in a shell
+with the same ports under the same conditions and the 5% derate, and the
+setup and hold at every input and the clock-to-output at every output are
+compared. A difference over 2 ps, or 0.5% where that is more, fails
+``make handoff``. On the base layout of the frozen RTL (before
+``tdo_en``), each corner compared 1,706 figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ps)
+     - SS model
+     - SS layout
+     - FF model
+     - FF layout
+   * - ``req_valid`` setup
+     - -73.8
+     - -73.8
+     - -73.5
+     - -73.5
+   * - ``req_valid`` hold
+     - 177.7
+     - 177.7
+     - 127.5
+     - 127.5
+   * - ``axi_rdata[0]`` setup
+     - -99.3
+     - -99.3
+     - -95.1
+     - -95.1
+   * - ``rsp_credit`` hold
+     - 196.5
+     - 196.5
+     - 158.4
+     - 158.4
+   * - ``axi_arvalid`` clock-to-output, late
+     - 615.3
+     - 614.8
+     - 350.0
+     - 349.8
+   * - ``rsp_valid`` clock-to-output, early
+     - 413.3
+     - 413.4
+     - 249.2
+     - 249.4
+   * - ``tdo`` after the falling edge of ``tck``, late
+     - 619.4
+     - 619.2
+     - 341.4
+     - 341.4
+   * - worst difference over all ports
+     - 0.73
+     -
+     - 0.37
+     -
+
+The TT model's worst difference was 0.47 ps.
+
+The abstract is written with every used layer blocked over the die. Its
+blockages on the implant layers and on M9 are then removed, because M9
+holds only the VDD and VSS straps, which are the power pins that the
+bumps land on. M8 stays blocked, because it carries the block's own
+straps. The script checks that the power pins are exactly the M9 straps of
+the database (77 for VDD and 78 for VSS on the base layout).
+
+The scan description is traced in the database from each ``scan_in``
+through the flops' SI pins, and through the buffers and inverters that
+repair added, to its ``scan_out``. It lists each chain's flops in order
+from ``scan_in``, with the polarity of the bit each one holds, and the
+flops that are on no chain (38 on the base layout). It fails when a scan flop is on no chain or
+when a path reaches two flops. The shift clock and the scan port budget
+are taken from ``constraints/shift.sdc``. The ``scan_en`` setup and hold
+are measured in the corner sessions with ``scan_en`` freed, against the
+rising edge of ``clk`` at its port: 201 ps and 151 ps on the base layout,
+the worst of SS and FF. The mode constraints hold ``scan_en`` constant,
+so sign-off does not time it, and these two figures are the only timing
+of the switch between shift and capture.
+
+The TAP description is generated from the RTL's constants and checked
+against the interface document's Memory test section. It fails when a
+code or a register length differs. The memory test takes 2,880 ``clk``
+cycles from the falling edge of ``tck`` that sets the start bit to done,
+with the engine idle, which is 2.72 us at 1.06 GHz. The description's
+procedure waits 70 ``tck`` cycles, two of them for the synchronizer that
+takes done into ``tck``, and then polls done.
+
+The committed views must come from the final layout. After the last
+layout run, run ``make handoff``, copy ``rre.lef``, ``rre_*.lib``,
+``rre_scan.txt`` and ``rre_test.txt`` from ``build/handoff`` to
+``views/`` and commit them. Each session runs on one thread, so a rebuild
+of the same layout gives the same files: two runs on the base layout gave
+byte-equal files, SPEF and GDS included.
 
 Outline and pins
 ----------------
