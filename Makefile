@@ -8,7 +8,7 @@ SYNTH_DIR = $(BUILD)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/rre.v
 SYNTH_SDC = $(SYNTH_DIR)/rre.sdc
 
-.PHONY: all synth equiv model bench early ci ci-signoff ci-equiv ci-early ci-floorplan signoff handoff
+.PHONY: all synth equiv model bench early ci ci-signoff ci-equiv ci-early ci-floorplan signoff handoff ir-report
 
 all: synth
 
@@ -115,3 +115,8 @@ handoff: $(HANDOFF_LAYOUT)
 	@$(handoff_sums)
 	@echo "Hand-off: views in $(HANDOFF_DIR), checksums in $(HANDOFF_DIR)/SHA256SUMS"
 	@echo "Hand-off: to renew the committed views, copy rre.lef, rre_*.lib, rre_scan.txt and rre_test.txt to views/"
+
+# IR drop maps, power by class and the run with one bump a rail left out,
+# from the last sign-off run
+ir-report:
+	LAYOUT_VARIANT=$(LAYOUT_VARIANT) bash scripts/ir_report.sh
