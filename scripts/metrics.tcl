@@ -32,6 +32,26 @@ proc verdict { item value target ok } {
   }
 }
 
+# Classes of placed cells by instance name
+# Synthesis names its cells _N_ or by their unit (u_...). The flow names what it
+# inserts by step, and the clock repair names its macro clock buffers clock_*.
+# Clock gates come from synthesis but are counted with the tree.
+set cell_classes {
+  clock_tree   {^(clkbuf|clkload|clkinv|delaybuf|clock_)}
+  hold         {^hold[0-9]}
+  setup        {^(rebuffer|split|clone|gate_clone)[0-9]}
+  repeaters    {^(input|output|wire|max_cap|max_length|load_slew|fanout|repeater)[0-9]}
+  scan         {^scan_}
+  logic        {^(_[0-9]|u_|\\)}
+}
+foreach {class pattern} $cell_classes {
+  set class_count($class) 0
+}
+set class_count(clock_gates) 0
+set class_count(taps) 0
+set class_count(other) 0
+set scan_flops 0
+
 # Sort the instances
 set cell_area 0.0
 set tap_area 0.0
@@ -53,7 +73,23 @@ foreach inst [$block getInsts] {
     set macro_area [expr { $macro_area + $area }]
   } elseif { [string match TAPCELL* $name] } {
     set tap_area [expr { $tap_area + $area }]
+    incr class_count(taps)
   } else {
+    set class other
+    if { [string match ICG* $name] } {
+      set class clock_gates
+    } else {
+      foreach {candidate pattern} $cell_classes {
+        if { [regexp $pattern [$inst getName]] } {
+          set class $candidate
+          break
+        }
+      }
+    }
+    incr class_count($class)
+    if { [string match SDFH* $name] } {
+      incr scan_flops
+    }
     set cell_area [expr { $cell_area + $area }]
     incr cells
     if { [string match *_ASAP7_75t_SL $name] } {
@@ -66,6 +102,26 @@ set core_area [expr { double([$core dx]) * [$core dy] / ($dbu * $dbu) }]
 if { $core_area <= 0 || $cells == 0 } {
   error "no core area or no standard cells in $layout"
 }
+
+# Report the cells by class
+# Scan flops replace synthesized flops one for one, so they stay in logic.
+set class_labels {
+  logic       "logic from synthesis"
+  clock_tree  "clock tree buffers"
+  clock_gates "clock gates"
+  hold        "hold buffers"
+  setup       "setup repair and rebuffering"
+  repeaters   "repeaters and port buffers"
+  scan        "scan cells added"
+  other       "other, no class"
+  taps        "taps and well ties"
+}
+foreach {class label} $class_labels {
+  if { $class != "other" || $class_count(other) > 0 } {
+    puts [format "metrics: cells %-30s %7d" $label $class_count($class)]
+  }
+}
+puts [format "metrics: cells %-30s %7d" "of the logic, scan flops" $scan_flops]
 
 # Utilization, cells, taps and macros over the core
 set utilization [expr { 100.0 * ($cell_area + $tap_area + $macro_area) / $core_area }]
@@ -130,8 +186,9 @@ if { !$tree } {
     puts "metrics: reading $spef"
     read_spef $spef
   } else {
-    puts "metrics: placed database, clock wires estimated"
+    puts "metrics: placed database, clock wires estimated on M5 as in the flow"
     source [file join $platform_dir setRC.tcl]
+    set_wire_rc -clock -layer M5
     estimate_parasitics -placement
   }
   report_worst_slack -max
