@@ -351,6 +351,53 @@ class Engine:
         return reads + list(self.readbacks)
 
 
+# order across QPs and of read-backs
+
+class ResponseOrder:
+    """What the response stream sends at each packet boundary.
+
+    A QP is marked as served when one of its packets ends while its next
+    packet is already in the engine. Ready packets of unmarked QPs go first,
+    in round-robin order of their head fetch tag after the tag of the last
+    such pick. The marks are cleared only when every ready packet belongs to
+    a marked QP, so a served QP keeps its mark across an idle period. A due
+    read-back goes out at the next boundary, ahead of every packet.
+    """
+
+    def __init__(self):
+        self.marked = set()
+        self.last_tag = 0
+        self.due = deque()
+
+    def readback_due(self, packet):
+        self.due.append(packet)
+
+    def packet_ended(self, qp, next_in_engine):
+        # a next packet that arrives later finds the QP unmarked
+        if next_in_engine:
+            self.marked.add(qp)
+        else:
+            self.marked.discard(qp)
+
+    def boundary(self, ready):
+        # ready maps each QP with a ready packet to its head fetch tag
+        if self.due:
+            return READBACK, self.due.popleft()
+        if not ready:
+            return None
+        fresh = {qp: tag for qp, tag in ready.items()
+                 if qp not in self.marked}
+        if not fresh:
+            self.marked.clear()
+            fresh = dict(ready)
+        tag, qp = min((tag, qp) for qp, tag in fresh.items())
+        after = [(tag, qp) for qp, tag in fresh.items() if tag > self.last_tag]
+        if after:
+            tag, qp = min(after)
+        self.last_tag = tag
+        return qp, tag
+
+
 # case files
 
 @dataclass

@@ -279,6 +279,66 @@ def test_per_qp_order_under_any_start_order():
 
 # command line and case files
 
+# order across QPs and of read-backs
+
+def test_round_robin_follows_head_tags():
+    order = model.ResponseOrder()
+    assert order.boundary({1: 40, 2: 10, 3: 25}) == (2, 10)
+    assert order.boundary({1: 40, 3: 25}) == (3, 25)
+    assert order.boundary({1: 40, 2: 12}) == (1, 40)
+    assert order.boundary({2: 12}) == (2, 12)
+
+
+def test_served_qp_waits_across_an_idle_period():
+    # QP 0xc0 sends with its next packet in the engine, nothing is ready for
+    # a while, then 0xc2 and 0xc0 are ready; 0xc0's tag comes first after
+    # the last pick, but 0xc2 was not served
+    order = model.ResponseOrder()
+    assert order.boundary({0xc0: 0}) == (0xc0, 0)
+    order.packet_ended(0xc0, next_in_engine=True)
+    assert order.boundary({0xc3: 34}) == (0xc3, 34)
+    order.packet_ended(0xc3, next_in_engine=False)
+    for _ in range(3):
+        assert order.boundary({}) is None
+    assert order.boundary({0xc2: 33, 0xc0: 35}) == (0xc2, 33)
+    order.packet_ended(0xc2, next_in_engine=False)
+    assert order.boundary({0xc0: 35}) == (0xc0, 35)
+
+
+def test_round_ends_when_only_served_qps_are_ready():
+    order = model.ResponseOrder()
+    assert order.boundary({1: 5, 2: 9}) == (1, 5)
+    order.packet_ended(1, next_in_engine=True)
+    assert order.boundary({1: 6, 2: 9}) == (2, 9)
+    order.packet_ended(2, next_in_engine=True)
+    assert order.boundary({1: 6, 2: 11}) == (2, 11)
+    assert not order.marked
+
+
+def test_next_packet_that_comes_later_is_unmarked():
+    order = model.ResponseOrder()
+    assert order.boundary({1: 5, 2: 9}) == (1, 5)
+    order.packet_ended(1, next_in_engine=False)
+    assert order.boundary({1: 7, 2: 9}) == (1, 7)
+
+
+def test_readback_leaves_at_the_next_boundary():
+    # read-backs that fall due while packets are ready go out first, in
+    # request order, and the round robin then goes on where it was
+    order = model.ResponseOrder()
+    engine = model.Engine()
+    engine.query(0x00, model.REG_CREDIT_LIMIT)
+    engine.query(0x01, 0x05)
+    assert order.boundary({1: 5, 2: 9}) == (1, 5)
+    for packet in engine.readbacks:
+        order.readback_due(packet)
+    kind, packet = order.boundary({2: 9, 3: 2})
+    assert kind == READBACK and packet.psn == model.REG_CREDIT_LIMIT
+    kind, packet = order.boundary({2: 9, 3: 2})
+    assert kind == READBACK and packet.psn == 0x05
+    assert order.boundary({2: 9, 3: 2}) == (2, 9)
+
+
 def test_hand_case_files():
     paths = sorted(glob.glob(os.path.join(HERE, "hand_*.txt")))
     assert len(paths) == 3
