@@ -258,12 +258,9 @@ affects only the READs behind it on the request stream. A READ to a QP
 whose enable bit is 0 is discarded without a response and counted in the
 status register.
 
-For each QP, packets leave in request order and in PSN order. Packets of
-different QPs may leave in any order. The engine picks among QPs that
-have a packet ready in round-robin order of their head fetch tag. A packet
-is ready when all of its data is in the reorder buffer. When no packet is
-ready, the oldest packet in the engine may start as soon as its first
-beat is in, so that an idle engine answers with low latency.
+For each QP, packets leave in request order and in PSN order. The order
+across QPs, and where read-backs fall between packets, is given below in
+Order across QPs.
 
 Host errors
 ~~~~~~~~~~~
@@ -288,6 +285,79 @@ A fetch reads the 32-byte beats that hold its bytes. Where a packet
 boundary falls inside a beat, that beat is fetched once for each packet.
 A zero-length READ makes no fetch on the AXI channel.
 
+Order across QPs
+~~~~~~~~~~~~~~~~
+
+A packet is ready when all of its data is in the reorder buffer and it is
+the next packet of its QP. At each packet boundary the engine picks among
+ready packets in round-robin order of their head fetch tag, which is the
+``axi_arid`` of the packet's first fetch. The pick is the lowest tag above
+the tag of the last round-robin pick, or the lowest tag when none is
+above it.
+
+The round robin works in rounds. When a packet of a QP ends while the
+first fetch of the QP's next packet is already on the QP's fetch list,
+the QP is marked as served. Ready packets of unmarked QPs are picked
+first. Only when every ready packet belongs to a marked QP does the round
+end, and then every mark is cleared. A round does not end while no packet
+is ready, so a QP that has been served keeps its mark across an idle
+period and waits for every unmarked QP that has a packet ready. A QP whose
+next packet arrives after its last one has ended is not marked.
+
+Two exceptions keep an idle engine fast. When no packet of an unmarked QP
+is ready, the oldest packet in the engine, in the order in which fetch
+issue took the packets, may start as soon as its first beat is in, whatever the marks.
+When no other packet is offered, a QP's next packet may follow its
+current one with no gap.
+
+A configuration read falls due when the intake reaches it. From then on
+the engine starts no READ packet. The read-back is sent as soon as the
+packet in progress has ended and a credit is free, so a read-back waits
+for at most one READ packet, the one in progress when it fell due. Read-
+backs leave in request order, one at a time, and each new one that falls
+due holds packets back in the same way.
+
+Seen at the ports, these rules give the two properties below, which the
+testbench checks. The allowances cover the pipelines between the AXI
+channel, the intake, the scheduler and the response port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Allowance
+     - Cycles of ``clk``
+   * - pipelines between AXI, scheduler and response port
+     - 32
+   * - a request leaving the intake after the one ahead of it, for a
+       write of any register but 0x00 and for request kind 3
+     - 4
+   * - a configuration read falling due after it is taken, or after the
+       request ahead of it has left the intake, whichever is later
+     - 6
+
+A READ has left the intake at the latest when its first fetch is on the
+AR channel, a configuration read when its read-back has been sent, and
+every request when a later one has left. A read of register 0x00 may wait
+longer for the QP context memory, so the bound on its due time is not
+stated.
+
+Round robin. Call a packet fresh when it is the first packet of a READ
+that was taken while its QP had no packet in the engine. A fresh packet
+never belongs to a marked QP. Let packet ``k`` of QP A be followed by A's
+next packet ``x``, whose first fetch was on the AR channel more than 32
+cycles before the first beat of ``k`` left. Let ``q`` be a fresh packet of
+another QP whose last beat of data was taken on the R channel more than 32
+cycles before the first beat of ``x``'s data. Then ``q`` begins before
+``x``, unless a packet other than ``k`` and ``x`` that is not fresh could
+have been ready between 32 cycles before ``k`` began and 32 cycles after
+``q``'s data was in, which could have ended the round. A packet cannot be
+ready before all its data is in, nor before the last fetch of the packet
+ahead of it on its QP has all its beats.
+
+Read-back. Once a configuration read of a register other than 0x00 is
+due, at most one READ packet begins on the response stream more than 32
+cycles after that and before the read-back beat.
+
 Configuration registers
 -----------------------
 
@@ -299,9 +369,8 @@ register number, ``rsp_msn`` and ``rsp_syndrome`` 0, ``rsp_error`` 0, and
 the value on ``rsp_data[63:0]``. It uses a credit like any other beat. It
 returns the register as it stands after every earlier request on the
 stream has been taken, except that MSN updates of READs still in the
-engine may or may not be included. Read-back responses and READ responses
-may leave in any order with respect to each other, but never inside a
-packet.
+engine may or may not be included. A read-back leaves between packets,
+at the first packet boundary after it falls due (see Order across QPs).
 
 .. list-table::
    :header-rows: 1
