@@ -21,6 +21,7 @@ module test_units;
   logic tms = 1'b1;
   logic tdi = 1'b0;
   logic tdo;
+  logic tdo_en;
 
   logic engine_idle = 1'b1;
   logic test_hold;
@@ -92,6 +93,7 @@ module test_units;
     .tms(tms),
     .tdi(tdi),
     .tdo(tdo),
+    .tdo_en(tdo_en),
     .mbist_start(mbist_start),
     .mbist_done(done),
     .mbist_fail(fail_frozen)
@@ -330,6 +332,72 @@ module test_units;
       check(!tck, "tdo changed while tck is high");
   end
 
+  // follow the TAP controller from TMS, as IEEE 1149.1 draws it
+  localparam int TAP_RESET = 0;
+  localparam int TAP_IDLE = 1;
+  localparam int TAP_SELECT_DR = 2;
+  localparam int TAP_CAPTURE_DR = 3;
+  localparam int TAP_SHIFT_DR = 4;
+  localparam int TAP_EXIT1_DR = 5;
+  localparam int TAP_PAUSE_DR = 6;
+  localparam int TAP_EXIT2_DR = 7;
+  localparam int TAP_UPDATE_DR = 8;
+  localparam int TAP_SELECT_IR = 9;
+  localparam int TAP_CAPTURE_IR = 10;
+  localparam int TAP_SHIFT_IR = 11;
+  localparam int TAP_EXIT1_IR = 12;
+  localparam int TAP_PAUSE_IR = 13;
+  localparam int TAP_EXIT2_IR = 14;
+  localparam int TAP_UPDATE_IR = 15;
+
+  function automatic int tap_next(input int state, input logic tms_value);
+    case (state)
+      TAP_RESET: return tms_value ? TAP_RESET : TAP_IDLE;
+      TAP_IDLE: return tms_value ? TAP_SELECT_DR : TAP_IDLE;
+      TAP_SELECT_DR: return tms_value ? TAP_SELECT_IR : TAP_CAPTURE_DR;
+      TAP_CAPTURE_DR: return tms_value ? TAP_EXIT1_DR : TAP_SHIFT_DR;
+      TAP_SHIFT_DR: return tms_value ? TAP_EXIT1_DR : TAP_SHIFT_DR;
+      TAP_EXIT1_DR: return tms_value ? TAP_UPDATE_DR : TAP_PAUSE_DR;
+      TAP_PAUSE_DR: return tms_value ? TAP_EXIT2_DR : TAP_PAUSE_DR;
+      TAP_EXIT2_DR: return tms_value ? TAP_UPDATE_DR : TAP_SHIFT_DR;
+      TAP_UPDATE_DR: return tms_value ? TAP_SELECT_DR : TAP_IDLE;
+      TAP_SELECT_IR: return tms_value ? TAP_RESET : TAP_CAPTURE_IR;
+      TAP_CAPTURE_IR: return tms_value ? TAP_EXIT1_IR : TAP_SHIFT_IR;
+      TAP_SHIFT_IR: return tms_value ? TAP_EXIT1_IR : TAP_SHIFT_IR;
+      TAP_EXIT1_IR: return tms_value ? TAP_UPDATE_IR : TAP_PAUSE_IR;
+      TAP_PAUSE_IR: return tms_value ? TAP_EXIT2_IR : TAP_PAUSE_IR;
+      TAP_EXIT2_IR: return tms_value ? TAP_UPDATE_IR : TAP_SHIFT_IR;
+      default: return tms_value ? TAP_SELECT_DR : TAP_IDLE;
+    endcase
+  endfunction
+
+  int tap_state = TAP_RESET;
+  int enabled_edges = 0;
+
+  always @(posedge tck or negedge trst_n) begin
+    if (!trst_n)
+      tap_state <= TAP_RESET;
+    else
+      tap_state <= tap_next(tap_state, tms);
+  end
+
+  // check tdo_en after every falling edge against the state it follows
+  always @(negedge tck) begin
+    #1;
+    if (trst_n && $realtime > 1) begin
+      check(tdo_en === (tap_state == TAP_SHIFT_DR || tap_state == TAP_SHIFT_IR),
+            $sformatf("tdo_en %b in TAP state %0d", tdo_en, tap_state));
+      check(tdo_en === 1'b1 || tdo === 1'b0, "tdo not low while tdo_en is low");
+      if (tdo_en === 1'b1)
+        enabled_edges++;
+    end
+  end
+
+  always @(tdo_en) begin
+    if (trst_n && $realtime > 0)
+      check(!tck, "tdo_en changed while tck is high");
+  end
+
   // check the instruction and the start bit update on falling edges
   always @(u_tap.instruction or u_tap.mbist_start) begin
     if (trst_n && $realtime > 0)
@@ -535,6 +603,45 @@ module test_units;
     tap_shift_dr(17, pattern, data_out);
     check(data_out[16:0] == {pattern[15:0], 1'b0}, "unused code does not select BYPASS");
     check(tdo === 1'b0, "tdo not low outside the shift states");
+    end_test();
+  endtask
+
+  // tdo_en covers exactly the bits of each scan, drops in Pause-DR, and
+  // falls at once with trst_n
+  task automatic test_tap_output_enable();
+    logic [3:0] captured;
+    logic [31:0] data_out;
+    logic unused;
+    int edges;
+    begin_test("tap_output_enable");
+    tap_reset();
+    check(tdo_en === 1'b0, "tdo_en high in Run-Test/Idle");
+    edges = enabled_edges;
+    tap_shift_ir(IR_BYPASS, captured);
+    check(enabled_edges - edges == 4, $sformatf("tdo_en high on %0d falling edges of a 4-bit IR scan", enabled_edges - edges));
+    edges = enabled_edges;
+    tap_shift_dr(17, 32'h0001_6b5a, data_out);
+    check(enabled_edges - edges == 17, $sformatf("tdo_en high on %0d falling edges of a 17-bit DR scan", enabled_edges - edges));
+    check(data_out[16:0] == {16'h6b5a, 1'b0}, "BYPASS scan with tdo_en gave wrong data");
+    edges = enabled_edges;
+    tap_shift_dr(12, 32'h0000_0a5c, data_out, 1'b1);
+    check(enabled_edges - edges == 12, $sformatf("tdo_en high on %0d falling edges of a paused 12-bit DR scan", enabled_edges - edges));
+
+    // trst_n in the middle of a scan
+    @(negedge tck);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b1, unused);
+    check(tdo_en === 1'b1, "tdo_en low in Shift-DR");
+    #5;
+    trst_n = 1'b0;
+    #1;
+    check(tdo_en === 1'b0 && tdo === 1'b0, "trst_n did not clear tdo_en and tdo at once");
+    #80;
+    trst_n = 1'b1;
+    tap_step(1'b0, 1'b0, unused);
+    check(tdo_en === 1'b0, "tdo_en high after trst_n");
     end_test();
   endtask
 
@@ -855,6 +962,7 @@ module test_units;
     wait_clk(16);
     test_resets();
     test_tap_bypass();
+    test_tap_output_enable();
     test_tap_control();
     test_memories();
     test_mbist_clean();
