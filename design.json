@@ -58,7 +58,8 @@
     "files": [
       "tb/rre_tb_pkg.sv",
       "tb/rre_tb_host.sv",
-      "tb/rre_tb.sv"
+      "tb/rre_tb.sv",
+      "tb/rre_tb_rules.sv"
     ],
     "inc": [],
     "data": [
@@ -78,7 +79,7 @@
       "+test=reset",
       "+test=mbist",
       "+test=tap",
-      "+test=cases +cases=continued.txt,credits_small.txt,disabled_qp.txt,host_error.txt,mtu_change.txt,mtu_sweep.txt,murphi_shapes.txt,random_mix.txt,readback.txt,straddle.txt,unaligned_4k.txt,zero_length.txt"
+      "+test=cases +cases=continued.txt,credits_small.txt,disabled_qp.txt,host_error.txt,mtu_change.txt,mtu_sweep.txt,murphi_shapes.txt,random_mix.txt,readback.txt,rules_idle_gap.txt,rules_readback_chain.txt,straddle.txt,unaligned_4k.txt,zero_length.txt"
     ]
   },
   "spec": "doc/specification.rst",

@@ -447,9 +447,58 @@ def murphi_shapes():
     return b
 
 
+def rules_idle_gap():
+    b = Builder("rules_idle_gap", "a served QP whose next packet comes in "
+                "after an idle moment, behind an unserved QP's packet, while "
+                "a 4 KB packet drains, at a fixed host latency", 0x61,
+                (200, 200))
+    b.enable(0xc0, 1, msn=0x000c00)
+    b.enable(0xc1, 5, msn=0x000c10)
+    b.enable(0xc2, 1, msn=0x000c20)
+    b.enable(0xc3, 1, msn=0x000c30)
+
+    # QP c0 is served first with one beat, and QP c1 then drains 4 KB,
+    # whose 32-byte second packet keeps any other packet from starting on
+    # its first beat alone
+    b.read(0xc0, 0x000100, 0xc_0000_0000, 32)
+    b.read(0xc1, 0x000300, 0xc_0001_0000, 4096 + 32)
+
+    # Two beats on QP c2 arrive after the single beat of QP c3, so c3 is
+    # picked into the wait register and the last pick lies between c2 and
+    # the next packet of c0.
+    b.read(0xc2, 0x000400, 0xc_0002_0000, 64)
+    b.read(0xc3, 0x000500, 0xc_0003_0000, 32)
+
+    # Ignored writes space the next READ of QP c0 so that its beat comes in
+    # about 60 cycles after QP c2 has all its data.
+    for _ in range(31):
+        b.write(0x00, 0x10, 0)
+    b.read(0xc0, 0x000101, 0xc_0004_0000, 32)
+    return b
+
+
+def rules_readback_chain():
+    b = Builder("rules_readback_chain", "read-backs that fall due while "
+                "packets of several QPs leave back to back, at a fixed host "
+                "latency", 0x62, (40, 40))
+    for qp in range(0xd0, 0xd4):
+        b.enable(qp, 1, msn=qp << 4)
+
+    # Six 8 KB READs need more tags than there are, so the queries behind
+    # them reach the intake one by one while the first READs drain.
+    psn = {qp: qp << 8 for qp in range(0xd0, 0xd4)}
+    for number in range(6):
+        qp = 0xd0 + number % 4
+        b.read(qp, psn[qp], 0xd_0000_0000 + number * 0x10000, 8192)
+        psn[qp] += 32
+        b.query(qp, model.REG_CREDIT_LIMIT)
+        b.query(0x00, 0x05)
+    return b
+
+
 CASES = (mtu_sweep, unaligned_4k, zero_length, mtu_change, disabled_qp,
          readback, host_error, straddle, random_mix, credits_small,
-         continued, murphi_shapes)
+         continued, murphi_shapes, rules_idle_gap, rules_readback_chain)
 
 
 def main(argv=None):
