@@ -121,6 +121,6 @@ grep 'Verdict:' "$work/run.log" | tail -1
 case $status in
   0) echo "follow equivalence: PASS, $kind is equivalent in mode $mode" ;;
   1) fail "$kind differs from the RTL (see $work/run.log)" ;;
-  2) fail "no answer within $wall s (see $work/run.log)" ;;
+  2) fail "no answer, the verdict above tells why (see $work/run.log)" ;;
   *) fail "the checker ended with exit $status (see $work/run.log)" ;;
 esac
