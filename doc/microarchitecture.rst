@@ -155,7 +155,9 @@ Round-robin works in rounds, so that it is fair over QPs and not only
 over tag numbers. Each tag carries a round bit. When a pop makes a tag the
 head of a QP that has been served in the current round, the tag is marked
 for the next round. The scheduler picks among candidates of the current
-round, and starts a new round when none is left.
+round, and starts a new round (``round_clear``) when none is left and a
+marked packet is ready. While no packet is ready at all the marks stay,
+so a served QP still waits for the others after an idle period.
 
 Fetch lists
 -----------
@@ -223,6 +225,49 @@ is the same host beat. An unaligned 4 KB response at MTU 256 then needs
 When the first fetch of a continued packet holds only the skipped beat
 (a packet that starts in the last beat of a 256-byte window), the drain
 pops that fetch at once without a read and follows ``next``.
+
+In the cycle after such a start ``follow_tag`` still points at the new
+current fetch, so ``follow_fresh`` is cleared for that cycle. A variant of
+the RTL that leaves it set is expected to behave the same at the ports,
+because each reader of the flag then gives the same value either way.
+The current fetch starts at slot 0 of a 256-byte window, so unless it is
+the packet's last fetch it holds eight beats and cannot end in its first
+cycle, which leaves ``advance_ok`` unchanged. The stale ``follow_tag`` is
+not the first tag of a packet, so ``follow_ready`` is 0. ``continuing``
+counts only at a start, where ``start_tag`` comes from the pick, the offer
+or a chain, which are first tags of packets, and ``chain_ready`` is 0 in
+that cycle. The flag is set again in the next cycle, and from then on the
+two versions hold the same state.
+
+This is an argument and not a proof. The equivalence checker was run on
+the RTL against the variant with ``tools/follow_equiv.sh`` and gave no
+answer either way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Job
+     - Outcome
+   * - variant, from reset, 1,800 s budget
+     - no answer: no relation between the registers found in 1,496 s
+   * - variant, settled mode, 3,600 s budget
+     - no answer: no relation between the registers found (14.5 minutes)
+   * - unchanged copy, from reset
+     - equivalent, in under a minute
+   * - copy with ``tdo_en`` left out of Shift-DR, from reset
+     - not equivalent, in 3 minutes
+   * - copy without the read-back term of ``start_allowed``, from reset
+     - no answer in 1,800 s
+
+The last row is a real difference, which needs the walk after reset and
+a configuration read to show, so the checker does not reach the traffic
+states of this engine, and its silence on the variant says little. A
+probe in a copy of the drain counted the starts after a skipped head in
+the bench runs (84 of them, in the cases, random, config, errors, reset
+and resident runs), and in none did the variant's flag change a reader.
+The Murphi pipeline model has no continued packets, so it cannot decide
+the question either. The sign-off mutant that makes this change therefore
+stays a survivor.
 
 The drain reads the tag table entry of each packet's first fetch when it
 takes the packet. The entry holds the packet's PSN, length, kind and
