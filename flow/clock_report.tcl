@@ -6,6 +6,8 @@ if { $corner == "typical" } {
   set libraries [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)]
 } elseif { $corner == "slow" } {
   set libraries $::env(SLOW_LIB_FILES)
+} elseif { $corner == "fast" } {
+  set libraries $::env(FAST_LIB_FILES)
 } else {
   error "Clock report: unknown corner $corner"
 }

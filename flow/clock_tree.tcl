@@ -9,9 +9,10 @@ set clock_net [[$block findBTerm clk] getNet]
 set_wire_rc -clock -layer M5
 
 # Take the macro clock pins off the clock
-# The tree builder would give the macros a tree of their own, clocked ahead of
-# the registers. The pins go back onto leaf nets of the register tree after it
-# is built.
+# The tree builder would give the macros a tree of their own, clocked well
+# ahead of the registers and outside the skew limit. After the tree is built,
+# each pin is fed from the trunk at a time that the skew limit allows
+# (cts_repair.tcl).
 set ::macro_clock_pins {}
 foreach iterm [$clock_net getITerms] {
   if { [[[$iterm getInst] getMaster] getType] == "BLOCK" } {

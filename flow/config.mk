@@ -32,7 +32,10 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Floorplan
-# The outline is sized from the netlist in outline.tcl.
+# The outline was sized from the netlist of the frozen RTL (176f300) by
+# outline.tcl and is fixed from then on, so a later netlist keeps it.
+export DIE_AREA = 0 0 437.994 97.470
+export CORE_AREA = 1.080 1.080 436.914 96.390
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
@@ -52,9 +55,14 @@ export PIN_LAYER_ADJUSTMENT = 0.25
 export UPPER_LAYER_ADJUSTMENT = 0.15
 
 # Placement
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/port_registers.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 export GPL_TIMING_DRIVEN = 1
+# Timing-driven placement weighs nets by slack but keeps none of its trial
+# repairs. Kept, its buffering on the rough placement left 7,765 buffers and
+# inverters, a fifth of them on nets of one or two loads.
+export GPL_KEEP_OVERFLOW = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.68
 export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.9
@@ -65,7 +73,12 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 # The tree builder balances the gated branches against the rest, with SLVT
 # buffers to keep the insertion from the east edge under 350 ps.
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
-export CLOCK_BUFFERS = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+# Only the two largest buffers are given. With BUFx8 in the list the builder
+# drove 100 um trunk hops with it, and the latest register moved from 353 to
+# 379 ps between two placements. Without BUFx4 and BUFx8 it came at 340 ps,
+# and without BUFx12f as well at 322 ps where BUFx12f had given 331.5 ps
+# (estimates after the tree).
+export CLOCK_BUFFERS = BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 export CTS_ARGS = -max_skew 50 -sink_clustering_size 24 -sink_clustering_max_diameter 20 -buf_list "$(CLOCK_BUFFERS)" -root_buf BUFx24_ASAP7_75t_SL -apply_ndr none
 
 # Repair after the tree
@@ -73,11 +86,15 @@ export CTS_ARGS = -max_skew 50 -sink_clustering_size 24 -sink_clustering_max_dia
 # rather than inside the tree step.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
-export HOLD_SLACK_MARGIN = 5
+# Extracted wires read hold about 5 ps worse at the fast corner than the
+# estimate, so a margin of 15 ps leaves about 10 ps at sign-off.
+export HOLD_SLACK_MARGIN = 15
 export SKIP_PIN_SWAP = 1
 
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/tools/global_route.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_repair.tcl
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl

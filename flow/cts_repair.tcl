@@ -3,107 +3,11 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Find the leaf nets of the register tree
-# A leaf net is driven by a clock buffer and reaches register clock pins. Only
-# leaves that reach the clock port through buffers alone count, so that no
-# macro is clocked behind a clock gate.
-proc ungated { net } {
-  for { set depth 0 } { $depth < 40 } { incr depth } {
-    foreach bterm [$net getBTerms] {
-      if { [$bterm getName] == "clk" } {
-        return 1
-      }
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if { [$iterm isOutputSignal] } {
-        set driver [$iterm getInst]
-      }
-    }
-    if { $driver == "" || ![regexp {^BUF} [[$driver getMaster] getName]] } {
-      return 0
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-  return 0
-}
-set leaves {}
-foreach net [$block getNets] {
-  if { [$net getSigType] != "CLOCK" } {
-    continue
-  }
-  set driver ""
-  set registers 0
-  foreach iterm [$net getITerms] {
-    set master_name [[[$iterm getInst] getMaster] getName]
-    if { [$iterm isOutputSignal] } {
-      if { [regexp {^BUF} $master_name] } {
-        set driver [$iterm getInst]
-      }
-    } elseif { [regexp {^(SDFH|DFFH)} $master_name] && [[$iterm getMTerm] getName] == "CLK" } {
-      incr registers
-    }
-  }
-  if { $driver != "" && $registers > 0 && [ungated $net] } {
-    lassign [$driver getLocation] x y
-    lappend leaves [list $x $y $net]
-  }
-}
-if { [llength $leaves] == 0 } {
-  utl::error FLW 971 "Clock repair: no leaf nets found in the register tree"
-}
-
-# Give each macro clock pin a leaf buffer of its own beside it
-# The buffer hangs on the input net of the nearest leaf buffer of the register
-# tree, so the macro sees the arrival of the registers at that depth. It is a
-# BUFx12f whatever the leaf is: a BUFx4 copy took 60 ps into the 25 fF pin at
-# the slow corner, against 21 to 27 ps for the tree's other stages, and made
-# the macros the latest clock pins.
-# Hanging the pin on a leaf net directly put up to 67 um of wire behind it. A macro
-# clock pin loads 25 fF, so the tag table's read and write clocks on one shared
-# buffer reached 73 ps of slew at the typical corner, over the 60 ps limit.
-set macro_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
-if { $macro_buffer == "NULL" } {
-  utl::error FLW 972 "Clock repair: no BUFx12f_ASAP7_75t_SL"
-}
-foreach iterm $::macro_clock_pins {
-  set inst [$iterm getInst]
-  lassign [$iterm getAvgXY] found pin_x pin_y
-  set best ""
-  set best_distance 0
-  foreach leaf $leaves {
-    lassign $leaf x y net
-    set distance [expr { abs($x - $pin_x) + abs($y - $pin_y) }]
-    if { $best == "" || $distance < $best_distance } {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  set leaf_buffer ""
-  foreach leaf_iterm [$best getITerms] {
-    if { [$leaf_iterm isOutputSignal] } {
-      set leaf_buffer [$leaf_iterm getInst]
-    }
-  }
-  set parent [[$leaf_buffer findITerm A] getNet]
-  set pin_name [[$iterm getMTerm] getName]
-  set name [string map {. _ / _ \\ {} [ _ ] _} [$inst getName]]_$pin_name
-  set buffer [odb::dbInst_create $block $macro_buffer clock_macro_$name]
-  set offset [expr { [$inst getOrient] == "MY" ? round(2.5 * $dbu) : -round(2.5 * $dbu) }]
-  $buffer setLocation [expr { round($pin_x) + $offset }] [expr { round($pin_y) }]
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $parent
-  set net [odb::dbNet_create $block clock_macro_net_$name]
-  $net setSigType CLOCK
-  [$buffer findITerm Y] connect $net
-  $iterm connect $net
-  puts [format "Clock repair: %s/%s on a buffer beside the leaf %s, %.1f um from it" [$inst getName] $pin_name \
-    [$leaf_buffer getName] [expr { double($best_distance) / $dbu }]]
-}
-global_connect
-
 # Route the upper levels of the tree as a trunk at double width and spacing
 # A trunk net drives only buffers of the tree, the leaf nets drive registers.
+# The rule is given before the macro clocks are timed, because the estimate
+# then prices the trunk on M6 and M7. Timed on M5, macro pins fed from the
+# trunk came out up to 50 ps earlier once routed.
 create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
 set trunk_nets 0
 foreach net [$block getNets] {
@@ -124,21 +28,304 @@ foreach net [$block getNets] {
 }
 puts "Clock repair: $trunk_nets trunk nets at double width and spacing"
 
-# Read the constraints again with the tree built
-# The port budgets then count from the mean arrival of the built tree.
+# Time the built tree
+# The constraints are read again here, so the port budgets count from the mean
+# arrival of the built tree.
 set ::clock_tree_built 1
 source $::env(LAYOUT_CONSTRAINTS)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Check that a clock net reaches the clock port through buffers alone
+# No macro is clocked behind a clock gate.
+proc ungated { net } {
+  for { set depth 0 } { $depth < 40 } { incr depth } {
+    foreach bterm [$net getBTerms] {
+      if { [$bterm getName] == "clk" } {
+        return 1
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver == "" || ![regexp {^BUF} [[$driver getMaster] getName]] } {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+# Collect the trunk nets and the latest register
+# A trunk net reaches the clock port through buffers alone and drives only
+# buffers, so a macro clock can branch off it without slowing a leaf. The
+# macro branches themselves are left out. Each entry holds the net, the
+# arrival at its driver and the driver's location.
+proc collect_trunks { } {
+  set trunks {}
+  set ::latest_register 0.0
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net getSigType] != "CLOCK" || [string match clock_macro_* [$net getName]] } {
+      continue
+    }
+    set arrival ""
+    foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+      if { [get_property $pin direction] == "output" } {
+        set arrival [get_property $pin arrival_max_rise]
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      } elseif { [get_property $pin is_register_clock] && [string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]] } {
+        set ::latest_register [expr { max($::latest_register, [get_property $pin arrival_max_rise]) }]
+      }
+    }
+    if { $arrival != "" && [$net getNonDefaultRule] != "NULL" && [ungated $net] } {
+      lassign [$inst getLocation] x y
+      lappend trunks [list $net $arrival $x $y]
+    }
+  }
+  if { [llength $trunks] == 0 } {
+    utl::error FLW 971 "Clock repair: no trunk nets found in the register tree"
+  }
+  return $trunks
+}
+
+# Schedule each macro clock pin as early as the skew limit allows
+# An early SRAM clock covers most of the 50 ps hold time of its inputs, whose
+# registers launch late, and gives the 218 ps read more of the period. Each
+# pin aims at the latest register less the skew budget. The budget keeps 30 ps
+# of the 80 ps limit, because the registers came out up to 16 ps later once
+# routed, while the macro pins, fed from trunk nets, kept their time within
+# 10 ps.
+set skew_budget 50.0
+set trunks [collect_trunks]
+set floor [expr { $::latest_register - $skew_budget }]
+puts [format "Clock repair: latest register %.1f ps, macro pins not before %.1f ps" $::latest_register $floor]
+
+# Find the cells of the macro clock branch
+# Each pin gets a BUFx12f beside it, fed from a trunk net through one delay
+# cell. The delay cells span about 10 to 60 ps at the slow corner, so the
+# pin can meet the floor from a trunk net that passes near it.
+set db [ord::get_db]
+set pin_buffer [$db findMaster BUFx12f_ASAP7_75t_SL]
+set delay_cells {}
+foreach name {BUFx12f_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R
+              HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R} {
+  set master [$db findMaster $name]
+  if { $master == "NULL" || $pin_buffer == "NULL" } {
+    utl::error FLW 972 "Clock repair: no $name or BUFx12f_ASAP7_75t_SL"
+  }
+  lappend delay_cells $master
+}
+
+# List the candidate trunks of a pin
+# These are the four nearest trunk nets from which one delay cell can bring
+# the pin to the floor: the two cells take 30 to 95 ps, the wire 0.2 ps a
+# micron. They are taken within 60 um of the pin where there are any, since a
+# long wire behind a delay cell is slow and tracks the registers poorly from
+# one corner to the other. Every delay cell is tried on each.
+proc trunk_candidates { trunks pin_x pin_y floor delay_cells } {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach reach {60 120 500} {
+    set near {}
+    foreach trunk $trunks {
+      lassign $trunk net arrival x y
+      set distance [expr { double(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu }]
+      set earliest [expr { $arrival + 30.0 + 0.2 * $distance }]
+      if { $distance <= $reach && $earliest <= $floor + 5.0 && $earliest + 65.0 >= $floor } {
+        lappend near [list $net $distance]
+      }
+    }
+    if { [llength $near] > 0 } {
+      break
+    }
+  }
+  set candidates {}
+  foreach trunk [lrange [lsort -real -index 1 $near] 0 3] {
+    lassign $trunk net distance
+    foreach master $delay_cells {
+      lappend candidates [list $net $distance $master]
+    }
+  }
+  return $candidates
+}
+
+set macros {}
+foreach iterm $::macro_clock_pins {
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set candidates [trunk_candidates $trunks $pin_x $pin_y $floor $delay_cells]
+  if { [llength $candidates] == 0 } {
+    utl::error FLW 973 "Clock repair: no trunk net reaches [[$iterm getInst] getName] in time"
+  }
+
+  # Create the branch
+  # The BUFx12f stands beside the pin. The delay cell will stand beside the
+  # driver of its trunk, so that the trunk takes one more input and no wire,
+  # and its registers keep their time. Hung from trunks by wires of 100 to
+  # 260 um, the branches had made the latest register 37 ps later. The wire
+  # between the two cells runs at double width on M6 and M7, where the
+  # estimate prices it as routed. Priced on M5, such wires came out up to 33 ps
+  # faster once routed.
+  set inst [$iterm getInst]
+  set name [string map {. _ / _ \\ {} [ _ ] _} [$inst getName]]_[[$iterm getMTerm] getName]
+  set x [expr { round($pin_x) + ([$inst getOrient] == "MY" ? round(2.5 * $dbu) : -round(2.5 * $dbu)) }]
+  set y [expr { round($pin_y) }]
+  set delay [odb::dbInst_create $block [lindex $delay_cells 0] clock_macro_delay_$name]
+  set buffer [odb::dbInst_create $block $pin_buffer clock_macro_$name]
+  $delay setLocation $x $y
+  $buffer setLocation $x $y
+  $delay setPlacementStatus PLACED
+  $buffer setPlacementStatus PLACED
+  set middle [odb::dbNet_create $block clock_macro_delay_net_$name]
+  set net [odb::dbNet_create $block clock_macro_net_$name]
+  $middle setSigType CLOCK
+  $net setSigType CLOCK
+  assign_ndr -ndr clock_trunk -net [$middle getName]
+  [$delay findITerm Y] connect $middle
+  [$buffer findITerm A] connect $middle
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  lappend macros [list $iterm $delay $candidates]
+}
+
+# Feed a branch from a trunk through a delay cell beside the trunk's driver
+proc hang_branch { delay trunk master } {
+  $delay swapMaster $master
+  if { [[$delay findITerm A] getNet] != "NULL" } {
+    [$delay findITerm A] disconnect
+  }
+  [$delay findITerm A] connect $trunk
+  foreach iterm [$trunk getITerms] {
+    if { [$iterm isOutputSignal] } {
+      lassign [[$iterm getInst] getLocation] x y
+      $delay setLocation $x $y
+    }
+  }
+}
+
+# Time every candidate and keep the best
+# Wire delay grows faster than its length, so each pin is timed on each of its
+# candidates in turn rather than predicted. The pins are tried together, one
+# candidate each. A second round keeps each pin's trunk and tries the delay
+# cells again, since the trunks then carry their final branches.
+proc choose_branches { macros floor } {
+  set trials 0
+  foreach macro $macros {
+    set trials [expr { max($trials, [llength [lindex $macro 2]]) }]
+  }
+  for { set trial 0 } { $trial < $trials } { incr trial } {
+    foreach macro $macros {
+      lassign $macro iterm delay candidates
+      if { $trial < [llength $candidates] } {
+        lassign [lindex $candidates $trial] trunk distance master
+        hang_branch $delay $trunk $master
+      }
+    }
+    estimate_parasitics -placement
+    foreach macro $macros {
+      lassign $macro iterm delay candidates
+      if { $trial < [llength $candidates] } {
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set timed($iterm,$trial) [get_property $pin arrival_max_rise]
+      }
+    }
+  }
+
+  # A pin may come up to 5 ps before the floor. Of those in time, the earliest
+  # is kept, each micron of trunk wire counted as 0.3 ps later. Where none is
+  # in time, the latest candidate is kept.
+  set chosen {}
+  foreach macro $macros {
+    lassign $macro iterm delay candidates
+    set best ""
+    set latest ""
+    for { set trial 0 } { $trial < [llength $candidates] } { incr trial } {
+      lassign [lindex $candidates $trial] trunk distance master
+      set arrival $timed($iterm,$trial)
+      set cost [expr { $arrival + 0.3 * $distance }]
+      if { $arrival >= $floor - 5.0 && ($best == "" || $cost < [lindex $best 4]) } {
+        set best [list $trunk $distance $master $arrival $cost]
+      }
+      if { $latest == "" || $arrival > [lindex $latest 3] } {
+        set latest [list $trunk $distance $master $arrival]
+      }
+    }
+    if { $best == "" } {
+      set best $latest
+    }
+    lassign $best trunk distance master arrival
+    hang_branch $delay $trunk $master
+    lappend chosen [list $iterm $delay $trunk $distance $master $arrival]
+  }
+  return $chosen
+}
+set chosen [choose_branches $macros $floor]
+
+# Choose again with the branches on the trunk
+# The floor follows the latest register, which the branches make later, and
+# the trunks are timed with their branches. A third round keeps each pin's
+# trunk and tries the delay cells alone.
+estimate_parasitics -placement
+set trunks [collect_trunks]
+set floor [expr { $::latest_register - $skew_budget }]
+puts [format "Clock repair: with the branches, latest register %.1f ps, macro pins not before %.1f ps" \
+  $::latest_register $floor]
+set macros {}
+foreach branch $chosen {
+  lassign $branch iterm delay trunk distance
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set candidates [trunk_candidates $trunks $pin_x $pin_y $floor $delay_cells]
+  if { [llength $candidates] == 0 } {
+    foreach master $delay_cells {
+      lappend candidates [list $trunk $distance $master]
+    }
+  }
+  lappend macros [list $iterm $delay $candidates]
+}
+set chosen [choose_branches $macros $floor]
+set macros {}
+foreach branch $chosen {
+  lassign $branch iterm delay trunk distance
+  set candidates {}
+  foreach master $delay_cells {
+    lappend candidates [list $trunk $distance $master]
+  }
+  lappend macros [list $iterm $delay $candidates]
+}
+foreach branch [choose_branches $macros $floor] {
+  lassign $branch iterm delay trunk distance master arrival
+  puts [format "Clock repair: %s/%s on %s through %s, %.1f um away, timed at %.1f ps" \
+    [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$trunk getName] [$master getName] $distance $arrival]
+}
+global_connect
+estimate_parasitics -placement
+collect_trunks
+set earliest ""
+foreach macro $macros {
+  lassign $macro iterm
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  set arrival [get_property $pin arrival_max_rise]
+  if { $earliest == "" || $arrival < $earliest } {
+    set earliest $arrival
+  }
+}
+puts [format "Clock repair: macro pins from %.1f ps, latest register %.1f ps, %.1f ps apart" \
+  $earliest $::latest_register [expr { $::latest_register - $earliest }]]
 
 # Report the tree before repair
 report_clock_latency
 report_clock_skew -setup
 report_clock_skew -hold
 
-# Repair setup and hold at both corners
+# Repair setup, then hold, at both corners
+# The platform bars the kit's delay cells (HB*xp67) from every repair. Hold
+# repair alone gets them here, because one HB4xp67 holds a path as long as two
+# or three of the smallest buffers.
 repair_timing_helper -setup
+unset_dont_use {HB*xp67_ASAP7_75t_*}
 repair_timing_helper -hold
+set_dont_use {HB*xp67_ASAP7_75t_*}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
@@ -150,11 +337,12 @@ foreach corner $::env(CORNERS) {
 }
 
 # Report the spread of the port registers about their mean arrival
+# Only the data ports count. Scan enable and the resets reach every register.
 set registers {}
-foreach pin [get_fanout -from [all_inputs -no_clocks] -endpoints_only] {
+foreach pin [get_fanout -from [get_ports -filter "direction == input" {axi_* rsp_* req_*}] -endpoints_only] {
   lappend registers [get_full_name [get_cells -of_objects $pin]]
 }
-foreach pin [get_fanin -to [all_outputs] -startpoints_only] {
+foreach pin [get_fanin -to [get_ports -filter "direction == output" {axi_* rsp_* req_*}] -startpoints_only] {
   if { ![catch { get_cells -of_objects $pin } cell] && [llength $cell] == 1 } {
     lappend registers [get_full_name $cell]
   }
@@ -163,7 +351,7 @@ set arrivals {}
 foreach name [lsort -unique $registers] {
   set clock_pin [get_pins -quiet -of_objects [get_cells $name] -filter "is_register_clock == 1"]
   if { [llength $clock_pin] == 1 && [get_name [get_property $clock_pin clocks]] == "clk" } {
-    lappend arrivals [get_property $clock_pin arrival_max]
+    lappend arrivals [get_property $clock_pin arrival_max_rise]
   }
 }
 set mean [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]
