@@ -22,17 +22,17 @@ LAYOUT_HOOKS_2_1_floorplan = flow/outline.tcl flow/scan_swap.tcl flow/route_laye
 LAYOUT_HOOKS_2_2_floorplan_macro = flow/macros.tcl
 LAYOUT_HOOKS_2_3_floorplan_tapcell = flow/tapcell.tcl
 LAYOUT_HOOKS_2_4_floorplan_pdn = flow/pdn.tcl
-LAYOUT_HOOKS_3_1_place_gp_skip_io = flow/scan_stitch.tcl
+LAYOUT_HOOKS_3_1_place_gp_skip_io = flow/port_registers.tcl flow/scan_stitch.tcl
 LAYOUT_HOOKS_3_2_place_iop = flow/pins.tcl
 LAYOUT_HOOKS_3_5_place_dp = flow/place_repair.tcl
 LAYOUT_HOOKS_4_1_cts = flow/clock_tree.tcl flow/cts_repair.tcl
-LAYOUT_HOOKS_5_1_grt = tools/global_route.tcl
+LAYOUT_HOOKS_5_1_grt = tools/global_route.tcl flow/route_repair.tcl
 LAYOUT_HOOKS_5_2_route = flow/eco_route.tcl
 LAYOUT_HOOKS_6_1_fill = flow/layer_rc.tcl
 
 # Settings of flow/config.mk that each stage is the first to read
 # A setting that no stage names here belongs to the floorplan, so a new one redoes everything.
-LAYOUT_SETTINGS_3_1_place_gp_skip_io = PLACE_DENSITY GLOBAL_PLACEMENT_ARGS GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN \
+LAYOUT_SETTINGS_3_1_place_gp_skip_io = PLACE_DENSITY GLOBAL_PLACEMENT_ARGS GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN GPL_KEEP_OVERFLOW \
   PRE_GLOBAL_PLACE_SKIP_IO_TCL POST_GLOBAL_PLACE_SKIP_IO_TCL PRE_GLOBAL_PLACE_TCL CELL_PAD_IN_SITES_GLOBAL_PLACEMENT
 LAYOUT_SETTINGS_3_2_place_iop = PRE_IO_PLACEMENT_TCL
 LAYOUT_SETTINGS_3_5_place_dp = TNS_END_PERCENT POST_DETAIL_PLACE_TCL CELL_PAD_IN_SITES_DETAIL_PLACEMENT
@@ -212,10 +212,10 @@ layout-netlist: layout-place
 	  || { tail -20 $(LAYOUT_LOGS)/3_place_netlist.log; exit 1; }
 	@echo "Layout: placed netlist in $(LAYOUT_RESULTS)/3_place.v; check it with make equiv EQUIV_NETLIST=$(LAYOUT_RESULTS)/3_place.v"
 
-# Report clock arrival and slew of the finished layout at the typical and slow corners
+# Report clock arrival and slew of the finished layout at the typical, slow and fast corners
 layout-clock-report:
 	@test -f $(LAYOUT_RESULTS)/6_final.spef || { echo "Layout: no extracted parasitics to time"; exit 1; }
-	@$(foreach corner,typical slow, \
+	@$(foreach corner,typical slow fast, \
 	  rm -f $(LAYOUT_LOGS)/6_clock_$(corner).log; \
 	  $(LAYOUT_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/clock_report.tcl RUN_LOG_NAME_STEM=6_clock_$(corner) CLOCK_CORNER=$(corner) \
 	    > /dev/null 2>&1; \
