@@ -205,3 +205,54 @@ with the layout estimate of synthesis in the notes.
      - Every check passed but record (wire length 2.6% off the old
        record); repeated with --record: SIGNOFF PASS. Clock insertion
        337.3 ps. Power ratio 1.046.
+   * - `lay-setup <lay-setup.rst>`_
+     - 2026-12-23
+     - 37d9859, working tree
+     - clock tree (variant lay)
+     - +25.0 ps (after the tree)
+     - 0
+     - +5.0 ps (fast, after the tree)
+     - not routed
+     - not routed
+     - 61,060 cells
+     - Timing-driven placement no longer keeps its trial buffering: setup
+       and repeater cells 8,885 to 5,231. Request pin registers sat 60 to
+       270 um from their pins.
+   * - `lay-macro-clock <lay-macro-clock.rst>`_
+     - 2026-12-23
+     - 37d9859, working tree
+     - GDS, six attempts (variant lay)
+     - +35.4 ps (sign-off, attempt 5)
+     - 0
+     - -2.1 ps (sign-off, attempt 5)
+     - 0 (routed)
+     - 0
+     - 60,733 cells (attempt 5)
+     - SRAM clocks fed from the trunk through a delay cell, 50 ps before
+       the latest register; HB delay cells freed for hold repair. Hold
+       cells at the SRAM inputs 4,991 to 849.
+   * - `lay-clock-tree <lay-clock-tree.rst>`_
+     - 2026-12-23
+     - 2437411, e5a7d8e
+     - GDS (variants lay and lay2)
+     - +22.4 ps (lay)
+     - 0
+     - +9.5 ps (lay)
+     - 33 tracks at global route
+     - 0
+     - 62,987 and 62,674 cells
+     - Tree of BUFx16f and BUFx24: insertion 339.3 and 330.6 ps, skew 59.4
+       and 66.6 ps (slow, routed); 236.8 ps of insertion at the fast corner.
+   * - `lay-final <lay-final.rst>`_
+     - 2026-12-23
+     - 2437411, e5a7d8e
+     - GDS, sign-off parasitics, slack, clocks, electrical
+     - +22.4 ps
+     - 0
+     - +9.5 ps
+     - 33 tracks at global route
+     - 0
+     - 62,987 cells, 57.2%
+     - The four checks passed. 2,863 hold and 1,961 setup cells (6,822 and
+       7,789 before). Insertion 339.3 ps, skew 59.4 ps. Request pin
+       registers kept by the west edge.
