@@ -90,8 +90,10 @@ the last register:
 Every port is therefore registered within a few microns of its pin. A
 macro gives read data 218 ps after the clock (240 ps with the derate), so
 macro outputs are registered before they are used, and a macro input
-needs 50 ps of setup and of hold. About five hold buffers are planned at
-each macro input.
+needs 50 ps of setup and of hold. The macro clocks are therefore
+scheduled ahead of the registers that write them (see Clock tree), and
+the hold that remains is padded with the kit's delay cells, fewer than
+one for each macro input.
 
 Resets
 ------
@@ -230,7 +232,7 @@ RTL freeze
 The RTL is frozen at commit 176f300. Its netlist of 53,059 cells sizes
 the die to 437.994 x 97.47 um (4.49:1), with the core about 1.1 um inside it on
 each side, at 54% utilization of cells and macros over the core when the
-floorplan is made; the routed layout fills 58%. After the freeze, an RTL
+floorplan is made; the routed layout fills 57%. After the freeze, an RTL
 change needs a reason from a report, a review or a failing test, named in
 its commit message.
 
@@ -270,10 +272,20 @@ Clock tree
 ----------
 
 The clock enters at the east edge. A trunk on M7 and M6, at double width
-and spacing, runs along the strip, and local trees hang from taps on it.
-The SRAM clock pins are taken off the macro tree and hung on the register
-tree. Insertion delay must be at most 350 ps and skew at most 80 ps, macro
-clock pins included, so that both neighbors can balance to it. The port
+and spacing, runs along the strip, and local trees of BUFx16f and BUFx24
+hang from it. Insertion delay must be at most 350 ps and skew at most
+80 ps, macro clock pins included, so that both neighbors can balance to
+it.
+
+The SRAM clock pins are taken off the clock while the tree is built. Each
+is then fed from a nearby trunk net through a delay cell beside the
+trunk's driver and a BUFx12f beside the pin, chosen by timing so that it
+arrives 50 ps before the latest register. That leads the registers that
+write the macro, which covers most of the 50 ps of hold at its inputs and
+gives the read more of the period, and leaves 30 ps of the skew limit for
+routing. The routed layout of the netlist with ``tdo_en`` has 339 ps of
+insertion and 59 ps of skew at the slow corner (237 ps of insertion at
+the fast corner), and that of the frozen RTL 331 ps and 67 ps. The port
 registers sit up to about 200 um apart and sign-off holds each within
 47 ps of the mean arrival, so they are budgeted at 30 ps from the mean,
 with their leaf buffers at equal depth from the trunk.
