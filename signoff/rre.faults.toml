@@ -1,1 +1,105 @@
 # Pinios-RRE planted faults and the checks that catch them
+
+# Fill and reorder buffer
+
+# Only the sustained run checks that axi_rready stays high with interleaved
+# completions.
+[[fault]]
+patch = "tests/faults/write_buffer_one_beat.patch"
+fails = "bench:run/test=sustained"
+
+# Read order and scheduling
+
+[[fault]]
+patch = "tests/faults/head_start_not_oldest.patch"
+fails = "bench:run/test=random"
+
+[[fault]]
+patch = "tests/faults/chain_waits_for_head.patch"
+fails = "bench:run/test=resident"
+
+[[fault]]
+patch = "tests/faults/oldest_picked_twice.patch"
+fails = "bench:run/test=latency"
+
+[[fault]]
+patch = "tests/faults/head_tag_freed_early.patch"
+fails = "bench:run/test=latency"
+
+[[fault]]
+patch = "tests/faults/error_survives_free.patch"
+fails = "bench:run/test=errors"
+
+# Zero-length READs, MTU and host errors
+
+[[fault]]
+patch = "tests/faults/zero_length_fetch.patch"
+fails = "bench:run/test=random"
+
+[[fault]]
+patch = "tests/faults/mtu_from_context.patch"
+fails = "bench:run/test=config"
+
+[[fault]]
+patch = "tests/faults/host_error_dropped.patch"
+fails = "bench:run/test=errors"
+
+# Resets
+
+[[fault]]
+patch = "tests/faults/ready_during_reset.patch"
+fails = "bench:run/test=reset"
+
+[[fault]]
+patch = "tests/faults/host_keeps_reads_over_reset.patch"
+fails = "bench:run/test=reset"
+
+# Floorplan check on the placed layout
+
+[[fault]]
+name = "narrow_channel"
+build = "python3 tests/faults/move_cells.py build/flow/results/asap7/rre/base/3_place.def --instances 'u_core[.]u_rob[.]u_rob_bank1[.]u_hi[.]u_macro' --by -4 0"
+command = "LAYOUT_DEF=build/flow/results/asap7/rre/base/3_place.def openroad -exit -no_init scripts/check_floorplan.tcl"
+says = "FAIL  channel"
+needs = ["build/flow/results/asap7/rre/base/3_place.def"]
+
+[[fault]]
+name = "bank0_merged_centrally"
+build = "python3 tests/faults/move_cells.py build/flow/results/asap7/rre/base/3_place.def --loads-of u_core.u_rob.u_rob_bank0.u_lo.u_macro:rd_out --loads-of u_core.u_rob.u_rob_bank0.u_hi.u_macro:rd_out --to 200 40"
+command = "LAYOUT_DEF=build/flow/results/asap7/rre/base/3_place.def openroad -exit -no_init scripts/check_floorplan.tcl"
+says = "FAIL  m6_demand"
+needs = ["build/flow/results/asap7/rre/base/3_place.def"]
+
+# Own scripts of make signoff
+
+[[fault]]
+name = "scan_enable_cut"
+build = "python3 tests/faults/rewire_pin.py build/scripts/6_final.v 'u_core.u_drain.beat_data[0]' SE 0"
+command = "make check-scan SCRIPTS_NETLIST=build/scripts/6_final.v"
+says = "SCAN FAIL"
+needs = ["build/scripts/6_final.v"]
+
+[[fault]]
+name = "ready_register_unreset"
+build = "python3 tests/faults/rewire_pin.py build/synth/rre.v u_intake.ready_register D QN"
+command = "make check-reset SCRIPTS_NETLIST=build/synth/rre.v"
+says = "reset x: FAIL req_ready is x"
+needs = ["build/synth/rre.v"]
+
+[[fault]]
+name = "slvt_everywhere"
+build = "sed -i -e 's/_ASAP7_75t_[LR] /_ASAP7_75t_SL /' build/flow/results/asap7/rre/base/3_place.def"
+command = "tests/faults/metrics_against_pending.sh build/flow/results/asap7/rre/base/3_place.def"
+says = "FAIL slvt_share misses"
+needs = ["build/flow/results/asap7/rre/base/3_place.def"]
+
+# The power ratio is missed on the clean design (signoff/pending), so this
+# fault can only be judged once the ratio is met, and its four netlist runs
+# take about 12 minutes.
+[[fault]]
+name = "power_runs_swapped"
+build = "cp tests/scripts_fail/power_swapped_runs.txt tests/faults/power_runs.txt"
+command = "make scripts-cells && tools/power_ratio.sh build/synth/rre.v tests/faults/power_runs.txt"
+says = "power ratio: FAIL ratio"
+needs = ["build/synth/rre.v"]
+release = true
