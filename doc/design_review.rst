@@ -27,6 +27,7 @@ Plan review
      - A write buffer of four beats for each bank, in its channel.
      - ``+test=sustained`` with interleaved completions, which also checks
        that ``axi_rready`` stays high
+       (fault ``write_buffer_one_beat``)
    * - 2
      - With a registered ``axi_rready`` and every beat in bank 0, two
        beats are accepted after the buffer fills, and one is lost. Its
@@ -43,6 +44,7 @@ Plan review
      - The scheduler prefers packets that are wholly in the reorder
        buffer, and lets only the oldest packet start on its head beat.
      - ``+test=sustained``, the lower of a fixed and a spread latency
+       (fault ``head_start_not_oldest``)
    * - 4
      - An 8 KB read 16 bytes past a 32-byte boundary at MTU 4096 puts a
        packet boundary inside a beat. Freeing that beat after packet 0
@@ -60,6 +62,7 @@ Plan review
      - The next packet is picked while the current one drains, and the
        same QP is chained with no gap.
      - ``+test=resident``, figure ``resident_4k_cycles``
+       (fault ``chain_waits_for_head``)
    * - 6
      - At 96 tags and 700 ns a 70-cycle tag overhead gives 0.946 beats a
        cycle.
@@ -74,6 +77,7 @@ Plan review
        say so.
      - ``+test=resets``, with the host and transmit models reset by
        ``rst_n``
+       (fault ``host_keeps_reads_over_reset``)
    * - 8
      - With only a synchronous reset, ``req_ready`` and ``axi_rready`` stay
        high for 3 to 5 cycles after ``rst_n`` falls, and transfers are lost.
@@ -82,6 +86,7 @@ Plan review
        valid and ready outputs.
      - ``+test=resets``, which fails on any handshake from the cycle in
        which ``rst_n`` falls
+       (fault ``ready_during_reset``)
    * - 9
      - A zero-length READ makes no fetch, so nothing wakes its QP and it is
        never answered.
@@ -89,6 +94,7 @@ Plan review
      - It takes a tag with no AR, is complete at once, and leaves as one
        READ RESPONSE ONLY beat of length 0.
      - random run and case files with zero-length reads
+       (fault ``zero_length_fetch``)
    * - 10
      - A memory test started with tags in use overwrites the lists and
        contexts and leaks those tags. A start bit left at 1 starts it
@@ -118,11 +124,13 @@ Plan review
      - Bank 0 merges into bank 1 and bank 3 into bank 2 in their channels,
        and only the request path crosses to the west.
      - global-route overflow and the floorplan check's M6 demand
+       (fault ``bank0_merged_centrally``)
    * - 14
      - A 15 um channel leaves 11 um rows without taps.
      - serious
      - Channels of at least 18 um.
      - the floorplan check and ``signoff run --early`` in CI
+       (fault ``narrow_channel``)
    * - 15
      - Port registers 180 um apart on an 80 ps tree can sit 60 ps from the
        mean arrival, over the 47 ps that sign-off allows.
@@ -144,6 +152,7 @@ Plan review
      - minor
      - The sustained run uses random payload.
      - the power ratio script, which reads both runs' activity
+       (fault ``power_runs_swapped``)
 
 Two risks stand without a change to the plan. Clock insertion from the
 east edge over about 400 um was estimated at 300 to 340 ps against 350,
@@ -178,6 +187,7 @@ Second reading
        packet and the rest of the READ and sends the NAK.
      - ``+test=errors``, SLVERR on the last fetch of a packet that started
        early
+       (fault ``host_error_dropped``)
    * - C
      - Starting any packet on its head beat can hold the port for over
        600 cycles while an older packet is complete.
@@ -186,6 +196,7 @@ Second reading
      - ``+test=sustained``, eight QPs of 4 KB at MTU 4096 with latencies
        from 318 to 954 cycles behind a held oldest beat, figure
        ``port_blocking_hold_cycles``
+       (fault ``head_start_not_oldest``)
    * - D
      - An unaligned resident 4 KB response at MTU 256 reads 144 beats and
        takes about 152 cycles.
@@ -201,6 +212,7 @@ Second reading
        issue, which cuts the packets.
      - ``+test=config``, MTU 4096 written behind an 8 KB READ at MTU 256,
        and the case file ``mtu_change``
+       (fault ``mtu_from_context``)
 
 Changes to the plan
 -------------------
@@ -267,6 +279,7 @@ the project's documents, before the units were joined.
      - The drain chains through ``next`` of the packet's last fetch and
        tests that tag itself.
      - ``+test=resident`` at MTU 256
+       (fault ``chain_waits_for_head``)
    * - R2
      - The oldest packet still matches the early-start rule while it is
        draining, so it is picked a second time and sent twice.
@@ -275,6 +288,7 @@ the project's documents, before the units were joined.
        register, and a stale pick is dropped.
      - ``+test=latency``, a packet missing its second fetch at the head of
        each tag in turn, and the drain's assertion that a tag is freed once
+       (fault ``oldest_picked_twice``)
    * - R3
      - A packet started on its head beat frees its first tag, and later
        completions of its fetches count against the tag's next owner.
@@ -282,6 +296,7 @@ the project's documents, before the units were joined.
      - A packet's first tag is freed with the pop of its last fetch.
      - ``+test=latency`` (the pipeline model's freed-head sequence) and the
        pipeline model
+       (fault ``head_tag_freed_early``)
    * - R4
      - Per-tag registers that other units set (``list_head``, ``error``,
        ``next_valid``) survive a free, so a freed tag reads as ready.
@@ -290,6 +305,7 @@ the project's documents, before the units were joined.
        ``list_head`` and ``next_valid``.
      - ``+test=errors``, an errored tag reused by a clean READ, and
        ``+test=latency``, the message model's stale list head
+       (fault ``error_survives_free``)
    * - R5
      - The end of a memory test resets the credit counter but not the
        credit limit, so a later limit write leaves the engine with credits
