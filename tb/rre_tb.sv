@@ -23,7 +23,6 @@ module rre_tb;
 
   // run settings
   string test_name;
-  int tag_count = 0;
   real period_ns;
   logic [63:0] run_seed;
   longint unsigned watchdog_cycles;
@@ -117,24 +116,9 @@ module rre_tb;
     .rsp_credit(rsp_credit)
   );
 
-  // host settings and counts
-  int host_latency_min = 4;
-  int host_latency_max = 4;
-  int host_arready_percent = 100;
-  int host_rvalid_percent = 100;
-  int host_order = 1;
-  int host_first_gap = 0;
-  int host_exokay_percent = 0;
-  logic host_hold = 1'b0;
-  int host_outstanding;
-  longint unsigned host_address_count;
-  longint unsigned host_beat_count;
-  longint unsigned host_last_activity;
-
   rre_tb_host u_host (
     .clk(clk),
     .rst_n(rst_n),
-    .seed(run_seed ^ 64'h5851_F42D_4C95_7F2D),
     .axi_arvalid(axi_arvalid),
     .axi_arready(axi_arready),
     .axi_arid(axi_arid),
@@ -145,20 +129,7 @@ module rre_tb;
     .axi_rid(axi_rid),
     .axi_rdata(axi_rdata),
     .axi_rresp(axi_rresp),
-    .axi_rlast(axi_rlast),
-    .latency_min(host_latency_min),
-    .latency_max(host_latency_max),
-    .arready_percent(host_arready_percent),
-    .rvalid_percent(host_rvalid_percent),
-    .order(host_order),
-    .first_beat_gap(host_first_gap),
-    .exokay_percent(host_exokay_percent),
-    .hold_beats(host_hold),
-    .tag_count(tag_count),
-    .outstanding(host_outstanding),
-    .address_count(host_address_count),
-    .beat_count(host_beat_count),
-    .last_activity(host_last_activity)
+    .axi_rlast(axi_rlast)
   );
 
   // bench types
@@ -300,6 +271,12 @@ module rre_tb;
   logic [6:0] last_arid = '0;
   logic [127:0] arids_seen = '0;
   logic [6:0] arid_of[longint unsigned];
+  longint unsigned address_cycle[128];
+  bit first_beat_owed[128];
+  int seen_latency_min;
+  int seen_latency_max;
+  longint unsigned seen_latency_sum;
+  longint unsigned seen_latency_count;
 
   // turns of QPs that stay ready
   bit watch_turns = 1'b0;
@@ -329,10 +306,15 @@ module rre_tb;
 
   // helpers
 
+  function automatic logic [63:0] random_word();
+    random_state = random_step(random_state);
+    return random_value(random_state);
+  endfunction
+
   function automatic int random_below(int limit);
     if (limit <= 1)
       return 0;
-    return int'(next_random(random_state) % 64'(limit));
+    return int'(random_word() % 64'(limit));
   endfunction
 
   function automatic int random_range(int low, int high);
@@ -1007,7 +989,20 @@ module rre_tb;
       end
       if (watch_rready && axi_rvalid && !axi_rready)
         rready_low_count++;
+
+      // host latency at the pins, AR handshake to first R beat
+      if (axi_rvalid && axi_rready && first_beat_owed[axi_rid]) begin
+        first_beat_owed[axi_rid] = 1'b0;
+        if (watch_rready) begin
+          seen_latency_min = min_of(seen_latency_min, int'(cycle_now - address_cycle[axi_rid]));
+          seen_latency_max = max_of(seen_latency_max, int'(cycle_now - address_cycle[axi_rid]));
+          seen_latency_sum += cycle_now - address_cycle[axi_rid];
+          seen_latency_count++;
+        end
+      end
       if (axi_arvalid && axi_arready) begin
+        address_cycle[axi_arid] = cycle_now;
+        first_beat_owed[axi_arid] = 1'b1;
         last_arid = axi_arid;
         arids_seen[axi_arid] = 1'b1;
         arid_of[fetch_key(axi_araddr, int'(axi_arlen) + 1)] = axi_arid;
@@ -1055,7 +1050,9 @@ module rre_tb;
   // write a QP context
   task automatic configure_qp(int qp, bit enable, int code, logic [23:0] msn);
     logic [23:0] destination;
-    destination = {8'(random_below(256)), 8'(random_below(256)), 8'(qp)};
+    destination[23:16] = 8'(random_below(256));
+    destination[15:8] = 8'(random_below(256));
+    destination[7:0] = 8'(qp);
     mtu_code_of[qp] = 3'(code);
     send_write(qp, 8'h00, {12'h0, destination, msn, 3'(code), enable});
   endtask
@@ -1303,7 +1300,7 @@ module rre_tb;
   task automatic check_bypass(string where);
     logic [63:0] pattern;
     logic [63:0] result;
-    pattern = next_random(random_state);
+    pattern = random_word();
     dr_scan(16, pattern, result);
     if (result[15:0] != {pattern[14:0], 1'b0})
       report_error($sformatf("%s: BYPASS gave %h for %h", where, result[15:0], pattern[15:0]));
@@ -1516,11 +1513,15 @@ module rre_tb;
   // traffic
 
   task automatic setup_qps(int count, int code_low, int code_high);
+    int code;
+    logic [23:0] msn;
     qp_list.delete();
     for (int q = 0; q < count; q++) begin
       qp_list.push_back(q);
-      next_psn[q] = 24'(next_random(random_state));
-      configure_qp(q, 1'b1, random_range(code_low, code_high), 24'(next_random(random_state)));
+      next_psn[q] = 24'(random_word());
+      code = random_range(code_low, code_high);
+      msn = 24'(random_word());
+      configure_qp(q, 1'b1, code, msn);
     end
   endtask
 
@@ -1543,6 +1544,8 @@ module rre_tb;
   task automatic random_traffic(int count, int extras);
     int qp;
     int pick;
+    int code;
+    logic [63:0] address;
     traffic_running = 1'b1;
     for (int i = 0; i < count && !traffic_stop; i++) begin
       while (request_queue.size() > 6)
@@ -1553,12 +1556,16 @@ module rre_tb;
       pick = random_below(100);
       if (pick < extras / 3)
         send_query(qp, 8'h00);
-      else if (pick < (2 * extras) / 3)
-        configure_qp(qp, 1'b1, random_range(0, 7), 24'(next_random(random_state)));
-      else if (pick < extras)
+      else if (pick < (2 * extras) / 3) begin
+        code = random_range(0, 7);
+        address = random_word();
+        configure_qp(qp, 1'b1, code, address[23:0]);
+      end else if (pick < extras)
         send_query(qp, 8'(random_range(1, 2)));
-      else
-        issue_read(qp, 64'(next_random(random_state) & 64'hF_FFFF), random_length());
+      else begin
+        address = random_word() & 64'hF_FFFF;
+        issue_read(qp, address, random_length());
+      end
     end
     traffic_running = 1'b0;
   endtask
@@ -1601,56 +1608,152 @@ module rre_tb;
 
   // runs
 
+  // Spread draws vary more from window to window, so they get the longer window.
+  localparam int SUSTAINED_DRAWS = 8;
+  localparam int FIXED_WINDOW = 4000;
+  localparam int SPREAD_WINDOW = 8000;
+
+  // Reset between draws on falling edges, so that no random number is taken.
+  task automatic sustained_reset();
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (16) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    wait_ready(3000, "sustained reset");
+  endtask
+
+  // one draw of sustained READs from a clean engine
+  task automatic sustained_draw(int draw, bit spread, int latency, output real rate);
+    logic [63:0] draw_state;
+    longint unsigned start;
+    longint unsigned middle;
+    longint unsigned stop;
+    longint unsigned beats_start;
+    longint unsigned beats_middle;
+    longint unsigned fills_start;
+    real first_half;
+    real second_half;
+    int window;
+    int qp;
+    logic [63:0] address;
+    logic [31:0] length;
+    logic [63:0] msn;
+    int qp_count;
+    int max_blocks;
+
+    // seed the draw from the run
+    draw_state = mix(run_seed + 64'(draw + 1) * 64'hD1B5_4A32_D192_ED03) | 64'h1;
+    if (draw > 0)
+      sustained_reset();
+    @(negedge clk);
+    host_seed = mix(draw_state);
+    host_reseed = 1'b1;
+    host_latency_max = latency;
+    host_latency_min = spread ? latency / 3 : latency;
+    @(negedge clk);
+    host_reseed = 1'b0;
+    // The first pair of draws keeps 16 QPs and READs of 1 to 4 KB, and the later ones
+    // draw 2 to 32 QPs and READs of up to 4 or 16 KB.
+    qp_count = 16;
+    max_blocks = 16;
+    if (draw >= 2) begin
+      qp_count = 2 << (next_random(draw_state) % 5);
+      max_blocks = next_random(draw_state) % 2 == 0 ? 16 : 64;
+    end
+    for (int q = 0; q < qp_count; q++) begin
+      next_psn[q] = 24'(next_random(draw_state));
+      mtu_code_of[q] = 3'(3 + next_random(draw_state) % 3);
+      msn = next_random(draw_state);
+      send_write(q, 8'h00, {12'h0, 24'(q), msn[23:0], mtu_code_of[q], 1'b1});
+    end
+
+    // Act on falling edges, because the bench models move on rising ones and the order would differ between simulators.
+    // Take each random number in its own statement, because the order of arguments is free.
+    window = spread ? SPREAD_WINDOW : FIXED_WINDOW;
+    // The first waves of fetches leave and return together, so the window starts after three latencies.
+    start = cycle_now + 3 * longint'(latency) + 600;
+    middle = start + longint'(window / 2);
+    stop = start + longint'(window);
+    qp = 0;
+    while (cycle_now < stop) begin
+      @(negedge clk);
+      if (request_queue.size() < 2 && bytes_owed < 65536) begin
+        address = next_random(draw_state) & 64'h3FF_FF00;
+        length = 32'(256 * (4 + next_random(draw_state) % (max_blocks - 3)));
+        issue_read(qp, address, length);
+        qp = (qp + 1) % qp_count;
+      end
+      if (cycle_now == start) begin
+        beats_start = response_beats;
+        fills_start = r_beats;
+        rready_low_count = 0;
+        seen_latency_min = 1 << 30;
+        seen_latency_max = 0;
+        seen_latency_sum = 0;
+        seen_latency_count = 0;
+        watch_rready = 1'b1;
+        if (draw == 0)
+          $display("FIGURE sustained_start_ns %.1f", $realtime);
+      end
+      if (cycle_now == middle)
+        beats_middle = response_beats;
+    end
+    watch_rready = 1'b0;
+    if (draw == 0)
+      $display("FIGURE sustained_stop_ns %.1f", $realtime);
+
+    first_half = real'(beats_middle - beats_start) / real'(middle - start);
+    second_half = real'(response_beats - beats_middle) / real'(stop - middle);
+    rate = real'(response_beats - beats_start) / real'(stop - start);
+    note($sformatf("draw %0d, %s latency, %0d QPs, READs of 1 to %0d KB: %.4f beats a cycle (halves %.4f and %.4f), axi_rready low under a beat in %0d cycles",
+                   draw, spread ? "spread" : "fixed", qp_count, max_blocks / 4, rate, first_half, second_half,
+                   rready_low_count));
+    note($sformatf("draw %0d: %.4f fills a cycle, host latency at the pins %0d to %0d cycles, %.1f on average over %0d fetches",
+                   draw, real'(r_beats - fills_start) / real'(stop - start), seen_latency_min, seen_latency_max,
+                   real'(seen_latency_sum) / real'(seen_latency_count), seen_latency_count));
+    if (rready_low_count != 0)
+      report_error($sformatf("draw %0d: axi_rready fell in %0d cycles with interleaved completions", draw,
+                             rready_low_count));
+
+    // The latencies must be the draw's, at least the stated one and spread down to a third of it.
+    if (seen_latency_count == 0 || seen_latency_max < latency || seen_latency_min < latency / 3
+        || (!spread && seen_latency_min < latency) || (spread && seen_latency_min > latency / 2))
+      report_error($sformatf("draw %0d: host latency at the pins %0d to %0d cycles, not the %s latency of %0d cycles",
+                             draw, seen_latency_min, seen_latency_max, spread ? "spread" : "fixed", latency));
+  endtask
+
   task automatic run_sustained();
     real latency_ns;
     int latency;
-    real rate[2];
-    longint unsigned window_start;
-    longint unsigned window_stop;
-    longint unsigned beats_before;
-    int qp;
-    watchdog_cycles = 60000;
+    real rate;
+    real lowest;
+    int lowest_draw;
+    watchdog_cycles = 150000;
     latency_ns = 700.0 + 6.25 * real'(tag_count - 96);
     latency = int'($ceil(latency_ns / period_ns));
-    note($sformatf("%0d tags, host latency %.1f ns = %0d cycles", tag_count, latency_ns, latency));
-    setup_qps(16, 3, 5);
-    wait_quiet(2000, "setup");
+    note($sformatf("%0d tags, host latency %.1f ns = %0d cycles, %0d draws each of fixed and spread latency",
+                   tag_count, latency_ns, latency, SUSTAINED_DRAWS));
     credit_delay_min = 2;
     credit_delay_max = 6;
     host_order = 1;
 
-    for (int spread = 0; spread < 2; spread++) begin
-      host_latency_max = latency;
-      host_latency_min = spread ? latency / 3 : latency;
-      window_start = cycle_now + longint'(latency) + 800;
-      window_stop = window_start + 3000;
-      qp = 0;
-
-      // aligned READs of 1 to 4 KB
-      while (cycle_now < window_stop) begin
-        if (request_queue.size() < 2 && bytes_owed < 65536) begin
-          issue_read(qp_list[qp], (next_random(random_state) & 64'h3FF_FF00), 32'(256 * random_range(4, 16)));
-          qp = (qp + 1) % qp_list.size();
-        end
-        @(posedge clk);
-        if (cycle_now == window_start) begin
-          beats_before = response_beats;
-          rready_low_count = 0;
-          watch_rready = 1'b1;
-        end
+    // alternate fixed and spread draws
+    lowest = 2.0;
+    lowest_draw = 0;
+    for (int draw = 0; draw < 2 * SUSTAINED_DRAWS; draw++) begin
+      sustained_draw(draw, draw % 2 == 1, latency, rate);
+      if (rate < lowest) begin
+        lowest = rate;
+        lowest_draw = draw;
       end
-      watch_rready = 1'b0;
-      rate[spread] = real'(response_beats - beats_before) / real'(window_stop - window_start);
-      note($sformatf("%s latency: %.4f beats a cycle, axi_rready low under a beat in %0d cycles",
-                     spread ? "spread" : "fixed", rate[spread], rready_low_count));
-      if (rready_low_count != 0)
-        report_error($sformatf("axi_rready fell in %0d cycles with interleaved completions", rready_low_count));
-      wait_quiet(20000, "sustained drain");
     end
+    sustained_reset();
 
-    if (rate[0] < 0.95 || rate[1] < 0.95)
-      report_error($sformatf("sustained rate %.4f fixed and %.4f spread, below 0.95 beats a cycle", rate[0], rate[1]));
-    $display("FIGURE sustained_beats_per_cycle %.4f", rate[0] < rate[1] ? rate[0] : rate[1]);
+    note($sformatf("lowest rate %.4f in draw %0d", lowest, lowest_draw));
+    if (lowest < 0.95)
+      report_error($sformatf("draw %0d sustained %.4f beats a cycle, below 0.95", lowest_draw, lowest));
+    $display("FIGURE sustained_beats_per_cycle %.4f", lowest);
     $display("FIGURE sustained_host_latency_ns %.1f", real'(latency) * period_ns);
     $display("FIGURE tags %0d", tag_count);
     port_blocking();
@@ -1670,8 +1773,8 @@ module rre_tb;
 
     // every QP at MTU 1024
     for (int q = 0; q < 256; q++) begin
-      next_psn[q] = 24'(next_random(random_state));
-      configure_qp(q, 1'b1, 3, 24'(next_random(random_state)));
+      next_psn[q] = 24'(random_word());
+      configure_qp(q, 1'b1, 3, 24'(random_word()));
     end
     wait_quiet(3000, "virus setup");
     credit_delay_min = 2;
@@ -1689,7 +1792,7 @@ module rre_tb;
     while (cycle_now < stop) begin
       if (request_queue.size() < 2 && bytes_owed < 65536) begin
         offset = random_range(1, 31);
-        issue_read(qp, (next_random(random_state) & 64'h3FF_FF00) + 64'(offset), 32'(1024 - offset));
+        issue_read(qp, (random_word() & 64'h3FF_FF00) + 64'(offset), 32'(1024 - offset));
         qp = (qp + 1) % 256;
       end
       @(posedge clk);
@@ -1863,6 +1966,8 @@ module rre_tb;
     longint unsigned sent;
     logic [63:0] value;
     logic [63:0] context_word;
+    logic [63:0] address;
+    int code;
     watchdog_cycles = 150000;
     host_latency_min = 20;
     host_latency_max = 80;
@@ -1996,11 +2101,15 @@ module rre_tb;
     host_latency_min = 100;
     host_latency_max = 400;
     for (int i = 0; i < 40; i++) begin
-      issue_read(5 + i % 2, 64'(next_random(random_state) & 64'hFFFFF), random_length());
+      address = random_word() & 64'hFFFFF;
+      issue_read(5 + i % 2, address, random_length());
       if (i % 5 == 0)
         send_query(5 + i % 2, 8'h00);
-      if (i % 13 == 0)
-        configure_qp(5 + i % 2, 1'b1, random_range(1, 5), 24'(next_random(random_state)));
+      if (i % 13 == 0) begin
+        code = random_range(1, 5);
+        address = random_word();
+        configure_qp(5 + i % 2, 1'b1, code, address[23:0]);
+      end
     end
     wait_quiet(40000, "read-backs during traffic");
     readback_between_continued();
@@ -2041,7 +2150,7 @@ module rre_tb;
     host_rvalid_percent = 80;
     host_exokay_percent = 20;
     for (int i = 0; i < 80; i++) begin
-      address = 64'h80000 + (next_random(random_state) & 64'hFFFF);
+      address = 64'h80000 + (random_word() & 64'hFFFF);
       issue_read(i % 3, address, random_length() % 32'd4000);
       while (request_queue.size() > 4)
         @(posedge clk);
@@ -2308,6 +2417,7 @@ module rre_tb;
     logic [11:0] status;
     longint unsigned armed;
     longint unsigned risen;
+    logic [63:0] address;
     watchdog_cycles = 150000;
 
     // traffic before
@@ -2327,8 +2437,10 @@ module rre_tb;
     note("start with READs in flight");
     host_latency_min = 1500;
     host_latency_max = 1800;
-    for (int i = 0; i < 12; i++)
-      issue_read(i % 6, 64'(next_random(random_state) & 64'hFFFFF), 32'(random_range(1, 3000)));
+    for (int i = 0; i < 12; i++) begin
+      address = random_word() & 64'hFFFFF;
+      issue_read(i % 6, address, 32'(random_range(1, 3000)));
+    end
     wait_taken(2000, "READs before the test");
     wait_cycles(50);
     if (host_outstanding == 0)
@@ -3259,6 +3371,7 @@ module rre_tb;
     void'($value$plusargs("seed=%d", seed_value));
     run_seed = seed_value * 64'h9E37_79B9_7F4A_7C15 + 64'(test_name.len());
     random_state = run_seed | 64'h1;
+    host_seed = run_seed ^ 64'h5851_F42D_4C95_7F2D;
     watchdog_cycles = 100000;
     for (int q = 0; q < 256; q++) begin
       next_psn[q] = '0;

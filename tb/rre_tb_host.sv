@@ -5,8 +5,6 @@ module rre_tb_host
 (
   input logic clk,
   input logic rst_n,
-  input logic [63:0] seed,
-
   input logic axi_arvalid,
   output logic axi_arready,
   input logic [6:0] axi_arid,
@@ -17,24 +15,7 @@ module rre_tb_host
   output logic [6:0] axi_rid,
   output logic [255:0] axi_rdata,
   output logic [1:0] axi_rresp,
-  output logic axi_rlast,
-
-  // settings
-  input int latency_min,
-  input int latency_max,
-  input int arready_percent,
-  input int rvalid_percent,
-  input int order,
-  input int first_beat_gap,
-  input int exokay_percent,
-  input logic hold_beats,
-  input int tag_count,
-
-  // counts
-  output int outstanding,
-  output longint unsigned address_count,
-  output longint unsigned beat_count,
-  output longint unsigned last_activity
+  output logic axi_rlast
 );
 
   localparam int ORDER_OLDEST = 0;
@@ -60,10 +41,15 @@ module rre_tb_host
   logic [7:0] waiting_length;
   owed_fetch_t taken;
 
+  function automatic logic [63:0] random_word();
+    random_state = random_step(random_state);
+    return random_value(random_state);
+  endfunction
+
   function automatic int random_below(int limit);
     if (limit <= 1)
       return 0;
-    return int'(next_random(random_state) % 64'(limit));
+    return int'(random_word() % 64'(limit));
   endfunction
 
   function automatic bit chance(int percent);
@@ -80,7 +66,7 @@ module rre_tb_host
     int best;
     int count;
     int index;
-    if (current >= 0 && can_send(current, at) && order == ORDER_OLDEST)
+    if (current >= 0 && can_send(current, at) && host_order == ORDER_OLDEST)
       return current;
     best = -1;
     count = 0;
@@ -88,7 +74,7 @@ module rre_tb_host
       index = (round_robin + step) % 128;
       if (can_send(index, at)) begin
         count++;
-        case (order)
+        case (host_order)
           ORDER_OLDEST: if (best < 0 || ready_at[index] < ready_at[best]) best = index;
           ORDER_ROUND_ROBIN: if (best < 0) best = index;
           default: if (random_below(count) == 0) best = index;
@@ -106,7 +92,7 @@ module rre_tb_host
     response = 2'b00;
     if (error_beats.exists(beat))
       response = error_beats[beat];
-    else if (chance(exokay_percent))
+    else if (chance(host_exokay_percent))
       response = 2'b01;
     axi_rvalid <= 1'b1;
     axi_rid <= 7'(id);
@@ -122,10 +108,10 @@ module rre_tb_host
     axi_rdata = '0;
     axi_rresp = '0;
     axi_rlast = 1'b0;
-    outstanding = 0;
-    address_count = 0;
-    beat_count = 0;
-    last_activity = 0;
+    host_outstanding = 0;
+    host_address_count = 0;
+    host_beat_count = 0;
+    host_last_activity = 0;
     current = -1;
     round_robin = 0;
     address_waiting = 1'b0;
@@ -145,13 +131,17 @@ module rre_tb_host
       // the host shares rst_n as ARESETn
       for (int i = 0; i < 128; i++)
         active[i] = 1'b0;
-      outstanding = 0;
+      host_outstanding = 0;
       current = -1;
       address_waiting = 1'b0;
       axi_rvalid <= 1'b0;
       axi_arready <= 1'b1;
-      random_state = seed | 64'h1;
+      random_state = host_seed | 64'h1;
     end else begin
+
+      // start a new draw of latencies
+      if (host_reseed)
+        random_state = host_seed | 64'h1;
 
       // check a waiting address
       if (address_waiting) begin
@@ -169,8 +159,8 @@ module rre_tb_host
       if (axi_arvalid && axi_arready) begin
         id = int'(axi_arid);
         beats = int'(axi_arlen) + 1;
-        address_count = address_count + 1;
-        last_activity = now;
+        host_address_count = host_address_count + 1;
+        host_last_activity = now;
         if (axi_araddr[4:0] != 0)
           report_error($sformatf("ARADDR %h is not a multiple of 32", axi_araddr));
         if (axi_arlen > 7)
@@ -187,25 +177,25 @@ module rre_tb_host
         if (!active[id]) begin
           key_of[id] = fetch_key(axi_araddr & ~64'h1F, beats);
           fetch_of[id] = taken;
-          latency = latency_min + random_below(latency_max - latency_min + 1);
+          latency = host_latency_min + random_below(host_latency_max - host_latency_min + 1);
           if (fetch_latency.exists(key_of[id]))
             latency = fetch_latency[key_of[id]];
-          gap_of[id] = fetch_gap.exists(key_of[id]) ? fetch_gap[key_of[id]] : first_beat_gap;
+          gap_of[id] = fetch_gap.exists(key_of[id]) ? fetch_gap[key_of[id]] : host_first_gap;
           active[id] = 1'b1;
           next_address[id] = axi_araddr & ~64'h1F;
           beats_left[id] = beats;
           beats_done[id] = 0;
           ready_at[id] = now + longint'(latency);
-          outstanding = outstanding + 1;
+          host_outstanding = host_outstanding + 1;
         end
       end
-      axi_arready <= chance(arready_percent);
+      axi_arready <= chance(host_arready_percent);
 
       // complete a beat
       if (axi_rvalid && axi_rready) begin
         id = int'(axi_rid);
-        beat_count = beat_count + 1;
-        last_activity = now;
+        host_beat_count = host_beat_count + 1;
+        host_last_activity = now;
         next_address[id] = next_address[id] + 32;
         beats_left[id] = beats_left[id] - 1;
         beats_done[id] = beats_done[id] + 1;
@@ -214,7 +204,7 @@ module rre_tb_host
           ready_at[id] = now + 1 + longint'(gap_of[id]);
         if (beats_left[id] == 0) begin
           active[id] = 1'b0;
-          outstanding = outstanding - 1;
+          host_outstanding = host_outstanding - 1;
           if (current == id)
             current = -1;
         end
@@ -224,7 +214,7 @@ module rre_tb_host
       // present or hold a beat
       if (!axi_rvalid || axi_rready) begin
         id = -1;
-        if (!hold_beats && chance(rvalid_percent))
+        if (!host_hold && chance(host_rvalid_percent))
           id = pick_fetch(now + 1);
         if (id >= 0) begin
           current = id;

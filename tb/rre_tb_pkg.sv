@@ -6,6 +6,25 @@ package rre_tb_pkg;
   int error_count = 0;
   longint unsigned cycle_now = 0;
 
+  // Host settings and counts live here rather than on the host's ports, because in
+  // the model that Verilator built, a task's change to a variable on an input port
+  // did not reach the host.
+  int host_latency_min = 4;
+  int host_latency_max = 4;
+  int host_arready_percent = 100;
+  int host_rvalid_percent = 100;
+  int host_order = 1;
+  int host_first_gap = 0;
+  int host_exokay_percent = 0;
+  bit host_hold = 1'b0;
+  logic [63:0] host_seed = '0;
+  bit host_reseed = 1'b0;
+  int tag_count = 0;
+  int host_outstanding = 0;
+  longint unsigned host_address_count = 0;
+  longint unsigned host_beat_count = 0;
+  longint unsigned host_last_activity = 0;
+
   // host memory offset
   logic [63:0] host_offset = 64'h9E3779B97F4A7C15;
 
@@ -154,12 +173,24 @@ package rre_tb_pkg;
     return 0;
   endfunction
 
-  // xorshift64* step
-  function automatic logic [63:0] next_random(inout logic [63:0] state);
-    state = state ^ (state >> 12);
-    state = state ^ (state << 25);
-    state = state ^ (state >> 27);
+  // xorshift64* state step and output
+  function automatic logic [63:0] random_step(logic [63:0] state);
+    logic [63:0] next;
+    next = state ^ (state >> 12);
+    next = next ^ (next << 25);
+    return next ^ (next >> 27);
+  endfunction
+
+  function automatic logic [63:0] random_value(logic [63:0] state);
     return state * 64'h2545F4914F6CDD1D;
+  endfunction
+
+  // Step a task's own state. A module steps its state in a function of its own,
+  // because the model that Verilator built lost the updates of a module variable
+  // passed to an inout argument, and every draw came out 0.
+  function automatic logic [63:0] next_random(inout logic [63:0] state);
+    state = random_step(state);
+    return random_value(state);
   endfunction
 
 endpackage
