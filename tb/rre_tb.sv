@@ -1760,6 +1760,9 @@ module rre_tb;
   endtask
 
   task automatic run_virus();
+    logic [63:0] virus_state;
+    logic [63:0] value;
+    logic [63:0] address;
     int steady;
     int qp;
     int offset;
@@ -1768,13 +1771,21 @@ module rre_tb;
     longint unsigned fills;
     longint unsigned drains;
     longint unsigned fetches;
+    longint unsigned writes;
     watchdog_cycles = 60000;
     steady = int'(20000.0 / period_ns) + 200;
+    virus_state = mix(run_seed ^ 64'h243F_6A88_85A3_08D3) | 64'h1;
+
+    // Repeat one random beat and its complement in memory, so that every bit of the
+    // fill and drain paths changes in every cycle.
+    memory_kind = MEMORY_ALTERNATE;
 
     // every QP at MTU 1024
     for (int q = 0; q < 256; q++) begin
-      next_psn[q] = 24'(random_word());
-      configure_qp(q, 1'b1, 3, 24'(random_word()));
+      next_psn[q] = 24'(next_random(virus_state));
+      mtu_code_of[q] = 3'd3;
+      value = next_random(virus_state);
+      send_write(q, 8'h00, {12'h0, value[47:0], 3'd3, 1'b1});
     end
     wait_quiet(3000, "virus setup");
     credit_delay_min = 2;
@@ -1785,30 +1796,41 @@ module rre_tb;
     host_latency_max = 600;
     host_order = 0;
 
-    // unaligned READs of four full fetches
+    // Send unaligned READs of four full fetches, and rewrite the context of a QP
+    // that has no READ in the engine whenever no READ is due. About 26 KB owed keeps
+    // a fill and a drain in every cycle and leaves the intake free for the writes
+    // most of the time, where 64 KB would keep READs waiting in it for tags.
     qp = 0;
+    writes = 0;
     start = cycle_now + 1200;
     stop = start + longint'(steady);
     while (cycle_now < stop) begin
-      if (request_queue.size() < 2 && bytes_owed < 65536) begin
-        offset = random_range(1, 31);
-        issue_read(qp, (random_word() & 64'h3FF_FF00) + 64'(offset), 32'(1024 - offset));
+      @(negedge clk);
+      if (request_queue.size() < 2 && bytes_owed < 26000) begin
+        offset = 1 + int'(next_random(virus_state) % 31);
+        address = (next_random(virus_state) & 64'h3FF_FF00) + 64'(offset);
+        issue_read(qp, address, 32'(1024 - offset));
         qp = (qp + 1) % 256;
+      end else if (request_queue.size() < 2) begin
+        value = next_random(virus_state);
+        send_write((qp + 128) % 256, 8'h00, {12'h0, value[47:0], 3'd3, 1'b1});
+        writes++;
       end
-      @(posedge clk);
       if (cycle_now == start) begin
         fills = r_beats;
         drains = response_beats;
         fetches = host_address_count;
-        $display("FIGURE virus_start_ns %.1f", real'(start) * period_ns);
+        writes = 0;
+        $display("FIGURE virus_start_ns %.1f", $realtime);
       end
     end
-    $display("FIGURE virus_stop_ns %.1f", real'(stop) * period_ns);
-    note($sformatf("steady state of %0d cycles: %.3f fills, %.3f drains and %.4f fetches a cycle", steady,
-                   real'(r_beats - fills) / real'(steady), real'(response_beats - drains) / real'(steady),
-                   real'(host_address_count - fetches) / real'(steady)));
+    $display("FIGURE virus_stop_ns %.1f", $realtime);
+    note($sformatf("steady state of %0d cycles: %.3f fills, %.3f drains, %.4f fetches and %.3f context writes a cycle",
+                   steady, real'(r_beats - fills) / real'(steady), real'(response_beats - drains) / real'(steady),
+                   real'(host_address_count - fetches) / real'(steady), real'(writes) / real'(steady)));
     $display("FIGURE virus_beats_per_cycle %.4f", real'(response_beats - drains) / real'(steady));
     wait_quiet(20000, "virus drain");
+    memory_kind = MEMORY_RANDOM;
   endtask
 
   // time one resident 4 KB response on QP 2

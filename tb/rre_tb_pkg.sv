@@ -69,9 +69,22 @@ package rre_tb_pkg;
     return z ^ (z >> 31);
   endfunction
 
+  // host memory kind
+  localparam int MEMORY_RANDOM = 0;
+  localparam int MEMORY_ALTERNATE = 1;
+  localparam int MEMORY_ALTERNATE_BLOCKS = 2;
+  int memory_kind = MEMORY_RANDOM;
+
   // host word at byte address 8 * word
+  // Alternating memory repeats one random beat and its complement, so that every bit of
+  // the read data changes from one beat to the next. The block kind draws a new beat for
+  // each 256-byte block.
   function automatic logic [63:0] host_word(logic [63:0] word);
-    return mix(word + host_offset);
+    case (memory_kind)
+      MEMORY_ALTERNATE: return mix({62'd0, word[1:0]} + host_offset) ^ {64{word[2]}};
+      MEMORY_ALTERNATE_BLOCKS: return mix({word[63:5], 3'd0, word[1:0]} + host_offset) ^ {64{word[2]}};
+      default: return mix(word + host_offset);
+    endcase
   endfunction
 
   // 32 bytes at any address
