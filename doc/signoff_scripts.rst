@@ -95,18 +95,49 @@ Power ratio
 The runner runs the bench's ``+test=virus`` and ``+test=sustained`` on the
 netlist, with the macros' models, and reads each run's steady-state window
 from its printout. The virus run prints ``virus_start_ns`` and
-``virus_stop_ns``. The sustained run measures its rate over the 3,000
-cycles before the line that gives its fixed-latency figure, and that window
-is used, because the fixed-latency half has the higher rate of the two.
+``virus_stop_ns`` around its 21,409-cycle steady state. The sustained run
+prints ``sustained_start_ns`` and ``sustained_stop_ns`` around the
+4,000-cycle window of its first draw, which has fixed latency, 16 QPs and
+READs of 1 to 4 KB, because the fixed-latency draws have the higher rate.
 Each run is then repeated, and the simulator records the activity of every
-net of the netlist over the window and stops at its end.
+net of the netlist over the window and stops at its end. Every flop starts
+from a random value, as in sign-off's netlist runs, because a register
+without a reset that starts unknown can stall the engine in a four-state
+simulation.
 
 ``scripts/power_ratio.tcl`` reads the typical libraries, the netlist and
 the functional constraints in OpenSTA, and sets each net's toggles and high
 time on every pin of the net. It reads one data pin back to confirm the
-units, and fails unless every record names a net of the netlist. The
-standard-cell power is the total less the macro group. The script prints
-both figures and their ratio, and fails below 1.15.
+units, and fails unless every record names a net of the netlist. It then
+prints a ``toggles:`` line for each wide bus and each macro enable, and the
+power groups. The standard-cell power is the total less the macro group.
+The runner prints both figures and their ratio, and fails below 1.15.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Nets
+   * - ``axi_rdata``
+     - the 256 read data inputs
+   * - ``R register``
+     - the fill's pin register (``u_fill.beat_data``)
+   * - ``bank write buffers``
+     - the four entries of each bank's write buffer
+   * - ``bank write data``, ``bank read data``
+     - ``wd_in`` and ``rd_out`` of the eight ``fakeram_256x128``
+   * - ``rotator stage 1``, ``rotator output``
+     - ``u_rotator.stage1_data`` and ``u_rotator.entry0_data``
+   * - ``rsp_data``
+     - the 256 response data outputs
+   * - ``ce_in``, ``we_in``, ``ren_in``, ``wen_in``
+     - the enables of each macro type
+
+Each line gives the toggles of a net in a ``clk`` cycle averaged over the
+bus (1 means that every bit changes in every cycle), the share of the
+window in which the nets are high, and the share in which they are
+unknown. For an enable, the high share is the share of cycles with an
+access. The simulator counts no toggle into or out of an unknown value.
 
 The activity is given as toggles per ``clk`` period, because this OpenSTA
 ignores ``set_power_activity -density``. Pins on the ungated ``clk`` net keep
@@ -114,6 +145,79 @@ the clock's own activity, which is the same. Time in which a net was
 unknown counts toward neither level. The placed netlist has no parasitics,
 so switching power on the wires is left out, and the figures are below
 sign-off's own power figure. The SRAMs have a typical view only.
+
+The virus workload
+~~~~~~~~~~~~~~~~~~
+
+The virus run keeps the clauses of the specification and fills them with
+as much switching as the engine allows. Host memory holds one random
+32-byte beat and its complement in turn, so every beat that the host
+returns is the complement of the one before it. The host returns whole
+fetches of eight beats that start on an even beat, so the complement
+holds across fetches too. The R register, the fill bus, the rotator and
+the response port therefore change every bit in every cycle, at every
+rotation. The READs are 1 KB less a random offset of 1 to 31 bytes, so
+each is four full fetches and every beat is rotated. The bench keeps
+about 26 KB owed, which holds a fill and a drain in every cycle, and
+between READs it writes a new MSN and destination QP into the context of
+a QP that has no READ in the engine. Credits return 2 or 3 cycles after
+each beat. No configuration read is sent, because each read-back takes a
+response cycle from the drain.
+
+Two patterns are left out on purpose. A bank takes two beats from each
+fetch, four cycles apart, and a beat and its complement cannot alternate
+in both the fill order and that order, so the bank's write data changes in
+about a quarter of its bits a cycle. Each write buffer entry is loaded
+once in 16 cycles and keeps the same beat, so the entries hold still.
+
+Measured on the layout of commit 33f58a9 (RTL frozen at 176f300), whose
+netlist has no ``tdo_en`` yet, so a copy of it with ``tdo_en`` tied low
+was simulated:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Virus
+     - Sustained
+   * - ``axi_rdata``, ``R register``
+     - 0.997
+     - 0.495
+   * - ``bank write buffers``
+     - 0.032
+     - 0.031
+   * - ``bank write data``
+     - 0.252
+     - 0.227
+   * - ``rotator stage 1``
+     - 0.988
+     - 0.496
+   * - ``rotator output``, ``rsp_data``
+     - 0.972
+     - 0.496
+   * - ``fakeram_256x64`` access share
+     - 0.328
+     - 0.052
+   * - sequential power
+     - 14.965 mW
+     - 12.287 mW
+   * - combinational power
+     - 7.926 mW
+     - 5.045 mW
+   * - clock network power
+     - 4.792 mW
+     - 4.776 mW
+   * - standard cells
+     - 27.680 mW
+     - 22.107 mW
+
+The ratio is 1.252, against at least 1.15. The clock network and the
+clocked registers take 17.1 mW of the sustained figure, and no workload
+moves that part, so the virus gains its 5.6 mW in the data paths. ``bank read data`` reads 0,
+because the macro models drive an unknown value in every cycle without a
+read, 75% of the window, so the nets behind the banks count no toggles in
+either run. The ratio is therefore low by the switching of the bank read
+path in both runs.
 
 Layout metrics
 --------------
@@ -254,15 +358,15 @@ Each script was run once on a bad input from ``tests/scripts_fail/``.
    reset x: FAIL req_ready never rose in 600 cycles
    RESET FAIL
 
-``tools/power_ratio.sh build/scripts/3_place.v
-tests/scripts_fail/power_swapped_runs.txt`` printed::
+``tools/power_ratio.sh`` with ``tests/scripts_fail/power_swapped_runs.txt``,
+on the netlist of the power ratio section, printed::
 
-   power ratio: virus window 1766.2 to 4595.2 ns
-   power ratio: sustained window 2121.8 to 22310.4 ns
-   power ratio: virus standard cells 21.014 mW
-   power ratio: sustained standard cells 21.818 mW
-   power ratio: virus 21.014 mW, sustained 21.818 mW, ratio 0.963 (target at least 1.15)
-   power ratio: FAIL ratio 0.963 is below 1.15
+   power ratio: virus window 2934.7 to 6694.7 ns
+   power ratio: sustained window 2116.9 to 22241.3 ns
+   power ratio: virus standard cells 22.107 mW
+   power ratio: sustained standard cells 27.680 mW
+   power ratio: virus 22.107 mW, sustained 27.680 mW, ratio 0.799 (target at least 1.15)
+   power ratio: FAIL ratio 0.799 is below 1.15
 
 The metrics script on ``metrics_small.def`` printed::
 

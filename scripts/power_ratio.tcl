@@ -32,6 +32,7 @@ set inside 0
 set records 0
 set unknown 0
 set groups [dict create]
+set unknown_time [dict create]
 while { [gets $file line] >= 0 } {
   regexp {^\(DURATION\s+(\d+)\)} $line -> duration
   if { [regexp {^\(TIMESCALE\s+(\d+)\s*(ps|ns|fs)\)} $line -> count unit] } {
@@ -41,8 +42,9 @@ while { [gets $file line] >= 0 } {
   } elseif { $inside && [regexp {^\((\S+) \(T0 (\d+)\) \(T1 (\d+)\).*\(TC (\d+)\)\)$} $line -> name t0 t1 toggles] } {
     dict lappend groups "$toggles $t0 $t1" [string map {\\ ""} $name]
     incr records
-    if { [regexp {\(TX ([1-9]\d*)\)} $line] } {
+    if { [regexp {\(TX ([1-9]\d*)\)} $line -> unknown_ticks] } {
       incr unknown
+      dict set unknown_time [string map {\\ ""} $name] $unknown_ticks
     }
   }
 }
@@ -96,6 +98,69 @@ puts "power: $matched of $records records matched, $netlist_nets nets in the net
 if { $matched < $records || $matched < 0.99 * $netlist_nets } {
   error "the activity does not cover the netlist"
 }
+
+# Report the toggle rate of each wide bus over the window
+# A rate of 1 means that every bit changes in every clk cycle. The rate of a net is
+# read from one of its cell pins, because ports and macro pins keep their defaults.
+# A net that never toggled has no annotation and counts as 0. The simulator counts no
+# toggle into or out of an unknown value, so the share of the window in which the
+# net was unknown is given too.
+proc bus_rate { label nets } {
+  global period duration unknown_time
+  set count 0
+  set toggles 0.0
+  set high 0.0
+  set unknown 0.0
+  foreach net $nets {
+    set name [get_full_name $net]
+    if { [dict exists $unknown_time $name] } {
+      set unknown [expr { $unknown + double([dict get $unknown_time $name]) / $duration }]
+    }
+    set density 0.0
+    set duty 0.0
+    foreach pin [get_pins -quiet -of_objects $net] {
+      lassign [get_property $pin activity] pin_density pin_duty origin
+      if { $origin == "user" } {
+        set density $pin_density
+        set duty $pin_duty
+        break
+      }
+    }
+    set toggles [expr { $toggles + $density * $period }]
+    set high [expr { $high + $duty }]
+    incr count
+  }
+  if { $count == 0 } {
+    error "no nets for $label"
+  }
+  puts [format "toggles: %-26s %5d nets  %.3f toggles a cycle  %.3f of the time high  %.3f unknown" $label \
+    $count [expr { $toggles / $count }] [expr { $high / $count }] [expr { $unknown / $count }]]
+}
+
+proc cell_output_nets { pattern } {
+  set pins [get_pins -quiet -of_objects [get_cells -quiet $pattern] -filter "direction == output"]
+  return [get_nets -quiet -of_objects $pins]
+}
+
+proc macro_nets { macro pattern } {
+  set cells [get_cells -quiet -filter "ref_name == $macro" *]
+  return [get_nets -quiet -of_objects [get_pins -quiet -of_objects $cells -filter "name =~ $pattern"]]
+}
+
+bus_rate "axi_rdata" [get_nets -quiet axi_rdata*]
+bus_rate "R register" [cell_output_nets *u_fill.beat_data*]
+bus_rate "bank write buffers" [cell_output_nets *u_rob_bank*g_entry*data*]
+bus_rate "bank write data" [macro_nets fakeram_256x128 wd_in*]
+bus_rate "bank read data" [macro_nets fakeram_256x128 rd_out*]
+bus_rate "rotator stage 1" [cell_output_nets *u_rotator.stage1_data*]
+bus_rate "rotator output" [cell_output_nets *u_rotator.entry0_data*]
+bus_rate "rsp_data" [get_nets -quiet rsp_data*]
+foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_256x32} {
+  bus_rate "$macro ce_in" [macro_nets $macro ce_in]
+  bus_rate "$macro we_in" [macro_nets $macro we_in]
+}
+bus_rate "fakeregfile_128x64 ren_in" [macro_nets fakeregfile_128x64 ren_in]
+bus_rate "fakeregfile_128x64 wen_in" [macro_nets fakeregfile_128x64 wen_in]
 
 # Split the total into macros and standard cells
 # design_power gives internal, switching, leakage and total power of the whole design,
