@@ -10,10 +10,6 @@ work=$build/power
 cells=$build/cells
 target=1.15
 
-# The sustained run measures its rate over the 3,000 cycles before it prints the
-# fixed-latency figure, and that window is taken here.
-sustained_cycles=3000
-
 fail() {
   echo "power ratio: FAIL $*"
   exit 1
@@ -53,32 +49,25 @@ ls "$cells"/primitives_*.v "$cells"/cells_*.v > "$work/files.f"
   echo "$root/scripts/power_ratio.sv"
 } >> "$work/files.f"
 
+# Start every flop from a random value, as sign-off's netlist runs do, because a
+# register without a reset that starts unknown can hold the engine in four states.
 simulate() {
   local log=$1
   shift
   # shellcheck disable=SC2068
   timeout 900 poppy sim -f "$work/files.f" --top power_ratio -nospecify --timescale 1ns/1ps \
-    --threads "$threads" $@ > "$log" 2>&1
+    --threads "$threads" --build-threads "$threads" -initreg random:1 $@ > "$log" 2>&1
   local status=$?
   [ $status -ne 124 ] || fail "the simulation timed out after 900 s (see $log)"
   [ $status -eq 0 ] || fail "the simulator ended with exit $status (see $log)"
 }
 
 # Find each run's steady-state window in its printout
-# The virus run prints its window. The sustained run prints the cycle that ends its
-# fixed-latency window.
+# The virus run prints its window, and the sustained run prints the window of its
+# first fixed-latency draw.
 window() {
-  local log=$1
-  local period
-  period=$(awk '/^rre_tb: test/ { print $(NF - 1) }' "$log")
-  [ -n "$period" ] || fail "no clk period in $log"
-  if grep -q '^FIGURE virus_start_ns' "$log"; then
-    awk '/^FIGURE virus_start_ns/ { start = $3 } /^FIGURE virus_stop_ns/ { stop = $3 }
-      END { if (stop > start) print start, stop }' "$log"
-  elif grep -q 'fixed latency:' "$log"; then
-    awk -v period="$period" -v cycles="$sustained_cycles" '/fixed latency:/ {
-      stop = substr($1, 2, length($1) - 2); printf "%.1f %.1f\n", (stop - cycles) * period, stop * period; exit }' "$log"
-  fi
+  awk '/^FIGURE (virus|sustained)_start_ns / { from = $3 } /^FIGURE (virus|sustained)_stop_ns / { to = $3 }
+    END { if (to > from) print from, to }' "$1"
 }
 
 declare -A power
@@ -119,7 +108,7 @@ for run in virus sustained; do
 done
 wait
 for run in virus sustained; do
-  grep '^power:' "$work/$run.power.log" | sed "s/^power:/power ratio: $run/"
+  grep -E '^(power|toggles):' "$work/$run.power.log" | sed -E "s/^(power|toggles):/power ratio: $run/"
   power[$run]=$(awk '/^power: standard cells/ { print $4 }' "$work/$run.power.log")
   [ -n "${power[$run]}" ] || fail "no power figure for the $run run (see $work/$run.power.log)"
 done
