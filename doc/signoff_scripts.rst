@@ -164,11 +164,12 @@ a QP that has no READ in the engine. Credits return 2 or 3 cycles after
 each beat. No configuration read is sent, because each read-back takes a
 response cycle from the drain.
 
-Two patterns are left out on purpose. A bank takes two beats from each
-fetch, four cycles apart, and a beat and its complement cannot alternate
-in both the fill order and that order, so the bank's write data changes in
-about a quarter of its bits a cycle. Each write buffer entry is loaded
-once in 16 cycles and keeps the same beat, so the entries hold still.
+Two buses cannot reach full switching with any payload. A bank takes two
+beats from each fetch, four cycles apart, and a beat and its complement
+cannot alternate in both the fill order and that order, so the bank's
+write data changes in about a quarter of its bits a cycle. Each write
+buffer entry is loaded once in 16 cycles, so its bits change at most once
+in 16 cycles.
 
 Measured on the layout of commit 33f58a9 (RTL frozen at 176f300), whose
 netlist has no ``tdo_en`` yet, so a copy of it with ``tdo_en`` tied low
