@@ -256,3 +256,16 @@ with the layout estimate of synthesis in the notes.
      - The four checks passed. 2,863 hold and 1,961 setup cells (6,822 and
        7,789 before). Insertion 339.3 ps, skew 59.4 ps. Request pin
        registers kept by the west edge.
+   * - `signoff-d0f6bf6 <signoff-d0f6bf6.rst>`_
+     - 2026-12-23
+     - d0f6bf6
+     - whole sign-off with --record, on the layout of d0f6bf6
+     - +22.4 ps
+     - 0
+     - +9.5 ps
+     - 0 (routed)
+     - 0
+     - 62,987 cells, 57.2%
+     - SIGNOFF FAIL on ir alone: VSS 4.29% on one rail segment over the
+       QP context's halo, VDD 1.65%. Every other check passed. Power
+       ratio 1.035.

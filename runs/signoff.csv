@@ -9,17 +9,17 @@ rre,bench_tags,96
 rre,bench_virus_beats_per_cycle,0.9999
 rre,bench_virus_start_ns,2122.7
 rre,bench_virus_stop_ns,22311.4
-rre,cell_area_um2,11337
+rre,cell_area_um2,11003.7
 rre,core_area_um2,41539.3
 rre,die_area_um2,42691.3
-rre,excepted_endpoints,306
+rre,excepted_endpoints,312
 rre,exceptions,27
-rre,hold_slack_ns,0.005144
+rre,hold_slack_ns,0.009548
 rre,max_delays_ns,0.943
 rre,period_ns,0.943
-rre,power_mw,64.4571
-rre,setup_slack_ns,0.026241
+rre,power_mw,66.6648
+rre,setup_slack_ns,0.022427
 rre,sustained_latency_margin_ns,0.6
-rre,synth_cells,53048
-rre,timed_endpoints,105600
-rre,wire_length_um,777106
+rre,synth_cells,53051
+rre,timed_endpoints,105609
+rre,wire_length_um,755329

@@ -9,88 +9,121 @@ It is one flat hardened block, `rre`, in ASAP7 at 1.06 GHz, with 96 fetch
 tags and 11 SRAM macros. The specification, interface and
 microarchitecture are in [doc/](doc/).
 
-![Routed layout of rre at the RTL freeze, M1 to M7](runs/layout-freeze.png)
+![Routed layout of rre, M1 to M7 (commit d0f6bf6)](runs/layout-final.png)
 
-**RTL freeze.** The RTL is frozen at commit 176f300, with the outline
+**RTL freeze.** The RTL was frozen at commit 176f300, with the outline
 437.994 x 97.47 um (4.49:1) sized for 54% utilization; see the
-specification, section Floorplan. After the freeze, an RTL change needs a
-reason from a report, a review or a failing test, named in its commit.
+specification, section Floorplan. The outline stays fixed (it is a
+sign-off goal). One RTL change was made after the freeze, with its reason
+in its commit (327866c): the TAP's output enable `tdo_en`.
 
-**Sign-off: SIGNOFF PASS, with three of the project's own targets
-missed.** `make signoff` in a clean checkout of commit 33f58a9 (run
-rebuild-33f58a9) rebuilt the block to GDS, and every sign-off check passed
-all its items but `record`, whose recorded wire length came from an older
-layout (2.6% off, against 2%). The whole run, repeated on that build with
-`--record`, ended in SIGNOFF PASS, and runs/signoff.csv holds its figures.
-The table gives each target against the latest measured figure and the
-run that produced it. Three of the project's own
-targets are missed, and each stands in [signoff/pending](signoff/pending)
-with its figure.
+**Sign-off: not signed off.** The whole sign-off run on the layout of
+commit d0f6bf6 (run signoff-d0f6bf6, recorded in runs/signoff.csv) ended
+in SIGNOFF FAIL on one check, `ir`: VSS drops 4.29% on one M1 rail
+segment over the halo of the QP context macro, where a clock leaf buffer
+of the new tree draws its current through 14 um of rail that reaches the
+grid only at one end. Every other check passed all its items. The miss,
+with its cause and fix, stands in [signoff/pending](signoff/pending)
+beside three of the project's own targets that are still missed. The
+table gives each target against the latest measured figure and the run
+that produced it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| sustained rate, 96 tags at 700 ns, lower of fixed and spread latency | at least 0.95 beats a cycle | 0.979 on the RTL; 0.925 on the netlist with another random draw | rebuild-33f58a9 |
-| resident 4 KB response, worst of MTU 256 and 4096, aligned and not | at most 144 cycles | 136 | rebuild-33f58a9 |
-| idle head-of-line beat, worst bank | at most 12 cycles | 12 | rebuild-33f58a9 |
-| testbench runs, RTL and both netlists | all 12 pass | all 12 | rebuild-33f58a9 |
-| coverage, lines and branches | at least 90% | 99.0% and 98.4% | rebuild-33f58a9 |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | sign-off's mutants check on fd01a6d |
-| setup slack, all modes, slow corner | at least 0 | +26.2 ps | rebuild-33f58a9 |
-| hold slack, all modes, fast corner | at least 0 | +5.1 ps | rebuild-33f58a9 |
-| static IR drop at the virus power, each rail | at most 2.4% | 1.30% and 1.30% | rebuild-33f58a9 |
-| router markers, DRC, LVS | none | 0, clean, clean | rebuild-33f58a9 |
-| clock insertion delay, registers and macro pins (slow, late derate) | at most 350 ps | 337.3 ps | rebuild-33f58a9 |
-| clock skew, registers and macro pins (slow) | at most 80 ps | 51.8 ps | rebuild-33f58a9 |
-| port registers from the mean clock arrival | within 47 ps | 23.5 ps | rebuild-33f58a9 |
-| clock pin slew, typical corner | at most 60 ps | 31.7 ps | rebuild-33f58a9 |
-| utilization, cells and macros over the core | 54% when sized | 58.0% after routing | rebuild-33f58a9 |
-| SLVT share of cells | at most 32% | 6.0% | rebuild-33f58a9 |
-| cells | about 50,000 | 53,048 synthesized, 70,596 placed | rebuild-33f58a9 |
-| virus against sustained standard-cell power | at least 1.15 | 1.046 | rebuild-33f58a9 |
-| scan chains, shift through each | 8 | 8 chains of 2,061 flops, all shift | rebuild-33f58a9 |
-| control outputs after reset from X | known | all 7 known for 600 cycles | rebuild-33f58a9 |
+| sustained rate, 96 tags at 700 ns, fixed latency | at least 0.95 beats a cycle | 0.976 to 0.986 over eight draws | core bench, commit 6d10514 |
+| sustained rate, 96 tags, latencies spread from 233 to 700 ns | at least 0.95 beats a cycle | 0.901 to 0.933 over eight draws (missed) | core bench, commit 6d10514 |
+| resident 4 KB response, worst of MTU 256 and 4096, aligned and not | at most 144 cycles | 136 | signoff-d0f6bf6 |
+| idle head-of-line beat, worst bank | at most 12 cycles | 12 | signoff-d0f6bf6 |
+| testbench runs, RTL and both netlists | all pass | all 12 on each with a host that drew no random values; with the random host, sustained fails (0.910) | signoff-d0f6bf6, commit 634fc2e |
+| coverage, lines and branches | at least 90% | 99.0% and 98.6% | signoff-d0f6bf6 |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | signoff-d0f6bf6 |
+| setup slack, all modes, slow corner | at least 0 | +22.4 ps | signoff-d0f6bf6 |
+| hold slack, all modes, fast corner | at least 0 | +9.5 ps | signoff-d0f6bf6 |
+| static IR drop at the virus power, each rail | at most 2.4% | VDD 1.65%, VSS 4.29% (missed) | signoff-d0f6bf6 |
+| router markers, DRC, LVS | none | 0, clean, clean | signoff-d0f6bf6 |
+| clock insertion delay, registers and macro pins (slow, late derate) | at most 350 ps | 339.3 ps (236.8 ps fast) | signoff-d0f6bf6, lay-final |
+| clock skew, registers and macro pins (slow) | at most 80 ps | 59.4 ps | signoff-d0f6bf6 |
+| port registers from the mean clock arrival | within 47 ps | 17.9 ps | signoff-d0f6bf6 |
+| clock pin slew, typical corner | at most 60 ps | 28.9 ps | signoff-d0f6bf6 |
+| utilization, cells and macros over the core | 54% when sized | 57.2% after routing | signoff-d0f6bf6 |
+| SLVT share of cells | at most 32% | 4.3% | signoff-d0f6bf6 |
+| cells | about 50,000 | 53,051 synthesized, 62,987 placed (missed) | signoff-d0f6bf6 |
+| virus against sustained standard-cell power | at least 1.15 | 1.035 (missed) | signoff-d0f6bf6 |
+| scan chains, shift through each | 8 | 8 chains of 2,061 flops, all shift | signoff-d0f6bf6 |
+| control outputs after reset from X | known | all 8 known for 600 cycles | signoff-d0f6bf6 |
 
-The records behind each run are in [runs/](runs/README.rst). Figures that
-rest on the SRAMs' typical-only views (timing through the macros, macro
-power and so IR drop) are estimates.
+The records behind each run are in [runs/](runs/README.rst), with the
+five worst setup and hold paths of each mode and the worst IR instances
+of the last run in runs/signoff-d0f6bf6.rst. Figures that rest on the
+SRAMs' typical-only views (timing through the macros, macro power and so
+IR drop) are estimates. The placed cells by class (metrics script, run
+signoff-d0f6bf6): 52,625 logic cells from synthesis, 5,957 taps and well
+ties, 3,512 repeaters and port buffers, 2,863 hold cells, 1,961 setup
+repair buffers, 1,618 clock buffers and 408 clock gates.
 
 ## What is closed and what is open
 
 Closed: the specification, interface and review table; the Murphi models
 of the completion protocol and of the fetch-issue and drain pipeline; the
-reference model and its case files; the full-size RTL of every unit and
-macro, frozen; the self-checking testbench, whose 12 runs pass on the RTL
-and on the synthesized and final netlists; coverage and mutants in CI;
-constraints for the three modes; synthesis; scan with eight chains
-stitched by location and clock domain; the equivalence of the placed,
-scan-stitched netlist with the RTL, proved in two steps in CI (placed
-against synthesized, synthesized against the RTL), and of the final
-netlist in sign-off; the clock tree within 350 ps and 80 ps with the
-macro clock pins; and a flow to GDS that `make signoff` rebuilds from a
-clean checkout, whose layout passes every item of every sign-off check.
+reference model with the order across QPs and the bound on a waiting
+read-back; the full-size RTL of every unit and macro; the self-checking
+testbench, whose 12 runs pass on the RTL and on the synthesized and final
+netlists; coverage and mutants in CI; constraints for the three modes;
+synthesis; scan with eight chains stitched by location and clock domain;
+the equivalence of the placed, scan-stitched netlist with the RTL in CI,
+and of the final netlist in sign-off; a clock tree whose SRAM clock pins
+arrive ahead of their registers, within 350 ps and 80 ps; hold repair
+with the kit's delay cells; the hand-off views (`make handoff`, the small
+ones committed in views/ and compared by sign-off's `rebuilt` check); the
+power and IR document (doc/power_integrity.rst) and the integration
+notes; and planted faults for the review's findings (signoff/rre.faults.toml).
 
-Open, with their figures in signoff/pending: the placed cell count
-(70,596 against about 50,000, most of the excess being hold buffers at
-the SRAM inputs and setup repair buffers), the power ratio of the virus
-run (1.046 against 1.15), and the sustained rate with spread latencies,
-which falls to 0.925 for another random draw of the same run. Weaknesses
-found along the way and not mended: the TAP drives `tdo` low outside the
-shift states, since the block has no three-state output; three mutants
-survive. One (the drain's follow lookup after a skipped head) appears to
-change nothing at the ports: the stale lookup lasts one cycle, in which
-the current fetch can end only by ending its packet, and the stale tag
-can then never be started. That is reasoning, not a proof. Two change behaviour that the interface document does not state:
-the scheduler's waiting flag stuck at 1 restarts the round-robin round
-after an idle moment, and the read-back priority stuck off lets a
-waiting read-back wait for as long as packets chain back to back. The
-document should bound both (a QP that has sent waits for every other
-ready QP, across idle periods; a waiting read-back leaves at the next
-packet boundary), and the bench should then check them. The clock tree is the tree
-builder's balanced tree with its upper nets ruled on M6 and M7, not the
-plan's trunk with taps, because that trunk gave 471 ps of skew with the
-gated branches; the insertion delay moved by 18 ps between the layouts of
-two netlists that differ only in the TAP (355.6 ps in run clock-insertion,
-337.3 ps at the freeze), so its margin of 12.7 ps is thin.
+Open, with their figures in signoff/pending:
+
+- IR drop on VSS (4.29%) on one rail segment over the QP context macro's
+  halo; the grid needs a via from the rails to the macro grid's straps
+  there. The figures of the power document and of the integration notes
+  come from the earlier layout of run rebuild-33f58a9 (1.30% per rail)
+  and must be taken again after that fix.
+- The sustained rate with spread host latencies: 0.901 to 0.933 at 96
+  tags. A tag waits for slower fetches ahead of it in PSN order, and
+  four RTL attempts, 128 tags among them, missed 0.95; it needs fetch
+  state beyond the 96 tags, an architecture change.
+- The placed cell count: 62,987 against about 50,000; synthesis alone
+  gives 52,625 logic cells.
+- The power ratio of the virus run: 1.035 against 1.15 in run
+  signoff-d0f6bf6, with the old virus workload (see below for the new one).
+
+Weaknesses found and not yet mended:
+
+- Until commit 634fc2e the testbench's host model lost every update of
+  its random state in the RTL simulator, so every random choice came out
+  0: spread latencies were all at the minimum and ready and valid were
+  never withheld. Run signoff-d0f6bf6 (sustained 0.979, coverage, mutants)
+  and every earlier bench figure came from that host. With the random
+  host, the sustained run fails on its spread-latency draws (lowest
+  0.910), and sign-off's coverage and mutants checks, which need every
+  run to pass, cannot run until it passes; both are listed in
+  signoff/pending. The new power virus, which complements every data bit
+  on every beat, gives a ratio of 1.252 on a copy of the netlist of run
+  rebuild-33f58a9 with `tdo_en` tied low; it has not yet been measured on
+  the layout of d0f6bf6.
+- The monitor of the order rules (tb/rre_tb_rules.sv) is committed but
+  not yet instantiated in the testbench, so the two survivors it kills in
+  a trial (the round-robin restart after idle and the read-back wait)
+  still survive in the sign-off run.
+- The third survivor, the drain's follow lookup after a skipped head, is
+  undecided: the equivalence checker gave no answer within 30 minutes
+  (tools/follow_equiv.sh), and the argument in the microarchitecture
+  document is not a proof.
+- Four review findings have planted faults that no test catches (the
+  beat-valid bit set at write-buffer entry and `axi_rready` a beat late
+  appear masked by the drain's bank back-off; the memory test clearing
+  the builder's beat count; a continued packet skipping its copy of the
+  shared beat, which no run reaches). The faults check was not part of
+  run signoff-d0f6bf6.
+- The mode constraints source sign-off's own SDC helper, so the top
+  level needs an equivalent of it to read them.
 
 ## Building
 
@@ -111,7 +144,8 @@ Murphi models. Make `build/` a link to a folder with room for the layout
 | `make layout-final` | clock tree, repair, routing, the routing ECO, fill and GDS |
 | `make equiv EQUIV_NETLIST=...` | equivalence of a netlist with the RTL |
 | `make signoff` | the whole sign-off run on the finished layout, then the project's own checks |
-| `make handoff` | GDS, abstract, netlist, timing models, SPEF, constraints and IR maps |
+| `make handoff` | GDS, abstract, netlists, timing models and SPEF of each corner, constraints, scan and test descriptions and IR maps into `build/handoff/` |
+| `make ir-report` | IR maps, power by class and the run with one bump a rail left out, from the last sign-off run |
 | `make model` | the Murphi models (outside CI) |
 
 ## Layout of the repository
@@ -126,6 +160,7 @@ Murphi models. Make `build/` a link to a folder with room for the layout
 | `flow/` | floorplan, grid, placement, scan, clock tree, routing and ECO scripts |
 | `scripts/` | the floorplan check, pictures, bump sources, hand-off views and the project's own sign-off scripts |
 | `signoff/` | the sign-off configuration, the locked limits and the open items |
-| `doc/` | specification, interface, microarchitecture, integration notes, design review, protocol models, own sign-off scripts |
+| `doc/` | specification, interface, microarchitecture, integration notes, power and IR drop, design review, protocol models, own sign-off scripts |
+| `views/` | the committed hand-off views (abstract, timing models, scan and test descriptions), written by `make handoff` |
 | `runs/` | the table of runs and a record of each |
 | `tools/` | everything that names the team's four tools |
