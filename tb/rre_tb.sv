@@ -132,6 +132,9 @@ module rre_tb;
     .axi_rlast(axi_rlast)
   );
 
+  // response order rules
+  rre_tb_rules u_rules (.*);
+
   // bench types
 
   typedef struct {
