@@ -38,14 +38,17 @@ else
 fi
 [ -n "$virus_args" ] && [ -n "$sustained_args" ] || fail "the run list needs a virus and a sustained line"
 
+# Take the bench files from the design description
+bench_files=$(python3 -c 'import json, sys; print("\n".join(sys.argv[2] + "/" + name for name in json.load(open(sys.argv[1]))["bench"]["files"]))' \
+  "$root/design.json" "$root") || fail "design.json has no bench file list"
+[ -n "$bench_files" ] || fail "design.json lists no bench files"
+
 ls "$cells"/primitives_*.v "$cells"/cells_*.v > "$work/files.f"
 {
   echo "$netlist"
   echo "$root/tb/models/rre_fault_pkg.sv"
   ls "$root"/tb/models/fake*.sv
-  echo "$root/tb/rre_tb_pkg.sv"
-  echo "$root/tb/rre_tb_host.sv"
-  echo "$root/tb/rre_tb.sv"
+  echo "$bench_files"
   echo "$root/scripts/power_ratio.sv"
 } >> "$work/files.f"
 
