@@ -269,3 +269,17 @@ with the layout estimate of synthesis in the notes.
      - SIGNOFF FAIL on ir alone: VSS 4.29% on one rail segment over the
        QP context's halo, VDD 1.65%. Every other check passed. Power
        ratio 1.035.
+   * - `signoff-9658d39 <signoff-9658d39.rst>`_
+     - 2026-12-24
+     - 9658d39
+     - whole sign-off with --record, on the layout of f6a6587
+     - +30.7 ps
+     - 0
+     - +2.4 ps
+     - 0 (routed)
+     - 0
+     - 62,702 cells, 57.2%
+     - SIGNOFF FAIL. IR passes (VDD 1.85%, VSS 2.05%) with the rows cut
+       clear of the macro grids; ir fails only on its stale pending row.
+       Sustained draws fail (0.910), and with them goals and one fault.
+       Power ratio 1.212. Clock skew with macro pins 82.2 ps (fail).
