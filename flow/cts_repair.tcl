@@ -94,11 +94,11 @@ proc collect_trunks { } {
 # Schedule each macro clock pin as early as the skew limit allows
 # An early SRAM clock covers most of the 50 ps hold time of its inputs, whose
 # registers launch late, and gives the 218 ps read more of the period. Each
-# pin aims at the latest register less the skew budget. The budget keeps 30 ps
-# of the 80 ps limit, because the registers came out up to 16 ps later once
-# routed, while the macro pins, fed from trunk nets, kept their time within
-# 10 ps.
-set skew_budget 50.0
+# pin aims at the latest register less the skew budget. The budget keeps 38 ps
+# of the 80 ps limit, because the registers behind a tag's clock gate came out
+# up to 32 ps later once routed, while the macro pins, fed from trunk nets,
+# kept their time within 10 ps.
+set skew_budget 42.0
 set trunks [collect_trunks]
 set floor [expr { $::latest_register - $skew_budget }]
 puts [format "Clock repair: latest register %.1f ps, macro pins not before %.1f ps" $::latest_register $floor]

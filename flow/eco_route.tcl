@@ -83,6 +83,80 @@ proc touched_nets { markers reach } {
   return $touched
 }
 
+# Mend thin hold on the extracted wires
+# The repair on the global routes keeps 15 ps of hold margin, but a few short
+# register paths read up to 13 ps worse once extracted (2.4 ps at sign-off).
+# Raising the margin to 25 ps added 7,500 delay cells, so only the endpoints
+# under the target on the extracted wires get one delay cell each, and only
+# where their setup slack leaves room for it.
+set hold_target 10.0
+set setup_room 40.0
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+set hold_before [worst_slack -corner fast -min]
+set hold_pins {}
+foreach path_end [find_timing_paths -path_delay min -corner fast -slack_max $hold_target \
+                    -group_path_count 5000 -endpoint_path_count 1] {
+  set pin [get_property $path_end endpoint]
+  if { [get_property $pin direction] != "input" || [get_property $pin slack_max] < $setup_room } {
+    continue
+  }
+  lappend hold_pins [sta::sta_to_db_pin $pin]
+}
+puts [format "Hold ECO: worst fast-corner hold %.1f ps on the extracted wires, %d endpoints under %.0f ps with setup room" \
+  $hold_before [llength $hold_pins] $hold_target]
+
+# Put a delay cell in front of each endpoint
+# The cells already placed are locked while the new ones are legalized, so that
+# no routed cell moves.
+set delay_master [[ord::get_db] findMaster HB1xp67_ASAP7_75t_R]
+set locked {}
+foreach inst [$block getInsts] {
+  set status [$inst getPlacementStatus]
+  if { $status in {PLACED FIRM} } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst $status
+  }
+}
+global_route -start_incremental
+set eco_nets {}
+set index 0
+foreach iterm $hold_pins {
+  set net [$iterm getNet]
+  lassign [$iterm getAvgXY] found x y
+  set delay [odb::dbInst_create $block $delay_master hold_eco_$index]
+  set delayed [odb::dbNet_create $block hold_eco_net_$index]
+  $delay setLocation $x $y
+  $delay setPlacementStatus PLACED
+  $iterm disconnect
+  [$delay findITerm A] connect $net
+  [$delay findITerm Y] connect $delayed
+  $iterm connect $delayed
+  lappend eco_nets $net $delayed
+  incr index
+}
+global_connect
+if { $index > 0 } {
+  detailed_placement
+}
+foreach { inst status } $locked {
+  $inst setPlacementStatus $status
+}
+
+# Route the changed nets again
+foreach net $eco_nets {
+  set wire [$net getWire]
+  if { $wire != "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+if { $index > 0 } {
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_hold_route.rpt -droute_end_iter 64 -verbose 1
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+}
+puts [format "Hold ECO: %d delay cells, fast-corner hold %.1f ps, slow-corner setup %.1f ps on the extracted wires" \
+  $index [worst_slack -corner fast -min] [worst_slack -corner slow -max]]
+
 # Check the routed database
 set check_file $::env(REPORTS_DIR)/5_2_eco_drc.rpt
 set markers [read_markers $::env(REPORTS_DIR)/5_route_drc.rpt]
