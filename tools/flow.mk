@@ -152,7 +152,7 @@ layout-eco: layout-inputs
 	  echo "Layout: routing ECO on 5_2_route.odb"; \
 	  rm -f $(LAYOUT_RESULTS)/5_2_eco.odb $(LAYOUT_LOGS)/5_2_eco.log; \
 	  $(LAYOUT_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco > /dev/null 2>&1; \
-	  grep "^Routing ECO:" $(LAYOUT_LOGS)/5_2_eco.log; \
+	  grep -E "^(Hold|Routing) ECO:" $(LAYOUT_LOGS)/5_2_eco.log; \
 	  grep -q "^Routing ECO: clean" $(LAYOUT_LOGS)/5_2_eco.log || { echo "Layout: the routing ECO left faults"; exit 1; }; \
 	  cp -p $(LAYOUT_RESULTS)/5_2_route.odb $(LAYOUT_RESULTS)/5_2_route_drt.odb; \
 	  mv $(LAYOUT_RESULTS)/5_2_eco.odb $(LAYOUT_RESULTS)/5_2_route.odb; \
