@@ -56,11 +56,21 @@ module rre_core
   end
 
   // tag allocator
+  logic tag_allocate;
+  logic tag_free_valid;
+  logic [TAG_WIDTH-1:0] free_tag;
+  logic [TAG_COUNT-1:0] tag_release;
+  logic [TAG_COUNT-1:0] tag_in_use;
+
+  // line allocator
   logic allocate;
   logic free_valid;
-  logic [TAG_WIDTH-1:0] free_tag;
-  logic [TAG_COUNT-1:0] release_mask;
-  logic [TAG_COUNT-1:0] in_use;
+  logic [LINE_WIDTH-1:0] free_line;
+  logic [LINE_COUNT-1:0] release_mask;
+  logic [LINE_COUNT-1:0] in_use;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [7:0] lines_in_use;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // allocation fields
   logic [QP_WIDTH-1:0] alloc_qp;
@@ -69,7 +79,7 @@ module rre_core
   logic alloc_empty;
   logic alloc_packet_start;
   logic alloc_packet_end;
-  logic [TAG_WIDTH-1:0] alloc_packet_head;
+  logic [LINE_WIDTH-1:0] alloc_packet_head;
   logic [4:0] alloc_fetch_count;
   logic [7:0] alloc_sequence;
   logic alloc_read_last;
@@ -78,74 +88,74 @@ module rre_core
   logic alloc_double_end;
 
   // tag state
-  logic [TAG_COUNT-1:0][QP_WIDTH-1:0] tag_qp;
-  logic [TAG_COUNT-1:0][SLOT_WIDTH-1:0] first_slot;
-  logic [TAG_COUNT-1:0][SLOT_WIDTH-1:0] last_slot;
-  logic [TAG_COUNT-1:0] empty;
-  logic [TAG_COUNT-1:0] packet_start;
-  logic [TAG_COUNT-1:0] packet_end;
-  logic [TAG_COUNT-1:0][7:0] packet_sequence;
-  logic [TAG_COUNT-1:0] read_last;
-  logic [TAG_COUNT-1:0] can_continue;
-  logic [TAG_COUNT-1:0] extra_beat;
-  logic [TAG_COUNT-1:0] double_end;
-  logic [TAG_COUNT-1:0] error;
-  logic [TAG_COUNT-1:0][SLOT_COUNT-1:0] scoreboard;
-  logic [TAG_COUNT-1:0] list_head;
-  logic [TAG_COUNT-1:0] next_round;
-  logic [TAG_COUNT-1:0] oldest_match;
-  logic [TAG_COUNT-1:0] issued;
-  logic [TAG_COUNT-1:0] pending_zero;
-  logic [TAG_COUNT-1:0] draining;
-  logic [TAG_COUNT-1:0][TAG_WIDTH-1:0] next_tag;
-  logic [TAG_COUNT-1:0] next_valid;
+  logic [LINE_COUNT-1:0][QP_WIDTH-1:0] tag_qp;
+  logic [LINE_COUNT-1:0][SLOT_WIDTH-1:0] first_slot;
+  logic [LINE_COUNT-1:0][SLOT_WIDTH-1:0] last_slot;
+  logic [LINE_COUNT-1:0] empty;
+  logic [LINE_COUNT-1:0] packet_start;
+  logic [LINE_COUNT-1:0] packet_end;
+  logic [LINE_COUNT-1:0][7:0] packet_sequence;
+  logic [LINE_COUNT-1:0] read_last;
+  logic [LINE_COUNT-1:0] can_continue;
+  logic [LINE_COUNT-1:0] extra_beat;
+  logic [LINE_COUNT-1:0] double_end;
+  logic [LINE_COUNT-1:0] error;
+  logic [LINE_COUNT-1:0][SLOT_COUNT-1:0] scoreboard;
+  logic [LINE_COUNT-1:0] list_head;
+  logic [LINE_COUNT-1:0] next_round;
+  logic [LINE_COUNT-1:0] oldest_match;
+  logic [LINE_COUNT-1:0] issued;
+  logic [LINE_COUNT-1:0] pending_zero;
+  logic [LINE_COUNT-1:0] draining;
+  logic [LINE_COUNT-1:0][LINE_WIDTH-1:0] next_tag;
+  logic [LINE_COUNT-1:0] next_valid;
 
   // fetch list traffic
   logic append_valid;
   logic append_ready;
   logic [QP_WIDTH-1:0] append_qp;
-  logic [TAG_WIDTH-1:0] append_tag;
+  logic [LINE_WIDTH-1:0] append_tag;
   logic append_packet_end;
-  logic [TAG_WIDTH-1:0] append_head;
+  logic [LINE_WIDTH-1:0] append_head;
   logic pop_valid;
   logic pop_ready;
   logic [QP_WIDTH-1:0] pop_qp;
-  logic [TAG_WIDTH-1:0] pop_tag;
+  logic [LINE_WIDTH-1:0] pop_tag;
   logic link_valid;
-  logic [TAG_WIDTH-1:0] link_from;
-  logic [TAG_WIDTH-1:0] link_to;
+  logic [LINE_WIDTH-1:0] link_from;
+  logic [LINE_WIDTH-1:0] link_to;
   logic head_valid;
-  logic [TAG_WIDTH-1:0] head_tag;
+  logic [LINE_WIDTH-1:0] head_tag;
   logic head_served;
   logic round_clear;
   logic issued_valid;
-  logic [TAG_WIDTH-1:0] issued_tag;
+  logic [LINE_WIDTH-1:0] issued_tag;
   logic release_valid;
-  logic [TAG_WIDTH-1:0] release_tag;
+  logic [LINE_WIDTH-1:0] release_tag;
   logic lists_busy;
 
   // scheduler and drain
   logic [7:0] oldest_sequence;
   logic offer_valid;
-  logic [TAG_WIDTH-1:0] offer_tag;
+  logic [LINE_WIDTH-1:0] offer_tag;
   logic offer_take;
   logic take_valid;
-  logic [TAG_WIDTH-1:0] take_tag;
+  logic [LINE_WIDTH-1:0] take_tag;
   logic started_valid;
   logic [7:0] started_sequence;
 
   // fill and reorder buffer
   logic error_valid;
-  logic [TAG_WIDTH-1:0] error_tag;
+  logic [LINE_WIDTH-1:0] error_tag;
   logic [BANK_COUNT-1:0] push_valid;
-  logic [TAG_WIDTH-1:0] push_tag;
+  logic [LINE_WIDTH-1:0] push_tag;
   logic push_row;
   logic [BEAT_WIDTH-1:0] push_data;
   logic [BANK_COUNT-1:0][2:0] bank_next;
   logic [BANK_COUNT-1:0] bank_busy;
   logic [BANK_COUNT-1:0] bank_waiting;
   logic [BANK_COUNT-1:0] written_valid;
-  logic [BANK_COUNT-1:0][TAG_WIDTH-1:0] written_tag;
+  logic [BANK_COUNT-1:0][LINE_WIDTH-1:0] written_tag;
   logic [BANK_COUNT-1:0] written_row;
   logic rob_read_valid;
   logic [1:0] rob_read_bank;
@@ -157,7 +167,7 @@ module rre_core
   logic table_write_enable;
   logic [63:0] table_write_data;
   logic table_read_enable;
-  logic [TAG_WIDTH-1:0] table_read_address;
+  logic [LINE_WIDTH-1:0] table_read_address;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [63:0] table_read_data;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -173,8 +183,11 @@ module rre_core
     .read_request(read_request),
     .core_ready(core_ready),
     .oldest_sequence(oldest_sequence),
-    .free_valid(free_valid),
+    .tag_free_valid(tag_free_valid),
     .free_tag(free_tag),
+    .tag_allocate(tag_allocate),
+    .line_free_valid(free_valid),
+    .free_line(free_line),
     .allocate(allocate),
     .alloc_qp(alloc_qp),
     .alloc_first_slot(alloc_first_slot),
@@ -206,15 +219,32 @@ module rre_core
     .idle(issue_idle)
   );
 
-  rre_tag_alloc u_tag_alloc (
+  rre_tag_alloc #(
+    .COUNT(TAG_COUNT),
+    .WIDTH(TAG_WIDTH)
+  ) u_tag_alloc (
+    .clk(clk),
+    .reset(unit_reset),
+    .allocate(tag_allocate),
+    .free_valid(tag_free_valid),
+    .free_tag(free_tag),
+    .release_mask(tag_release),
+    .in_use(tag_in_use),
+    .tags_in_use(tags_in_use)
+  );
+
+  rre_tag_alloc #(
+    .COUNT(LINE_COUNT),
+    .WIDTH(LINE_WIDTH)
+  ) u_line_alloc (
     .clk(clk),
     .reset(unit_reset),
     .allocate(allocate),
     .free_valid(free_valid),
-    .free_tag(free_tag),
+    .free_tag(free_line),
     .release_mask(release_mask),
     .in_use(in_use),
-    .tags_in_use(tags_in_use)
+    .tags_in_use(lines_in_use)
   );
 
   rre_tag_state u_tag_state (
@@ -222,7 +252,7 @@ module rre_core
     .reset(unit_reset),
     .scan_en(scan_en),
     .alloc_valid(allocate),
-    .alloc_tag(free_tag),
+    .alloc_tag(free_line),
     .alloc_qp(alloc_qp),
     .alloc_first_slot(alloc_first_slot),
     .alloc_last_slot(alloc_last_slot),
@@ -344,9 +374,12 @@ module rre_core
     .axi_rdata(axi_rdata),
     .axi_rresp(axi_rresp),
     .axi_rlast(axi_rlast),
-    .alloc_valid(allocate),
+    .alloc_valid(tag_allocate),
     .alloc_tag(free_tag),
+    .alloc_line(free_line),
     .alloc_first_slot(alloc_first_slot),
+    .alloc_last_slot(alloc_last_slot),
+    .tag_release(tag_release),
     .error_valid(error_valid),
     .error_tag(error_tag),
     .push_valid(push_valid),
@@ -387,7 +420,7 @@ module rre_core
     .read_address(table_read_address),
     .read_data(table_read_data),
     .write_enable(table_write_enable),
-    .write_address(free_tag),
+    .write_address(free_line),
     .write_data(table_write_data),
     .write_mask('1)
   );
@@ -460,6 +493,6 @@ module rre_core
     .idle(drain_idle)
   );
 
-  assign core_idle = (in_use == '0) && issue_idle && drain_idle && !lists_busy;
+  assign core_idle = (tag_in_use == '0) && (in_use == '0) && issue_idle && drain_idle && !lists_busy;
 
 endmodule

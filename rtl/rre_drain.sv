@@ -9,33 +9,33 @@ module rre_drain
   input logic scan_en,
 
   // tag state
-  input logic [TAG_COUNT-1:0] in_use,
-  input logic [TAG_COUNT-1:0][QP_WIDTH-1:0] qp,
-  input logic [TAG_COUNT-1:0][SLOT_WIDTH-1:0] first_slot,
-  input logic [TAG_COUNT-1:0][SLOT_WIDTH-1:0] last_slot,
-  input logic [TAG_COUNT-1:0] empty,
-  input logic [TAG_COUNT-1:0] packet_start,
-  input logic [TAG_COUNT-1:0] packet_end,
-  input logic [TAG_COUNT-1:0][7:0] packet_sequence,
-  input logic [TAG_COUNT-1:0] read_last,
-  input logic [TAG_COUNT-1:0] can_continue,
-  input logic [TAG_COUNT-1:0] extra_beat,
-  input logic [TAG_COUNT-1:0] double_end,
-  input logic [TAG_COUNT-1:0] error,
-  input logic [TAG_COUNT-1:0][SLOT_COUNT-1:0] scoreboard,
-  input logic [TAG_COUNT-1:0] issued,
-  input logic [TAG_COUNT-1:0] pending_zero,
-  input logic [TAG_COUNT-1:0] draining,
-  input logic [TAG_COUNT-1:0][TAG_WIDTH-1:0] next_tag,
-  input logic [TAG_COUNT-1:0] next_valid,
-  input logic [TAG_COUNT-1:0] oldest_match,
+  input logic [LINE_COUNT-1:0] in_use,
+  input logic [LINE_COUNT-1:0][QP_WIDTH-1:0] qp,
+  input logic [LINE_COUNT-1:0][SLOT_WIDTH-1:0] first_slot,
+  input logic [LINE_COUNT-1:0][SLOT_WIDTH-1:0] last_slot,
+  input logic [LINE_COUNT-1:0] empty,
+  input logic [LINE_COUNT-1:0] packet_start,
+  input logic [LINE_COUNT-1:0] packet_end,
+  input logic [LINE_COUNT-1:0][7:0] packet_sequence,
+  input logic [LINE_COUNT-1:0] read_last,
+  input logic [LINE_COUNT-1:0] can_continue,
+  input logic [LINE_COUNT-1:0] extra_beat,
+  input logic [LINE_COUNT-1:0] double_end,
+  input logic [LINE_COUNT-1:0] error,
+  input logic [LINE_COUNT-1:0][SLOT_COUNT-1:0] scoreboard,
+  input logic [LINE_COUNT-1:0] issued,
+  input logic [LINE_COUNT-1:0] pending_zero,
+  input logic [LINE_COUNT-1:0] draining,
+  input logic [LINE_COUNT-1:0][LINE_WIDTH-1:0] next_tag,
+  input logic [LINE_COUNT-1:0] next_valid,
+  input logic [LINE_COUNT-1:0] oldest_match,
 
   // scheduler
   input logic offer_valid,
-  input logic [TAG_WIDTH-1:0] offer_tag,
+  input logic [LINE_WIDTH-1:0] offer_tag,
   output logic offer_take,
   output logic take_valid,
-  output logic [TAG_WIDTH-1:0] take_tag,
+  output logic [LINE_WIDTH-1:0] take_tag,
   output logic started_valid,
   output logic [7:0] started_sequence,
 
@@ -43,14 +43,14 @@ module rre_drain
   output logic pop_valid,
   input logic pop_ready,
   output logic [QP_WIDTH-1:0] pop_qp,
-  output logic [TAG_WIDTH-1:0] pop_tag,
+  output logic [LINE_WIDTH-1:0] pop_tag,
 
   // reorder buffer
   output logic read_valid,
   input logic [BANK_COUNT-1:0] bank_busy,
   input logic [BANK_COUNT-1:0] bank_waiting,
   input logic [BANK_COUNT-1:0] written_valid,
-  input logic [BANK_COUNT-1:0][TAG_WIDTH-1:0] written_tag,
+  input logic [BANK_COUNT-1:0][LINE_WIDTH-1:0] written_tag,
   input logic [BANK_COUNT-1:0] written_row,
   output logic [1:0] read_bank,
   output logic [ROW_WIDTH-1:0] read_row,
@@ -59,7 +59,7 @@ module rre_drain
 
   // tag table
   output logic table_read_enable,
-  output logic [TAG_WIDTH-1:0] table_read_address,
+  output logic [LINE_WIDTH-1:0] table_read_address,
   input logic [$bits(packet_header_t)-1:0] table_read_data,
 
   // intake
@@ -86,51 +86,51 @@ module rre_drain
 );
 
   // reads by tag, padded to every tag number
-  logic [TAG_SPACE-1:0] read_last_all;
-  assign read_last_all = TAG_SPACE'(read_last);
-  logic [TAG_SPACE-1:0] extra_beat_all;
-  assign extra_beat_all = TAG_SPACE'(extra_beat);
-  logic [TAG_SPACE-1:0] double_end_all;
-  assign double_end_all = TAG_SPACE'(double_end);
-  logic [TAG_SPACE-1:0] error_all;
-  assign error_all = TAG_SPACE'(error);
-  logic [TAG_SPACE-1:0] in_use_all;
-  assign in_use_all = TAG_SPACE'(in_use);
-  logic [TAG_SPACE-1:0] packet_start_all;
-  assign packet_start_all = TAG_SPACE'(packet_start);
-  logic [TAG_SPACE-1:0] draining_all;
-  assign draining_all = TAG_SPACE'(draining);
-  logic [TAG_SPACE-1:0] issued_all;
-  assign issued_all = TAG_SPACE'(issued);
-  logic [TAG_SPACE-1:0] oldest_match_all;
-  assign oldest_match_all = TAG_SPACE'(oldest_match);
-  logic [TAG_SPACE-1:0] pending_zero_all;
-  assign pending_zero_all = TAG_SPACE'(pending_zero);
-  logic [TAG_SPACE-1:0][SLOT_WIDTH-1:0] first_slot_all;
-  assign first_slot_all = (TAG_SPACE*SLOT_WIDTH)'(first_slot);
-  logic [TAG_SPACE-1:0][SLOT_WIDTH-1:0] last_slot_all;
-  assign last_slot_all = (TAG_SPACE*SLOT_WIDTH)'(last_slot);
-  logic [TAG_SPACE-1:0] can_continue_all;
-  assign can_continue_all = TAG_SPACE'(can_continue);
-  logic [TAG_SPACE-1:0][SLOT_COUNT-1:0] scoreboard_all;
-  assign scoreboard_all = (TAG_SPACE*SLOT_COUNT)'(scoreboard);
-  logic [TAG_SPACE-1:0][TAG_WIDTH-1:0] next_tag_all;
-  assign next_tag_all = (TAG_SPACE*TAG_WIDTH)'(next_tag);
-  logic [TAG_SPACE-1:0] next_valid_all;
-  assign next_valid_all = TAG_SPACE'(next_valid);
-  logic [TAG_SPACE-1:0] packet_end_all;
-  assign packet_end_all = TAG_SPACE'(packet_end);
-  logic [TAG_SPACE-1:0] empty_all;
-  assign empty_all = TAG_SPACE'(empty);
-  logic [TAG_SPACE-1:0][QP_WIDTH-1:0] qp_all;
-  assign qp_all = (TAG_SPACE*QP_WIDTH)'(qp);
-  logic [TAG_SPACE-1:0][8-1:0] packet_sequence_all;
-  assign packet_sequence_all = (TAG_SPACE*8)'(packet_sequence);
+  logic [LINE_SPACE-1:0] read_last_all;
+  assign read_last_all = LINE_SPACE'(read_last);
+  logic [LINE_SPACE-1:0] extra_beat_all;
+  assign extra_beat_all = LINE_SPACE'(extra_beat);
+  logic [LINE_SPACE-1:0] double_end_all;
+  assign double_end_all = LINE_SPACE'(double_end);
+  logic [LINE_SPACE-1:0] error_all;
+  assign error_all = LINE_SPACE'(error);
+  logic [LINE_SPACE-1:0] in_use_all;
+  assign in_use_all = LINE_SPACE'(in_use);
+  logic [LINE_SPACE-1:0] packet_start_all;
+  assign packet_start_all = LINE_SPACE'(packet_start);
+  logic [LINE_SPACE-1:0] draining_all;
+  assign draining_all = LINE_SPACE'(draining);
+  logic [LINE_SPACE-1:0] issued_all;
+  assign issued_all = LINE_SPACE'(issued);
+  logic [LINE_SPACE-1:0] oldest_match_all;
+  assign oldest_match_all = LINE_SPACE'(oldest_match);
+  logic [LINE_SPACE-1:0] pending_zero_all;
+  assign pending_zero_all = LINE_SPACE'(pending_zero);
+  logic [LINE_SPACE-1:0][SLOT_WIDTH-1:0] first_slot_all;
+  assign first_slot_all = (LINE_SPACE*SLOT_WIDTH)'(first_slot);
+  logic [LINE_SPACE-1:0][SLOT_WIDTH-1:0] last_slot_all;
+  assign last_slot_all = (LINE_SPACE*SLOT_WIDTH)'(last_slot);
+  logic [LINE_SPACE-1:0] can_continue_all;
+  assign can_continue_all = LINE_SPACE'(can_continue);
+  logic [LINE_SPACE-1:0][SLOT_COUNT-1:0] scoreboard_all;
+  assign scoreboard_all = (LINE_SPACE*SLOT_COUNT)'(scoreboard);
+  logic [LINE_SPACE-1:0][LINE_WIDTH-1:0] next_tag_all;
+  assign next_tag_all = (LINE_SPACE*LINE_WIDTH)'(next_tag);
+  logic [LINE_SPACE-1:0] next_valid_all;
+  assign next_valid_all = LINE_SPACE'(next_valid);
+  logic [LINE_SPACE-1:0] packet_end_all;
+  assign packet_end_all = LINE_SPACE'(packet_end);
+  logic [LINE_SPACE-1:0] empty_all;
+  assign empty_all = LINE_SPACE'(empty);
+  logic [LINE_SPACE-1:0][QP_WIDTH-1:0] qp_all;
+  assign qp_all = (LINE_SPACE*QP_WIDTH)'(qp);
+  logic [LINE_SPACE-1:0][8-1:0] packet_sequence_all;
+  assign packet_sequence_all = (LINE_SPACE*8)'(packet_sequence);
 
   // fetch being read
   logic current_valid;
-  logic [TAG_WIDTH-1:0] current_tag;
-  logic [TAG_WIDTH-1:0] current_link;
+  logic [LINE_WIDTH-1:0] current_tag;
+  logic [LINE_WIDTH-1:0] current_link;
   logic [SLOT_WIDTH-1:0] current_slot;
   logic [SLOT_WIDTH-1:0] current_last_slot;
   logic current_packet_end;
@@ -139,12 +139,12 @@ module rre_drain
   logic present;
   logic present_next;
   logic pop_deferred;
-  logic [TAG_WIDTH-1:0] deferred_tag;
+  logic [LINE_WIDTH-1:0] deferred_tag;
   logic [QP_WIDTH-1:0] deferred_qp;
   logic skip_head;
 
   // packet being read
-  logic [TAG_WIDTH-1:0] head_tag;
+  logic [LINE_WIDTH-1:0] head_tag;
   logic [QP_WIDTH-1:0] packet_qp;
   logic [7:0] packet_number;
   logic packet_first;
@@ -156,25 +156,25 @@ module rre_drain
   logic packet_double_end;
 
   // next fetch on the list, looked up ahead of need
-  logic [TAG_WIDTH-1:0] follow_tag;
-  logic [TAG_WIDTH-1:0] follow_link;
+  logic [LINE_WIDTH-1:0] follow_tag;
+  logic [LINE_WIDTH-1:0] follow_link;
   logic follow_valid;
   logic follow_fresh;
   logic follow_ready;
   logic follow_single;
   logic [SLOT_WIDTH-1:0] follow_skip_slot;
   logic chain_ready;
-  logic [TAG_WIDTH-1:0] second_tag;
+  logic [LINE_WIDTH-1:0] second_tag;
   logic second_valid;
-  logic [TAG_WIDTH-1:0] second_from;
+  logic [LINE_WIDTH-1:0] second_from;
   logic second_ready;
-  logic [TAG_WIDTH-1:0] second_seen;
+  logic [LINE_WIDTH-1:0] second_seen;
   logic [SLOT_WIDTH-1:0] second_last_slot;
   logic second_packet_end;
 
   // next packet picked while the current one drains
   logic pick_valid;
-  logic [TAG_WIDTH-1:0] pick_tag;
+  logic [LINE_WIDTH-1:0] pick_tag;
 
   logic [7:0] outstanding;
   logic [8:0] outstanding_base;
@@ -204,7 +204,7 @@ module rre_drain
   logic use_chain;
   logic start;
   logic take_into_pick;
-  logic [TAG_WIDTH-1:0] start_tag;
+  logic [LINE_WIDTH-1:0] start_tag;
   logic continuing;
   logic skip;
   logic fetch_error;
@@ -226,7 +226,7 @@ module rre_drain
   logic stage1_continued;
   logic stage1_readback;
   logic stage1_flush;
-  logic [TAG_WIDTH-1:0] stage1_head;
+  logic [LINE_WIDTH-1:0] stage1_head;
   logic stage2_valid;
   logic stage2_start;
   logic stage2_end;

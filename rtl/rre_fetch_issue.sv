@@ -12,9 +12,12 @@ module rre_fetch_issue
   input logic core_ready,
   input logic [7:0] oldest_sequence,
 
-  // tag allocator
-  input logic free_valid,
+  // tag and line allocators
+  input logic tag_free_valid,
   input logic [TAG_WIDTH-1:0] free_tag,
+  output logic tag_allocate,
+  input logic line_free_valid,
+  input logic [LINE_WIDTH-1:0] free_line,
   output logic allocate,
 
   // tag state at allocation
@@ -24,7 +27,7 @@ module rre_fetch_issue
   output logic alloc_empty,
   output logic alloc_packet_start,
   output logic alloc_packet_end,
-  output logic [TAG_WIDTH-1:0] alloc_packet_head,
+  output logic [LINE_WIDTH-1:0] alloc_packet_head,
   output logic [4:0] alloc_fetch_count,
   output logic [7:0] alloc_sequence,
   output logic alloc_read_last,
@@ -40,9 +43,9 @@ module rre_fetch_issue
   output logic append_valid,
   input logic append_ready,
   output logic [QP_WIDTH-1:0] append_qp,
-  output logic [TAG_WIDTH-1:0] append_tag,
+  output logic [LINE_WIDTH-1:0] append_tag,
   output logic append_packet_end,
-  output logic [TAG_WIDTH-1:0] append_head,
+  output logic [LINE_WIDTH-1:0] append_head,
 
   // AXI read address
   input logic axi_enable,
@@ -74,7 +77,7 @@ module rre_fetch_issue
   logic read_first;
   logic new_packet;
   logic [12:0] packet_left;
-  logic [TAG_WIDTH-1:0] head;
+  logic [LINE_WIDTH-1:0] head;
   logic [7:0] sequence_count;
 
   // the fetch being prepared
@@ -168,8 +171,10 @@ module rre_fetch_issue
     window_open <= 8'(sequence_count - oldest_sequence) < 8'd250;
   end
 
-  assign go = (state == ALLOCATE) && free_valid && append_ready && (prepared_empty || ar_push_ready)
-    && (!prepared_packet_start || window_open);
+  // A fetch takes a line and, unless it is empty, a tag. The line is
+  // taken here, so a fetch never waits for a line that a later fetch holds.
+  assign go = (state == ALLOCATE) && line_free_valid && append_ready
+    && (prepared_empty || (ar_push_ready && tag_free_valid)) && (!prepared_packet_start || window_open);
   assign remaining_after = read_remaining - {23'd0, prepared_bytes};
   assign low_sum = {1'b0, read_address[7:0]} + prepared_bytes;
 
@@ -243,7 +248,7 @@ module rre_fetch_issue
       packet_left <= prepared_length - {4'd0, prepared_bytes};
       new_packet <= prepared_packet_end;
       if (prepared_packet_start) begin
-        head <= free_tag;
+        head <= free_line;
       end
       if (prepared_packet_end) begin
         read_psn <= read_psn + 1'b1;
@@ -252,15 +257,16 @@ module rre_fetch_issue
     end
   end
 
-  // tag, tag state and list append
+  // tag, line, line state and list append
   assign allocate = go;
+  assign tag_allocate = go && !prepared_empty;
   assign alloc_qp = read_qp;
   assign alloc_first_slot = prepared_first_slot;
   assign alloc_last_slot = prepared_last_slot;
   assign alloc_empty = prepared_empty;
   assign alloc_packet_start = prepared_packet_start;
   assign alloc_packet_end = prepared_packet_end;
-  assign alloc_packet_head = prepared_packet_start ? free_tag : head;
+  assign alloc_packet_head = prepared_packet_start ? free_line : head;
   assign alloc_fetch_count = prepared_fetch_count;
   assign alloc_sequence = sequence_count;
   assign alloc_read_last = prepared_read_last;
@@ -270,7 +276,7 @@ module rre_fetch_issue
 
   assign append_valid = go;
   assign append_qp = read_qp;
-  assign append_tag = free_tag;
+  assign append_tag = free_line;
   assign append_packet_end = prepared_packet_end;
   assign append_head = alloc_packet_head;
 

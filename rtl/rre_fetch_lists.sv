@@ -10,29 +10,29 @@ module rre_fetch_lists
   input logic append_valid,
   output logic append_ready,
   input logic [QP_WIDTH-1:0] append_qp,
-  input logic [TAG_WIDTH-1:0] append_tag,
+  input logic [LINE_WIDTH-1:0] append_tag,
   input logic append_packet_end,
-  input logic [TAG_WIDTH-1:0] append_head,
+  input logic [LINE_WIDTH-1:0] append_head,
 
   // pops from the drain
   input logic pop_valid,
   output logic pop_ready,
   input logic [QP_WIDTH-1:0] pop_qp,
-  input logic [TAG_WIDTH-1:0] pop_tag,
+  input logic [LINE_WIDTH-1:0] pop_tag,
 
   // tag state
-  input logic [TAG_COUNT-1:0][TAG_WIDTH-1:0] next_tag,
-  input logic [TAG_COUNT-1:0] next_valid,
+  input logic [LINE_COUNT-1:0][LINE_WIDTH-1:0] next_tag,
+  input logic [LINE_COUNT-1:0] next_valid,
   output logic link_valid,
-  output logic [TAG_WIDTH-1:0] link_from,
-  output logic [TAG_WIDTH-1:0] link_to,
+  output logic [LINE_WIDTH-1:0] link_from,
+  output logic [LINE_WIDTH-1:0] link_to,
   output logic head_valid,
-  output logic [TAG_WIDTH-1:0] head_tag,
+  output logic [LINE_WIDTH-1:0] head_tag,
   output logic head_served,
   output logic issued_valid,
-  output logic [TAG_WIDTH-1:0] issued_tag,
+  output logic [LINE_WIDTH-1:0] issued_tag,
   output logic release_valid,
-  output logic [TAG_WIDTH-1:0] release_tag,
+  output logic [LINE_WIDTH-1:0] release_tag,
 
   output logic core_ready,
   output logic busy,
@@ -42,13 +42,13 @@ module rre_fetch_lists
 );
 
   // reads by tag, padded to every tag number
-  logic [TAG_SPACE-1:0][TAG_WIDTH-1:0] next_tag_all;
-  assign next_tag_all = (TAG_SPACE*TAG_WIDTH)'(next_tag);
-  logic [TAG_SPACE-1:0] next_valid_all;
-  assign next_valid_all = TAG_SPACE'(next_valid);
+  logic [LINE_SPACE-1:0][LINE_WIDTH-1:0] next_tag_all;
+  assign next_tag_all = (LINE_SPACE*LINE_WIDTH)'(next_tag);
+  logic [LINE_SPACE-1:0] next_valid_all;
+  assign next_valid_all = LINE_SPACE'(next_valid);
 
-  localparam int APPEND_WIDTH = QP_WIDTH + 2 * TAG_WIDTH + 1;
-  localparam int POP_WIDTH = QP_WIDTH + TAG_WIDTH;
+  localparam int APPEND_WIDTH = QP_WIDTH + 2 * LINE_WIDTH + 1;
+  localparam int POP_WIDTH = QP_WIDTH + LINE_WIDTH;
 
   logic append_queued;
   logic append_take;
@@ -65,18 +65,18 @@ module rre_fetch_lists
   logic start;
   logic operation_pop;
   logic [QP_WIDTH-1:0] operation_qp;
-  logic [TAG_WIDTH-1:0] operation_tag;
+  logic [LINE_WIDTH-1:0] operation_tag;
   logic operation_packet_end;
-  logic [TAG_WIDTH-1:0] operation_head;
-  logic [TAG_WIDTH-1:0] operation_next;
+  logic [LINE_WIDTH-1:0] operation_head;
+  logic [LINE_WIDTH-1:0] operation_next;
   logic operation_last;
-  logic [TAG_WIDTH-1:0] pop_lookup_tag;
+  logic [LINE_WIDTH-1:0] pop_lookup_tag;
   logic linking;
   logic link_found;
-  logic [TAG_WIDTH-1:0] link_tail;
-  logic [TAG_WIDTH-1:0] link_new;
+  logic [LINE_WIDTH-1:0] link_tail;
+  logic [LINE_WIDTH-1:0] link_new;
   logic link_packet_end;
-  logic [TAG_WIDTH-1:0] link_head;
+  logic [LINE_WIDTH-1:0] link_head;
 
   logic chip_enable;
   logic write_enable;
@@ -121,7 +121,7 @@ module rre_fetch_lists
   assign start = !walking && !writing && (append_queued || pop_queued);
   assign pop_take = start && choose_pop;
   assign append_take = start && !choose_pop;
-  assign pop_lookup_tag = pop_entry[TAG_WIDTH-1:0];
+  assign pop_lookup_tag = pop_entry[LINE_WIDTH-1:0];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -187,8 +187,8 @@ module rre_fetch_lists
       chip_enable = !operation_pop || operation_last;
       write_enable = 1'b1;
       address = operation_qp;
-      write_data[TAG_WIDTH] = !operation_pop;
-      write_data[TAG_WIDTH-1:0] = operation_tag;
+      write_data[LINE_WIDTH] = !operation_pop;
+      write_data[LINE_WIDTH-1:0] = operation_tag;
     end else if (append_take) begin
       chip_enable = 1'b1;
     end
@@ -216,8 +216,8 @@ module rre_fetch_lists
 
   always_ff @(posedge clk) begin
     if (writing && !operation_pop) begin
-      link_found <= read_data[TAG_WIDTH];
-      link_tail <= read_data[TAG_WIDTH-1:0];
+      link_found <= read_data[LINE_WIDTH];
+      link_tail <= read_data[LINE_WIDTH-1:0];
       link_new <= operation_tag;
       link_packet_end <= operation_packet_end;
       link_head <= operation_head;

@@ -22,16 +22,19 @@ module rre_fill
   input logic axi_rlast,
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // tag state
+  // fetch issue and tag state
   input logic alloc_valid,
   input logic [TAG_WIDTH-1:0] alloc_tag,
+  input logic [LINE_WIDTH-1:0] alloc_line,
   input logic [SLOT_WIDTH-1:0] alloc_first_slot,
+  input logic [SLOT_WIDTH-1:0] alloc_last_slot,
+  output logic [TAG_COUNT-1:0] tag_release,
   output logic error_valid,
-  output logic [TAG_WIDTH-1:0] error_tag,
+  output logic [LINE_WIDTH-1:0] error_tag,
 
   // bank write buffers
   output logic [BANK_COUNT-1:0] push_valid,
-  output logic [TAG_WIDTH-1:0] push_tag,
+  output logic [LINE_WIDTH-1:0] push_tag,
   output logic push_row,
   output logic [BEAT_WIDTH-1:0] push_data,
   input logic [BANK_COUNT-1:0][2:0] bank_next
@@ -45,7 +48,11 @@ module rre_fill
   logic [BEAT_WIDTH-1:0] beat_data;
   logic data_clk;
   logic [TAG_SPACE-1:0][SLOT_WIDTH-1:0] next_slot;
+  logic [TAG_SPACE-1:0][SLOT_WIDTH-1:0] end_slot;
+  logic [TAG_SPACE-1:0][LINE_WIDTH-1:0] tag_line;
   logic [SLOT_WIDTH-1:0] slot;
+  logic [LINE_WIDTH-1:0] line;
+  logic last_beat;
   logic [SLOT_WIDTH-1:0] slot_after;
   logic [1:0] bank;
   logic room;
@@ -77,12 +84,16 @@ module rre_fill
   end
 
   // Each tag keeps the slot of its next beat rather than a beat count,
-  // so that the bank follows from one lookup without an adder.
+  // and the line that fetch issue gave its fetch.
   assign slot = next_slot[beat_tag];
+  assign line = tag_line[beat_tag];
+  assign last_beat = slot == end_slot[beat_tag];
 
-  // Tag numbers past the last tag read slot 0, so that the read stays inside the array.
+  // Tag numbers past the last tag read slot 0 of line 0, so that the read stays inside the array.
   for (genvar tag = TAG_COUNT; tag < TAG_SPACE; tag++) begin : g_unused_tag
     assign next_slot[tag] = '0;
+    assign end_slot[tag] = '0;
+    assign tag_line[tag] = '0;
   end
 
   assign slot_after = slot + 1'b1;
@@ -90,7 +101,10 @@ module rre_fill
   for (genvar tag = 0; tag < TAG_COUNT; tag++) begin : g_tag
     logic allocated;
     logic slot_clk;
+    logic alloc_clk;
     logic [SLOT_WIDTH-1:0] tag_slot;
+    logic [SLOT_WIDTH-1:0] tag_end_slot;
+    logic [LINE_WIDTH-1:0] tag_line_number;
 
     assign allocated = alloc_valid && alloc_tag == TAG_WIDTH'(tag);
 
@@ -101,17 +115,40 @@ module rre_fill
       .gated_clk(slot_clk)
     );
 
+    rre_clock_gate u_alloc_gate (
+      .clk(clk),
+      .enable(allocated),
+      .test_enable(scan_en),
+      .gated_clk(alloc_clk)
+    );
+
     always_ff @(posedge slot_clk) begin
       tag_slot <= allocated ? alloc_first_slot : slot_after;
     end
 
+    always_ff @(posedge alloc_clk) begin
+      tag_end_slot <= alloc_last_slot;
+      tag_line_number <= alloc_line;
+    end
+
     assign next_slot[tag] = tag_slot;
+    assign end_slot[tag] = tag_end_slot;
+    assign tag_line[tag] = tag_line_number;
   end
 
-  // Offset the bank by the tag, so that the same slot of fetches with
-  // consecutive tags, which the host often returns back to back, falls
+  // Free the tag with the last beat of its fetch. The beat already holds
+  // its line, so a new fetch on the same tag can change the map at once.
+  always_comb begin
+    tag_release = '0;
+    for (int tag = 0; tag < TAG_COUNT; tag++) begin
+      tag_release[tag] = beat_valid && last_beat && beat_tag == TAG_WIDTH'(tag);
+    end
+  end
+
+  // Offset the bank by the line, so that the same slot of fetches in
+  // consecutive lines, which the host often returns back to back, falls
   // in different banks.
-  assign bank = slot[1:0] + beat_tag[1:0];
+  assign bank = slot[1:0] + line[1:0];
 
   // hand the beat to its bank
   always_comb begin
@@ -119,11 +156,11 @@ module rre_fill
     push_valid[bank] = beat_valid;
   end
 
-  assign push_tag = beat_tag;
+  assign push_tag = line;
   assign push_row = slot[2];
   assign push_data = beat_data;
   assign error_valid = beat_valid && beat_bad;
-  assign error_tag = beat_tag;
+  assign error_tag = line;
 
   // The ready register lags by a cycle, so it falls unless every bank
   // still has room for a beat taken in this cycle and one more. A bank

@@ -5,6 +5,8 @@ package rre_pkg;
   // sizes
   localparam int TAG_COUNT = 96;
   localparam int TAG_WIDTH = 7;
+  localparam int LINE_COUNT = 128;
+  localparam int LINE_WIDTH = 7;
   localparam int QP_COUNT = 256;
   localparam int QP_WIDTH = 8;
   localparam int PSN_WIDTH = 24;
@@ -106,7 +108,8 @@ package rre_pkg;
     logic [7:0] qp;
   } response_header_t;
 
-  // tag numbers that a tag field can hold, so that every read by tag stays inside its array
+  // numbers that a tag or line field can hold, so that every read by one stays inside its array
   localparam int TAG_SPACE = 2 ** TAG_WIDTH;
+  localparam int LINE_SPACE = 2 ** LINE_WIDTH;
 
 endpackage

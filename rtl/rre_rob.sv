@@ -9,14 +9,14 @@ module rre_rob
 
   // fill
   input logic [BANK_COUNT-1:0] push_valid,
-  input logic [TAG_WIDTH-1:0] push_tag,
+  input logic [LINE_WIDTH-1:0] push_tag,
   input logic push_row,
   input logic [BEAT_WIDTH-1:0] push_data,
   output logic [BANK_COUNT-1:0][2:0] bank_next,
   output logic [BANK_COUNT-1:0] bank_busy,
   output logic [BANK_COUNT-1:0] bank_waiting,
   output logic [BANK_COUNT-1:0] written_valid,
-  output logic [BANK_COUNT-1:0][TAG_WIDTH-1:0] written_tag,
+  output logic [BANK_COUNT-1:0][LINE_WIDTH-1:0] written_tag,
   output logic [BANK_COUNT-1:0] written_row,
 
   // drain

@@ -9,7 +9,7 @@ module rre_rob_bank
 
   // write buffer
   input logic push_valid,
-  input logic [TAG_WIDTH-1:0] push_tag,
+  input logic [LINE_WIDTH-1:0] push_tag,
   input logic push_row,
   input logic [BEAT_WIDTH-1:0] push_data,
   output logic [2:0] count_next,
@@ -21,7 +21,7 @@ module rre_rob_bank
 
   // beat written to the memory
   output logic written_valid,
-  output logic [TAG_WIDTH-1:0] written_tag,
+  output logic [LINE_WIDTH-1:0] written_tag,
   output logic written_row,
 
   input bist_t bist,
@@ -30,7 +30,7 @@ module rre_rob_bank
 
   localparam int DEPTH = 4;
 
-  logic [TAG_WIDTH-1:0] entry_tag [DEPTH];
+  logic [LINE_WIDTH-1:0] entry_tag [DEPTH];
   logic entry_row [DEPTH];
   logic [BEAT_WIDTH-1:0] entry_data [DEPTH];
   logic [DEPTH-1:0] entry_clk;
@@ -73,7 +73,7 @@ module rre_rob_bank
     );
 
     logic [BEAT_WIDTH-1:0] data;
-    logic [TAG_WIDTH-1:0] tag;
+    logic [LINE_WIDTH-1:0] tag;
     logic row;
 
     // The entry holds the beat inverted. The kit's scan flip-flop has QN

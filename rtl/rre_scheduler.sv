@@ -6,33 +6,33 @@ module rre_scheduler
   input logic clk,
   input logic reset,
 
-  input logic [TAG_COUNT-1:0] in_use,
-  input logic [TAG_COUNT-1:0] list_head,
-  input logic [TAG_COUNT-1:0] next_round,
-  input logic [TAG_COUNT-1:0] packet_start,
-  input logic [TAG_COUNT-1:0] issued,
-  input logic [TAG_COUNT-1:0] pending_zero,
-  input logic [TAG_COUNT-1:0] draining,
-  input logic [TAG_COUNT-1:0] empty,
-  input logic [TAG_COUNT-1:0][SLOT_WIDTH-1:0] first_slot,
-  input logic [TAG_COUNT-1:0][SLOT_COUNT-1:0] beat_valid,
-  input logic [TAG_COUNT-1:0][7:0] packet_sequence,
+  input logic [LINE_COUNT-1:0] in_use,
+  input logic [LINE_COUNT-1:0] list_head,
+  input logic [LINE_COUNT-1:0] next_round,
+  input logic [LINE_COUNT-1:0] packet_start,
+  input logic [LINE_COUNT-1:0] issued,
+  input logic [LINE_COUNT-1:0] pending_zero,
+  input logic [LINE_COUNT-1:0] draining,
+  input logic [LINE_COUNT-1:0] empty,
+  input logic [LINE_COUNT-1:0][SLOT_WIDTH-1:0] first_slot,
+  input logic [LINE_COUNT-1:0][SLOT_COUNT-1:0] beat_valid,
+  input logic [LINE_COUNT-1:0][7:0] packet_sequence,
 
   // packets that have started, for the oldest pointer
   input logic started_valid,
   input logic [7:0] started_sequence,
   output logic [7:0] oldest_sequence,
-  output logic [TAG_COUNT-1:0] oldest_match,
+  output logic [LINE_COUNT-1:0] oldest_match,
   output logic round_clear,
 
   // offer to the drain
   output logic offer_valid,
-  output logic [TAG_WIDTH-1:0] offer_tag,
+  output logic [LINE_WIDTH-1:0] offer_tag,
   input logic offer_take
 );
 
   localparam int GROUP_SIZE = 16;
-  localparam int GROUP_COUNT = (TAG_COUNT + GROUP_SIZE - 1) / GROUP_SIZE;
+  localparam int GROUP_COUNT = (LINE_COUNT + GROUP_SIZE - 1) / GROUP_SIZE;
   localparam int PADDED_COUNT = GROUP_COUNT * GROUP_SIZE;
 
   logic [PADDED_COUNT-1:0] ready;
@@ -40,7 +40,7 @@ module rre_scheduler
   logic [PADDED_COUNT-1:0] ready_after;
   logic [PADDED_COUNT-1:0] oldest;
   logic [PADDED_COUNT-1:0] taken_mask;
-  logic [TAG_WIDTH-1:0] last_pick;
+  logic [LINE_WIDTH-1:0] last_pick;
   logic [QP_COUNT-1:0] done_map;
   logic oldest_done;
 
@@ -62,9 +62,9 @@ module rre_scheduler
   logic ready_found;
   logic waiting_found;
   logic oldest_found;
-  logic [TAG_WIDTH-1:0] after_tag;
-  logic [TAG_WIDTH-1:0] ready_tag;
-  logic [TAG_WIDTH-1:0] oldest_tag;
+  logic [LINE_WIDTH-1:0] after_tag;
+  logic [LINE_WIDTH-1:0] ready_tag;
+  logic [LINE_WIDTH-1:0] oldest_tag;
 
   // The tag taken in this cycle is masked because its draining bit is
   // set only at the end of the cycle.
@@ -80,7 +80,7 @@ module rre_scheduler
   // left waits for the next round, which starts once the current one has
   // no candidate left.
   always_comb begin
-    for (int tag = 0; tag < TAG_COUNT; tag++) begin
+    for (int tag = 0; tag < LINE_COUNT; tag++) begin
       oldest_match[tag] = (packet_sequence[tag] == oldest_sequence) && (empty[tag] || beat_valid[tag][first_slot[tag]]);
     end
   end
@@ -90,11 +90,11 @@ module rre_scheduler
     ready_now = '0;
     ready_after = '0;
     oldest = '0;
-    for (int tag = 0; tag < TAG_COUNT; tag++) begin
+    for (int tag = 0; tag < LINE_COUNT; tag++) begin
       ready[tag] = in_use[tag] && list_head[tag] && packet_start[tag] && issued[tag]
         && pending_zero[tag] && !draining[tag] && !taken_mask[tag];
       ready_now[tag] = ready[tag] && !next_round[tag];
-      ready_after[tag] = ready_now[tag] && (TAG_WIDTH'(tag) > last_pick);
+      ready_after[tag] = ready_now[tag] && (LINE_WIDTH'(tag) > last_pick);
       oldest[tag] = in_use[tag] && list_head[tag] && packet_start[tag] && issued[tag]
         && !draining[tag] && !taken_mask[tag] && oldest_match[tag];
     end
@@ -161,15 +161,15 @@ module rre_scheduler
     for (int group = GROUP_COUNT - 1; group >= 0; group--) begin
       if (after_any_q[group]) begin
         after_found = 1'b1;
-        after_tag = TAG_WIDTH'(group * GROUP_SIZE) | TAG_WIDTH'(after_index_q[group]);
+        after_tag = LINE_WIDTH'(group * GROUP_SIZE) | LINE_WIDTH'(after_index_q[group]);
       end
       if (ready_any_q[group]) begin
         ready_found = 1'b1;
-        ready_tag = TAG_WIDTH'(group * GROUP_SIZE) | TAG_WIDTH'(ready_index_q[group]);
+        ready_tag = LINE_WIDTH'(group * GROUP_SIZE) | LINE_WIDTH'(ready_index_q[group]);
       end
       if (oldest_any_q[group]) begin
         oldest_found = 1'b1;
-        oldest_tag = TAG_WIDTH'(group * GROUP_SIZE) | TAG_WIDTH'(oldest_index_q[group]);
+        oldest_tag = LINE_WIDTH'(group * GROUP_SIZE) | LINE_WIDTH'(oldest_index_q[group]);
       end
     end
   end

@@ -1,26 +1,27 @@
-// Fetch tag allocator
+// Tag and line allocator
 
-module rre_tag_alloc
-  import rre_pkg::*;
-(
+module rre_tag_alloc #(
+  parameter int COUNT = 96,
+  parameter int WIDTH = 7
+) (
   input logic clk,
   input logic reset,
 
   input logic allocate,
   output logic free_valid,
-  output logic [TAG_WIDTH-1:0] free_tag,
+  output logic [WIDTH-1:0] free_tag,
 
-  input logic [TAG_COUNT-1:0] release_mask,
-  output logic [TAG_COUNT-1:0] in_use,
+  input logic [COUNT-1:0] release_mask,
+  output logic [COUNT-1:0] in_use,
   output logic [7:0] tags_in_use
 );
 
   localparam int GROUP_SIZE = 16;
-  localparam int GROUP_COUNT = (TAG_COUNT + GROUP_SIZE - 1) / GROUP_SIZE;
+  localparam int GROUP_COUNT = (COUNT + GROUP_SIZE - 1) / GROUP_SIZE;
   localparam int PADDED_COUNT = GROUP_COUNT * GROUP_SIZE;
 
-  logic [TAG_COUNT-1:0] allocate_mask;
-  logic [TAG_COUNT-1:0] held_mask;
+  logic [COUNT-1:0] allocate_mask;
+  logic [COUNT-1:0] held_mask;
   logic [PADDED_COUNT-1:0] candidates;
   logic [PADDED_COUNT-1:0] in_use_padded;
   logic [GROUP_COUNT-1:0] group_any;
@@ -28,7 +29,7 @@ module rre_tag_alloc
   logic [GROUP_COUNT-1:0] group_any_q;
   logic [GROUP_COUNT-1:0][3:0] group_index_q;
   logic pick_valid;
-  logic [TAG_WIDTH-1:0] pick_tag;
+  logic [WIDTH-1:0] pick_tag;
   logic [GROUP_COUNT-1:0][4:0] group_count;
   logic [GROUP_COUNT-1:0][4:0] group_count_q;
   logic [7:0] count_sum;
@@ -59,7 +60,7 @@ module rre_tag_alloc
       held_mask[free_tag] = 1'b1;
     end
     candidates = '0;
-    candidates[TAG_COUNT-1:0] = ~in_use & ~held_mask;
+    candidates[COUNT-1:0] = ~in_use & ~held_mask;
     for (int group = 0; group < GROUP_COUNT; group++) begin
       group_any[group] = 1'b0;
       group_index[group] = '0;
@@ -84,7 +85,7 @@ module rre_tag_alloc
     for (int group = GROUP_COUNT - 1; group >= 0; group--) begin
       if (group_any_q[group]) begin
         pick_valid = 1'b1;
-        pick_tag = TAG_WIDTH'(group * GROUP_SIZE) | TAG_WIDTH'(group_index_q[group]);
+        pick_tag = WIDTH'(group * GROUP_SIZE) | WIDTH'(group_index_q[group]);
       end
     end
   end
@@ -110,7 +111,7 @@ module rre_tag_alloc
   // count tags in use over two stages
   always_comb begin
     in_use_padded = '0;
-    in_use_padded[TAG_COUNT-1:0] = in_use;
+    in_use_padded[COUNT-1:0] = in_use;
     for (int group = 0; group < GROUP_COUNT; group++) begin
       group_count[group] = '0;
       for (int bit_index = 0; bit_index < GROUP_SIZE; bit_index++) begin

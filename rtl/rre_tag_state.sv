@@ -9,14 +9,14 @@ module rre_tag_state
 
   // allocation by fetch issue
   input logic alloc_valid,
-  input logic [TAG_WIDTH-1:0] alloc_tag,
+  input logic [LINE_WIDTH-1:0] alloc_tag,
   input logic [QP_WIDTH-1:0] alloc_qp,
   input logic [SLOT_WIDTH-1:0] alloc_first_slot,
   input logic [SLOT_WIDTH-1:0] alloc_last_slot,
   input logic alloc_empty,
   input logic alloc_packet_start,
   input logic alloc_packet_end,
-  input logic [TAG_WIDTH-1:0] alloc_packet_head,
+  input logic [LINE_WIDTH-1:0] alloc_packet_head,
   input logic [4:0] alloc_fetch_count,
   input logic [7:0] alloc_sequence,
   input logic alloc_read_last,
@@ -26,79 +26,79 @@ module rre_tag_state
 
   // fill and bank writes
   input logic error_valid,
-  input logic [TAG_WIDTH-1:0] error_tag,
+  input logic [LINE_WIDTH-1:0] error_tag,
   input logic [BANK_COUNT-1:0] written_valid,
-  input logic [BANK_COUNT-1:0][TAG_WIDTH-1:0] written_tag,
+  input logic [BANK_COUNT-1:0][LINE_WIDTH-1:0] written_tag,
   input logic [BANK_COUNT-1:0] written_row,
 
   // fetch list updates
   input logic link_valid,
-  input logic [TAG_WIDTH-1:0] link_from,
-  input logic [TAG_WIDTH-1:0] link_to,
+  input logic [LINE_WIDTH-1:0] link_from,
+  input logic [LINE_WIDTH-1:0] link_to,
   input logic head_valid,
-  input logic [TAG_WIDTH-1:0] head_tag,
+  input logic [LINE_WIDTH-1:0] head_tag,
   input logic head_served,
   input logic round_clear,
   input logic issued_valid,
-  input logic [TAG_WIDTH-1:0] issued_tag,
+  input logic [LINE_WIDTH-1:0] issued_tag,
   input logic pop_valid,
-  input logic [TAG_WIDTH-1:0] pop_tag,
+  input logic [LINE_WIDTH-1:0] pop_tag,
 
   // packet taken by the drain
   input logic take_valid,
-  input logic [TAG_WIDTH-1:0] take_tag,
+  input logic [LINE_WIDTH-1:0] take_tag,
 
   // allocator
-  input logic [TAG_COUNT-1:0] in_use,
-  output logic [TAG_COUNT-1:0] release_mask,
+  input logic [LINE_COUNT-1:0] in_use,
+  output logic [LINE_COUNT-1:0] release_mask,
 
   // state seen by the scheduler, the drain and the fill
-  output logic [TAG_COUNT-1:0][QP_WIDTH-1:0] qp,
-  output logic [TAG_COUNT-1:0][SLOT_WIDTH-1:0] first_slot,
-  output logic [TAG_COUNT-1:0][SLOT_WIDTH-1:0] last_slot,
-  output logic [TAG_COUNT-1:0] empty,
-  output logic [TAG_COUNT-1:0] packet_start,
-  output logic [TAG_COUNT-1:0] packet_end,
-  output logic [TAG_COUNT-1:0][7:0] packet_sequence,
-  output logic [TAG_COUNT-1:0] read_last,
-  output logic [TAG_COUNT-1:0] can_continue,
-  output logic [TAG_COUNT-1:0] extra_beat,
-  output logic [TAG_COUNT-1:0] double_end,
-  output logic [TAG_COUNT-1:0] error,
-  output logic [TAG_COUNT-1:0][SLOT_COUNT-1:0] beat_valid,
-  output logic [TAG_COUNT-1:0] list_head,
-  output logic [TAG_COUNT-1:0] next_round,
-  output logic [TAG_COUNT-1:0] issued,
-  output logic [TAG_COUNT-1:0] pending_zero,
-  output logic [TAG_COUNT-1:0] draining,
-  output logic [TAG_COUNT-1:0][TAG_WIDTH-1:0] next_tag,
-  output logic [TAG_COUNT-1:0] next_valid
+  output logic [LINE_COUNT-1:0][QP_WIDTH-1:0] qp,
+  output logic [LINE_COUNT-1:0][SLOT_WIDTH-1:0] first_slot,
+  output logic [LINE_COUNT-1:0][SLOT_WIDTH-1:0] last_slot,
+  output logic [LINE_COUNT-1:0] empty,
+  output logic [LINE_COUNT-1:0] packet_start,
+  output logic [LINE_COUNT-1:0] packet_end,
+  output logic [LINE_COUNT-1:0][7:0] packet_sequence,
+  output logic [LINE_COUNT-1:0] read_last,
+  output logic [LINE_COUNT-1:0] can_continue,
+  output logic [LINE_COUNT-1:0] extra_beat,
+  output logic [LINE_COUNT-1:0] double_end,
+  output logic [LINE_COUNT-1:0] error,
+  output logic [LINE_COUNT-1:0][SLOT_COUNT-1:0] beat_valid,
+  output logic [LINE_COUNT-1:0] list_head,
+  output logic [LINE_COUNT-1:0] next_round,
+  output logic [LINE_COUNT-1:0] issued,
+  output logic [LINE_COUNT-1:0] pending_zero,
+  output logic [LINE_COUNT-1:0] draining,
+  output logic [LINE_COUNT-1:0][LINE_WIDTH-1:0] next_tag,
+  output logic [LINE_COUNT-1:0] next_valid
 );
 
   localparam int GROUP_SIZE = 16;
-  localparam int GROUP_COUNT = (TAG_COUNT + GROUP_SIZE - 1) / GROUP_SIZE;
+  localparam int GROUP_COUNT = (LINE_COUNT + GROUP_SIZE - 1) / GROUP_SIZE;
   localparam int PADDED_COUNT = GROUP_COUNT * GROUP_SIZE;
 
-  logic [TAG_COUNT-1:0][TAG_WIDTH-1:0] packet_head;
-  logic [TAG_COUNT-1:0][4:0] pending;
-  logic [TAG_COUNT-1:0] complete_seen;
-  logic [TAG_COUNT-1:0] released;
+  logic [LINE_COUNT-1:0][LINE_WIDTH-1:0] packet_head;
+  logic [LINE_COUNT-1:0][4:0] pending;
+  logic [LINE_COUNT-1:0] complete_seen;
+  logic [LINE_COUNT-1:0] released;
   logic [SLOT_COUNT-1:0] alloc_slot_mask;
 
   logic [PADDED_COUNT-1:0] complete;
-  logic [PADDED_COUNT-1:0][TAG_WIDTH-1:0] head_padded;
+  logic [PADDED_COUNT-1:0][LINE_WIDTH-1:0] head_padded;
   logic [PADDED_COUNT-1:0] winner_mask;
   logic [GROUP_COUNT-1:0] group_any;
   logic [GROUP_COUNT-1:0][3:0] group_index;
-  logic [GROUP_COUNT-1:0][TAG_WIDTH-1:0] group_head;
+  logic [GROUP_COUNT-1:0][LINE_WIDTH-1:0] group_head;
   logic [GROUP_COUNT-1:0] group_any_q;
   logic [GROUP_COUNT-1:0][3:0] group_index_q;
-  logic [GROUP_COUNT-1:0][TAG_WIDTH-1:0] group_head_q;
+  logic [GROUP_COUNT-1:0][LINE_WIDTH-1:0] group_head_q;
   logic winner_valid;
-  logic [TAG_WIDTH-1:0] winner_tag;
-  logic [TAG_WIDTH-1:0] winner_head;
+  logic [LINE_WIDTH-1:0] winner_tag;
+  logic [LINE_WIDTH-1:0] winner_head;
   logic decrement_valid;
-  logic [TAG_WIDTH-1:0] decrement_head;
+  logic [LINE_WIDTH-1:0] decrement_head;
 
   // slots that the new fetch will fill
   always_comb begin
@@ -110,7 +110,7 @@ module rre_tag_state
   // Fields written once at allocation, the link written once by the fetch
   // list unit, and the packet's count of incomplete fetches sit behind a
   // clock gate for each tag, so that they need no hold multiplexer.
-  for (genvar tag = 0; tag < TAG_COUNT; tag++) begin : g_tag
+  for (genvar tag = 0; tag < LINE_COUNT; tag++) begin : g_tag
     logic allocated;
     logic linked;
     logic counted;
@@ -123,18 +123,18 @@ module rre_tag_state
     logic tag_empty;
     logic tag_packet_start;
     logic tag_packet_end;
-    logic [TAG_WIDTH-1:0] tag_packet_head;
+    logic [LINE_WIDTH-1:0] tag_packet_head;
     logic [7:0] tag_sequence;
     logic tag_read_last;
     logic tag_can_continue;
     logic tag_extra_beat;
     logic tag_double_end;
-    logic [TAG_WIDTH-1:0] tag_next;
+    logic [LINE_WIDTH-1:0] tag_next;
     logic [4:0] tag_pending;
 
-    assign allocated = alloc_valid && alloc_tag == TAG_WIDTH'(tag);
-    assign linked = link_valid && link_from == TAG_WIDTH'(tag);
-    assign counted = allocated || (decrement_valid && decrement_head == TAG_WIDTH'(tag));
+    assign allocated = alloc_valid && alloc_tag == LINE_WIDTH'(tag);
+    assign linked = link_valid && link_from == LINE_WIDTH'(tag);
+    assign counted = allocated || (decrement_valid && decrement_head == LINE_WIDTH'(tag));
 
     rre_clock_gate u_alloc_gate (
       .clk(clk),
@@ -198,44 +198,44 @@ module rre_tag_state
 
   // fields that later events change
   always_ff @(posedge clk) begin
-    for (int tag = 0; tag < TAG_COUNT; tag++) begin
+    for (int tag = 0; tag < LINE_COUNT; tag++) begin
       if (round_clear) begin
         next_round[tag] <= 1'b0;
       end
       for (int bank = 0; bank < BANK_COUNT; bank++) begin
-        if (written_valid[bank] && written_tag[bank] == TAG_WIDTH'(tag)) begin
+        if (written_valid[bank] && written_tag[bank] == LINE_WIDTH'(tag)) begin
           beat_valid[tag][{written_row[bank], 2'(bank - tag)}] <= 1'b1;
         end
       end
-      if (error_valid && error_tag == TAG_WIDTH'(tag)) begin
+      if (error_valid && error_tag == LINE_WIDTH'(tag)) begin
         error[tag] <= 1'b1;
       end
-      if (link_valid && link_from == TAG_WIDTH'(tag)) begin
+      if (link_valid && link_from == LINE_WIDTH'(tag)) begin
         next_valid[tag] <= 1'b1;
       end
       // A head left by a pop belongs to a QP that was just served, so it
       // waits for the next round.
-      if (head_valid && head_tag == TAG_WIDTH'(tag)) begin
+      if (head_valid && head_tag == LINE_WIDTH'(tag)) begin
         list_head[tag] <= 1'b1;
         next_round[tag] <= head_served;
       end
-      if (issued_valid && issued_tag == TAG_WIDTH'(tag)) begin
+      if (issued_valid && issued_tag == LINE_WIDTH'(tag)) begin
         issued[tag] <= 1'b1;
       end
-      if (pop_valid && pop_tag == TAG_WIDTH'(tag)) begin
+      if (pop_valid && pop_tag == LINE_WIDTH'(tag)) begin
         list_head[tag] <= 1'b0;
         next_valid[tag] <= 1'b0;
         released[tag] <= 1'b1;
       end
-      if (take_valid && take_tag == TAG_WIDTH'(tag)) begin
+      if (take_valid && take_tag == LINE_WIDTH'(tag)) begin
         draining[tag] <= 1'b1;
       end
-      if (winner_valid && winner_tag == TAG_WIDTH'(tag)) begin
+      if (winner_valid && winner_tag == LINE_WIDTH'(tag)) begin
         complete_seen[tag] <= 1'b1;
       end
       // Slots outside the fetch start as valid, so that a fetch is
       // complete when all eight bits are set.
-      if (alloc_valid && alloc_tag == TAG_WIDTH'(tag)) begin
+      if (alloc_valid && alloc_tag == LINE_WIDTH'(tag)) begin
         beat_valid[tag] <= ~alloc_slot_mask;
         error[tag] <= 1'b0;
         next_valid[tag] <= 1'b0;
@@ -253,7 +253,7 @@ module rre_tag_state
   always_comb begin
     complete = '0;
     head_padded = '0;
-    for (int tag = 0; tag < TAG_COUNT; tag++) begin
+    for (int tag = 0; tag < LINE_COUNT; tag++) begin
       complete[tag] = in_use[tag] && !complete_seen[tag] && !winner_mask[tag]
         && (beat_valid[tag] == '1);
       head_padded[tag] = packet_head[tag];
@@ -298,7 +298,7 @@ module rre_tag_state
     for (int group = GROUP_COUNT - 1; group >= 0; group--) begin
       if (group_any_q[group]) begin
         winner_valid = 1'b1;
-        winner_tag = TAG_WIDTH'(group * GROUP_SIZE) | TAG_WIDTH'(group_index_q[group]);
+        winner_tag = LINE_WIDTH'(group * GROUP_SIZE) | LINE_WIDTH'(group_index_q[group]);
         winner_head = group_head_q[group];
       end
     end
@@ -323,7 +323,7 @@ module rre_tag_state
   // A packet's first tag is held until every completion of the packet
   // has been counted, so no late count can reach a reused tag.
   always_comb begin
-    for (int tag = 0; tag < TAG_COUNT; tag++) begin
+    for (int tag = 0; tag < LINE_COUNT; tag++) begin
       release_mask[tag] = in_use[tag] && released[tag] && complete_seen[tag]
         && (!packet_start[tag] || pending_zero[tag]);
     end
@@ -335,7 +335,7 @@ module rre_tag_state
   a_freed_once: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !pop_valid || (in_use[pop_tag] && !released[pop_tag]));
 
-  for (genvar tag = 0; tag < TAG_COUNT; tag++) begin : g_free_check
+  for (genvar tag = 0; tag < LINE_COUNT; tag++) begin : g_free_check
     a_free_clean: assert property (@(posedge clk) disable iff (reset !== 1'b0)
       !release_mask[tag] || (!list_head[tag] && !next_valid[tag]));
   end

@@ -4,17 +4,26 @@ set -eu
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 tags=${TAGS:-}
-build=$root/build/corefix/bench${tags}
+lines=${LINES:-}
+build=$root/build/corefix/bench${tags}${lines:+l$lines}
 cells=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell
 mkdir -p "$build"
 
-# Build another tag count from a copy of the package.
+# Build another tag or line count from a copy of the package.
 package=$root/rtl/rre_pkg.sv
+if [ -n "$tags$lines" ]; then
+  cp "$package" "$build/rre_pkg.sv"
+  package=$build/rre_pkg.sv
+fi
 if [ -n "$tags" ]; then
   echo "core: TAG_COUNT $tags"
-  sed "s/localparam int TAG_COUNT = [0-9]*;/localparam int TAG_COUNT = $tags;/" "$package" > "$build/rre_pkg.sv"
-  grep -q "TAG_COUNT = $tags;" "$build/rre_pkg.sv"
-  package=$build/rre_pkg.sv
+  sed -i "s/localparam int TAG_COUNT = [0-9]*;/localparam int TAG_COUNT = $tags;/" "$package"
+  grep -q "TAG_COUNT = $tags;" "$package"
+fi
+if [ -n "$lines" ]; then
+  echo "core: LINE_COUNT $lines"
+  sed -i "s/localparam int LINE_COUNT = [0-9]*;/localparam int LINE_COUNT = $lines;/" "$package"
+  grep -q "LINE_COUNT = $lines;" "$package"
 fi
 
 # Make a run-time copy of the kit clock gate model under its LVT name.

@@ -564,8 +564,8 @@ module tb_core;
       end
     end
     repeat (4) @(posedge clk);
-    if (tags_in_use != 0) begin
-      fail($sformatf("%s: %0d tags still in use", phase, tags_in_use));
+    if (tags_in_use != 0 || u_core.in_use != '0) begin
+      fail($sformatf("%s: %0d tags and %0d lines still in use", phase, tags_in_use, $countones(u_core.in_use)));
     end
     if (u_core.u_drain.outstanding != '0) begin
       fail($sformatf("%s: drain counts %0d beats out, expected none", phase, u_core.u_drain.outstanding));
@@ -703,16 +703,19 @@ module tb_core;
     end
   end
 
-  // Time each tag from allocation to its free, less its own host latency
-  // from the AR handshake to its first R beat, and split that time into
-  // the AR issue, the fill, the wait for its turn and the drain and free.
-  longint allocated_at [TAG_COUNT];
-  longint address_at [TAG_COUNT];
-  longint first_beat_at [TAG_COUNT];
-  longint last_beat_at [TAG_COUNT];
-  longint first_read_at [TAG_COUNT];
-  bit first_beat_seen [TAG_COUNT];
-  bit first_read_seen [TAG_COUNT];
+  // Time each line from allocation to its free, less its own host
+  // latency from the AR handshake to its first R beat, and split that
+  // time into the AR issue, the fill, the wait for its turn and the drain
+  // and free. Time each tag from allocation to its last R beat.
+  longint allocated_at [LINE_COUNT];
+  longint address_at [LINE_COUNT];
+  longint first_beat_at [LINE_COUNT];
+  longint last_beat_at [LINE_COUNT];
+  longint first_read_at [LINE_COUNT];
+  bit first_beat_seen [LINE_COUNT];
+  bit first_read_seen [LINE_COUNT];
+  int line_of_tag [TAG_COUNT];
+  longint tag_allocated_at [TAG_COUNT];
   bit hold_counting;
   longint hold_count;
   longint hold_address;
@@ -720,37 +723,51 @@ module tb_core;
   longint hold_turn;
   longint hold_drain;
   longint tags_held_sum;
+  longint lines_held_sum;
+  longint tag_hold_count;
+  longint tag_hold_sum;
   always @(posedge clk) begin
     if (!reset) begin
       if (hold_counting) begin
         tags_held_sum += longint'(tags_in_use);
+        lines_held_sum += longint'($countones(u_core.in_use));
       end
       if (u_core.allocate) begin
-        allocated_at[u_core.free_tag] = cycle;
-        first_beat_seen[u_core.free_tag] = 1'b0;
-        first_read_seen[u_core.free_tag] = 1'b0;
+        allocated_at[u_core.free_line] = cycle;
+        first_beat_seen[u_core.free_line] = 1'b0;
+        first_read_seen[u_core.free_line] = 1'b0;
+      end
+      if (u_core.tag_allocate) begin
+        line_of_tag[u_core.free_tag] = int'(u_core.free_line);
+        tag_allocated_at[u_core.free_tag] = cycle;
       end
       if (axi_arvalid && axi_arready) begin
-        address_at[axi_arid] = cycle;
+        address_at[line_of_tag[axi_arid]] = cycle;
       end
       if (axi_rvalid && axi_rready) begin
-        if (!first_beat_seen[axi_rid]) begin
-          first_beat_at[axi_rid] = cycle;
+        if (!first_beat_seen[line_of_tag[axi_rid]]) begin
+          first_beat_at[line_of_tag[axi_rid]] = cycle;
         end
-        first_beat_seen[axi_rid] = 1'b1;
-        last_beat_at[axi_rid] = cycle;
+        first_beat_seen[line_of_tag[axi_rid]] = 1'b1;
+        last_beat_at[line_of_tag[axi_rid]] = cycle;
       end
       if (u_core.u_drain.read_valid && !first_read_seen[u_core.u_drain.current_tag]) begin
         first_read_at[u_core.u_drain.current_tag] = cycle;
         first_read_seen[u_core.u_drain.current_tag] = 1'b1;
       end
-      for (int tag = 0; tag < TAG_COUNT; tag++) begin
-        if (hold_counting && u_core.release_mask[tag] && first_beat_seen[tag] && first_read_seen[tag]) begin
+      for (int line = 0; line < LINE_COUNT; line++) begin
+        if (hold_counting && u_core.release_mask[line] && first_beat_seen[line] && first_read_seen[line]) begin
           hold_count++;
-          hold_address += address_at[tag] - allocated_at[tag];
-          hold_fill += last_beat_at[tag] - first_beat_at[tag];
-          hold_turn += first_read_at[tag] - last_beat_at[tag];
-          hold_drain += cycle - first_read_at[tag];
+          hold_address += address_at[line] - allocated_at[line];
+          hold_fill += last_beat_at[line] - first_beat_at[line];
+          hold_turn += first_read_at[line] - last_beat_at[line];
+          hold_drain += cycle - first_read_at[line];
+        end
+      end
+      for (int tag = 0; tag < TAG_COUNT; tag++) begin
+        if (hold_counting && u_core.tag_release[tag]) begin
+          tag_hold_count++;
+          tag_hold_sum += cycle - tag_allocated_at[tag];
         end
       end
     end
@@ -802,18 +819,27 @@ module tb_core;
         hold_turn = 0;
         hold_drain = 0;
         tags_held_sum = 0;
+        lines_held_sum = 0;
+        tag_hold_count = 0;
+        tag_hold_sum = 0;
         hold_counting = 1'b1;
       end
     end
     hold_counting = 1'b0;
     rate = real'(beats_seen - window_beats) / real'(cycle - window_start);
     hold = real'(hold_address + hold_fill + hold_turn + hold_drain) / real'(hold_count);
-    $display("sustained: draw %0d, host latency %0d to %0d cycles, %0.4f beats a cycle over %0d cycles, %0.1f tags in use",
-      draw, low, high, rate, cycle - window_start, real'(tags_held_sum) / real'(cycle - window_start));
-    $display("sustained: draw %0d, tags held %0.1f cycles beyond their host latency", draw, hold);
+    $display("sustained: draw %0d, host latency %0d to %0d cycles, %0.4f beats a cycle over %0d cycles, %0.1f tags and %0.1f lines in use",
+      draw, low, high, rate, cycle - window_start, real'(tags_held_sum) / real'(cycle - window_start),
+      real'(lines_held_sum) / real'(cycle - window_start));
+    $display("sustained: draw %0d, tags held %0.1f cycles from allocation to the last R beat", draw,
+      real'(tag_hold_sum) / real'(tag_hold_count));
+    $display("sustained: draw %0d, lines held %0.1f cycles beyond their host latency", draw, hold);
     $display("sustained: draw %0d, of which %0.1f to the AR handshake, %0.1f first to last R beat, %0.1f to the first drain read, %0.1f to the free",
       draw, real'(hold_address) / real'(hold_count), real'(hold_fill) / real'(hold_count), real'(hold_turn) / real'(hold_count),
       real'(hold_drain) / real'(hold_count));
+    if (rate < 0.95) begin
+      fail($sformatf("sustained: draw %0d gives %0.4f beats a cycle, below 0.95", draw, rate));
+    end
     if (rate < worst_rate) begin
       worst_rate = rate;
     end
@@ -886,7 +912,7 @@ module tb_core;
   // Count the packets that the scheduler takes from each other QP while a
   // ready head waits. Round-robin over QPs in rounds lets each other QP
   // pass it at most twice, once in the current round and once in the next.
-  int passed_over [TAG_COUNT][QP_COUNT];
+  int passed_over [LINE_COUNT][QP_COUNT];
   int worst_passed;
   always @(posedge clk) begin
     if (reset) begin
@@ -894,7 +920,7 @@ module tb_core;
         passed_over[tag][qp] = 0;
       end
     end else begin
-      for (int tag = 0; tag < TAG_COUNT; tag++) begin
+      for (int tag = 0; tag < LINE_COUNT; tag++) begin
         if (!u_core.u_scheduler.ready[tag] || (u_core.offer_take && u_core.offer_tag == 7'(tag))) begin
           foreach (passed_over[tag][qp]) begin
             passed_over[tag][qp] = 0;
@@ -1022,7 +1048,7 @@ module tb_core;
     $display("FIGURE idle_head_latency_cycles_at_beat_stream %0d", worst_latency);
     $display("FIGURE resident_4k_cycles_at_beat_stream %0d", worst_resident);
     $display("FIGURE sustained_beats_per_cycle_at_beat_stream %0.4f", worst_rate);
-    $display("FIGURE sustained_tag_hold_beyond_latency_cycles %0.1f", worst_hold);
+    $display("FIGURE sustained_line_hold_beyond_latency_cycles %0.1f", worst_hold);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
       $fatal(1, "core bench failed");
