@@ -66,6 +66,9 @@ module rre_fetch_issue
 
   localparam int AR_WIDTH = TAG_WIDTH + 59 + SLOT_WIDTH;
 
+  // beats that fetch issue may request at once after a pause
+  localparam logic [4:0] BUDGET_LIMIT = 5'd16;
+
   state_t state;
 
   // the READ being split
@@ -109,6 +112,10 @@ module rre_fetch_issue
   logic [2:0] prepared_kind;
 
   logic go;
+  logic [4:0] budget;
+  logic [4:0] budget_after;
+  logic [4:0] fetch_cost;
+  logic budget_ok;
   logic ar_push_valid;
   logic ar_push_ready;
   logic ar_advance;
@@ -171,10 +178,27 @@ module rre_fetch_issue
     window_open <= 8'(sequence_count - oldest_sequence) < 8'd250;
   end
 
+  // Request at most one beat a cycle on average, the rate at which the R
+  // channel returns them. A tag is freed with its last beat, and a host
+  // that interleaves the beats of every ready fetch ends a burst of fetches
+  // together, so unpaced fetches leave and return in bursts that hold
+  // every tag.
+  assign fetch_cost = {1'b0, {1'b0, prepared_last_slot - prepared_first_slot} + 4'd1};
+  assign budget_ok = prepared_empty || (budget >= fetch_cost);
+  assign budget_after = budget + 5'd1 - (tag_allocate ? fetch_cost : 5'd0);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      budget <= BUDGET_LIMIT;
+    end else begin
+      budget <= (budget_after > BUDGET_LIMIT) ? BUDGET_LIMIT : budget_after;
+    end
+  end
+
   // A fetch takes a line and, unless it is empty, a tag. The line is
   // taken here, so a fetch never waits for a line that a later fetch holds.
   assign go = (state == ALLOCATE) && line_free_valid && append_ready
-    && (prepared_empty || (ar_push_ready && tag_free_valid)) && (!prepared_packet_start || window_open);
+    && (prepared_empty || (ar_push_ready && tag_free_valid && budget_ok)) && (!prepared_packet_start || window_open);
   assign remaining_after = read_remaining - {23'd0, prepared_bytes};
   assign low_sum = {1'b0, read_address[7:0]} + prepared_bytes;
 
