@@ -2784,16 +2784,22 @@ module rre_tb;
 
     // Tags are handed out while nothing drains, and a held oldest READ
     // keeps the packet, which lacks its second fetch, from an early start.
+    // A tag comes back when its last beat arrives, so the fillers' beats
+    // are held until the head has its tag.
     send_write(0, 8'h01, 64'd0);
     hold_fetch(base, 1, 1'b1);
     issue_read(18, base, 32'd32);
-    for (int i = 0; i < fillers; i++)
+    for (int i = 0; i < fillers; i++) begin
+      hold_fetch(base + 64'h1000 + 64'(i) * 64'h100, 1, 1'b1);
       issue_read(12 + i % 4, base + 64'h1000 + 64'(i) * 64'h100, 32'd32);
+    end
     head = base + 64'h8000;
     hold_fetch(head + 64'h100, 8, 1'b1);
     issue_read(16, head, 32'd512);
-    wait_fetched(2, 5000, "sweep fillers");
+    wait_fetched(2 + fillers, 5000, "sweep fillers");
     head_tag = arid_of.exists(fetch_key(head, 8)) ? int'(arid_of[fetch_key(head, 8)]) : -1;
+    for (int i = 0; i < fillers; i++)
+      hold_fetch(base + 64'h1000 + 64'(i) * 64'h100, 1, 1'b0);
 
     // let the fillers leave, then wait with the packet incomplete
     send_write(0, 8'h01, 64'd64);
@@ -2814,16 +2820,20 @@ module rre_tb;
     longint unsigned complete_cycle;
     longint unsigned start;
     send_write(0, 8'h01, 64'd0);
-    for (int i = 0; i < fillers; i++)
+    for (int i = 0; i < fillers; i++) begin
+      hold_fetch(base + 64'h2000 + 64'(i) * 64'h100, 1, 1'b1);
       issue_read(12 + i % 4, base + 64'h2000 + 64'(i) * 64'h100, 32'd32);
+    end
     head = base + 64'h9000;
     young = base + 64'hA000;
     hold_fetch(head, 1, 1'b1);
     hold_fetch(young, 1, 1'b1);
     issue_read(16, head, 32'd32);
     issue_read(17, young, 32'd32);
-    wait_fetched(2, 5000, "sweep fillers");
+    wait_fetched(2 + fillers, 5000, "sweep fillers");
     head_tag = arid_of.exists(fetch_key(head, 1)) ? int'(arid_of[fetch_key(head, 1)]) : -1;
+    for (int i = 0; i < fillers; i++)
+      hold_fetch(base + 64'h2000 + 64'(i) * 64'h100, 1, 1'b0);
     serial = expected_packets[17][0].serial;
 
     // let the fillers leave, then complete the younger packet
