@@ -9,7 +9,8 @@ in which the units can act is explored. The second model follows fetch
 issue, the fetch list unit, the completion count, the scheduler and the
 drain cycle by cycle, with the registers and the stalls that the
 Pinios-RRE microarchitecture document states. Both run at the smallest
-size at which requests meet on a tag, a list, a bank and the credits.
+size at which requests meet on a line, a tag, a list, a bank and the
+credits.
 
 Running the models
 ------------------
@@ -30,16 +31,17 @@ models are not run in CI.
      - Rules fired
      - Time
    * - messages
-     - 2 QPs, 3 tags, 3 READs, 1 read-back
+     - 2 QPs, 3 lines, 3 READs, 1 read-back
      - 1,741,545
      - 7,642,115
-     - 95 s
+     - 126 s
    * - pipeline
-     - 2 QPs, 3 tags, 2 READs
-     - 135,973
-     - 407,211
-     - 20 s
-   * - pipeline, run once without the liveness property
+     - 2 QPs, 3 lines, 2 tags, 2 READs
+     - 144,408
+     - 425,641
+     - 21 s
+   * - pipeline before tags and lines were separated, run once without
+       the liveness property
      - 2 QPs, 3 tags, 3 READs
      - 2,268,784
      - 8,337,351
@@ -47,15 +49,16 @@ models are not run in CI.
 
 With 3 READs and the liveness property the pipeline model explored
 2.26 million states in 95 seconds and had not proved liveness after 300
-seconds, so the committed size is 2 READs.
+seconds, so the committed size is 2 READs. The run without liveness has
+not been repeated since the pipeline model got its own tags.
 
 Size and abstraction
 --------------------
 
 A byte address is counted in units of 16 bytes, so a beat is two units
 and the two halves of a beat can fall in different packets. A fetch block,
-which stands for the 256-byte host fetch, is two beats, and a tag owns two
-beat slots in two banks. Each READ is drawn from the four shapes below,
+which stands for the 256-byte host fetch, is two beats, and a line owns
+two beat slots in two banks. Each READ is drawn from the four shapes below,
 and the packet, fetch and beat boundaries are computed in the model from
 the address, length and MTU with the rules of the Pinios-RRE interface
 document (sections Read requests and Fetches). The last column gives a
@@ -70,7 +73,7 @@ READ of the same structure at full size for the testbench.
      - Full-size READ
    * - 0
      - 0, 0, 4
-     - one zero-length packet, a tag with no AR
+     - one zero-length packet, a line with no tag and no AR
      - length 0
    * - 1
      - 0, 2, 4
@@ -96,8 +99,10 @@ The message model
 -----------------
 
 Each rule of ``messages.m`` is one step of one unit. The requester sends
-a READ. Fetch issue allocates any free tag, sends the AR to the host and
-queues the append. The host returns one beat, and the fill writes it and
+a READ. Fetch issue allocates any free line, sends the AR to the host and
+queues the append. In this model the line also serves as the fetch's AXI
+ID, so an ID is held until the drain frees its line. The pipeline model
+gives the fetches tags of their own. The host returns one beat, and the fill writes it and
 sets its valid bit. The completion count takes any complete fetch. The
 fetch list unit performs the next append or pop from its queues. The
 scheduler picks a resident packet, or the oldest packet on its first beat
@@ -120,24 +125,30 @@ READ offered to fetch issue, an R beat on the pins, a credit). Every unit
 reads the registers as they were at the start of the cycle and writes
 their next values. The model holds these parts.
 
-* Fetch issue allocates from the allocator's look-ahead register in one
-  cycle and queues the append and the AR in the next, so it issues at
-  most one fetch every two cycles.
-* The look-ahead register holds the lowest free tag of the next free
-  vector, so a tag freed in one cycle can be allocated in the next.
+* Fetch issue allocates a line, and a tag unless the fetch is empty, from
+  the allocators' look-ahead registers in one cycle and queues the append
+  and the AR in the next, so it issues at most one fetch every two
+  cycles. The pacing of fetches to one beat a cycle is left out, because
+  it only delays a fetch.
+* Each look-ahead register holds the lowest free line or tag of the next
+  free vector, so a line or tag freed in one cycle can be allocated in
+  the next.
+* The fill finds the line of each R beat from its tag, and frees the tag
+  with the last beat of its fetch, so a tag can be reused while its line
+  still waits for the drain.
 * The R pin register, one write buffer of two beats for each bank, and a
   registered ``axi_rready`` that stays high only while each buffer has
   room for the beat in the R register and one more on the pins.
 * A bank writes one buffered beat in each cycle in which the drain does
   not read it, and the valid bit is set in the cycle of the bank write.
-* The completion count takes the lowest-numbered complete tag that has not
-  been counted, one a cycle.
+* The completion count takes the lowest-numbered complete line that has
+  not been counted, one a cycle.
 * The fetch list unit reads the QP's entry of ``u_qp_lists`` in one cycle
   and writes it, with ``list_head``, ``next``, ``next_valid`` and
   ``issued``, in the next. It alternates between the append and pop queues
-  (two entries each) and frees the popped tag in its write cycle.
+  (two entries each) and frees the popped line in its write cycle.
 * The scheduler registers the ready and oldest-packet conditions of every
-  tag in its first stage. The second stage picks round-robin over the
+  line in its first stage. The second stage picks round-robin over the
   resident packets, else the oldest packet, into the pick register.
 * The drain reads one beat a cycle, follows ``next`` in the cycle of a
   fetch's last beat, takes the pick or chains the same QP's next packet in
@@ -156,9 +167,11 @@ Properties
    * - Property
      - How it is checked
    * - ownership
-     - A tag is allocated only when free and gets no AR while the host
-       still owes it beats. A tag is freed with no beat left in a write
-       buffer. The drain reads only a tag that is in use and draining.
+     - A line or tag is allocated only when free, and a tag gets no AR
+       while the host still owes it beats. An R beat arrives only on a tag
+       in use, whose line is in use. A line is freed with no beat left in
+       a write buffer and no tag mapped to it. The drain reads only a line
+       that is in use and draining.
    * - data
      - The reorder buffer holds the host beat number, and every beat that
        the drain reads, or reuses from the rotator, must be the next host
@@ -176,14 +189,15 @@ Properties
      - Held, registered and outstanding credits add up to the limit.
    * - every READ answered
      - From every reachable state the engine can reach the idle state, with
-       no tag in use and every expected packet sent. The message model
+       no line in use and every expected packet sent. The message model
        also reports any state with work left and no enabled rule.
 
 What the models found
 ---------------------
 
 Run as the microarchitecture document reads, the models found the
-following faults. Each is fixed in the committed models in the way given,
+following faults. They were found while each fetch had one tag that was
+also its line, and a tag in these rows is the fetch's line today. Each is fixed in the committed models in the way given,
 and the design must adopt that fix or an equal one.
 
 .. list-table::
@@ -252,7 +266,7 @@ models take the reading given here.
 
 * The drain keeps the packet header and its sequence number in its own
   registers from the cycle in which it takes the packet, because the
-  first fetch's tag is freed while later fetches are still drained.
+  first fetch's line is freed while later fetches are still drained.
 * A packet is chained through ``next`` of the last fetch of the packet
   before it. As written, chaining waits for a ready packet, which needs
   ``list_head``, and ``list_head`` is set only by the pop that the drain
@@ -262,7 +276,7 @@ models take the reading given here.
 * The scheduler's second stage drops a first-stage candidate that has
   become ``draining`` since.
 * The completion count, the scheduler and the fetch list unit look only
-  at tags that are ``in_use``.
+  at lines that are ``in_use``.
 * A continued packet is one of kind MIDDLE or LAST, on the QP of the
   packet sent just before it, with a non-zero rotation, and with no
   read-back or other packet in between.
@@ -290,6 +304,11 @@ rule. The broken variants are not kept.
      - the valid bit is set when the beat enters its write buffer
      - ``Assertion failed: beat read before it is written to its bank``,
        after 8,515 states
+   * - pipeline
+     - the fill frees a tag with every beat, not with the last beat of its
+       fetch
+     - ``invariant "a busy host fetch belongs to a tag in use and its
+       line" failed``, after 54 states
 
 What the models leave out
 -------------------------
@@ -302,6 +321,7 @@ What the models leave out
 * Read-back beats in the pipeline model.
 * Four banks and eight-beat fetches. The models have two of each, and an
   MTU of at most two fetch blocks.
-* More than 3 tags, 2 QPs, 3 READs (2 in the pipeline model with the
-  liveness property), and sequence numbers beyond 4.
+* More than 3 lines, 2 tags, 2 QPs, 3 READs (2 in the pipeline model
+  with the liveness property), and sequence numbers beyond 4. The message
+  model has no tags apart from its lines.
 * AR back-pressure. In the pipeline model the host takes every AR at once.

@@ -276,12 +276,13 @@ class Engine:
 
     def status(self):
         # Tags in use depend on timing, so count those of the READs not yet
-        # started as if every fetch were issued and none freed.
+        # started as if every fetch were issued and none had its data. A
+        # zero-length READ takes no tag, because it makes no host fetch.
         in_use = 0
         for entry in self.pending:
             for index in range(entry.next_packet, entry.packet_count):
                 start, end = entry.packet_bounds(index)
-                in_use += max(1, len(split_fetches(start, end)))
+                in_use += len(split_fetches(start, end))
         in_use = min(in_use, self.tag_count)
         idle = 0 if self.pending else 1
         return ((self.tag_count & 0xFF) | in_use << 8 | idle << 16
@@ -358,8 +359,8 @@ class ResponseOrder:
 
     A QP is marked as served when one of its packets ends while its next
     packet is already in the engine. Ready packets of unmarked QPs go first,
-    in round-robin order of their head fetch tag after the tag of the last
-    such pick. The marks are cleared only when every ready packet belongs to
+    in round-robin order of the reorder buffer line of their head fetch
+    after the line of the last such pick. The marks are cleared only when every ready packet belongs to
     a marked QP, so a served QP keeps its mark across an idle period. A due
     read-back goes out at the next boundary, ahead of every packet.
     """
@@ -380,7 +381,7 @@ class ResponseOrder:
             self.marked.discard(qp)
 
     def boundary(self, ready):
-        # ready maps each QP with a ready packet to its head fetch tag
+        # ready maps each QP with a ready packet to the line of its head fetch
         if self.due:
             return READBACK, self.due.popleft()
         if not ready:

@@ -2,7 +2,8 @@
 
 const
   QP_COUNT: 2;
-  TAG_COUNT: 3;
+  LINE_COUNT: 3;
+  TAG_COUNT: 2;
   READ_BUDGET: 2;
   CREDIT_LIMIT: 2;
   QUEUE_DEPTH: 2;
@@ -21,6 +22,7 @@ const
 
 type
   QP: scalarset(QP_COUNT);
+  LINE: 0..LINE_COUNT - 1;
   TAG: 0..TAG_COUNT - 1;
   TAG_CHOICE: 0..TAG_COUNT;
   SHAPE: 0..SHAPE_COUNT - 1;
@@ -36,7 +38,7 @@ type
   ISSUE_PHASE: enum { ISSUE_IDLE, ALLOCATE, APPEND };
   LIST_OPERATION: enum { LIST_IDLE, LIST_APPEND, LIST_POP };
 
-  TagState: record
+  LineState: record
     in_use: boolean;
     qp: QP;
     empty: boolean;
@@ -47,14 +49,14 @@ type
     data: array [SLOT] of HOST_BEAT;
     packet_start: boolean;
     packet_end: boolean;
-    packet_head: TAG;
+    packet_head: LINE;
     pending: FETCH_TOTAL;
     issued: boolean;
     sequence: SEQUENCE;
     shape: SHAPE;
     packet_index: PACKET_INDEX;
     list_head: boolean;
-    next: TAG;
+    next: LINE;
     next_valid: boolean;
     complete_seen: boolean;
     draining: boolean;
@@ -70,7 +72,7 @@ type
   end;
 
   BufferEntry: record
-    tag: TAG;
+    line: LINE;
     slot: SLOT;
     data: HOST_BEAT;
   end;
@@ -80,14 +82,14 @@ type
     entry: array [0..BUFFER_DEPTH - 1] of BufferEntry;
   end;
 
-  TagQueue: record
+  LineQueue: record
     count: 0..QUEUE_DEPTH;
-    entry: array [0..QUEUE_DEPTH - 1] of TAG;
+    entry: array [0..QUEUE_DEPTH - 1] of LINE;
   end;
 
   ListEntry: record
     valid: boolean;
-    tail: TAG;
+    tail: LINE;
   end;
 
   ExpectedPacket: record
@@ -101,8 +103,8 @@ type
   end;
 
   ListOrder: record
-    count: 0..TAG_COUNT;
-    entry: array [0..TAG_COUNT - 1] of TAG;
+    count: 0..LINE_COUNT;
+    entry: array [0..LINE_COUNT - 1] of LINE;
   end;
 
   Engine: record
@@ -124,39 +126,46 @@ type
     issue_shape: SHAPE;
     issue_packet: PACKET_INDEX;
     issue_cursor: UNIT;
-    issue_head: TAG;
-    issue_tag: TAG;
+    issue_head: LINE;
+    issue_line: LINE;
     issue_beat: HOST_BEAT;
     next_sequence: SEQUENCE;
 
-    -- tag allocator look-ahead
+    -- line allocator look-ahead
     free_valid: boolean;
-    free_tag: TAG;
+    free_line: LINE;
 
-    -- tag state registers and u_qp_lists
-    tags: array [TAG] of TagState;
+    -- tags: allocator look-ahead, and the line of each tag in use
+    tag_free_valid: boolean;
+    free_tag: TAG;
+    tag_in_use: array [TAG] of boolean;
+    tag_line: array [TAG] of LINE;
+    issue_tag: TAG;
+
+    -- line state registers and u_qp_lists
+    lines: array [LINE] of LineState;
     lists: array [QP] of ListEntry;
 
     -- fetch list unit
-    append_queue: TagQueue;
-    pop_queue: TagQueue;
+    append_queue: LineQueue;
+    pop_queue: LineQueue;
     list_operation: LIST_OPERATION;
-    list_tag: TAG;
+    list_line: LINE;
     list_read: ListEntry;
     prefer_pop: boolean;
 
     -- scheduler: first stage, round-robin pointer and pick register
-    ready_seen: array [TAG] of boolean;
-    oldest_seen: array [TAG] of boolean;
-    round_robin: TAG;
+    ready_seen: array [LINE] of boolean;
+    oldest_seen: array [LINE] of boolean;
+    round_robin: LINE;
     pick_valid: boolean;
-    pick: TAG;
+    pick: LINE;
     oldest: SEQUENCE;
     done: array [SEQUENCE] of boolean;
 
     -- drain
     drain_active: boolean;
-    drain_tag: TAG;
+    drain_line: LINE;
     drain_slot: SLOT_CURSOR;
     drain_shape: SHAPE;
     drain_index: PACKET_INDEX;
@@ -291,14 +300,14 @@ end;
 
 -- Queue helpers
 
-procedure push_tag(var queue: TagQueue; tag: TAG);
+procedure push_line(var queue: LineQueue; line: LINE);
 begin
   assert queue.count < QUEUE_DEPTH "queue overflow";
-  queue.entry[queue.count] := tag;
+  queue.entry[queue.count] := line;
   queue.count := queue.count + 1;
 end;
 
-procedure shift_tag(var queue: TagQueue);
+procedure shift_line(var queue: LineQueue);
 begin
   for i: 0..QUEUE_DEPTH - 2 do
     if i + 1 < queue.count then
@@ -309,45 +318,45 @@ begin
   undefine queue.entry[queue.count];
 end;
 
-procedure clear_tag(var tag_state: TagState);
+procedure clear_line(var line_state: LineState);
 begin
-  undefine tag_state;
-  tag_state.in_use := false;
-  tag_state.list_head := false;
-  tag_state.next_valid := false;
-  tag_state.listed := false;
+  undefine line_state;
+  line_state.in_use := false;
+  line_state.list_head := false;
+  line_state.next_valid := false;
+  line_state.listed := false;
 end;
 
--- Tag state as seen at the start of the cycle
+-- Line state as seen at the start of the cycle
 
-function fetch_complete(tag: TAG): boolean;
+function fetch_complete(line: LINE): boolean;
 begin
-  if now.tags[tag].empty then
+  if now.lines[line].empty then
     return true;
   end;
   for slot: SLOT do
-    if slot >= now.tags[tag].first_slot & slot <= now.tags[tag].last_slot
-       & !now.tags[tag].beat_valid[slot] then
+    if slot >= now.lines[line].first_slot & slot <= now.lines[line].last_slot
+       & !now.lines[line].beat_valid[slot] then
       return false;
     end;
   end;
   return true;
 end;
 
-function packet_ready(tag: TAG): boolean;
+function packet_ready(line: LINE): boolean;
 begin
-  return now.tags[tag].in_use & now.tags[tag].packet_start
-         & now.tags[tag].list_head & now.tags[tag].issued
-         & now.tags[tag].pending = 0 & !now.tags[tag].draining;
+  return now.lines[line].in_use & now.lines[line].packet_start
+         & now.lines[line].list_head & now.lines[line].issued
+         & now.lines[line].pending = 0 & !now.lines[line].draining;
 end;
 
-function oldest_startable(tag: TAG): boolean;
+function oldest_startable(line: LINE): boolean;
 begin
-  return now.tags[tag].in_use & now.tags[tag].packet_start
-         & now.tags[tag].list_head & now.tags[tag].issued
-         & !now.tags[tag].draining
-         & now.tags[tag].sequence = now.oldest & !now.tags[tag].empty
-         & now.tags[tag].beat_valid[now.tags[tag].first_slot];
+  return now.lines[line].in_use & now.lines[line].packet_start
+         & now.lines[line].list_head & now.lines[line].issued
+         & !now.lines[line].draining
+         & now.lines[line].sequence = now.oldest & !now.lines[line].empty
+         & now.lines[line].beat_valid[now.lines[line].first_slot];
 end;
 
 function engine_idle(): boolean;
@@ -355,18 +364,18 @@ begin
   return state.issue_phase = ISSUE_IDLE & !state.drain_active & !state.pick_valid
          & state.append_queue.count = 0 & state.pop_queue.count = 0
          & state.list_operation = LIST_IDLE & !state.r_valid
-         & (forall tag: TAG do !state.tags[tag].in_use end)
+         & (forall line: LINE do !state.lines[line].in_use end)
          & (forall qp: QP do state.expected[qp].count = 0 end);
 end;
 
 -- Picking a packet marks every fetch of it as draining.
 
-procedure mark_draining(head: TAG);
+procedure mark_draining(head: LINE);
 begin
-  for tag: TAG do
-    if now.tags[tag].in_use then
-      if now.tags[tag].packet_head = head then
-        state.tags[tag].draining := true;
+  for line: LINE do
+    if now.lines[line].in_use then
+      if now.lines[line].packet_head = head then
+        state.lines[line].draining := true;
       end;
     end;
   end;
@@ -374,12 +383,12 @@ end;
 
 -- Drain takes a packet: header from the first fetch's tag table entry
 
-procedure start_packet(head: TAG);
+procedure start_packet(head: LINE);
 var shape: SHAPE; index: PACKET_INDEX; qp: QP; continued: boolean;
 begin
-  shape := now.tags[head].shape;
-  index := now.tags[head].packet_index;
-  qp := now.tags[head].qp;
+  shape := now.lines[head].shape;
+  index := now.lines[head].packet_index;
+  qp := now.lines[head].qp;
 
   -- check order against the requests
   assert state.expected[qp].count > 0 "packet sent that was never requested";
@@ -393,14 +402,14 @@ begin
                & packet_rotation(shape, index) != 0;
 
   state.drain_active := true;
-  state.drain_tag := head;
+  state.drain_line := head;
   state.drain_shape := shape;
   state.drain_index := index;
   state.drain_qp := qp;
-  state.drain_sequence := now.tags[head].sequence;
+  state.drain_sequence := now.lines[head].sequence;
   undefine state.drain_slot;
-  if !now.tags[head].empty then
-    state.drain_slot := now.tags[head].first_slot;
+  if !now.lines[head].empty then
+    state.drain_slot := now.lines[head].first_slot;
   end;
   state.drain_reads_left := packet_host_beats(shape, index);
   state.drain_beats_left := packet_port_beats(shape, index);
@@ -425,22 +434,23 @@ end;
 procedure clock(host_choice: TAG_CHOICE; credit_pin: boolean);
 var
   drain_bank: 0..SLOT_COUNT;
-  tag: TAG;
-  head: TAG;
+  line: LINE;
+  head: LINE;
   slot: SLOT;
   qp: QP;
   counted: boolean;
   first: UNIT;
   last: UNIT;
   fetch_end: UNIT;
-  candidate: TAG;
+  candidate: LINE;
   found: boolean;
   read_now: boolean;
   fetch_done: boolean;
-  chain: TAG;
+  chain: LINE;
   shape: SHAPE;
   index: PACKET_INDEX;
   entry: BufferEntry;
+  tag: TAG;
 begin
   now := state;
 
@@ -474,10 +484,10 @@ begin
   drain_bank := SLOT_COUNT;
   read_now := false;
   if now.drain_active then
-    tag := now.drain_tag;
-    if !now.tags[tag].empty then
-      if now.drain_slot <= now.tags[tag].last_slot then
-        if now.tags[tag].beat_valid[now.drain_slot]
+    line := now.drain_line;
+    if !now.lines[line].empty then
+      if now.drain_slot <= now.lines[line].last_slot then
+        if now.lines[line].beat_valid[now.drain_slot]
            & (now.drain_reads_left > now.drain_beats_left | now.credits > 0) then
           read_now := true;
           drain_bank := now.drain_slot;
@@ -490,9 +500,9 @@ begin
   for bank: SLOT do
     if bank != drain_bank & now.buffer[bank].count > 0 then
       entry := now.buffer[bank].entry[0];
-      assert now.tags[entry.tag].in_use "fill writes a freed tag";
-      state.tags[entry.tag].data[entry.slot] := entry.data;
-      state.tags[entry.tag].beat_valid[entry.slot] := true;
+      assert now.lines[entry.line].in_use "fill writes a freed line";
+      state.lines[entry.line].data[entry.slot] := entry.data;
+      state.lines[entry.line].beat_valid[entry.slot] := true;
       for i: 0..BUFFER_DEPTH - 2 do
         if i + 1 < now.buffer[bank].count then
           state.buffer[bank].entry[i] := now.buffer[bank].entry[i + 1];
@@ -503,16 +513,23 @@ begin
     end;
   end;
 
-  -- Fill: R register to its bank's write buffer
+  -- Fill: R register to its bank's write buffer, through the tag's line.
+  -- The last beat of a fetch frees its tag.
   if now.r_valid then
     tag := now.r_tag;
-    assert now.tags[tag].in_use & !now.tags[tag].empty
-           & now.tags[tag].beat_count <= now.tags[tag].last_slot - now.tags[tag].first_slot
+    assert now.tag_in_use[tag] "R beat on a free tag";
+    line := now.tag_line[tag];
+    assert now.lines[line].in_use & !now.lines[line].empty
+           & now.lines[line].beat_count <= now.lines[line].last_slot - now.lines[line].first_slot
            "R beat that no fetch expects";
-    slot := now.tags[tag].first_slot + now.tags[tag].beat_count;
-    state.tags[tag].beat_count := now.tags[tag].beat_count + 1;
+    slot := now.lines[line].first_slot + now.lines[line].beat_count;
+    state.lines[line].beat_count := now.lines[line].beat_count + 1;
+    if now.lines[line].beat_count = now.lines[line].last_slot - now.lines[line].first_slot then
+      state.tag_in_use[tag] := false;
+      undefine state.tag_line[tag];
+    end;
     assert state.buffer[slot].count < BUFFER_DEPTH "R beat lost at a full write buffer";
-    state.buffer[slot].entry[state.buffer[slot].count].tag := tag;
+    state.buffer[slot].entry[state.buffer[slot].count].line := line;
     state.buffer[slot].entry[state.buffer[slot].count].slot := slot;
     state.buffer[slot].entry[state.buffer[slot].count].data := now.r_data;
     state.buffer[slot].count := state.buffer[slot].count + 1;
@@ -526,22 +543,22 @@ begin
     end;
   end;
 
-  -- Completion count: one a cycle, lowest tag first. A draining fetch is
+  -- Completion count: one a cycle, lowest line first. A draining fetch is
   -- marked seen without touching pending, because its packet head may
   -- already be freed and reused.
   counted := false;
-  for tag: TAG do
-    if !counted & now.tags[tag].in_use then
-      if !now.tags[tag].complete_seen & fetch_complete(tag) then
+  for line: LINE do
+    if !counted & now.lines[line].in_use then
+      if !now.lines[line].complete_seen & fetch_complete(line) then
         counted := true;
-        state.tags[tag].complete_seen := true;
-        if !now.tags[tag].draining then
-          head := now.tags[tag].packet_head;
-          assert now.tags[head].in_use & now.tags[head].packet_start
-                 & now.tags[head].sequence = now.tags[tag].packet_sequence
-                 & now.tags[head].pending > 0
+        state.lines[line].complete_seen := true;
+        if !now.lines[line].draining then
+          head := now.lines[line].packet_head;
+          assert now.lines[head].in_use & now.lines[head].packet_start
+                 & now.lines[head].sequence = now.lines[line].packet_sequence
+                 & now.lines[head].pending > 0
                  "completion counted against another packet";
-          state.tags[head].pending := now.tags[head].pending - 1;
+          state.lines[head].pending := now.lines[head].pending - 1;
         end;
       end;
     end;
@@ -553,50 +570,59 @@ begin
   if now.issue_phase = ALLOCATE then
     first := packet_first(now.issue_shape, now.issue_packet);
     last := packet_end(now.issue_shape, now.issue_packet);
-    if now.free_valid
+    if now.free_valid & (last != first -> now.tag_free_valid)
        & (now.issue_cursor = first
           -> (now.next_sequence + 1) % SEQUENCE_COUNT != now.oldest) then
-      tag := now.free_tag;
-      assert !now.tags[tag].in_use "tag allocated twice";
+      line := now.free_line;
+      assert !now.lines[line].in_use "line allocated twice";
+
+      -- a fetch with data also takes a tag, which the fill maps to the line
+      if last != first then
+        tag := now.free_tag;
+        assert !now.tag_in_use[tag] "tag allocated twice";
+        state.tag_in_use[tag] := true;
+        state.tag_line[tag] := line;
+        state.issue_tag := tag;
+      end;
       fetch_end := (now.issue_cursor / FETCH_UNITS + 1) * FETCH_UNITS;
       if fetch_end > last then
         fetch_end := last;
       end;
 
-      clear_tag(state.tags[tag]);
-      state.tags[tag].in_use := true;
-      state.tags[tag].qp := now.issue_qp;
-      state.tags[tag].empty := last = first;
+      clear_line(state.lines[line]);
+      state.lines[line].in_use := true;
+      state.lines[line].qp := now.issue_qp;
+      state.lines[line].empty := last = first;
       if last != first then
-        state.tags[tag].first_slot := (now.issue_cursor / BEAT_UNITS) % SLOT_COUNT;
-        state.tags[tag].last_slot := ((fetch_end - 1) / BEAT_UNITS) % SLOT_COUNT;
+        state.lines[line].first_slot := (now.issue_cursor / BEAT_UNITS) % SLOT_COUNT;
+        state.lines[line].last_slot := ((fetch_end - 1) / BEAT_UNITS) % SLOT_COUNT;
       end;
-      state.tags[tag].beat_count := 0;
+      state.lines[line].beat_count := 0;
       for slot: SLOT do
-        state.tags[tag].beat_valid[slot] := false;
+        state.lines[line].beat_valid[slot] := false;
       end;
-      state.tags[tag].packet_start := now.issue_cursor = first;
-      state.tags[tag].packet_end := fetch_end = last;
-      state.tags[tag].complete_seen := false;
-      state.tags[tag].draining := false;
+      state.lines[line].packet_start := now.issue_cursor = first;
+      state.lines[line].packet_end := fetch_end = last;
+      state.lines[line].complete_seen := false;
+      state.lines[line].draining := false;
 
       -- packet fields live on the first fetch
       if now.issue_cursor = first then
-        state.issue_head := tag;
-        state.tags[tag].packet_head := tag;
-        state.tags[tag].pending := packet_fetches(now.issue_shape, now.issue_packet);
-        state.tags[tag].issued := false;
-        state.tags[tag].sequence := now.next_sequence;
-        state.tags[tag].shape := now.issue_shape;
-        state.tags[tag].packet_index := now.issue_packet;
-        state.tags[tag].packet_sequence := now.next_sequence;
+        state.issue_head := line;
+        state.lines[line].packet_head := line;
+        state.lines[line].pending := packet_fetches(now.issue_shape, now.issue_packet);
+        state.lines[line].issued := false;
+        state.lines[line].sequence := now.next_sequence;
+        state.lines[line].shape := now.issue_shape;
+        state.lines[line].packet_index := now.issue_packet;
+        state.lines[line].packet_sequence := now.next_sequence;
         state.next_sequence := (now.next_sequence + 1) % SEQUENCE_COUNT;
       else
-        state.tags[tag].packet_head := now.issue_head;
-        state.tags[tag].packet_sequence := now.tags[now.issue_head].sequence;
+        state.lines[line].packet_head := now.issue_head;
+        state.lines[line].packet_sequence := now.lines[now.issue_head].sequence;
       end;
 
-      state.issue_tag := tag;
+      state.issue_line := line;
       state.issue_beat := now.issue_cursor / BEAT_UNITS;
       state.issue_phase := APPEND;
       state.issue_cursor := fetch_end;
@@ -605,14 +631,16 @@ begin
 
   -- Fetch issue, append cycle: queue the append and send the AR
   if now.issue_phase = APPEND & now.append_queue.count < QUEUE_DEPTH then
-    tag := now.issue_tag;
-    push_tag(state.append_queue, tag);
-    if !now.tags[tag].empty then
+    line := now.issue_line;
+    push_line(state.append_queue, line);
+    if !now.lines[line].empty then
+      tag := now.issue_tag;
       assert !now.host[tag].busy "tag reused while its fetch is outstanding";
       state.host[tag].busy := true;
       state.host[tag].next_beat := now.issue_beat;
-      state.host[tag].remaining := now.tags[tag].last_slot - now.tags[tag].first_slot + 1;
+      state.host[tag].remaining := now.lines[line].last_slot - now.lines[line].first_slot + 1;
     end;
+    undefine state.issue_line;
     undefine state.issue_tag;
     undefine state.issue_beat;
 
@@ -635,27 +663,27 @@ begin
   end;
 
   -- Scheduler, first stage
-  for tag: TAG do
-    state.ready_seen[tag] := packet_ready(tag);
-    state.oldest_seen[tag] := oldest_startable(tag);
+  for line: LINE do
+    state.ready_seen[line] := packet_ready(line);
+    state.oldest_seen[line] := oldest_startable(line);
   end;
 
   -- Scheduler, second stage: round-robin over resident packets, else the
-  -- oldest on its first beat. It drops a tag picked since the first stage.
+  -- oldest on its first beat. It drops a line picked since the first stage.
   if !now.pick_valid then
     found := false;
-    for step: 1..TAG_COUNT do
-      candidate := (now.round_robin + step) % TAG_COUNT;
-      if !found & now.ready_seen[candidate] & !now.tags[candidate].draining then
+    for step: 1..LINE_COUNT do
+      candidate := (now.round_robin + step) % LINE_COUNT;
+      if !found & now.ready_seen[candidate] & !now.lines[candidate].draining then
         found := true;
         head := candidate;
       end;
     end;
     if !found then
-      for tag: TAG do
-        if !found & now.oldest_seen[tag] & !now.tags[tag].draining then
+      for line: LINE do
+        if !found & now.oldest_seen[line] & !now.lines[line].draining then
           found := true;
-          head := tag;
+          head := line;
         end;
       end;
     end;
@@ -670,9 +698,9 @@ begin
   -- Drain: read a beat; only beats that complete a response beat take a credit
   state.credits := now.credits + (now.credit_return ? 1 : 0);
   if now.drain_active then
-    tag := now.drain_tag;
+    line := now.drain_line;
     fetch_done := false;
-    if now.tags[tag].empty then
+    if now.lines[line].empty then
       if now.drain_beats_left = 1 & now.credits > 0 then
         state.credits := state.credits - 1;
         state.credits_out := state.credits_out + 1;
@@ -683,11 +711,11 @@ begin
       end;
     elsif read_now then
       slot := now.drain_slot;
-      assert now.tags[tag].in_use & now.tags[tag].draining
-             "read of a tag that the drain does not own";
-      assert !isundefined(now.tags[tag].data[slot])
+      assert now.lines[line].in_use & now.lines[line].draining
+             "read of a line that the drain does not own";
+      assert !isundefined(now.lines[line].data[slot])
              "beat read before it is written to its bank";
-      assert now.tags[tag].data[slot]
+      assert now.lines[line].data[slot]
              = packet_first(now.drain_shape, now.drain_index) / BEAT_UNITS
                + now.drain_host_index
              "drain read the wrong host beat";
@@ -698,22 +726,22 @@ begin
       end;
       state.drain_reads_left := now.drain_reads_left - 1;
       state.drain_host_index := now.drain_host_index + 1;
-      state.rotator_data := now.tags[tag].data[slot];
+      state.rotator_data := now.lines[line].data[slot];
       state.drain_slot := slot + 1;
-      fetch_done := slot = now.tags[tag].last_slot;
+      fetch_done := slot = now.lines[line].last_slot;
     else
-      fetch_done := now.drain_slot > now.tags[tag].last_slot;
+      fetch_done := now.drain_slot > now.lines[line].last_slot;
     end;
 
     -- end of a fetch: queue the pop, then follow the link or end the packet
     if fetch_done & now.pop_queue.count < QUEUE_DEPTH then
-      push_tag(state.pop_queue, tag);
-      if !now.tags[tag].packet_end then
-        assert now.tags[tag].next_valid "drain follows a link that is not written";
-        state.drain_tag := now.tags[tag].next;
+      push_line(state.pop_queue, line);
+      if !now.lines[line].packet_end then
+        assert now.lines[line].next_valid "drain follows a link that is not written";
+        state.drain_line := now.lines[line].next;
         undefine state.drain_slot;
-        if !now.tags[now.tags[tag].next].empty then
-          state.drain_slot := now.tags[now.tags[tag].next].first_slot;
+        if !now.lines[now.lines[line].next].empty then
+          state.drain_slot := now.lines[now.lines[line].next].first_slot;
         end;
       else
         shape := now.drain_shape;
@@ -744,7 +772,7 @@ begin
         end;
 
         state.drain_active := false;
-        undefine state.drain_tag;
+        undefine state.drain_line;
         undefine state.drain_slot;
         undefine state.drain_shape;
         undefine state.drain_index;
@@ -759,11 +787,11 @@ begin
           start_packet(now.pick);
           state.pick_valid := false;
           undefine state.pick;
-        elsif now.tags[tag].next_valid then
-          chain := now.tags[tag].next;
-          if now.tags[chain].in_use & now.tags[chain].packet_start
-             & now.tags[chain].issued & now.tags[chain].pending = 0
-             & !now.tags[chain].draining then
+        elsif now.lines[line].next_valid then
+          chain := now.lines[line].next;
+          if now.lines[chain].in_use & now.lines[chain].packet_start
+             & now.lines[chain].issued & now.lines[chain].pending = 0
+             & !now.lines[chain].draining then
             mark_draining(chain);
             start_packet(chain);
           end;
@@ -785,82 +813,90 @@ begin
   -- Fetch list unit: start an operation with a read of u_qp_lists
   if now.list_operation = LIST_IDLE then
     if now.pop_queue.count > 0 & (now.prefer_pop | now.append_queue.count = 0) then
-      tag := now.pop_queue.entry[0];
+      line := now.pop_queue.entry[0];
       state.list_operation := LIST_POP;
       state.prefer_pop := false;
-      shift_tag(state.pop_queue);
+      shift_line(state.pop_queue);
     elsif now.append_queue.count > 0 then
-      tag := now.append_queue.entry[0];
+      line := now.append_queue.entry[0];
       state.list_operation := LIST_APPEND;
       state.prefer_pop := true;
-      shift_tag(state.append_queue);
+      shift_line(state.append_queue);
     end;
     if state.list_operation != LIST_IDLE then
-      state.list_tag := tag;
-      state.list_read := now.lists[now.tags[tag].qp];
+      state.list_line := line;
+      state.list_read := now.lists[now.lines[line].qp];
     end;
   else
     -- write cycle
-    tag := now.list_tag;
-    qp := now.tags[tag].qp;
-    assert now.tags[tag].in_use "list operation on a free tag";
+    line := now.list_line;
+    qp := now.lines[line].qp;
+    assert now.lines[line].in_use "list operation on a free line";
     if now.list_operation = LIST_APPEND then
       if now.list_read.valid then
-        state.tags[now.list_read.tail].next := tag;
-        state.tags[now.list_read.tail].next_valid := true;
+        state.lines[now.list_read.tail].next := line;
+        state.lines[now.list_read.tail].next_valid := true;
       else
-        state.tags[tag].list_head := true;
+        state.lines[line].list_head := true;
       end;
       state.lists[qp].valid := true;
-      state.lists[qp].tail := tag;
-      if now.tags[tag].packet_end then
-        state.tags[now.tags[tag].packet_head].issued := true;
+      state.lists[qp].tail := line;
+      if now.lines[line].packet_end then
+        state.lines[now.lines[line].packet_head].issued := true;
       end;
-      state.tags[tag].listed := true;
-      state.order[qp].entry[state.order[qp].count] := tag;
+      state.lines[line].listed := true;
+      state.order[qp].entry[state.order[qp].count] := line;
       state.order[qp].count := state.order[qp].count + 1;
     else
-      assert now.list_read.valid & now.tags[tag].list_head
+      assert now.list_read.valid & now.lines[line].list_head
              "pop of a fetch that is not at the head";
-      assert state.order[qp].entry[0] = tag "pop out of list order";
-      for i: 0..TAG_COUNT - 2 do
+      assert state.order[qp].entry[0] = line "pop out of list order";
+      for i: 0..LINE_COUNT - 2 do
         if i + 1 < state.order[qp].count then
           state.order[qp].entry[i] := state.order[qp].entry[i + 1];
         end;
       end;
       state.order[qp].count := state.order[qp].count - 1;
       undefine state.order[qp].entry[state.order[qp].count];
-      if now.list_read.tail = tag then
+      if now.list_read.tail = line then
         state.lists[qp].valid := false;
         undefine state.lists[qp].tail;
       else
-        state.tags[now.tags[tag].next].list_head := true;
+        state.lines[now.lines[line].next].list_head := true;
       end;
 
-      -- Free the tag. Freeing clears list_head and next_valid, so a
-      -- reused tag cannot pass for a list head.
+      -- Free the line. Freeing clears list_head and next_valid, so a
+      -- reused line cannot pass for a list head.
       for bank: SLOT do
         for i: 0..BUFFER_DEPTH - 1 do
           if i < state.buffer[bank].count then
-            assert state.buffer[bank].entry[i].tag != tag "tag freed with a beat still buffered";
+            assert state.buffer[bank].entry[i].line != line "line freed with a beat still buffered";
           end;
         end;
       end;
-      assert !state.host[tag].busy & !(state.r_valid & state.r_tag = tag)
-             "tag freed while its fetch is outstanding";
-      clear_tag(state.tags[tag]);
+      assert forall tag: TAG do !(state.tag_in_use[tag] & state.tag_line[tag] = line) end
+             "line freed while its fetch is outstanding";
+      clear_line(state.lines[line]);
     end;
     state.list_operation := LIST_IDLE;
-    undefine state.list_tag;
+    undefine state.list_line;
     undefine state.list_read;
   end;
 
-  -- Allocator look-ahead from the next free vector
+  -- Allocator look-aheads from the next free vectors
   state.free_valid := false;
+  undefine state.free_line;
+  for line: LINE do
+    if !state.free_valid & !state.lines[line].in_use then
+      state.free_valid := true;
+      state.free_line := line;
+    end;
+  end;
+  state.tag_free_valid := false;
   undefine state.free_tag;
   for tag: TAG do
-    if !state.free_valid & !state.tags[tag].in_use then
-      state.free_valid := true;
+    if !state.tag_free_valid & !state.tag_in_use[tag] then
+      state.tag_free_valid := true;
       state.free_tag := tag;
     end;
   end;
@@ -875,9 +911,14 @@ begin
   state.reads_left := READ_BUDGET;
   for tag: TAG do
     state.host[tag].busy := false;
-    clear_tag(state.tags[tag]);
-    state.ready_seen[tag] := false;
-    state.oldest_seen[tag] := false;
+    state.tag_in_use[tag] := false;
+  end;
+  state.tag_free_valid := true;
+  state.free_tag := 0;
+  for line: LINE do
+    clear_line(state.lines[line]);
+    state.ready_seen[line] := false;
+    state.oldest_seen[line] := false;
   end;
   state.r_valid := false;
   state.r_ready := true;
@@ -887,7 +928,7 @@ begin
   state.issue_phase := ISSUE_IDLE;
   state.next_sequence := 0;
   state.free_valid := true;
-  state.free_tag := 0;
+  state.free_line := 0;
   for qp: QP do
     state.lists[qp].valid := false;
     state.expected[qp].count := 0;
@@ -897,7 +938,7 @@ begin
   state.pop_queue.count := 0;
   state.list_operation := LIST_IDLE;
   state.prefer_pop := false;
-  state.round_robin := TAG_COUNT - 1;
+  state.round_robin := LINE_COUNT - 1;
   state.pick_valid := false;
   state.oldest := 0;
   for sequence: SEQUENCE do
@@ -954,14 +995,14 @@ end;
 invariant "credits are conserved"
   state.credits + (state.credit_return ? 1 : 0) + state.credits_out = CREDIT_LIMIT;
 
-invariant "a busy host fetch belongs to a tag in use"
+invariant "a busy host fetch belongs to a tag in use and its line"
   forall tag: TAG do
-    state.host[tag].busy -> state.tags[tag].in_use
+    state.host[tag].busy -> state.tag_in_use[tag] & state.lines[state.tag_line[tag]].in_use
   end;
 
 invariant "only a listed fetch heads a list"
-  forall tag: TAG do
-    state.tags[tag].list_head -> state.tags[tag].listed & state.tags[tag].in_use
+  forall line: LINE do
+    state.lines[line].list_head -> state.lines[line].listed & state.lines[line].in_use
   end;
 
 -- Head, links and tail reach every listed fetch of the QP once, in
@@ -970,17 +1011,17 @@ invariant "fetch lists are intact"
   forall qp: QP do
     (state.lists[qp].valid = (state.order[qp].count > 0))
     & (state.order[qp].count > 0 ->
-       state.tags[state.order[qp].entry[0]].list_head
+       state.lines[state.order[qp].entry[0]].list_head
        & state.lists[qp].tail = state.order[qp].entry[state.order[qp].count - 1]
-       & (forall i: 0..TAG_COUNT - 2 do
+       & (forall i: 0..LINE_COUNT - 2 do
             i + 1 < state.order[qp].count ->
-              state.tags[state.order[qp].entry[i]].next_valid
-              & state.tags[state.order[qp].entry[i]].next = state.order[qp].entry[i + 1]
+              state.lines[state.order[qp].entry[i]].next_valid
+              & state.lines[state.order[qp].entry[i]].next = state.order[qp].entry[i + 1]
           end)
-       & (forall tag: TAG do
-            state.tags[tag].in_use & state.tags[tag].listed & state.tags[tag].qp = qp
-              -> (exists i: 0..TAG_COUNT - 1 do
-                    i < state.order[qp].count & state.order[qp].entry[i] = tag
+       & (forall line: LINE do
+            state.lines[line].in_use & state.lines[line].listed & state.lines[line].qp = qp
+              -> (exists i: 0..LINE_COUNT - 1 do
+                    i < state.order[qp].count & state.order[qp].entry[i] = line
                   end)
           end))
   end;

@@ -164,7 +164,7 @@ def test_status_counts_tags_of_waiting_reads():
     enabled(engine, 0, 1)
     engine.read(0, 0, 0x10, 300)
     engine.read(0, 2, 0, 0)
-    assert (engine.status() >> 8) & 0xFF == 4
+    assert (engine.status() >> 8) & 0xFF == 3
     assert (engine.status() >> 16) & 1 == 0
     engine.drain()
     assert engine.status() == 0x0001_0080
@@ -281,7 +281,7 @@ def test_per_qp_order_under_any_start_order():
 
 # order across QPs and of read-backs
 
-def test_round_robin_follows_head_tags():
+def test_round_robin_follows_head_lines():
     order = model.ResponseOrder()
     assert order.boundary({1: 40, 2: 10, 3: 25}) == (2, 10)
     assert order.boundary({1: 40, 3: 25}) == (3, 25)
