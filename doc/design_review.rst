@@ -255,12 +255,27 @@ Changes to the plan
      - ``+test=config`` at a credit limit of 1; the core bench's low
        credit phase, which counts the flushes and checks each one's
        charge and data
+   * - Each fetch takes a tag, its AXI ID, of 96 and a reorder buffer
+       line of 128. The fill maps each tag to its line and frees the tag
+       with the fetch's last R beat, and the line is freed where the tag
+       was. Fetch issue paces fetches with data to one beat a cycle.
+     - With latencies spread from a third of 700 ns up to it, a fetch
+       waited about 265 cycles for slower fetches ahead of it in PSN
+       order, so 96 tags that were also the lines gave 0.909 to 0.934
+       beats a cycle. Without the pacing, a host that sends the beats of
+       all ready fetches in turn ends bursts of fetches together, and the
+       fixed-latency draws fell to 0.800 to 0.841.
+     - ``+test=sustained`` at 96 tags, the core bench's sustained phase,
+       the pipeline model with tags apart from lines, and the sweep of
+       packet heads in ``+test=latency``
 
 Review of the changes
 ---------------------
 
 The changed plan was reviewed again from the requirements, the plan and
-the project's documents, before the units were joined.
+the project's documents, before the units were joined. The last change in
+the table above, the separate tags and lines, came after that review and
+has not been reviewed on its own.
 
 .. list-table::
    :header-rows: 1

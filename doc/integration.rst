@@ -345,7 +345,9 @@ take care of these points.
   has no ports for them. The block has no ports for the other AXI read
   address signals either. Beats of one tag must come back in address
   order, and beats of different tags may interleave. The block counts
-  beats and does not read RLAST, and reads only bit 1 of RRESP.
+  beats and does not read RLAST, and reads only bit 1 of RRESP. A tag can
+  be issued again soon after the last beat of its previous fetch, and the
+  ARs ask for about one beat a cycle at most.
 * Response stream and credits (sections Response stream and
   Configuration registers). The stream has no ready. The transmit builder
   must take a beat in every cycle in which ``rsp_valid`` is high and
@@ -489,13 +491,14 @@ with their figures.
      - about 50,000
      - 70,596, mostly hold buffers at the SRAM inputs and setup repair
        buffers
-   * - sustained rate with spread host latencies
-     - at least 0.95 beats a cycle
-     - 0.979 on the RTL, 0.925 on the netlist with another random draw
+
+The RTL now keeps 128 reorder buffer lines apart from its 96 tags and
+sustains 0.976 to 0.991 beats a cycle in the testbench's sixteen draws at
+700 ns, with fixed and with spread latencies. It synthesizes to 65,483
+cells, so the placed count above will rise, and no layout of it has been
+made yet.
 
 For the top level these mean the following. The virus workload is being
 made harder, so the power and IR figures above will rise, and the final
-layout's run replaces them. The sustained rate can fall below 0.95 beats
-a cycle for some orders of completion at 700 ns host latency with 96
-tags. The clock insertion delay has 12.7 ps of margin to its 350 ps
-limit.
+layout's run replaces them. The clock insertion delay has 12.7 ps of
+margin to its 350 ps limit.

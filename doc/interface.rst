@@ -125,8 +125,14 @@ AXI4 read channel (north edge)
 ARSIZE is always 5 (32 bytes) and ARBURST always INCR, so they are not
 ports. Tie them at the top level. The engine has at most ``TAG_COUNT``
 fetches outstanding, one for each tag, and never reuses a tag before all
-the beats of its fetch have arrived. Beats of different tags may
-interleave in any order. Beats of one tag must arrive in address order.
+the beats of its fetch have arrived. A tag can appear on AR again soon
+after the last beat of its previous fetch, while that fetch's data still
+waits in the engine. Beats of different tags may interleave in any
+order. Beats of one tag must arrive in address order.
+
+The fetches ask for at most one beat a cycle on average. Over any run of
+``n`` cycles, the ARs that the engine issues ask for at most ``n + 32``
+beats in total.
 
 Response stream (south edge)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -290,10 +296,11 @@ Order across QPs
 
 A packet is ready when all of its data is in the reorder buffer and it is
 the next packet of its QP. At each packet boundary the engine picks among
-ready packets in round-robin order of their head fetch tag, which is the
-``axi_arid`` of the packet's first fetch. The pick is the lowest tag above
-the tag of the last round-robin pick, or the lowest tag when none is
-above it.
+ready packets in round-robin order of the reorder buffer line that holds
+the packet's first fetch. The pick is the lowest line above the line of
+the last round-robin pick, or the lowest line when none is above it.
+Lines are not seen at the ports, so only the properties below can be
+checked there.
 
 The round robin works in rounds. When a packet of a QP ends while the
 first fetch of the QP's next packet is already on the QP's fetch list,
@@ -392,7 +399,8 @@ at the first packet boundary after it falls due (see Order across QPs).
    * - 0x02
      - status
      - global, read only
-     - [7:0] ``TAG_COUNT``, [15:8] tags in use, [16] engine idle,
+     - [7:0] ``TAG_COUNT``, [15:8] tags in use (fetches on the AXI
+       channel whose last beat has not arrived), [16] engine idle,
        [31:24] READs discarded on disabled QPs, saturating at 255
 
 MTU codes 1 to 5 select 256, 512, 1024, 2048 and 4096 bytes. The other
@@ -434,8 +442,9 @@ Where requests meet
      - the drain reads; the fill waits in its bank's write buffer. A beat
        is read only after it has been written.
    * - a tag freed and a tag allocated in one cycle
-     - the freed tag can be allocated from the next cycle on. The first
-       tag of a packet is freed with the packet's last fetch.
+     - the freed tag can be allocated from the next cycle on. A tag is
+       freed with the last beat of its fetch, whether or not the fetch's
+       data has left.
    * - credit returned in the cycle in which a beat is sent
      - both count
    * - MBIST started while requests are in the engine

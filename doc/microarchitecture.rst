@@ -9,13 +9,22 @@ Parameters
 ----------
 
 ``rre_pkg`` holds the sizes. ``TAG_COUNT`` is the number of fetch tags
-(96 to 128), ``TAG_WIDTH`` is 7, ``QP_COUNT`` is 256, a beat is 32 bytes
-and a fetch holds at most 8 beats. A tag owns the eight beat slots
-``{tag, slot}`` of the reorder buffer. The slot of a beat is bits [7:5] of
-its host address, its bank is ``(slot + tag) mod 4`` and its row in the bank is
-``{tag, slot[2]}``. Adding the tag spreads the same slot of consecutive
-tags over the banks, because a host often returns the first beats of
-several fetches back to back.
+(96 to 128), the AXI IDs. ``LINE_COUNT`` is the number of reorder buffer
+lines (128). ``TAG_WIDTH`` and ``LINE_WIDTH`` are 7, ``QP_COUNT`` is 256,
+a beat is 32 bytes and a fetch holds at most 8 beats. Every fetch has a
+line, and a line owns the eight beat slots ``{line, slot}`` of the
+reorder buffer. The slot of a beat is bits [7:5] of its host address, its
+bank is ``(slot + line) mod 4`` and its row in the bank is
+``{line, slot[2]}``. Adding the line spreads the same slot of consecutive
+lines over the banks, because a host often returns the first beats of
+several fetches back to back. A fetch with data also has a tag, which
+the fill maps to its line.
+
+Inside the core the per-fetch state, the fetch lists, the scheduler and
+the drain are indexed by line. Their signals keep names that end in
+``_tag`` (``pop_tag``, ``offer_tag``, ``current_tag``, ``follow_tag`` and
+the like), and these carry line numbers. Only fetch issue's AR entry, the
+fill and ``u_tag_alloc`` handle tags.
 
 Data flow
 ---------
@@ -28,23 +37,27 @@ Data flow
    the global registers, and a read passes its value to the segmenter.
 2. Fetch issue cuts each READ into packets of ``mtu`` bytes and each
    packet into fetches at 256-byte host boundaries. For each fetch it
-   takes a tag from the tag allocator, writes the tag table entry, sets
-   the tag's state, queues an append to the QP's fetch list, and queues
-   the AR. It issues at most one fetch every two cycles.
-3. The fill registers each R beat, finds its slot from the tag's first
-   slot and a per-tag beat counter, and puts it into the write buffer of
-   its bank. Each bank writes one beat a cycle from its buffer when the
-   drain does not read that bank. The beat's valid bit in the scoreboard
-   is set in the cycle of the bank write.
-4. The tag state keeps, for each tag, the registers that the scheduler
+   takes a line from the line allocator and, unless the fetch is empty, a
+   tag from the tag allocator. It writes the tag table entry of the line,
+   sets the line's state and the tag's map, queues an append to the QP's
+   fetch list, and queues the AR with the tag as its ID. It issues at most
+   one fetch every two cycles, and paces fetches with data to one beat a
+   cycle (see Tags).
+3. The fill registers each R beat, finds its line and slot from the
+   tag's registers, and puts it into the write buffer of its bank. It
+   frees the tag with the fetch's last beat. Each bank writes one beat a
+   cycle from its buffer when the drain does not read that bank. The
+   beat's valid bit in the scoreboard is set in the cycle of the bank
+   write.
+4. The line state keeps, for each line, the registers that the scheduler
    and the drain need in the same cycle (listed below), and counts the
    fetches of each packet that are still incomplete.
-5. The scheduler looks at every tag that heads its QP's fetch list and
+5. The scheduler looks at every line that heads its QP's fetch list and
    starts a packet, and picks one whose packet is ready, in round-robin
    order over two pipeline stages. When none is ready it may pick the
    oldest packet in the engine as soon as its first beat is valid.
-6. The drain walks the picked packet's fetches in order by the next-tag
-   links, reads one beat a cycle from its bank while it holds a credit and
+6. The drain walks the picked packet's fetches in order by the links
+   between their lines, reads one beat a cycle from its bank while it holds a credit and
    the beat is valid, and queues a pop of each fetch from its list after
    its last beat. It reads the tag table entry of the packet's first fetch
    for the header, and asks the segmenter to read the QP context.
@@ -53,13 +66,13 @@ Data flow
    rotator, and sent by the segmenter with its header fields.
 8. The fetch list unit owns ``u_qp_lists``. It performs appends and pops
    one at a time, each as a read and a write of the QP's entry in two
-   consecutive cycles, and frees the popped tag after the write.
+   consecutive cycles, and frees the popped line after the write.
 
-Tag state
----------
+Line state
+----------
 
-For every tag the following are registers. They are written by fetch
-issue at allocation unless stated.
+``rre_tag_state`` holds, for every line, the following registers. They
+are written by fetch issue at allocation unless stated.
 
 .. list-table::
    :header-rows: 1
@@ -83,9 +96,6 @@ issue at allocation unless stated.
    * - ``beat_valid``
      - 8
      - the scoreboard: slot written to its bank; cleared at allocation
-   * - ``beat_count``
-     - 3
-     - beats received on R (fill)
    * - ``error``
      - 1
      - some beat came with an error response (fill)
@@ -97,22 +107,22 @@ issue at allocation unless stated.
      - last fetch of its packet
    * - ``packet_head``
      - 7
-     - tag of its packet's first fetch
+     - line of its packet's first fetch
    * - ``pending``
      - 5
-     - on a ``packet_start`` tag: fetches of the packet not yet complete
+     - on a ``packet_start`` line: fetches of the packet not yet complete
    * - ``issued``
      - 1
-     - on a ``packet_start`` tag: every fetch of the packet is appended
+     - on a ``packet_start`` line: every fetch of the packet is appended
    * - ``sequence``
      - 8
-     - on a ``packet_start`` tag: packet sequence number, in issue order
+     - on a ``packet_start`` line: packet sequence number, in issue order
    * - ``list_head``
      - 1
      - heads its QP's fetch list (fetch list unit)
    * - ``next``, ``next_valid``
      - 7, 1
-     - next fetch on the same QP's list (fetch list unit)
+     - line of the next fetch on the same QP's list (fetch list unit)
    * - ``complete_seen``
      - 1
      - its completion has been counted
@@ -122,12 +132,12 @@ issue at allocation unless stated.
 
 A fetch is complete when every slot from ``first_slot`` to ``last_slot``
 is valid, or at once when it is ``empty``. Completions are counted one a
-cycle: a priority pick over the tags that are complete and not yet
+cycle: a priority pick over the lines that are complete and not yet
 ``complete_seen`` decrements ``pending`` of their ``packet_head``.
 ``pending`` is loaded with the packet's fetch count when its first fetch
 is allocated, which is always before any of its fetches completes.
 
-A packet is ready when its first tag is ``in_use``, has ``list_head``,
+A packet is ready when its first line is ``in_use``, has ``list_head``,
 ``issued`` and ``pending`` zero, and is neither ``draining`` nor in the
 pick register. The oldest packet is the one whose ``sequence`` equals
 ``oldest_sequence``. That counter moves past a sequence number once the
@@ -136,28 +146,68 @@ packet has started, using a 256-bit map of started packets, so
 started, and the next packet can be picked while the current one drains. Fetch issue starts
 no new packet while 255 sequence numbers are in use, so a number is never
 given out again while its packet is still in the engine. The oldest
-packet may also be picked when its first tag is ``in_use``, has
+packet may also be picked when its first line is ``in_use``, has
 ``list_head`` and ``issued``, is neither ``draining`` nor in the pick
 register, and its first beat (``first_slot``) is valid.
 
-The first tag of a packet is freed at its own pop only once the packet's
-``pending`` count has reached zero, and otherwise as soon as it does.
-Fetches of a packet that started on its head beat go on counting their
-completions against that tag, so it must not be reused before they have
-all completed.
+The first line of a packet is freed at its own pop only once the
+packet's ``pending`` count has reached zero, and otherwise as soon as it
+does. Fetches of a packet that started on its head beat go on counting
+their completions against that line, so it must not be reused before
+they have all completed.
 
-Allocation clears every per-tag register of the new tag (``beat_valid``,
-``beat_count``, ``error``, ``next_valid``, ``list_head``,
+Allocation clears every per-line register of the new line
+(``beat_valid``, ``error``, ``next_valid``, ``list_head``,
 ``complete_seen``, ``draining``), and a pop clears ``list_head`` and
-``next_valid`` of the popped tag.
+``next_valid`` of the popped line.
 
 Round-robin works in rounds, so that it is fair over QPs and not only
-over tag numbers. Each tag carries a round bit. When a pop makes a tag the
-head of a QP that has been served in the current round, the tag is marked
+over line numbers. Each line carries a round bit. When a pop makes a line the
+head of a QP that has been served in the current round, the line is marked
 for the next round. The scheduler picks among candidates of the current
 round, and starts a new round (``round_clear``) when none is left and a
 marked packet is ready. While no packet is ready at all the marks stay,
 so a served QP still waits for the others after an idle period.
+
+Tags
+----
+
+``u_tag_alloc`` and ``u_line_alloc`` are two copies of ``rre_tag_alloc``,
+each a free vector with a registered look-ahead of the lowest free entry,
+so each can give out one tag or line a cycle. The fill keeps three
+registers for every tag, written when fetch issue takes the tag.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Bits
+     - Meaning
+   * - ``tag_slot``
+     - 3
+     - slot of the fetch's next beat, stepped at each R beat
+   * - ``tag_end_slot``
+     - 3
+     - slot of the fetch's last beat
+   * - ``tag_line_number``
+     - 7
+     - line of the fetch
+
+The R pin register holds the beat's tag, and the line, slot and bank of
+the beat come from these registers in the next cycle. When the slot
+equals the end slot, the beat is the last of its fetch and its tag is
+freed in the same cycle. The beat is already in the R register then, so
+a new fetch on the tag may rewrite the registers from the next cycle on.
+The engine counts beats and does not use ``axi_rlast``.
+
+Fetch issue keeps a budget of beats, which gains one beat each cycle up to
+16. A fetch with data is taken only when the budget holds as many beats as
+the fetch has, and the fetch spends them. A zero-length fetch takes no
+tag and spends nothing. A host that sends the beats of all ready fetches
+in turn ends a burst of fetches together, which would free their tags
+together and send the next fetches out as a burst again. At one beat a
+cycle the fetches reach the host about as fast as the R channel can
+return them (see the specification's Tags and lines).
 
 Fetch lists
 -----------
@@ -166,11 +216,11 @@ Each QP's entry in ``u_qp_lists`` holds ``valid`` and ``tail``. The
 following operations run one at a time, read in one cycle and written in
 the next, so that no two of them overlap and no bypass is needed.
 
-* Append of tag ``n`` to QP ``q``: if the entry is valid, set
+* Append of line ``n`` to QP ``q``: if the entry is valid, set
   ``next[tail] = n`` and ``next_valid[tail]``; else set ``list_head[n]``.
   Write ``{valid 1, tail n}``. If ``n`` is the last fetch of its packet,
-  set ``issued`` on the packet's first tag.
-* Pop of tag ``t`` from QP ``q``: if ``tail`` equals ``t``, write
+  set ``issued`` on the packet's first line.
+* Pop of line ``t`` from QP ``q``: if ``tail`` equals ``t``, write
   ``valid 0``; else set ``list_head[next[t]]``. Free ``t``.
 
 Appends and pops reach the unit through short queues, and it alternates
@@ -184,9 +234,9 @@ Drain
 -----
 
 The drain holds one packet at a time and the next pick in a register.
-A tag in the pick register is not a candidate, and a pick whose tag has
+A line in the pick register is not a candidate, and a pick whose line has
 been freed or has started draining meanwhile is dropped.
-For each beat it presents ``{tag, slot}`` to the bank of that slot; the
+For each beat it presents ``{line, slot}`` to the bank of that slot; the
 bank read takes priority over any fill to that bank. The drain claims a
 bank only in a cycle in which it reads, never while it stalls, because a
 stalled drain that held the bank would keep out the very beat that it
@@ -195,7 +245,7 @@ registers when it takes the packet. It stalls while the
 beat is not valid or too few credits are free (see below). After the last beat of a fetch it queues a pop and
 follows ``next``. After a packet's last fetch it takes the next pick, or
 chains the next packet of the same QP when no other is picked. Chaining
-follows ``next`` of the packet's last fetch and tests that tag as the
+follows ``next`` of the packet's last fetch and tests that line as the
 scheduler would (``packet_start``, ``in_use``, ``issued``, and ``pending``
 zero or the oldest rule), without waiting for the pop to set
 ``list_head``, and sets ``draining`` on it.
@@ -233,9 +283,9 @@ because each reader of the flag then gives the same value either way.
 The current fetch starts at slot 0 of a 256-byte window, so unless it is
 the packet's last fetch it holds eight beats and cannot end in its first
 cycle, which leaves ``advance_ok`` unchanged. The stale ``follow_tag`` is
-not the first tag of a packet, so ``follow_ready`` is 0. ``continuing``
+not the first line of a packet, so ``follow_ready`` is 0. ``continuing``
 counts only at a start, where ``start_tag`` comes from the pick, the offer
-or a chain, which are first tags of packets, and ``chain_ready`` is 0 in
+or a chain, which are first lines of packets, and ``chain_ready`` is 0 in
 that cycle. The flag is set again in the next cycle, and from then on the
 two versions hold the same state.
 
@@ -323,7 +373,7 @@ Latency of an idle head-of-line beat
      - response pin register, ``rsp_valid`` high
 
 That is 12 cycles, exactly the limit. The drain's bank read is registered
-because the path from the pick through the tag state to the bank address
+because the path from the pick through the line state to the bank address
 did not fit in one cycle, so no further stage can be added on this path.
 
 Reset and clearing
@@ -338,10 +388,10 @@ whose output forces its valid and ready outputs low from the cycle in
 which ``rst_n`` falls. After reset, and after a memory test, the intake
 walks all 256 QPs and writes 0 to the QP context and the fetch list
 entry, then raises ``req_ready``. The end of a memory test also resets
-the tag allocator, the tag state, the scheduler, the drain and the fill
-through their local resets. It does not reset the count of beats
-that are out at the transmit builder, which only ``rst_n`` clears, so the
-credits held stay true to the credit limit across a test.
+the tag and line allocators, the line state, the scheduler, the drain
+and the fill through their local resets. It does not reset the count of
+beats that are out at the transmit builder, which only ``rst_n`` clears,
+so the credits held stay true to the credit limit across a test.
 
 The memory test's start synchronizer has no reset, and its edge detector
 keeps loading the synchronized value until two cycles after the local
@@ -427,7 +477,8 @@ transfer happens in a cycle in which both are high.
    * - engine units
      - MBIST controller
      - ``engine_idle``
-     - no tag in use, intake and drain empty, and every credit returned
+     - no tag or line in use, intake and drain empty, and every credit
+       returned
    * - MBIST controller
      - intake
      - ``test_hold``

@@ -137,7 +137,8 @@ Memories
      - single port, one fill or one drain a cycle in each bank
    * - ``u_tag_table``
      - ``fakeregfile_128x64``
-     - QP, PSN, packet length, packet kind and rotation of each fetch
+     - QP, PSN, packet length, packet kind and rotation of each packet, at
+       the line of its first fetch
      - written by fetch issue, read by the drain
    * - ``u_qp_context``
      - ``fakeram_256x64``
@@ -145,65 +146,116 @@ Memories
      - single port, intake and the drain's header lookup
    * - ``u_qp_lists``
      - ``fakeram7_256x32``
-     - valid and tail tag of each QP's fetch list
+     - valid and tail line of each QP's fetch list
      - single port, one append or pop every two cycles
 
 The shipped model of ``fakeregfile_128x64`` has the wrong ports, so the
 project keeps its own models of all four macros for simulation. The
-next-tag links and list heads are registers beside the scoreboard, so
+links between lines and the list heads are registers beside the
+scoreboard, so
 that the drain can follow a link and the list unit can see it in the
 cycle in which they need it.
 
 Sizing
 ------
 
-Tag count
-~~~~~~~~~
+Tags and lines
+~~~~~~~~~~~~~~
 
-A fetch tag lives for the host latency plus the time from allocation to
-the AR pin, the eight beats in, the wait for its turn, the eight beats out
-and the free. That overhead is budgeted at 60 cycles. At 900 ns (954
-cycles) 128 tags of 8 beats hold 1,024 beats over 954 + 60 cycles, which
-sustains a full beat a cycle. At 96 tags and 700 ns (742 cycles) the rate
-is 768 / (742 + 60) = 0.957. ``TAG_COUNT`` is set between 96 and 128
-after the first synthesis, and the host latency that the bench uses
-follows it (700 ns plus 6.25 ns for each tag above 96).
+Each fetch holds two resources. Its tag is its AXI ID, one of
+``TAG_COUNT`` (96). Its line is one of ``LINE_COUNT`` (128) lines of the
+reorder buffer, eight beats or 256 bytes each, so the lines fill the 1,024
+beats of the four banks. Fetch issue takes both when it issues the fetch,
+and a zero-length fetch takes a line only. The fill frees the tag with the
+last R beat of the fetch. The line is freed when the drain has sent the
+last packet that needs its bytes. Because the line is taken at issue, a
+fetch never waits for a line that a later fetch holds, and the fetches
+ahead of it always have theirs.
 
-The 60-cycle budget covers a host that answers every fetch after the same
-latency. When latencies are spread from a third of the maximum up to it, a
-fetch that returns early must wait for every slower fetch ahead of it in
-PSN order, in its own packet and in the earlier packets of its QP. The host
-also interleaves the beats of all the fetches that are ready, so each
-fetch fills over several times eight cycles. The core bench measures both
-cases at 96 tags, over eight draws of 20,000 cycles each, with
-256-byte-aligned READs of 1 to 4 KB on 16 QPs whose MTUs are 1, 2 or
-4 KB. In every draw 95.6 of the 96 tags are in use on average, so the rate
-is the 768 beats of the tags over the mean time that a tag is held. The
-times below are means over the tags freed in each draw, in cycles.
+With ``T`` tags and ``L`` lines of 8 beats, the sustained rate is at most
+``8T / t_tag`` and ``8L / t_line``, where ``t_tag`` and ``t_line`` are the
+mean times for which a fetch holds its tag and its line. A tag is held for
+the host latency, one cycle to the AR handshake, the span of its R beats
+and a few cycles to the free. A line is held for that, plus the wait for
+its turn in PSN order, the drain and the free. At 700 ns (743 cycles):
 
 .. list-table::
    :header-rows: 1
 
    * - Host latency
-     - Held beyond own latency
-     - First to last R beat
-     - Last R beat to first drain read
-     - Beats a cycle
+     - ``t_tag``
+     - ``8T / t_tag``
+     - ``t_line`` before the wait for the port
+     - ``8L / t_line``
    * - 743 for every fetch
-     - 36 to 39
-     - 11 to 14
-     - 8 to 11
-     - 0.976 to 0.980
-   * - 247 to 743, spread evenly
-     - 314 to 338
-     - 44 to 52
-     - 258 to 275
-     - 0.909 to 0.934
+     - 743 + 1 + 18 + 4 = 766
+     - 1.00
+     - 743 + 1 + 18 + 9 + 12 = 783
+     - 1.31
+   * - 247 to 743, spread evenly (mean 495)
+     - 495 + 1 + 85 + 10 = 591
+     - 1.30
+     - 495 + 1 + 50 + 265 + 12 = 823
+     - 1.24
 
-The rest of the hold is one cycle to the AR handshake and 12 to 16 cycles
-from the first drain read to the free. With spread latencies, 96 tags
-therefore fall short of 0.95 beats a cycle at 700 ns, and the shortfall
-comes from the wait for the tag's turn, not from the pipeline.
+So the tags limit a fixed latency, with no margin, and the lines a spread
+one. When each fetch held one tag that was also its line, 96 of them gave
+768 / 823 = 0.93 with spread latencies, and the core bench measured 0.909
+to 0.934. Where both bounds lie above 1, the response port sets the rate
+and the lines fill up with data that waits for it, so the measured line
+hold grows to match.
+
+Because the tags are only just enough at a fixed latency, the span of each
+fetch's R beats matters. A host that sends the beats of every ready fetch
+in turn ends a burst of fetches together, frees their tags together, and
+gets the next burst of fetches together. In the top testbench, whose host
+does this, the fixed-latency draws fell to 0.800 to 0.841 beats a cycle.
+Fetch issue therefore takes a fetch with data only while a budget of
+beats covers it. The budget gains one beat a cycle, the rate of the R
+channel, up to 16 beats, and each fetch spends its beats. The steady
+rate is not limited by this, and an idle engine can still issue two whole
+fetches at once.
+
+``TAG_COUNT`` stays at 96 and the host latency that the testbench uses
+follows it (700 ns plus 6.25 ns for each tag above 96). The lines cost
+about 290 cells each in synthesis: 112 lines give 60,794 cells and 128
+give 65,483, against 53,062 before the change, when 96 tags were also the
+lines. With 112 lines the lowest spread-latency draw of the core bench is
+0.958, too close to 0.95 for random draws, so ``LINE_COUNT`` is 128.
+
+The core bench measures eight draws of 20,000 cycles for each kind of
+latency, with 256-byte-aligned READs of 1 to 4 KB on 16 QPs at MTUs of 1,
+2 or 4 KB. The top testbench's ``+test=sustained`` measures eight draws of
+each kind with 2 to 32 QPs and READs of up to 16 KB, and reports the
+lowest.
+
+.. list-table:: Beats a cycle at 96 tags and 700 ns
+   :header-rows: 1
+
+   * - Design
+     - Core bench, fixed
+     - Core bench, spread
+     - Top testbench, fixed
+     - Top testbench, spread
+   * - each tag is also its line
+     - 0.976 to 0.980
+     - 0.909 to 0.934
+     - 0.984 to 0.987
+     - 0.910 to 0.944
+   * - 128 lines, no pacing
+     - 0.988 to 0.994
+     - 0.984 to 0.989
+     - 0.800 to 0.841
+     - 0.982 to 0.987
+   * - 128 lines, paced fetch issue
+     - 0.988 to 0.991
+     - 0.979 to 0.986
+     - 0.982 to 0.991
+     - 0.976 to 0.985
+
+In the last row the core bench holds 95.3 to 95.4 tags and 104 to 109
+lines on average at a fixed latency, and 72.6 to 74.2 tags and 124 to 128
+lines with spread latencies.
 
 Response latency
 ~~~~~~~~~~~~~~~~
@@ -235,6 +287,12 @@ each side, at 54% utilization of cells and macros over the core when the
 floorplan is made; the routed layout fills 57%. After the freeze, an RTL
 change needs a reason from a report, a review or a failing test, named in
 its commit message.
+
+The separate reorder buffer lines (see Tags and lines) came after the
+freeze, for the failing sustained draws. They raise the synthesized
+netlist from 53,062 to 65,483 cells, and its standard-cell area from
+8,654 to 10,595 um2, in the same outline. No layout of that netlist has
+been made, so its placed utilization is not known.
 
 The ``fakeram_256x128`` is 16.72 x 84 um, with all pins on its left edge
 on M4 and blockage on M1 to M4, so each reorder buffer macro stands
@@ -328,7 +386,7 @@ invert.
 
 The memory test runs March C- on all 11 macros together under TAP
 control, as the interface document's Memory test section describes. It
-starts only when the engine is idle, so no tag is in use when it
+starts only when the engine is idle, so no tag or line is in use when it
 overwrites the lists and contexts, and the engine is cleared afterwards.
 
 Verification

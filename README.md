@@ -30,11 +30,11 @@ that produced it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| sustained rate, 96 tags at 700 ns, fixed latency | at least 0.95 beats a cycle | 0.976 to 0.986 over eight draws | core bench, commit 6d10514 |
-| sustained rate, 96 tags, latencies spread from 233 to 700 ns | at least 0.95 beats a cycle | 0.901 to 0.933 over eight draws (missed) | core bench, commit 6d10514 |
+| sustained rate, 96 tags at 700 ns, fixed latency | at least 0.95 beats a cycle | 0.988 to 0.991 over eight draws (core bench), 0.982 to 0.991 over eight (`+test=sustained`) | RTL of commit ebd98b5 |
+| sustained rate, 96 tags, latencies spread from 233 to 700 ns | at least 0.95 beats a cycle | 0.979 to 0.986 over eight draws (core bench), 0.976 to 0.985 over eight (`+test=sustained`) | RTL of commit ebd98b5 |
 | resident 4 KB response, worst of MTU 256 and 4096, aligned and not | at most 144 cycles | 136 | signoff-d0f6bf6 |
 | idle head-of-line beat, worst bank | at most 12 cycles | 12 | signoff-d0f6bf6 |
-| testbench runs, RTL and both netlists | all pass | all 12 on each with a host that drew no random values; with the random host, sustained fails (0.910) | signoff-d0f6bf6, commit 634fc2e |
+| testbench runs, RTL and both netlists | all pass | all 12 on the RTL with the random host; the netlists not yet run since the reorder buffer lines were added | `--only lock,design,bench`, commit 413e46a |
 | coverage, lines and branches | at least 90% | 99.0% and 98.6% | signoff-d0f6bf6 |
 | mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | signoff-d0f6bf6 |
 | setup slack, all modes, slow corner | at least 0 | +22.4 ps | signoff-d0f6bf6 |
@@ -47,7 +47,7 @@ that produced it.
 | clock pin slew, typical corner | at most 60 ps | 28.9 ps | signoff-d0f6bf6 |
 | utilization, cells and macros over the core | 54% when sized | 57.2% after routing | signoff-d0f6bf6 |
 | SLVT share of cells | at most 32% | 4.3% | signoff-d0f6bf6 |
-| cells | about 50,000 | 53,051 synthesized, 62,987 placed (missed) | signoff-d0f6bf6 |
+| cells | about 50,000 | 65,483 synthesized with the reorder buffer lines (53,062 before), 62,987 placed before them (missed) | synthesis of commit ebd98b5; signoff-d0f6bf6 |
 | virus against sustained standard-cell power | at least 1.15 | 1.035 (missed) | signoff-d0f6bf6 |
 | scan chains, shift through each | 8 | 8 chains of 2,061 flops, all shift | signoff-d0f6bf6 |
 | control outputs after reset from X | known | all 8 known for 600 cycles | signoff-d0f6bf6 |
@@ -85,12 +85,12 @@ Open, with their figures in signoff/pending:
   there. The figures of the power document and of the integration notes
   come from the earlier layout of run rebuild-33f58a9 (1.30% per rail)
   and must be taken again after that fix.
-- The sustained rate with spread host latencies: 0.901 to 0.933 at 96
-  tags. A tag waits for slower fetches ahead of it in PSN order, and
-  four RTL attempts, 128 tags among them, missed 0.95; it needs fetch
-  state beyond the 96 tags, an architecture change.
-- The placed cell count: 62,987 against about 50,000; synthesis alone
-  gives 52,625 logic cells.
+- The RTL with 128 reorder buffer lines apart from the 96 tags, which
+  passes the sustained draws, has been run only in the testbenches and
+  synthesis. Its layout, the netlist runs, equivalence, coverage and
+  mutants, and the sign-off checks after them are still to be run.
+- The cell count: synthesis gives 65,483 cells with the lines, and the
+  last layout, before them, placed 62,987, against about 50,000.
 - The power ratio of the virus run: 1.035 against 1.15 in run
   signoff-d0f6bf6, with the old virus workload (see below for the new one).
 
