@@ -269,3 +269,16 @@ with the layout estimate of synthesis in the notes.
      - SIGNOFF FAIL on ir alone: VSS 4.29% on one rail segment over the
        QP context's halo, VDD 1.65%. Every other check passed. Power
        ratio 1.035.
+   * - `synth-lines <synth-lines.rst>`_
+     - 2026-12-24
+     - ebd98b5
+     - synthesis
+     - -1,079 ps
+     - -2,627 ns
+     - not timed
+     - not routed
+     - not routed
+     - 10,595 um2 of cells and 12,315 um2 of macros
+     - 65,483 cells with 128 reorder buffer lines apart from 96 tags,
+       against 53,062 before. Estimate meets 943 ps with 4 ps to spare.
+       Equivalence not run.
