@@ -35,8 +35,8 @@ that produced it.
 | resident 4 KB response, worst of MTU 256 and 4096, aligned and not | at most 144 cycles | 136 | signoff-d0f6bf6 |
 | idle head-of-line beat, worst bank | at most 12 cycles | 12 | signoff-d0f6bf6 |
 | testbench runs, RTL and both netlists | all pass | all 12 on the RTL with the random host; the netlists not yet run since the reorder buffer lines were added | `--only lock,design,bench`, commit 413e46a |
-| coverage, lines and branches | at least 90% | 99.0% and 98.6% | signoff-d0f6bf6 |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | signoff-d0f6bf6 |
+| coverage, lines and branches | at least 90% | 99.3% and 99.0% | `--only lock,design,bench,coverage,mutants,goals`, RTL of commit ebd98b5 |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | the same run |
 | setup slack, all modes, slow corner | at least 0 | +22.4 ps | signoff-d0f6bf6 |
 | hold slack, all modes, fast corner | at least 0 | +9.5 ps | signoff-d0f6bf6 |
 | static IR drop at the virus power, each rail | at most 2.4% | VDD 1.65%, VSS 4.29% (missed) | signoff-d0f6bf6 |
@@ -101,10 +101,10 @@ Weaknesses found and not yet mended:
   0: spread latencies were all at the minimum and ready and valid were
   never withheld. Run signoff-d0f6bf6 (sustained 0.979, coverage, mutants)
   and every earlier bench figure came from that host. With the random
-  host, the sustained run fails on its spread-latency draws (lowest
-  0.910), and sign-off's coverage and mutants checks, which need every
-  run to pass, cannot run until it passes; both are listed in
-  signoff/pending. The new power virus, which complements every data bit
+  host the sustained run failed on its spread-latency draws (lowest
+  0.910) until the reorder buffer lines of commit 1bdfe10 and the paced
+  fetch issue of commit ebd98b5. Since then every run passes on the RTL,
+  and so do coverage and mutants. The new power virus, which complements every data bit
   on every beat, gives a ratio of 1.252 on a copy of the netlist of run
   rebuild-33f58a9 with `tdo_en` tied low; it has not yet been measured on
   the layout of d0f6bf6.
