@@ -416,7 +416,9 @@ Clock gates
 
 Clock gates sit behind ``rre_clock_gate``, which holds the kit's ICG cell
 with its test enable on ``scan_en``. They gate the write buffer entries,
-the drain data pipeline, the rotator and the response data register.
+the drain data pipeline, the rotator, the response data register, the
+fields of each line that are written once, and the fill's registers of
+each tag.
 
 Interfaces between units
 ------------------------

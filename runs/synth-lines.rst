@@ -24,6 +24,10 @@ change (11e4861), and a trial at 112 lines.
      - 16,527
      - 18,699
      - 19,772
+   * - Clock gates
+     - 408
+     - 552
+     - 600
    * - Standard cell area
      - 8,654 um2
      - 9,904 um2
@@ -42,7 +46,8 @@ change (11e4861), and a trial at 112 lines.
      - -2,627 ns
 
 The lines add about 290 cells each, and the fill's registers for each tag
-(next slot, last slot and line) most of the rest. The latest path of the
+(next slot, last slot and line) most of the rest. Each line has three
+clock gates and each tag two, so the clock gates rise by 192. The latest path of the
 estimate (FLOW-046) runs from ``u_core.u_drain.second_tag[1]`` to
 ``u_core.u_drain.chain_ready``, where it ran from
 ``u_core.u_scheduler.oldest_sequence[4]`` to the same register before.
