@@ -6,7 +6,7 @@ because each of the 96 tags was also the reorder buffer line of its
 fetch, and a line waits for slower fetches ahead of it. Commit 1bdfe10
 gave the fetches 128 lines apart from the 96 tags, and commit ebd98b5
 paced fetch issue to one beat a cycle. This record covers ``make synth``
-on commit ebd98b5, against the same command on the commit before the
+and ``make equiv`` on commit ebd98b5, against the same command on the commit before the
 change (11e4861), and a trial at 112 lines.
 
 .. list-table::
@@ -65,7 +65,9 @@ tag: ``u_core.u_lists.u_append_queue.entries[0][5]`` at -1,079 ps and
 before). These nets are buffered in the layout, which the estimate
 counts.
 
-Not run on this netlist: equivalence with the RTL, the netlist
-testbench runs, and any layout. The outline was fixed at RTL freeze for
+``make equiv`` proves the netlist equal to the RTL in 2 minutes
+(``Verdict: EQUIVALENT (exit 0)``, with the 11 macros compared at their
+pins and the two unknown values of the RTL taken as don't care). Not run
+on this netlist: the netlist testbench runs and any layout. The outline was fixed at RTL freeze for
 53,059 cells, so the placed utilization will rise above the 57.2% of the
 last routed layout.
