@@ -86,9 +86,9 @@ Open, with their figures in signoff/pending:
   come from the earlier layout of run rebuild-33f58a9 (1.30% per rail)
   and must be taken again after that fix.
 - The RTL with 128 reorder buffer lines apart from the 96 tags, which
-  passes the sustained draws, has been run only in the testbenches and
-  synthesis. Its layout, the netlist runs, equivalence, coverage and
-  mutants, and the sign-off checks after them are still to be run.
+  passes the sustained draws, has been through the testbenches, coverage,
+  mutants, synthesis and the equivalence of its netlist. Its layout, the
+  netlist runs and the sign-off checks on a layout are still to be run.
 - The cell count: synthesis gives 65,483 cells with the lines, and the
   last layout, before them, placed 62,987, against about 50,000.
 - The power ratio of the virus run: 1.035 against 1.15 in run
