@@ -283,3 +283,16 @@ with the layout estimate of synthesis in the notes.
        clear of the macro grids; ir fails only on its stale pending row.
        Sustained draws fail (0.910), and with them goals and one fault.
        Power ratio 1.212. Clock skew with macro pins 82.2 ps (fail).
+   * - `synth-lines <synth-lines.rst>`_
+     - 2026-12-24
+     - ebd98b5
+     - synthesis
+     - -1,079 ps
+     - -2,627 ns
+     - not timed
+     - not routed
+     - not routed
+     - 10,595 um2 of cells and 12,315 um2 of macros
+     - 65,483 cells with 128 reorder buffer lines apart from 96 tags,
+       against 53,062 before. Estimate meets 943 ps with 4 ps to spare.
+       Equivalent to the RTL.
