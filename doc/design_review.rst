@@ -177,8 +177,11 @@ Second reading
      - serious
      - The valid bit is set in the cycle of the bank write, and the drain
        reads only valid beats.
-     - ``+test=onebank``, streamed reads through bank 0 on reused tags,
-       checked byte for byte, and the drain's read assertion
+     - ``+test=latency``, which fails a head beat that leaves in fewer
+       than the 12 registers of its path
+       (fault ``valid_at_buffer_entry``). The bank back-off keeps an early
+       valid bit from giving stale data, so the byte checks of
+       ``+test=onebank`` pass with it.
    * - B
      - A host error on a later fetch of a packet that has already started
        cannot be reported, since the header is already sent.

@@ -8,6 +8,11 @@
 patch = "tests/faults/write_buffer_one_beat.patch"
 fails = "bench:run/test=sustained"
 
+# The head beat then leaves in 11 cycles, one register early.
+[[fault]]
+patch = "tests/faults/valid_at_buffer_entry.patch"
+fails = "bench:run/test=latency"
+
 # Read order and scheduling
 
 [[fault]]

@@ -1952,6 +1952,13 @@ module rre_tb;
       note($sformatf("bank %0d, %s: %0d cycles", trial % 4, trial < 4 ? "one beat" : "late second beat", cycles));
       if (cycles > 12)
         report_error($sformatf("idle head-of-line beat at %h took %0d cycles, over 12", address, cycles));
+
+      // The path has 12 registers, the bank write among them, so a faster
+      // beat was taken as valid before it was in the bank.
+      if (cycles < 12)
+        report_error($sformatf("idle head-of-line beat at %h took %0d cycles, fewer than the 12 registers of its path",
+                               address, cycles));
+
       if (cycles > worst)
         worst = cycles;
     end
