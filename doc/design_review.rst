@@ -317,7 +317,10 @@ the project's documents, before the units were joined.
      - The drain counts beats out at the builder and holds the limit less
        that count. The test waits for every credit and does not clear the
        count.
-     - ``+test=mbist`` with a credit limit write after the test
+     - ``+test=mbist`` with a credit limit write after the test, and a
+       test armed while the transmit builder holds 48 credits, which must
+       not run until they return and must leave all 64 credits usable
+       (fault ``test_clears_credit_count``)
    * - R6
      - With one fetch far slower than the rest, 256 later packets can wrap
        the 8-bit sequence number past the oldest packet.

@@ -49,6 +49,13 @@ fails = "bench:run/test=config"
 patch = "tests/faults/host_error_dropped.patch"
 fails = "bench:run/test=errors"
 
+# Memory test
+
+# The test then runs while the builder holds credits, and the engine stalls once they return.
+[[fault]]
+patch = "tests/faults/test_clears_credit_count.patch"
+fails = "bench:run/test=mbist"
+
 # Resets
 
 [[fault]]

@@ -1469,6 +1469,46 @@ module rre_tb;
     wait_ready(5000, "end of the test");
   endtask
 
+  // A test armed while the transmit builder still holds credits waits for
+  // them, and the engine counts them when they come back.
+  task automatic test_behind_credits();
+    logic [11:0] status;
+    longint unsigned armed;
+    longint unsigned sent;
+    note("memory test armed while the transmit builder holds 48 credits");
+    setup_qps(6, 1, 5);
+    wait_quiet(20000, "setup before the held credits");
+    wait_credits_home();
+    credit_hold = 1'b1;
+    sent = beats_sent;
+    issue_read(0, 64'h6_0000, 32'd1536);
+    wait_quiet(20000, "READ before the held credits");
+    if (beats_sent - sent != 48)
+      report_error($sformatf("%0d beats left for a READ of 48, expected all of them", beats_sent - sent));
+
+    // arm the test and hold the credits for longer than a whole test
+    mbist_start(1'b0);
+    mbist_start(1'b1);
+    wait_armed(300, 20000, armed);
+    clear_contexts_pending = 1'b1;
+    discard_known = 1'b0;
+    wait_cycles(4000);
+    ir_scan(IR_MBIST_STATUS);
+    mbist_status(status);
+    if (status[0])
+      report_error($sformatf("memory test done while the transmit builder held %0d credits",
+                             beats_sent - credits_returned));
+
+    // return the credits and let the test run
+    credit_hold = 1'b0;
+    mbist_wait_done(status);
+    if (status != 12'b1)
+      report_error($sformatf("MBIST_STATUS %b after the test behind held credits", status));
+    wait_ready(5000, "end of the test behind held credits");
+    setup_qps(6, 1, 5);
+    check_credit_count(64, 0, 64'h6_8000, "credit limit 64 after a test behind held credits");
+  endtask
+
   task automatic mbist_start(logic value);
     logic [63:0] unused;
     ir_scan(IR_MBIST_CONTROL);
@@ -2517,6 +2557,7 @@ module rre_tb;
     credit_delay_min = 1;
     credit_delay_max = 4;
     send_write(0, 8'h01, 64'd64);
+    test_behind_credits();
 
     // tag table, last March element
     set_fault(rre_fault_pkg::FAULT_REGFILE_128X64, "", 0, 9, 1'b1, 4);
