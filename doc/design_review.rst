@@ -54,7 +54,10 @@ Plan review
        needed by two packets. The drain skips the copy only when the
        rotator still holds the same beat.
      - random run with unaligned addresses and lengths, checked byte for
-       byte, and the case files from the reference model
+       byte, and the case files from the reference model, among them
+       ``readback_continued`` with read-backs between packets that share
+       a beat
+       (fault ``continued_skips_own_copy``)
    * - 5
      - At MTU 256 a 4 KB response has 15 packet boundaries, and two
        arbitration cycles at each give 166 cycles against 144.

@@ -496,9 +496,33 @@ def rules_readback_chain():
     return b
 
 
+def readback_continued():
+    b = Builder("readback_continued", "read-backs that fall due while "
+                "unaligned READs drain, so that they leave between packets "
+                "that share a beat", 0x7c, (20, 20))
+    b.enable(0xe0, 1, msn=0x000e00)
+    b.enable(0xe1, 2, msn=0x000e10)
+    b.enable(0xe2, 1, msn=0x000e20)
+
+    # Ignored writes space the queries, so that their read-backs fall due
+    # at many points of each READ's drain.
+    reads = ((0xe0, 0x000100, 0xe_0000_0010, 4096),
+             (0xe1, 0x000200, 0xe_0001_00f1, 3000),
+             (0xe2, 0x000300, 0xe_0002_0001, 2100))
+    gaps = (2, 5, 9, 3, 7, 11, 4, 8, 6, 10, 1, 12)
+    for qp, psn, address, length in reads:
+        b.read(qp, psn, address, length)
+        for gap in gaps:
+            for _ in range(gap):
+                b.write(0x00, 0x10, 0)
+            b.query(0x00, model.REG_CREDIT_LIMIT)
+    return b
+
+
 CASES = (mtu_sweep, unaligned_4k, zero_length, mtu_change, disabled_qp,
          readback, host_error, straddle, random_mix, credits_small,
-         continued, murphi_shapes, rules_idle_gap, rules_readback_chain)
+         continued, murphi_shapes, rules_idle_gap, rules_readback_chain,
+         readback_continued)
 
 
 def main(argv=None):

@@ -19,6 +19,11 @@ fails = "bench:run/test=latency"
 patch = "tests/faults/head_start_not_oldest.patch"
 fails = "bench:run/test=random"
 
+# A skipped beat then comes from whatever the rotator last held, a read-back or another QP's packet.
+[[fault]]
+patch = "tests/faults/continued_skips_own_copy.patch"
+fails = "bench:run/test=random"
+
 [[fault]]
 patch = "tests/faults/chain_waits_for_head.patch"
 fails = "bench:run/test=resident"
