@@ -35,7 +35,10 @@ Plan review
      - serious
      - ``axi_rready`` falls while the buffer still has room for the beat on
        the pin and the one in the R register.
-     - ``+test=onebank`` and the fill's overflow assertion
+     - ``+test=onebank`` and the fill's overflow assertion. No run
+       catches the planted fault ``rready_one_beat_late``, because the
+       bank back-off keeps every write buffer at two beats or fewer, so
+       ``axi_rready`` never has to fall.
    * - 3
      - Waking a QP on its head beat and then holding the port for a whole
        packet stalls the port for about 636 cycles when fetch 0 returns at

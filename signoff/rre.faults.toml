@@ -8,6 +8,10 @@
 patch = "tests/faults/write_buffer_one_beat.patch"
 fails = "bench:run/test=sustained"
 
+# tests/faults/rready_one_beat_late.patch has no entry, since no run can
+# catch it: the bank back-off keeps every write buffer at two beats or
+# fewer, so axi_rready never falls with either threshold.
+
 # The head beat then leaves in 11 cycles, one register early.
 [[fault]]
 patch = "tests/faults/valid_at_buffer_entry.patch"
