@@ -35,7 +35,10 @@ Plan review
      - serious
      - ``axi_rready`` falls while the buffer still has room for the beat on
        the pin and the one in the R register.
-     - ``+test=onebank`` and the fill's overflow assertion
+     - ``+test=onebank`` and the fill's overflow assertion. No run
+       catches the planted fault ``rready_one_beat_late``, because the
+       bank back-off keeps every write buffer at two beats or fewer, so
+       ``axi_rready`` never has to fall.
    * - 3
      - Waking a QP on its head beat and then holding the port for a whole
        packet stalls the port for about 636 cycles when fetch 0 returns at
@@ -54,7 +57,10 @@ Plan review
        needed by two packets. The drain skips the copy only when the
        rotator still holds the same beat.
      - random run with unaligned addresses and lengths, checked byte for
-       byte, and the case files from the reference model
+       byte, and the case files from the reference model, among them
+       ``readback_continued`` with read-backs between packets that share
+       a beat
+       (fault ``continued_skips_own_copy``)
    * - 5
      - At MTU 256 a 4 KB response has 15 packet boundaries, and two
        arbitration cycles at each give 166 cycles against 144.
@@ -177,8 +183,11 @@ Second reading
      - serious
      - The valid bit is set in the cycle of the bank write, and the drain
        reads only valid beats.
-     - ``+test=onebank``, streamed reads through bank 0 on reused tags,
-       checked byte for byte, and the drain's read assertion
+     - ``+test=latency``, which fails a head beat that leaves in fewer
+       than the 12 registers of its path
+       (fault ``valid_at_buffer_entry``). The bank back-off keeps an early
+       valid bit from giving stale data, so the byte checks of
+       ``+test=onebank`` pass with it.
    * - B
      - A host error on a later fetch of a packet that has already started
        cannot be reported, since the header is already sent.
@@ -329,7 +338,10 @@ has not been reviewed on its own.
      - The drain counts beats out at the builder and holds the limit less
        that count. The test waits for every credit and does not clear the
        count.
-     - ``+test=mbist`` with a credit limit write after the test
+     - ``+test=mbist`` with a credit limit write after the test, and a
+       test armed while the transmit builder holds 48 credits, which must
+       not run until they return and must leave all 64 credits usable
+       (fault ``test_clears_credit_count``)
    * - R6
      - With one fetch far slower than the rest, 256 later packets can wrap
        the 8-bit sequence number past the oldest packet.

@@ -8,10 +8,24 @@
 patch = "tests/faults/write_buffer_one_beat.patch"
 fails = "bench:run/test=sustained"
 
+# tests/faults/rready_one_beat_late.patch has no entry, since no run can
+# catch it: the bank back-off keeps every write buffer at two beats or
+# fewer, so axi_rready never falls with either threshold.
+
+# The head beat then leaves in 11 cycles, one register early.
+[[fault]]
+patch = "tests/faults/valid_at_buffer_entry.patch"
+fails = "bench:run/test=latency"
+
 # Read order and scheduling
 
 [[fault]]
 patch = "tests/faults/head_start_not_oldest.patch"
+fails = "bench:run/test=random"
+
+# A skipped beat then comes from whatever the rotator last held, a read-back or another QP's packet.
+[[fault]]
+patch = "tests/faults/continued_skips_own_copy.patch"
 fails = "bench:run/test=random"
 
 [[fault]]
@@ -43,6 +57,13 @@ fails = "bench:run/test=config"
 [[fault]]
 patch = "tests/faults/host_error_dropped.patch"
 fails = "bench:run/test=errors"
+
+# Memory test
+
+# The test then runs while the builder holds credits, and the engine stalls once they return.
+[[fault]]
+patch = "tests/faults/test_clears_credit_count.patch"
+fails = "bench:run/test=mbist"
 
 # Resets
 
