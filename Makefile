@@ -54,14 +54,17 @@ ci: ci-signoff synth ci-floorplan ci-equiv ci-early
 
 # whole sign-off on the finished layout, then the project's own checks
 # The hand-off views are built first, so that the sign-off run compares the
-# committed views with them. The scripts run even when the sign-off run fails,
+# committed views with them. SIGNOFF_ARGS=--record writes the run's figures to
+# runs/signoff.csv. The scripts run even when the sign-off run fails,
 # and every script runs, so that one verdict does not hide the others.
+SIGNOFF_ARGS ?=
+
 signoff:
 	$(MAKE) synth
 	$(MAKE) layout-final
 	@status=0; \
 	$(MAKE) handoff HANDOFF_LAYOUT= || status=1; \
-	signoff run signoff/rre.toml -D variant=$(LAYOUT_VARIANT) --out $(BUILD)/signoff || status=1; \
+	signoff run signoff/rre.toml -D variant=$(LAYOUT_VARIANT) $(SIGNOFF_ARGS) --out $(BUILD)/signoff || status=1; \
 	{ cp $(BUILD)/signoff/ir/*.csv $(HANDOFF_DIR)/ir/ && ( $(handoff_sums) ); } || status=1; \
 	$(MAKE) -k check-scripts || status=1; \
 	exit $$status
