@@ -284,7 +284,7 @@ Review of the changes
 The changed plan was reviewed again from the requirements, the plan and
 the project's documents, before the units were joined. The last change in
 the table above, the separate tags and lines, came after that review and
-has not been reviewed on its own.
+was reviewed on its own (rows R13 to R16).
 
 .. list-table::
    :header-rows: 1
@@ -392,3 +392,42 @@ has not been reviewed on its own.
      - The synchronizer has no reset, and the edge detector loads until two
        cycles after reset.
      - ``+test=mbist``, reset with the start bit held high
+   * - R13
+     - The frozen outline holds a core of 41,539 um2. The netlist with
+       separate lines has 10,595 um2 of cells and 19,772 registers, about
+       12,040 um2 once the flops are counted as scan flops, so cells and
+       macros fill about 59% of the core before taps, the clock tree and
+       repair, against 54% within 4 points. The placed cell count rises
+       to about 75,000.
+     - serious
+     - None in this release. The outline is a sign-off goal, and the
+       sustained rate is a requirement, so the utilization and the placed
+       cell count stand as misses in signoff/pending.
+     - the floorplan check and the metrics script
+   * - R14
+     - Above 96 tags the 128 lines bind. At 128 tags and 900 ns the core
+       bench's spread-latency draws give 0.938 to 0.959 beats a cycle,
+       six of eight below 0.95, with 127.6 lines in use on average.
+     - moderate
+     - ``TAG_COUNT`` stays at 96. The specification states that the 128
+       lines carry the rate to 700 ns, and that a higher tag count needs
+       more lines.
+     - the core bench with ``TAGS=128``
+   * - R15
+     - The bank of a beat is its slot plus its line, modulo 4, and lines
+       are not seen at the ports. The idle head-beat trials chose the bank
+       by the address slot alone, and from reset the line allocator
+       alternates lines 0 and 1, so they reached only banks 0 and 2.
+     - minor
+     - The trials break the line parity, so that they reach all four
+       banks.
+     - ``+test=latency`` and the core bench's latency phase, which checks
+       that every bank was reached
+   * - R16
+     - The sweep of packet heads holds a tag and a line with each filler,
+       so heads land only on lines 0 to 95, and lines 96 to 127 are reached
+       only in general traffic.
+     - minor
+     - The sweep keeps filler lines resident while their tags are freed,
+       so heads also land on lines 96 to 127.
+     - ``+test=latency``

@@ -257,6 +257,13 @@ In the last row the core bench holds 95.3 to 95.4 tags and 104 to 109
 lines on average at a fixed latency, and 72.6 to 74.2 tags and 124 to 128
 lines with spread latencies.
 
+The lines, not the tags, set the highest host latency that the engine
+carries. At 128 tags and 900 ns the 128 lines bind: the core bench's
+spread-latency draws give 0.938 to 0.959 beats a cycle, six of eight below
+0.95, with 127.6 lines in use on average. A tag count above 96 therefore
+needs more lines than the four banks hold, and the engine is built and
+measured at 96 tags only.
+
 Response latency
 ~~~~~~~~~~~~~~~~
 
