@@ -448,32 +448,57 @@ def murphi_shapes():
 
 
 def rules_idle_gap():
-    b = Builder("rules_idle_gap", "a served QP whose next packet comes in "
-                "after an idle moment, behind an unserved QP's packet, while "
-                "a 4 KB packet drains, at a fixed host latency", 0x61,
-                (200, 200))
-    b.enable(0xc0, 1, msn=0x000c00)
-    b.enable(0xc1, 5, msn=0x000c10)
-    b.enable(0xc2, 1, msn=0x000c20)
-    b.enable(0xc3, 1, msn=0x000c30)
+    b = Builder("rules_idle_gap", "served QPs whose next packets come in "
+                "after an idle moment, while a credit-limited 2 KB packet "
+                "holds the port and a fresh QP's packet waits, at a fixed "
+                "host latency", 0x61, (200, 200))
 
-    # QP c0 is served first with one beat, and QP c1 then drains 4 KB,
-    # whose 32-byte second packet keeps any other packet from starting on
-    # its first beat alone
-    b.read(0xc0, 0x000100, 0xc_0000_0000, 32)
-    b.read(0xc1, 0x000300, 0xc_0001_0000, 4096 + 32)
+    # A limit of four credits drains a 2 KB packet in about 190 cycles,
+    # far slower than its data comes in, so that the served QP's next
+    # packet and the fresh packet are both ready when the port frees.
+    b.write(0x00, model.REG_CREDIT_LIMIT, 4)
 
-    # Two beats on QP c2 arrive after the single beat of QP c3, so c3 is
-    # picked into the wait register and the last pick lies between c2 and
-    # the next packet of c0.
-    b.read(0xc2, 0x000400, 0xc_0002_0000, 64)
-    b.read(0xc3, 0x000500, 0xc_0003_0000, 32)
+    # vary the spacing between turns
+    for turn, gap in enumerate((24, 20, 28, 24)):
+        served = 0xc0 + 8 * turn
+        holder = served + 1
+        waiting = served + 2
+        first_empty = served + 3
+        fresh = served + 4
+        second_empty = served + 5
+        for qp in (served, waiting, first_empty, fresh, second_empty):
+            b.enable(qp, 1, msn=qp << 4)
+        b.enable(holder, 4, msn=holder << 4)
+        base = 0xc_0000_0000 + turn * 0x10_0000
 
-    # Ignored writes space the next READ of QP c0 so that its beat comes in
-    # about 60 cycles after QP c2 has all its data.
-    for _ in range(31):
-        b.write(0x00, 0x10, 0)
-    b.read(0xc0, 0x000101, 0xc_0004_0000, 32)
+        # send one beat, idle, then hold the port with 2 KB
+        b.read(served, served << 8, base, 32)
+        b.read(holder, holder << 8, base + 0x1_0000, 2048)
+
+        # The waiting packet's beat comes in first and takes the place
+        # held for the port. The first zero-length READ is sent at once and
+        # frees its line just after the fresh packet has taken the next
+        # one, and the second takes a line above both. The last round-robin
+        # pick then lies above the fresh packet, and the served QP's next
+        # packet gets the freed line below it, so that a pick that ignored
+        # the mark would take the served QP first.
+        b.read(waiting, waiting << 8, base + 0x2_0000, 32)
+        b.read(first_empty, first_empty << 8, base + 0x3_0000, 0)
+        b.read(fresh, fresh << 8, base + 0x4_0000, 32)
+        for _ in range(8):
+            b.write(0x00, 0x10, 0)
+        b.read(second_empty, second_empty << 8, base + 0x6_0000, 0)
+
+        # Ignored writes place the served QP's next fetch about 75 cycles
+        # after the fresh one and as long before the QP's first packet is
+        # sent.
+        for _ in range(gap - 8):
+            b.write(0x00, 0x10, 0)
+        b.read(served, (served << 8) + 1, base + 0x5_0000, 32)
+
+        # drain the turn
+        for _ in range(120):
+            b.write(0x00, 0x10, 0)
     return b
 
 
