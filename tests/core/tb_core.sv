@@ -582,6 +582,20 @@ module tb_core;
     readbacks_to_send = 0;
   endtask
 
+  // bank, line and slot of each fill beat
+  logic [3:0] fill_banks;
+  logic [1:0] fill_bank;
+  int fill_line;
+  int fill_slot;
+  always @(posedge clk) begin
+    if (!reset && u_core.u_fill.beat_valid) begin
+      fill_bank = u_core.u_fill.bank;
+      fill_line = int'(u_core.u_fill.line);
+      fill_slot = int'(u_core.u_fill.slot);
+      fill_banks[u_core.u_fill.bank] = 1'b1;
+    end
+  end
+
   // idle head-of-line latency for a first beat in each bank
   int worst_latency;
   task automatic run_latency();
@@ -591,19 +605,30 @@ module tb_core;
     arready_percent = 100;
     context_percent = 100;
     worst_latency = 0;
-    for (int bank = 0; bank < 4; bank++) begin
+    fill_banks = '0;
+    for (int slot = 0; slot < 4; slot++) begin
       longint handshake;
       int latency;
-      send_read(8'(bank), 24'(100 * bank), 64'h1_0000 + 64'(32 * bank), 32, 3'd1);
+      send_read(8'(slot), 24'(100 * slot), 64'h1_0000 + 64'(32 * slot), 32, 3'd1);
       do @(posedge clk); while (!(axi_rvalid && axi_rready));
       handshake = cycle;
       do @(posedge clk); while (!(beat_valid && beat_start));
       latency = int'(cycle - handshake);
-      $display("latency: bank %0d first beat at the beat stream %0d cycles after its R handshake", bank, latency);
+      $display("latency: slot %0d line %0d bank %0d, first beat at the beat stream %0d cycles after its R handshake",
+        fill_slot, fill_line, fill_bank, latency);
       if (latency > worst_latency) begin
         worst_latency = latency;
       end
       wait_drained("latency", 2000);
+
+      // Take the next line with a zero-length READ. From reset the line
+      // allocator alternates two lines, so without it the slots 0 to 3
+      // reach banks 0 and 2 only.
+      send_read(8'(slot), 24'(100 * slot + 1), 64'h1_0000, 0, 3'd1);
+      wait_drained("latency", 2000);
+    end
+    if (fill_banks != 4'b1111) begin
+      fail($sformatf("latency: head beats reached banks %b, not all four", fill_banks));
     end
   endtask
 
