@@ -151,7 +151,9 @@ Plan review
      - The stage list is restated, and the scheduler works from the
        per-tag registers. With the drain's bank read registered for
        timing, the path is 12 cycles, at the limit.
-     - ``+test=latency`` in each bank, figure ``idle_head_latency_cycles``
+     - ``+test=latency`` in each bank, with every trial on line 0 so that
+       its slot is its bank, figure ``idle_head_latency_cycles``; the core
+       bench, which checks the bank of each trial's beat
    * - 17
      - A sustained run with regular payload lets the virus reach 1.15
        times its power for the wrong reason.

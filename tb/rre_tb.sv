@@ -1978,6 +1978,14 @@ module rre_tb;
     wait_quiet(2000, "latency setup");
     host_latency_min = 20;
     host_latency_max = 20;
+
+    // The bank of a beat is its slot plus its line, modulo 4. From reset
+    // the line allocator takes the lowest free line, and its look-ahead
+    // then holds the next one, so READs that each leave before the next
+    // alternate between lines 0 and 1. A zero-length READ after each trial
+    // takes line 1, every trial gets line 0, and the slots 0 to 3 of the
+    // trials reach banks 0 to 3.
+    note("trials on line 0, slots 0 to 3 in banks 0 to 3, a zero-length READ on line 1 after each");
     for (int trial = 0; trial < 8; trial++) begin
       address = 64'h0004_0000 + 64'(trial) * 64'h1000 + 64'(32 * (trial % 4));
 
@@ -1989,7 +1997,8 @@ module rre_tb;
       issue_read(3, address, trial < 4 ? 32'd32 : 32'(256 - 32 * (trial % 4)));
       wait_quiet(2000, "latency READ");
       cycles = int'(mark_response_cycle - mark_r_cycle);
-      note($sformatf("bank %0d, %s: %0d cycles", trial % 4, trial < 4 ? "one beat" : "late second beat", cycles));
+      note($sformatf("slot %0d, line 0, bank %0d, %s: %0d cycles", trial % 4, trial % 4,
+                     trial < 4 ? "one beat" : "late second beat", cycles));
       if (cycles > 12)
         report_error($sformatf("idle head-of-line beat at %h took %0d cycles, over 12", address, cycles));
 
@@ -2001,6 +2010,10 @@ module rre_tb;
 
       if (cycles > worst)
         worst = cycles;
+
+      // move the look-ahead back to line 0
+      issue_read(3, address, 32'd0);
+      wait_quiet(2000, "latency line step");
     end
     host_first_gap = 0;
     $display("FIGURE idle_head_latency_cycles %0d", worst);
