@@ -313,7 +313,8 @@ has not been reviewed on its own.
      - Candidates must be in use, not draining and not in the pick
        register, and a stale pick is dropped.
      - ``+test=latency``, a packet missing its second fetch at the head of
-       each tag in turn, and the drain's assertion that a tag is freed once
+       each tag in turn and of each line from 96 to 126, and the drain's
+       assertion that a tag is freed once
        (fault ``oldest_picked_twice``)
    * - R3
      - A packet started on its head beat frees its first tag, and later

@@ -2842,8 +2842,16 @@ module rre_tb;
     clear_fetch_timing();
   endtask
 
+  // Zero-length READs take a line and no tag. While the credit limit is 0
+  // they keep their lines, so the packets of the round after them land on
+  // higher lines.
+  task automatic add_residents(logic [63:0] base, int count);
+    for (int i = 0; i < count; i++)
+      issue_read(12 + i % 4, base + 64'hC000 + 64'(32 * i), 32'd0);
+  endtask
+
   // one round of the tag sweep on a packet that lacks its second fetch
-  task automatic sweep_waiting(logic [63:0] base, int fillers, output int head_tag);
+  task automatic sweep_waiting(logic [63:0] base, int residents, int fillers, output int head_tag);
     logic [63:0] head;
 
     // Tags are handed out while nothing drains, and a held oldest READ
@@ -2851,6 +2859,7 @@ module rre_tb;
     // A tag comes back when its last beat arrives, so the fillers' beats
     // are held until the head has its tag.
     send_write(0, 8'h01, 64'd0);
+    add_residents(base, residents);
     hold_fetch(base, 1, 1'b1);
     issue_read(18, base, 32'd32);
     for (int i = 0; i < fillers; i++) begin
@@ -2877,13 +2886,14 @@ module rre_tb;
   endtask
 
   // one round of the tag sweep on an oldest packet whose beat is held
-  task automatic sweep_oldest(logic [63:0] base, int fillers, output int head_tag);
+  task automatic sweep_oldest(logic [63:0] base, int residents, int fillers, output int head_tag);
     logic [63:0] head;
     logic [63:0] young;
     longint unsigned serial;
     longint unsigned complete_cycle;
     longint unsigned start;
     send_write(0, 8'h01, 64'd0);
+    add_residents(base, residents);
     for (int i = 0; i < fillers; i++) begin
       hold_fetch(base + 64'h2000 + 64'(i) * 64'h100, 1, 1'b1);
       issue_read(12 + i % 4, base + 64'h2000 + 64'(i) * 64'h100, 32'd32);
@@ -2952,7 +2962,7 @@ module rre_tb;
     round = 0;
     for (int tag = 1; tag < tag_count - 1; tag++) begin
       for (int attempt = 0; attempt < 3 && !waiting_heads[tag]; attempt++) begin
-        sweep_waiting(64'h0050_0000 + 64'(round++) * 64'h1_0000, min_of(max_of(tag - 1 + waiting_shift, 0), tag_count - 3), head_tag);
+        sweep_waiting(64'h0050_0000 + 64'(round++) * 64'h1_0000, 0, min_of(max_of(tag - 1 + waiting_shift, 0), tag_count - 3), head_tag);
         if (head_tag >= 0) begin
           waiting_heads[head_tag] = 1'b1;
           waiting_shift += tag - head_tag;
@@ -2961,7 +2971,7 @@ module rre_tb;
     end
     for (int tag = 0; tag < tag_count - 1; tag++) begin
       for (int attempt = 0; attempt < 3 && !oldest_heads[tag]; attempt++) begin
-        sweep_oldest(64'h0050_0000 + 64'(round++) * 64'h1_0000, min_of(max_of(tag + oldest_shift, 0), tag_count - 2), head_tag);
+        sweep_oldest(64'h0050_0000 + 64'(round++) * 64'h1_0000, 0, min_of(max_of(tag + oldest_shift, 0), tag_count - 2), head_tag);
         if (head_tag >= 0) begin
           oldest_heads[head_tag] = 1'b1;
           oldest_shift += tag - head_tag;
@@ -2970,7 +2980,112 @@ module rre_tb;
     end
     note($sformatf("%0d rounds: waiting packets headed by %0d tags, oldest packets by %0d tags", round,
                    $countones(waiting_heads), $countones(oldest_heads)));
+    line_sweep(round);
     clear_fetch_timing();
+  endtask
+
+  // Lines are not seen at the ports, so the sweep follows the line
+  // allocator. It gives out its look-ahead first and then the lowest free
+  // lines in order. A round starts with every line free and frees none
+  // before it has taken all of its lines.
+  localparam int LINE_COUNT = 128;
+  localparam int LINE_UNKNOWN = -1;
+  localparam int LINE_ZERO_OR_ONE = -2;
+  int line_look_ahead;
+  bit [LINE_COUNT-1:0] waiting_lines;
+  bit [LINE_COUNT-1:0] oldest_lines;
+
+  function automatic int round_line(int look_ahead, int index);
+    if (look_ahead == LINE_UNKNOWN || index >= LINE_COUNT)
+      return LINE_UNKNOWN;
+    if (look_ahead == LINE_ZERO_OR_ONE)
+      return index >= 2 ? index : LINE_UNKNOWN;
+    if (index == 0)
+      return look_ahead;
+    return index <= look_ahead ? index - 1 : index;
+  endfunction
+
+  // Residents that put the head of a round on a line, or -1. A waiting
+  // round takes its residents, the held READ, then the head's two fetches.
+  // An oldest round takes its residents, the head, then the younger packet.
+  function automatic int residents_for(bit oldest, int line);
+    int offset;
+    offset = oldest ? 0 : 1;
+    for (int residents = 0; residents + offset + 2 <= LINE_COUNT; residents++)
+      if (round_line(line_look_ahead, residents + offset) == line)
+        return residents;
+    return -1;
+  endfunction
+
+  // A zero-length READ into an idle engine takes the look-ahead, which
+  // then reloads line 0, or line 1 where the READ took line 0.
+  task automatic move_look_ahead();
+    issue_read(12, 64'h0040_0000, 32'd0);
+    wait_quiet(2000, "line sweep look-ahead");
+    if (line_look_ahead >= 0)
+      line_look_ahead = line_look_ahead == 0 ? 1 : 0;
+    else
+      line_look_ahead = LINE_ZERO_OR_ONE;
+  endtask
+
+  // one round of the line sweep
+  task automatic line_round(logic [63:0] base, bit oldest, int line);
+    int residents;
+    int head_tag;
+    residents = residents_for(oldest, line);
+    if (residents < 0) begin
+      move_look_ahead();
+      residents = residents_for(oldest, line);
+    end
+    if (residents < 0) begin
+      note($sformatf("no %s packet on line %0d", oldest ? "oldest" : "waiting", line));
+      return;
+    end
+    if (oldest) begin
+      sweep_oldest(base, residents, 0, head_tag);
+      oldest_lines[line] = 1'b1;
+    end else begin
+      sweep_waiting(base, residents, 0, head_tag);
+      waiting_lines[line] = 1'b1;
+    end
+
+    // A round that takes every line leaves the look-ahead empty.
+    line_look_ahead = round_line(line_look_ahead, residents + (oldest ? 2 : 3));
+  endtask
+
+  function automatic int highest_line(bit [LINE_COUNT-1:0] lines);
+    for (int line = LINE_COUNT - 1; line >= 0; line--)
+      if (lines[line])
+        return line;
+    return -1;
+  endfunction
+
+  // waiting and oldest packets headed by the lines above the tags
+  task automatic line_sweep(int first_round);
+    int round;
+    round = first_round;
+    waiting_lines = '0;
+    oldest_lines = '0;
+    line_look_ahead = LINE_UNKNOWN;
+    note($sformatf("waiting and oldest packets headed by lines %0d to %0d, behind zero-length READs", tag_count,
+                   LINE_COUNT - 1));
+
+    // A waiting round on line n leaves the look-ahead on line n + 2, where
+    // an oldest round with no residents puts its head. That is the only way
+    // onto line 127, since a waiting packet needs a later line for its
+    // second fetch and an oldest packet one for the younger packet.
+    for (int line = tag_count; line < LINE_COUNT - 1; line++) begin
+      line_round(64'h0050_0000 + 64'(round++) * 64'h1_0000, 1'b0, line);
+      if (line_look_ahead >= tag_count && !oldest_lines[line_look_ahead])
+        line_round(64'h0050_0000 + 64'(round++) * 64'h1_0000, 1'b1, line_look_ahead);
+    end
+    for (int line = tag_count; line < LINE_COUNT; line++)
+      if (!oldest_lines[line])
+        line_round(64'h0050_0000 + 64'(round++) * 64'h1_0000, 1'b1, line);
+
+    note($sformatf("%0d rounds: waiting packets headed by %0d lines up to %0d, oldest packets by %0d lines up to %0d",
+                   round - first_round, $countones(waiting_lines), highest_line(waiting_lines),
+                   $countones(oldest_lines), highest_line(oldest_lines)));
   endtask
 
   // sequence numbers behind a waiting oldest packet
