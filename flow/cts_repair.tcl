@@ -3,39 +3,6 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Route the upper levels of the tree as a trunk at double width and spacing
-# A trunk net drives only buffers of the tree, the leaf nets drive registers.
-# The rule is given before the macro clocks are timed, because the estimate
-# then prices the trunk on M6 and M7. Timed on M5, macro pins fed from the
-# trunk came out up to 50 ps earlier once routed.
-create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
-set trunk_nets 0
-foreach net [$block getNets] {
-  set clock_port_net [expr { [llength [$net getBTerms]] == 1 && [[lindex [$net getBTerms] 0] getName] == "clk" }]
-  if { ([$net getSigType] != "CLOCK" && !$clock_port_net) || [llength [$net getITerms]] == 0 } {
-    continue
-  }
-  set buffers_only 1
-  foreach iterm [$net getITerms] {
-    if { [$iterm isInputSignal] && ![regexp {^BUF} [[[$iterm getInst] getMaster] getName]] } {
-      set buffers_only 0
-    }
-  }
-  if { $buffers_only } {
-    assign_ndr -ndr clock_trunk -net [$net getName]
-    incr trunk_nets
-  }
-}
-puts "Clock repair: $trunk_nets trunk nets at double width and spacing"
-
-# Time the built tree
-# The constraints are read again here, so the port budgets count from the mean
-# arrival of the built tree.
-set ::clock_tree_built 1
-source $::env(LAYOUT_CONSTRAINTS)
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-
 # Check that a clock net reaches the clock port through buffers alone
 # No macro is clocked behind a clock gate.
 proc ungated { net } {
@@ -58,6 +25,43 @@ proc ungated { net } {
   }
   return 0
 }
+
+# Route the upper levels of the tree as a trunk at double width and spacing
+# A trunk net drives only buffers of the tree and reaches the clock port
+# through buffers alone, the leaf nets drive registers. The rule is given
+# before the macro clocks are timed, because the estimate then prices the
+# trunk on M6 and M7. Timed on M5, macro pins fed from the trunk came out up
+# to 50 ps earlier once routed. The branches behind clock gates keep the
+# default rule: with 600 gates they were 750 nets at double width on M6 and
+# M7, where the buses cross the macros, and the router spent most of an hour
+# on them.
+create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
+set trunk_nets 0
+foreach net [$block getNets] {
+  set clock_port_net [expr { [llength [$net getBTerms]] == 1 && [[lindex [$net getBTerms] 0] getName] == "clk" }]
+  if { ([$net getSigType] != "CLOCK" && !$clock_port_net) || [llength [$net getITerms]] == 0 } {
+    continue
+  }
+  set buffers_only 1
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && ![regexp {^BUF} [[[$iterm getInst] getMaster] getName]] } {
+      set buffers_only 0
+    }
+  }
+  if { $buffers_only && [ungated $net] } {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    incr trunk_nets
+  }
+}
+puts "Clock repair: $trunk_nets trunk nets at double width and spacing"
+
+# Time the built tree
+# The constraints are read again here, so the port budgets count from the mean
+# arrival of the built tree.
+set ::clock_tree_built 1
+source $::env(LAYOUT_CONSTRAINTS)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 
 # Collect the trunk nets and the latest register
 # A trunk net reaches the clock port through buffers alone and drives only
