@@ -4,10 +4,28 @@ set layout_def [expr { [info exists ::env(LAYOUT_DEF)] ? $::env(LAYOUT_DEF) :
   "build/flow/results/asap7/rre/base/3_place.def" }]
 source [file join [file dirname [info script]] read_layout.tcl]
 
+# Read the misses that signoff/pending lists
+# A miss listed there under its item's name is reported but lets work land, as
+# for sign-off's own checks. The list is read from the checkout of this script.
+set pending_file [file join [file dirname [info script]] .. signoff pending]
+if { ![file exists $pending_file] } {
+  error "Floorplan check: no $pending_file"
+}
+set pending_items {}
+set pending [open $pending_file]
+while { [gets $pending line] >= 0 } {
+  if { [regexp {^(\S+)\s} $line -> key] } {
+    lappend pending_items $key
+  }
+}
+close $pending
+
 set failures 0
 proc verdict { ok item text } {
   if { $ok } {
     puts [format "pass  %-18s %s" $item $text]
+  } elseif { $item in $::pending_items } {
+    puts [format "miss  %-18s %s (listed in signoff/pending)" $item $text]
   } else {
     puts [format "FAIL  %-18s %s" $item $text]
     incr ::failures

@@ -34,11 +34,12 @@ proc verdict { item value target ok } {
 
 # Classes of placed cells by instance name
 # Synthesis names its cells _N_ or by their unit (u_...). The flow names what it
-# inserts by step, and the clock repair names its macro clock buffers clock_*.
+# inserts by step, the clock repair names its macro clock buffers clock_*, and
+# the hold ECO on the routed wires names its delay cells hold_eco_*.
 # Clock gates come from synthesis but are counted with the tree.
 set cell_classes {
   clock_tree   {^(clkbuf|clkload|clkinv|delaybuf|clock_)}
-  hold         {^hold[0-9]}
+  hold         {^hold([0-9]|_eco_)}
   setup        {^(rebuffer|split|clone|gate_clone)[0-9]}
   repeaters    {^(input|output|wire|max_cap|max_length|load_slew|fanout|repeater)[0-9]}
   scan         {^scan_}
