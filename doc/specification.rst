@@ -420,7 +420,9 @@ locked runs and figures are:
        eighth cycle, all 256 QPs active
      - none
    * - ``+test=resident``
-     - a resident 4 KB response at MTU 256 and 4096, aligned and not
+     - a resident 4 KB response at MTU 256 and 4096, aligned and not,
+       and once on lines that make the drain read bank 1 twice in a
+       row in every packet
      - ``resident_4k_cycles``
    * - ``+test=latency``
      - the head beat of an idle QP, in each bank

@@ -20,6 +20,7 @@ module rre_tb;
   localparam logic [3:0] IR_MBIST_STATUS = 4'b1001;
 
   localparam logic [63:0] MSN_FIELD = 64'h0000_0000_0FFF_FFF0;
+  localparam int LINE_COUNT = 128;
 
   // run settings
   string test_name;
@@ -1888,6 +1889,12 @@ module rre_tb;
     while (beats_sent < sent + 64)
       @(posedge clk);
     wait_cycles(50);
+    drain_resident(address, cycles);
+  endtask
+
+  // fill and time a 4 KB response on QP 2 while every credit is out
+  task automatic drain_resident(logic [63:0] address, output int cycles);
+    longint unsigned sent;
 
     // fill the 4 KB response
     sent = beats_sent;
@@ -1916,7 +1923,7 @@ module rre_tb;
     int codes[6];
     int offsets[6];
     logic [63:0] filler;
-    int tag;
+    longint unsigned sent;
     codes = '{1, 1, 5, 5, 1, 1};
     offsets = '{0, 45, 0, 45, 1, 240};
     watchdog_cycles = 40000;
@@ -1935,35 +1942,60 @@ module rre_tb;
       worst = max_of(worst, cycles);
     end
 
-    // The figure holds whatever tags the fetches get. Held one-beat READs
-    // of QPs of their own take every tag, and those on tags of 1 or 2
-    // modulo 4 (tag 1 aside) are let go again. The response's fetches then
-    // alternate between the two kinds, and each fetch of a window's last
-    // seven beats ends in the bank where the next fetch starts.
-    note("MTU 256, address 2d bytes into a window, on tags of 1 or 2 modulo 4");
-    for (int i = 0; i < tag_count; i++)
-      configure_qp(128 + i, 1'b1, 1, 24'h0);
-    wait_quiet(2000, "tag setup");
-    for (int i = 0; i < tag_count; i++) begin
-      filler = 64'h0030_0000 + 64'(i) * 64'h100;
-      hold_fetch(filler, 1, 1'b1);
-      issue_read(128 + i, filler, 32'd32);
+    // The figure holds wherever the fetches land. Lines go out lowest
+    // first, after the one in the allocator's look-ahead, which reloads
+    // only once it is taken. A zero-length READ in an idle engine leaves
+    // line 0 or 1 there, so the next 128 fetches take every line, request
+    // n on line n from line 2 up, and the look-ahead stays empty. Held
+    // one-beat READs keep lines 0 and 1 and those of 1 or 2 modulo 4, and
+    // the zero-length READs queued behind one of them keep the others.
+    // Line 2 is let go first, so that the look-ahead reloads with it, then
+    // the other lines of 1 or 2 modulo 4. Their 64 beats use up the
+    // credits. The response's fetches then alternate between lines of 2
+    // and 1 modulo 4, and each fetch of a window's last seven beats ends
+    // in bank 1, where the next fetch starts.
+    note("MTU 256, address 2d bytes into a window, on lines of 1 or 2 modulo 4 from line 2");
+    for (int qp = 128; qp < 256; qp++)
+      configure_qp(qp, 1'b1, 1, 24'h0);
+    issue_read(128, 64'h0030_0000, 32'd0);
+    wait_quiet(2000, "line setup");
+    wait_credits_home();
+
+    // take every line
+    for (int line = 0; line < LINE_COUNT; line++) begin
+      filler = 64'h0030_0000 + 64'(line) * 64'h100;
+      if (line >= 2 && (line % 4 == 1 || line % 4 == 2)) begin
+        hold_fetch(filler, line == 2 ? 2 : 1, 1'b1);
+        issue_read(128 + line, filler, line == 2 ? 32'd64 : 32'd32);
+      end else if (line == 0) begin
+        hold_fetch(filler, 1, 1'b1);
+        issue_read(128, filler, 32'd32);
+      end else begin
+        issue_read(128, filler, 32'd0);
+      end
     end
-    wait_fetched(tag_count, 5000, "tag fillers");
-    for (int i = 0; i < tag_count; i++) begin
-      filler = 64'h0030_0000 + 64'(i) * 64'h100;
-      tag = arid_of.exists(fetch_key(filler, 1)) ? int'(arid_of[fetch_key(filler, 1)]) : 0;
-      if (tag != 1 && (tag % 4 == 1 || tag % 4 == 2))
-        hold_fetch(filler, 1, 1'b0);
-    end
-    while (expected_packet_total != fetch_held.size())
+    wait_fetched(64, 5000, "line fillers");
+
+    // free line 2, then the rest of lines 1 and 2 modulo 4
+    credit_hold = 1'b1;
+    sent = beats_sent;
+    hold_fetch(64'h0030_0200, 2, 1'b0);
+    while (beats_sent < sent + 2)
       @(posedge clk);
+    wait_cycles(30);
+    for (int line = 5; line < LINE_COUNT; line++)
+      if (line % 4 == 1 || line % 4 == 2)
+        hold_fetch(64'h0030_0000 + 64'(line) * 64'h100, 1, 1'b0);
+    while (beats_sent < sent + 64)
+      @(posedge clk);
+    wait_cycles(50);
+
     configure_qp(2, 1'b1, 1, 24'h6);
-    wait_taken(2000, "tag setup");
-    time_resident(64'h0010_e02d, cycles);
+    drain_resident(64'h0010_e02d, cycles);
     worst = max_of(worst, cycles);
+    hold_fetch(64'h0030_0000, 1, 1'b0);
+    wait_quiet(5000, "line fillers");
     clear_fetch_timing();
-    wait_quiet(5000, "tag fillers");
     $display("FIGURE resident_4k_cycles %0d", worst);
   endtask
 
@@ -2988,7 +3020,6 @@ module rre_tb;
   // allocator. It gives out its look-ahead first and then the lowest free
   // lines in order. A round starts with every line free and frees none
   // before it has taken all of its lines.
-  localparam int LINE_COUNT = 128;
   localparam int LINE_UNKNOWN = -1;
   localparam int LINE_ZERO_OR_ONE = -2;
   int line_look_ahead;
