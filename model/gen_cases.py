@@ -451,7 +451,9 @@ def rules_idle_gap():
     b = Builder("rules_idle_gap", "served QPs whose next packets come in "
                 "after an idle moment, while a credit-limited 2 KB packet "
                 "holds the port and a fresh QP's packet waits, at a fixed "
-                "host latency", 0x61, (200, 200))
+                "host latency, then a served QP's next packet that the "
+                "round robin reaches by wrapping from line 123 to 122",
+                0x61, (200, 200))
 
     # A limit of four credits drains a 2 KB packet in about 190 cycles,
     # far slower than its data comes in, so that the served QP's next
@@ -499,6 +501,34 @@ def rules_idle_gap():
         # drain the turn
         for _ in range(120):
             b.write(0x00, 0x10, 0)
+
+    # Every line is free once the turns have drained. With the port shut,
+    # a zero-length READ of the served QP, 120 zero-length READs of QPs of
+    # their own and a 256-byte READ take lines 0 to 121, the served QP's
+    # next READ takes line 122 and a last zero-length READ line 123. The
+    # next packet is marked when the served QP's first one ends, so the
+    # round robin passes line 122 on its way up to 123. Once the round
+    # ends it has to wrap back to 122, the only ready line, in the top
+    # group of 16 lines, whose lower lines have all been freed.
+    b.write(0x00, model.REG_CREDIT_LIMIT, 0)
+    served = 0x10
+    residents = range(0x11, 0x89)
+    holder = 0x89
+    last = 0x8a
+    for qp in (served, *residents, holder, last):
+        b.enable(qp, 1, msn=qp << 4)
+    base = 0xc_1000_0000
+    b.read(served, served << 8, base, 0)
+    for qp in residents:
+        b.read(qp, qp << 8, base + (qp << 12), 0)
+    b.read(holder, holder << 8, base + 0x10_0000, 256)
+    b.read(served, (served << 8) + 1, base + 0x20_0000, 32)
+    b.read(last, last << 8, base + 0x30_0000, 0)
+
+    # open the port once the data of lines 121 and 122 is in
+    for _ in range(100):
+        b.write(0x00, 0x10, 0)
+    b.write(0x00, model.REG_CREDIT_LIMIT, 4)
     return b
 
 
