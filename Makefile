@@ -54,8 +54,9 @@ ci: ci-signoff synth ci-floorplan ci-equiv ci-early
 
 # whole sign-off on the finished layout, then the project's own checks
 # The hand-off views are built first, so that the sign-off run compares the
-# committed views with them. SIGNOFF_ARGS=--record writes the run's figures to
-# runs/signoff.csv. The scripts run even when the sign-off run fails,
+# committed views with them. The scripts' netlist is written first too,
+# because the planted scan fault works on it. SIGNOFF_ARGS=--record writes the
+# run's figures to runs/signoff.csv. The scripts run even when the sign-off run fails,
 # and every script runs, so that one verdict does not hide the others.
 SIGNOFF_ARGS ?=
 
@@ -64,6 +65,7 @@ signoff:
 	$(MAKE) layout-final
 	@status=0; \
 	$(MAKE) handoff HANDOFF_LAYOUT= || status=1; \
+	$(MAKE) $(SCRIPTS_NETLIST) || status=1; \
 	signoff run signoff/rre.toml -D variant=$(LAYOUT_VARIANT) $(SIGNOFF_ARGS) --out $(BUILD)/signoff || status=1; \
 	{ cp $(BUILD)/signoff/ir/*.csv $(HANDOFF_DIR)/ir/ && ( $(handoff_sums) ); } || status=1; \
 	$(MAKE) -k check-scripts || status=1; \

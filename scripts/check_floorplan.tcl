@@ -6,7 +6,9 @@ source [file join [file dirname [info script]] read_layout.tcl]
 
 # Read the misses that signoff/pending lists
 # A miss listed there under its item's name is reported but lets work land, as
-# for sign-off's own checks. The list is read from the checkout of this script.
+# for sign-off's own checks. An item judged once for each macro is listed as
+# item/instance, so that a miss at one macro does not hide a new one at
+# another. The list is read from the checkout of this script.
 set pending_file [file join [file dirname [info script]] .. signoff pending]
 if { ![file exists $pending_file] } {
   error "Floorplan check: no $pending_file"
@@ -21,10 +23,11 @@ while { [gets $pending line] >= 0 } {
 close $pending
 
 set failures 0
-proc verdict { ok item text } {
+proc verdict { ok item text { where "" } } {
+  set key [expr { $where == "" ? $item : "$item/$where" }]
   if { $ok } {
     puts [format "pass  %-18s %s" $item $text]
-  } elseif { $item in $::pending_items } {
+  } elseif { $key in $::pending_items } {
     puts [format "miss  %-18s %s (listed in signoff/pending)" $item $text]
   } else {
     puts [format "FAIL  %-18s %s" $item $text]
@@ -469,7 +472,8 @@ foreach inst [lsort -command { apply { { a b } {
   set share [expr { $usable > 0 ? double($demand) / $usable : 1.0 }]
   verdict [expr { $share <= $m6_share }] m6_demand \
     [format "%s: %d nets cross, %d of %d M6 tracks usable (%.0f%%, limit %.0f%%)" \
-      [$inst getName] $demand $usable $tracks [expr { 100 * $share }] [expr { 100 * $m6_share }]]
+      [$inst getName] $demand $usable $tracks [expr { 100 * $share }] [expr { 100 * $m6_share }]] \
+    [$inst getName]
 }
 
 if { $failures > 0 } {
