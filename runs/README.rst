@@ -296,3 +296,16 @@ with the layout estimate of synthesis in the notes.
      - 65,483 cells with 128 reorder buffer lines apart from 96 tags,
        against 53,062 before. Estimate meets 943 ps with 4 ps to spare.
        Equivalent to the RTL.
+   * - `signoff-fd79271 <signoff-fd79271.rst>`_
+     - 2026-12-24
+     - fd79271
+     - release 1.0: make signoff with --record in a clean clone
+     - +52.6 ps
+     - 0
+     - +8.5 ps
+     - 0 (routed)
+     - 0
+     - 80,725 cells, 63.8%
+     - SIGNOFF FAIL on gatesim (final netlist, mbist, seed 2: one wrong
+       byte) and on two planted faults of the project's scripts. IR 1.76%
+       and 2.06%. Sustained 0.9755. Power ratio 1.186.

@@ -1,19 +1,27 @@
 name,figure,value
 rre,bench_idle_head_latency_cycles,12
+rre,bench_port_blocking_beats_per_cycle,0.6481
+rre,bench_port_blocking_hold_cycles,0
 rre,bench_resident_4k_cycles,136
-rre,bench_virus_beats_per_cycle,0.9997
+rre,bench_sustained_beats_per_cycle,0.9755
+rre,bench_sustained_host_latency_ns,700.6
+rre,bench_sustained_start_ns,2944
+rre,bench_sustained_stop_ns,6716
+rre,bench_tags,96
+rre,bench_virus_beats_per_cycle,0.9917
 rre,bench_virus_start_ns,2123.6
 rre,bench_virus_stop_ns,22312.3
-rre,cell_area_um2,11020.7
+rre,cell_area_um2,13769.2
 rre,core_area_um2,41539.3
 rre,die_area_um2,42691.3
 rre,excepted_endpoints,312
 rre,exceptions,27
-rre,hold_slack_ns,0.002417
+rre,hold_slack_ns,0.008548
 rre,max_delays_ns,0.943
 rre,period_ns,0.943
-rre,power_mw,75.2446
-rre,setup_slack_ns,0.030732
-rre,synth_cells,53051
-rre,timed_endpoints,105609
-rre,wire_length_um,743795
+rre,power_mw,78.835
+rre,setup_slack_ns,0.052564
+rre,sustained_latency_margin_ns,0.6
+rre,synth_cells,65472
+rre,timed_endpoints,125655
+rre,wire_length_um,1.01066e+06
