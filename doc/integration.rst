@@ -474,31 +474,35 @@ starts and from all ones.
 Known misses
 ------------
 
-The block passed every sign-off check in run rebuild-33f58a9. These
-targets of the project are still missed and stand in signoff/pending
-with their figures.
+Release 1.0 (commit fd79271, run signoff-fd79271) is not signed off. These
+items stand in signoff/pending with their figures.
 
 .. list-table::
    :header-rows: 1
 
-   * - Target
+   * - Item
      - Limit
      - Figure
-   * - virus against sustained standard-cell power
-     - at least 1.15
-     - 1.046 (22.21 against 21.24 mW)
+   * - final netlist, memory test run from the second random flop seed
+     - passes
+     - one wrong byte in the first packet after reset
    * - placed cells
      - about 50,000
-     - 70,596, mostly hold buffers at the SRAM inputs and setup repair
-       buffers
+     - 80,725
+   * - utilization after routing
+     - 54% within 4 points
+     - 63.8%
+   * - M6 demand over bank 2's west macro at placement
+     - at most 70% of its tracks
+     - 104%, routed with no marker
+   * - clock insertion, slow corner, late derate
+     - at most 350 ps
+     - 388.8 ps, at the QP context macro's clock pin
 
-The RTL now keeps 128 reorder buffer lines apart from its 96 tags and
-sustains 0.976 to 0.991 beats a cycle in the testbench's sixteen draws at
-700 ns, with fixed and with spread latencies. It synthesizes to 65,483
-cells, so the placed count above will rise, and no layout of it has been
-made yet.
-
-For the top level these mean the following. The virus workload is being
-made harder, so the power and IR figures above will rise, and the final
-layout's run replaces them. The clock insertion delay has 12.7 ps of
-margin to its 350 ps limit.
+For the top level these mean the following. Balance the neighbours'
+clocks to the mean arrival that the timing models of views/ give, not to
+the figures of the Clock section above, which come from an earlier layout.
+Do not rely on the block's state after reset beyond what the interface
+document states until the netlist miss is closed. The power and IR
+figures above come from earlier layouts; the release layout drops 1.76%
+on VDD and 2.06% on VSS at the virus power.

@@ -1,0 +1,125 @@
+Release notes
+=============
+
+Pinios-RRE 1.0
+--------------
+
+Release 1.0 of ``rre`` is commit fd79271 of the main branch. It is the
+first release for chip integration. It is not signed off: the whole
+sign-off run of a clean clone of that commit, run signoff-fd79271, ended
+in SIGNOFF FAIL on one netlist run and on two planted faults of the
+project's own scripts, and three of the project's layout targets are
+missed (see Known to be missing). Every other sign-off check passed all
+its items, and so did the scan, reset and power ratio scripts.
+
+You rebuild the release from a clean clone with ``make signoff``, which
+synthesizes, lays out to GDS, builds the hand-off views, runs the whole
+sign-off and then the project's own scripts. The run of the release took
+this path and is recorded in runs/signoff-fd79271.rst and in
+runs/signoff.csv.
+
+What it contains
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Content
+   * - RTL
+     - the engine with 96 fetch tags (the AXI IDs) and 128 reorder buffer
+       lines of 256 bytes each, fetch issue paced to one beat a cycle, the
+       memory test controller and the TAP with ``tdo_en``
+   * - Testbench
+     - the self-checking top-level testbench with its 12 runs, the order
+       rule monitor, the case files of the reference model, the core and
+       unit benches, and the Murphi models
+   * - Layout
+     - 437.994 x 97.47 um, 11 SRAM macros, 80,725 placed cells, routed with
+       no marker; the hold ECO on the routed wires is part of the flow
+   * - Hand-off views
+     - ``make handoff``: GDS, abstract LEF, Liberty models at SS, TT and FF,
+       netlists with and without supplies, SPEF at each corner, the
+       constraints of the three modes, the scan chain description and the
+       TAP and memory test description; the small views are committed in
+       views/ and sign-off's ``rebuilt`` check found them equal to the ones
+       the release run built
+   * - Documents
+     - the specification, interface, microarchitecture, design review,
+       integration notes, power and IR drop, protocol models and the
+       project's sign-off scripts
+
+Figures of the release run
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Release 1.0
+   * - lowest sustained draw, 96 tags at 700 ns, fixed and spread latency
+     - at least 0.95 beats a cycle
+     - 0.9755
+   * - resident 4 KB response, idle head-of-line beat
+     - at most 144 and 12 cycles
+     - 136 and 12
+   * - setup and hold slack, all modes
+     - at least 0
+     - +52.6 ps (SS), +8.5 ps (FF)
+   * - static IR drop at the virus power, VDD and VSS
+     - at most 2.4%
+     - 1.76% and 2.06%
+   * - virus against sustained standard-cell power
+     - at least 1.15
+     - 1.186
+   * - coverage, mutants
+     - the specification's
+     - passed
+   * - router markers, DRC, LVS
+     - none
+     - 0, clean, clean
+
+Changes since the RTL freeze
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The TAP drives ``tdo_en``, high in Shift-IR and Shift-DR and changed on
+  the falling edge of ``tck``.
+- Each fetch holds a tag until its last R beat and a reorder buffer line
+  until the drain frees it, and fetch issue is paced to one beat a cycle.
+  With spread host latencies the earlier design, where the tag was the
+  line, sustained 0.910 beats a cycle. Synthesis grew from 53,062 to
+  65,483 cells.
+- The layout cuts one more row above and below each macro, so that no
+  rail lies on the edge of a macro's grid. VSS dropped 4.29% before.
+- A hold ECO on the extracted routed wires puts a delay cell in front of
+  each endpoint under 10 ps, and only the ungated clock trunk is routed at
+  double width.
+
+Known to be missing
+~~~~~~~~~~~~~~~~~~~
+
+These stand in signoff/pending, or were found by the release run, with
+their figures:
+
+- The final netlist's memory test run fails when its flops start from
+  the second random seed. The first packet after reset sends one wrong
+  byte. The RTL, the synthesized netlist and the other seeds pass. A
+  register that reset does not clear is the likely cause, and it is not
+  yet found.
+- 80,725 placed cells against about 50,000, and 63.8% utilization after
+  routing against 54% within 4 points. The outline is fixed, and the
+  reorder buffer lines added 12,421 cells to synthesis.
+- At placement 1,155 nets cross bank 2's west macro on M6, 104% of its
+  usable tracks against 70%. The router still routed every net.
+- Clock insertion of 388.8 ps at the slow corner against 350 ps, at the
+  QP context macro's clock pin, which the tree reaches late.
+- Two planted faults of the project's scripts were not caught: the
+  floorplan check took the bank-0 fault's M6 demand for the listed miss
+  over bank 2, and the scan fault found no netlist because make signoff
+  wrote it after the sign-off run. Commit 5034722 mends both, after the
+  release and without a whole run.
+- The follow lookup of the drain after a skipped head is argued
+  equivalent at the ports but not proved.
+- The mode constraints source the sign-off tool's SDC helper, so the top
+  level needs an equivalent of it to read them.
