@@ -393,6 +393,15 @@ and the fill through their local resets. It does not reset the count of
 beats that are out at the transmit builder, which only ``rst_n`` clears,
 so the credits held stay true to the credit limit across a test.
 
+A line's flags are cleared when it is allocated, and ``next_valid`` is
+also cleared on every line by the local reset. A free line keeps its
+start value until it is allocated, and while the drain waits between
+packets it looks up the link of whatever line ``current_link`` names. A
+free line with ``next_valid`` set could point ``follow_tag`` at the next
+packet to start, which would then be taken as a continuation and get its
+first host beat from the packet before. The assertion ``a_link_in_use``
+allows ``next_valid`` only on lines in use.
+
 The memory test's start synchronizer has no reset, and its edge detector
 keeps loading the synchronized value until two cycles after the local
 reset ends, so a start bit that was already high gives no edge.

@@ -246,6 +246,12 @@ module rre_tag_state
         draining[tag] <= 1'b0;
         complete_seen[tag] <= 1'b0;
       end
+      // Clear the links of every line at reset, because a free line keeps
+      // its start value until it is allocated, and the drain looks up the
+      // link of a line that its stale current_link names.
+      if (reset) begin
+        next_valid[tag] <= 1'b0;
+      end
     end
   end
 
@@ -334,6 +340,11 @@ module rre_tag_state
 
   a_freed_once: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !pop_valid || (in_use[pop_tag] && !released[pop_tag]));
+
+  for (genvar tag = 0; tag < LINE_COUNT; tag++) begin : g_link_check
+    a_link_in_use: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+      !next_valid[tag] || in_use[tag]);
+  end
 
   for (genvar tag = 0; tag < LINE_COUNT; tag++) begin : g_free_check
     a_free_clean: assert property (@(posedge clk) disable iff (reset !== 1'b0)
