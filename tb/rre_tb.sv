@@ -1632,10 +1632,14 @@ module rre_tb;
   // power-on reset
   task automatic start_engine();
     logic [63:0] status;
+    // Hold off the design's assertions until the power-on reset has acted,
+    // because a run may start from random register values.
+    $assertoff;
     #(period_ns * 0.1);
     rst_n = 1'b0;
     trst_n = 1'b0;
     repeat (16) @(posedge clk);
+    $asserton;
     #(period_ns * 0.3);
     rst_n = 1'b1;
     repeat (3) @(negedge tck);
