@@ -296,3 +296,16 @@ with the layout estimate of synthesis in the notes.
      - 65,483 cells with 128 reorder buffer lines apart from 96 tags,
        against 53,062 before. Estimate meets 943 ps with 4 ps to spare.
        Equivalent to the RTL.
+   * - `gatesim-fd79271 <gatesim-fd79271.rst>`_
+     - 2026-12-24
+     - fd79271
+     - gate simulation of the final netlist
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not measured
+     - ``+test=mbist`` from random start values (seed 2) sent one wrong
+       byte. Line links are now cleared by reset, and the reset run starts
+       from random values. The wrong byte was not reproduced on the RTL.
