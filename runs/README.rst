@@ -309,3 +309,16 @@ with the layout estimate of synthesis in the notes.
      - SIGNOFF FAIL on gatesim (final netlist, mbist, seed 2: one wrong
        byte) and on two planted faults of the project's scripts. IR 1.76%
        and 2.06%. Sustained 0.9755. Power ratio 1.186.
+   * - `gatesim-fd79271 <gatesim-fd79271.rst>`_
+     - 2026-12-24
+     - fd79271
+     - gate simulation of the final netlist
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not measured
+     - ``+test=mbist`` from random start values (seed 2) sent one wrong
+       byte. Line links are now cleared by reset, and the reset run starts
+       from random values. The wrong byte was not reproduced on the RTL.
