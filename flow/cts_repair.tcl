@@ -164,13 +164,15 @@ foreach iterm $::macro_clock_pins {
   }
 
   # Create the branch
-  # The BUFx12f stands beside the pin. The delay cell will stand beside the
-  # driver of its trunk, so that the trunk takes one more input and no wire,
-  # and its registers keep their time. Hung from trunks by wires of 100 to
-  # 260 um, the branches had made the latest register 37 ps later. The wire
-  # between the two cells runs at double width on M6 and M7, where the
-  # estimate prices it as routed. Priced on M5, such wires came out up to 33 ps
-  # faster once routed.
+  # The delay cell and the BUFx12f will stand beside the driver of their
+  # trunk, so that the trunk takes one more input and no wire, and its
+  # registers keep their time. Hung from trunks by wires of 100 to 260 um, the
+  # branches had made the latest register 37 ps later. The BUFx12f drives the
+  # wire to the pin, at double width on M6 and M7, where the estimate prices
+  # it as routed. Priced on M5, such wires came out up to 33 ps faster once
+  # routed. With the BUFx12f beside the pin instead, the delay cell drove that
+  # wire: an HB1xp67 over 51 um brought the QP context's pin to 388.8 ps once
+  # routed, 50 ps after its estimate (layout of commit fd79271).
   set inst [$iterm getInst]
   set name [string map {. _ / _ \\ {} [ _ ] _} [$inst getName]]_[[$iterm getMTerm] getName]
   set x [expr { round($pin_x) + ([$inst getOrient] == "MY" ? round(2.5 * $dbu) : -round(2.5 * $dbu)) }]
@@ -185,7 +187,7 @@ foreach iterm $::macro_clock_pins {
   set net [odb::dbNet_create $block clock_macro_net_$name]
   $middle setSigType CLOCK
   $net setSigType CLOCK
-  assign_ndr -ndr clock_trunk -net [$middle getName]
+  assign_ndr -ndr clock_trunk -net [$net getName]
   [$delay findITerm Y] connect $middle
   [$buffer findITerm A] connect $middle
   [$buffer findITerm Y] connect $net
@@ -204,6 +206,11 @@ proc hang_branch { delay trunk master } {
     if { [$iterm isOutputSignal] } {
       lassign [[$iterm getInst] getLocation] x y
       $delay setLocation $x $y
+    }
+  }
+  foreach iterm [[[$delay findITerm Y] getNet] getITerms] {
+    if { [$iterm isInputSignal] } {
+      [$iterm getInst] setLocation $x $y
     }
   }
 }
