@@ -86,6 +86,37 @@ Results
      - not run
      - 16 of 16 items passed
 
-The wrong byte was not reproduced on the RTL, so the fix is not shown to
-remove it. The netlist was not synthesized again, and the netlist runs
-were not repeated with the fix.
+The wrong byte was not reproduced on the RTL.
+
+Confirmation on the failing netlist
+-----------------------------------
+
+The final netlist of commit fd79271 was then simulated again from the same
+random start (``+verilator+rand+reset+2 +verilator+seed+2``), with only the
+128 ``next_valid`` flip-flops set to 0 at time 0, after the random values
+were drawn and before the power-on reset. ``tools/gatesim_clear.py`` wrote
+that copy of the flattened netlist of the sign-off gate simulation (pattern
+``^u_core\.u_tag_state\.next_valid\[``), and the sign-off run's own
+compile and run commands built and ran it. Its plusarg ``+keep_start``
+leaves the flip-flops as drawn, so one build gives the run and its control:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run of the final netlist of fd79271, ``+test=mbist``, seed 2
+     - Result
+   * - 128 ``next_valid`` bits cleared at time 0
+     - BENCH PASS
+   * - the same build with ``+keep_start`` (control)
+     - ``ERROR cycle 1033: QP 3 psn f07455 beat 0 byte 0 (host
+       00000000000a9e55): data 20, expected c4``, BENCH FAIL
+
+Every other flip-flop started from the same value in both runs, so the
+wrong byte follows from the start values of the line links alone, which the
+reset now clears. The sequence in the list above stays inferred: the runs
+show that the link bits cause the error, not the cycle-by-cycle path.
+
+Commit 85b81fd merges the fix. Its netlist is a new synthesis and layout,
+whose random start values differ, so the fix on the new netlist is judged
+by the whole sign-off run of the release that follows (every netlist run
+from three random starts and from all ones).
