@@ -61,6 +61,35 @@ class (metrics script): 64,727 logic cells from synthesis, 5,971 taps and
 well ties, 3,707 repeaters and port buffers, 4,012 hold cells, 4,955 setup
 repair buffers, 2,724 clock buffers and 600 clock gates.
 
+## After release 1.0
+
+Commit 8670db6 carries three changes on top of release 1.0, each with its
+figures taken on the layout of commit 9a7cb15 (the same placement as
+85b81fd). They have not yet been through a whole recorded run; the table
+above still gives release 1.0.
+
+- The netlist memory test miss is closed at its cause (85b81fd): reset
+  now clears every line's link valid bit. On the failing netlist of
+  fd79271, from the same random start, clearing only those 128 bits at
+  time 0 removed the wrong byte while the same build without it still
+  failed ([runs/gatesim-fd79271.rst](runs/gatesim-fd79271.rst)). The
+  bench's `+test=reset` run now starts from random register values, and
+  the assertion `a_link_in_use` fails on the RTL without the fix.
+- The macro clock branches (9a7cb15): each branch's BUFx12f stands beside
+  its trunk and drives the wire to the macro, where before its delay cell
+  drove it. Routed macro pins lie within 10 ps of their estimates.
+- On that layout (scripts/metrics.tcl, slow corner, late derate): clock
+  insertion 338.6 ps against 350 (passes; 340.4 ps on the same placement
+  before the branch change), skew 55.0 ps, 79,353 placed cells, 63.6%
+  utilization; M6 demand over bank 2's west macro 73% at placement. A
+  sign-off run of power and IR alone on it (`--only power,ir`) passed
+  with 78.4 mW and 1.93% of drop.
+- A third clock attempt, splitting each clock gate whose registers spread
+  over more than 20 um into copies, was routed and not kept: 1,781 gate
+  copies, insertion 345.9 ps, 83,559 placed cells. The copies loaded the
+  upper tree, whose levels became slower by more than the gated levels
+  saved.
+
 ## What is closed and what is open
 
 Closed: the specification, interface and review tables, including the
