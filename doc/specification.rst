@@ -298,8 +298,40 @@ its commit message.
 The separate reorder buffer lines (see Tags and lines) came after the
 freeze, for the failing sustained draws. They raise the synthesized
 netlist from 53,062 to 65,483 cells, and its standard-cell area from
-8,654 to 10,595 um2, in the same outline. No layout of that netlist has
-been made, so its placed utilization is not known.
+8,654 to 10,595 um2, in the same outline. Its routed layout (commit
+9a7cb15) fills 63.6% of the core, against 54% within 4 points.
+
+The planned size of about 50,000 placed cells is missed. The layout of
+commit 9a7cb15 holds 79,353 placed cells, counted by class by the metrics
+script.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Cells
+   * - logic from synthesis (19,733 scan flip-flops among them)
+     - 64,764
+   * - taps and well ties
+     - 5,971
+   * - setup repair and rebuffering
+     - 4,113
+   * - hold buffers and delay cells (242 from the routed hold ECO)
+     - 3,755
+   * - repeaters and port buffers
+     - 3,561
+   * - clock buffers
+     - 2,560
+   * - clock gates
+     - 600
+
+Synthesis of the RTL of commit 85b81fd alone gives 65,473 cells, so the
+plan's figure could only hold with the tags and lines shared, which the
+sustained rate rules out. Three
+layout attempts (early macro clocks with delay cells for hold, no kept
+placement buffering, port registers beside their pins) took the placed
+count of the shared-line netlist from 70,596 to 62,702, and the repair
+classes above are what they left. The target stays open.
 
 The ``fakeram_256x128`` is 16.72 x 84 um, with all pins on its left edge
 on M4 and blockage on M1 to M4, so each reorder buffer macro stands
@@ -348,9 +380,9 @@ trunk's driver and a BUFx12f beside the pin, chosen by timing so that it
 arrives 50 ps before the latest register. That leads the registers that
 write the macro, which covers most of the 50 ps of hold at its inputs and
 gives the read more of the period, and leaves 30 ps of the skew limit for
-routing. The routed layout of the netlist with ``tdo_en`` has 339 ps of
-insertion and 59 ps of skew at the slow corner (237 ps of insertion at
-the fast corner), and that of the frozen RTL 331 ps and 67 ps. The port
+routing. The routed layout of commit 9a7cb15 has 338.6 ps of insertion
+and 55.0 ps of skew at the slow corner (232.0 ps of insertion at the fast
+corner), and that of the frozen RTL 331 ps and 67 ps. The port
 registers sit up to about 200 um apart and sign-off holds each within
 47 ps of the mean arrival, so they are budgeted at 30 ps from the mean,
 with their leaf buffers at equal depth from the trunk.
