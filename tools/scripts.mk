@@ -11,7 +11,7 @@ SCRIPTS_KIT_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
 export FLOW_HOME SCRIPTS_BUILD SCRIPTS_THREADS
 
-.PHONY: check-scan check-reset check-power-ratio check-metrics check-scripts scripts-cells
+.PHONY: check-scan check-reset check-power-ratio check-metrics check-scripts scripts-cells scripts-netlist
 
 # Write the netlist of the latest database, final, routed or placed
 $(SCRIPTS_LAYOUT_NETLIST): $(SCRIPTS_ODB)
@@ -42,6 +42,10 @@ $(SCRIPTS_CELLS)/ready: $(wildcard $(SCRIPTS_KIT_MODELS)/asap7sc7p5t_*.v)
 	@touch $@
 
 scripts-cells: $(SCRIPTS_CELLS)/ready
+
+# Name the netlist in the make that builds it, since a caller that ran
+# before the layout existed would pick the placed database
+scripts-netlist: $(SCRIPTS_NETLIST)
 
 # Scan shift through every chain
 check-scan: $(SCRIPTS_NETLIST) $(SCRIPTS_CELLS)/ready
