@@ -65,7 +65,7 @@ signoff:
 	$(MAKE) layout-final
 	@status=0; \
 	$(MAKE) handoff HANDOFF_LAYOUT= || status=1; \
-	$(MAKE) $(SCRIPTS_NETLIST) || status=1; \
+	$(MAKE) scripts-netlist || status=1; \
 	signoff run signoff/rre.toml -D variant=$(LAYOUT_VARIANT) $(SIGNOFF_ARGS) --out $(BUILD)/signoff || status=1; \
 	{ cp $(BUILD)/signoff/ir/*.csv $(HANDOFF_DIR)/ir/ && ( $(handoff_sums) ); } || status=1; \
 	$(MAKE) -k check-scripts || status=1; \

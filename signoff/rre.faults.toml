@@ -69,11 +69,11 @@ fails = "bench:run/test=mbist"
 
 [[fault]]
 patch = "tests/faults/ready_during_reset.patch"
-fails = "bench:run/test=reset"
+fails = "bench:run/test=reset,verilator+rand+reset+2,verilator+seed+2"
 
 [[fault]]
 patch = "tests/faults/host_keeps_reads_over_reset.patch"
-fails = "bench:run/test=reset"
+fails = "bench:run/test=reset,verilator+rand+reset+2,verilator+seed+2"
 
 # Floorplan check on the placed layout
 
