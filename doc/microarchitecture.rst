@@ -316,8 +316,110 @@ probe in a copy of the drain counted the starts after a skipped head in
 the bench runs (84 of them, in the cases, random, config, errors, reset
 and resident runs), and in none did the variant's flag change a reader.
 The Murphi pipeline model has no continued packets, so it cannot decide
-the question either. The sign-off mutant that makes this change therefore
-stays a survivor.
+the question either.
+
+An open model checker proves the variant equal to the RTL at every output
+of the drain, under two rules of the tag state that are themselves not
+proved. You run it with
+``model/formal/follow_check.sh``, which needs SymbiYosys, Yosys with its
+SystemVerilog front end, and Yices. The script copies the drain twice into
+``build/follow-formal``, drops the term from one copy, and joins the two in
+a miter that drives both from the same free inputs and compares every
+output of the drain in every cycle. The copies power up in one common
+state, which is otherwise free, and reset is asserted in the first cycle.
+Every later reset, ``credit_reset`` and ``scan_en`` are free. The output
+register behind the clock gate is read as a register with an enable.
+k-induction proves the miter with three lemmas: every register but
+``follow_fresh`` and ``chain_ready`` is equal in the two copies,
+``follow_fresh`` differs only in the cycle after a start over a skipped
+head, and ``chain_ready`` differs only while no packet is being read.
+
+The proof corrects the argument above in one place. In the cycle after
+such a start the deferred pop blocks every fire at the end of a fetch, so
+``advance_ok`` never changes what the drain does, whatever the length of
+the current fetch, and no packet can start in that cycle. Only
+``follow_ready`` is left, and for it the proof needs four rules of the tag
+state, which the miter takes as assumptions on the drain's inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Status
+   * - A valid link leads from a line in use to a line in use.
+     - Not proved. The first half is the link assertion of the tag state,
+       which only simulation checks.
+   * - A link from a line that does not end its packet leads to a line
+       that is not a packet start.
+     - Not proved.
+   * - A line in use whose fetch may be continued and holds one beat never
+       ends its packet.
+     - Proved. Fetch issue allocates no other such line, and the line
+       allocator and the tag state keep the rule for every line in use.
+   * - The packet start flag of a line holds while the line stays in use.
+     - Proved, together with the allocator's own assertion that it never
+       hands out a line in use.
+
+The script proves the last two rules as two contracts. The fetch issue
+contract holds for fetch issue alone with free inputs. The line state
+contract holds for the line allocator and the tag state together in
+functional mode (``scan_en`` low), given the allocations that the fetch
+issue contract guarantees. The first two rules depend on the fetch lists
+and their memory, and no proof of them has been attempted. The variant is
+therefore proved equal to the RTL at the ports under the first two rules,
+and not proved outright. Without the four rules the checker finds a trace
+from reset in which the outputs differ: a one-beat head that may be
+continued ends its packet and links to a packet start, and the variant
+chains that line two cycles after the start. Four cover points show that
+the rules still let the flag differ, after a start from the pick and
+after a chain.
+
+Each check was also run on a copy with a real fault and failed, as it
+must. The script fails on a time-out, on an induction that does not
+close, on a fault copy that gives no counterexample, and when a line that
+it edits in a copy is not found exactly once.
+
+.. list-table:: Run of ``model/formal/follow_check.sh`` on the RTL of commit 85b81fd, 1,800 s limit each
+   :header-rows: 1
+
+   * - Check
+     - Outcome
+     - Time
+   * - fetch issue contract
+     - proved
+     - 1 s
+   * - fetch issue copy that lets a packet continue without a further host
+       beat
+     - counterexample from reset, step 7
+     - 1 s
+   * - line state contract
+     - proved
+     - 41 s
+   * - tag state copy that loads the fields of every line at each
+       allocation
+     - counterexample from reset, step 5
+     - 20 s
+   * - miter, unchanged copy
+     - proved
+     - 98 s
+   * - miter, variant
+     - proved under the first two rules
+     - 68 s
+   * - cover points, variant
+     - 4 of 4 reached
+     - 105 s
+   * - miter, copy without the chain term of ``follow_fresh``
+     - outputs differ from reset, step 5
+     - 250 s
+   * - miter, variant without the four rules
+     - outputs differ from reset, step 5
+     - 96 s
+
+The last row runs only when you pass ``unconstrained`` to the script.
+
+The sign-off mutant stays a survivor, because no bench run can tell it
+from the RTL. It is an equivalent mutant as far as the first two rules
+hold.
 
 The drain reads the tag table entry of each packet's first fetch when it
 takes the packet. The entry holds the packet's PSN, length, kind and
