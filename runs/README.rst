@@ -322,3 +322,30 @@ with the layout estimate of synthesis in the notes.
      - ``+test=mbist`` from random start values (seed 2) sent one wrong
        byte. Line links are now cleared by reset, and the reset run starts
        from random values. The wrong byte was not reproduced on the RTL.
+   * - `signoff-d1d290e <signoff-d1d290e.rst>`_
+     - 2026-12-24
+     - d1d290e
+     - make signoff with --record in a clean clone
+     - +52.8 ps
+     - 0
+     - +5.2 ps
+     - 0 (routed)
+     - 0
+     - 79,353 cells, 63.6%
+     - SIGNOFF FAIL on three planted faults whose copies lacked the
+       scripts' netlist or named the reset run by its old item. gatesim
+       24 of 24. IR 1.89% and 1.93%, 2.28% and 2.51% with the nearest bump
+       left out (bump-out-d1d290e).
+   * - `signoff-3f2c11e <signoff-3f2c11e.rst>`_
+     - 2026-12-24
+     - 3f2c11e
+     - release 1.1: make signoff with --record in a clean clone
+     - +52.8 ps
+     - 0
+     - +5.2 ps
+     - 0 (routed)
+     - 0
+     - 79,353 cells, 63.6%
+     - SIGNOFF PASS, 30 checks. The metrics script misses the placed cells
+       and the utilization. Clock insertion 338.6 ps, skew 55.0 ps. Power
+       ratio 1.184.
