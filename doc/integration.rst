@@ -12,8 +12,10 @@ bump array straight onto its M9 straps.
 This document gives what the top level must do around the block. What is
 seen at the ports and registers is specified in the interface document,
 and the sections below point to it rather than repeat it. Figures name
-the run that measured them. Run rebuild-33f58a9 is the whole sign-off run
-of the frozen layout (commit 33f58a9).
+the run that measured them. Run signoff-3f2c11e is the whole sign-off run
+of release 1.1 (commit 3f2c11e), made by ``make signoff`` in a clean clone.
+Its layout is that of commit 9a7cb15, and the committed views come from
+it.
 
 Hand-off views
 --------------
@@ -73,8 +75,8 @@ their last digits. The timing model is written from ``constraints/func.sdc``
 without its ``set_driving_cell`` line, since the model would otherwise
 count the port driver into every arc. The model carries the clock
 insertion delay as the clock pin's ``min_clock_tree_path`` and
-``max_clock_tree_path`` (241 to 304 ps at SS, 191 to 243 ps at TT and
-164 to 212 ps at FF, rising, with an ideal clock edge at the pin). Its
+``max_clock_tree_path`` (243 to 305 ps at SS, 196 to 244 ps at TT and
+171 to 213 ps at FF, rising, with an ideal clock edge at the pin). Its
 arcs leave out on-chip variation, so you apply the same 5% derate to the
 block's cell delays as to your own. Its setup and hold checks already
 include the block's 5% derate. The port budgets are not part of the model
@@ -90,8 +92,8 @@ uncertainty and 4 fF on each output. The model is then timed in a shell
 with the same ports under the same conditions and the 5% derate, and the
 setup and hold at every input and the clock-to-output at every output are
 compared. A difference over 2 ps, or 0.5% where that is more, fails
-``make handoff``. On the base layout of the frozen RTL (before
-``tdo_en``), each corner compared 1,706 figures.
+``make handoff``. On the release layout each corner compared 1,708
+figures.
 
 .. list-table::
    :header-rows: 1
@@ -102,65 +104,65 @@ compared. A difference over 2 ps, or 0.5% where that is more, fails
      - FF model
      - FF layout
    * - ``req_valid`` setup
-     - -73.8
-     - -73.8
-     - -73.5
-     - -73.5
+     - -89.4
+     - -89.4
+     - -103.8
+     - -103.8
    * - ``req_valid`` hold
-     - 177.7
-     - 177.7
-     - 127.5
-     - 127.5
+     - 175.6
+     - 175.6
+     - 154.5
+     - 154.5
    * - ``axi_rdata[0]`` setup
-     - -99.3
-     - -99.3
-     - -95.1
-     - -95.1
+     - -91.0
+     - -91.0
+     - -101.9
+     - -101.9
    * - ``rsp_credit`` hold
-     - 196.5
-     - 196.5
-     - 158.4
-     - 158.4
+     - 188.1
+     - 188.1
+     - 156.7
+     - 156.7
    * - ``axi_arvalid`` clock-to-output, late
-     - 615.3
-     - 614.8
-     - 350.0
-     - 349.8
+     - 583.7
+     - 583.5
+     - 336.9
+     - 336.7
    * - ``rsp_valid`` clock-to-output, early
-     - 413.3
-     - 413.4
-     - 249.2
-     - 249.4
+     - 396.0
+     - 396.1
+     - 252.0
+     - 252.1
    * - ``tdo`` after the falling edge of ``tck``, late
-     - 619.4
-     - 619.2
-     - 341.4
-     - 341.4
+     - 616.8
+     - 617.0
+     - 351.1
+     - 350.8
    * - worst difference over all ports
-     - 0.73
+     - 1.02
      -
-     - 0.37
+     - 0.41
      -
 
-The TT model's worst difference was 0.47 ps.
+The TT model's worst difference was 0.54 ps.
 
 The abstract is written with every used layer blocked over the die. Its
 blockages on the implant layers and on M9 are then removed, because M9
 holds only the VDD and VSS straps, which are the power pins that the
 bumps land on. M8 stays blocked, because it carries the block's own
 straps. The script checks that the power pins are exactly the M9 straps of
-the database (77 for VDD and 78 for VSS on the base layout).
+the database (77 for VDD and 78 for VSS on the release layout).
 
 The scan description is traced in the database from each ``scan_in``
 through the flops' SI pins, and through the buffers and inverters that
 repair added, to its ``scan_out``. It lists each chain's flops in order
 from ``scan_in``, with the polarity of the bit each one holds, and the
-flops that are on no chain (38 on the base layout). It fails when a scan flop is on no chain or
+flops that are on no chain (39 on the release layout). It fails when a scan flop is on no chain or
 when a path reaches two flops. The shift clock and the scan port budget
 are taken from ``constraints/shift.sdc``. The ``scan_en`` setup and hold
 are measured in the corner sessions with ``scan_en`` freed, against the
-rising edge of ``clk`` at its port: 201 ps and 151 ps on the base layout,
-the worst of SS and FF. The mode constraints hold ``scan_en`` constant,
+rising edge of ``clk`` at its port: 202 ps and 185 ps on the release
+layout, the worst of SS and FF. The mode constraints hold ``scan_en`` constant,
 so sign-off does not time it, and these two figures are the only timing
 of the switch between shift and capture.
 
@@ -176,8 +178,8 @@ The committed views must come from the final layout. After the last
 layout run, run ``make handoff``, copy ``rre.lef``, ``rre_*.lib``,
 ``rre_scan.txt`` and ``rre_test.txt`` from ``build/handoff`` to
 ``views/`` and commit them. Each session runs on one thread, so a rebuild
-of the same layout gives the same files: two runs on the base layout gave
-byte-equal files, SPEF and GDS included.
+of the same layout gives the same files: the small views of the release
+run, built in a clean clone, are byte-equal to those in views/.
 
 Outline and pins
 ----------------
@@ -190,8 +192,8 @@ power.
 ``flow/pins.tcl`` puts each interface on its edge. The north and south
 pins lie over the central column, between the QP context and the QP
 lists, and the request pins face the QP context. The spans below are
-those of the layout of run rebuild-33f58a9, with x and y from the die's
-lower left corner.
+those of the release layout, with x and y from the die's lower left
+corner.
 
 .. list-table::
    :header-rows: 1
@@ -201,28 +203,26 @@ lower left corner.
      - Layer
      - Span (um)
    * - north
-     - ``axi_*``: 349 pins, ``axi_rdata`` over x = 140.7 to 232.1
+     - ``axi_*``: 349 pins, ``axi_rdata`` over x = 147.1 to 200.6
      - M5
      - x = 140.7 to 305.4
    * - south
-     - ``rsp_*``: 362 pins, ``rsp_data`` over x = 146.2 to 205.4
+     - ``rsp_*``: 362 pins, ``rsp_data`` over x = 144.6 to 201.4
      - M5
-     - x = 143.5 to 299.7
+     - x = 140.7 to 281.4
    * - west
      - ``req_*``: 132 pins
      - M4
      - y = 27.8 to 40.3
    * - east
-     - ``clk`` (y = 42.6), ``rst_n``, ``scan_en``, ``tck``, ``trst_n``,
-       ``tms``, ``tdi`` (y = 46.9 to 52.6), ``tdo`` (y = 69.8),
-       ``scan_in`` and ``scan_out`` (y = 4.3 to 93.1)
+     - ``clk`` (y = 37.9), ``rst_n`` (y = 23.7), ``scan_en`` (y = 46.9),
+       ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo`` and ``tdo_en``
+       (y = 27.1 to 30.1), ``scan_in`` and ``scan_out`` (y = 4.6 to 93.2)
      - M4
-     - y = 4.3 to 93.1
+     - y = 4.6 to 93.2
 
-The output ``tdo_en`` was added to the RTL after the frozen layout, so
-that layout lacks it. The next layout places it on the east edge with the
-other TAP pins. Take every pin's exact place from the abstract of the
-final layout, not from this table.
+Take every pin's exact place from the abstract in views/, not from this
+table.
 
 Power
 -----
@@ -244,25 +244,25 @@ document Power and IR drop.
      - Static IR drop, VDD and VSS
      - Run
    * - virus, sign-off, typical corner with extracted wires
-     - 64.5 mW (macros 36.4 mW)
-     - 1.30% and 1.30% (limit 2.4%)
-     - rebuild-33f58a9
+     - 78.4 mW (macros 36.4 mW)
+     - 1.89% and 1.93% (limit 2.4%)
+     - signoff-3f2c11e
    * - virus, one bump a rail left out
-     - 64.5 mW
-     - 1.60% and 1.74%
-     - bump-out-33f58a9
+     - 78.4 mW
+     - 2.28% and 2.51%
+     - bump-out-d1d290e
    * - 1.25 times the virus power
-     - 80.6 mW, 115 mA a rail
-     - 1.63% and 1.62% (limit 3%)
-     - scaled from rebuild-33f58a9
+     - 97.9 mW, 140 mA a rail
+     - 2.36% and 2.42% (limit 3%)
+     - scaled from signoff-3f2c11e
    * - virus, typical corner without wires
-     - 58.0 mW
+     - 66.7 mW
      - not run
-     - power ratio script, rebuild-33f58a9
+     - power ratio script, signoff-3f2c11e
    * - sustained, typical corner without wires
-     - 57.0 mW
+     - 61.9 mW
      - not run
-     - power ratio script, rebuild-33f58a9
+     - power ratio script, signoff-3f2c11e
 
 The memory test, scan shift and an idle engine were not measured. The
 SRAMs have a typical view only, so every power and IR figure is an
@@ -270,14 +270,16 @@ estimate.
 
 The 3% limit is shared between the levels, because the top level's drop
 in the bump, package and top grid adds to the block's. The block takes
-1.63% at 1.25 times the virus power, so you must keep the top level's
-drop to the bumps over each copy within 1.37% (9.6 mV) at 115 mA a rail.
-If a bump over the block can be lost, only 0.82% (5.7 mV) is left.
+2.42% at 1.25 times the virus power, so you must keep the top level's
+drop to the bumps over each copy within 0.58% (4.1 mV) at 140 mA a rail.
+With the VSS bump nearest the worst pin lost, the block alone takes
+3.14% at 1.25 times the virus power, over the limit, so every bump over
+the block must be connected.
 
 Clock
 -----
 
-``clk`` enters on the east edge on M4 at y = 42.6 um. The tree builder's
+``clk`` enters on the east edge on M4 at y = 37.9 um. The tree builder's
 balanced tree, with its upper nets on M6 and M7, reaches every register
 and the clock pins of the 11 macros. The port budgets below count from
 the mean clock arrival at the block's port registers, so balance the
@@ -292,23 +294,30 @@ TAP.
      - TT
      - FF
    * - ``clk``, mean arrival at the 921 port registers
-     - 290.4 ps
-     - 227.0 ps
-     - 193.2 ps
+     - 291.3 ps
+     - 230.4 ps
+     - 198.6 ps
    * - ``clk``, port registers from that mean, at most
-     - 23.5 ps
-     - 16.7 ps
-     - 13.1 ps
-   * - ``tck``, mean arrival at the 9 TAP port registers
-     - 166.1 ps
-     - 132.3 ps
-     - 114.3 ps
+     - 14.9 ps
+     - 11.6 ps
+     - 10.2 ps
+   * - ``clk``, latest register or macro clock pin
+     - 338.6 ps
+     - 268.4 ps
+     - 232.0 ps
+   * - ``tck``, mean arrival at the 10 TAP port registers
+     - 180.5 ps
+     - 149.0 ps
+     - 132.2 ps
 
-These are sign-off's figures of run rebuild-33f58a9. On the same layout
-``scripts/metrics.tcl`` gives the latest ``clk`` arrival at a register or
-macro clock pin as 337.3 ps at the slow corner with the late derate,
-against a limit of 350 ps, and a skew of 51.8 ps against 80 ps, macro
-pins included. Sign-off's own skew figure is 48.6 ps.
+The arrivals at the port registers are sign-off's figures of run
+signoff-3f2c11e, and the budgets of the mode constraints are 47.15 ps
+from the mean. The latest clock pin comes from the layout's clock report
+(``make layout-clock-report``) on the same layout, with the late derate
+of the constraints at each corner. ``scripts/metrics.tcl`` gives the insertion delay as 338.6 ps at the
+slow corner against a limit of 350 ps, and a skew of 55.0 ps against
+80 ps, macro pins included. The timing models give the clock pin's
+``max_clock_tree_path`` in the same terms (see Hand-off views).
 
 Resets
 ------
@@ -323,7 +332,7 @@ and every valid and ready output falls in the cycle in which it does.
 
 After ``rst_n`` rises the engine writes 0 to every QP context and fetch
 list entry and then raises ``req_ready``. That took 261 ``clk`` cycles in
-the reset script on the final netlist of run rebuild-33f58a9, and the
+the reset script on the final netlist of run signoff-3f2c11e, and the
 interface document gives about 270. Requests offered before then wait on
 ``req_ready``. After the walk every QP is disabled, the credit limit is
 64 and the block holds 64 credits, so configure the QPs (and the credit
@@ -412,12 +421,14 @@ Test
 Scan
 ~~~~
 
-Full scan has 8 chains, from ``scan_in[i]`` to ``scan_out[i]``, of 2,061
-flip-flops each, and shifts at 100 MHz on ``clk``. Every chain inverts,
-because the kit's scan flip-flop has only an inverted output. The TAP
-registers and the port reset synchronizers are not on the chains. The
-scan shift script passed through all 8 chains on the final netlist of run
-rebuild-33f58a9.
+Full scan has 8 chains, from ``scan_in[i]`` to ``scan_out[i]``, with
+19,733 flip-flops in all, and shifts at 100 MHz on ``clk``. The kit's scan
+flip-flop has only an inverted output, so each flop holds the complement
+of the one before it. Chains 0, 1, 3, 4 and 6 hold 2,467 flops and return
+each bit complemented, and chains 2, 5 and 7 hold 2,466 and return it
+true, as ``views/rre_scan.txt`` states for each chain. The TAP registers
+and the reset synchronizers are not on the chains. The scan shift script
+passed through all 8 chains on the final netlist of run signoff-3f2c11e.
 
 ``scan_en`` is a constant in each mode of the block's constraints: 0 in
 ``func`` and ``mbist`` and 1 in ``shift``. The switch between shift and
@@ -464,9 +475,9 @@ The memory test runs March C- on all 11 macros at once, at speed on
    QPs again before the next READ. The credit limit and the credits held
    are kept.
 
-In the bench's ``+test=mbist`` run of run rebuild-33f58a9, a test started
-with READs in flight was armed at cycle 4,984 and read done at cycle
-11,474, with the status polled through the TAP. ``rst_n`` clears done
+In the bench's ``+test=mbist`` run of run signoff-3f2c11e, a test started
+with READs in flight was armed at cycle 3,881 and read done at cycle
+10,371, with the status polled through the TAP. ``rst_n`` clears done
 and the fail bits. That run and ``+test=tap`` passed on the RTL and, in
 sign-off's gate-level check, on the final netlist from three random
 starts and from all ones.
@@ -474,7 +485,8 @@ starts and from all ones.
 Known misses
 ------------
 
-Release 1.0 (commit fd79271, run signoff-fd79271) is not signed off. These
+Release 1.1 (commit 3f2c11e, run signoff-3f2c11e) is not signed off,
+because the project's metrics script misses two of its targets. These
 items stand in signoff/pending with their figures.
 
 .. list-table::
@@ -483,26 +495,15 @@ items stand in signoff/pending with their figures.
    * - Item
      - Limit
      - Figure
-   * - final netlist, memory test run from the second random flop seed
-     - passes
-     - one wrong byte in the first packet after reset
    * - placed cells
      - about 50,000
-     - 80,725
+     - 79,353
    * - utilization after routing
      - 54% within 4 points
-     - 63.8%
+     - 63.6%
    * - M6 demand over bank 2's west macro at placement
      - at most 70% of its tracks
-     - 104%, routed with no marker
-   * - clock insertion, slow corner, late derate
-     - at most 350 ps
-     - 388.8 ps, at the QP context macro's clock pin
+     - 73%, routed with no marker
 
-For the top level these mean the following. Balance the neighbours'
-clocks to the mean arrival that the timing models of views/ give, not to
-the figures of the Clock section above, which come from an earlier layout.
-Do not rely on the block's state after reset beyond what the interface
-document states until the netlist miss is closed. The power and IR
-figures above come from earlier layouts; the release layout drops 1.76%
-on VDD and 2.06% on VSS at the virus power.
+None of them changes what the top level must do. The block's outline,
+pins, timing and power are those given above.

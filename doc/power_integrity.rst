@@ -10,10 +10,10 @@ the 0.7 V supply on each rail at 1.25 times the power of the virus
 workload. Static drop scales with current, so the sign-off limit at the
 virus power itself is 2.4% (16.8 mV).
 
-All figures here come from run rebuild-33f58a9, the whole sign-off run of
-the frozen layout (commit 33f58a9), unless a table names another run. The
-macros have a typical Liberty view only, so their power, and the IR drop
-that rests on it, are estimates.
+All figures here come from run signoff-d1d290e, the whole sign-off run of
+a clean clone of commit d1d290e, whose layout is that of commit 9a7cb15,
+unless a table names another run. The macros have a typical Liberty view
+only, so their power, and the IR drop that rests on it, are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -23,25 +23,25 @@ that rests on it, are estimates.
      - Result
    * - virus power, typical corner, extracted wires
      -
-     - 64.5 mW
+     - 78.4 mW
    * - rail power at 1.25 times the virus power
      -
-     - 80.6 mW, 115 mA in each rail
+     - 97.9 mW, 140 mA in each rail
    * - static IR drop, VDD
      - at most 2.4%
-     - 1.30% (9.13 mV)
+     - 1.89% (13.2 mV)
    * - static IR drop, VSS
      - at most 2.4%
-     - 1.30% (9.08 mV)
+     - 1.93% (13.5 mV)
    * - the same at 1.25 times the virus power
      - at most 3%
-     - 1.63% (VDD) and 1.62% (VSS)
-   * - VDD with its bump nearest the worst pin left out (run bump-out-33f58a9)
+     - 2.36% (VDD) and 2.42% (VSS)
+   * - VDD with its bump nearest the worst pin left out (run bump-out-d1d290e)
      - none, for the top level
-     - 1.60% (11.2 mV)
-   * - VSS with its bump nearest the worst pin left out (run bump-out-33f58a9)
+     - 2.28% (16.0 mV)
+   * - VSS with its bump nearest the worst pin left out (run bump-out-d1d290e)
      - none, for the top level
-     - 1.74% (12.2 mV)
+     - 2.51% (17.6 mV), over 2.4%
 
 Bumps and grid
 --------------
@@ -97,50 +97,78 @@ are in the run record ir-grid.
 Virus workload
 --------------
 
-The bench's ``+test=virus`` run is the workload of the IR check. Every QP
-is enabled at MTU 1024, and the bench sends READs of 993 to 1023 bytes at
-random offsets from a 32-byte boundary to the QPs in turn, so that all 256
-QPs are active. Each READ makes four fetches of eight beats, and the host
-model returns whole fetches in random order after 200 to 600 cycles. That
-keeps a fill and a drain in every cycle, in different banks, with random
-payload and a rotator shift on every beat, and allocates a tag every
-eighth cycle. Sign-off takes the activity over the run's steady state,
-from ``virus_start_ns`` (2,122.7 ns) to ``virus_stop_ns`` (22,311.4 ns),
-which is 21,409 cycles at 0.943 ns.
+The bench's ``+test=virus`` run is the workload of the IR check. Host
+memory holds one random 32-byte beat and its complement in turn, and the
+host model returns whole fetches of eight beats that start on an even
+beat, so every beat that reaches the block is the complement of the one
+before it. Every QP is enabled at MTU 1024, and the bench sends READs of
+1 KB less a random offset of 1 to 31 bytes to the QPs in turn, so each
+READ is four full fetches and every beat is rotated. The bench keeps
+about 26 KB owed, which holds a fill and a drain in every cycle, and
+between READs it writes a new MSN and destination QP into the context of
+a QP that has no READ in the engine. Credits return 2 or 3 cycles after
+each beat. Sign-off takes the activity over the run's steady state, from
+``virus_start_ns`` (2,123.6 ns) to ``virus_stop_ns`` (22,312.3 ns), which
+is 21,409 cycles at 0.943 ns. The bench counted 0.999 fills, 0.992 drains,
+0.125 fetches and 0.115 context writes a cycle in it.
 
-It is the worst case because the block cannot move more data than this.
-The fill takes at most one 256-bit beat a cycle from the AXI channel and
-the drain sends at most one, so the four banks see at most two accesses
-a cycle between them, which is the 0.5 accesses per macro below. The
-unaligned addresses keep the rotator shifting, and random payload toggles
-each data bit about every other cycle.
+It is the worst case that the block allows. The fill takes at most one
+256-bit beat a cycle from the AXI channel and the drain sends at most one,
+so the eight ROB macros see at most two accesses a cycle between them,
+which is the 0.5 enable share of each below. The R register, the fill bus,
+the rotator and the response port change every bit in every cycle at every
+rotation. Two buses cannot reach full switching with any payload: a bank
+takes two beats from each fetch, four cycles apart, so its write data
+changes in about a quarter of its bits a cycle, and each write buffer entry
+is loaded once in 16 cycles. The bank read data is not counted, because
+the macro models drive an unknown value in every cycle without a read.
+No configuration read is sent, because each read-back takes a response
+cycle from the drain. How long the clock gates stand open was not
+measured.
 
-The table gives the figures of the activity that sign-off used in run
-rebuild-33f58a9 (``scripts/ir_power.py`` reads them from the sign-off
-output). The bench will print its own toggle figures in a later version of
-the virus run, and this table must then be replaced by them.
+The toggle rates below come from the power ratio script, which runs both
+workloads on the final netlist of the same run (see the document Project
+sign-off scripts). They are toggles of each net per ``clk`` cycle.
 
 .. list-table::
    :header-rows: 1
 
-   * - Requirement of the virus run
-     - Figure in the activity
-   * - a fill and a drain each cycle in different banks
-     - 1.000 fills and 1.000 drains a cycle (bench); each of the eight ROB
-       macros enabled in 0.500 of the cycles and written in 0.250
-   * - random payload
-     - 0.492 toggles a cycle on each ``rsp_data`` bit
-   * - a rotator shift on every beat
-     - ``rsp_valid`` high in 0.9999 of the cycles, rotator registers at
-       0.307 toggles a cycle
-   * - a tag allocated every eighth cycle
-     - ``axi_arvalid`` high in 0.1250 of the cycles (bench: 0.1250 fetches
-       a cycle)
-   * - all 256 QPs active
-     - READs to the QPs in turn, one for each 32 beats (``req_ready`` high
-       in 0.0312 of the cycles), QP context enabled in 0.094 of them
+   * - Bus
+     - Nets
+     - Virus
+     - Sustained
+   * - ``axi_rdata`` and the R register
+     - 256 each
+     - 1.002
+     - 0.501
+   * - bank write buffers
+     - 4,096
+     - 0.032
+     - 0.031
+   * - bank write data
+     - 1,024
+     - 0.255
+     - 0.219
+   * - rotator stage 1
+     - 256
+     - 0.980
+     - 0.498
+   * - rotator output and ``rsp_data``
+     - 256 each
+     - 0.964
+     - 0.498
+   * - ``fakeram_256x128`` chip enables, share of the time high
+     - 8
+     - 0.498
+     - 0.498
+   * - ``fakeram_256x64`` chip enable (QP context), share high
+     - 1
+     - 0.208
+     - 0.052
 
-Register toggles by unit, as toggles of each register output per ``clk``
+Sign-off's own activity of the virus window gives 0.961 toggles a cycle on
+each ``rsp_data`` bit, ``rsp_valid`` high in 0.9917 of the window and
+``axi_arvalid`` in 0.1249. Register outputs by unit, as toggles a ``clk``
 cycle:
 
 .. list-table::
@@ -153,61 +181,64 @@ cycle:
    * - ``u_rotator``
      - 1,270
      - 1,219
-     - 0.307
-   * - ``u_core.u_fill``
-     - 554
-     - 551
-     - 0.235
+     - 0.594
    * - ``u_segmenter``
      - 550
-     - 530
-     - 0.233
+     - 538
+     - 0.452
    * - ``u_core.u_drain``
      - 618
-     - 460
-     - 0.222
+     - 459
+     - 0.427
+   * - ``u_core.u_fill``
+     - 1,514
+     - 882
+     - 0.171
    * - ``u_core.u_rob`` (write buffers and read registers)
      - 4,915
-     - 4,763
-     - 0.055
-   * - ``u_core.u_tag_alloc``
-     - 172
-     - 170
-     - 0.028
+     - 4,767
+     - 0.076
    * - ``u_core.u_lists``
      - 249
-     - 212
-     - 0.025
+     - 216
+     - 0.033
    * - ``u_core.u_fetch_issue``
-     - 424
-     - 155
-     - 0.013
+     - 429
+     - 159
+     - 0.018
+   * - ``u_core.u_tag_alloc``
+     - 172
+     - 108
+     - 0.016
    * - ``u_intake``
      - 1,067
-     - 481
-     - 0.005
-   * - ``u_core.u_tag_state``
-     - 6,224
-     - 3,045
-     - 0.001
+     - 644
+     - 0.013
+   * - ``u_core.u_line_alloc``
+     - 176
+     - 141
+     - 0.009
    * - ``u_core.u_scheduler``
-     - 368
-     - 295
+     - 400
+     - 376
+     - 0.002
+   * - ``u_core.u_tag_state``
+     - 8,296
+     - 5,156
      - 0.001
-   * - test, reset and TAP registers
-     - 99
+   * - test, reset, TAP and tag table registers
+     - 116
      - 0
      - 0
    * - all
-     - 16,526
-     - 11,881
-     - 0.066
+     - 19,772
+     - 14,665
+     - 0.098
 
-Note that the virus run's standard-cell power is only 1.046 times that of
-the sustained run (22.21 against 21.24 mW, power ratio script on the
-layout of run rebuild-33f58a9), against the 1.15 that the requirements
-ask. The sustained run already moves about one beat a cycle through the
-same units. This miss is listed in signoff/pending.
+The virus run's standard-cell power is 1.184 times that of the sustained
+run (30.89 against 26.09 mW), against at least 1.15. The clock tree and
+the registers' clocked power take most of both figures, and no workload
+changes that part.
 
 Power by class
 --------------
@@ -225,27 +256,27 @@ figures are lower, but they are the only ones for the sustained run.
      - Virus, power ratio script (mW)
      - Sustained, power ratio script (mW)
    * - macros
-     - 36.42
+     - 36.43
      - 35.79
-     - 35.76
+     - 35.77
    * - registers
-     - 12.45
-     - 12.21
-     - 11.92
+     - 16.41
+     - 15.80
+     - 13.29
    * - clock tree
-     - 5.90
-     - 4.79
-     - 4.74
+     - 10.98
+     - 8.85
+     - 8.85
    * - logic
-     - 9.69
-     - 5.21
-     - 4.58
+     - 14.53
+     - 6.24
+     - 3.96
    * - total
-     - 64.46
-     - 58.00
-     - 57.00
+     - 78.36
+     - 66.68
+     - 61.86
 
-Leakage is 1.53 mW of the sign-off total. The IR check counts each
+Leakage is 1.72 mW of the sign-off total. The IR check counts each
 ``fakeram_256x128`` at no less than 3.0 mW and every other macro at no
 less than 1.5 mW. The macros' own Liberty power in the virus window meets
 both floors, so the configuration adds nothing.
@@ -258,19 +289,19 @@ both floors, so the configuration adds nothing.
      - Virus power (mW)
    * - ROB banks 0 to 3, ``u_lo`` and ``u_hi`` (``fakeram_256x128``)
      - 3.0
-     - 3.04 to 3.12
+     - 3.03 to 3.12
    * - ``u_tag_table`` (``fakeregfile_128x64``)
      - 1.5
-     - 5.84
+     - 5.85
    * - ``u_qp_context`` (``fakeram_256x64``)
      - 1.5
-     - 2.99
+     - 3.00
    * - ``u_qp_lists`` (``fakeram7_256x32``)
      - 1.5
      - 3.00
 
-At 1.25 times the virus power each rail carries 80.6 mW, or 115 mA at
-0.7 V, which is about 12.8 mA a bump when the nine bumps of a rail share
+At 1.25 times the virus power each rail carries 97.9 mW, or 140 mA at
+0.7 V, which is about 15.5 mA a bump when the nine bumps of a rail share
 it evenly.
 
 IR drop maps
@@ -283,15 +314,16 @@ and the other rail's bumps are dashed. The star marks the worst pin.
 
 .. figure:: ../runs/ir-VDD.png
 
-   VDD, run rebuild-33f58a9.
+   VDD, run signoff-d1d290e.
 
 .. figure:: ../runs/ir-VSS.png
 
-   VSS, run rebuild-33f58a9.
+   VSS, run signoff-d1d290e.
 
-The drop is highest between the rows of bumps, where a rail's nearest
-bump is 40 to 50 um away, and lowest under its own bumps. The worst
-instances of each rail, with fill and decap cells left out:
+The drop is highest at the north and south edges of the central column,
+where a rail's nearest bump is 40 to 50 um away, and lowest under its own
+bumps. The worst instances of each rail, with fill and decap cells left
+out:
 
 .. list-table::
    :header-rows: 1
@@ -302,62 +334,70 @@ instances of each rail, with fill and decap cells left out:
      - Drop (mV)
      - Nearest bump of the rail
    * - VDD
-     - ``clkbuf_0__017903_``
-     - 169.3, 13.2
-     - 9.13
-     - (123.5, 23.7), 47.0 um
+     - ``clkbuf_0__021217_``
+     - 168.9, 10.0
+     - 13.21
+     - (123.5, 23.7), 47.4 um
    * - VDD
-     - ``u_core.u_drain.beat_data[91]``
-     - 169.2, 13.2
-     - 9.05
-     - 46.9 um
+     - ``u_core.u_drain.beat_data[246]``
+     - 168.5, 10.0
+     - 12.92
+     - 47.0 um
    * - VDD
-     - ``clkbuf_0__017907_``
-     - 164.4, 9.4
-     - 8.77
-     - 43.4 um
+     - ``u_core.u_drain.beat_data[230]``
+     - 169.8, 10.0
+     - 12.36
+     - 48.3 um
    * - VDD
-     - ``u_segmenter.u_data_gate.u_icg``
-     - 168.0, 13.2
-     - 8.72
-     - 45.7 um
+     - ``u_core.u_drain.beat_data[16]``
+     - 163.7, 10.5
+     - 12.17
+     - 42.3 um
    * - VSS
-     - ``rebuffer15767``
-     - 313.6, 8.6
-     - 9.08
-     - (274.7, 23.7), 41.7 um
+     - ``u_core.u_fill.beat_data[217]``
+     - 162.6, 94.5
+     - 13.54
+     - (126.3, 73.7), 41.9 um
    * - VSS
-     - ``rebuffer7765``
-     - 313.1, 8.6
-     - 9.06
-     - 41.3 um
+     - ``rebuffer52357``
+     - 163.2, 94.5
+     - 13.54
+     - 42.3 um
    * - VSS
-     - ``rebuffer7925``
-     - 311.6, 8.6
-     - 8.94
-     - 39.9 um
+     - ``load_slew48633``
+     - 158.9, 94.5
+     - 13.51
+     - 38.7 um
+   * - VSS
+     - ``u_core.u_fill.beat_data[218]``
+     - 162.2, 94.5
+     - 13.51
+     - 41.5 um
 
-The VDD hot spot lies in the south of the central column, where the drain
-data registers and the root of the clock tree sit just south of the VSS
-bump at (175, 23.7). The neighbouring VDD bumps in the lower row are 47
-and 57 um away. The VSS hot spot lies just south of the tag table, which
-draws 5.84 mW on 8.4 x 33.6 um, at the west edge of bank 2's west macro
-and below the VDD bump at (325, 23.7).
+The VDD hot spot lies at the south edge of the central column, where the
+drain's data registers and the root of the clock tree sit under the
+``rsp_`` pins, south of the lower row's VSS bump near x = 175 um, with
+its nearest VDD bumps 47 um and more away. The VSS hot spot lies
+at the north edge of the same column, where the fill's data registers sit
+under the ``axi_`` pins, between the upper row's VSS bumps near x = 125
+and 225 um and north of its VDD bump near x = 175 um. Both are the
+registers that the complemented data toggle in every cycle.
 
 Macro row
 ---------
 
 No local strap or via was added for this layout, because no part of the
 macro row comes near the limit. The supply pins of the macros themselves
-drop 2.6 to 5.5 mV on VDD and 3.0 to 7.6 mV on VSS (the tag table is the
+drop 2.7 to 5.5 mV on VDD and 3.1 to 7.8 mV on VSS (the tag table is the
 highest on both). The worst pin within 10 um of any ROB macro drops
-8.6 mV on VDD (bank 2's channel at the north edge) and 9.1 mV on VSS (the
-corner above), which is 1.30% against 2.4%. The grid would hold the limit
-up to about 119 mW of virus power with every bump in place, if the current
-kept its present distribution. If the new virus workload or the final
-layout brings a hot spot over the limit, clear it with M8 and M9
-reinforcement or by spreading the clock buffers there, never by lowering
-the activity, and close timing again afterwards.
+9.5 mV on VDD (bank 2's west macro) and 11.1 mV on VSS (bank 1's east
+macro), and within 10 um of the QP context 11.1 mV and 11.3 mV, which is
+at most 1.62% against 2.4%. The grid would hold the limit up to about
+97 mW of virus power with every bump in place, if the current kept its
+present distribution. If a later workload or layout brings a hot spot
+over the limit, clear it with M8 and M9 reinforcement or by spreading the
+clock buffers there, never by lowering the activity, and close timing
+again afterwards.
 
 One bump left out
 -----------------
@@ -365,7 +405,7 @@ One bump left out
 The top level may lose a bump or a bump connection. To see what one lost
 bump costs, sign-off's own ``ir`` check was run on a copy of the
 configuration without the bump of each rail that lies nearest that rail's
-worst pin (run bump-out-33f58a9). The copy is written at run time by
+worst pin (run bump-out-d1d290e). The copy is written at run time by
 ``scripts/ir_bump_out.py``, because the IR workload is fixed in the locked
 limits file and an included file cannot replace the sources.
 
@@ -377,28 +417,32 @@ limits file and an included file cannot replace the sources.
      - Drop with all bumps
      - Drop without it
    * - VDD
-     - (123.5, 23.7), 47.0 um from the worst pin
-     - 1.30% (9.13 mV)
-     - 1.60% (11.2 mV), same instance
+     - (123.5, 23.7), 47.4 um from the worst pin
+     - 1.89% (13.2 mV)
+     - 2.28% (16.0 mV), same instance
    * - VSS
-     - (274.7, 23.7), 41.7 um from the worst pin
-     - 1.30% (9.08 mV)
-     - 1.74% (12.2 mV), same instance
+     - (126.3, 73.7), 41.9 um from the worst pin
+     - 1.93% (13.5 mV)
+     - 2.51% (17.6 mV), at ``u_core.u_fill.beat_data[142]`` (158.7, 94.5)
 
-Both rails stay within 2.4% at the virus power with one bump fewer. This
-figure is for the top level's planning, and not a target of the block.
+VDD stays within 2.4% at the virus power with one bump fewer, and VSS
+does not. The copy's ``ir`` check therefore failed on VSS, which is
+expected of a configuration with a bump missing. This figure is for the
+top level's planning, and not a target of the block.
 
 Top-level budget
 ----------------
 
 The 3% limit holds for the drop from the package to the transistor, so
 the top level's drop in the bump, package and top grid adds to the
-block's. As built, the block takes 1.63% at 1.25 times the virus power,
-which leaves 1.37% (9.6 mV) of the 3% for the top level at 115 mA a rail.
-With one bump of a rail lost, the block takes 2.18% on VSS, and 0.82%
-(5.7 mV) is left. You must budget the top level's own drop within those
-figures, counted at the bumps over this block, and take them again from
-the final layout's run.
+block's. As built, the block takes 2.42% on VSS at 1.25 times the virus
+power, which leaves 0.58% (4.1 mV) of the 3% for the top level at 140 mA
+a rail. With the VSS bump at (126.3, 73.7) lost, the block alone takes
+3.14% at 1.25 times the virus power, over the limit, and with the VDD
+bump at (123.5, 23.7) lost, 2.85%. The top level must therefore connect
+every bump over the block, and you must budget its own drop within
+0.58%, counted at the bumps over this block. Both figures are estimates,
+because the macros' power rests on their typical views.
 
 Running the report
 ------------------
@@ -414,7 +458,7 @@ check-power-ratio``:
 
 .. code-block:: sh
 
-   IR_RUN=rebuild-33f58a9 scripts/ir_report.sh
+   IR_RUN=signoff-d1d290e scripts/ir_report.sh
 
 .. list-table::
    :header-rows: 1

@@ -1,6 +1,95 @@
 Release notes
 =============
 
+Pinios-RRE 1.1
+--------------
+
+Release 1.1 of ``rre`` is commit 3f2c11e of the main branch. It replaces
+1.0 for chip integration. It is not signed off: the whole sign-off run of
+a clean clone of that commit, run signoff-3f2c11e, ended in SIGNOFF PASS,
+and the scan, reset and power ratio scripts passed, but the metrics script
+misses the placed cell count and the utilization, and the floorplan check
+misses the M6 demand over bank 2's west macro (see Known to be missing).
+
+You rebuild the release from a clean clone with ``make signoff``, as the
+run of the release did. It is recorded in runs/signoff-3f2c11e.rst and in
+runs/signoff.csv.
+
+Changes since 1.0
+~~~~~~~~~~~~~~~~~
+
+- Reset clears every reorder buffer line's link valid bit. From one random
+  start the final netlist of 1.0 kept a stale link and sent one wrong byte
+  in the first packet after reset. The bench's reset run now starts from
+  random register values, and the assertion ``a_link_in_use`` fails on the
+  RTL without the fix.
+- Each macro clock branch's BUFx12f stands beside its trunk driver and
+  drives the wire to the macro. The clock insertion fell from 388.8 ps to
+  338.6 ps at the slow corner, within the 350 ps limit, and the skew from
+  62.7 ps to 55.0 ps.
+- ``make signoff`` writes the scripts' netlist before the sign-off run,
+  and the two reset faults name the reset run by its new item, so that
+  every planted fault is judged. All 19 are caught.
+- The hand-off views, the IR maps, the run with one bump a rail left out
+  and the integration notes come from the release layout.
+- A model-checker proof of the drain's follow lookup variant, under two
+  rules of the tag state that are not proved.
+
+Figures of the release run
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Release 1.1
+   * - lowest sustained draw, 96 tags at 700 ns, fixed and spread latency
+     - at least 0.95 beats a cycle
+     - 0.9755
+   * - resident 4 KB response, idle head-of-line beat
+     - at most 144 and 12 cycles
+     - 136 and 12
+   * - testbench runs on the RTL and on both netlists
+     - all pass
+     - 16 of 16 and 24 of 24
+   * - setup and hold slack, all modes
+     - at least 0
+     - +52.8 ps (SS), +5.2 ps (FF)
+   * - clock insertion and skew, slow corner
+     - at most 350 and 80 ps
+     - 338.6 and 55.0 ps
+   * - static IR drop at the virus power, VDD and VSS
+     - at most 2.4%
+     - 1.89% and 1.93%
+   * - virus against sustained standard-cell power
+     - at least 1.15
+     - 1.184
+   * - placed cells, utilization after routing
+     - about 50,000, 54% within 4 points
+     - 79,353 and 63.6% (missed)
+   * - router markers, DRC, LVS
+     - none
+     - 0, clean, clean
+
+Known to be missing
+~~~~~~~~~~~~~~~~~~~
+
+These stand in signoff/pending, or are listed in the README, with their
+figures:
+
+- 79,353 placed cells against about 50,000, and 63.6% utilization after
+  routing against 54% within 4 points. The outline is fixed, and the
+  reorder buffer lines that the sustained rate needs added 12,421 cells
+  to synthesis.
+- At placement 813 nets cross bank 2's west macro on M6, 73% of its
+  usable tracks against 70%. The router routes every net.
+- The follow lookup proof rests on two rules of the tag state that are not
+  proved, so the sign-off mutant of that line stays a survivor.
+- The hold slack at the fast corner is +5.2 ps.
+- The mode constraints source the sign-off tool's SDC helper, so the top
+  level needs an equivalent of it to read them.
+
 Pinios-RRE 1.0
 --------------
 

@@ -171,9 +171,7 @@ write data changes in about a quarter of its bits a cycle. Each write
 buffer entry is loaded once in 16 cycles, so its bits change at most once
 in 16 cycles.
 
-Measured on the layout of commit 33f58a9 (RTL frozen at 176f300), whose
-netlist has no ``tdo_en`` yet, so a copy of it with ``tdo_en`` tied low
-was simulated:
+Measured on the final netlist of run signoff-3f2c11e (release 1.1):
 
 .. list-table::
    :header-rows: 1
@@ -182,43 +180,43 @@ was simulated:
      - Virus
      - Sustained
    * - ``axi_rdata``, ``R register``
-     - 0.997
-     - 0.495
+     - 1.002
+     - 0.501
    * - ``bank write buffers``
      - 0.032
      - 0.031
    * - ``bank write data``
-     - 0.252
-     - 0.227
+     - 0.255
+     - 0.219
    * - ``rotator stage 1``
-     - 0.988
-     - 0.496
+     - 0.980
+     - 0.498
    * - ``rotator output``, ``rsp_data``
-     - 0.972
-     - 0.496
+     - 0.964
+     - 0.498
    * - ``fakeram_256x64`` access share
-     - 0.328
+     - 0.208
      - 0.052
    * - sequential power
-     - 14.965 mW
-     - 12.287 mW
+     - 15.804 mW
+     - 13.294 mW
    * - combinational power
-     - 7.926 mW
-     - 5.045 mW
+     - 6.236 mW
+     - 3.956 mW
    * - clock network power
-     - 4.792 mW
-     - 4.776 mW
+     - 8.854 mW
+     - 8.848 mW
    * - standard cells
-     - 27.680 mW
-     - 22.107 mW
+     - 30.893 mW
+     - 26.094 mW
 
-The ratio is 1.252, against at least 1.15. The clock network and the
-clocked registers take 17.1 mW of the sustained figure, and no workload
-moves that part, so the virus gains its 5.6 mW in the data paths. ``bank read data`` reads 0,
-because the macro models drive an unknown value in every cycle without a
-read, 75% of the window, so the nets behind the banks count no toggles in
-either run. The ratio is therefore low by the switching of the bank read
-path in both runs.
+The ratio is 1.184, against at least 1.15. The clock network and the
+clocked registers take most of the sustained figure, and no workload
+moves that part, so the virus gains its 4.8 mW in the data paths.
+``bank read data`` reads 0, because the macro models drive an unknown
+value in every cycle without a read, 75% of the window, so the nets behind
+the banks count no toggles in either run. The ratio is therefore low by
+the switching of the bank read path in both runs.
 
 Layout metrics
 --------------
@@ -269,7 +267,7 @@ Results on the current design
 
 These figures come from the final database (``6_final.odb``), its SPEF
 and its netlist, built by ``make signoff`` from a clean checkout of
-commit 33f58a9 (run rebuild-33f58a9).
+commit 3f2c11e (run signoff-3f2c11e, release 1.1).
 
 .. list-table::
    :header-rows: 1
@@ -279,46 +277,45 @@ commit 33f58a9 (run rebuild-33f58a9).
      - Target
      - Result
    * - scan chains
-     - 16,488 flops in eight chains of 2,061
+     - 19,733 flops in eight chains of 2,466 or 2,467
      - pattern at every ``scan_out`` after the counted length
      - PASS
    * - reset from X
-     - all seven outputs known, ``req_ready`` high 261 cycles after
-       ``rst_n``
+     - all eight control outputs known, ``req_ready`` high 261 cycles
+       after ``rst_n``
      - known for 600 cycles
      - PASS
    * - standard-cell power
-     - virus 22.211 mW, sustained 21.236 mW, ratio 1.046
+     - virus 30.893 mW, sustained 26.094 mW, ratio 1.184
      - ratio at least 1.15
-     - FAIL
-   * - utilization
-     - 58.0%
-     - 54% within 4 points
      - PASS
+   * - utilization
+     - 63.6%
+     - 54% within 4 points
+     - FAIL
    * - SLVT share
-     - 6.0% (4,209 cells)
+     - 6.3% (5,023 cells)
      - at most 32%
      - PASS
    * - placed cells
-     - 70,596
+     - 79,353
      - about 50,000
      - FAIL
    * - clock insertion delay
-     - 337.3 ps over 16,507 register and macro clock pins
+     - 338.6 ps over 19,752 register and macro clock pins
      - at most 350 ps
      - PASS
    * - clock skew
-     - 51.8 ps
+     - 55.0 ps
      - at most 80 ps
      - PASS
 
-The power ratio misses because the registers and the clock tree take
-17.0 mW of the virus figure and 16.7 mW of the sustained one, power that
-the clock drives alike in both runs, so the extra switching of the virus
-moves only the few milliwatts of logic that remain (5.2 against 4.6 mW).
-The placed count is over the estimate because the layout adds 6,822 hold
-buffers, most of them at the SRAM inputs, and 7,789 setup repair buffers
-to the 53,048 cells of synthesis.
+The placed count and the utilization miss because the 128 reorder buffer
+lines, kept apart from the 96 tags for the sustained rate, take synthesis
+to 64,764 logic cells, and the layout adds 5,971 taps, 4,113 setup repair
+buffers, 3,755 hold cells, 3,561 repeaters and 3,160 clock buffers and
+gates. Both stand in signoff/pending, and the specification's section RTL
+freeze gives the breakdown.
 
 Failing inputs
 --------------

@@ -447,9 +447,10 @@ locked runs and figures are:
      - ``sustained_beats_per_cycle``, ``sustained_host_latency_ns``,
        ``tags``
    * - ``+test=virus``
-     - the power workload: a fill and a drain each cycle in different
-       banks, random payload, a rotator shift on every beat, a tag every
-       eighth cycle, all 256 QPs active
+          - the power workload: a fill and a drain each cycle in different
+       banks, host data that complements every bit on every beat, a
+       rotator shift on every beat, a tag every eighth cycle, context
+       writes between READs, all 256 QPs active
      - none
    * - ``+test=resident``
      - a resident 4 KB response at MTU 256 and 4096, aligned and not,
