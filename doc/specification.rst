@@ -447,7 +447,7 @@ locked runs and figures are:
      - ``sustained_beats_per_cycle``, ``sustained_host_latency_ns``,
        ``tags``
    * - ``+test=virus``
-          - the power workload: a fill and a drain each cycle in different
+     - the power workload: a fill and a drain each cycle in different
        banks, host data that complements every bit on every beat, a
        rotator shift on every beat, a tag every eighth cycle, context
        writes between READs, all 256 QPs active
