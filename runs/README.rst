@@ -349,3 +349,15 @@ with the layout estimate of synthesis in the notes.
      - SIGNOFF PASS, 30 checks. The metrics script misses the placed cells
        and the utilization. Clock insertion 338.6 ps, skew 55.0 ps. Power
        ratio 1.184.
+   * - `hold-fast-list <hold-fast-list.rst>`_
+     - 2026-12-24
+     - 6029899 with a change to the routing ECO
+     - routing ECO, layout only
+     - not timed
+     - not timed
+     - +7.4 ps (FF alone, layout tool)
+     - 0 (routed)
+     - 0
+     - 671 more delay cells
+     - Hold ECO endpoints from a fast-corner session of their own: 913
+       delay cells for 1.6 ps at the thinnest endpoints. Not kept.

@@ -108,7 +108,9 @@ Weaknesses found and not yet mended:
   and IR drop document, run bump-out-d1d290e).
 - The hold slack at the fast corner is +5.2 ps, at a reorder buffer
   macro's write data pin, which leaves little for flat timing at the top
-  level.
+  level. Routing ECO endpoints taken from a fast-corner session of their
+  own gained 1.6 ps for 671 delay cells and were not kept
+  ([runs/hold-fast-list.rst](runs/hold-fast-list.rst)).
 - The register clock tree's depth varies between placements: the latest
   register clock pin was 380.2 ps on the layout of fd79271 and is
   338.6 ps now, with the same scripts.
