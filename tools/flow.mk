@@ -27,7 +27,7 @@ LAYOUT_HOOKS_3_2_place_iop = flow/pins.tcl
 LAYOUT_HOOKS_3_5_place_dp = flow/place_repair.tcl
 LAYOUT_HOOKS_4_1_cts = flow/clock_tree.tcl flow/cts_repair.tcl
 LAYOUT_HOOKS_5_1_grt = tools/global_route.tcl flow/route_repair.tcl
-LAYOUT_HOOKS_5_2_route = flow/eco_route.tcl
+LAYOUT_HOOKS_5_2_route = flow/eco_route.tcl flow/hold_list.tcl flow/eco_hold.tcl
 LAYOUT_HOOKS_6_1_fill = flow/layer_rc.tcl
 
 # Settings of flow/config.mk that each stage is the first to read
@@ -154,8 +154,15 @@ layout-eco: layout-inputs
 	  $(LAYOUT_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco > /dev/null 2>&1; \
 	  grep -E "^(Hold|Routing) ECO:" $(LAYOUT_LOGS)/5_2_eco.log; \
 	  grep -q "^Routing ECO: clean" $(LAYOUT_LOGS)/5_2_eco.log || { echo "Layout: the routing ECO left faults"; exit 1; }; \
+	  rm -f $(LAYOUT_RESULTS)/5_2_hold_pins.txt $(LAYOUT_RESULTS)/5_2_eco_hold.odb $(LAYOUT_LOGS)/5_2_eco_hold.log; \
+	  $(LAYOUT_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/hold_list.tcl RUN_LOG_NAME_STEM=5_2_hold_list > /dev/null 2>&1; \
+	  grep "^Hold list:" $(LAYOUT_LOGS)/5_2_hold_list.log || { echo "Layout: the fast-corner hold list failed"; exit 1; }; \
+	  $(LAYOUT_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_2_eco_hold > /dev/null 2>&1; \
+	  grep "^Hold ECO:" $(LAYOUT_LOGS)/5_2_eco_hold.log; \
+	  grep -q "^Hold ECO: clean" $(LAYOUT_LOGS)/5_2_eco_hold.log || { echo "Layout: the fast-corner hold ECO left faults"; exit 1; }; \
 	  cp -p $(LAYOUT_RESULTS)/5_2_route.odb $(LAYOUT_RESULTS)/5_2_route_drt.odb; \
-	  mv $(LAYOUT_RESULTS)/5_2_eco.odb $(LAYOUT_RESULTS)/5_2_route.odb; \
+	  mv $(LAYOUT_RESULTS)/5_2_eco_hold.odb $(LAYOUT_RESULTS)/5_2_route.odb; \
+	  rm -f $(LAYOUT_RESULTS)/5_2_eco.odb; \
 	  md5sum < $(LAYOUT_RESULTS)/5_2_route.odb > $(LAYOUT_RESULTS)/5_2_route.eco; \
 	fi
 
