@@ -351,13 +351,14 @@ with the layout estimate of synthesis in the notes.
        ratio 1.184.
    * - `hold-fast-list <hold-fast-list.rst>`_
      - 2026-12-24
-     - 6029899 with a change to the routing ECO
-     - routing ECO, layout only
+     - 9afccb7 and the two tries of the fast-corner hold stage
+     - routing ECO and fast-corner hold ECO, layout only
      - not timed
      - not timed
-     - +7.4 ps (FF alone, layout tool)
+     - +15.0 ps (FF alone, layout tool)
      - 0 (routed)
      - 0
-     - 671 more delay cells
-     - Hold ECO endpoints from a fast-corner session of their own: 913
-       delay cells for 1.6 ps at the thinnest endpoints. Not kept.
+     - 79,411 cells
+     - A list before the routing ECO gave 913 delay cells for 1.6 ps (not
+       kept). A list after it, timed from the written SPEF, gave 58 delay
+       cells and 15.0 ps, and is kept.
