@@ -12,10 +12,9 @@ bump array straight onto its M9 straps.
 This document gives what the top level must do around the block. What is
 seen at the ports and registers is specified in the interface document,
 and the sections below point to it rather than repeat it. Figures name
-the run that measured them. Run signoff-3f2c11e is the whole sign-off run
-of release 1.1 (commit 3f2c11e), made by ``make signoff`` in a clean clone.
-Its layout is that of commit 9a7cb15, and the committed views come from
-it.
+the run that measured them. Run signoff-84dfc51 is the whole sign-off run
+of release 1.2 (commit 84dfc51), made by ``make signoff`` in a clean clone,
+and the committed views come from its layout.
 
 Hand-off views
 --------------
@@ -104,15 +103,15 @@ figures.
      - FF model
      - FF layout
    * - ``req_valid`` setup
-     - -89.4
-     - -89.4
+     - -89.6
+     - -89.6
      - -103.8
      - -103.8
    * - ``req_valid`` hold
-     - 175.6
-     - 175.6
-     - 154.5
-     - 154.5
+     - 175.7
+     - 175.7
+     - 154.6
+     - 154.7
    * - ``axi_rdata[0]`` setup
      - -91.0
      - -91.0
@@ -246,23 +245,23 @@ document Power and IR drop.
    * - virus, sign-off, typical corner with extracted wires
      - 78.4 mW (macros 36.4 mW)
      - 1.89% and 1.93% (limit 2.4%)
-     - signoff-3f2c11e
+     - signoff-84dfc51
    * - virus, one bump a rail left out
      - 78.4 mW
      - 2.28% and 2.51%
-     - bump-out-d1d290e
+     - bump-out-84dfc51
    * - 1.25 times the virus power
-     - 97.9 mW, 140 mA a rail
+     - 98.0 mW, 140 mA a rail
      - 2.36% and 2.42% (limit 3%)
-     - scaled from signoff-3f2c11e
+     - scaled from signoff-84dfc51
    * - virus, typical corner without wires
      - 66.7 mW
      - not run
-     - power ratio script, signoff-3f2c11e
+     - power ratio script, signoff-84dfc51
    * - sustained, typical corner without wires
      - 61.9 mW
      - not run
-     - power ratio script, signoff-3f2c11e
+     - power ratio script, signoff-84dfc51
 
 The memory test, scan shift and an idle engine were not measured. The
 SRAMs have a typical view only, so every power and IR figure is an
@@ -311,7 +310,7 @@ TAP.
      - 132.2 ps
 
 The arrivals at the port registers are sign-off's figures of run
-signoff-3f2c11e, and the budgets of the mode constraints are 47.15 ps
+signoff-84dfc51, and the budgets of the mode constraints are 47.15 ps
 from the mean. The latest clock pin comes from the layout's clock report
 (``make layout-clock-report``) on the same layout, with the late derate
 of the constraints at each corner. ``scripts/metrics.tcl`` gives the insertion delay as 338.6 ps at the
@@ -332,7 +331,7 @@ and every valid and ready output falls in the cycle in which it does.
 
 After ``rst_n`` rises the engine writes 0 to every QP context and fetch
 list entry and then raises ``req_ready``. That took 261 ``clk`` cycles in
-the reset script on the final netlist of run signoff-3f2c11e, and the
+the reset script on the final netlist of run signoff-84dfc51, and the
 interface document gives about 270. Requests offered before then wait on
 ``req_ready``. After the walk every QP is disabled, the credit limit is
 64 and the block holds 64 credits, so configure the QPs (and the credit
@@ -428,7 +427,7 @@ of the one before it. Chains 0, 1, 3, 4 and 6 hold 2,467 flops and return
 each bit complemented, and chains 2, 5 and 7 hold 2,466 and return it
 true, as ``views/rre_scan.txt`` states for each chain. The TAP registers
 and the reset synchronizers are not on the chains. The scan shift script
-passed through all 8 chains on the final netlist of run signoff-3f2c11e.
+passed through all 8 chains on the final netlist of run signoff-84dfc51.
 
 ``scan_en`` is a constant in each mode of the block's constraints: 0 in
 ``func`` and ``mbist`` and 1 in ``shift``. The switch between shift and
@@ -475,7 +474,7 @@ The memory test runs March C- on all 11 macros at once, at speed on
    QPs again before the next READ. The credit limit and the credits held
    are kept.
 
-In the bench's ``+test=mbist`` run of run signoff-3f2c11e, a test started
+In the bench's ``+test=mbist`` run of run signoff-84dfc51, a test started
 with READs in flight was armed at cycle 3,881 and read done at cycle
 10,371, with the status polled through the TAP. ``rst_n`` clears done
 and the fail bits. That run and ``+test=tap`` passed on the RTL and, in
@@ -485,7 +484,7 @@ starts and from all ones.
 Known misses
 ------------
 
-Release 1.1 (commit 3f2c11e, run signoff-3f2c11e) is not signed off,
+Release 1.2 (commit 84dfc51, run signoff-84dfc51) is not signed off,
 because the project's metrics script misses two of its targets. These
 items stand in signoff/pending with their figures.
 
@@ -497,7 +496,7 @@ items stand in signoff/pending with their figures.
      - Figure
    * - placed cells
      - about 50,000
-     - 79,353
+     - 79,411
    * - utilization after routing
      - 54% within 4 points
      - 63.6%

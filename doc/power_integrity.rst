@@ -10,9 +10,9 @@ the 0.7 V supply on each rail at 1.25 times the power of the virus
 workload. Static drop scales with current, so the sign-off limit at the
 virus power itself is 2.4% (16.8 mV).
 
-All figures here come from run signoff-d1d290e, the whole sign-off run of
-a clean clone of commit d1d290e, whose layout is that of commit 9a7cb15,
-unless a table names another run. The macros have a typical Liberty view
+All figures here come from run signoff-84dfc51, the whole sign-off run of
+release 1.2 (a clean clone of commit 84dfc51), unless a table names
+another run. The macros have a typical Liberty view
 only, so their power, and the IR drop that rests on it, are estimates.
 
 .. list-table::
@@ -26,7 +26,7 @@ only, so their power, and the IR drop that rests on it, are estimates.
      - 78.4 mW
    * - rail power at 1.25 times the virus power
      -
-     - 97.9 mW, 140 mA in each rail
+     - 98.0 mW, 140 mA in each rail
    * - static IR drop, VDD
      - at most 2.4%
      - 1.89% (13.2 mV)
@@ -36,10 +36,10 @@ only, so their power, and the IR drop that rests on it, are estimates.
    * - the same at 1.25 times the virus power
      - at most 3%
      - 2.36% (VDD) and 2.42% (VSS)
-   * - VDD with its bump nearest the worst pin left out (run bump-out-d1d290e)
+   * - VDD with its bump nearest the worst pin left out (run bump-out-84dfc51)
      - none, for the top level
      - 2.28% (16.0 mV)
-   * - VSS with its bump nearest the worst pin left out (run bump-out-d1d290e)
+   * - VSS with its bump nearest the worst pin left out (run bump-out-84dfc51)
      - none, for the top level
      - 2.51% (17.6 mV), over 2.4%
 
@@ -236,7 +236,7 @@ cycle:
      - 0.098
 
 The virus run's standard-cell power is 1.184 times that of the sustained
-run (30.89 against 26.09 mW), against at least 1.15. The clock tree and
+run (30.90 against 26.10 mW), against at least 1.15. The clock tree and
 the registers' clocked power take most of both figures, and no workload
 changes that part.
 
@@ -268,12 +268,12 @@ figures are lower, but they are the only ones for the sustained run.
      - 8.85
      - 8.85
    * - logic
-     - 14.53
+     - 14.54
      - 6.24
      - 3.96
    * - total
      - 78.36
-     - 66.68
+     - 66.69
      - 61.86
 
 Leakage is 1.72 mW of the sign-off total. The IR check counts each
@@ -300,7 +300,7 @@ both floors, so the configuration adds nothing.
      - 1.5
      - 3.00
 
-At 1.25 times the virus power each rail carries 97.9 mW, or 140 mA at
+At 1.25 times the virus power each rail carries 98.0 mW, or 140 mA at
 0.7 V, which is about 15.5 mA a bump when the nine bumps of a rail share
 it evenly.
 
@@ -314,11 +314,11 @@ and the other rail's bumps are dashed. The star marks the worst pin.
 
 .. figure:: ../runs/ir-VDD.png
 
-   VDD, run signoff-d1d290e.
+   VDD, run signoff-84dfc51.
 
 .. figure:: ../runs/ir-VSS.png
 
-   VSS, run signoff-d1d290e.
+   VSS, run signoff-84dfc51.
 
 The drop is highest at the north and south edges of the central column,
 where a rail's nearest bump is 40 to 50 um away, and lowest under its own
@@ -405,7 +405,7 @@ One bump left out
 The top level may lose a bump or a bump connection. To see what one lost
 bump costs, sign-off's own ``ir`` check was run on a copy of the
 configuration without the bump of each rail that lies nearest that rail's
-worst pin (run bump-out-d1d290e). The copy is written at run time by
+worst pin (run bump-out-84dfc51). The copy is written at run time by
 ``scripts/ir_bump_out.py``, because the IR workload is fixed in the locked
 limits file and an included file cannot replace the sources.
 
@@ -458,7 +458,7 @@ check-power-ratio``:
 
 .. code-block:: sh
 
-   IR_RUN=signoff-d1d290e scripts/ir_report.sh
+   IR_RUN=signoff-84dfc51 scripts/ir_report.sh
 
 .. list-table::
    :header-rows: 1

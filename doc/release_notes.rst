@@ -1,6 +1,24 @@
 Release notes
 =============
 
+Pinios-RRE 1.2
+--------------
+
+Release 1.2 of ``rre`` is commit 84dfc51 of the main branch. It replaces
+1.1 for chip integration and differs from it only in the layout: a hold
+stage after the routing ECO lists the endpoints under 15 ps at the fast
+corner in a session of that corner alone, timed from the written SPEF,
+and puts a delay cell in front of each. Its 58 delay cells raise the hold
+slack at the fast corner from +5.2 to +11.5 ps. Every other figure of
+1.1 is unchanged, and the timing models in views/ were renewed.
+
+It is not signed off for the same reasons as 1.1: the whole sign-off run
+of a clean clone of that commit, run signoff-84dfc51, ended in SIGNOFF
+PASS, and the scan, reset and power ratio scripts passed, but the metrics
+script misses the placed cell count (79,411) and the utilization (63.6%),
+and the floorplan check misses the M6 demand over bank 2's west macro.
+The run is recorded in runs/signoff-84dfc51.rst and in runs/signoff.csv.
+
 Pinios-RRE 1.1
 --------------
 

@@ -171,7 +171,7 @@ write data changes in about a quarter of its bits a cycle. Each write
 buffer entry is loaded once in 16 cycles, so its bits change at most once
 in 16 cycles.
 
-Measured on the final netlist of run signoff-3f2c11e (release 1.1):
+Measured on the final netlist of run signoff-84dfc51 (release 1.2):
 
 .. list-table::
    :header-rows: 1
@@ -199,16 +199,16 @@ Measured on the final netlist of run signoff-3f2c11e (release 1.1):
      - 0.052
    * - sequential power
      - 15.804 mW
-     - 13.294 mW
+     - 13.293 mW
    * - combinational power
-     - 6.236 mW
-     - 3.956 mW
+     - 6.242 mW
+     - 3.959 mW
    * - clock network power
      - 8.854 mW
      - 8.848 mW
    * - standard cells
-     - 30.893 mW
-     - 26.094 mW
+     - 30.898 mW
+     - 26.097 mW
 
 The ratio is 1.184, against at least 1.15. The clock network and the
 clocked registers take most of the sustained figure, and no workload
@@ -267,7 +267,7 @@ Results on the current design
 
 These figures come from the final database (``6_final.odb``), its SPEF
 and its netlist, built by ``make signoff`` from a clean checkout of
-commit 3f2c11e (run signoff-3f2c11e, release 1.1).
+commit 84dfc51 (run signoff-84dfc51, release 1.2).
 
 .. list-table::
    :header-rows: 1
@@ -286,7 +286,7 @@ commit 3f2c11e (run signoff-3f2c11e, release 1.1).
      - known for 600 cycles
      - PASS
    * - standard-cell power
-     - virus 30.893 mW, sustained 26.094 mW, ratio 1.184
+     - virus 30.898 mW, sustained 26.097 mW, ratio 1.184
      - ratio at least 1.15
      - PASS
    * - utilization
@@ -298,7 +298,7 @@ commit 3f2c11e (run signoff-3f2c11e, release 1.1).
      - at most 32%
      - PASS
    * - placed cells
-     - 79,353
+     - 79,411
      - about 50,000
      - FAIL
    * - clock insertion delay
@@ -313,7 +313,7 @@ commit 3f2c11e (run signoff-3f2c11e, release 1.1).
 The placed count and the utilization miss because the 128 reorder buffer
 lines, kept apart from the 96 tags for the sustained rate, take synthesis
 to 64,764 logic cells, and the layout adds 5,971 taps, 4,113 setup repair
-buffers, 3,755 hold cells, 3,561 repeaters and 3,160 clock buffers and
+buffers, 3,813 hold cells, 3,561 repeaters and 3,160 clock buffers and
 gates. Both stand in signoff/pending, and the specification's section RTL
 freeze gives the breakdown.
 

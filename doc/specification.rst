@@ -299,11 +299,11 @@ The separate reorder buffer lines (see Tags and lines) came after the
 freeze, for the failing sustained draws. They raise the synthesized
 netlist from 53,062 to 65,483 cells, and its standard-cell area from
 8,654 to 10,595 um2, in the same outline. Its routed layout (commit
-9a7cb15) fills 63.6% of the core, against 54% within 4 points.
+84dfc51) fills 63.6% of the core, against 54% within 4 points.
 
 The planned size of about 50,000 placed cells is missed. The layout of
-commit 9a7cb15 holds 79,353 placed cells, counted by class by the metrics
-script.
+commit 84dfc51 (release 1.2) holds 79,411 placed cells, counted by class
+by the metrics script.
 
 .. list-table::
    :header-rows: 1
@@ -316,8 +316,9 @@ script.
      - 5,971
    * - setup repair and rebuffering
      - 4,113
-   * - hold buffers and delay cells (242 from the routed hold ECO)
-     - 3,755
+   * - hold buffers and delay cells (300 from the two hold ECOs on the
+       routed wires)
+     - 3,813
    * - repeaters and port buffers
      - 3,561
    * - clock buffers

@@ -362,3 +362,16 @@ with the layout estimate of synthesis in the notes.
      - A list before the routing ECO gave 913 delay cells for 1.6 ps (not
        kept). A list after it, timed from the written SPEF, gave 58 delay
        cells and 15.0 ps, and is kept.
+   * - `signoff-84dfc51 <signoff-84dfc51.rst>`_
+     - 2026-12-24
+     - 84dfc51
+     - release 1.2: make signoff with --record in a clean clone
+     - +52.8 ps
+     - 0
+     - +11.5 ps
+     - 0 (routed)
+     - 0
+     - 79,411 cells, 63.6%
+     - SIGNOFF PASS, 30 checks. The metrics script misses the placed cells
+       and the utilization. Hold at FF from +5.2 to +11.5 ps with the
+       fast-corner hold stage. IR 1.89% and 1.93%.

@@ -48,7 +48,7 @@ placed cells (79,353) and the utilization (63.6%), which are listed in
 signoff/pending. Clock insertion was 338.6 ps and skew 55.0 ps.
 
 ``make ir-report`` ran on this run's output, in the same clone: the IR maps
-of runs/ir-VDD.png and runs/ir-VSS.png, the power by class and the run with
+(since replaced by those of run signoff-84dfc51, which are equal but for the run name), the power by class and the run with
 one bump a rail left out (bump-out-d1d290e, 22 minutes on two threads).
 
 .. list-table::

@@ -10,15 +10,16 @@ tags, 128 reorder buffer lines and 11 SRAM macros. The specification,
 interface and microarchitecture are in [doc/](doc/), and the release notes
 of each release in [doc/release_notes.rst](doc/release_notes.rst).
 
-![Routed layout of rre, M1 to M7 (release 1.1, commit 3f2c11e)](runs/layout-final.png)
+![Routed layout of rre, M1 to M7 (release 1.2, commit 84dfc51)](runs/layout-final.png)
 
-**Release 1.1** is commit 3f2c11e. Its run, signoff-3f2c11e, was made by
+**Release 1.2** is commit 84dfc51. Its run, signoff-84dfc51, was made by
 `make signoff` in a clean clone of that commit and is recorded in
-runs/signoff.csv and [runs/signoff-3f2c11e.rst](runs/signoff-3f2c11e.rst).
+runs/signoff.csv and [runs/signoff-84dfc51.rst](runs/signoff-84dfc51.rst).
 Every figure in the table below comes from that run unless a row names
-another. Its layout is the same as that of commit 9a7cb15, since no input
-of the layout changed after it. The release notes of 1.1 and 1.0 are in
-[doc/release_notes.rst](doc/release_notes.rst).
+another. It differs from release 1.1 (commit 3f2c11e, run signoff-3f2c11e,
+also SIGNOFF PASS) only by a hold stage after the routing ECO, which took
+the hold slack at the fast corner from +5.2 to +11.5 ps with 58 delay
+cells. The release notes are in [doc/release_notes.rst](doc/release_notes.rst).
 
 **RTL freeze.** The RTL was frozen at commit 176f300, with the outline
 437.994 x 97.47 um (4.49:1) sized for 54% utilization. The outline stays
@@ -32,7 +33,7 @@ which the final netlist's memory test run sent a wrong byte from one
 random start.
 
 **Sign-off: not signed off.** The sign-off command ended run
-signoff-3f2c11e in SIGNOFF PASS: every one of its checks passed all its
+signoff-84dfc51 in SIGNOFF PASS: every one of its checks passed all its
 items, and frozen, antenna and levels had nothing to judge. Of the
 project's own scripts, scan shift, reset from X and the power ratio
 passed, and the metrics script failed on two targets, the placed cell
@@ -49,14 +50,14 @@ over bank 2's west macro. These three stand in
 | coverage and mutants | the specification's | passed (one survivor, see below) |
 | planted faults | each caught by its check | 19 of 19 |
 | setup slack, all modes, slow corner | at least 0 | +52.8 ps |
-| hold slack, all modes, fast corner | at least 0 | +5.2 ps |
+| hold slack, all modes, fast corner | at least 0 | +11.5 ps |
 | static IR drop at the virus power, VDD and VSS | at most 2.4% | 1.89% and 1.93% |
 | router markers, DRC, LVS | none | 0, clean, clean |
 | clock insertion, registers and macro pins (slow, late derate) | at most 350 ps | 338.6 ps |
 | clock skew, registers and macro pins (slow) | at most 80 ps | 55.0 ps |
 | utilization, cells and macros over the core | 54% within 4 points | 63.6% after routing (missed) |
 | SLVT share of cells | at most 32% | 6.3% |
-| cells | about 50,000 | 65,462 synthesized (sign-off's count), 79,353 placed (missed) |
+| cells | about 50,000 | 65,462 synthesized (sign-off's count), 79,411 placed (missed) |
 | virus against sustained standard-cell power | at least 1.15 | 1.184 |
 | scan chains, shift through each | 8 | 8 chains, 19,733 flops, all shift |
 | control outputs after reset from X | known | all 8 known for 600 cycles |
@@ -64,9 +65,10 @@ over bank 2's west macro. These three stand in
 Figures that rest on the SRAMs' typical-only views (timing through the
 macros, macro power and so IR drop) are estimates. The placed cells by
 class (metrics script): 64,764 logic cells from synthesis, 5,971 taps and
-well ties, 3,561 repeaters and port buffers, 3,755 hold cells (242 of
-them from the hold ECO on the routed wires), 4,113 setup repair buffers,
-2,560 clock buffers and 600 clock gates.
+well ties, 3,561 repeaters and port buffers, 3,813 hold cells (242 from
+the routing ECO and 58 from the fast-corner hold stage, which the script
+counts as unclassed), 4,113 setup repair buffers, 2,560 clock buffers and
+600 clock gates.
 
 ## What is closed and what is open
 
@@ -85,7 +87,7 @@ left out; and the integration notes.
 
 Open, with their figures in signoff/pending:
 
-- The placed cell count (79,353) and the utilization (63.6%). The
+- The placed cell count (79,411) and the utilization (63.6%). The
   outline is fixed, and the reorder buffer lines that the sustained rate
   needs took synthesis from 53,062 to 65,483 cells. Three layout attempts
   before the lines took the placed count from 70,596 to 62,702, and the
@@ -105,12 +107,9 @@ Weaknesses found and not yet mended:
 - The block takes 2.42% of IR drop on VSS at 1.25 times the virus power,
   which leaves the top level 0.58% (4.1 mV) of the 3%, and with the VSS
   bump nearest the worst pin lost it takes 3.14%, over the limit (power
-  and IR drop document, run bump-out-d1d290e).
-- The hold slack at the fast corner is +5.2 ps, at a reorder buffer
-  macro's write data pin, which leaves little for flat timing at the top
-  level. Routing ECO endpoints taken from a fast-corner session of their
-  own gained 1.6 ps for 671 delay cells and were not kept
-  ([runs/hold-fast-list.rst](runs/hold-fast-list.rst)).
+  and IR drop document, run bump-out-84dfc51).
+- The metrics script counts the 58 delay cells of the fast-corner hold
+  stage as unclassed cells, not as hold cells.
 - The register clock tree's depth varies between placements: the latest
   register clock pin was 380.2 ps on the layout of fd79271 and is
   338.6 ps now, with the same scripts.
