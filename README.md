@@ -79,7 +79,8 @@ netlists from every start; coverage and mutants; constraints for the
 three modes; synthesis; scan; equivalence; a routed layout with no
 marker, clean DRC and LVS, positive setup and hold in every mode, clock
 insertion and skew within their limits and IR drop within its limit on
-both rails; the hold ECO on the routed wires; the hand-off views,
+both rails; the hold ECO on the routed wires and the fast-corner hold
+stage after it; the hand-off views,
 rebuilt equal from a clean clone; the power ratio with a virus that
 complements every data bit; planted faults for the review's findings and
 for the project's scripts; the IR maps and the run with one bump a rail
