@@ -32,38 +32,45 @@ proc verdict { item value target ok } {
   }
 }
 
-# Classes of placed cells by instance name
+# Classes of cells by instance name
 # Synthesis names its cells _N_ or by their unit (u_...). The flow names what it
-# inserts by step, the clock repair names its macro clock buffers clock_*, and
-# the hold ECO on the routed wires names its delay cells hold_eco_*.
-# Clock gates come from synthesis but are counted with the tree.
+# inserts by step, the clock repair names its macro clock buffers clock_*, the
+# hold ECO on the routed wires names its delay cells hold_eco_* and the
+# fast-corner hold stage names its own hold_fast_*. Macros, taps, clock gates
+# and scan flip-flops are sorted by master before these names are tried.
 set cell_classes {
-  clock_tree   {^(clkbuf|clkload|clkinv|delaybuf|clock_)}
-  hold         {^hold([0-9]|_eco_)}
-  setup        {^(rebuffer|split|clone|gate_clone)[0-9]}
-  repeaters    {^(input|output|wire|max_cap|max_length|load_slew|fanout|repeater)[0-9]}
-  scan         {^scan_}
-  logic        {^(_[0-9]|u_|\\)}
+  clock_buffers {^(clkbuf|clkload|clkinv|delaybuf|clock_)}
+  hold          {^hold([0-9]|_eco_|_fast_)}
+  setup         {^(rebuffer|split|clone|gate_clone)[0-9]}
+  repeaters     {^(input|output|wire|max_cap|max_length|load_slew|fanout|repeater)[0-9]}
+  logic         {^(_[0-9]|u_|\\)}
 }
-foreach {class pattern} $cell_classes {
+
+# Report order and labels
+set class_labels {
+  macros        "macros"
+  scan_flops    "scan flip-flops"
+  logic         "logic from synthesis"
+  clock_buffers "clock buffers"
+  repeaters     "repeaters and port buffers"
+  setup         "setup repair"
+  hold          "hold"
+  taps          "taps"
+  clock_gates   "clock gates"
+  other         "other, no class"
+}
+foreach {class label} $class_labels {
   set class_count($class) 0
+  set class_area($class) 0.0
 }
-set class_count(clock_gates) 0
-set class_count(taps) 0
-set class_count(other) 0
-set scan_flops 0
 
 # Sort the instances
-set cell_area 0.0
-set tap_area 0.0
-set macro_area 0.0
 set cells 0
 set slvt_cells 0
 set unplaced 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
-  set area [expr { double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu) }]
   if { [regexp {^(FILLER|DECAP)} $name] } {
     continue
   }
@@ -71,15 +78,16 @@ foreach inst [$block getInsts] {
     incr unplaced
   }
   if { [$master getType] == "BLOCK" } {
-    set macro_area [expr { $macro_area + $area }]
+    set class macros
   } elseif { [string match TAPCELL* $name] } {
-    set tap_area [expr { $tap_area + $area }]
-    incr class_count(taps)
+    set class taps
   } else {
-    set class other
     if { [string match ICG* $name] } {
       set class clock_gates
+    } elseif { [string match SDFH* $name] } {
+      set class scan_flops
     } else {
+      set class other
       foreach {candidate pattern} $cell_classes {
         if { [regexp $pattern [$inst getName]] } {
           set class $candidate
@@ -87,16 +95,25 @@ foreach inst [$block getInsts] {
         }
       }
     }
-    incr class_count($class)
-    if { [string match SDFH* $name] } {
-      incr scan_flops
+
+    # Count a cell that drives a clock net with the tree
+    # The clock tree stage copies the synthesized inverter on tck for its
+    # loads (repair_clock_inverters), and the copies keep that inverter's name.
+    if { $class in {logic other} } {
+      foreach iterm [$inst getITerms] {
+        if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL" && [[$iterm getNet] getSigType] == "CLOCK" } {
+          set class clock_buffers
+        }
+      }
     }
-    set cell_area [expr { $cell_area + $area }]
+
     incr cells
     if { [string match *_ASAP7_75t_SL $name] } {
       incr slvt_cells
     }
   }
+  incr class_count($class)
+  set class_area($class) [expr { $class_area($class) + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu) }]
 }
 set core [$block getCoreArea]
 set core_area [expr { double([$core dx]) * [$core dy] / ($dbu * $dbu) }]
@@ -104,28 +121,23 @@ if { $core_area <= 0 || $cells == 0 } {
   error "no core area or no standard cells in $layout"
 }
 
-# Report the cells by class
-# Scan flops replace synthesized flops one for one, so they stay in logic.
-set class_labels {
-  logic       "logic from synthesis"
-  clock_tree  "clock tree buffers"
-  clock_gates "clock gates"
-  hold        "hold buffers"
-  setup       "setup repair and rebuffering"
-  repeaters   "repeaters and port buffers"
-  scan        "scan cells added"
-  other       "other, no class"
-  taps        "taps and well ties"
-}
+# Report the cells and their area by class
+# The standard cells in all include the taps, which placed_cells leaves out.
+puts [format "metrics: core %.3f x %.3f um, %.1f um2" \
+  [expr { double([$core dx]) / $dbu }] [expr { double([$core dy]) / $dbu }] $core_area]
+set standard_count 0
+set standard_area 0.0
 foreach {class label} $class_labels {
-  if { $class != "other" || $class_count(other) > 0 } {
-    puts [format "metrics: cells %-30s %7d" $label $class_count($class)]
+  puts [format "metrics: cells %-28s %7d %9.1f um2" $label $class_count($class) $class_area($class)]
+  if { $class != "macros" } {
+    incr standard_count $class_count($class)
+    set standard_area [expr { $standard_area + $class_area($class) }]
   }
 }
-puts [format "metrics: cells %-30s %7d" "of the logic, scan flops" $scan_flops]
+puts [format "metrics: cells %-28s %7d %9.1f um2" "standard cells in all" $standard_count $standard_area]
 
 # Utilization, cells, taps and macros over the core
-set utilization [expr { 100.0 * ($cell_area + $tap_area + $macro_area) / $core_area }]
+set utilization [expr { 100.0 * ($standard_area + $class_area(macros)) / $core_area }]
 verdict utilization [format "%.1f%%" $utilization] "54% within 4 points" \
   [expr { abs($utilization - 54.0) <= 4.0 }]
 
