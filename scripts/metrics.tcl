@@ -1,6 +1,10 @@
 # Layout metrics
 
 set layout $::env(METRICS_LAYOUT)
+set stage [expr { [info exists ::env(METRICS_STAGE)] ? $::env(METRICS_STAGE) : "placed" }]
+if { $stage ni {floorplan placed} } {
+  error "METRICS_STAGE is $stage, not floorplan or placed"
+}
 set platform_dir [file join $::env(FLOW_HOME) platforms asap7]
 set macro_masters {fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeregfile_128x64}
 
@@ -121,6 +125,13 @@ if { $core_area <= 0 || $cells == 0 } {
   error "no core area or no standard cells in $layout"
 }
 
+# Check that a floorplan database has no taps yet
+# Its utilization is meant to be the synthesized netlist's, so a later
+# database, with taps and repair cells, must not stand in for it.
+if { $stage == "floorplan" && $class_count(taps) > 0 } {
+  error "$layout holds $class_count(taps) taps, so it is not a floorplan database"
+}
+
 # Report the cells and their area by class
 # The standard cells in all include the taps, which placed_cells leaves out.
 puts [format "metrics: core %.3f x %.3f um, %.1f um2" \
@@ -148,9 +159,13 @@ verdict slvt_share [format "%.1f%% (%d cells)" $slvt_share $slvt_cells] "at most
 
 # Placed standard cells
 # The size is an estimate in the requirements, so a fifth either way is taken as about 50,000.
-verdict placed_cells [format "%d" $cells] "about 50,000 (40,000 to 60,000)" \
-  [expr { $cells >= 40000 && $cells <= 60000 }]
-verdict unplaced [format "%d" $unplaced] "0" [expr { $unplaced == 0 }]
+if { $stage == "floorplan" } {
+  puts "metrics: placed_cells and unplaced  not judged, standard cells are placed after the floorplan"
+} else {
+  verdict placed_cells [format "%d" $cells] "about 50,000 (40,000 to 60,000)" \
+    [expr { $cells >= 40000 && $cells <= 60000 }]
+  verdict unplaced [format "%d" $unplaced] "0" [expr { $unplaced == 0 }]
+}
 
 # Find a clock tree on clk
 # Before the tree is built the clk port drives the registers, gates and macros itself.
