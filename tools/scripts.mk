@@ -5,13 +5,16 @@ SCRIPTS_THREADS ?= 3
 SCRIPTS_CELLS = $(SCRIPTS_BUILD)/cells
 SCRIPTS_ODB ?= $(firstword $(wildcard $(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_RESULTS)/5_route.odb) \
   $(LAYOUT_RESULTS)/3_place.odb)
+SCRIPTS_PLACE_ODB ?= $(LAYOUT_RESULTS)/3_place.odb
+SCRIPTS_FLOORPLAN_ODB ?= $(LAYOUT_RESULTS)/2_1_floorplan.odb
 SCRIPTS_LAYOUT_NETLIST = $(SCRIPTS_BUILD)/$(basename $(notdir $(SCRIPTS_ODB))).v
 SCRIPTS_NETLIST ?= $(SCRIPTS_LAYOUT_NETLIST)
 SCRIPTS_KIT_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
 export FLOW_HOME SCRIPTS_BUILD SCRIPTS_THREADS
 
-.PHONY: check-scan check-reset check-power-ratio check-metrics check-scripts scripts-cells scripts-netlist
+.PHONY: check-scan check-reset check-power-ratio check-metrics check-metrics-place check-metrics-floorplan \
+  check-scripts scripts-cells scripts-netlist
 
 # Write the netlist of the latest database, final, routed or placed
 $(SCRIPTS_LAYOUT_NETLIST): $(SCRIPTS_ODB)
@@ -59,14 +62,28 @@ check-reset: $(SCRIPTS_NETLIST) $(SCRIPTS_CELLS)/ready
 check-power-ratio: $(SCRIPTS_NETLIST) $(SCRIPTS_CELLS)/ready
 	@tools/power_ratio.sh $(SCRIPTS_NETLIST)
 
-# Utilization, Vt mix, size and clock tree of the database
+# Utilization, Vt mix, size and clock tree of a database
+# Arguments: the database, its stage (placed or floorplan) and the log's name.
+define run_metrics
+@mkdir -p $(SCRIPTS_BUILD)
+@echo "metrics: $(1)"
+@METRICS_LAYOUT=$(1) METRICS_STAGE=$(2) METRICS_SDC=$(CURDIR)/constraints/func.sdc \
+  timeout 600 laypnr -no_splash -threads $(SCRIPTS_THREADS) -exit scripts/metrics.tcl \
+  > $(SCRIPTS_BUILD)/$(3).log 2>&1; status=$$?; \
+  grep '^metrics:' $(SCRIPTS_BUILD)/$(3).log; \
+  test $$status -eq 0 || { grep '^Error' $(SCRIPTS_BUILD)/$(3).log; echo "metrics: FAIL, exit $$status"; exit 1; }
+endef
+
+# The latest database, final, routed or placed
 check-metrics: $(SCRIPTS_ODB)
-	@mkdir -p $(SCRIPTS_BUILD)
-	@echo "metrics: $(SCRIPTS_ODB)"
-	@METRICS_LAYOUT=$(SCRIPTS_ODB) METRICS_SDC=$(CURDIR)/constraints/func.sdc \
-	  timeout 600 laypnr -no_splash -threads $(SCRIPTS_THREADS) -exit scripts/metrics.tcl \
-	  > $(SCRIPTS_BUILD)/metrics.log 2>&1; status=$$?; \
-	  grep '^metrics:' $(SCRIPTS_BUILD)/metrics.log; \
-	  test $$status -eq 0 || { grep '^Error' $(SCRIPTS_BUILD)/metrics.log; echo "metrics: FAIL, exit $$status"; exit 1; }
+	$(call run_metrics,$(SCRIPTS_ODB),placed,metrics)
+
+# The placed database, before the clock tree
+check-metrics-place: $(SCRIPTS_PLACE_ODB)
+	$(call run_metrics,$(SCRIPTS_PLACE_ODB),placed,metrics_place)
+
+# The floorplan database, with the netlist before taps
+check-metrics-floorplan: $(SCRIPTS_FLOORPLAN_ODB)
+	$(call run_metrics,$(SCRIPTS_FLOORPLAN_ODB),floorplan,metrics_floorplan)
 
 check-scripts: check-scan check-reset check-power-ratio check-metrics
