@@ -34,8 +34,9 @@ You run them from the top of the checkout.
      - ``make check-power-ratio``
      - netlist
      - about 6 min
-   * - utilization, SLVT share, size, clock tree
-     - ``make check-metrics``
+   * - utilization, SLVT share, size, clock tree, cells and area by class
+     - ``make check-metrics``, ``make check-metrics-place``,
+       ``make check-metrics-floorplan``
      - database
      - under 1 min
 
@@ -44,7 +45,12 @@ The make include takes the latest database of the layout flow
 netlist into ``build/scripts/`` and copies the kit's cell models there at
 run time, with LVT and SLVT copies of the RVT
 models that the kit ships. To check another database, give
-``SCRIPTS_ODB=FILE``. To check another netlist, such as the final one that
+``SCRIPTS_ODB=FILE``. ``make check-metrics-place`` checks the placed
+database (``3_place.odb``, or ``SCRIPTS_PLACE_ODB=FILE``), so that you can
+judge a layout before its clock tree and routing, and
+``make check-metrics-floorplan`` checks the floorplan database
+(``2_1_floorplan.odb``, or ``SCRIPTS_FLOORPLAN_ODB=FILE``). To check
+another netlist, such as the final one that
 sign-off writes, give ``SCRIPTS_NETLIST=FILE``. The scripts use at most
 three threads (``SCRIPTS_THREADS``). The tool commands themselves are in
 the make include and the runners under ``tools/``.
@@ -221,8 +227,8 @@ the switching of the bank read path in both runs.
 Layout metrics
 --------------
 
-``scripts/metrics.tcl`` reads a database, or a DEF with the kit's views, and
-checks the following.
+``scripts/metrics.tcl`` reads a database, or a DEF with the kit's views,
+sorts its cells into classes and checks the following.
 
 .. list-table::
    :header-rows: 1
@@ -261,6 +267,73 @@ MBIST and the TAP are not covered by a script of their own. Sign-off's
 gatesim check runs every bench run, ``+test=mbist`` and ``+test=tap``
 among them, on the final netlist from three random starts and from all
 ones.
+
+Cells by class
+~~~~~~~~~~~~~~
+
+Before the checks, the script prints the core and then one
+``metrics: cells`` line for each class, with its count and its area in
+um2. The last line gives the standard cells in all, taps included, and
+the utilization is that area and the macros' over the core. Fill and
+decap cells are left out. A cell goes to the first class that it
+matches, in this order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Cells
+   * - macros
+     - masters of class BLOCK
+   * - taps
+     - ``TAPCELL*``
+   * - clock gates
+     - ``ICG*``, from synthesis
+   * - scan flip-flops
+     - ``SDFH*``, the synthesized flip-flops after the scan swap
+   * - clock buffers
+     - ``clkbuf*``, ``clkload*``, ``clkinv*`` and ``delaybuf*`` of the clock
+       tree, ``clock_*`` of the macro clock repair, and any other cell that
+       drives a clock net
+   * - hold
+     - ``hold`` and a number from the flow's hold repair, ``hold_eco_*``
+       from the routing ECO and ``hold_fast_*`` from the fast-corner hold
+       stage
+   * - setup repair
+     - ``rebuffer``, ``split``, ``clone`` or ``gate_clone`` and a number
+   * - repeaters and port buffers
+     - ``input``, ``output``, ``wire``, ``max_cap``, ``max_length``,
+       ``load_slew``, ``fanout`` or ``repeater`` and a number
+   * - logic from synthesis
+     - the other cells named ``_N_``, ``u_...`` or with an escaped name
+   * - other, no class
+     - every cell left, printed even when there is none
+
+The logic from synthesis keeps the few flip-flops with an asynchronous set
+or reset (DFFASRHQN), which are not scanned, and the tie cells, which the
+floorplan step repeats for each load and names after it.
+The clock tree stage copies the synthesized inverter on ``tck`` for each
+of its loads under that inverter's name, so the copies are found by the
+clock net that they drive. A cell in the last class comes from a step
+that the classes do not know, and you should find the step that named it
+and give the cell the class of that step.
+
+Utilization at the floorplan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-metrics-floorplan`` runs the script with
+``METRICS_STAGE=floorplan`` on the floorplan database. That database
+holds the synthesized netlist and its macros in the final core, and no
+taps yet, so the utilization check gives the netlist's share of the core.
+The floorplan step has by then swapped every flip-flop for its scan
+version, so the flip-flops count at their scan area, as in the sum that
+sized the die at the RTL freeze (54%). The step has also added the tie
+cells and sized and buffered the netlist for setup (130 buffers on
+release 1.2), which adds less than 0.1 point to that sum. The flow's own
+floorplan report counts the flip-flops before the swap and reads lower
+(55.8% on release 1.2). At this stage the script fails on a database that
+holds taps, because it would no longer be the netlist alone, and it does
+not judge the placed cells and unplaced instances.
 
 Results on the current design
 -----------------------------
@@ -310,12 +383,116 @@ commit 84dfc51 (run signoff-84dfc51, release 1.2).
      - at most 80 ps
      - PASS
 
+The cells by class below come from the metrics script on the floorplan,
+placed and final databases of release 1.2 (commit 84dfc51, the layout of
+run signoff-84dfc51), with the floorplan database checked by
+``make check-metrics-floorplan`` and the placed one by
+``make check-metrics-place``. The core is 435.834 x 95.31 um
+(41,539 um2). The script's areas are rounded here to whole um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Floorplan cells
+     - Floorplan um2
+     - Placed cells
+     - Placed um2
+     - Final cells
+     - Final um2
+   * - macros
+     - 11
+     - 12,570
+     - 11
+     - 12,570
+     - 11
+     - 12,570
+   * - scan flip-flops
+     - 19,733
+     - 7,194
+     - 19,733
+     - 7,212
+     - 19,733
+     - 7,212
+   * - logic from synthesis
+     - 45,207
+     - 4,695
+     - 45,064
+     - 4,528
+     - 45,024
+     - 4,549
+   * - clock buffers
+     - 0
+     - 0
+     - 0
+     - 0
+     - 2,567
+     - 863
+   * - repeaters and port buffers
+     - 0
+     - 0
+     - 4,033
+     - 393
+     - 3,561
+     - 355
+   * - setup repair
+     - 130
+     - 10
+     - 3,232
+     - 200
+     - 4,113
+     - 297
+   * - hold
+     - 0
+     - 0
+     - 0
+     - 0
+     - 3,813
+     - 250
+   * - taps
+     - 0
+     - 0
+     - 5,971
+     - 174
+     - 5,971
+     - 174
+   * - clock gates
+     - 600
+     - 157
+     - 600
+     - 157
+     - 600
+     - 157
+   * - other, no class
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - standard cells in all
+     - 65,670
+     - 12,057
+     - 78,633
+     - 12,664
+     - 85,382
+     - 13,857
+   * - utilization
+     -
+     - 59.3%
+     -
+     - 60.7%
+     -
+     - 63.6%
+
 The placed count and the utilization miss because the 128 reorder buffer
-lines, kept apart from the 96 tags for the sustained rate, take synthesis
-to 64,764 logic cells, and the layout adds 5,971 taps, 4,113 setup repair
-buffers, 3,813 hold cells, 3,561 repeaters and 3,160 clock buffers and
-gates. Both stand in signoff/pending, and the specification's section RTL
-freeze gives the breakdown.
+lines, kept apart from the 96 tags for the sustained rate, take the
+netlist to 59.3% of the core before a cell is placed. Placement adds the
+taps, the repeaters and most of the setup repair, 1.4 points after the
+resizing, and the clock tree, the hold cells and the later repair add 2.9
+points more. Both misses
+stand in signoff/pending, and the specification's section RTL freeze
+gives the breakdown.
 
 Failing inputs
 --------------
@@ -341,6 +518,9 @@ Each script was run once on a bad input from ``tests/scripts_fail/``.
    * - layout metrics
      - ``metrics_small.def``
      - five cells, four of them SLVT, in a small core
+   * - layout metrics at the floorplan
+     - ``metrics_floorplan_taps.def``
+     - the same five cells with two taps, given as a floorplan database
 
 ``tools/scan_shift.sh tests/scripts_fail/scan_enable_cut.v`` printed::
 
@@ -366,10 +546,21 @@ on the netlist of the power ratio section, printed::
    power ratio: virus 22.107 mW, sustained 27.680 mW, ratio 0.799 (target at least 1.15)
    power ratio: FAIL ratio 0.799 is below 1.15
 
-The metrics script on ``metrics_small.def`` printed::
+``make check-metrics SCRIPTS_ODB=tests/scripts_fail/metrics_small.def``
+printed, among the other classes at 0::
 
+   metrics: cells other, no class                    5       0.6 um2
+   metrics: cells standard cells in all              5       0.6 um2
    metrics: utilization                5.0%                     54% within 4 points        FAIL
    metrics: slvt_share                 80.0% (4 cells)          at most 32%                FAIL
    metrics: placed_cells               5                        about 50,000 (40,000 to 60,000) FAIL
+   metrics: unplaced                   0                        0                          PASS
+   metrics: clock_insertion and clock_skew  not measured, clk has no tree yet
    metrics: 3 FAIL
+   metrics: FAIL, exit 1
+
+``make check-metrics-floorplan
+SCRIPTS_FLOORPLAN_ODB=tests/scripts_fail/metrics_floorplan_taps.def``
+stopped with the script's error that the file holds 2 taps, so it is not
+a floorplan database, and printed ``metrics: FAIL, exit 1``.
 
