@@ -279,6 +279,20 @@ Changes to the plan
      - ``+test=sustained`` at 96 tags, the core bench's sustained phase,
        the pipeline model with tags apart from lines, and the sweep of
        packet heads in ``+test=latency``
+   * - The tag table entry of a packet's first line also holds the
+       packet's sequence number. The drain reads the entry at the start,
+       takes the QP, the last-packet flag and the sequence number from it,
+       and carries the header with the first beat. The line state keeps no
+       QP and no last-packet flag, and one 8-bit field holds the sequence
+       number on a packet's first line and the first line's number on the
+       others.
+     - The routed layout of release 1.2 filled 63.6% of the core against
+       54% within 4 points, and the line state held 8,296 of its 19,772
+       registers. The drain needs these fields only from the cycle after
+       the start, and no reader of the sequence number or the packet's
+       first line looks at a line where the field means the other.
+     - every bench run, with the same figures as before, the core bench,
+       and rows R17 to R24
 
 Review of the changes
 ---------------------
@@ -286,7 +300,11 @@ Review of the changes
 The changed plan was reviewed again from the requirements, the plan and
 the project's documents, before the units were joined. The last change in
 the table above, the separate tags and lines, came after that review and
-was reviewed on its own (rows R13 to R16).
+was reviewed on its own (rows R13 to R16). The move of the line state's
+packet fields to the tag table was reviewed on its plan, before its RTL,
+by working the drain's cases through it against the RTL of release 1.2
+and by a core bench run that compared, at every start, the tag table
+entry with what the drain sent (rows R17 to R24).
 
 .. list-table::
    :header-rows: 1
@@ -434,3 +452,76 @@ was reviewed on its own (rows R13 to R16).
      - The sweep keeps filler lines resident while their tags are freed,
        so heads also land on lines 96 to 127.
      - ``+test=latency``
+   * - R17
+     - A continued packet whose first fetch holds only the skipped beat
+       pops that fetch at once, which frees its line. When the packet's
+       first beat then waits for a credit, the line is allocated again and
+       its tag table entry written before the header is read in stage 1,
+       so the packet goes out with another packet's header. This is a
+       fault of release 1.2 that no run reached: at a credit limit of 1
+       with slow credit returns and unaligned READs at MTU 256 the PSN
+       came out 2 off and the engine stopped.
+     - serious
+     - The tag table is read at the start, and the header is held for the
+       packet.
+     - the core bench's stale header phase, which fails on the RTL of
+       release 1.2
+   * - R18
+     - A read enable taken from the start decision puts the register
+       file's enable and address pins at the end of the design's worst
+       path, with 50 ps of setup and the hold buffers of a macro input.
+     - moderate
+     - The register file is read at ``start_tag`` whenever a start can
+       happen (a pick, an offer or a packet in progress), and the data is
+       used only in the cycle after a start.
+     - timing after layout
+   * - R19
+     - The read data feeds ``context_qp``, the intake's address
+       multiplexer and the QP context macro in one cycle, a path from
+       macro to macro like the one of R11.
+     - moderate
+     - None in the RTL, because a register there would add a cycle to the
+       idle head-of-line beat, which is at its limit of 12 cycles. The
+       central column lies between the two macros, and the path is judged
+       by its slack after layout.
+     - timing after layout
+   * - R20
+     - Two header registers behind the packet register are one too many,
+       and the sequence number and the last-packet flag need no register.
+     - minor
+     - One packet register and one stage register hold the header. The
+       last-packet flag is the header's kind (LAST or ONLY), and the
+       sequence number is used straight from the read data.
+     - every bench run and the core bench's header checks
+   * - R21
+     - The core bench's fairness check, the formal contracts and the
+       follow proof's miter read the removed fields.
+     - moderate
+     - They are brought to the new fields in the same change.
+     - the core bench and the follow proof
+   * - R22
+     - The microarchitecture and the specification list the QP among the
+       line fields. The Murphi pipeline model already takes the QP and the
+       sequence number at the start, so it models the change and could
+       not have found R17.
+     - minor
+     - The documents and the models are brought in step.
+     - ``make model``
+   * - R23
+     - The QP and the last-packet flag alone save about 500 um2, 1.2
+       points of the core, so the utilization would stay near 62%.
+     - moderate
+     - R24 is taken as well, and the clock tree and the repair cells are
+       worked on in the layout. The utilization stays listed while it
+       misses.
+     - the metrics script at the floorplan, at placement and after
+       routing
+   * - R24
+     - The packet's first line needs only the sequence number, and every
+       other line only the first line's number, since each reader of
+       either tests ``packet_start``. One 8-bit field holds both and saves
+       896 registers with no change of latency.
+     - proposal
+     - Taken. The completion pick carries ``packet_start`` with each
+       group's winner and takes the winner's own number for a first line.
+     - every bench run, the core bench, the line proof
