@@ -73,7 +73,6 @@ module rre_core
   /* verilator lint_on UNUSEDSIGNAL */
 
   // allocation fields
-  logic [QP_WIDTH-1:0] alloc_qp;
   logic [SLOT_WIDTH-1:0] alloc_first_slot;
   logic [SLOT_WIDTH-1:0] alloc_last_slot;
   logic alloc_empty;
@@ -82,20 +81,17 @@ module rre_core
   logic [LINE_WIDTH-1:0] alloc_packet_head;
   logic [4:0] alloc_fetch_count;
   logic [7:0] alloc_sequence;
-  logic alloc_read_last;
   logic alloc_can_continue;
   logic alloc_extra_beat;
   logic alloc_double_end;
 
   // tag state
-  logic [LINE_COUNT-1:0][QP_WIDTH-1:0] tag_qp;
   logic [LINE_COUNT-1:0][SLOT_WIDTH-1:0] first_slot;
   logic [LINE_COUNT-1:0][SLOT_WIDTH-1:0] last_slot;
   logic [LINE_COUNT-1:0] empty;
   logic [LINE_COUNT-1:0] packet_start;
   logic [LINE_COUNT-1:0] packet_end;
   logic [LINE_COUNT-1:0][7:0] packet_sequence;
-  logic [LINE_COUNT-1:0] read_last;
   logic [LINE_COUNT-1:0] can_continue;
   logic [LINE_COUNT-1:0] extra_beat;
   logic [LINE_COUNT-1:0] double_end;
@@ -168,9 +164,7 @@ module rre_core
   logic [63:0] table_write_data;
   logic table_read_enable;
   logic [LINE_WIDTH-1:0] table_read_address;
-  /* verilator lint_off UNUSEDSIGNAL */
   logic [63:0] table_read_data;
-  /* verilator lint_on UNUSEDSIGNAL */
 
   logic issue_idle;
   logic drain_idle;
@@ -189,7 +183,6 @@ module rre_core
     .line_free_valid(free_valid),
     .free_line(free_line),
     .allocate(allocate),
-    .alloc_qp(alloc_qp),
     .alloc_first_slot(alloc_first_slot),
     .alloc_last_slot(alloc_last_slot),
     .alloc_empty(alloc_empty),
@@ -198,7 +191,6 @@ module rre_core
     .alloc_packet_head(alloc_packet_head),
     .alloc_fetch_count(alloc_fetch_count),
     .alloc_sequence(alloc_sequence),
-    .alloc_read_last(alloc_read_last),
     .alloc_can_continue(alloc_can_continue),
     .alloc_extra_beat(alloc_extra_beat),
     .alloc_double_end(alloc_double_end),
@@ -253,7 +245,6 @@ module rre_core
     .scan_en(scan_en),
     .alloc_valid(allocate),
     .alloc_tag(free_line),
-    .alloc_qp(alloc_qp),
     .alloc_first_slot(alloc_first_slot),
     .alloc_last_slot(alloc_last_slot),
     .alloc_empty(alloc_empty),
@@ -262,7 +253,6 @@ module rre_core
     .alloc_packet_head(alloc_packet_head),
     .alloc_fetch_count(alloc_fetch_count),
     .alloc_sequence(alloc_sequence),
-    .alloc_read_last(alloc_read_last),
     .alloc_can_continue(alloc_can_continue),
     .alloc_extra_beat(alloc_extra_beat),
     .alloc_double_end(alloc_double_end),
@@ -286,14 +276,12 @@ module rre_core
     .take_tag(take_tag),
     .in_use(in_use),
     .release_mask(release_mask),
-    .qp(tag_qp),
     .first_slot(first_slot),
     .last_slot(last_slot),
     .empty(empty),
     .packet_start(packet_start),
     .packet_end(packet_end),
     .packet_sequence(packet_sequence),
-    .read_last(read_last),
     .can_continue(can_continue),
     .extra_beat(extra_beat),
     .double_end(double_end),
@@ -431,14 +419,11 @@ module rre_core
     .credit_reset(credit_reset),
     .scan_en(scan_en),
     .in_use(in_use),
-    .qp(tag_qp),
     .first_slot(first_slot),
     .last_slot(last_slot),
     .empty(empty),
     .packet_start(packet_start),
     .packet_end(packet_end),
-    .packet_sequence(packet_sequence),
-    .read_last(read_last),
     .can_continue(can_continue),
     .extra_beat(extra_beat),
     .double_end(double_end),
@@ -473,7 +458,7 @@ module rre_core
     .east_data(east_data),
     .table_read_enable(table_read_enable),
     .table_read_address(table_read_address),
-    .table_read_data(table_read_data[$bits(packet_header_t)-1:0]),
+    .table_read_data(table_read_data),
     .readback_valid(readback_valid),
     .readback_ready(readback_ready),
     .readback(readback),

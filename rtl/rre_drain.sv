@@ -10,14 +10,11 @@ module rre_drain
 
   // tag state
   input logic [LINE_COUNT-1:0] in_use,
-  input logic [LINE_COUNT-1:0][QP_WIDTH-1:0] qp,
   input logic [LINE_COUNT-1:0][SLOT_WIDTH-1:0] first_slot,
   input logic [LINE_COUNT-1:0][SLOT_WIDTH-1:0] last_slot,
   input logic [LINE_COUNT-1:0] empty,
   input logic [LINE_COUNT-1:0] packet_start,
   input logic [LINE_COUNT-1:0] packet_end,
-  input logic [LINE_COUNT-1:0][7:0] packet_sequence,
-  input logic [LINE_COUNT-1:0] read_last,
   input logic [LINE_COUNT-1:0] can_continue,
   input logic [LINE_COUNT-1:0] extra_beat,
   input logic [LINE_COUNT-1:0] double_end,
@@ -60,7 +57,7 @@ module rre_drain
   // tag table
   output logic table_read_enable,
   output logic [LINE_WIDTH-1:0] table_read_address,
-  input logic [$bits(packet_header_t)-1:0] table_read_data,
+  input table_entry_t table_read_data,
 
   // intake
   input logic readback_valid,
@@ -86,8 +83,6 @@ module rre_drain
 );
 
   // reads by tag, padded to every tag number
-  logic [LINE_SPACE-1:0] read_last_all;
-  assign read_last_all = LINE_SPACE'(read_last);
   logic [LINE_SPACE-1:0] extra_beat_all;
   assign extra_beat_all = LINE_SPACE'(extra_beat);
   logic [LINE_SPACE-1:0] double_end_all;
@@ -122,10 +117,6 @@ module rre_drain
   assign packet_end_all = LINE_SPACE'(packet_end);
   logic [LINE_SPACE-1:0] empty_all;
   assign empty_all = LINE_SPACE'(empty);
-  logic [LINE_SPACE-1:0][QP_WIDTH-1:0] qp_all;
-  assign qp_all = (LINE_SPACE*QP_WIDTH)'(qp);
-  logic [LINE_SPACE-1:0][8-1:0] packet_sequence_all;
-  assign packet_sequence_all = (LINE_SPACE*8)'(packet_sequence);
 
   // fetch being read
   logic current_valid;
@@ -140,17 +131,14 @@ module rre_drain
   logic present_next;
   logic pop_deferred;
   logic [LINE_WIDTH-1:0] deferred_tag;
-  logic [QP_WIDTH-1:0] deferred_qp;
   logic skip_head;
 
   // packet being read
-  logic [LINE_WIDTH-1:0] head_tag;
-  logic [QP_WIDTH-1:0] packet_qp;
-  logic [7:0] packet_number;
+  packet_header_t packet_header;
+  packet_header_t header_now;
   logic packet_first;
   logic packet_continued;
   logic packet_error;
-  logic packet_read_last;
   logic context_done;
   logic free_first;
   logic packet_double_end;
@@ -226,7 +214,6 @@ module rre_drain
   logic stage1_continued;
   logic stage1_readback;
   logic stage1_flush;
-  logic [LINE_WIDTH-1:0] stage1_head;
   logic stage2_valid;
   logic stage2_start;
   logic stage2_end;
@@ -242,6 +229,7 @@ module rre_drain
   logic stage3_east;
   logic stage3_readback;
   logic stage3_flush;
+  packet_header_t stage2_header;
   packet_header_t stage3_header;
   readback_t held_readback;
   logic output_clk;
@@ -391,11 +379,7 @@ module rre_drain
         current_packet_end <= packet_end_all[start_tag];
         current_empty <= empty_all[start_tag];
       end
-      head_tag <= start_tag;
-      packet_qp <= qp_all[start_tag];
-      packet_number <= packet_sequence_all[start_tag];
       packet_continued <= skip;
-      packet_read_last <= read_last_all[start_tag];
       free_first <= (extra_beat_all[start_tag] || double_end_all[start_tag]) && !skip;
       packet_double_end <= double_end_all[start_tag];
       // After a skipped head, or a start from the offer, the follow is
@@ -459,14 +443,32 @@ module rre_drain
     end
   end
 
+  // Read the tag table entry of the packet that may start
+  // The register file is read at start_tag whenever a start can happen, so
+  // that its pins do not wait for the start decision. The entry of a start
+  // arrives in the next cycle, the first in which the context request, a
+  // pop or the oldest pointer uses it, and its header is held for the rest
+  // of the packet.
+  assign table_read_enable = pick_valid || offer_valid || current_valid;
+  assign table_read_address = start_tag;
+  assign header_now = started_valid ? table_read_data.header : packet_header;
+
+  always_ff @(posedge clk) begin
+    if (started_valid) begin
+      packet_header <= table_read_data.header;
+    end
+  end
+
   // QP context request, once per packet before its first beat
   assign context_valid = current_valid && !context_done;
-  assign context_qp = packet_qp;
-  assign context_last = packet_read_last;
+  assign context_qp = header_now.qp;
+  assign context_last = header_now.kind == RSP_LAST || header_now.kind == RSP_ONLY;
 
   // pops and bank reads
   assign pop_valid = (fire && fetch_done) || pop_deferred;
-  assign pop_qp = pop_deferred ? deferred_qp : packet_qp;
+  // A deferred pop belongs to the packet in progress, because that packet
+  // cannot finish while the pop waits.
+  assign pop_qp = header_now.qp;
   assign pop_tag = pop_deferred ? deferred_tag : current_tag;
 
   always_ff @(posedge clk) begin
@@ -482,7 +484,6 @@ module rre_drain
   always_ff @(posedge clk) begin
     if (start && skip_head) begin
       deferred_tag <= start_tag;
-      deferred_qp <= qp_all[start_tag];
     end
   end
 
@@ -496,7 +497,7 @@ module rre_drain
     end
   end
 
-  assign started_sequence = packet_number;
+  assign started_sequence = table_read_data.sequence_number;
   assign read_valid = fire && !current_empty;
   assign read_bank = current_bank;
   assign read_row = {current_tag, current_slot[2]};
@@ -617,7 +618,6 @@ module rre_drain
       stage1_continued <= packet_continued;
       stage1_readback <= readback_fire;
       stage1_flush <= flush_fire;
-      stage1_head <= head_tag;
     end
   end
 
@@ -628,10 +628,6 @@ module rre_drain
     end
   end
 
-  // The header is read from the tag table in stage 1 and arrives with
-  // the data in stage 2.
-  assign table_read_enable = stage1_valid && stage1_start && !stage1_readback;
-  assign table_read_address = stage1_head;
 
   // stage 2, the data is in the bank's read port
   always_ff @(posedge clk) begin
@@ -651,6 +647,15 @@ module rre_drain
       stage2_continued <= stage1_continued;
       stage2_readback <= stage1_readback;
       stage2_flush <= stage1_flush;
+    end
+  end
+
+  // Take the header with the first beat
+  // The packet register still holds it in this cycle, but the next packet's
+  // entry can replace it before the beat reaches stage 3.
+  always_ff @(posedge clk) begin
+    if (stage1_valid && stage1_start) begin
+      stage2_header <= packet_header;
     end
   end
 
@@ -679,7 +684,7 @@ module rre_drain
         stage3_header.rotation <= '0;
         stage3_header.continued <= 1'b0;
       end else if (stage2_start) begin
-        stage3_header <= packet_header_t'(table_read_data);
+        stage3_header <= stage2_header;
         stage3_header.continued <= stage2_continued;
       end
     end
@@ -744,5 +749,11 @@ module rre_drain
 
   a_take_free: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !take_valid || (in_use_all[take_tag] && !draining_all[take_tag]));
+
+  a_start_reads_entry: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    !start || (in_use_all[start_tag] && packet_start_all[start_tag]));
+
+  a_deferred_pop_own_packet: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    !pop_deferred || (current_valid && !start));
 
 endmodule

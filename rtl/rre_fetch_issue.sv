@@ -21,7 +21,6 @@ module rre_fetch_issue
   output logic allocate,
 
   // tag state at allocation
-  output logic [QP_WIDTH-1:0] alloc_qp,
   output logic [SLOT_WIDTH-1:0] alloc_first_slot,
   output logic [SLOT_WIDTH-1:0] alloc_last_slot,
   output logic alloc_empty,
@@ -30,7 +29,6 @@ module rre_fetch_issue
   output logic [LINE_WIDTH-1:0] alloc_packet_head,
   output logic [4:0] alloc_fetch_count,
   output logic [7:0] alloc_sequence,
-  output logic alloc_read_last,
   output logic alloc_can_continue,
   output logic alloc_extra_beat,
   output logic alloc_double_end,
@@ -125,7 +123,7 @@ module rre_fetch_issue
   logic [AR_WIDTH-1:0] ar_push_data;
   logic [AR_WIDTH-1:0] ar_entry;
   logic [31:0] remaining_after;
-  packet_header_t table_header;
+  table_entry_t table_entry;
 
   assign read_ready = (state == IDLE) && core_ready;
 
@@ -284,7 +282,6 @@ module rre_fetch_issue
   // tag, line, line state and list append
   assign allocate = go;
   assign tag_allocate = go && !prepared_empty;
-  assign alloc_qp = read_qp;
   assign alloc_first_slot = prepared_first_slot;
   assign alloc_last_slot = prepared_last_slot;
   assign alloc_empty = prepared_empty;
@@ -293,7 +290,6 @@ module rre_fetch_issue
   assign alloc_packet_head = prepared_packet_start ? free_line : head;
   assign alloc_fetch_count = prepared_fetch_count;
   assign alloc_sequence = sequence_count;
-  assign alloc_read_last = prepared_read_last;
   assign alloc_can_continue = prepared_can_continue;
   assign alloc_extra_beat = prepared_extra_beat;
   assign alloc_double_end = prepared_double_end;
@@ -304,18 +300,19 @@ module rre_fetch_issue
   assign append_packet_end = prepared_packet_end;
   assign append_head = alloc_packet_head;
 
-  // header kept in the tag table for the drain
+  // header and packet fields kept in the tag table for the drain
   always_comb begin
-    table_header = '0;
-    table_header.kind = prepared_kind;
-    table_header.psn = read_psn;
-    table_header.length = prepared_length;
-    table_header.qp = read_qp;
-    table_header.rotation = read_address[4:0];
+    table_entry = '0;
+    table_entry.sequence_number = sequence_count;
+    table_entry.header.kind = prepared_kind;
+    table_entry.header.psn = read_psn;
+    table_entry.header.length = prepared_length;
+    table_entry.header.qp = read_qp;
+    table_entry.header.rotation = read_address[4:0];
   end
 
   assign table_write_enable = go && prepared_packet_start;
-  assign table_write_data = 64'(table_header);
+  assign table_write_data = 64'(table_entry);
 
   // Read address pin register with one spare entry behind it. Only the
   // pin register depends on axi_arready, and fetch issue sees the spare

@@ -83,6 +83,13 @@ package rre_pkg;
     logic continued;
   } packet_header_t;
 
+  // tag table entry of a packet's first line
+  typedef struct packed {
+    logic [1:0] spare;
+    logic [7:0] sequence_number;
+    packet_header_t header;
+  } table_entry_t;
+
   // QP context fields that the segmenter needs for a packet
   typedef struct packed {
     logic [23:0] destination_qp;

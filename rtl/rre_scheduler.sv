@@ -81,7 +81,8 @@ module rre_scheduler
   // no candidate left.
   always_comb begin
     for (int tag = 0; tag < LINE_COUNT; tag++) begin
-      oldest_match[tag] = (packet_sequence[tag] == oldest_sequence) && (empty[tag] || beat_valid[tag][first_slot[tag]]);
+      oldest_match[tag] = packet_start[tag] && (packet_sequence[tag] == oldest_sequence)
+        && (empty[tag] || beat_valid[tag][first_slot[tag]]);
     end
   end
 

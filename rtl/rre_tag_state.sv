@@ -10,7 +10,6 @@ module rre_tag_state
   // allocation by fetch issue
   input logic alloc_valid,
   input logic [LINE_WIDTH-1:0] alloc_tag,
-  input logic [QP_WIDTH-1:0] alloc_qp,
   input logic [SLOT_WIDTH-1:0] alloc_first_slot,
   input logic [SLOT_WIDTH-1:0] alloc_last_slot,
   input logic alloc_empty,
@@ -19,7 +18,6 @@ module rre_tag_state
   input logic [LINE_WIDTH-1:0] alloc_packet_head,
   input logic [4:0] alloc_fetch_count,
   input logic [7:0] alloc_sequence,
-  input logic alloc_read_last,
   input logic alloc_can_continue,
   input logic alloc_extra_beat,
   input logic alloc_double_end,
@@ -53,14 +51,12 @@ module rre_tag_state
   output logic [LINE_COUNT-1:0] release_mask,
 
   // state seen by the scheduler, the drain and the fill
-  output logic [LINE_COUNT-1:0][QP_WIDTH-1:0] qp,
   output logic [LINE_COUNT-1:0][SLOT_WIDTH-1:0] first_slot,
   output logic [LINE_COUNT-1:0][SLOT_WIDTH-1:0] last_slot,
   output logic [LINE_COUNT-1:0] empty,
   output logic [LINE_COUNT-1:0] packet_start,
   output logic [LINE_COUNT-1:0] packet_end,
   output logic [LINE_COUNT-1:0][7:0] packet_sequence,
-  output logic [LINE_COUNT-1:0] read_last,
   output logic [LINE_COUNT-1:0] can_continue,
   output logic [LINE_COUNT-1:0] extra_beat,
   output logic [LINE_COUNT-1:0] double_end,
@@ -79,21 +75,24 @@ module rre_tag_state
   localparam int GROUP_COUNT = (LINE_COUNT + GROUP_SIZE - 1) / GROUP_SIZE;
   localparam int PADDED_COUNT = GROUP_COUNT * GROUP_SIZE;
 
-  logic [LINE_COUNT-1:0][LINE_WIDTH-1:0] packet_head;
+  logic [LINE_COUNT-1:0][7:0] order;
   logic [LINE_COUNT-1:0][4:0] pending;
   logic [LINE_COUNT-1:0] complete_seen;
   logic [LINE_COUNT-1:0] released;
   logic [SLOT_COUNT-1:0] alloc_slot_mask;
 
   logic [PADDED_COUNT-1:0] complete;
-  logic [PADDED_COUNT-1:0][LINE_WIDTH-1:0] head_padded;
+  logic [PADDED_COUNT-1:0][7:0] order_padded;
+  logic [PADDED_COUNT-1:0] start_padded;
   logic [PADDED_COUNT-1:0] winner_mask;
   logic [GROUP_COUNT-1:0] group_any;
   logic [GROUP_COUNT-1:0][3:0] group_index;
   logic [GROUP_COUNT-1:0][LINE_WIDTH-1:0] group_head;
+  logic [GROUP_COUNT-1:0] group_start;
   logic [GROUP_COUNT-1:0] group_any_q;
   logic [GROUP_COUNT-1:0][3:0] group_index_q;
   logic [GROUP_COUNT-1:0][LINE_WIDTH-1:0] group_head_q;
+  logic [GROUP_COUNT-1:0] group_start_q;
   logic winner_valid;
   logic [LINE_WIDTH-1:0] winner_tag;
   logic [LINE_WIDTH-1:0] winner_head;
@@ -117,15 +116,12 @@ module rre_tag_state
     logic alloc_clk;
     logic link_clk;
     logic count_clk;
-    logic [QP_WIDTH-1:0] tag_qp;
     logic [SLOT_WIDTH-1:0] tag_first_slot;
     logic [SLOT_WIDTH-1:0] tag_last_slot;
     logic tag_empty;
     logic tag_packet_start;
     logic tag_packet_end;
-    logic [LINE_WIDTH-1:0] tag_packet_head;
-    logic [7:0] tag_sequence;
-    logic tag_read_last;
+    logic [7:0] tag_order;
     logic tag_can_continue;
     logic tag_extra_beat;
     logic tag_double_end;
@@ -158,15 +154,15 @@ module rre_tag_state
     );
 
     always_ff @(posedge alloc_clk) begin
-      tag_qp <= alloc_qp;
       tag_first_slot <= alloc_first_slot;
       tag_last_slot <= alloc_last_slot;
       tag_empty <= alloc_empty;
       tag_packet_start <= alloc_packet_start;
       tag_packet_end <= alloc_packet_end;
-      tag_packet_head <= alloc_packet_head;
-      tag_sequence <= alloc_sequence;
-      tag_read_last <= alloc_read_last;
+      // A packet's first line keeps the packet's sequence number, and every
+      // other line the packet's first line. Readers of either test
+      // packet_start.
+      tag_order <= alloc_packet_start ? alloc_sequence : 8'(alloc_packet_head);
       tag_can_continue <= alloc_can_continue;
       tag_extra_beat <= alloc_extra_beat;
       tag_double_end <= alloc_double_end;
@@ -180,15 +176,13 @@ module rre_tag_state
       tag_pending <= allocated ? alloc_fetch_count : tag_pending - 1'b1;
     end
 
-    assign qp[tag] = tag_qp;
     assign first_slot[tag] = tag_first_slot;
     assign last_slot[tag] = tag_last_slot;
     assign empty[tag] = tag_empty;
     assign packet_start[tag] = tag_packet_start;
     assign packet_end[tag] = tag_packet_end;
-    assign packet_head[tag] = tag_packet_head;
-    assign packet_sequence[tag] = tag_sequence;
-    assign read_last[tag] = tag_read_last;
+    assign order[tag] = tag_order;
+    assign packet_sequence[tag] = tag_order;
     assign can_continue[tag] = tag_can_continue;
     assign extra_beat[tag] = tag_extra_beat;
     assign double_end[tag] = tag_double_end;
@@ -258,11 +252,13 @@ module rre_tag_state
   // count a fetch once every slot it holds is written
   always_comb begin
     complete = '0;
-    head_padded = '0;
+    order_padded = '0;
+    start_padded = '0;
     for (int tag = 0; tag < LINE_COUNT; tag++) begin
       complete[tag] = in_use[tag] && !complete_seen[tag] && !winner_mask[tag]
         && (beat_valid[tag] == '1);
-      head_padded[tag] = packet_head[tag];
+      order_padded[tag] = order[tag];
+      start_padded[tag] = packet_start[tag];
       pending_zero[tag] = pending[tag] == '0;
     end
   end
@@ -273,11 +269,13 @@ module rre_tag_state
       group_any[group] = 1'b0;
       group_index[group] = '0;
       group_head[group] = '0;
+      group_start[group] = 1'b0;
       for (int bit_index = GROUP_SIZE - 1; bit_index >= 0; bit_index--) begin
         if (complete[group * GROUP_SIZE + bit_index]) begin
           group_any[group] = 1'b1;
           group_index[group] = 4'(bit_index);
-          group_head[group] = head_padded[group * GROUP_SIZE + bit_index];
+          group_head[group] = order_padded[group * GROUP_SIZE + bit_index][LINE_WIDTH-1:0];
+          group_start[group] = start_padded[group * GROUP_SIZE + bit_index];
         end
       end
     end
@@ -294,6 +292,7 @@ module rre_tag_state
   always_ff @(posedge clk) begin
     group_index_q <= group_index;
     group_head_q <= group_head;
+    group_start_q <= group_start;
   end
 
   // second stage over the groups
@@ -305,7 +304,8 @@ module rre_tag_state
       if (group_any_q[group]) begin
         winner_valid = 1'b1;
         winner_tag = LINE_WIDTH'(group * GROUP_SIZE) | LINE_WIDTH'(group_index_q[group]);
-        winner_head = group_head_q[group];
+        winner_head = group_start_q[group] ? LINE_WIDTH'(group * GROUP_SIZE) | LINE_WIDTH'(group_index_q[group])
+          : group_head_q[group];
       end
     end
     winner_mask = '0;

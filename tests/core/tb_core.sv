@@ -939,6 +939,15 @@ module tb_core;
   // pass it at most twice, once in the current round and once in the next.
   int passed_over [LINE_COUNT][QP_COUNT];
   int worst_passed;
+  int line_qp [LINE_COUNT];
+
+  // record each line's QP as fetch issue appends it
+  always @(posedge clk) begin
+    if (u_core.append_valid && u_core.append_ready) begin
+      line_qp[u_core.append_tag] = int'(u_core.append_qp);
+    end
+  end
+
   always @(posedge clk) begin
     if (reset) begin
       foreach (passed_over[tag, qp]) begin
@@ -952,7 +961,7 @@ module tb_core;
           end
         end else if (u_core.offer_take) begin
           int qp;
-          qp = int'(u_core.tag_qp[u_core.offer_tag]);
+          qp = line_qp[u_core.offer_tag];
           passed_over[tag][qp]++;
           if (passed_over[tag][qp] > worst_passed) begin
             worst_passed = passed_over[tag][qp];
