@@ -159,6 +159,25 @@ set macros {}
 foreach iterm $::macro_clock_pins {
   lassign [$iterm getAvgXY] found pin_x pin_y
   set candidates [trunk_candidates $trunks $pin_x $pin_y $floor $delay_cells]
+  # Fall back on the four nearest trunks
+  # Between two levels of the register tree a pin can find no trunk in its
+  # window, as the tag table's neighbour did once the line state shrank (153
+  # and 270 ps trunks for a floor of 287 ps). The timing below then keeps the
+  # candidate that comes in time, or else the latest.
+  if { [llength $candidates] == 0 } {
+    set near {}
+    foreach trunk $trunks {
+      lassign $trunk net arrival x y
+      lappend near [list $net [expr { double(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu }]]
+    }
+    foreach trunk [lrange [lsort -real -index 1 $near] 0 3] {
+      lassign $trunk net distance
+      foreach master $delay_cells {
+        lappend candidates [list $net $distance $master]
+      }
+    }
+    puts "Clock repair: no trunk in the window of [[$iterm getInst] getName], trying the four nearest"
+  }
   if { [llength $candidates] == 0 } {
     utl::error FLW 973 "Clock repair: no trunk net reaches [[$iterm getInst] getName] in time"
   }
