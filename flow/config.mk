@@ -86,6 +86,7 @@ export CTS_ARGS = -max_skew 50 -sink_clustering_size 24 -sink_clustering_max_dia
 # rather than inside the tree step.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
+export SCAN_REORDER_TCL = $(FLOW_DIR)/scan_reorder.tcl
 # Extracted wires read hold about 5 ps worse at the fast corner than the
 # estimate, so a margin of 15 ps leaves about 10 ps at sign-off.
 export HOLD_SLACK_MARGIN = 15

@@ -348,6 +348,9 @@ report_clock_latency
 report_clock_skew -setup
 report_clock_skew -hold
 
+# Order the scan chains by leaf net before hold repair
+source $::env(SCAN_REORDER_TCL)
+
 # Repair setup, then hold, at both corners
 # The platform bars the kit's delay cells (HB*xp67) from every repair. Hold
 # repair alone gets them here, because one HB4xp67 holds a path as long as two
