@@ -1,24 +1,9 @@
 # Hand-off views of one corner
 
-set platform [file join $::env(FLOW_HOME) platforms asap7]
 set out $::env(HANDOFF_DIR)
 set work [file join $out work]
-set corner $::env(HANDOFF_CORNER)
-set corner_code [dict get {slow SS typical TT fast FF} $corner]
-set macros {fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeregfile_128x64}
-
-# Read the cells of this corner alone
-# A standard-cell library goes first, because the first library read sets
-# the model's units (ps and fF). The macros have a typical view only.
-puts "Hand-off: $corner corner"
-foreach flavor {RVT LVT SLVT} {
-  foreach lib [lsort [glob [file join $platform lib NLDM asap7sc7p5t_*_${flavor}_${corner_code}_nldm_*.lib*]]] {
-    read_liberty $lib
-  }
-}
-foreach macro $macros {
-  read_liberty [file join $platform lib NLDM $macro.lib]
-}
+puts "Hand-off: $::env(HANDOFF_CORNER) corner"
+source [file join [file dirname [info script]] handoff_cells.tcl]
 read_db $::env(HANDOFF_ODB)
 
 # Extract the wires
