@@ -8,7 +8,7 @@ SYNTH_DIR = $(BUILD)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/rre.v
 SYNTH_SDC = $(SYNTH_DIR)/rre.sdc
 
-.PHONY: all synth equiv model bench early ci ci-signoff ci-equiv ci-early ci-floorplan signoff handoff ir-report
+.PHONY: all synth equiv model bench early ci ci-signoff ci-equiv ci-early ci-floorplan signoff handoff handoff-sdc-check ir-report
 
 all: synth
 
@@ -79,6 +79,7 @@ HANDOFF_DIR = $(BUILD)/handoff
 HANDOFF_LAYOUT ?= layout-final
 HANDOFF_ODB = $(LAYOUT_RESULTS)/6_final.odb
 HANDOFF_CORNERS = slow typical fast
+HANDOFF_MODES = func shift mbist
 HANDOFF_RUN = FLOW_HOME=$(FLOW_HOME) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_ODB=$(HANDOFF_ODB) \
   HANDOFF_SDC=$(HANDOFF_DIR)/work/views.sdc HANDOFF_SHIFT_SDC=constraints/shift.sdc \
   $(LAYOUT_TOOL) -no_splash -threads 1 -exit
@@ -90,7 +91,6 @@ handoff: $(HANDOFF_LAYOUT)
 	@rm -rf $(HANDOFF_DIR)
 	@mkdir -p $(HANDOFF_DIR)/work $(HANDOFF_DIR)/ir
 	cp $(LAYOUT_RESULTS)/6_final.gds $(HANDOFF_DIR)/rre.gds
-	cp constraints/func.sdc constraints/shift.sdc constraints/mbist.sdc $(HANDOFF_DIR)/
 	grep -v '^set_driving_cell' constraints/func.sdc > $(HANDOFF_DIR)/work/views.sdc
 	@for corner in $(HANDOFF_CORNERS); do \
 	  echo "Hand-off: writing the $$corner parasitics and timing model"; \
@@ -111,6 +111,15 @@ handoff: $(HANDOFF_LAYOUT)
 	  test $$status -eq 0 && grep -q "^Hand-off: $$corner model check pass" $(HANDOFF_DIR)/work/$$corner.check.log \
 	    || { echo "Hand-off: the $$corner model does not match the layout"; exit 1; }; \
 	done
+	@for mode in $(HANDOFF_MODES); do \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    log=$(HANDOFF_DIR)/work/$$mode.$$corner.sdc.log; \
+	    HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_MODE_SDC=constraints/$$mode.sdc \
+	      $(HANDOFF_RUN) scripts/handoff_sdc.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	    grep "^Hand-off:" $$log | grep -v "constraints at"; \
+	    $(MAKE) --no-print-directory handoff-sdc-check HANDOFF_CHECK_MODE=$$mode HANDOFF_CHECK_CORNER=$$corner || exit 1; \
+	  done; \
+	done
 	tclsh scripts/handoff_tap.tcl rtl doc/interface.rst constraints/mbist.sdc $(HANDOFF_DIR)/rre_test.txt
 	@if [ -d $(BUILD)/signoff/ir ]; then \
 	  cp $(BUILD)/signoff/ir/*.csv $(HANDOFF_DIR)/ir/ && echo "Hand-off: IR maps of the last sign-off run in $(BUILD)/signoff"; \
@@ -119,7 +128,28 @@ handoff: $(HANDOFF_LAYOUT)
 	fi
 	@$(handoff_sums)
 	@echo "Hand-off: views in $(HANDOFF_DIR), checksums in $(HANDOFF_DIR)/SHA256SUMS"
-	@echo "Hand-off: to renew the committed views, copy rre.lef, rre_*.lib, rre_scan.txt and rre_test.txt to views/"
+	@echo "Hand-off: to renew the committed views, copy rre.lef, rre_*.lib, rre_*.sdc, rre_scan.txt and rre_test.txt to views/"
+
+# Check one mode's written constraints at one corner against the project's,
+# each read with the hand-off netlist in a session of its own
+HANDOFF_CHECK_MODE ?= func
+HANDOFF_CHECK_CORNER ?= slow
+HANDOFF_CHECK_SDC ?= $(HANDOFF_DIR)/rre_$(HANDOFF_CHECK_MODE)_$(HANDOFF_CHECK_CORNER).sdc
+handoff_check_run = HANDOFF_MODE=$(HANDOFF_CHECK_MODE) HANDOFF_CORNER=$(HANDOFF_CHECK_CORNER) $(HANDOFF_RUN) \
+  scripts/handoff_sdc_check.tcl > $(HANDOFF_DIR)/work/$(HANDOFF_CHECK_MODE).$(HANDOFF_CHECK_CORNER).$(1).log 2>&1
+
+handoff-sdc-check:
+	@test -f $(HANDOFF_DIR)/rre.v || { echo "Hand-off: no hand-off netlist in $(HANDOFF_DIR)"; exit 1; }
+	@HANDOFF_CHECK_KIND=project HANDOFF_CHECK_SDC=constraints/$(HANDOFF_CHECK_MODE).sdc $(call handoff_check_run,project) \
+	  || { grep "^Hand-off:" $(HANDOFF_DIR)/work/$(HANDOFF_CHECK_MODE).$(HANDOFF_CHECK_CORNER).project.log; \
+	       echo "Hand-off: the project's $(HANDOFF_CHECK_MODE) constraints could not be timed"; exit 1; }
+	@HANDOFF_CHECK_KIND=written HANDOFF_CHECK_SDC=$(HANDOFF_CHECK_SDC) $(call handoff_check_run,written); \
+	  status=$$?; \
+	  grep "^Hand-off:" $(HANDOFF_DIR)/work/$(HANDOFF_CHECK_MODE).$(HANDOFF_CHECK_CORNER).written.log | grep -v "constraints .*sdc$$"; \
+	  test $$status -eq 0 \
+	    && grep -q "^Hand-off: $(HANDOFF_CHECK_MODE) $(HANDOFF_CHECK_CORNER) constraints check pass" \
+	       $(HANDOFF_DIR)/work/$(HANDOFF_CHECK_MODE).$(HANDOFF_CHECK_CORNER).written.log \
+	    || { echo "Hand-off: $(HANDOFF_CHECK_SDC) fails the check against the project's constraints"; exit 1; }
 
 # IR drop maps, power by class and the run with one bump a rail left out,
 # from the last sign-off run
