@@ -25,3 +25,8 @@ built = "build/handoff/rre_scan.txt"
 [[rebuilt]]
 committed = "views/rre_test.txt"
 built = "build/handoff/rre_test.txt"
+
+# constraints of each mode and corner with the clock references resolved
+[[rebuilt]]
+committed = "views/rre_*.sdc"
+built = "build/handoff/rre_*.sdc"
