@@ -24,7 +24,7 @@ Hand-off views
 ``LAYOUT_VARIANT`` names) into ``build/handoff``. It runs the layout flow
 first; give ``HANDOFF_LAYOUT=`` to take the layout as it stands.
 ``make signoff`` builds the views before its sign-off run, and the
-sign-off's ``rebuilt`` check then compares the six small views committed
+sign-off's ``rebuilt`` check then compares the small views committed
 in ``views/`` with the ones just built. The large files are not
 committed. Their sums are in ``build/handoff/SHA256SUMS``.
 
@@ -51,9 +51,11 @@ committed. Their sums are in ``build/handoff/SHA256SUMS``.
    * - ``rre_slow.spef``, ``rre_typical.spef``, ``rre_fast.spef``
      - parasitics of each corner
      - no
-   * - ``func.sdc``, ``shift.sdc``, ``mbist.sdc``
-     - constraints of the three modes
-     - no
+   * - ``rre_func_slow.sdc`` and the other eight of each mode (``func``,
+       ``shift``, ``mbist``) and corner
+     - constraints of each mode at each corner, with the clock references
+       written out (see Constraints)
+     - ``views/``
    * - ``rre_scan.txt``
      - scan chains and shift constraints
      - ``views/rre_scan.txt``
@@ -81,9 +83,7 @@ block's cell delays as to your own. Its setup and hold checks already
 include the block's 5% derate. The port budgets are not part of the model
 and stay in the mode constraints. The resets have a setup check against
 ``clk`` and no hold check in the model, in place of the constraints'
-bound of one clock period. Note that the three mode constraints source
-the sign-off tool's ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, so
-you need that file or your own equivalent to read them.
+bound of one clock period.
 
 Every model is checked against the layout it came from. The layout is
 timed flat with each data port given a zero delay against its clock, no
@@ -175,10 +175,173 @@ takes done into ``tck``, and then polls done.
 
 The committed views must come from the final layout. After the last
 layout run, run ``make handoff``, copy ``rre.lef``, ``rre_*.lib``,
-``rre_scan.txt`` and ``rre_test.txt`` from ``build/handoff`` to
-``views/`` and commit them. Each session runs on one thread, so a rebuild
-of the same layout gives the same files: the small views of the release
-run, built in a clean clone, are byte-equal to those in views/.
+``rre_*.sdc``, ``rre_scan.txt`` and ``rre_test.txt`` from
+``build/handoff`` to ``views/`` and commit them. Each session runs on one
+thread, so a rebuild of the same layout gives the same files. The small
+views of the release run, built in a clean clone, were byte-equal to
+those in views/. The constraint files were added afterwards from the same
+layout, and a second run of their sessions wrote them byte for byte again.
+
+Constraints
+-----------
+
+Read the block's constraints from ``views/rre_MODE_CORNER.sdc``, one file
+for each of the modes ``func``, ``shift`` and ``mbist`` at the corners
+``slow``, ``typical`` and ``fast``. Take the file of the corner that you
+time. Each file is the mode's constraints from ``constraints/`` with the
+clock reference written out, so it reads without any file of the
+sign-off tool. The project's own mode constraints source
+``/opt/signoff/sdc.tcl``, whose ``at_mean_arrival`` looks for the register
+clock pin nearest the mean clock arrival in the session that reads them,
+and counts every port budget from that pin with ``-reference_pin``. It
+also propagates the clocks.
+
+``make handoff`` makes the same choice on the final layout, in a session
+of its own for each mode and corner with that corner's Liberty and SPEF.
+Every clock pin of a rising-edge register counts with its arrival midway
+between the early and late arrival. The kit's SRAM views are not marked
+as macros, so their clock pins count as well, as they do for
+``at_mean_arrival`` in the layout tool. The pin nearest the mean is
+written into the file, and ``set_propagated_clock [all_clocks]`` takes the
+place of the ``source`` line. A comment above each reference gives the
+mean and the pin's distance from it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` mean
+     - ``clk`` reference pin
+     - ``tck`` mean
+     - ``tck`` reference pin
+   * - slow
+     - 292.0 ps
+     - ``u_core.u_tag_state.g_tag[62].tag_last_slot[1]$_DFF_P_/CLK``
+     - 166.5 ps
+     - ``u_tap.status_shift[5]$_DFFE_PN0P_/CLK``
+   * - typical
+     - 230.5 ps
+     - ``u_core.u_tag_state.g_tag[17].tag_double_end$_DFF_P_/CLK``
+     - 135.6 ps
+     - ``u_tap.status_shift[5]$_DFFE_PN0P_/CLK``
+   * - fast
+     - 198.3 ps
+     - ``u_intake.fifo_data[3][11]$_DFFE_PP_/CLK``
+     - 119.1 ps
+     - ``u_tap.status_shift[5]$_DFFE_PN0P_/CLK``
+
+The pins are those of ``make handoff`` on the layout of run
+signoff-84dfc51, and every mode chose the same ones. Each pin is within
+0.11 ps of the mean, and the means are taken over the 19,752 ``clk`` and
+24 ``tck`` pins. The pin is written rather than a latency because the
+pin's place in the tree matters as well as its arrival. The timer credits
+back the common part of the pin's clock path and the clock path of the
+register at the other end of a port path, so a pin elsewhere in the tree
+with the same arrival moves port slack by several picoseconds. For the
+same reason a single file cannot stand for all three corners.
+
+``make handoff`` then checks each written file against the project's
+constraints. The two are read, each in a new session of the layout tool,
+with the hand-off netlist ``rre.v`` and the corner's Liberty and SPEF. The
+check fails on any warning or error while a file is read, on a command of
+the written file that names ``sdc.tcl`` or its procedures, on a clock that
+is not propagated, and on a difference of more than 0.1 ps in the worst
+setup or hold slack over all paths, over the paths from the inputs or
+over the paths to the outputs. To check one file, run ``make
+handoff-sdc-check HANDOFF_CHECK_MODE=func HANDOFF_CHECK_CORNER=fast
+HANDOFF_CHECK_SDC=FILE``.
+
+On the layout of run signoff-84dfc51 all nine files read without a message
+and gave exactly the slack of the project's constraints. The worst slack
+in ps was as follows, with ``func`` and ``mbist`` equal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup, all paths
+     - Setup, from inputs
+     - Setup, to outputs
+     - Hold, all paths
+     - Hold, from inputs
+     - Hold, to outputs
+   * - ``func``, ``mbist``
+     - slow
+     - 33.8
+     - 125.8
+     - 143.0
+     - 36.0
+     - 58.3
+     - 97.2
+   * - ``func``, ``mbist``
+     - typical
+     - 230.2
+     - 230.2
+     - 267.8
+     - 23.0
+     - 31.6
+     - 60.3
+   * - ``func``, ``mbist``
+     - fast
+     - 280.7
+     - 280.7
+     - 326.8
+     - 15.0
+     - 15.2
+     - 41.0
+   * - ``shift``
+     - slow
+     - 208.9
+     - 208.9
+     - 6,482.9
+     - 36.0
+     - 58.3
+     - 97.2
+   * - ``shift``
+     - typical
+     - 442.9
+     - 442.9
+     - 6,647.2
+     - 23.0
+     - 31.6
+     - 60.3
+   * - ``shift``
+     - fast
+     - 576.5
+     - 576.5
+     - 6,736.2
+     - 15.0
+     - 15.2
+     - 41.0
+
+These figures come from the layout tool on the hand-off SPEF and are not
+sign-off's. Sign-off extracts its own parasitics and times in OpenROAD,
+where ``at_mean_arrival`` leaves the SRAM clock pins out, so it chooses
+its own pins (for ``clk`` at FF in run signoff-84dfc51,
+``u_core.u_tag_state.g_tag[16].tag_can_continue$_DFF_P_/CLK``) and its
+port slack can differ from these files by the credit described above.
+The fast ``func`` file was also read in OpenSTA 3.1.0 (``sta``) with the
+same netlist, Liberty and SPEF, and it read without a message. OpenSTA
+gave a worst setup slack of 283.8 ps and hold slack of 15.0 ps against
+280.7 and 15.0 ps in the layout tool, and its hold slack to the outputs
+was 57.5 ps against 41.0 ps. The other eight files were not read in
+OpenSTA.
+
+The check was seen to fail twice on bad inputs.
+``tests/scripts_fail/handoff_macro_reference.sdc`` is the fast ``func``
+file with the ``clk`` reference moved to the clock pin of the QP list
+memory, which the tree reaches about 15 ps before the mean. Checked as
+the fast ``func`` file, it printed::
+
+   Hand-off: func   fast    setup all     project   280.66 written   297.55 diff 16.88 over 0.1
+   Hand-off: func   fast    setup outputs project   326.77 written   303.35 diff -23.42 over 0.1
+   Hand-off: func   fast    hold  all     project    15.01 written     2.44 diff -12.57 over 0.1
+   Hand-off: func fast constraints check FAIL
+
+``constraints/func.sdc`` itself, checked as the written file, failed on
+its three lines that name ``sdc.tcl`` and ``at_mean_arrival``, with equal
+slack.
 
 Outline and pins
 ----------------
@@ -281,9 +444,13 @@ Clock
 ``clk`` enters on the east edge on M4 at y = 37.9 um. The tree builder's
 balanced tree, with its upper nets on M6 and M7, reaches every register
 and the clock pins of the 11 macros. The port budgets below count from
-the mean clock arrival at the block's port registers, so balance the
-neighbours' clocks to that mean at each corner. ``tck`` reaches only the
-TAP.
+the mean clock arrival at the block's registers, so balance the
+neighbours' clocks to that mean at each corner. The ``clk`` means that
+the constraint files in views/ were written from (see Constraints) lie
+within 1 ps of the means at the port registers in the table. ``tck``
+reaches only the TAP, and its mean over all 24 rising-edge TAP registers
+lies 14 ps below the mean at the 10 TAP port registers at SS, which the
+12 ns budgets of its ports do not feel.
 
 .. list-table::
    :header-rows: 1
@@ -374,9 +541,10 @@ Port budgets
 ------------
 
 The constraints of each mode (``constraints/func.sdc``, ``shift.sdc``
-and ``mbist.sdc``) give the outside of the block these input and output
-delays, counted from the mean clock arrival at the port registers. Every
-input is driven by a BUFx4 and every output sees 4 fF.
+and ``mbist.sdc``, written out for each corner in views/) give the
+outside of the block these input and output delays, counted from the
+mean clock arrival at the registers. Every input is driven by a BUFx4 and
+every output sees 4 fF.
 
 .. list-table::
    :header-rows: 1
