@@ -77,6 +77,7 @@ foreach group {registers macros gates} {
     $corner $group [llength $late] [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late] $worst_slew $worst_pin]
   puts "Clock report: $corner $group latest at $latest_pin"
   set range($group) [list [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late]]
+  set late_range($group) [list [tcl::mathfunc::min {*}$late] [tcl::mathfunc::max {*}$late]]
 }
 
 # Report insertion and skew with and without the clock gates
@@ -87,6 +88,13 @@ set sink_early [expr { min($register_early, $macro_early) }]
 set sink_late [expr { max($register_late, $macro_late) }]
 puts [format "Clock report: %-5s registers and macros  insertion %6.1f ps  skew %6.1f ps" \
   $corner $sink_late [expr { $sink_late - $sink_early }]]
+# Report the spread of the late arrivals alone, as the metrics script does
+lassign $late_range(registers) register_least register_most
+lassign $late_range(macros) macro_least macro_most
+set least [expr { min($register_least, $macro_least) }]
+set most [expr { max($register_most, $macro_most) }]
+puts [format "Clock report: %-5s late arrivals          from %6.1f to %6.1f ps, spread %6.1f ps (registers %6.1f to %6.1f ps)" \
+  $corner $least $most [expr { $most - $least }] $register_least $register_most]
 puts [format "Clock report: %-5s with clock gates      insertion %6.1f ps  skew %6.1f ps" \
   $corner [expr { max($sink_late, $gate_late) }] [expr { max($sink_late, $gate_late) - min($sink_early, $gate_early) }]]
 puts "Clock report: done"
