@@ -375,3 +375,15 @@ with the layout estimate of synthesis in the notes.
      - SIGNOFF PASS, 30 checks. The metrics script misses the placed cells
        and the utilization. Hold at FF from +5.2 to +11.5 ps with the
        fast-corner hold stage. IR 1.89% and 1.93%.
+   * - `clock-load-tree <clock-load-tree.rst>`_
+     - 2026-12-24
+     - 6a57b01 with the load tree of flow/clock_tree.tcl
+     - finished layout, route check failed
+     - +30.7 ps (flow's final report)
+     - 0
+     - +15.0 ps
+     - 0 (routed)
+     - 0 markers, 10 loops
+     - 1,445 clock buffers (220 um2) against 2,555 (861 um2)
+     - Clock power 7.1 against 10.7 mW at the tree. Routed insertion
+       368.6 ps, over the limit, so the tree is not kept as it stands.
