@@ -135,3 +135,7 @@ Not checked: sign-off was not run on either layout, the equivalence of
 the copied clock gates was not proved, the clock power was not taken with
 the power-virus activity, and the tree was not built on the line-state
 RTL with fewer registers.
+
+The scripts of this try are not on the main line, since the tree missed
+the insertion limit; they stand in commit d821a7e of the branch
+``clocktree`` of this repository.

@@ -21,10 +21,27 @@ also SIGNOFF PASS) only by a hold stage after the routing ECO, which took
 the hold slack at the fast corner from +5.2 to +11.5 ps with 58 delay
 cells. The release notes are in [doc/release_notes.rst](doc/release_notes.rst).
 
+**After release 1.2.** The main branch carries work toward a release 1.3
+that recovers area in the fixed outline; it has no whole sign-off run
+yet, so the table below still describes release 1.2. The line state lost
+2,040 of its 8,296 registers (commit ff2d9fc, run line-state): the tag
+table entry of a packet's first line now also holds the packet's sequence
+number, the drain takes the QP from it, and one field holds either the
+sequence number or the packet's first line. The bench runs give the same
+figures as in release 1.2, and the review of that change found and fixed
+a stale-header fault of release 1.2 that no run had reached (design
+review R17). With it, the layout fills 57.2% of the core at the floorplan,
+58.5% at placement and 61.3% after routing (63.6% in release 1.2), and
+61.2% with the scan chains ordered by clock leaf after the clock tree (run
+scan-reorder). The metrics script now gives each class its area, at the
+floorplan, at placement and after routing, and `make handoff` writes
+plain constraints with the clock reference resolved for the chip team.
+
 **RTL freeze.** The RTL was frozen at commit 176f300, with the outline
 437.994 x 97.47 um (4.49:1) sized for 54% utilization. The outline stays
 fixed (it is a sign-off goal). Three RTL changes were made after the
-freeze, each with its reason in its commit: the TAP's output enable
+freeze, each with its reason in its commit (and a fourth after release
+1.2, the line state cut above): the TAP's output enable
 `tdo_en` (327866c), the reorder buffer lines kept apart from the fetch
 tags with fetch issue paced to one beat a cycle (1bdfe10, ebd98b5),
 without which the spread-latency sustained draws gave 0.910 beats a
@@ -88,15 +105,22 @@ left out; and the integration notes.
 
 Open, with their figures in signoff/pending:
 
-- The placed cell count (79,411) and the utilization (63.6%). The
-  outline is fixed, and the reorder buffer lines that the sustained rate
-  needs took synthesis from 53,062 to 65,483 cells. Three layout attempts
-  before the lines took the placed count from 70,596 to 62,702, and the
-  specification gives the breakdown.
-- The M6 demand over bank 2's west macro at placement (73% of its tracks
-  against 70%). The router routes every net with no marker. A placement
-  region for the central units stopped at the clock tree and was not
-  kept.
+- The placed cell count (79,411 in release 1.2, 76,787 on the latest
+  layout) and the utilization (63.6%, and 61.2% on the latest layout).
+  The outline is fixed, and the reorder buffer lines that the sustained
+  rate needs took synthesis from 53,062 to 65,483 cells. Since release 1.2
+  the line state cut, a clock tree built for its load (run
+  clock-load-tree, not kept: it missed the insertion limit) and the scan
+  order by clock leaf were tried, and the hold cells and clock buffers
+  are the largest classes left.
+- Release 1.3: no whole sign-off run on the latest RTL yet. A partial run
+  of the slack item on the layout of commit ff2d9fc found hold at the
+  fast corner 9.7 ps short at 30 write data pins of bank 3's west macro,
+  whose clock pin it times 116 ps behind its buffer.
+
+The M6 demand over bank 2's west macro, open in release 1.2 at 73% of its
+tracks, is 50% on the placement of commit ff2d9fc, and the floorplan
+check passes every item there.
 
 Weaknesses found and not yet mended:
 
@@ -109,8 +133,6 @@ Weaknesses found and not yet mended:
   which leaves the top level 0.58% (4.1 mV) of the 3%, and with the VSS
   bump nearest the worst pin lost it takes 3.14%, over the limit (power
   and IR drop document, run bump-out-84dfc51).
-- The metrics script counts the 58 delay cells of the fast-corner hold
-  stage as unclassed cells, not as hold cells.
 - The register clock tree's depth varies between placements: the latest
   register clock pin was 380.2 ps on the layout of fd79271 and is
   338.6 ps now, with the same scripts.
@@ -119,8 +141,11 @@ Weaknesses found and not yet mended:
   buffer hold a third beat.
 - The bench runs take about 45 s together, over the 40 s that keeps the
   netlist runs and mutants fast.
-- The mode constraints source the sign-off tool's SDC helper, so the top
-  level needs an equivalent of it to read them.
+- The plain hand-off constraints name a reference register picked as the
+  sign-off tool's helper picks it in the layout tool, where the sign-off
+  command leaves the SRAM clock pins out of the mean and can pick another
+  register, so its port slack can differ a little from the hand-off
+  files' (integration notes).
 - `signoff run --release` was not run. The faults check names one fault
   that is planted only there (the power ratio runs swapped).
 
