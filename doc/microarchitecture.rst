@@ -83,9 +83,6 @@ are written by fetch issue at allocation unless stated.
    * - ``in_use``
      - 1
      - allocated and not yet freed (allocator)
-   * - ``qp``
-     - 8
-     - QP of the fetch
    * - ``first_slot``, ``last_slot``
      - 3, 3
      - slots of the first and last beat; a zero-length fetch has no beat
@@ -105,18 +102,16 @@ are written by fetch issue at allocation unless stated.
    * - ``packet_end``
      - 1
      - last fetch of its packet
-   * - ``packet_head``
-     - 7
-     - line of its packet's first fetch
+   * - ``order``
+     - 8
+     - on a ``packet_start`` line the packet's sequence number, in issue
+       order, and on any other line the line of its packet's first fetch
    * - ``pending``
      - 5
      - on a ``packet_start`` line: fetches of the packet not yet complete
    * - ``issued``
      - 1
      - on a ``packet_start`` line: every fetch of the packet is appended
-   * - ``sequence``
-     - 8
-     - on a ``packet_start`` line: packet sequence number, in issue order
    * - ``list_head``
      - 1
      - heads its QP's fetch list (fetch list unit)
@@ -133,13 +128,15 @@ are written by fetch issue at allocation unless stated.
 A fetch is complete when every slot from ``first_slot`` to ``last_slot``
 is valid, or at once when it is ``empty``. Completions are counted one a
 cycle: a priority pick over the lines that are complete and not yet
-``complete_seen`` decrements ``pending`` of their ``packet_head``.
+``complete_seen`` decrements ``pending`` of their packet's first line,
+which is the line itself on a ``packet_start`` line and the line in
+``order`` on any other.
 ``pending`` is loaded with the packet's fetch count when its first fetch
 is allocated, which is always before any of its fetches completes.
 
 A packet is ready when its first line is ``in_use``, has ``list_head``,
 ``issued`` and ``pending`` zero, and is neither ``draining`` nor in the
-pick register. The oldest packet is the one whose ``sequence`` equals
+pick register. The oldest packet is the one whose first line's ``order`` equals
 ``oldest_sequence``. That counter moves past a sequence number once the
 packet has started, using a 256-bit map of started packets, so
 ``oldest_sequence`` is the first packet in issue order that has not
@@ -240,8 +237,9 @@ For each beat it presents ``{line, slot}`` to the bank of that slot; the
 bank read takes priority over any fill to that bank. The drain claims a
 bank only in a cycle in which it reads, never while it stalls, because a
 stalled drain that held the bank would keep out the very beat that it
-waits for. It keeps the packet's header and sequence number in its own
-registers when it takes the packet. It stalls while the
+waits for. It reads the tag table entry of the packet's first line in the
+cycle in which it takes the packet and holds the entry's header in its
+own register from the next cycle. It stalls while the
 beat is not valid or too few credits are free (see below). After the last beat of a fetch it queues a pop and
 follows ``next``. After a packet's last fetch it takes the next pick, or
 chains the next packet of the same QP when no other is picked. Chaining
@@ -423,8 +421,15 @@ hold.
 
 The drain reads the tag table entry of each packet's first fetch when it
 takes the packet. The entry holds the packet's PSN, length, kind and
-rotation (the low five bits of the packet's start address), and the QP
-index.
+rotation (the low five bits of the packet's start address), the QP index
+and the packet's sequence number. The register file is read at the line
+that a start would take whenever a start can happen, so that its pins do
+not wait for the start decision, and the data is used in the cycle after
+a start. In that cycle the context request takes the QP and the last
+flag (a LAST or ONLY kind) from the read data, the oldest pointer takes
+the sequence number, and the packet register takes the header, which then
+serves the packet's pops and goes with its first beat to stage 3 through
+one more register.
 
 Rotator and segmenter
 ---------------------

@@ -137,9 +137,9 @@ Memories
      - single port, one fill or one drain a cycle in each bank
    * - ``u_tag_table``
      - ``fakeregfile_128x64``
-     - QP, PSN, packet length, packet kind and rotation of each packet, at
-       the line of its first fetch
-     - written by fetch issue, read by the drain
+     - QP, PSN, packet length, packet kind, rotation and sequence number
+       of each packet, at the line of its first fetch
+     - written by fetch issue, read by the drain when it takes a packet
    * - ``u_qp_context``
      - ``fakeram_256x64``
      - enable, MTU code, MSN and destination QP of each QP

@@ -387,3 +387,28 @@ with the layout estimate of synthesis in the notes.
      - 1,445 clock buffers (220 um2) against 2,555 (861 um2)
      - Clock power 7.1 against 10.7 mW at the tree. Routed insertion
        368.6 ps, over the limit, so the tree is not kept as it stands.
+   * - `line-state <line-state.rst>`_
+     - 2026-12-24
+     - ff2d9fc (RTL) and 106d8be (macro clock fallback)
+     - finished layout, release scripts
+     - +13.7 ps (flow's final report)
+     - 0
+     - -9.7 ps at FF (sign-off slack item alone, bank 3's west macro)
+     - 0 (routed)
+     - 0
+     - 77,171 cells, 61.3%
+     - Line state from 8,296 to 6,256 registers, same bench figures.
+       57.2% at the floorplan and 58.5% at placement against 59.3% and
+       60.7% in release 1.2. M6 demand over bank 2's west macro 50%.
+   * - `scan-reorder <scan-reorder.rst>`_
+     - 2026-12-24
+     - bf3bcfc
+     - finished layout (variant reorder)
+     - +19.3 ps (flow's final report)
+     - 0
+     - not timed by sign-off
+     - 0 (routed)
+     - 0
+     - 76,787 cells, 61.2%
+     - Hops between leaf nets 6,504 to 3,165, hold cells on scan inputs
+       1,843 to 1,305. Scan shift passes.
