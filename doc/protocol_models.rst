@@ -22,7 +22,7 @@ prints an error trace, crashes, cannot be built or takes more than 300
 seconds, and the log of each model is left in ``build/murphi``. The
 models are not run in CI.
 
-.. list-table:: Last run
+.. list-table:: Runs of ``make model``
    :header-rows: 1
 
    * - Model
@@ -31,15 +31,26 @@ models are not run in CI.
      - Rules fired
      - Time
    * - messages
-     - 2 QPs, 3 lines, 3 READs, 1 read-back
+     - 2 QPs, 3 lines, 3 READs, 1 read-back, five READ shapes
+     - 3,251,553
+     - 14,367,693
+     - 166 s
+   * - pipeline
+     - 2 QPs, 3 lines, 2 tags, 2 READs, five READ shapes
+     - 338,275
+     - 994,169
+     - 44 s
+   * - messages, before shape 4 was added and the QP moved to the tag
+       table entry
+     - 2 QPs, 3 lines, 3 READs, 1 read-back, four READ shapes
      - 1,741,545
      - 7,642,115
-     - 126 s
-   * - pipeline
-     - 2 QPs, 3 lines, 2 tags, 2 READs
+     - 96 s
+   * - pipeline, before the same change
+     - 2 QPs, 3 lines, 2 tags, 2 READs, four READ shapes
      - 144,408
      - 425,641
-     - 21 s
+     - 20 s
    * - pipeline before tags and lines were separated, run once without
        the liveness property
      - 2 QPs, 3 tags, 3 READs
@@ -58,7 +69,7 @@ Size and abstraction
 A byte address is counted in units of 16 bytes, so a beat is two units
 and the two halves of a beat can fall in different packets. A fetch block,
 which stands for the 256-byte host fetch, is two beats, and a line owns
-two beat slots in two banks. Each READ is drawn from the four shapes below,
+two beat slots in two banks. Each READ is drawn from the five shapes below,
 and the packet, fetch and beat boundaries are computed in the model from
 the address, length and MTU with the rules of the Pinios-RRE interface
 document (sections Read requests and Fetches). The last column gives a
@@ -88,6 +99,12 @@ READ of the same structure at full size for the testbench.
      - 2, 4, 8
      - one packet with two fetches of one beat each
      - address 0xE0, 64 bytes, MTU 512
+   * - 4
+     - 3, 6, 4
+     - packet 0 has fetches of one beat and two beats, packet 1 has two
+       fetches of one beat, and the first of them holds only the beat that
+       packet 0 also needs, so the drain passes over it
+     - address 0xF0, 288 bytes, MTU 256
 
 Sequence numbers count modulo 4 instead of 256 and the credit limit is 2.
 The host may return any outstanding beat in any cycle, beats of one tag
@@ -108,7 +125,10 @@ fetch list unit performs the next append or pop from its queues. The
 scheduler picks a resident packet, or the oldest packet on its first beat
 when none is resident. The drain reads one beat, sends a zero-length beat,
 or ends a fetch, where it queues the pop and follows the link or ends the
-packet. The drain may also send a read-back beat between packets, and the
+packet. Fetch issue queues each append with the QP of its READ, and the
+drain queues each pop with the QP of the packet that it reads, so the
+fetch list unit takes the QP from the message and the line state holds
+none. The drain may also send a read-back beat between packets, and the
 transmit builder returns credits.
 
 A message that its receiver does not expect stops the check: an R beat
@@ -128,7 +148,8 @@ their next values. The model holds these parts.
 * Fetch issue allocates a line, and a tag unless the fetch is empty, from
   the allocators' look-ahead registers in one cycle and queues the append
   and the AR in the next, so it issues at most one fetch every two
-  cycles. The pacing of fetches to one beat a cycle is left out, because
+  cycles. For a packet's first fetch it also writes the line's tag table
+  entry (QP, sequence number and header). The pacing of fetches to one beat a cycle is left out, because
   it only delays a fetch.
 * Each look-ahead register holds the lowest free line or tag of the next
   free vector, so a line or tag freed in one cycle can be allocated in
@@ -145,7 +166,7 @@ their next values. The model holds these parts.
   not been counted, one a cycle.
 * The fetch list unit reads the QP's entry of ``u_qp_lists`` in one cycle
   and writes it, with ``list_head``, ``next``, ``next_valid`` and
-  ``issued``, in the next. It alternates between the append and pop queues
+  ``issued``, in the next. The QP comes with the append or the pop. It alternates between the append and pop queues
   (two entries each) and frees the popped line in its write cycle.
 * The scheduler registers the ready and oldest-packet conditions of every
   line in its first stage. The second stage picks round-robin over the
@@ -153,7 +174,9 @@ their next values. The model holds these parts.
 * The drain reads one beat a cycle, follows ``next`` in the cycle of a
   fetch's last beat, takes the pick or chains the same QP's next packet in
   the cycle of a packet's last beat, and skips the shared beat of a
-  continued packet.
+  continued packet. It takes the packet's QP, sequence number and header
+  from the tag table entry of the packet's first fetch. A first fetch that
+  holds only the shared beat is popped in the cycle after the start.
 * ``sequence``, ``oldest_sequence`` and the done map, which moves the
   oldest pointer one packet a cycle.
 * Credits, with the returned credit registered before the drain sees it.
@@ -180,6 +203,12 @@ Properties
    * - order
      - Each QP keeps the packets that its READs must produce, and a packet
        that the drain starts must be the first of them.
+   * - QP of a pop
+     - The pop of a first fetch that the drain passed over (the deferred
+       pop) carries the QP of the packet in progress, which is the QP of
+       that fetch's READ. In the message model every append and pop
+       carries the QP of its fetch's READ, and in the pipeline model a pop
+       with another QP breaks the list order.
    * - lists (pipeline)
      - Head, links and tail reach every listed fetch of a QP once, in
        append order, and only a listed fetch has ``list_head``.
@@ -264,9 +293,11 @@ Decisions made for the models
 These points are not settled by the microarchitecture document, and the
 models take the reading given here.
 
-* The drain keeps the packet header and its sequence number in its own
-  registers from the cycle in which it takes the packet, because the
-  first fetch's line is freed while later fetches are still drained.
+* The drain reads the packet's QP, sequence number and header from the
+  tag table entry of the first fetch, and keeps them in its own registers
+  from the cycle in which it takes the packet, because the first fetch's
+  line is freed while later fetches are still drained. Only a packet's
+  first fetch has a defined entry, and a freed line's entry is undefined.
 * A packet is chained through ``next`` of the last fetch of the packet
   before it. As written, chaining waits for a ready packet, which needs
   ``list_head``, and ``list_head`` is set only by the pop that the drain
@@ -309,6 +340,22 @@ rule. The broken variants are not kept.
        fetch
      - ``invariant "a busy host fetch belongs to a tag in use and its
        line" failed``, after 54 states
+   * - messages
+     - the deferred pop carries fetch issue's QP while a READ is split
+     - ``Assertion failed: deferred pop carries another packet's QP``,
+       after 527,293 states
+   * - pipeline
+     - the deferred pop carries fetch issue's QP while a READ is split
+     - ``Assertion failed: deferred pop carries another packet's QP``,
+       after 43,433 states
+   * - messages
+     - an append carries the drain's QP while a packet drains
+     - ``Assertion failed: append to another QP's list``, after 5,519
+       states
+   * - messages
+     - a pop carries the QP of the picked packet while a pick waits
+     - ``Assertion failed: pop from another QP's list``, after 80,054
+       states
 
 What the models leave out
 -------------------------
@@ -325,3 +372,5 @@ What the models leave out
   with the liveness property), and sequence numbers beyond 4. The message
   model has no tags apart from its lines.
 * AR back-pressure. In the pipeline model the host takes every AR at once.
+* The cycle of the tag table read. The models read the entry in the cycle
+  of the start, and the design gets it in the next cycle.

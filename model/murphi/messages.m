@@ -7,7 +7,7 @@ const
   READBACK_BUDGET: 1;
   CREDIT_LIMIT: 2;
   QUEUE_DEPTH: 2;
-  SHAPE_COUNT: 4;
+  SHAPE_COUNT: 5;
   SLOT_COUNT: 2;
   PACKET_LIMIT: 2;
   FETCH_LIMIT: 2;
@@ -37,7 +37,6 @@ type
 
   TagState: record
     in_use: boolean;
-    qp: QP;
     empty: boolean;
     first_slot: SLOT;
     last_slot: SLOT;
@@ -50,13 +49,21 @@ type
     pending: FETCH_TOTAL;
     issued: boolean;
     sequence: SEQUENCE;
-    shape: SHAPE;
-    packet_index: PACKET_INDEX;
     list_head: boolean;
     next: TAG;
     next_valid: boolean;
     complete_seen: boolean;
     draining: boolean;
+    -- checking only
+    request_qp: QP;
+  end;
+
+  -- tag table entry, written for a packet's first fetch only
+  TableEntry: record
+    qp: QP;
+    sequence: SEQUENCE;
+    shape: SHAPE;
+    packet_index: PACKET_INDEX;
   end;
 
   HostFetch: record
@@ -70,9 +77,14 @@ type
     tail: TAG;
   end;
 
+  ListRequest: record
+    tag: TAG;
+    qp: QP;
+  end;
+
   TagQueue: record
     count: QUEUE_COUNT;
-    entry: array [0..QUEUE_DEPTH - 1] of TAG;
+    entry: array [0..QUEUE_DEPTH - 1] of ListRequest;
   end;
 
   ExpectedPacket: record
@@ -100,6 +112,7 @@ var
 
   -- tag state and fetch lists
   tags: array [TAG] of TagState;
+  table: array [TAG] of TableEntry;
   lists: array [QP] of ListEntry;
   append_queue: TagQueue;
   pop_queue: TagQueue;
@@ -124,6 +137,7 @@ var
   drain_reads_left: 0..4;
   drain_beats_left: 0..4;
   drain_host_index: 0..4;
+  drain_deferred: boolean;
 
   -- rotator hold for a continued packet
   rotator_holds: boolean;
@@ -143,7 +157,8 @@ begin
     case 0: return 0;
     case 1: return 0;
     case 2: return 1;
-    else return 2;
+    case 3: return 2;
+    else return 3;
   end;
 end;
 
@@ -153,7 +168,8 @@ begin
     case 0: return 0;
     case 1: return 2;
     case 2: return 6;
-    else return 4;
+    case 3: return 4;
+    else return 6;
   end;
 end;
 
@@ -242,10 +258,11 @@ end;
 
 -- Small queue helpers
 
-procedure push_tag(var queue: TagQueue; tag: TAG);
+procedure push_tag(var queue: TagQueue; tag: TAG; qp: QP);
 begin
   assert queue.count < QUEUE_DEPTH "queue overflow";
-  queue.entry[queue.count] := tag;
+  queue.entry[queue.count].tag := tag;
+  queue.entry[queue.count].qp := qp;
   queue.count := queue.count + 1;
 end;
 
@@ -263,6 +280,7 @@ end;
 procedure clear_tag(tag: TAG);
 begin
   undefine tags[tag];
+  undefine table[tag];
   tags[tag].in_use := false;
   tags[tag].list_head := false;
   tags[tag].next_valid := false;
@@ -319,14 +337,15 @@ begin
   end;
 end;
 
--- Drain packet start, with the header from the first fetch's entry
+-- Drain packet start, with the header, QP and sequence number from the
+-- first fetch's table entry
 
 procedure start_packet(head: TAG);
 var shape: SHAPE; index: PACKET_INDEX; qp: QP; continued: boolean;
 begin
-  shape := tags[head].shape;
-  index := tags[head].packet_index;
-  qp := tags[head].qp;
+  shape := table[head].shape;
+  index := table[head].packet_index;
+  qp := table[head].qp;
 
   -- check order against the requests
   assert expected[qp].count > 0 "packet sent that was never requested";
@@ -346,13 +365,14 @@ begin
   drain_shape := shape;
   drain_index := index;
   drain_qp := qp;
-  drain_sequence := tags[head].sequence;
+  drain_sequence := table[head].sequence;
   if !tags[head].empty then
     drain_slot := tags[head].first_slot;
   end;
   drain_reads_left := packet_host_beats(shape, index);
   drain_beats_left := packet_port_beats(shape, index);
   drain_host_index := 0;
+  drain_deferred := false;
 
   -- reuse the held beat, which must be this packet's first host beat
   if continued then
@@ -361,6 +381,9 @@ begin
     drain_slot := drain_slot + 1;
     drain_reads_left := drain_reads_left - 1;
     drain_host_index := 1;
+
+    -- a first fetch of the held beat alone is popped without a read
+    drain_deferred := tags[head].first_slot = tags[head].last_slot;
   end;
   undefine rotator_data;
 end;
@@ -447,7 +470,7 @@ ruleset tag: TAG do
 
     clear_tag(tag);
     tags[tag].in_use := true;
-    tags[tag].qp := issue_qp;
+    tags[tag].request_qp := issue_qp;
     tags[tag].empty := last = first;
     tags[tag].beat_count := 0;
     for slot: SLOT do
@@ -464,8 +487,10 @@ ruleset tag: TAG do
       tags[tag].pending := packet_fetches(issue_shape, issue_packet);
       tags[tag].issued := false;
       tags[tag].sequence := next_sequence;
-      tags[tag].shape := issue_shape;
-      tags[tag].packet_index := issue_packet;
+      table[tag].qp := issue_qp;
+      table[tag].sequence := next_sequence;
+      table[tag].shape := issue_shape;
+      table[tag].packet_index := issue_packet;
       assert !done[next_sequence] & (next_sequence + 1) % SEQUENCE_COUNT != oldest
              "sequence numbers wrap";
       next_sequence := (next_sequence + 1) % SEQUENCE_COUNT;
@@ -482,7 +507,7 @@ ruleset tag: TAG do
       host[tag].remaining := tags[tag].last_slot - tags[tag].first_slot + 1;
     end;
 
-    push_tag(append_queue, tag);
+    push_tag(append_queue, tag, issue_qp);
 
     -- step to the next fetch, packet or READ
     if fetch_end != last then
@@ -555,10 +580,11 @@ rule "list append"
 ==>
 var tag: TAG; qp: QP; tail: TAG;
 begin
-  tag := append_queue.entry[0];
+  tag := append_queue.entry[0].tag;
+  qp := append_queue.entry[0].qp;
   shift_tag(append_queue);
   assert tags[tag].in_use "append of a free tag";
-  qp := tags[tag].qp;
+  assert tags[tag].request_qp = qp "append to another QP's list";
   if lists[qp].valid then
     tail := lists[qp].tail;
     assert tags[tail].in_use & !tags[tail].next_valid "append behind a bad tail";
@@ -582,10 +608,11 @@ rule "list pop"
 ==>
 var tag: TAG; qp: QP;
 begin
-  tag := pop_queue.entry[0];
+  tag := pop_queue.entry[0].tag;
+  qp := pop_queue.entry[0].qp;
   shift_tag(pop_queue);
   assert tags[tag].in_use & tags[tag].list_head "pop of a fetch that is not at the head";
-  qp := tags[tag].qp;
+  assert tags[tag].request_qp = qp "pop from another QP's list";
   assert lists[qp].valid "pop from an empty list";
   if lists[qp].tail = tag then
     lists[qp].valid := false;
@@ -663,7 +690,16 @@ rule "drain fetch end"
 var tag: TAG; shape: SHAPE; index: PACKET_INDEX; qp: QP; chain: TAG;
 begin
   tag := drain_tag;
-  push_tag(pop_queue, tag);
+
+  -- A passed-over first fetch is popped with the QP of the packet in
+  -- progress, because the design keeps no QP of its own for it.
+  qp := drain_qp;
+  if drain_deferred then
+    assert tags[tag].request_qp = qp & tags[tag].packet_start
+           "deferred pop carries another packet's QP";
+    drain_deferred := false;
+  end;
+  push_tag(pop_queue, tag, qp);
 
   if !tags[tag].packet_end then
     assert tags[tag].next_valid "drain follows a link that is not written";
@@ -672,7 +708,6 @@ begin
   else
     shape := drain_shape;
     index := drain_index;
-    qp := drain_qp;
     assert drain_reads_left = 0 & drain_beats_left = 0
            & drain_host_index = packet_host_beats(shape, index)
            "packet ended with bytes missing";
@@ -713,6 +748,7 @@ begin
     undefine drain_reads_left;
     undefine drain_beats_left;
     undefine drain_host_index;
+    undefine drain_deferred;
 
     -- take the next pick, or chain the same QP's next packet
     if pick_valid then

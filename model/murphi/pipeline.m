@@ -8,7 +8,7 @@ const
   CREDIT_LIMIT: 2;
   QUEUE_DEPTH: 2;
   BUFFER_DEPTH: 2;
-  SHAPE_COUNT: 4;
+  SHAPE_COUNT: 5;
   SLOT_COUNT: 2;
   PACKET_LIMIT: 2;
   FETCH_LIMIT: 2;
@@ -40,7 +40,6 @@ type
 
   LineState: record
     in_use: boolean;
-    qp: QP;
     empty: boolean;
     first_slot: SLOT;
     last_slot: SLOT;
@@ -53,8 +52,6 @@ type
     pending: FETCH_TOTAL;
     issued: boolean;
     sequence: SEQUENCE;
-    shape: SHAPE;
-    packet_index: PACKET_INDEX;
     list_head: boolean;
     next: LINE;
     next_valid: boolean;
@@ -63,6 +60,15 @@ type
     -- checking only
     packet_sequence: SEQUENCE;
     listed: boolean;
+    request_qp: QP;
+  end;
+
+  -- tag table entry, written for a packet's first fetch only
+  TableEntry: record
+    qp: QP;
+    sequence: SEQUENCE;
+    shape: SHAPE;
+    packet_index: PACKET_INDEX;
   end;
 
   HostFetch: record
@@ -82,9 +88,14 @@ type
     entry: array [0..BUFFER_DEPTH - 1] of BufferEntry;
   end;
 
+  ListRequest: record
+    line: LINE;
+    qp: QP;
+  end;
+
   LineQueue: record
     count: 0..QUEUE_DEPTH;
-    entry: array [0..QUEUE_DEPTH - 1] of LINE;
+    entry: array [0..QUEUE_DEPTH - 1] of ListRequest;
   end;
 
   ListEntry: record
@@ -142,8 +153,9 @@ type
     tag_line: array [TAG] of LINE;
     issue_tag: TAG;
 
-    -- line state registers and u_qp_lists
+    -- line state registers, u_tag_table and u_qp_lists
     lines: array [LINE] of LineState;
+    table: array [LINE] of TableEntry;
     lists: array [QP] of ListEntry;
 
     -- fetch list unit
@@ -151,6 +163,7 @@ type
     pop_queue: LineQueue;
     list_operation: LIST_OPERATION;
     list_line: LINE;
+    list_qp: QP;
     list_read: ListEntry;
     prefer_pop: boolean;
 
@@ -202,7 +215,8 @@ begin
     case 0: return 0;
     case 1: return 0;
     case 2: return 1;
-    else return 2;
+    case 3: return 2;
+    else return 3;
   end;
 end;
 
@@ -212,7 +226,8 @@ begin
     case 0: return 0;
     case 1: return 2;
     case 2: return 6;
-    else return 4;
+    case 3: return 4;
+    else return 6;
   end;
 end;
 
@@ -300,10 +315,11 @@ end;
 
 -- Queue helpers
 
-procedure push_line(var queue: LineQueue; line: LINE);
+procedure push_line(var queue: LineQueue; line: LINE; qp: QP);
 begin
   assert queue.count < QUEUE_DEPTH "queue overflow";
-  queue.entry[queue.count] := line;
+  queue.entry[queue.count].line := line;
+  queue.entry[queue.count].qp := qp;
   queue.count := queue.count + 1;
 end;
 
@@ -381,14 +397,15 @@ begin
   end;
 end;
 
--- Drain takes a packet: header from the first fetch's tag table entry
+-- Drain takes a packet: header, QP and sequence number from the first
+-- fetch's tag table entry
 
 procedure start_packet(head: LINE);
 var shape: SHAPE; index: PACKET_INDEX; qp: QP; continued: boolean;
 begin
-  shape := now.lines[head].shape;
-  index := now.lines[head].packet_index;
-  qp := now.lines[head].qp;
+  shape := now.table[head].shape;
+  index := now.table[head].packet_index;
+  qp := now.table[head].qp;
 
   -- check order against the requests
   assert state.expected[qp].count > 0 "packet sent that was never requested";
@@ -406,7 +423,7 @@ begin
   state.drain_shape := shape;
   state.drain_index := index;
   state.drain_qp := qp;
-  state.drain_sequence := now.lines[head].sequence;
+  state.drain_sequence := now.table[head].sequence;
   undefine state.drain_slot;
   if !now.lines[head].empty then
     state.drain_slot := now.lines[head].first_slot;
@@ -446,6 +463,7 @@ var
   found: boolean;
   read_now: boolean;
   fetch_done: boolean;
+  skipped_head: boolean;
   chain: LINE;
   shape: SHAPE;
   index: PACKET_INDEX;
@@ -591,7 +609,7 @@ begin
 
       clear_line(state.lines[line]);
       state.lines[line].in_use := true;
-      state.lines[line].qp := now.issue_qp;
+      state.lines[line].request_qp := now.issue_qp;
       state.lines[line].empty := last = first;
       if last != first then
         state.lines[line].first_slot := (now.issue_cursor / BEAT_UNITS) % SLOT_COUNT;
@@ -613,8 +631,10 @@ begin
         state.lines[line].pending := packet_fetches(now.issue_shape, now.issue_packet);
         state.lines[line].issued := false;
         state.lines[line].sequence := now.next_sequence;
-        state.lines[line].shape := now.issue_shape;
-        state.lines[line].packet_index := now.issue_packet;
+        state.table[line].qp := now.issue_qp;
+        state.table[line].sequence := now.next_sequence;
+        state.table[line].shape := now.issue_shape;
+        state.table[line].packet_index := now.issue_packet;
         state.lines[line].packet_sequence := now.next_sequence;
         state.next_sequence := (now.next_sequence + 1) % SEQUENCE_COUNT;
       else
@@ -632,7 +652,7 @@ begin
   -- Fetch issue, append cycle: queue the append and send the AR
   if now.issue_phase = APPEND & now.append_queue.count < QUEUE_DEPTH then
     line := now.issue_line;
-    push_line(state.append_queue, line);
+    push_line(state.append_queue, line, now.issue_qp);
     if !now.lines[line].empty then
       tag := now.issue_tag;
       assert !now.host[tag].busy "tag reused while its fetch is outstanding";
@@ -700,6 +720,7 @@ begin
   if now.drain_active then
     line := now.drain_line;
     fetch_done := false;
+    skipped_head := false;
     if now.lines[line].empty then
       if now.drain_beats_left = 1 & now.credits > 0 then
         state.credits := state.credits - 1;
@@ -731,11 +752,19 @@ begin
       fetch_done := slot = now.lines[line].last_slot;
     else
       fetch_done := now.drain_slot > now.lines[line].last_slot;
+      skipped_head := fetch_done;
     end;
 
     -- end of a fetch: queue the pop, then follow the link or end the packet
     if fetch_done & now.pop_queue.count < QUEUE_DEPTH then
-      push_line(state.pop_queue, line);
+      -- A passed-over first fetch is popped with the QP of the packet in
+      -- progress, because the design keeps no QP of its own for it.
+      qp := now.drain_qp;
+      if skipped_head then
+        assert now.lines[line].request_qp = qp & now.lines[line].packet_start
+               "deferred pop carries another packet's QP";
+      end;
+      push_line(state.pop_queue, line, qp);
       if !now.lines[line].packet_end then
         assert now.lines[line].next_valid "drain follows a link that is not written";
         state.drain_line := now.lines[line].next;
@@ -746,7 +775,6 @@ begin
       else
         shape := now.drain_shape;
         index := now.drain_index;
-        qp := now.drain_qp;
         assert state.drain_reads_left = 0 & state.drain_beats_left = 0
                & state.drain_host_index = packet_host_beats(shape, index)
                "packet ended with bytes missing";
@@ -813,24 +841,27 @@ begin
   -- Fetch list unit: start an operation with a read of u_qp_lists
   if now.list_operation = LIST_IDLE then
     if now.pop_queue.count > 0 & (now.prefer_pop | now.append_queue.count = 0) then
-      line := now.pop_queue.entry[0];
+      line := now.pop_queue.entry[0].line;
+      qp := now.pop_queue.entry[0].qp;
       state.list_operation := LIST_POP;
       state.prefer_pop := false;
       shift_line(state.pop_queue);
     elsif now.append_queue.count > 0 then
-      line := now.append_queue.entry[0];
+      line := now.append_queue.entry[0].line;
+      qp := now.append_queue.entry[0].qp;
       state.list_operation := LIST_APPEND;
       state.prefer_pop := true;
       shift_line(state.append_queue);
     end;
     if state.list_operation != LIST_IDLE then
       state.list_line := line;
-      state.list_read := now.lists[now.lines[line].qp];
+      state.list_qp := qp;
+      state.list_read := now.lists[qp];
     end;
   else
     -- write cycle
     line := now.list_line;
-    qp := now.lines[line].qp;
+    qp := now.list_qp;
     assert now.lines[line].in_use "list operation on a free line";
     if now.list_operation = LIST_APPEND then
       if now.list_read.valid then
@@ -877,9 +908,11 @@ begin
       assert forall tag: TAG do !(state.tag_in_use[tag] & state.tag_line[tag] = line) end
              "line freed while its fetch is outstanding";
       clear_line(state.lines[line]);
+      undefine state.table[line];
     end;
     state.list_operation := LIST_IDLE;
     undefine state.list_line;
+    undefine state.list_qp;
     undefine state.list_read;
   end;
 
@@ -1019,7 +1052,7 @@ invariant "fetch lists are intact"
               & state.lines[state.order[qp].entry[i]].next = state.order[qp].entry[i + 1]
           end)
        & (forall line: LINE do
-            state.lines[line].in_use & state.lines[line].listed & state.lines[line].qp = qp
+            state.lines[line].in_use & state.lines[line].listed & state.lines[line].request_qp = qp
               -> (exists i: 0..LINE_COUNT - 1 do
                     i < state.order[qp].count & state.order[qp].entry[i] = line
                   end)
