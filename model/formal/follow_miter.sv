@@ -10,14 +10,11 @@ module follow_miter
 
   // tag state
   input logic [LINE_COUNT-1:0] in_use,
-  input logic [LINE_COUNT-1:0][QP_WIDTH-1:0] qp,
   input logic [LINE_COUNT-1:0][SLOT_WIDTH-1:0] first_slot,
   input logic [LINE_COUNT-1:0][SLOT_WIDTH-1:0] last_slot,
   input logic [LINE_COUNT-1:0] empty,
   input logic [LINE_COUNT-1:0] packet_start,
   input logic [LINE_COUNT-1:0] packet_end,
-  input logic [LINE_COUNT-1:0][7:0] packet_sequence,
-  input logic [LINE_COUNT-1:0] read_last,
   input logic [LINE_COUNT-1:0] can_continue,
   input logic [LINE_COUNT-1:0] extra_beat,
   input logic [LINE_COUNT-1:0] double_end,
@@ -41,7 +38,7 @@ module follow_miter
   input logic [BANK_COUNT-1:0] written_row,
   input logic [BEAT_WIDTH-1:0] west_data,
   input logic [BEAT_WIDTH-1:0] east_data,
-  input logic [$bits(packet_header_t)-1:0] table_read_data,
+  input table_entry_t table_read_data,
   input logic readback_valid,
   input readback_t readback,
   input logic [7:0] credit_limit,
@@ -83,8 +80,8 @@ module follow_miter
 
   rre_drain_reference u_reference (
     .clk, .reset, .credit_reset, .scan_en,
-    .in_use, .qp, .first_slot, .last_slot, .empty, .packet_start, .packet_end, .packet_sequence,
-    .read_last, .can_continue, .extra_beat, .double_end, .error, .scoreboard, .issued,
+    .in_use, .first_slot, .last_slot, .empty, .packet_start, .packet_end, .can_continue,
+    .extra_beat, .double_end, .error, .scoreboard, .issued,
     .pending_zero, .draining, .next_tag, .next_valid, .oldest_match,
     .offer_valid, .offer_tag, .pop_ready, .bank_busy, .bank_waiting, .written_valid,
     .written_tag, .written_row, .west_data, .east_data, .table_read_data,
@@ -118,8 +115,8 @@ module follow_miter
 
   rre_drain_candidate u_candidate (
     .clk, .reset, .credit_reset, .scan_en,
-    .in_use, .qp, .first_slot, .last_slot, .empty, .packet_start, .packet_end, .packet_sequence,
-    .read_last, .can_continue, .extra_beat, .double_end, .error, .scoreboard, .issued,
+    .in_use, .first_slot, .last_slot, .empty, .packet_start, .packet_end, .can_continue,
+    .extra_beat, .double_end, .error, .scoreboard, .issued,
     .pending_zero, .draining, .next_tag, .next_valid, .oldest_match,
     .offer_valid, .offer_tag, .pop_ready, .bank_busy, .bank_waiting, .written_valid,
     .written_tag, .written_row, .west_data, .east_data, .table_read_data,
@@ -162,17 +159,16 @@ module follow_miter
     && `BOTH(second_packet_end) && `BOTH(present) && `BOTH(current_stale) && `BOTH(follow_tag)
     && `BOTH(follow_link) && `BOTH(follow_valid) && `BOTH(current_last_slot) && `BOTH(current_packet_end)
     && `BOTH(current_empty) && `BOTH(current_tag) && `BOTH(current_link) && `BOTH(current_slot)
-    && `BOTH(head_tag) && `BOTH(packet_qp) && `BOTH(packet_number) && `BOTH(packet_continued)
-    && `BOTH(packet_read_last) && `BOTH(free_first) && `BOTH(packet_double_end) && `BOTH(packet_first)
-    && `BOTH(packet_error) && `BOTH(context_done) && `BOTH(pick_valid) && `BOTH(pick_tag)
-    && `BOTH(pop_deferred) && `BOTH(deferred_tag) && `BOTH(deferred_qp) && `BOTH(started_valid)
+    && `BOTH(packet_header) && `BOTH(packet_continued) && `BOTH(free_first) && `BOTH(packet_double_end)
+    && `BOTH(packet_first) && `BOTH(packet_error) && `BOTH(context_done) && `BOTH(pick_valid)
+    && `BOTH(pick_tag) && `BOTH(pop_deferred) && `BOTH(deferred_tag) && `BOTH(started_valid)
     && `BOTH(flush_pending) && `BOTH(flush_error) && `BOTH(outstanding) && `BOTH(room_one) && `BOTH(room_two)
     && `BOTH(continue_valid) && `BOTH(readback_busy) && `BOTH(held_readback) && `BOTH(stage1_valid)
     && `BOTH(stage1_start) && `BOTH(stage1_end) && `BOTH(stage1_error) && `BOTH(stage1_continued)
-    && `BOTH(stage1_readback) && `BOTH(stage1_flush) && `BOTH(stage1_head) && `BOTH(stage1_east)
-    && `BOTH(last_bank) && `BOTH(stage2_valid) && `BOTH(stage2_start) && `BOTH(stage2_end)
-    && `BOTH(stage2_error) && `BOTH(stage2_east) && `BOTH(stage2_continued) && `BOTH(stage2_readback)
-    && `BOTH(stage2_flush) && `BOTH(stage3_valid) && `BOTH(stage3_start) && `BOTH(stage3_end)
+    && `BOTH(stage1_readback) && `BOTH(stage1_flush) && `BOTH(stage1_east) && `BOTH(last_bank)
+    && `BOTH(stage2_valid) && `BOTH(stage2_start) && `BOTH(stage2_end) && `BOTH(stage2_error)
+    && `BOTH(stage2_east) && `BOTH(stage2_continued) && `BOTH(stage2_readback) && `BOTH(stage2_flush)
+    && `BOTH(stage2_header) && `BOTH(stage3_valid) && `BOTH(stage3_start) && `BOTH(stage3_end)
     && `BOTH(stage3_error) && `BOTH(stage3_east) && `BOTH(stage3_readback) && `BOTH(stage3_flush)
     && `BOTH(stage3_header) && `BOTH(beat_valid) && `BOTH(beat_start) && `BOTH(beat_end) && `BOTH(beat_error)
     && `BOTH(beat_flush) && `BOTH(header) && `BOTH(beat_data);
