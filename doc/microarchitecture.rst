@@ -379,7 +379,7 @@ must. The script fails on a time-out, on an induction that does not
 close, on a fault copy that gives no counterexample, and when a line that
 it edits in a copy is not found exactly once.
 
-.. list-table:: Run of ``model/formal/follow_check.sh`` on the RTL of commit 85b81fd, 1,800 s limit each
+.. list-table:: Run of ``model/formal/follow_check.sh`` on the RTL in which the drain takes the packet's QP and sequence number from the tag table entry, 1,800 s limit each
    :header-rows: 1
 
    * - Check
@@ -394,26 +394,26 @@ it edits in a copy is not found exactly once.
      - 1 s
    * - line state contract
      - proved
-     - 41 s
+     - 48 s
    * - tag state copy that loads the fields of every line at each
        allocation
      - counterexample from reset, step 5
-     - 20 s
+     - 19 s
    * - miter, unchanged copy
      - proved
-     - 98 s
+     - 114 s
    * - miter, variant
      - proved under the first two rules
-     - 68 s
+     - 92 s
    * - cover points, variant
      - 4 of 4 reached
-     - 105 s
+     - 100 s
    * - miter, copy without the chain term of ``follow_fresh``
      - outputs differ from reset, step 5
-     - 250 s
+     - 200 s
    * - miter, variant without the four rules
      - outputs differ from reset, step 5
-     - 96 s
+     - 105 s
 
 The last row runs only when you pass ``unconstrained`` to the script.
 
