@@ -313,8 +313,9 @@ states of this engine, and its silence on the variant says little. A
 probe in a copy of the drain counted the starts after a skipped head in
 the bench runs (84 of them, in the cases, random, config, errors, reset
 and resident runs), and in none did the variant's flag change a reader.
-The Murphi pipeline model has no continued packets, so it cannot decide
-the question either.
+The Murphi pipeline model reaches continued packets through its fifth
+READ shape, but it follows links a fetch at a time and has no follow
+lookup ahead of need, so it cannot decide the question either.
 
 An open model checker proves the variant equal to the RTL at every output
 of the drain, under two rules of the tag state that are themselves not
