@@ -939,6 +939,15 @@ module tb_core;
   // pass it at most twice, once in the current round and once in the next.
   int passed_over [LINE_COUNT][QP_COUNT];
   int worst_passed;
+  int line_qp [LINE_COUNT];
+
+  // record each line's QP as fetch issue appends it
+  always @(posedge clk) begin
+    if (u_core.append_valid && u_core.append_ready) begin
+      line_qp[u_core.append_tag] = int'(u_core.append_qp);
+    end
+  end
+
   always @(posedge clk) begin
     if (reset) begin
       foreach (passed_over[tag, qp]) begin
@@ -952,7 +961,7 @@ module tb_core;
           end
         end else if (u_core.offer_take) begin
           int qp;
-          qp = int'(u_core.tag_qp[u_core.offer_tag]);
+          qp = line_qp[u_core.offer_tag];
           passed_over[tag][qp]++;
           if (passed_over[tag][qp] > worst_passed) begin
             worst_passed = passed_over[tag][qp];
@@ -977,6 +986,80 @@ module tb_core;
     $display("fairness: while a ready packet waited, another QP sent at most %0d packets", worst_passed);
     if (worst_passed > 2) begin
       fail($sformatf("a ready packet waited for %0d packets of one other QP", worst_passed));
+    end
+  endtask
+
+  // Follow each packet that starts over a skipped one-beat head. The
+  // drain pops that line at once, so fetch issue can take it again, and
+  // write a new header into its tag table entry, while the packet's
+  // first beat still waits for a credit.
+  bit head_waiting;
+  bit head_reused;
+  bit head_rewritten;
+  int head_line;
+  int skipped_starts;
+  int reused_waits;
+  int rewritten_waits;
+  always @(posedge clk) begin
+    if (reset) begin
+      head_waiting = 1'b0;
+    end else begin
+      if (head_waiting && u_core.allocate && int'(u_core.free_line) == head_line) begin
+        head_reused = 1'b1;
+        head_rewritten = head_rewritten || u_core.table_write_enable;
+      end
+      if (head_waiting && u_core.u_drain.fire && u_core.u_drain.packet_first) begin
+        reused_waits += int'(head_reused);
+        rewritten_waits += int'(head_rewritten);
+        head_waiting = 1'b0;
+      end
+      if (u_core.u_drain.start && u_core.u_drain.skip_head) begin
+        skipped_starts++;
+        head_line = int'(u_core.u_drain.start_tag);
+        head_waiting = 1'b1;
+        head_reused = 1'b0;
+        head_rewritten = 1'b0;
+      end
+    end
+  end
+
+  // Unaligned READs at MTU 256, more than half of them with packets that
+  // start inside the last beat of a 256-byte window, drained on one credit
+  // that comes back in about one cycle in ten. The engine then runs out of
+  // lines, and a head line that the drain pops is taken again within a few
+  // cycles. The QPs take turns in runs of READs, because a packet
+  // continues the one before it only when the drain chains it, which it
+  // does only while no other QP has a packet ready.
+  task automatic run_stale_header(int reads, int qp_count);
+    logic [23:0] psn [QP_COUNT];
+    int starts_before;
+    int reused_before;
+    int rewritten_before;
+    default_knobs();
+    credit_percent = 10;
+    credit_limit <= 8'd1;
+    starts_before = skipped_starts;
+    reused_before = reused_waits;
+    rewritten_before = rewritten_waits;
+    foreach (psn[qp]) begin
+      psn[qp] = 24'($urandom);
+    end
+    for (int index = 0; index < reads; index++) begin
+      logic [7:0] qp;
+      longint length;
+      logic [63:0] address;
+      qp = 8'(16 + index * qp_count / reads);
+      length = $urandom_range(3000, 300);
+      address = {24'd0, 32'($urandom), 8'($urandom_range(255, 200))};
+      send_read(qp, psn[qp], address, length, 3'd1);
+      psn[qp] += 24'((length + 255) / 256);
+    end
+    wait_drained("stale header", 200000);
+    credit_limit <= CREDIT_LIMIT_RESET;
+    $display("stale header: %0d starts over a skipped head, %0d first beats waited past a reuse of the head line, %0d with its tag table entry rewritten",
+      skipped_starts - starts_before, reused_waits - reused_before, rewritten_waits - rewritten_before);
+    if (rewritten_waits == rewritten_before) begin
+      fail("stale header: no first beat waited while its head line was taken again with a new header");
     end
   endtask
 
@@ -1044,6 +1127,9 @@ module tb_core;
       end
     end
     finish_phase("low credit");
+
+    run_stale_header(120, 3);
+    finish_phase("stale header");
 
     run_fairness(600, 8);
     finish_phase("fairness");
