@@ -574,10 +574,34 @@ def readback_continued():
     return b
 
 
+def stale_header():
+    b = Builder("stale_header", "continued packets whose first fetch holds "
+                "only the shared beat, drained on one credit while fetch "
+                "issue waits for a free line", 0x5e, (20, 200))
+
+    # The drain pops a skipped one-beat head at once and frees its line.
+    # With one credit the packet's first beat waits for the credit's round
+    # trip, and with every line in use fetch issue takes the freed line
+    # again, and writes a new header into its tag table entry, meanwhile.
+    # A packet continues the one before it only when the drain chains it,
+    # which needs a QP with no other QP's packet ready, so one QP sends
+    # every READ.
+    b.write(0x00, model.REG_CREDIT_LIMIT, 1)
+    b.enable(0xf0, 1, msn=0x0f0000)
+    rng = b.rng
+    psn = 0x0f0000
+    for number in range(24):
+        address = 0xf_f000_0000 + number * 0x1_0000 + rng.randrange(225, 256)
+        length = rng.randrange(1500, 3001)
+        b.read(0xf0, psn, address, length)
+        psn += (length + 255) // 256
+    return b
+
+
 CASES = (mtu_sweep, unaligned_4k, zero_length, mtu_change, disabled_qp,
          readback, host_error, straddle, random_mix, credits_small,
          continued, murphi_shapes, rules_idle_gap, rules_readback_chain,
-         readback_continued)
+         readback_continued, stale_header)
 
 
 def main(argv=None):
