@@ -464,8 +464,9 @@ entry with what the drain sent (rows R17 to R24).
      - serious
      - The tag table is read at the start, and the header is held for the
        packet.
-     - the core bench's stale header phase, which fails on the RTL of
-       release 1.2
+     - the core bench's stale header phase and the case file
+       ``stale_header`` in ``+test=cases``, both of which fail on the RTL
+       of release 1.2 (wrong headers, then a hang)
    * - R18
      - A read enable taken from the start decision puts the register
        file's enable and address pins at the end of the design's worst
