@@ -412,3 +412,16 @@ with the layout estimate of synthesis in the notes.
      - 76,787 cells, 61.2%
      - Hops between leaf nets 6,504 to 3,165, hold cells on scan inputs
        1,843 to 1,305. Scan shift passes.
+   * - `clock-load-tree-2 <clock-load-tree-2.rst>`_
+     - 2026-12-24
+     - 4aa7f54
+     - finished layout
+     - +1.9 ps (flow's final report)
+     - 0
+     - +10.2 ps (fast, before the hold ECO)
+     - 0 (routed)
+     - clean
+     - 979 clock buffers (177 um2) against 1,934 (660 um2)
+     - Same netlist as the release tree laid out again (263f574). Clock
+       power 7.9 against 10.0 mW. Routed insertion 365.3 ps against
+       344.8 ps, skew 70.1 against 63.1 ps, so the tree is not kept.
