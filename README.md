@@ -109,9 +109,10 @@ Open, with their figures in signoff/pending:
   layout) and the utilization (63.6%, and 61.2% on the latest layout).
   The outline is fixed, and the reorder buffer lines that the sustained
   rate needs took synthesis from 53,062 to 65,483 cells. Since release 1.2
-  the line state cut, a clock tree built for its load (run
-  clock-load-tree, not kept: it missed the insertion limit) and the scan
-  order by clock leaf were tried, and the hold cells and clock buffers
+  the line state cut, a clock tree built for its load (runs
+  clock-load-tree and clock-load-tree-2, not kept: half the clock buffers,
+  but 365.3 ps of insertion against 350) and the scan order by clock leaf
+  were tried, and the hold cells and clock buffers
   are the largest classes left.
 - Release 1.3: no whole sign-off run on the latest RTL yet. A partial run
   of the slack item on the layout of commit ff2d9fc found hold at the
