@@ -71,6 +71,7 @@ estimate_parasitics -placement
 proc collect_trunks { } {
   set trunks {}
   set ::latest_register 0.0
+  set ::latest_register_fast 0.0
   foreach net [[ord::get_db_block] getNets] {
     if { [$net getSigType] != "CLOCK" || [string match clock_macro_* [$net getName]] } {
       continue
@@ -82,6 +83,7 @@ proc collect_trunks { } {
         set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
       } elseif { [get_property $pin is_register_clock] && [string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]] } {
         set ::latest_register [expr { max($::latest_register, [get_property $pin arrival_max_rise]) }]
+        set ::latest_register_fast [expr { max($::latest_register_fast, [get_property $pin arrival_min_rise]) }]
       }
     }
     if { $arrival != "" && [$net getNonDefaultRule] != "NULL" && [ungated $net] } {
@@ -101,15 +103,26 @@ proc collect_trunks { } {
 # pin aims at the latest register less the skew budget. The budget keeps 38 ps
 # of the 80 ps limit, because the registers behind a tag's clock gate came out
 # up to 32 ps later once routed, while the macro pins, fed from trunk nets,
-# kept their time within 10 ps.
-set skew_budget 42.0
+# kept their time within 10 ps. With the chains of delay cells below, the
+# routed spread came to 73.6 ps at the slow corner and 81.5 ps at the fast
+# one for a budget of 42 ps (registers 17 ps later, macro pins 10 ps earlier
+# than estimated), so the budget is now 32 ps.
+# The same budget holds at the fast corner, measured on the early arrivals
+# there (arrival_min_rise), since the delay cells speed up more from the slow
+# corner to the fast one than the tree's wires do.
+set skew_budget 32.0
 set trunks [collect_trunks]
 set floor [expr { $::latest_register - $skew_budget }]
-puts [format "Clock repair: latest register %.1f ps, macro pins not before %.1f ps" $::latest_register $floor]
+set ::fast_floor [expr { $::latest_register_fast - $skew_budget }]
+puts [format "Clock repair: latest register %.1f ps, macro pins not before %.1f ps (fast corner %.1f and %.1f ps)" \
+  $::latest_register $floor $::latest_register_fast $::fast_floor]
 
 # Find the cells of the macro clock branch
-# Each pin gets a BUFx12f beside it, fed from a trunk net through one delay
-# cell. The delay cells span about 10 to 60 ps at the slow corner, so the
+# Each pin gets a BUFx12f beside its trunk's driver, fed from the trunk through
+# one delay cell, and a second BUFx12f beside the pin, which drives the pin
+# alone. Without the second, the pins at the end of long branches had a slew
+# of 95 to 263 ps at the typical corner, against 60 ps (layouts of commit
+# ff2d9fc's RTL). The delay cells span about 10 to 60 ps at the slow corner, so the
 # pin can meet the floor from a trunk net that passes near it.
 set db [ord::get_db]
 set pin_buffer [$db findMaster BUFx12f_ASAP7_75t_SL]
@@ -124,11 +137,55 @@ foreach name {BUFx12f_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_AS
 }
 
 # List the candidate trunks of a pin
-# These are the four nearest trunk nets from which one delay cell can bring
-# the pin to the floor: the two cells take 30 to 95 ps, the wire 0.2 ps a
-# micron. They are taken within 60 um of the pin where there are any, since a
-# long wire behind a delay cell is slow and tracks the registers poorly from
-# one corner to the other. Every delay cell is tried on each.
+# These are the four nearest trunk nets from which the pin can reach the floor:
+# the delay cell and the two BUFx12f take 66 to 130 ps, the wire 0.2 ps a
+# micron.
+# They are taken within 60 um of the pin where there are any, since a long
+# wire tracks the registers poorly from one corner to the other. A trunk that
+# is early gets a chain of the kit's delay cells ahead of the delay cell, so
+# that the time is made up in cells beside the trunk's driver and not in wire.
+# With four levels in the register tree the trunks near the macros came at
+# 153 and 270 ps for a floor of 287 ps, and without the chain the pins were
+# hung on wires of 180 to 260 um: bank 3's west macro was timed at 354.9 ps,
+# and its write data missed hold at the fast corner by 9.7 ps, with 116 ps of
+# wire delay behind its buffer (layout of commit ff2d9fc). The chain holds up
+# to four HB4xp67 and one smaller HB cell, and aims to bring the pin 10 ps
+# before the floor with the fastest delay cell, so that the delay cells tried
+# below span the floor. Aimed from an estimate of 30 ps for the two cells, the
+# pins came 3 to 37 ps after the floor. The next shorter chain is tried too,
+# since long wires came up to 20 ps slower than their estimate. Each cell's delay is that of
+# the slow corner with the chain's own slews and loads: 82, 60, 46 and 32 ps
+# for HB4xp67 to HB1xp67 (HB4xp67 came at 78 to 88 ps in the estimate of a
+# placed tree). Every delay cell is tried on each.
+proc pad_chain { deficit } {
+  set target [expr { $deficit - 10.0 }]
+  set chains {}
+  for { set large 0 } { $large <= 4 } { incr large } {
+    foreach {small delay} {"" 0.0 HB1xp67 32.0 HB2xp67 46.0 HB3xp67 60.0} {
+      set total [expr { 82.0 * $large + $delay }]
+      if { $total <= $deficit + 5.0 } {
+        set chain [lrepeat $large HB4xp67]
+        if { $small != "" } {
+          lappend chain $small
+        }
+        lappend chains [list $total $chain]
+      }
+    }
+  }
+  set chains [lsort -real -index 0 $chains]
+  set best 0
+  for { set i 0 } { $i < [llength $chains] } { incr i } {
+    if { abs([lindex $chains $i 0] - $target) < abs([lindex $chains $best 0] - $target) } {
+      set best $i
+    }
+  }
+  set result [list [lindex $chains $best 1]]
+  if { $best > 0 } {
+    lappend result [lindex $chains [expr { $best - 1 }] 1]
+  }
+  return $result
+}
+
 proc trunk_candidates { trunks pin_x pin_y floor delay_cells } {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   foreach reach {60 120 500} {
@@ -136,9 +193,9 @@ proc trunk_candidates { trunks pin_x pin_y floor delay_cells } {
     foreach trunk $trunks {
       lassign $trunk net arrival x y
       set distance [expr { double(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu }]
-      set earliest [expr { $arrival + 30.0 + 0.2 * $distance }]
-      if { $distance <= $reach && $earliest <= $floor + 5.0 && $earliest + 65.0 >= $floor } {
-        lappend near [list $net $distance]
+      set deficit [expr { $floor - ($arrival + 66.0 + 0.2 * $distance) }]
+      if { $distance <= $reach && $deficit >= -5.0 } {
+        lappend near [list $net $distance [pad_chain $deficit]]
       }
     }
     if { [llength $near] > 0 } {
@@ -147,9 +204,11 @@ proc trunk_candidates { trunks pin_x pin_y floor delay_cells } {
   }
   set candidates {}
   foreach trunk [lrange [lsort -real -index 1 $near] 0 3] {
-    lassign $trunk net distance
-    foreach master $delay_cells {
-      lappend candidates [list $net $distance $master]
+    lassign $trunk net distance chains
+    foreach pads $chains {
+      foreach master $delay_cells {
+        lappend candidates [list $net $distance $master $pads]
+      }
     }
   }
   return $candidates
@@ -173,7 +232,7 @@ foreach iterm $::macro_clock_pins {
     foreach trunk [lrange [lsort -real -index 1 $near] 0 3] {
       lassign $trunk net distance
       foreach master $delay_cells {
-        lappend candidates [list $net $distance $master]
+        lappend candidates [list $net $distance $master {}]
       }
     }
     puts "Clock repair: no trunk in the window of [[$iterm getInst] getName], trying the four nearest"
@@ -198,35 +257,70 @@ foreach iterm $::macro_clock_pins {
   set y [expr { round($pin_y) }]
   set delay [odb::dbInst_create $block [lindex $delay_cells 0] clock_macro_delay_$name]
   set buffer [odb::dbInst_create $block $pin_buffer clock_macro_$name]
+  set pin_driver [odb::dbInst_create $block $pin_buffer clock_macro_pin_$name]
   $delay setLocation $x $y
   $buffer setLocation $x $y
+  $pin_driver setLocation $x $y
   $delay setPlacementStatus PLACED
   $buffer setPlacementStatus PLACED
+  $pin_driver setPlacementStatus PLACED
   set middle [odb::dbNet_create $block clock_macro_delay_net_$name]
   set net [odb::dbNet_create $block clock_macro_net_$name]
+  set pin_net [odb::dbNet_create $block clock_macro_pin_net_$name]
   $middle setSigType CLOCK
   $net setSigType CLOCK
+  $pin_net setSigType CLOCK
   assign_ndr -ndr clock_trunk -net [$net getName]
   [$delay findITerm Y] connect $middle
   [$buffer findITerm A] connect $middle
   [$buffer findITerm Y] connect $net
-  $iterm connect $net
+  [$pin_driver findITerm A] connect $net
+  [$pin_driver findITerm Y] connect $pin_net
+  $iterm connect $pin_net
   lappend macros [list $iterm $delay $candidates]
 }
 
 # Feed a branch from a trunk through a delay cell beside the trunk's driver
-proc hang_branch { delay trunk master } {
+# The chain of delay cells that a candidate asks for is made again on each
+# trial, from the trunk to the delay cell.
+set ::pad_serial 0
+proc hang_branch { delay trunk master pads } {
+  set block [ord::get_db_block]
   $delay swapMaster $master
   if { [[$delay findITerm A] getNet] != "NULL" } {
     [$delay findITerm A] disconnect
   }
-  [$delay findITerm A] connect $trunk
+  if { [info exists ::branch_pads($delay)] } {
+    foreach {pad net} $::branch_pads($delay) {
+      odb::dbInst_destroy $pad
+      odb::dbNet_destroy $net
+    }
+  }
+  set ::branch_pads($delay) {}
   foreach iterm [$trunk getITerms] {
     if { [$iterm isOutputSignal] } {
       lassign [[$iterm getInst] getLocation] x y
-      $delay setLocation $x $y
     }
   }
+  set feed $trunk
+  foreach name $pads {
+    set pad_master [[ord::get_db] findMaster ${name}_ASAP7_75t_R]
+    if { $pad_master == "NULL" } {
+      utl::error FLW 974 "Clock repair: no ${name}_ASAP7_75t_R"
+    }
+    incr ::pad_serial
+    set pad [odb::dbInst_create $block $pad_master clock_macro_pad_$::pad_serial]
+    set net [odb::dbNet_create $block clock_macro_pad_net_$::pad_serial]
+    $net setSigType CLOCK
+    $pad setLocation $x $y
+    $pad setPlacementStatus PLACED
+    [$pad findITerm A] connect $feed
+    [$pad findITerm Y] connect $net
+    lappend ::branch_pads($delay) $pad $net
+    set feed $net
+  }
+  [$delay findITerm A] connect $feed
+  $delay setLocation $x $y
   foreach iterm [[[$delay findITerm Y] getNet] getITerms] {
     if { [$iterm isInputSignal] } {
       [$iterm getInst] setLocation $x $y
@@ -248,8 +342,8 @@ proc choose_branches { macros floor } {
     foreach macro $macros {
       lassign $macro iterm delay candidates
       if { $trial < [llength $candidates] } {
-        lassign [lindex $candidates $trial] trunk distance master
-        hang_branch $delay $trunk $master
+        lassign [lindex $candidates $trial] trunk distance master pads
+        hang_branch $delay $trunk $master $pads
       }
     }
     estimate_parasitics -placement
@@ -258,35 +352,40 @@ proc choose_branches { macros floor } {
       if { $trial < [llength $candidates] } {
         set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
         set timed($iterm,$trial) [get_property $pin arrival_max_rise]
+        set timed_fast($iterm,$trial) [get_property $pin arrival_min_rise]
       }
     }
   }
 
-  # A pin may come up to 5 ps before the floor. Of those in time, the earliest
-  # is kept, each micron of trunk wire counted as 0.3 ps later. Where none is
-  # in time, the latest candidate is kept.
+  # A pin may come up to 5 ps before the floor at either corner. Of those in
+  # time at both, the earliest is kept, by the sum of its lateness at the two
+  # corners, each micron of trunk wire counted as 0.3 ps later. Where none is
+  # in time, the candidate whose earlier corner is the least early is kept.
   set chosen {}
   foreach macro $macros {
     lassign $macro iterm delay candidates
     set best ""
     set latest ""
     for { set trial 0 } { $trial < [llength $candidates] } { incr trial } {
-      lassign [lindex $candidates $trial] trunk distance master
+      lassign [lindex $candidates $trial] trunk distance master pads
       set arrival $timed($iterm,$trial)
-      set cost [expr { $arrival + 0.3 * $distance }]
-      if { $arrival >= $floor - 5.0 && ($best == "" || $cost < [lindex $best 4]) } {
-        set best [list $trunk $distance $master $arrival $cost]
+      set slow_late [expr { $arrival - $floor }]
+      set fast_late [expr { $timed_fast($iterm,$trial) - $::fast_floor }]
+      set cost [expr { $slow_late + $fast_late + 0.3 * $distance }]
+      set margin [expr { min($slow_late, $fast_late) }]
+      if { $margin >= -5.0 && ($best == "" || $cost < [lindex $best 5]) } {
+        set best [list $trunk $distance $master $pads $arrival $cost]
       }
-      if { $latest == "" || $arrival > [lindex $latest 3] } {
-        set latest [list $trunk $distance $master $arrival]
+      if { $latest == "" || $margin > [lindex $latest 5] } {
+        set latest [list $trunk $distance $master $pads $arrival $margin]
       }
     }
     if { $best == "" } {
       set best $latest
     }
-    lassign $best trunk distance master arrival
-    hang_branch $delay $trunk $master
-    lappend chosen [list $iterm $delay $trunk $distance $master $arrival]
+    lassign $best trunk distance master pads arrival
+    hang_branch $delay $trunk $master $pads
+    lappend chosen [list $iterm $delay $trunk $distance $master $pads $arrival]
   }
   return $chosen
 }
@@ -299,16 +398,17 @@ set chosen [choose_branches $macros $floor]
 estimate_parasitics -placement
 set trunks [collect_trunks]
 set floor [expr { $::latest_register - $skew_budget }]
-puts [format "Clock repair: with the branches, latest register %.1f ps, macro pins not before %.1f ps" \
-  $::latest_register $floor]
+set ::fast_floor [expr { $::latest_register_fast - $skew_budget }]
+puts [format "Clock repair: with the branches, latest register %.1f ps, macro pins not before %.1f ps (fast corner %.1f and %.1f ps)" \
+  $::latest_register $floor $::latest_register_fast $::fast_floor]
 set macros {}
 foreach branch $chosen {
-  lassign $branch iterm delay trunk distance
+  lassign $branch iterm delay trunk distance master pads
   lassign [$iterm getAvgXY] found pin_x pin_y
   set candidates [trunk_candidates $trunks $pin_x $pin_y $floor $delay_cells]
   if { [llength $candidates] == 0 } {
     foreach master $delay_cells {
-      lappend candidates [list $trunk $distance $master]
+      lappend candidates [list $trunk $distance $master $pads]
     }
   }
   lappend macros [list $iterm $delay $candidates]
@@ -316,17 +416,18 @@ foreach branch $chosen {
 set chosen [choose_branches $macros $floor]
 set macros {}
 foreach branch $chosen {
-  lassign $branch iterm delay trunk distance
+  lassign $branch iterm delay trunk distance master pads
   set candidates {}
   foreach master $delay_cells {
-    lappend candidates [list $trunk $distance $master]
+    lappend candidates [list $trunk $distance $master $pads]
   }
   lappend macros [list $iterm $delay $candidates]
 }
 foreach branch [choose_branches $macros $floor] {
-  lassign $branch iterm delay trunk distance master arrival
+  lassign $branch iterm delay trunk distance master pads arrival
   puts [format "Clock repair: %s/%s on %s through %s, %.1f um away, timed at %.1f ps" \
-    [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$trunk getName] [$master getName] $distance $arrival]
+    [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$trunk getName] [join [concat $pads [$master getName]] " and "] \
+    $distance $arrival]
 }
 global_connect
 estimate_parasitics -placement

@@ -10,16 +10,26 @@ set block [ord::get_db_block]
 # The routing ECO's own repair judges hold in a session with both corners,
 # which misses some of the endpoints that the fast corner alone reads
 # thinnest, the write data pins of the reorder buffer macros among them.
+# A macro pin needs 100 ps of room, and the extraction is read back as SPEF,
+# as in the routing ECO.
 set setup_room 40.0
+set macro_setup_room 100.0
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(RESULTS_DIR)/5_2_eco_hold.spef
+read_spef $::env(RESULTS_DIR)/5_2_eco_hold.spef
 set hold_pins {}
 set file [open $::env(RESULTS_DIR)/5_2_hold_pins.txt]
 while { [gets $file name] >= 0 } {
   set pin [get_pins $name]
-  if { [get_property $pin direction] != "input" || [get_property $pin slack_max] < $setup_room } {
+  if { [get_property $pin direction] != "input" } {
     continue
   }
-  lappend hold_pins [sta::sta_to_db_pin $pin]
+  set iterm [sta::sta_to_db_pin $pin]
+  set room [expr { [[[$iterm getInst] getMaster] isBlock] ? $macro_setup_room : $setup_room }]
+  if { [get_property $pin slack_max] < $room } {
+    continue
+  }
+  lappend hold_pins $iterm
 }
 close $file
 puts "Hold ECO: [llength $hold_pins] listed endpoints with setup room"

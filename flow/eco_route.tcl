@@ -88,19 +88,34 @@ proc touched_nets { markers reach } {
 # register paths read up to 13 ps worse once extracted (2.4 ps at sign-off).
 # Raising the margin to 25 ps added 7,500 delay cells, so only the endpoints
 # under the target on the extracted wires get one delay cell each, and only
-# where their setup slack leaves room for it.
+# where their setup slack leaves room for it. An HB1xp67 that drives a macro's
+# input (5 fF) takes about 85 ps at the slow corner, so a macro pin needs 100
+# ps of room: with 40, one on the QP context's write enable turned 69 ps of
+# setup slack into -16 ps (layout of commit ff2d9fc's RTL).
+# The extraction is written and read back as SPEF, as in the final report:
+# the extraction alone leaves the timer without the wires, and the ECO then
+# read 244 ps of setup slack at that pin, where the final report read 69 ps
+# before the cell.
 set hold_target 10.0
 set setup_room 40.0
+set macro_setup_room 100.0
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(RESULTS_DIR)/5_2_eco.spef
+read_spef $::env(RESULTS_DIR)/5_2_eco.spef
 set hold_before [worst_slack -corner fast -min]
 set hold_pins {}
 foreach path_end [find_timing_paths -path_delay min -corner fast -slack_max $hold_target \
                     -group_path_count 5000 -endpoint_path_count 1] {
   set pin [get_property $path_end endpoint]
-  if { [get_property $pin direction] != "input" || [get_property $pin slack_max] < $setup_room } {
+  if { [get_property $pin direction] != "input" } {
     continue
   }
-  lappend hold_pins [sta::sta_to_db_pin $pin]
+  set iterm [sta::sta_to_db_pin $pin]
+  set room [expr { [[[$iterm getInst] getMaster] isBlock] ? $macro_setup_room : $setup_room }]
+  if { [get_property $pin slack_max] < $room } {
+    continue
+  }
+  lappend hold_pins $iterm
 }
 puts [format "Hold ECO: worst fast-corner hold %.1f ps on the extracted wires, %d endpoints under %.0f ps with setup room" \
   $hold_before [llength $hold_pins] $hold_target]
@@ -153,6 +168,8 @@ global_route -end_incremental
 if { $index > 0 } {
   detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_hold_route.rpt -droute_end_iter 64 -verbose 1
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $::env(RESULTS_DIR)/5_2_eco.spef
+  read_spef $::env(RESULTS_DIR)/5_2_eco.spef
 }
 puts [format "Hold ECO: %d delay cells, fast-corner hold %.1f ps, slow-corner setup %.1f ps on the extracted wires" \
   $index [worst_slack -corner fast -min] [worst_slack -corner slow -max]]
