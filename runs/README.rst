@@ -425,3 +425,17 @@ with the layout estimate of synthesis in the notes.
      - Same netlist as the release tree laid out again (263f574). Clock
        power 7.9 against 10.0 mW. Routed insertion 365.3 ps against
        344.8 ps, skew 70.1 against 63.1 ps, so the tree is not kept.
+   * - `macro-clock-chain <macro-clock-chain.rst>`_
+     - 2026-12-25
+     - 93275f1
+     - finished layout, partial sign-off run
+     - +28.3 ps (sign-off, slack only)
+     - 0
+     - +12.9 ps (sign-off, fast)
+     - 0 (routed)
+     - 0 router markers (sign-off DRC not run)
+     - 60.7% after routing, 74,117 placed cells
+     - Macro clock branches from delay cells and a buffer at each pin;
+       the routing ECOs time on extracted wires read back as SPEF. Hold
+       cells 5,401 to 2,930, macro clock slew 263 to 24.5 ps, spread of
+       late arrivals 38.5 ps (slow) and 52.9 ps (fast).
