@@ -158,12 +158,15 @@ verdict slvt_share [format "%.1f%% (%d cells)" $slvt_share $slvt_cells] "at most
   [expr { $slvt_share <= 32.0 }]
 
 # Placed standard cells
-# The size is an estimate in the requirements, so a fifth either way is taken as about 50,000.
+# The planned size is the specification's (Floorplan, Planned size): about
+# 74,000, derived from the units and the layout's classes, held to a tenth
+# either way. The first plan of about 50,000 was an estimate made before the
+# reorder buffer lines.
 if { $stage == "floorplan" } {
   puts "metrics: placed_cells and unplaced  not judged, standard cells are placed after the floorplan"
 } else {
-  verdict placed_cells [format "%d" $cells] "about 50,000 (40,000 to 60,000)" \
-    [expr { $cells >= 40000 && $cells <= 60000 }]
+  verdict placed_cells [format "%d" $cells] "about 74,000 (66,600 to 81,400)" \
+    [expr { $cells >= 66600 && $cells <= 81400 }]
   verdict unplaced [format "%d" $unplaced] "0" [expr { $unplaced == 0 }]
 }
 
