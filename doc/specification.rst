@@ -408,17 +408,20 @@ hang from it. Insertion delay must be at most 350 ps and skew at most
 it.
 
 The SRAM clock pins are taken off the clock while the tree is built. Each
-is then fed from a nearby trunk net through a delay cell beside the
-trunk's driver and a BUFx12f beside the pin, chosen by timing so that it
-arrives 50 ps before the latest register. That leads the registers that
-write the macro, which covers most of the 50 ps of hold at its inputs and
-gives the read more of the period, and leaves 30 ps of the skew limit for
-routing. The routed layout of commit 9a7cb15 has 338.6 ps of insertion
-and 55.0 ps of skew at the slow corner (232.0 ps of insertion at the fast
-corner), and that of the frozen RTL 331 ps and 67 ps. The port
-registers sit up to about 200 um apart and sign-off holds each within
-47 ps of the mean arrival, so they are budgeted at 30 ps from the mean,
-with their leaf buffers at equal depth from the trunk.
+is then fed from a nearby trunk net through a chain of the kit's delay
+cells and one delay cell beside the trunk's driver, a BUFx12f there that
+drives the wire, and a second BUFx12f beside the pin, chosen by timing at
+the slow and the fast corner so that the pin arrives no earlier than 32 ps
+before the latest register at either. The delay is made up in cells and
+not in wire, because a long wire is as slow at the fast corner as at the
+slow one while the tree's cells speed up, and the buffer at the pin keeps
+its edge sharp. An early macro clock covers part of the 50 ps of hold at
+the macro's inputs. The routed layout of commit 9a7cb15 (release 1.2) had
+338.6 ps of insertion and 55.0 ps of skew at the slow corner (232.0 ps of
+insertion at the fast corner), and that of the frozen RTL 331 ps and
+67 ps. The port registers sit up to about 200 um apart and sign-off holds
+each within 47 ps of the mean arrival, so they are budgeted at 30 ps from
+the mean, with their leaf buffers at equal depth from the trunk.
 
 Clock gates are ICG cells behind ``rre_clock_gate``, one for each wide
 register group with an enable, with their test enable on ``scan_en``.
