@@ -439,3 +439,16 @@ with the layout estimate of synthesis in the notes.
        the routing ECOs time on extracted wires read back as SPEF. Hold
        cells 5,401 to 2,930, macro clock slew 263 to 24.5 ps, spread of
        late arrivals 38.5 ps (slow) and 52.9 ps (fast).
+   * - `clock-sized-buffers <clock-sized-buffers.rst>`_
+     - 2026-12-25
+     - 93275f1 (settings on the command line)
+     - finished layout (``ct1``), clock tree (``ct2``, ``ct3``)
+     - +19.1 ps (flow's final report, ``ct1``)
+     - 0
+     - not timed by sign-off
+     - 0 (routed)
+     - 0 router markers
+     - 60.2% after routing (``ct1``)
+     - The tree builder given BUFx8 to BUFx24: 446 against 663 um2 of
+       clock buffers, but routed insertion 348.2 against 345.7 ps, so it
+       is not kept; BUFx4f and up made the tree 24 ps later.
