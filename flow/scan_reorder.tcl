@@ -40,8 +40,7 @@ proc flop_of_si { net } {
   return ""
 }
 
-# Find the net that drives a flop's SI pin, and the input pin of the first
-# buffer toward a port from a net
+# Tell whether a net reaches a port through buffers
 proc reaches_port { net bterm } {
   set front [list $net]
   for { set depth 0 } { $depth < 8 && [llength $front] > 0 } { incr depth } {
@@ -61,19 +60,6 @@ proc reaches_port { net bterm } {
       }
     }
     set front $next_front
-  }
-  return 0
-}
-
-proc reaches_port_from { iterm bterm } {
-  set inst [$iterm getInst]
-  if { ![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]] } {
-    return 0
-  }
-  foreach output [$inst getITerms] {
-    if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
-      return [reaches_port [$output getNet] $bterm]
-    }
   }
   return 0
 }
@@ -154,7 +140,6 @@ while { [set bterm [$block findBTerm "scan_in\[$chain\]"]] != "NULL" } {
   if { $out_bterm == "NULL" } {
     utl::error FLW 981 "Scan reorder: port scan_out\[$chain\] is missing"
   }
-  set out_net [$out_bterm getNet]
 
   # Walk the chain from its input port
   set members {}
@@ -174,11 +159,15 @@ while { [set bterm [$block findBTerm "scan_in\[$chain\]"]] != "NULL" } {
     incr chain
     continue
   }
-  set last_net $net
 
   # Cut the chain into runs and group the runs by leaf net
   # Leaves are visited in the order in which the chain first reaches them,
-  # which keeps the chain's path along its band.
+  # which keeps the chain's path along its band. The last run stays last, so
+  # that the last flop's output keeps its path to the scan output: placement
+  # repair can share a buffer between that path and the flop's functional
+  # loads, and moving the path's loads to another flop moved those too (the
+  # layout of commit 5852c57 fed the loads of one tag's next-link bit from
+  # another flop, and sign-off's equivalence check failed on seven registers).
   set runs {}
   set run {}
   set previous ""
@@ -194,6 +183,8 @@ while { [set bterm [$block findBTerm "scan_in\[$chain\]"]] != "NULL" } {
     set previous $inst
   }
   lappend runs $run
+  set last_run [lindex $runs end]
+  set runs [lrange $runs 0 end-1]
   set leaves {}
   array unset by_leaf
   foreach run $runs {
@@ -210,23 +201,16 @@ while { [set bterm [$block findBTerm "scan_in\[$chain\]"]] != "NULL" } {
       set order [concat $order $run]
     }
   }
-  if { [llength $order] != [llength $members] } {
+  set order [concat $order $last_run]
+  lappend runs $last_run
+  if { [llength $order] != [llength $members] || [lindex $order end] != [lindex $members end] } {
     utl::error FLW 984 "Scan reorder: chain $chain lost flops"
   }
 
   # Stitch again in the new order
-  # The first flop takes the net from the scan input, the others their
-  # predecessor's output, and the loads of the old last output that lead to
-  # the scan output move to the new last one.
-  set tail_loads {}
-  foreach iterm [$last_net getITerms] {
-    if { [$iterm isInputSignal] && [reaches_port_from $iterm $out_bterm] } {
-      lappend tail_loads $iterm
-    }
-  }
-  foreach port [$last_net getBTerms] {
-    lappend tail_loads $port
-  }
+  # The first flop takes the net from the scan input and the others their
+  # predecessor's output. The last flop is the same, so the scan output's
+  # path is left as it is.
   set previous_net $first_net
   set previous ""
   foreach inst $order {
@@ -238,10 +222,6 @@ while { [set bterm [$block findBTerm "scan_in\[$chain\]"]] != "NULL" } {
     }
     set previous $inst
     set previous_net [[$inst findITerm QN] getNet]
-  }
-  foreach load $tail_loads {
-    $load disconnect
-    $load connect $previous_net
   }
   puts "Scan reorder: chain $chain has [llength $order] flops in [llength $runs] runs on [llength $leaves] leaf nets"
   incr chain
