@@ -64,3 +64,22 @@ The project's scan shift script flushes every chain of the reordered
 layout's netlist and passes (``scan shift: PASS, 17759 flops in 8
 chains``). Not checked: the sign-off command was not run on the layout
 with the reorder.
+
+Fault found later
+-----------------
+
+The reorder as recorded here broke the design's function. When a chain's
+last flop changed, the loads of the old last flop's output that lead to
+the scan output were moved to the new one, and placement repair can
+share a buffer between that path and the flop's functional loads. In
+chain 3 of the layout of commit 5852c57 the buffer ``load_slew40855``
+drove both, so the seven loads of tag 41's next-link bit 1 were fed from
+another flop. The scan shift script passed, because the chain was whole;
+the fault was found by the sign-off command's equiv and rtl checks in the
+whole run of a clean clone of commit 5852c57 (7 and 6 registers' next
+states differ), and placed in the clock tree stage by proving the netlist
+of each stage against the synthesized one. Commit 56e54b7 keeps each
+chain's last run at its end, so the scan output's path is not touched;
+the netlist after the clock tree is then proved equal again, with 3,170
+hops between leaf nets instead of 3,165. The figures above are of the
+faulty reorder.
