@@ -33,10 +33,10 @@ set_timing_derate -late 1.10 -cell_delay $macros
 # Each budget counts from the register clock pin nearest the mean arrival
 # at this corner, with the clocks propagated through the built tree.
 set_propagated_clock [all_clocks]
-# clk: mean 204.0 ps, this pin 0.00 ps from it
-set clk_outside [list -clock clk -reference_pin [get_pins {u_core.u_tag_state.list_head[50]$_DFFE_PP_/CLK}]]
-# tck: mean 116.1 ps, this pin 0.01 ps from it
-set tck_outside [list -clock tck -reference_pin [get_pins {u_tap.status_shift[2]$_DFFE_PN0P_/CLK}]]
+# clk: mean 203.5 ps, this pin 0.00 ps from it
+set clk_outside [list -clock clk -reference_pin [get_pins {u_mbist.address[5]$_DFFE_PP_/CLK}]]
+# tck: mean 118.4 ps, this pin 0.01 ps from it
+set tck_outside [list -clock tck -reference_pin [get_pins {u_tap.status_shift[5]$_DFFE_PN0P_/CLK}]]
 
 proc ports_of {pattern direction} {
   get_ports $pattern -filter "direction == $direction"

@@ -32,10 +32,10 @@ set_timing_derate -late 1.10 -cell_delay $macros
 # Each budget counts from the register clock pin nearest the mean arrival
 # at this corner, with the clocks propagated through the built tree.
 set_propagated_clock [all_clocks]
-# clk: mean 236.6 ps, this pin 0.00 ps from it
-set clk_outside [list -clock clk -reference_pin [get_pins {u_core.u_rob.u_rob_bank0.g_entry[0].data[3]$_DFF_P_/CLK}]]
-# tck: mean 132.5 ps, this pin 0.05 ps from it
-set tck_outside [list -clock tck -reference_pin [get_pins {u_tap.u_done_sync.first_stage$_DFF_PN0_/CLK}]]
+# clk: mean 236.1 ps, this pin 0.00 ps from it
+set clk_outside [list -clock clk -reference_pin [get_pins {u_core.u_fill.g_tag[89].tag_line_number[3]$_DFF_P_/CLK}]]
+# tck: mean 135.0 ps, this pin 0.00 ps from it
+set tck_outside [list -clock tck -reference_pin [get_pins {u_tap.status_shift[2]$_DFFE_PN0P_/CLK}]]
 
 proc ports_of {pattern direction} {
   get_ports $pattern -filter "direction == $direction"
