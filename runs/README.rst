@@ -452,3 +452,17 @@ with the layout estimate of synthesis in the notes.
      - The tree builder given BUFx8 to BUFx24: 446 against 663 um2 of
        clock buffers, but routed insertion 348.2 against 345.7 ps, so it
        is not kept; BUFx4f and up made the tree 24 ps later.
+   * - `signoff-5dc3bef <signoff-5dc3bef.rst>`_
+     - 2026-12-25
+     - 5dc3bef
+     - whole sign-off run of a clean clone (release 1.3)
+     - +60.1 ps
+     - 0
+     - +11.9 ps (fast)
+     - 0 (routed)
+     - clean
+     - 60.7% after routing, 74,161 placed cells
+     - SIGNOFF PASS, 30 checks. IR drop 1.79% and 1.84%, virus power
+       77.47 mW. Scripts: utilization missed (listed in signoff/pending),
+       the rest pass. A first run of 5852c57 failed equiv and rtl on the
+       scan reorder's fault, mended in 56e54b7.

@@ -11,17 +11,17 @@ rre,bench_tags,96
 rre,bench_virus_beats_per_cycle,0.9917
 rre,bench_virus_start_ns,2123.6
 rre,bench_virus_stop_ns,22312.3
-rre,cell_area_um2,13682.8
+rre,cell_area_um2,12470.2
 rre,core_area_um2,41539.3
 rre,die_area_um2,42691.3
 rre,excepted_endpoints,312
 rre,exceptions,27
-rre,hold_slack_ns,0.011528
+rre,hold_slack_ns,0.011863
 rre,max_delays_ns,0.943
 rre,period_ns,0.943
-rre,power_mw,78.3639
-rre,setup_slack_ns,0.052798
+rre,power_mw,77.4654
+rre,setup_slack_ns,0.060064
 rre,sustained_latency_margin_ns,0.6
-rre,synth_cells,65462
-rre,timed_endpoints,125655
-rre,wire_length_um,924355
+rre,synth_cells,62678
+rre,timed_endpoints,113811
+rre,wire_length_um,838033
