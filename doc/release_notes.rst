@@ -1,6 +1,127 @@
 Release notes
 =============
 
+Pinios-RRE 1.3
+--------------
+
+Release 1.3 of ``rre`` is commit 5dc3bef of the main branch. It replaces
+1.2 for chip integration. It recovers area in the fixed outline without
+giving up a function, margin or test: the routed layout fills 60.7% of
+the core against 63.6%, with 80,132 standard cells against 85,382
+(12,644 against 13,857 um2).
+
+It is not signed off: the whole sign-off run of a clean clone of that
+commit, run signoff-5dc3bef, ended in SIGNOFF PASS, and the scan, reset
+and power ratio scripts passed, but the metrics script misses the
+utilization (60.7% against 54% within 4 points). The run is recorded in
+runs/signoff-5dc3bef.rst and in runs/signoff.csv. You rebuild the release
+from a clean clone with ``make signoff``, as the run did.
+
+Changes since 1.2
+~~~~~~~~~~~~~~~~~
+
+- RTL (commit ff2d9fc): a packet's QP index and sequence number live in
+  the tag table entry of its first line, read by the drain at the
+  packet's start, and one 8-bit field of the line state holds either the
+  sequence number or the packet's first line. The line state keeps 6,256
+  flip-flops against 8,296 (2,387 against 3,132 um2 of flip-flops and
+  clock gates), and synthesis gives 62,678 cells against 65,462. The
+  change was reviewed on its plan first (design review R17 to R24), and
+  the review found a fault of 1.2 that no run had reached: a continued
+  packet whose first fetch held only the skipped beat, waiting for a
+  credit, could go out with another packet's header (R17). It is mended, and caught by a core bench phase and the case file
+  ``tests/cases/stale_header.txt``, both seen to fail on the RTL of 1.2.
+  The bench figures are unchanged.
+- Macro clocks: each SRAM clock branch makes up its delay in a chain of
+  the kit's delay cells beside its trunk's driver, not in a long wire,
+  and ends in a BUFx12f beside the pin; it is timed at the slow and the
+  fast corner. The worst macro clock slew fell from 263 to 24.5 ps on the
+  same netlist, and a hold miss at the fast corner of a partial run (bank
+  3's west macro, -9.7 ps) is gone.
+- The routing ECO and the fast-corner hold stage read their extraction
+  back as SPEF before they time. In 1.0 to 1.2 they timed without wire
+  delay. The routing ECO adds no delay cell now, and a macro input needs
+  100 ps of setup room for one.
+- The scan chains are ordered by clock leaf after the tree, with each
+  chain's last flop kept last: 3,170 hops between leaf nets against
+  6,504.
+- Hold cells fell from 3,813 to 2,848, setup repair from 4,113 to 3,448
+  and clock buffers from 2,567 to 1,962 cells.
+- The metrics script gives each class of cells its area at the
+  floorplan, at placement and after routing.
+- The specification derives the planned size again, about 74,000 placed
+  cells held to a tenth (Floorplan, Planned size); the first plan of
+  about 50,000 was an estimate made before the reorder buffer lines.
+- ``make handoff`` writes the constraints of each mode and corner with the
+  clock reference resolved, as plain SDC that needs no file of the
+  sign-off tool, and checks each in a fresh timing session. They are
+  committed in views/ with the other views, all renewed from this layout.
+
+Figures of the release run
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Release 1.2
+     - Release 1.3
+   * - lowest sustained draw, 96 tags at 700 ns, fixed and spread latency
+     - at least 0.95 beats a cycle
+     - 0.9755
+     - 0.9755
+   * - resident 4 KB response, idle head-of-line beat
+     - at most 144 and 12 cycles
+     - 136 and 12
+     - 136 and 12
+   * - testbench runs on the RTL and on both netlists
+     - all pass
+     - 16 of 16 and 24 of 24
+     - 16 of 16 and 24 of 24
+   * - setup and hold slack, all modes
+     - at least 0
+     - +52.8 ps (SS), +11.5 ps (FF)
+     - +60.1 ps (SS), +11.9 ps (FF)
+   * - clock insertion and skew, slow corner
+     - at most 350 and 80 ps
+     - 338.6 and 55.0 ps
+     - 346.1 and 39.0 ps
+   * - static IR drop at the virus power, VDD and VSS
+     - at most 2.4%
+     - 1.89% and 1.93%
+     - 1.79% and 1.84%
+   * - virus power (clock power)
+     -
+     - 78.36 mW (10.98 mW)
+     - 77.47 mW (10.60 mW)
+   * - virus against sustained standard-cell power
+     - at least 1.15
+     - 1.184
+     - 1.189
+   * - placed cells
+     - about 74,000 (66,600 to 81,400)
+     - 79,411
+     - 74,161
+   * - utilization after routing
+     - 54% within 4 points
+     - 63.6%
+     - 60.7%
+   * - router markers, DRC, LVS
+     - none
+     - 0, clean, clean
+     - 0, clean, clean
+
+Known to be missing
+~~~~~~~~~~~~~~~~~~~
+
+- 60.7% utilization after routing against 54% within 4 points (signoff
+  pending, with the attempts). The outline is fixed.
+- The clock insertion leaves 3.9 ps of its limit at the slow corner.
+- The follow lookup proof rests on two rules of the tag state that are not
+  proved, so the sign-off mutant of that line stays a survivor.
+- ``signoff run --release`` was not run.
+
 Pinios-RRE 1.2
 --------------
 

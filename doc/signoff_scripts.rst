@@ -342,7 +342,7 @@ Results on the current design
 
 These figures come from the final database (``6_final.odb``), its SPEF
 and its netlist, built by ``make signoff`` from a clean checkout of
-commit 84dfc51 (run signoff-84dfc51, release 1.2).
+commit 5dc3bef (run signoff-5dc3bef, release 1.3).
 
 .. list-table::
    :header-rows: 1
@@ -352,7 +352,7 @@ commit 84dfc51 (run signoff-84dfc51, release 1.2).
      - Target
      - Result
    * - scan chains
-     - 19,733 flops in eight chains of 2,466 or 2,467
+     - 17,759 flops in eight chains of 2,219 or 2,220
      - pattern at every ``scan_out`` after the counted length
      - PASS
    * - reset from X
@@ -361,33 +361,33 @@ commit 84dfc51 (run signoff-84dfc51, release 1.2).
      - known for 600 cycles
      - PASS
    * - standard-cell power
-     - virus 30.898 mW, sustained 26.097 mW, ratio 1.184
+     - virus 30.674 mW, sustained 25.791 mW, ratio 1.189
      - ratio at least 1.15
      - PASS
    * - utilization
-     - 63.6%
+     - 60.7%
      - 54% within 4 points
      - FAIL
    * - SLVT share
-     - 6.3% (5,023 cells)
+     - 7.2% (5,344 cells)
      - at most 32%
      - PASS
    * - placed cells
-     - 79,411
-     - about 50,000
-     - FAIL
+     - 74,161
+     - about 74,000 (66,600 to 81,400)
+     - PASS
    * - clock insertion delay
-     - 338.6 ps over 19,752 register and macro clock pins
+     - 346.1 ps over 17,778 register and macro clock pins
      - at most 350 ps
      - PASS
    * - clock skew
-     - 55.0 ps
+     - 39.0 ps
      - at most 80 ps
      - PASS
 
 The cells by class below come from the metrics script on the floorplan,
-placed and final databases of release 1.2 (commit 84dfc51, the layout of
-run signoff-84dfc51), with the floorplan database checked by
+placed and final databases of release 1.3 (commit 5dc3bef, the layout of
+run signoff-5dc3bef), with the floorplan database checked by
 ``make check-metrics-floorplan`` and the placed one by
 ``make check-metrics-place``. The core is 435.834 x 95.31 um
 (41,539 um2). The script's areas are rounded here to whole um2.
@@ -410,47 +410,47 @@ run signoff-84dfc51), with the floorplan database checked by
      - 11
      - 12,570
    * - scan flip-flops
-     - 19,733
-     - 7,194
-     - 19,733
-     - 7,212
-     - 19,733
-     - 7,212
+     - 17,759
+     - 6,474
+     - 17,759
+     - 6,492
+     - 17,759
+     - 6,492
    * - logic from synthesis
-     - 45,207
-     - 4,695
-     - 45,064
-     - 4,528
-     - 45,024
-     - 4,549
+     - 44,383
+     - 4,536
+     - 44,268
+     - 4,376
+     - 44,246
+     - 4,395
    * - clock buffers
      - 0
      - 0
      - 0
      - 0
-     - 2,567
-     - 863
+     - 1,962
+     - 663
    * - repeaters and port buffers
      - 0
      - 0
-     - 4,033
-     - 393
-     - 3,561
-     - 355
+     - 3,900
+     - 431
+     - 3,298
+     - 332
    * - setup repair
-     - 130
-     - 10
-     - 3,232
-     - 200
-     - 4,113
-     - 297
+     - 116
+     - 8
+     - 1,696
+     - 111
+     - 3,448
+     - 246
    * - hold
      - 0
      - 0
+     - 2
      - 0
-     - 0
-     - 3,813
-     - 250
+     - 2,848
+     - 185
    * - taps
      - 0
      - 0
@@ -473,28 +473,28 @@ run signoff-84dfc51), with the floorplan database checked by
      - 0
      - 0
    * - standard cells in all
-     - 65,670
-     - 12,057
-     - 78,633
-     - 12,664
-     - 85,382
-     - 13,857
+     - 62,858
+     - 11,175
+     - 74,196
+     - 11,741
+     - 80,132
+     - 12,644
    * - utilization
      -
-     - 59.3%
+     - 57.2%
+     -
+     - 58.5%
      -
      - 60.7%
-     -
-     - 63.6%
 
-The placed count and the utilization miss because the 128 reorder buffer
-lines, kept apart from the 96 tags for the sustained rate, take the
-netlist to 59.3% of the core before a cell is placed. Placement adds the
-taps, the repeaters and most of the setup repair, 1.4 points after the
-resizing, and the clock tree, the hold cells and the later repair add 2.9
-points more. Both misses
-stand in signoff/pending, and the specification's section RTL freeze
-gives the breakdown.
+The utilization misses because the 128 reorder buffer lines, kept apart
+from the 96 tags for the sustained rate, take the netlist to 57.2% of the
+core before a cell is placed. Placement adds the taps, the repeaters and
+part of the setup repair, 1.3 points after the resizing, and the clock
+tree, the hold cells and the later repair add 2.2 points more. The miss
+stands in signoff/pending, and the specification's sections RTL freeze
+and Planned size give the breakdown. Release 1.2 (run signoff-84dfc51)
+had 59.3%, 60.7% and 63.6% at the three stages.
 
 Failing inputs
 --------------

@@ -416,10 +416,11 @@ before the latest register at either. The delay is made up in cells and
 not in wire, because a long wire is as slow at the fast corner as at the
 slow one while the tree's cells speed up, and the buffer at the pin keeps
 its edge sharp. An early macro clock covers part of the 50 ps of hold at
-the macro's inputs. The routed layout of commit 9a7cb15 (release 1.2) had
-338.6 ps of insertion and 55.0 ps of skew at the slow corner (232.0 ps of
-insertion at the fast corner), and that of the frozen RTL 331 ps and
-67 ps. The port registers sit up to about 200 um apart and sign-off holds
+the macro's inputs. The routed layout of release 1.3 (run
+signoff-5dc3bef) has 346.1 ps of insertion and 39.0 ps of skew at the slow
+corner, and 235.5 ps and 53.5 ps at the fast corner. That of release 1.2
+had 338.6 ps and 55.0 ps at the slow corner, with the macro pins hung on
+wires, and that of the frozen RTL 331 ps and 67 ps. The port registers sit up to about 200 um apart and sign-off holds
 each within 47 ps of the mean arrival, so they are budgeted at 30 ps from
 the mean, with their leaf buffers at equal depth from the trunk.
 

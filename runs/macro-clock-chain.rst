@@ -12,7 +12,9 @@ pin. Such a wire is as slow at the fast corner as at the slow one while
 the tree's cells speed up, so the pin came late at the fast corner, and
 the clock report of that layout (variant ``reorder``) gives the pin a
 clock slew of 263.3 ps at the slow corner and 255.9 ps at the typical
-one, where sign-off's clock check allows 60 ps at the typical corner.
+one. Sign-off's clock check holds clock pins to 60 ps at the typical
+corner, but counts only the registers' (17,798 pins in run
+signoff-5dc3bef), so it would not have failed on the macro pins.
 
 Changes (commit 93275f1)
 ------------------------
