@@ -12,8 +12,8 @@ bump array straight onto its M9 straps.
 This document gives what the top level must do around the block. What is
 seen at the ports and registers is specified in the interface document,
 and the sections below point to it rather than repeat it. Figures name
-the run that measured them. Run signoff-84dfc51 is the whole sign-off run
-of release 1.2 (commit 84dfc51), made by ``make signoff`` in a clean clone,
+the run that measured them. Run signoff-5dc3bef is the whole sign-off run
+of release 1.3 (commit 5dc3bef), made by ``make signoff`` in a clean clone,
 and the committed views come from its layout.
 
 Hand-off views
@@ -215,24 +215,24 @@ mean and the pin's distance from it.
      - ``tck`` mean
      - ``tck`` reference pin
    * - slow
-     - 292.0 ps
-     - ``u_core.u_tag_state.g_tag[62].tag_last_slot[1]$_DFF_P_/CLK``
-     - 166.5 ps
-     - ``u_tap.status_shift[5]$_DFFE_PN0P_/CLK``
+     - 298.7 ps
+     - ``u_intake.readback[65]$_DFFE_PP_/CLK``
+     - 166.3 ps
+     - ``u_tap.u_done_sync.first_stage$_DFF_PN0_/CLK``
    * - typical
-     - 230.5 ps
-     - ``u_core.u_tag_state.g_tag[17].tag_double_end$_DFF_P_/CLK``
-     - 135.6 ps
-     - ``u_tap.status_shift[5]$_DFFE_PN0P_/CLK``
+     - 236.1 ps
+     - ``u_core.u_fill.g_tag[89].tag_line_number[3]$_DFF_P_/CLK``
+     - 135.0 ps
+     - ``u_tap.status_shift[2]$_DFFE_PN0P_/CLK``
    * - fast
-     - 198.3 ps
-     - ``u_intake.fifo_data[3][11]$_DFFE_PP_/CLK``
-     - 119.1 ps
+     - 203.5 ps
+     - ``u_mbist.address[5]$_DFFE_PP_/CLK``
+     - 118.4 ps
      - ``u_tap.status_shift[5]$_DFFE_PN0P_/CLK``
 
 The pins are those of ``make handoff`` on the layout of run
-signoff-84dfc51, and every mode chose the same ones. Each pin is within
-0.11 ps of the mean, and the means are taken over the 19,752 ``clk`` and
+signoff-5dc3bef, and every mode chose the same ones. Each pin is within
+0.13 ps of the mean, and the means are taken over the 17,778 ``clk`` and
 24 ``tck`` pins. The pin is written rather than a latency because the
 pin's place in the tree matters as well as its arrival. The timer credits
 back the common part of the pin's clock path and the clock path of the
@@ -251,7 +251,7 @@ over the paths to the outputs. To check one file, run ``make
 handoff-sdc-check HANDOFF_CHECK_MODE=func HANDOFF_CHECK_CORNER=fast
 HANDOFF_CHECK_SDC=FILE``.
 
-On the layout of run signoff-84dfc51 all nine files read without a message
+On the layout of run signoff-5dc3bef all nine files read without a message
 and gave exactly the slack of the project's constraints. The worst slack
 in ps was as follows, with ``func`` and ``mbist`` equal.
 
@@ -268,67 +268,68 @@ in ps was as follows, with ``func`` and ``mbist`` equal.
      - Hold, to outputs
    * - ``func``, ``mbist``
      - slow
-     - 33.8
-     - 125.8
-     - 143.0
-     - 36.0
-     - 58.3
-     - 97.2
+     - 47.2
+     - 133.0
+     - 155.3
+     - 32.9
+     - 48.0
+     - 107.3
    * - ``func``, ``mbist``
      - typical
-     - 230.2
-     - 230.2
-     - 267.8
-     - 23.0
-     - 31.6
-     - 60.3
+     - 231.3
+     - 231.3
+     - 267.4
+     - 21.6
+     - 31.1
+     - 60.0
    * - ``func``, ``mbist``
      - fast
-     - 280.7
-     - 280.7
-     - 326.8
-     - 15.0
+     - 283.9
+     - 283.9
+     - 316.6
+     - 15.1
      - 15.2
-     - 41.0
+     - 39.2
    * - ``shift``
      - slow
-     - 208.9
-     - 208.9
-     - 6,482.9
-     - 36.0
-     - 58.3
-     - 97.2
+     - 357.5
+     - 357.5
+     - 6,579.5
+     - 32.9
+     - 48.0
+     - 107.3
    * - ``shift``
      - typical
-     - 442.9
-     - 442.9
-     - 6,647.2
-     - 23.0
-     - 31.6
-     - 60.3
+     - 542.5
+     - 542.5
+     - 6,709.2
+     - 21.6
+     - 31.1
+     - 60.0
    * - ``shift``
      - fast
-     - 576.5
-     - 576.5
-     - 6,736.2
-     - 15.0
+     - 644.9
+     - 644.9
+     - 6,773.9
+     - 15.1
      - 15.2
-     - 41.0
+     - 39.2
 
 These figures come from the layout tool on the hand-off SPEF and are not
 sign-off's. Sign-off extracts its own parasitics and times in OpenROAD,
 where ``at_mean_arrival`` leaves the SRAM clock pins out, so it chooses
-its own pins (for ``clk`` at FF in run signoff-84dfc51,
-``u_core.u_tag_state.g_tag[16].tag_can_continue$_DFF_P_/CLK``) and its
+its own pins (for ``clk`` at FF in run signoff-5dc3bef,
+``u_core.u_tag_state.list_head[62]$_DFFE_PP_/CLK``) and its
 port slack can differ from these files by the credit described above.
-The fast ``func`` file was also read in OpenSTA 3.1.0 (``sta``) with the
-same netlist, Liberty and SPEF, and it read without a message. OpenSTA
-gave a worst setup slack of 283.8 ps and hold slack of 15.0 ps against
-280.7 and 15.0 ps in the layout tool, and its hold slack to the outputs
-was 57.5 ps against 41.0 ps. The other eight files were not read in
-OpenSTA.
+On the layout of release 1.2 the fast ``func`` file was also read in
+OpenSTA 3.1.0 (``sta``) with the same netlist, Liberty and SPEF, and it
+read without a message; OpenSTA gave a worst setup slack of 283.8 ps and
+hold slack of 15.0 ps against 280.7 and 15.0 ps in the layout tool, and
+its hold slack to the outputs was 57.5 ps against 41.0 ps. The files of
+release 1.3 were not read in OpenSTA.
 
-The check was seen to fail twice on bad inputs.
+The check was seen to fail twice on bad inputs, on the layout of
+release 1.2.
 ``tests/scripts_fail/handoff_macro_reference.sdc`` is the fast ``func``
 file with the ``clk`` reference moved to the clock pin of the QP list
 memory, which the tree reaches about 15 ps before the mean. Checked as
@@ -406,25 +407,25 @@ document Power and IR drop.
      - Static IR drop, VDD and VSS
      - Run
    * - virus, sign-off, typical corner with extracted wires
-     - 78.4 mW (macros 36.4 mW)
-     - 1.89% and 1.93% (limit 2.4%)
-     - signoff-84dfc51
+     - 77.5 mW (macros 36.4 mW)
+     - 1.79% and 1.84% (limit 2.4%)
+     - signoff-5dc3bef
    * - virus, one bump a rail left out
-     - 78.4 mW
-     - 2.28% and 2.51%
-     - bump-out-84dfc51
+     - 77.5 mW
+     - 2.11% and 2.35%
+     - bump-out-5dc3bef
    * - 1.25 times the virus power
-     - 98.0 mW, 140 mA a rail
-     - 2.36% and 2.42% (limit 3%)
-     - scaled from signoff-84dfc51
+     - 96.8 mW, 138 mA a rail
+     - 2.23% and 2.30% (limit 3%)
+     - scaled from signoff-5dc3bef
    * - virus, typical corner without wires
-     - 66.7 mW
+     - 66.5 mW
      - not run
-     - power ratio script, signoff-84dfc51
+     - power ratio script, signoff-5dc3bef
    * - sustained, typical corner without wires
-     - 61.9 mW
+     - 61.6 mW
      - not run
-     - power ratio script, signoff-84dfc51
+     - power ratio script, signoff-5dc3bef
 
 The memory test, scan shift and an idle engine were not measured. The
 SRAMs have a typical view only, so every power and IR figure is an
@@ -432,11 +433,11 @@ estimate.
 
 The 3% limit is shared between the levels, because the top level's drop
 in the bump, package and top grid adds to the block's. The block takes
-2.42% at 1.25 times the virus power, so you must keep the top level's
-drop to the bumps over each copy within 0.58% (4.1 mV) at 140 mA a rail.
+2.30% at 1.25 times the virus power, so you must keep the top level's
+drop to the bumps over each copy within 0.70% (4.9 mV) at 138 mA a rail.
 With the VSS bump nearest the worst pin lost, the block alone takes
-3.14% at 1.25 times the virus power, over the limit, so every bump over
-the block must be connected.
+2.94% at 1.25 times the virus power, which leaves the top level almost
+nothing, so every bump over the block must be connected.
 
 Clock
 -----
@@ -449,7 +450,7 @@ neighbours' clocks to that mean at each corner. The ``clk`` means that
 the constraint files in views/ were written from (see Constraints) lie
 within 1 ps of the means at the port registers in the table. ``tck``
 reaches only the TAP, and its mean over all 24 rising-edge TAP registers
-lies 14 ps below the mean at the 10 TAP port registers at SS, which the
+lies 2.7 ps below the mean at the 10 TAP port registers at SS, which the
 12 ns budgets of its ports do not feel.
 
 .. list-table::
@@ -460,29 +461,37 @@ lies 14 ps below the mean at the 10 TAP port registers at SS, which the
      - TT
      - FF
    * - ``clk``, mean arrival at the 921 port registers
-     - 291.3 ps
-     - 230.4 ps
-     - 198.6 ps
+     - 298.2 ps
+     - 236.3 ps
+     - 204.2 ps
    * - ``clk``, port registers from that mean, at most
-     - 14.9 ps
-     - 11.6 ps
-     - 10.2 ps
+     - 16.7 ps
+     - 12.9 ps
+     - 10.8 ps
    * - ``clk``, latest register or macro clock pin
-     - 338.6 ps
-     - 268.4 ps
-     - 232.0 ps
+     - 346.1 ps
+     - 273.4 ps
+     - 235.5 ps
+   * - ``clk``, macro clock pins, late arrival
+     - up to 338.1 ps
+     - up to 248.1 ps
+     - up to 209.4 ps
    * - ``tck``, mean arrival at the 10 TAP port registers
-     - 180.5 ps
-     - 149.0 ps
-     - 132.2 ps
+     - 169.0 ps
+     - 137.6 ps
+     - 121.0 ps
 
 The arrivals at the port registers are sign-off's figures of run
-signoff-84dfc51, and the budgets of the mode constraints are 47.15 ps
-from the mean. The latest clock pin comes from the layout's clock report
-(``make layout-clock-report``) on the same layout, with the late derate
-of the constraints at each corner. ``scripts/metrics.tcl`` gives the insertion delay as 338.6 ps at the
-slow corner against a limit of 350 ps, and a skew of 55.0 ps against
-80 ps, macro pins included. The timing models give the clock pin's
+signoff-5dc3bef, and the budgets of the mode constraints are 47.15 ps
+from the mean. The latest clock pin and the macro pins come from the
+layout's clock report (``make layout-clock-report``) on the same layout,
+with the late derate of the constraints at each corner.
+``scripts/metrics.tcl`` gives the insertion delay as 346.1 ps at the slow
+corner against a limit of 350 ps, and a skew of 39.0 ps against 80 ps,
+macro pins included. The spread of late arrivals is 44.7 ps at TT and
+53.5 ps at FF. The SRAM clock pins are fed from the trunk through delay
+cells and a buffer beside each pin, timed at the slow and fast corners,
+and arrive within the registers' spread (specification, Clock tree). The timing models give the clock pin's
 ``max_clock_tree_path`` in the same terms (see Hand-off views).
 
 Resets
@@ -498,7 +507,7 @@ and every valid and ready output falls in the cycle in which it does.
 
 After ``rst_n`` rises the engine writes 0 to every QP context and fetch
 list entry and then raises ``req_ready``. That took 261 ``clk`` cycles in
-the reset script on the final netlist of run signoff-84dfc51, and the
+the reset script on the final netlist of run signoff-5dc3bef, and the
 interface document gives about 270. Requests offered before then wait on
 ``req_ready``. After the walk every QP is disabled, the credit limit is
 64 and the block holds 64 credits, so configure the QPs (and the credit
@@ -589,13 +598,14 @@ Scan
 ~~~~
 
 Full scan has 8 chains, from ``scan_in[i]`` to ``scan_out[i]``, with
-19,733 flip-flops in all, and shifts at 100 MHz on ``clk``. The kit's scan
+17,759 flip-flops in all, and shifts at 100 MHz on ``clk``. The kit's scan
 flip-flop has only an inverted output, so each flop holds the complement
-of the one before it. Chains 0, 1, 3, 4 and 6 hold 2,467 flops and return
-each bit complemented, and chains 2, 5 and 7 hold 2,466 and return it
-true, as ``views/rre_scan.txt`` states for each chain. The TAP registers
-and the reset synchronizers are not on the chains. The scan shift script
-passed through all 8 chains on the final netlist of run signoff-84dfc51.
+of the one before it. Chains 0 to 6 hold 2,220 flops and return each bit
+true, and chain 7 holds 2,219 and returns it complemented, as
+``views/rre_scan.txt`` states for each chain. The chains are ordered by
+clock leaf after the clock tree. The TAP registers and the reset
+synchronizers are not on the chains. The scan shift script passed
+through all 8 chains on the final netlist of run signoff-5dc3bef.
 
 ``scan_en`` is a constant in each mode of the block's constraints: 0 in
 ``func`` and ``mbist`` and 1 in ``shift``. The switch between shift and
@@ -642,7 +652,7 @@ The memory test runs March C- on all 11 macros at once, at speed on
    QPs again before the next READ. The credit limit and the credits held
    are kept.
 
-In the bench's ``+test=mbist`` run of run signoff-84dfc51, a test started
+In the bench's ``+test=mbist`` run of run signoff-5dc3bef, a test started
 with READs in flight was armed at cycle 3,881 and read done at cycle
 10,371, with the status polled through the TAP. ``rst_n`` clears done
 and the fail bits. That run and ``+test=tap`` passed on the RTL and, in
@@ -652,9 +662,9 @@ starts and from all ones.
 Known misses
 ------------
 
-Release 1.2 (commit 84dfc51, run signoff-84dfc51) is not signed off,
-because the project's metrics script misses two of its targets. These
-items stand in signoff/pending with their figures.
+Release 1.3 (commit 5dc3bef, run signoff-5dc3bef) is not signed off,
+because the project's metrics script misses one of its targets. The item
+stands in signoff/pending with its figure and the attempts made.
 
 .. list-table::
    :header-rows: 1
@@ -662,15 +672,14 @@ items stand in signoff/pending with their figures.
    * - Item
      - Limit
      - Figure
-   * - placed cells
-     - about 50,000
-     - 79,411
    * - utilization after routing
      - 54% within 4 points
-     - 63.6%
-   * - M6 demand over bank 2's west macro at placement
-     - at most 70% of its tracks
-     - 73%, routed with no marker
+     - 60.7% (63.6% in release 1.2)
+
+The placed cell count (74,161 against the specification's planned size
+of about 74,000) and the M6 demand over the macro columns (at most 65% of
+a macro's tracks) are met in this release. The clock insertion leaves
+3.9 ps of its 350 ps limit at the slow corner.
 
 None of them changes what the top level must do. The block's outline,
 pins, timing and power are those given above.

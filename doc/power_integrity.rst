@@ -10,8 +10,8 @@ the 0.7 V supply on each rail at 1.25 times the power of the virus
 workload. Static drop scales with current, so the sign-off limit at the
 virus power itself is 2.4% (16.8 mV).
 
-All figures here come from run signoff-84dfc51, the whole sign-off run of
-release 1.2 (a clean clone of commit 84dfc51), unless a table names
+All figures here come from run signoff-5dc3bef, the whole sign-off run of
+release 1.3 (a clean clone of commit 5dc3bef), unless a table names
 another run. The macros have a typical Liberty view
 only, so their power, and the IR drop that rests on it, are estimates.
 
@@ -23,25 +23,25 @@ only, so their power, and the IR drop that rests on it, are estimates.
      - Result
    * - virus power, typical corner, extracted wires
      -
-     - 78.4 mW
+     - 77.5 mW
    * - rail power at 1.25 times the virus power
      -
-     - 98.0 mW, 140 mA in each rail
+     - 96.8 mW, 138 mA in each rail
    * - static IR drop, VDD
      - at most 2.4%
-     - 1.89% (13.2 mV)
+     - 1.79% (12.5 mV)
    * - static IR drop, VSS
      - at most 2.4%
-     - 1.93% (13.5 mV)
+     - 1.84% (12.9 mV)
    * - the same at 1.25 times the virus power
      - at most 3%
-     - 2.36% (VDD) and 2.42% (VSS)
-   * - VDD with its bump nearest the worst pin left out (run bump-out-84dfc51)
+     - 2.23% (VDD) and 2.30% (VSS)
+   * - VDD with its bump nearest the worst pin left out (run bump-out-5dc3bef)
      - none, for the top level
-     - 2.28% (16.0 mV)
-   * - VSS with its bump nearest the worst pin left out (run bump-out-84dfc51)
+     - 2.11% (14.8 mV)
+   * - VSS with its bump nearest the worst pin left out (run bump-out-5dc3bef)
      - none, for the top level
-     - 2.51% (17.6 mV), over 2.4%
+     - 2.35% (16.4 mV)
 
 Bumps and grid
 --------------
@@ -187,9 +187,9 @@ cycle:
      - 538
      - 0.452
    * - ``u_core.u_drain``
-     - 618
-     - 459
-     - 0.427
+     - 685
+     - 513
+     - 0.387
    * - ``u_core.u_fill``
      - 1,514
      - 882
@@ -203,7 +203,7 @@ cycle:
      - 216
      - 0.033
    * - ``u_core.u_fetch_issue``
-     - 429
+     - 428
      - 159
      - 0.018
    * - ``u_core.u_tag_alloc``
@@ -223,20 +223,20 @@ cycle:
      - 376
      - 0.002
    * - ``u_core.u_tag_state``
-     - 8,296
-     - 5,156
+     - 6,256
+     - 3,644
      - 0.001
    * - test, reset, TAP and tag table registers
      - 116
      - 0
      - 0
    * - all
-     - 19,772
-     - 14,665
-     - 0.098
+     - 17,798
+     - 13,207
+     - 0.109
 
-The virus run's standard-cell power is 1.184 times that of the sustained
-run (30.90 against 26.10 mW), against at least 1.15. The clock tree and
+The virus run's standard-cell power is 1.189 times that of the sustained
+run (30.67 against 25.79 mW), against at least 1.15. The clock tree and
 the registers' clocked power take most of both figures, and no workload
 changes that part.
 
@@ -256,27 +256,27 @@ figures are lower, but they are the only ones for the sustained run.
      - Virus, power ratio script (mW)
      - Sustained, power ratio script (mW)
    * - macros
-     - 36.43
+     - 36.38
      - 35.79
      - 35.77
    * - registers
-     - 16.41
-     - 15.80
-     - 13.29
+     - 16.53
+     - 15.95
+     - 13.41
    * - clock tree
-     - 10.98
-     - 8.85
-     - 8.85
+     - 10.60
+     - 8.40
+     - 8.39
    * - logic
-     - 14.54
-     - 6.24
-     - 3.96
+     - 13.95
+     - 6.33
+     - 3.99
    * - total
-     - 78.36
-     - 66.69
-     - 61.86
+     - 77.47
+     - 66.46
+     - 61.56
 
-Leakage is 1.72 mW of the sign-off total. The IR check counts each
+Leakage is 1.67 mW of the sign-off total. The IR check counts each
 ``fakeram_256x128`` at no less than 3.0 mW and every other macro at no
 less than 1.5 mW. The macros' own Liberty power in the virus window meets
 both floors, so the configuration adds nothing.
@@ -292,7 +292,7 @@ both floors, so the configuration adds nothing.
      - 3.03 to 3.12
    * - ``u_tag_table`` (``fakeregfile_128x64``)
      - 1.5
-     - 5.85
+     - 5.84
    * - ``u_qp_context`` (``fakeram_256x64``)
      - 1.5
      - 3.00
@@ -300,8 +300,8 @@ both floors, so the configuration adds nothing.
      - 1.5
      - 3.00
 
-At 1.25 times the virus power each rail carries 98.0 mW, or 140 mA at
-0.7 V, which is about 15.5 mA a bump when the nine bumps of a rail share
+At 1.25 times the virus power each rail carries 96.8 mW, or 138 mA at
+0.7 V, which is about 15.4 mA a bump when the nine bumps of a rail share
 it evenly.
 
 IR drop maps
@@ -314,11 +314,11 @@ and the other rail's bumps are dashed. The star marks the worst pin.
 
 .. figure:: ../runs/ir-VDD.png
 
-   VDD, run signoff-84dfc51.
+   VDD, run signoff-5dc3bef.
 
 .. figure:: ../runs/ir-VSS.png
 
-   VSS, run signoff-84dfc51.
+   VSS, run signoff-5dc3bef.
 
 The drop is highest at the north and south edges of the central column,
 where a rail's nearest bump is 40 to 50 um away, and lowest under its own
@@ -334,66 +334,68 @@ out:
      - Drop (mV)
      - Nearest bump of the rail
    * - VDD
-     - ``clkbuf_0__021217_``
-     - 168.9, 10.0
-     - 13.21
-     - (123.5, 23.7), 47.4 um
+     - ``clkbuf_0__019115_``
+     - 179.9, 9.4
+     - 12.51
+     - (224.3, 23.7), 46.6 um
    * - VDD
-     - ``u_core.u_drain.beat_data[246]``
-     - 168.5, 10.0
-     - 12.92
-     - 47.0 um
+     - ``_089634_``
+     - 180.0, 9.4
+     - 12.32
+     - 46.5 um
    * - VDD
-     - ``u_core.u_drain.beat_data[230]``
-     - 169.8, 10.0
-     - 12.36
-     - 48.3 um
+     - ``_089167_``
+     - 179.3, 9.4
+     - 12.19
+     - 47.2 um
    * - VDD
-     - ``u_core.u_drain.beat_data[16]``
-     - 163.7, 10.5
-     - 12.17
-     - 42.3 um
+     - ``_089165_``
+     - 178.8, 9.4
+     - 11.99
+     - 47.7 um
    * - VSS
-     - ``u_core.u_fill.beat_data[217]``
-     - 162.6, 94.5
-     - 13.54
-     - (126.3, 73.7), 41.9 um
+     - ``clkbuf_leaf_7__019230_``
+     - 163.0, 95.0
+     - 12.90
+     - (126.3, 73.7), 42.5 um
    * - VSS
-     - ``rebuffer52357``
-     - 163.2, 94.5
-     - 13.54
-     - 42.3 um
+     - ``u_core.u_fill.beat_data[201]``
+     - 163.3, 95.0
+     - 12.82
+     - 42.7 um
    * - VSS
-     - ``load_slew48633``
-     - 158.9, 94.5
-     - 13.51
-     - 38.7 um
-   * - VSS
-     - ``u_core.u_fill.beat_data[218]``
-     - 162.2, 94.5
-     - 13.51
+     - ``load_slew41872``
+     - 162.8, 93.4
+     - 12.82
      - 41.5 um
+   * - VSS
+     - ``rebuffer45527``
+     - 163.0, 93.4
+     - 12.80
+     - 41.7 um
 
 The VDD hot spot lies at the south edge of the central column, where the
-drain's data registers and the root of the clock tree sit under the
-``rsp_`` pins, south of the lower row's VSS bump near x = 175 um, with
-its nearest VDD bumps 47 um and more away. The VSS hot spot lies
-at the north edge of the same column, where the fill's data registers sit
-under the ``axi_`` pins, between the upper row's VSS bumps near x = 125
-and 225 um and north of its VDD bump near x = 175 um. Both are the
-registers that the complemented data toggle in every cycle.
+root buffer of the clock tree and the multiplexers of the rotator's first
+stage (the numbered gates in the table), which the drain's data registers
+feed, sit under the ``rsp_`` pins. It is south of the lower row's VSS
+bump near x = 175 um, with its nearest VDD bumps 46 um and more away.
+The VSS hot spot lies at the north edge of the same column, where a leaf
+buffer of the clock tree and the fill's data registers sit under the
+``axi_`` pins, between the upper row's VSS bumps near x = 125 and 225 um
+and north of its VDD bump near x = 175 um. Both hold a clock buffer
+beside the data path that the complemented data toggle in every cycle.
 
 Macro row
 ---------
 
 No local strap or via was added for this layout, because no part of the
 macro row comes near the limit. The supply pins of the macros themselves
-drop 2.7 to 5.5 mV on VDD and 3.1 to 7.8 mV on VSS (the tag table is the
+drop 2.7 to 5.7 mV on VDD and 3.0 to 7.9 mV on VSS (the tag table is the
 highest on both). The worst pin within 10 um of any ROB macro drops
-9.5 mV on VDD (bank 2's west macro) and 11.1 mV on VSS (bank 1's east
-macro), and within 10 um of the QP context 11.1 mV and 11.3 mV, which is
-at most 1.62% against 2.4%. The grid would hold the limit up to about
-97 mW of virus power with every bump in place, if the current kept its
+10.5 mV on VDD (bank 2's west macro) and 11.0 mV on VSS (bank 1's east
+macro), and within 10 um of the QP context 10.9 mV and 11.2 mV, which is
+at most 1.60% against 2.4%. The grid would hold the limit up to about
+101 mW of virus power with every bump in place, if the current kept its
 present distribution. If a later workload or layout brings a hot spot
 over the limit, clear it with M8 and M9 reinforcement or by spreading the
 clock buffers there, never by lowering the activity, and close timing
@@ -405,7 +407,7 @@ One bump left out
 The top level may lose a bump or a bump connection. To see what one lost
 bump costs, sign-off's own ``ir`` check was run on a copy of the
 configuration without the bump of each rail that lies nearest that rail's
-worst pin (run bump-out-84dfc51). The copy is written at run time by
+worst pin (run bump-out-5dc3bef). The copy is written at run time by
 ``scripts/ir_bump_out.py``, because the IR workload is fixed in the locked
 limits file and an included file cannot replace the sources.
 
@@ -417,32 +419,33 @@ limits file and an included file cannot replace the sources.
      - Drop with all bumps
      - Drop without it
    * - VDD
-     - (123.5, 23.7), 47.4 um from the worst pin
-     - 1.89% (13.2 mV)
-     - 2.28% (16.0 mV), same instance
+     - (224.3, 23.7), 46.6 um from the worst pin
+     - 1.79% (12.5 mV)
+     - 2.11% (14.8 mV), same instance
    * - VSS
-     - (126.3, 73.7), 41.9 um from the worst pin
-     - 1.93% (13.5 mV)
-     - 2.51% (17.6 mV), at ``u_core.u_fill.beat_data[142]`` (158.7, 94.5)
+     - (126.3, 73.7), 42.5 um from the worst pin
+     - 1.84% (12.9 mV)
+     - 2.35% (16.4 mV), same instance
 
-VDD stays within 2.4% at the virus power with one bump fewer, and VSS
-does not. The copy's ``ir`` check therefore failed on VSS, which is
-expected of a configuration with a bump missing. This figure is for the
-top level's planning, and not a target of the block.
+Both rails stay within 2.4% at the virus power with one bump fewer, so
+the copy's ``ir`` check passed on both. Run bump-out-84dfc51 of release
+1.2 had failed on VSS with 2.51%. This figure is for the top level's
+planning, and not a target of the block.
 
 Top-level budget
 ----------------
 
 The 3% limit holds for the drop from the package to the transistor, so
 the top level's drop in the bump, package and top grid adds to the
-block's. As built, the block takes 2.42% on VSS at 1.25 times the virus
-power, which leaves 0.58% (4.1 mV) of the 3% for the top level at 140 mA
+block's. As built, the block takes 2.30% on VSS at 1.25 times the virus
+power, which leaves 0.70% (4.9 mV) of the 3% for the top level at 138 mA
 a rail. With the VSS bump at (126.3, 73.7) lost, the block alone takes
-3.14% at 1.25 times the virus power, over the limit, and with the VDD
-bump at (123.5, 23.7) lost, 2.85%. The top level must therefore connect
-every bump over the block, and you must budget its own drop within
-0.58%, counted at the bumps over this block. Both figures are estimates,
-because the macros' power rests on their typical views.
+2.94% at 1.25 times the virus power, which leaves the top level 0.06%
+(0.4 mV), and with the VDD bump at (224.3, 23.7) lost, 2.63%. The top
+level must therefore connect every bump over the block, and you must
+budget its own drop within 0.70%, counted at the bumps over this block.
+Both figures are estimates, because the macros' power rests on their
+typical views.
 
 Running the report
 ------------------
@@ -458,7 +461,7 @@ check-power-ratio``:
 
 .. code-block:: sh
 
-   IR_RUN=signoff-84dfc51 scripts/ir_report.sh
+   IR_RUN=signoff-5dc3bef scripts/ir_report.sh
 
 .. list-table::
    :header-rows: 1

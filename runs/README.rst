@@ -466,3 +466,16 @@ with the layout estimate of synthesis in the notes.
        77.47 mW. Scripts: utilization missed (listed in signoff/pending),
        the rest pass. A first run of 5852c57 failed equiv and rtl on the
        scan reorder's fault, mended in 56e54b7.
+   * - `bump-out-5dc3bef <bump-out-5dc3bef.rst>`_
+     - 2026-12-25
+     - 5dc3bef
+     - sign-off ir check alone, on the layout of run signoff-5dc3bef
+     - not timed
+     - not timed
+     - not timed
+     - not checked
+     - not checked
+     - not measured
+     - IR drop 2.11% and 2.35% (14.8 and 16.4 mV) with the bump nearest
+       each rail's worst pin left out, against 1.79% and 1.84% with all
+       bumps, so ir passed. 2.94% on VSS at 1.25 times the virus power.
