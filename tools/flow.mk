@@ -68,7 +68,8 @@ LAYOUT_MAKE = $(MAKE) --no-print-directory -C $(LAYOUT_WORK) -f $(FLOW_HOME)/Mak
   $(foreach file,$(wildcard $(CURDIR)/flow/*),-o $(file))
 
 .PHONY: layout-inputs layout-floorplan layout-place layout-cts layout-grt layout-route layout-eco layout-final \
-  layout-route-check layout-clock-report layout-def layout-check layout-image layout-netlist layout-report layout-clean
+  layout-route-check layout-clock-report layout-def layout-check layout-image layout-netlist layout-netlist-cts \
+  layout-report layout-clean
 
 # Start from the netlist when it or the constraints change
 layout-inputs:
@@ -218,6 +219,14 @@ layout-netlist: layout-place
 	  $(LAYOUT_TOOL) -exit $(CURDIR)/flow/write_netlist.tcl > $(LAYOUT_LOGS)/3_place_netlist.log 2>&1 \
 	  || { tail -20 $(LAYOUT_LOGS)/3_place_netlist.log; exit 1; }
 	@echo "Layout: placed netlist in $(LAYOUT_RESULTS)/3_place.v; check it with make equiv EQUIV_NETLIST=$(LAYOUT_RESULTS)/3_place.v"
+
+# Write the netlist after the clock tree for the equivalence check
+# The scan reorder and the repair after the tree change the netlist there.
+layout-netlist-cts: layout-cts
+	ODB_FILE=$(LAYOUT_RESULTS)/4_1_cts.odb NETLIST_FILE=$(LAYOUT_RESULTS)/4_1_cts.v \
+	  $(LAYOUT_TOOL) -exit $(CURDIR)/flow/write_netlist.tcl > $(LAYOUT_LOGS)/4_1_cts_netlist.log 2>&1 \
+	  || { tail -20 $(LAYOUT_LOGS)/4_1_cts_netlist.log; exit 1; }
+	@echo "Layout: netlist after the clock tree in $(LAYOUT_RESULTS)/4_1_cts.v"
 
 # Report clock arrival and slew of the finished layout at the typical, slow and fast corners
 layout-clock-report:
