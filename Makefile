@@ -8,7 +8,7 @@ SYNTH_DIR = $(BUILD)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/rre.v
 SYNTH_SDC = $(SYNTH_DIR)/rre.sdc
 
-.PHONY: all synth equiv model bench early ci ci-signoff ci-equiv ci-early ci-floorplan signoff handoff handoff-sdc-check ir-report
+.PHONY: all synth equiv model bench early ci ci-signoff ci-equiv ci-equiv-cts ci-early ci-floorplan signoff handoff handoff-sdc-check ir-report
 
 all: synth
 
@@ -45,12 +45,17 @@ ci-equiv: layout-netlist
 	$(MAKE) equiv
 	$(MAKE) equiv-layout EQUIV_LAYOUT_NETLIST=$(LAYOUT_RESULTS)/3_place.v
 
+# The scan reorder after the clock tree once moved a flop's functional loads
+# to another flop, which only the proof of this netlist shows.
+ci-equiv-cts: layout-netlist-cts
+	$(MAKE) equiv-layout EQUIV_LAYOUT_NETLIST=$(LAYOUT_RESULTS)/4_1_cts.v
+
 ci-early: layout-place
 	$(MAKE) early EARLY_INPUT=$(LAYOUT_RESULTS)/3_place.def
 
 ci-floorplan: layout-check
 
-ci: ci-signoff synth ci-floorplan ci-equiv ci-early
+ci: ci-signoff synth ci-floorplan ci-equiv ci-equiv-cts ci-early
 
 # whole sign-off on the finished layout, then the project's own checks
 # The hand-off views are built first, so that the sign-off run compares the

@@ -144,11 +144,13 @@ Weaknesses found and not yet mended:
   bump nearest the worst pin lost it takes 2.94% there (2.35% at the
   virus power, run bump-out-5dc3bef), so every bump over the block must
   be connected (power and IR drop document).
-- The CI's equivalence check proves the placed netlist only. The scan
-  reorder after the clock tree carried a functional fault (run
-  scan-reorder) that only the whole sign-off run found; the netlist after
-  the tree is now proved by hand (`make equiv-layout` with the netlist of
-  `4_1_cts.odb`), not in CI.
+- The scan reorder after the clock tree carried a functional fault (run
+  scan-reorder) that the CI's proof of the placed netlist could not see
+  and that only the whole sign-off run found. The CI now also proves the
+  netlist after the clock tree (`make ci-equiv-cts`), and that proof
+  fails on the faulty netlist (exit 2 at `u_core.u_drain.follow_link[1]`).
+  The netlists after routing and the ECOs are proved by the sign-off run
+  only.
 - The routing ECOs of releases 1.0 to 1.2 judged hold and setup on timing
   without wire delay; release 1.3 reads the extraction back first, and
   sign-off passed both before and after.
