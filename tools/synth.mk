@@ -105,3 +105,16 @@ equiv-layout: $(EQUIV_LAYOUT_NETLIST)
 	@echo "equivalence: proving $(EQUIV_LAYOUT_NETLIST) against the synthesized netlist"
 	@cd $(EQUIV_LAYOUT_DIR) && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; status=$$?; \
 	  tail -5 run.log; echo "equivalence: exit $$status"; test $$status -eq 0
+
+# Cells and area of one unit synthesized alone: make unit-synth UNIT=rre_rob
+UNIT ?= rre_rob
+UNIT_DIR = $(BUILD)/unit/$(UNIT)
+
+unit-synth: $(RTL) tools/unit_synth.tcl
+	@mkdir -p $(UNIT_DIR)
+	@$(SYNTH_TOOL) tools/unit_synth.tcl $(UNIT_DIR) $(SYNTH_THREADS) $(UNIT) $(SYNTH_LIBS) > $(UNIT_DIR)/synth.log 2>&1 \
+	  || { tail -20 $(UNIT_DIR)/synth.log; exit 1; }
+	@awk '$$3 == "cells" && !all { all = 1; next } NF == 3 && $$3 ~ /_ASAP7_/ { n += $$1; a += $$2 } \
+	  END { printf "unit $(UNIT): %d standard cells, %.1f um2 (macros left out)\n", n, a }' $(UNIT_DIR)/$(UNIT).cells.txt
+	@echo "unit $(UNIT): $$(grep -cE '^ +[A-Za-z0-9_]+ +\\?[^ ]*\$$_(S?DFF|DLATCH)' $(UNIT_DIR)/$(UNIT).v) registers"
+.PHONY: unit-synth
