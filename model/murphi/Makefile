@@ -7,16 +7,29 @@ RUMUR ?= rumur
 CC ?= cc
 CFLAGS ?= -O2 -mcx16
 
-MODELS = messages pipeline
+MODELS = messages pipeline buffers
 
 # The pipeline model has a move in every cycle, so its deadlocks show up
 # as a failed liveness property instead.
 DEADLOCK_messages = stuck
 DEADLOCK_pipeline = off
+DEADLOCK_buffers = stuck
 
-.PHONY: all clean $(MODELS)
+# Variants of the buffer model that must fail, each with the message of
+# its error trace: a back-off one beat later, a back-off without the rule
+# for a bank read in the cycle before, and a bound of one beat, which
+# shows that two beats are reached.
+VARIANTS = buffers-late buffers-no-repeat buffers-tight
+EDIT_buffers-late = s/BUSY_AT: 2;/BUSY_AT: 3;/; s/CHECK_READS: true;/CHECK_READS: false;/
+EDIT_buffers-no-repeat = s/ & !(waiting\[bank\] & stage1_valid & last_bank = bank)//; s/CHECK_READS: true;/CHECK_READS: false;/
+EDIT_buffers-tight = s/BOUND: 2;/BOUND: 1;/
+EXPECT_buffers-late = R beat pushed into a full write buffer
+EXPECT_buffers-no-repeat = R beat pushed into a full write buffer
+EXPECT_buffers-tight = a write buffer holds at most BOUND beats
 
-all: $(MODELS)
+.PHONY: all clean $(MODELS) $(VARIANTS)
+
+all: $(MODELS) $(VARIANTS)
 
 $(BUILD):
 	mkdir -p $@
@@ -39,6 +52,25 @@ $(MODELS): %: $(BUILD)/%
 	  exit 1; \
 	fi; \
 	echo "$*: passed"
+
+# Fail unless the variant's checker stops on its own error, so that a
+# variant that passes, crashes or times out fails the run.
+$(BUILD)/%.m: buffers.m | $(BUILD)
+	sed -e '$(EDIT_$*)' $< > $@
+	@! cmp -s $< $@ || { echo "$*: the edit changed nothing"; exit 1; }
+
+$(VARIANTS): %: $(BUILD)/%.m
+	@echo "checking $* (must fail)"
+	@$(RUMUR) --threads $(THREADS) --deadlock-detection stuck --output $(BUILD)/$*.c $<
+	@$(CC) $(CFLAGS) -o $(BUILD)/$* $(BUILD)/$*.c -lpthread
+	@status=0; \
+	timeout $(TIME_LIMIT) $(BUILD)/$* > $(BUILD)/$*.log 2>&1 || status=$$?; \
+	if [ $$status -eq 1 ] && grep -q "$(EXPECT_$*)" $(BUILD)/$*.log; then \
+	  echo "$*: failed as it must ($(EXPECT_$*))"; \
+	else \
+	  echo "$*: did not fail on \"$(EXPECT_$*)\" (exit status $$status), log in $(BUILD)/$*.log"; \
+	  exit 1; \
+	fi
 
 clean:
 	rm -rf $(BUILD)
