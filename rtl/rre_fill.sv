@@ -162,10 +162,9 @@ module rre_fill
   assign error_valid = beat_valid && beat_bad;
   assign error_tag = line;
 
-  // The ready register lags by a cycle, so it falls unless every bank
-  // still has room for a beat taken in this cycle and one more. A bank
-  // holds at most three beats when no beat is taken, so only the
-  // handshake itself is needed then.
+  // The ready register lags by a cycle, so it falls after a handshake in
+  // which a bank would hold more than two beats. The drain's back-off
+  // keeps every bank at two beats or fewer, so it stays high.
   always_comb begin
     room = 1'b1;
     for (int index = 0; index < BANK_COUNT; index++) begin

@@ -28,14 +28,17 @@ module rre_rob_bank
   output logic [1:0] bist_fail
 );
 
-  localparam int DEPTH = 4;
+  // The drain's back-off keeps at most two beats in the buffer, as the
+  // buffer model proves, so two entries serve. A full buffer takes a
+  // beat in the cycle in which it writes one.
+  localparam int DEPTH = 2;
 
   logic [LINE_WIDTH-1:0] entry_tag [DEPTH];
   logic entry_row [DEPTH];
   logic [BEAT_WIDTH-1:0] entry_data [DEPTH];
   logic [DEPTH-1:0] entry_clk;
-  logic [1:0] write_index;
-  logic [1:0] read_index;
+  logic write_index;
+  logic read_index;
   logic [2:0] count;
   logic write_now;
   logic chip_enable;
@@ -67,7 +70,7 @@ module rre_rob_bank
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
     rre_clock_gate u_entry_gate (
       .clk(clk),
-      .enable(push_valid && write_index == 2'(entry)),
+      .enable(push_valid && write_index == 1'(entry)),
       .test_enable(scan_en),
       .gated_clk(entry_clk[entry])
     );
@@ -122,6 +125,9 @@ module rre_rob_bank
   assign written_row = entry_row[read_index];
 
   a_buffer_room: assert property (@(posedge clk) disable iff (reset !== 1'b0)
-    !push_valid || count != 3'(DEPTH));
+    count_next <= 3'(DEPTH));
+
+  a_read_room: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    !read_valid || count <= 3'd1);
 
 endmodule

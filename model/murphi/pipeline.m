@@ -8,6 +8,7 @@ const
   CREDIT_LIMIT: 2;
   QUEUE_DEPTH: 2;
   BUFFER_DEPTH: 2;
+  READY_LIMIT: 2;
   SHAPE_COUNT: 5;
   SLOT_COUNT: 2;
   PACKET_LIMIT: 2;
@@ -498,7 +499,9 @@ begin
   end;
 
   -- Drain: it claims its bank only in a cycle in which it reads, since
-  -- a drain that waits on a beat would block the write of that beat.
+  -- a drain that waits on a beat would block the write of that beat. It
+  -- reads a bank only with one beat or none buffered, which the buffer
+  -- model proves of the engine's back-off.
   drain_bank := SLOT_COUNT;
   read_now := false;
   if now.drain_active then
@@ -506,6 +509,7 @@ begin
     if !now.lines[line].empty then
       if now.drain_slot <= now.lines[line].last_slot then
         if now.lines[line].beat_valid[now.drain_slot]
+           & now.buffer[now.drain_slot].count <= 1
            & (now.drain_reads_left > now.drain_beats_left | now.credits > 0) then
           read_now := true;
           drain_bank := now.drain_slot;
@@ -553,10 +557,11 @@ begin
     state.buffer[slot].count := state.buffer[slot].count + 1;
   end;
 
-  -- rready leaves room for the beat in the R register and one on the pins
+  -- rready falls after a handshake in which a bank would hold more than
+  -- two beats
   state.r_ready := true;
   for bank: SLOT do
-    if state.buffer[bank].count + (state.r_valid ? 1 : 0) + 1 > BUFFER_DEPTH then
+    if state.r_valid & state.buffer[bank].count > READY_LIMIT then
       state.r_ready := false;
     end;
   end;
