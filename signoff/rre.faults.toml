@@ -10,7 +10,13 @@ fails = "bench:run/test=sustained"
 
 # tests/faults/rready_one_beat_late.patch has no entry, since no run can
 # catch it: the bank back-off keeps every write buffer at two beats or
-# fewer, so axi_rready never falls with either threshold.
+# fewer, as the buffer model proves, so axi_rready never falls with either
+# threshold.
+
+# The bank's read assertion stops the run, and seven other runs as well.
+[[fault]]
+patch = "tests/faults/backoff_one_beat_late.patch"
+fails = "bench:run/test=sustained"
 
 # The head beat then leaves in 11 cycles, one register early.
 [[fault]]
