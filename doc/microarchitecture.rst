@@ -206,6 +206,47 @@ together and send the next fetches out as a burst again. At one beat a
 cycle the fetches reach the host about as fast as the R channel can
 return them (see the specification's Tags and lines).
 
+Write buffers
+-------------
+
+Each bank has a write buffer of two entries, each holding a beat with its
+row (``{line, slot[2]}``). The fill pushes the beat of its R register
+into the buffer of the beat's bank, and the bank writes the oldest entry
+to its memory in every cycle in which the drain does not read it. A full
+buffer takes a beat in a cycle in which it writes one. The buffer counts
+its beats, and the reorder buffer registers two flags of each bank from
+the count of the next cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flag
+     - Set when the bank's buffer will hold
+   * - ``bank_busy``
+     - two beats or more
+   * - ``bank_waiting``
+     - at least one beat
+
+The drain reads a bank only when it is not busy, and not when it is
+waiting and the drain's previous cycle also fired on that bank. The read
+reaches the bank a cycle after the drain fires, through the reorder
+buffer's read register, so the bank holds at most one beat in a cycle in
+which it is read, and at most two in any cycle. The buffer model of the
+Pinios-RRE protocol models document proves this bound for every order of
+R beats (see Write buffer model there). Two entries are therefore
+enough, and ``axi_rready`` stays high. The fill still lowers its ready
+register after a handshake in which a bank would hold more than two
+beats, and two assertions in the bank check the bound and the read rule
+in every simulation.
+
+One entry with a back-off one beat earlier was not taken. The beat in
+the R register reaches its bank in the cycle of the read, so one entry
+overflows (the buffer model shows it), unless the drain also waits for
+that beat, which puts the fill's tag lookup in front of the drain's
+decision and holds the drain off a bank that receives a stream of beats.
+A skid shared by the four banks would hold only the beats that arrive
+after ``axi_rready`` falls, and there are none.
+
 Fetch lists
 -----------
 

@@ -2,7 +2,8 @@ Protocol models
 ===============
 
 The fetch lists and the completion protocol are checked with two Murphi
-models, written for the Rumur model checker. The first model follows the
+models, written for the Rumur model checker, and the bank write buffers
+with a third. The first model follows the
 messages between the units (requests, AR and R beats, appends, pops,
 frees, response beats and credits) with no notion of time, so every order
 in which the units can act is explored. The second model follows fetch
@@ -10,12 +11,14 @@ issue, the fetch list unit, the completion count, the scheduler and the
 drain cycle by cycle, with the registers and the stalls that the
 Pinios-RRE microarchitecture document states. Both run at the smallest
 size at which requests meet on a line, a tag, a list, a bank and the
-credits.
+credits. The third model follows the fill, the four banks and the drain's
+back-off cycle by cycle at full size, and proves how many beats a write
+buffer can hold.
 
 Running the models
 ------------------
 
-You run both models with ``make -C model/murphi``. Rumur turns each model
+You run the models with ``make -C model/murphi``. Rumur turns each model
 into a C checker in ``build/murphi``, which is compiled with
 ``-O2 -mcx16`` and run on two threads. The run fails when the checker
 prints an error trace, crashes, cannot be built or takes more than 300
@@ -36,6 +39,16 @@ models are not run in CI.
      - 14,367,693
      - 166 s
    * - pipeline
+     - 2 QPs, 3 lines, 2 tags, 2 READs, five READ shapes
+     - 349,065
+     - 1,046,408
+     - 42 s
+   * - buffers
+     - 4 banks, any bank for each R beat
+     - 884
+     - 42,300
+     - under 1 s
+   * - pipeline, before the drain's back-off was added to it
      - 2 QPs, 3 lines, 2 tags, 2 READs, five READ shapes
      - 338,275
      - 994,169
@@ -158,10 +171,15 @@ their next values. The model holds these parts.
   with the last beat of its fetch, so a tag can be reused while its line
   still waits for the drain.
 * The R pin register, one write buffer of two beats for each bank, and a
-  registered ``axi_rready`` that stays high only while each buffer has
-  room for the beat in the R register and one more on the pins.
+  registered ``axi_rready`` that falls after a handshake in which a bank
+  would hold more than two beats.
 * A bank writes one buffered beat in each cycle in which the drain does
   not read it, and the valid bit is set in the cycle of the bank write.
+  The drain reads a bank only while it holds one beat or none, which the
+  buffer model proves of the engine's back-off. At this size no bank
+  receives enough beats in a row to fill its buffer, so the pipeline
+  model passes without that rule as well, and the bound rests on the
+  buffer model.
 * The completion count takes the lowest-numbered complete line that has
   not been counted, one a cycle.
 * The fetch list unit reads the QP's entry of ``u_qp_lists`` in one cycle
@@ -220,6 +238,57 @@ Properties
      - From every reachable state the engine can reach the idle state, with
        no line in use and every expected packet sent. The message model
        also reports any state with work left and no enabled rule.
+
+Write buffer model
+------------------
+
+``buffers.m`` holds the fill's ready register and R register, the four
+banks' beat counts, the reorder buffer's ``bank_busy`` and
+``bank_waiting`` flags and read register, and the drain's first stage
+(``stage1_valid`` and ``last_bank``). In each cycle the host may put a
+beat for any bank on the R pins, since the bank follows from the tag
+that it returns, so every order of R beats is covered, with tags
+interleaved beat by beat and with every beat in one bank. The drain may
+read any bank that its back-off allows, fire without a read (an empty
+fetch or a read-back, which set ``last_bank``), take a flush (which does
+not) or wait. Reset starts with every buffer empty and any
+``last_bank``.
+
+.. list-table:: Properties of the buffer model
+   :header-rows: 1
+
+   * - Property
+     - Kind
+   * - no beat is pushed into a full buffer that does not write
+     - assertion
+   * - a buffer holds at most two beats
+     - invariant
+   * - the drain reads a bank only while it holds one beat or none
+     - invariant
+   * - ``axi_rready`` stays high from the first cycle after reset
+     - invariant
+
+Three copies of the model must fail, and ``make model`` checks that each
+stops on its own error.
+
+.. list-table:: Variants that must fail
+   :header-rows: 1
+
+   * - Variant
+     - Change
+     - Error
+   * - ``buffers-late``
+     - the drain leaves a bank alone from three beats on
+     - a beat pushed into a full buffer
+   * - ``buffers-no-repeat``
+     - no rule for a bank read in the cycle before
+     - a beat pushed into a full buffer
+   * - ``buffers-tight``
+     - a bound of one beat
+     - a buffer holds more than one beat
+
+The last variant shows that two beats are reached, so the bound is
+exact.
 
 What the models found
 ---------------------
