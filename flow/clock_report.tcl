@@ -76,8 +76,70 @@ foreach group {registers macros gates} {
   puts [format "Clock report: %-5s %-9s %6d pins  early %6.1f ps  late %6.1f ps  slew %5.1f ps at %s" \
     $corner $group [llength $late] [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late] $worst_slew $worst_pin]
   puts "Clock report: $corner $group latest at $latest_pin"
+  set latest($group) $latest_pin
   set range($group) [list [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late]]
   set late_range($group) [list [tcl::mathfunc::min {*}$late] [tcl::mathfunc::max {*}$late]]
+}
+
+# Break the clock path of a pin into trunk, clock gate and local tree
+# The walk goes from the pin towards the clock port and stops at the first
+# trunk net, which carries the trunk rule and is no macro branch. The trunk
+# part is the arrival at the pin that the trunk drives, the gate part is
+# the delay through a clock gate, and the local tree (or a macro's branch)
+# is the rest.
+proc path_parts { pin_name } {
+  set pin [get_pins $pin_name]
+  set total [get_property $pin arrival_max_rise]
+  set iterm [sta::sta_to_db_pin $pin]
+  set load_arrival $total
+  set trunk 0.0
+  set gate 0.0
+  set stages 0
+  while { 1 } {
+    set net [$iterm getNet]
+    if { $net == "NULL" } {
+      error "Clock report: $pin_name has an unconnected clock path"
+    }
+    if { ([$net getNonDefaultRule] != "NULL" && ![string match clock_macro_* [$net getName]])
+         || [llength [$net getBTerms]] > 0 } {
+      set trunk $load_arrival
+      break
+    }
+    set driver ""
+    foreach net_iterm [$net getITerms] {
+      if { [$net_iterm isOutputSignal] } {
+        set driver $net_iterm
+      }
+    }
+    if { $driver == "" } {
+      error "Clock report: no driver on [$net getName]"
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    set input_name [expr { [string match ICG* $master] ? "CLK" : "A" }]
+    set input [$inst findITerm $input_name]
+    if { $input == "NULL" } {
+      error "Clock report: $master on the clock path of $pin_name has no pin $input_name"
+    }
+    set input_arrival [get_property [get_pins [$inst getName]/$input_name] arrival_max_rise]
+    if { [string match ICG* $master] } {
+      set output_arrival [get_property [get_pins [$inst getName]/[[$driver getMTerm] getName]] arrival_max_rise]
+      set gate [expr { $gate + $output_arrival - $input_arrival }]
+    }
+    set load_arrival $input_arrival
+    set iterm $input
+    incr stages
+    if { $stages > 60 } {
+      error "Clock report: no trunk within 60 stages of $pin_name"
+    }
+  }
+  return [list $total $trunk $gate [expr { $total - $trunk - $gate }] $stages]
+}
+
+foreach group {registers macros} label {{local tree} {macro branch}} {
+  lassign [path_parts $latest($group)] total trunk gate local stages
+  puts [format "Clock report: %-5s latest %-8s %6.1f ps = trunk %6.1f + clock gate %5.1f + %s %6.1f ps (%d cells below the trunk)" \
+    $corner [string range $group 0 end-1] $total $trunk $gate $label $local $stages]
 }
 
 # Report insertion and skew with and without the clock gates
