@@ -38,7 +38,7 @@ module rre_intake
   output logic bist_fail
 );
 
-  localparam int FIFO_DEPTH = 4;
+  localparam int FIFO_DEPTH = 2;
 
   // request pin register
   logic pin_valid;
@@ -51,10 +51,10 @@ module rre_intake
   // request queue
   logic [1:0] fifo_kind [FIFO_DEPTH];
   logic [127:0] fifo_data [FIFO_DEPTH];
-  logic [1:0] write_pointer;
-  logic [1:0] read_pointer;
-  logic [2:0] fifo_count;
-  logic [2:0] fifo_count_next;
+  logic write_pointer;
+  logic read_pointer;
+  logic [1:0] fifo_count;
+  logic [1:0] fifo_count_next;
   logic pop;
 
   // request at the head
@@ -129,7 +129,7 @@ module rre_intake
     end
   end
 
-  assign fifo_count_next = fifo_count + {2'b0, push} - {2'b0, pop};
+  assign fifo_count_next = fifo_count + {1'b0, push} - {1'b0, pop};
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -138,10 +138,10 @@ module rre_intake
       fifo_count <= '0;
     end else begin
       if (push) begin
-        write_pointer <= write_pointer + 2'd1;
+        write_pointer <= !write_pointer;
       end
       if (pop) begin
-        read_pointer <= read_pointer + 2'd1;
+        read_pointer <= !read_pointer;
       end
       fifo_count <= fifo_count_next;
     end
@@ -155,7 +155,7 @@ module rre_intake
       ready_register <= 1'b0;
     end else begin
       ready_register <= !walk_active && core_ready && !test_hold
-        && ({1'b0, fifo_count_next} + {3'b0, ready_register} + 4'd1 <= 4'(FIFO_DEPTH));
+        && ({1'b0, fifo_count_next} + {2'b0, ready_register} + 3'd1 <= 3'(FIFO_DEPTH));
     end
   end
 
@@ -381,7 +381,7 @@ module rre_intake
   end
 
   a_fifo_room: assert property (@(posedge clk) disable iff (reset !== 1'b0)
-    !push || fifo_count != 3'(FIFO_DEPTH));
+    !push || fifo_count != 2'(FIFO_DEPTH));
 
   a_one_access: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !(issue && head_uses_memory && (grant || writeback_pending)));
