@@ -367,6 +367,7 @@ module rre_core
     .alloc_line(free_line),
     .alloc_first_slot(alloc_first_slot),
     .alloc_last_slot(alloc_last_slot),
+    .line_last_slot(last_slot),
     .tag_release(tag_release),
     .error_valid(error_valid),
     .error_tag(error_tag),

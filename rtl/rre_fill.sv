@@ -28,6 +28,7 @@ module rre_fill
   input logic [LINE_WIDTH-1:0] alloc_line,
   input logic [SLOT_WIDTH-1:0] alloc_first_slot,
   input logic [SLOT_WIDTH-1:0] alloc_last_slot,
+  input logic [LINE_COUNT-1:0][SLOT_WIDTH-1:0] line_last_slot,
   output logic [TAG_COUNT-1:0] tag_release,
   output logic error_valid,
   output logic [LINE_WIDTH-1:0] error_tag,
@@ -48,7 +49,6 @@ module rre_fill
   logic [BEAT_WIDTH-1:0] beat_data;
   logic data_clk;
   logic [TAG_SPACE-1:0][SLOT_WIDTH-1:0] next_slot;
-  logic [TAG_SPACE-1:0][SLOT_WIDTH-1:0] end_slot;
   logic [TAG_SPACE-1:0][LINE_WIDTH-1:0] tag_line;
   logic [SLOT_WIDTH-1:0] slot;
   logic [LINE_WIDTH-1:0] line;
@@ -84,15 +84,16 @@ module rre_fill
   end
 
   // Each tag keeps the slot of its next beat rather than a beat count,
-  // and the line that fetch issue gave its fetch.
+  // and the line that fetch issue gave its fetch. The fetch's last slot
+  // is read from the line state, since the line stays in use until the
+  // drain has read every beat of the fetch.
   assign slot = next_slot[beat_tag];
   assign line = tag_line[beat_tag];
-  assign last_beat = slot == end_slot[beat_tag];
+  assign last_beat = slot == line_last_slot[line];
 
   // Tag numbers past the last tag read slot 0 of line 0, so that the read stays inside the array.
   for (genvar tag = TAG_COUNT; tag < TAG_SPACE; tag++) begin : g_unused_tag
     assign next_slot[tag] = '0;
-    assign end_slot[tag] = '0;
     assign tag_line[tag] = '0;
   end
 
@@ -103,7 +104,6 @@ module rre_fill
     logic slot_clk;
     logic alloc_clk;
     logic [SLOT_WIDTH-1:0] tag_slot;
-    logic [SLOT_WIDTH-1:0] tag_end_slot;
     logic [LINE_WIDTH-1:0] tag_line_number;
 
     assign allocated = alloc_valid && alloc_tag == TAG_WIDTH'(tag);
@@ -127,12 +127,10 @@ module rre_fill
     end
 
     always_ff @(posedge alloc_clk) begin
-      tag_end_slot <= alloc_last_slot;
       tag_line_number <= alloc_line;
     end
 
     assign next_slot[tag] = tag_slot;
-    assign end_slot[tag] = tag_end_slot;
     assign tag_line[tag] = tag_line_number;
   end
 
