@@ -8,7 +8,7 @@ SYNTH_DIR = $(BUILD)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/rre.v
 SYNTH_SDC = $(SYNTH_DIR)/rre.sdc
 
-.PHONY: all synth equiv model bench early ci ci-signoff ci-equiv ci-equiv-cts ci-early ci-floorplan signoff handoff handoff-sdc-check ir-report
+.PHONY: all synth equiv model intake-rate bench early ci ci-signoff ci-equiv ci-equiv-cts ci-early ci-floorplan signoff handoff handoff-sdc-check ir-report
 
 all: synth
 
@@ -25,6 +25,10 @@ $(SYNTH_SDC): constraints/func.sdc
 # Murphi models of the fetch lists and the drain pipeline
 model:
 	$(MAKE) -C model/murphi
+
+# request rate of the intake alone
+intake-rate:
+	FLOW_HOME=$(FLOW_HOME) sh tests/intake/run.sh
 
 # design and testbench checks of the sign-off configuration
 bench:
