@@ -305,6 +305,10 @@ packet fields to the tag table was reviewed on its plan, before its RTL,
 by working the drain's cases through it against the RTL of release 1.2
 and by a core bench run that compared, at every start, the tag table
 entry with what the drain sent (rows R17 to R24).
+The cut of the register groups for release 1.4 was reviewed on its plan,
+before its RTL, by working the write buffer, the intake queue and the
+fill's release through each change cycle by cycle against the RTL of
+release 1.3 (rows R25 to R33).
 
 .. list-table::
    :header-rows: 1
@@ -526,3 +530,89 @@ entry with what the drain sent (rows R17 to R24).
      - Taken. The completion pick carries ``packet_start`` with each
        group's winner and takes the winner's own number for a first line.
      - every bench run, the core bench, the line proof
+   * - R25
+     - A full write buffer that writes a beat and takes one in the same
+       cycle has both pointers on one entry, so the entry is written to
+       the memory and overwritten at the same edge.
+     - minor
+     - None needed, because the memory takes the old entry at that edge.
+       The overflow assertion allows a push into a full buffer only in a
+       cycle in which the buffer writes.
+     - every bench run, with the overflow assertion. A probe of the RTL
+       counted 2,082 such cycles in ``+test=sustained``, 50 in
+       ``+test=random`` and 2 in ``+test=onebank``
+   * - R26
+     - With two entries, ``axi_rready`` is no flow control of its own. To
+       guard a buffer alone it would have to fall whenever a bank holds a
+       beat, which is the fill slot loss of row 1 of the plan review. The R channel then
+       rests on the drain's back-off alone, and a back-off that is one
+       beat late loses beats.
+     - serious
+     - The buffer model proves the bound of two beats for every order of
+       R beats, and fails on a back-off one beat late. An assertion in the
+       bank checks the model's read rule (a bank is read only with one
+       beat or none buffered) in every simulation.
+     - ``make model`` (the buffer model and its three failing variants),
+       the fault ``backoff_one_beat_late`` in ``+test=sustained``
+   * - R27
+     - The bound holds only while the drain's read reaches the bank one
+       cycle after the drain fires and the back-off flags come from the
+       next cycle's count. A register added on the read path, for timing,
+       would break it without a visible failure in most runs.
+     - moderate
+     - The buffer model holds the read register and the flags as the RTL
+       has them, and the read assertion fails at once on such a change.
+     - the bank's read assertion in every bench run
+   * - R28
+     - A fire on an empty fetch and a read-back set ``last_bank`` without
+       a read, and a flush sets ``stage1_valid`` without changing it.
+     - minor
+     - None, since each only holds the drain off a bank for a cycle. The
+       buffer model includes all three.
+     - ``make model``
+   * - R29
+     - No buffer of release 1.3 held more than two beats, so the change
+       should be cycle-identical at the ports, and any moved bench figure
+       would show a fault.
+     - minor
+     - The figures are compared with those of release 1.3.
+     - the 16 bench runs: all 12 figures equal to run signoff-5dc3bef
+   * - R30
+     - The intake queue of two entries lowers ``req_ready`` more often.
+       The intake serves a request at best every three cycles (issue, wait,
+       decide), and with ``req_ready`` registered a two-entry queue takes
+       a request in each of those cycles, while one entry takes one every
+       five.
+     - moderate
+     - Two entries. A minimum READ request at 200 Gb/s arrives about
+       every four cycles, and a 1 KB READ needs one every 32.
+     - ``make intake-rate`` (one request every three cycles, fails at one
+       entry), every bench run with the same figures
+   * - R31
+     - The fill's end slot of each tag equals the last slot of the tag's
+       line, both written from ``alloc_last_slot`` in the same cycle, so
+       one of them is redundant. Read from the line state, it is valid
+       only while the line stays in use until the fetch's last beat.
+     - moderate
+     - The fill reads ``last_slot`` of the beat's line. The line is freed
+       only after the drain has read every beat of its fetch, and the
+       pipeline model checks that the line of each beat in the R register
+       is in use and expects the beat.
+     - every bench run, ``make model``
+   * - R32
+     - The release now runs through the tag's line and a 128-way select of
+       the line's last slot, beside the path from ``beat_tag`` to the
+       ready register, which had 72.6 ps of setup slack in release 1.3.
+     - moderate
+     - Kept in one cycle and judged at placement and after routing,
+       with a registered release as the fallback.
+     - setup at the slow corner after layout
+   * - R33
+     - The rotator's output entry could go, with its second entry as a
+       skid, and the tag could be freed on ``axi_rlast``. The first makes
+       the idle head-of-line beat 11 cycles, against the testbench's check
+       of the 12 registers of its path, and the second changes the
+       interface, which states that the engine counts beats.
+     - proposal
+     - Neither is taken in this release.
+     - none

@@ -171,7 +171,7 @@ Tags
 
 ``u_tag_alloc`` and ``u_line_alloc`` are two copies of ``rre_tag_alloc``,
 each a free vector with a registered look-ahead of the lowest free entry,
-so each can give out one tag or line a cycle. The fill keeps three
+so each can give out one tag or line a cycle. The fill keeps two
 registers for every tag, written when fetch issue takes the tag.
 
 .. list-table::
@@ -183,17 +183,16 @@ registers for every tag, written when fetch issue takes the tag.
    * - ``tag_slot``
      - 3
      - slot of the fetch's next beat, stepped at each R beat
-   * - ``tag_end_slot``
-     - 3
-     - slot of the fetch's last beat
    * - ``tag_line_number``
      - 7
      - line of the fetch
 
 The R pin register holds the beat's tag, and the line, slot and bank of
 the beat come from these registers in the next cycle. When the slot
-equals the end slot, the beat is the last of its fetch and its tag is
-freed in the same cycle. The beat is already in the R register then, so
+equals ``last_slot`` of the line in the line state, the beat is the last
+of its fetch and its tag is freed in the same cycle. The line stays in
+use until the drain has read the beat, so its ``last_slot`` is still
+the fetch's. The beat is already in the R register then, so
 a new fetch on the tag may rewrite the registers from the next cycle on.
 The engine counts beats and does not use ``axi_rlast``.
 
@@ -487,6 +486,86 @@ writes the MSN back in the next cycle, so the intake cannot access the
 context in between. The write-back is made from the registered read data, two
 cycles after the grant, with the context port held in between, because
 the macro's read data is too late to reach its own inputs in one cycle.
+
+Register groups
+---------------
+
+Every group of more than 256 registers is listed below with the cycle
+that writes it and the one that reads it. Cycles are those of the idle
+head-of-line beat (next section). A line lives from its allocation to its
+pop, which at 700 ns of host latency is about 800 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 30 40
+
+   * - Group
+     - Registers
+     - Written
+     - Read, and why this size
+   * - line state ``tag_order``, 8 bits a line
+     - 1,024
+     - at allocation
+     - by the scheduler's first stage and the completion pick in every
+       cycle. A packet's first line holds its sequence number (the
+       256-packet window), every other line its first line's number.
+   * - beat-valid scoreboard
+     - 1,024
+     - at the bank write, cycle 3
+     - by the scheduler (cycle 4), the completion pick and the drain in
+       every cycle, one bit for each of the 1,024 beat slots
+   * - line state ``tag_next``
+     - 896
+     - in the write cycle of an append to a list that is not empty
+     - by the drain's look-ahead in every cycle and by a pop. The tag
+       table macro has one read port, which the drain's header read
+       takes.
+   * - line state ``tag_pending``
+     - 640
+     - at allocation, then three cycles after each fetch completes
+     - by the scheduler, the drain's chain test and the release in every
+       cycle. A 4 KB packet at an odd address has 17 fetches.
+   * - line state first and last slot
+     - 768
+     - at allocation
+     - by the drain at a start and at each fetch boundary, and by the
+       fill's release (cycle 2)
+   * - bank write buffers, two entries a bank
+     - 2,112
+     - by the fill in cycle 2
+     - by the bank write in cycle 3 (see Write buffers)
+   * - ``west_data`` and ``east_data``
+     - 512
+     - in cycle 8, from the bank read
+     - by the drain mux register in cycle 9. The register gives the bus
+       across the strip a cycle of its own.
+   * - fill ``tag_line_number``, 96 tags
+     - 672
+     - when fetch issue takes a tag
+     - in cycle 2, for the beat's bank and row. No other table maps a tag
+       to its line, since every other one is indexed by line.
+   * - fill ``tag_slot``, 96 tags
+     - 288
+     - when fetch issue takes a tag, then at each beat
+     - in cycle 2. An R beat carries no address.
+   * - rotator ``stage1``, ``held``, ``entry0``, ``entry1``
+     - 1,024
+     - ``stage1`` and ``held`` in cycle 10, the entries in cycle 11
+     - ``stage1`` and ``held`` hold the two host beats that a packet beat
+       is merged from, ``entry0`` is the output stage and ``entry1`` takes
+       the second packet beat when one host beat completes two
+   * - intake request queue, two entries
+     - 260
+     - in the cycle after the request pin register
+     - at the issue of each request, at best one every three cycles
+
+Three groups of release 1.3 were larger than their need. The write
+buffers held four entries where two are proved enough, the intake queue
+held four requests where two keep up with its service rate, and the fill
+kept each tag's last slot, which the line state already holds (design
+review rows R25 to R32). The rotator's output entry stays, because the
+testbench checks that the idle head-of-line beat passes the 12 registers
+of its path (row R33).
 
 Latency of an idle head-of-line beat
 ------------------------------------
