@@ -24,7 +24,8 @@ Plan review
        A drain that wins a bank loses a fill slot for good, so one shared
        skid caps the fill at 0.80 to 0.89 beats a cycle.
      - serious
-     - A write buffer of four beats for each bank, in its channel.
+     - A write buffer for each bank, in its channel, of four beats up to
+       release 1.3 and of two since (rows R25 to R29).
      - ``+test=sustained`` with interleaved completions, which also checks
        that ``axi_rready`` stays high
        (fault ``write_buffer_one_beat``)
