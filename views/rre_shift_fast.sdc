@@ -32,9 +32,9 @@ set_timing_derate -late 1.10 -cell_delay $macros
 # Each budget counts from the register clock pin nearest the mean arrival
 # at this corner, with the clocks propagated through the built tree.
 set_propagated_clock [all_clocks]
-# clk: mean 203.5 ps, this pin 0.00 ps from it
-set clk_outside [list -clock clk -reference_pin [get_pins {u_mbist.address[5]$_DFFE_PP_/CLK}]]
-# tck: mean 118.4 ps, this pin 0.01 ps from it
+# clk: mean 195.8 ps, this pin 0.00 ps from it
+set clk_outside [list -clock clk -reference_pin [get_pins {u_core.u_tag_state.complete_seen[60]$_DFFE_PP_/CLK}]]
+# tck: mean 101.7 ps, this pin 0.05 ps from it
 set tck_outside [list -clock tck -reference_pin [get_pins {u_tap.status_shift[5]$_DFFE_PN0P_/CLK}]]
 
 proc ports_of {pattern direction} {
