@@ -120,9 +120,8 @@ command = "tests/faults/metrics_against_pending.sh build/flow/results/asap7/rre/
 says = "FAIL slvt_share misses"
 needs = ["build/flow/results/asap7/rre/base/3_place.def"]
 
-# The power ratio is missed on the clean design (signoff/pending), so this
-# fault can only be judged once the ratio is met, and its four netlist runs
-# take about 12 minutes.
+# The power ratio's four netlist runs take about 12 minutes, so this fault
+# is planted only in a release run.
 [[fault]]
 name = "power_runs_swapped"
 build = "cp tests/scripts_fail/power_swapped_runs.txt tests/faults/power_runs.txt"
