@@ -243,9 +243,10 @@ sorts its cells into classes and checks the following.
      - at most 32%
      - SLVT cells over all standard cells except taps, fill and decap
    * - placed cells
-     - about 74,000, taken as 66,600 to 81,400 (the specification's
-       planned size, Floorplan; about 50,000, taken as 40,000 to 60,000,
-       until release 1.2)
+     - about 68,000, taken as 61,200 to 74,800 (the specification's
+       planned size, Floorplan; about 74,000, taken as 66,600 to 81,400,
+       in release 1.3, and about 50,000, taken as 40,000 to 60,000, until
+       release 1.2)
      - standard cells except taps, fill and decap
    * - unplaced instances
      - 0
@@ -555,7 +556,7 @@ printed, among the other classes at 0::
    metrics: cells standard cells in all              5       0.6 um2
    metrics: utilization                5.0%                     54% within 4 points        FAIL
    metrics: slvt_share                 80.0% (4 cells)          at most 32%                FAIL
-   metrics: placed_cells               5                        about 74,000 (66,600 to 81,400) FAIL
+   metrics: placed_cells               5                        about 68,000 (61,200 to 74,800) FAIL
    metrics: unplaced                   0                        0                          PASS
    metrics: clock_insertion and clock_skew  not measured, clk has no tree yet
    metrics: 3 FAIL

@@ -314,14 +314,18 @@ clock cells that the estimate left out. Synthesis of the RTL of commit
 tags and lines shared, which the sustained rate rules out. The sizing
 parameter stands at its least (96 tags).
 
-The planned size is therefore derived once again, for release 1.3, from
-the units of the RTL of commit ff2d9fc and the classes of its layout, and
-the metrics script holds the placed count to it. The registers and clock
-gates keep their unit's name in the flat netlist; the logic does not, and
-is counted as a whole. The layout classes are those of the metrics script
-on the layout of commit 93275f1's scripts (run macro-clock-chain). Taps
-and well ties (5,971) are placed too, but the placed count leaves them
-out, as the plan did.
+The planned size is therefore derived from the units, and the metrics
+script holds the placed count to it. For release 1.3 it came to about
+74,000 from the RTL of commit ff2d9fc. The register cuts of release 1.4
+took 2,671 flip-flops out, and the placed count of the new netlist fell
+below that plan's tenth at placement (63,310 against 66,600), so it is
+derived again here from the units of the RTL of commit 72184ff and the
+classes of its layout. The registers and clock gates keep their unit's
+name in the flat netlist; the logic does not, and is counted as a whole.
+The layout classes are those of the metrics script on the layout of
+commit 67c9862's files (variant cut3, whose DEF equals that of run
+signoff-5aa61a1). Taps and well ties (5,971) are placed too, but the
+placed count leaves them out, as the plan did.
 
 .. list-table::
    :header-rows: 1
@@ -329,42 +333,44 @@ out, as the plan did.
    * - Part
      - Cells
      - From
-   * - flip-flops: tag state 6,256, reorder buffer 4,915, fill 1,514,
-       rotator 1,270, intake 1,067, drain 685, segmenter 550, fetch issue
-       428, scheduler 400, fetch lists 249, line allocator 176, tag
-       allocator 172, memory test 54, TAP 31, tag table 16, resets and
+   * - flip-flops: tag state 6,256, reorder buffer 2,795, rotator 1,270,
+       fill 1,226, intake 804, drain 685, segmenter 550, fetch issue 428,
+       scheduler 400, fetch lists 249, line allocator 176, tag allocator
+       172, memory test 54, TAP 31, tag table 16, resets and
        synchronizers 15
-     - 17,798
+     - 15,127
      - synthesis
-   * - clock gates: tag state 384, fill 193, reorder buffer 18, others 5
-     - 600
+   * - clock gates: tag state 384, fill 193, reorder buffer 10, others 5
+     - 592
      - synthesis
    * - logic and tie cells
-     - 44,460
+     - 42,316
      - synthesis
    * - repeaters and port buffers
-     - 3,241
+     - 3,141
      - layout
    * - setup repair
-     - 3,391
+     - 3,018
      - layout
    * - hold cells
-     - 2,930
+     - 2,465
      - layout
    * - clock buffers
-     - 1,962
+     - 1,717
      - layout
    * - less cells that placement repair removed or merged
-     - -265
+     - -126
      - layout
    * - planned placed cells
-     - about 74,000
+     - about 68,000
      -
 
-The count is held to a tenth either way (66,600 to 81,400). That covers
+The count is held to a tenth either way (61,200 to 74,800). That covers
 the spread of the layout classes between runs of one netlist: the hold
 cells moved by 2,471 (3.3% of the count) between two layouts of the same
-netlist (runs scan-reorder and macro-clock-chain).
+netlist of release 1.3 (runs scan-reorder and macro-clock-chain). It
+also covers the placed database, which has no clock buffers or hold cells
+yet (63,310 on this netlist).
 
 The ``fakeram_256x128`` is 16.72 x 84 um, with all pins on its left edge
 on M4 and blockage on M1 to M4, so each reorder buffer macro stands
@@ -416,11 +422,14 @@ before the latest register at either. The delay is made up in cells and
 not in wire, because a long wire is as slow at the fast corner as at the
 slow one while the tree's cells speed up, and the buffer at the pin keeps
 its edge sharp. An early macro clock covers part of the 50 ps of hold at
-the macro's inputs. The routed layout of release 1.3 (run
-signoff-5dc3bef) has 346.1 ps of insertion and 39.0 ps of skew at the slow
-corner, and 235.5 ps and 53.5 ps at the fast corner. That of release 1.2
-had 338.6 ps and 55.0 ps at the slow corner, with the macro pins hung on
-wires, and that of the frozen RTL 331 ps and 67 ps. The port registers sit up to about 200 um apart and sign-off holds
+the macro's inputs. The routed layout of release 1.4 (run
+signoff-5aa61a1) has 342.1 ps of insertion and 50.0 ps of skew at the slow
+corner, and 230.0 ps and 48.2 ps at the fast corner. Its latest sink at
+the slow corner is a macro pin, whose branch came 35 ps after its aim,
+while the latest register comes at 339.1 ps. That of release 1.3 had
+346.1 ps and 39.0 ps at the slow corner, that of release 1.2 338.6 ps and
+55.0 ps, with the macro pins hung on wires, and that of the frozen RTL
+331 ps and 67 ps. The port registers sit up to about 200 um apart and sign-off holds
 each within 47 ps of the mean arrival, so they are budgeted at 30 ps from
 the mean, with their leaf buffers at equal depth from the trunk.
 

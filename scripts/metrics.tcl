@@ -159,14 +159,14 @@ verdict slvt_share [format "%.1f%% (%d cells)" $slvt_share $slvt_cells] "at most
 
 # Placed standard cells
 # The planned size is the specification's (Floorplan, Planned size): about
-# 74,000, derived from the units and the layout's classes, held to a tenth
+# 68,000, derived from the units and the layout's classes, held to a tenth
 # either way. The first plan of about 50,000 was an estimate made before the
 # reorder buffer lines.
 if { $stage == "floorplan" } {
   puts "metrics: placed_cells and unplaced  not judged, standard cells are placed after the floorplan"
 } else {
-  verdict placed_cells [format "%d" $cells] "about 74,000 (66,600 to 81,400)" \
-    [expr { $cells >= 66600 && $cells <= 81400 }]
+  verdict placed_cells [format "%d" $cells] "about 68,000 (61,200 to 74,800)" \
+    [expr { $cells >= 61200 && $cells <= 74800 }]
   verdict unplaced [format "%d" $unplaced] "0" [expr { $unplaced == 0 }]
 }
 
