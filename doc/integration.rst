@@ -12,8 +12,8 @@ bump array straight onto its M9 straps.
 This document gives what the top level must do around the block. What is
 seen at the ports and registers is specified in the interface document,
 and the sections below point to it rather than repeat it. Figures name
-the run that measured them. Run signoff-5dc3bef is the whole sign-off run
-of release 1.3 (commit 5dc3bef), made by ``make signoff`` in a clean clone,
+the run that measured them. Run signoff-1503d43 is the whole sign-off run
+of release 1.4 (commit 1503d43), made by ``make signoff`` in a clean clone,
 and the committed views come from its layout.
 
 Hand-off views
@@ -215,24 +215,24 @@ mean and the pin's distance from it.
      - ``tck`` mean
      - ``tck`` reference pin
    * - slow
-     - 298.7 ps
-     - ``u_intake.readback[65]$_DFFE_PP_/CLK``
-     - 166.3 ps
-     - ``u_tap.u_done_sync.first_stage$_DFF_PN0_/CLK``
+     - 288.7 ps
+     - ``u_core.u_tag_state.g_tag[88].tag_pending[0]$_DFF_P_/CLK``
+     - 147.0 ps
+     - ``u_tap.status_shift[5]$_DFFE_PN0P_/CLK``
    * - typical
-     - 236.1 ps
-     - ``u_core.u_fill.g_tag[89].tag_line_number[3]$_DFF_P_/CLK``
-     - 135.0 ps
-     - ``u_tap.status_shift[2]$_DFFE_PN0P_/CLK``
+     - 227.7 ps
+     - ``u_core.u_rob.u_rob_bank3.g_entry[0].data[231]$_DFF_P_/CLK``
+     - 117.3 ps
+     - ``u_tap.status_shift[5]$_DFFE_PN0P_/CLK``
    * - fast
-     - 203.5 ps
-     - ``u_mbist.address[5]$_DFFE_PP_/CLK``
-     - 118.4 ps
+     - 195.8 ps
+     - ``u_core.u_tag_state.complete_seen[60]$_DFFE_PP_/CLK``
+     - 101.7 ps
      - ``u_tap.status_shift[5]$_DFFE_PN0P_/CLK``
 
 The pins are those of ``make handoff`` on the layout of run
-signoff-5dc3bef, and every mode chose the same ones. Each pin is within
-0.13 ps of the mean, and the means are taken over the 17,778 ``clk`` and
+signoff-1503d43, and every mode chose the same ones. Each pin is within
+0.06 ps of the mean, and the means are taken over the 15,107 ``clk`` and
 24 ``tck`` pins. The pin is written rather than a latency because the
 pin's place in the tree matters as well as its arrival. The timer credits
 back the common part of the pin's clock path and the clock path of the
@@ -251,7 +251,7 @@ over the paths to the outputs. To check one file, run ``make
 handoff-sdc-check HANDOFF_CHECK_MODE=func HANDOFF_CHECK_CORNER=fast
 HANDOFF_CHECK_SDC=FILE``.
 
-On the layout of run signoff-5dc3bef all nine files read without a message
+On the layout of run signoff-1503d43 all nine files read without a message
 and gave exactly the slack of the project's constraints. The worst slack
 in ps was as follows, with ``func`` and ``mbist`` equal.
 
@@ -268,65 +268,64 @@ in ps was as follows, with ``func`` and ``mbist`` equal.
      - Hold, to outputs
    * - ``func``, ``mbist``
      - slow
-     - 47.2
-     - 133.0
-     - 155.3
-     - 32.9
-     - 48.0
-     - 107.3
+     - 18.3
+     - 97.9
+     - 137.3
+     - 36.7
+     - 57.0
+     - 95.3
    * - ``func``, ``mbist``
      - typical
-     - 231.3
-     - 231.3
-     - 267.4
-     - 21.6
-     - 31.1
-     - 60.0
+     - 213.3
+     - 213.3
+     - 230.3
+     - 24.6
+     - 32.0
+     - 58.3
    * - ``func``, ``mbist``
      - fast
-     - 283.9
-     - 283.9
-     - 316.6
-     - 15.1
-     - 15.2
-     - 39.2
+     - 272.2
+     - 272.2
+     - 282.3
+     - 15.0
+     - 15.7
+     - 34.7
    * - ``shift``
      - slow
-     - 357.5
-     - 357.5
-     - 6,579.5
-     - 32.9
-     - 48.0
-     - 107.3
+     - 328.2
+     - 328.2
+     - 6,554.2
+     - 36.7
+     - 57.0
+     - 95.3
    * - ``shift``
      - typical
-     - 542.5
-     - 542.5
-     - 6,709.2
-     - 21.6
-     - 31.1
-     - 60.0
+     - 528.0
+     - 528.0
+     - 6,696.1
+     - 24.6
+     - 32.0
+     - 58.3
    * - ``shift``
      - fast
-     - 644.9
-     - 644.9
-     - 6,773.9
-     - 15.1
-     - 15.2
-     - 39.2
+     - 639.6
+     - 639.6
+     - 6,774.8
+     - 15.0
+     - 15.7
+     - 34.7
 
 These figures come from the layout tool on the hand-off SPEF and are not
 sign-off's. Sign-off extracts its own parasitics and times in OpenROAD,
 where ``at_mean_arrival`` leaves the SRAM clock pins out, so it chooses
-its own pins (for ``clk`` at FF in run signoff-5dc3bef,
-``u_core.u_tag_state.list_head[62]$_DFFE_PP_/CLK``) and its
+its own pins and its
 port slack can differ from these files by the credit described above.
 On the layout of release 1.2 the fast ``func`` file was also read in
 OpenSTA 3.1.0 (``sta``) with the same netlist, Liberty and SPEF, and it
 read without a message; OpenSTA gave a worst setup slack of 283.8 ps and
 hold slack of 15.0 ps against 280.7 and 15.0 ps in the layout tool, and
 its hold slack to the outputs was 57.5 ps against 41.0 ps. The files of
-release 1.3 were not read in OpenSTA.
+releases 1.3 and 1.4 were not read in OpenSTA.
 
 The check was seen to fail twice on bad inputs, on the layout of
 release 1.2.
@@ -355,8 +354,8 @@ power.
 ``flow/pins.tcl`` puts each interface on its edge. The north and south
 pins lie over the central column, between the QP context and the QP
 lists, and the request pins face the QP context. The spans below are
-those of the release layout, with x and y from the die's lower left
-corner.
+those of the release layout of 1.4, with x and y from the die's lower
+left corner. They moved along their edges from release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -366,23 +365,23 @@ corner.
      - Layer
      - Span (um)
    * - north
-     - ``axi_*``: 349 pins, ``axi_rdata`` over x = 147.1 to 200.6
+     - ``axi_*``: 349 pins, ``axi_rdata`` over x = 140.7 to 206.4
      - M5
      - x = 140.7 to 305.4
    * - south
-     - ``rsp_*``: 362 pins, ``rsp_data`` over x = 144.6 to 201.4
+     - ``rsp_*``: 362 pins, ``rsp_data`` over x = 147.7 to 207.4
      - M5
-     - x = 140.7 to 281.4
+     - x = 140.7 to 294.6
    * - west
      - ``req_*``: 132 pins
      - M4
      - y = 27.8 to 40.3
    * - east
-     - ``clk`` (y = 37.9), ``rst_n`` (y = 23.7), ``scan_en`` (y = 46.9),
+     - ``clk`` (y = 41.8), ``rst_n`` (y = 22.6), ``scan_en`` (y = 45.2),
        ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo`` and ``tdo_en``
-       (y = 27.1 to 30.1), ``scan_in`` and ``scan_out`` (y = 4.6 to 93.2)
+       (y = 20.9 to 26.8), ``scan_in`` and ``scan_out`` (y = 5.1 to 93.1)
      - M4
-     - y = 4.6 to 93.2
+     - y = 5.1 to 93.1
 
 Take every pin's exact place from the abstract in views/, not from this
 table.
@@ -407,25 +406,25 @@ document Power and IR drop.
      - Static IR drop, VDD and VSS
      - Run
    * - virus, sign-off, typical corner with extracted wires
-     - 77.5 mW (macros 36.4 mW)
-     - 1.79% and 1.84% (limit 2.4%)
-     - signoff-5dc3bef
+     - 74.7 mW (macros 36.4 mW)
+     - 1.83% and 1.92% (limit 2.4%)
+     - signoff-1503d43
    * - virus, one bump a rail left out
-     - 77.5 mW
-     - 2.11% and 2.35%
-     - bump-out-5dc3bef
+     - 74.7 mW
+     - 2.41% and 2.09%
+     - bump-out-1503d43
    * - 1.25 times the virus power
-     - 96.8 mW, 138 mA a rail
-     - 2.23% and 2.30% (limit 3%)
-     - scaled from signoff-5dc3bef
+     - 93.4 mW, 133 mA a rail
+     - 2.29% and 2.40% (limit 3%)
+     - scaled from signoff-1503d43
    * - virus, typical corner without wires
-     - 66.5 mW
+     - 64.0 mW
      - not run
-     - power ratio script, signoff-5dc3bef
+     - power ratio script, signoff-1503d43
    * - sustained, typical corner without wires
-     - 61.6 mW
+     - 60.1 mW
      - not run
-     - power ratio script, signoff-5dc3bef
+     - power ratio script, signoff-1503d43
 
 The memory test, scan shift and an idle engine were not measured. The
 SRAMs have a typical view only, so every power and IR figure is an
@@ -433,24 +432,24 @@ estimate.
 
 The 3% limit is shared between the levels, because the top level's drop
 in the bump, package and top grid adds to the block's. The block takes
-2.30% at 1.25 times the virus power, so you must keep the top level's
-drop to the bumps over each copy within 0.70% (4.9 mV) at 138 mA a rail.
-With the VSS bump nearest the worst pin lost, the block alone takes
-2.94% at 1.25 times the virus power, which leaves the top level almost
-nothing, so every bump over the block must be connected.
+2.40% at 1.25 times the virus power, so you must keep the top level's
+drop to the bumps over each copy within 0.60% (4.2 mV) at 133 mA a rail.
+With the VDD bump nearest the worst pin lost, the block alone takes
+3.01% at 1.25 times the virus power, over the 3%, so every bump over the
+block must be connected.
 
 Clock
 -----
 
-``clk`` enters on the east edge on M4 at y = 37.9 um. The tree builder's
+``clk`` enters on the east edge on M4 at y = 41.8 um. The tree builder's
 balanced tree, with its upper nets on M6 and M7, reaches every register
 and the clock pins of the 11 macros. The port budgets below count from
 the mean clock arrival at the block's registers, so balance the
 neighbours' clocks to that mean at each corner. The ``clk`` means that
 the constraint files in views/ were written from (see Constraints) lie
-within 1 ps of the means at the port registers in the table. ``tck``
+within 1.6 ps of the means at the port registers in the table. ``tck``
 reaches only the TAP, and its mean over all 24 rising-edge TAP registers
-lies 2.7 ps below the mean at the 10 TAP port registers at SS, which the
+lies 3.7 ps below the mean at the 10 TAP port registers at SS, which the
 12 ns budgets of its ports do not feel.
 
 .. list-table::
@@ -461,35 +460,36 @@ lies 2.7 ps below the mean at the 10 TAP port registers at SS, which the
      - TT
      - FF
    * - ``clk``, mean arrival at the 921 port registers
-     - 298.2 ps
-     - 236.3 ps
-     - 204.2 ps
+     - 289.2 ps
+     - 228.9 ps
+     - 197.4 ps
    * - ``clk``, port registers from that mean, at most
-     - 16.7 ps
-     - 12.9 ps
-     - 10.8 ps
+     - 19.7 ps
+     - 15.0 ps
+     - 12.6 ps
    * - ``clk``, latest register or macro clock pin
-     - 346.1 ps
-     - 273.4 ps
-     - 235.5 ps
+     - 342.1 ps
+     - 267.4 ps
+     - 230.0 ps
    * - ``clk``, macro clock pins, late arrival
-     - up to 338.1 ps
-     - up to 248.1 ps
-     - up to 209.4 ps
+     - up to 342.1 ps
+     - up to 243.6 ps
+     - up to 206.5 ps
    * - ``tck``, mean arrival at the 10 TAP port registers
-     - 169.0 ps
-     - 137.6 ps
-     - 121.0 ps
+     - 150.7 ps
+     - 120.8 ps
+     - 105.1 ps
 
 The arrivals at the port registers are sign-off's figures of run
-signoff-5dc3bef, and the budgets of the mode constraints are 47.15 ps
+signoff-1503d43, and the budgets of the mode constraints are 47.15 ps
 from the mean. The latest clock pin and the macro pins come from the
 layout's clock report (``make layout-clock-report``) on the same layout,
 with the late derate of the constraints at each corner.
-``scripts/metrics.tcl`` gives the insertion delay as 346.1 ps at the slow
-corner against a limit of 350 ps, and a skew of 39.0 ps against 80 ps,
-macro pins included. The spread of late arrivals is 44.7 ps at TT and
-53.5 ps at FF. The SRAM clock pins are fed from the trunk through delay
+``scripts/metrics.tcl`` gives the insertion delay as 342.1 ps at the slow
+corner against a limit of 350 ps, and a skew of 50.0 ps against 80 ps,
+macro pins included. The spread of late arrivals is 43.5 ps at TT and
+48.2 ps at FF. At the slow corner the latest sink is bank 2's west macro
+pin, 2.9 ps after the latest register. The SRAM clock pins are fed from the trunk through delay
 cells and a buffer beside each pin, timed at the slow and fast corners,
 and arrive within the registers' spread (specification, Clock tree). The timing models give the clock pin's
 ``max_clock_tree_path`` in the same terms (see Hand-off views).
@@ -507,7 +507,7 @@ and every valid and ready output falls in the cycle in which it does.
 
 After ``rst_n`` rises the engine writes 0 to every QP context and fetch
 list entry and then raises ``req_ready``. That took 261 ``clk`` cycles in
-the reset script on the final netlist of run signoff-5dc3bef, and the
+the reset script on the final netlist of run signoff-1503d43, and the
 interface document gives about 270. Requests offered before then wait on
 ``req_ready``. After the walk every QP is disabled, the credit limit is
 64 and the block holds 64 credits, so configure the QPs (and the credit
@@ -598,14 +598,14 @@ Scan
 ~~~~
 
 Full scan has 8 chains, from ``scan_in[i]`` to ``scan_out[i]``, with
-17,759 flip-flops in all, and shifts at 100 MHz on ``clk``. The kit's scan
+15,088 flip-flops in all, and shifts at 100 MHz on ``clk``. The kit's scan
 flip-flop has only an inverted output, so each flop holds the complement
-of the one before it. Chains 0 to 6 hold 2,220 flops and return each bit
-true, and chain 7 holds 2,219 and returns it complemented, as
+of the one before it. Chains 0 to 5 hold 1,886 flops and return each bit
+true, and chains 6 and 7 hold 1,887 and 1,885 and return it complemented, as
 ``views/rre_scan.txt`` states for each chain. The chains are ordered by
 clock leaf after the clock tree. The TAP registers and the reset
 synchronizers are not on the chains. The scan shift script passed
-through all 8 chains on the final netlist of run signoff-5dc3bef.
+through all 8 chains on the final netlist of run signoff-1503d43.
 
 ``scan_en`` is a constant in each mode of the block's constraints: 0 in
 ``func`` and ``mbist`` and 1 in ``shift``. The switch between shift and
@@ -652,9 +652,9 @@ The memory test runs March C- on all 11 macros at once, at speed on
    QPs again before the next READ. The credit limit and the credits held
    are kept.
 
-In the bench's ``+test=mbist`` run of run signoff-5dc3bef, a test started
-with READs in flight was armed at cycle 3,881 and read done at cycle
-10,371, with the status polled through the TAP. ``rst_n`` clears done
+In the bench's ``+test=mbist`` run of run signoff-1503d43, a test started
+with READs in flight was armed at cycle 4,178 and read done at cycle
+9,225, with the status polled through the TAP. ``rst_n`` clears done
 and the fail bits. That run and ``+test=tap`` passed on the RTL and, in
 sign-off's gate-level check, on the final netlist from three random
 starts and from all ones.
@@ -662,24 +662,13 @@ starts and from all ones.
 Known misses
 ------------
 
-Release 1.3 (commit 5dc3bef, run signoff-5dc3bef) is not signed off,
-because the project's metrics script misses one of its targets. The item
-stands in signoff/pending with its figure and the attempts made.
+Release 1.4 (commit 1503d43, run signoff-1503d43) has no open item in
+signoff/pending: the routed layout fills 57.4% of the core, inside 54%
+within 4 points (60.7% in release 1.3), and the placed count of 68,250
+lies within the specification's planned size of about 68,000. Three
+margins are thin. The clock insertion leaves 7.9 ps of its 350 ps limit
+at the slow corner, setup at the slow corner has 28.8 ps, and the power
+ratio is 1.159 against at least 1.15.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Limit
-     - Figure
-   * - utilization after routing
-     - 54% within 4 points
-     - 60.7% (63.6% in release 1.2)
-
-The placed cell count (74,161 against the specification's planned size
-of about 74,000) and the M6 demand over the macro columns (at most 65% of
-a macro's tracks) are met in this release. The clock insertion leaves
-3.9 ps of its 350 ps limit at the slow corner.
-
-None of them changes what the top level must do. The block's outline,
+None of these changes what the top level must do. The block's outline,
 pins, timing and power are those given above.

@@ -10,8 +10,8 @@ the 0.7 V supply on each rail at 1.25 times the power of the virus
 workload. Static drop scales with current, so the sign-off limit at the
 virus power itself is 2.4% (16.8 mV).
 
-All figures here come from run signoff-5dc3bef, the whole sign-off run of
-release 1.3 (a clean clone of commit 5dc3bef), unless a table names
+All figures here come from run signoff-1503d43, the whole sign-off run of
+release 1.4 (a clean clone of commit 1503d43), unless a table names
 another run. The macros have a typical Liberty view
 only, so their power, and the IR drop that rests on it, are estimates.
 
@@ -23,25 +23,25 @@ only, so their power, and the IR drop that rests on it, are estimates.
      - Result
    * - virus power, typical corner, extracted wires
      -
-     - 77.5 mW
+     - 74.7 mW
    * - rail power at 1.25 times the virus power
      -
-     - 96.8 mW, 138 mA in each rail
+     - 93.4 mW, 133 mA in each rail
    * - static IR drop, VDD
      - at most 2.4%
-     - 1.79% (12.5 mV)
+     - 1.83% (12.8 mV)
    * - static IR drop, VSS
      - at most 2.4%
-     - 1.84% (12.9 mV)
+     - 1.92% (13.5 mV)
    * - the same at 1.25 times the virus power
      - at most 3%
-     - 2.23% (VDD) and 2.30% (VSS)
-   * - VDD with its bump nearest the worst pin left out (run bump-out-5dc3bef)
+     - 2.29% (VDD) and 2.40% (VSS)
+   * - VDD with its bump nearest the worst pin left out (run bump-out-1503d43)
      - none, for the top level
-     - 2.11% (14.8 mV)
-   * - VSS with its bump nearest the worst pin left out (run bump-out-5dc3bef)
+     - 2.41% (16.8 mV)
+   * - VSS with its bump nearest the worst pin left out (run bump-out-1503d43)
      - none, for the top level
-     - 2.35% (16.4 mV)
+     - 2.09% (14.7 mV)
 
 Bumps and grid
 --------------
@@ -108,9 +108,9 @@ about 26 KB owed, which holds a fill and a drain in every cycle, and
 between READs it writes a new MSN and destination QP into the context of
 a QP that has no READ in the engine. Credits return 2 or 3 cycles after
 each beat. Sign-off takes the activity over the run's steady state, from
-``virus_start_ns`` (2,123.6 ns) to ``virus_stop_ns`` (22,312.3 ns), which
+``virus_start_ns`` (2,129.3 ns) to ``virus_stop_ns`` (22,318 ns), which
 is 21,409 cycles at 0.943 ns. The bench counted 0.999 fills, 0.992 drains,
-0.125 fetches and 0.115 context writes a cycle in it.
+0.125 fetches and 0.091 context writes a cycle in it.
 
 It is the worst case that the block allows. The fill takes at most one
 256-bit beat a cycle from the AXI channel and the drain sends at most one,
@@ -119,8 +119,8 @@ which is the 0.5 enable share of each below. The R register, the fill bus,
 the rotator and the response port change every bit in every cycle at every
 rotation. Two buses cannot reach full switching with any payload: a bank
 takes two beats from each fetch, four cycles apart, so its write data
-changes in about a quarter of its bits a cycle, and each write buffer entry
-is loaded once in 16 cycles. The bank read data is not counted, because
+changes in about a fifth of its bits a cycle, and each of its two write
+buffer entries is loaded once in 8 cycles. The bank read data is not counted, because
 the macro models drive an unknown value in every cycle without a read.
 No configuration read is sent, because each read-back takes a response
 cycle from the drain. How long the clock gates stand open was not
@@ -142,12 +142,12 @@ sign-off scripts). They are toggles of each net per ``clk`` cycle.
      - 1.002
      - 0.501
    * - bank write buffers
-     - 4,096
-     - 0.032
-     - 0.031
+     - 2,048
+     - 0.064
+     - 0.063
    * - bank write data
      - 1,024
-     - 0.255
+     - 0.193
      - 0.219
    * - rotator stage 1
      - 256
@@ -155,7 +155,7 @@ sign-off scripts). They are toggles of each net per ``clk`` cycle.
      - 0.498
    * - rotator output and ``rsp_data``
      - 256 each
-     - 0.964
+     - 0.965
      - 0.498
    * - ``fakeram_256x128`` chip enables, share of the time high
      - 8
@@ -163,12 +163,12 @@ sign-off scripts). They are toggles of each net per ``clk`` cycle.
      - 0.498
    * - ``fakeram_256x64`` chip enable (QP context), share high
      - 1
-     - 0.208
+     - 0.184
      - 0.052
 
-Sign-off's own activity of the virus window gives 0.961 toggles a cycle on
+Sign-off's own activity of the virus window gives 0.962 toggles a cycle on
 each ``rsp_data`` bit, ``rsp_valid`` high in 0.9917 of the window and
-``axi_arvalid`` in 0.1249. Register outputs by unit, as toggles a ``clk``
+``axi_arvalid`` in 0.1250. Register outputs by unit, as toggles a ``clk``
 cycle:
 
 .. list-table::
@@ -191,13 +191,13 @@ cycle:
      - 513
      - 0.387
    * - ``u_core.u_fill``
-     - 1,514
-     - 882
-     - 0.171
+     - 1,226
+     - 873
+     - 0.211
    * - ``u_core.u_rob`` (write buffers and read registers)
-     - 4,915
-     - 4,767
-     - 0.076
+     - 2,795
+     - 2,655
+     - 0.134
    * - ``u_core.u_lists``
      - 249
      - 216
@@ -211,12 +211,12 @@ cycle:
      - 108
      - 0.016
    * - ``u_intake``
-     - 1,067
-     - 644
-     - 0.013
+     - 804
+     - 459
+     - 0.015
    * - ``u_core.u_line_alloc``
      - 176
-     - 141
+     - 142
      - 0.009
    * - ``u_core.u_scheduler``
      - 400
@@ -224,19 +224,21 @@ cycle:
      - 0.002
    * - ``u_core.u_tag_state``
      - 6,256
-     - 3,644
+     - 3,685
      - 0.001
    * - test, reset, TAP and tag table registers
      - 116
      - 0
      - 0
    * - all
-     - 17,798
-     - 13,207
-     - 0.109
+     - 15,127
+     - 10,943
+     - 0.128
 
-The virus run's standard-cell power is 1.189 times that of the sustained
-run (30.67 against 25.79 mW), against at least 1.15. The clock tree and
+The virus run's standard-cell power is 1.159 times that of the sustained
+run (28.19 against 24.32 mW), against at least 1.15 (1.189 in release
+1.3). The register cuts of release 1.4 took 2.48 mW from the virus run
+and 1.47 mW from the sustained run. The clock tree and
 the registers' clocked power take most of both figures, and no workload
 changes that part.
 
@@ -256,27 +258,27 @@ figures are lower, but they are the only ones for the sustained run.
      - Virus, power ratio script (mW)
      - Sustained, power ratio script (mW)
    * - macros
-     - 36.38
+     - 36.40
      - 35.79
      - 35.77
    * - registers
-     - 16.53
-     - 15.95
-     - 13.41
+     - 15.19
+     - 14.47
+     - 12.47
    * - clock tree
-     - 10.60
-     - 8.40
-     - 8.39
+     - 10.48
+     - 8.29
+     - 8.29
    * - logic
-     - 13.95
-     - 6.33
-     - 3.99
+     - 12.63
+     - 5.43
+     - 3.56
    * - total
-     - 77.47
-     - 66.46
-     - 61.56
+     - 74.70
+     - 63.98
+     - 60.09
 
-Leakage is 1.67 mW of the sign-off total. The IR check counts each
+Leakage is 1.61 mW of the sign-off total. The IR check counts each
 ``fakeram_256x128`` at no less than 3.0 mW and every other macro at no
 less than 1.5 mW. The macros' own Liberty power in the virus window meets
 both floors, so the configuration adds nothing.
@@ -300,8 +302,8 @@ both floors, so the configuration adds nothing.
      - 1.5
      - 3.00
 
-At 1.25 times the virus power each rail carries 96.8 mW, or 138 mA at
-0.7 V, which is about 15.4 mA a bump when the nine bumps of a rail share
+At 1.25 times the virus power each rail carries 93.4 mW, or 133 mA at
+0.7 V, which is about 14.8 mA a bump when the nine bumps of a rail share
 it evenly.
 
 IR drop maps
@@ -314,11 +316,11 @@ and the other rail's bumps are dashed. The star marks the worst pin.
 
 .. figure:: ../runs/ir-VDD.png
 
-   VDD, run signoff-5dc3bef.
+   VDD, run signoff-1503d43.
 
 .. figure:: ../runs/ir-VSS.png
 
-   VSS, run signoff-5dc3bef.
+   VSS, run signoff-1503d43.
 
 The drop is highest at the north and south edges of the central column,
 where a rail's nearest bump is 40 to 50 um away, and lowest under its own
@@ -334,68 +336,69 @@ out:
      - Drop (mV)
      - Nearest bump of the rail
    * - VDD
-     - ``clkbuf_0__019115_``
-     - 179.9, 9.4
-     - 12.51
-     - (224.3, 23.7), 46.6 um
-   * - VDD
-     - ``_089634_``
-     - 180.0, 9.4
-     - 12.32
-     - 46.5 um
-   * - VDD
-     - ``_089167_``
-     - 179.3, 9.4
-     - 12.19
-     - 47.2 um
-   * - VDD
-     - ``_089165_``
-     - 178.8, 9.4
-     - 11.99
-     - 47.7 um
-   * - VSS
-     - ``clkbuf_leaf_7__019230_``
-     - 163.0, 95.0
-     - 12.90
-     - (126.3, 73.7), 42.5 um
-   * - VSS
-     - ``u_core.u_fill.beat_data[201]``
-     - 163.3, 95.0
+     - ``clkbuf_0__016444_``
+     - 168.1, 11.1
      - 12.82
-     - 42.7 um
-   * - VSS
-     - ``load_slew41872``
-     - 162.8, 93.4
+     - (123.5, 23.7), 46.4 um
+   * - VDD
+     - ``_070668_``
+     - 168.1, 11.1
      - 12.82
-     - 41.5 um
+     - 46.4 um
+   * - VDD
+     - ``_089079_``
+     - 168.7, 11.1
+     - 12.44
+     - 47.0 um
+   * - VDD
+     - ``clkbuf_0__016440_``
+     - 174.8, 14.3
+     - 12.36
+     - (224.3, 23.7), 50.4 um
    * - VSS
-     - ``rebuffer45527``
-     - 163.0, 93.4
-     - 12.80
-     - 41.7 um
+     - ``clkbuf_6_5__f_clk``
+     - 125.0, 23.2
+     - 13.46
+     - (75.9, 23.7), 49.1 um
+   * - VSS
+     - ``u_intake.fifo_data[1][56]``
+     - 124.8, 23.2
+     - 13.44
+     - 48.9 um
+   * - VSS
+     - ``load_slew44925``
+     - 157.6, 94.0
+     - 12.58
+     - (126.3, 73.7), 37.3 um
+   * - VSS
+     - ``load_slew44851``
+     - 158.1, 94.0
+     - 12.54
+     - 37.7 um
 
-The VDD hot spot lies at the south edge of the central column, where the
-root buffer of the clock tree and the multiplexers of the rotator's first
-stage (the numbered gates in the table), which the drain's data registers
-feed, sit under the ``rsp_`` pins. It is south of the lower row's VSS
-bump near x = 175 um, with its nearest VDD bumps 46 um and more away.
-The VSS hot spot lies at the north edge of the same column, where a leaf
-buffer of the clock tree and the fill's data registers sit under the
-``axi_`` pins, between the upper row's VSS bumps near x = 125 and 225 um
-and north of its VDD bump near x = 175 um. Both hold a clock buffer
-beside the data path that the complemented data toggle in every cycle.
+The VDD hot spot lies at the south edge of the central column, near
+x = 168 um, where root buffers of the clock tree, the drain's output clock
+gate and the multiplexers in front of the rotator (the numbered gates in
+the table) sit under the ``rsp_`` pins, 46 um and more from the nearest
+VDD bumps. The VSS hot spot lies low in bank 1's channel at x = 125 um,
+where a clock buffer and the intake's request queue registers sit beside
+the lower row's VDD bump at x = 123.5 um, with the VSS bumps of that row
+49 um away on either side. In release 1.3 it lay at the north edge of the
+central column, under the ``axi_`` pins, which is now the third worst
+place. Each hot spot holds a clock buffer beside registers that the
+complemented data toggle in every cycle.
 
 Macro row
 ---------
 
 No local strap or via was added for this layout, because no part of the
 macro row comes near the limit. The supply pins of the macros themselves
-drop 2.7 to 5.7 mV on VDD and 3.0 to 7.9 mV on VSS (the tag table is the
+drop 2.6 to 5.7 mV on VDD and 2.9 to 7.9 mV on VSS (the tag table is the
 highest on both). The worst pin within 10 um of any ROB macro drops
-10.5 mV on VDD (bank 2's west macro) and 11.0 mV on VSS (bank 1's east
-macro), and within 10 um of the QP context 10.9 mV and 11.2 mV, which is
-at most 1.60% against 2.4%. The grid would hold the limit up to about
-101 mW of virus power with every bump in place, if the current kept its
+11.4 mV on VDD and 13.5 mV on VSS, both at bank 1's east macro, and the
+same pins lie within 10 um of the QP context, which is at most 1.92%
+against 2.4%. The grid would hold the limit up to about 93 mW of virus
+power with every bump in place, if the current kept its
 present distribution. If a later workload or layout brings a hot spot
 over the limit, clear it with M8 and M9 reinforcement or by spreading the
 clock buffers there, never by lowering the activity, and close timing
@@ -407,7 +410,7 @@ One bump left out
 The top level may lose a bump or a bump connection. To see what one lost
 bump costs, sign-off's own ``ir`` check was run on a copy of the
 configuration without the bump of each rail that lies nearest that rail's
-worst pin (run bump-out-5dc3bef). The copy is written at run time by
+worst pin (run bump-out-1503d43). The copy is written at run time by
 ``scripts/ir_bump_out.py``, because the IR workload is fixed in the locked
 limits file and an included file cannot replace the sources.
 
@@ -419,31 +422,34 @@ limits file and an included file cannot replace the sources.
      - Drop with all bumps
      - Drop without it
    * - VDD
-     - (224.3, 23.7), 46.6 um from the worst pin
-     - 1.79% (12.5 mV)
-     - 2.11% (14.8 mV), same instance
+     - (123.5, 23.7), 46.4 um from the worst pin
+     - 1.83% (12.8 mV)
+     - 2.41% (16.8 mV), at ``clkbuf_6_5__f_clk`` (125.0, 23.0)
    * - VSS
-     - (126.3, 73.7), 42.5 um from the worst pin
-     - 1.84% (12.9 mV)
-     - 2.35% (16.4 mV), same instance
+     - (75.9, 23.7), 49.1 um from the worst pin
+     - 1.92% (13.5 mV)
+     - 2.09% (14.7 mV)
 
-Both rails stay within 2.4% at the virus power with one bump fewer, so
-the copy's ``ir`` check passed on both. Run bump-out-84dfc51 of release
-1.2 had failed on VSS with 2.51%. This figure is for the top level's
-planning, and not a target of the block.
+Without its bump VDD drops 2.41% at the virus power, just over 2.4%, so
+the copy's ``ir`` check failed on VDD and passed on VSS. The new worst
+VDD pin is the clock buffer of the VSS hot spot, which stands beside the
+bump left out. Run bump-out-5dc3bef of release 1.3 passed on both rails
+(2.11% and 2.35%), and run bump-out-84dfc51 of release 1.2 had failed on
+VSS with 2.51%. This figure is for the top level's planning, and not a
+target of the block.
 
 Top-level budget
 ----------------
 
 The 3% limit holds for the drop from the package to the transistor, so
 the top level's drop in the bump, package and top grid adds to the
-block's. As built, the block takes 2.30% on VSS at 1.25 times the virus
-power, which leaves 0.70% (4.9 mV) of the 3% for the top level at 138 mA
-a rail. With the VSS bump at (126.3, 73.7) lost, the block alone takes
-2.94% at 1.25 times the virus power, which leaves the top level 0.06%
-(0.4 mV), and with the VDD bump at (224.3, 23.7) lost, 2.63%. The top
-level must therefore connect every bump over the block, and you must
-budget its own drop within 0.70%, counted at the bumps over this block.
+block's. As built, the block takes 2.40% on VSS at 1.25 times the virus
+power, which leaves 0.60% (4.2 mV) of the 3% for the top level at 133 mA
+a rail. With the VDD bump at (123.5, 23.7) lost, the block alone takes
+3.01% at 1.25 times the virus power, over the 3% with nothing left for
+the top level, and with the VSS bump at (75.9, 23.7) lost, 2.61%. The
+top level must therefore connect every bump over the block, and you must
+budget its own drop within 0.60%, counted at the bumps over this block.
 Both figures are estimates, because the macros' power rests on their
 typical views.
 
@@ -461,7 +467,7 @@ check-power-ratio``:
 
 .. code-block:: sh
 
-   IR_RUN=signoff-5dc3bef scripts/ir_report.sh
+   IR_RUN=signoff-1503d43 scripts/ir_report.sh
 
 .. list-table::
    :header-rows: 1

@@ -343,7 +343,7 @@ Results on the current design
 
 These figures come from the final database (``6_final.odb``), its SPEF
 and its netlist, built by ``make signoff`` from a clean checkout of
-commit 5dc3bef (run signoff-5dc3bef, release 1.3).
+commit 1503d43 (run signoff-1503d43, release 1.4).
 
 .. list-table::
    :header-rows: 1
@@ -353,7 +353,7 @@ commit 5dc3bef (run signoff-5dc3bef, release 1.3).
      - Target
      - Result
    * - scan chains
-     - 17,759 flops in eight chains of 2,219 or 2,220
+     - 15,088 flops in eight chains of 1,885 to 1,887
      - pattern at every ``scan_out`` after the counted length
      - PASS
    * - reset from X
@@ -362,33 +362,33 @@ commit 5dc3bef (run signoff-5dc3bef, release 1.3).
      - known for 600 cycles
      - PASS
    * - standard-cell power
-     - virus 30.674 mW, sustained 25.791 mW, ratio 1.189
+     - virus 28.194 mW, sustained 24.322 mW, ratio 1.159
      - ratio at least 1.15
      - PASS
    * - utilization
-     - 60.7%
+     - 57.4%
      - 54% within 4 points
-     - FAIL
+     - PASS
    * - SLVT share
-     - 7.2% (5,344 cells)
+     - 4.5% (3,071 cells)
      - at most 32%
      - PASS
    * - placed cells
-     - 74,161
-     - about 74,000 (66,600 to 81,400)
+     - 68,250
+     - about 68,000 (61,200 to 74,800)
      - PASS
    * - clock insertion delay
-     - 346.1 ps over 17,778 register and macro clock pins
+     - 342.1 ps over 15,107 register and macro clock pins
      - at most 350 ps
      - PASS
    * - clock skew
-     - 39.0 ps
+     - 50.0 ps
      - at most 80 ps
      - PASS
 
 The cells by class below come from the metrics script on the floorplan,
-placed and final databases of release 1.3 (commit 5dc3bef, the layout of
-run signoff-5dc3bef), with the floorplan database checked by
+placed and final databases of variant cut3 in the main checkout, whose
+final DEF is byte-equal to that of run signoff-1503d43 (release 1.4), with the floorplan database checked by
 ``make check-metrics-floorplan`` and the placed one by
 ``make check-metrics-place``. The core is 435.834 x 95.31 um
 (41,539 um2). The script's areas are rounded here to whole um2.
@@ -411,47 +411,47 @@ run signoff-5dc3bef), with the floorplan database checked by
      - 11
      - 12,570
    * - scan flip-flops
-     - 17,759
-     - 6,474
-     - 17,759
-     - 6,492
-     - 17,759
-     - 6,492
+     - 15,088
+     - 5,503
+     - 15,088
+     - 5,516
+     - 15,088
+     - 5,516
    * - logic from synthesis
-     - 44,383
-     - 4,536
-     - 44,268
-     - 4,376
-     - 44,246
-     - 4,395
+     - 42,409
+     - 4,267
+     - 42,278
+     - 4,124
+     - 42,229
+     - 4,139
    * - clock buffers
      - 0
      - 0
      - 0
      - 0
-     - 1,962
-     - 663
+     - 1,717
+     - 583
    * - repeaters and port buffers
      - 0
      - 0
-     - 3,900
-     - 431
-     - 3,298
-     - 332
+     - 3,763
+     - 394
+     - 3,141
+     - 311
    * - setup repair
-     - 116
-     - 8
-     - 1,696
-     - 111
-     - 3,448
-     - 246
+     - 143
+     - 9
+     - 1,589
+     - 98
+     - 3,018
+     - 221
    * - hold
      - 0
      - 0
-     - 2
      - 0
-     - 2,848
-     - 185
+     - 0
+     - 2,465
+     - 164
    * - taps
      - 0
      - 0
@@ -460,12 +460,12 @@ run signoff-5dc3bef), with the floorplan database checked by
      - 5,971
      - 174
    * - clock gates
-     - 600
-     - 157
-     - 600
-     - 157
-     - 600
-     - 157
+     - 592
+     - 155
+     - 592
+     - 155
+     - 592
+     - 155
    * - other, no class
      - 0
      - 0
@@ -474,28 +474,27 @@ run signoff-5dc3bef), with the floorplan database checked by
      - 0
      - 0
    * - standard cells in all
-     - 62,858
-     - 11,175
-     - 74,196
-     - 11,741
-     - 80,132
-     - 12,644
+     - 58,232
+     - 9,934
+     - 69,281
+     - 10,462
+     - 74,221
+     - 11,263
    * - utilization
      -
-     - 57.2%
+     - 54.2%
      -
-     - 58.5%
+     - 55.4%
      -
-     - 60.7%
+     - 57.4%
 
-The utilization misses because the 128 reorder buffer lines, kept apart
-from the 96 tags for the sustained rate, take the netlist to 57.2% of the
-core before a cell is placed. Placement adds the taps, the repeaters and
-part of the setup repair, 1.3 points after the resizing, and the clock
-tree, the hold cells and the later repair add 2.2 points more. The miss
-stands in signoff/pending, and the specification's sections RTL freeze
-and Planned size give the breakdown. Release 1.2 (run signoff-84dfc51)
-had 59.3%, 60.7% and 63.6% at the three stages.
+The utilization is inside its band at every stage. The register cuts of
+release 1.4 took the netlist to 54.2% of the core before a cell is
+placed, against 57.2% in release 1.3 (run signoff-5dc3bef). Placement
+adds the taps, the repeaters and part of the setup repair, 1.2 points,
+and the clock tree, the hold cells and the later repair add 2.0 points
+more. Release 1.3 had 57.2%, 58.5% and 60.7% at the three stages, and
+release 1.2 (run signoff-84dfc51) 59.3%, 60.7% and 63.6%.
 
 Failing inputs
 --------------
