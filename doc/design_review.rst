@@ -577,7 +577,8 @@ release 1.3 (rows R25 to R33).
        would show a fault.
      - minor
      - The figures are compared with those of release 1.3.
-     - the 16 bench runs: all 12 figures equal to run signoff-5dc3bef
+     - the 16 bench runs of the buffer change alone (commit c17f085): all 12
+       figures equal to those of run signoff-5dc3bef
    * - R30
      - The intake queue of two entries lowers ``req_ready`` more often.
        The intake serves a request at best every three cycles (issue, wait,
