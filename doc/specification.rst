@@ -323,8 +323,8 @@ derived again here from the units of the RTL of commit 72184ff and the
 classes of its layout. The registers and clock gates keep their unit's
 name in the flat netlist; the logic does not, and is counted as a whole.
 The layout classes are those of the metrics script on the layout of
-commit 67c9862's files (variant cut3, whose DEF equals that of the
-clean clone of commit 5aa61a1). Taps and well ties (5,971) are placed too, but the
+commit 67c9862's files (variant cut3, whose final DEF equals that of
+run signoff-1503d43). Taps and well ties (5,971) are placed too, but the
 placed count leaves them out, as the plan did.
 
 .. list-table::
@@ -422,8 +422,8 @@ before the latest register at either. The delay is made up in cells and
 not in wire, because a long wire is as slow at the fast corner as at the
 slow one while the tree's cells speed up, and the buffer at the pin keeps
 its edge sharp. An early macro clock covers part of the 50 ps of hold at
-the macro's inputs. The routed layout of release 1.4 (variant cut3 of
-commit 67c9862's files) has 342.1 ps of insertion and 50.0 ps of skew at the slow
+the macro's inputs. The routed layout of release 1.4 (run
+signoff-1503d43) has 342.1 ps of insertion and 50.0 ps of skew at the slow
 corner, and 230.0 ps and 48.2 ps at the fast corner. Its latest sink at
 the slow corner is a macro pin, whose branch came 35 ps after its aim,
 while the latest register comes at 339.1 ps. That of release 1.3 had
