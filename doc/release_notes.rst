@@ -1,6 +1,123 @@
 Release notes
 =============
 
+Pinios-RRE 1.4
+--------------
+
+Release 1.4 of ``rre`` is commit 1503d43 of the main branch. It replaces
+1.3 for chip integration. Three register groups that were larger than
+the engine needs are cut, with every function, figure of the bench and
+test kept, and the routed layout fills 57.4% of the core against 60.7%,
+inside the specification's 54% within 4 points. It has 74,221 standard
+cells against 80,132 (11,263 against 12,644 um2).
+
+The whole sign-off run of a clean clone of that commit, run
+signoff-1503d43, ended in SIGNOFF PASS, and the project's scan, reset,
+power ratio and metrics scripts passed, so signoff/pending is empty.
+``signoff run --release`` on the same build, with the power ratio fault
+that is planted only there, also ended in SIGNOFF PASS (31 checks). The
+run is recorded in runs/signoff-1503d43.rst and in runs/signoff.csv. You
+rebuild the release from a clean clone with ``make signoff``, as the run
+did.
+
+Changes since 1.3
+~~~~~~~~~~~~~~~~~
+
+- RTL (commit c17f085): each bank write buffer holds two beats, not
+  four. The new buffer model of the protocol models proves that the
+  drain's back-off keeps every buffer at two beats or fewer over every
+  order of R beats, and fails on a back-off one beat late. The reorder
+  buffer keeps 2,795 registers against 4,915. An assertion in each bank
+  checks the model's read rule in every simulation, and the new planted
+  fault ``backoff_one_beat_late`` is caught by it.
+- RTL (commit ecc69b6): the intake's request queue holds two requests,
+  not four, which keeps up with its service of one request every three
+  cycles (``make intake-rate``, which fails at one entry).
+- RTL (commit 72184ff): the fill reads a fetch's last slot from the line
+  state instead of keeping a copy for each tag.
+- Synthesis gives 58,035 cells and 15,127 registers against 62,689 and
+  17,798. Every bench figure is that of 1.3, except that the virus run
+  starts 5.7 ns later (2,129.3 against 2,123.6 ns) while it keeps its
+  rate of 0.9917.
+- The changes were reviewed on their plan first (design review R25 to
+  R33). The microarchitecture document lists every register group of
+  more than 256 with the cycles that write and read it.
+- The clock report breaks the path of the latest register and the
+  latest macro pin into trunk, clock gate and local tree.
+- The specification derives the planned size again, about 68,000 placed
+  cells held to a tenth (Floorplan, Planned size), because the cuts took
+  the placed database below the plan of 1.3, and the metrics script
+  holds the count to it.
+- The views are renewed from this layout. The pins keep their edges and
+  ranges, and moved along them.
+
+Figures of the release run
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Release 1.3
+     - Release 1.4
+   * - lowest sustained draw, 96 tags at 700 ns, fixed and spread latency
+     - at least 0.95 beats a cycle
+     - 0.9755
+     - 0.9755
+   * - resident 4 KB response, idle head-of-line beat
+     - at most 144 and 12 cycles
+     - 136 and 12
+     - 136 and 12
+   * - testbench runs on the RTL and on both netlists
+     - all pass
+     - 16 of 16 and 24 of 24
+     - 16 of 16 and 24 of 24
+   * - setup and hold slack, all modes
+     - at least 0
+     - +60.1 ps (SS), +11.9 ps (FF)
+     - +28.8 ps (SS), +13.5 ps (FF)
+   * - clock insertion and skew, slow corner
+     - at most 350 and 80 ps
+     - 346.1 and 39.0 ps
+     - 342.1 and 50.0 ps
+   * - static IR drop at the virus power, VDD and VSS
+     - at most 2.4%
+     - 1.79% and 1.84%
+     - 1.83% and 1.92%
+   * - virus power (clock power)
+     -
+     - 77.47 mW (10.60 mW)
+     - 74.70 mW (10.48 mW)
+   * - virus against sustained standard-cell power
+     - at least 1.15
+     - 1.189
+     - 1.159
+   * - placed cells
+     - about 74,000 (66,600 to 81,400)
+     - 74,161
+     - 68,250
+   * - utilization after routing
+     - 54% within 4 points
+     - 60.7%
+     - 57.4%
+   * - router markers, DRC, LVS
+     - none
+     - 0, clean, clean
+     - 0, clean, clean
+
+Known to be missing
+~~~~~~~~~~~~~~~~~~~
+
+- The clock insertion leaves 7.9 ps of its limit at the slow corner.
+- Setup at the slow corner has 28.8 ps against 60.1 ps in 1.3, and the
+  power ratio 1.159 against 1.189.
+- A control mutant that 1.3's random run caught now survives (the bank
+  bit of the drain's ``written_same``, runs/signoff-1503d43.rst), and no
+  better test was added. The mutants check passes with 18 of 20.
+- The follow lookup proof rests on two rules of the tag state that are not
+  proved, so the sign-off mutant of that line stays a survivor.
+
 Pinios-RRE 1.3
 --------------
 

@@ -76,6 +76,22 @@ passed (``req_ready`` 261 cycles after ``rst_n``, 8 control outputs known
 for 600 cycles), the power ratio passed at 1.159 (28.19 against 24.32 mW)
 and the metrics script passed every target.
 
+Release bars
+------------
+
+``signoff run signoff/rre.toml --release --out build/signoff-release``
+then ran once on the same build, with signoff/pending empty, in 56
+minutes::
+
+   PASS  faults       21 of 21 items passed, 1165 s
+   PASS  record       28 of 28 items passed, 0 s
+   SIGNOFF PASS rre: 31 passed; not applicable: frozen, antenna, levels
+
+The fault planted only there, ``power_runs_swapped``, was caught ("the
+command exited with 1 and printed 'power ratio: FAIL ratio'"), and the
+record check found every figure within 2% of runs/signoff.csv as this run
+wrote it.
+
 Write buffer bound
 ------------------
 
@@ -207,8 +223,6 @@ What was left open
   of short READs passed with the mutant, and a case file cannot list a
   status read-back after READs, since the reference model gives the
   status in request order. No better test was added in this release.
-- The faults check planted ``power_runs_swapped`` only in the run with
-  ``--release`` (see its record in the README).
 
 Checksums of the large views of ``build/handoff`` (SHA256)::
 

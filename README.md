@@ -10,29 +10,30 @@ tags, 128 reorder buffer lines and 11 SRAM macros. The specification,
 interface and microarchitecture are in [doc/](doc/), and the release notes
 of each release in [doc/release_notes.rst](doc/release_notes.rst).
 
-![Routed layout of rre, M1 to M7 (release 1.3, commit 5dc3bef)](runs/layout-final.png)
+![Routed layout of rre, M1 to M7 (release 1.4, commit 1503d43)](runs/layout-final.png)
 
-**Release 1.3** is commit 5dc3bef. Its run, signoff-5dc3bef, was made by
+**Release 1.4** is commit 1503d43. Its run, signoff-1503d43, was made by
 `make signoff` in a clean clone of that commit and is recorded in
-runs/signoff.csv and [runs/signoff-5dc3bef.rst](runs/signoff-5dc3bef.rst).
+runs/signoff.csv and [runs/signoff-1503d43.rst](runs/signoff-1503d43.rst).
 Every figure in the table below comes from that run unless a row names
-another. Release 1.3 recovers area in the fixed outline: the routed
-layout fills 60.7% of the core against 63.6% in release 1.2 (run
-signoff-84dfc51), with 80,132 standard cells against 85,382. The line
-state now keeps a packet's QP and sequence number in the tag table entry,
-which leaves 6,256 of its 8,296 flip-flops and also mended a stale-header
-fault of release 1.2 (design review R17). The macro clock branches make
-up their delay in delay cells, with a buffer at each pin, and the routing
-ECOs time on their extracted wires. The hold cells fell from 3,813 to
-2,848. The scan chains are ordered by clock leaf after the
-tree. The release notes are in
+another. Release 1.4 cuts three register groups that were larger than
+the engine needs (design review R25 to R33, run record
+[runs/register-cut.rst](runs/register-cut.rst)): each bank write buffer
+holds two beats, as the buffer model proves enough, the intake queue
+holds two requests, and the fill reads a fetch's last slot from the line
+state. The reorder buffer keeps 2,795 registers against 4,915, and
+synthesized alone its cells fall from 9,749 to 6,491 and its area from
+1,986.2 to 1,187.6 um2 (before scan). The routed layout fills 57.4% of
+the core against 60.7% in release 1.3 (run signoff-5dc3bef), with 74,221
+standard cells against 80,132. The release notes are in
 [doc/release_notes.rst](doc/release_notes.rst).
 
 **RTL freeze.** The RTL was frozen at commit 176f300, with the outline
 437.994 x 97.47 um (4.49:1) sized for 54% utilization. The outline stays
 fixed (it is a sign-off goal). Three RTL changes were made after the
-freeze, each with its reason in its commit (and a fourth after release
-1.2, the line state cut of commit ff2d9fc): the TAP's output enable
+freeze, each with its reason in its commit (and, after release 1.2, the
+line state cut of commit ff2d9fc and the register cuts of c17f085,
+ecc69b6 and 72184ff for the utilization): the TAP's output enable
 `tdo_en` (327866c), the reorder buffer lines kept apart from the fetch
 tags with fetch issue paced to one beat a cycle (1bdfe10, ebd98b5),
 without which the spread-latency sustained draws gave 0.910 beats a
@@ -40,13 +41,16 @@ cycle, and the reset of every line's link valid bit (43b6654), without
 which the final netlist's memory test run sent a wrong byte from one
 random start.
 
-**Sign-off: not signed off.** The sign-off command ended run
-signoff-5dc3bef in SIGNOFF PASS: every one of its checks passed all its
-items, and frozen, antenna, levels and record had nothing to judge. Of the
-project's own scripts, scan shift, reset from X and the power ratio
-passed, and the metrics script failed on one target, the utilization,
-which stands in [signoff/pending](signoff/pending), so the block is not
-signed off.
+**Sign-off: signed off.** The sign-off command ended run
+signoff-1503d43 in SIGNOFF PASS: every one of its checks passed all its
+items, and frozen, antenna, levels and record had nothing to judge. The
+project's own scripts (scan shift, reset from X, the power ratio and the
+metrics script) passed every target, and [signoff/pending](signoff/pending)
+is empty. `signoff run signoff/rre.toml --release` on the same build, with
+the fault that is planted only there (the power ratio runs swapped),
+also ended in SIGNOFF PASS (31 passed; faults 21 of 21, record 28 of 28).
+CI (`.ci/run` in a clean clone with an empty HOME) passed 9 of 9 on
+commit 1503d43.
 
 | Target | Limit | Measured |
 |---|---|---|
@@ -54,19 +58,19 @@ signed off.
 | resident 4 KB response, idle head-of-line beat | at most 144 and 12 cycles | 136 and 12 |
 | testbench runs on the RTL | all pass | 16 of 16 items |
 | testbench runs on both netlists, four starts each | all pass | 24 of 24 items |
-| coverage and mutants | the specification's | passed (one survivor, see below) |
-| planted faults | each caught by its check | 19 of 19 |
-| setup slack, all modes, slow corner | at least 0 | +60.1 ps |
-| hold slack, all modes, fast corner | at least 0 | +11.9 ps |
-| static IR drop at the virus power, VDD and VSS | at most 2.4% | 1.79% and 1.84% |
+| coverage and mutants | the specification's | passed (two control survivors, see below) |
+| planted faults | each caught by its check | 20 of 20 |
+| setup slack, all modes, slow corner | at least 0 | +28.8 ps |
+| hold slack, all modes, fast corner | at least 0 | +13.5 ps |
+| static IR drop at the virus power, VDD and VSS | at most 2.4% | 1.83% and 1.92% |
 | router markers, DRC, LVS | none | 0, clean, clean |
-| clock insertion, registers and macro pins (slow, late derate) | at most 350 ps | 346.1 ps |
-| clock skew, registers and macro pins (slow) | at most 80 ps | 39.0 ps |
-| utilization, cells and macros over the core | 54% within 4 points | 60.7% after routing (missed) |
-| SLVT share of cells | at most 32% | 7.2% |
-| cells | about 50,000 first planned; about 74,000 (66,600 to 81,400) as the specification now derives it | 62,678 synthesized (sign-off's count), 74,161 placed |
-| virus against sustained standard-cell power | at least 1.15 | 1.189 |
-| scan chains, shift through each | 8 | 8 chains, 17,759 flops, all shift |
+| clock insertion, registers and macro pins (slow, late derate) | at most 350 ps | 342.1 ps |
+| clock skew, registers and macro pins (slow) | at most 80 ps | 50.0 ps |
+| utilization, cells and macros over the core | 54% within 4 points | 57.4% after routing |
+| SLVT share of cells | at most 32% | 4.5% |
+| cells | about 50,000 first planned; about 68,000 (61,200 to 74,800) as the specification now derives it | 58,024 synthesized (sign-off's count), 68,250 placed |
+| virus against sustained standard-cell power | at least 1.15 | 1.159 |
+| scan chains, shift through each | 8 | 8 chains, 15,088 flops, all shift |
 | control outputs after reset from X | known | all 8 known for 600 cycles |
 
 The first plan of about 50,000 placed cells was an estimate made before
@@ -79,22 +83,22 @@ classes, and the metrics script holds the placed count to it.
 
 Figures that rest on the SRAMs' typical-only views (timing through the
 macros, macro power and so IR drop) are estimates. Area by class, release
-1.2 against 1.3 (metrics script, um2; both layouts read with today's
+1.3 against 1.4 (metrics script, um2, both layouts read with today's
 script):
 
-| Class | 1.2 cells | 1.2 area | 1.3 cells | 1.3 area |
+| Class | 1.3 cells | 1.3 area | 1.4 cells | 1.4 area |
 |---|---|---|---|---|
 | macros | 11 | 12,570.1 | 11 | 12,570.1 |
-| scan flip-flops | 19,733 | 7,211.7 | 17,759 | 6,491.7 |
-| logic from synthesis | 45,024 | 4,548.8 | 44,246 | 4,394.7 |
-| clock buffers | 2,567 | 862.8 | 1,962 | 662.8 |
-| repeaters and port buffers | 3,561 | 355.1 | 3,298 | 331.9 |
-| setup repair | 4,113 | 297.4 | 3,448 | 246.3 |
-| hold | 3,813 | 249.6 | 2,848 | 185.4 |
+| scan flip-flops | 17,759 | 6,491.7 | 15,088 | 5,515.9 |
+| logic from synthesis | 44,246 | 4,394.7 | 42,229 | 4,138.6 |
+| clock buffers | 1,962 | 662.8 | 1,717 | 583.4 |
+| repeaters and port buffers | 3,298 | 331.9 | 3,141 | 310.8 |
+| setup repair | 3,448 | 246.3 | 3,018 | 220.9 |
+| hold | 2,848 | 185.4 | 2,465 | 163.7 |
 | taps | 5,971 | 174.1 | 5,971 | 174.1 |
-| clock gates | 600 | 157.5 | 600 | 157.5 |
-| standard cells in all | 85,382 | 13,856.9 | 80,132 | 12,644.4 |
-| utilization after routing | | 63.6% | | 60.7% |
+| clock gates | 600 | 157.5 | 592 | 155.4 |
+| standard cells in all | 80,132 | 12,644.4 | 74,221 | 11,262.8 |
+| utilization at the floorplan, at placement, after routing | | 57.2%, 58.5%, 60.7% | | 54.2%, 55.4%, 57.4% |
 
 ## What is closed and what is open
 
@@ -111,39 +115,48 @@ and corner, rebuilt equal from a clean clone; the power ratio with a virus
 that complements every data bit; planted faults for the review's findings
 and for the project's scripts; the IR maps and the run with one bump a
 rail left out; the placed cell count against the planned size; the M6
-demand over the macro columns (at most 65% of a macro's tracks, bank 1's
-west macro, against 70%, on the release placement; bank 2's west macro,
-73% in release 1.2, is at 50%); and the integration notes.
+demand over the macro columns (at most 63% of a macro's tracks, bank 1's
+west macro, against 70%, on the release placement); the utilization
+(57.4% after routing, inside 54% within 4 points, after five attempts
+for release 1.3 and the register cuts of release 1.4, runs/register-cut.rst);
+the write buffer bound, proved by the buffer model; and the integration
+notes.
 
-Open, with its figures in signoff/pending:
-
-- The utilization: 60.7% after routing (63.6% in release 1.2) against
-  54% within 4 points. The outline is fixed, and the reorder buffer lines
-  that the sustained rate needs add about 2,100 um2 of cells to it. Since
-  release 1.2 the line state cut, two clock trees built for their load
-  (not kept: a quarter of the clock buffer area, but 362.3 ps of
-  insertion and more against 350), the scan order by clock leaf, the
-  macro clocks from delay cells with the routing ECOs on extracted wires,
-  and the tree builder with smaller buffers (not kept: 216 um2 less, but
-  348.2 ps of insertion) were tried. The scan flip-flops and the logic
-  are 86% of the standard-cell area; 58% would need about 1,100 um2 less.
+Open: nothing is listed in signoff/pending.
 
 Weaknesses found and not yet mended:
 
-- The clock insertion is 346.1 ps at the slow corner, 3.9 ps inside the
-  limit of 350 ps; the latest register sits behind a clock gate of the
-  tag state. The register tree's depth has varied between placements
+- The clock insertion is 342.1 ps at the slow corner, 7.9 ps inside the
+  limit of 350 ps (3.9 ps in release 1.3). The latest sink is now bank
+  2's west macro pin, whose branch of delay cells came 35 ps after its
+  aim, and the latest register (339.1 ps) sits behind a clock gate of the
+  line state. The register tree's depth has varied between placements
   before (380.2 ps on the layout of fd79271, 338.6 ps in release 1.2).
-- The drain's follow lookup after a skipped head (the one mutant
+- Setup at the slow corner has 28.8 ps against 60.1 ps in release 1.3.
+  The worst path runs in fetch issue, and the fill's tag release, which
+  now reads the line's last slot, is next at about 26 ps in the flow's
+  timing (runs/register-cut.rst).
+- The power ratio is 1.159 against at least 1.15 (1.189 in release 1.3).
+- A control mutant that release 1.3's random run caught now survives:
+  the bank bit 1 of `current_bank` inverted in the drain's
+  `written_same` (mutant 108 of run signoff-1503d43). The random run
+  caught it in 1.3 through the status read-back of an idle engine, and
+  its traffic now misses it; random seeds 11, 12 and 16 catch it the same
+  way. No case file catches it, since a case file cannot list a status
+  read-back after READs (the reference model gives the status in request
+  order), and 24 case files of random short READs passed with it. No
+  better test was added.
+- The drain's follow lookup after a skipped head (the other mutant
   survivor) is proved equal to the RTL at the drain's outputs only under
   two rules of the tag state that are not proved
   (`model/formal/follow_check.sh`, described in the microarchitecture
   document).
-- The block takes 2.30% of IR drop on VSS at 1.25 times the virus power,
-  which leaves the top level 0.70% (4.9 mV) of the 3%, and with the VSS
-  bump nearest the worst pin lost it takes 2.94% there (2.35% at the
-  virus power, run bump-out-5dc3bef), so every bump over the block must
-  be connected (power and IR drop document).
+- The block takes 2.40% of IR drop on VSS at 1.25 times the virus power,
+  which leaves the top level 0.60% (4.2 mV) of the 3% (0.70% in release
+  1.3). With the VDD bump nearest the worst pin lost it takes 2.41% at
+  the virus power (run bump-out-1503d43, over 2.4%, where release 1.3 had
+  2.11%) and 3.01% at 1.25 times it, so every bump over the block must be
+  connected (power and IR drop document).
 - The scan reorder after the clock tree carried a functional fault (run
   scan-reorder) that the CI's proof of the placed netlist could not see
   and that only the whole sign-off run found. The CI now also proves the
@@ -156,7 +169,10 @@ Weaknesses found and not yet mended:
   sign-off passed both before and after.
 - The late `axi_rready` of review finding 2 is kept as a patch that no
   run can catch, because the drain's bank back-off never lets a write
-  buffer hold a third beat.
+  buffer hold a third beat (proved by the buffer model). With two entries
+  a bank, `axi_rready` no longer guards the buffers alone, and the R
+  channel rests on the back-off (design review R26). The back-off fault
+  `backoff_one_beat_late` is caught by the bank's read assertion.
 - The bench runs take about 45 s together, over the 40 s that keeps the
   netlist runs and mutants fast.
 - The plain hand-off constraints name a reference register picked as the
@@ -164,8 +180,6 @@ Weaknesses found and not yet mended:
   command leaves the SRAM clock pins out of the mean and can pick another
   register, so its port slack can differ a little from the hand-off
   files' (integration notes).
-- `signoff run --release` was not run. The faults check names one fault
-  that is planted only there (the power ratio runs swapped).
 
 ## Building
 
@@ -189,7 +203,9 @@ Python 3.11 with NumPy and matplotlib for the IR maps. Make `build/` a link to a
 | `make signoff` | the whole sign-off run on the finished layout, then the project's own checks |
 | `make handoff` | GDS, abstract, netlists, timing models and SPEF of each corner, constraints, scan and test descriptions and IR maps into `build/handoff/` |
 | `make ir-report` | IR maps, power by class and the run with one bump a rail left out, from the last sign-off run |
-| `make model` | the Murphi models (outside CI) |
+| `make model` | the Murphi models, with the buffer model's variants that must fail (outside CI) |
+| `make intake-rate` | the request rate testbench of the intake alone |
+| `make unit-synth UNIT=rre_rob` | one unit synthesized alone, with its cells, area and registers |
 | `model/formal/follow_check.sh` | the proofs of the drain's follow lookup (outside CI, about 10 minutes) |
 
 ## Layout of the repository
