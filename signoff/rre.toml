@@ -98,3 +98,14 @@ reason = "the AETH syndrome of a READ response is always ACK (0x00)"
 what = "unread_input"
 names = ["axi_rlast", "axi_rresp[0]"]
 reason = "the engine counts the beats of each fetch, and bit 1 of RRESP alone tells SLVERR and DECERR from OKAY and EXOKAY"
+
+# A second random draw for coverage and mutants. The bench's random run
+# with its own seed stopped catching the mutant of the drain's
+# written_same when release 1.4 changed the traffic's timing, and this
+# seed is one of three of 2 to 22 that catch it through the idle status
+# read-back; a case file cannot list that read-back after READs.
+[[extra_bench]]
+top = "rre_tb"
+files = ["tb/rre_tb_pkg.sv", "tb/rre_tb_host.sv", "tb/rre_tb.sv", "tb/rre_tb_rules.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=random +seed=11"]
