@@ -112,9 +112,11 @@ Known to be missing
 - The clock insertion leaves 7.9 ps of its limit at the slow corner.
 - Setup at the slow corner has 28.8 ps against 60.1 ps in 1.3, and the
   power ratio 1.159 against 1.189.
-- A control mutant that 1.3's random run caught now survives (the bank
-  bit of the drain's ``written_same``, runs/signoff-1503d43.rst), and no
-  better test was added. The mutants check passes with 18 of 20.
+- A control mutant that 1.3's random run caught survives the release run
+  (the bank bit of the drain's ``written_same``, runs/signoff-1503d43.rst),
+  and the mutants check passes with 18 of 20. Commit bcdfca5 after the
+  release adds a second random draw as an extra bench run, which catches
+  it, but an extra bench run does not count at a release.
 - The follow lookup proof rests on two rules of the tag state that are not
   proved, so the sign-off mutant of that line stays a survivor.
 

@@ -223,6 +223,9 @@ What was left open
   of short READs passed with the mutant, and a case file cannot list a
   status read-back after READs, since the reference model gives the
   status in request order. No better test was added in this release.
+  Commit bcdfca5, after it, adds ``+test=random +seed=11`` as an extra bench
+  run, and a partial run of lock, design, bench, coverage and mutants
+  then caught mutant 108 in that run (19 of 20 control mutants).
 
 Checksums of the large views of ``build/handoff`` (SHA256)::
 

@@ -137,15 +137,20 @@ Weaknesses found and not yet mended:
   now reads the line's last slot, is next at about 26 ps in the flow's
   timing (runs/register-cut.rst).
 - The power ratio is 1.159 against at least 1.15 (1.189 in release 1.3).
-- A control mutant that release 1.3's random run caught now survives:
-  the bank bit 1 of `current_bank` inverted in the drain's
-  `written_same` (mutant 108 of run signoff-1503d43). The random run
-  caught it in 1.3 through the status read-back of an idle engine, and
-  its traffic now misses it; random seeds 11, 12 and 16 catch it the same
-  way. No case file catches it, since a case file cannot list a status
-  read-back after READs (the reference model gives the status in request
-  order), and 24 case files of random short READs passed with it. No
-  better test was added.
+- A control mutant that release 1.3's random run caught survived the
+  release run of 1.4: the bank bit 1 of `current_bank` inverted in the
+  drain's `written_same` (mutant 108 of run signoff-1503d43). The random
+  run caught it in 1.3 through the status read-back of an idle engine,
+  and its traffic now misses it. No case file catches it, since a case
+  file cannot list a status read-back after READs (the reference model
+  gives the status in request order), and 24 case files of random short
+  READs passed with it. After the release the sign-off configuration
+  gained a second random draw as an extra bench run (`+test=random
+  +seed=11`, one of the three seeds of 2 to 22 that catch it), which
+  catches it: mutants then pass with 19 of 20 control mutants (partial
+  run of lock, design, bench, coverage and mutants on commit bcdfca5).
+  An extra bench run does not count at a release, where the design's own
+  bench alone gives 18 of 20, and the seed was chosen for this mutant.
 - The drain's follow lookup after a skipped head (the other mutant
   survivor) is proved equal to the RTL at the drain's outputs only under
   two rules of the tag state that are not proved
