@@ -50,7 +50,7 @@ is empty. `signoff run signoff/rre.toml --release` on the same build, with
 the fault that is planted only there (the power ratio runs swapped),
 also ended in SIGNOFF PASS (31 passed; faults 21 of 21, record 28 of 28).
 CI (`.ci/run` in a clean clone with an empty HOME) passed 9 of 9 on
-commit 1503d43.
+commit 1503d43 and again on fd09f92, with the extra random draw.
 
 | Target | Limit | Measured |
 |---|---|---|
