@@ -24,6 +24,7 @@ LAYOUT_HOOKS_2_3_floorplan_tapcell = flow/tapcell.tcl
 LAYOUT_HOOKS_2_4_floorplan_pdn = flow/pdn.tcl
 LAYOUT_HOOKS_3_1_place_gp_skip_io = flow/port_registers.tcl flow/scan_stitch.tcl
 LAYOUT_HOOKS_3_2_place_iop = flow/pins.tcl
+LAYOUT_HOOKS_3_3_place_gp = flow/spares.tcl
 LAYOUT_HOOKS_3_5_place_dp = flow/place_repair.tcl
 LAYOUT_HOOKS_4_1_cts = flow/clock_tree.tcl flow/cts_repair.tcl flow/scan_reorder.tcl
 LAYOUT_HOOKS_5_1_grt = tools/global_route.tcl flow/route_repair.tcl
@@ -35,6 +36,7 @@ LAYOUT_HOOKS_6_1_fill = flow/layer_rc.tcl
 LAYOUT_SETTINGS_3_1_place_gp_skip_io = PLACE_DENSITY GLOBAL_PLACEMENT_ARGS GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN GPL_KEEP_OVERFLOW \
   PRE_GLOBAL_PLACE_SKIP_IO_TCL POST_GLOBAL_PLACE_SKIP_IO_TCL PRE_GLOBAL_PLACE_TCL CELL_PAD_IN_SITES_GLOBAL_PLACEMENT
 LAYOUT_SETTINGS_3_2_place_iop = PRE_IO_PLACEMENT_TCL
+LAYOUT_SETTINGS_3_3_place_gp = POST_GLOBAL_PLACE_TCL
 LAYOUT_SETTINGS_3_5_place_dp = TNS_END_PERCENT POST_DETAIL_PLACE_TCL CELL_PAD_IN_SITES_DETAIL_PLACEMENT
 LAYOUT_SETTINGS_4_1_cts = PRE_CTS_TCL POST_CTS_TCL SCAN_REORDER_TCL SKIP_CTS_REPAIR_TIMING CTS_ARGS CLOCK_BUFFERS \
   HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN SKIP_PIN_SWAP
