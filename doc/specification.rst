@@ -325,7 +325,8 @@ name in the flat netlist; the logic does not, and is counted as a whole.
 The layout classes are those of the metrics script on the layout of
 commit 67c9862's files (variant cut3, whose final DEF equals that of
 run signoff-1503d43). Taps and well ties (5,971) are placed too, but the
-placed count leaves them out, as the plan did.
+placed count leaves them out, as the plan did, and it leaves out the 960
+spare cells (see Spare cells) as well.
 
 .. list-table::
    :header-rows: 1
@@ -403,6 +404,90 @@ The floorplan check reports that demand for each macro column.
 
 Signals use M1 to M7, and M8 and M9 carry power only. LVT cells are
 unrestricted and SLVT cells may be at most 32% of the cells.
+
+Spare cells
+~~~~~~~~~~~
+
+The block carries spare cells in its base layers, so that a logic bug
+found after the masks are made can be fixed by a change to the metal
+layers alone. An ECO may change the routing layers M2 to M7 and the via
+layers V1 to V6. M1 holds the cells' pins and rails and stays as it is,
+as do M8 and M9, which carry power only.
+
+The spares are sized for these kinds of fix:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fix
+     - Cells it needs
+   * - a status or control register bit
+     - a flip-flop, a two-input gate for the synchronous reset, an AO22
+       to hold the bit when it is not written, and an inverter, because
+       the flip-flop has only QN
+   * - a small saturating counter with its read-back
+     - two flip-flops, an XOR2 and an inverter for the count, a NAND2 or
+       NOR2 to stop it at its end, an AOI21 or OAI21 to merge enable and
+       reset, and an AO22 to put it on a read-back select
+   * - an inverted or gated condition
+     - an inverter, and a NAND2 or NOR2
+   * - a changed compare or select
+     - an XOR2 or XNOR2, an AOI21, OAI21 or OAI22, and an AO22
+   * - a path mended with a buffer
+     - a BUFx2 or BUFx4
+
+One group holds what the largest of these, the counter, needs, with a
+second flip-flop and gate pair to spare. Its cells are the design's own
+kinds at the sizes that the logic mostly uses, all RVT as most of the
+logic is. The flip-flop is the SDFHx1 that every register of the design
+becomes, with no reset pin, because the design resets its registers
+synchronously through logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count in a group
+   * - SDFHx1
+     - 2
+   * - NAND2xp5, NOR2xp33
+     - 2 each
+   * - XOR2xp5, XNOR2xp5
+     - 1 each
+   * - INVx1
+     - 2
+   * - INVx2
+     - 1
+   * - AOI21xp33, OAI21xp33, OAI22xp33, AO22x1
+     - 1 each
+   * - BUFx2, BUFx4
+     - 1 each
+   * - TIEHIx1 (a spare constant one)
+     - 1
+   * - TIELOx1 (the group's own ties)
+     - 2
+
+A group is 20 cells and 2.04 um2, laid out in two abutting rows about
+3.9 um long. The groups stand on a grid over the standard-cell area: four
+levels across the height of the core, and along each level one group for
+every 30 um of standard-cell rows that the level crosses, spaced evenly,
+so each bank channel gets one group at each level. Each group goes to
+the spot of least placed area within 8 um across and 6 um up or down of
+its grid point, so none lands where the placement is densest. That gives
+48 groups, 960 cells and 98.0 um2, 0.9% of the standard-cell area, which
+adds 0.2 points to the utilization. Several fixes in one unit can draw
+on the two to four groups around it.
+
+Every input of a spare is tied low through its group's tie cells, and
+every output is left open. The spares are made after global placement,
+named ``spare_NN_kind``, and fixed in place before detailed placement, so
+the legalizer places the logic round them and no later step moves them.
+The gates, buffers, tie cells and tie nets are ``dont_touch``. The
+flip-flops are not, because the tree builder stops on a ``dont_touch``
+register. They stay off the clock tree, since their clock pin is tied
+low, and off the scan chains, since they are made after the chains are
+stitched. The scan check counts them apart. The layout metrics give the
+spares a class of their own, and the placed count leaves them out.
 
 Clock tree
 ----------

@@ -28,8 +28,13 @@ set_propagated_clock [all_clocks]
 set groups(registers) {}
 set groups(macros) {}
 set groups(gates) {}
+# Spare flip-flops have their clock pin tied low and no clock.
 foreach pin [all_registers -clock_pins] {
-  if { [get_name [get_property $pin clocks]] != "clk" } {
+  set clocks [get_property $pin clocks]
+  if { [llength $clocks] == 0 && [string match spare_* [get_full_name [get_cells -of_objects $pin]]] } {
+    continue
+  }
+  if { [get_name $clocks] != "clk" } {
     continue
   }
   set master [get_property [get_cells -of_objects $pin] ref_name]

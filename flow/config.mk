@@ -57,6 +57,9 @@ export UPPER_LAYER_ADJUSTMENT = 0.15
 # Placement
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/port_registers.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+# Spare cell groups, fixed before detailed placement (specification,
+# Floorplan, Spare cells)
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/spares.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 export GPL_TIMING_DRIVEN = 1
 # Timing-driven placement weighs nets by slack but keeps none of its trial

@@ -186,7 +186,12 @@ set scan_flops 0
 set unscanned {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if { [string match SDFH* $master] } {
+  if { [string match spare_* [$inst getName]] && [regexp {^(DFF|SDF)} $master] } {
+    if { [info exists on_chain([$inst getName])] } {
+      error "spare flop [$inst getName] is on a chain"
+    }
+    lappend unscanned [list [$inst getName] $master]
+  } elseif { [string match SDFH* $master] } {
     incr scan_flops
     if { ![info exists on_chain([$inst getName])] } {
       error "scan flop [$inst getName] is on no chain"

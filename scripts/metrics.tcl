@@ -41,7 +41,8 @@ proc verdict { item value target ok } {
 # inserts by step, the clock repair names its macro clock buffers clock_*, the
 # hold ECO on the routed wires names its delay cells hold_eco_* and the
 # fast-corner hold stage names its own hold_fast_*. Macros, taps, clock gates
-# and scan flip-flops are sorted by master before these names are tried.
+# and scan flip-flops are sorted by master, and spare cells by their name
+# (spare_*), before these names are tried.
 set cell_classes {
   clock_buffers {^(clkbuf|clkload|clkinv|delaybuf|clock_)}
   hold          {^hold([0-9]|_eco_|_fast_)}
@@ -60,6 +61,7 @@ set class_labels {
   setup         "setup repair"
   hold          "hold"
   taps          "taps"
+  spares        "spare cells"
   clock_gates   "clock gates"
   other         "other, no class"
 }
@@ -85,6 +87,8 @@ foreach inst [$block getInsts] {
     set class macros
   } elseif { [string match TAPCELL* $name] } {
     set class taps
+  } elseif { [string match spare_* [$inst getName]] } {
+    set class spares
   } else {
     if { [string match ICG* $name] } {
       set class clock_gates
@@ -161,7 +165,8 @@ verdict slvt_share [format "%.1f%% (%d cells)" $slvt_share $slvt_cells] "at most
 # The planned size is the specification's (Floorplan, Planned size): about
 # 68,000, derived from the units and the layout's classes, held to a tenth
 # either way. The first plan of about 50,000 was an estimate made before the
-# reorder buffer lines.
+# reorder buffer lines. The count leaves out the taps and the spare cells, as
+# the plan does.
 if { $stage == "floorplan" } {
   puts "metrics: placed_cells and unplaced  not judged, standard cells are placed after the floorplan"
 } else {

@@ -50,13 +50,20 @@ proc chain_loads { net out_port inverted } {
 }
 
 # Count the scan flops
+# Spare flip-flops (spare_*) are on no chain, with every input tied low, so
+# they are counted apart and must not be found on a chain.
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   if { [string match SDFH* [[$inst getMaster] getName]] } {
-    incr scan_flops
+    if { [string match spare_* [$inst getName]] } {
+      incr spare_flops
+    } else {
+      incr scan_flops
+    }
   }
 }
-puts "scan chains: $scan_flops scan flops in the netlist"
+puts "scan chains: $scan_flops scan flops in the netlist, and $spare_flops spare flops off the chains"
 
 # Walk each chain from scan_in to scan_out
 set faults 0
@@ -99,6 +106,11 @@ for { set chain 0 } { $chain < 8 } { incr chain } {
     incr inverters $next_passed
     if { ![string match SDFH* [[$next getMaster] getName]] } {
       puts "scan chains: FAIL chain $chain reaches [$next getName], which is not a scan flop"
+      incr faults
+      break
+    }
+    if { [string match spare_* [$next getName]] } {
+      puts "scan chains: FAIL chain $chain reaches spare flop [$next getName]"
       incr faults
       break
     }
