@@ -82,7 +82,10 @@ export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
 # and without BUFx12f as well at 322 ps where BUFx12f had given 331.5 ps
 # (estimates after the tree).
 export CLOCK_BUFFERS = BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
-export CTS_ARGS = -max_skew 50 -sink_clustering_size 24 -sink_clustering_max_diameter 20 -buf_list "$(CLOCK_BUFFERS)" -root_buf BUFx24_ASAP7_75t_SL -apply_ndr none
+# Leaf clusters span up to 30 um. At 20 um the gated registers of a bank
+# entry, along their 84 um channel, took 14 leaves behind one BUFx24 that
+# drove them over 56 fF.
+export CTS_ARGS = -max_skew 50 -sink_clustering_size 24 -sink_clustering_max_diameter 30 -buf_list "$(CLOCK_BUFFERS)" -root_buf BUFx24_ASAP7_75t_SL -apply_ndr none
 
 # Repair after the tree
 # The constraints are read again once the tree is built, so repair runs here
