@@ -325,8 +325,8 @@ name in the flat netlist; the logic does not, and is counted as a whole.
 The layout classes are those of the metrics script on the layout of
 commit 67c9862's files (variant cut3, whose final DEF equals that of
 run signoff-1503d43). Taps and well ties (5,971) are placed too, but the
-placed count leaves them out, as the plan did, and it leaves out the 960
-spare cells (see Spare cells) as well.
+placed count leaves them out, as the plan did, and it leaves out the
+1,320 spare cells (see Spare cells) as well.
 
 .. list-table::
    :header-rows: 1
@@ -471,12 +471,15 @@ A group is 20 cells and 2.04 um2, laid out in two abutting rows about
 3.9 um long. The groups stand on a grid over the standard-cell area: four
 levels across the height of the core, and along each level one group for
 every 30 um of standard-cell rows that the level crosses, spaced evenly,
-so each bank channel gets one group at each level. Each group goes to
-the spot of least placed area within 8 um across and 6 um up or down of
-its grid point, so none lands where the placement is densest. That gives
-48 groups, 960 cells and 98.0 um2, 0.9% of the standard-cell area, which
-adds 0.2 points to the utilization. Several fixes in one unit can draw
-on the two to four groups around it.
+so each bank channel gets one group at each level. The rows between the
+macros and the north and south edges of the core, which hold port
+registers, get groups at the same pitch under and over each run of
+macros. Each group goes to the spot of least placed area within 8 um
+across (and, off the edge rows, 6 um up or down) of its grid point, so
+none lands where the placement is densest. That gives 66 groups, 1,320
+cells and 134.7 um2, 1.2% of the standard-cell area, which adds 0.3
+points to the utilization. Several fixes in one unit can draw on the two
+to four groups around it.
 
 Every input of a spare is tied low through its group's tie cells, and
 every output is left open. The spares are made after global placement,

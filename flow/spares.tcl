@@ -135,6 +135,27 @@ for { set level 0 } { $level < $levels } { incr level } {
   }
 }
 
+# Grid points in the rows above and below the macros
+# The lowest and highest levels pass through the macros there, so the rows
+# between a macro and the edge of the core get points of their own along
+# the same pitch. Without them a cell under bank 2 lay 38 um from the
+# nearest group.
+foreach level [list 0 [expr { $levels - 1 }]] edge [list [expr { $core_y0 + 1.0 }] [expr { $core_y1 - 1.0 }]] {
+  set y [expr { $core_y0 + ($core_y1 - $core_y0) * ($level + 0.5) / $levels }]
+  set start $core_x0
+  foreach stretch [concat [free_stretches $y $core_x0 $core_x1 $macro_boxes] [list [list $core_x1 $core_x1]]] {
+    lassign $stretch a b
+    set width [expr { $a - $start }]
+    if { $width >= 6.0 } {
+      set count [expr { max(1, int(ceil($width / $pitch))) }]
+      for { set k 0 } { $k < $count } { incr k } {
+        lappend points [list [expr { $start + ($k + 0.5) * $width / $count }] $edge $start $a edge]
+      }
+    }
+    set start $b
+  }
+}
+
 # Rows and the fixed cells in each
 set ::spare_rows {}
 foreach row [$block getRows] {
@@ -250,10 +271,10 @@ set placed_cells 0
 set area 0.0
 set densities {}
 foreach point $points {
-  lassign $point x y a b
+  lassign $point x y a b kind
   set best ""
   foreach dx $shifts_x {
-    foreach dy $shifts_y {
+    foreach dy [expr { $kind == "edge" ? 0 : $shifts_y }] {
       set px [expr { $x + $dx }]
       set py [expr { $y + $dy }]
       if { $px < $a + 3.0 || $px > $b - 3.0 || $py < $core_y0 + 1.0 || $py > $core_y1 - 1.0 } {
