@@ -8,7 +8,7 @@ SYNTH_DIR = $(BUILD)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/rre.v
 SYNTH_SDC = $(SYNTH_DIR)/rre.sdc
 
-.PHONY: all synth equiv model intake-rate bench early ci ci-signoff ci-equiv ci-equiv-cts ci-early ci-floorplan signoff handoff handoff-sdc-check ir-report
+.PHONY: all synth equiv model intake-rate bench early ci ci-signoff ci-equiv ci-equiv-cts ci-early ci-floorplan signoff handoff handoff-sdc-check ir-report spare-inventory
 
 all: synth
 
@@ -164,3 +164,16 @@ handoff-sdc-check:
 # from the last sign-off run
 ir-report:
 	LAYOUT_VARIANT=$(LAYOUT_VARIANT) bash scripts/ir_report.sh
+
+# Free spare cells of the finished layout nearest a point (AT="x y" in um) or an
+# instance (NEAR=name), or the summary of every type when neither is given
+# NEAR is taken by its value, so that the $ in a flop's name stays as it is.
+SPARE_DEF ?= $(LAYOUT_RESULTS)/6_final.def
+SPARE_LEFS = $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+COUNT ?= 3
+
+spare-inventory:
+	@test -f $(SPARE_DEF) || { echo "Spare inventory: no finished layout $(SPARE_DEF)"; exit 1; }
+	python3 scripts/spare_inventory.py --def $(SPARE_DEF) $(addprefix --lef ,$(SPARE_LEFS)) \
+	  $(if $(AT),--at $(AT)) $(if $(value NEAR),--near '$(value NEAR)') $(if $(AT)$(value NEAR),,--summary) \
+	  $(if $(TYPE),--type $(TYPE)) --count $(COUNT)
