@@ -142,37 +142,32 @@ foreach name {BUFx12f_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_AS
 # micron.
 # They are taken within 60 um of the pin where there are any, since a long
 # wire tracks the registers poorly from one corner to the other. A trunk that
-# is early gets a chain of the kit's delay cells ahead of the delay cell, so
-# that the time is made up in cells beside the trunk's driver and not in wire.
+# is early gets a chain of buffers ahead of the delay cell, so that the time
+# is made up in cells beside the trunk's driver and not in wire.
 # With four levels in the register tree the trunks near the macros came at
 # 153 and 270 ps for a floor of 287 ps, and without the chain the pins were
 # hung on wires of 180 to 260 um: bank 3's west macro was timed at 354.9 ps,
 # and its write data missed hold at the fast corner by 9.7 ps, with 116 ps of
-# wire delay behind its buffer (layout of commit ff2d9fc). The chain holds up
-# to four HB4xp67 and one smaller HB cell, and aims to bring the pin 10 ps
-# before the floor with the fastest delay cell, so that the delay cells tried
-# below span the floor. Aimed from an estimate of 30 ps for the two cells, the
-# pins came 3 to 37 ps after the floor. The next shorter chain is tried too,
-# since long wires came up to 20 ps slower than their estimate. Each cell's delay is that of
-# the slow corner with the chain's own slews and loads: 82, 60, 46 and 32 ps
-# for HB4xp67 to HB1xp67 (HB4xp67 came at 78 to 88 ps in the estimate of a
-# placed tree). Every delay cell is tried on each.
+# wire delay behind its buffer (layout of commit ff2d9fc).
+# The chain is made of SLVT BUFx2, about 20 ps each at the slow corner, and
+# aims to bring the pin 10 ps before the floor with the fastest delay cell,
+# so that the delay cells tried below span the floor. The next shorter chain
+# is tried too, since long wires came up to 20 ps slower than their estimate.
+# A chain of the kit's HB delay cells keeps 0.51 of its delay at the fast
+# corner, where the tree's BUFx16f keep 0.65 and its wires all, so a pin fed
+# through one had to come late at the slow corner to stay in time at the
+# fast one: bank 3's macros, fed from the root net through 230 ps of HB
+# cells, were timed 52 ps after their floor. BUFx2 keep 0.62, and the same
+# pins came 28 ps after it. Every delay cell is tried on each chain.
 proc pad_chain { deficit } {
   set target [expr { $deficit - 10.0 }]
   set chains {}
-  for { set large 0 } { $large <= 4 } { incr large } {
-    foreach {small delay} {"" 0.0 HB1xp67 32.0 HB2xp67 46.0 HB3xp67 60.0} {
-      set total [expr { 82.0 * $large + $delay }]
-      if { $total <= $deficit + 5.0 } {
-        set chain [lrepeat $large HB4xp67]
-        if { $small != "" } {
-          lappend chain $small
-        }
-        lappend chains [list $total $chain]
-      }
+  for { set count 0 } { $count <= 12 } { incr count } {
+    set total [expr { 20.0 * $count }]
+    if { $total <= $deficit + 5.0 } {
+      lappend chains [list $total [lrepeat $count BUFx2_ASAP7_75t_SL]]
     }
   }
-  set chains [lsort -real -index 0 $chains]
   set best 0
   for { set i 0 } { $i < [llength $chains] } { incr i } {
     if { abs([lindex $chains $i 0] - $target) < abs([lindex $chains $best 0] - $target) } {
@@ -304,9 +299,9 @@ proc hang_branch { delay trunk master pads } {
   }
   set feed $trunk
   foreach name $pads {
-    set pad_master [[ord::get_db] findMaster ${name}_ASAP7_75t_R]
+    set pad_master [[ord::get_db] findMaster $name]
     if { $pad_master == "NULL" } {
-      utl::error FLW 974 "Clock repair: no ${name}_ASAP7_75t_R"
+      utl::error FLW 974 "Clock repair: no $name"
     }
     incr ::pad_serial
     set pad [odb::dbInst_create $block $pad_master clock_macro_pad_$::pad_serial]
