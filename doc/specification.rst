@@ -410,9 +410,10 @@ Spare cells
 
 The block carries spare cells in its base layers, so that a logic bug
 found after the masks are made can be fixed by a change to the metal
-layers alone. An ECO may change the routing layers M2 to M7 and the via
-layers V1 to V6. M1 holds the cells' pins and rails and stays as it is,
-as do M8 and M9, which carry power only.
+layers alone. An ECO may change the metal layers M1 to M7 and the via
+layers V1 to V6. Signals are routed from M2 up, so on M1 only the
+landings of the vias onto the cells' pins change, never the rails. V7,
+M8, V8 and M9 carry only the supply grid and stay as they are.
 
 The spares are sized for these kinds of fix:
 
@@ -479,7 +480,10 @@ across (and, off the edge rows, 6 um up or down) of its grid point, so
 none lands where the placement is densest. That gives 66 groups, 1,320
 cells and 134.7 um2, 1.2% of the standard-cell area, which adds 0.3
 points to the utilization. Several fixes in one unit can draw on the two
-to four groups around it.
+to four groups around it. On the layout of release 1.5 every logic cell
+lies within 34.1 um of a free spare of each type (``make
+spare-inventory``), and the farthest cells are in the central column,
+halfway between two groups.
 
 Every input of a spare is tied low through its group's tie cells, and
 every output is left open. The spares are made after global placement,
@@ -497,32 +501,43 @@ Clock tree
 
 The clock enters at the east edge. A trunk on M7 and M6, at double width
 and spacing, runs along the strip, and local trees of BUFx16f and BUFx24
-hang from it. Insertion delay must be at most 350 ps and skew at most
-80 ps, macro clock pins included, so that both neighbors can balance to
-it.
-
-The SRAM clock pins are taken off the clock while the tree is built. Each
-is then fed from a nearby trunk net through a chain of the kit's delay
-cells and one delay cell beside the trunk's driver, a BUFx12f there that
-drives the wire, and a second BUFx12f beside the pin, chosen by timing at
-the slow and the fast corner so that the pin arrives no earlier than 32 ps
-before the latest register at either. The delay is made up in cells and
-not in wire, because a long wire is as slow at the fast corner as at the
-slow one while the tree's cells speed up, and the buffer at the pin keeps
-its edge sharp. An early macro clock covers part of the 50 ps of hold at
-the macro's inputs. The routed layout of release 1.4 (run
-signoff-1503d43) has 342.1 ps of insertion and 50.0 ps of skew at the slow
-corner, and 230.0 ps and 48.2 ps at the fast corner. Its latest sink at
-the slow corner is a macro pin, whose branch came 35 ps after its aim,
-while the latest register comes at 339.1 ps. That of release 1.3 had
-346.1 ps and 39.0 ps at the slow corner, that of release 1.2 338.6 ps and
-55.0 ps, with the macro pins hung on wires, and that of the frozen RTL
-331 ps and 67 ps. The port registers sit up to about 200 um apart and sign-off holds
-each within 47 ps of the mean arrival, so they are budgeted at 30 ps from
-the mean, with their leaf buffers at equal depth from the trunk.
+hang from it, with leaf clusters of at most 24 sinks within 30 um.
+Insertion delay must be at most 350 ps and skew at most 80 ps, macro
+clock pins included, so that both neighbors can balance to it. The tree
+aims at 325 ps or less at the slow corner, which leaves 25 ps for a later
+placement or a metal-only fix.
 
 Clock gates are ICG cells behind ``rre_clock_gate``, one for each wide
 register group with an enable, with their test enable on ``scan_en``.
+Synthesis gives each an ICGx1, and the layout sizes each before the tree
+is built: SLVT ICGx4 for a gate of more than 12 registers and ICGx2 for
+the rest. The tree builder balances the rest of the clock to the slowest
+gated branch, so the gates and the trees below them set the insertion.
+
+The SRAM clock pins are taken off the clock while the tree is built. Each
+is then fed from a nearby trunk net through a chain of SLVT BUFx2 and one
+delay cell beside the trunk's driver, a BUFx12f there that drives the
+wire, and a second BUFx12f beside the pin, chosen by timing at the slow
+and the fast corner so that the pin arrives no earlier than 32 ps before
+the latest register at either. The delay is made up in cells and not in
+wire, because a long wire is as slow at the fast corner as at the slow
+one while the tree's cells speed up, and the buffer at the pin keeps its
+edge sharp. The chain is made of buffers rather than the kit's HB delay
+cells, which keep only half of their delay at the fast corner, where the
+tree keeps two thirds. An early macro clock covers part of the 50 ps of
+hold at the macro's inputs.
+
+The routed layout of release 1.5 (run signoff-8ad9138) has 322.3 ps of
+insertion and 46.8 ps of skew at the slow corner, and 227.5 ps and
+54.4 ps at the fast corner. Its latest sink is a register behind a tag
+state gate, and the macro pins come up to 18.0 ps before it. Release 1.4
+had 342.1 ps and 50.0 ps at the slow corner, with ICGx1 gates and leaf
+clusters of 20 um, release 1.3 346.1 ps and 39.0 ps, release 1.2 338.6 ps
+and 55.0 ps, with the macro pins hung on wires, and the frozen RTL 331 ps
+and 67 ps. The port registers sit up to about 200 um apart and sign-off
+holds each within 47 ps of the mean arrival, so they are budgeted at
+30 ps from the mean, with their leaf buffers at equal depth from the
+trunk.
 
 Power grid and IR drop
 ----------------------
