@@ -32,10 +32,10 @@ set_timing_derate -late 1.10 -cell_delay $macros
 # Each budget counts from the register clock pin nearest the mean arrival
 # at this corner, with the clocks propagated through the built tree.
 set_propagated_clock [all_clocks]
-# clk: mean 195.8 ps, this pin 0.00 ps from it
-set clk_outside [list -clock clk -reference_pin [get_pins {u_core.u_tag_state.complete_seen[60]$_DFFE_PP_/CLK}]]
-# tck: mean 101.7 ps, this pin 0.05 ps from it
-set tck_outside [list -clock tck -reference_pin [get_pins {u_tap.status_shift[5]$_DFFE_PN0P_/CLK}]]
+# clk: mean 194.8 ps, this pin 0.00 ps from it
+set clk_outside [list -clock clk -reference_pin [get_pins {u_core.u_drain.packet_header[6]$_DFF_P_/CLK}]]
+# tck: mean 96.9 ps, this pin 0.01 ps from it
+set tck_outside [list -clock tck -reference_pin [get_pins {u_tap.status_shift[3]$_DFFE_PN0P_/CLK}]]
 
 proc ports_of {pattern direction} {
   get_ports $pattern -filter "direction == $direction"

@@ -32,10 +32,10 @@ set_timing_derate -late 1.10 -cell_delay $macros
 # Each budget counts from the register clock pin nearest the mean arrival
 # at this corner, with the clocks propagated through the built tree.
 set_propagated_clock [all_clocks]
-# clk: mean 227.7 ps, this pin 0.00 ps from it
-set clk_outside [list -clock clk -reference_pin [get_pins {u_core.u_rob.u_rob_bank3.g_entry[0].data[231]$_DFF_P_/CLK}]]
-# tck: mean 117.3 ps, this pin 0.03 ps from it
-set tck_outside [list -clock tck -reference_pin [get_pins {u_tap.status_shift[5]$_DFFE_PN0P_/CLK}]]
+# clk: mean 224.0 ps, this pin 0.00 ps from it
+set clk_outside [list -clock clk -reference_pin [get_pins {u_core.u_scheduler.done_map[48]$_DFFE_PP_/CLK}]]
+# tck: mean 111.1 ps, this pin 0.00 ps from it
+set tck_outside [list -clock tck -reference_pin [get_pins {u_tap.status_shift[10]$_DFFE_PN0P_/CLK}]]
 
 proc ports_of {pattern direction} {
   get_ports $pattern -filter "direction == $direction"

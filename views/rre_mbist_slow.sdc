@@ -33,10 +33,10 @@ set_timing_derate -late 1.10 -cell_delay $macros
 # Each budget counts from the register clock pin nearest the mean arrival
 # at this corner, with the clocks propagated through the built tree.
 set_propagated_clock [all_clocks]
-# clk: mean 288.7 ps, this pin 0.00 ps from it
-set clk_outside [list -clock clk -reference_pin [get_pins {u_core.u_tag_state.g_tag[88].tag_pending[0]$_DFF_P_/CLK}]]
-# tck: mean 147.0 ps, this pin 0.02 ps from it
-set tck_outside [list -clock tck -reference_pin [get_pins {u_tap.status_shift[5]$_DFFE_PN0P_/CLK}]]
+# clk: mean 280.0 ps, this pin 0.00 ps from it
+set clk_outside [list -clock clk -reference_pin [get_pins {u_core.u_scheduler.done_map[15]$_DFFE_PP_/CLK}]]
+# tck: mean 137.6 ps, this pin 0.05 ps from it
+set tck_outside [list -clock tck -reference_pin [get_pins {u_tap.state[1]$_DFF_PN0_/CLK}]]
 
 proc ports_of {pattern direction} {
   get_ports $pattern -filter "direction == $direction"
