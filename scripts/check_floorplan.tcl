@@ -334,10 +334,18 @@ proc loads_beyond_buffers { net } {
   return $loads
 }
 
+# Count the scan flops
+# Spare flip-flops (spare_*) are on no chain and have every input tied low,
+# so they are counted apart.
 set scan_flops 0
+set spare_flops 0
 foreach inst $cells {
   if { [string match SDFH* [[$inst getMaster] getName]] } {
-    incr scan_flops
+    if { [string match spare_* [$inst getName]] } {
+      incr spare_flops
+    } else {
+      incr scan_flops
+    }
   }
 }
 set lengths {}
@@ -366,6 +374,11 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
     if { $ended || $next == "" } {
       break
     }
+    if { [string match spare_* [$next getName]] } {
+      verdict 0 scan_chain "chain $chain reaches spare flop [$next getName]"
+      incr chain_faults
+      break
+    }
     incr length
     set last $next
     set net [[$next findITerm QN] getNet]
@@ -388,7 +401,8 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
 }
 verdict [expr { $chain_faults == 0 && [llength $lengths] == $chain_count }] scan_chains \
   "[llength $lengths] chains of [join $lengths {, }] flops"
-verdict [expr { $chained == $scan_flops }] scan_coverage "$chained of $scan_flops scan flops on a chain"
+verdict [expr { $chained == $scan_flops }] scan_coverage \
+  "$chained of $scan_flops scan flops on a chain, $spare_flops spare flops off the chains"
 if { [llength $lengths] > 0 } {
   set longest [tcl::mathfunc::max {*}$lengths]
   set shortest [tcl::mathfunc::min {*}$lengths]
@@ -400,13 +414,19 @@ set enable_faults 0
 set enable_port [$block findBTerm scan_en]
 set enable_loads [loads_beyond_buffers [$enable_port getNet]]
 set enabled 0
+set spares_enabled 0
 foreach load $enable_loads {
   if { [string match *dbITerm* $load] && [[$load getMTerm] getName] == "SE"
        && [string match SDFH* [[[$load getInst] getMaster] getName]] } {
-    incr enabled
+    if { [string match spare_* [[$load getInst] getName]] } {
+      incr spares_enabled
+    } else {
+      incr enabled
+    }
   }
 }
-verdict [expr { $enabled == $scan_flops }] scan_enable "$enabled of $scan_flops scan flops on scan_en"
+verdict [expr { $enabled == $scan_flops && $spares_enabled == 0 }] scan_enable \
+  "$enabled of $scan_flops scan flops and $spares_enabled spare flops on scan_en"
 
 # Estimate the M6 demand over each ROB macro column
 # Over a macro only M6 runs east-west. Each signal net whose pins lie on both sides of
