@@ -12,8 +12,8 @@ bump array straight onto its M9 straps.
 This document gives what the top level must do around the block. What is
 seen at the ports and registers is specified in the interface document,
 and the sections below point to it rather than repeat it. Figures name
-the run that measured them. Run signoff-1503d43 is the whole sign-off run
-of release 1.4 (commit 1503d43), made by ``make signoff`` in a clean clone,
+the run that measured them. Run signoff-a97a59b is the whole sign-off run
+of release 1.5 (commit a97a59b), made by ``make signoff`` in a clean clone,
 and the committed views come from its layout.
 
 Hand-off views
@@ -215,23 +215,23 @@ mean and the pin's distance from it.
      - ``tck`` mean
      - ``tck`` reference pin
    * - slow
-     - 288.7 ps
-     - ``u_core.u_tag_state.g_tag[88].tag_pending[0]$_DFF_P_/CLK``
-     - 147.0 ps
-     - ``u_tap.status_shift[5]$_DFFE_PN0P_/CLK``
+     - 280.0 ps
+     - ``u_core.u_scheduler.done_map[15]$_DFFE_PP_/CLK``
+     - 137.6 ps
+     - ``u_tap.state[1]$_DFF_PN0_/CLK``
    * - typical
-     - 227.7 ps
-     - ``u_core.u_rob.u_rob_bank3.g_entry[0].data[231]$_DFF_P_/CLK``
-     - 117.3 ps
-     - ``u_tap.status_shift[5]$_DFFE_PN0P_/CLK``
+     - 224.0 ps
+     - ``u_core.u_scheduler.done_map[48]$_DFFE_PP_/CLK``
+     - 111.1 ps
+     - ``u_tap.status_shift[10]$_DFFE_PN0P_/CLK``
    * - fast
-     - 195.8 ps
-     - ``u_core.u_tag_state.complete_seen[60]$_DFFE_PP_/CLK``
-     - 101.7 ps
-     - ``u_tap.status_shift[5]$_DFFE_PN0P_/CLK``
+     - 194.8 ps
+     - ``u_core.u_drain.packet_header[6]$_DFF_P_/CLK``
+     - 96.9 ps
+     - ``u_tap.status_shift[3]$_DFFE_PN0P_/CLK``
 
 The pins are those of ``make handoff`` on the layout of run
-signoff-1503d43, and every mode chose the same ones. Each pin is within
+signoff-a97a59b, and every mode chose the same ones. Each pin is within
 0.06 ps of the mean, and the means are taken over the 15,107 ``clk`` and
 24 ``tck`` pins. The pin is written rather than a latency because the
 pin's place in the tree matters as well as its arrival. The timer credits
@@ -251,7 +251,7 @@ over the paths to the outputs. To check one file, run ``make
 handoff-sdc-check HANDOFF_CHECK_MODE=func HANDOFF_CHECK_CORNER=fast
 HANDOFF_CHECK_SDC=FILE``.
 
-On the layout of run signoff-1503d43 all nine files read without a message
+On the layout of run signoff-a97a59b all nine files read without a message
 and gave exactly the slack of the project's constraints. The worst slack
 in ps was as follows, with ``func`` and ``mbist`` equal.
 
@@ -268,52 +268,52 @@ in ps was as follows, with ``func`` and ``mbist`` equal.
      - Hold, to outputs
    * - ``func``, ``mbist``
      - slow
-     - 18.3
-     - 97.9
-     - 137.3
-     - 36.7
-     - 57.0
-     - 95.3
+     - 22.8
+     - 133.4
+     - 133.5
+     - 34.9
+     - 43.1
+     - 102.8
    * - ``func``, ``mbist``
      - typical
-     - 213.3
-     - 213.3
-     - 230.3
-     - 24.6
-     - 32.0
-     - 58.3
+     - 229.4
+     - 231.2
+     - 229.4
+     - 23.6
+     - 27.5
+     - 62.5
    * - ``func``, ``mbist``
      - fast
-     - 272.2
-     - 272.2
-     - 282.3
-     - 15.0
-     - 15.7
-     - 34.7
+     - 282.4
+     - 282.4
+     - 283.8
+     - 15.1
+     - 16.7
+     - 42.8
    * - ``shift``
      - slow
-     - 328.2
-     - 328.2
-     - 6,554.2
-     - 36.7
-     - 57.0
-     - 95.3
+     - 151.9
+     - 151.9
+     - 6,601.8
+     - 34.9
+     - 43.1
+     - 102.8
    * - ``shift``
      - typical
-     - 528.0
-     - 528.0
-     - 6,696.1
-     - 24.6
-     - 32.0
-     - 58.3
+     - 386.6
+     - 386.6
+     - 6,716.9
+     - 23.6
+     - 27.5
+     - 62.5
    * - ``shift``
      - fast
-     - 639.6
-     - 639.6
-     - 6,774.8
-     - 15.0
-     - 15.7
-     - 34.7
+     - 521.6
+     - 521.6
+     - 6,776.7
+     - 15.1
+     - 16.7
+     - 42.8
 
 These figures come from the layout tool on the hand-off SPEF and are not
 sign-off's. Sign-off extracts its own parasitics and times in OpenROAD,
@@ -354,8 +354,9 @@ power.
 ``flow/pins.tcl`` puts each interface on its edge. The north and south
 pins lie over the central column, between the QP context and the QP
 lists, and the request pins face the QP context. The spans below are
-those of the release layout of 1.4, with x and y from the die's lower
-left corner. They moved along their edges from release 1.3.
+those of the release layouts of 1.4 and 1.5, which have the same abstract,
+with x and y from the die's lower left corner. They moved along their
+edges from release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -447,9 +448,9 @@ and the clock pins of the 11 macros. The port budgets below count from
 the mean clock arrival at the block's registers, so balance the
 neighbours' clocks to that mean at each corner. The ``clk`` means that
 the constraint files in views/ were written from (see Constraints) lie
-within 1.6 ps of the means at the port registers in the table. ``tck``
+within 1.7 ps of the means at the port registers in the table. ``tck``
 reaches only the TAP, and its mean over all 24 rising-edge TAP registers
-lies 3.7 ps below the mean at the 10 TAP port registers at SS, which the
+lies 8.3 ps below the mean at the 10 TAP port registers at SS, which the
 12 ns budgets of its ports do not feel.
 
 .. list-table::
@@ -460,38 +461,43 @@ lies 3.7 ps below the mean at the 10 TAP port registers at SS, which the
      - TT
      - FF
    * - ``clk``, mean arrival at the 921 port registers
-     - 289.2 ps
-     - 228.9 ps
-     - 197.4 ps
+     - 278.3 ps
+     - 223.0 ps
+     - 194.3 ps
    * - ``clk``, port registers from that mean, at most
-     - 19.7 ps
-     - 15.0 ps
-     - 12.6 ps
+     - 17.3 ps
+     - 14.1 ps
+     - 13.2 ps
    * - ``clk``, latest register or macro clock pin
-     - 342.1 ps
-     - 267.4 ps
-     - 230.0 ps
+     - 322.3 ps
+     - 259.8 ps
+     - 227.5 ps
    * - ``clk``, macro clock pins, late arrival
-     - up to 342.1 ps
-     - up to 243.6 ps
-     - up to 206.5 ps
+     - up to 304.3 ps
+     - up to 241.4 ps
+     - up to 207.3 ps
+   * - ``clk``, spread of late arrivals, registers and macro pins
+     - 46.8 ps
+     - 46.9 ps
+     - 54.4 ps
    * - ``tck``, mean arrival at the 10 TAP port registers
-     - 150.7 ps
-     - 120.8 ps
-     - 105.1 ps
+     - 145.9 ps
+     - 118.3 ps
+     - 103.5 ps
 
 The arrivals at the port registers are sign-off's figures of run
-signoff-1503d43, and the budgets of the mode constraints are 47.15 ps
+signoff-a97a59b, and the budgets of the mode constraints are 47.15 ps
 from the mean. The latest clock pin and the macro pins come from the
 layout's clock report (``make layout-clock-report``) on the same layout,
 with the late derate of the constraints at each corner.
-``scripts/metrics.tcl`` gives the insertion delay as 342.1 ps at the slow
-corner against a limit of 350 ps, and a skew of 50.0 ps against 80 ps,
-macro pins included. The spread of late arrivals is 43.5 ps at TT and
-48.2 ps at FF. At the slow corner the latest sink is bank 2's west macro
-pin, 2.9 ps after the latest register. The SRAM clock pins are fed from the trunk through delay
-cells and a buffer beside each pin, timed at the slow and fast corners,
-and arrive within the registers' spread (specification, Clock tree). The timing models give the clock pin's
+``scripts/metrics.tcl`` gives the insertion delay as 322.3 ps at the slow
+corner against a limit of 350 ps, and a skew of 46.8 ps against 80 ps,
+macro pins included. The latest sink at every corner is a register
+behind a clock gate of the tag state, and the macro pins come up to
+18.0 ps before it at the slow corner. The SRAM clock pins are fed from
+the trunk through buffers and a buffer beside each pin, timed at the
+slow and fast corners, and arrive within the registers' spread
+(specification, Clock tree). The timing models give the clock pin's
 ``max_clock_tree_path`` in the same terms (see Hand-off views).
 
 Resets
@@ -507,7 +513,7 @@ and every valid and ready output falls in the cycle in which it does.
 
 After ``rst_n`` rises the engine writes 0 to every QP context and fetch
 list entry and then raises ``req_ready``. That took 261 ``clk`` cycles in
-the reset script on the final netlist of run signoff-1503d43, and the
+the reset script on the final netlist of run signoff-a97a59b, and the
 interface document gives about 270. Requests offered before then wait on
 ``req_ready``. After the walk every QP is disabled, the credit limit is
 64 and the block holds 64 credits, so configure the QPs (and the credit
@@ -605,7 +611,9 @@ true, and chains 6 and 7 hold 1,887 and 1,885 and return it complemented, as
 ``views/rre_scan.txt`` states for each chain. The chains are ordered by
 clock leaf after the clock tree. The TAP registers and the reset
 synchronizers are not on the chains. The scan shift script passed
-through all 8 chains on the final netlist of run signoff-1503d43.
+through all 8 chains on the final netlist of run signoff-a97a59b. The
+132 spare flip-flops are on no chain (see Spare cells and metal-only
+ECOs).
 
 ``scan_en`` is a constant in each mode of the block's constraints: 0 in
 ``func`` and ``mbist`` and 1 in ``shift``. The switch between shift and
@@ -652,12 +660,62 @@ The memory test runs March C- on all 11 macros at once, at speed on
    QPs again before the next READ. The credit limit and the credits held
    are kept.
 
-In the bench's ``+test=mbist`` run of run signoff-1503d43, a test started
+In the bench's ``+test=mbist`` run of run signoff-a97a59b, a test started
 with READs in flight was armed at cycle 4,178 and read done at cycle
 9,225, with the status polled through the TAP. ``rst_n`` clears done
 and the fail bits. That run and ``+test=tap`` passed on the RTL and, in
 sign-off's gate-level check, on the final netlist from three random
 starts and from all ones.
+
+Spare cells and metal-only ECOs
+-------------------------------
+
+The block carries 66 groups of spare cells in its base layers, so that a
+logic fix after the masks are made needs new metal masks only. Each group
+holds two SDFHx1 flip-flops, two NAND2xp5, two NOR2xp33, an XOR2xp5, an
+XNOR2xp5, two INVx1, an INVx2, an AOI21xp33, an OAI21xp33, an OAI22xp33,
+an AO22x1, a BUFx2, a BUFx4 and a TIEHIx1, all RVT, and two TIELOx1 that
+tie every spare input low. Outputs are open. The instances are named
+``spare_NN_kindK`` (for example ``spare_29_buf0``), stand fixed in two
+rows, and are ``dont_touch`` except the flip-flops. The spare flip-flops
+are on no scan chain and their clock pin is tied low, so the scan
+description lists them as unscanned. Every logic cell of release 1.5 lies
+within 34.1 um of a free spare of each type.
+
+``make spare-inventory`` lists the free spares of each type nearest a
+point (``AT="x y"`` in um) or an instance (``NEAR=name``) of the finished
+layout, or, with neither, every type with its count and the largest
+distance from a logic cell. ``runs/spare-groups.png`` shows the groups.
+
+An ECO may change the metal layers M1 to M7 and the vias V1 to V6. V7 to
+M9 carry the supply grid and stay as they are, and so do every cell, its
+place and the fill. You make one in four steps:
+
+1. Rebuild the base release from its commit (``make layout-final``). The
+   ECO starts from that variant's final database.
+2. Write a patch, one edit a line: ``net NAME`` makes a net, ``connect
+   INSTANCE/PIN NET`` takes the pin off its net (a spare's off its tie
+   net) and onto NET, and ``disconnect INSTANCE/PIN`` leaves it open.
+   Every line is checked before the first edit, and an unknown
+   instance, pin, net or keyword stops the stage.
+3. Run ``make layout-eco-metal FLOW_VARIANT=name ECO_BASE=base
+   ECO_PATCH=file``. It routes the touched nets again, then writes the
+   final report, the GDS and the route check under the new variant.
+4. Judge it with ``signoff run signoff/rre.eco.toml -D variant=name -D
+   base=base``, whose ``[frozen]`` section holds the placement, the base
+   layers, pins, pin order, outline, clock tree and the supply layers to
+   the base's final DEF. An ECO that clocks a spare flip-flop adds a sink
+   to the clock tree, so it must enable the commented ``except`` entry
+   for the spare flip-flops, with its reason. A functional fix also
+   needs the new RTL synthesized as ``files.synth``, so that ``equiv``
+   compares against it.
+
+A dry run on the layout of release 1.5 put ``spare_29_buf0`` into a net
+off the critical paths (``eco/dry_run.patch``). The stage took 98 s, and
+sign-off passed ``frozen``, ``equiv``, ``routing``, ``slack``, ``drc``
+and ``lvs`` on it (runs/spares-and-clock.rst). A patch that resizes a
+base cell (``eco/moved_cell_probe.patch``) fails ``frozen`` on its base
+layers.
 
 Known misses
 ------------

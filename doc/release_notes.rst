@@ -1,6 +1,130 @@
 Release notes
 =============
 
+Pinios-RRE 1.5
+--------------
+
+Release 1.5 of ``rre`` is commit a97a59b of the main branch. It replaces
+1.4 for chip integration as a new base: it carries spare cells for
+metal-only fixes, and its clock tree leaves 27.7 ps of the 350 ps
+insertion limit at the slow corner, against 7.9 ps. The function, the
+RTL, the testbench and the outline are those of 1.4.
+
+The whole sign-off run of a clean clone of that commit, run
+signoff-a97a59b, ended in SIGNOFF PASS, and the project's scan, reset,
+power ratio and metrics scripts passed, so signoff/pending is empty.
+The run is recorded in runs/signoff-a97a59b.rst and in runs/signoff.csv.
+You rebuild the release from a clean clone with ``make signoff``, as the
+run did.
+
+Changes since 1.4
+~~~~~~~~~~~~~~~~~
+
+- Spare cells: 66 groups of 20 cells (two SDFHx1 flip-flops and the
+  gates, buffers and tie cells that a register bit, a small counter, a
+  gated condition, a changed compare or a mended path needs), 1,320 cells
+  and 134.7 um2 in all, placed after global placement on a grid over the
+  standard-cell area and fixed from then on. Every logic cell lies within
+  34.1 um of a free spare of each type. The specification plans them
+  (Floorplan, Spare cells), ``make spare-inventory`` lists them, and the
+  integration notes tell how an ECO is made.
+- A metal-only ECO stage (``make layout-eco-metal``) and its sign-off
+  configuration (``signoff/rre.eco.toml``), which holds an ECO to the
+  base's placement, base layers, pins, outline, clock tree and supply
+  layers. A dry run on this layout passed sign-off's ``frozen``,
+  ``equiv``, ``routing``, ``slack``, ``drc`` and ``lvs``, and a patch that
+  resizes a base cell fails ``frozen``.
+- Clock tree: each clock gate is sized by its registers (SLVT ICGx4 or
+  ICGx2, where synthesis gives an ICGx1), leaf clusters span up to 30 um,
+  and the macro clock branches make up their early time with SLVT BUFx2
+  instead of HB delay cells. The insertion at the slow corner fell from
+  342.1 to 322.3 ps, with 1,343 clock buffers against 1,717.
+- The metrics script counts the spares in a class of their own and
+  leaves them out of the placed count. The scan, floorplan and hand-off
+  scripts count the spare flip-flops apart, and the scan description
+  lists them as unscanned.
+- The views are renewed from this layout. The abstract is unchanged.
+
+Figures of the release run
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Release 1.4
+     - Release 1.5
+   * - lowest sustained draw, 96 tags at 700 ns, fixed and spread latency
+     - at least 0.95 beats a cycle
+     - 0.9755
+     - 0.9755
+   * - resident 4 KB response, idle head-of-line beat
+     - at most 144 and 12 cycles
+     - 136 and 12
+     - 136 and 12
+   * - testbench runs on the RTL and on both netlists
+     - all pass
+     - 16 of 16 and 24 of 24
+     - 16 of 16 and 24 of 24
+   * - setup and hold slack, all modes
+     - at least 0
+     - +28.8 ps (SS), +13.5 ps (FF)
+     - +33.8 ps (SS), +11.8 ps (FF)
+   * - clock insertion and skew, slow corner
+     - at most 350 and 80 ps
+     - 342.1 and 50.0 ps
+     - 322.3 and 46.8 ps
+   * - clock insertion and skew, fast corner
+     - at most 350 and 80 ps
+     - 230.0 and 48.2 ps
+     - 227.5 and 54.4 ps
+   * - static IR drop at the virus power, VDD and VSS
+     - at most 2.4%
+     - 1.83% and 1.92%
+     - 2.00% and 1.96%
+   * - virus power (clock power)
+     -
+     - 74.70 mW (10.48 mW)
+     - 74.78 mW (10.38 mW)
+   * - virus against sustained standard-cell power
+     - at least 1.15
+     - 1.159
+     - 1.161
+   * - placed cells (spares and taps aside)
+     - about 68,000 (61,200 to 74,800)
+     - 68,250
+     - 67,726
+   * - spare cells
+     -
+     - none
+     - 1,320 (134.7 um2)
+   * - utilization after routing
+     - 54% within 4 points
+     - 57.4%
+     - 57.3%
+   * - router markers, DRC, LVS
+     - none
+     - 0, clean, clean
+     - 0, clean, clean
+
+Known to be missing
+~~~~~~~~~~~~~~~~~~~
+
+- The IR drop on VDD rose from 1.83% to 2.00% at the virus power. The
+  worst pins lie at (305, 43) um, by the trunk buffer ``clkbuf_1_0_0_clk``,
+  beside which the branches to bank 2's macros and the QP lists stand
+  with 15 BUFx2, three delay cells and three BUFx12f, and the tag table's
+  clock pin buffer. At 1.25 times the virus power that leaves the top
+  level 0.50% of the 3%.
+- The macro clock pins come 18.0 ps before the latest register at the
+  slow corner, where they aim at 32 ps, and the macros' 50 ps of hold
+  takes 992 hold cells on their input paths against 793 in 1.4.
+- Hold at the fast corner has 11.8 ps against 13.5 ps in 1.4.
+- Mutant 108 of the drain's ``written_same`` and the follow lookup's
+  mutant survive the design's own bench, which binds at a release (18 of
+  20 control mutants); the extra random draw catches mutant 108.
+
 Pinios-RRE 1.4
 --------------
 
