@@ -407,25 +407,25 @@ document Power and IR drop.
      - Static IR drop, VDD and VSS
      - Run
    * - virus, sign-off, typical corner with extracted wires
-     - 74.7 mW (macros 36.4 mW)
-     - 1.83% and 1.92% (limit 2.4%)
-     - signoff-1503d43
+     - 74.8 mW (macros 36.4 mW)
+     - 2.00% and 1.96% (limit 2.4%)
+     - signoff-a97a59b
    * - virus, one bump a rail left out
-     - 74.7 mW
-     - 2.41% and 2.09%
-     - bump-out-1503d43
+     - 74.8 mW
+     - 2.41% and 2.48%
+     - bump-out-a97a59b
    * - 1.25 times the virus power
-     - 93.4 mW, 133 mA a rail
-     - 2.29% and 2.40% (limit 3%)
-     - scaled from signoff-1503d43
+     - 93.5 mW, 134 mA a rail
+     - 2.50% and 2.45% (limit 3%)
+     - scaled from signoff-a97a59b
    * - virus, typical corner without wires
-     - 64.0 mW
+     - 64.1 mW
      - not run
-     - power ratio script, signoff-1503d43
+     - power ratio script, signoff-a97a59b
    * - sustained, typical corner without wires
      - 60.1 mW
      - not run
-     - power ratio script, signoff-1503d43
+     - power ratio script, signoff-a97a59b
 
 The memory test, scan shift and an idle engine were not measured. The
 SRAMs have a typical view only, so every power and IR figure is an
@@ -433,11 +433,11 @@ estimate.
 
 The 3% limit is shared between the levels, because the top level's drop
 in the bump, package and top grid adds to the block's. The block takes
-2.40% at 1.25 times the virus power, so you must keep the top level's
-drop to the bumps over each copy within 0.60% (4.2 mV) at 133 mA a rail.
-With the VDD bump nearest the worst pin lost, the block alone takes
-3.01% at 1.25 times the virus power, over the 3%, so every bump over the
-block must be connected.
+2.50% on VDD at 1.25 times the virus power, so you must keep the top
+level's drop to the bumps over each copy within 0.50% (3.5 mV) at 134 mA
+a rail. With the bump of either rail nearest the worst pins lost, the
+block alone takes 3.02% (VDD) or 3.10% (VSS) at 1.25 times the virus
+power, over the 3%, so every bump over the block must be connected.
 
 Clock
 -----
@@ -720,13 +720,18 @@ layers.
 Known misses
 ------------
 
-Release 1.4 (commit 1503d43, run signoff-1503d43) has no open item in
-signoff/pending: the routed layout fills 57.4% of the core, inside 54%
-within 4 points (60.7% in release 1.3), and the placed count of 68,250
-lies within the specification's planned size of about 68,000. Three
-margins are thin. The clock insertion leaves 7.9 ps of its 350 ps limit
-at the slow corner, setup at the slow corner has 28.8 ps, and the power
-ratio is 1.159 against at least 1.15.
+Release 1.5 (commit a97a59b, run signoff-a97a59b) has no open item in
+signoff/pending: the routed layout fills 57.3% of the core, inside 54%
+within 4 points, and the placed count of 67,726 lies within the
+specification's planned size of about 68,000. Some margins are thin. The
+clock insertion is 322.3 ps at the slow corner, 27.7 ps inside the
+350 ps limit and 2.7 ps inside the 325 ps that the tree aims at. Hold at
+the fast corner has 11.8 ps, at a bank 0 write data pin. The power
+ratio is 1.161 against at least 1.15. The top level has 0.50% of the 3%
+IR budget, and losing either rail's bump nearest the clock cells at
+(305, 43) um takes the block alone over the 3% at 1.25 times the virus
+power.
 
-None of these changes what the top level must do. The block's outline,
-pins, timing and power are those given above.
+None of these changes what the top level must do beyond connecting
+every bump. The block's outline, pins, timing and power are those given
+above.

@@ -10,8 +10,8 @@ the 0.7 V supply on each rail at 1.25 times the power of the virus
 workload. Static drop scales with current, so the sign-off limit at the
 virus power itself is 2.4% (16.8 mV).
 
-All figures here come from run signoff-1503d43, the whole sign-off run of
-release 1.4 (a clean clone of commit 1503d43), unless a table names
+All figures here come from run signoff-a97a59b, the whole sign-off run of
+release 1.5 (a clean clone of commit a97a59b), unless a table names
 another run. The macros have a typical Liberty view
 only, so their power, and the IR drop that rests on it, are estimates.
 
@@ -23,25 +23,25 @@ only, so their power, and the IR drop that rests on it, are estimates.
      - Result
    * - virus power, typical corner, extracted wires
      -
-     - 74.7 mW
+     - 74.8 mW
    * - rail power at 1.25 times the virus power
      -
-     - 93.4 mW, 133 mA in each rail
+     - 93.5 mW, 134 mA in each rail
    * - static IR drop, VDD
      - at most 2.4%
-     - 1.83% (12.8 mV)
+     - 2.00% (14.0 mV)
    * - static IR drop, VSS
      - at most 2.4%
-     - 1.92% (13.5 mV)
+     - 1.96% (13.7 mV)
    * - the same at 1.25 times the virus power
      - at most 3%
-     - 2.29% (VDD) and 2.40% (VSS)
-   * - VDD with its bump nearest the worst pin left out (run bump-out-1503d43)
+     - 2.50% (VDD) and 2.45% (VSS)
+   * - VDD with its bump nearest the worst pin left out (run bump-out-a97a59b)
      - none, for the top level
-     - 2.41% (16.8 mV)
-   * - VSS with its bump nearest the worst pin left out (run bump-out-1503d43)
+     - 2.41% (16.9 mV)
+   * - VSS with its bump nearest the worst pin left out (run bump-out-a97a59b)
      - none, for the top level
-     - 2.09% (14.7 mV)
+     - 2.48% (17.3 mV)
 
 Bumps and grid
 --------------
@@ -230,15 +230,19 @@ cycle:
      - 116
      - 0
      - 0
+   * - spare flip-flops, clock pin tied low
+     - 132
+     - 0
+     - 0
    * - all
-     - 15,127
+     - 15,259
      - 10,943
-     - 0.128
+     - 0.127
 
-The virus run's standard-cell power is 1.159 times that of the sustained
-run (28.19 against 24.32 mW), against at least 1.15 (1.189 in release
-1.3). The register cuts of release 1.4 took 2.48 mW from the virus run
-and 1.47 mW from the sustained run. The clock tree and
+The virus run's standard-cell power is 1.161 times that of the sustained
+run (28.27 against 24.36 mW), against at least 1.15 (1.159 in release 1.4
+and 1.189 in release 1.3). The register cuts of release 1.4 took 2.48 mW
+from the virus run and 1.47 mW from the sustained run. The clock tree and
 the registers' clocked power take most of both figures, and no workload
 changes that part.
 
@@ -262,21 +266,21 @@ figures are lower, but they are the only ones for the sustained run.
      - 35.79
      - 35.77
    * - registers
-     - 15.19
-     - 14.47
-     - 12.47
+     - 15.21
+     - 14.49
+     - 12.49
    * - clock tree
-     - 10.48
-     - 8.29
-     - 8.29
+     - 10.38
+     - 8.24
+     - 8.23
    * - logic
-     - 12.63
-     - 5.43
-     - 3.56
+     - 12.79
+     - 5.55
+     - 3.64
    * - total
-     - 74.70
-     - 63.98
-     - 60.09
+     - 74.78
+     - 64.05
+     - 60.12
 
 Leakage is 1.61 mW of the sign-off total. The IR check counts each
 ``fakeram_256x128`` at no less than 3.0 mW and every other macro at no
@@ -302,7 +306,7 @@ both floors, so the configuration adds nothing.
      - 1.5
      - 3.00
 
-At 1.25 times the virus power each rail carries 93.4 mW, or 133 mA at
+At 1.25 times the virus power each rail carries 93.5 mW, or 134 mA at
 0.7 V, which is about 14.8 mA a bump when the nine bumps of a rail share
 it evenly.
 
@@ -316,16 +320,17 @@ and the other rail's bumps are dashed. The star marks the worst pin.
 
 .. figure:: ../runs/ir-VDD.png
 
-   VDD, run signoff-1503d43.
+   VDD, run signoff-a97a59b.
 
 .. figure:: ../runs/ir-VSS.png
 
-   VSS, run signoff-1503d43.
+   VSS, run signoff-a97a59b.
 
-The drop is highest at the north and south edges of the central column,
-where a rail's nearest bump is 40 to 50 um away, and lowest under its own
-bumps. The worst instances of each rail, with fill and decap cells left
-out:
+The drop is highest at (305, 43) um, by the QP lists and the tag table,
+where 27 to 36 um separate the worst pins from the nearest bump of each
+rail, and next at the north edge of the central column, under the
+``axi_`` pins. The worst instances of each rail, with fill and decap
+cells left out:
 
 .. list-table::
    :header-rows: 1
@@ -336,73 +341,77 @@ out:
      - Drop (mV)
      - Nearest bump of the rail
    * - VDD
-     - ``clkbuf_0__016444_``
-     - 168.1, 11.1
-     - 12.82
-     - (123.5, 23.7), 46.4 um
+     - ``clock_macro_pin_u_core_u_tag_table_u_macro_rclk``
+     - 305.0, 42.9
+     - 13.98
+     - (325.1, 23.7), 27.7 um
    * - VDD
-     - ``_070668_``
-     - 168.1, 11.1
-     - 12.82
-     - 46.4 um
+     - ``clock_macro_pad_2575``
+     - 304.4, 42.9
+     - 13.14
+     - 28.2 um
    * - VDD
-     - ``_089079_``
-     - 168.7, 11.1
-     - 12.44
-     - 47.0 um
+     - ``clkbuf_leaf_89_clk``
+     - 151.7, 94.8
+     - 12.93
+     - (173.9, 73.7), 30.6 um
    * - VDD
-     - ``clkbuf_0__016440_``
-     - 174.8, 14.3
-     - 12.36
-     - (224.3, 23.7), 50.4 um
+     - ``load_slew45013``
+     - 157.4, 94.8
+     - 12.88
+     - 26.7 um
    * - VSS
-     - ``clkbuf_6_5__f_clk``
-     - 125.0, 23.2
-     - 13.46
-     - (75.9, 23.7), 49.1 um
+     - ``clkbuf_1_0_0_clk``
+     - 304.9, 43.2
+     - 13.74
+     - (274.7, 23.7), 36.0 um
    * - VSS
-     - ``u_intake.fifo_data[1][56]``
-     - 124.8, 23.2
-     - 13.44
-     - 48.9 um
-   * - VSS
-     - ``load_slew44925``
-     - 157.6, 94.0
-     - 12.58
-     - (126.3, 73.7), 37.3 um
+     - ``clock_macro_pin_u_core_u_tag_table_u_macro_rclk``
+     - 305.0, 43.2
+     - 13.74
+     - 36.1 um
    * - VSS
      - ``load_slew44851``
-     - 158.1, 94.0
-     - 12.54
-     - 37.7 um
+     - 157.9, 95.0
+     - 13.43
+     - (126.3, 73.7), 38.1 um
+   * - VSS
+     - ``u_core.u_fill.beat_data[154]$_DFF_P_``
+     - 157.4, 94.5
+     - 13.41
+     - 37.4 um
 
-The VDD hot spot lies at the south edge of the central column, near
-x = 168 um, where root buffers of the clock tree, the drain's output clock
-gate and the multiplexers in front of the rotator (the numbered gates in
-the table) sit under the ``rsp_`` pins, 46 um and more from the nearest
-VDD bumps. The VSS hot spot lies low in bank 1's channel at x = 125 um,
-where a clock buffer and the intake's request queue registers sit beside
-the lower row's VDD bump at x = 123.5 um, with the VSS bumps of that row
-49 um away on either side. In release 1.3 it lay at the north edge of the
-central column, under the ``axi_`` pins, which is now the third worst
-place. Each hot spot holds a clock buffer beside registers that the
-complemented data toggle in every cycle.
+The hot spot at (305, 43) is a cluster of clock cells. The trunk buffer
+``clkbuf_1_0_0_clk`` stands there, and the macro clock branches to bank
+2's two macros and the QP lists stand beside it with their chains of 15
+SLVT BUFx2, three delay cells and three BUFx12f, as the clock repair
+places a branch beside its trunk's driver. The tag table's clock pins,
+on the macro's west edge, have their pin buffers there as well. Every
+one of them switches in every cycle. In release 1.4 the branches were
+made of HB delay cells, and the worst pins lay at the south edge of the
+central column (VDD, 1.83%) and low in bank 1's channel (VSS, 1.92%).
+The second place, under the ``axi_`` pins, holds a leaf buffer of the
+clock tree and the fill's beat registers, which the complemented data
+toggle in every cycle.
 
 Macro row
 ---------
 
 No local strap or via was added for this layout, because no part of the
-macro row comes near the limit. The supply pins of the macros themselves
-drop 2.6 to 5.7 mV on VDD and 2.9 to 7.9 mV on VSS (the tag table is the
+macro row reaches the limit. The supply pins of the macros themselves
+drop 2.6 to 5.8 mV on VDD and 2.9 to 7.9 mV on VSS (the tag table is the
 highest on both). The worst pin within 10 um of any ROB macro drops
-11.4 mV on VDD and 13.5 mV on VSS, both at bank 1's east macro, and the
-same pins lie within 10 um of the QP context, which is at most 1.92%
-against 2.4%. The grid would hold the limit up to about 93 mW of virus
-power with every bump in place, if the current kept its
-present distribution. If a later workload or layout brings a hot spot
-over the limit, clear it with M8 and M9 reinforcement or by spreading the
-clock buffers there, never by lowering the activity, and close timing
-again afterwards.
+9.0 mV on VDD, at bank 2's west macro, and 10.6 mV on VSS, at bank 1's
+east macro. The block's worst pins, the clock cells at (305, 43), lie
+within 10 um of the tag table and the QP lists, at 2.00% against 2.4%.
+The grid would hold the limit up to about 90 mW of virus power with
+every bump in place, if the current kept its present distribution. If a
+later workload or layout brings a hot spot over the limit, clear it with
+M8 and M9 reinforcement or by spreading the clock buffers there, never
+by lowering the activity, and close timing again afterwards. The
+cluster at (305, 43) is the first place to spread: the clock repair
+could stand each macro branch's buffers along its wire rather than
+beside the trunk's driver.
 
 One bump left out
 -----------------
@@ -410,7 +419,7 @@ One bump left out
 The top level may lose a bump or a bump connection. To see what one lost
 bump costs, sign-off's own ``ir`` check was run on a copy of the
 configuration without the bump of each rail that lies nearest that rail's
-worst pin (run bump-out-1503d43). The copy is written at run time by
+worst pin (run bump-out-a97a59b). The copy is written at run time by
 ``scripts/ir_bump_out.py``, because the IR workload is fixed in the locked
 limits file and an included file cannot replace the sources.
 
@@ -422,20 +431,21 @@ limits file and an included file cannot replace the sources.
      - Drop with all bumps
      - Drop without it
    * - VDD
-     - (123.5, 23.7), 46.4 um from the worst pin
-     - 1.83% (12.8 mV)
-     - 2.41% (16.8 mV), at ``clkbuf_6_5__f_clk`` (125.0, 23.0)
+     - (325.1, 23.7), 27.7 um from the worst pin
+     - 2.00% (14.0 mV)
+     - 2.41% (16.9 mV), at the same pin
    * - VSS
-     - (75.9, 23.7), 49.1 um from the worst pin
-     - 1.92% (13.5 mV)
-     - 2.09% (14.7 mV)
+     - (274.7, 23.7), 36.0 um from the worst pin
+     - 1.96% (13.7 mV)
+     - 2.48% (17.3 mV), at the same pin
 
-Without its bump VDD drops 2.41% at the virus power, just over 2.4%, so
-the copy's ``ir`` check failed on VDD and passed on VSS. The new worst
-VDD pin is the clock buffer of the VSS hot spot, which stands beside the
-bump left out. Run bump-out-5dc3bef of release 1.3 passed on both rails
-(2.11% and 2.35%), and run bump-out-84dfc51 of release 1.2 had failed on
-VSS with 2.51%. This figure is for the top level's planning, and not a
+Without its bump each rail drops just over 2.4% at the virus power, so
+the copy's ``ir`` check failed on both rails. Both worst pins stay in the
+clock cluster at (305, 43), which lies between the two bumps left out.
+Run bump-out-1503d43 of release 1.4 failed on VDD alone (2.41% and
+2.09%), run bump-out-5dc3bef of release 1.3 passed on both rails (2.11%
+and 2.35%), and run bump-out-84dfc51 of release 1.2 had failed on VSS
+with 2.51%. This figure is for the top level's planning, and not a
 target of the block.
 
 Top-level budget
@@ -443,15 +453,15 @@ Top-level budget
 
 The 3% limit holds for the drop from the package to the transistor, so
 the top level's drop in the bump, package and top grid adds to the
-block's. As built, the block takes 2.40% on VSS at 1.25 times the virus
-power, which leaves 0.60% (4.2 mV) of the 3% for the top level at 133 mA
-a rail. With the VDD bump at (123.5, 23.7) lost, the block alone takes
-3.01% at 1.25 times the virus power, over the 3% with nothing left for
-the top level, and with the VSS bump at (75.9, 23.7) lost, 2.61%. The
-top level must therefore connect every bump over the block, and you must
-budget its own drop within 0.60%, counted at the bumps over this block.
-Both figures are estimates, because the macros' power rests on their
-typical views.
+block's. As built, the block takes 2.50% on VDD at 1.25 times the virus
+power, which leaves 0.50% (3.5 mV) of the 3% for the top level at 134 mA
+a rail. With the VDD bump at (325.1, 23.7) lost, the block alone takes
+3.02% at 1.25 times the virus power, and with the VSS bump at
+(274.7, 23.7) lost, 3.10%, both over the 3% with nothing left for the
+top level. The top level must therefore connect every bump over the
+block, and you must budget its own drop within 0.50%, counted at the
+bumps over this block. Both figures are estimates, because the macros'
+power rests on their typical views.
 
 Running the report
 ------------------
@@ -467,7 +477,7 @@ check-power-ratio``:
 
 .. code-block:: sh
 
-   IR_RUN=signoff-1503d43 scripts/ir_report.sh
+   IR_RUN=signoff-a97a59b scripts/ir_report.sh
 
 .. list-table::
    :header-rows: 1
