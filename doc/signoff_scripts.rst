@@ -61,8 +61,10 @@ Scan shift
 The count (``scripts/scan_shift.tcl``) reads the netlist in OpenROAD and
 follows each chain from ``scan_in[i]`` to ``scan_out[i]`` through any
 buffers and inverters. It fails when a chain forks, stops or reaches a cell
-that is not a scan flop, and when the flops on the chains do not add up to
-the SDFH flops in the netlist. It gives each chain's length and whether the
+that is not a scan flop or is a spare flip-flop, and when the flops on the
+chains do not add up to the SDFH flops in the netlist. The spare
+flip-flops (instances ``spare_*``, with every input tied low) are counted
+apart and must be on no chain. It gives each chain's length and whether the
 chain inverts, which it does when the flops and inverters on it are odd in
 number, since SDFH has only QN.
 
@@ -290,6 +292,8 @@ matches, in this order.
      - masters of class BLOCK
    * - taps
      - ``TAPCELL*``
+   * - spare cells
+     - instances named ``spare_*``, the spare groups and their tie cells
    * - clock gates
      - ``ICG*``, from synthesis
    * - scan flip-flops
@@ -343,7 +347,7 @@ Results on the current design
 
 These figures come from the final database (``6_final.odb``), its SPEF
 and its netlist, built by ``make signoff`` from a clean checkout of
-commit 1503d43 (run signoff-1503d43, release 1.4).
+commit a97a59b (run signoff-a97a59b, release 1.5).
 
 .. list-table::
    :header-rows: 1
@@ -353,7 +357,8 @@ commit 1503d43 (run signoff-1503d43, release 1.4).
      - Target
      - Result
    * - scan chains
-     - 15,088 flops in eight chains of 1,885 to 1,887
+     - 15,088 flops in eight chains of 1,885 to 1,887, and 132 spare
+       flip-flops on no chain
      - pattern at every ``scan_out`` after the counted length
      - PASS
    * - reset from X
@@ -362,33 +367,33 @@ commit 1503d43 (run signoff-1503d43, release 1.4).
      - known for 600 cycles
      - PASS
    * - standard-cell power
-     - virus 28.194 mW, sustained 24.322 mW, ratio 1.159
+     - virus 28.266 mW, sustained 24.356 mW, ratio 1.161
      - ratio at least 1.15
      - PASS
    * - utilization
-     - 57.4%
+     - 57.3%
      - 54% within 4 points
      - PASS
    * - SLVT share
-     - 4.5% (3,071 cells)
+     - 7.4% (5,009 cells)
      - at most 32%
      - PASS
-   * - placed cells
-     - 68,250
+   * - placed cells, taps and spares aside
+     - 67,726
      - about 68,000 (61,200 to 74,800)
      - PASS
    * - clock insertion delay
-     - 342.1 ps over 15,107 register and macro clock pins
+     - 322.3 ps over 15,107 register and macro clock pins
      - at most 350 ps
      - PASS
    * - clock skew
-     - 50.0 ps
+     - 46.8 ps
      - at most 80 ps
      - PASS
 
 The cells by class below come from the metrics script on the floorplan,
-placed and final databases of variant cut3 in the main checkout, whose
-final DEF is byte-equal to that of run signoff-1503d43 (release 1.4), with the floorplan database checked by
+placed and final databases of variant base in the main checkout, whose
+final DEF is byte-equal to that of run signoff-a97a59b (release 1.5), with the floorplan database checked by
 ``make check-metrics-floorplan`` and the placed one by
 ``make check-metrics-place``. The core is 435.834 x 95.31 um
 (41,539 um2). The script's areas are rounded here to whole um2.
@@ -414,44 +419,44 @@ final DEF is byte-equal to that of run signoff-1503d43 (release 1.4), with the f
      - 15,088
      - 5,503
      - 15,088
-     - 5,516
+     - 5,517
      - 15,088
-     - 5,516
+     - 5,517
    * - logic from synthesis
      - 42,409
      - 4,267
-     - 42,278
-     - 4,124
-     - 42,229
-     - 4,139
+     - 42,258
+     - 4,118
+     - 42,254
+     - 4,126
    * - clock buffers
      - 0
      - 0
      - 0
      - 0
-     - 1,717
-     - 583
+     - 1,343
+     - 430
    * - repeaters and port buffers
      - 0
      - 0
-     - 3,763
-     - 394
-     - 3,141
-     - 311
+     - 3,549
+     - 349
+     - 3,601
+     - 369
    * - setup repair
      - 143
      - 9
-     - 1,589
-     - 98
-     - 3,018
-     - 221
+     - 1,991
+     - 126
+     - 1,970
+     - 132
    * - hold
      - 0
      - 0
      - 0
      - 0
-     - 2,465
-     - 164
+     - 2,878
+     - 184
    * - taps
      - 0
      - 0
@@ -459,13 +464,20 @@ final DEF is byte-equal to that of run signoff-1503d43 (release 1.4), with the f
      - 174
      - 5,971
      - 174
+   * - spare cells
+     - 0
+     - 0
+     - 1,320
+     - 135
+     - 1,320
+     - 135
    * - clock gates
      - 592
      - 155
      - 592
      - 155
      - 592
-     - 155
+     - 168
    * - other, no class
      - 0
      - 0
@@ -476,25 +488,25 @@ final DEF is byte-equal to that of run signoff-1503d43 (release 1.4), with the f
    * - standard cells in all
      - 58,232
      - 9,934
-     - 69,281
-     - 10,462
-     - 74,221
-     - 11,263
+     - 70,769
+     - 10,575
+     - 75,017
+     - 11,235
    * - utilization
      -
      - 54.2%
      -
-     - 55.4%
+     - 55.7%
      -
-     - 57.4%
+     - 57.3%
 
-The utilization is inside its band at every stage. The register cuts of
-release 1.4 took the netlist to 54.2% of the core before a cell is
-placed, against 57.2% in release 1.3 (run signoff-5dc3bef). Placement
-adds the taps, the repeaters and part of the setup repair, 1.2 points,
-and the clock tree, the hold cells and the later repair add 2.0 points
-more. Release 1.3 had 57.2%, 58.5% and 60.7% at the three stages, and
-release 1.2 (run signoff-84dfc51) 59.3%, 60.7% and 63.6%.
+The utilization is inside its band at every stage. The netlist fills
+54.2% of the core before a cell is placed. Placement adds the taps, the
+repeaters, part of the setup repair and the spare cells, 1.5 points, and
+the clock tree, the hold cells and the later repair add 1.6 points more.
+Release 1.4 had 54.2%, 55.4% and 57.4% at the three stages, release 1.3
+57.2%, 58.5% and 60.7%, and release 1.2 (run signoff-84dfc51) 59.3%,
+60.7% and 63.6%.
 
 Failing inputs
 --------------

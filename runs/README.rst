@@ -479,3 +479,82 @@ with the layout estimate of synthesis in the notes.
      - IR drop 2.11% and 2.35% (14.8 and 16.4 mV) with the bump nearest
        each rail's worst pin left out, against 1.79% and 1.84% with all
        bumps, so ir passed. 2.94% on VSS at 1.25 times the virus power.
+   * - `register-cut <register-cut.rst>`_
+     - 2026-12-25
+     - 67c9862
+     - finished layout (``cut3``), partial sign-off run
+     - +28.8 ps (sign-off, slack only)
+     - 0
+     - +13.5 ps (sign-off, fast)
+     - 0 (routed)
+     - 0 router markers
+     - 57.4% after routing, 68,250 placed cells
+     - Bank write buffers of two beats, intake queue of two requests,
+       fill's last slot from the line state. 74,221 standard cells
+       against 80,132; clock insertion 342.1 ps at a macro pin.
+   * - `signoff-1503d43 <signoff-1503d43.rst>`_
+     - 2026-12-25
+     - 1503d43
+     - whole sign-off run of a clean clone (release 1.4)
+     - +28.8 ps
+     - 0
+     - +13.5 ps (fast)
+     - 0 (routed)
+     - clean
+     - 57.4% after routing, 68,250 placed cells
+     - SIGNOFF PASS, 30 checks, and SIGNOFF PASS with ``--release`` (31).
+       IR drop 1.83% and 1.92%, virus power 74.70 mW. Every own script
+       passes.
+   * - `bump-out-1503d43 <bump-out-1503d43.rst>`_
+     - 2026-12-25
+     - 1503d43
+     - sign-off ir check alone, on the layout of run signoff-1503d43
+     - not timed
+     - not timed
+     - not timed
+     - not checked
+     - not checked
+     - not measured
+     - IR drop 2.41% and 2.09% with the bump nearest each rail's worst pin
+       left out, so ir failed on VDD (a planning figure).
+   * - `spares-and-clock <spares-and-clock.rst>`_
+     - 2026-12-25
+     - 8ad9138 (layouts ``sp1`` and ``base``), a97a59b (ECO dry run)
+     - finished layouts, clock tree trials, metal-only ECO dry run with
+       a partial sign-off run
+     - +33.8 ps (sign-off of the ECO dry run)
+     - 0
+     - +11.8 ps (sign-off, fast)
+     - 0 (routed)
+     - clean (ECO dry run)
+     - 57.3% after routing, 67,726 placed cells and 1,320 spares
+     - 66 spare groups; gates sized and 30 um leaf clusters, then macro
+       branches of BUFx2: insertion 342.1 to 322.3 ps. The ECO passed
+       frozen, equiv, routing, slack, drc and lvs; the resize probe
+       failed frozen.
+   * - `signoff-a97a59b <signoff-a97a59b.rst>`_
+     - 2026-12-25
+     - a97a59b
+     - whole sign-off run of a clean clone (release 1.5)
+     - +33.8 ps
+     - 0
+     - +11.8 ps (fast)
+     - 0 (routed)
+     - clean
+     - 57.3% after routing, 67,726 placed cells
+     - SIGNOFF PASS, 30 checks. IR drop 2.00% and 1.96%, virus power
+       74.78 mW. Every own script passes. A first run of 8ad9138 failed
+       rebuilt (old views) and faults (the floorplan check counted the
+       spare flops).
+   * - `bump-out-a97a59b <bump-out-a97a59b.rst>`_
+     - 2026-12-25
+     - a97a59b
+     - sign-off ir check alone, on the layout of run signoff-a97a59b
+     - not timed
+     - not timed
+     - not timed
+     - not checked
+     - not checked
+     - not measured
+     - IR drop 2.41% and 2.48% with the bump nearest each rail's worst pin
+       left out, so ir failed on both rails (a planning figure).
