@@ -125,7 +125,9 @@ at the choice with its routed time on the release 1.4 layout, the
 branches came 6 to 22 ps later and the latest register 19.4 ps later, so
 the estimate of the branch itself was not the cause.
 
-Routed figures come from ``make layout-clock-report`` (late arrivals with
+Each of the three layouts below was taken through routing in about ten
+minutes, so they were judged routed, and no figure was recorded after
+global route. Routed figures come from ``make layout-clock-report`` (late arrivals with
 the late derate, extracted wires). A path is split into the trunk, the
 clock gate and the local tree below the trunk, or the macro's branch.
 
