@@ -13,7 +13,9 @@ RTL, the testbench and the outline are those of 1.4.
 The whole sign-off run of a clean clone of that commit, run
 signoff-a97a59b, ended in SIGNOFF PASS, and the project's scan, reset,
 power ratio and metrics scripts passed, so signoff/pending is empty.
-The run is recorded in runs/signoff-a97a59b.rst and in runs/signoff.csv.
+``signoff run --release`` on the same build, with the power ratio fault
+that is planted only there, also ended in SIGNOFF PASS (31 checks). The
+run is recorded in runs/signoff-a97a59b.rst and in runs/signoff.csv.
 You rebuild the release from a clean clone with ``make signoff``, as the
 run did.
 

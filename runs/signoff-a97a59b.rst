@@ -83,6 +83,23 @@ cycles after ``rst_n``, 8 control outputs known for 600 cycles), the
 power ratio passed at 1.161 (28.27 against 24.36 mW) and the metrics
 script passed every target.
 
+Release bars
+------------
+
+``signoff run signoff/rre.toml --release --out build/signoff-release``
+then ran once on the same build, with signoff/pending empty, in 49
+minutes::
+
+   PASS  faults       21 of 21 items passed, 1130 s
+   PASS  record       28 of 28 items passed, 0 s
+   SIGNOFF PASS rre: 31 passed; not applicable: frozen, antenna, levels
+
+The fault planted only there, ``power_runs_swapped``, was caught ("the
+command exited with 1 and printed 'power ratio: FAIL ratio'"), and the
+record check found every figure within its tolerance of runs/signoff.csv
+as this run wrote it. At a release the mutants count the design's own
+bench alone: 30 of 30, and 18 of 20 control mutants.
+
 Clock tree at each corner
 -------------------------
 
