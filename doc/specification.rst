@@ -527,7 +527,7 @@ cells, which keep only half of their delay at the fast corner, where the
 tree keeps two thirds. An early macro clock covers part of the 50 ps of
 hold at the macro's inputs.
 
-The routed layout of release 1.5 (run signoff-8ad9138) has 322.3 ps of
+The routed layout of release 1.5 (run signoff-a97a59b) has 322.3 ps of
 insertion and 46.8 ps of skew at the slow corner, and 227.5 ps and
 54.4 ps at the fast corner. Its latest sink is a register behind a tag
 state gate, and the macro pins come up to 18.0 ps before it. Release 1.4
