@@ -69,9 +69,15 @@ central column, halfway between two groups. The spares' positions and
 cells in the DEF after detailed placement equal those in the final DEF,
 all 1,320 ``FIXED`` (and so on ``sp1``). The
 placed area around a group's spot was at most 0.67 of a 10 um window,
-against 0.71 at the densest window of the global placement. The inventory
-was seen to fail on an unknown instance, on an unknown type and on a
-truncated DEF (exit 1 with a one-line message each).
+against 0.71 at the densest window of the global placement.
+
+On the release layout, ``make spare-inventory
+NEAR='u_core.u_fill.beat_data[3]$_DFF_P_' TYPE=nand COUNT=2`` lists
+``spare_40_nand0`` and ``spare_40_nand1``, 16.8 and 17.0 um from that
+register. The inventory was seen to fail on an unknown instance and an
+unknown type there (``spare inventory: FAIL unknown instance
+u_core.u_fill.beat_data[999]$_DFF_P_``, exit 1), and on a truncated copy
+of the first layout's DEF.
 
 ``runs/spare-groups.png``, drawn by ``scripts/spare_map.py`` from the
 final DEF, marks the groups on the die.
