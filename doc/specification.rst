@@ -569,7 +569,8 @@ Test
 Full scan uses 8 chains of about equal length over every ``clk``
 register, stitched by placement. The TAP registers and the port reset
 synchronizers are not scanned because they control the test and the
-ports. ASAP7's scan flip-flop has only an inverted output, so the chains
+ports, and the spare flip-flops are not scanned because their inputs
+are tied low until an ECO uses them. ASAP7's scan flip-flop has only an inverted output, so the chains
 invert.
 
 The memory test runs March C- on all 11 macros together under TAP
