@@ -79,7 +79,7 @@
       "+test=reset +verilator+rand+reset+2 +verilator+seed+2",
       "+test=mbist",
       "+test=tap",
-      "+test=cases +cases=continued.txt,credits_small.txt,disabled_qp.txt,host_error.txt,mtu_change.txt,mtu_sweep.txt,murphi_shapes.txt,random_mix.txt,readback.txt,readback_continued.txt,rules_idle_gap.txt,rules_readback_chain.txt,stale_header.txt,straddle.txt,unaligned_4k.txt,zero_length.txt"
+      "+test=cases +cases=continued.txt,credits_small.txt,disabled_qp.txt,host_error.txt,mtu_change.txt,mtu_sweep.txt,murphi_shapes.txt,random_mix.txt,readback.txt,readback_continued.txt,rules_idle_gap.txt,rules_readback_chain.txt,stale_header.txt,status_idle.txt,straddle.txt,unaligned_4k.txt,zero_length.txt"
     ]
   },
   "spec": "doc/specification.rst",

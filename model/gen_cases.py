@@ -4,6 +4,7 @@
 import argparse
 import os
 import random
+import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -13,6 +14,20 @@ COMMAND = "python3 model/gen_cases.py"
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 BEAT_LIMIT = 4000
 RANDOM_ORDERS = 12
+
+
+def rtl_tag_count():
+    # take TAG_COUNT from the package, since the status register reports it
+    path = os.path.join(ROOT, "rtl", "rre_pkg.sv")
+    with open(path) as handle:
+        found = re.search(r"localparam\s+int\s+TAG_COUNT\s*=\s*(\d+)\s*;",
+                          handle.read())
+    if not found:
+        raise SystemExit(f"{path}: no TAG_COUNT")
+    return int(found.group(1))
+
+
+TAGS = rtl_tag_count()
 
 
 class Builder:
@@ -44,6 +59,9 @@ class Builder:
     def read(self, qp, psn, address, length):
         self.case.records.append(("R", [qp, psn, address, length]))
 
+    def wait_idle(self):
+        self.case.records.append(("W", []))
+
     def error(self, address):
         self.case.error_beats.append(address)
 
@@ -62,10 +80,12 @@ class Builder:
                 yield f"C {args[0]:02x} {args[1]:02x} {args[2]:x}"
             elif tag == "Q":
                 yield f"Q {args[0]:02x} {args[1]:02x}"
+            elif tag == "W":
+                yield "W"
             else:
                 yield (f"R {args[0]:02x} {args[1]:06x} {args[2]:x} "
                        f"{args[3]:x}")
-        for line in model.expected_lines(model.run_case(case)):
+        for line in model.expected_lines(model.run_case(case, tag_count=TAGS)):
             yield line
 
 
@@ -82,7 +102,7 @@ def masked(lines):
 
 def check(builder):
     case = builder.case
-    engine = model.run_case(case)
+    engine = model.run_case(case, tag_count=TAGS)
     reference = model.expected_lines(engine)
     if builder.assumption:
         reference = masked(reference)
@@ -91,7 +111,8 @@ def check(builder):
     orders = [("each", None)]
     orders += [("random", random.Random(n)) for n in range(RANDOM_ORDERS)]
     for drain, rng in orders:
-        lines = model.expected_lines(model.run_case(case, drain, rng))
+        lines = model.expected_lines(model.run_case(case, drain, rng,
+                                                    tag_count=TAGS))
         if builder.assumption:
             lines = masked(lines)
         if lines != reference:
@@ -598,10 +619,47 @@ def stale_header():
     return b
 
 
+def status_idle():
+    b = Builder("status_idle", "status read-backs of an idle engine after "
+                "READs, discarded READs and a low credit limit", 0x5a,
+                (20, 150))
+    b.query(0x00, model.REG_STATUS)
+    b.enable(0x18, 1, msn=0x000180)
+    b.enable(0x19, 3, msn=0x000190)
+    b.enable(0x1b, 5, msn=0x0001b0)
+
+    # unaligned READs over every bank, and two READs of a disabled QP
+    b.read(0x18, 0x001800, 0x1_8000_0013, 1500)
+    b.read(0x1a, 0x001a00, 0x1_a000_0000, 256)
+    b.read(0x19, 0x001900, 0x1_9000_00e1, 2100)
+    b.error(0x1_9000_0400)
+    b.read(0x18, 0x001806, 0x1_8000_1000, 0)
+    b.read(0x1a, 0x001a01, 0x1_a000_1000, 0)
+    b.wait_idle()
+    b.query(0x00, model.REG_STATUS)
+
+    # a QP disabled behind its own READ, then three credits
+    b.read(0x1b, 0x001b00, 0x1_b000_0020, 4096)
+    b.enable(0x1b, 5, msn=0x0001b0, enable=0)
+    b.read(0x1b, 0x001b01, 0x1_b000_2000, 64)
+    b.write(0x00, model.REG_CREDIT_LIMIT, 3)
+    b.read(0x19, 0x001903, 0x1_9000_3001, 999)
+    b.wait_idle()
+    b.query(0x00, model.REG_STATUS)
+
+    # more fetches than there are tags
+    b.write(0x00, model.REG_CREDIT_LIMIT, 64)
+    b.read(0x18, 0x001807, 0x1_8001_0000, 16384)
+    b.read(0x19, 0x001904, 0x1_9001_0007, 9000)
+    b.wait_idle()
+    b.query(0x00, model.REG_STATUS)
+    return b
+
+
 CASES = (mtu_sweep, unaligned_4k, zero_length, mtu_change, disabled_qp,
          readback, host_error, straddle, random_mix, credits_small,
          continued, murphi_shapes, rules_idle_gap, rules_readback_chain,
-         readback_continued, stale_header)
+         readback_continued, stale_header, status_idle)
 
 
 def main(argv=None):

@@ -419,8 +419,8 @@ def parse_case(path):
         if not text:
             continue
         tag, args = text[0], text[1:]
-        sizes = {"S": 1, "H": 2, "C": 3, "Q": 2, "R": 4, "X": 1, "P": 6,
-                 "V": 1}
+        sizes = {"S": 1, "H": 2, "C": 3, "Q": 2, "R": 4, "W": 0, "X": 1,
+                 "P": 6, "V": 1}
         if tag not in sizes or len(args) != sizes[tag]:
             raise ValueError(f"{path}:{number}: cannot parse {raw.strip()!r}")
         if tag == "S":
@@ -429,7 +429,7 @@ def parse_case(path):
             case.latency = (int(args[0]), int(args[1]))
         elif tag == "X":
             case.error_beats.append(int(args[0], 16))
-        elif tag in "CQR":
+        elif tag in "CQRW":
             case.records.append((tag, [int(a, 16) for a in args]))
         elif tag == "P":
             case.expected.append(" ".join(text))
@@ -443,10 +443,13 @@ def parse_case(path):
 def run_case(case, drain="end", rng=None, tag_count=TAG_COUNT):
     # With "end" every request is taken before any packet starts, with
     # "each" every READ is answered before the next request, and with
-    # "random" a few packets start after each request.
+    # "random" a few packets start after each request. A W record holds
+    # the next request back until the engine is idle, whatever the order.
     engine = Engine(case.seed, case.error_beats, tag_count)
     for tag, args in case.records:
-        if tag == "C":
+        if tag == "W":
+            engine.drain()
+        elif tag == "C":
             engine.write(*args)
         elif tag == "Q":
             engine.query(*args)

@@ -2003,6 +2003,42 @@ module rre_tb;
     $display("FIGURE resident_4k_cycles %0d", worst);
   endtask
 
+  // second beat of a latency trial
+  bit watch_second = 1'b0;
+  int second_r_count = 0;
+  int second_response_count = 0;
+  longint unsigned second_r_cycle = 0;
+  longint unsigned second_response_cycle = 0;
+
+  always @(posedge clk) begin : second_beat_marks
+    if (watch_second && rst_n) begin
+      if (axi_rvalid && axi_rready) begin
+        second_r_count++;
+        if (second_r_count == 2)
+          second_r_cycle = cycle_now;
+      end
+      if (rsp_valid) begin
+        second_response_count++;
+        if (second_response_count == 2)
+          second_response_cycle = cycle_now;
+      end
+    end
+  end
+
+  // The late second beat arrives while the drain waits on it. The drain
+  // sees the bank write in its own cycle and skips the two scheduler
+  // stages of the head beat's path, so the beat passes 10 registers.
+  function automatic void check_second_beat(logic [63:0] address);
+    int cycles;
+    cycles = int'(second_response_cycle - second_r_cycle);
+    note($sformatf("late second beat at %h: %0d cycles", address + 64'd32, cycles));
+    if (second_r_count < 2 || second_response_count < 2)
+      report_error($sformatf("late second beat at %h was not seen", address + 64'd32));
+    else if (cycles != 10)
+      report_error($sformatf("late second beat of an idle head-of-line fetch at %h took %0d cycles, not the 10 registers of its path",
+                             address + 64'd32, cycles));
+  endfunction
+
   task automatic run_latency();
     int worst;
     int cycles;
@@ -2030,8 +2066,14 @@ module rre_tb;
       wait_cycles(100);
       mark_r = 1'b1;
       mark_response = 1'b1;
+      second_r_count = 0;
+      second_response_count = 0;
+      watch_second = trial >= 4;
       issue_read(3, address, trial < 4 ? 32'd32 : 32'(256 - 32 * (trial % 4)));
       wait_quiet(2000, "latency READ");
+      watch_second = 1'b0;
+      if (trial >= 4)
+        check_second_beat(address);
       cycles = int'(mark_response_cycle - mark_r_cycle);
       note($sformatf("slot %0d, line 0, bank %0d, %s: %0d cycles", trial % 4, trial % 4,
                      trial < 4 ? "one beat" : "late second beat", cycles));
@@ -3489,6 +3531,15 @@ module rre_tb;
     return 1'b1;
   endfunction
 
+  // Hold the next request of a case until every response is out and every
+  // credit is home, and past the bench's 40 quiet cycles, so that a status
+  // read-back behind it finds the engine idle.
+  task automatic wait_case_idle(string path);
+    wait_quiet(100000, path);
+    wait_credits_home();
+    wait_cycles(48);
+  endtask
+
   task automatic run_case_file(string path, output bit found);
     int file;
     bit readable;
@@ -3503,6 +3554,7 @@ module rre_tb;
     int f;
     int g;
     request_t requests[$];
+    int idle_waits[$];
     found = 1'b0;
     file = $fopen(path, "r");
     if (file == 0) begin
@@ -3549,6 +3601,10 @@ module rre_tb;
           readable = $sscanf(line, "R %h %h %h %h", a, b, c, d) == 4;
           requests.push_back('{kind: REQUEST_READ, data: {a[7:0], b[23:0], c, d[31:0]}});
         end
+        "W": begin
+          readable = 1'b1;
+          idle_waits.push_back(requests.size());
+        end
         "X": begin
           readable = $sscanf(line, "X %h", a) == 1;
           error_beats[a >> 5] = 2'b10;
@@ -3576,8 +3632,13 @@ module rre_tb;
 
     // send and wait
     case_active = 1'b1;
-    foreach (requests[i])
+    foreach (requests[i]) begin
+      while (idle_waits.size() > 0 && idle_waits[0] == i) begin
+        void'(idle_waits.pop_front());
+        wait_case_idle(path);
+      end
       request_queue.push_back(requests[i]);
+    end
     wait_quiet(100000, path);
     wait_cycles(20);
     case_active = 1'b0;

@@ -265,12 +265,35 @@ module rre_tb_rules
 
   // AXI channels
 
+  // Fetch issue appends each fetch to its QP's fetch list in the cycle in
+  // which it queues the AR, so AR order is list order. An AR that passes
+  // an earlier fetch of its own QP means that the list links a fetch to a
+  // line of another packet, or to one out of order, against the rule that
+  // a link inside a packet leads to a line that continues the packet.
+  function automatic void check_list_order();
+    int qp;
+    for (int i = 1; i < expected_fetches.size(); i++) begin
+      if (expected_fetches[i].address != axi_araddr || expected_fetches[i].beats != int'(axi_arlen) + 1)
+        continue;
+      qp = packets[expected_fetches[i].packet].qp;
+      for (int j = 0; j < i; j++)
+        if (packets[expected_fetches[j].packet].qp == qp) begin
+          report_error($sformatf("rules: AR at %h of QP %0d went ahead of the fetch at %h of the same QP",
+                                 axi_araddr, qp, expected_fetches[j].address));
+          return;
+        end
+      return;
+    end
+  endfunction
+
   function automatic void take_address();
     fetch_t fetch;
     if (expected_fetches.size() == 0) begin
       lose_track($sformatf("AR at %h that no READ asked for", axi_araddr));
       return;
     end
+    if (expected_fetches[0].address != axi_araddr || expected_fetches[0].beats != int'(axi_arlen) + 1)
+      check_list_order();
     fetch = expected_fetches.pop_front();
     if (fetch.address != axi_araddr || fetch.beats != int'(axi_arlen) + 1) begin
       lose_track($sformatf("AR at %h of %0d beats, expected %h of %0d", axi_araddr, int'(axi_arlen) + 1,
