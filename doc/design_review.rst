@@ -310,6 +310,13 @@ The cut of the register groups for release 1.4 was reviewed on its plan,
 before its RTL, by working the write buffer, the intake queue and the
 fill's release through each change cycle by cycle against the RTL of
 release 1.3 (rows R25 to R33).
+The host error count of release 1.6 was reviewed on its plan and its first
+closed layout, before sign-off, by a reader who had no part in it. The
+review evaluated the spare gates against the patched RTL for every count,
+proved the ECO's netlist against a resynthesis of that RTL, worked the
+read-back's cycles through the RTL and timed the new paths in every mode
+at both corners (rows R34 to R41). It did not simulate the netlist or run
+DRC, LVS or IR drop; the sign-off runs do.
 
 .. list-table::
    :header-rows: 1
@@ -618,3 +625,70 @@ release 1.3 (rows R25 to R33).
      - proposal
      - Neither is taken in this release.
      - none
+   * - R34
+     - The ECO's configuration could take the base's synthesized netlist
+       and RTL, as the dry run's configuration does, so that ``equiv``
+       and ``rtl`` would compare the ECO with release 1.5, and without an
+       ``except`` entry ``frozen`` fails on the eight new clock sinks.
+     - moderate
+     - A configuration of its own names the resynthesized netlist, the
+       patched copy of the RTL and bench, and the eight flip-flops under
+       ``except``.
+     - ``frozen``, ``equiv`` and ``rtl`` of the ECO's sign-off run
+   * - R35
+     - The count flip-flops join the chain between
+       ``u_core.u_drain.follow_tag[5]`` and ``follow_tag[2]``, so chain 4
+       grows from 1,886 to 1,894 flops and every flop after the count moves
+       eight places. Patterns and the scan view of release 1.5 no longer fit
+       chain 4. The inversion count stays even.
+     - moderate
+     - The scan view of release 1.6 is written from the ECO's layout and
+       the integration notes give the new chain lengths.
+     - the scan shift script on the ECO's netlist, ``rebuilt`` on
+       ``views/release-1.6/rre_scan.txt``
+   * - R36
+     - The floorplan check took any spare flip-flop on a chain as a fault,
+       so it would fail on the ECO's layout.
+     - minor
+     - It counts a spare flip-flop whose clock pin is off its group's tie
+       net as a scan flop, as the scan shift script does.
+     - the floorplan check's faults on the base
+   * - R37
+     - The chain net ``_001290_`` loses ``follow_tag[2]`` and gains
+       ``spare_17_flop0``, and its functional paths lose up to 14.9 ps of
+       setup slack (to 33.1 ps at the slow corner).
+     - minor
+     - Listed among the tapped nets, with the figure in the run record.
+     - ``slack`` of the ECO's sign-off run
+   * - R38
+     - The new loads raise the slew of ``_019147_`` from 116 to 254 ps,
+       of ``_017987_`` from 158 to 204 ps and of ``net48348`` from 96 to
+       165 ps at the slow corner, against 320 ps.
+     - minor
+     - Kept, with the margins in the run record.
+     - ``electrical`` of the ECO's sign-off run
+   * - R39
+     - The true count bits 0, 2, 4 and 6 run from an INVx1 over 31 to
+       95 um, and bit 6 sets the new logic's least setup slack (55.8 ps
+       at ``readback[38]``).
+     - minor
+     - The plan says so. A buffered copy would need a spare buffer in
+       each bit group, which is used by the chain.
+     - ``slack`` of the ECO's sign-off run
+   * - R40
+     - A status read racing an errored beat: the read reaches the queue in
+       cycle *r* + 2, issues, waits, decides in *r* + 4 and loads the
+       read-back register at its end, which holds ``error_valid`` up to
+       *r* + 3 and so the beats accepted up to *r* + 2. No case was found
+       that differs from the interface's statement.
+     - none found
+     - None.
+     - the cut test of ``+test=errors``, which aims errored beats at
+       *r* - 2 to *r* + 4
+   * - R41
+     - Reset and the memory test: only the intake's local reset clears
+       the count, and ``engine_clear`` is not in its cone. A beat taken
+       just before ``rst_n`` falls is cleared with the count.
+     - none found
+     - None.
+     - the reset and memory test steps of ``+test=errors``

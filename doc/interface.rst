@@ -282,6 +282,17 @@ NAK. Because the engine may send a packet before all of its data has
 arrived, the builder must not wait for ``rsp_eop`` before returning
 credits unless its credit limit is at least one MTU in beats.
 
+The status register counts host error beats in bits [39:32] (release 1.6
+on): every R beat accepted on the AXI read channel, that is with
+``axi_rvalid`` and ``axi_rready`` both high at a rising edge of ``clk``,
+whose ``axi_rresp`` is 2 (SLVERR) or 3 (DECERR), whichever fetch, QP or
+packet it belongs to. A beat that ``axi_rready`` holds back is counted
+only when it is accepted, and OKAY and EXOKAY beats are not counted. The
+count stops at 255 and stays there. ``rst_n`` clears it to 0, and from
+the first cycle after reset every accepted errored beat counts; a memory
+test and configuration writes leave it as it is (writes to the status
+register are ignored).
+
 Fetches
 ~~~~~~~
 
@@ -401,7 +412,9 @@ at the first packet boundary after it falls due (see Order across QPs).
      - global, read only
      - [7:0] ``TAG_COUNT``, [15:8] tags in use (fetches on the AXI
        channel whose last beat has not arrived), [16] engine idle,
-       [31:24] READs discarded on disabled QPs, saturating at 255
+       [31:24] READs discarded on disabled QPs, saturating at 255,
+       [39:32] host error beats, saturating at 255 (release 1.6 on; 0 in
+       release 1.5), [63:40] reserved, read as 0
 
 MTU codes 1 to 5 select 256, 512, 1024, 2048 and 4096 bytes. The other
 codes are reserved and select 256. A write to an unknown register is
@@ -435,6 +448,18 @@ Where requests meet
      - returns the written value (plus MSN updates, as above)
    * - two READs on one QP
      - all packets of the first leave before any packet of the second
+   * - status read-back while errored R beats arrive (release 1.6 on)
+     - Let cycle *r* be the one in which the configuration read is taken
+       (``req_valid`` and ``req_ready`` high). The value counts every
+       errored beat accepted in cycle *r* + 2 or earlier, and none
+       accepted in the cycle in which its response beat leaves
+       (``rsp_valid`` high with ``rsp_kind`` 4) or
+       later. Between the two the cut is free, and the value counts every
+       errored beat up to the cut and none after it. With the intake
+       idle when the read is taken (no earlier request still in the
+       intake and no read-back waiting to leave it) the cut is exact:
+       beats accepted in cycle *r* + 2 or earlier are counted, and beats
+       from cycle *r* + 3 on are not.
    * - a fetch appended to a QP's list while the list's last fetch is
        being drained
      - both are handled, in either order; the list stays intact

@@ -460,6 +460,22 @@ The sign-off mutant stays a survivor, because no bench run can tell it
 from the RTL. It is an equivalent mutant as far as the first two rules
 hold.
 
+Neither rule can be seen at the ports, and the testbench may not look
+inside the design, so the testbench checks what each rule implies at the
+ports. Fetch issue appends a fetch to its QP's list in the cycle in which
+it queues the AR, so AR order is list order. The rule monitor
+(``tb/rre_tb_rules.sv``) fails a run when an AR passes an earlier fetch of
+its own QP, which is what a link from inside a packet to another packet's
+line would show. A link to a line that is not in use would send a fetch's
+beats out of list order, twice, or not at all, and the checker of the
+response port already fails a packet that is not its QP's next one and
+every beat whose data is not the host's. These checks run on the RTL and
+on both netlists. What stays unproved is the rules themselves: a link
+state that breaks them without changing the order or data at the ports,
+and the link of a zero-length READ's line, which has no AR, are not
+checked. On the RTL the assertion ``a_link_in_use`` also checks the first
+half of the first rule.
+
 The drain reads the tag table entry of each packet's first fetch when it
 takes the packet. The entry holds the packet's PSN, length, kind and
 rotation (the low five bits of the packet's start address), the QP index
@@ -604,6 +620,13 @@ That is 12 cycles, exactly the limit. The drain's bank read is registered
 because the path from the pick through the line state to the bank address
 did not fit in one cycle, so no further stage can be added on this path.
 
+A beat that a started packet waits for takes 10 cycles. The drain sees
+the bank write in its own cycle (``written_same``), so the beat skips the
+scheduler's two stages and is read in cycle 4. The latency run checks
+this with a second beat that comes 40 cycles after the first, in each
+bank, because a drain that noticed the write a cycle late would still
+meet the 12-cycle limit.
+
 Reset and clearing
 ------------------
 
@@ -633,6 +656,111 @@ allows ``next_valid`` only on lines in use.
 The memory test's start synchronizer has no reset, and its edge detector
 keeps loading the synchronized value until two cycles after the local
 reset ends, so a start bit that was already high gives no edge.
+
+Host error count
+----------------
+
+Release 1.6 adds the count of host error beats to the status register
+(bits [39:32]) as a metal-only change of release 1.5. Its RTL sits in the
+intake beside ``discard_count``. The fill's ``error_valid``, high in the
+cycle after an R beat with SLVERR or DECERR was accepted, leaves the core
+as ``host_error``, and the intake counts it into ``host_error_count``,
+which stops at 255 and which the intake's local reset clears. The status
+case of ``readback_value`` places the count in bits [39:32]. A beat
+accepted in cycle *k* is counted from cycle *k* + 2, and a status read
+taken at the request port in cycle *r* loads the read-back register at the
+end of cycle *r* + 4 at the earliest, so an idle intake returns every beat
+accepted up to cycle *r* + 2, as the interface states.
+
+The layout's change is built from spare cells alone. The description
+``eco/host_error_count/gates.txt`` gives every gate, and
+``scripts/eco_patch.py`` turns it into the patch that the metal-only ECO
+target routes. It taps these nets of release 1.5:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Driver
+     - Meaning
+   * - ``_017987_``
+     - ``_060002_`` (NOR2xp67), the fill's ``beat_valid`` and ``beat_bad``
+     - ``error_valid``
+   * - ``_019147_``
+     - ``_061198_`` (INVx2), behind ``u_reset.intake_reset``
+     - the intake's local reset, high in reset
+   * - ``net46244``
+     - ``load_slew46252`` (BUFx4)
+     - the read-back register loads
+   * - ``_042199_``, ``net48348``
+     - two INVx1 behind ``_084499_``
+     - the request at the head reads the status register
+   * - ``_047045_`` and seven more
+     - the AO32x1 in front of ``readback[39:32]``
+     - the read-back register's old inputs, bits [39:32]
+   * - ``_001290_``
+     - ``u_core.u_drain.follow_tag[5]`` (QN)
+     - the scan chain, which now runs through the count flip-flops
+
+The count is kept inverted at each flip-flop's QN. Bit *k* toggles when its
+carry is high, and each toggle gate is a NOR with the reset, so a reset
+clears the count in the next cycle whatever the carry. Seven spare groups
+hold the change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Place (um)
+     - Cells
+     - Function
+   * - 29
+     - 207, 66
+     - BUFx4
+     - repeats ``error_valid`` on its 76 um way to group 16
+   * - 16
+     - 184, 34
+     - 2 NAND, OAI21, 2 INV, INVx2, OAI22, NOR, AO22, BUFx4, BUFx2
+     - counts when an errored beat comes and the count is below 255,
+       and sends the carry into bits 0, 2, 4 and 6
+   * - 28, 04, 05, 17
+     - 187, 66; 170, 13; 199, 19; 207, 40
+     - 2 flip-flops, XNOR, XOR, 2 NOR, AOI21, OAI22, BUFx4, INV, BUFx2
+     - bits 0-1, 2-3, 4-5 and 6-7 with their toggle and reset gates, the
+       AND of the pair for the saturation, and a true bit and a buffered
+       inverted bit for the read-back
+   * - 15, 03
+     - 161, 43; 142, 10
+     - 2 NAND, AO22, AOI21, OAI21, OAI22, INV, INV, INVx2
+     - the read-back register's inputs of bits 32, 36, 37, 39 and of
+       bits 33, 34, 35, 38: the old input, or the count bit while a
+       status read loads the register
+
+The groups were taken by distance. Groups 15 and 03 are the nearest to the
+read-back register (19 to 33 um), and group 16 stands within 35 um of the
+four bit groups. The pair ANDs and the carries that cross between groups
+are driven by spare buffers or INVx2. The true count bits 0, 2, 4 and 6
+run from an INVx1 over 31 to 95 um to the read-back groups; they start at
+a flip-flop, and the worst of them (bit 6, 233 ps of slew at the slow
+corner) sets the new logic's least setup slack, 55.8 ps at ``readback[38]``. A first layout with the bits in groups 16, 05, 04 and 03 and
+the carry rippling through them missed setup by 675 ps at the slow corner,
+and a second with the carries sent from group 15 by 251 ps, both from
+xp33 gates driving 35 to 95 um of wire.
+
+Each count flip-flop is clocked from the ungated register leaf of the
+clock tree next to its group (``clknet_leaf_122_clk``, ``_106_``,
+``_185_``, ``_127_``), takes its group's local ``scan_en`` buffer on SE,
+and is stitched into the scan chain that runs from
+``u_core.u_drain.follow_tag[5]`` to ``follow_tag[2]``, in the order of
+groups 17, 05, 04 and 28. The chain grows by eight flops. Each pair's
+buffered inverted bit drives the next group's SI, so the chain's long
+hops add no load to a count bit.
+
+Four spare tie-high cells (groups 28, 04, 05 and 17) hold the unused
+inputs of the pair gates, and the AO22 of group 16, used as an AND, keeps
+its second pair on the group's tie-low net. Every other input of a used
+spare is on a net of the change. The change uses 66 logic cells, 8 flip-flops and 4
+tie-high cells of the 1,188 spares and leaves 1,110 free.
 
 Memory test
 -----------

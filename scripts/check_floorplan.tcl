@@ -335,13 +335,22 @@ proc loads_beyond_buffers { net } {
 }
 
 # Count the scan flops
-# Spare flip-flops (spare_*) are on no chain and have every input tied low,
-# so they are counted apart.
+# A free spare flip-flop (spare_*) has its clock pin on its group's tie net
+# and is on no chain, so it is counted apart. A spare flip-flop that an ECO
+# clocks is a scan flop like any other.
+proc free_spare { inst } {
+  if { ![string match spare_* [$inst getName]] } {
+    return 0
+  }
+  set net [[$inst findITerm CLK] getNet]
+  return [expr { $net == "NULL" || [string match spare_* [$net getName]] }]
+}
+
 set scan_flops 0
 set spare_flops 0
 foreach inst $cells {
   if { [string match SDFH* [[$inst getMaster] getName]] } {
-    if { [string match spare_* [$inst getName]] } {
+    if { [free_spare $inst] } {
       incr spare_flops
     } else {
       incr scan_flops
@@ -374,8 +383,8 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
     if { $ended || $next == "" } {
       break
     }
-    if { [string match spare_* [$next getName]] } {
-      verdict 0 scan_chain "chain $chain reaches spare flop [$next getName]"
+    if { [free_spare $next] } {
+      verdict 0 scan_chain "chain $chain reaches free spare flop [$next getName]"
       incr chain_faults
       break
     }
@@ -418,7 +427,7 @@ set spares_enabled 0
 foreach load $enable_loads {
   if { [string match *dbITerm* $load] && [[$load getMTerm] getName] == "SE"
        && [string match SDFH* [[[$load getInst] getMaster] getName]] } {
-    if { [string match spare_* [[$load getInst] getName]] } {
+    if { [free_spare [$load getInst]] } {
       incr spares_enabled
     } else {
       incr enabled

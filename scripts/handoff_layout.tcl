@@ -186,7 +186,10 @@ set scan_flops 0
 set unscanned {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if { [string match spare_* [$inst getName]] && [regexp {^(DFF|SDF)} $master] } {
+  # A spare flop that an ECO clocks has left its group's tie net and is scanned.
+  set clock_net [expr { [regexp {^(DFF|SDF)} $master] ? [[$inst findITerm CLK] getNet] : "NULL" }]
+  set free_spare [expr { $clock_net == "NULL" || [string match spare_* [$clock_net getName]] }]
+  if { [string match spare_* [$inst getName]] && [regexp {^(DFF|SDF)} $master] && $free_spare } {
     if { [info exists on_chain([$inst getName])] } {
       error "spare flop [$inst getName] is on a chain"
     }

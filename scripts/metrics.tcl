@@ -62,6 +62,7 @@ set class_labels {
   hold          "hold"
   taps          "taps"
   spares        "spare cells"
+  spares_used   "spare cells in use"
   clock_gates   "clock gates"
   other         "other, no class"
 }
@@ -89,6 +90,16 @@ foreach inst [$block getInsts] {
     set class taps
   } elseif { [string match spare_* [$inst getName]] } {
     set class spares
+    # A spare that drives a net with loads serves an ECO. The tie-low cells
+    # tie the free spares, so they stay with the spares.
+    if { ![string match *_tielo* [$inst getName]] } {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if { [$iterm isOutputSignal] && $net != "NULL" && [llength [$net getITerms]] > 1 } {
+          set class spares_used
+        }
+      }
+    }
   } else {
     if { [string match ICG* $name] } {
       set class clock_gates

@@ -50,20 +50,34 @@ proc chain_loads { net out_port inverted } {
 }
 
 # Count the scan flops
-# Spare flip-flops (spare_*) are on no chain, with every input tied low, so
-# they are counted apart and must not be found on a chain.
+# A free spare flip-flop (spare_*) has its clock pin on its group's tie net
+# and is on no chain, so it is counted apart and must not be found on a
+# chain. A spare flip-flop that an ECO clocks is a scan flop like any other.
+proc free_spare { inst } {
+  if { ![string match spare_* [$inst getName]] } {
+    return 0
+  }
+  set net [[$inst findITerm CLK] getNet]
+  return [expr { $net == "NULL" || [string match spare_* [$net getName]] }]
+}
+
 set scan_flops 0
 set spare_flops 0
+set used_spares 0
 foreach inst [$block getInsts] {
   if { [string match SDFH* [[$inst getMaster] getName]] } {
-    if { [string match spare_* [$inst getName]] } {
+    if { [free_spare $inst] } {
       incr spare_flops
     } else {
       incr scan_flops
+      if { [string match spare_* [$inst getName]] } {
+        incr used_spares
+      }
     }
   }
 }
-puts "scan chains: $scan_flops scan flops in the netlist, and $spare_flops spare flops off the chains"
+puts "scan chains: $scan_flops scan flops in the netlist ($used_spares of them spare flops in use),\
+  and $spare_flops free spare flops off the chains"
 
 # Walk each chain from scan_in to scan_out
 set faults 0
@@ -109,8 +123,8 @@ for { set chain 0 } { $chain < 8 } { incr chain } {
       incr faults
       break
     }
-    if { [string match spare_* [$next getName]] } {
-      puts "scan chains: FAIL chain $chain reaches spare flop [$next getName]"
+    if { [free_spare $next] } {
+      puts "scan chains: FAIL chain $chain reaches free spare flop [$next getName]"
       incr faults
       break
     }

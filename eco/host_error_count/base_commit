@@ -1,0 +1,1 @@
+a97a59b
