@@ -187,9 +187,10 @@ def run(arguments):
             for index in layers:
                 shapes = db.Region(top.begin_shapes_rec_touching(index, gds_part.bbox())) & gds_part
                 clip_top.shapes(clip.layer(layout.get_info(index))).insert(shapes)
-            path = arguments.work / f"{label}_{number}.gds"
+            # The deck takes a relative report path from the GDS's folder.
+            path = (arguments.work / f"{label}_{number}.gds").resolve()
             clip.write(str(path))
-            report = arguments.work / f"{label}_{number}.lyrdb"
+            report = (arguments.work / f"{label}_{number}.lyrdb").resolve()
             report.unlink(missing_ok=True)
             reports[(label, number)] = report
             jobs.append(["klayout", "-b", "-r", str(arguments.deck), "-rd", f"in_gds={path}",
@@ -201,7 +202,7 @@ def run(arguments):
     with ThreadPoolExecutor(arguments.jobs) as pool:
         results = list(pool.map(lambda command: subprocess.run(command, capture_output=True, text=True), jobs))
     for command, result in zip(jobs, results):
-        if result.returncode != 0:
+        if result.returncode != 0 or "ERROR" in result.stdout + result.stderr:
             log = arguments.work / "deck_failure.log"
             log.write_text(" ".join(command) + "\n" + result.stdout + result.stderr)
             raise Failure(f"the deck stopped with exit {result.returncode}; see {log}")

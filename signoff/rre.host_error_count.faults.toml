@@ -147,3 +147,13 @@ command = "make scripts-cells && tools/power_ratio.sh build/eco/host_error_count
 says = "power ratio: FAIL ratio"
 needs = ["build/eco/host_error_count/synth/rre.v"]
 release = true
+
+# DRC of the ECO's changed wires
+
+[[fault]]
+name = "eco_wire_sliver"
+build = "python3 tests/faults/eco_drc_sliver.py build/flow/results/asap7/rre/host_error_count/6_final.gds build/flow/results/asap7/rre/host_error_count/6_final.def hec_carry4"
+command = "make eco-drc"
+says = "eco drc: FAIL"
+needs = ["build/flow/results/asap7/rre/host_error_count/6_final.gds", "build/flow/results/asap7/rre/base/6_final.gds", "build/flow/results/asap7/rre/host_error_count/6_final.def", "build/flow/results/asap7/rre/base/6_final.def"]
+release = true

@@ -12,11 +12,11 @@ synth = "build/synth/rre.v"
 def = "build/flow/results/asap7/rre/$variant/6_final.def"
 gds = "build/flow/results/asap7/rre/$variant/6_final.gds"
 
-# A second random draw for coverage and mutants. The bench's random run
-# with its own seed stopped catching the mutant of the drain's
-# written_same when release 1.4 changed the traffic's timing, and this
-# seed is one of three of 2 to 22 that catch it through the idle status
-# read-back; a case file cannot list that read-back after READs.
+# A second random draw for coverage and mutants. It was chosen, as one of
+# three seeds of 2 to 22, to catch the mutant of the drain's written_same
+# through the idle status read-back before the latency run timed the late
+# second beat; the latency run now catches that mutant on every run, and
+# the draw stays.
 [[extra_bench]]
 top = "rre_tb"
 files = ["tb/rre_tb_pkg.sv", "tb/rre_tb_host.sv", "tb/rre_tb.sv", "tb/rre_tb_rules.sv"]

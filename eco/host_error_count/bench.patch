@@ -1,16 +1,16 @@
-diff --git a/model/rre_model.py b/model/rre_model.py
-index 0b4f438..b2be107 100644
+diff -ruN a/model/rre_model.py b/model/rre_model.py
 --- a/model/rre_model.py
 +++ b/model/rre_model.py
-@@ -206,6 +206,7 @@ class Engine:
+@@ -206,6 +206,8 @@
          self.credit_limit = CREDIT_LIMIT_RESET
          self.credits = CREDIT_LIMIT_RESET
          self.discarded = 0
 +        self.host_errors = 0
++        self.errors_counted = 0
          self.pending = deque()
          self.started = []
          self.readbacks = []
-@@ -246,6 +247,18 @@ class Engine:
+@@ -246,6 +248,27 @@
                  self.issued.append(Fetch(qp, len(self.issued), piece[0],
                                           piece[1], (entry.psn + index) & MASK24))
  
@@ -21,6 +21,15 @@ index 0b4f438..b2be107 100644
 +        if response in (2, 3):
 +            self.host_errors = min(self.host_errors + 1, 255)
 +
++    def count_fetched_errors(self):
++        # take every errored beat of the fetches issued so far, all of which
++        # have come back once the engine is idle
++        for fetch in self.issued[self.errors_counted:]:
++            for beat in sorted(self.memory.error_beats):
++                if fetch.araddr <= beat < fetch.end:
++                    self.host_beat(2)
++        self.errors_counted = len(self.issued)
++
 +    def reset(self):
 +        # rst_n clears the count, a memory test does not
 +        self.__init__(self.memory.seed, self.memory.error_beats,
@@ -29,7 +38,7 @@ index 0b4f438..b2be107 100644
      def write(self, qp, register, value):
          self.request_count += 1
          value &= MASK64
-@@ -286,7 +299,7 @@ class Engine:
+@@ -286,7 +309,7 @@
          in_use = min(in_use, self.tag_count)
          idle = 0 if self.pending else 1
          return ((self.tag_count & 0xFF) | in_use << 8 | idle << 16
@@ -38,11 +47,18 @@ index 0b4f438..b2be107 100644
  
      # drain
  
-diff --git a/tb/rre_tb.sv b/tb/rre_tb.sv
-index fb13e8c..c4e89db 100644
+@@ -449,6 +472,7 @@
+     for tag, args in case.records:
+         if tag == "W":
+             engine.drain()
++            engine.count_fetched_errors()
+         elif tag == "C":
+             engine.write(*args)
+         elif tag == "Q":
+diff -ruN a/tb/rre_tb.sv b/tb/rre_tb.sv
 --- a/tb/rre_tb.sv
 +++ b/tb/rre_tb.sv
-@@ -183,6 +183,8 @@ module rre_tb;
+@@ -183,6 +183,8 @@
      bit idle_known;
      bit discard_known;
      int discard_count;
@@ -51,7 +67,7 @@ index fb13e8c..c4e89db 100644
    } readback_t;
  
    typedef struct {
-@@ -294,6 +296,13 @@ module rre_tb;
+@@ -294,6 +296,13 @@
    int hold_cycles = 0;
    int longest_hold = 0;
  
@@ -65,7 +81,7 @@ index fb13e8c..c4e89db 100644
    // case file expectations
    bit case_active = 1'b0;
    case_packet_t case_packets[$];
-@@ -469,6 +478,8 @@ module rre_tb;
+@@ -469,6 +478,8 @@
      entry.idle_known = 1'b0;
      entry.discard_known = discard_known;
      entry.discard_count = discard_count;
@@ -74,7 +90,7 @@ index fb13e8c..c4e89db 100644
      case (entry.register_number)
        8'h00: begin
          entry.check = READBACK_CONTEXT;
-@@ -496,6 +507,9 @@ module rre_tb;
+@@ -496,6 +507,9 @@
          entry.idle_known = expected_packet_total == 0 && host_outstanding == 0 && owed_fetch_total == 0
                             && expected_readbacks.size() == 0 && request_queue.size() == 0
                             && cycle_now > last_response_cycle + 40 && cycle_now > host_last_activity + 40;
@@ -84,7 +100,7 @@ index fb13e8c..c4e89db 100644
        end
        default: begin
          entry.check = READBACK_EXACT;
-@@ -517,6 +531,7 @@ module rre_tb;
+@@ -517,6 +531,7 @@
        REQUEST_QUERY: accept_query(request.data);
        default: ;
      endcase
@@ -92,7 +108,7 @@ index fb13e8c..c4e89db 100644
    endfunction
  
    // response checker
-@@ -781,10 +796,22 @@ module rre_tb;
+@@ -781,10 +796,22 @@
                               packet_error));
    endfunction
  
@@ -115,7 +131,7 @@ index fb13e8c..c4e89db 100644
      value = rsp_data[63:0];
      last_readback_value = value;
      readback_count++;
-@@ -818,8 +845,17 @@ module rre_tb;
+@@ -818,8 +845,17 @@
          if (packet_readback.discard_known && int'(value[31:24]) != packet_readback.discard_count)
            report_error($sformatf("status discard count %0d, expected %0d", value[31:24],
                                   packet_readback.discard_count));
@@ -134,7 +150,7 @@ index fb13e8c..c4e89db 100644
        end
        default: begin
          if (value != packet_readback.value)
-@@ -945,6 +981,7 @@ module rre_tb;
+@@ -945,6 +981,7 @@
        outstanding_qp.delete();
        started_ordinal.delete();
        expected_readbacks.delete();
@@ -142,7 +158,7 @@ index fb13e8c..c4e89db 100644
        in_packet = 1'b0;
        case_current_valid = 1'b0;
        clear_fetches();
-@@ -983,6 +1020,14 @@ module rre_tb;
+@@ -983,6 +1020,14 @@
          end
        end
  
@@ -157,7 +173,7 @@ index fb13e8c..c4e89db 100644
        // R channel marks
        if (axi_rvalid && axi_rready) begin
          r_beats++;
-@@ -2320,6 +2365,7 @@ module rre_tb;
+@@ -2320,6 +2365,7 @@
      end
      wait_quiet(60000, "random errors");
      error_beats.delete();
@@ -165,7 +181,7 @@ index fb13e8c..c4e89db 100644
    endtask
  
    task automatic run_one_bank();
-@@ -3251,6 +3297,302 @@ module rre_tb;
+@@ -3251,6 +3297,302 @@
      clear_fetch_timing();
    endtask
  
@@ -468,3 +484,18 @@ index fb13e8c..c4e89db 100644
    // credits per port beat at small limits
    task automatic small_credit_limits();
      int limits[3];
+diff -ruN a/tests/cases/status_idle.txt b/tests/cases/status_idle.txt
+--- a/tests/cases/status_idle.txt
++++ b/tests/cases/status_idle.txt
+@@ -114,8 +114,8 @@
+ P 4 000000 000002 000000 8 0
+ V 0000000000010060
+ P 4 000000 000002 000000 8 0
+-V 0000000002010060
++V 0000000102010060
+ P 4 000000 000002 000000 8 0
+-V 0000000003010060
++V 0000000103010060
+ P 4 000000 000002 000000 8 0
+-V 0000000003010060
++V 0000000103010060
