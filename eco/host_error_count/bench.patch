@@ -484,6 +484,25 @@ diff -ruN a/tb/rre_tb.sv b/tb/rre_tb.sv
    // credits per port beat at small limits
    task automatic small_credit_limits();
      int limits[3];
+@@ -3503,7 +3845,8 @@
+     for (int i = 0; i <= list.len(); i++) begin
+       if (i == list.len() || list[i] == ",") begin
+         if (name.len() > 0) begin
+-          run_case_file({"tests/cases/", name}, found);
++          // the release 1.6 copy reads its own case files
++          run_case_file({"build/eco/host_error_count/copy/tests/cases/", name}, found);
+           if (found)
+             count++;
+         end
+@@ -3513,7 +3856,7 @@
+       end
+     end
+     if (count == 0)
+-      stop_failed("no case file found in tests/cases (give them as +cases=NAME.txt,...)");
++      stop_failed("no case file found in build/eco/host_error_count/copy/tests/cases (give them as +cases=NAME.txt,...)");
+     note($sformatf("%0d case files replayed", count));
+   endtask
+ 
 diff -ruN a/tests/cases/status_idle.txt b/tests/cases/status_idle.txt
 --- a/tests/cases/status_idle.txt
 +++ b/tests/cases/status_idle.txt
