@@ -704,7 +704,7 @@ target routes. It taps these nets of release 1.5:
 
 The count is kept inverted at each flip-flop's QN. Bit *k* toggles when its
 carry is high, and each toggle gate is a NOR with the reset, so a reset
-clears the count in the next cycle whatever the carry. Seven spare groups
+clears the count in the next cycle whatever the carry. Eight spare groups
 hold the change:
 
 .. list-table::

@@ -496,6 +496,15 @@ low, and off the scan chains, since they are made after the chains are
 stitched. The scan check counts them apart. The layout metrics give the
 spares a class of their own, and the placed count leaves them out.
 
+Release 1.6 is the first ECO on these spares. It adds the host error
+count of the status register in metal alone and uses 66 logic cells, 8
+flip-flops and 4 tie-high cells in groups 03, 04, 05, 15, 16, 17, 28 and
+29, as the microarchitecture document's section Host error count lists
+them. It leaves 1,110 spares free, 124 of them flip-flops. A flip-flop
+that an ECO uses is clocked from the nearest ungated register leaf,
+stitched into the nearest scan chain and counted as a scan flop, and the
+metrics give the spares in use a class of their own.
+
 Clock tree
 ----------
 
@@ -569,8 +578,11 @@ Test
 Full scan uses 8 chains of about equal length over every ``clk``
 register, stitched by placement. The TAP registers and the port reset
 synchronizers are not scanned because they control the test and the
-ports, and the spare flip-flops are not scanned because their inputs
-are tied low until an ECO uses them. ASAP7's scan flip-flop has only an inverted output, so the chains
+ports, and the free spare flip-flops are not scanned because their
+inputs are tied low until an ECO uses them. A spare flip-flop that an ECO
+uses joins the nearest chain in the same metal change: release 1.6 puts
+its eight count flops on chain 4, which grows from 1,886 to 1,894 flops.
+ASAP7's scan flip-flop has only an inverted output, so the chains
 invert.
 
 The memory test runs March C- on all 11 macros together under TAP
