@@ -96,9 +96,13 @@ signoff-base:
 ECO_HANDOFF_DIR = $(CURDIR)/$(BUILD)/handoff-$(ECO_NAME)
 ECO_SCRIPTS = FLOW_VARIANT=$(ECO_NAME) SCRIPTS_BUILD=$(CURDIR)/$(BUILD)/scripts-$(ECO_NAME)
 
-signoff-eco:
-	$(MAKE) eco
+signoff-eco: eco-base-check
+	$(MAKE) synth
+	$(MAKE) layout-final
+	$(MAKE) eco-synth
+	$(MAKE) eco-layout
 	@status=0; \
+	$(MAKE) eco-drc || status=1; \
 	$(MAKE) eco-handoff || status=1; \
 	$(MAKE) scripts-netlist $(ECO_SCRIPTS) || status=1; \
 	signoff run signoff/rre.$(ECO_NAME).toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff-$(ECO_NAME) || status=1; \

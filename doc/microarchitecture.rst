@@ -756,11 +756,13 @@ groups 17, 05, 04 and 28. The chain grows by eight flops. Each pair's
 buffered inverted bit drives the next group's SI, so the chain's long
 hops add no load to a count bit.
 
-Four spare tie-high cells (groups 28, 04, 05 and 17) hold the unused
-inputs of the pair gates, and the AO22 of group 16, used as an AND, keeps
-its second pair on the group's tie-low net. Every other input of a used
-spare is on a net of the change. The change uses 66 logic cells, 8 flip-flops and 4
-tie-high cells of the 1,188 spares and leaves 1,110 free.
+Each pair's OAI22 takes both count bits on both of its input pairs, so it
+works as a NOR and needs no tie-high. A first layout used the groups'
+tie-high cells there, and sign-off's ``frozen`` counted them as four cells
+added, because their outputs had no net in the base. The AO22 of group 16,
+used as an AND, keeps its second pair on the group's tie-low net. Every
+other input of a used spare is on a net of the change. The change uses 66
+logic cells and 8 flip-flops of the 1,188 spares and leaves 1,114 free.
 
 Memory test
 -----------

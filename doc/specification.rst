@@ -497,10 +497,10 @@ stitched. The scan check counts them apart. The layout metrics give the
 spares a class of their own, and the placed count leaves them out.
 
 Release 1.6 is the first ECO on these spares. It adds the host error
-count of the status register in metal alone and uses 66 logic cells, 8
-flip-flops and 4 tie-high cells in groups 03, 04, 05, 15, 16, 17, 28 and
-29, as the microarchitecture document's section Host error count lists
-them. It leaves 1,110 spares free, 124 of them flip-flops. A flip-flop
+count of the status register in metal alone and uses 66 logic cells and
+8 flip-flops in groups 03, 04, 05, 15, 16, 17, 28 and 29, as the
+microarchitecture document's section Host error count lists them. It
+leaves 1,114 spares free, 124 of them flip-flops. A flip-flop
 that an ECO uses is clocked from the nearest ungated register leaf,
 stitched into the nearest scan chain and counted as a scan flop, and the
 metrics give the spares in use a class of their own.

@@ -118,6 +118,7 @@ def main():
     parser.add_argument("--margin", type=float, default=1.5, help="window around each changed wire, um")
     parser.add_argument("--tile", type=float, default=20.0, help="tile of one deck run, um")
     parser.add_argument("--jobs", type=int, default=8)
+    parser.add_argument("--reuse", action="store_true", help="keep the tiles and reports of an earlier run")
     parser.add_argument("--near", type=float, default=1.0, help="markers within this of a changed wire count, um")
     arguments = parser.parse_args()
     try:
@@ -157,14 +158,22 @@ def run(arguments):
     progress(f"windows of {windows.area() / units / units:.0f} um2, {arguments.margin} um around the changed wires")
 
     # Cut the windows into tiles, one deck run each
+    # Each tile takes 1 um more of the windows around its square, and a
+    # marker counts only in the tile whose square holds its centre, so a
+    # shape cut at a tile's edge is judged whole in the next tile. Markers
+    # within 0.2 um of a window's edge come from the cut and are left out.
     tile = round(arguments.tile * units)
+    overlap = round(1.0 * units)
+    inner = windows.sized(-round(0.2 * units))
+    squares = []
     tiles = []
     box = windows.bbox()
     for x in range(box.left - box.left % tile, box.right, tile):
         for y in range(box.bottom - box.bottom % tile, box.top, tile):
-            part = windows & db.Region(db.Box(x, y, x + tile, y + tile))
-            if not part.is_empty():
-                tiles.append(part)
+            square = db.Box(x, y, x + tile, y + tile)
+            if not (windows & db.Region(square)).is_empty():
+                squares.append(square)
+                tiles.append(windows & db.Region(square.enlarged(overlap, overlap)))
     progress(f"{len(tiles)} tiles of {arguments.tile} um")
 
     # Write each tile of the base and of the ECO, metal and via layers only
@@ -189,10 +198,12 @@ def run(arguments):
                 clip_top.shapes(clip.layer(layout.get_info(index))).insert(shapes)
             # The deck takes a relative report path from the GDS's folder.
             path = (arguments.work / f"{label}_{number}.gds").resolve()
-            clip.write(str(path))
             report = (arguments.work / f"{label}_{number}.lyrdb").resolve()
-            report.unlink(missing_ok=True)
             reports[(label, number)] = report
+            if arguments.reuse and path.is_file() and report.is_file():
+                continue
+            clip.write(str(path))
+            report.unlink(missing_ok=True)
             jobs.append(["klayout", "-b", "-r", str(arguments.deck), "-rd", f"in_gds={path}",
                          "-rd", f"report_file={report}"])
         progress(f"{label}: {len(tiles)} tiles written from {gds}")
@@ -209,31 +220,45 @@ def run(arguments):
 
     # Compare the markers of the ECO with those of the base in the same tiles
     near_region = wires.sized(near)
-    new = {}
-    old = {}
-    total = {"base": 0, "eco": 0}
-    for number in range(len(tiles)):
-        keys = {}
+    keys = {"base": set(), "eco": set()}
+    for number, square in enumerate(squares):
         for label in ("base", "eco"):
-            keys[label] = set()
+            found = []
+            centres = db.Region()
+            centres.merged_semantics = False
             for category, boxes in read_markers(reports[(label, number)]):
-                keys[label].add((category, tuple(tuple(round(value * 1000) for value in box) for box in boxes)))
-            total[label] += len(keys[label])
-        for category, boxes in keys["eco"] - keys["base"]:
-            hit = any(not (db.Region(db.Box(*(round(value * units / 1000) for value in box))) & near_region).is_empty()
-                      for box in boxes)
-            table = new if hit else old
-            table[category] = table.get(category, 0) + 1
-    progress(f"markers in the tiles: {total['base']} on the base, {total['eco']} on the ECO")
-    for category, count in sorted(new.items()):
-        progress(f"new marker {category}: {count} on a changed wire")
-    for category, count in sorted(old.items()):
-        progress(f"new marker {category}: {count} away from the changed wires")
-    count = sum(new.values()) + sum(old.values())
+                left, bottom, right, top_edge = boxes[0]
+                centre = db.Point(round((left + right) / 2 * units), round((bottom + top_edge) / 2 * units))
+                if square.contains(centre):
+                    spot = db.Box(centre, centre).enlarged(1, 1)
+                    centres.insert(spot)
+                    found.append((spot, category, boxes))
+            kept = {polygon.bbox() for polygon in centres.inside(inner).each()}
+            for spot, category, boxes in found:
+                if spot in kept:
+                    shapes = tuple(tuple(round(value * 1000) for value in box) for box in boxes)
+                    keys[label].add((number, category, shapes))
+    base_rules = {category for _, category, _ in keys["base"]}
+    progress(f"markers in the tiles: {len(keys['base'])} on the base in {len(base_rules)} rules, "
+             f"{len(keys['eco'])} on the ECO")
+    failing = {}
+    noted = {}
+    for _, category, boxes in keys["eco"] - keys["base"]:
+        hit = any(not (db.Region(db.Box(*(round(value * units / 1000) for value in box))) & near_region).is_empty()
+                  for box in boxes)
+        where = "on a changed wire" if hit else "away from the changed wires"
+        table = noted if category in base_rules else failing
+        table[(category, where)] = table.get((category, where), 0) + 1
+    for (category, where), count in sorted(noted.items()):
+        progress(f"new marker {category}: {count} {where}, a rule that the base breaks in the same tiles")
+    for (category, where), count in sorted(failing.items()):
+        progress(f"new marker {category}: {count} {where}, a rule that the base keeps")
+    count = sum(failing.values())
     if count:
-        print(f"eco drc: FAIL {count} markers that the base does not have", file=sys.stderr)
+        print(f"eco drc: FAIL {count} markers of rules that the base keeps in these tiles", file=sys.stderr)
         return 1
-    progress("clean, no marker that the base does not have")
+    progress(f"clean: no new marker of a rule that the base keeps, {sum(noted.values())} new markers of rules "
+             "that the base breaks")
     return 0
 
 

@@ -52,3 +52,11 @@ max = 0
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# The patch takes 108 nets off their wires: 74 new nets of the change and
+# 34 nets of the base that it taps, moves or unties. The router then moves
+# some neighbours out of the way (27 on the ECO's routing), so the plan
+# expects at most 150 rerouted nets in all.
+[[goal]]
+figure = "nets_rerouted"
+max = 150

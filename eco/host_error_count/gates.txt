@@ -35,7 +35,7 @@ use spare_28_nor0 nor hec_next0 A=_019147_ B=hec_stay0                          
 use spare_28_aoi0 aoi hec_carry1 A1=hec_carry_n0 A2=hec_carry_n0 B=hec_count_n0   # carry into bit 1
 use spare_28_xor0 xor hec_stay1 A=hec_count_n1 B=hec_carry1                    # bit 1 keeps its value
 use spare_28_nor1 nor hec_next1 A=_019147_ B=hec_stay1                           # bit 1 next, cleared in reset
-use spare_28_oai220 oai22 hec_full01_near A1=hec_count_n0 A2=hec_count_n1 B1=1 B2=1   # bits 0 and 1 both set
+use spare_28_oai220 oai22 hec_full01_near A1=hec_count_n0 A2=hec_count_n1 B1=hec_count_n0 B2=hec_count_n1   # bits 0 and 1 both set
 use spare_28_bufx40 bufx4 hec_full01 A=hec_full01_near                       # bits 0 and 1 both set
 use spare_28_flop0 flop hec_count_n0 D=hec_next0 CLK=clknet_leaf_122_clk SE=net46659 SI=hec_chain3   # count bit 0
 use spare_28_flop1 flop hec_count_n1 D=hec_next1 CLK=clknet_leaf_122_clk SE=net46659 SI=hec_count_n0   # count bit 1
@@ -48,7 +48,7 @@ use spare_04_nor0 nor hec_next2 A=_019147_ B=hec_stay2                          
 use spare_04_aoi0 aoi hec_carry3 A1=hec_carry_n2 A2=hec_carry_n2 B=hec_count_n2   # carry into bit 3
 use spare_04_xor0 xor hec_stay3 A=hec_count_n3 B=hec_carry3                    # bit 3 keeps its value
 use spare_04_nor1 nor hec_next3 A=_019147_ B=hec_stay3                           # bit 3 next, cleared in reset
-use spare_04_oai220 oai22 hec_full23_near A1=hec_count_n2 A2=hec_count_n3 B1=1 B2=1   # bits 2 and 3 both set
+use spare_04_oai220 oai22 hec_full23_near A1=hec_count_n2 A2=hec_count_n3 B1=hec_count_n2 B2=hec_count_n3   # bits 2 and 3 both set
 use spare_04_bufx40 bufx4 hec_full23 A=hec_full23_near                       # bits 2 and 3 both set
 use spare_04_flop0 flop hec_count_n2 D=hec_next2 CLK=clknet_leaf_106_clk SE=net46733 SI=hec_chain5   # count bit 2
 use spare_04_flop1 flop hec_count_n3 D=hec_next3 CLK=clknet_leaf_106_clk SE=net46733 SI=hec_count_n2   # count bit 3
@@ -61,7 +61,7 @@ use spare_05_nor0 nor hec_next4 A=_019147_ B=hec_stay4                          
 use spare_05_aoi0 aoi hec_carry5 A1=hec_carry_n4 A2=hec_carry_n4 B=hec_count_n4   # carry into bit 5
 use spare_05_xor0 xor hec_stay5 A=hec_count_n5 B=hec_carry5                    # bit 5 keeps its value
 use spare_05_nor1 nor hec_next5 A=_019147_ B=hec_stay5                           # bit 5 next, cleared in reset
-use spare_05_oai220 oai22 hec_full45_near A1=hec_count_n4 A2=hec_count_n5 B1=1 B2=1   # bits 4 and 5 both set
+use spare_05_oai220 oai22 hec_full45_near A1=hec_count_n4 A2=hec_count_n5 B1=hec_count_n4 B2=hec_count_n5   # bits 4 and 5 both set
 use spare_05_bufx40 bufx4 hec_full45 A=hec_full45_near                       # bits 4 and 5 both set
 use spare_05_flop0 flop hec_count_n4 D=hec_next4 CLK=clknet_leaf_185_clk SE=net46924 SI=hec_chain7   # count bit 4
 use spare_05_flop1 flop hec_count_n5 D=hec_next5 CLK=clknet_leaf_185_clk SE=net46924 SI=hec_count_n4   # count bit 5
@@ -74,7 +74,7 @@ use spare_17_nor0 nor hec_next6 A=_019147_ B=hec_stay6                          
 use spare_17_aoi0 aoi hec_carry7 A1=hec_carry_n6 A2=hec_carry_n6 B=hec_count_n6   # carry into bit 7
 use spare_17_xor0 xor hec_stay7 A=hec_count_n7 B=hec_carry7                    # bit 7 keeps its value
 use spare_17_nor1 nor hec_next7 A=_019147_ B=hec_stay7                           # bit 7 next, cleared in reset
-use spare_17_oai220 oai22 hec_full67_near A1=hec_count_n6 A2=hec_count_n7 B1=1 B2=1   # bits 6 and 7 both set
+use spare_17_oai220 oai22 hec_full67_near A1=hec_count_n6 A2=hec_count_n7 B1=hec_count_n6 B2=hec_count_n7   # bits 6 and 7 both set
 use spare_17_bufx40 bufx4 hec_full67 A=hec_full67_near                       # bits 6 and 7 both set
 use spare_17_flop0 flop hec_count_n6 D=hec_next6 CLK=clknet_leaf_127_clk SE=net48955 SI=_001290_   # count bit 6
 use spare_17_flop1 flop hec_count_n7 D=hec_next7 CLK=clknet_leaf_127_clk SE=net48955 SI=hec_count_n6   # count bit 7
