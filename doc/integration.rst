@@ -16,6 +16,20 @@ the run that measured them. Run signoff-a97a59b is the whole sign-off run
 of release 1.5 (commit a97a59b), made by ``make signoff`` in a clean clone,
 and the committed views come from its layout.
 
+Release 1.6 is release 1.5 with one metal-only ECO, the host error count
+of the status register (interface document, Host errors). Its cells,
+placement, fill, pins, outline and layers V7 to M9 are those of release
+1.5, so a chip taped out with 1.5 takes 1.6 by new masks of M1 to M7 and
+V1 to V6 alone. Its views are in ``views/release-1.6``. Its abstract
+(``rre.lef``) and test description (``rre_test.txt``) equal those of 1.5.
+The timing models differ by the new paths and by small changes of the
+extracted parasitics, the scan description by the eight count flops on
+chain 4, and the constraints by the clock reference pin and the mean
+clock arrival (280.7 ps at the slow corner against 280.0). Run RUN16 is
+the whole sign-off run of release 1.6 (configuration
+``signoff/rre.host_error_count.toml``); the figures below are release
+1.5's unless they name it.
+
 Hand-off views
 --------------
 
@@ -615,6 +629,14 @@ through all 8 chains on the final netlist of run signoff-a97a59b. The
 132 spare flip-flops are on no chain (see Spare cells and metal-only
 ECOs).
 
+In release 1.6 the eight flops of the host error count join chain 4
+between ``u_core.u_drain.follow_tag[5]`` and ``follow_tag[2]``, so the
+block has 15,096 scan flops and chain 4 holds 1,894, still returning its
+bits true (``views/release-1.6/rre_scan.txt``). Patterns of release 1.5
+do not fit chain 4 of release 1.6: regenerate them from the 1.6 netlist.
+The scan shift script passed through all 8 chains of the 1.6 netlist in
+run RUN16, and 124 spare flip-flops stay off the chains.
+
 ``scan_en`` is a constant in each mode of the block's constraints: 0 in
 ``func`` and ``mbist`` and 1 in ``shift``. The switch between shift and
 capture is therefore not timed inside the block. Change ``scan_en`` with
@@ -709,6 +731,19 @@ place and the fill. You make one in four steps:
    for the spare flip-flops, with its reason. A functional fix also
    needs the new RTL synthesized as ``files.synth``, so that ``equiv``
    compares against it.
+
+For a functional change, ``make eco`` does steps 1 to 3 from files that
+stand under ``eco/NAME``: the base commit, the RTL and bench patches that
+it applies to a copy and synthesizes (the configuration's
+``files.synth``), and a gate description, one spare a line, from which
+``scripts/eco_patch.py`` writes the patch. It stops when an input of the
+base differs from the base commit's, and ``make eco-drc`` runs the flow's
+DRC deck on the tiles around the changed wires against the same tiles of
+the base. Release 1.6 was made so, with its own configuration
+``signoff/rre.host_error_count.toml``. It uses 66 logic spares and 8
+flip-flops in groups 03, 04, 05, 15, 16, 17, 28 and 29 (runs/eco-host-error-count.rst)
+and leaves 1,114 spares free, so ``make spare-inventory`` on its final DEF
+gives the next ECO's nearest free spares.
 
 A dry run on the layout of release 1.5 put ``spare_29_buf0`` into a net
 off the critical paths (``eco/dry_run.patch``). The stage took 98 s, and

@@ -33,7 +33,7 @@ set_timing_derate -late 1.10 -cell_delay $macros
 # at this corner, with the clocks propagated through the built tree.
 set_propagated_clock [all_clocks]
 # clk: mean 224.6 ps, this pin 0.00 ps from it
-set clk_outside [list -clock clk -reference_pin [get_pins {u_core.u_scheduler.done_map[60]$_DFFE_PP_/CLK}]]
+set clk_outside [list -clock clk -reference_pin [get_pins {u_core.u_tag_state.issued[103]$_DFFE_PP_/CLK}]]
 # tck: mean 111.1 ps, this pin 0.00 ps from it
 set tck_outside [list -clock tck -reference_pin [get_pins {u_tap.status_shift[10]$_DFFE_PN0P_/CLK}]]
 

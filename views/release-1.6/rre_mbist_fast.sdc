@@ -34,7 +34,7 @@ set_timing_derate -late 1.10 -cell_delay $macros
 # at this corner, with the clocks propagated through the built tree.
 set_propagated_clock [all_clocks]
 # clk: mean 195.4 ps, this pin 0.00 ps from it
-set clk_outside [list -clock clk -reference_pin [get_pins {u_core.u_drain.outstanding[6]$_DFF_P_/CLK}]]
+set clk_outside [list -clock clk -reference_pin [get_pins {u_core.u_rob.u_rob_bank3.g_entry[0].data[48]$_DFF_P_/CLK}]]
 # tck: mean 96.9 ps, this pin 0.01 ps from it
 set tck_outside [list -clock tck -reference_pin [get_pins {u_tap.status_shift[3]$_DFFE_PN0P_/CLK}]]
 
