@@ -10,6 +10,18 @@ Each one prints its progress, ends with PASS or FAIL, and exits non-zero
 when a target is missed or when it cannot run (a missing file, a crash, a
 time-out or a line that it cannot read).
 
+Two more scripts serve a functional ECO in metal. ``scripts/eco_patch.py``
+(``make eco-patch``) writes the metal patch from a gate description, one
+spare a line, and stops on an unknown spare, a spare used twice or
+already in use in the layout, a wrong kind, a missing or extra input, a
+net that nothing drives or that drives nothing. ``scripts/eco_drc.py``
+(``make eco-drc``) runs the flow's DRC deck on 20 um tiles of the windows
+1.5 um around every wire whose route differs from the base, on the ECO
+and on the same tiles of the base, and fails on a marker of a rule that
+the base keeps in those tiles. It lists the new markers of rules that
+the base's own routing breaks there too (the deck marks every V5 via of
+the router under V5.M6.AUX.2), since sign-off passes those on the base.
+
 Running the scripts
 -------------------
 
@@ -535,6 +547,15 @@ Each script was run once on a bad input from ``tests/scripts_fail/``.
    * - layout metrics at the floorplan
      - ``metrics_floorplan_taps.def``
      - the same five cells with two taps, given as a floorplan database
+   * - ECO patch writer
+     - ``eco_unknown_spare.txt``, ``eco_spare_twice.txt``,
+       ``eco_wrong_kind.txt``, ``eco_spare_in_use.txt``
+     - group 99, one spare for two gates, a NAND2 taken as an inverter,
+       and a spare that the release 1.6 layout uses (``make
+       eco-patch-fail``)
+   * - DRC of an ECO's changed wires
+     - ``tests/faults/eco_drc_sliver.py`` on the ECO's GDS
+     - a 10 nm M2 square 40 nm beside ``hec_carry4``
 
 ``tools/scan_shift.sh tests/scripts_fail/scan_enable_cut.v`` printed::
 
@@ -578,3 +599,20 @@ SCRIPTS_FLOORPLAN_ODB=tests/scripts_fail/metrics_floorplan_taps.def``
 stopped with the script's error that the file holds 2 taps, so it is not
 a floorplan database, and printed ``metrics: FAIL, exit 1``.
 
+``make eco-patch-fail`` printed::
+
+   eco patch: FAIL tests/scripts_fail/eco_unknown_spare.txt:2: unknown spare spare_99_inv0
+   eco patch: FAIL tests/scripts_fail/eco_spare_twice.txt:3: spare spare_15_inv0 already used at tests/scripts_fail/eco_spare_twice.txt:2
+   eco patch: FAIL tests/scripts_fail/eco_wrong_kind.txt:2: spare_15_nand0 is a NAND2xp5_ASAP7_75t_R, not of kind inv (INVx1)
+   eco patch: FAIL tests/scripts_fail/eco_spare_in_use.txt:3: spare spare_16_inv0 is already used in the layout (input A on hec_hold; output Y on hec_count_up with 2 other pins)
+   ECO: the patch writer stopped on each of 4 bad descriptions
+
+``scripts/eco_drc.py`` on the ECO's GDS with the sliver of
+``tests/faults/eco_drc_sliver.py``, on the ECO's layout before its
+tie-highs were taken out, printed::
+
+   eco drc: new marker M4.S.5: 40 away from the changed wires, a rule that the base breaks in the same tiles
+   eco drc: new marker M5.S.5: 6 away from the changed wires, a rule that the base breaks in the same tiles
+   eco drc: new marker V5.M6.AUX.2: 155 on a changed wire, a rule that the base breaks in the same tiles
+   eco drc: new marker M2.W.1: 1 on a changed wire, a rule that the base keeps
+   eco drc: FAIL 1 markers of rules that the base keeps in these tiles
