@@ -25,7 +25,7 @@ V1 to V6 alone. Its views are in ``views/release-1.6``. Its abstract
 The timing models differ by the new paths and by small changes of the
 extracted parasitics, the scan description by the eight count flops on
 chain 4, and the constraints by the clock reference pin and the mean
-clock arrival (280.7 ps at the slow corner against 280.0). Run RUN16 is
+clock arrival (280.7 ps at the slow corner against 280.0). Run signoff-eco-fb43588 is
 the whole sign-off run of release 1.6 (configuration
 ``signoff/rre.host_error_count.toml``); the figures below are release
 1.5's unless they name it.
@@ -635,7 +635,7 @@ block has 15,096 scan flops and chain 4 holds 1,894, still returning its
 bits true (``views/release-1.6/rre_scan.txt``). Patterns of release 1.5
 do not fit chain 4 of release 1.6: regenerate them from the 1.6 netlist.
 The scan shift script passed through all 8 chains of the 1.6 netlist in
-run RUN16, and 124 spare flip-flops stay off the chains.
+run signoff-eco-fb43588, and 124 spare flip-flops stay off the chains.
 
 ``scan_en`` is a constant in each mode of the block's constraints: 0 in
 ``func`` and ``mbist`` and 1 in ``shift``. The switch between shift and

@@ -1,6 +1,59 @@
 Release notes
 =============
 
+Pinios-RRE 1.6
+--------------
+
+Release 1.6 of ``rre`` is commit fb43588 of the main branch. It is release
+1.5 with one functional change made in metal alone: status register 0x02
+counts in bits [39:32] the R beats that the host answers with SLVERR or
+DECERR, saturating at 255 (interface document, Host errors). Its cells,
+placement, fill, pins, outline and the supply layers V7 to M9 are those
+of release 1.5, so a chip that carries 1.5 takes 1.6 with new masks of M1
+to M7 and V1 to V6. The RTL of 1.5 stays in ``rtl/`` and the change
+stands as patches under ``eco/host_error_count``, which ``make eco``
+applies to a copy after it has checked that every input of the base
+equals that of commit a97a59b.
+
+``make signoff`` in a clean clone of the release commit rebuilt release
+1.5 and ran its configuration (run signoff-fb43588), then built the ECO and ran its
+own configuration, ``signoff/rre.host_error_count.toml`` (run signoff-eco-fb43588).
+Both ended in SIGNOFF PASS (30 and 31 checks passed), and the project's
+scan, reset, power ratio and metrics scripts passed on both, with the
+spare inventory of the ECO's layout and the patch writer's failing
+inputs. The ECO's ``frozen`` kept the placement, base layers, pins, pin
+order, outline and clock tree of release 1.5 (the eight count flops'
+clock pins excepted), with no cell added, removed, resized or moved and
+135 nets rerouted, and its ``equiv`` proved the routed ECO against the
+resynthesized RTL. ``signoff run --release`` on the ECO's configuration had not ended when this was written. The runs are recorded in
+runs/signoff-fb43588.rst and runs/eco-host-error-count.rst and in
+runs/signoff.csv.
+
+Changes since 1.5
+~~~~~~~~~~~~~~~~~
+
+- Status bits [39:32]: the host error count, cleared by ``rst_n`` only.
+  A status read that races errored beats returns every beat accepted up
+  to two cycles after the read's handshake; with the intake idle the cut
+  is exact there (interface document, Where requests meet).
+- The change uses 66 logic spares and 8 spare flip-flops in eight groups
+  (microarchitecture document, Host error count). It taps nets of
+  release 1.5 (the fill's ``error_valid``, the intake's reset, the
+  read-back register's load, status select and old inputs, four clock
+  leaves, four scan-enable buffers and one chain net) and moves nine
+  pins: ``readback[39:32]``/D and one scan input. The count flops are clocked from the nearest ungated register
+  leaves and scanned on chain 4, which grows to 1,894 flops. 1,114 spares
+  stay free.
+- Hand-off views in ``views/release-1.6``: the abstract and the test
+  description are those of 1.5; the timing models, the scan description
+  and the constraints (clock reference pin, mean arrival) differ.
+- The testbench (in the ECO's patch) checks the count against its model
+  in every status read-back, with a directed test of the cut, saturation,
+  reset in traffic and the memory test. The design's own bench now
+  catches the drain's late ``written_same`` (control mutant 108) in
+  every run, through the latency run's timing of a late second beat, and
+  asserts at the ports that no AR passes an earlier fetch of its QP.
+
 Pinios-RRE 1.5
 --------------
 

@@ -558,3 +558,30 @@ with the layout estimate of synthesis in the notes.
      - not measured
      - IR drop 2.41% and 2.48% with the bump nearest each rail's worst pin
        left out, so ir failed on both rails (a planning figure).
+   * - `eco-host-error-count <eco-host-error-count.rst>`_
+     - 2026-12-25
+     - 5c5b48b
+     - metal-only ECO of release 1.6 on the release 1.5 layout, flow
+       timing
+     - +56.0 ps (new paths)
+     - 0
+     - +32.2 ps (fast, new paths)
+     - 0 (routed)
+     - none new of the base's kept rules
+     - 66 logic spares and 8 flops used, 135 nets rerouted
+     - Three placements of the gates: -675.2, -251.4 and +55.8 ps on the
+       new paths; the tie-highs on the pair gates were taken out after
+       frozen counted them as cells added.
+   * - `signoff-fb43588 <signoff-fb43588.rst>`_
+     - 2026-12-25
+     - fb43588
+     - whole sign-off runs of a clean clone: release 1.5 and its ECO
+       (release 1.6)
+     - +33.8 / +33.7 ps
+     - 0
+     - +11.8 ps (fast)
+     - 0 (routed)
+     - clean
+     - 57.3% after routing, 67,726 placed cells
+     - SIGNOFF PASS, 30 and 31 checks. ECO frozen 11 of 11, 0 cells
+       changed, 135 nets rerouted; every own script passes on both.

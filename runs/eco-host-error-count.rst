@@ -146,10 +146,95 @@ DRC of the changed wires
 
 Sign-off's DRC reads a sample of windows, which need not hold the ECO's.
 ``make eco-drc`` (``scripts/eco_drc.py``) runs the flow's DRC deck on the
-windows 1.5 um around every wire of the 142 nets whose wiring differs from
-the base (3,992 um2 in 28 tiles of 20 um), on the ECO and on the same
-tiles of release 1.5, and fails on a marker of a rule that the base keeps
-there. The deck marks every V5 via of the router's own routing under
-V5.M6.AUX.2, so the base's tiles already hold thousands of its markers.
-It was seen to fail on a planted 10 nm M2 square beside ``hec_carry4``
-(M2.W.1), which is also a release fault of the ECO's configuration.
+windows 1.5 um around every wire of the 135 nets whose wiring differs from
+the base (74 of them new; 4,209 um2 in 28 tiles of 20 um), on the ECO and
+on the same tiles of release 1.5, and fails on a marker of a rule that the
+base keeps there. In ``make signoff`` of commit fb43588 it printed::
+
+   eco drc: markers in the tiles: 22213 on the base in 10 rules, 22364 on the ECO
+   eco drc: new marker M4.S.5: 44 away from the changed wires, a rule that the base breaks in the same tiles
+   eco drc: new marker M5.S.5: 10 away from the changed wires, a rule that the base breaks in the same tiles
+   eco drc: new marker V5.M6.AUX.2: 166 on a changed wire, a rule that the base breaks in the same tiles
+   eco drc: clean: no new marker of a rule that the base keeps, 220 new markers of rules that the base breaks
+
+The deck marks every V5 via of the router's own routing under
+V5.M6.AUX.2 (the base's tiles hold thousands of its markers, and sign-off
+passes them), so the 166 on the ECO's new V5 vias are of that kind; the
+54 spacing markers of M4.S.5 and M5.S.5 lie more than 1 um from any
+changed wire. The check was seen to fail on a planted 10 nm M2 square
+beside ``hec_carry4`` (M2.W.1), which is also a release fault of the
+ECO's configuration. Sign-off's own ``drc`` read 88 of the die's 440
+windows in run signoff-eco-fb43588 and passed.
+
+Sign-off
+--------
+
+Run signoff-eco-fb43588 (``make signoff`` of a clean clone of commit
+fb43588, runs/signoff-fb43588.rst) ended in SIGNOFF PASS with 31 checks.
+Its ``frozen`` check printed::
+
+   PASS  frozen       11 of 11 items passed
+           note: clock_tree: frozen.except allows 8 changes
+
+with placement, base layers, pins, pin order, outline, clock tree and
+the layers V7, M8, V8 and M9 at 0 changes each and every ``except`` name
+matched, and figures ``cells_added`` 0, ``cells_removed`` 0,
+``cells_resized`` 0, ``cells_moved`` 0 and ``nets_rerouted`` 135.
+``equiv`` proved the routed ECO against the resynthesized RTL (6 of 6),
+``slack`` passed all 63 items with +33.7 ps of setup at the slow corner
+and +11.8 ps of hold at the fast one (the base's paths), and ``gatesim``
+passed the patched bench, the memory test and the TAP runs among it, on
+the synthesized and the final netlist.
+
+Run times
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+   * - check of the base's inputs, patched copy, synthesis of the copy
+     - about 1 min
+   * - patch writer
+     - 5 s
+   * - metal-only ECO stage (global and detailed route 4.4 s), final
+       report, GDS and route check
+     - about 2 min
+   * - DRC of the changed wires, 56 deck runs, 8 at once
+     - about 12 min
+   * - hand-off views of release 1.6
+     - about 15 min
+   * - whole sign-off run of the ECO
+     - about 50 min
+
+Steps that needed a hand
+------------------------
+
+- The placement of the gates took three routed layouts and the flow's
+  timing of each (table above); the groups were chosen by reading the
+  failing paths, not by a script.
+- The first bench change compared a case file of the base, because the
+  testbench opens ``tests/cases/`` of the working folder; the ECO's bench
+  reads its copy's case files now.
+- The ECO's reference model had to take the errored beats of the fetches
+  before an idle-status record, after the base's bench gained the
+  status-after-READs case.
+- The flow's DRC deck writes a relative report path beside its GDS and
+  exits 0 when it cannot; the script gives it absolute paths and fails on
+  an ERROR line.
+- Sign-off's ``frozen`` counted the four tie-high spares as cells added,
+  since their outputs had no net in the base; the pair gates were
+  rewired without them.
+
+Not checked
+-----------
+
+- A counter that counted ``axi_rvalid`` without ``axi_rready`` is not
+  caught by any run, since the drain's back-off keeps ``axi_rready`` high
+  under every legal beat, and no formal check of that clause was made.
+- The flow's DRC deck's markers of V5.M6.AUX.2, M4.S.5 and M5.S.5 that
+  the ECO adds are not judged, because the base breaks the same rules in
+  the same tiles and sign-off passes them.
+- The gate-level patch was written by hand from the RTL's function; only
+  the equivalence proof and the bench on the netlists tie it to the RTL.

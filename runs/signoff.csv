@@ -25,3 +25,29 @@ rre,sustained_latency_margin_ns,0.6
 rre,synth_cells,58024
 rre,timed_endpoints,97761
 rre,wire_length_um,822785
+rre.host_error_count,bench_idle_head_latency_cycles,12
+rre.host_error_count,bench_port_blocking_beats_per_cycle,0.6481
+rre.host_error_count,bench_port_blocking_hold_cycles,0
+rre.host_error_count,bench_resident_4k_cycles,136
+rre.host_error_count,bench_sustained_beats_per_cycle,0.9755
+rre.host_error_count,bench_sustained_host_latency_ns,700.6
+rre.host_error_count,bench_sustained_start_ns,2944
+rre.host_error_count,bench_sustained_stop_ns,6716
+rre.host_error_count,bench_tags,96
+rre.host_error_count,bench_virus_beats_per_cycle,0.9917
+rre.host_error_count,bench_virus_start_ns,2129.3
+rre.host_error_count,bench_virus_stop_ns,22318
+rre.host_error_count,cell_area_um2,11060.5
+rre.host_error_count,core_area_um2,41539.3
+rre.host_error_count,die_area_um2,42691.3
+rre.host_error_count,excepted_endpoints,312
+rre.host_error_count,exceptions,27
+rre.host_error_count,hold_slack_ns,0.011822
+rre.host_error_count,max_delays_ns,0.943
+rre.host_error_count,period_ns,0.943
+rre.host_error_count,power_mw,74.7991
+rre.host_error_count,setup_slack_ns,0.033675
+rre.host_error_count,sustained_latency_margin_ns,0.6
+rre.host_error_count,synth_cells,58501
+rre.host_error_count,timed_endpoints,97809
+rre.host_error_count,wire_length_um,824426

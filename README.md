@@ -12,6 +12,27 @@ of each release in [doc/release_notes.rst](doc/release_notes.rst).
 
 ![Routed layout of rre, M1 to M7 (release 1.5, commit a97a59b)](runs/layout-final.png)
 
+**Release 1.6** is commit fb43588, a metal-only ECO on release 1.5: the
+status register counts the host's SLVERR and DECERR beats in bits [39:32]
+(interface document, Host errors), built from 66 spare gates and 8 spare
+flip-flops of release 1.5 with its cells, placement, fill, pins, outline
+and supply layers unchanged ([runs/eco-host-error-count.rst](runs/eco-host-error-count.rst),
+[runs/eco-host-error-count.png](runs/eco-host-error-count.png)). The
+release 1.5 RTL, scripts and flow stay as they were, so that make
+rebuilds the base exactly, and the change stands as patches under
+`eco/host_error_count/` that `make eco` applies to a copy once it has
+checked that every input of the base equals that of commit a97a59b.
+`make signoff` in a clean clone of commit fb43588 rebuilt the base and
+ran its configuration (run signoff-fb43588), then built the ECO and ran
+`signoff/rre.host_error_count.toml` (run signoff-eco-fb43588). Both ended in SIGNOFF PASS (30 and 31 checks passed; the ECO's
+`frozen` kept placement, base layers, pins, pin order, outline and clock
+tree, with 0 cells added, removed, resized or moved and 135 nets
+rerouted, and its `equiv` proved the routed ECO against the resynthesized
+RTL), and the project's scripts passed on both (runs/signoff-fb43588.rst).
+`signoff run signoff/rre.host_error_count.toml --release` on the same build had not ended when this was written. Its views
+are in `views/release-1.6` (the abstract and the test description equal
+release 1.5's). 1,114 spares stay free.
+
 **Release 1.5** is commit a97a59b. Its run, signoff-a97a59b, was made by
 `make signoff` in a clean clone of that commit and is recorded in
 runs/signoff.csv and [runs/signoff-a97a59b.rst](runs/signoff-a97a59b.rst).
@@ -54,6 +75,28 @@ the fault that is planted only there (the power ratio runs swapped),
 also ended in SIGNOFF PASS (31 passed; faults 21 of 21, record 28 of 28).
 CI (`.ci/run` in a clean clone with an empty HOME) passed 9 of 9 on
 commit 385f894, whose later commits change documents only.
+
+**Release 1.6: signed off as above.** Run signoff-fb43588 signed release
+1.5 off again from the release 1.6 checkout, with the same figures, and
+run signoff-eco-fb43588 signed off the ECO. CI passed 10 of 10 on commit
+fb43588, with the release 1.6 bench on the patched copy. Release 1.6
+differs from the table below in these figures (run signoff-eco-fb43588,
+and the project's scripts in the same `make signoff`):
+
+| Target | Limit | Release 1.6 |
+|---|---|---|
+| setup slack, all modes, slow corner | at least 0 | +33.7 ps (new logic: +56.0 ps, flow timing) |
+| hold slack, all modes, fast corner | at least 0 | +11.8 ps (new logic: +32.2 ps, flow timing) |
+| static IR drop at the virus power | at most 2.4% | 2.00% |
+| power at the virus workload | | 74.80 mW |
+| cells added, removed, resized or moved against release 1.5 | none | 0, 0, 0, 0 (frozen) |
+| nets rerouted | at most 150 (the plan) | 135 |
+| scan chains, shift through each | 8 | 8 chains, 15,096 flops (chain 4: 1,894), all shift |
+| clock insertion, slow | at most 350 ps | 322.9 ps (metrics script) |
+| virus against sustained standard-cell power | at least 1.15 | 1.160 |
+| synthesized cells (sign-off's count) | | 58,501 |
+| spares in use, free | | 74 (8.1 um2), 1,114 free |
+| DRC deck on the changed wires | no new marker of a rule that the base keeps | none (220 of rules that the base breaks, see below) |
 
 | Target | Limit | Measured |
 |---|---|---|
@@ -128,6 +171,13 @@ inventory and counted in their own class; the clock insertion aim of
 325 ps at the slow corner (322.3 ps, two attempts, runs/spares-and-clock.rst);
 the metal-only ECO stage and its sign-off configuration, with a dry run
 that passed and a probe that fails `frozen`; and the integration notes.
+For release 1.6: the host error count's plan and its review (design
+review R34 to R41), the RTL and bench patches, the gate description and
+the patch writer that checks it against the layout, the routed ECO with
+its DRC of the changed wires, its own sign-off configuration with its
+goals on the frozen figures, the hand-off views, the run record and the
+integration notes; and the design's own bench now catches control
+mutant 108 in every run.
 
 Open: nothing is listed in signoff/pending.
 
@@ -155,24 +205,44 @@ Weaknesses found and not yet mended:
   over the block must be connected (power and IR drop document). The
   cluster could be spread by standing each macro branch's buffers along
   its wire.
-- Every logic cell lies within 34.1 um of a free spare of each type; a
-  fix that needs more spares than the two to four groups around its
-  unit must reach farther. A fix that clocks a spare flip-flop changes
-  the clock tree and needs the `except` entry of the ECO configuration,
-  and the spare flip-flops are on no scan chain. The DRC deck of the
-  ECO dry run ran on sign-off's sample of windows, and whether it held
-  the ECO's window was not checked.
+- Every logic cell of release 1.5 lies within 34.1 um of a free spare of
+  each type; a fix that needs more spares than the two to four groups
+  around its unit must reach farther, as the host error count did (eight
+  groups, with its read-back gates 19 to 33 um from the read-back
+  register and its decision 76 um from the fill's error source). A fix
+  that clocks a spare flip-flop changes the clock tree and needs an
+  `except` entry in its configuration.
+- The flow's DRC deck marks every V5 via of the router's own routing
+  under V5.M6.AUX.2 and some M4 and M5 runs under M4.S.5 and M5.S.5, rules
+  that the base breaks thousands of times in the same tiles and that
+  sign-off passes. The DRC of the changed wires therefore fails only on
+  new markers of the rules that the base keeps there, and lists the others
+  (166 V5.M6.AUX.2 markers on the ECO's new V5 vias and 54 of M4.S.5
+  and M5.S.5 away from its wires, in make signoff of commit fb43588).
+- The new logic's least setup slack is 56.0 ps at `readback[38]`, whose
+  count bit runs from an INVx1 over 95 um, and its least hold slack 32.2 ps
+  on the count flops' scan inputs (flow timing). The new loads raise the
+  slew of the intake's reset net from 116 to 254 ps against 320 ps.
+- The release 1.6 bench cannot hold `axi_rready` low under a beat: the
+  drain's back-off keeps it high under every legal beat, so a counter
+  that counted `axi_rvalid` without `axi_rready` survives every run (a
+  hand-made mutant of the ECO's RTL), and no formal check of that clause
+  was made. A beat in the very first cycle after reset is not possible
+  either, since no fetch is out until `req_ready` rises; the bench tests
+  the earliest legal beat. The case files give the count only at records
+  that wait for an idle engine.
 - The power ratio is 1.161 against at least 1.15 (1.189 in release 1.3).
-- Two control mutants survive the design's own bench, which binds at a
-  release (18 of 20): mutant 108, the bank bit 1 of `current_bank`
-  inverted in the drain's `written_same`, and mutant 91, the follow
-  lookup. Mutant 108 was caught by release 1.3's random run through the
-  status read-back of an idle engine, and no case file catches it, since
-  a case file cannot list a status read-back after READs (the reference
-  model gives the status in request order). The sign-off configuration's
-  extra random draw (`+test=random +seed=11`, one of the three seeds of
-  2 to 22 that catch it, chosen for this mutant) catches it, so a run
-  without `--release` counts 19 of 20.
+- Control mutant 91, the follow lookup, survives the design's own bench
+  (19 of 20 in run signoff-fb43588). It is proved equal to the RTL at the drain's
+  outputs under two rules of the tag state. The bench asserts the second
+  rule's image at the ports (no AR passes an earlier fetch of its own QP,
+  seen to fire on a fetch issue that steps 512 bytes); the first rule
+  shows at the ports only as a packet out of order or wrong data, which
+  the bench already checks. Neither rule is proved on the tag state
+  itself, nor for links to the line of a zero-length READ, and the AR
+  order as list order was read from the RTL, not proved. Mutant 108 is
+  caught in every run by the latency run, which times a late second beat
+  to the 10 cycles of its path.
 - The drain's follow lookup after a skipped head is proved equal to the
   RTL at the drain's outputs only under two rules of the tag state that
   are not proved (`model/formal/follow_check.sh`, described in the
@@ -190,8 +260,9 @@ Weaknesses found and not yet mended:
   a bank, `axi_rready` no longer guards the buffers alone, and the R
   channel rests on the back-off (design review R26). The back-off fault
   `backoff_one_beat_late` is caught by the bank's read assertion.
-- The bench runs take about 45 s together, over the 40 s that keeps the
-  netlist runs and mutants fast.
+- The bench runs take about 45 s together on the base, over the 40 s that
+  keeps the netlist runs and mutants fast, and the release 1.6 bench's
+  `+test=errors` run grew from 0.24 to 1.04 s.
 - The plain hand-off constraints name a reference register picked as the
   sign-off tool's helper picks it in the layout tool, where the sign-off
   command leaves the SRAM clock pins out of the mean and can pick another
@@ -217,7 +288,8 @@ Python 3.11 with NumPy and matplotlib for the IR maps. Make `build/` a link to a
 | `make layout-place layout-check` | floorplan, grid, scan and placement, and the floorplan check |
 | `make layout-final` | clock tree, repair, routing, the routing ECO, fill and GDS |
 | `make equiv EQUIV_NETLIST=...` | equivalence of a netlist with the RTL |
-| `make signoff` | the whole sign-off run on the finished layout, then the project's own checks |
+| `make signoff` | release 1.5 and its whole sign-off run, then the ECO of release 1.6 and its own, each followed by the project's own checks (`make signoff-base`, `make signoff-eco`) |
+| `make eco` | the release 1.6 ECO: the check of the base's inputs against commit a97a59b, the patched copy and its synthesis, the metal patch, the routed ECO and the DRC of its changed wires |
 | `make handoff` | GDS, abstract, netlists, timing models and SPEF of each corner, constraints, scan and test descriptions and IR maps into `build/handoff/` |
 | `make ir-report` | IR maps, power by class and the run with one bump a rail left out, from the last sign-off run |
 | `make spare-inventory NEAR=instance` | the free spare cells nearest an instance (or `AT="x y"`), or every type with its largest distance |
@@ -237,10 +309,10 @@ Python 3.11 with NumPy and matplotlib for the IR maps. Make `build/` a link to a
 | `model/` | the Python reference model, the case generator and the Murphi models |
 | `constraints/` | timing constraints of the `func`, `shift` and `mbist` modes |
 | `flow/` | floorplan, grid, placement, spare cells, scan, clock tree, routing and ECO scripts |
-| `eco/` | the patches of the metal-only ECO dry run and of the probe that must fail |
+| `eco/` | the patches of the metal-only ECO dry run and of the probe that must fail, and under `eco/host_error_count/` the release 1.6 ECO: base commit, RTL and bench patches and the gate description |
 | `scripts/` | the floorplan check, pictures, bump sources, hand-off views and the project's own sign-off scripts |
 | `signoff/` | the sign-off configuration, the locked limits and the open items |
 | `doc/` | specification, interface, microarchitecture, integration notes, power and IR drop, design review, protocol models, own sign-off scripts |
-| `views/` | the committed hand-off views (abstract, timing models, scan and test descriptions), written by `make handoff` |
+| `views/` | the committed hand-off views of release 1.5 (abstract, timing models, constraints, scan and test descriptions), written by `make handoff`, and those of release 1.6 in `views/release-1.6/`, written by `make eco-handoff` |
 | `runs/` | the table of runs and a record of each |
 | `tools/` | everything that names the team's four tools |
