@@ -16,6 +16,14 @@ units and their shared rules are in the microarchitecture document. This
 document gives the clocks, resets, memories, budgets and floorplan, and
 derives the main sizes and margins.
 
+Release 1.6 adds one function to release 1.5 by a change in metal alone:
+the status register counts the R beats that the host answers with SLVERR
+or DECERR (interface document, Host errors, and the row on a status read
+racing errored beats in Where requests meet). Its RTL and its testbench
+additions stand as patches under ``eco/host_error_count``, applied to a
+copy of release 1.5's sources, and its gates are the spares of release
+1.5 (microarchitecture document, Host error count).
+
 Clocks and modes
 ----------------
 
@@ -594,8 +602,11 @@ Verification
 ------------
 
 The testbench is written from the interface document, not from the RTL,
-and checks every response against its own model of the engine. The
-locked runs and figures are:
+and checks every response against its own model of the engine. For
+release 1.6 its patched copy also checks the host error count in every
+status read-back against the window of the interface, and ``+test=errors``
+adds a directed cut test, both error kinds, saturation, reset in traffic,
+status writes and the memory test. The locked runs and figures are:
 
 .. list-table::
    :header-rows: 1

@@ -19,6 +19,59 @@ eight more than the base: ``host_error_count[7:0]``). That netlist is
 ``files.synth`` of the ECO's sign-off configuration,
 ``signoff/rre.host_error_count.toml``.
 
+Bench
+-----
+
+The bench patch adds to ``tb/rre_tb.sv`` a reference count of every
+accepted beat with ``axi_rresp`` 2 or 3, cleared by ``rst_n``, and holds
+bits [39:32] of every status read-back to the window of the interface:
+between the count at cycle *r* + 2 and the count before the read-back's
+beat leaves, and exactly the count at *r* + 2 with an idle intake. The
+check of the reserved bits moved from [63:32] to [63:40], since [39:32]
+now hold the count and are checked by the window. ``+test=errors`` gained
+a directed sequence: SLVERR among OKAY and DECERR among EXOKAY beats, one
+DECERR beat fetched once for each of two packets, 32 errored beats into
+one bank, the cut test with errored beats aimed at *r* - 2 to *r* + 4,
+writes to the status register and the other registers, a memory test,
+45 random reads with read-backs, 320 errored beats past 255 with
+read-backs on the way, and ``rst_n`` in traffic with errored beats right
+behind the reset. It took the run from 0.24 to 1.04 s. The ECO's model
+takes the errored beats of the fetches before each idle-status record, so
+its copy of ``status_idle.txt`` lists the count. The design and bench
+checks passed 14 of 14 and 16 of 16 on the patched RTL, and the rest of
+the bench is the base's.
+
+Hand-made mutants of the new RTL, each run on a scratch copy with the
+simulator:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - First failure, in ``+test=errors``
+   * - count without saturation
+     - 8 read, 255 expected, after the 320 beats
+   * - saturate at 254
+     - 254 read, 255 expected
+   * - count OKAY beats too
+     - 255 read, 52 expected
+   * - count DECERR only, SLVERR only
+     - 22 and 30 read, 52 expected
+   * - count ``axi_rvalid`` without ``axi_rready``
+     - survives every run (see Not checked)
+   * - no reset
+     - 255 read, 0 expected, after ``rst_n``
+   * - cleared by the memory test
+     - 0 read, 116 expected
+   * - read-back one bit up ([40:33])
+     - 104 read, 52 expected, and the reserved bits
+   * - bit 32 of the read-back held at 0
+     - 98 read, 99 expected, in the cut test
+   * - count one cycle late
+     - 95 read, 96 expected, in the cut test
+   * - read-back takes the count one cycle late
+     - 100 read, 99 expected, in the cut test
+
 Placement of the gates
 ----------------------
 

@@ -277,7 +277,8 @@ team's synthesis, place-and-route, simulation and equivalence tools (see
 their versions), OpenROAD-flow-scripts with its ASAP7 platform in
 `$FLOW_HOME`, Verilator, Yosys, OpenROAD and KLayout, rumur for the
 Murphi models, SymbiYosys with Yices for the follow lookup proof, and
-Python 3.11 with NumPy and matplotlib for the IR maps. Make `build/` a link to a folder with room for the layout
+Python 3.11 with NumPy and matplotlib for the IR maps, and a Python with
+KLayout's module in `$PYTHON_EXE` for the DRC of an ECO's changed wires. Make `build/` a link to a folder with room for the layout
 (about 10 GB), for example under `/var/cache`.
 
 | Command | What it does |
