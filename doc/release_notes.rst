@@ -25,7 +25,7 @@ inputs. The ECO's ``frozen`` kept the placement, base layers, pins, pin
 order, outline and clock tree of release 1.5 (the eight count flops'
 clock pins excepted), with no cell added, removed, resized or moved and
 135 nets rerouted, and its ``equiv`` proved the routed ECO against the
-resynthesized RTL. ``signoff run --release`` on the ECO's configuration had not ended when this was written. The runs are recorded in
+resynthesized RTL. ``signoff run --release`` on the ECO's configuration, with signoff/pending empty, then ended in SIGNOFF PASS (32 checks; faults 22 of 22 with the power ratio runs swapped and an M2 sliver beside an ECO wire, which are planted only at a release; record 28 of 28). The runs are recorded in
 runs/signoff-fb43588.rst and runs/eco-host-error-count.rst and in
 runs/signoff.csv.
 

@@ -585,3 +585,4 @@ with the layout estimate of synthesis in the notes.
      - 57.3% after routing, 67,726 placed cells
      - SIGNOFF PASS, 30 and 31 checks. ECO frozen 11 of 11, 0 cells
        changed, 135 nets rerouted; every own script passes on both.
+       --release on the ECO: SIGNOFF PASS, 32 checks, faults 22 of 22.

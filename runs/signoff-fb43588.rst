@@ -85,4 +85,14 @@ with an empty HOME) passed 10 of 10 on commit fb43588.
 Release run
 -----------
 
-``signoff run signoff/rre.host_error_count.toml --release`` on the same build had not ended when this record was written.
+``signoff run signoff/rre.host_error_count.toml --release --out
+build/signoff-release-hec`` ran on the same build after the recorded
+runs, with ``signoff/pending`` empty, in 69 minutes::
+
+   SIGNOFF PASS rre.host_error_count: 32 passed; not applicable: antenna, levels
+
+``faults`` passed 22 of 22 with the two planted only at a release: the
+power ratio's runs swapped (the ratio script failed) and a 10 nm M2
+square beside ``hec_carry4`` (``make eco-drc`` failed on M2.W.1, a rule
+that the base keeps). ``record`` passed 28 of 28 against the figures
+that the recorded run wrote.

@@ -29,7 +29,7 @@ ran its configuration (run signoff-fb43588), then built the ECO and ran
 tree, with 0 cells added, removed, resized or moved and 135 nets
 rerouted, and its `equiv` proved the routed ECO against the resynthesized
 RTL), and the project's scripts passed on both (runs/signoff-fb43588.rst).
-`signoff run signoff/rre.host_error_count.toml --release` on the same build had not ended when this was written. Its views
+`signoff run signoff/rre.host_error_count.toml --release` on the same build, with `signoff/pending` empty, then ended in SIGNOFF PASS (32 passed; faults 22 of 22 with the two planted only at a release, the power ratio runs swapped and an M2 sliver beside an ECO wire; record 28 of 28). Its views
 are in `views/release-1.6` (the abstract and the test description equal
 release 1.5's). 1,114 spares stay free.
 
