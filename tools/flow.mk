@@ -70,7 +70,7 @@ LAYOUT_MAKE = $(MAKE) --no-print-directory -C $(LAYOUT_WORK) -f $(FLOW_HOME)/Mak
   $(foreach file,$(wildcard $(CURDIR)/flow/*),-o $(file))
 
 .PHONY: layout-inputs layout-floorplan layout-place layout-cts layout-grt layout-route layout-eco layout-final \
-  layout-eco-metal layout-route-check layout-clock-report layout-def layout-check layout-image layout-netlist layout-netlist-cts \
+  layout-route-check layout-clock-report layout-def layout-check layout-image layout-netlist layout-netlist-cts \
   layout-report layout-clean
 
 # Start from the netlist when it or the constraints change
@@ -173,35 +173,6 @@ layout-eco: layout-inputs
 layout-final: layout-eco
 	$(LAYOUT_MAKE) finish
 	$(LAYOUT_RECORD_INPUTS)
-	$(LAYOUT_WRITE_DEFS)
-	@test -s $(LAYOUT_RESULTS)/6_final.gds || { echo "Layout: no GDS written"; exit 1; }
-	@echo "Layout: GDS in $(LAYOUT_RESULTS)/6_final.gds"
-	$(MAKE) --no-print-directory layout-route-check
-
-# Metal-only ECO on a finished layout
-# The base variant's final database is copied in as the start, and the ECO
-# writes its own variant's 6_1_fill.odb, which the final report and the GDS
-# merge then take. The flow has no metal fill, so that stands for the fill
-# step. A variant that holds a routed database of the flow is never cleared.
-ECO_BASE ?= base
-ECO_PATCH ?=
-ECO_BASE_RESULTS = $(LAYOUT_WORK)/results/asap7/rre/$(ECO_BASE)
-
-layout-eco-metal:
-	@test -n "$(FLOW_VARIANT)" && [ "$(FLOW_VARIANT)" != "$(ECO_BASE)" ] && [ ! -f $(LAYOUT_RESULTS)/5_route.odb ] \
-	  || { echo "Layout: the ECO needs a FLOW_VARIANT of its own"; exit 1; }
-	@test -f "$(ECO_PATCH)" || { echo "Layout: no patch file ECO_PATCH=$(ECO_PATCH)"; exit 1; }
-	@test -f $(ECO_BASE_RESULTS)/6_final.odb || { echo "Layout: no finished layout in variant $(ECO_BASE)"; exit 1; }
-	@rm -f $(LAYOUT_RESULTS)/eco_base.* $(LAYOUT_RESULTS)/6_* $(LAYOUT_LOGS)/6_*
-	@mkdir -p $(LAYOUT_RESULTS) $(LAYOUT_LOGS)
-	@cp -p $(ECO_BASE_RESULTS)/6_final.odb $(LAYOUT_RESULTS)/eco_base.odb
-	@for sdc in eco_base 6_1_fill 6_final; do cp -p $(ECO_BASE_RESULTS)/6_final.sdc $(LAYOUT_RESULTS)/$$sdc.sdc; done
-	@echo "Layout: metal-only ECO on $(ECO_BASE) with $(ECO_PATCH)"
-	@$(LAYOUT_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco_metal.tcl RUN_LOG_NAME_STEM=6_eco_metal \
-	  ECO_PATCH=$(abspath $(ECO_PATCH)) > /dev/null 2>&1; \
-	grep -E "^Metal ECO:|ERROR" $(LAYOUT_LOGS)/6_eco_metal.log; \
-	grep -q "^Metal ECO: clean" $(LAYOUT_LOGS)/6_eco_metal.log || { echo "Layout: the metal-only ECO failed"; exit 1; }
-	$(LAYOUT_MAKE) do-6_report do-gds
 	$(LAYOUT_WRITE_DEFS)
 	@test -s $(LAYOUT_RESULTS)/6_final.gds || { echo "Layout: no GDS written"; exit 1; }
 	@echo "Layout: GDS in $(LAYOUT_RESULTS)/6_final.gds"

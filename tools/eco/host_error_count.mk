@@ -1,5 +1,9 @@
 # Functional ECO in metal on a released base
 
+# The makefile no longer includes this file. It and the metal ECO target
+# below run at commit fb43588 (release 1.6), as tools/eco.mk and
+# tools/flow.mk there.
+
 # The ECO's RTL and bench stand as patches under eco/NAME and are applied to
 # a copy in the build folder, so that rtl/, tb/ and the flow stay those of
 # the base release and make rebuilds the base exactly.
@@ -113,3 +117,34 @@ eco-patch-fail:
 	  grep "eco patch: FAIL" $(BUILD)/eco_fail.log; \
 	done
 	@echo "ECO: the patch writer stopped on each of $(words $(ECO_FAIL_CASES)) bad descriptions"
+
+.PHONY: layout-eco-metal
+
+# Metal-only ECO on a finished layout
+# The base variant's final database is copied in as the start, and the ECO
+# writes its own variant's 6_1_fill.odb, which the final report and the GDS
+# merge then take. The flow has no metal fill, so that stands for the fill
+# step. A variant that holds a routed database of the flow is never cleared.
+ECO_BASE ?= base
+ECO_PATCH ?=
+ECO_BASE_RESULTS = $(LAYOUT_WORK)/results/asap7/rre/$(ECO_BASE)
+
+layout-eco-metal:
+	@test -n "$(FLOW_VARIANT)" && [ "$(FLOW_VARIANT)" != "$(ECO_BASE)" ] && [ ! -f $(LAYOUT_RESULTS)/5_route.odb ] \
+	  || { echo "Layout: the ECO needs a FLOW_VARIANT of its own"; exit 1; }
+	@test -f "$(ECO_PATCH)" || { echo "Layout: no patch file ECO_PATCH=$(ECO_PATCH)"; exit 1; }
+	@test -f $(ECO_BASE_RESULTS)/6_final.odb || { echo "Layout: no finished layout in variant $(ECO_BASE)"; exit 1; }
+	@rm -f $(LAYOUT_RESULTS)/eco_base.* $(LAYOUT_RESULTS)/6_* $(LAYOUT_LOGS)/6_*
+	@mkdir -p $(LAYOUT_RESULTS) $(LAYOUT_LOGS)
+	@cp -p $(ECO_BASE_RESULTS)/6_final.odb $(LAYOUT_RESULTS)/eco_base.odb
+	@for sdc in eco_base 6_1_fill 6_final; do cp -p $(ECO_BASE_RESULTS)/6_final.sdc $(LAYOUT_RESULTS)/$$sdc.sdc; done
+	@echo "Layout: metal-only ECO on $(ECO_BASE) with $(ECO_PATCH)"
+	@$(LAYOUT_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco_metal.tcl RUN_LOG_NAME_STEM=6_eco_metal \
+	  ECO_PATCH=$(abspath $(ECO_PATCH)) > /dev/null 2>&1; \
+	grep -E "^Metal ECO:|ERROR" $(LAYOUT_LOGS)/6_eco_metal.log; \
+	grep -q "^Metal ECO: clean" $(LAYOUT_LOGS)/6_eco_metal.log || { echo "Layout: the metal-only ECO failed"; exit 1; }
+	$(LAYOUT_MAKE) do-6_report do-gds
+	$(LAYOUT_WRITE_DEFS)
+	@test -s $(LAYOUT_RESULTS)/6_final.gds || { echo "Layout: no GDS written"; exit 1; }
+	@echo "Layout: GDS in $(LAYOUT_RESULTS)/6_final.gds"
+	$(MAKE) --no-print-directory layout-route-check
