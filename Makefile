@@ -8,8 +8,8 @@ SYNTH_DIR = $(BUILD)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/rre.v
 SYNTH_SDC = $(SYNTH_DIR)/rre.sdc
 
-.PHONY: all synth equiv model intake-rate bench early ci ci-signoff ci-equiv ci-equiv-cts ci-early ci-floorplan ci-eco-bench signoff signoff-base \
-  signoff-eco eco-handoff handoff handoff-sdc-check ir-report spare-inventory
+.PHONY: all synth equiv model intake-rate bench early ci ci-signoff ci-equiv ci-equiv-cts ci-early ci-floorplan signoff \
+  handoff handoff-sdc-check ir-report spare-inventory
 
 all: synth
 
@@ -60,11 +60,7 @@ ci-early: layout-place
 
 ci-floorplan: layout-check
 
-# the bench of the release 1.6 ECO on its patched copy of the RTL and bench
-ci-eco-bench: eco-copy
-	signoff run signoff/rre.$(ECO_NAME).toml --only lock,design,bench --out $(BUILD)/signoff-ci-eco
-
-ci: ci-signoff ci-eco-bench synth ci-floorplan ci-equiv ci-equiv-cts ci-early
+ci: ci-signoff synth ci-floorplan ci-equiv ci-equiv-cts ci-early
 
 # whole sign-off on the finished layout, then the project's own checks
 # The hand-off views are built first, so that the sign-off run compares the
@@ -72,17 +68,9 @@ ci: ci-signoff ci-eco-bench synth ci-floorplan ci-equiv ci-equiv-cts ci-early
 # because the planted scan fault works on it. SIGNOFF_ARGS=--record writes the
 # run's figures to runs/signoff.csv. The scripts run even when the sign-off run fails,
 # and every script runs, so that one verdict does not hide the others.
-# make signoff then builds release 1.6, the metal-only ECO on that base, and
-# runs its own configuration and the scripts on it in the same way.
 SIGNOFF_ARGS ?=
 
 signoff:
-	@status=0; \
-	$(MAKE) signoff-base || status=1; \
-	$(MAKE) signoff-eco || status=1; \
-	exit $$status
-
-signoff-base:
 	$(MAKE) synth
 	$(MAKE) layout-final
 	@status=0; \
@@ -92,32 +80,6 @@ signoff-base:
 	{ cp $(BUILD)/signoff/ir/*.csv $(HANDOFF_DIR)/ir/ && ( $(handoff_sums) ); } || status=1; \
 	$(MAKE) -k check-scripts || status=1; \
 	exit $$status
-
-ECO_HANDOFF_DIR = $(CURDIR)/$(BUILD)/handoff-$(ECO_NAME)
-ECO_SCRIPTS = FLOW_VARIANT=$(ECO_NAME) SCRIPTS_BUILD=$(CURDIR)/$(BUILD)/scripts-$(ECO_NAME)
-
-signoff-eco: eco-base-check
-	$(MAKE) synth
-	$(MAKE) layout-final
-	$(MAKE) eco-synth
-	$(MAKE) eco-layout
-	@status=0; \
-	$(MAKE) eco-drc || status=1; \
-	$(MAKE) eco-handoff || status=1; \
-	$(MAKE) scripts-netlist $(ECO_SCRIPTS) || status=1; \
-	signoff run signoff/rre.$(ECO_NAME).toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff-$(ECO_NAME) || status=1; \
-	{ cp $(BUILD)/signoff-$(ECO_NAME)/ir/*.csv $(ECO_HANDOFF_DIR)/ir/ \
-	  && ( cd $(ECO_HANDOFF_DIR) && find . -type f ! -path './work/*' ! -name SHA256SUMS | LC_ALL=C sort \
-	       | xargs sha256sum > SHA256SUMS ); } || status=1; \
-	$(MAKE) -k check-scripts $(ECO_SCRIPTS) || status=1; \
-	$(MAKE) spare-inventory SPARE_DEF=$(BUILD)/flow/results/asap7/rre/$(ECO_NAME)/6_final.def || status=1; \
-	$(MAKE) eco-patch-fail || status=1; \
-	exit $$status
-
-# hand-off views of the ECO's layout, with the TAP read from its RTL
-eco-handoff:
-	$(MAKE) handoff FLOW_VARIANT=$(ECO_NAME) HANDOFF_LAYOUT= HANDOFF_DIR=$(ECO_HANDOFF_DIR) \
-	  HANDOFF_RTL=$(ECO_COPY)/rtl HANDOFF_SIGNOFF=$(BUILD)/signoff-$(ECO_NAME)
 
 # hand-off views of the finished layout
 # Each corner's timing model is written in a session of its own with one

@@ -206,6 +206,8 @@ class Engine:
         self.credit_limit = CREDIT_LIMIT_RESET
         self.credits = CREDIT_LIMIT_RESET
         self.discarded = 0
+        self.host_errors = 0
+        self.errors_counted = 0
         self.pending = deque()
         self.started = []
         self.readbacks = []
@@ -245,6 +247,27 @@ class Engine:
             for piece in split_fetches(start, end):
                 self.issued.append(Fetch(qp, len(self.issued), piece[0],
                                          piece[1], (entry.psn + index) & MASK24))
+
+    # R channel
+
+    def host_beat(self, response):
+        # count an accepted beat answered with SLVERR or DECERR
+        if response in (2, 3):
+            self.host_errors = min(self.host_errors + 1, 255)
+
+    def count_fetched_errors(self):
+        # take every errored beat of the fetches issued so far, all of which
+        # have come back once the engine is idle
+        for fetch in self.issued[self.errors_counted:]:
+            for beat in sorted(self.memory.error_beats):
+                if fetch.araddr <= beat < fetch.end:
+                    self.host_beat(2)
+        self.errors_counted = len(self.issued)
+
+    def reset(self):
+        # rst_n clears the count, a memory test does not
+        self.__init__(self.memory.seed, self.memory.error_beats,
+                      self.tag_count)
 
     def write(self, qp, register, value):
         self.request_count += 1
@@ -286,7 +309,7 @@ class Engine:
         in_use = min(in_use, self.tag_count)
         idle = 0 if self.pending else 1
         return ((self.tag_count & 0xFF) | in_use << 8 | idle << 16
-                | self.discarded << 24)
+                | self.discarded << 24 | self.host_errors << 32)
 
     # drain
 
@@ -449,6 +472,7 @@ def run_case(case, drain="end", rng=None, tag_count=TAG_COUNT):
     for tag, args in case.records:
         if tag == "W":
             engine.drain()
+            engine.count_fetched_errors()
         elif tag == "C":
             engine.write(*args)
         elif tag == "Q":

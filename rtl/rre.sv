@@ -76,6 +76,7 @@ module rre
   header_context_t context_answer;
   logic [7:0] tags_in_use;
   logic core_idle;
+  logic host_error;
   logic core_ready;
   logic intake_idle;
 
@@ -165,6 +166,7 @@ module rre
     .context_answer(context_answer),
     .tags_in_use(tags_in_use),
     .core_idle(core_idle),
+    .host_error(host_error),
     .core_ready(core_ready),
     .intake_idle(intake_idle),
     .bist(bist),
@@ -211,6 +213,7 @@ module rre
     .tags_in_use(tags_in_use),
     .core_idle(core_idle),
     .core_ready(core_ready),
+    .host_error(host_error),
     .bist(bist),
     .bist_fail(core_fail)
   );

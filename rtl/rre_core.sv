@@ -41,6 +41,7 @@ module rre_core
   output logic [7:0] tags_in_use,
   output logic core_idle,
   output logic core_ready,
+  output logic host_error,
   input bist_t bist,
   output logic [9:0] bist_fail
 );
@@ -478,6 +479,9 @@ module rre_core
     .header(header),
     .idle(drain_idle)
   );
+
+  // an R beat accepted with SLVERR or DECERR, a cycle after its handshake
+  assign host_error = error_valid;
 
   assign core_idle = (tag_in_use == '0) && (in_use == '0) && issue_idle && drain_idle && !lists_busy;
 

@@ -31,6 +31,7 @@ module rre_intake
 
   input logic [7:0] tags_in_use,
   input logic core_idle,
+  input logic host_error,
   input logic core_ready,
   output logic intake_idle,
 
@@ -83,6 +84,7 @@ module rre_intake
 
   // global registers
   logic [7:0] discard_count;
+  logic [7:0] host_error_count;
 
   // context port for the drain
   logic grant;
@@ -247,6 +249,15 @@ module rre_intake
     end
   end
 
+  // count R beats that the host answered with SLVERR or DECERR
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      host_error_count <= '0;
+    end else if (host_error && host_error_count != 8'hff) begin
+      host_error_count <= host_error_count + 8'd1;
+    end
+  end
+
   // write the credit limit
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -261,7 +272,7 @@ module rre_intake
     case (head_register)
       REG_QP_CONTEXT: readback_value = request_word;
       REG_CREDIT_LIMIT: readback_value = {56'b0, credit_limit};
-      REG_STATUS: readback_value = {32'b0, discard_count, 7'b0, core_idle, tags_in_use, 8'(TAG_COUNT)};
+      REG_STATUS: readback_value = {24'b0, host_error_count, discard_count, 7'b0, core_idle, tags_in_use, 8'(TAG_COUNT)};
       default: readback_value = '0;
     endcase
   end
