@@ -328,12 +328,15 @@ issue took the packets, may start as soon as its first beat is in, whatever the 
 When no other packet is offered, a QP's next packet may follow its
 current one with no gap.
 
-A configuration read falls due when the intake reaches it. From then on
-the engine starts no READ packet. The read-back is sent as soon as the
+A configuration read falls due when the intake reaches it and the
+read-back of the configuration read ahead of it has been sent. From then
+on the engine starts no READ packet. The read-back is sent as soon as the
 packet in progress has ended and a credit is free, so a read-back waits
-for at most one READ packet, the one in progress when it fell due. Read-
-backs leave in request order, one at a time, and each new one that falls
-due holds packets back in the same way.
+for at most one READ packet, the one in progress when it fell due.
+Read-backs leave in request order, one at a time, and each new one that
+falls due holds packets back in the same way. A READ packet can therefore
+begin between two read-backs, even when no READ lies between their
+configuration reads on the request stream.
 
 Seen at the ports, these rules give the two properties below, which the
 testbench checks. The allowances cover the pipelines between the AXI
@@ -349,15 +352,19 @@ channel, the intake, the scheduler and the response port.
    * - a request leaving the intake after the one ahead of it, for a
        write of any register but 0x00 and for request kind 3
      - 4
-   * - a configuration read falling due after it is taken, or after the
-       request ahead of it has left the intake, whichever is later
+   * - a configuration read falling due after it is taken, after the
+       request ahead of it has left the intake, or after the read-back
+       ahead of it has been sent, whichever is later
      - 6
 
 A READ has left the intake at the latest when its first fetch is on the
 AR channel, a configuration read when its read-back has been sent, and
-every request when a later one has left. A read of register 0x00 may wait
-longer for the QP context memory, so the bound on its due time is not
-stated.
+every request when a later one has left. A read of register 0x00 also
+waits for the QP context memory, where the drain's context read and
+write-back of each READ packet go first. It falls due up to 3n + 2
+cycles after the 6 cycles of the last allowance, where n is the number of
+READ packets that start between the cycle in which it is taken and the
+cycle in which it falls due.
 
 Round robin. Call a packet fresh when it is the first packet of a READ
 that was taken while its QP had no packet in the engine. A fresh packet
@@ -365,10 +372,11 @@ never belongs to a marked QP. Let packet ``k`` of QP A be followed by A's
 next packet ``x``, whose first fetch was on the AR channel more than 32
 cycles before the first beat of ``k`` left. Let ``q`` be a fresh packet of
 another QP whose last beat of data was taken on the R channel more than 32
-cycles before the first beat of ``x``'s data. Then ``q`` begins before
-``x``, unless a packet other than ``k`` and ``x`` that is not fresh could
-have been ready between 32 cycles before ``k`` began and 32 cycles after
-``q``'s data was in, which could have ended the round. A packet cannot be
+cycles before ``x``'s first data beat (the first beat of its first fetch)
+was taken on the R channel. Then ``q`` begins before ``x``, unless a
+packet other than ``k`` and ``x`` that is not fresh could have been ready
+between 32 cycles before ``k`` began and 32 cycles after ``q``'s data was
+in, which could have ended the round. A packet cannot be
 ready before all its data is in, nor before the last fetch of the packet
 ahead of it on its QP has all its beats.
 
