@@ -527,8 +527,8 @@ and every valid and ready output falls in the cycle in which it does.
 
 After ``rst_n`` rises the engine writes 0 to every QP context and fetch
 list entry and then raises ``req_ready``. That took 261 ``clk`` cycles in
-the reset script on the final netlist of run signoff-a97a59b, and the
-interface document gives about 270. Requests offered before then wait on
+the reset script on the final netlist of run signoff-a97a59b, within the
+270 that the interface document allows. Requests offered before then wait on
 ``req_ready``. After the walk every QP is disabled, the credit limit is
 64 and the block holds 64 credits, so configure the QPs (and the credit
 limit, if the transmit builder's buffer is not 64 beats) before the first

@@ -59,7 +59,8 @@ cycle. A request with ``req_kind`` 3 is taken and discarded.
    * - [95:32]
      - host byte address
    * - [31:0]
-     - length in bytes, 0 to 2^32 - 1
+     - length in bytes, 0 to 2^32 - 1. The address plus the length must
+       not exceed 2^64.
 
 .. list-table:: Configuration write and read
    :header-rows: 1
@@ -92,7 +93,7 @@ AXI4 read channel (north edge)
    * - ``axi_arid``
      - out
      - 7
-     - fetch tag
+     - fetch tag, 0 to ``TAG_COUNT`` - 1
    * - ``axi_araddr``
      - out
      - 64
@@ -132,7 +133,7 @@ order. Beats of one tag must arrive in address order.
 
 The fetches ask for at most one beat a cycle on average. Over any run of
 ``n`` cycles, the ARs that the engine issues ask for at most ``n + 32``
-beats in total.
+beats in total, counted at the AR handshakes.
 
 Response stream (south edge)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -274,10 +275,12 @@ Host errors
 A fetch whose beats include an error response still delivers all its
 beats, and the engine sends every packet of the READ in full. A packet
 that contains any byte of an errored beat has ``rsp_error`` high with
-``rsp_eop``. The transmit builder must then discard or invalidate that
-packet (a builder that forwards cut-through ends it with a corrupted
-ICRC), drop every later packet of the same READ, up to its LAST packet,
-and send the NAK that the transport requires. The engine itself sends no
+``rsp_eop``. A packet is also flagged when any beat fetched for it came
+with an error, even one whose bytes it took from the packet before. The
+transmit builder must then discard or invalidate that packet (a builder
+that forwards cut-through ends it with a corrupted ICRC), drop every later
+packet of the same READ, up to its LAST packet, and send the NAK that the
+transport requires. The engine itself sends no
 NAK. Because the engine may send a packet before all of its data has
 arrived, the builder must not wait for ``rsp_eop`` before returning
 credits unless its credit limit is at least one MTU in beats.
@@ -418,11 +421,7 @@ at the first packet boundary after it falls due (see Order across QPs).
    * - 0x02
      - status
      - global, read only
-     - [7:0] ``TAG_COUNT``, [15:8] tags in use (fetches on the AXI
-       channel whose last beat has not arrived), [16] engine idle,
-       [31:24] READs discarded on disabled QPs, saturating at 255,
-       [39:32] host error beats, saturating at 255 (release 1.6 on; 0 in
-       release 1.5), [63:40] reserved, read as 0
+     - see the status register below
 
 MTU codes 1 to 5 select 256, 512, 1024, 2048 and 4096 bytes. The other
 codes are reserved and select 256. A write to an unknown register is
@@ -436,7 +435,34 @@ bits [7:0] of the value are kept. The credits held can fall below zero
 when the limit is lowered while beats are outstanding, and the engine then
 sends nothing until enough credits have returned to bring them above
 zero. Every limit from 1 to 255 lets every packet through; a limit of 0
-stops the response stream until a larger limit is written.
+stops the response stream until a larger limit is written. A new limit
+applies to every beat that reaches ``rsp_valid`` more than 32 cycles
+after the write has left the intake.
+
+.. list-table:: Status register
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [7:0]
+     - ``TAG_COUNT``
+   * - [15:8]
+     - tags in use: fetches that hold a tag, from their allocation by
+       fetch issue, before the AR handshake, until their last R beat has
+       been accepted
+   * - [16]
+     - engine idle: no tag or line in use, nothing being issued or sent,
+       and every credit returned. Requests in the intake do not count.
+   * - [23:17]
+     - reserved, read as 0
+   * - [31:24]
+     - READs discarded on disabled QPs, saturating at 255. A memory test
+       leaves the discard count as it is.
+   * - [39:32]
+     - host error beats, saturating at 255 (release 1.6 on; 0 in release
+       1.5), see Host errors
+   * - [63:40]
+     - reserved, read as 0
 
 Where requests meet
 -------------------
@@ -498,9 +524,9 @@ and ``rsp_credit`` is ignored. ``rst_n`` must stay low for at least 16
 cycles of ``clk``, with ``clk`` running. That covers the two-stage
 synchronizer, the reset pipeline to each unit and a margin for the
 neighbors' own synchronizers. After ``rst_n`` rises the engine clears its
-QP contexts and fetch lists, which takes about 270 cycles, and then raises
-``req_ready``. Every request, fetch and credit that was in flight is
-lost, and the neighbors must drop theirs too. A reset of the ``clk``
+QP contexts and fetch lists, and then raises ``req_ready``, at most 270
+cycles after ``rst_n`` rises. Every request, fetch and credit that was in
+flight is lost, and the neighbors must drop theirs too. A reset of the ``clk``
 domain alone clears the MBIST status that the TAP reads (done and the
 fail bits read 0), and leaves the TAP's own registers as they are.
 
@@ -526,7 +552,7 @@ The TAP has a 4-bit instruction register, which captures 0b0001.
      - 1 bit
    * - MBIST_CONTROL
      - 0b1000
-     - 1 bit: [0] start
+     - 1 bit: [0] start. Capture-DR loads the start bit.
    * - MBIST_STATUS
      - 0b1001
      - 12 bits, read only: [0] done, [11:1] fail bits of the 11 memories
@@ -541,15 +567,21 @@ drives its TDO pad from ``tdo`` with ``tdo_en`` as the pad's enable, which
 gives the inactive drive that IEEE 1149.1 asks for at the chip pin.
 ``trst_n`` clears both.
 
-Test-Logic-Reset selects BYPASS. A rising edge of the start bit, once it is
+Test-Logic-Reset, reached by ``trst_n`` or by TMS, selects BYPASS and
+clears the start bit. A rising edge of the start bit, once it is
 synchronized into ``clk``, arms the test. The engine then holds
 ``req_ready`` low, finishes every request it has taken, and runs March C-
 on all 11 memories at once. When the test ends it clears its QP contexts,
 fetch lists, tags and scoreboard as after a reset, sets done, and raises
-``req_ready`` again. A start bit that is already 1 when ``rst_n`` ends does
-not start a test. The fail bits are frozen before done rises, and are
-valid while done reads 1. Done and the fail bits are cleared when the next
-test is armed and by ``rst_n``.
+``req_ready`` again.
+
+A rising edge after ``rst_n`` has ended arms a test, also while the
+engine clears its contexts after the reset, and the test then runs once
+the clearing is done. An edge while a test is armed or running, up to the
+cycle in which done is set, is ignored, and so is a start bit that is
+already 1 when ``rst_n`` ends. The fail bits are frozen before done
+rises, and are valid while done reads 1. Done and the fail bits are
+cleared when the next test is armed and by ``rst_n``.
 
 .. list-table:: Fail bits
    :header-rows: 1

@@ -121,8 +121,10 @@ reaches every unit after the two synchronizer stages and at most two
 local reset stages, so it is held in every register for at least 11
 cycles, and the remaining margin covers the neighbors' synchronizers.
 After ``rst_n`` rises the engine writes 0 to all 256 QP contexts and
-fetch list entries, which takes 256 cycles after the reset pipeline, and
-then raises ``req_ready``.
+fetch list entries and then raises ``req_ready``. The two synchronizer
+stages, the two local reset stages in front of the fetch lists, the 256
+cycles of the walk and the ready register add up to 261 cycles, inside
+the 270 that the interface document allows.
 
 ``trst_n`` resets the TAP asynchronously and must be low for at least two
 ``tck`` cycles. Neither reset acts on the other domain. A reset of
