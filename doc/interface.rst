@@ -285,11 +285,11 @@ NAK. Because the engine may send a packet before all of its data has
 arrived, the builder must not wait for ``rsp_eop`` before returning
 credits unless its credit limit is at least one MTU in beats.
 
-The status register counts host error beats in bits [39:32] (release 1.6
-on): every R beat accepted on the AXI read channel, that is with
-``axi_rvalid`` and ``axi_rready`` both high at a rising edge of ``clk``,
-whose ``axi_rresp`` is 2 (SLVERR) or 3 (DECERR), whichever fetch, QP or
-packet it belongs to. A beat that ``axi_rready`` holds back is counted
+The status register counts host error beats in bits [39:32]: every R
+beat accepted on the AXI read channel, that is with ``axi_rvalid`` and
+``axi_rready`` both high at a rising edge of ``clk``, whose
+``axi_rresp`` is 2 (SLVERR) or 3 (DECERR), whichever fetch, QP or packet
+it belongs to. A beat that ``axi_rready`` holds back is counted
 only when it is accepted, and OKAY and EXOKAY beats are not counted. The
 count stops at 255 and stays there. ``rst_n`` clears it to 0, and from
 the first cycle after reset every accepted errored beat counts; a memory
@@ -459,8 +459,7 @@ after the write has left the intake.
      - READs discarded on disabled QPs, saturating at 255. A memory test
        leaves the discard count as it is.
    * - [39:32]
-     - host error beats, saturating at 255 (release 1.6 on; 0 in release
-       1.5), see Host errors
+     - host error beats, saturating at 255 (see Host errors)
    * - [63:40]
      - reserved, read as 0
 
@@ -482,7 +481,7 @@ Where requests meet
      - returns the written value (plus MSN updates, as above)
    * - two READs on one QP
      - all packets of the first leave before any packet of the second
-   * - status read-back while errored R beats arrive (release 1.6 on)
+   * - status read-back while errored R beats arrive
      - Let cycle *r* be the one in which the configuration read is taken
        (``req_valid`` and ``req_ready`` high). The value counts every
        errored beat accepted in cycle *r* + 2 or earlier, and none
