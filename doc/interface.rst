@@ -274,16 +274,20 @@ Host errors
 
 A fetch whose beats include an error response still delivers all its
 beats, and the engine sends every packet of the READ in full. A packet
-that contains any byte of an errored beat has ``rsp_error`` high with
-``rsp_eop``. A packet is also flagged when any beat fetched for it came
-with an error, even one whose bytes it took from the packet before. The
-transmit builder must then discard or invalidate that packet (a builder
-that forwards cut-through ends it with a corrupted ICRC), drop every later
-packet of the same READ, up to its LAST packet, and send the NAK that the
-transport requires. The engine itself sends no
-NAK. Because the engine may send a packet before all of its data has
-arrived, the builder must not wait for ``rsp_eop`` before returning
-credits unless its credit limit is at least one MTU in beats.
+has ``rsp_error`` high with ``rsp_eop`` when any beat fetched for it came
+with an error, even one whose bytes it took from the packet before. When
+a packet continues the packet before it inside one beat and is sent
+straight after it, the engine can build the shared bytes from the copy of
+that beat fetched for the packet before, and it then also flags the later
+packet when that copy came with an error.
+
+The transmit builder must discard or invalidate a flagged packet (a
+builder that forwards cut-through ends it with a corrupted ICRC), drop
+every later packet of the same READ, up to its LAST packet, and send the
+NAK that the transport requires. The engine itself sends no NAK. Because
+the engine may send a packet before all of its data has arrived, the
+builder must not wait for ``rsp_eop`` before returning credits unless its
+credit limit is at least one MTU in beats.
 
 The status register counts host error beats in bits [39:32]: every R
 beat accepted on the AXI read channel, that is with ``axi_rvalid`` and

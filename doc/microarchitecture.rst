@@ -496,7 +496,8 @@ last-beat flag for each packet, and produces packet beats, each made of
 bytes ``r`` to 31 of one host beat and bytes 0 to ``r - 1`` of the next.
 It has two register stages. The segmenter adds ``rsp_sop``, ``rsp_eop``,
 ``rsp_empty`` and the header fields, and ``rsp_error`` when any fetch of
-the packet had ``error``. At the start of each packet it reads the QP
+the packet had ``error``, or when the packet starts from the held beat and
+that beat came with an error. At the start of each packet it reads the QP
 context for ``rsp_qp`` and ``rsp_msn``, and for a LAST or ONLY packet
 writes the MSN back in the next cycle, so the intake cannot access the
 context in between. The write-back is made from the registered read data, two
