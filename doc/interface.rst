@@ -330,10 +330,13 @@ period and waits for every unmarked QP that has a packet ready. A QP whose
 next packet arrives after its last one has ended is not marked.
 
 Two exceptions keep an idle engine fast. When no packet of an unmarked QP
-is ready, the oldest packet in the engine, in the order in which fetch
-issue took the packets, may start as soon as its first beat is in, whatever the marks.
-When no other packet is offered, a QP's next packet may follow its
-current one with no gap.
+is ready, the oldest packet in the engine may start as soon as its first
+beat is in, whatever the marks, and before all of its fetches have been
+issued. A packet is in the engine from the issue of its first fetch, and
+the packets are ordered by that issue. A packet that starts early in this
+way waits at each fetch boundary until its next fetch has been issued and
+that fetch's first beat is in. When no other packet is offered, a QP's
+next packet may follow its current one with no gap.
 
 A configuration read falls due when the intake reaches it and the
 read-back of the configuration read ahead of it has been sent. From then

@@ -55,7 +55,8 @@ Data flow
 5. The scheduler looks at every line that heads its QP's fetch list and
    starts a packet, and picks one whose packet is ready, in round-robin
    order over two pipeline stages. When none is ready it may pick the
-   oldest packet in the engine as soon as its first beat is valid.
+   oldest packet in the engine as soon as its first beat is valid, before
+   all of the packet's fetches have been issued.
 6. The drain walks the picked packet's fetches in order by the links
    between their lines, reads one beat a cycle from its bank while it holds a credit and
    the beat is valid, and queues a pop of each fetch from its list after
@@ -140,12 +141,14 @@ pick register. The oldest packet is the one whose first line's ``order`` equals
 ``oldest_sequence``. That counter moves past a sequence number once the
 packet has started, using a 256-bit map of started packets, so
 ``oldest_sequence`` is the first packet in issue order that has not
-started, and the next packet can be picked while the current one drains. Fetch issue starts
-no new packet while 255 sequence numbers are in use, so a number is never
-given out again while its packet is still in the engine. The oldest
-packet may also be picked when its first line is ``in_use``, has
-``list_head`` and ``issued``, is neither ``draining`` nor in the pick
-register, and its first beat (``first_slot``) is valid.
+started, and the next packet can be picked while the current one drains.
+A packet takes its sequence number when its first fetch is issued. Fetch
+issue starts no new packet while 255 sequence numbers are in use, so a
+number is never given out again while its packet is still in the engine.
+The oldest packet may also be picked when its first line is ``in_use``,
+has ``list_head``, is neither ``draining`` nor in the pick register, and
+its first beat (``first_slot``) is valid, whether or not ``issued`` is
+set.
 
 The first line of a packet is freed at its own pop only once the
 packet's ``pending`` count has reached zero, and otherwise as soon as it
@@ -261,11 +264,14 @@ the next, so that no two of them overlap and no bypass is needed.
   ``valid 0``; else set ``list_head[next[t]]``. Free ``t``.
 
 Appends and pops reach the unit through short queues, and it alternates
-between them when both wait. Because a packet may start only when its
-``issued`` bit is set, every link inside a packet is valid before the
-drain walks it. The link from a packet's last fetch to the next packet
-may be set later; the pop then finds ``tail`` not equal to ``t`` and
-reads the link, which the append wrote before the pop's read.
+between them when both wait. A packet other than the oldest starts only
+when its ``issued`` bit is set, so every link inside it is valid before
+the drain walks it. The oldest packet may start before, and the drain
+then stops at the end of each of its fetches until the packet's next
+fetch has been issued, its link is valid and its first beat is valid.
+The link from a packet's last fetch to the next packet may be set later;
+the pop then finds ``tail`` not equal to ``t`` and reads the link, which
+the append wrote before the pop's read.
 
 Drain
 -----
@@ -284,8 +290,8 @@ beat is not valid or too few credits are free (see below). After the last beat o
 follows ``next``. After a packet's last fetch it takes the next pick, or
 chains the next packet of the same QP when no other is picked. Chaining
 follows ``next`` of the packet's last fetch and tests that line as the
-scheduler would (``packet_start``, ``in_use``, ``issued``, and ``pending``
-zero or the oldest rule), without waiting for the pop to set
+scheduler would (``packet_start`` and ``in_use``, and ``issued`` with
+``pending`` zero or the oldest rule), without waiting for the pop to set
 ``list_head``, and sets ``draining`` on it.
 
 Credits count port beats, not bank reads. At each host beat the drain
