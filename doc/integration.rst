@@ -557,7 +557,9 @@ take care of these points.
   must take a beat in every cycle in which ``rsp_valid`` is high and
   return one ``rsp_credit`` pulse for each beat that it frees. The block
   starts with 64 credits after reset. Write the credit limit register if
-  the builder grants another number.
+  the builder grants another number, from 1 to 255. A write of 0 is
+  ignored, so the stream cannot be paused by configuration. To pause it,
+  the builder holds its credits back.
 * Host errors (section Host errors). On ``rsp_error`` with ``rsp_eop``
   the builder discards the packet and every later packet of the same
   READ up to its LAST, and sends the NAK. It must not hold credits until

@@ -423,8 +423,8 @@ at the first packet boundary after it falls due (see Order across QPs).
    * - 0x01
      - credit limit
      - global
-     - [7:0] beats of credit that the transmit builder grants; reset
-       value 64
+     - [7:0] beats of credit that the transmit builder grants, 1 to 255,
+       reset value 64
    * - 0x02
      - status
      - global, read only
@@ -436,15 +436,16 @@ ignored, and a read of one returns 0. Writes to the status register are
 ignored.
 
 After ``rst_n`` every QP context is 0 (disabled), the credit limit is 64
-and the engine holds 64 credits. A write of a new credit limit adds the
-difference between the new and the old limit to the credits held. Only
-bits [7:0] of the value are kept. The credits held can fall below zero
-when the limit is lowered while beats are outstanding, and the engine then
-sends nothing until enough credits have returned to bring them above
-zero. Every limit from 1 to 255 lets every packet through; a limit of 0
-stops the response stream until a larger limit is written. A new limit
-applies to every beat that reaches ``rsp_valid`` more than 32 cycles
-after the write has left the intake.
+and the engine holds 64 credits. Only bits [7:0] of a written limit are
+kept, and a write whose bits [7:0] are 0 is ignored, so the limit keeps
+its value. A read of register 0x01 therefore returns the last nonzero
+limit written, or 64 when none has been written since reset. A write of a
+new credit limit adds the difference between the new and the old limit
+to the credits held. The credits held can fall below zero when the limit
+is lowered while beats are outstanding, and the engine then sends nothing
+until enough credits have returned to bring them above zero. Every limit
+lets every packet through. A new limit applies to every beat that reaches
+``rsp_valid`` more than 32 cycles after the write has left the intake.
 
 .. list-table:: Status register
    :header-rows: 1
