@@ -533,9 +533,15 @@ synchronizer, the reset pipeline to each unit and a margin for the
 neighbors' own synchronizers. After ``rst_n`` rises the engine clears its
 QP contexts and fetch lists, and then raises ``req_ready``, at most 270
 cycles after ``rst_n`` rises. Every request, fetch and credit that was in
-flight is lost, and the neighbors must drop theirs too. A reset of the ``clk``
-domain alone clears the MBIST status that the TAP reads (done and the
-fail bits read 0), and leaves the TAP's own registers as they are.
+flight is lost, and the neighbors must drop theirs too.
+
+A reset of the ``clk`` domain alone clears done and the fail bits at the
+second rising edge of ``clk`` after ``rst_n`` falls, and leaves the TAP's
+instruction and start bit as they are. The TAP's two-stage synchronizer
+follows done within three rising edges of ``tck`` (two, and one more when
+the first comes too close to the change), so MBIST_STATUS captured more
+than three ``tck`` periods (120 ns) after that ``clk`` edge reads 0x000
+(see Memory test for a capture before then).
 
 ``trst_n`` resets the TAP, asynchronously. Hold it low for at least two
 cycles of ``tck`` (80 ns). A reset of the ``tck`` domain alone returns the
@@ -586,9 +592,14 @@ A rising edge after ``rst_n`` has ended arms a test, also while the
 engine clears its contexts after the reset, and the test then runs once
 the clearing is done. An edge while a test is armed or running, up to the
 cycle in which done is set, is ignored, and so is a start bit that is
-already 1 when ``rst_n`` ends. The fail bits are frozen before done
-rises, and are valid while done reads 1. Done and the fail bits are
-cleared when the next test is armed and by ``rst_n``.
+already 1 when ``rst_n`` ends.
+
+The fail bits are frozen before done rises. The TAP keeps its own copy of
+them, loaded on the ``tck`` edge after its synchronized done rises, and
+MBIST_STATUS captures that copy together with the synchronized done.
+Done and the fail bits are cleared when the next test is armed and by
+``rst_n``. A status captured while they are being cleared reads either
+the finished test's status or 0x000, never done with fail bits missing.
 
 .. list-table:: Fail bits
    :header-rows: 1

@@ -65,9 +65,11 @@ also at FF. The SRAMs have a typical view only and get a 10% derate.
 
 Two signals cross between the clocks. The memory test start bit goes from
 ``tck`` to ``clk`` through a two-stage synchronizer. The test's done bit
-goes from ``clk`` to ``tck`` through another, and the 11 fail bits are
-read in ``tck`` as data qualified by the synchronized done, because they
-are frozen before done rises.
+goes from ``clk`` to ``tck`` through another. The 11 fail bits are frozen
+before done rises, so the TAP copies them as data into registers of its
+own once the synchronized done has risen, and MBIST_STATUS captures that
+copy with the synchronized done. A status captured while a reset of
+``clk`` or a new test clears done is then either whole or 0x000.
 
 Timing budget
 ~~~~~~~~~~~~~
@@ -128,8 +130,9 @@ the 270 that the interface document allows.
 
 ``trst_n`` resets the TAP asynchronously and must be low for at least two
 ``tck`` cycles. Neither reset acts on the other domain. A reset of
-``clk`` alone clears the memory test status, and the TAP then reads done
-and the fail bits as 0. A reset of ``tck`` alone clears the test start
+``clk`` alone clears the memory test status, which the TAP then reads as
+0x000 after the delay that the interface document gives in its section
+Resets. A reset of ``tck`` alone clears the test start
 bit, and a test that is running goes on.
 
 Memories
