@@ -1,6 +1,36 @@
 Release notes
 =============
 
+Pinios-RRE 1.7
+--------------
+
+Release 1.7 of ``rre`` is a new layout of changed RTL, not a metal-only
+ECO on release 1.6. It changes four behaviours seen at the ports and in
+the registers, as the interface document specifies them.
+
+Changes since 1.6
+~~~~~~~~~~~~~~~~~
+
+- Host errors: a packet that continues the packet before it inside one
+  beat, and builds the shared bytes from the copy of that beat fetched
+  for the packet before, is also flagged with ``rsp_error`` when that copy
+  came with an error (interface document, Host errors).
+- Order across QPs: the oldest packet in the engine may start on its
+  first beat before all of its fetches have been issued, and then waits
+  at each fetch boundary until its next fetch has been issued and that
+  fetch's first beat is in. A packet counts as in the engine from the
+  issue of its first fetch (interface document, Order across QPs).
+- Credit limit: a write of 0 to register 0x01 is ignored, so the limit is
+  always 1 to 255 and a read returns the last nonzero limit written, 64
+  after reset. No configuration pauses the response stream, and the
+  transmit builder pauses it by holding its credits back (interface
+  document, Configuration registers, and integration notes, Interfaces).
+- Memory test status: the TAP keeps its own copy of the 11 fail bits,
+  loaded after its synchronized done rises, and MBIST_STATUS captures the
+  copy with that done. A status captured while ``rst_n`` or a new test
+  clears done reads either the finished test's status or 0x000 (interface
+  document, Memory test and Resets).
+
 Pinios-RRE 1.6
 --------------
 
