@@ -293,9 +293,9 @@ The status register counts host error beats in bits [39:32]: every R
 beat accepted on the AXI read channel, that is with ``axi_rvalid`` and
 ``axi_rready`` both high at a rising edge of ``clk``, whose
 ``axi_rresp`` is 2 (SLVERR) or 3 (DECERR), whichever fetch, QP or packet
-it belongs to. A beat that ``axi_rready`` holds back is counted
-only when it is accepted, and OKAY and EXOKAY beats are not counted. The
-count stops at 255 and stays there. ``rst_n`` clears it to 0, and from
+it belongs to. A beat that ``axi_rready`` holds back is counted only when
+it is accepted, and OKAY and EXOKAY beats are not counted. The count
+stops at 255 and stays there. ``rst_n`` clears it to 0, and from
 the first cycle after reset every accepted errored beat counts; a memory
 test and configuration writes leave it as it is (writes to the status
 register are ignored).
@@ -371,10 +371,10 @@ A READ has left the intake at the latest when its first fetch is on the
 AR channel, a configuration read when its read-back has been sent, and
 every request when a later one has left. A read of register 0x00 also
 waits for the QP context memory, where the drain's context read and
-write-back of each READ packet go first. It falls due up to 3n + 2
-cycles after the 6 cycles of the last allowance, where n is the number of
-READ packets that start between the cycle in which it is taken and the
-cycle in which it falls due.
+write-back of each READ packet go first. It falls due at most 3n + 2
+cycles later than the last allowance gives, where n is the number of READ
+packets that start between the cycle in which it is taken and the cycle
+in which it falls due.
 
 Round robin. Call a packet fresh when it is the first packet of a READ
 that was taken while its QP had no packet in the engine. A fresh packet
@@ -386,9 +386,9 @@ cycles before ``x``'s first data beat (the first beat of its first fetch)
 was taken on the R channel. Then ``q`` begins before ``x``, unless a
 packet other than ``k`` and ``x`` that is not fresh could have been ready
 between 32 cycles before ``k`` began and 32 cycles after ``q``'s data was
-in, which could have ended the round. A packet cannot be
-ready before all its data is in, nor before the last fetch of the packet
-ahead of it on its QP has all its beats.
+in, which could have ended the round. A packet cannot be ready before all
+its data is in, nor before the last fetch of the packet ahead of it on its
+QP has all its beats.
 
 Read-back. Once a configuration read of a register other than 0x00 is
 due, at most one READ packet begins on the response stream more than 32
