@@ -97,6 +97,7 @@ module rre_core
   logic [LINE_COUNT-1:0] extra_beat;
   logic [LINE_COUNT-1:0] double_end;
   logic [LINE_COUNT-1:0] error;
+  logic [LINE_COUNT-1:0] last_error;
   logic [LINE_COUNT-1:0][SLOT_COUNT-1:0] scoreboard;
   logic [LINE_COUNT-1:0] list_head;
   logic [LINE_COUNT-1:0] next_round;
@@ -143,6 +144,7 @@ module rre_core
 
   // fill and reorder buffer
   logic error_valid;
+  logic error_last;
   logic [LINE_WIDTH-1:0] error_tag;
   logic [BANK_COUNT-1:0] push_valid;
   logic [LINE_WIDTH-1:0] push_tag;
@@ -258,6 +260,7 @@ module rre_core
     .alloc_extra_beat(alloc_extra_beat),
     .alloc_double_end(alloc_double_end),
     .error_valid(error_valid),
+    .error_last(error_last),
     .error_tag(error_tag),
     .written_valid(written_valid),
     .written_tag(written_tag),
@@ -287,6 +290,7 @@ module rre_core
     .extra_beat(extra_beat),
     .double_end(double_end),
     .error(error),
+    .last_error(last_error),
     .beat_valid(scoreboard),
     .list_head(list_head),
     .next_round(next_round),
@@ -336,10 +340,13 @@ module rre_core
     .next_round(next_round),
     .packet_start(packet_start),
     .issued(issued),
+    .next_valid(next_valid),
+    .can_continue(can_continue),
     .pending_zero(pending_zero),
     .draining(draining),
     .empty(empty),
     .first_slot(first_slot),
+    .last_slot(last_slot),
     .beat_valid(scoreboard),
     .packet_sequence(packet_sequence),
     .started_valid(started_valid),
@@ -371,6 +378,7 @@ module rre_core
     .line_last_slot(last_slot),
     .tag_release(tag_release),
     .error_valid(error_valid),
+    .error_last(error_last),
     .error_tag(error_tag),
     .push_valid(push_valid),
     .push_tag(push_tag),
@@ -430,6 +438,7 @@ module rre_core
     .extra_beat(extra_beat),
     .double_end(double_end),
     .error(error),
+    .last_error(last_error),
     .scoreboard(scoreboard),
     .issued(issued),
     .pending_zero(pending_zero),

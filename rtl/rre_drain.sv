@@ -19,6 +19,7 @@ module rre_drain
   input logic [LINE_COUNT-1:0] extra_beat,
   input logic [LINE_COUNT-1:0] double_end,
   input logic [LINE_COUNT-1:0] error,
+  input logic [LINE_COUNT-1:0] last_error,
   input logic [LINE_COUNT-1:0][SLOT_COUNT-1:0] scoreboard,
   input logic [LINE_COUNT-1:0] issued,
   input logic [LINE_COUNT-1:0] pending_zero,
@@ -89,6 +90,8 @@ module rre_drain
   assign double_end_all = LINE_SPACE'(double_end);
   logic [LINE_SPACE-1:0] error_all;
   assign error_all = LINE_SPACE'(error);
+  logic [LINE_SPACE-1:0] last_error_all;
+  assign last_error_all = LINE_SPACE'(last_error);
   logic [LINE_SPACE-1:0] in_use_all;
   assign in_use_all = LINE_SPACE'(in_use);
   logic [LINE_SPACE-1:0] packet_start_all;
@@ -139,6 +142,8 @@ module rre_drain
   logic packet_first;
   logic packet_continued;
   logic packet_error;
+  logic held_error;
+  logic held_error_now;
   logic context_done;
   logic free_first;
   logic packet_double_end;
@@ -382,13 +387,17 @@ module rre_drain
       packet_continued <= skip;
       free_first <= (extra_beat_all[start_tag] || double_end_all[start_tag]) && !skip;
       packet_double_end <= double_end_all[start_tag];
-      // After a skipped head, or a start from the offer, the follow is
-      // looked up from current_tag in the next cycle.
-      follow_fresh <= !skip_head && (use_pick || use_chain);
+      // After a skipped head the follow is looked up from current_tag in
+      // the next cycle.
+      follow_fresh <= !skip_head;
       if (use_pick) begin
         follow_tag <= next_tag_all[pick_tag];
         follow_link <= next_tag_all[pick_tag];
         follow_valid <= next_valid_all[pick_tag];
+      end else if (use_offer) begin
+        follow_tag <= next_tag_all[offer_tag];
+        follow_link <= next_tag_all[offer_tag];
+        follow_valid <= next_valid_all[offer_tag];
       end else if (use_chain) begin
         follow_tag <= next_tag_all[follow_link];
         follow_link <= next_tag_all[follow_link];
@@ -409,11 +418,23 @@ module rre_drain
     end
   end
 
+  // Keep the error of the beat that the rotator holds, the last beat of
+  // the packet just sent. A continued packet takes its first bytes from
+  // that copy, so its error counts for the new packet, while the error
+  // flag of a line covers every beat of the fetch.
+  assign held_error_now = finishing ? last_error_all[current_link] : held_error;
+
+  always_ff @(posedge clk) begin
+    if (finishing) begin
+      held_error <= last_error_all[current_link];
+    end
+  end
+
   // packet flags
   always_ff @(posedge clk) begin
     if (start) begin
       packet_first <= 1'b1;
-      packet_error <= skip_head && error_all[start_tag];
+      packet_error <= (skip_head && error_all[start_tag]) || (skip && held_error_now);
       context_done <= 1'b0;
     end else begin
       if (fire) begin

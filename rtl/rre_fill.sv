@@ -31,6 +31,7 @@ module rre_fill
   input logic [LINE_COUNT-1:0][SLOT_WIDTH-1:0] line_last_slot,
   output logic [TAG_COUNT-1:0] tag_release,
   output logic error_valid,
+  output logic error_last,
   output logic [LINE_WIDTH-1:0] error_tag,
 
   // bank write buffers
@@ -158,6 +159,7 @@ module rre_fill
   assign push_row = slot[2];
   assign push_data = beat_data;
   assign error_valid = beat_valid && beat_bad;
+  assign error_last = last_beat;
   assign error_tag = line;
 
   // The ready register lags by a cycle, so it falls after a handshake in

@@ -258,11 +258,13 @@ module rre_intake
     end
   end
 
-  // write the credit limit
+  // Write the credit limit, ignoring a limit of 0. At 0 nothing would be
+  // sent, and a request ahead of the write that raises it can wait for a
+  // sent packet, so the engine would stop for good.
   always_ff @(posedge clk) begin
     if (reset) begin
       credit_limit <= CREDIT_LIMIT_RESET;
-    end else if (decide_done && head_is_write && head_register == REG_CREDIT_LIMIT) begin
+    end else if (decide_done && head_is_write && head_register == REG_CREDIT_LIMIT && head_value[7:0] != 8'd0) begin
       credit_limit <= head_value[7:0];
     end
   end

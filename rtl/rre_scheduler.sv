@@ -11,10 +11,13 @@ module rre_scheduler
   input logic [LINE_COUNT-1:0] next_round,
   input logic [LINE_COUNT-1:0] packet_start,
   input logic [LINE_COUNT-1:0] issued,
+  input logic [LINE_COUNT-1:0] next_valid,
+  input logic [LINE_COUNT-1:0] can_continue,
   input logic [LINE_COUNT-1:0] pending_zero,
   input logic [LINE_COUNT-1:0] draining,
   input logic [LINE_COUNT-1:0] empty,
   input logic [LINE_COUNT-1:0][SLOT_WIDTH-1:0] first_slot,
+  input logic [LINE_COUNT-1:0][SLOT_WIDTH-1:0] last_slot,
   input logic [LINE_COUNT-1:0][SLOT_COUNT-1:0] beat_valid,
   input logic [LINE_COUNT-1:0][7:0] packet_sequence,
 
@@ -96,7 +99,13 @@ module rre_scheduler
         && pending_zero[tag] && !draining[tag] && !taken_mask[tag];
       ready_now[tag] = ready[tag] && !next_round[tag];
       ready_after[tag] = ready_now[tag] && (LINE_WIDTH'(tag) > last_pick);
-      oldest[tag] = in_use[tag] && list_head[tag] && packet_start[tag] && issued[tag]
+      // The oldest packet needs its first beat, not all its fetches issued,
+      // because the drain waits at a fetch boundary for the next link. A
+      // one-beat first fetch that a continued packet skips is the
+      // exception: the drain jumps over it to the next fetch at the start,
+      // so that link must be there.
+      oldest[tag] = in_use[tag] && list_head[tag] && packet_start[tag]
+        && (issued[tag] || next_valid[tag] || !can_continue[tag] || (first_slot[tag] != last_slot[tag]))
         && !draining[tag] && !taken_mask[tag] && oldest_match[tag];
     end
   end

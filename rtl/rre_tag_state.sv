@@ -24,6 +24,7 @@ module rre_tag_state
 
   // fill and bank writes
   input logic error_valid,
+  input logic error_last,
   input logic [LINE_WIDTH-1:0] error_tag,
   input logic [BANK_COUNT-1:0] written_valid,
   input logic [BANK_COUNT-1:0][LINE_WIDTH-1:0] written_tag,
@@ -61,6 +62,7 @@ module rre_tag_state
   output logic [LINE_COUNT-1:0] extra_beat,
   output logic [LINE_COUNT-1:0] double_end,
   output logic [LINE_COUNT-1:0] error,
+  output logic [LINE_COUNT-1:0] last_error,
   output logic [LINE_COUNT-1:0][SLOT_COUNT-1:0] beat_valid,
   output logic [LINE_COUNT-1:0] list_head,
   output logic [LINE_COUNT-1:0] next_round,
@@ -203,6 +205,9 @@ module rre_tag_state
       end
       if (error_valid && error_tag == LINE_WIDTH'(tag)) begin
         error[tag] <= 1'b1;
+        if (error_last) begin
+          last_error[tag] <= 1'b1;
+        end
       end
       if (link_valid && link_from == LINE_WIDTH'(tag)) begin
         next_valid[tag] <= 1'b1;
@@ -232,6 +237,7 @@ module rre_tag_state
       if (alloc_valid && alloc_tag == LINE_WIDTH'(tag)) begin
         beat_valid[tag] <= ~alloc_slot_mask;
         error[tag] <= 1'b0;
+        last_error[tag] <= 1'b0;
         next_valid[tag] <= 1'b0;
         list_head[tag] <= 1'b0;
         next_round[tag] <= 1'b0;

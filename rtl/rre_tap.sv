@@ -46,6 +46,8 @@ module rre_tap (
   logic control_shift;
   logic [11:0] status_shift;
   logic done_synced;
+  logic done_held;
+  logic [10:0] fail_held;
   logic data_out;
 
   // synchronize done from clk
@@ -55,6 +57,21 @@ module rre_tap (
     .data(mbist_done),
     .synced(done_synced)
   );
+
+  // Copy the fail bits on the edge after the synchronized done rises,
+  // two tck periods after they were frozen. The clk domain clears them on
+  // the same edge as done, so the status reads this copy, with the done
+  // that goes with it, and never the live bits.
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      done_held <= 1'b0;
+      fail_held <= '0;
+    end else begin
+      done_held <= done_synced;
+      if (done_synced && !done_held)
+        fail_held <= mbist_fail;
+    end
+  end
 
   // follow TMS
   always_comb begin
@@ -122,7 +139,7 @@ module rre_tap (
       if (select_control)
         control_shift <= mbist_start;
       else if (select_status)
-        status_shift <= {mbist_fail & {11{done_synced}}, done_synced};
+        status_shift <= {fail_held & {11{done_held}}, done_held};
       else
         bypass_shift <= 1'b0;
     end else if (state == SHIFT_DR) begin

@@ -63,8 +63,8 @@ reason = "the memory test's done bit into tck and the TAP's start bit into clk, 
 [[crossing]]
 scheme = "qualified"
 from = ["u_mbist.fail_frozen"]
-to = ["u_tap.status_shift"]
-reason = "the fail bits are frozen before done rises, and the TAP captures them only while its synchronized done is high"
+to = ["u_tap.fail_held"]
+reason = "the fail bits are frozen before done rises, and the TAP copies them only on the tck edge after its synchronized done has risen; the clk domain clears them on the same edge as done, so the TAP's status reads only its copy, with the delayed done that goes with it"
 
 [[crossing]]
 scheme = "reset"

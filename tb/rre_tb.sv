@@ -456,7 +456,7 @@ module rre_tb;
         stream_context[qp] = value;
         context_writes[qp].push_back('{request_number: request_sequence, msn: value[27:4], destination: value[51:28]});
       end
-      8'h01: begin
+      8'h01: if (value[7:0] != 8'd0) begin
         limit = int'(value[7:0]);
         credit_grace_bound = max_of(credit_grace ? credit_grace_bound : 0, max_of(credit_bound, limit));
         credit_grace = 1'b1;
@@ -1226,6 +1226,22 @@ module rre_tb;
         stop_failed($sformatf("no read-back of register %h", number));
     end
     value = last_readback_value;
+  endtask
+
+  // Stop the response stream. A limit of 0 is ignored, so the transmit
+  // model holds its credits while a read-back takes the one credit of a
+  // limit of 1. No line or tag is used for it.
+  task automatic pause_stream();
+    logic [63:0] value;
+    wait_credits_home();
+    send_write(0, 8'h01, 64'd1);
+    credit_hold = 1'b1;
+    read_register(0, 8'h01, value);
+  endtask
+
+  task automatic resume_stream();
+    send_write(0, 8'h01, 64'd64);
+    credit_hold = 1'b0;
   endtask
 
   // minimum-length rst_n pulse
@@ -2417,15 +2433,14 @@ module rre_tb;
     note("32 resident READs of 32 bytes across a 256-byte boundary, drained while an 8 KB READ is issued");
     host_latency_min = 5;
     host_latency_max = 40;
-    wait_credits_home();
-    send_write(0, 8'h01, 64'd0);
+    pause_stream();
     for (int i = 0; i < 32; i++)
       issue_read(i % 4, 64'h50_00F0 + 64'(i) * 64'h200 + 64'(random_below(16)), 32'd32);
     wait_fetched(0, 5000, "boundary pairs");
     while (host_outstanding != 0)
       @(posedge clk);
     issue_read(0, 64'h58_0000, 32'd8192);
-    send_write(0, 8'h01, 64'd64);
+    resume_stream();
     wait_quiet(5000, "boundary pairs");
   endtask
 
@@ -2982,7 +2997,7 @@ module rre_tb;
     // keeps the packet, which lacks its second fetch, from an early start.
     // A tag comes back when its last beat arrives, so the fillers' beats
     // are held until the head has its tag.
-    send_write(0, 8'h01, 64'd0);
+    pause_stream();
     add_residents(base, residents);
     hold_fetch(base, 1, 1'b1);
     issue_read(18, base, 32'd32);
@@ -2999,7 +3014,7 @@ module rre_tb;
       hold_fetch(base + 64'h1000 + 64'(i) * 64'h100, 1, 1'b0);
 
     // let the fillers leave, then wait with the packet incomplete
-    send_write(0, 8'h01, 64'd64);
+    resume_stream();
     wait_taken(5000, "sweep waiting packet");
     while (expected_packet_total > 2)
       @(posedge clk);
@@ -3016,7 +3031,7 @@ module rre_tb;
     longint unsigned serial;
     longint unsigned complete_cycle;
     longint unsigned start;
-    send_write(0, 8'h01, 64'd0);
+    pause_stream();
     add_residents(base, residents);
     for (int i = 0; i < fillers; i++) begin
       hold_fetch(base + 64'h2000 + 64'(i) * 64'h100, 1, 1'b1);
@@ -3035,7 +3050,7 @@ module rre_tb;
     serial = expected_packets[17][0].serial;
 
     // let the fillers leave, then complete the younger packet
-    send_write(0, 8'h01, 64'd64);
+    resume_stream();
     wait_taken(5000, "sweep oldest packet");
     while (expected_packet_total > 2)
       @(posedge clk);
@@ -3375,8 +3390,7 @@ module rre_tb;
     longint unsigned held;
     note("32 errored single-beat READs into bank 0 while 48 resident ones drain from it");
     held = error_beats_held;
-    wait_credits_home();
-    send_write(0, 8'h01, 64'd0);
+    pause_stream();
     for (int i = 0; i < 48; i++)
       issue_read(10 + i % 4, 64'h00D0_0000 + 64'(i) * 64'h100, 32'd32);
     wait_fetched(0, 5000, "resident single-beat READs");
@@ -3390,7 +3404,7 @@ module rre_tb;
     end
     errors_planted += 32;
     wait_fetched(32, 5000, "errored single-beat READs");
-    send_write(0, 8'h01, 64'd64);
+    resume_stream();
     wait_taken(2000, "credit limit 64");
     host_hold = 1'b0;
     expect_error_count(errors_planted, "errored beats into a draining bank");
@@ -3712,7 +3726,7 @@ module rre_tb;
     note("QPs 47 and 48 with one packet each on high tags, behind 84 packets of seven busy QPs");
 
     // hand out the tags while nothing drains
-    send_write(0, 8'h01, 64'd0);
+    pause_stream();
     for (int round = 0; round < 12; round++)
       for (int q = 40; q < 47; q++)
         issue_read(q, 64'h0040_0000 + 64'(q - 40) * 64'h1_0000 + 64'(round) * 64'h100, 32'd256);
@@ -3737,7 +3751,7 @@ module rre_tb;
     turn_count = 0;
     turn_fault = 1'b0;
     watch_turns = 1'b1;
-    send_write(0, 8'h01, 64'd64);
+    resume_stream();
     y_seen = 1'b0;
     y_ready = 0;
     while (expected_packets[48].size() > 0) begin
@@ -3877,6 +3891,24 @@ module rre_tb;
   // Hold the next request of a case until every response is out and every
   // credit is home, and past the bench's 40 quiet cycles, so that a status
   // read-back behind it finds the engine idle.
+  typedef struct {
+    int index;
+    bit hold;
+  } credit_mark_t;
+
+  // Hold credit returns back, or let them go, once every request before
+  // the mark has been taken
+  task automatic set_case_hold(string path, bit hold);
+    longint unsigned start;
+    start = cycle_now;
+    while (request_queue.size() > 0 || req_valid) begin
+      @(posedge clk);
+      if (cycle_now > start + 100000)
+        stop_failed($sformatf("%s: requests before a credit mark not taken after 100000 cycles", path));
+    end
+    credit_hold = hold;
+  endtask
+
   task automatic wait_case_idle(string path);
     wait_quiet(100000, path);
     wait_credits_home();
@@ -3898,6 +3930,7 @@ module rre_tb;
     int g;
     request_t requests[$];
     int idle_waits[$];
+    credit_mark_t credit_holds[$];
     found = 1'b0;
     file = $fopen(path, "r");
     if (file == 0) begin
@@ -3948,6 +3981,10 @@ module rre_tb;
           readable = 1'b1;
           idle_waits.push_back(requests.size());
         end
+        "K": begin
+          readable = $sscanf(line, "K %d", a) == 1 && a <= 1;
+          credit_holds.push_back('{index: requests.size(), hold: a[0]});
+        end
         "X": begin
           readable = $sscanf(line, "X %h", a) == 1;
           error_beats[a >> 5] = 2'b10;
@@ -3980,8 +4017,12 @@ module rre_tb;
         void'(idle_waits.pop_front());
         wait_case_idle(path);
       end
+      while (credit_holds.size() > 0 && credit_holds[0].index == i)
+        set_case_hold(path, credit_holds.pop_front().hold);
       request_queue.push_back(requests[i]);
     end
+    while (credit_holds.size() > 0)
+      set_case_hold(path, credit_holds.pop_front().hold);
     wait_quiet(100000, path);
     wait_cycles(20);
     case_active = 1'b0;
