@@ -164,16 +164,16 @@ for kind in $kinds; do
         continue
       fi
       candidate=$folder/rre_drain_candidate.sv
-      line="follow_fresh <= !skip_head && (use_pick || use_chain);"
+      line="follow_fresh <= !skip_head;"
       case $kind in
         variant | unconstrained)
           # drop the skipped-head term
-          replace_once "$candidate" "$line" "follow_fresh <= (use_pick || use_chain);" \
+          replace_once "$candidate" "$line" "follow_fresh <= 1'b1;" \
             || { fail "the follow_fresh line was not found"; continue; }
           ;;
         broken)
           # drop the chain term, so a chained packet waits for its follow
-          replace_once "$candidate" "$line" "follow_fresh <= !skip_head && use_pick;" \
+          replace_once "$candidate" "$line" "follow_fresh <= !skip_head && !use_chain;" \
             || { fail "the follow_fresh line was not found"; continue; }
           ;;
       esac

@@ -19,6 +19,7 @@ module follow_miter
   input logic [LINE_COUNT-1:0] extra_beat,
   input logic [LINE_COUNT-1:0] double_end,
   input logic [LINE_COUNT-1:0] error,
+  input logic [LINE_COUNT-1:0] last_error,
   input logic [LINE_COUNT-1:0][SLOT_COUNT-1:0] scoreboard,
   input logic [LINE_COUNT-1:0] issued,
   input logic [LINE_COUNT-1:0] pending_zero,
@@ -81,7 +82,7 @@ module follow_miter
   rre_drain_reference u_reference (
     .clk, .reset, .credit_reset, .scan_en,
     .in_use, .first_slot, .last_slot, .empty, .packet_start, .packet_end, .can_continue,
-    .extra_beat, .double_end, .error, .scoreboard, .issued,
+    .extra_beat, .double_end, .error, .last_error, .scoreboard, .issued,
     .pending_zero, .draining, .next_tag, .next_valid, .oldest_match,
     .offer_valid, .offer_tag, .pop_ready, .bank_busy, .bank_waiting, .written_valid,
     .written_tag, .written_row, .west_data, .east_data, .table_read_data,
@@ -116,7 +117,7 @@ module follow_miter
   rre_drain_candidate u_candidate (
     .clk, .reset, .credit_reset, .scan_en,
     .in_use, .first_slot, .last_slot, .empty, .packet_start, .packet_end, .can_continue,
-    .extra_beat, .double_end, .error, .scoreboard, .issued,
+    .extra_beat, .double_end, .error, .last_error, .scoreboard, .issued,
     .pending_zero, .draining, .next_tag, .next_valid, .oldest_match,
     .offer_valid, .offer_tag, .pop_ready, .bank_busy, .bank_waiting, .written_valid,
     .written_tag, .written_row, .west_data, .east_data, .table_read_data,
@@ -160,7 +161,7 @@ module follow_miter
     && `BOTH(follow_link) && `BOTH(follow_valid) && `BOTH(current_last_slot) && `BOTH(current_packet_end)
     && `BOTH(current_empty) && `BOTH(current_tag) && `BOTH(current_link) && `BOTH(current_slot)
     && `BOTH(packet_header) && `BOTH(packet_continued) && `BOTH(free_first) && `BOTH(packet_double_end)
-    && `BOTH(packet_first) && `BOTH(packet_error) && `BOTH(context_done) && `BOTH(pick_valid)
+    && `BOTH(packet_first) && `BOTH(packet_error) && `BOTH(held_error) && `BOTH(context_done) && `BOTH(pick_valid)
     && `BOTH(pick_tag) && `BOTH(pop_deferred) && `BOTH(deferred_tag) && `BOTH(started_valid)
     && `BOTH(flush_pending) && `BOTH(flush_error) && `BOTH(outstanding) && `BOTH(room_one) && `BOTH(room_two)
     && `BOTH(continue_valid) && `BOTH(readback_busy) && `BOTH(held_readback) && `BOTH(stage1_valid)

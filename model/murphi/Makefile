@@ -19,13 +19,19 @@ DEADLOCK_buffers = stuck
 # its error trace: a back-off one beat later, a back-off without the rule
 # for a bank read in the cycle before, and a bound of one beat, which
 # shows that two beats are reached.
-VARIANTS = buffers-late buffers-no-repeat buffers-tight
+VARIANTS = buffers-late buffers-no-repeat buffers-tight messages-no-link-guard
 EDIT_buffers-late = s/BUSY_AT: 2;/BUSY_AT: 3;/; s/CHECK_READS: true;/CHECK_READS: false;/
 EDIT_buffers-no-repeat = s/ & !(waiting\[bank\] & stage1_valid & last_bank = bank)//; s/CHECK_READS: true;/CHECK_READS: false;/
 EDIT_buffers-tight = s/BOUND: 2;/BOUND: 1;/
 EXPECT_buffers-late = R beat pushed into a full write buffer
 EXPECT_buffers-no-repeat = R beat pushed into a full write buffer
 EXPECT_buffers-tight = a write buffer holds at most BOUND beats
+
+# A variant of the message model whose oldest packet never waits for its
+# fetches, so that a continued packet can start over a one-beat first
+# fetch before the link after it is written.
+EDIT_messages-no-link-guard = s/            | tags\[tag\].first_slot != tags\[tag\].last_slot | !may_continue(tag))/            | true)/
+EXPECT_messages-no-link-guard = continued packet starts over a one-beat fetch with no link
 
 .PHONY: all clean $(MODELS) $(VARIANTS)
 
@@ -55,7 +61,9 @@ $(MODELS): %: $(BUILD)/%
 
 # Fail unless the variant's checker stops on its own error, so that a
 # variant that passes, crashes or times out fails the run.
-$(BUILD)/%.m: buffers.m | $(BUILD)
+# Each variant edits the model that its name begins with.
+.SECONDEXPANSION:
+$(BUILD)/%.m: $$(firstword $$(subst -, ,$$*)).m | $(BUILD)
 	sed -e '$(EDIT_$*)' $< > $@
 	@! cmp -s $< $@ || { echo "$*: the edit changed nothing"; exit 1; }
 

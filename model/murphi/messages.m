@@ -108,6 +108,8 @@ var
   issue_packet: PACKET_INDEX;
   issue_cursor: UNIT;
   issue_head: TAG;
+  -- the packet in issue has been picked, so its later fetches drain
+  issue_picked: boolean;
   next_sequence: SEQUENCE;
 
   -- tag state and fetch lists
@@ -308,10 +310,22 @@ begin
          & tags[tag].issued & tags[tag].pending = 0 & !tags[tag].draining;
 end;
 
+-- A packet that may continue the one before it in a shared beat
+function may_continue(tag: TAG): boolean;
+begin
+  return (packet_kind(table[tag].shape, table[tag].packet_index) = MIDDLE
+          | packet_kind(table[tag].shape, table[tag].packet_index) = LAST)
+         & packet_rotation(table[tag].shape, table[tag].packet_index) != 0;
+end;
+
+-- The oldest packet needs all its fetches issued only when its first
+-- fetch is one beat that a continued packet skips and no link follows it
 function oldest_startable(tag: TAG): boolean;
 begin
   return tags[tag].in_use & tags[tag].packet_start & tags[tag].list_head
-         & tags[tag].issued & !tags[tag].draining
+         & (tags[tag].issued | tags[tag].next_valid
+            | tags[tag].first_slot != tags[tag].last_slot | !may_continue(tag))
+         & !tags[tag].draining
          & tags[tag].sequence = oldest & !tags[tag].empty
          & tags[tag].beat_valid[tags[tag].first_slot];
 end;
@@ -328,6 +342,9 @@ end;
 
 procedure mark_draining(head: TAG);
 begin
+  if issue_busy & !isundefined(issue_head) & issue_head = head then
+    issue_picked := true;
+  end;
   for tag: TAG do
     if tags[tag].in_use then
       if tags[tag].packet_head = head then
@@ -382,8 +399,11 @@ begin
     drain_reads_left := drain_reads_left - 1;
     drain_host_index := 1;
 
-    -- a first fetch of the held beat alone is popped without a read
+    -- a first fetch of the held beat alone is popped without a read, and
+    -- the design moves to the next fetch at the start
     drain_deferred := tags[head].first_slot = tags[head].last_slot;
+    assert !drain_deferred | tags[head].next_valid
+           "continued packet starts over a one-beat fetch with no link";
   end;
   undefine rotator_data;
 end;
@@ -400,6 +420,7 @@ begin
   reads_left := READ_BUDGET;
   readbacks_left := READBACK_BUDGET;
   issue_busy := false;
+  issue_picked := false;
   next_sequence := 0;
   for tag: TAG do
     clear_tag(tag);
@@ -479,11 +500,12 @@ ruleset tag: TAG do
     tags[tag].packet_start := packet_first_fetch;
     tags[tag].packet_end := fetch_end = last;
     tags[tag].complete_seen := false;
-    tags[tag].draining := false;
+    tags[tag].draining := !packet_first_fetch & issue_picked;
 
     -- packet fields live on the first fetch
     if packet_first_fetch then
       issue_head := tag;
+      issue_picked := false;
       tags[tag].pending := packet_fetches(issue_shape, issue_packet);
       tags[tag].issued := false;
       tags[tag].sequence := next_sequence;
@@ -595,7 +617,9 @@ begin
   end;
   lists[qp].valid := true;
   lists[qp].tail := tag;
-  if tags[tag].packet_end then
+  -- A packet picked before its last fetch was issued may have freed its
+  -- head, which is then not marked.
+  if tags[tag].packet_end & !tags[tag].draining then
     tags[tags[tag].packet_head].issued := true;
   end;
 end;
@@ -684,6 +708,7 @@ end;
 
 rule "drain fetch end"
   drain_active & pop_queue.count < QUEUE_DEPTH
+  & (tags[drain_tag].packet_end | tags[drain_tag].next_valid)
   & (tags[drain_tag].empty -> drain_beats_left = 0)
   & (!tags[drain_tag].empty -> drain_slot > tags[drain_tag].last_slot)
 ==>

@@ -139,6 +139,8 @@ type
     issue_packet: PACKET_INDEX;
     issue_cursor: UNIT;
     issue_head: LINE;
+    -- the packet in issue has been picked, so its later fetches drain
+    issue_picked: boolean;
     issue_line: LINE;
     issue_beat: HOST_BEAT;
     next_sequence: SEQUENCE;
@@ -367,10 +369,22 @@ begin
          & now.lines[line].pending = 0 & !now.lines[line].draining;
 end;
 
+-- A packet that may continue the one before it in a shared beat
+function may_continue(line: LINE): boolean;
+begin
+  return (packet_kind(now.table[line].shape, now.table[line].packet_index) = MIDDLE
+          | packet_kind(now.table[line].shape, now.table[line].packet_index) = LAST)
+         & packet_rotation(now.table[line].shape, now.table[line].packet_index) != 0;
+end;
+
+-- The oldest packet needs all its fetches issued only when its first
+-- fetch is one beat that a continued packet skips and no link follows it
 function oldest_startable(line: LINE): boolean;
 begin
   return now.lines[line].in_use & now.lines[line].packet_start
-         & now.lines[line].list_head & now.lines[line].issued
+         & now.lines[line].list_head
+         & (now.lines[line].issued | now.lines[line].next_valid
+            | now.lines[line].first_slot != now.lines[line].last_slot | !may_continue(line))
          & !now.lines[line].draining
          & now.lines[line].sequence = now.oldest & !now.lines[line].empty
          & now.lines[line].beat_valid[now.lines[line].first_slot];
@@ -385,15 +399,21 @@ begin
          & (forall qp: QP do state.expected[qp].count = 0 end);
 end;
 
--- Picking a packet marks every fetch of it as draining.
+-- Picking a packet marks every fetch of it as draining, those allocated
+-- in this cycle too, and the fetches that fetch issue adds to it later.
 
 procedure mark_draining(head: LINE);
 begin
   for line: LINE do
-    if now.lines[line].in_use then
-      if now.lines[line].packet_head = head then
+    if state.lines[line].in_use then
+      if state.lines[line].packet_head = head then
         state.lines[line].draining := true;
       end;
+    end;
+  end;
+  if state.issue_phase != ISSUE_IDLE & !isundefined(state.issue_head) then
+    if state.issue_head = head then
+      state.issue_picked := true;
     end;
   end;
 end;
@@ -508,7 +528,10 @@ begin
     line := now.drain_line;
     if !now.lines[line].empty then
       if now.drain_slot <= now.lines[line].last_slot then
+        -- the last beat of a fetch waits for the link to the next one
         if now.lines[line].beat_valid[now.drain_slot]
+           & (now.drain_slot != now.lines[line].last_slot
+              | now.lines[line].packet_end | now.lines[line].next_valid)
            & now.buffer[now.drain_slot].count <= 1
            & (now.drain_reads_left > now.drain_beats_left | now.credits > 0) then
           read_now := true;
@@ -627,11 +650,12 @@ begin
       state.lines[line].packet_start := now.issue_cursor = first;
       state.lines[line].packet_end := fetch_end = last;
       state.lines[line].complete_seen := false;
-      state.lines[line].draining := false;
+      state.lines[line].draining := now.issue_cursor != first & now.issue_picked;
 
       -- packet fields live on the first fetch
       if now.issue_cursor = first then
         state.issue_head := line;
+        state.issue_picked := false;
         state.lines[line].packet_head := line;
         state.lines[line].pending := packet_fetches(now.issue_shape, now.issue_packet);
         state.lines[line].issued := false;
@@ -877,7 +901,9 @@ begin
       end;
       state.lists[qp].valid := true;
       state.lists[qp].tail := line;
-      if now.lines[line].packet_end then
+      -- A packet picked before its last fetch was issued may have freed
+      -- its head, which is then not marked.
+      if now.lines[line].packet_end & !now.lines[line].draining then
         state.lines[now.lines[line].packet_head].issued := true;
       end;
       state.lines[line].listed := true;
@@ -964,6 +990,7 @@ begin
     state.buffer[bank].count := 0;
   end;
   state.issue_phase := ISSUE_IDLE;
+  state.issue_picked := false;
   state.next_sequence := 0;
   state.free_valid := true;
   state.free_line := 0;
