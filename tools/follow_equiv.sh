@@ -39,7 +39,7 @@ if [ "$kind" = broken ]; then
     && fail "the tdo_en line of rtl/rre_tap.sv was not found"
 fi
 if [ "$kind" = variant ]; then
-  sed -i 's/follow_fresh <= !skip_head \&\& (use_pick || use_chain);/follow_fresh <= (use_pick || use_chain);/' \
+  sed -i "s/follow_fresh <= !skip_head;/follow_fresh <= 1'b1;/" \
     "$work/variant/rre_drain.sv"
   diff -q "$root/rtl/rre_drain.sv" "$work/variant/rre_drain.sv" > /dev/null \
     && fail "the follow lookup line of rtl/rre_drain.sv was not found"
