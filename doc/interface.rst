@@ -274,12 +274,13 @@ Host errors
 
 A fetch whose beats include an error response still delivers all its
 beats, and the engine sends every packet of the READ in full. A packet
-has ``rsp_error`` high with ``rsp_eop`` when any beat fetched for it came
+that contains any byte of an errored beat has ``rsp_error`` high with
+``rsp_eop``. A packet is also flagged when any beat fetched for it came
 with an error, even one whose bytes it took from the packet before. When
-a packet continues the packet before it inside one beat and is sent
-straight after it, the engine can build the shared bytes from the copy of
-that beat fetched for the packet before, and it then also flags the later
-packet when that copy came with an error.
+a packet continues the packet before it inside one beat, the engine can
+take the shared bytes from the copy of that beat fetched for the packet
+before, and the later packet is then flagged when that copy came with an
+error.
 
 The transmit builder must discard or invalidate a flagged packet (a
 builder that forwards cut-through ends it with a corrupted ICRC), drop
@@ -335,8 +336,10 @@ beat is in, whatever the marks, and before all of its fetches have been
 issued. A packet is in the engine from the issue of its first fetch, and
 the packets are ordered by that issue. A packet that starts early in this
 way waits at each fetch boundary until its next fetch has been issued and
-that fetch's first beat is in. When no other packet is offered, a QP's
-next packet may follow its current one with no gap.
+that fetch's first beat is in. A packet that continues the packet before
+it inside one beat, and whose first fetch holds only that beat, starts
+this way only once its second fetch has been issued. When no other packet
+is offered, a QP's next packet may follow its current one with no gap.
 
 A configuration read falls due when the intake reaches it and the
 read-back of the configuration read ahead of it has been sent. From then
@@ -537,11 +540,11 @@ flight is lost, and the neighbors must drop theirs too.
 
 A reset of the ``clk`` domain alone clears done and the fail bits at the
 second rising edge of ``clk`` after ``rst_n`` falls, and leaves the TAP's
-instruction and start bit as they are. The TAP's two-stage synchronizer
-follows done within three rising edges of ``tck`` (two, and one more when
-the first comes too close to the change), so MBIST_STATUS captured more
-than three ``tck`` periods (120 ns) after that ``clk`` edge reads 0x000
-(see Memory test for a capture before then).
+instruction and start bit as they are. The TAP follows done within four
+rising edges of ``tck`` (its two-stage synchronizer and one more register,
+and one more edge when the first comes too close to the change), so
+MBIST_STATUS captured more than four ``tck`` periods (160 ns) after that
+``clk`` edge reads 0x000 (see Memory test for a capture before then).
 
 ``trst_n`` resets the TAP, asynchronously. Hold it low for at least two
 cycles of ``tck`` (80 ns). A reset of the ``tck`` domain alone returns the
@@ -596,7 +599,8 @@ already 1 when ``rst_n`` ends.
 
 The fail bits are frozen before done rises. The TAP keeps its own copy of
 them, loaded on the ``tck`` edge after its synchronized done rises, and
-MBIST_STATUS captures that copy together with the synchronized done.
+MBIST_STATUS captures that copy together with a copy of done that is
+delayed by the same edge.
 Done and the fail bits are cleared when the next test is armed and by
 ``rst_n``. A status captured while they are being cleared reads either
 the finished test's status or 0x000, never done with fail bits missing.

@@ -97,6 +97,9 @@ are written by fetch issue at allocation unless stated.
    * - ``error``
      - 1
      - some beat came with an error response (fill)
+   * - ``last_error``
+     - 1
+     - the last beat of the fetch came with an error response (fill)
    * - ``packet_start``
      - 1
      - first fetch of its packet
@@ -147,8 +150,10 @@ issue starts no new packet while 255 sequence numbers are in use, so a
 number is never given out again while its packet is still in the engine.
 The oldest packet may also be picked when its first line is ``in_use``,
 has ``list_head``, is neither ``draining`` nor in the pick register, and
-its first beat (``first_slot``) is valid, whether or not ``issued`` is
-set.
+its first beat (``first_slot``) is valid, before ``issued`` is set. The
+one exception is a first line that may be continued (``can_continue``)
+and holds one beat. A start that skips such a fetch moves to the line
+after it at once, so that line needs ``issued`` or ``next_valid``.
 
 The first line of a packet is freed at its own pop only once the
 packet's ``pending`` count has reached zero, and otherwise as soon as it
@@ -157,7 +162,7 @@ their completions against that line, so it must not be reused before
 they have all completed.
 
 Allocation clears every per-line register of the new line
-(``beat_valid``, ``error``, ``next_valid``, ``list_head``,
+(``beat_valid``, ``error``, ``last_error``, ``next_valid``, ``list_head``,
 ``complete_seen``, ``draining``), and a pop clears ``list_head`` and
 ``next_valid`` of the popped line.
 
@@ -267,8 +272,8 @@ Appends and pops reach the unit through short queues, and it alternates
 between them when both wait. A packet other than the oldest starts only
 when its ``issued`` bit is set, so every link inside it is valid before
 the drain walks it. The oldest packet may start before, and the drain
-then stops at the end of each of its fetches until the packet's next
-fetch has been issued, its link is valid and its first beat is valid.
+then does not read the last beat of a fetch, nor pop it, until the link
+to the packet's next fetch is valid (``advance_ok``).
 The link from a packet's last fetch to the next packet may be set later;
 the pop then finds ``tail`` not equal to ``t`` and reads the link, which
 the append wrote before the pop's read.
@@ -290,8 +295,8 @@ beat is not valid or too few credits are free (see below). After the last beat o
 follows ``next``. After a packet's last fetch it takes the next pick, or
 chains the next packet of the same QP when no other is picked. Chaining
 follows ``next`` of the packet's last fetch and tests that line as the
-scheduler would (``packet_start`` and ``in_use``, and ``issued`` with
-``pending`` zero or the oldest rule), without waiting for the pop to set
+scheduler would (``packet_start``, ``in_use``, ``issued``, and ``pending``
+zero or the oldest rule), without waiting for the pop to set
 ``list_head``, and sets ``draining`` on it.
 
 Credits count port beats, not bank reads. At each host beat the drain
@@ -503,7 +508,11 @@ bytes ``r`` to 31 of one host beat and bytes 0 to ``r - 1`` of the next.
 It has two register stages. The segmenter adds ``rsp_sop``, ``rsp_eop``,
 ``rsp_empty`` and the header fields, and ``rsp_error`` when any fetch of
 the packet had ``error``, or when the packet starts from the held beat and
-that beat came with an error. At the start of each packet it reads the QP
+that beat came with an error. The drain keeps the ``last_error`` flag of
+a packet's last fetch as ``held_error`` when it sends that fetch's last
+beat, and a continued packet takes it into its error flag at its start.
+The whole-fetch ``error`` of the packet before cannot stand for the held
+beat, because another beat of that fetch may have come with the error. At the start of each packet it reads the QP
 context for ``rsp_qp`` and ``rsp_msn``, and for a LAST or ONLY packet
 writes the MSN back in the next cycle, so the intake cannot access the
 context in between. The write-back is made from the registered read data, two
@@ -667,9 +676,8 @@ reset ends, so a start bit that was already high gives no edge.
 Host error count
 ----------------
 
-Release 1.6 adds the count of host error beats to the status register
-(bits [39:32]) as a metal-only change of release 1.5. Its RTL sits in the
-intake beside ``discard_count``. The fill's ``error_valid``, high in the
+The count of host error beats (status bits [39:32]) sits in the intake
+beside ``discard_count``. The fill's ``error_valid``, high in the
 cycle after an R beat with SLVERR or DECERR was accepted, leaves the core
 as ``host_error``, and the intake counts it into ``host_error_count``,
 which stops at 255 and which the intake's local reset clears. The status
@@ -679,97 +687,12 @@ taken at the request port in cycle *r* loads the read-back register at the
 end of cycle *r* + 4 at the earliest, so an idle intake returns every beat
 accepted up to cycle *r* + 2, as the interface states.
 
-The layout's change is built from spare cells alone. The description
-``eco/host_error_count/gates.txt`` gives every gate, and
-``scripts/eco_patch.py`` turns it into the patch that the metal-only ECO
-target routes. It taps these nets of release 1.5:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Net
-     - Driver
-     - Meaning
-   * - ``_017987_``
-     - ``_060002_`` (NOR2xp67), the fill's ``beat_valid`` and ``beat_bad``
-     - ``error_valid``
-   * - ``_019147_``
-     - ``_061198_`` (INVx2), behind ``u_reset.intake_reset``
-     - the intake's local reset, high in reset
-   * - ``net46244``
-     - ``load_slew46252`` (BUFx4)
-     - the read-back register loads
-   * - ``_042199_``, ``net48348``
-     - two INVx1 behind ``_084499_``
-     - the request at the head reads the status register
-   * - ``_047045_`` and seven more
-     - the AO32x1 in front of ``readback[39:32]``
-     - the read-back register's old inputs, bits [39:32]
-   * - ``_001290_``
-     - ``u_core.u_drain.follow_tag[5]`` (QN)
-     - the scan chain, which now runs through the count flip-flops
-
-The count is kept inverted at each flip-flop's QN. Bit *k* toggles when its
-carry is high, and each toggle gate is a NOR with the reset, so a reset
-clears the count in the next cycle whatever the carry. Eight spare groups
-hold the change:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Group
-     - Place (um)
-     - Cells
-     - Function
-   * - 29
-     - 207, 66
-     - BUFx4
-     - repeats ``error_valid`` on its 76 um way to group 16
-   * - 16
-     - 184, 34
-     - 2 NAND, OAI21, 2 INV, INVx2, OAI22, NOR, AO22, BUFx4, BUFx2
-     - counts when an errored beat comes and the count is below 255,
-       and sends the carry into bits 0, 2, 4 and 6
-   * - 28, 04, 05, 17
-     - 187, 66; 170, 13; 199, 19; 207, 40
-     - 2 flip-flops, XNOR, XOR, 2 NOR, AOI21, OAI22, BUFx4, INV, BUFx2
-     - bits 0-1, 2-3, 4-5 and 6-7 with their toggle and reset gates, the
-       AND of the pair for the saturation, and a true bit and a buffered
-       inverted bit for the read-back
-   * - 15, 03
-     - 161, 43; 142, 10
-     - 2 NAND, AO22, AOI21, OAI21, OAI22, INV, INV, INVx2
-     - the read-back register's inputs of bits 32, 36, 37, 39 and of
-       bits 33, 34, 35, 38: the old input, or the count bit while a
-       status read loads the register
-
-The groups were taken by distance. Groups 15 and 03 are the nearest to the
-read-back register (19 to 33 um), and group 16 stands within 35 um of the
-four bit groups. The pair ANDs and the carries that cross between groups
-are driven by spare buffers or INVx2. The true count bits 0, 2, 4 and 6
-run from an INVx1 over 31 to 95 um to the read-back groups; they start at
-a flip-flop, and the worst of them (bit 6, 233 ps of slew at the slow
-corner) sets the new logic's least setup slack, 55.8 ps at ``readback[38]``. A first layout with the bits in groups 16, 05, 04 and 03 and
-the carry rippling through them missed setup by 675 ps at the slow corner,
-and a second with the carries sent from group 15 by 251 ps, both from
-xp33 gates driving 35 to 95 um of wire.
-
-Each count flip-flop is clocked from the ungated register leaf of the
-clock tree next to its group (``clknet_leaf_122_clk``, ``_106_``,
-``_185_``, ``_127_``), takes its group's local ``scan_en`` buffer on SE,
-and is stitched into the scan chain that runs from
-``u_core.u_drain.follow_tag[5]`` to ``follow_tag[2]``, in the order of
-groups 17, 05, 04 and 28. The chain grows by eight flops. Each pair's
-buffered inverted bit drives the next group's SI, so the chain's long
-hops add no load to a count bit.
-
-Each pair's OAI22 takes both count bits on both of its input pairs, so it
-works as a NOR and needs no tie-high. A first layout used the groups'
-tie-high cells there, and sign-off's ``frozen`` counted them as four cells
-added, because their outputs had no net in the base. The AO22 of group 16,
-used as an AND, keeps its second pair on the group's tie-low net. Every
-other input of a used spare is on a net of the change. The change uses 66
-logic cells and 8 flip-flops of the 1,188 spares and leaves 1,114 free.
+Release 1.6 made this change in metal alone, from spare cells of release
+1.5. Its gate description ``eco/host_error_count/gates.txt``, the patch
+writer ``scripts/eco_patch.py`` and its make targets run at commit
+fb43588, and the run record of that ECO gives its gates and figures. Every
+later release synthesizes and places the count with the rest of the
+intake.
 
 Memory test
 -----------
@@ -784,6 +707,14 @@ file ignores addresses 128 and above.
 
 March C- is: up (w0); up (r0, w1); up (r1, w0); down (r0, w1);
 down (r1, w0); down (r0), with all-zero and all-one words.
+
+The controller freezes ``fail_frozen`` before it sets ``done`` and clears
+both on one ``clk`` edge, at ``rst_n`` or when the next test is armed. The
+TAP synchronizes ``done`` into ``done_synced``, and loads its own
+``fail_held`` from ``fail_frozen`` on the edge at which ``done_synced`` is
+high and ``done_held``, one register behind it, is still low.
+MBIST_STATUS captures ``fail_held`` and ``done_held``, so a capture in the
+edges after a clear sees the old done with the old fail bits.
 
 Clock gates
 -----------

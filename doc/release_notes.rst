@@ -27,7 +27,7 @@ Changes since 1.6
   document, Configuration registers, and integration notes, Interfaces).
 - Memory test status: the TAP keeps its own copy of the 11 fail bits,
   loaded after its synchronized done rises, and MBIST_STATUS captures the
-  copy with that done. A status captured while ``rst_n`` or a new test
+  copy with a done delayed to match. A status captured while ``rst_n`` or a new test
   clears done reads either the finished test's status or 0x000 (interface
   document, Memory test and Resets).
 

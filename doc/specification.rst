@@ -68,7 +68,7 @@ Two signals cross between the clocks. The memory test start bit goes from
 goes from ``clk`` to ``tck`` through another. The 11 fail bits are frozen
 before done rises, so the TAP copies them as data into registers of its
 own once the synchronized done has risen, and MBIST_STATUS captures that
-copy with the synchronized done. A status captured while a reset of
+copy with a copy of done delayed by the same register. A status captured while a reset of
 ``clk`` or a new test clears done is then either whole or 0x000.
 
 Timing budget
