@@ -159,15 +159,20 @@ module rre_tb_rules
 
   // Walk the requests whose passage through the intake follows from the one
   // ahead. A write of any register but the QP context takes one step, and
-  // a query falls due one step after the request ahead of it has left.
+  // a query falls due one step after the request ahead of it has left and
+  // the read-back of the query ahead of it has been sent.
   function automatic void settle();
     longint start;
     while (handled_count < requests.size()) begin
       start = requests[handled_count].taken + 1;
       if (handled_count > 0)
         start = max_time(start, requests[handled_count - 1].handled);
-      if (requests[handled_count].kind == REQUEST_QUERY && requests[handled_count].due == NEVER)
+      if (requests[handled_count].kind == REQUEST_QUERY && requests[handled_count].due == NEVER
+          && !(queries.size() > 0 && queries[0] < handled_count)) begin
+        if (last_readback != NEVER)
+          start = max_time(start, last_readback);
         requests[handled_count].due = start + DUE_CYCLES;
+      end
       if (requests[handled_count].kind == REQUEST_READ || requests[handled_count].kind == REQUEST_QUERY
           || (requests[handled_count].kind == REQUEST_WRITE && requests[handled_count].register_number == 8'h00))
         return;
