@@ -429,7 +429,7 @@ must. The script fails on a time-out, on an induction that does not
 close, on a fault copy that gives no counterexample, and when a line that
 it edits in a copy is not found exactly once.
 
-.. list-table:: Run of ``model/formal/follow_check.sh`` on the RTL in which the drain takes the packet's QP and sequence number from the tag table entry, 1,800 s limit each
+.. list-table:: Run of ``model/formal/follow_check.sh`` on the RTL of commit fe511fa, in which a start from the offer looks the follow up at once, 1,800 s limit each
    :header-rows: 1
 
    * - Check
@@ -440,30 +440,30 @@ it edits in a copy is not found exactly once.
      - 1 s
    * - fetch issue copy that lets a packet continue without a further host
        beat
-     - counterexample from reset, step 7
+     - counterexample from reset
      - 1 s
    * - line state contract
      - proved
-     - 48 s
+     - 39 s
    * - tag state copy that loads the fields of every line at each
        allocation
-     - counterexample from reset, step 5
-     - 19 s
+     - counterexample from reset
+     - 16 s
    * - miter, unchanged copy
      - proved
-     - 114 s
+     - 112 s
    * - miter, variant
      - proved under the first two rules
-     - 92 s
+     - 104 s
    * - cover points, variant
      - 4 of 4 reached
-     - 100 s
-   * - miter, copy without the chain term of ``follow_fresh``
-     - outputs differ from reset, step 5
-     - 200 s
+     - 62 s
+   * - miter, copy whose ``follow_fresh`` stays low after a chain
+     - outputs differ from reset
+     - 136 s
    * - miter, variant without the four rules
-     - outputs differ from reset, step 5
-     - 105 s
+     - outputs differ from reset
+     - 50 s
 
 The last row runs only when you pass ``unconstrained`` to the script.
 
