@@ -35,10 +35,21 @@ models are not run in CI.
      - Time
    * - messages
      - 2 QPs, 3 lines, 3 READs, 1 read-back, five READ shapes
+     - 3,976,087
+     - 17,703,153
+     - 241 s
+   * - pipeline
+     - 2 QPs, 3 lines, 2 tags, 2 READs, five READ shapes
+     - 366,589
+     - 1,098,228
+     - 52 s
+   * - messages, before the oldest packet could start ahead of its
+       fetches
+     - 2 QPs, 3 lines, 3 READs, 1 read-back, five READ shapes
      - 3,251,553
      - 14,367,693
      - 166 s
-   * - pipeline
+   * - pipeline, before the same change
      - 2 QPs, 3 lines, 2 tags, 2 READs, five READ shapes
      - 349,065
      - 1,046,408
@@ -136,9 +147,13 @@ gives the fetches tags of their own. The host returns one beat, and the fill wri
 sets its valid bit. The completion count takes any complete fetch. The
 fetch list unit performs the next append or pop from its queues. The
 scheduler picks a resident packet, or the oldest packet on its first beat
-when none is resident. The drain reads one beat, sends a zero-length beat,
-or ends a fetch, where it queues the pop and follows the link or ends the
-packet. Fetch issue queues each append with the QP of its READ, and the
+when none is resident, before all of its fetches are issued unless it may
+continue the packet before it and its first fetch is one beat with no
+link yet. The drain reads one beat, sends a zero-length beat, or ends a
+fetch, where it queues the pop and follows the link or ends the packet. It
+ends a fetch that does not end its packet only once the link to the next
+fetch is written, and a fetch issued for a packet that has been picked
+drains with it. Fetch issue queues each append with the QP of its READ, and the
 drain queues each pop with the QP of the packet that it reads, so the
 fetch list unit takes the QP from the message and the line state holds
 none. The drain may also send a read-back beat between packets, and the
@@ -288,7 +303,10 @@ stops on its own error.
      - a buffer holds more than one beat
 
 The last variant shows that two beats are reached, so the bound is
-exact.
+exact. ``make model`` also runs a copy of the message model whose oldest
+packet never waits for its fetches. It must stop on ``continued packet
+starts over a one-beat fetch with no link``, and does, after 500,829
+states.
 
 What the models found
 ---------------------
