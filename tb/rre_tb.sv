@@ -163,6 +163,7 @@ module rre_tb;
     int length;
     logic [63:0] address;
     bit last;
+    bit continued;
   } packet_t;
 
   typedef enum int {
@@ -426,6 +427,7 @@ module rre_tb;
       entry.length = int'(bytes);
       entry.address = address + offset;
       entry.last = i == count - 1;
+      entry.continued = i > 0 && entry.address[4:0] != 0;
       if (count == 1)
         entry.kind = KIND_ONLY;
       else if (i == 0)
@@ -791,9 +793,17 @@ module rre_tb;
           end
       end
     end
-    if (rsp_eop && rsp_error != packet_error)
+    if (rsp_eop && rsp_error != error_expected())
       report_error($sformatf("QP %0d psn %h: rsp_error %0d, expected %0d", packet_qp, packet.psn, rsp_error,
-                             packet_error));
+                             error_expected()));
+  endfunction
+
+  // A packet is flagged for an errored beat fetched for it, and for an
+  // errored copy of the beat that it shares with the packet before, fetched
+  // for that packet.
+  function automatic bit error_expected();
+    return packet_error || fetched_error.exists(packet.serial)
+           || (packet.continued && last_beat_error.exists(packet.serial - 1));
   endfunction
 
   // errored beats accepted up to the end of a cycle, as the register saturates
@@ -883,6 +893,11 @@ module rre_tb;
     outstanding_qp.delete(packet.serial);
     beats_owed.delete(packet.serial);
     head_in.delete(packet.serial);
+    last_beat_of.delete(packet.serial);
+    fetched_error.delete(packet.serial);
+    last_beat_error.delete(packet.serial - 1);
+    if (packet.last)
+      last_beat_error.delete(packet.serial);
     bytes_owed -= longint'(packet.length);
     if (packet.last) begin
       reads_in_flight[packet_qp]--;
@@ -2328,6 +2343,7 @@ module rre_tb;
     logic [63:0] address;
     watchdog_cycles = 80000;
     errors_and_reuse();
+    shared_beat_errors();
     next_psn[0] = 24'h0;
     next_psn[1] = 24'h0;
     next_psn[2] = 24'h0;
@@ -3295,6 +3311,41 @@ module rre_tb;
       note($sformatf("errored fetch on tag %0d, not reused by the clean fetches", errored_tag));
     error_beats.delete();
     clear_fetch_timing();
+  endtask
+
+  // SLVERR and DECERR on one copy of a beat that two packets share
+  task automatic shared_beat_errors();
+    clear_fetch_timing();
+    host_latency_min = 10;
+    host_latency_max = 10;
+    next_psn[5] = 24'h000500;
+    configure_qp(5, 1'b1, 1, 24'h50);
+    wait_quiet(2000, "shared beat setup");
+
+    // At MTU 256, READ(0x10, 512) fetches the beat at 0x100 alone for
+    // packet 0, and again with seven more for packet 1.
+    note("SLVERR on packet 0's one-beat fetch at 0x1000100, the beat that packet 1 continues from");
+    mark_fetch_error(64'h0100_0100, 1, 2'b10);
+    issue_read(5, 64'h0100_0010, 32'd512);
+    wait_quiet(2000, "errored copy of packet 0");
+
+    note("SLVERR on packet 1's own copy of the shared beat at 0x1010100");
+    mark_fetch_error(64'h0101_0100, 2, 2'b10);
+    issue_read(5, 64'h0101_0010, 32'd512);
+    wait_quiet(2000, "errored copy of packet 1");
+
+    // READ(0xF0, 512) shares the beat at 0x1E0, the last of packet 0's
+    // eight-beat fetch.
+    note("DECERR on the last beat of packet 0's fetch at 0x1020100, shared with packet 1");
+    mark_fetch_error(64'h0102_01E0, 1, 2'b11);
+    issue_read(5, 64'h0102_00F0, 32'd512);
+    wait_quiet(2000, "errored last beat of packet 0");
+
+    note("SLVERR on the beat before the shared one at 0x10301E0, which leaves packet 1 clean");
+    mark_fetch_error(64'h0103_01C0, 1, 2'b10);
+    issue_read(5, 64'h0103_00F0, 32'd512);
+    wait_quiet(2000, "errored beat ahead of the shared one");
+    clear_fetch_errors();
   endtask
 
   // host error count in the status register

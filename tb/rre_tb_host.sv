@@ -31,6 +31,7 @@ module rre_tb_host
   longint unsigned key_of[128];
   int gap_of[128];
   owed_fetch_t fetch_of[128];
+  int cover_number[128][8];
 
   logic [63:0] random_state;
   int current;
@@ -88,10 +89,14 @@ module rre_tb_host
   task automatic present_beat(int id);
     logic [1:0] response;
     longint unsigned beat;
+    longint unsigned key;
     beat = next_address[id] >> 5;
+    key = (beat << 8) | longint'(cover_number[id][beats_done[id]]);
     response = 2'b00;
     if (error_beats.exists(beat))
       response = error_beats[beat];
+    else if (cover_number[id][beats_done[id]] > 0 && fetch_errors.exists(key))
+      response = fetch_errors[key];
     else if (chance(host_exokay_percent))
       response = 2'b01;
     axi_rvalid <= 1'b1;
@@ -187,6 +192,15 @@ module rre_tb_host
           beats_done[id] = 0;
           ready_at[id] = now + longint'(latency);
           host_outstanding = host_outstanding + 1;
+
+          // number this fetch among those covering each planned beat
+          for (int i = 0; i < beats; i++) begin
+            cover_number[id][i] = 0;
+            if (fetches_covering.exists((axi_araddr >> 5) + longint'(i))) begin
+              fetches_covering[(axi_araddr >> 5) + longint'(i)]++;
+              cover_number[id][i] = fetches_covering[(axi_araddr >> 5) + longint'(i)];
+            end
+          end
         end
       end
       axi_arready <= chance(host_arready_percent);
@@ -196,10 +210,10 @@ module rre_tb_host
         id = int'(axi_rid);
         host_beat_count = host_beat_count + 1;
         host_last_activity = now;
+        beat_arrived(fetch_of[id], beats_done[id] == 0, next_address[id], axi_rresp);
         next_address[id] = next_address[id] + 32;
         beats_left[id] = beats_left[id] - 1;
         beats_done[id] = beats_done[id] + 1;
-        beat_arrived(fetch_of[id], beats_done[id] == 1);
         if (beats_done[id] == 1 && gap_of[id] > 0)
           ready_at[id] = now + 1 + longint'(gap_of[id]);
         if (beats_left[id] == 0) begin

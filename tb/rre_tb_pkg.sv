@@ -31,6 +31,11 @@ package rre_tb_pkg;
   // error beats by beat address
   logic [1:0] error_beats[longint unsigned];
 
+  // Errors on one fetch of a beat, keyed by beat address and the fetch's
+  // number among those that cover the beat, counted from 1 at the AR.
+  logic [1:0] fetch_errors[longint unsigned];
+  int fetches_covering[longint unsigned];
+
   // fetches still owed, each with the packet that needs it
   typedef struct {
     longint unsigned serial;
@@ -43,6 +48,11 @@ package rre_tb_pkg;
   // host beats that each packet still needs
   int beats_owed[longint unsigned];
   bit head_in[longint unsigned];
+
+  // errored beats fetched for each packet, and for the beat of its last byte
+  longint unsigned last_beat_of[longint unsigned];
+  bit fetched_error[longint unsigned];
+  bit last_beat_error[longint unsigned];
 
   // timing of single fetches by fetch key
   int fetch_latency[longint unsigned];
@@ -132,6 +142,8 @@ package rre_tb_pkg;
     first = 1'b1;
     beats_owed[serial] = 0;
     head_in[serial] = length == 0;
+    if (length > 0)
+      last_beat_of[serial] = (address + length - 1) >> 5;
     while (start < stop) begin
       piece_end = (start & ~64'hFF) + 64'h100;
       if (piece_end > stop)
@@ -159,12 +171,28 @@ package rre_tb_pkg;
   endfunction
 
   // count a host beat against its packet
-  function automatic void beat_arrived(owed_fetch_t fetch, bit first_beat);
+  function automatic void beat_arrived(owed_fetch_t fetch, bit first_beat, logic [63:0] address, logic [1:0] response);
     if (!beats_owed.exists(fetch.serial))
       return;
     beats_owed[fetch.serial]--;
     if (fetch.first && first_beat)
       head_in[fetch.serial] = 1'b1;
+    if (response[1]) begin
+      fetched_error[fetch.serial] = 1'b1;
+      if (last_beat_of.exists(fetch.serial) && last_beat_of[fetch.serial] == address >> 5)
+        last_beat_error[fetch.serial] = 1'b1;
+    end
+  endfunction
+
+  // plan an error on the n-th fetch that covers a beat
+  function automatic void mark_fetch_error(logic [63:0] address, int fetch_number, logic [1:0] response);
+    fetch_errors[((address >> 5) << 8) | longint'(fetch_number)] = response;
+    fetches_covering[address >> 5] = 0;
+  endfunction
+
+  function automatic void clear_fetch_errors();
+    fetch_errors.delete();
+    fetches_covering.delete();
   endfunction
 
   // forget owed fetches
@@ -173,6 +201,9 @@ package rre_tb_pkg;
     owed_fetch_total = 0;
     beats_owed.delete();
     head_in.delete();
+    last_beat_of.delete();
+    fetched_error.delete();
+    last_beat_error.delete();
   endfunction
 
   // error in a byte range
