@@ -2099,11 +2099,81 @@ module rre_tb;
                              address + 64'd32, cycles));
   endfunction
 
+  // one head beat of an idle engine just out of reset
+  task automatic head_trial(int slot, int code, logic [63:0] address, logic [31:0] length, int latency,
+                            output int cycles);
+    pulse_rst_n(16);
+    wait_ready(3000, "reset before a head trial");
+    next_psn[2] = 24'h000200;
+    configure_qp(2, 1'b1, code, 24'h0);
+    host_latency_min = latency;
+    host_latency_max = latency;
+    wait_quiet(2000, "head trial setup");
+    wait_cycles(40);
+    mark_r = 1'b1;
+    mark_response = 1'b1;
+    issue_read(2, address, length);
+    wait_quiet(latency + 3000, "head trial");
+    cycles = int'(mark_response_cycle - mark_r_cycle);
+    note($sformatf("slot %0d, line 0, bank %0d, READ of %0d bytes at MTU %0d, fetches %0d, host latency %0d: %0d cycles",
+                   slot, slot % 4, length, mtu_bytes(3'(code)), fetch_count(address, longint'(length), mtu_bytes(3'(code))),
+                   latency, cycles));
+    if (cycles > 12)
+      report_error($sformatf("idle head-of-line beat at %h took %0d cycles, over 12 (READ of %0d bytes, host latency %0d)",
+                             address, cycles, length, latency));
+    if (cycles < 12)
+      report_error($sformatf("idle head-of-line beat at %h took %0d cycles, fewer than the 12 registers of its path",
+                             address, cycles));
+  endtask
+
+  // fetches of a READ
+  function automatic int fetch_count(logic [63:0] address, longint unsigned length, int mtu);
+    int count;
+    longint unsigned offset;
+    longint unsigned stop;
+    logic [63:0] start;
+    count = 0;
+    for (offset = 0; offset < length; offset += longint'(mtu)) begin
+      start = address + offset;
+      stop = offset + longint'(mtu) < length ? offset + longint'(mtu) : length;
+      count += int'(((address + stop - 1) >> 8) - (start >> 8)) + 1;
+    end
+    return count;
+  endfunction
+
+  // The engine is reset before each trial, so that the line allocator gives
+  // the head fetch line 0 and the bank is the slot modulo 4. A READ of
+  // several fetches at a short latency can free lines while it is still
+  // issued, which leaves the look-ahead where the bench cannot tell.
+  // Every bank sees both kinds of READ at a few cycles and at 700 ns.
+  task automatic head_latency_sweep(inout int worst);
+    int cycles;
+    int codes[8];
+    logic [31:0] lengths[8];
+    logic [63:0] address;
+    codes = '{5, 5, 1, 5, 5, 1, 5, 1};
+    lengths = '{32'd4096, 32'd4064, 32'd1024, 32'd512, 32'd4096, 32'd2048, 32'd1024, 32'd64};
+    note("head beats in slots 0 to 7 on line 0, READs of one fetch and of several, host latency 4 or 5 and 743 cycles");
+    for (int slot = 0; slot < 8; slot++) begin
+      address = 64'h0030_0000 + 64'(slot) * 64'h1_0000 + 64'(32 * slot);
+      head_trial(slot, 5, address, 32'(256 - 32 * slot), slot < 4 ? 743 : 4, cycles);
+      worst = max_of(worst, cycles);
+      if (slot == 0)
+        address = 64'h0300_0000;
+      else if (slot == 7)
+        address = 64'h0200_00E0;
+      else
+        address = 64'h0040_0000 + 64'(slot) * 64'h1_0000 + 64'(32 * slot);
+      head_trial(slot, codes[slot], address, lengths[slot], slot < 4 ? 5 : 743, cycles);
+      worst = max_of(worst, cycles);
+    end
+  endtask
+
   task automatic run_latency();
     int worst;
     int cycles;
     logic [63:0] address;
-    watchdog_cycles = 150000;
+    watchdog_cycles = 180000;
     worst = 0;
     next_psn[3] = 24'h000300;
     configure_qp(3, 1'b1, 5, 24'h0);
@@ -2154,7 +2224,15 @@ module rre_tb;
       wait_quiet(2000, "latency line step");
     end
     host_first_gap = 0;
+    head_latency_sweep(worst);
     $display("FIGURE idle_head_latency_cycles %0d", worst);
+
+    // leave the allocators as the eight trials left them
+    pulse_rst_n(16);
+    wait_ready(3000, "reset after the sweep");
+    next_psn[3] = 24'h000340;
+    configure_qp(3, 1'b1, 5, 24'h0);
+    wait_quiet(2000, "latency setup after the sweep");
     late_beat_reused_tags();
     early_start_races();
     sequence_wrap();
