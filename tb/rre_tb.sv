@@ -2716,12 +2716,80 @@ module rre_tb;
     end
   endtask
 
+  // Read MBIST_STATUS with rst_n falling lead_ns ahead of the rising edge
+  // of tck that leaves Capture-DR. That edge is the third after the one in
+  // Run-Test/Idle, 120 ns later.
+  task automatic capture_under_reset(real lead_ns, output logic [11:0] captured);
+    logic unused;
+    tap_step(1'b0, 1'b0, unused);
+    fork
+      begin
+        #(120.0 - lead_ns);
+        rst_n = 1'b0;
+        repeat (16) @(posedge clk);
+        #(period_ns * 0.5);
+        rst_n = 1'b1;
+      end
+    join_none
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    for (int i = 0; i < 12; i++)
+      tap_step(i == 11, 1'b1, captured[i]);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+  endtask
+
+  // A reset of clk alone clears done and the fail bits together, so a
+  // capture around it reads every fail bit with done, or nothing.
+  task automatic status_capture_sweep();
+    logic [63:0] unused;
+    logic [11:0] status;
+    logic [11:0] captured;
+    longint unsigned start;
+    real lead_ns;
+    int zero_reads;
+    zero_reads = 0;
+    note("rst_n from 3 ns behind to 82.5 ns ahead of the capture of MBIST_STATUS, after tests that fail all 11 memories");
+    for (int point = 0; point < 20; point++) begin
+      lead_ns = -3.0 + 4.5 * real'(point);
+
+      // run a test with a stuck bit in every memory
+      ir_scan(IR_MBIST_CONTROL);
+      dr_scan(1, 64'h0, unused);
+      wait_ready(3000, "reset before the status capture");
+      set_fault(rre_fault_pkg::FAULT_EVERY_KIND, "", 3, 5, 1'b1, 0);
+      dr_scan(1, 64'h1, unused);
+      clear_contexts_pending = 1'b1;
+      discard_known = 1'b0;
+      ir_scan(IR_MBIST_STATUS);
+      start = cycle_now;
+      while (!req_ready && cycle_now < start + 5000)
+        @(posedge clk);
+      set_fault(rre_fault_pkg::FAULT_NONE, "", 0, 0, 1'b0, 0);
+      mbist_status(status);
+      if (status != 12'hFFF)
+        report_error($sformatf("MBIST_STATUS %h after a test with a fault in every memory, expected FFF", status));
+
+      // read it again across rst_n
+      capture_under_reset(lead_ns, captured);
+      note($sformatf("rst_n %.1f ns ahead of Capture-DR: MBIST_STATUS %h", lead_ns, captured));
+      if (!captured[0])
+        zero_reads++;
+      if (captured != 12'hFFF && captured != 12'h000)
+        report_error($sformatf("MBIST_STATUS captured %h with rst_n falling %.1f ns ahead of Capture-DR, expected FFF or 000",
+                               captured, lead_ns));
+    end
+    wait_ready(3000, "reset after the status captures");
+    note($sformatf("%0d of 20 captures read done 0", zero_reads));
+  endtask
+
   task automatic run_mbist();
     logic [11:0] status;
     longint unsigned armed;
     longint unsigned risen;
     logic [63:0] address;
-    watchdog_cycles = 150000;
+    watchdog_cycles = 260000;
 
     // traffic before
     note("traffic before the memory test");
@@ -2797,6 +2865,8 @@ module rre_tb;
     // reorder buffer bank 2 high
     set_fault(rre_fault_pkg::FAULT_SRAM_256X128, "u_rob_bank2.u_hi", 77, 100, 1'b0, 0);
     faulted_test("a stuck bit in reorder buffer bank 2 high", 12'b0000_0100_0001);
+
+    status_capture_sweep();
 
     // rst_n with start held at 1
     note("rst_n with the start bit held at 1");

@@ -29,7 +29,7 @@ module fakeram_256x64 (
 
   // count reads of the faulty word
   always_ff @(posedge clk) begin
-    if (fault_memory != KIND)
+    if (!fault_kind_selected(KIND))
       fault_reads <= 0;
     else if (ce_in && !we_in && int'(addr_in) == fault_address)
       fault_reads <= fault_reads + 1;
@@ -40,7 +40,7 @@ module fakeram_256x64 (
     fault_mask = '0;
     fault_mask[fault_bit[5:0]] = 1'b1;
     fault_hit = 1'b0;
-    if (fault_memory == KIND && int'(addr_in) == fault_address && fault_reads >= fault_skip_reads)
+    if (fault_kind_selected(KIND) && int'(addr_in) == fault_address && fault_reads >= fault_skip_reads)
       fault_hit = fault_instance_selected(instance_name);
   end
 

@@ -8,11 +8,14 @@ package rre_fault_pkg;
   localparam int FAULT_SRAM_256X64 = 1;
   localparam int FAULT_SRAM_256X32 = 2;
   localparam int FAULT_REGFILE_128X64 = 3;
+  localparam int FAULT_EVERY_KIND = 4;
 
   // A model has no index of its own, so a fault is keyed by macro kind. While
   // fault_memory names a kind, every model of that kind reads bit fault_bit of
   // word fault_address as fault_value. A non-empty fault_instance narrows this
   // to models whose hierarchical name contains it (such as "u_rob_bank2").
+  // FAULT_EVERY_KIND puts the fault into every model, so the word and bit
+  // must exist in the smallest macro (below 128 and 32).
   // The first fault_skip_reads reads of the word after the kind is selected
   // return good data, which puts the fault into a late March element.
   int fault_memory = FAULT_NONE;
@@ -21,6 +24,11 @@ package rre_fault_pkg;
   logic fault_value = 1'b0;
   int fault_skip_reads = 0;
   string fault_instance = "";
+
+  // the fault is in this kind of macro
+  function automatic bit fault_kind_selected(input int kind);
+    return fault_memory == kind || fault_memory == FAULT_EVERY_KIND;
+  endfunction
 
   // Match a model's name against fault_instance. Netlists may flatten the
   // hierarchy into one escaped name with slashes, so slashes count as dots.
