@@ -62,6 +62,9 @@ class Builder:
     def wait_idle(self):
         self.case.records.append(("W", []))
 
+    def hold_credits(self, held):
+        self.case.records.append(("K", [int(held)]))
+
     def error(self, address):
         self.case.error_beats.append(address)
 
@@ -82,6 +85,8 @@ class Builder:
                 yield f"Q {args[0]:02x} {args[1]:02x}"
             elif tag == "W":
                 yield "W"
+            elif tag == "K":
+                yield f"K {args[0]}"
             else:
                 yield (f"R {args[0]:02x} {args[1]:06x} {args[2]:x} "
                        f"{args[3]:x}")
@@ -531,7 +536,12 @@ def rules_idle_gap():
     # round robin passes line 122 on its way up to 123. Once the round
     # ends it has to wrap back to 122, the only ready line, in the top
     # group of 16 lines, whose lower lines have all been freed.
-    b.write(0x00, model.REG_CREDIT_LIMIT, 0)
+    # A write of 0 leaves the limit as it is, so the port is shut by a
+    # limit of one beat that a read-back takes while the credits are held.
+    b.wait_idle()
+    b.hold_credits(True)
+    b.write(0x00, model.REG_CREDIT_LIMIT, 1)
+    b.query(0x00, model.REG_CREDIT_LIMIT)
     served = 0x10
     residents = range(0x11, 0x89)
     holder = 0x89
@@ -550,6 +560,7 @@ def rules_idle_gap():
     for _ in range(100):
         b.write(0x00, 0x10, 0)
     b.write(0x00, model.REG_CREDIT_LIMIT, 4)
+    b.hold_credits(False)
     return b
 
 

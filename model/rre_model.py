@@ -275,9 +275,11 @@ class Engine:
         if register == REG_QP_CONTEXT:
             self.context[qp] = value
         elif register == REG_CREDIT_LIMIT:
+            # a write of 0 leaves the limit as it is
             limit = value & 0xFF
-            self.credits += limit - self.credit_limit
-            self.credit_limit = limit
+            if limit:
+                self.credits += limit - self.credit_limit
+                self.credit_limit = limit
 
     def register(self, qp, register):
         if register == REG_QP_CONTEXT:
@@ -442,8 +444,8 @@ def parse_case(path):
         if not text:
             continue
         tag, args = text[0], text[1:]
-        sizes = {"S": 1, "H": 2, "C": 3, "Q": 2, "R": 4, "W": 0, "X": 1,
-                 "P": 6, "V": 1}
+        sizes = {"S": 1, "H": 2, "C": 3, "Q": 2, "R": 4, "W": 0, "K": 1,
+                 "X": 1, "P": 6, "V": 1}
         if tag not in sizes or len(args) != sizes[tag]:
             raise ValueError(f"{path}:{number}: cannot parse {raw.strip()!r}")
         if tag == "S":
@@ -452,7 +454,7 @@ def parse_case(path):
             case.latency = (int(args[0]), int(args[1]))
         elif tag == "X":
             case.error_beats.append(int(args[0], 16))
-        elif tag in "CQRW":
+        elif tag in "CQRWK":
             case.records.append((tag, [int(a, 16) for a in args]))
         elif tag == "P":
             case.expected.append(" ".join(text))
@@ -468,8 +470,12 @@ def run_case(case, drain="end", rng=None, tag_count=TAG_COUNT):
     # "each" every READ is answered before the next request, and with
     # "random" a few packets start after each request. A W record holds
     # the next request back until the engine is idle, whatever the order.
+    # A K record holds or returns the transmit builder's credits, which
+    # changes no packet.
     engine = Engine(case.seed, case.error_beats, tag_count)
     for tag, args in case.records:
+        if tag == "K":
+            continue
         if tag == "W":
             engine.drain()
             engine.count_fetched_errors()

@@ -458,7 +458,8 @@ module rre_tb;
         stream_context[qp] = value;
         context_writes[qp].push_back('{request_number: request_sequence, msn: value[27:4], destination: value[51:28]});
       end
-      8'h01: begin
+      // a write of 0 leaves the limit as it is
+      8'h01: if (value[7:0] != 8'd0) begin
         limit = int'(value[7:0]);
         credit_grace_bound = max_of(credit_grace ? credit_grace_bound : 0, max_of(credit_bound, limit));
         credit_grace = 1'b1;
@@ -1132,6 +1133,23 @@ module rre_tb;
     while (credit_due.size() > 0 || credit_hold)
       @(posedge clk);
     wait_cycles(4);
+  endtask
+
+  // Stop the response stream with a limit of one beat whose credit is held,
+  // because a write of 0 leaves the limit as it is. The read-back takes
+  // that credit.
+  task automatic close_port();
+    wait_credits_home();
+    credit_hold = 1'b1;
+    send_write(0, 8'h01, 64'd1);
+    send_query(0, 8'h01);
+  endtask
+
+  // raise the limit, then return the held credit
+  task automatic open_port(int limit, string what);
+    send_write(0, 8'h01, 64'(limit));
+    wait_taken(5000, what);
+    credit_hold = 1'b0;
   endtask
 
   function automatic bit quiet();
@@ -2511,15 +2529,14 @@ module rre_tb;
     note("32 resident READs of 32 bytes across a 256-byte boundary, drained while an 8 KB READ is issued");
     host_latency_min = 5;
     host_latency_max = 40;
-    wait_credits_home();
-    send_write(0, 8'h01, 64'd0);
+    close_port();
     for (int i = 0; i < 32; i++)
       issue_read(i % 4, 64'h50_00F0 + 64'(i) * 64'h200 + 64'(random_below(16)), 32'd32);
     wait_fetched(0, 5000, "boundary pairs");
     while (host_outstanding != 0)
       @(posedge clk);
     issue_read(0, 64'h58_0000, 32'd8192);
-    send_write(0, 8'h01, 64'd64);
+    open_port(64, "boundary pairs");
     wait_quiet(5000, "boundary pairs");
   endtask
 
@@ -3146,7 +3163,7 @@ module rre_tb;
     // keeps the packet, which lacks its second fetch, from an early start.
     // A tag comes back when its last beat arrives, so the fillers' beats
     // are held until the head has its tag.
-    send_write(0, 8'h01, 64'd0);
+    close_port();
     add_residents(base, residents);
     hold_fetch(base, 1, 1'b1);
     issue_read(18, base, 32'd32);
@@ -3163,8 +3180,7 @@ module rre_tb;
       hold_fetch(base + 64'h1000 + 64'(i) * 64'h100, 1, 1'b0);
 
     // let the fillers leave, then wait with the packet incomplete
-    send_write(0, 8'h01, 64'd64);
-    wait_taken(5000, "sweep waiting packet");
+    open_port(64, "sweep waiting packet");
     while (expected_packet_total > 2)
       @(posedge clk);
     wait_cycles(100);
@@ -3180,7 +3196,7 @@ module rre_tb;
     longint unsigned serial;
     longint unsigned complete_cycle;
     longint unsigned start;
-    send_write(0, 8'h01, 64'd0);
+    close_port();
     add_residents(base, residents);
     for (int i = 0; i < fillers; i++) begin
       hold_fetch(base + 64'h2000 + 64'(i) * 64'h100, 1, 1'b1);
@@ -3199,8 +3215,7 @@ module rre_tb;
     serial = expected_packets[17][0].serial;
 
     // let the fillers leave, then complete the younger packet
-    send_write(0, 8'h01, 64'd64);
-    wait_taken(5000, "sweep oldest packet");
+    open_port(64, "sweep oldest packet");
     while (expected_packet_total > 2)
       @(posedge clk);
     wait_cycles(20);
@@ -3574,8 +3589,7 @@ module rre_tb;
     longint unsigned held;
     note("32 errored single-beat READs into bank 0 while 48 resident ones drain from it");
     held = error_beats_held;
-    wait_credits_home();
-    send_write(0, 8'h01, 64'd0);
+    close_port();
     for (int i = 0; i < 48; i++)
       issue_read(10 + i % 4, 64'h00D0_0000 + 64'(i) * 64'h100, 32'd32);
     wait_fetched(0, 5000, "resident single-beat READs");
@@ -3589,8 +3603,7 @@ module rre_tb;
     end
     errors_planted += 32;
     wait_fetched(32, 5000, "errored single-beat READs");
-    send_write(0, 8'h01, 64'd64);
-    wait_taken(2000, "credit limit 64");
+    open_port(64, "credit limit 64");
     host_hold = 1'b0;
     expect_error_count(errors_planted, "errored beats into a draining bank");
     note($sformatf("axi_rready held back an errored beat in %0d cycles", error_beats_held - held));
@@ -3911,7 +3924,7 @@ module rre_tb;
     note("QPs 47 and 48 with one packet each on high tags, behind 84 packets of seven busy QPs");
 
     // hand out the tags while nothing drains
-    send_write(0, 8'h01, 64'd0);
+    close_port();
     for (int round = 0; round < 12; round++)
       for (int q = 40; q < 47; q++)
         issue_read(q, 64'h0040_0000 + 64'(q - 40) * 64'h1_0000 + 64'(round) * 64'h100, 32'd256);
@@ -3936,7 +3949,7 @@ module rre_tb;
     turn_count = 0;
     turn_fault = 1'b0;
     watch_turns = 1'b1;
-    send_write(0, 8'h01, 64'd64);
+    open_port(64, "fairness");
     y_seen = 1'b0;
     y_ready = 0;
     while (expected_packets[48].size() > 0) begin
@@ -4082,6 +4095,12 @@ module rre_tb;
     wait_cycles(48);
   endtask
 
+  // hold or return credits once every request ahead is taken
+  task automatic case_credit_step(string path, bit held);
+    wait_taken(100000, path);
+    credit_hold = held;
+  endtask
+
   task automatic run_case_file(string path, output bit found);
     int file;
     bit readable;
@@ -4097,6 +4116,8 @@ module rre_tb;
     int g;
     request_t requests[$];
     int idle_waits[$];
+    int credit_steps[$];
+    bit credit_holds[$];
     found = 1'b0;
     file = $fopen(path, "r");
     if (file == 0) begin
@@ -4147,6 +4168,11 @@ module rre_tb;
           readable = 1'b1;
           idle_waits.push_back(requests.size());
         end
+        "K": begin
+          readable = $sscanf(line, "K %d", e) == 1;
+          credit_steps.push_back(requests.size());
+          credit_holds.push_back(e != 0);
+        end
         "X": begin
           readable = $sscanf(line, "X %h", a) == 1;
           error_beats[a >> 5] = 2'b10;
@@ -4179,7 +4205,15 @@ module rre_tb;
         void'(idle_waits.pop_front());
         wait_case_idle(path);
       end
+      while (credit_steps.size() > 0 && credit_steps[0] == i) begin
+        void'(credit_steps.pop_front());
+        case_credit_step(path, credit_holds.pop_front());
+      end
       request_queue.push_back(requests[i]);
+    end
+    while (credit_steps.size() > 0) begin
+      void'(credit_steps.pop_front());
+      case_credit_step(path, credit_holds.pop_front());
     end
     wait_quiet(100000, path);
     wait_cycles(20);

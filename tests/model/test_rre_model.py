@@ -89,6 +89,27 @@ def test_credit_limit_moves_credits_held():
     assert engine.credits == 8
 
 
+def test_credit_limit_write_of_zero_is_ignored():
+    engine = model.Engine()
+    engine.write(0, model.REG_CREDIT_LIMIT, 0)
+    assert (engine.credit_limit, engine.credits) == (64, 64)
+    engine.write(0, model.REG_CREDIT_LIMIT, 20)
+    engine.write(0, model.REG_CREDIT_LIMIT, 0x100)
+    assert engine.query(0, model.REG_CREDIT_LIMIT) == 20
+    assert engine.credits == 20
+    engine.write(0, model.REG_CREDIT_LIMIT, 1)
+    assert engine.query(0, model.REG_CREDIT_LIMIT) == 1
+
+
+def test_credit_records_change_no_packet(tmp_path):
+    text = open(os.path.join(HERE, "hand_split.txt")).read()
+    held = tmp_path / "held.txt"
+    held.write_text(text.replace("C 05 00", "K 1\nC 05 00", 1) + "K 0\n")
+    case = model.parse_case(str(held))
+    assert [tag for tag, _ in case.records].count("K") == 2
+    assert model.main(["--check", str(held)]) == 0
+
+
 # packets
 
 def test_unaligned_read_at_mtu_256():
