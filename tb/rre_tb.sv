@@ -2433,6 +2433,139 @@ module rre_tb;
     wait_quiet(40000, "read-backs during traffic");
     readback_between_continued();
     small_credit_limits();
+    credit_limit_zero();
+  endtask
+
+  // Report a hang and end it with rst_n, so that the later trials still run.
+  task automatic end_hang(string what, int limit);
+    report_error($sformatf("%s: not answered within %0d cycles (req_ready %b, %0d requests not taken, %0d packets and %0d read-backs owed)",
+                           what, limit, req_ready, request_queue.size() + int'(req_valid), expected_packet_total,
+                           expected_readbacks.size()));
+    dump_state();
+    credit_hold = 1'b0;
+    pulse_rst_n(16);
+    wait_ready(3000, "reset after a hang");
+  endtask
+
+  task automatic answered_within(int limit, string what, output bit done);
+    settled(limit, done);
+    if (!done)
+      end_hang(what, limit);
+  endtask
+
+  // read the credit limit back
+  task automatic check_limit(string what);
+    logic [63:0] value;
+    read_register(0, 8'h01, value);
+    note($sformatf("%s: credit limit %0d", what, value));
+  endtask
+
+  // MBIST_STATUS until done, or give up
+  task automatic done_within(int limit, output logic [11:0] status, output bit done);
+    longint unsigned start;
+    start = cycle_now;
+    ir_scan(IR_MBIST_STATUS);
+    do
+      mbist_status(status);
+    while (!status[0] && cycle_now < start + longint'(limit));
+    done = status[0];
+  endtask
+
+  // Enable QPs 10 and 11 again, since a hang ends with rst_n.
+  task automatic limit_zero_setup();
+    next_psn[10] = 24'h000A00;
+    next_psn[11] = 24'h000B00;
+    configure_qp(10, 1'b1, 1, 24'h0);
+    configure_qp(11, 1'b1, 1, 24'h0);
+    wait_quiet(20000, "credit limit 0 setup");
+    wait_credits_home();
+  endtask
+
+  // Writes of 0 to the credit limit are ignored, so none of these may stop the engine.
+  task automatic credit_limit_zero();
+    int count;
+    int limit;
+    bit done;
+    int stalled;
+    longint unsigned armed;
+    logic [11:0] status;
+    host_latency_min = 20;
+    host_latency_max = 80;
+    limit_zero_setup();
+
+    // more READs than lines behind a write of 0
+    count = random_range(140, 200);
+    limit = random_range(1, 255);
+    note($sformatf("credit limit 0, then %0d READs of 1 to 256 bytes on two QPs and a limit of %0d", count, limit));
+    send_write(0, 8'h01, 64'd0);
+    for (int i = 0; i < count; i++)
+      issue_read(10 + i % 2, 64'h0060_0000 + 64'(i) * 64'h200 + 64'(random_below(256)), 32'(random_range(1, 256)));
+    send_write(0, 8'h01, 64'(limit));
+    answered_within(20000, "READs behind a credit limit of 0", done);
+    check_limit("after READs behind a limit of 0");
+    limit_zero_setup();
+
+    // A limit of 2 with its credits held fills every line. READs go in
+    // one at a time until the port has held one back for 100 cycles, and
+    // one more queues behind it.
+    limit = random_range(3, 255);
+    note($sformatf("credit limit 2, every line taken and two READs waiting, then 0 and %0d three cycles apart", limit));
+    send_write(0, 8'h01, 64'd2);
+    credit_hold = 1'b1;
+    count = 0;
+    stalled = 0;
+    while (stalled < 100 && count < 400) begin
+      if (request_queue.size() == 0) begin
+        issue_read(10 + count % 2, 64'h0070_0000 + 64'(count) * 64'h100, 32'd32);
+        count++;
+      end
+      @(posedge clk);
+      stalled = (req_valid && !req_ready) ? stalled + 1 : 0;
+    end
+    issue_read(10 + count % 2, 64'h0070_0000 + 64'(count) * 64'h100, 32'd32);
+    note($sformatf("the port held back READ %0d of %0d for %0d cycles", count, count + 1, stalled));
+    send_write(0, 8'h01, 64'd0);
+    wait_cycles(3);
+    send_write(0, 8'h01, 64'(limit));
+    credit_hold = 1'b0;
+    answered_within(20000, "READs waiting for lines ahead of limits of 0 and more", done);
+    check_limit("after limits of 2, 0 and more");
+    limit_zero_setup();
+
+    // read-backs right behind a write of 0
+    limit = random_range(1, 255);
+    note($sformatf("credit limit 0, reads of registers 02 and 01, then a limit of %0d, five cycles apart", limit));
+    send_write(0, 8'h01, 64'd0);
+    wait_cycles(5);
+    send_query(0, 8'h02);
+    wait_cycles(5);
+    send_query(0, 8'h01);
+    wait_cycles(5);
+    send_write(0, 8'h01, 64'(limit));
+    answered_within(5000, "read-backs behind a credit limit of 0", done);
+    check_limit("after read-backs behind a limit of 0");
+    limit_zero_setup();
+
+    // memory test behind a write of 0
+    note("credit limit 0, a READ of 2000 bytes, then a memory test through the TAP");
+    send_write(0, 8'h01, 64'd0);
+    issue_read(10, 64'h0080_0000, 32'd2000);
+    mbist_start(1'b0);
+    mbist_start(1'b1);
+    wait_armed(300, 20000, armed);
+    clear_contexts_pending = 1'b1;
+    discard_known = 1'b0;
+    done_within(20000, status, done);
+    if (!done) begin
+      end_hang("memory test behind a credit limit of 0, done never read 1", 20000);
+    end else begin
+      note($sformatf("memory test done, MBIST_STATUS %b", status));
+      if (status != 12'b1)
+        report_error($sformatf("MBIST_STATUS %b after a test behind a credit limit of 0", status));
+      wait_ready(5000, "end of the test behind a credit limit of 0");
+    end
+    wait_quiet(20000, "READ ahead of the memory test");
+    check_limit("after a memory test behind a limit of 0");
   endtask
 
   task automatic run_errors();
