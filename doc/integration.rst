@@ -527,8 +527,8 @@ and every valid and ready output falls in the cycle in which it does.
 
 After ``rst_n`` rises the engine writes 0 to every QP context and fetch
 list entry and then raises ``req_ready``. That took 261 ``clk`` cycles in
-the reset script on the final netlist of run signoff-a97a59b, and the
-interface document gives about 270. Requests offered before then wait on
+the reset script on the final netlist of run signoff-a97a59b, within the
+270 that the interface document allows. Requests offered before then wait on
 ``req_ready``. After the walk every QP is disabled, the credit limit is
 64 and the block holds 64 credits, so configure the QPs (and the credit
 limit, if the transmit builder's buffer is not 64 beats) before the first
@@ -557,7 +557,9 @@ take care of these points.
   must take a beat in every cycle in which ``rsp_valid`` is high and
   return one ``rsp_credit`` pulse for each beat that it frees. The block
   starts with 64 credits after reset. Write the credit limit register if
-  the builder grants another number.
+  the builder grants another number, from 1 to 255. A write of 0 is
+  ignored, so the stream cannot be paused by configuration. To pause it,
+  the builder holds its credits back.
 * Host errors (section Host errors). On ``rsp_error`` with ``rsp_eop``
   the builder discards the packet and every later packet of the same
   READ up to its LAST, and sends the NAK. It must not hold credits until

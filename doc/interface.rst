@@ -59,7 +59,8 @@ cycle. A request with ``req_kind`` 3 is taken and discarded.
    * - [95:32]
      - host byte address
    * - [31:0]
-     - length in bytes, 0 to 2^32 - 1
+     - length in bytes, 0 to 2^32 - 1. The address plus the length must
+       not exceed 2^64.
 
 .. list-table:: Configuration write and read
    :header-rows: 1
@@ -92,7 +93,7 @@ AXI4 read channel (north edge)
    * - ``axi_arid``
      - out
      - 7
-     - fetch tag
+     - fetch tag, 0 to ``TAG_COUNT`` - 1
    * - ``axi_araddr``
      - out
      - 64
@@ -132,7 +133,7 @@ order. Beats of one tag must arrive in address order.
 
 The fetches ask for at most one beat a cycle on average. Over any run of
 ``n`` cycles, the ARs that the engine issues ask for at most ``n + 32``
-beats in total.
+beats in total, counted at the AR handshakes.
 
 Response stream (south edge)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -274,21 +275,28 @@ Host errors
 A fetch whose beats include an error response still delivers all its
 beats, and the engine sends every packet of the READ in full. A packet
 that contains any byte of an errored beat has ``rsp_error`` high with
-``rsp_eop``. The transmit builder must then discard or invalidate that
-packet (a builder that forwards cut-through ends it with a corrupted
-ICRC), drop every later packet of the same READ, up to its LAST packet,
-and send the NAK that the transport requires. The engine itself sends no
-NAK. Because the engine may send a packet before all of its data has
-arrived, the builder must not wait for ``rsp_eop`` before returning
-credits unless its credit limit is at least one MTU in beats.
+``rsp_eop``. A packet is also flagged when any beat fetched for it came
+with an error, even one whose bytes it took from the packet before. When
+a packet continues the packet before it inside one beat, the engine can
+take the shared bytes from the copy of that beat fetched for the packet
+before, and the later packet is then flagged when that copy came with an
+error.
 
-The status register counts host error beats in bits [39:32] (release 1.6
-on): every R beat accepted on the AXI read channel, that is with
-``axi_rvalid`` and ``axi_rready`` both high at a rising edge of ``clk``,
-whose ``axi_rresp`` is 2 (SLVERR) or 3 (DECERR), whichever fetch, QP or
-packet it belongs to. A beat that ``axi_rready`` holds back is counted
-only when it is accepted, and OKAY and EXOKAY beats are not counted. The
-count stops at 255 and stays there. ``rst_n`` clears it to 0, and from
+The transmit builder must discard or invalidate a flagged packet (a
+builder that forwards cut-through ends it with a corrupted ICRC), drop
+every later packet of the same READ, up to its LAST packet, and send the
+NAK that the transport requires. The engine itself sends no NAK. Because
+the engine may send a packet before all of its data has arrived, the
+builder must not wait for ``rsp_eop`` before returning credits unless its
+credit limit is at least one MTU in beats.
+
+The status register counts host error beats in bits [39:32]: every R
+beat accepted on the AXI read channel, that is with ``axi_rvalid`` and
+``axi_rready`` both high at a rising edge of ``clk``, whose
+``axi_rresp`` is 2 (SLVERR) or 3 (DECERR), whichever fetch, QP or packet
+it belongs to. A beat that ``axi_rready`` holds back is counted only when
+it is accepted, and OKAY and EXOKAY beats are not counted. The count
+stops at 255 and stays there. ``rst_n`` clears it to 0, and from
 the first cycle after reset every accepted errored beat counts; a memory
 test and configuration writes leave it as it is (writes to the status
 register are ignored).
@@ -323,17 +331,25 @@ period and waits for every unmarked QP that has a packet ready. A QP whose
 next packet arrives after its last one has ended is not marked.
 
 Two exceptions keep an idle engine fast. When no packet of an unmarked QP
-is ready, the oldest packet in the engine, in the order in which fetch
-issue took the packets, may start as soon as its first beat is in, whatever the marks.
-When no other packet is offered, a QP's next packet may follow its
-current one with no gap.
+is ready, the oldest packet in the engine may start as soon as its first
+beat is in, whatever the marks, and before all of its fetches have been
+issued. A packet is in the engine from the issue of its first fetch, and
+the packets are ordered by that issue. A packet that starts early in this
+way waits at each fetch boundary until its next fetch has been issued and
+that fetch's first beat is in. A packet that continues the packet before
+it inside one beat, and whose first fetch holds only that beat, starts
+this way only once its second fetch has been issued. When no other packet
+is offered, a QP's next packet may follow its current one with no gap.
 
-A configuration read falls due when the intake reaches it. From then on
-the engine starts no READ packet. The read-back is sent as soon as the
+A configuration read falls due when the intake reaches it and the
+read-back of the configuration read ahead of it has been sent. From then
+on the engine starts no READ packet. The read-back is sent as soon as the
 packet in progress has ended and a credit is free, so a read-back waits
-for at most one READ packet, the one in progress when it fell due. Read-
-backs leave in request order, one at a time, and each new one that falls
-due holds packets back in the same way.
+for at most one READ packet, the one in progress when it fell due.
+Read-backs leave in request order, one at a time, and each new one that
+falls due holds packets back in the same way. A READ packet can therefore
+begin between two read-backs, even when no READ lies between their
+configuration reads on the request stream.
 
 Seen at the ports, these rules give the two properties below, which the
 testbench checks. The allowances cover the pipelines between the AXI
@@ -349,15 +365,19 @@ channel, the intake, the scheduler and the response port.
    * - a request leaving the intake after the one ahead of it, for a
        write of any register but 0x00 and for request kind 3
      - 4
-   * - a configuration read falling due after it is taken, or after the
-       request ahead of it has left the intake, whichever is later
+   * - a configuration read falling due after it is taken, after the
+       request ahead of it has left the intake, or after the read-back
+       ahead of it has been sent, whichever is later
      - 6
 
 A READ has left the intake at the latest when its first fetch is on the
 AR channel, a configuration read when its read-back has been sent, and
-every request when a later one has left. A read of register 0x00 may wait
-longer for the QP context memory, so the bound on its due time is not
-stated.
+every request when a later one has left. A read of register 0x00 also
+waits for the QP context memory, where the drain's context read and
+write-back of each READ packet go first. It falls due at most 3n + 2
+cycles later than the last allowance gives, where n is the number of READ
+packets that start between the cycle in which it is taken and the cycle
+in which it falls due.
 
 Round robin. Call a packet fresh when it is the first packet of a READ
 that was taken while its QP had no packet in the engine. A fresh packet
@@ -365,12 +385,13 @@ never belongs to a marked QP. Let packet ``k`` of QP A be followed by A's
 next packet ``x``, whose first fetch was on the AR channel more than 32
 cycles before the first beat of ``k`` left. Let ``q`` be a fresh packet of
 another QP whose last beat of data was taken on the R channel more than 32
-cycles before the first beat of ``x``'s data. Then ``q`` begins before
-``x``, unless a packet other than ``k`` and ``x`` that is not fresh could
-have been ready between 32 cycles before ``k`` began and 32 cycles after
-``q``'s data was in, which could have ended the round. A packet cannot be
-ready before all its data is in, nor before the last fetch of the packet
-ahead of it on its QP has all its beats.
+cycles before ``x``'s first data beat (the first beat of its first fetch)
+was taken on the R channel. Then ``q`` begins before ``x``, unless a
+packet other than ``k`` and ``x`` that is not fresh could have been ready
+between 32 cycles before ``k`` began and 32 cycles after ``q``'s data was
+in, which could have ended the round. A packet cannot be ready before all
+its data is in, nor before the last fetch of the packet ahead of it on its
+QP has all its beats.
 
 Read-back. Once a configuration read of a register other than 0x00 is
 due, at most one READ packet begins on the response stream more than 32
@@ -405,16 +426,12 @@ at the first packet boundary after it falls due (see Order across QPs).
    * - 0x01
      - credit limit
      - global
-     - [7:0] beats of credit that the transmit builder grants; reset
-       value 64
+     - [7:0] beats of credit that the transmit builder grants, 1 to 255,
+       reset value 64
    * - 0x02
      - status
      - global, read only
-     - [7:0] ``TAG_COUNT``, [15:8] tags in use (fetches on the AXI
-       channel whose last beat has not arrived), [16] engine idle,
-       [31:24] READs discarded on disabled QPs, saturating at 255,
-       [39:32] host error beats, saturating at 255 (release 1.6 on; 0 in
-       release 1.5), [63:40] reserved, read as 0
+     - see the status register below
 
 MTU codes 1 to 5 select 256, 512, 1024, 2048 and 4096 bytes. The other
 codes are reserved and select 256. A write to an unknown register is
@@ -422,13 +439,40 @@ ignored, and a read of one returns 0. Writes to the status register are
 ignored.
 
 After ``rst_n`` every QP context is 0 (disabled), the credit limit is 64
-and the engine holds 64 credits. A write of a new credit limit adds the
-difference between the new and the old limit to the credits held. Only
-bits [7:0] of the value are kept. The credits held can fall below zero
-when the limit is lowered while beats are outstanding, and the engine then
-sends nothing until enough credits have returned to bring them above
-zero. Every limit from 1 to 255 lets every packet through; a limit of 0
-stops the response stream until a larger limit is written.
+and the engine holds 64 credits. Only bits [7:0] of a written limit are
+kept, and a write whose bits [7:0] are 0 is ignored, so the limit keeps
+its value. A read of register 0x01 therefore returns the last nonzero
+limit written, or 64 when none has been written since reset. A write of a
+new credit limit adds the difference between the new and the old limit
+to the credits held. The credits held can fall below zero when the limit
+is lowered while beats are outstanding, and the engine then sends nothing
+until enough credits have returned to bring them above zero. Every limit
+lets every packet through. A new limit applies to every beat that reaches
+``rsp_valid`` more than 32 cycles after the write has left the intake.
+
+.. list-table:: Status register
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [7:0]
+     - ``TAG_COUNT``
+   * - [15:8]
+     - tags in use: fetches that hold a tag, from their allocation by
+       fetch issue, before the AR handshake, until their last R beat has
+       been accepted
+   * - [16]
+     - engine idle: no tag or line in use, nothing being issued or sent,
+       and every credit returned. Requests in the intake do not count.
+   * - [23:17]
+     - reserved, read as 0
+   * - [31:24]
+     - READs discarded on disabled QPs, saturating at 255. A memory test
+       leaves the discard count as it is.
+   * - [39:32]
+     - host error beats, saturating at 255 (see Host errors)
+   * - [63:40]
+     - reserved, read as 0
 
 Where requests meet
 -------------------
@@ -448,7 +492,7 @@ Where requests meet
      - returns the written value (plus MSN updates, as above)
    * - two READs on one QP
      - all packets of the first leave before any packet of the second
-   * - status read-back while errored R beats arrive (release 1.6 on)
+   * - status read-back while errored R beats arrive
      - Let cycle *r* be the one in which the configuration read is taken
        (``req_valid`` and ``req_ready`` high). The value counts every
        errored beat accepted in cycle *r* + 2 or earlier, and none
@@ -490,11 +534,17 @@ and ``rsp_credit`` is ignored. ``rst_n`` must stay low for at least 16
 cycles of ``clk``, with ``clk`` running. That covers the two-stage
 synchronizer, the reset pipeline to each unit and a margin for the
 neighbors' own synchronizers. After ``rst_n`` rises the engine clears its
-QP contexts and fetch lists, which takes about 270 cycles, and then raises
-``req_ready``. Every request, fetch and credit that was in flight is
-lost, and the neighbors must drop theirs too. A reset of the ``clk``
-domain alone clears the MBIST status that the TAP reads (done and the
-fail bits read 0), and leaves the TAP's own registers as they are.
+QP contexts and fetch lists, and then raises ``req_ready``, at most 270
+cycles after ``rst_n`` rises. Every request, fetch and credit that was in
+flight is lost, and the neighbors must drop theirs too.
+
+A reset of the ``clk`` domain alone clears done and the fail bits at the
+second rising edge of ``clk`` after ``rst_n`` falls, and leaves the TAP's
+instruction and start bit as they are. The TAP follows done within four
+rising edges of ``tck`` (its two-stage synchronizer and one more register,
+and one more edge when the first comes too close to the change), so
+MBIST_STATUS captured more than four ``tck`` periods (160 ns) after that
+``clk`` edge reads 0x000 (see Memory test for a capture before then).
 
 ``trst_n`` resets the TAP, asynchronously. Hold it low for at least two
 cycles of ``tck`` (80 ns). A reset of the ``tck`` domain alone returns the
@@ -518,7 +568,7 @@ The TAP has a 4-bit instruction register, which captures 0b0001.
      - 1 bit
    * - MBIST_CONTROL
      - 0b1000
-     - 1 bit: [0] start
+     - 1 bit: [0] start. Capture-DR loads the start bit.
    * - MBIST_STATUS
      - 0b1001
      - 12 bits, read only: [0] done, [11:1] fail bits of the 11 memories
@@ -533,15 +583,27 @@ drives its TDO pad from ``tdo`` with ``tdo_en`` as the pad's enable, which
 gives the inactive drive that IEEE 1149.1 asks for at the chip pin.
 ``trst_n`` clears both.
 
-Test-Logic-Reset selects BYPASS. A rising edge of the start bit, once it is
+Test-Logic-Reset, reached by ``trst_n`` or by TMS, selects BYPASS and
+clears the start bit. A rising edge of the start bit, once it is
 synchronized into ``clk``, arms the test. The engine then holds
 ``req_ready`` low, finishes every request it has taken, and runs March C-
 on all 11 memories at once. When the test ends it clears its QP contexts,
 fetch lists, tags and scoreboard as after a reset, sets done, and raises
-``req_ready`` again. A start bit that is already 1 when ``rst_n`` ends does
-not start a test. The fail bits are frozen before done rises, and are
-valid while done reads 1. Done and the fail bits are cleared when the next
-test is armed and by ``rst_n``.
+``req_ready`` again.
+
+A rising edge after ``rst_n`` has ended arms a test, also while the
+engine clears its contexts after the reset, and the test then runs once
+the clearing is done. An edge while a test is armed or running, up to the
+cycle in which done is set, is ignored, and so is a start bit that is
+already 1 when ``rst_n`` ends.
+
+The fail bits are frozen before done rises. The TAP keeps its own copy of
+them, loaded on the ``tck`` edge after its synchronized done rises, and
+MBIST_STATUS captures that copy together with a copy of done that is
+delayed by the same edge.
+Done and the fail bits are cleared when the next test is armed and by
+``rst_n``. A status captured while they are being cleared reads either
+the finished test's status or 0x000, never done with fail bits missing.
 
 .. list-table:: Fail bits
    :header-rows: 1

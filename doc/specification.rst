@@ -65,9 +65,11 @@ also at FF. The SRAMs have a typical view only and get a 10% derate.
 
 Two signals cross between the clocks. The memory test start bit goes from
 ``tck`` to ``clk`` through a two-stage synchronizer. The test's done bit
-goes from ``clk`` to ``tck`` through another, and the 11 fail bits are
-read in ``tck`` as data qualified by the synchronized done, because they
-are frozen before done rises.
+goes from ``clk`` to ``tck`` through another. The 11 fail bits are frozen
+before done rises, so the TAP copies them as data into registers of its
+own once the synchronized done has risen, and MBIST_STATUS captures that
+copy with a copy of done delayed by the same register. A status captured while a reset of
+``clk`` or a new test clears done is then either whole or 0x000.
 
 Timing budget
 ~~~~~~~~~~~~~
@@ -121,13 +123,16 @@ reaches every unit after the two synchronizer stages and at most two
 local reset stages, so it is held in every register for at least 11
 cycles, and the remaining margin covers the neighbors' synchronizers.
 After ``rst_n`` rises the engine writes 0 to all 256 QP contexts and
-fetch list entries, which takes 256 cycles after the reset pipeline, and
-then raises ``req_ready``.
+fetch list entries and then raises ``req_ready``. The two synchronizer
+stages, the two local reset stages in front of the fetch lists, the 256
+cycles of the walk and the ready register add up to 261 cycles, inside
+the 270 that the interface document allows.
 
 ``trst_n`` resets the TAP asynchronously and must be low for at least two
 ``tck`` cycles. Neither reset acts on the other domain. A reset of
-``clk`` alone clears the memory test status, and the TAP then reads done
-and the fail bits as 0. A reset of ``tck`` alone clears the test start
+``clk`` alone clears the memory test status, which the TAP then reads as
+0x000 after the delay that the interface document gives in its section
+Resets. A reset of ``tck`` alone clears the test start
 bit, and a test that is running goes on.
 
 Memories

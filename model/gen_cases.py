@@ -62,8 +62,8 @@ class Builder:
     def wait_idle(self):
         self.case.records.append(("W", []))
 
-    def hold_credits(self, held):
-        self.case.records.append(("K", [int(held)]))
+    def hold_credits(self, hold):
+        self.case.records.append(("K", [1 if hold else 0]))
 
     def error(self, address):
         self.case.error_beats.append(address)
@@ -535,12 +535,11 @@ def rules_idle_gap():
     # next packet is marked when the served QP's first one ends, so the
     # round robin passes line 122 on its way up to 123. Once the round
     # ends it has to wrap back to 122, the only ready line, in the top
-    # group of 16 lines, whose lower lines have all been freed.
-    # A write of 0 leaves the limit as it is, so the port is shut by a
-    # limit of one beat that a read-back takes while the credits are held.
-    b.wait_idle()
-    b.hold_credits(True)
+    # group of 16 lines, whose lower lines have all been freed. The port is
+    # shut by credits held back, after a read-back has taken the one credit
+    # of a limit of 1.
     b.write(0x00, model.REG_CREDIT_LIMIT, 1)
+    b.hold_credits(True)
     b.query(0x00, model.REG_CREDIT_LIMIT)
     served = 0x10
     residents = range(0x11, 0x89)

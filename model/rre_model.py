@@ -274,12 +274,11 @@ class Engine:
         value &= MASK64
         if register == REG_QP_CONTEXT:
             self.context[qp] = value
-        elif register == REG_CREDIT_LIMIT:
-            # a write of 0 leaves the limit as it is
+        elif register == REG_CREDIT_LIMIT and value & 0xFF:
+            # a limit of 0 is ignored
             limit = value & 0xFF
-            if limit:
-                self.credits += limit - self.credit_limit
-                self.credit_limit = limit
+            self.credits += limit - self.credit_limit
+            self.credit_limit = limit
 
     def register(self, qp, register):
         if register == REG_QP_CONTEXT:
@@ -470,15 +469,15 @@ def run_case(case, drain="end", rng=None, tag_count=TAG_COUNT):
     # "each" every READ is answered before the next request, and with
     # "random" a few packets start after each request. A W record holds
     # the next request back until the engine is idle, whatever the order.
-    # A K record holds or returns the transmit builder's credits, which
-    # changes no packet.
+    # A K record holds credit returns back (K 1) or lets them go (K 0).
     engine = Engine(case.seed, case.error_beats, tag_count)
     for tag, args in case.records:
-        if tag == "K":
-            continue
         if tag == "W":
             engine.drain()
             engine.count_fetched_errors()
+        elif tag == "K":
+            # credits held back by the transmit builder change only timing
+            pass
         elif tag == "C":
             engine.write(*args)
         elif tag == "Q":

@@ -458,7 +458,6 @@ module rre_tb;
         stream_context[qp] = value;
         context_writes[qp].push_back('{request_number: request_sequence, msn: value[27:4], destination: value[51:28]});
       end
-      // a write of 0 leaves the limit as it is
       8'h01: if (value[7:0] != 8'd0) begin
         limit = int'(value[7:0]);
         credit_grace_bound = max_of(credit_grace ? credit_grace_bound : 0, max_of(credit_bound, limit));
@@ -1135,23 +1134,6 @@ module rre_tb;
     wait_cycles(4);
   endtask
 
-  // Stop the response stream with a limit of one beat whose credit is held,
-  // because a write of 0 leaves the limit as it is. The read-back takes
-  // that credit.
-  task automatic close_port();
-    wait_credits_home();
-    credit_hold = 1'b1;
-    send_write(0, 8'h01, 64'd1);
-    send_query(0, 8'h01);
-  endtask
-
-  // raise the limit, then return the held credit
-  task automatic open_port(int limit, string what);
-    send_write(0, 8'h01, 64'(limit));
-    wait_taken(5000, what);
-    credit_hold = 1'b0;
-  endtask
-
   function automatic bit quiet();
     return request_queue.size() == 0 && !req_valid && expected_packet_total == 0
            && expected_readbacks.size() == 0 && host_outstanding == 0 && !in_packet;
@@ -1259,6 +1241,22 @@ module rre_tb;
         stop_failed($sformatf("no read-back of register %h", number));
     end
     value = last_readback_value;
+  endtask
+
+  // Stop the response stream. A limit of 0 is ignored, so the transmit
+  // model holds its credits while a read-back takes the one credit of a
+  // limit of 1. No line or tag is used for it.
+  task automatic pause_stream();
+    logic [63:0] value;
+    wait_credits_home();
+    send_write(0, 8'h01, 64'd1);
+    credit_hold = 1'b1;
+    read_register(0, 8'h01, value);
+  endtask
+
+  task automatic resume_stream();
+    send_write(0, 8'h01, 64'd64);
+    credit_hold = 1'b0;
   endtask
 
   // minimum-length rst_n pulse
@@ -2662,14 +2660,14 @@ module rre_tb;
     note("32 resident READs of 32 bytes across a 256-byte boundary, drained while an 8 KB READ is issued");
     host_latency_min = 5;
     host_latency_max = 40;
-    close_port();
+    pause_stream();
     for (int i = 0; i < 32; i++)
       issue_read(i % 4, 64'h50_00F0 + 64'(i) * 64'h200 + 64'(random_below(16)), 32'd32);
     wait_fetched(0, 5000, "boundary pairs");
     while (host_outstanding != 0)
       @(posedge clk);
     issue_read(0, 64'h58_0000, 32'd8192);
-    open_port(64, "boundary pairs");
+    resume_stream();
     wait_quiet(5000, "boundary pairs");
   endtask
 
@@ -3296,7 +3294,7 @@ module rre_tb;
     // keeps the packet, which lacks its second fetch, from an early start.
     // A tag comes back when its last beat arrives, so the fillers' beats
     // are held until the head has its tag.
-    close_port();
+    pause_stream();
     add_residents(base, residents);
     hold_fetch(base, 1, 1'b1);
     issue_read(18, base, 32'd32);
@@ -3313,7 +3311,8 @@ module rre_tb;
       hold_fetch(base + 64'h1000 + 64'(i) * 64'h100, 1, 1'b0);
 
     // let the fillers leave, then wait with the packet incomplete
-    open_port(64, "sweep waiting packet");
+    resume_stream();
+    wait_taken(5000, "sweep waiting packet");
     while (expected_packet_total > 2)
       @(posedge clk);
     wait_cycles(100);
@@ -3329,7 +3328,7 @@ module rre_tb;
     longint unsigned serial;
     longint unsigned complete_cycle;
     longint unsigned start;
-    close_port();
+    pause_stream();
     add_residents(base, residents);
     for (int i = 0; i < fillers; i++) begin
       hold_fetch(base + 64'h2000 + 64'(i) * 64'h100, 1, 1'b1);
@@ -3348,7 +3347,8 @@ module rre_tb;
     serial = expected_packets[17][0].serial;
 
     // let the fillers leave, then complete the younger packet
-    open_port(64, "sweep oldest packet");
+    resume_stream();
+    wait_taken(5000, "sweep oldest packet");
     while (expected_packet_total > 2)
       @(posedge clk);
     wait_cycles(20);
@@ -3722,7 +3722,7 @@ module rre_tb;
     longint unsigned held;
     note("32 errored single-beat READs into bank 0 while 48 resident ones drain from it");
     held = error_beats_held;
-    close_port();
+    pause_stream();
     for (int i = 0; i < 48; i++)
       issue_read(10 + i % 4, 64'h00D0_0000 + 64'(i) * 64'h100, 32'd32);
     wait_fetched(0, 5000, "resident single-beat READs");
@@ -3736,7 +3736,8 @@ module rre_tb;
     end
     errors_planted += 32;
     wait_fetched(32, 5000, "errored single-beat READs");
-    open_port(64, "credit limit 64");
+    resume_stream();
+    wait_taken(2000, "credit limit 64");
     host_hold = 1'b0;
     expect_error_count(errors_planted, "errored beats into a draining bank");
     note($sformatf("axi_rready held back an errored beat in %0d cycles", error_beats_held - held));
@@ -4057,7 +4058,7 @@ module rre_tb;
     note("QPs 47 and 48 with one packet each on high tags, behind 84 packets of seven busy QPs");
 
     // hand out the tags while nothing drains
-    close_port();
+    pause_stream();
     for (int round = 0; round < 12; round++)
       for (int q = 40; q < 47; q++)
         issue_read(q, 64'h0040_0000 + 64'(q - 40) * 64'h1_0000 + 64'(round) * 64'h100, 32'd256);
@@ -4082,7 +4083,7 @@ module rre_tb;
     turn_count = 0;
     turn_fault = 1'b0;
     watch_turns = 1'b1;
-    open_port(64, "fairness");
+    resume_stream();
     y_seen = 1'b0;
     y_ready = 0;
     while (expected_packets[48].size() > 0) begin
@@ -4222,16 +4223,28 @@ module rre_tb;
   // Hold the next request of a case until every response is out and every
   // credit is home, and past the bench's 40 quiet cycles, so that a status
   // read-back behind it finds the engine idle.
+  typedef struct {
+    int index;
+    bit hold;
+  } credit_mark_t;
+
+  // Hold credit returns back, or let them go, once every request before
+  // the mark has been taken
+  task automatic set_case_hold(string path, bit hold);
+    longint unsigned start;
+    start = cycle_now;
+    while (request_queue.size() > 0 || req_valid) begin
+      @(posedge clk);
+      if (cycle_now > start + 100000)
+        stop_failed($sformatf("%s: requests before a credit mark not taken after 100000 cycles", path));
+    end
+    credit_hold = hold;
+  endtask
+
   task automatic wait_case_idle(string path);
     wait_quiet(100000, path);
     wait_credits_home();
     wait_cycles(48);
-  endtask
-
-  // hold or return credits once every request ahead is taken
-  task automatic case_credit_step(string path, bit held);
-    wait_taken(100000, path);
-    credit_hold = held;
   endtask
 
   task automatic run_case_file(string path, output bit found);
@@ -4249,8 +4262,7 @@ module rre_tb;
     int g;
     request_t requests[$];
     int idle_waits[$];
-    int credit_steps[$];
-    bit credit_holds[$];
+    credit_mark_t credit_holds[$];
     found = 1'b0;
     file = $fopen(path, "r");
     if (file == 0) begin
@@ -4302,9 +4314,8 @@ module rre_tb;
           idle_waits.push_back(requests.size());
         end
         "K": begin
-          readable = $sscanf(line, "K %d", e) == 1;
-          credit_steps.push_back(requests.size());
-          credit_holds.push_back(e != 0);
+          readable = $sscanf(line, "K %d", a) == 1 && a <= 1;
+          credit_holds.push_back('{index: requests.size(), hold: a[0]});
         end
         "X": begin
           readable = $sscanf(line, "X %h", a) == 1;
@@ -4338,16 +4349,12 @@ module rre_tb;
         void'(idle_waits.pop_front());
         wait_case_idle(path);
       end
-      while (credit_steps.size() > 0 && credit_steps[0] == i) begin
-        void'(credit_steps.pop_front());
-        case_credit_step(path, credit_holds.pop_front());
-      end
+      while (credit_holds.size() > 0 && credit_holds[0].index == i)
+        set_case_hold(path, credit_holds.pop_front().hold);
       request_queue.push_back(requests[i]);
     end
-    while (credit_steps.size() > 0) begin
-      void'(credit_steps.pop_front());
-      case_credit_step(path, credit_holds.pop_front());
-    end
+    while (credit_holds.size() > 0)
+      set_case_hold(path, credit_holds.pop_front().hold);
     wait_quiet(100000, path);
     wait_cycles(20);
     case_active = 1'b0;
