@@ -2865,20 +2865,22 @@ module rre_tb;
   endtask
 
   // Read MBIST_STATUS with rst_n falling lead_ns ahead of the rising edge
-  // of tck that leaves Capture-DR. That edge is the third after the one in
-  // Run-Test/Idle, 120 ns later.
+  // of tck that leaves Capture-DR. That edge is the fifth after the first
+  // one in Run-Test/Idle, 200 ns later.
   task automatic capture_under_reset(real lead_ns, output logic [11:0] captured);
     logic unused;
     tap_step(1'b0, 1'b0, unused);
     fork
       begin
-        #(120.0 - lead_ns);
+        #(200.0 - lead_ns);
         rst_n = 1'b0;
         repeat (16) @(posedge clk);
         #(period_ns * 0.5);
         rst_n = 1'b1;
       end
     join_none
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
     tap_step(1'b1, 1'b0, unused);
     tap_step(1'b0, 1'b0, unused);
     tap_step(1'b0, 1'b0, unused);
@@ -2888,8 +2890,10 @@ module rre_tb;
     tap_step(1'b0, 1'b0, unused);
   endtask
 
-  // A reset of clk alone clears done and the fail bits together, so a
-  // capture around it reads every fail bit with done, or nothing.
+  // A reset of clk alone clears done and the fail bits on the second rising
+  // edge of clk, and the TAP follows within four rising edges of tck. A
+  // capture in between reads every fail bit with done, or nothing, and one
+  // after reads nothing.
   task automatic status_capture_sweep();
     logic [63:0] unused;
     logic [11:0] status;
@@ -2898,9 +2902,9 @@ module rre_tb;
     real lead_ns;
     int zero_reads;
     zero_reads = 0;
-    note("rst_n from 3 ns behind to 82.5 ns ahead of the capture of MBIST_STATUS, after tests that fail all 11 memories");
+    note("rst_n from 3 ns behind to 168 ns ahead of the capture of MBIST_STATUS, after tests that fail all 11 memories");
     for (int point = 0; point < 20; point++) begin
-      lead_ns = -3.0 + 4.5 * real'(point);
+      lead_ns = -3.0 + 9.0 * real'(point);
 
       // run a test with a stuck bit in every memory
       ir_scan(IR_MBIST_CONTROL);
@@ -2915,6 +2919,7 @@ module rre_tb;
       while (!req_ready && cycle_now < start + 5000)
         @(posedge clk);
       set_fault(rre_fault_pkg::FAULT_NONE, "", 0, 0, 1'b0, 0);
+      repeat (2) @(posedge tck);
       mbist_status(status);
       if (status != 12'hFFF)
         report_error($sformatf("MBIST_STATUS %h after a test with a fault in every memory, expected FFF", status));
@@ -2924,7 +2929,10 @@ module rre_tb;
       note($sformatf("rst_n %.1f ns ahead of Capture-DR: MBIST_STATUS %h", lead_ns, captured));
       if (!captured[0])
         zero_reads++;
-      if (captured != 12'hFFF && captured != 12'h000)
+      if (lead_ns > 160.0 + 2.0 * period_ns && captured != 12'h000)
+        report_error($sformatf("MBIST_STATUS captured %h with rst_n falling %.1f ns ahead of Capture-DR, more than four tck periods, expected 000",
+                               captured, lead_ns));
+      else if (captured != 12'hFFF && captured != 12'h000)
         report_error($sformatf("MBIST_STATUS captured %h with rst_n falling %.1f ns ahead of Capture-DR, expected FFF or 000",
                                captured, lead_ns));
     end
