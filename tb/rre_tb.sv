@@ -163,6 +163,7 @@ module rre_tb;
     int length;
     logic [63:0] address;
     bit last;
+    bit continued;
   } packet_t;
 
   typedef enum int {
@@ -426,6 +427,7 @@ module rre_tb;
       entry.length = int'(bytes);
       entry.address = address + offset;
       entry.last = i == count - 1;
+      entry.continued = i > 0 && entry.address[4:0] != 0;
       if (count == 1)
         entry.kind = KIND_ONLY;
       else if (i == 0)
@@ -791,9 +793,17 @@ module rre_tb;
           end
       end
     end
-    if (rsp_eop && rsp_error != packet_error)
+    if (rsp_eop && rsp_error != error_expected())
       report_error($sformatf("QP %0d psn %h: rsp_error %0d, expected %0d", packet_qp, packet.psn, rsp_error,
-                             packet_error));
+                             error_expected()));
+  endfunction
+
+  // A packet is flagged for an errored beat fetched for it, and for an
+  // errored copy of the beat that it shares with the packet before, fetched
+  // for that packet.
+  function automatic bit error_expected();
+    return packet_error || fetched_error.exists(packet.serial)
+           || (packet.continued && last_beat_error.exists(packet.serial - 1));
   endfunction
 
   // errored beats accepted up to the end of a cycle, as the register saturates
@@ -883,6 +893,11 @@ module rre_tb;
     outstanding_qp.delete(packet.serial);
     beats_owed.delete(packet.serial);
     head_in.delete(packet.serial);
+    last_beat_of.delete(packet.serial);
+    fetched_error.delete(packet.serial);
+    last_beat_error.delete(packet.serial - 1);
+    if (packet.last)
+      last_beat_error.delete(packet.serial);
     bytes_owed -= longint'(packet.length);
     if (packet.last) begin
       reads_in_flight[packet_qp]--;
@@ -2100,11 +2115,81 @@ module rre_tb;
                              address + 64'd32, cycles));
   endfunction
 
+  // one head beat of an idle engine just out of reset
+  task automatic head_trial(int slot, int code, logic [63:0] address, logic [31:0] length, int latency,
+                            output int cycles);
+    pulse_rst_n(16);
+    wait_ready(3000, "reset before a head trial");
+    next_psn[2] = 24'h000200;
+    configure_qp(2, 1'b1, code, 24'h0);
+    host_latency_min = latency;
+    host_latency_max = latency;
+    wait_quiet(2000, "head trial setup");
+    wait_cycles(40);
+    mark_r = 1'b1;
+    mark_response = 1'b1;
+    issue_read(2, address, length);
+    wait_quiet(latency + 3000, "head trial");
+    cycles = int'(mark_response_cycle - mark_r_cycle);
+    note($sformatf("slot %0d, line 0, bank %0d, READ of %0d bytes at MTU %0d, fetches %0d, host latency %0d: %0d cycles",
+                   slot, slot % 4, length, mtu_bytes(3'(code)), fetch_count(address, longint'(length), mtu_bytes(3'(code))),
+                   latency, cycles));
+    if (cycles > 12)
+      report_error($sformatf("idle head-of-line beat at %h took %0d cycles, over 12 (READ of %0d bytes, host latency %0d)",
+                             address, cycles, length, latency));
+    if (cycles < 12)
+      report_error($sformatf("idle head-of-line beat at %h took %0d cycles, fewer than the 12 registers of its path",
+                             address, cycles));
+  endtask
+
+  // fetches of a READ
+  function automatic int fetch_count(logic [63:0] address, longint unsigned length, int mtu);
+    int count;
+    longint unsigned offset;
+    longint unsigned stop;
+    logic [63:0] start;
+    count = 0;
+    for (offset = 0; offset < length; offset += longint'(mtu)) begin
+      start = address + offset;
+      stop = offset + longint'(mtu) < length ? offset + longint'(mtu) : length;
+      count += int'(((address + stop - 1) >> 8) - (start >> 8)) + 1;
+    end
+    return count;
+  endfunction
+
+  // The engine is reset before each trial, so that the line allocator gives
+  // the head fetch line 0 and the bank is the slot modulo 4. A READ of
+  // several fetches at a short latency can free lines while it is still
+  // issued, which leaves the look-ahead where the bench cannot tell.
+  // Every bank sees both kinds of READ at a few cycles and at 700 ns.
+  task automatic head_latency_sweep(inout int worst);
+    int cycles;
+    int codes[8];
+    logic [31:0] lengths[8];
+    logic [63:0] address;
+    codes = '{5, 5, 1, 5, 5, 1, 5, 1};
+    lengths = '{32'd4096, 32'd4064, 32'd1024, 32'd512, 32'd4096, 32'd2048, 32'd1024, 32'd64};
+    note("head beats in slots 0 to 7 on line 0, READs of one fetch and of several, host latency 4 or 5 and 743 cycles");
+    for (int slot = 0; slot < 8; slot++) begin
+      address = 64'h0030_0000 + 64'(slot) * 64'h1_0000 + 64'(32 * slot);
+      head_trial(slot, 5, address, 32'(256 - 32 * slot), slot < 4 ? 743 : 4, cycles);
+      worst = max_of(worst, cycles);
+      if (slot == 0)
+        address = 64'h0300_0000;
+      else if (slot == 7)
+        address = 64'h0200_00E0;
+      else
+        address = 64'h0040_0000 + 64'(slot) * 64'h1_0000 + 64'(32 * slot);
+      head_trial(slot, codes[slot], address, lengths[slot], slot < 4 ? 5 : 743, cycles);
+      worst = max_of(worst, cycles);
+    end
+  endtask
+
   task automatic run_latency();
     int worst;
     int cycles;
     logic [63:0] address;
-    watchdog_cycles = 150000;
+    watchdog_cycles = 180000;
     worst = 0;
     next_psn[3] = 24'h000300;
     configure_qp(3, 1'b1, 5, 24'h0);
@@ -2155,7 +2240,15 @@ module rre_tb;
       wait_quiet(2000, "latency line step");
     end
     host_first_gap = 0;
+    head_latency_sweep(worst);
     $display("FIGURE idle_head_latency_cycles %0d", worst);
+
+    // leave the allocators as the eight trials left them
+    pulse_rst_n(16);
+    wait_ready(3000, "reset after the sweep");
+    next_psn[3] = 24'h000340;
+    configure_qp(3, 1'b1, 5, 24'h0);
+    wait_quiet(2000, "latency setup after the sweep");
     late_beat_reused_tags();
     early_start_races();
     sequence_wrap();
@@ -2338,12 +2431,146 @@ module rre_tb;
     wait_quiet(40000, "read-backs during traffic");
     readback_between_continued();
     small_credit_limits();
+    credit_limit_zero();
+  endtask
+
+  // Report a hang and end it with rst_n, so that the later trials still run.
+  task automatic end_hang(string what, int limit);
+    report_error($sformatf("%s: not answered within %0d cycles (req_ready %b, %0d requests not taken, %0d packets and %0d read-backs owed)",
+                           what, limit, req_ready, request_queue.size() + int'(req_valid), expected_packet_total,
+                           expected_readbacks.size()));
+    dump_state();
+    credit_hold = 1'b0;
+    pulse_rst_n(16);
+    wait_ready(3000, "reset after a hang");
+  endtask
+
+  task automatic answered_within(int limit, string what, output bit done);
+    settled(limit, done);
+    if (!done)
+      end_hang(what, limit);
+  endtask
+
+  // read the credit limit back
+  task automatic check_limit(string what);
+    logic [63:0] value;
+    read_register(0, 8'h01, value);
+    note($sformatf("%s: credit limit %0d", what, value));
+  endtask
+
+  // MBIST_STATUS until done, or give up
+  task automatic done_within(int limit, output logic [11:0] status, output bit done);
+    longint unsigned start;
+    start = cycle_now;
+    ir_scan(IR_MBIST_STATUS);
+    do
+      mbist_status(status);
+    while (!status[0] && cycle_now < start + longint'(limit));
+    done = status[0];
+  endtask
+
+  // Enable QPs 10 and 11 again, since a hang ends with rst_n.
+  task automatic limit_zero_setup();
+    next_psn[10] = 24'h000A00;
+    next_psn[11] = 24'h000B00;
+    configure_qp(10, 1'b1, 1, 24'h0);
+    configure_qp(11, 1'b1, 1, 24'h0);
+    wait_quiet(20000, "credit limit 0 setup");
+    wait_credits_home();
+  endtask
+
+  // Writes of 0 to the credit limit are ignored, so none of these may stop the engine.
+  task automatic credit_limit_zero();
+    int count;
+    int limit;
+    bit done;
+    int stalled;
+    longint unsigned armed;
+    logic [11:0] status;
+    host_latency_min = 20;
+    host_latency_max = 80;
+    limit_zero_setup();
+
+    // more READs than lines behind a write of 0
+    count = random_range(140, 200);
+    limit = random_range(1, 255);
+    note($sformatf("credit limit 0, then %0d READs of 1 to 256 bytes on two QPs and a limit of %0d", count, limit));
+    send_write(0, 8'h01, 64'd0);
+    for (int i = 0; i < count; i++)
+      issue_read(10 + i % 2, 64'h0060_0000 + 64'(i) * 64'h200 + 64'(random_below(256)), 32'(random_range(1, 256)));
+    send_write(0, 8'h01, 64'(limit));
+    answered_within(20000, "READs behind a credit limit of 0", done);
+    check_limit("after READs behind a limit of 0");
+    limit_zero_setup();
+
+    // A limit of 2 with its credits held fills every line. READs go in
+    // one at a time until the port has held one back for 100 cycles, and
+    // one more queues behind it.
+    limit = random_range(3, 255);
+    note($sformatf("credit limit 2, every line taken and two READs waiting, then 0 and %0d three cycles apart", limit));
+    send_write(0, 8'h01, 64'd2);
+    credit_hold = 1'b1;
+    count = 0;
+    stalled = 0;
+    while (stalled < 100 && count < 400) begin
+      if (request_queue.size() == 0) begin
+        issue_read(10 + count % 2, 64'h0070_0000 + 64'(count) * 64'h100, 32'd32);
+        count++;
+      end
+      @(posedge clk);
+      stalled = (req_valid && !req_ready) ? stalled + 1 : 0;
+    end
+    issue_read(10 + count % 2, 64'h0070_0000 + 64'(count) * 64'h100, 32'd32);
+    note($sformatf("the port held back READ %0d of %0d for %0d cycles", count, count + 1, stalled));
+    send_write(0, 8'h01, 64'd0);
+    wait_cycles(3);
+    send_write(0, 8'h01, 64'(limit));
+    credit_hold = 1'b0;
+    answered_within(20000, "READs waiting for lines ahead of limits of 0 and more", done);
+    check_limit("after limits of 2, 0 and more");
+    limit_zero_setup();
+
+    // read-backs right behind a write of 0
+    limit = random_range(1, 255);
+    note($sformatf("credit limit 0, reads of registers 02 and 01, then a limit of %0d, five cycles apart", limit));
+    send_write(0, 8'h01, 64'd0);
+    wait_cycles(5);
+    send_query(0, 8'h02);
+    wait_cycles(5);
+    send_query(0, 8'h01);
+    wait_cycles(5);
+    send_write(0, 8'h01, 64'(limit));
+    answered_within(5000, "read-backs behind a credit limit of 0", done);
+    check_limit("after read-backs behind a limit of 0");
+    limit_zero_setup();
+
+    // memory test behind a write of 0
+    note("credit limit 0, a READ of 2000 bytes, then a memory test through the TAP");
+    send_write(0, 8'h01, 64'd0);
+    issue_read(10, 64'h0080_0000, 32'd2000);
+    mbist_start(1'b0);
+    mbist_start(1'b1);
+    wait_armed(300, 20000, armed);
+    clear_contexts_pending = 1'b1;
+    discard_known = 1'b0;
+    done_within(20000, status, done);
+    if (!done) begin
+      end_hang("memory test behind a credit limit of 0, done never read 1", 20000);
+    end else begin
+      note($sformatf("memory test done, MBIST_STATUS %b", status));
+      if (status != 12'b1)
+        report_error($sformatf("MBIST_STATUS %b after a test behind a credit limit of 0", status));
+      wait_ready(5000, "end of the test behind a credit limit of 0");
+    end
+    wait_quiet(20000, "READ ahead of the memory test");
+    check_limit("after a memory test behind a limit of 0");
   endtask
 
   task automatic run_errors();
     logic [63:0] address;
     watchdog_cycles = 80000;
     errors_and_reuse();
+    shared_beat_errors();
     next_psn[0] = 24'h0;
     next_psn[1] = 24'h0;
     next_psn[2] = 24'h0;
@@ -2637,12 +2864,88 @@ module rre_tb;
     end
   endtask
 
+  // Read MBIST_STATUS with rst_n falling lead_ns ahead of the rising edge
+  // of tck that leaves Capture-DR. That edge is the fifth after the first
+  // one in Run-Test/Idle, 200 ns later.
+  task automatic capture_under_reset(real lead_ns, output logic [11:0] captured);
+    logic unused;
+    tap_step(1'b0, 1'b0, unused);
+    fork
+      begin
+        #(200.0 - lead_ns);
+        rst_n = 1'b0;
+        repeat (16) @(posedge clk);
+        #(period_ns * 0.5);
+        rst_n = 1'b1;
+      end
+    join_none
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    for (int i = 0; i < 12; i++)
+      tap_step(i == 11, 1'b1, captured[i]);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+  endtask
+
+  // A reset of clk alone clears done and the fail bits on the second rising
+  // edge of clk, and the TAP follows within four rising edges of tck. A
+  // capture in between reads every fail bit with done, or nothing, and one
+  // after reads nothing.
+  task automatic status_capture_sweep();
+    logic [63:0] unused;
+    logic [11:0] status;
+    logic [11:0] captured;
+    longint unsigned start;
+    real lead_ns;
+    int zero_reads;
+    zero_reads = 0;
+    note("rst_n from 3 ns behind to 168 ns ahead of the capture of MBIST_STATUS, after tests that fail all 11 memories");
+    for (int point = 0; point < 20; point++) begin
+      lead_ns = -3.0 + 9.0 * real'(point);
+
+      // run a test with a stuck bit in every memory
+      ir_scan(IR_MBIST_CONTROL);
+      dr_scan(1, 64'h0, unused);
+      wait_ready(3000, "reset before the status capture");
+      set_fault(rre_fault_pkg::FAULT_EVERY_KIND, "", 3, 5, 1'b1, 0);
+      dr_scan(1, 64'h1, unused);
+      clear_contexts_pending = 1'b1;
+      discard_known = 1'b0;
+      ir_scan(IR_MBIST_STATUS);
+      start = cycle_now;
+      while (!req_ready && cycle_now < start + 5000)
+        @(posedge clk);
+      set_fault(rre_fault_pkg::FAULT_NONE, "", 0, 0, 1'b0, 0);
+      repeat (2) @(posedge tck);
+      mbist_status(status);
+      if (status != 12'hFFF)
+        report_error($sformatf("MBIST_STATUS %h after a test with a fault in every memory, expected FFF", status));
+
+      // read it again across rst_n
+      capture_under_reset(lead_ns, captured);
+      note($sformatf("rst_n %.1f ns ahead of Capture-DR: MBIST_STATUS %h", lead_ns, captured));
+      if (!captured[0])
+        zero_reads++;
+      if (lead_ns > 160.0 + 2.0 * period_ns && captured != 12'h000)
+        report_error($sformatf("MBIST_STATUS captured %h with rst_n falling %.1f ns ahead of Capture-DR, more than four tck periods, expected 000",
+                               captured, lead_ns));
+      else if (captured != 12'hFFF && captured != 12'h000)
+        report_error($sformatf("MBIST_STATUS captured %h with rst_n falling %.1f ns ahead of Capture-DR, expected FFF or 000",
+                               captured, lead_ns));
+    end
+    wait_ready(3000, "reset after the status captures");
+    note($sformatf("%0d of 20 captures read done 0", zero_reads));
+  endtask
+
   task automatic run_mbist();
     logic [11:0] status;
     longint unsigned armed;
     longint unsigned risen;
     logic [63:0] address;
-    watchdog_cycles = 150000;
+    watchdog_cycles = 260000;
 
     // traffic before
     note("traffic before the memory test");
@@ -2718,6 +3021,8 @@ module rre_tb;
     // reorder buffer bank 2 high
     set_fault(rre_fault_pkg::FAULT_SRAM_256X128, "u_rob_bank2.u_hi", 77, 100, 1'b0, 0);
     faulted_test("a stuck bit in reorder buffer bank 2 high", 12'b0000_0100_0001);
+
+    status_capture_sweep();
 
     // rst_n with start held at 1
     note("rst_n with the start bit held at 1");
@@ -3310,6 +3615,41 @@ module rre_tb;
       note($sformatf("errored fetch on tag %0d, not reused by the clean fetches", errored_tag));
     error_beats.delete();
     clear_fetch_timing();
+  endtask
+
+  // SLVERR and DECERR on one copy of a beat that two packets share
+  task automatic shared_beat_errors();
+    clear_fetch_timing();
+    host_latency_min = 10;
+    host_latency_max = 10;
+    next_psn[5] = 24'h000500;
+    configure_qp(5, 1'b1, 1, 24'h50);
+    wait_quiet(2000, "shared beat setup");
+
+    // At MTU 256, READ(0x10, 512) fetches the beat at 0x100 alone for
+    // packet 0, and again with seven more for packet 1.
+    note("SLVERR on packet 0's one-beat fetch at 0x1000100, the beat that packet 1 continues from");
+    mark_fetch_error(64'h0100_0100, 1, 2'b10);
+    issue_read(5, 64'h0100_0010, 32'd512);
+    wait_quiet(2000, "errored copy of packet 0");
+
+    note("SLVERR on packet 1's own copy of the shared beat at 0x1010100");
+    mark_fetch_error(64'h0101_0100, 2, 2'b10);
+    issue_read(5, 64'h0101_0010, 32'd512);
+    wait_quiet(2000, "errored copy of packet 1");
+
+    // READ(0xF0, 512) shares the beat at 0x1E0, the last of packet 0's
+    // eight-beat fetch.
+    note("DECERR on the last beat of packet 0's fetch at 0x1020100, shared with packet 1");
+    mark_fetch_error(64'h0102_01E0, 1, 2'b11);
+    issue_read(5, 64'h0102_00F0, 32'd512);
+    wait_quiet(2000, "errored last beat of packet 0");
+
+    note("SLVERR on the beat before the shared one at 0x10301E0, which leaves packet 1 clean");
+    mark_fetch_error(64'h0103_01C0, 1, 2'b10);
+    issue_read(5, 64'h0103_00F0, 32'd512);
+    wait_quiet(2000, "errored beat ahead of the shared one");
+    clear_fetch_errors();
   endtask
 
   // host error count in the status register
