@@ -643,7 +643,9 @@ Performance
      - at most 12 cycles
      - from the R handshake of the first beat of a 32-byte-aligned read in
        an idle engine to ``rsp_valid`` for it, for a first beat in each of
-       the four banks
+       the four banks and each of the eight slots of its 256-byte window,
+       in READs of one fetch and of several up to a 4 KB packet at MTU
+       4096, at any host latency
 
 Host latency is counted from the AR handshake to the first R beat of that
 fetch.

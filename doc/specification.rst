@@ -607,11 +607,11 @@ Verification
 ------------
 
 The testbench is written from the interface document, not from the RTL,
-and checks every response against its own model of the engine. For
-release 1.6 its patched copy also checks the host error count in every
-status read-back against the window of the interface, and ``+test=errors``
-adds a directed cut test, both error kinds, saturation, reset in traffic,
-status writes and the memory test. The locked runs and figures are:
+and checks every response against its own model of the engine. It
+checks the host error count in every status read-back against the window
+of the interface, and the error flag of every packet against the errored
+beats that it contains or that were fetched for it, with errors planted on
+one fetch of a shared beat. The locked runs and figures are:
 
 .. list-table::
    :header-rows: 1
@@ -636,7 +636,10 @@ status writes and the memory test. The locked runs and figures are:
        row in every packet
      - ``resident_4k_cycles``
    * - ``+test=latency``
-     - the head beat of an idle QP, in each bank
+     - the head beat of an idle QP, the worst of 24 trials: in each of the
+       eight slots of its 256-byte window and each bank, in READs of one
+       fetch and of several up to a 4 KB packet at MTU 4096, at host
+       latencies of 4 or 5, 20 and 743 cycles
      - ``idle_head_latency_cycles``
 
 The virus run's standard-cell power must be at least 1.15 times that of
