@@ -2940,6 +2940,69 @@ module rre_tb;
     note($sformatf("%0d of 20 captures read done 0", zero_reads));
   endtask
 
+  // The TAP copies the fail bits on the third rising edge of tck after done
+  // rises, and a reset of clk alone clears done and the fail bits. A reset
+  // that lands between the first and the third edge must not leave done
+  // without its fail bits at the captures on the fourth and fifth edge.
+  // The last tck edge before req_ready rises stands for the edge before
+  // done, since req_ready follows done within a few cycles of clk.
+  task automatic status_copy_sweep();
+    logic [63:0] unused;
+    logic [11:0] captured;
+    logic bit_out;
+    longint unsigned start;
+    real delay_ns;
+    int edges;
+    note("rst_n from 5 to 115 ns after tests that fail all 11 memories end, MBIST_STATUS captured on the fourth or fifth tck edge");
+    for (int point = 0; point < 12; point++) begin
+      delay_ns = 5.0 + 10.0 * real'(point);
+      edges = 4 + point % 2;
+
+      // run a test with a stuck bit in every memory, and wait for its end
+      ir_scan(IR_MBIST_CONTROL);
+      dr_scan(1, 64'h0, unused);
+      wait_ready(3000, "reset before the copy sweep");
+      set_fault(rre_fault_pkg::FAULT_EVERY_KIND, "", 3, 5, 1'b1, 0);
+      dr_scan(1, 64'h1, unused);
+      clear_contexts_pending = 1'b1;
+      discard_known = 1'b0;
+      ir_scan(IR_MBIST_STATUS);
+      start = cycle_now;
+      while (!req_ready) begin
+        @(posedge clk);
+        if (cycle_now > start + 20000)
+          stop_failed("copy sweep: the memory test did not end");
+      end
+      set_fault(rre_fault_pkg::FAULT_NONE, "", 0, 0, 1'b0, 0);
+
+      // reset clk at the delay, and capture on the chosen edge
+      fork
+        begin
+          #(delay_ns);
+          rst_n = 1'b0;
+          repeat (16) @(posedge clk);
+          #(period_ns * 0.5);
+          rst_n = 1'b1;
+        end
+      join_none
+      @(posedge tck);
+      repeat (edges - 4)
+        tap_step(1'b0, 1'b0, bit_out);
+      tap_step(1'b1, 1'b0, bit_out);
+      tap_step(1'b0, 1'b0, bit_out);
+      tap_step(1'b0, 1'b0, bit_out);
+      for (int i = 0; i < 12; i++)
+        tap_step(i == 11, 1'b1, captured[i]);
+      tap_step(1'b1, 1'b0, bit_out);
+      tap_step(1'b0, 1'b0, bit_out);
+      note($sformatf("rst_n %.1f ns after req_ready, capture on tck edge %0d: MBIST_STATUS %h", delay_ns, edges, captured));
+      if (captured != 12'hFFF && captured != 12'h000)
+        report_error($sformatf("MBIST_STATUS captured %h with rst_n falling %.1f ns after the test ended, on tck edge %0d, expected FFF or 000",
+                               captured, delay_ns, edges));
+    end
+    wait_ready(3000, "reset after the copy sweep");
+  endtask
+
   task automatic run_mbist();
     logic [11:0] status;
     longint unsigned armed;
@@ -3023,6 +3086,7 @@ module rre_tb;
     faulted_test("a stuck bit in reorder buffer bank 2 high", 12'b0000_0100_0001);
 
     status_capture_sweep();
+    status_copy_sweep();
 
     // rst_n with start held at 1
     note("rst_n with the start bit held at 1");
