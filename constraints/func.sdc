@@ -91,9 +91,9 @@ set done_sync [get_cells u_tap.u_done_sync.first_stage*]
 set_max_delay $crossing_bound -ignore_clock_latency -from $done_bit -to $done_sync
 set_false_path -hold -from $done_bit -to $done_sync
 
-# The fail bits are frozen before done rises, and the TAP copies them only
-# on the tck edge after its synchronized done has risen. Give them the same
-# bound as done, so they settle before that edge.
+# The fail bits change only at the end of a test, before done rises, and
+# the TAP copies them only on the tck edge after its synchronized done has
+# risen. Give them the same bound as done, so they settle before that edge.
 set fail_bits [get_cells u_mbist.fail_frozen*]
 set fail_copy [get_cells u_tap.fail_held*]
 set_max_delay $crossing_bound -ignore_clock_latency -from $fail_bits -to $fail_copy

@@ -317,6 +317,14 @@ proved the ECO's netlist against a resynthesis of that RTL, worked the
 read-back's cycles through the RTL and timed the new paths in every mode
 at both corners (rows R34 to R41). It did not simulate the netlist or run
 DRC, LVS or IR drop; the sign-off runs do.
+The four mends of release 1.7 (the held beat's error, the follow lookup
+at a start from the offer, the oldest packet ahead of its fetches, the
+ignored credit limit of 0 and the TAP's copy of the fail bits) were
+reviewed on their plan and their RTL by a reader who had no part in them,
+who worked the cases through the RTL, built case files and a counter
+probe of the drain, and swept ``rst_n`` against the memory test's end in
+a bench of the top level (rows R42 and R43). One fault was found and
+fixed before the layout.
 
 .. list-table::
    :header-rows: 1
@@ -692,3 +700,27 @@ DRC, LVS or IR drop; the sign-off runs do.
      - none found
      - None.
      - the reset and memory test steps of ``+test=errors``
+   * - R42
+     - A reset of ``clk`` alone that lands after the TAP's first sample of
+       done and before its copy of the fail bits: the controller cleared
+       done and the fail bits on one edge, the copy took the cleared bits,
+       and MBIST_STATUS read 0x001 (a pass after failing memories) for one
+       or two ``tck`` periods. 12 of 1,020 reads in a sweep of ``rst_n``
+       from 0.3 to 140.3 ns after done.
+     - serious
+     - The controller loads its fail bits only at the end of a test and
+       never clears them. Done masks them in the status.
+     - the copy sweep of ``+test=mbist`` (six false passes on the RTL
+       before the fix, none after)
+   * - R43
+     - The oldest packet ahead of its fetches: lines and tags run out, a
+       first line freed before its last append, a skip start over a
+       one-beat head with no link, the held beat's error after a read-back
+       or split, writes of 0, 0x100 and 0xFF00 to the credit limit, and a
+       link written to ``offer_tag`` in the start cycle.
+     - none found
+     - None. The chain still needs ``issued``, and a one-beat head that a
+       continued packet skips needs its link before the oldest rule
+       offers it.
+     - ``+test=latency``, ``+test=errors``, ``+test=config``, the message
+       model's variant without the guard

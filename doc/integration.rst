@@ -686,8 +686,8 @@ The memory test runs March C- on all 11 macros at once, at speed on
 
 In the bench's ``+test=mbist`` run of run signoff-a97a59b, a test started
 with READs in flight was armed at cycle 4,178 and read done at cycle
-9,225, with the status polled through the TAP. ``rst_n`` clears done
-and the fail bits. That run and ``+test=tap`` passed on the RTL and, in
+9,225, with the status polled through the TAP. ``rst_n`` clears done,
+and the status then reads 0. That run and ``+test=tap`` passed on the RTL and, in
 sign-off's gate-level check, on the final netlist from three random
 starts and from all ones.
 

@@ -538,7 +538,7 @@ QP contexts and fetch lists, and then raises ``req_ready``, at most 270
 cycles after ``rst_n`` rises. Every request, fetch and credit that was in
 flight is lost, and the neighbors must drop theirs too.
 
-A reset of the ``clk`` domain alone clears done and the fail bits at the
+A reset of the ``clk`` domain alone clears done at the
 second rising edge of ``clk`` after ``rst_n`` falls, and leaves the TAP's
 instruction and start bit as they are. The TAP follows done within four
 rising edges of ``tck`` (its two-stage synchronizer and one more register,
@@ -597,13 +597,14 @@ the clearing is done. An edge while a test is armed or running, up to the
 cycle in which done is set, is ignored, and so is a start bit that is
 already 1 when ``rst_n`` ends.
 
-The fail bits are frozen before done rises. The TAP keeps its own copy of
-them, loaded on the ``tck`` edge after its synchronized done rises, and
+The fail bits are frozen before done rises and keep the result of the
+last test until the next test ends. The TAP keeps its own copy of them,
+loaded on the ``tck`` edge after its synchronized done rises, and
 MBIST_STATUS captures that copy together with a copy of done that is
-delayed by the same edge.
-Done and the fail bits are cleared when the next test is armed and by
-``rst_n``. A status captured while they are being cleared reads either
-the finished test's status or 0x000, never done with fail bits missing.
+delayed by the same edge, so the fail bits read 0 while done reads 0.
+Done is cleared when the next test is armed and by ``rst_n``. A status
+captured while done is being cleared reads either the finished test's
+status or 0x000, never done with fail bits missing.
 
 .. list-table:: Fail bits
    :header-rows: 1

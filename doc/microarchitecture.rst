@@ -708,13 +708,15 @@ file ignores addresses 128 and above.
 March C- is: up (w0); up (r0, w1); up (r1, w0); down (r0, w1);
 down (r1, w0); down (r0), with all-zero and all-one words.
 
-The controller freezes ``fail_frozen`` before it sets ``done`` and clears
-both on one ``clk`` edge, at ``rst_n`` or when the next test is armed. The
-TAP synchronizes ``done`` into ``done_synced``, and loads its own
-``fail_held`` from ``fail_frozen`` on the edge at which ``done_synced`` is
-high and ``done_held``, one register behind it, is still low.
-MBIST_STATUS captures ``fail_held`` and ``done_held``, so a capture in the
-edges after a clear sees the old done with the old fail bits.
+The controller loads ``fail_frozen`` at the end of each test, before it
+sets ``done``, and never clears it. ``rst_n`` and the arming of the next
+test clear ``done`` alone. The TAP synchronizes ``done`` into
+``done_synced``, and loads its own ``fail_held`` from ``fail_frozen`` on
+the edge at which ``done_synced`` is high and ``done_held``, one register
+behind it, is still low. MBIST_STATUS captures ``fail_held`` and
+``done_held``, so a capture in the edges after ``done`` was cleared sees
+the old done with the fail bits of the same test, even when the clear came
+before the copy.
 
 Clock gates
 -----------

@@ -81,7 +81,6 @@ module rre_mbist (
       test_hold <= 1'b0;
       engine_clear <= 1'b0;
       done <= 1'b0;
-      fail_frozen <= '0;
     end else begin
       engine_clear <= 1'b0;
       case (state)
@@ -91,7 +90,6 @@ module rre_mbist (
             count <= '0;
             test_hold <= 1'b1;
             done <= 1'b0;
-            fail_frozen <= '0;
           end
         end
         STATE_SETTLE: begin
@@ -124,6 +122,9 @@ module rre_mbist (
           count <= count + 9'd1;
           if (count == DRAIN_CYCLES - 9'd1) begin
             state <= STATE_FINISH;
+            // The fail bits are loaded here alone and never cleared. The
+            // TAP copies them a few tck edges after done rises, and a
+            // reset or a new test may clear done before that.
             fail_frozen <= fail;
           end
         end

@@ -58,10 +58,9 @@ module rre_tap (
     .synced(done_synced)
   );
 
-  // Copy the fail bits on the edge after the synchronized done rises,
-  // two tck periods after they were frozen. The clk domain clears them on
-  // the same edge as done, so the status reads this copy, with the done
-  // that goes with it, and never the live bits.
+  // Copy the fail bits on the edge after the synchronized done rises. The
+  // clk domain may clear done before that edge, so the status reads this
+  // copy with the delayed done that goes with it, never the live bits.
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       done_held <= 1'b0;

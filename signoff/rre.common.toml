@@ -64,7 +64,7 @@ reason = "the memory test's done bit into tck and the TAP's start bit into clk, 
 scheme = "qualified"
 from = ["u_mbist.fail_frozen"]
 to = ["u_tap.fail_held"]
-reason = "the fail bits are frozen before done rises, and the TAP copies them only on the tck edge after its synchronized done has risen; the clk domain clears them on the same edge as done, so the TAP's status reads only its copy, with the delayed done that goes with it"
+reason = "the fail bits change only at the end of a test, before done rises, and are never cleared; the TAP copies them only on the tck edge after its synchronized done has risen, and its status reads only that copy, with the delayed done that goes with it"
 
 [[crossing]]
 scheme = "reset"

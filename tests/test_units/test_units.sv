@@ -574,7 +574,7 @@ module test_units;
     @(negedge clk);
     rst_n = 1'b1;
     wait_clk(4);
-    check(!test_hold && !done && fail_frozen == '0, "controller outputs not clear after reset");
+    check(!test_hold && !done, "controller outputs not clear after reset");
     check(!bist.active && !bist.read && !bist.write, "test bus active after reset");
     @(negedge tck);
     trst_n = 1'b1;
