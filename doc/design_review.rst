@@ -719,8 +719,8 @@ fixed before the layout.
        or split, writes of 0, 0x100 and 0xFF00 to the credit limit, and a
        link written to ``offer_tag`` in the start cycle.
      - none found
-     - None. The chain still needs ``issued``, and a one-beat head that a
-       continued packet skips needs its link before the oldest rule
-       offers it.
+     - None. The chain still needs ``issued``, and a packet that may
+       continue the one before it needs its second link before the
+       oldest rule offers it.
      - ``+test=latency``, ``+test=errors``, ``+test=config``, the message
        model's variant without the guard

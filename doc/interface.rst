@@ -336,9 +336,9 @@ beat is in, whatever the marks, and before all of its fetches have been
 issued. A packet is in the engine from the issue of its first fetch, and
 the packets are ordered by that issue. A packet that starts early in this
 way waits at each fetch boundary until its next fetch has been issued and
-that fetch's first beat is in. A packet that continues the packet before
-it inside one beat, and whose first fetch holds only that beat, starts
-this way only once its second fetch has been issued. When no other packet
+that fetch's first beat is in. A packet that shares its first beat with
+the packet before it starts this way only once its second fetch has been
+issued, or its only fetch. When no other packet
 is offered, a QP's next packet may follow its current one with no gap.
 
 A configuration read falls due when the intake reaches it and the

@@ -151,9 +151,9 @@ number is never given out again while its packet is still in the engine.
 The oldest packet may also be picked when its first line is ``in_use``,
 has ``list_head``, is neither ``draining`` nor in the pick register, and
 its first beat (``first_slot``) is valid, before ``issued`` is set. The
-one exception is a first line that may be continued (``can_continue``)
-and holds one beat. A start that skips such a fetch moves to the line
-after it at once, so that line needs ``issued`` or ``next_valid``.
+one exception is a first line that may be continued (``can_continue``),
+which needs ``issued`` or ``next_valid``, because a start that skips a
+one-beat first fetch moves to the line after it at once.
 
 The first line of a packet is freed at its own pop only once the
 packet's ``pending`` count has reached zero, and otherwise as soon as it

@@ -148,8 +148,8 @@ sets its valid bit. The completion count takes any complete fetch. The
 fetch list unit performs the next append or pop from its queues. The
 scheduler picks a resident packet, or the oldest packet on its first beat
 when none is resident, before all of its fetches are issued unless it may
-continue the packet before it and its first fetch is one beat with no
-link yet. The drain reads one beat, sends a zero-length beat, or ends a
+continue the packet before it and has no link after its first fetch
+yet. The drain reads one beat, sends a zero-length beat, or ends a
 fetch, where it queues the pop and follows the link or ends the packet. It
 ends a fetch that does not end its packet only once the link to the next
 fetch is written, and a fetch issued for a packet that has been picked

@@ -18,7 +18,8 @@ Changes since 1.6
 - Order across QPs: the oldest packet in the engine may start on its
   first beat before all of its fetches have been issued, and then waits
   at each fetch boundary until its next fetch has been issued and that
-  fetch's first beat is in. A packet counts as in the engine from the
+  fetch's first beat is in. A packet that shares its first beat with the
+  packet before it waits for its second fetch. A packet counts as in the engine from the
   issue of its first fetch (interface document, Order across QPs).
 - Credit limit: a write of 0 to register 0x01 is ignored, so the limit is
   always 1 to 255 and a read returns the last nonzero limit written, 64

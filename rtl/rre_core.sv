@@ -346,7 +346,6 @@ module rre_core
     .draining(draining),
     .empty(empty),
     .first_slot(first_slot),
-    .last_slot(last_slot),
     .beat_valid(scoreboard),
     .packet_sequence(packet_sequence),
     .started_valid(started_valid),

@@ -17,7 +17,6 @@ module rre_scheduler
   input logic [LINE_COUNT-1:0] draining,
   input logic [LINE_COUNT-1:0] empty,
   input logic [LINE_COUNT-1:0][SLOT_WIDTH-1:0] first_slot,
-  input logic [LINE_COUNT-1:0][SLOT_WIDTH-1:0] last_slot,
   input logic [LINE_COUNT-1:0][SLOT_COUNT-1:0] beat_valid,
   input logic [LINE_COUNT-1:0][7:0] packet_sequence,
 
@@ -101,11 +100,11 @@ module rre_scheduler
       ready_after[tag] = ready_now[tag] && (LINE_WIDTH'(tag) > last_pick);
       // The oldest packet needs its first beat, not all its fetches issued,
       // because the drain waits at a fetch boundary for the next link. A
-      // one-beat first fetch that a continued packet skips is the
-      // exception: the drain jumps over it to the next fetch at the start,
-      // so that link must be there.
+      // packet that may continue the one before it waits for its second
+      // link, since a start that skips a one-beat first fetch jumps over it
+      // to the next fetch at once.
       oldest[tag] = in_use[tag] && list_head[tag] && packet_start[tag]
-        && (issued[tag] || next_valid[tag] || !can_continue[tag] || (first_slot[tag] != last_slot[tag]))
+        && (issued[tag] || next_valid[tag] || !can_continue[tag])
         && !draining[tag] && !taken_mask[tag] && oldest_match[tag];
     end
   end

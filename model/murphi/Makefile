@@ -30,7 +30,7 @@ EXPECT_buffers-tight = a write buffer holds at most BOUND beats
 # A variant of the message model whose oldest packet never waits for its
 # fetches, so that a continued packet can start over a one-beat first
 # fetch before the link after it is written.
-EDIT_messages-no-link-guard = s/            | tags\[tag\].first_slot != tags\[tag\].last_slot | !may_continue(tag))/            | true)/
+EDIT_messages-no-link-guard = s/         \& (tags\[tag\].issued | tags\[tag\].next_valid | !may_continue(tag))/         \& true/
 EXPECT_messages-no-link-guard = continued packet starts over a one-beat fetch with no link
 
 .PHONY: all clean $(MODELS) $(VARIANTS)

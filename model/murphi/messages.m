@@ -318,13 +318,12 @@ begin
          & packet_rotation(table[tag].shape, table[tag].packet_index) != 0;
 end;
 
--- The oldest packet needs all its fetches issued only when its first
--- fetch is one beat that a continued packet skips and no link follows it
+-- The oldest packet needs all its fetches issued, or its second link,
+-- only when it may continue the packet before it
 function oldest_startable(tag: TAG): boolean;
 begin
   return tags[tag].in_use & tags[tag].packet_start & tags[tag].list_head
-         & (tags[tag].issued | tags[tag].next_valid
-            | tags[tag].first_slot != tags[tag].last_slot | !may_continue(tag))
+         & (tags[tag].issued | tags[tag].next_valid | !may_continue(tag))
          & !tags[tag].draining
          & tags[tag].sequence = oldest & !tags[tag].empty
          & tags[tag].beat_valid[tags[tag].first_slot];

@@ -377,14 +377,13 @@ begin
          & packet_rotation(now.table[line].shape, now.table[line].packet_index) != 0;
 end;
 
--- The oldest packet needs all its fetches issued only when its first
--- fetch is one beat that a continued packet skips and no link follows it
+-- The oldest packet needs all its fetches issued, or its second link,
+-- only when it may continue the packet before it
 function oldest_startable(line: LINE): boolean;
 begin
   return now.lines[line].in_use & now.lines[line].packet_start
          & now.lines[line].list_head
-         & (now.lines[line].issued | now.lines[line].next_valid
-            | now.lines[line].first_slot != now.lines[line].last_slot | !may_continue(line))
+         & (now.lines[line].issued | now.lines[line].next_valid | !may_continue(line))
          & !now.lines[line].draining
          & now.lines[line].sequence = now.oldest & !now.lines[line].empty
          & now.lines[line].beat_valid[now.lines[line].first_slot];
