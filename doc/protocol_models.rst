@@ -305,7 +305,7 @@ stops on its own error.
 The last variant shows that two beats are reached, so the bound is
 exact. ``make model`` also runs a copy of the message model whose oldest
 packet never waits for its fetches. It must stop on ``continued packet
-starts over a one-beat fetch with no link``, and does, after 500,829
+starts over a one-beat fetch with no link``, and does, after 506,604
 states.
 
 What the models found
