@@ -32,10 +32,10 @@ set_timing_derate -late 1.10 -cell_delay $macros
 # Each budget counts from the register clock pin nearest the mean arrival
 # at this corner, with the clocks propagated through the built tree.
 set_propagated_clock [all_clocks]
-# clk: mean 273.5 ps, this pin 0.00 ps from it
-set clk_outside [list -clock clk -reference_pin [get_pins {u_core.u_tag_state.g_tag[93].tag_first_slot[0]$_DFF_P_/CLK}]]
-# tck: mean 164.3 ps, this pin 0.01 ps from it
-set tck_outside [list -clock tck -reference_pin [get_pins {u_tap.u_done_sync.first_stage$_DFF_PN0_/CLK}]]
+# clk: mean 285.5 ps, this pin 0.00 ps from it
+set clk_outside [list -clock clk -reference_pin [get_pins {u_core.u_tag_state.beat_valid[34]$_DFFE_PP_/CLK}]]
+# tck: mean 157.8 ps, this pin 0.00 ps from it
+set tck_outside [list -clock tck -reference_pin [get_pins {u_tap.done_held$_DFF_PN0_/CLK}]]
 
 proc ports_of {pattern direction} {
   get_ports $pattern -filter "direction == $direction"
@@ -97,9 +97,9 @@ set done_sync [get_cells u_tap.u_done_sync.first_stage*]
 set_max_delay $crossing_bound -ignore_clock_latency -from $done_bit -to $done_sync
 set_false_path -hold -from $done_bit -to $done_sync
 
-# The fail bits are frozen before done rises, and the TAP copies them only
-# on the tck edge after its synchronized done has risen. Give them the same
-# bound as done, so they settle before that edge.
+# The fail bits change only at the end of a test, before done rises, and
+# the TAP copies them only on the tck edge after its synchronized done has
+# risen. Give them the same bound as done, so they settle before that edge.
 set fail_bits [get_cells u_mbist.fail_frozen*]
 set fail_copy [get_cells u_tap.fail_held*]
 set_max_delay $crossing_bound -ignore_clock_latency -from $fail_bits -to $fail_copy
