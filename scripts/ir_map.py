@@ -135,11 +135,14 @@ def main():
         limit_pct = tomllib.loads(Path(include).read_text()).get("limits", {}).get("ir_drop_pct", limit_pct)
     if limit_pct is None:
         fail(f"no ir_drop_pct in the files that {args.config} includes")
+    # The sources stand in the configuration or in one file that it includes
     sources = config.get("power", {}).get("sources", {})
+    for include in [includes] if isinstance(includes, str) else includes:
+        sources = sources or tomllib.loads(Path(include).read_text()).get("power", {}).get("sources", {})
     bumps = {}
     for rail in RAILS:
         if rail not in sources:
-            fail(f"{args.config} has no power.sources.{rail}")
+            fail(f"neither {args.config} nor a file that it includes has power.sources.{rail}")
         bumps[rail] = group_bumps([(x, y) for _, x, y in sources[rail]])
         print(f"ir map: {rail} fed at {len(sources[rail])} points on {len(bumps[rail])} bumps")
 
