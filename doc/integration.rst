@@ -12,23 +12,20 @@ bump array straight onto its M9 straps.
 This document gives what the top level must do around the block. What is
 seen at the ports and registers is specified in the interface document,
 and the sections below point to it rather than repeat it. Figures name
-the run that measured them. Run signoff-a97a59b is the whole sign-off run
-of release 1.5 (commit a97a59b), made by ``make signoff`` in a clean clone,
-and the committed views come from its layout.
+the run that measured them. Run signoff-3beb9b5 is the whole sign-off run
+of release 1.7 (commit 3beb9b5), made by ``make signoff`` in a clean clone,
+and the committed views in ``views/`` come from its layout. Figures that
+name run signoff-a97a59b were measured on the layout of release 1.5 and
+were not measured again on release 1.7.
 
-Release 1.6 is release 1.5 with one metal-only ECO, the host error count
-of the status register (interface document, Host errors). Its cells,
-placement, fill, pins, outline and layers V7 to M9 are those of release
-1.5, so a chip taped out with 1.5 takes 1.6 by new masks of M1 to M7 and
-V1 to V6 alone. Its views are in ``views/release-1.6``. Its abstract
-(``rre.lef``) and test description (``rre_test.txt``) equal those of 1.5.
-The timing models differ by the new paths and by small changes of the
-extracted parasitics, the scan description by the eight count flops on
-chain 4, and the constraints by the clock reference pin and the mean
-clock arrival (280.7 ps at the slow corner against 280.0). Run signoff-eco-fb43588 is
-the whole sign-off run of release 1.6 (configuration
-``signoff/rre.host_error_count.toml``); the figures below are release
-1.5's unless they name it.
+Release 1.7 is a new layout, so it needs a full mask set. Its outline, its
+supply straps and the edge of every pin are those of release 1.5, but the
+pin placer sets each pin within its edge's range from the placement, so
+801 of the 870 pins moved along their edges (14.5 um on average, 83.2 um
+at most) and the order along each edge changed. Take the new ``rre.lef``
+and route the top level to it. Release 1.6 (commit fb43588) was release
+1.5 with one metal-only ECO, the host error count, and its views stay in
+``views/release-1.6``. Its patches and configuration run at that commit.
 
 Hand-off views
 --------------
@@ -229,25 +226,25 @@ mean and the pin's distance from it.
      - ``tck`` mean
      - ``tck`` reference pin
    * - slow
-     - 280.0 ps
-     - ``u_core.u_scheduler.done_map[15]$_DFFE_PP_/CLK``
-     - 137.6 ps
-     - ``u_tap.state[1]$_DFF_PN0_/CLK``
+     - 285.5 ps
+     - ``u_core.u_tag_state.beat_valid[34]$_DFFE_PP_/CLK``
+     - 157.8 ps
+     - ``u_tap.done_held$_DFF_PN0_/CLK``
    * - typical
-     - 224.0 ps
-     - ``u_core.u_scheduler.done_map[48]$_DFFE_PP_/CLK``
-     - 111.1 ps
-     - ``u_tap.status_shift[10]$_DFFE_PN0P_/CLK``
+     - 227.2 ps
+     - ``u_core.u_line_alloc.free_tag[4]$_DFFE_PP_/CLK``
+     - 126.5 ps
+     - ``u_tap.done_held$_DFF_PN0_/CLK``
    * - fast
-     - 194.8 ps
-     - ``u_core.u_drain.packet_header[6]$_DFF_P_/CLK``
-     - 96.9 ps
-     - ``u_tap.status_shift[3]$_DFFE_PN0P_/CLK``
+     - 196.8 ps
+     - ``u_core.u_scheduler.done_map[79]$_DFFE_PP_/CLK``
+     - 110.2 ps
+     - ``u_tap.done_held$_DFF_PN0_/CLK``
 
 The pins are those of ``make handoff`` on the layout of run
-signoff-a97a59b, and every mode chose the same ones. Each pin is within
-0.06 ps of the mean, and the means are taken over the 15,107 ``clk`` and
-24 ``tck`` pins. The pin is written rather than a latency because the
+signoff-3beb9b5, and every mode chose the same ones. Each pin is within
+0.06 ps of the mean, and the means are taken over the 15,244 ``clk`` and
+36 ``tck`` pins. The pin is written rather than a latency because the
 pin's place in the tree matters as well as its arrival. The timer credits
 back the common part of the pin's clock path and the clock path of the
 register at the other end of a port path, so a pin elsewhere in the tree
@@ -620,24 +617,17 @@ Scan
 ~~~~
 
 Full scan has 8 chains, from ``scan_in[i]`` to ``scan_out[i]``, with
-15,088 flip-flops in all, and shifts at 100 MHz on ``clk``. The kit's scan
+15,225 flip-flops in all, and shifts at 100 MHz on ``clk``. The kit's scan
 flip-flop has only an inverted output, so each flop holds the complement
-of the one before it. Chains 0 to 5 hold 1,886 flops and return each bit
-true, and chains 6 and 7 hold 1,887 and 1,885 and return it complemented, as
-``views/rre_scan.txt`` states for each chain. The chains are ordered by
-clock leaf after the clock tree. The TAP registers and the reset
-synchronizers are not on the chains. The scan shift script passed
-through all 8 chains on the final netlist of run signoff-a97a59b. The
-132 spare flip-flops are on no chain (see Spare cells and metal-only
-ECOs).
-
-In release 1.6 the eight flops of the host error count join chain 4
-between ``u_core.u_drain.follow_tag[5]`` and ``follow_tag[2]``, so the
-block has 15,096 scan flops and chain 4 holds 1,894, still returning its
-bits true (``views/release-1.6/rre_scan.txt``). Patterns of release 1.5
-do not fit chain 4 of release 1.6: regenerate them from the 1.6 netlist.
-The scan shift script passed through all 8 chains of the 1.6 netlist in
-run signoff-eco-fb43588, and 124 spare flip-flops stay off the chains.
+of the one before it. Chains 0, 5 and 6 hold 1,904, 1,904 and 1,902 flops
+and return each bit true, and chains 1 to 4 and 7 hold 1,903 and return
+it complemented, as ``views/rre_scan.txt`` states for each chain. The
+chains are ordered by clock leaf after the clock tree. The TAP registers
+and the reset synchronizers are not on the chains. The scan shift script
+passed through all 8 chains on the final netlist of run signoff-3beb9b5.
+The 132 spare flip-flops are on no chain (see Spare cells and metal-only
+ECOs). Patterns of release 1.5 or 1.6 do not fit release 1.7: generate
+them from its netlist.
 
 ``scan_en`` is a constant in each mode of the block's constraints: 0 in
 ``func`` and ``mbist`` and 1 in ``shift``. The switch between shift and

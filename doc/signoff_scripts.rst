@@ -359,7 +359,7 @@ Results on the current design
 
 These figures come from the final database (``6_final.odb``), its SPEF
 and its netlist, built by ``make signoff`` from a clean checkout of
-commit a97a59b (run signoff-a97a59b, release 1.5).
+commit 3beb9b5 (run signoff-3beb9b5, release 1.7).
 
 .. list-table::
    :header-rows: 1
@@ -369,7 +369,7 @@ commit a97a59b (run signoff-a97a59b, release 1.5).
      - Target
      - Result
    * - scan chains
-     - 15,088 flops in eight chains of 1,885 to 1,887, and 132 spare
+     - 15,225 flops in eight chains of 1,902 to 1,904, and 132 spare
        flip-flops on no chain
      - pattern at every ``scan_out`` after the counted length
      - PASS
@@ -379,31 +379,32 @@ commit a97a59b (run signoff-a97a59b, release 1.5).
      - known for 600 cycles
      - PASS
    * - standard-cell power
-     - virus 28.266 mW, sustained 24.356 mW, ratio 1.161
+     - virus 28.179 mW, sustained 24.359 mW, ratio 1.157
      - ratio at least 1.15
      - PASS
    * - utilization
-     - 57.3%
+     - 57.7%
      - 54% within 4 points
      - PASS
    * - SLVT share
-     - 7.4% (5,009 cells)
+     - 7.0% (4,803 cells)
      - at most 32%
      - PASS
    * - placed cells, taps and spares aside
-     - 67,726
+     - 68,973
      - about 68,000 (61,200 to 74,800)
      - PASS
    * - clock insertion delay
-     - 322.3 ps over 15,107 register and macro clock pins
+     - 328.1 ps over 15,244 register and macro clock pins
      - at most 350 ps
      - PASS
    * - clock skew
-     - 46.8 ps
+     - 41.6 ps
      - at most 80 ps
      - PASS
 
-The cells by class below come from the metrics script on the floorplan,
+The cells by class below are those of release 1.5; run signoff-3beb9b5
+gives the final classes of release 1.7. They come from the metrics script on the floorplan,
 placed and final databases of variant base in the main checkout, whose
 final DEF is byte-equal to that of run signoff-a97a59b (release 1.5), with the floorplan database checked by
 ``make check-metrics-floorplan`` and the placed one by

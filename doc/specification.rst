@@ -16,13 +16,11 @@ units and their shared rules are in the microarchitecture document. This
 document gives the clocks, resets, memories, budgets and floorplan, and
 derives the main sizes and margins.
 
-Release 1.6 adds one function to release 1.5 by a change in metal alone:
-the status register counts the R beats that the host answers with SLVERR
-or DECERR (interface document, Host errors, and the row on a status read
-racing errored beats in Where requests meet). Its RTL and its testbench
-additions stand as patches under ``eco/host_error_count``, applied to a
-copy of release 1.5's sources, and its gates are the spares of release
-1.5 (microarchitecture document, Host error count).
+Release 1.7 is a new layout of the RTL, which holds the host error count
+of the status register (interface document, Host errors) and the mends
+listed in the release notes. Release 1.6 added that count to release 1.5
+in metal alone, from spare cells. Its patches under
+``eco/host_error_count`` and their make targets run at commit fb43588.
 
 Clocks and modes
 ----------------

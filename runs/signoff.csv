@@ -11,20 +11,20 @@ rre,bench_tags,96
 rre,bench_virus_beats_per_cycle,0.9917
 rre,bench_virus_start_ns,2129.3
 rre,bench_virus_stop_ns,22318
-rre,cell_area_um2,11060.5
+rre,cell_area_um2,11226.6
 rre,core_area_um2,41539.3
 rre,die_area_um2,42691.3
-rre,excepted_endpoints,312
+rre,excepted_endpoints,384
 rre,exceptions,27
-rre,hold_slack_ns,0.011825
+rre,hold_slack_ns,0.013277
 rre,max_delays_ns,0.943
 rre,period_ns,0.943
-rre,power_mw,74.7795
-rre,setup_slack_ns,0.033791
+rre,power_mw,75.3968
+rre,setup_slack_ns,0.026042
 rre,sustained_latency_margin_ns,0.6
-rre,synth_cells,58024
-rre,timed_endpoints,97761
-rre,wire_length_um,822785
+rre,synth_cells,59134
+rre,timed_endpoints,98655
+rre,wire_length_um,845116
 rre.host_error_count,bench_idle_head_latency_cycles,12
 rre.host_error_count,bench_port_blocking_beats_per_cycle,0.6481
 rre.host_error_count,bench_port_blocking_hold_cycles,0
