@@ -693,8 +693,8 @@ tie every spare input low. Outputs are open. The instances are named
 ``spare_NN_kindK`` (for example ``spare_29_buf0``), stand fixed in two
 rows, and are ``dont_touch`` except the flip-flops. The spare flip-flops
 are on no scan chain and their clock pin is tied low, so the scan
-description lists them as unscanned. Every logic cell of release 1.5 lies
-within 34.1 um of a free spare of each type.
+description lists them as unscanned. Every logic cell of release 1.7 lies
+within 35.7 um of a free spare of each type (34.1 um in release 1.5).
 
 ``make spare-inventory`` lists the free spares of each type nearest a
 point (``AT="x y"`` in um) or an instance (``NEAR=name``) of the finished
@@ -703,7 +703,11 @@ distance from a logic cell. ``runs/spare-groups.png`` shows the groups.
 
 An ECO may change the metal layers M1 to M7 and the vias V1 to V6. V7 to
 M9 carry the supply grid and stay as they are, and so do every cell, its
-place and the fill. You make one in four steps:
+place and the fill. The make targets of the steps below are those of
+commit fb43588 (release 1.6), whose makefile includes them. In later
+commits they stand in ``tools/eco/host_error_count.mk``, outside the
+build, and an ECO on release 1.7 needs them included again and its base
+commit set to 3beb9b5. You make one in four steps:
 
 1. Rebuild the base release from its commit (``make layout-final``). The
    ECO starts from that variant's final database.
@@ -747,17 +751,17 @@ layers.
 Known misses
 ------------
 
-Release 1.5 (commit a97a59b, run signoff-a97a59b) has no open item in
-signoff/pending: the routed layout fills 57.3% of the core, inside 54%
-within 4 points, and the placed count of 67,726 lies within the
+Release 1.7 (commit 3beb9b5, run signoff-3beb9b5) has no open item in
+signoff/pending: the routed layout fills 57.7% of the core, inside 54%
+within 4 points, and the placed count of 68,973 lies within the
 specification's planned size of about 68,000. Some margins are thin. The
-clock insertion is 322.3 ps at the slow corner, 27.7 ps inside the
-350 ps limit and 2.7 ps inside the 325 ps that the tree aims at. Hold at
-the fast corner has 11.8 ps, at a bank 0 write data pin. The power
-ratio is 1.161 against at least 1.15. The top level has 0.50% of the 3%
-IR budget, and losing either rail's bump nearest the clock cells at
-(305, 43) um takes the block alone over the 3% at 1.25 times the virus
-power.
+clock insertion is 328.1 ps at the slow corner, 21.9 ps inside the
+350 ps limit and 3.1 ps over the 325 ps that the tree aims at. Setup at
+the slow corner has 26.0 ps and hold at the fast corner 13.3 ps. The
+power ratio is 1.157 against at least 1.15. The top level has 0.57% of
+the 3% IR budget on VSS, and losing the VSS bump at (126.3, 73.7) um
+takes the block alone over the 3% at 1.25 times the virus power (run
+bump-out-3beb9b5).
 
 None of these changes what the top level must do beyond connecting
 every bump. The block's outline, pins, timing and power are those given

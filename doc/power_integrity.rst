@@ -10,9 +10,11 @@ the 0.7 V supply on each rail at 1.25 times the power of the virus
 workload. Static drop scales with current, so the sign-off limit at the
 virus power itself is 2.4% (16.8 mV).
 
-All figures here come from run signoff-a97a59b, the whole sign-off run of
-release 1.5 (a clean clone of commit a97a59b), unless a table names
-another run. The macros have a typical Liberty view
+The first table gives release 1.7, from run signoff-3beb9b5 (a clean
+clone of commit 3beb9b5) and run bump-out-3beb9b5. Every later figure
+comes from run signoff-a97a59b, the whole sign-off run of release 1.5 (a
+clean clone of commit a97a59b), unless a table names another run, and was
+not measured again on release 1.7. The macros have a typical Liberty view
 only, so their power, and the IR drop that rests on it, are estimates.
 
 .. list-table::
@@ -23,25 +25,25 @@ only, so their power, and the IR drop that rests on it, are estimates.
      - Result
    * - virus power, typical corner, extracted wires
      -
-     - 74.8 mW
+     - 75.4 mW
    * - rail power at 1.25 times the virus power
      -
-     - 93.5 mW, 134 mA in each rail
+     - 94.2 mW, 135 mA in each rail
    * - static IR drop, VDD
      - at most 2.4%
-     - 2.00% (14.0 mV)
+     - 1.70% (11.9 mV)
    * - static IR drop, VSS
      - at most 2.4%
-     - 1.96% (13.7 mV)
+     - 1.94% (13.6 mV)
    * - the same at 1.25 times the virus power
      - at most 3%
-     - 2.50% (VDD) and 2.45% (VSS)
-   * - VDD with its bump nearest the worst pin left out (run bump-out-a97a59b)
+     - 2.13% (VDD) and 2.43% (VSS)
+   * - VDD with its bump nearest the worst pin left out (run bump-out-3beb9b5)
      - none, for the top level
-     - 2.41% (16.9 mV)
-   * - VSS with its bump nearest the worst pin left out (run bump-out-a97a59b)
+     - 2.14% (15.0 mV)
+   * - VSS with its bump nearest the worst pin left out (run bump-out-3beb9b5)
      - none, for the top level
-     - 2.48% (17.3 mV)
+     - 2.43% (17.0 mV)
 
 Bumps and grid
 --------------

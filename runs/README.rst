@@ -586,3 +586,29 @@ with the layout estimate of synthesis in the notes.
      - SIGNOFF PASS, 30 and 31 checks. ECO frozen 11 of 11, 0 cells
        changed, 135 nets rerouted; every own script passes on both.
        --release on the ECO: SIGNOFF PASS, 32 checks, faults 22 of 22.
+   * - `mends-1.7 <mends-1.7.rst>`_
+     - 2026-12-26
+     - fe511fa to de2ebe6
+     - bench tests of the four faults of release 1.6 and of the review's
+       fault, on the RTL before and after each mend
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 58.0% after routing on the first layout of the mends, 57.7% after
+       de2ebe6
+     - Each new test failed on the RTL before its mend; the idle
+       head-of-line figure went from 119 to 12 cycles.
+   * - `signoff-3beb9b5 <signoff-3beb9b5.rst>`_
+     - 2026-12-26
+     - 3beb9b5
+     - whole sign-off run of a clean clone, release 1.7 (new layout)
+     - +26.0 ps
+     - 0
+     - +13.3 ps (fast)
+     - 0 (routed)
+     - clean
+     - 57.7% after routing, 68,973 placed cells
+     - SIGNOFF PASS, 30 checks; every own script passes; IR 1.70% and
+       1.94%; clock insertion 328.1 ps.
