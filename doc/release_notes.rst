@@ -4,9 +4,22 @@ Release notes
 Pinios-RRE 1.7
 --------------
 
-Release 1.7 of ``rre`` is a new layout of changed RTL, not a metal-only
-ECO on release 1.6. It changes four behaviours seen at the ports and in
-the registers, as the interface document specifies them.
+Release 1.7 of ``rre`` is commit 3beb9b5 of the main branch, a new
+layout of changed RTL, not a metal-only ECO on release 1.6. It holds the
+host error count of release 1.6 in its RTL and changes four behaviours
+seen at the ports and in the registers, as the interface document
+specifies them. The outline, the supply straps and the edge of every pin
+are those of release 1.5, but 801 of the 870 pins moved along their
+edges, so the top level takes the new abstract and a full mask set.
+
+``make signoff SIGNOFF_ARGS=--record`` in a clean clone of the release
+commit ended run signoff-3beb9b5 in SIGNOFF PASS (30 checks passed), and
+the project's scan, reset, power ratio and metrics scripts passed
+(runs/signoff-3beb9b5.rst, runs/mends-1.7.rst, runs/signoff.csv). Setup
+slack is +26.0 ps at the slow corner and hold slack +13.3 ps at the fast
+corner, IR drop at the virus power 1.70% on VDD and 1.94% on VSS, the
+virus power 75.40 mW, the utilization 57.7% and the idle head-of-line
+beat 12 cycles in each of the latency run's 24 trials.@@RELNOTE@@
 
 Changes since 1.6
 ~~~~~~~~~~~~~~~~~
@@ -28,9 +41,16 @@ Changes since 1.6
   document, Configuration registers, and integration notes, Interfaces).
 - Memory test status: the TAP keeps its own copy of the 11 fail bits,
   loaded after its synchronized done rises, and MBIST_STATUS captures the
-  copy with a done delayed to match. A status captured while ``rst_n`` or a new test
-  clears done reads either the finished test's status or 0x000 (interface
-  document, Memory test and Resets).
+  copy with a done delayed to match. The controller keeps its fail bits
+  until the next test ends, and ``rst_n`` and the next test clear done
+  alone. A status captured while done is cleared reads either the
+  finished test's status or 0x000 (interface document, Memory test and
+  Resets).
+- Scan: 137 more scan flops (the held beat's error flags of the 128
+  lines, the host error count and one drain register), 15,225 on 8 chains
+  of 1,902 to 1,904 flops. The TAP has 12 more registers, off the chains.
+- Hand-off views in ``views/``: every view is new. The pins keep their
+  edges and move along them.
 
 Pinios-RRE 1.6
 --------------

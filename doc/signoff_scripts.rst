@@ -10,7 +10,9 @@ Each one prints its progress, ends with PASS or FAIL, and exits non-zero
 when a target is missed or when it cannot run (a missing file, a crash, a
 time-out or a line that it cannot read).
 
-Two more scripts serve a functional ECO in metal. ``scripts/eco_patch.py``
+Two more scripts serve a functional ECO in metal, and their make targets
+run at commit fb43588, the ECO of release 1.6 (the makefile of later
+commits no longer includes them). ``scripts/eco_patch.py``
 (``make eco-patch``) writes the metal patch from a gate description, one
 spare a line, and stops on an unknown spare, a spare used twice or
 already in use in the layout, a wrong kind, a missing or extra input, a
