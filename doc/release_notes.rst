@@ -19,7 +19,10 @@ the project's scan, reset, power ratio and metrics scripts passed
 slack is +26.0 ps at the slow corner and hold slack +13.3 ps at the fast
 corner, IR drop at the virus power 1.70% on VDD and 1.94% on VSS, the
 virus power 75.40 mW, the utilization 57.7% and the idle head-of-line
-beat 12 cycles in each of the latency run's 24 trials.
+beat 12 cycles in each of the latency run's 24 trials. ``signoff run --release``
+on the same build, with signoff/pending empty, then ended in SIGNOFF PASS
+(31 checks; faults 21 of 21 with the power ratio runs swapped, planted
+only at a release; record 28 of 28).
 
 Changes since 1.6
 ~~~~~~~~~~~~~~~~~

@@ -144,3 +144,24 @@ estimate put the latest path at the drain's follow lookup
 the new lookup of the follow at a start from the offer adds a 128-way
 selection by ``offer_tag`` to the same registers. These paths were not
 read one by one after routing.
+
+Release bars
+------------
+
+``signoff run signoff/rre.toml --release --out build/signoff-release``
+then ran once on the same build, with signoff/pending empty, in 64
+minutes::
+
+   PASS  faults       21 of 21 items passed, 1658 s
+   PASS  record       28 of 28 items passed, 0 s
+   SIGNOFF PASS rre: 31 passed; not applicable: frozen, antenna, levels
+
+The fault planted only there, ``power_runs_swapped``, was caught, and the
+record check found every figure within its tolerance of runs/signoff.csv
+as run signoff-3beb9b5 wrote it. At a release the mutants count the
+design's own bench alone: every mutant was caught and 19 of 20 control
+mutants, with control mutant 91 surviving as in every run since it was
+drawn.
+
+CI (``.ci/run`` in a clean clone of 3beb9b5 with an empty HOME) passed 9
+of 9 in 31 minutes, beside the release run.
