@@ -164,4 +164,4 @@ mutants, with control mutant 91 surviving as in every run since it was
 drawn.
 
 CI (``.ci/run`` in a clean clone of 3beb9b5 with an empty HOME) passed 9
-of 9 in 31 minutes, beside the release run.
+of 9 in 31 minutes, beside the recorded run.
