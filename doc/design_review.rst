@@ -317,14 +317,16 @@ proved the ECO's netlist against a resynthesis of that RTL, worked the
 read-back's cycles through the RTL and timed the new paths in every mode
 at both corners (rows R34 to R41). It did not simulate the netlist or run
 DRC, LVS or IR drop; the sign-off runs do.
-The four mends of release 1.7 (the held beat's error, the follow lookup
+The mends of release 1.7 (the held beat's error, the follow lookup
 at a start from the offer, the oldest packet ahead of its fetches, the
 ignored credit limit of 0 and the TAP's copy of the fail bits) were
 reviewed on their plan and their RTL by a reader who had no part in them,
 who worked the cases through the RTL, built case files and a counter
 probe of the drain, and swept ``rst_n`` against the memory test's end in
-a bench of the top level (rows R42 and R43). One fault was found and
-fixed before the layout.
+a bench of the top level (rows R42 and R43). It did not run the whole
+bench with its fix, nor look at the coarser guard of the oldest rule that
+came after it; the sign-off runs of release 1.7 did. One fault was found
+and fixed before the release layout.
 
 .. list-table::
    :header-rows: 1
